@@ -1,0 +1,780 @@
+.. ============================================================================
+.. specification.rst : dispatch engine formats and table semantics
+.. ============================================================================
+
+==========================================
+RPC Dispatch Switch Prototype Specification
+==========================================
+
+1. Design
+=========
+
+The switch forwards RPC requests from clients to workers with session affinity.
+Every frame received on one of the eight gigabit ports is stored in the packet
+buffer and classified. An RPC request or response becomes a packet operation
+for the dispatch engine, which looks its 64-bit session key up in a cuckoo
+table and returns a decision. A request is rewritten for the chosen worker and
+sent to that worker's port. A response is sent back to the client port named
+in its route tag. Every decision also produces a 64-bit trace record.
+
+The engine runs on ``clk_engine`` (50 MHz) in a fixed frame of four cycles.
+Each cycle issues one operation into a single read-modify-write pipeline over
+two table ways of 8,192 entries and an 8-entry stash. An operation reads one
+row of each way, and all of its state changes are made in one pipeline stage,
+so operations take effect atomically and in issue order. Everything in this
+document that the engine does is defined in terms of that order, and the C++
+reference model implements it cycle by cycle.
+
+The shell (MACs, packet buffer, parser, rewriter, SDRAM and USB ports) runs on
+``clk_sys`` (125 MHz) and the I/O clocks. The shell's ports and the engine's
+ports are tabulated in the interface specification.
+
+2. Rates and Sizes
+==================
+
+The rates that size the engine are derived in the following table.
+
+=============================== =============================================== ====================
+figure                          derivation                                      value
+=============================== =============================================== ====================
+64-byte frame rate, one port    10\ :sup:`9` / (84 × 8)                         1.488 Mpps
+64-byte frame rate, all ports   8 × 1.488                                       11.905 Mpps
+decision rate                   50 MHz / 4                                      12.5 M/s
+decision margin                 12.5 / 11.905 − 1                               5.0 %
+trace bandwidth at full rate    12.5 M/s × 64 bit                               0.80 Gb/s
+SDRAM bandwidth at 70 %         0.7 × 100 MHz × 16 bit                          1.12 Gb/s
+trace ring                      32 MiB / 8 byte                                 4,194,304 records
+trace ring duration             4,194,304 / 11.905 M/s                          0.35 s
+sweeper pass                    8,192 steps × 4 × 20 ns                         0.66 ms
+table capacity                  2 × 8,192 + 8                                   16,392 entries
+=============================== =============================================== ====================
+
+The statement of work gives 0.76 Gb/s for the trace stream at full load, which
+is 11.905 Mpps × 64 bit. The engine can decide 12.5 M/s, which gives 0.80 Gb/s,
+still below the 1.12 Gb/s available. Both figures are kept.
+
+3. RPC Frames
+=============
+
+3.1 Frame Format
+----------------
+
+An RPC frame is an Ethernet II frame without VLAN tag, carrying IPv4 with a
+20-byte header (IHL 5, not fragmented) and UDP (protocol 17). The RPC header
+follows the UDP header. Multi-byte fields are big-endian. A 64-byte frame holds
+the 42 bytes of Ethernet, IPv4 and UDP headers, the 16-byte RPC header, two pad
+bytes and the FCS.
+
+The RPC header fields are given in the following table.
+
+====== ===== ====================================================================
+offset bytes field
+====== ===== ====================================================================
+0      1     version (bits 7:4, must be 1) and type (bits 3:0, 1 request, 2 response)
+1      1     flags, passed through
+2      2     route tag
+4      8     session key
+12     4     request identifier, passed through
+====== ===== ====================================================================
+
+3.2 Route Tag
+-------------
+
+The switch writes the route tag into every request it forwards, and the worker
+echoes it unchanged in the response. The tag fields are given in the following
+table.
+
+====== ============ ===================================================================
+bits   field        meaning
+====== ============ ===================================================================
+2:0    port         client ingress port of the request
+8:3    worker       worker that the request was sent to
+11:9   generation   that worker's generation when the request was decided
+13:12  pin epoch    the session entry's pin epoch when the request was decided
+15:14  period       load period of the decision (section 9.3)
+====== ============ ===================================================================
+
+3.3 Classification
+------------------
+
+A frame is a request when its RPC type is 1 and its UDP destination port equals
+the RPC UDP port register. A frame is a response when its RPC type is 2 and its
+UDP source port equals the UDP port configured for the worker named in its
+route tag. A worker answers from its own port to whatever port the client used,
+so a response is not required to be addressed to the RPC port. Any other frame,
+including one with version not equal to 1 or too short to hold the RPC header,
+is an other frame. It is sent to the ingress port's default port or dropped, by
+a per-port register, and is counted either way.
+
+3.4 Rewrite
+-----------
+
+A forwarded request gets the worker's MAC address, IPv4 address and UDP port as
+its destination, the switch MAC address as its source, and the decision's route
+tag. The IPv4 header checksum is updated incrementally (RFC 1624, section 3)
+and the UDP checksum is set to zero. A response is forwarded with the switch
+MAC address as its source and is otherwise unchanged.
+
+4. Engine Operations and Decisions
+==================================
+
+4.1 Packet Operation
+--------------------
+
+The shell sends one packet operation for every RPC frame, once the frame is in
+the packet buffer with a good FCS. Its fields are given in the following table.
+
+======= ===== =====================================================================
+field   bits  meaning
+======= ===== =====================================================================
+kind    1     0 request, 1 response
+key     64    session key
+tag     16    route tag (responses)
+port    3     ingress port
+handle  10    first page of the frame in the packet buffer
+======= ===== =====================================================================
+
+4.2 Decision
+------------
+
+The engine returns one decision for every packet operation, in operation order.
+Its fields are given in the following table.
+
+======= ===== =====================================================================
+field   bits  meaning
+======= ===== =====================================================================
+handle  10    handle of the operation
+kind    1     kind of the operation
+action  2     0 send to worker, 1 send to client, 2 drop
+cause   3     drop cause, 1 (no healthy worker) is the only cause the engine gives
+egress  3     egress port: the worker's port, or the tag's client port
+tag     16    route tag to write into a request, the received tag for a response
+======= ===== =====================================================================
+
+5. Table Entry and SECDED
+=========================
+
+5.1 Entry
+---------
+
+An entry holds 100 data bits, given in the following table.
+
+====== ============ =========================================================
+bits   field        meaning
+====== ============ =========================================================
+99     valid        the entry holds a session
+98:35  key          session key
+34:29  worker       pinned worker
+28:26  generation   generation of the pinned worker when it was pinned
+25:23  client       ingress port of the session's first request
+22:21  pin epoch    advanced at every pin change
+20:7   count        requests in flight, 14 bits, sticky at 16,383
+6:0    age          epoch of the last request or response, modulo 128
+====== ============ =========================================================
+
+The pin epoch takes two bits from the age, which the architecture gave as nine.
+Seven bits hold every age difference that the sweeper can see, as derived in
+section 10.3.
+
+5.2 Check Code
+--------------
+
+The 108-bit SRAM word is the 100 data bits in bits 99:0, seven Hamming check
+bits in bits 106:100 and an overall parity bit in bit 107. In the Hamming code
+the codeword positions run from 1 to 107. Check bit *j* sits at position
+2\ :sup:`j`, and data bits 0 to 99 fill the other positions in ascending order
+(data bit 0 at position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9).
+Check bit *j* is the XOR of the data bits whose position has bit *j* set. The
+parity bit makes the XOR of all 108 bits zero.
+
+On a read, the syndrome *s* is the XOR of the stored and recomputed check bits,
+and *p* is the XOR of all 108 stored bits. The outcomes are given in the
+following table.
+
+=========== ============ ===================================================
+*p*         *s*          outcome
+=========== ============ ===================================================
+0           0            no error
+1           0            parity bit in error, data good (corrected)
+1           power of two check bit in error, data good (corrected)
+1           3 to 107,    data bit at position *s* inverted (corrected)
+            not a power
+1           108 to 127   uncorrectable
+0           not 0        uncorrectable
+=========== ============ ===================================================
+
+An operation treats an uncorrectable row as empty, counts it, and writes the row
+back invalid unless the operation itself writes an entry there.
+
+6. Hashing
+==========
+
+6.1 H3 Hash
+-----------
+
+Way *w* uses a matrix M\ :sub:`w` of 64 rows of 13 bits. The row index of a key
+*K* in way *w* is the XOR of the rows M\ :sub:`w`\ [*i*] for every bit *i* with
+*K*\ [*i*] = 1.
+
+6.2 Seed Expansion
+------------------
+
+Both the matrices and the draw generator use the 32-bit xorshift step
+
+.. code-block:: none
+
+   x = x ^ (x << 13);  x = x ^ (x >> 17);  x = x ^ (x << 5);
+
+on unsigned 32-bit values. A seed of zero is replaced by 1. M\ :sub:`w` is
+filled in the first 64 cycles of the initialization pass from the shadow seed
+register HASH_SEED\ *w*: starting from the seed, the step is applied once per
+row, and row *i* (0 to 63) takes bits 12:0 of the value after step *i* + 1.
+
+The seed registers are shadows. A host write changes no hash until the next
+initialization pass, which copies the shadows when it starts, so live sessions
+are never re-hashed under traffic.
+
+7. Frame Schedule and Pipeline
+==============================
+
+7.1 Cycles and Frames
+---------------------
+
+Cycle 0 is the first ``clk_engine`` cycle after the engine reset is released.
+The initialization pass takes cycles 0 to 8,191. Frame *f* (from 0) takes
+cycles 8,192 + 4\ *f* to 8,195 + 4\ *f*, and slot *s* of the frame is its cycle
+8,192 + 4\ *f* + *s*. An input presented in a cycle is sampled at the clock
+edge that ends it. A state change made "in" a cycle is visible from the next
+cycle on.
+
+7.2 Slots
+---------
+
+Each slot issues at most one operation, as given in the following table.
+
+==== ======================================================================
+slot operation
+==== ======================================================================
+0    packet operation, when one is offered and the decision space was free
+1    mover step, and the port event of the frame
+2    host access when one is offered, otherwise a sweeper step
+3    mover step
+==== ======================================================================
+
+An operation issued in cycle *c* is decided in cycle *c* + 7. Its decision
+sees the state changes of every operation decided before cycle *c* + 7, and
+nothing else. Cycles between issue and decision belong to the pipeline
+(hashing, address fan-out, SRAM read, output register, bank multiplexing,
+SECDED decoding with forwarding), which the reference model does not
+represent. Every issued operation writes back both rows it read, with its own changes
+and corrected, and an uncorrectable row that it does not replace is written
+back invalid. An issue slot whose operation is absent is a bubble, which reads
+and writes nothing.
+
+7.3 What an Operation Takes at Issue
+------------------------------------
+
+An operation takes some values at its issue cycle and carries them to its
+decision. The model reproduces each of them at the same cycle.
+
+* the frame number, the epoch and the load period of its frame
+* the draw values of its frame (section 8.2)
+* for a packet operation, the healthy mask *H* and the eligible mask *E* as
+  visible in its issue cycle
+* for a mover step, the stash slot and the key it was issued for (section 11.2)
+* for a port event, the port and its new levels
+
+Every other value (table rows, stash, loads, generations, worker
+configuration, registers) is read in the decision cycle.
+
+7.4 Accepting Operations
+------------------------
+
+``op_ready`` is high in slot 0 cycles of a running engine when
+``decision_space`` was high in the previous cycle. An operation is accepted
+when ``op_valid`` and ``op_ready`` are both high. ``hreq_ready`` is high in
+slot 2 cycles of a running engine, and a host access is accepted when
+``hreq_valid`` is high with it. The engine never stalls. An operation that was
+not accepted waits for the next slot of its kind.
+
+8. Packet Operations
+====================
+
+8.1 Lookup
+----------
+
+A packet operation with key *K* reads row h\ :sub:`0`\ (*K*) of way 0 and row
+h\ :sub:`1`\ (*K*) of way 1. In its decision cycle it searches way 0, way 1 and
+stash slots 0 to 7, in that order, and the first valid entry with key *K* is
+the hit. A row is taken as corrected by its check code, with the last write to
+that row by an earlier decision replacing the SRAM contents.
+
+8.2 Draw
+--------
+
+The draw generator holds a 32-bit value *S*. It is loaded from DRAW_SEED (zero
+replaced by 1) when the initialization pass starts, and frame *f* uses
+*S*\ :sub:`f`, where *S*\ :sub:`0` is the seed and *S*\ :sub:`f+1` is one
+xorshift step of *S*\ :sub:`f`. The draw values are *r*\ :sub:`1` =
+*S*\ :sub:`f`\ [11:0] and *r*\ :sub:`2` = *S*\ :sub:`f`\ [27:16].
+
+For an eligible mask *E* with *n* set bits, select(*E*, *k*) is the index of
+the (*k*\ +1)-th set bit counted from bit 0. The two candidates are
+
+* *n* = 0: none
+* *n* = 1: *c*\ :sub:`1` = select(*E*, 0), and no *c*\ :sub:`2`
+* *n* ≥ 2: *k*\ :sub:`1` = *r*\ :sub:`1` mod *n*, *k*\ :sub:`2` = *r*\ :sub:`2` mod
+  (*n* − 1), then *k*\ :sub:`2` is incremented if *k*\ :sub:`2` ≥ *k*\ :sub:`1`;
+  *c*\ :sub:`1` = select(*E*, *k*\ :sub:`1`) and *c*\ :sub:`2` = select(*E*, *k*\ :sub:`2`)
+
+The remainders are formed without a multiplier. The candidates depend only on
+values taken at issue, so the hardware can form them while the rows are read.
+
+The choice is made in the decision cycle. A plain draw takes *c*\ :sub:`1`
+unless *c*\ :sub:`2` exists and has a strictly lower load, and a draw with *n*
+= 0 has no result. A draw that excludes worker *P* first removes *P* from the
+candidates. With two left it chooses as a plain draw, with one left it takes
+it, and with none it has no result.
+
+8.3 Masks
+---------
+
+A worker is healthy when it is enabled and its port is up, and eligible when it
+is healthy and its port is not overloaded. *H* and *E* are registers of 64 bits
+that are rebuilt in every slot 1 cycle from the worker configuration and the
+applied port levels visible in that cycle (section 9.4). A packet operation
+takes them in its issue cycle. The pinned worker *P* of a hit is down when
+*H*\ [*P*] = 0, and its port is overloaded when *H*\ [*P*] = 1 and
+*E*\ [*P*] = 0.
+
+8.4 Request
+-----------
+
+Let *ep* be the operation's epoch, *T* its period, and gen[*w*] and
+load[*w*] the tracker's values in the decision cycle. "Dispatch to *X*" means:
+action 0, egress the port of *X*, tag {*T*, pin epoch, gen[*X*], *X*, ingress
+port}, and the load update of section 9.2. A count increment leaves 16,383
+unchanged.
+
+A request that hits entry *e* with pinned worker *P* = *e*.worker is decided in
+this order.
+
+1. *P* down, or *e*.generation ≠ gen[*P*]: a plain draw from *E*. With a
+   result *X*, the entry is re-pinned as though nothing were in flight
+   (worker *X*, generation gen[*X*], pin epoch + 1, count 1, age *ep*) and the
+   request is dispatched to *X* (outcome REPIN). With none, the request is
+   dropped with cause 1 and the entry is unchanged (outcome NO_WORKER).
+2. load[*P*] ≥ THRESHOLD, or *P*'s port overloaded: a draw from *E* that
+   excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
+   generation gen[*X*], pin epoch + 1, count 1, age *ep*, outcome MOVE). With a
+   result *X* and a count above 0, the request spills to *X*, the pin stays, the
+   count is incremented and the age set to *ep* (outcome SPILL). With none, the
+   request is dispatched to *P*, the count incremented and the age set to *ep*
+   (outcome PINNED_FULL).
+3. Otherwise the request is dispatched to *P*, the count incremented and the age
+   set to *ep* (outcome HIT).
+
+A request that misses is a new session and takes a plain draw from *E*. With
+none it is dropped with cause 1 (outcome NO_WORKER). With a result *X* the new
+entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 0, count 1, age
+*ep*}, placed by the first rule that applies.
+
+1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
+2. Row h\ :sub:`1`\ (*K*) of way 1 empty: the entry goes there (outcome NEW).
+3. A stash slot is empty: the entry goes into way 0, and the entry it displaces
+   goes into the lowest empty stash slot with next way 1 and kick count 0
+   (outcome NEW_STASH).
+4. Otherwise the insert fails. The request is dispatched to *X* with pin epoch
+   0 and no entry is written (outcome INSERT_FAIL). The first insert failure
+   after an initialization pass latches the occupancy (section 13.3).
+
+A pin never moves while its count is above zero, and a sticky count of 16,383
+is never zero.
+
+8.5 Response
+------------
+
+A response with tag {*q*, *pe*, *g*, *W*, *c*} is always sent to client port
+*c* (action 1, egress *c*, tag unchanged). When *g* ≠ gen[*W*] it changes no
+count (outcome STALE_GEN). Otherwise the load of *W* is lowered (section 9.2)
+and the session is looked up. A hit with pin epoch *pe* decrements the count
+unless it is 0 or sticky, sets the age to *ep* (outcome COUNTED). A hit with
+another pin epoch changes nothing in the entry (outcome OLD_PIN). A miss
+changes no entry (outcome NO_SESSION).
+
+8.6 Order
+---------
+
+Two operations on one key are decided in issue order, each seeing the other's
+effects. The second request of a new session, sent back to back, hits the
+entry that the first inserted. A response decided before the insert of its own
+request finds no session. A lookup of an entry that a mover step is moving
+finds it in the stash before the step's decision and in its new row after it.
+A host write is decided in slot 2 between the packet operations of its frame
+and the next frame. A request decided after a sweeper eviction of its entry is
+a new session.
+
+9. Load Tracker
+===============
+
+9.1 State
+---------
+
+For each of the 64 workers the tracker holds a 16-bit load, four 16-bit period
+counts, a 3-bit generation and the worker configuration (enable and port). For
+each port it holds the applied up and overload levels.
+
+9.2 Load Updates
+----------------
+
+A request dispatched to *X* in period *T* increments load[*X*] and
+count[*X*][*T*], each saturating at 65,535. A response with a current
+generation *g* and period *q* lowers load[*W*] and count[*W*][*q*] by one
+when count[*W*][*q*] is above zero and *q* ≠ (*T* + 1) mod 4, where *T* is
+the period of the response's own frame.
+
+9.3 Load Periods
+----------------
+
+The period of a frame is bits 6:5 of its epoch, so a period lasts 32 epochs.
+Frame 0, and every frame that starts an epoch whose bits 4:0 are zero, begins
+period *T*. The period counts of (*T* + 1) mod 4, last incremented more than
+64 epochs earlier, are then retired one worker per frame. Worker *j* is retired
+in the slot 1 decision cycle of the *j*-th frame of the period (from 0),
+whether or not that slot issued an operation. Its load is lowered by
+count[*j*][(*T* + 1) mod 4], saturating at 0, and that count is cleared. When a
+port event clears the same worker in that cycle, the worker ends with zero
+counts. A response that arrives while its request's period is being retired
+lowers nothing, and a load raised by a lost response returns to its true value
+within 96 epochs.
+
+9.4 Port Events
+---------------
+
+The engine compares the ``port_up`` and ``port_overload`` inputs presented in
+each slot 1 cycle with the applied levels. When a port differs, the lowest such
+port takes the input levels as its applied levels in that cycle, and a port
+event for it is carried to the slot 1 decision. There, if the port went down,
+every worker mapped to it gets load 0, period counts 0 and its generation
+advanced by one (modulo 8). Every port event produces a trace record. Because
+*H* and *E* are rebuilt in the same slot 1 cycle, every packet operation
+decided after the event's decision was issued with the new masks.
+
+9.5 Generations
+---------------
+
+Generations are cleared only by the reset pin. An engine soft reset advances
+every generation by one when the initialization pass starts. A ``clk_sys``
+reset reaches the engine as every port going down.
+
+10. Sweeper and Ageing
+======================
+
+10.1 Epoch
+----------
+
+The epoch is a 7-bit counter of frames. It is 0 in frame 0. At the start of
+every later frame a frame counter is incremented, and when it reaches or
+passes EPOCH_FRAMES it is cleared and the epoch is incremented, modulo 128.
+The frame counter and the epoch of a frame are fixed in its slot 0 cycle.
+
+10.2 Sweeper Step
+-----------------
+
+A sweeper step at index *i* reads row *i* of both ways and stash slot *i* mod
+8, and in its decision treats each of the three entries alone. An
+uncorrectable row is written back invalid and counted. A valid entry with age
+difference *d* = (*ep* − age) mod 128 is evicted when its count is 0 and *d* ≥
+IDLE_LIMIT. When its count is above 0 (sticky included) and *d* ≥
+RESP_TIMEOUT, its count is cleared as lost, its age set to *ep*, and the event
+counted. An entry with requests in flight is never evicted as idle. The index
+advances after every step, and after the step at index 8,191 every stash kick
+count is cleared and the index returns to 0.
+
+A step produces a trace record only when it clears a lost count or finds an
+uncorrectable row.
+
+10.3 Limits
+-----------
+
+An age difference is only seen correctly while it is below 128. A row is
+visited at least once per sweeper pass, which lasts 8,192 frames when no host
+access takes slot 2. EPOCH_FRAMES must be at least 1,024, so a pass lasts at
+most eight epochs, and IDLE_LIMIT and RESP_TIMEOUT must be at most 100, which
+leaves 20 epochs for host accesses. The defaults are an epoch of 12,500 frames
+(1 ms), an idle limit of 5 epochs and a response timeout of 50 epochs.
+
+11. Stash and Mover
+===================
+
+11.1 Stash
+----------
+
+The stash holds eight entries in flops, each with its next way (the way the
+mover tries) and a 4-bit kick count. It has no check code.
+
+11.2 Mover Step
+---------------
+
+A mover step issued in cycle *c* takes the lowest stash slot that is valid,
+whose kick count is below KICK_LIMIT, and that is not busy, as visible in cycle
+*c*. The slot is busy from cycle *c* + 1 to the step's decision cycle *c* + 7,
+so the steps issued in cycles *c* − 6, *c* − 4 and *c* − 2 can hold slots
+busy. With no such slot the step is a bubble. The step carries the slot *s*,
+its key *K* and next way *w*, and reads the rows of *K* in both ways.
+
+In its decision cycle the step checks that slot *s* is valid and still holds
+key *K*, and otherwise does nothing. When the row h\ :sub:`w`\ (*K*) of way *w*
+is empty, the slot's entry is written there and the slot becomes empty. When
+the row is occupied, the slot's entry is written there and the occupant takes
+slot *s* with next way 1 − *w* and the kick count plus one.
+
+Because a displaced entry is always in the table or in the stash, and every
+lookup searches both, a moving entry is never missed.
+
+12. Host Accesses
+=================
+
+A host access is decided in slot 2. A register read returns the register's
+value in the decision cycle, and a register write takes effect there. A table
+read returns the entry at a way and row (corrected, with its check status) or
+at a stash slot (with next way, kick count and busy mark). A table write
+stores the given 100 bits with a fresh check code, or the entry and next way
+in a stash slot with kick count 0. A table access reads row *i* of both ways
+and writes both back, corrected. Every engine register write and table write
+produces a trace record.
+
+A configuration write takes effect in its decision cycle, which is the slot 1
+cycle two frames after its issue. That slot 1 cycle still rebuilds *H* and *E*
+from the old configuration, so packet operations issued from the fourth frame
+after the write's own frame are the first to see it.
+
+13. Trace Record
+================
+
+13.1 Format
+-----------
+
+Every packet operation, port event, engine register or table write and
+reported sweeper step produces one 64-bit trace record, given in the following
+table. The initialization pass ends with one restart record. At most one record
+is produced per cycle.
+
+====== ============ =====================================================
+bits   field        meaning
+====== ============ =====================================================
+63:40  timestamp    frame number of the issue, modulo 2\ :sup:`24`
+39:36  kind         0 request, 1 response, 2 port, 3 config, 4 sweep, 5 restart
+35:32  outcome      by kind, section 13.2
+31:29  port         ingress port, client port or event port
+28:23  worker       dispatched, responding or first lost worker
+22:20  generation   tag generation
+19:18  pin epoch    tag pin epoch
+17:16  flags        bit 16 corrected error seen, bit 17 uncorrectable error seen
+15:0   digest       key bits 63:48 ^ 47:32 ^ 31:16 ^ 15:0, or the row index
+====== ============ =====================================================
+
+13.2 Outcomes
+-------------
+
+The outcome codes are given in the following table.
+
+===== ============ ================= ========================================
+code  request      response          other kinds
+===== ============ ================= ========================================
+0     HIT          COUNTED           port: bit 0 up, bit 1 overloaded
+1     NEW          STALE_GEN         config: 0 register write, 1 table write
+2     NEW_STASH    NO_SESSION        sweep: bit 0 lost count, bit 1 uncorrectable
+3     INSERT_FAIL  OLD_PIN
+4     SPILL
+5     MOVE
+6     REPIN
+7     NO_WORKER
+8     PINNED_FULL
+===== ============ ================= ========================================
+
+Request and response records carry the tag's generation and pin epoch, and
+the flags of the operation's own row reads. For a request that is dropped the
+worker field is the pinned worker of a hit, or 0, and generation and pin epoch
+are 0. A sweep record has port 0, the worker of the first entry whose count it
+cleared (way 0, way 1, stash) or 0, and the row index as digest. For a config record the worker field holds bits 5:0 of the written data
+and the digest holds the register address or the row index. A port record has
+worker, generation, pin epoch and digest 0. A restart record is all zero
+except kind and timestamp.
+
+13.3 Occupancy
+--------------
+
+The occupancy counts valid entries in both ways and the stash. Every decision
+adds the valid entries it writes and subtracts the valid entries it replaces
+or invalidates, as read by that decision. FIRST_FAIL_FILL latches the
+occupancy seen by the first insert failure after an initialization pass.
+
+14. Reset and Initialization
+============================
+
+The engine has two resets. The reset pin (and PLL lock) clears everything,
+including the configuration registers, the shadow seeds and the generations.
+The engine domain reset (the pin or the engine soft reset) clears everything
+else: the pipeline, the stash, the loads and period counts, the applied port
+levels (all ports down), the frame number and the epoch. Operations in the
+pipeline are lost without a decision, and the shell drops the frames it had
+sent with cause "engine reset", counted per port. The table SRAMs keep their
+contents through a reset.
+
+After the reset is released the initialization pass writes row *i* of both
+ways invalid in cycle *i*, expands the hash matrices from the shadow seeds,
+loads the draw generator and, after a soft reset, advances every generation.
+No operation is accepted before frame 0. The restart record is produced in
+cycle 8,192. From frame 0 on, the port events bring the applied levels up to
+the inputs, one port per frame.
+
+15. Registers
+=============
+
+15.1 Map
+--------
+
+Registers are 32 bits wide at word addresses. The host reaches them through the
+USB FIFO port. Addresses 0x0000 to 0x03FF are in ``clk_sys`` and 0x0400 to
+0x0FFF are in the engine, reached through a handshake crossing and decided in
+slot 2. The global and engine registers are given in the following table.
+Reads of unmapped addresses return 0.
+
+=========== ================== ==== ============ ================================================
+address     name               mode reset        meaning
+=========== ================== ==== ============ ================================================
+0x0000      ID                 ro   0x52505357   "RPSW"
+0x0001      VERSION            ro   0x00010000   release 1
+0x0002      SCRATCH            rw   0
+0x0003      SOFT_RESET         wo   0            1 pulses a reset: bit 0 engine, bit 1 trace and SDRAM, bit 2 USB port, bits 15:8 receive port *i*, bit 16 ``clk_sys`` shell
+0x0004      RPC_UDP_PORT       rw   7000         UDP destination port of requests
+0x0005      SWITCH_MAC_HI      rw   0x0200       MAC bits 47:32
+0x0006      SWITCH_MAC_LO      rw   0x00000001   MAC bits 31:0
+0x0007      STATUS             ro                bits 7:0 port up, bit 8 PLL locked, bit 9 engine running
+0x0008      HOST_ERRORS        ro   0            framing errors on the host port
+0x0009      HOST_TIMEOUTS      ro   0            engine accesses that timed out
+0x0100+     port registers                       per port *p* at 0x0100 + 0x20\ *p* (interface specification)
+0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
+0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
+0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
+0x0402      THRESHOLD          rw   64           in-flight threshold of a worker
+0x0403      IDLE_LIMIT         rw   5            epochs, at most 100
+0x0404      RESP_TIMEOUT       rw   50           epochs, at most 100
+0x0405      EPOCH_FRAMES       rw   12500        frames per epoch, 24 bits, at least 1,024
+0x0406      KICK_LIMIT         rw   8            4 bits
+0x0407      HASH_SEED0         rw   0x2545F491   shadow
+0x0408      HASH_SEED1         rw   0x9E3779B9   shadow
+0x0409      DRAW_SEED          rw   0x6C8E9CF5   shadow
+0x040A      FRAME              ro                frame number
+0x040B      EPOCH              ro                epoch
+0x040C      OCCUPANCY          ro                valid entries
+0x040D      FIRST_FAIL_FILL    ro                bit 31 latched, bits 14:0 occupancy
+0x040E      FIRST_FAIL_FRAME   ro                frame of the first insert failure
+0x0410      counters           ro   0            section 15.2
+0x0500+\ w  WORKER_CFG         rw   see text     bit 0 enabled, bits 6:4 port
+0x0540+\ w  WORKER_LOAD        ro                load of worker *w*
+0x0580+\ w  WORKER_GEN         ro                generation of worker *w*
+=========== ================== ==== ============ ================================================
+
+WORKER_CFG resets to enabled with port *w* / 8, so each port serves eight
+workers. Configuration registers keep their values through an engine soft
+reset. A write of a seed register is kept in its shadow until the next
+initialization pass.
+
+15.2 Counters
+-------------
+
+The engine counters are 32 bits, wrap, and are cleared by the engine domain
+reset. They are given in the following table.
+
+======= ====================== ===============================================
+address name                   counts
+======= ====================== ===============================================
+0x0410  REQUESTS               requests decided
+0x0411  RESPONSES              responses decided
+0x0412  HITS                   outcome HIT
+0x0413  INSERTS                outcomes NEW and NEW_STASH
+0x0414  INSERTS_STASH          outcome NEW_STASH
+0x0415  INSERT_FAILS           outcome INSERT_FAIL
+0x0416  SPILLS                 outcome SPILL
+0x0417  MOVES                  outcome MOVE
+0x0418  REPINS                 outcome REPIN
+0x0419  NO_WORKER              outcome NO_WORKER
+0x041A  STALE_RESPONSES        outcome STALE_GEN
+0x041B  OLD_PIN_RESPONSES      outcome OLD_PIN
+0x041C  NO_SESSION_RESPONSES   outcome NO_SESSION
+0x041D  EVICTIONS              idle evictions
+0x041E  LOST_COUNTS            counts cleared by the response timeout
+0x041F  ECC_CORRECTED          corrected rows read
+0x0420  ECC_UNCORRECTABLE      uncorrectable rows read
+0x0421  MOVER_STEPS            mover steps that wrote a row
+0x0422  PORT_EVENTS            port events
+0x0423  SWEEP_PASSES           completed sweeper passes
+======= ====================== ===============================================
+
+16. Host Protocol
+=================
+
+16.1 Frames
+-----------
+
+The host talks to the switch over the USB FIFO bridge in byte frames. A
+command starts with the byte 0xA5, and a reply with 0x5A. Multi-byte fields are
+little-endian. The command header is given in the following table.
+
+====== ===== =======================================
+offset bytes field
+====== ===== =======================================
+0      1     0xA5
+1      1     opcode
+2      1     sequence, echoed in the reply
+3      1     payload length in bytes
+4      n     payload
+====== ===== =======================================
+
+The reply header is 0x5A, the opcode, the sequence, a status byte and a 4-byte
+payload length, followed by the payload. A byte other than 0xA5 where a command
+should start is discarded and counted in HOST_ERRORS.
+
+16.2 Commands
+-------------
+
+The commands are given in the following table.
+
+====== =============== ======================================== =========================================
+opcode name            payload                                  reply payload
+====== =============== ======================================== =========================================
+0x01   REG_READ        address (2)                              data (4)
+0x02   REG_WRITE       address (2), data (4)                    none
+0x03   TABLE_READ      location (2)                             entry (13), status (1), kick (1), 0 (1)
+0x04   TABLE_WRITE     location (2), entry (13), next way (1)   none
+0x05   TRACE_READ      first record (4), record count (4)       records, 8 bytes each
+====== =============== ======================================== =========================================
+
+A location holds the target in bits 15:14 (0 way 0, 1 way 1, 2 stash) and the
+row or slot in bits 12:0. An entry is the 100 data bits, bit 0 first, padded
+with zeros to 13 bytes. The table status byte holds bit 0 corrected, bit 1
+uncorrectable, bit 2 busy and bit 3 next way.
+
+16.3 Status
+-----------
+
+The reply status codes are given in the following table.
+
+===== ===============================================================
+code  meaning
+===== ===============================================================
+0     done
+1     unknown opcode
+2     bad length or location
+3     engine not running, or no answer within 100 µs
+4     not built (trace readout while the trace unit is absent)
+===== ===============================================================
+
+17. Protocol Model Findings
+===========================
+
+The table operations and the pipeline were model-checked before the engine
+RTL was written. The findings and the choices they forced are listed in the
+design review table.
