@@ -1,0 +1,178 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their coverage
+.. ============================================================================
+
+=============
+Design Review
+=============
+
+1. Findings
+===========
+
+The architecture was reviewed against the statement of work before design
+work started, by working concrete cases through it and recomputing its
+budgets. A second reading of the plan added four cases (R2-1 to R2-4). Each
+finding is given in the following table with its severity, the fix or the
+reason for none, and the test or run that covers it. The coverage column
+names tests that exist in the repository, and says so where a test is not
+yet written or not yet passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Pause headroom counted in bytes while the buffer is spent in 128-byte
+       pages. At 129-byte frames 3,538 byte times after XOFF fill 48 pages
+       per port, so eight ports need 384 of the 384 pages of a 24-RAM
+       buffer and obeying clients still lose requests during an engine reset.
+     - serious
+     - XOFF, XON and headroom counted in pages at the worst frame length.
+       Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port.
+     - not yet written
+   * - DR-2
+     - Mover steps are decided seven cycles after issue, so three steps in
+       flight pick the same stash slot from a stale view, and either write an
+       entry into a row that is not its hash row or kick four times slower
+       than a frame-by-frame model.
+     - serious
+     - A stash slot is busy from issue to decision. A step takes the lowest
+       valid, non-busy slot below the kick limit at issue and checks at its
+       decision that the slot still holds its key. The model applies the same
+       rule at the same distance.
+     - not yet written
+   * - DR-3
+     - A link flap with requests in flight: after a short flap the session is
+       not re-pinned and a dropped request keeps its count up; after a long
+       one the old worker's late responses lower the new pin's count to zero
+       while a request is outstanding.
+     - serious
+     - Entries hold their worker's generation at pinning. A stale generation
+       re-pins as though nothing were in flight, and a response counts only
+       with a current generation.
+     - not yet written
+   * - DR-4
+     - An engine reset clears loads and generations under 200 outstanding
+       requests, a ``clk_sys`` reset loses decided frames, and frames whose
+       operations were in flight hold their pages for good.
+     - serious
+     - Generations cleared only by the reset pin and advanced by an engine
+       soft reset. A ``clk_sys`` reset reaches the engine as every port down.
+       Undecided operations are dropped with cause "engine reset", counted,
+       and their pages freed.
+     - not yet written
+   * - DR-5
+     - The clock-alive toggle of a receive clock is made inside the domain that
+       clock loss holds in reset, so a returning clock is never seen.
+     - serious
+     - The clock-alive divider is cleared only by the reset pin.
+     - not yet written
+   * - DR-6
+     - With an idle limit shorter than a response time the sweeper evicts a
+       session with a request in flight, the next request pins another worker
+       and the late response zeroes the new count.
+     - serious
+     - Idle eviction only at a count of zero. A count older than the response
+       timeout is cleared as lost, counted and traced.
+     - not yet written
+   * - DR-7
+     - ``--ignore-rel-clk`` turns a failing path between a gated clock and
+       ``clk_engine`` into a warning.
+     - serious
+     - The option is not used. The routed timing check fails a run whose
+       command line carries it.
+     - not yet run
+   * - DR-8
+     - A spill draw of (pinned, other) returns to the pinned worker, and an
+       overloaded port's workers appear in a quarter of the draws.
+     - moderate
+     - The pinned worker and every worker of an overloaded port are excluded
+       from spill and move draws, and with none left the request goes to the
+       pinned worker.
+     - not yet written
+   * - DR-9
+     - One session at 1.488 Mpps with 3 ms responses has 4,464 requests in
+       flight and wraps a 12-bit count to zero.
+     - moderate
+     - 14-bit count, sticky at 16,383. A sticky count is never zero, so the
+       pin cannot move.
+     - not yet written
+   * - DR-10
+     - A host write to one word of a hash seed re-hashes most live sessions,
+       which then miss and are inserted again.
+     - moderate
+     - Seeds are shadow registers copied when the initialization pass starts.
+     - not yet written
+   * - DR-11
+     - A PHY in its standard mode reports link loss 350 to 750 ms after the
+       cable is pulled, so the 1 ms rule cannot be met by polling alone.
+     - moderate
+     - The PHYs are set over MDIO to report link loss without the link-fail
+       delay, and the 1 ms is budgeted from the PHY's report, an assumed
+       figure.
+     - not built (MDIO master)
+   * - DR-12
+     - With one healthy worker two distinct workers cannot be drawn, and the
+       reduction divides by zero.
+     - moderate
+     - With one eligible worker the draw takes it, and with none the request
+       is dropped, counted and traced.
+     - not yet written
+   * - DR-13
+     - A weighted load kept as a sum of steps goes negative when a worker's
+       step is rewritten with requests in flight.
+     - moderate
+     - The count stays the state and the weighted load is recomputed when the
+       step is written.
+     - second release, not built
+   * - R2-1
+     - A response lost on the way back (bad FCS) leaves its worker's load one
+       high for good, so after 64 losses the worker is avoided with nothing
+       in flight.
+     - moderate
+     - Load periods: the route tag carries the request's period, loads are
+       also kept per period, and a period's counts are retired once they are
+       more than 64 epochs old. The session count of a busy session keeps
+       such a loss, since every request refreshes its age; that part is
+       listed in the known issues.
+     - not yet written
+   * - R2-2
+     - A worker answers from its own UDP port to the client's ephemeral port,
+       so a parser that matches responses on the RPC port treats them as
+       other frames and no count falls.
+     - serious
+     - A response is recognized by its type and by a UDP source port equal to
+       that of the worker named in its route tag.
+     - not yet written
+   * - R2-3
+     - Stash entries at the kick limit are never tried again, so after the
+       storm ends eight live stash entries block every later insert although
+       the table has room.
+     - moderate
+     - Every stash kick count is cleared after each full sweeper pass.
+     - not yet written
+   * - R2-4
+     - A request spilled to B, then the pinned worker goes down and the
+       session is re-pinned to C with count one. B's response, with a current
+       generation, takes the count to zero while C's request is in flight.
+     - serious
+     - A two-bit pin epoch in the entry and the route tag, advanced at every
+       pin change. Only a response with the entry's pin epoch lowers the
+       session count.
+     - not yet written
+
+2. Residual Limitations
+=======================
+
+A request spilled to a worker that then goes down keeps its session's count
+above zero while the session stays active, because only a response or the
+response timeout lowers it, and the pin cannot move until the session is quiet
+for the response timeout. A lost response of a busy session keeps that
+session's count one high in the same way. The two-bit pin epoch and the
+two-bit load period wrap, so a response delayed past four pin changes or past
+96 epochs can be taken for a current one.

@@ -1,0 +1,57 @@
+# ============================================================================
+# flow.mk : synthesis, pack, place and route of the whole device
+# ============================================================================
+
+FLOW_DIR    := $(BUILD)/flow
+DEVICE_ARGS := --85k --package CABGA756 --speed 8
+LPF         := constraints/rpc_switch.lpf
+SEED        := 1
+SEEDS_EXTRA := 2 3 4
+
+RTL_SYNTH = rtl/pkg/rpc_pkg.sv \
+            $(sort $(wildcard rtl/common/*.sv)) \
+            $(sort $(wildcard rtl/wrappers/ecp5/*.sv)) \
+            $(sort $(wildcard rtl/engine/*.sv)) \
+            $(sort $(wildcard rtl/host/*.sv)) \
+            $(sort $(wildcard rtl/shell/*.sv)) \
+            flow/ecp5_cells.sv
+
+.PHONY: synth-top pack-top pnr-top pnr-seeds release-pnr
+
+# ----------------------------------------------------------------------------
+# Synthesis and pack
+# ----------------------------------------------------------------------------
+synth-top:
+	@mkdir -p $(FLOW_DIR)
+	TOP=rpc_switch_top RTL_FILES="$(RTL_SYNTH)" \
+	OUT_JSON=$(FLOW_DIR)/top.json OUT_STAT=$(FLOW_DIR)/top_stat.txt \
+	python3 scripts/stage.py $(FLOW_DIR)/top.json.stamp $(RTL_SYNTH) flow/synth.tcl -- \
+	    yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+
+pack-top: synth-top
+	python3 scripts/stage.py $(FLOW_DIR)/pack.stamp $(FLOW_DIR)/top.json $(LPF) -- \
+	    nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
+	        --pack-only --log $(FLOW_DIR)/pack.log
+	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
+
+# ----------------------------------------------------------------------------
+# Place and route, one seed (PNR_SEED) into its own folder
+# ----------------------------------------------------------------------------
+PNR_SEED ?= $(SEED)
+PNR_DIR   = $(FLOW_DIR)/seed$(PNR_SEED)
+PNR_ARGS  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
+            --placer static --seed $(PNR_SEED) \
+            --report $(PNR_DIR)/report.json --detailed-timing-report \
+            --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
+
+pnr-top: synth-top
+	@mkdir -p $(PNR_DIR)
+	echo "nextpnr-ecp5 $(PNR_ARGS)" > $(PNR_DIR)/command.txt
+	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) -- \
+	    nextpnr-ecp5 $(PNR_ARGS) --log $(PNR_DIR)/pnr.log
+
+pnr-seeds: synth-top
+	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEED) $(SEEDS_EXTRA))
+
+pnr-seed-%:
+	$(MAKE) pnr-top PNR_SEED=$*
