@@ -204,7 +204,10 @@ following table.
 =========== ============ ===================================================
 
 An operation treats an uncorrectable row as empty, counts it, and writes the row
-back invalid unless the operation itself writes an entry there.
+back invalid unless the operation itself writes an entry there. An invalid row,
+as written by the initialization pass, an eviction or an uncorrectable
+write-back, is the all-zero codeword, and an empty stash slot is all zero
+with next way 0 and kick count 0.
 
 6. Hashing
 ==========
@@ -341,8 +344,9 @@ it, and with none it has no result.
 
 A worker is healthy when it is enabled and its port is up, and eligible when it
 is healthy and its port is not overloaded. *H* and *E* are registers of 64 bits
-that are rebuilt in every slot 1 cycle from the worker configuration and the
-applied port levels visible in that cycle (section 9.4). A packet operation
+that are rebuilt in every slot 1 cycle from the worker configuration visible
+in that cycle and the applied port levels as that cycle's port event leaves
+them (section 9.4). A packet operation
 takes them in its issue cycle. The pinned worker *P* of a hit is down when
 *H*\ [*P*] = 0, and its port is overloaded when *H*\ [*P*] = 1 and
 *E*\ [*P*] = 0.
@@ -375,15 +379,16 @@ this order.
    set to *ep* (outcome HIT).
 
 A request that misses is a new session and takes a plain draw from *E*. With
-none it is dropped with cause 1 (outcome NO_WORKER). With a result *X* the new
+none it is dropped with cause 1 (outcome NO_WORKER). A dropped request's
+decision has egress 0 and tag 0. With a result *X* the new
 entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 0, count 1, age
 *ep*}, placed by the first rule that applies.
 
 1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
 2. Row h\ :sub:`1`\ (*K*) of way 1 empty: the entry goes there (outcome NEW).
-3. A stash slot is empty: the entry goes into way 0, and the entry it displaces
-   goes into the lowest empty stash slot with next way 1 and kick count 0
-   (outcome NEW_STASH).
+3. A stash slot is empty, busy or not: the entry goes into way 0, and the
+   entry it displaces goes into the lowest empty stash slot with next way 1
+   and kick count 0 (outcome NEW_STASH).
 4. Otherwise the insert fails. The request is dispatched to *X* with pin epoch
    0 and no entry is written (outcome INSERT_FAIL). The first insert failure
    after an initialization pass latches the occupancy (section 13.3).
@@ -429,8 +434,8 @@ each port it holds the applied up and overload levels.
 
 A request dispatched to *X* in period *T* increments load[*X*] and
 count[*X*][*T*], each saturating at 65,535. A response with a current
-generation *g* and period *q* lowers load[*W*] and count[*W*][*q*] by one
-when count[*W*][*q*] is above zero and *q* ≠ (*T* + 1) mod 4, where *T* is
+generation *g* and period *q* lowers load[*W*] (saturating at 0) and
+count[*W*][*q*] by one when count[*W*][*q*] is above zero and *q* ≠ (*T* + 1) mod 4, where *T* is
 the period of the response's own frame.
 
 9.3 Load Periods
@@ -440,8 +445,10 @@ The period of a frame is bits 6:5 of its epoch, so a period lasts 32 epochs.
 Frame 0, and every frame that starts an epoch whose bits 4:0 are zero, begins
 period *T*. The period counts of (*T* + 1) mod 4, last incremented more than
 64 epochs earlier, are then retired one worker per frame. Worker *j* is retired
-in the slot 1 decision cycle of the *j*-th frame of the period (from 0),
-whether or not that slot issued an operation. Its load is lowered by
+in the decision cycle of slot 1 of the *j*-th frame of the period (from 0),
+which is the slot 0 cycle two frames later, whether or not that slot issued
+an operation. The retired period is (*T* + 1) mod 4 of that frame, and a new
+period restarts the retire index at 0. Its load is lowered by
 count[*j*][(*T* + 1) mod 4], saturating at 0, and that count is cleared. When a
 port event clears the same worker in that cycle, the worker ends with zero
 counts. A response that arrives while its request's period is being retired
@@ -488,8 +495,9 @@ difference *d* = (*ep* − age) mod 128 is evicted when its count is 0 and *d* �
 IDLE_LIMIT. When its count is above 0 (sticky included) and *d* ≥
 RESP_TIMEOUT, its count is cleared as lost, its age set to *ep*, and the event
 counted. An entry with requests in flight is never evicted as idle. The index
-advances after every step, and after the step at index 8,191 every stash kick
-count is cleared and the index returns to 0.
+advances after every step. In the decision cycle of the step at index 8,191
+every stash kick count is cleared, SWEEP_PASSES is counted, and the index
+returns to 0.
 
 A step produces a trace record only when it clears a lost count or finds an
 uncorrectable row.
@@ -524,7 +532,8 @@ busy. With no such slot the step is a bubble. The step carries the slot *s*,
 its key *K* and next way *w*, and reads the rows of *K* in both ways.
 
 In its decision cycle the step checks that slot *s* is valid and still holds
-key *K*, and otherwise does nothing. When the row h\ :sub:`w`\ (*K*) of way *w*
+key *K*, and otherwise does nothing. It uses the next way *w* carried from
+issue. When the row h\ :sub:`w`\ (*K*) of way *w*
 is empty, the slot's entry is written there and the slot becomes empty. When
 the row is occupied, the slot's entry is written there and the occupant takes
 slot *s* with next way 1 − *w* and the kick count plus one.
@@ -536,13 +545,17 @@ lookup searches both, a moving entry is never missed.
 =================
 
 A host access is decided in slot 2. A register read returns the register's
-value in the decision cycle, and a register write takes effect there. A table
-read returns the entry at a way and row (corrected, with its check status) or
-at a stash slot (with next way, kick count and busy mark). A table write
-stores the given 100 bits with a fresh check code, or the entry and next way
-in a stash slot with kick count 0. A table access reads row *i* of both ways
-and writes both back, corrected. Every engine register write and table write
-produces a trace record.
+value in the decision cycle, and a register write takes effect there. A
+register access reads no rows. A table read returns the entry at a way and row
+(corrected, with its check status, or the raw data bits with the uncorrectable
+flag) or at a stash slot (with next way, kick count and the busy mark of the
+decision cycle). A table write stores the given 100 bits with a fresh check
+code, or the entry and next way in a stash slot with kick count 0, and is
+answered with an all-zero response. A table access reads row *i* (location
+bits 12:0) of both ways, also for a stash target, and writes both back,
+corrected. Every engine register write, to any address, and every table write
+produces a trace record. FRAME reads the frame of the decision cycle, which
+is the access's issue frame plus 2.
 
 A configuration write takes effect in its decision cycle, which is the slot 1
 cycle two frames after its issue. That slot 1 cycle still rebuilds *H* and *E*
@@ -594,11 +607,15 @@ code  request      response          other kinds
 ===== ============ ================= ========================================
 
 Request and response records carry the tag's generation and pin epoch, and
-the flags of the operation's own row reads. For a request that is dropped the
+the flags of the operation's own row reads. A response record's port is the
+tag's client port. For a request that is dropped the
 worker field is the pinned worker of a hit, or 0, and generation and pin epoch
 are 0. A sweep record has port 0, the worker of the first entry whose count it
-cleared (way 0, way 1, stash) or 0, and the row index as digest. For a config record the worker field holds bits 5:0 of the written data
-and the digest holds the register address or the row index. A port record has
+cleared (way 0, way 1, stash) or 0, the flags of its row reads, and the row
+index as digest. For a config record the worker field holds bits 5:0 of the written data
+and the digest holds the register address or the location. A table write record
+carries the flags of its row reads, and a register write record flags 0.
+Config and sweep records have generation and pin epoch 0. A port record has
 worker, generation, pin epoch and digest 0. A restart record is all zero
 except kind and timestamp.
 
@@ -608,7 +625,10 @@ except kind and timestamp.
 The occupancy counts valid entries in both ways and the stash. Every decision
 adds the valid entries it writes and subtracts the valid entries it replaces
 or invalidates, as read by that decision. FIRST_FAIL_FILL latches the
-occupancy seen by the first insert failure after an initialization pass.
+occupancy seen by the first insert failure after an initialization pass, and
+FIRST_FAIL_FRAME the issue frame of that request. An uncorrectable row counts
+as empty as read, so a valid entry lost to a double error stays counted until
+the next initialization pass.
 
 14. Reset and Initialization
 ============================
@@ -625,7 +645,8 @@ contents through a reset.
 After the reset is released the initialization pass writes row *i* of both
 ways invalid in cycle *i*, expands the hash matrices from the shadow seeds,
 loads the draw generator and, after a soft reset, advances every generation.
-No operation is accepted before frame 0. The restart record is produced in
+No operation is accepted before frame 0. A reset in which the pin reset was
+low in any cycle is a pin reset, and generations do not advance. The restart record is produced in
 cycle 8,192. From frame 0 on, the port events bring the applied levels up to
 the inputs, one port per frame.
 
@@ -658,7 +679,7 @@ address     name               mode reset        meaning
 0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
-0x0402      THRESHOLD          rw   64           in-flight threshold of a worker
+0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
 0x0403      IDLE_LIMIT         rw   5            epochs, at most 100
 0x0404      RESP_TIMEOUT       rw   50           epochs, at most 100
 0x0405      EPOCH_FRAMES       rw   12500        frames per epoch, 24 bits, at least 1,024

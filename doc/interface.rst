@@ -1,0 +1,124 @@
+.. ============================================================================
+.. interface.rst : ports, transfers and ordering seen at the boundaries
+.. ============================================================================
+
+===================
+Interface Behaviour
+===================
+
+1. Dispatch Engine
+==================
+
+1.1 Ports
+---------
+
+The engine runs entirely on ``clk_engine``. Its ports are given in the
+following table. The structure types are defined in ``rpc_pkg`` and the field
+meanings in the specification, sections 4, 12 and 13.
+
+================= ===== ========= ==================================================================
+port              dir   width     meaning
+================= ===== ========= ==================================================================
+clk               in    1         ``clk_engine``, 50 MHz
+rst_pin_n         in    1         reset from the pin and PLL lock, clears configuration and generations
+rst_n             in    1         engine domain reset, low whenever ``rst_pin_n`` is low
+op_valid          in    1         packet operation offered
+op                in    94        ``packet_op_t``
+op_ready          out   1         high in slot 0 of a running engine when ``decision_space`` was high one cycle earlier
+decision_space    in    1         the shell can take at least 8 more decisions
+dec_valid         out   1         one decision, in operation order, without backpressure
+dec               out   35        ``decision_t``
+port_up           in    8         port up levels, synchronized to ``clk_engine``
+port_overload     in    8         egress overload levels, synchronized to ``clk_engine``
+hreq_valid        in    1         host access offered, held until accepted
+hreq              in    119       ``host_req_t``
+hreq_ready        out   1         high in slot 2 of a running engine
+hrsp_valid        out   1         one response for every accepted host access, in order
+hrsp              out   108       ``host_rsp_t``
+trace_valid       out   1         one trace record, without backpressure
+trace             out   64        ``trace_record_t``
+running           out   1         high from frame 0 on
+================= ===== ========= ==================================================================
+
+1.2 Transfers
+-------------
+
+A packet operation or host access is transferred in a cycle in which its
+valid and ready are both high. The engine never stalls and never waits on
+its outputs, so the shell must keep ``decision_space`` low while it cannot
+take 8 more decisions. Decisions, host responses and trace records leave the
+engine a fixed number of cycles after their decision cycle, in decision
+order. While ``rst_n`` is low every output valid and ready is low, and no
+operation is accepted until ``running`` is high, 8,192 cycles after the reset
+is released.
+
+1.3 Requests That Meet
+----------------------
+
+Operations take effect in issue order, so every meeting has one outcome,
+given in the following table.
+
+============================================== =================================================================
+meeting                                        outcome
+============================================== =================================================================
+two requests of one new session, back to back  the first inserts (NEW or NEW_STASH), the second hits the new entry (HIT, or the outcomes of a hit)
+a response before its request's insert         impossible for one session, since the request is decided first; a response with no entry is NO_SESSION and lowers only the worker load
+a response and a request of one session        the one issued first is decided first, each seeing the other's count change
+a lookup during a mover step                   the entry is found in the stash before the step's decision and in its row after it
+a host table write and a packet operation      the slot 0 operation of a frame is decided before the slot 2 write of that frame, and the next frame's after it
+a sweeper eviction and a request               a request decided after the eviction misses and starts a new session
+two mover steps                                never share a stash slot, because a slot is busy from issue to decision
+a port event and a packet operation            a packet operation decided after the event was issued with the new masks
+a seed write and traffic                       no effect until the next initialization pass
+a configuration write and traffic              packet operations issued from the fourth frame after the write's frame see it
+============================================== =================================================================
+
+1.4 Reset
+---------
+
+A reset of the engine domain alone cuts off every operation in the pipeline
+without a decision. The shell sees ``engine_reset_seen`` and drops every frame
+whose operation had no decision, with cause "engine reset", counted per
+ingress port, and frees its pages. The host port answers an engine access in
+flight with status 3. The first operation after the reset is accepted in
+frame 0, and a host access offered in the first cycle of frame 0 is accepted
+in its slot 2.
+
+2. Host Port
+============
+
+2.1 Bridge Pins
+---------------
+
+The USB port runs the bridge in synchronous FIFO mode. Its pins are given in
+the following table.
+
+========== ===== ===== ================================================
+pin        dir   width meaning
+========== ===== ===== ================================================
+usb_clkout in    1     60 MHz clock from the bridge
+usb_data   inout 8     data
+usb_rxf_n  in    1     low while the bridge holds a byte from the host
+usb_txe_n  in    1     low while the bridge can take a byte for the host
+usb_rd_n   out   1     read strobe
+usb_wr_n   out   1     write strobe
+usb_oe_n   out   1     data output enable of the bridge
+usb_siwu_n out   1     send immediate, held high
+========== ===== ===== ================================================
+
+2.2 Commands
+------------
+
+The host protocol and the register map are given in the specification,
+sections 15 and 16. Commands are executed one at a time in the order
+received, and every command gets exactly one reply. An engine access that is
+not answered within 100 µs is answered with status 3, and a late answer is
+discarded. A register access to ``clk_sys`` never waits on the engine, the
+SDRAM or the USB clock.
+
+2.3 Reset
+---------
+
+A reset of the USB domain alone discards a partly received command and a
+partly sent reply. The host resynchronizes on the next 0xA5. A command whose
+first byte arrives in the first cycle after the reset ends is executed.
