@@ -10,7 +10,7 @@ SEEDS_EXTRA := 2 3 4
 
 RTL_SYNTH = rtl/pkg/rpc_pkg.sv \
             $(sort $(wildcard rtl/common/*.sv)) \
-            $(sort $(wildcard rtl/wrappers/ecp5/*.sv)) \
+            $(filter-out %/ecp5_primitives.sv,$(sort $(wildcard rtl/wrappers/ecp5/*.sv))) \
             $(sort $(wildcard rtl/engine/*.sv)) \
             $(sort $(wildcard rtl/host/*.sv)) \
             $(sort $(wildcard rtl/shell/*.sv)) \
