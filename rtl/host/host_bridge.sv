@@ -1,0 +1,363 @@
+// ============================================================================
+// host_bridge.sv : host command parser, executor and replies
+// ============================================================================
+
+module host_bridge
+  import rpc_pkg::*;
+#(
+  parameter int TIMEOUT_CYCLES = 12500
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // byte streams of the USB port
+  input  logic        link_active,
+  input  logic        rx_valid,
+  input  logic [7:0]  rx_data,
+  output logic        rx_ready,
+  output logic        tx_valid,
+  output logic [7:0]  tx_data,
+  input  logic        tx_ready,
+
+  // register file, 0x0000 to 0x03FF
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_done,
+  input  logic [31:0] reg_rdata,
+
+  // engine accesses through engine_link
+  output logic        eng_req_valid,
+  output host_req_t   eng_req,
+  input  logic        eng_req_ready,
+  input  logic        eng_rsp_valid,
+  input  host_rsp_t   eng_rsp,
+  input  logic        eng_rsp_refused,
+
+  // counter events
+  output logic        host_error,
+  output logic        host_timeout
+);
+
+  // --------------------------------------------------------------------------
+  // Protocol constants
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] COMMAND_START = 8'hA5;
+  localparam logic [7:0] REPLY_START   = 8'h5A;
+
+  localparam logic [7:0] OP_REG_READ    = 8'h01;
+  localparam logic [7:0] OP_REG_WRITE   = 8'h02;
+  localparam logic [7:0] OP_TABLE_READ  = 8'h03;
+  localparam logic [7:0] OP_TABLE_WRITE = 8'h04;
+  localparam logic [7:0] OP_TRACE_READ  = 8'h05;
+
+  localparam logic [7:0] ST_DONE        = 8'd0;
+  localparam logic [7:0] ST_UNKNOWN     = 8'd1;
+  localparam logic [7:0] ST_BAD_LENGTH  = 8'd2;
+  localparam logic [7:0] ST_NO_ENGINE   = 8'd3;
+  localparam logic [7:0] ST_NOT_BUILT   = 8'd4;
+
+  localparam logic [15:0] ENGINE_BASE    = 16'h0400;
+  localparam logic [15:0] ENGINE_END     = 16'h1000;
+  localparam logic [15:0] SOFT_RESET_REG = 16'h0003;
+
+  localparam int TIMER_BITS = $clog2(TIMEOUT_CYCLES + 1);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    CMD_START,
+    CMD_OPCODE,
+    CMD_SEQUENCE,
+    CMD_LENGTH,
+    CMD_PAYLOAD,
+    CMD_EXECUTE,
+    CMD_REGISTER,
+    CMD_ENGINE,
+    CMD_REPLY
+  } command_state_t;
+
+  command_state_t        state_q;
+  logic [7:0]            opcode_q;
+  logic [7:0]            sequence_q;
+  logic [7:0]            length_q;
+  logic [7:0]            count_q;
+  logic [7:0]            payload_q [16];
+  logic [7:0]            status_q;
+  logic [4:0]            reply_length_q;
+  logic [4:0]            reply_index_q;
+  logic [127:0]          reply_payload_q;
+  logic                  reply_suppress_q;
+  logic                  reg_valid_q;
+  logic                  eng_valid_q;
+  logic                  eng_accepted_q;
+  logic [TIMER_BITS-1:0] timer_q;
+  logic                  host_error_q;
+  logic                  host_timeout_q;
+
+  // --------------------------------------------------------------------------
+  // Command fields
+  // --------------------------------------------------------------------------
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] payload_flat;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]  address;
+  logic         location_bad;
+  logic         to_engine;
+  logic         to_registers;
+  logic         table_command;
+  logic         write_command;
+  logic         soft_reset_of_port;
+
+  // A write that resets the USB port gets no reply, because the reset flushes
+  // the port's FIFOs and would cut any reply at an unknown byte.
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) payload_flat[8*i +: 8] = payload_q[i];
+  end
+
+  assign address            = payload_flat[15:0];
+  assign location_bad       = (address[15:14] == 2'd3) ||
+                              (address[15:14] == LOC_STASH && address[12:0] >= 13'(STASH_SLOTS));
+  assign to_registers       = address < ENGINE_BASE;
+  assign to_engine          = !to_registers && address < ENGINE_END;
+  assign table_command      = opcode_q == OP_TABLE_READ || opcode_q == OP_TABLE_WRITE;
+  assign write_command      = opcode_q == OP_REG_WRITE || opcode_q == OP_TABLE_WRITE;
+  assign soft_reset_of_port = address == SOFT_RESET_REG && payload_flat[18];
+
+  // The payload is cleared at every 0xA5, so the bytes beyond a command's own
+  // payload are zero and one field layout serves every opcode.
+  assign eng_req = '{
+    table_access : table_command,
+    write        : write_command,
+    addr         : address,
+    wdata        : payload_flat[16 +: ENTRY_DATA],
+    next_way     : payload_flat[120]
+  };
+
+  assign reg_valid     = reg_valid_q;
+  assign reg_write     = opcode_q == OP_REG_WRITE;
+  assign reg_addr      = address;
+  assign reg_wdata     = payload_flat[47:16];
+  assign eng_req_valid = eng_valid_q;
+  assign host_error    = host_error_q;
+  assign host_timeout  = host_timeout_q;
+
+  // --------------------------------------------------------------------------
+  // Reply bytes
+  // --------------------------------------------------------------------------
+  logic [7:0] reply_byte;
+  logic [3:0] payload_index;
+
+  assign payload_index = {~reply_index_q[3], reply_index_q[2:0]};
+
+  always_comb begin
+    case (reply_index_q)
+      5'd0:    reply_byte = REPLY_START;
+      5'd1:    reply_byte = opcode_q;
+      5'd2:    reply_byte = sequence_q;
+      5'd3:    reply_byte = status_q;
+      5'd4:    reply_byte = {3'b000, reply_length_q};
+      5'd5,
+      5'd6,
+      5'd7:    reply_byte = 8'h00;
+      default: reply_byte = reply_payload_q[8*payload_index +: 8];
+    endcase
+  end
+
+  assign tx_valid = state_q == CMD_REPLY && link_active;
+  assign tx_data  = reply_byte;
+  assign rx_ready = link_active && (state_q == CMD_START  || state_q == CMD_OPCODE ||
+                                    state_q == CMD_SEQUENCE || state_q == CMD_LENGTH ||
+                                    state_q == CMD_PAYLOAD);
+
+  // --------------------------------------------------------------------------
+  // Payload capture
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (state_q == CMD_START && rx_valid && rx_ready) begin
+      for (int i = 0; i < 16; i++) payload_q[i] <= '0;
+    end else if (state_q == CMD_PAYLOAD && rx_valid && rx_ready && count_q < 8'd16) begin
+      payload_q[count_q[3:0]] <= rx_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command sequencer
+  // --------------------------------------------------------------------------
+  task automatic start_reply(input logic [7:0] status, input logic [4:0] length);
+    status_q       <= status;
+    reply_length_q <= length;
+    reply_index_q  <= '0;
+    state_q        <= CMD_REPLY;
+  endtask
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q          <= CMD_START;
+      opcode_q         <= '0;
+      sequence_q       <= '0;
+      length_q         <= '0;
+      count_q          <= '0;
+      status_q         <= '0;
+      reply_length_q   <= '0;
+      reply_index_q    <= '0;
+      reply_payload_q  <= '0;
+      reply_suppress_q <= 1'b0;
+      reg_valid_q      <= 1'b0;
+      eng_valid_q      <= 1'b0;
+      eng_accepted_q   <= 1'b0;
+      timer_q          <= '0;
+      host_error_q     <= 1'b0;
+      host_timeout_q   <= 1'b0;
+    end else begin
+      reg_valid_q    <= 1'b0;
+      host_error_q   <= 1'b0;
+      host_timeout_q <= 1'b0;
+
+      // A register access always completes, because its answer comes a
+      // fixed number of cycles later and must not meet the next access.
+      if (!link_active && state_q != CMD_REGISTER) begin
+        state_q     <= CMD_START;
+        eng_valid_q <= 1'b0;
+      end else begin
+        case (state_q)
+
+          // header
+          CMD_START: begin
+            if (rx_valid) begin
+              if (rx_data == COMMAND_START) state_q <= CMD_OPCODE;
+              else                          host_error_q <= 1'b1;
+            end
+          end
+
+          CMD_OPCODE: begin
+            if (rx_valid) begin
+              opcode_q <= rx_data;
+              state_q  <= CMD_SEQUENCE;
+            end
+          end
+
+          CMD_SEQUENCE: begin
+            if (rx_valid) begin
+              sequence_q <= rx_data;
+              state_q    <= CMD_LENGTH;
+            end
+          end
+
+          CMD_LENGTH: begin
+            if (rx_valid) begin
+              length_q <= rx_data;
+              count_q  <= '0;
+              state_q  <= (rx_data == 8'd0) ? CMD_EXECUTE : CMD_PAYLOAD;
+            end
+          end
+
+          CMD_PAYLOAD: begin
+            if (rx_valid) begin
+              count_q <= count_q + 8'd1;
+              if (count_q + 8'd1 == length_q) state_q <= CMD_EXECUTE;
+            end
+          end
+
+          // checks and dispatch
+          CMD_EXECUTE: begin
+            reply_payload_q  <= '0;
+            reply_suppress_q <= 1'b0;
+            timer_q          <= '0;
+            eng_accepted_q   <= 1'b0;
+            case (opcode_q)
+              OP_REG_READ, OP_REG_WRITE: begin
+                if (length_q != ((opcode_q == OP_REG_READ) ? 8'd2 : 8'd6)) begin
+                  start_reply(ST_BAD_LENGTH, 5'd0);
+                end else if (to_registers) begin
+                  reg_valid_q      <= 1'b1;
+                  reply_suppress_q <= opcode_q == OP_REG_WRITE && soft_reset_of_port;
+                  state_q          <= CMD_REGISTER;
+                end else if (to_engine) begin
+                  eng_valid_q <= 1'b1;
+                  state_q     <= CMD_ENGINE;
+                end else begin
+                  start_reply(ST_DONE, (opcode_q == OP_REG_READ) ? 5'd4 : 5'd0);
+                end
+              end
+
+              OP_TABLE_READ, OP_TABLE_WRITE: begin
+                if (length_q != ((opcode_q == OP_TABLE_READ) ? 8'd2 : 8'd16) || location_bad) begin
+                  start_reply(ST_BAD_LENGTH, 5'd0);
+                end else begin
+                  eng_valid_q <= 1'b1;
+                  state_q     <= CMD_ENGINE;
+                end
+              end
+
+              OP_TRACE_READ: begin
+                start_reply((length_q == 8'd8) ? ST_NOT_BUILT : ST_BAD_LENGTH, 5'd0);
+              end
+
+              default: begin
+                start_reply(ST_UNKNOWN, 5'd0);
+              end
+            endcase
+          end
+
+          // register file answer
+          CMD_REGISTER: begin
+            if (reg_done) begin
+              reply_payload_q[31:0] <= reg_rdata;
+              if (reply_suppress_q) state_q <= CMD_START;
+              else start_reply(ST_DONE, reg_write ? 5'd0 : 5'd4);
+            end
+          end
+
+          // engine answer or time-out
+          // An answer is taken only after this access was accepted, and
+          // engine_link passes only the answer to the access it accepted
+          // last, so a late answer to a timed-out access is never used.
+          CMD_ENGINE: begin
+            timer_q <= timer_q + 1'b1;
+            if (eng_valid_q && eng_req_ready) begin
+              eng_valid_q    <= 1'b0;
+              eng_accepted_q <= 1'b1;
+            end
+
+            if (eng_accepted_q && eng_rsp_valid) begin
+              if (eng_rsp_refused) begin
+                host_timeout_q <= 1'b1;
+                start_reply(ST_NO_ENGINE, 5'd0);
+              end else if (table_command) begin
+                reply_payload_q <= {8'h00,
+                                    4'h0, eng_rsp.kick,
+                                    4'h0, eng_rsp.next_way, eng_rsp.busy,
+                                    eng_rsp.uncorrectable, eng_rsp.corrected,
+                                    4'h0, eng_rsp.rdata};
+                start_reply(ST_DONE, write_command ? 5'd0 : 5'd16);
+              end else begin
+                reply_payload_q[31:0] <= eng_rsp.rdata[31:0];
+                start_reply(ST_DONE, write_command ? 5'd0 : 5'd4);
+              end
+            end else if (timer_q == TIMER_BITS'(TIMEOUT_CYCLES - 1)) begin
+              eng_valid_q    <= 1'b0;
+              host_timeout_q <= 1'b1;
+              start_reply(ST_NO_ENGINE, 5'd0);
+            end
+          end
+
+          // reply
+          CMD_REPLY: begin
+            if (tx_ready) begin
+              reply_index_q <= reply_index_q + 5'd1;
+              if (reply_index_q == 5'd7 + reply_length_q) state_q <= CMD_START;
+            end
+          end
+
+          default: state_q <= CMD_START;
+
+        endcase
+      end
+    end
+  end
+
+endmodule

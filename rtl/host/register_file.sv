@@ -1,0 +1,239 @@
+// ============================================================================
+// register_file.sv : global registers, cfg bus master, port counters
+// ============================================================================
+
+module register_file
+  import rpc_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // host bridge
+  input  logic           reg_valid,
+  input  logic           reg_write,
+  input  logic [15:0]    reg_addr,
+  input  logic [31:0]    reg_wdata,
+  output logic           reg_done,
+  output logic [31:0]    reg_rdata,
+  input  logic           host_error,
+  input  logic           host_timeout,
+
+  // status inputs, synchronized to clk_sys
+  input  logic [7:0]     port_up,
+  input  logic           pll_locked,
+  input  logic           engine_running,
+
+  // settings
+  output logic [15:0]    rpc_udp_port,
+  output logic [47:0]    switch_mac,
+
+  // soft reset pulses
+  output logic           soft_reset_engine,
+  output logic           soft_reset_sdram,
+  output logic           soft_reset_usb,
+  output logic [7:0]     soft_reset_rx,
+  output logic           soft_reset_sys,
+
+  // cfg bus
+  output logic [15:0]    cfg_addr,
+  output logic           cfg_wr,
+  output logic [31:0]    cfg_wdata,
+  output logic           cfg_rd,
+  input  logic [31:0]    cfg_rdata,
+
+  // per-port counters
+  input  port_counters_t mac_counters  [PORTS],
+  input  port_counters_t core_counters [PORTS]
+);
+
+  // --------------------------------------------------------------------------
+  // Addresses and values
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] REG_ID            = 16'h0000;
+  localparam logic [15:0] REG_VERSION       = 16'h0001;
+  localparam logic [15:0] REG_SCRATCH       = 16'h0002;
+  localparam logic [15:0] REG_SOFT_RESET    = 16'h0003;
+  localparam logic [15:0] REG_RPC_UDP_PORT  = 16'h0004;
+  localparam logic [15:0] REG_SWITCH_MAC_HI = 16'h0005;
+  localparam logic [15:0] REG_SWITCH_MAC_LO = 16'h0006;
+  localparam logic [15:0] REG_STATUS        = 16'h0007;
+  localparam logic [15:0] REG_HOST_ERRORS   = 16'h0008;
+  localparam logic [15:0] REG_HOST_TIMEOUTS = 16'h0009;
+
+  localparam logic [31:0] ID_VALUE          = 32'h52505357;
+  localparam logic [31:0] VERSION_VALUE     = 32'h00010000;
+  localparam logic [47:0] SWITCH_MAC_RESET  = 48'h0200_0000_0001;
+
+  localparam int FIELDS = 16;
+
+  // Fields of port_counters_t kept by switch_core, by declaration index
+  // (rx_rpc to drop_reset). The MAC keeps the others.
+  localparam logic [FIELDS-1:0] CORE_FIELDS = 16'b0000_1111_1110_0000;
+
+  typedef enum logic [1:0] {
+    SOURCE_NONE,
+    SOURCE_GLOBAL,
+    SOURCE_COUNTER,
+    SOURCE_BUS
+  } source_t;
+
+  // --------------------------------------------------------------------------
+  // Decode
+  // --------------------------------------------------------------------------
+  logic    in_global;
+  logic    in_bus;
+  source_t source;
+
+  assign in_global = reg_addr[15:8] == 8'h00;
+  assign in_bus    = reg_addr >= 16'h0100 && reg_addr < 16'h0400;
+
+  always_comb begin
+    if (in_global)                                    source = SOURCE_GLOBAL;
+    else if (reg_addr[15:8] == 8'h01 && reg_addr[4])  source = SOURCE_COUNTER;
+    else if (in_bus)                                  source = SOURCE_BUS;
+    else                                              source = SOURCE_NONE;
+  end
+
+  // --------------------------------------------------------------------------
+  // Global registers
+  // --------------------------------------------------------------------------
+  logic [31:0] scratch_q;
+  logic [15:0] udp_port_q;
+  logic [47:0] mac_q;
+  logic [31:0] host_errors_q;
+  logic [31:0] host_timeouts_q;
+  logic [11:0] soft_reset_q;
+  logic        global_write;
+
+  assign global_write = reg_valid && reg_write && in_global;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch_q       <= '0;
+      udp_port_q      <= RPC_UDP_PORT_DEFAULT;
+      mac_q           <= SWITCH_MAC_RESET;
+      host_errors_q   <= '0;
+      host_timeouts_q <= '0;
+      soft_reset_q    <= '0;
+    end else begin
+      soft_reset_q <= '0;
+      if (global_write) begin
+        case (reg_addr)
+          REG_SCRATCH:       scratch_q        <= reg_wdata;
+          REG_SOFT_RESET:    soft_reset_q     <= {reg_wdata[16:8], reg_wdata[2:0]};
+          REG_RPC_UDP_PORT:  udp_port_q       <= reg_wdata[15:0];
+          REG_SWITCH_MAC_HI: mac_q[47:32]     <= reg_wdata[15:0];
+          REG_SWITCH_MAC_LO: mac_q[31:0]      <= reg_wdata;
+          default: ;
+        endcase
+      end
+      if (host_error)   host_errors_q   <= host_errors_q + 32'd1;
+      if (host_timeout) host_timeouts_q <= host_timeouts_q + 32'd1;
+    end
+  end
+
+  assign rpc_udp_port      = udp_port_q;
+  assign switch_mac        = mac_q;
+  assign soft_reset_engine = soft_reset_q[0];
+  assign soft_reset_sdram  = soft_reset_q[1];
+  assign soft_reset_usb    = soft_reset_q[2];
+  assign soft_reset_rx     = soft_reset_q[10:3];
+  assign soft_reset_sys    = soft_reset_q[11];
+
+  logic [31:0] global_data;
+
+  always_comb begin
+    case (reg_addr)
+      REG_ID:            global_data = ID_VALUE;
+      REG_VERSION:       global_data = VERSION_VALUE;
+      REG_SCRATCH:       global_data = scratch_q;
+      REG_RPC_UDP_PORT:  global_data = {16'h0000, udp_port_q};
+      REG_SWITCH_MAC_HI: global_data = {16'h0000, mac_q[47:32]};
+      REG_SWITCH_MAC_LO: global_data = mac_q[31:0];
+      REG_STATUS:        global_data = {22'd0, engine_running, pll_locked, port_up};
+      REG_HOST_ERRORS:   global_data = host_errors_q;
+      REG_HOST_TIMEOUTS: global_data = host_timeouts_q;
+      default:           global_data = '0;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // cfg bus strobes
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+      cfg_wr    <= 1'b0;
+      cfg_rd    <= 1'b0;
+    end else begin
+      cfg_wr <= reg_valid && reg_write && in_bus;
+      cfg_rd <= reg_valid && !reg_write && in_bus;
+      if (reg_valid) begin
+        cfg_addr  <= reg_addr;
+        cfg_wdata <= reg_wdata;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter selection
+  // --------------------------------------------------------------------------
+  // Field first, then port, one register stage each. The read is answered in
+  // the same cycle as a cfg bus read, so no stage adds latency.
+  logic [31:0] counter_word [PORTS][FIELDS];
+  logic [31:0] field_q [PORTS];
+  logic [31:0] counter_q;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < FIELDS; i++)
+        counter_word[p][i] = CORE_FIELDS[i] ? core_counters[p][32*(FIELDS-1-i) +: 32]
+                                            : mac_counters[p][32*(FIELDS-1-i) +: 32];
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+  // cycle 1: cfg_rd, field select, global value
+  // cycle 2: port select
+  // cycle 3: cfg_rdata valid, result registered
+  // cycle 4: reg_done
+  logic [3:0]  valid_q;
+  source_t     source_q [3];
+  logic [2:0]  port_q [2];
+  logic [31:0] global_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q   <= '0;
+      reg_rdata <= '0;
+      for (int s = 0; s < 3; s++) source_q[s] <= SOURCE_NONE;
+    end else begin
+      valid_q     <= {valid_q[2:0], reg_valid};
+      source_q[0] <= reg_write ? SOURCE_NONE : source;
+      source_q[1] <= source_q[0];
+      source_q[2] <= source_q[1];
+
+      if (valid_q[2]) begin
+        case (source_q[2])
+          SOURCE_GLOBAL:  reg_rdata <= global_q;
+          SOURCE_COUNTER: reg_rdata <= counter_q;
+          SOURCE_BUS:     reg_rdata <= cfg_rdata;
+          default:        reg_rdata <= '0;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_q[0]   <= reg_addr[7:5];
+    port_q[1]   <= port_q[0];
+    global_q    <= global_data;
+    for (int p = 0; p < PORTS; p++) field_q[p] <= counter_word[p][reg_addr[3:0]];
+    counter_q   <= field_q[port_q[0]];
+  end
+
+  assign reg_done = valid_q[3];
+
+endmodule
