@@ -111,7 +111,12 @@ usb_siwu_n out   1     send immediate, held high
 
 The host protocol and the register map are given in the specification,
 sections 15 and 16. Commands are executed one at a time in the order
-received, and every command gets exactly one reply. An engine access that is
+received, and every command gets exactly one reply, except a write to
+SOFT_RESET with bit 2 set, which resets the USB port and flushes its FIFOs
+before the reply can leave. Engine accesses carry a 4-bit tag through the
+crossing, and an answer whose tag does not match the access waiting for it is
+dropped. An engine access while the engine is not running is refused at once
+with status 3. An engine access that is
 not answered within 100 µs is answered with status 3, and a late answer is
 discarded. A register access to ``clk_sys`` never waits on the engine, the
 SDRAM or the USB clock.

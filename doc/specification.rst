@@ -699,7 +699,9 @@ address     name               mode reset        meaning
 =========== ================== ==== ============ ================================================
 
 WORKER_CFG resets to enabled with port *w* / 8, so each port serves eight
-workers. Configuration registers keep their values through an engine soft
+workers. The host port and the ``clk_sys`` registers are reset by the pin
+only, so SCRATCH, RPC_UDP_PORT and the switch MAC address keep their values
+through a ``clk_sys`` soft reset. Configuration registers keep their values through an engine soft
 reset. A write of a seed register is kept in its shadow until the next
 initialization pass.
 

@@ -1,0 +1,240 @@
+.. ============================================================================
+.. clock_reset.rst : clock and reset plan of the device
+.. ============================================================================
+
+=====================
+Clock and Reset Plan
+=====================
+
+1. Design
+=========
+
+One PLL makes the shell, transmit, engine and SDRAM clocks from the 25 MHz
+oscillator. Its VCO runs at 500 MHz, so every PLL output period is a whole
+number of 2 ns VCO cycles. The eight receive clocks come from the PHYs and the
+USB clock from the bridge. Every pair of clock domains is treated as
+asynchronous, including two PLL outputs, and every signal that passes between
+two domains goes through one of the crossings of section 5.
+
+Each domain has its own reset, asserted asynchronously and released on two
+edges of its own clock by a ``reset_sync``. The reset of a domain is the
+combination of the reset pin, PLL lock, a soft reset from the register file
+and, for the receive and USB domains, loss of the domain clock. The sources
+that are held in ``clk_sys`` are merged in one flop per domain before they
+reach the asynchronous input, so two sources changing in one cycle cannot
+glitch it.
+
+2. Clocks
+=========
+
+The clocks of the device are given in the following table. The PLL outputs
+have no FREQUENCY constraint of their own, because nextpnr derives them from
+the PLL settings and the 25 MHz constraint on ``osc_25m``.
+
+============== ========== ================================= ========================================================
+clock          frequency  source                            drives
+============== ========== ================================= ========================================================
+``osc_25m``    25 MHz     oscillator on URC_GPLL1T_IN       PLL reference only
+``clk_sys``    125 MHz    PLL CLKOP, divider 4              MAC transmit, packet path, host port, crossings
+``clk_tx90``   125 MHz    PLL CLKOS, divider 4, +1 VCO      the eight TXC output cells only
+``clk_engine`` 50 MHz     PLL CLKOS2, divider 10            dispatch engine
+``clk_sdram``  100 MHz    PLL CLKOS3, divider 5             SDRAM controller (not built)
+``rx_clk[i]``  125 MHz    RXC of PHY *i* on its PCLKT pin   ``mac_rx``, write side of the RX FIFO
+``clk_usb``    60 MHz     bridge CLKOUT on PCLKT1_0         USB port side of the host FIFOs
+============== ========== ================================= ========================================================
+
+The PLL settings are given in the following table. The feedback path is
+CLKOP, so the VCO is 25 MHz × CLKFB_DIV × CLKOP_DIV = 500 MHz. A phase value
+of the divider less one puts an output in phase with CLKOP, and each further
+step delays it by one VCO cycle, so ``clk_tx90`` trails ``clk_sys`` by 2 ns,
+which is 90° at 125 MHz.
+
+========== ======= ======= ======
+output     divider CPHASE  FPHASE
+========== ======= ======= ======
+CLKOP      4       3       0
+CLKOS      4       4       0
+CLKOS2     10      9       0
+CLKOS3     5       4       0
+========== ======= ======= ======
+
+With ``clk_sdram`` unused, 12 of the 16 primary clock networks are taken by
+clocks of this plan, and the engine may add at most two gated clocks.
+
+3. Resets
+=========
+
+3.1 Sources
+-----------
+
+The reset outputs of ``clock_reset`` are given in the following table. A soft
+reset is a one-cycle pulse from the SOFT_RESET register, which holds the
+domain in reset for 16 ``clk_sys`` cycles. The stretchers and clock monitors
+themselves run on the base reset (pin and lock), so a ``clk_sys`` soft reset
+ends by itself.
+
+===================== ============== ================================================ =======================
+reset                 domain         asserted by                                      SOFT_RESET bit
+===================== ============== ================================================ =======================
+``rst_sys_hard_n``    ``clk_sys``    pin, lock                                        none
+``rst_sys_n``         ``clk_sys``    pin, lock, soft                                  16
+``rst_engine_hard_n`` ``clk_engine`` pin, lock                                        none
+``rst_engine_n``      ``clk_engine`` pin, lock, soft                                  0
+``rst_sdram_n``       ``clk_sdram``  pin, lock, soft                                  1
+``rst_usb_n``         ``clk_usb``    pin, lock, soft, loss of ``clk_usb``             2
+``rst_rx_n[i]``       ``rx_clk[i]``  pin, lock, soft, loss of ``rx_clk[i]``           8 + *i*
+===================== ============== ================================================ =======================
+
+3.2 Clock Loss
+--------------
+
+Each receive clock and the USB clock drive a 4-bit divider in their own
+domain, whose top bit toggles every 8 cycles. The divider is cleared by the
+reset pin only, never by the reset of its own domain. A domain that is held in
+reset for clock loss therefore keeps its divider running, and the returning
+clock is seen. The top bit is synchronized into ``clk_sys``, where a counter
+marks the clock lost after 2,000 cycles (16 µs) without a toggle. The clock
+is marked alive again at the next toggle, and its domain leaves reset on two
+of its own edges after that. The monitors start with every clock marked lost,
+so a port whose PHY gives no clock after power-up stays in reset.
+
+3.3 Reset of One Domain Alone
+-----------------------------
+
+What a reset of each domain alone does is given in the following table.
+Every crossing has a reset bridge (section 5.2), so the other side of each
+crossing that touches the domain is flushed and holds its ready and valid
+outputs low for the same time.
+
+============== ==========================================================================================
+domain         effect of its reset alone
+============== ==========================================================================================
+``clk_sys``    Packet path, MAC transmit, counters and port-up levels are cleared. Every RX FIFO, the
+               operation and decision FIFOs and the pause crossings are flushed. ``port_up`` stays low
+               for 256 cycles after the reset, so the engine sees every port go down. The host port,
+               the register file and the PHY reset pin are on ``rst_sys_hard_n`` and are not touched,
+               so the host gets the reply to its SOFT_RESET write.
+``clk_engine`` The engine pipeline is cut off. The operation and decision FIFOs and the host access
+               crossing are flushed, the port-level synchronizers of the engine read all ports down,
+               and ``engine_reset_seen`` pulses in ``clk_sys`` two to three cycles after the reset is
+               asserted, so that switch_core drops every frame whose operation had no decision.
+``clk_sdram``  No logic is built in this domain yet.
+``clk_usb``    The USB side of the host FIFOs is cleared and both host FIFOs are flushed. A partly
+               received command and a partly sent reply are lost.
+``rx_clk[i]``  ``mac_rx`` of port *i* is cleared and its RX FIFO and pause crossing are flushed. A frame
+               that switch_core had begun to read is ended by ``mac_counters`` with a cut status (3)
+               and counted in rx_cut. The in-band link level reads down, so port *i* goes down for
+               the engine until link status is seen again.
+============== ==========================================================================================
+
+4. Clock Loss and Port Up
+=========================
+
+``link_monitor`` sets ``port_up[i]`` in ``clk_sys`` when the port is enabled
+(bit 8 of its config word, kept by switch_core), its receive clock is alive
+and the in-band status of the PHY reports link up at 1000 Mb/s full duplex.
+``mac_rx`` takes a new in-band status only after eight equal inter-frame
+words, so a single corrupted word cannot flap the port. The time from the
+loss of a port to ``port_up`` low is given in the following table.
+
+=============================== ===========================================================
+event                           time to ``port_up`` low
+=============================== ===========================================================
+RXC stops                       16 µs timeout, plus 1 ``clk_sys`` cycle
+PHY reports link down in-band   8 inter-frame words, plus 2 synchronizer and 1 output cycle
+port disabled by the host       1 cycle after the config write
+=============================== ===========================================================
+
+The 1 ms limit of the statement of work also contains the PHY's own time to
+detect the loss and the engine's port event. No MDIO master is built, so the
+PHYs are not set to report link loss without the link-fail delay of 802.3.
+This is listed as open in the report of the run.
+
+5. Clock Domain Crossings
+=========================
+
+5.1 Crossing List
+-----------------
+
+Every crossing of the device is given in the following table, with its
+instance in ``rpc_switch_top`` and the bound that the routed-delay check must
+show. The destination period is the period of the receiving clock.
+
+=================== ================= ================================ ================================================ =========================================================
+from                to                data                             instance and method                               bound
+=================== ================= ================================ ================================================ =========================================================
+``rx_clk[i]``       ``clk_sys``       received bytes and status        ``g_port[i].u_rx_fifo``, async FIFO 2,048 × 9      Gray pointer skew below one destination period
+``rx_clk[i]``       ``clk_sys``       received pause quanta            ``g_port[i].u_pause_crossing``, handshake 16 bit   held bus delay below two destination periods
+``rx_clk[i]``       ``clk_sys``       in-band link level               ``u_link_monitor.u_link_sync``, two flops         first stage fed by a flop, no logic
+``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``        first stage fed by a flop, no logic
+``rx_clk[i]``        ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
+``clk_usb``          ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
+``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM         Gray pointer skew below one destination period
+``clk_engine``      ``clk_sys``       decisions                        ``u_decision_fifo``, async FIFO 32 × 35, LUT RAM   Gray pointer skew below one destination period
+``clk_sys``         ``clk_engine``    port up and overload levels      ``u_level_sync``, two flops per bit               first stage fed by a flop, no logic
+``clk_engine``      ``clk_sys``       engine reset level               ``u_clock_reset.u_engine_reset_sync``             first stage fed by a flop, no logic
+``clk_sys``         ``clk_engine``    host register and table access   ``u_engine_link`` (host port)                    held bus delay below two destination periods
+``clk_usb``         ``clk_sys``       host commands and replies        ``u_usb`` (host port), async FIFO each way       Gray pointer skew below one destination period
+``clk_sys``         every domain      reset requests                   ``u_clock_reset`` hold flops into ``reset_sync``  asynchronous assertion, release on two destination edges
+=================== ================= ================================ ================================================ =========================================================
+
+The crossings of the trace path (``clk_engine`` to ``clk_sdram``,
+``clk_sys`` to ``clk_sdram`` and ``clk_sdram`` to ``clk_usb``) belong to
+trace capture, which is not built. ``clk_tx90`` has no crossing, because it
+clocks only output cells with constant data.
+
+5.2 Reset Bridge
+----------------
+
+``cdc_async_fifo`` and ``cdc_handshake`` take one reset from each side. The
+AND of the two resets clears both sides at once, and each side leaves reset
+through its own ``reset_sync``, so both pointer sets restart from zero.
+While either side is in reset, ``wr_ready``, ``rd_valid``, ``src_ready`` and
+``dst_valid`` are low. The write side also reports ``wr_active``, which
+``mac_rx`` uses to drop a frame whose read side was flushed, and
+``wr_level``, from which it keeps one FIFO word free for the status word.
+
+5.3 Synchronizer Names
+----------------------
+
+The synchronizer flops carry fixed name prefixes, so that a script can find
+them in the routed netlist. They are given in the following table.
+
+=============== ======================================================================
+name            flop
+=============== ======================================================================
+``sync_meta_q`` first stage of a level, pointer or request synchronizer
+``sync_hold_q`` second stage of the same synchronizer
+``sync_bus_q``  destination capture register of a handshake bus
+``sync_rst_q``  stages of a reset synchronizer
+=============== ======================================================================
+
+6. Verification
+===============
+
+The unit testbenches of this plan run in Verilator with unrelated clocks and
+are given in the following table. ``make shell_io-selfcheck`` plants one bug
+in a copy of a unit for each row marked below and requires its testbench to
+fail.
+
+======================== ======================================================================= ==========================
+testbench                checks                                                                  planted bug caught
+======================== ======================================================================= ==========================
+``cdc_async_fifo_tb``    order under stalls, full and empty, reset of each side alone and         ready high in reset,
+                         overlapping, nothing transferred during reset, first access after        binary pointer
+                         reset (depth 16 and 32 in LUT RAM and block RAM, 2,048 in block RAM)
+``cdc_handshake_tb``     order, reset of each side alone                                          early acknowledge release
+``sync_reset_tb``        latency of release and level, assertion without a clock                   none
+``clock_reset_tb``       PLL outputs and phase, each soft reset alone, RXC stopped for 100 µs,    divider in domain reset
+                         USB clock loss, reset pin (also run four-state in Icarus)
+``mac_port_tb``          one port from pins to stream and back: good, FCS, runt, long and         FCS residue, no stream
+                         errored frames, pause honouring, back-pressure cut, RXC stopped in       closing, short padding,
+                         mid-frame, padding, FCS, pause sending, inter-frame gap, counters        long gap
+``top_smoke_tb``         whole device from its pins: links up, engine start, requests             port levels swapped
+                         forwarded with a good FCS after start, after an engine reset and a
+                         ``clk_sys`` reset in mid-traffic, after RXC of one port stopped for
+                         100 µs in mid-frame, and after one receive port reset
+======================== ======================================================================= ==========================
+
+The routed-delay check of the crossings was not run with this plan, and the
+top-level run checks only that requests are forwarded, not their contents.

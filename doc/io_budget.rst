@@ -1,0 +1,185 @@
+.. ============================================================================
+.. io_budget.rst : timing budgets of the external interfaces
+.. ============================================================================
+
+======================
+I/O Timing Budgets
+======================
+
+1. Design
+=========
+
+Every external interface is registered in the I/O cells of its bank, so the
+budgets below depend on the I/O cells, the board and the far device, and not
+on the placement of the fabric logic. nextpnr does not time the paths between
+pins and I/O registers, so each budget is arithmetic on the figures in its
+table, and no tool run checks it. Every figure that is not fixed by this
+design is marked *assumed*, with the document it is taken from or must be
+checked against. A margin is the smallest slack over all the cases of an
+interface.
+
+The board is assumed to match each clock trace to its data traces within
+0.1 ns (RGMII) or 0.2 ns (SDRAM) and to keep every trace below 0.3 ns. The
+PHYs are assumed strapped to RGMII with internal delay on receive and without
+internal delay on transmit, because no MDIO master sets them.
+
+2. RGMII Receive
+================
+
+The PHY centres RXC in the data eye by its internal delay. RXC enters on a
+PCLKT pin and reaches the IDDRX1F cells through a primary clock network. Each
+data input passes a DELAYG in SCLK_CENTERED mode, whose delay matches that
+clock insertion, so the centring survives the trip from the pins to the
+cells. The figures of the budget are given in the following table.
+
+=========================================== ========= ===========================================================================
+figure                                      value     source
+=========================================== ========= ===========================================================================
+data setup to RXC at the PHY (TsetupT)      1.2 ns    assumed, RGMII specification version 2.0, section 3.3 (internal delay)
+data hold from RXC at the PHY (TholdT)      1.2 ns    assumed, RGMII specification version 2.0, section 3.3 (internal delay)
+RXC half period, 45 % duty cycle            3.6 ns    assumed, RGMII specification version 2.0, section 3.3
+board skew, RXC to data                     ±0.1 ns   assumed, board rule of section 1
+IDDRX1F setup, centred clock with DELAYG    0.5 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, generic DDR X1 input timing
+IDDRX1F hold, centred clock with DELAYG     0.5 ns    assumed, same table
+residual of the DELAYG match over PVT       ±0.3 ns   assumed
+=========================================== ========= ===========================================================================
+
+The slack of each edge is given in the following table. The same figures hold
+for the rising edge (RXD[3:0] and RX_DV) and the falling edge (RXD[7:4] and
+RX_DV xor RX_ER).
+
+=========== =============================== ========
+check       arithmetic                      slack
+=========== =============================== ========
+setup       1.2 − 0.1 − 0.3 − 0.5           0.3 ns
+hold        1.2 − 0.1 − 0.3 − 0.5           0.3 ns
+=========== =============================== ========
+
+A PHY without internal receive delay gives data and clock edges together
+(TskewT of ±0.5 ns) and would leave no setup time at all. Such a PHY must be
+set to internal delay, or the DELAYG value changed and this budget redone.
+
+3. RGMII Transmit
+=================
+
+TXD and TX_CTL leave ODDRX1F cells on ``clk_sys``, which drive the low nibble
+while the clock is high and the high nibble while it is low. TXC leaves an
+ODDRX1F on ``clk_tx90`` with the constants 1 and 0, so it trails the data by
+one VCO cycle, exactly 2.0 ns, and every TXC edge falls in the middle of a
+4 ns data window. The PHY must not add its own transmit delay. The figures of
+the budget are given in the following table.
+
+=========================================== ========= ===========================================================================
+figure                                      value     source
+=========================================== ========= ===========================================================================
+TXC delay after data, nominal               2.0 ns    this design, PLL phase of section 2 of the clock and reset plan
+half-period error of each PLL output        ±0.1 ns   assumed, typical of PLL output duty cycle figures of such parts
+output skew, same bank, both clock nets     ±0.3 ns   assumed, ECP5 and ECP5-5G Family Data Sheet, generic DDR X1 output timing
+PLL output-to-output phase error            ±0.1 ns   assumed
+board skew, TXC to data                     ±0.1 ns   assumed, board rule of section 1
+PHY setup, delay off (TsetupR)              1.0 ns    assumed, RGMII specification version 2.0, section 3.3
+PHY hold, delay off (TholdR)                1.0 ns    assumed, RGMII specification version 2.0, section 3.3
+=========================================== ========= ===========================================================================
+
+The skews add to 0.5 ns. The slack of each edge is given in the following
+table.
+
+================== ======================================= ========
+check              arithmetic                              slack
+================== ======================================= ========
+rising, setup      2.0 − 0.5 − 1.0                         0.5 ns
+rising, hold       (4.0 − 0.1) − 2.0 − 0.5 − 1.0           0.4 ns
+falling, setup     (6.0 − 0.1) − (4.0 + 0.1) − 0.5 − 1.0   0.3 ns
+falling, hold      8.0 − (6.0 + 0.1) − 0.5 − 1.0           0.4 ns
+================== ======================================= ========
+
+4. SDRAM at 100 MHz
+===================
+
+The SDRAM controller is not built, so this budget sets the scheme that it
+must use. Commands, addresses, DQM and write data leave I/O registers on
+``clk_sdram``. ``sdram_clk`` leaves an ODDRX1F on ``clk_sdram`` with the
+constants 0 and 1, so the SDRAM sees its rising edge half a period after each
+launch. The clock is returned on ``sdram_clk_fb`` (PCLKT0_0) over a trace
+matched to DQ, and read data is captured by that clock through DELAYG cells in
+SCLK_ZEROHOLD mode, then passed to ``clk_sdram`` through a small asynchronous
+FIFO. The figures of the budget are given in the following table. The SDRAM
+figures are typical values that the data sheets of 16-bit SDR SDRAMs of the
+143 MHz grade give, and are all assumed.
+
+=========================================== ========= ===========================================================================
+figure                                      value     source
+=========================================== ========= ===========================================================================
+input setup, command and data (tIS)         1.5 ns    assumed, SDR SDRAM data sheet, AC characteristics
+input hold, command and data (tIH)          0.8 ns    assumed, same table
+access time from clock, CAS latency 3       5.4 ns    assumed, same table
+output hold from clock (tOH)                2.5 ns    assumed, same table
+output skew, clock pin to command pins      ±0.5 ns   assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+board skew, clock to command and DQ         ±0.2 ns   assumed, board rule of section 1
+input setup with SCLK_ZEROHOLD delay        2.5 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+input hold with SCLK_ZEROHOLD delay         0.0 ns    assumed, same table
+=========================================== ========= ===========================================================================
+
+The slack of each check is given in the following table. A read is captured
+on the returned clock edge one period after the SDRAM edge that launched it.
+
+================== ================================= ========
+check              arithmetic                        slack
+================== ================================= ========
+command setup      5.0 − 0.5 − 0.2 − 1.5             2.8 ns
+command hold       5.0 − 0.5 − 0.2 − 0.8             3.5 ns
+read setup         10.0 − 5.4 − 0.2 − 2.5            1.9 ns
+read hold          2.5 − 0.2 − 0.0                   2.3 ns
+================== ================================= ========
+
+The returned clock takes one more primary clock network, which brings the
+plan to 14 of 16 with two engine clock gates still free.
+
+5. USB FIFO Bridge at 60 MHz
+============================
+
+The bridge runs in synchronous FIFO mode and drives CLKOUT, which enters on
+PCLKT1_0 as ``clk_usb``. Every bridge signal is registered in I/O cells on
+``clk_usb``. The figures of the budget are given in the following table. The
+bridge figures are typical values that the data sheets of such USB FIFO
+bridges give for synchronous FIFO mode, and are all assumed.
+
+=========================================== ============ ===========================================================================
+figure                                      value        source
+=========================================== ============ ===========================================================================
+CLKOUT period                               16.67 ns     bridge data sheet, synchronous FIFO timing
+bridge output delay after CLKOUT            1.0–7.15 ns  assumed, bridge data sheet, synchronous FIFO timing
+bridge input setup (data, RD#, WR#, OE#)    8.0 ns       assumed, same table
+bridge input hold                           0.0 ns       assumed, same table
+clock pin to output pad, I/O register       5.4 ns       assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+input setup, I/O register, no delay         0.0 ns       assumed, same table
+input hold, I/O register, no delay          2.7 ns       assumed, same table
+input setup with SCLK_ZEROHOLD delay        1.3 ns       assumed, same table
+input hold with SCLK_ZEROHOLD delay         0.0 ns       assumed, same table
+board delay                                 ≤0.3 ns      assumed, board rule of section 1
+=========================================== ============ ===========================================================================
+
+The slack of each check is given in the following table.
+
+=============================== ================================= =========
+check                           arithmetic                        slack
+=============================== ================================= =========
+FPGA outputs, setup at bridge   16.67 − 5.4 − 0.3 − 8.0           3.0 ns
+FPGA outputs, hold at bridge    output delay ≥ 0                  met
+FPGA inputs, setup              16.67 − 7.15 − 0.3 − 1.3          7.9 ns
+FPGA inputs, hold, with delay   1.0 − 0.0                         1.0 ns
+FPGA inputs, hold, no delay     1.0 − 2.7                         −1.7 ns
+=============================== ================================= =========
+
+The inputs from the bridge (data, RXF# and TXE#) therefore need DELAYG cells
+in SCLK_ZEROHOLD mode. Without them the hold time of the I/O register, which
+comes from the insertion delay of the primary clock network, is not met.
+
+6. What Was Not Checked
+=======================
+
+None of these budgets is checked by a tool. The assumed figures must be
+replaced by the data sheet values of the parts on the board, and the slack
+recomputed, before a board is built. The DELAYG cells of the SDRAM and USB
+inputs are part of units that are not in this plan, and their presence is not
+checked by any script.
