@@ -1,0 +1,374 @@
+.. ============================================================================
+.. protocol_models.rst : Murphi models of the table protocol and pipeline
+.. ============================================================================
+
+=========================================
+Table Protocol and Pipeline Models
+=========================================
+
+1. Design
+=========
+
+Two Murphi models check the table semantics of the dispatch engine before its
+RTL is written. They are run with Rumur, whose C output is compiled with
+``gcc -O2 -mcx16``. Fields that a state does not use (an empty row, a free
+flight, an unused pipe entry) are undefined, so that equal states compare
+equal.
+
+``formal/table_messages.m`` treats every table operation as a message that is
+issued into an in-order pipe and decided atomically at its head, with the
+rules of the specification sections 8 to 11. The environment (clients,
+workers, links, host and time) issues operations in any order. This model
+checks the session rules: pins, counts, generations and pin epochs.
+
+``formal/pipeline.m`` runs the read-modify-write pipeline cycle by cycle: the
+four-slot frame, the SRAM read and write, the forwarding window, the stash
+with its busy marks, and the mover's issue-time choice with its decision-time
+key check. Every decision compares the rows it forwarded with the rows an
+atomic, in-order engine would see. This model checks the placement rules and
+the forwarding.
+
+Both models are run by ``make model``, which is outside CI. Every run is
+bounded by a time-out of 300 s, and a run that times out, crashes or ends
+without a verdict fails the target.
+
+2. Message Model
+================
+
+2.1 Size
+--------
+
+The table has two ways of two rows and one stash slot. Its size and the
+collision pattern are given in the following table.
+
+=============== ======= =====================================================
+item            value   reason
+=============== ======= =====================================================
+keys            4       keys 0 to 2 share row 0 of both ways
+key 3 rows      0 and 1 shares row 0 of way 0 and owns row 1 of way 1
+stash slots     1       three colliding keys fill both rows and the stash
+workers         2       one port each, so a port event concerns one worker
+generations     8       as specified
+pin epochs      4       as specified
+count           0 to 3  3 is the sticky value
+requests        2       in flight at the workers
+pipe depth      3       operations issued and not yet decided
+age             3 steps fresh, past IDLE_LIMIT, past RESP_TIMEOUT
+kick limit      3       enough for key 3 to escape through row 1
+=============== ======= =====================================================
+
+With four keys the fourth insert into the shared rows fails, a displaced key 3
+is moved by the mover into its own row, and three keys kick each other round
+the shared rows until the kick limit stops them. This is the smallest table in
+which NEW, NEW_STASH, INSERT_FAIL, a resolving mover step and a bounded
+livelock all occur.
+
+2.2 Operations
+--------------
+
+Each operation below is issued into the pipe and decided at its head.
+
+* request: lookup, hit with HIT, SPILL, MOVE, PINNED_FULL or REPIN, miss with
+  NEW, NEW_STASH or INSERT_FAIL. The draw result and the threshold test are
+  free choices within the eligible mask taken at issue.
+* response: tag with worker, generation and pin epoch.
+* mover step: lowest valid, non-busy slot below the kick limit at issue, key
+  check at decision.
+* sweeper step: idle eviction, lost-count clear and, after the last row, kick
+  count clear.
+* port event: applied level taken at issue, generation advanced at decision.
+* worker enable and disable (configuration write).
+* host table write: delete of a row or slot, or write of a key that is not
+  present into one of its own rows or a stash slot.
+
+Time advances only when the pipe is empty, since an epoch is at least 1,024
+frames. Two sweeper steps of one row are never in the pipe together, as in the
+engine.
+
+2.3 Checks
+----------
+
+The model keeps a ghost ledger of every request in flight with its tag, and
+marks a request as let go when the specification allows its count to be
+dropped (re-pin, lost-count clear, host write). The checks are given in the
+following table.
+
+=============================================== ===================================================
+check                                           failure
+=============================================== ===================================================
+lookup misses a live entry                      a miss while the key is in the table or stash
+no duplicate key                                a key in two places
+every entry in one of its own rows              an entry outside its two hash rows
+count covers the requests it is owed            count below the requests whose responses it will
+                                                count (not sticky), so a later response takes it
+                                                below the true figure
+pin moved with a request in flight              MOVE with a counted request at the pinned worker
+count would go below zero                       counted response at count 0
+dispatch after a port-down event                a request decided to a worker after its port-down
+                                                event was decided
+mover decision for a slot that is not busy      busy mark lost between issue and decision
+operation not expected at the decision          any other message at the pipe head
+kick count within the limit                     kick count above KICK_LIMIT
+mover can come to rest (liveness)               no path on which the mover stops
+=============================================== ===================================================
+
+2.4 Cuts
+--------
+
+The whole model does not finish in five minutes, so every run enables one
+group of operations beside requests and responses. The runs are given in the
+following table.
+
+================== ==================================================== ===========================
+run                enabled                                              left out
+================== ==================================================== ===========================
+table_insert       inserts, mover, one worker                           sweeper, links, config, host
+table_ageing       two keys, sweeper and time                           links, config, host
+table_links        one key, link changes and port events                sweeper, config, host
+table_config       one key, worker enable and disable                   sweeper, links, host
+table_host         three keys, one worker, one request, host writes,    sweeper, links, config
+                   pipe depth 2
+================== ==================================================== ===========================
+
+A fault that needs two of these groups at once is not covered.
+
+3. Pipeline Model
+=================
+
+3.1 Timing
+----------
+
+The model keeps the frame of section 7.2: slot 0 a request, slots 1 and 3 a
+mover step, slot 2 a sweeper step. Its timing is given in the following table.
+
+======================= ====== ====================================================
+item                    value  meaning
+======================= ====== ====================================================
+DISTANCE                7      issue in cycle *c*, decision in cycle *c* + 7
+READ_AT                 2      SRAM sampled in cycle *c* + 2
+WRITE_AFTER             2      decision in *d*, SRAM written in *d* + 2
+WINDOW                  7      decisions whose writes the read cannot see
+======================= ====== ====================================================
+
+A read in cycle *c* + 2 sees the writes of decisions before cycle *c*, and a
+write that lands in the read's own cycle is not seen. The decisions of cycles
+*c* to *c* + 6 are therefore forwarded, which is DISTANCE − READ_AT +
+WRITE_AFTER = 7 entries, from the write that lands in the cycle of the read to
+the decision in the cycle before. The RTL sets READ_AT and WRITE_AFTER itself,
+and its window must be derived the same way.
+
+3.2 Size
+--------
+
+An entry holds its key and a one-bit count, which a request sets and an idle
+sweeper step first clears and then evicts on. Its other fields are carried
+unchanged through the pipeline, so the key and count are enough to see a stale
+row. The runs are given in the following table.
+
+================= ============================================== =================================
+run               size                                           left out
+================= ============================================== =================================
+pipeline_forward  3 keys on row 0, 1 stash slot, sweeper on      two stash entries at once
+pipeline_mover    4 keys as in section 2.1, 2 stash slots        sweeper, so no eviction and no
+                                                                 kick count clear
+================= ============================================== =================================
+
+Responses, ports and host accesses are left out of the pipeline, because
+every one of them forwards and writes back its rows as a request does. Both
+configurations together with the sweeper and two stash entries did not finish
+within 300 s (more than 28 million states).
+
+3.3 Checks
+----------
+
+Every decision checks that each forwarded row equals the atomic, in-order view
+(decision used a stale row), that a lookup miss finds the key nowhere, and
+that a mover decision finds its slot busy. The invariants are no duplicate
+key and every entry in one of its own rows, and the liveness property is that
+the mover can come to rest.
+
+3.4 Weakened Variants
+---------------------
+
+Four switches weaken the pipeline. The first three are run by ``make model``
+and must fail with the stated check. The results are given in the following
+table.
+
+======================= ========================================== ========================================
+switch                  change                                     result
+======================= ========================================== ========================================
+DROP_OLDEST             window misses the write landing in the     decision used a stale row
+                        read's cycle
+DROP_YOUNGEST           window misses the decision of the cycle    decision used a stale row
+                        before
+NO_BUSY and             mover steps pick slots without busy marks  entry outside its own rows
+NO_KEY_CHECK            and move whatever the slot holds
+NO_BUSY alone           busy marks removed, key check kept         no failure (run by hand, 103,260 states)
+======================= ========================================== ========================================
+
+The busy marks are therefore needed for the mover's rate and for agreement
+with the reference model, while the key check alone keeps the table correct.
+
+4. Results
+==========
+
+The runs of ``make model`` on 15 threads are given in the following table.
+
+================================= ============ ========== ======= ==================================
+run                               expected     states     time    result
+================================= ============ ========== ======= ==================================
+table_insert                      pass         15,252     0 s     fails, section 5.1
+table_ageing                      pass         15,016     0 s     fails, section 5.2
+table_links                       pass         165        0 s     fails, section 5.4
+table_links_bypass                pass         547,374    14 s     fails, section 5.5
+table_config                      pass         160,952    4 s     fails, section 5.6
+table_host                        pass         285,559    7 s     passes
+table_insert_reserved             pass         49,513     1 s     passes
+table_ageing_advance              pass         2,733,838  71 s   passes
+table_ageing_late                 pass         105,141    0 s     fails, section 5.3
+table_config_disable_gen          pass         1,405,822  13 s    fails, section 5.6
+pipeline_forward                  pass         2,167,537  42 s    passes
+pipeline_mover                    pass         80,160     1 s     passes
+weak_window_oldest                stale row    38,095     0 s     fails as expected
+weak_window_youngest              stale row    15,428     0 s     fails as expected
+weak_no_busy_no_key               own rows     18,786     1 s     fails as expected
+================================= ============ ========== ======= ==================================
+
+The whole target takes about five minutes. The ``_reserved``, ``_advance``,
+``_late`` and ``_disable_gen`` runs apply the rule changes proposed in section
+5, and ``table_ageing_advance`` also assumes that no response arrives after
+its request was cleared as lost. The state counts of a failing run depend on
+the thread schedule, because the search stops at the first error found.
+
+5. Counterexamples
+==================
+
+Each counterexample below is replayed by the engine testbench from the named
+case file. Rows are named by the keys that share them.
+
+5.1 Unpinned Request Counted After an Insert
+--------------------------------------------
+
+Found by ``table_insert``. A key of the shared rows misses while both rows and
+the stash are full, so its request is dispatched with pin epoch 0 and no entry
+(INSERT_FAIL). The mover then moves key 3 out of the stash into its own row,
+and the next request of the first key inserts it with pin epoch 0 and count 1. The response of the
+first request carries a current generation and pin epoch 0, so it is counted,
+and the count reaches zero with the second request in flight. The next
+request over threshold then moves the pin.
+
+The specification must decide how a response of an unpinned request is told
+apart. The model shows that new entries starting at pin epoch 1, with pin
+epochs cycling through 1 to 3 and epoch 0 kept for INSERT_FAIL, close this
+case (``table_insert_reserved``). Case file ``murphi_insert_fail_pin.txt``.
+
+5.2 Response at the Lost-Count Clear
+------------------------------------
+
+Found by ``table_ageing``. A sweeper step clears the count of key 1 as lost,
+the session's next request takes the count to one, and the response of the
+first request, issued two frames after the sweeper step, is counted against
+it. The count reaches zero with the second request in flight. The same
+happens to any response that arrives after the clear.
+
+The specification must advance the pin epoch when a count is cleared as lost,
+so that earlier responses find OLD_PIN. With that change and no response later
+than the response timeout, ``table_ageing_advance`` passes. Case file
+``murphi_lost_clear_late.txt``.
+
+5.3 Late Response After a Re-insert
+-----------------------------------
+
+Found by ``table_ageing_late``, which advances the pin epoch at the clear and
+allows responses after the response timeout. The entry is cleared as lost,
+evicted as idle and inserted again with pin epoch 0, and the first response
+matches the new entry. A response later than RESP_TIMEOUT plus IDLE_LIMIT can
+therefore always be counted against a later session of the same key, and the
+specification must state that bound on worker latency. Case file
+``murphi_late_response_reinsert.txt``.
+
+5.4 Masks Built Before the Port Event
+-------------------------------------
+
+Found by ``table_links``. Sections 8.3 and 9.4 rebuild *H* and *E* in the slot
+1 cycle "from the applied levels visible in that cycle", and section 7.1 makes
+a change made in a cycle visible from the next cycle. Read that way, the masks
+of frame *f* + 1 are built from the levels before the event of frame *f*. The
+request issued in slot 0 of frame *f* + 1 is decided in cycle 4\ *f* + 11,
+after the event's decision in cycle 4\ *f* + 8, and can be dispatched to a
+worker of the port that went down, with the new generation in its tag.
+
+The specification must say that the masks of the event's slot 1 cycle are
+built from the new levels, which the engine RTL already does. With that
+reading (``MASK_BYPASS``) the run stops at the fault of section 5.5 before any
+dispatch after a port-down event is found, and a run with 16 pin epochs to get
+past that fault did not finish in 300 s, so the reading is not proved. Case
+file ``murphi_mask_after_port_down.txt``.
+
+5.5 Pin Epoch Wrap After Re-pins
+--------------------------------
+
+Found by ``table_links`` with the masks bypassed. A request of the session is
+spilled to worker 0 with pin epoch 0. The pinned worker's port goes down, and
+the session is re-pinned as though nothing were in flight, leaving the spill
+outstanding at a worker whose generation is still current. After four pin
+changes (re-pins or moves) the pin epoch is 0 again, the spill's response is
+counted, and the count reaches zero with a request in flight.
+
+The same wrap follows a lost-count clear and a host write. The 2-bit pin
+epoch distinguishes only four pin changes within one response time, and the
+specification must either widen it or state the limit. Case file
+``murphi_pin_wrap_repin.txt``.
+
+5.6 Pin Epoch Wrap After Disables
+---------------------------------
+
+Found by ``table_config``. Disabling the pinned worker re-pins the session
+(its *H* bit is 0) without advancing that worker's generation, so requests
+still held at the disabled worker keep a current generation. After four such
+re-pins the pin epoch wraps and the first request's response is counted.
+Advancing the generation when a worker is disabled does not close it
+(``table_config_disable_gen``). A request issued before the masks are rebuilt
+is still dispatched to the disabled worker, which section 12 allows for three
+frames, and its tag carries the advanced generation. That request then
+outlives four re-pins in the same way. Case file
+``murphi_pin_wrap_disable.txt``.
+
+5.7 Weakened Pipelines
+----------------------
+
+``weak_window_oldest`` fails when a mover step reads its rows in the cycle in
+which the write of a sweeper step to the same row lands.
+``weak_window_youngest`` fails when a mover step is decided in the cycle after
+a request that wrote one of its rows.
+``weak_no_busy_no_key`` reproduces the fault that the busy marks and the key
+check were added for: two mover steps carry slot 0 with key 3, the first moves
+it to its own row, an insert refills the slot with key 0, and the second step
+writes key 0 into row 1 of way 1, which is not one of its rows. These runs
+show that the checks can fail, and they are not directed tests.
+
+6. Case File Use
+================
+
+The ``murphi_*.txt`` case files use the command set of the engine testbench.
+Each reproduces its counterexample at the engine's own sizes (eight stash
+slots, 64 workers) with registers set for short ages and forced draws, and
+ends in the step at which the checks of the testbench report the fault. The
+results on the engine RTL and reference model, built by Verilator from the
+current sources, are given in the following table.
+
+==================================== ====== ===============================================
+case                                 result report
+==================================== ====== ===============================================
+murphi_insert_fail_pin               FAIL   failed-insert response counted, then lost pin
+murphi_lost_clear_late               FAIL   pin moved with 1 request in flight
+murphi_late_response_reinsert        FAIL   pin moved with 1 request in flight
+murphi_mask_after_port_down          pass   no dispatch to port 0 after the event
+murphi_pin_wrap_repin                FAIL   pin moved with 1 request in flight
+murphi_pin_wrap_disable              FAIL   pin moved with 1 request in flight, then
+                                            decrement at count zero
+==================================== ====== ===============================================
+
+The failing cases follow the specification and are expected to fail until it
+is changed. The passing case does not show which frame carried the event, so
+it only shows that the RTL dispatched nothing late in that run.

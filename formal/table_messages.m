@@ -1,0 +1,915 @@
+-- ============================================================================
+-- table_messages.m : table operations as messages in issue order
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Sizes and rule switches
+-- ----------------------------------------------------------------------------
+const
+  KEYS        : 4;
+  ROWS        : 2;
+  SLOTS       : 1;
+  WORKERS     : 2;
+  GENS        : 8;
+  PINS        : 4;
+  STICKY      : 3;
+  KICK_LIMIT  : 3;
+  REQUESTS    : 2;
+  DEPTH       : 3;
+
+  -- Ages are levels: 0 fresh, 1 past IDLE_LIMIT, 2 past RESP_TIMEOUT
+  AGE_IDLE    : 1;
+  AGE_TIMEOUT : 2;
+
+  -- Operations taking part
+  SWEEP_OPS          : true;
+  LINK_OPS           : true;
+  CONFIG_OPS         : true;
+  HOST_OPS           : true;
+
+  -- Specification choices under test
+  MASK_BYPASS        : false;
+  LATE_RESPONSES     : true;
+  CHECK_COVER        : true;
+  FIX_PIN_RESERVED   : false;
+  FIX_PIN_ON_LOST    : false;
+  FIX_GEN_ON_DISABLE : false;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+type
+  Key      : 0..KEYS-1;
+  Way      : 0..1;
+  Row      : 0..ROWS-1;
+  Slot     : 0..SLOTS-1;
+  Worker   : 0..WORKERS-1;
+  Choice   : 0..WORKERS;
+  Gen      : 0..GENS-1;
+  Pin      : 0..PINS-1;
+  Count    : 0..STICKY;
+  Age      : 0..AGE_TIMEOUT;
+  Kick     : 0..KICK_LIMIT;
+  Depth    : 0..DEPTH;
+  Place    : 0..2*ROWS+SLOTS-1;
+  FlightId : scalarset(REQUESTS);
+  Mask     : array [Worker] of boolean;
+
+  Entry : record
+    valid  : boolean;
+    key    : Key;
+    worker : Worker;
+    gen    : Gen;
+    pin    : Pin;
+    count  : Count;
+    age    : Age;
+  end;
+
+  StashEntry : record
+    entry : Entry;
+    next  : Way;
+    kick  : Kick;
+    busy  : boolean;
+  end;
+
+  OpKind : enum { REQUEST, RESPONSE, MOVER, SWEEP, PORT, CONFIG, HOST_DELETE, HOST_INSERT };
+
+  Op : record
+    kind    : OpKind;
+    key     : Key;
+    healthy : Mask;
+    slot    : Slot;
+    way     : Way;
+    row     : Row;
+    worker  : Worker;
+    gen     : Gen;
+    pin     : Pin;
+    lost    : boolean;
+    level   : boolean;
+    place   : Place;
+  end;
+
+  Flight : record
+    used   : boolean;
+    key    : Key;
+    worker : Worker;
+    gen    : Gen;
+    pin    : Pin;
+    lost   : boolean;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+var
+  table       : array [Way] of array [Row] of Entry;
+  stash       : array [Slot] of StashEntry;
+  generation  : array [Worker] of Gen;
+  enabled     : array [Worker] of boolean;
+  link        : array [Worker] of boolean;
+  applied     : array [Worker] of boolean;
+  healthy     : Mask;
+  sweep_index : Row;
+  pipe        : array [0..DEPTH-1] of Op;
+  pipe_length : Depth;
+  flights     : array [FlightId] of Flight;
+  down_seen   : array [Worker] of boolean;
+
+-- ----------------------------------------------------------------------------
+-- Hashes
+-- ----------------------------------------------------------------------------
+-- Every key shares row 0 of way 0. Keys 0 to 2 also share row 0 of way 1 and
+-- key 3 alone uses row 1, so three keys fill both rows and the stash slot and
+-- the fourth insert either fails or is resolved by the mover through row 1.
+function hash(w : Way; k : Key) : Row;
+begin
+  if w = 1 & k = 3 then return 1; end;
+  return 0;
+end;
+
+-- Worker w sits on port w, so a port event concerns exactly one worker
+function port_of(w : Worker) : Worker;
+begin
+  return w;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+procedure clear_entry(var e : Entry);
+begin
+  undefine e;
+  e.valid := false;
+end;
+
+procedure clear_slot(s : Slot);
+var keep : boolean;
+begin
+  keep := stash[s].busy;
+  undefine stash[s];
+  stash[s].entry.valid := false;
+  stash[s].busy := keep;
+end;
+
+function place_entry(p : Place) : Entry;
+begin
+  if p < ROWS then return table[0][p]; end;
+  if p < 2*ROWS then return table[1][p-ROWS]; end;
+  return stash[p-2*ROWS].entry;
+end;
+
+function present(k : Key) : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid & e.key = k then return true; end;
+  end;
+  return false;
+end;
+
+function legal(p : Place; k : Key) : boolean;
+begin
+  if p < ROWS then return hash(0, k) = p; end;
+  if p < 2*ROWS then return hash(1, k) = p - ROWS; end;
+  return true;
+end;
+
+function next_pin(p : Pin) : Pin;
+begin
+  if FIX_PIN_RESERVED & p = PINS-1 then return 1; end;
+  return (p + 1) % PINS;
+end;
+
+function first_pin() : Pin;
+begin
+  if FIX_PIN_RESERVED then return 1; end;
+  return 0;
+end;
+
+function flights_in_use() : 0..REQUESTS;
+var n : 0..REQUESTS;
+begin
+  n := 0;
+  for f : FlightId do
+    if flights[f].used then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function requests_in_pipe() : Depth;
+var n : Depth;
+begin
+  n := 0;
+  for i : 0..DEPTH-1 do
+    if i < pipe_length then
+      if pipe[i].kind = REQUEST then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- Requests whose response will decrement entry e when it arrives
+function owed(e : Entry) : 0..REQUESTS+DEPTH;
+var n : 0..REQUESTS+DEPTH;
+begin
+  n := 0;
+  for f : FlightId do
+    if flights[f].used then
+      if flights[f].key = e.key & flights[f].pin = e.pin & !flights[f].lost
+         & flights[f].gen = generation[flights[f].worker] then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i : 0..DEPTH-1 do
+    if i < pipe_length then
+      if pipe[i].kind = RESPONSE then
+        if pipe[i].key = e.key & pipe[i].pin = e.pin & !pipe[i].lost
+           & pipe[i].gen = generation[pipe[i].worker] then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+procedure mark_lost(k : Key);
+begin
+  for f : FlightId do
+    if flights[f].used then
+      if flights[f].key = k then flights[f].lost := true; end;
+    end;
+  end;
+  for i : 0..DEPTH-1 do
+    if i < pipe_length then
+      if pipe[i].kind = RESPONSE then
+        if pipe[i].key = k then pipe[i].lost := true; end;
+      end;
+    end;
+  end;
+end;
+
+procedure push(o : Op);
+begin
+  pipe[pipe_length] := o;
+  pipe_length := pipe_length + 1;
+end;
+
+procedure pop();
+begin
+  for i : 0..DEPTH-2 do
+    pipe[i] := pipe[i+1];
+  end;
+  undefine pipe[DEPTH-1];
+  pipe_length := pipe_length - 1;
+end;
+
+procedure rebuild_masks();
+begin
+  for w : Worker do
+    healthy[w] := enabled[w] & applied[port_of(w)];
+  end;
+end;
+
+-- Outcome of a dispatch: the request is sent to worker x with its tag
+procedure dispatch(k : Key; x : Worker; pin : Pin);
+var placed : boolean;
+begin
+  if down_seen[port_of(x)] then
+    error "request dispatched to a worker after its port-down event was decided";
+  end;
+  placed := false;
+  for f : FlightId do
+    if !placed & !flights[f].used then
+      flights[f].used := true;
+      flights[f].key := k;
+      flights[f].worker := x;
+      flights[f].gen := generation[x];
+      flights[f].pin := pin;
+      flights[f].lost := false;
+      placed := true;
+    end;
+  end;
+  assert placed "flight table overflow";
+end;
+
+procedure bump(var e : Entry);
+begin
+  if e.count < STICKY then e.count := e.count + 1; end;
+  e.age := 0;
+end;
+
+procedure repin(var e : Entry; x : Worker);
+begin
+  e.worker := x;
+  e.gen := generation[x];
+  e.pin := next_pin(e.pin);
+  e.count := 1;
+  e.age := 0;
+end;
+
+procedure new_entry(var e : Entry; k : Key; x : Worker);
+begin
+  e.valid := true;
+  e.key := k;
+  e.worker := x;
+  e.gen := generation[x];
+  e.pin := first_pin();
+  e.count := 1;
+  e.age := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Request decision
+-- ----------------------------------------------------------------------------
+-- Locations: 0 way 0, 1 way 1, 2 stash, 3 miss
+function find(k : Key) : 0..3;
+begin
+  if table[0][hash(0, k)].valid & table[0][hash(0, k)].key = k then return 0; end;
+  if table[1][hash(1, k)].valid & table[1][hash(1, k)].key = k then return 1; end;
+  for s : Slot do
+    if stash[s].entry.valid & stash[s].entry.key = k then return 2; end;
+  end;
+  return 3;
+end;
+
+function find_slot(k : Key) : Slot;
+begin
+  for s : Slot do
+    if stash[s].entry.valid & stash[s].entry.key = k then return s; end;
+  end;
+  error "stash slot not found";
+  return 0;
+end;
+
+function hit_entry(k : Key) : Entry;
+var where : 0..3;
+begin
+  where := find(k);
+  if where = 0 then return table[0][hash(0, k)]; end;
+  if where = 1 then return table[1][hash(1, k)]; end;
+  return stash[find_slot(k)].entry;
+end;
+
+-- Whether draw result x (WORKERS for none) and threshold flag full are a
+-- legal nondeterministic choice for the request at the head of the pipe
+function choice_valid(o : Op; x : Choice; full : boolean) : boolean;
+var e : Entry; any : boolean; p : Worker;
+begin
+  if find(o.key) = 3 then
+    if full then return false; end;
+    any := exists w : Worker do o.healthy[w] end;
+    if x = WORKERS then return !any; end;
+    return o.healthy[x];
+  end;
+  e := hit_entry(o.key);
+  p := e.worker;
+  if !o.healthy[p] | e.gen != generation[p] then
+    if full then return false; end;
+    any := exists w : Worker do o.healthy[w] end;
+    if x = WORKERS then return !any; end;
+    return o.healthy[x];
+  end;
+  if !full then return x = WORKERS; end;
+  any := exists w : Worker do o.healthy[w] & w != p end;
+  if x = WORKERS then return !any; end;
+  return o.healthy[x] & x != p;
+end;
+
+procedure pin_check(e : Entry);
+begin
+  for f : FlightId do
+    if flights[f].used then
+      if flights[f].key = e.key & flights[f].worker = e.worker & !flights[f].lost
+         & flights[f].pin = e.pin & flights[f].gen = generation[e.worker] then
+        error "pin moved while a request was in flight at the pinned worker";
+      end;
+    end;
+  end;
+end;
+
+procedure hit_update(var e : Entry; o : Op; x : Choice; full : boolean);
+var p : Worker;
+begin
+  p := e.worker;
+  if !o.healthy[p] | e.gen != generation[p] then
+    if x != WORKERS then
+      repin(e, x);
+      dispatch(o.key, x, e.pin);
+    end;
+  elsif full & x != WORKERS then
+    if e.count = 0 then
+      pin_check(e);
+      repin(e, x);
+      dispatch(o.key, x, e.pin);
+    else
+      bump(e);
+      dispatch(o.key, x, e.pin);
+    end;
+  else
+    bump(e);
+    dispatch(o.key, p, e.pin);
+  end;
+end;
+
+procedure decide_request(o : Op; x : Choice; full : boolean);
+var where : 0..3; s : Slot; free : boolean; fresh : Entry; displaced : Entry;
+begin
+  where := find(o.key);
+  if where = 3 then
+    if present(o.key) then
+      error "lookup missed a live entry";
+    end;
+    if x = WORKERS then return; end;
+    undefine fresh;
+    new_entry(fresh, o.key, x);
+    if !table[0][hash(0, o.key)].valid then
+      table[0][hash(0, o.key)] := fresh;
+    elsif !table[1][hash(1, o.key)].valid then
+      table[1][hash(1, o.key)] := fresh;
+    else
+      free := false;
+      for t : Slot do
+        if !free & !stash[t].entry.valid then
+          free := true;
+          s := t;
+        end;
+      end;
+      if free then
+        displaced := table[0][hash(0, o.key)];
+        table[0][hash(0, o.key)] := fresh;
+        stash[s].entry := displaced;
+        stash[s].next := 1;
+        stash[s].kick := 0;
+      else
+        dispatch(o.key, x, 0);
+        return;
+      end;
+    end;
+    dispatch(o.key, x, fresh.pin);
+  elsif where = 0 then
+    hit_update(table[0][hash(0, o.key)], o, x, full);
+  elsif where = 1 then
+    hit_update(table[1][hash(1, o.key)], o, x, full);
+  else
+    hit_update(stash[find_slot(o.key)].entry, o, x, full);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Other decisions
+-- ----------------------------------------------------------------------------
+procedure respond(var e : Entry; o : Op);
+begin
+  if e.pin = o.pin then
+    if e.count = 0 & !o.lost then
+      error "count would go below zero";
+    end;
+    if e.count > 0 & e.count < STICKY then e.count := e.count - 1; end;
+    e.age := 0;
+  end;
+end;
+
+procedure decide_response(o : Op);
+var where : 0..3;
+begin
+  if o.gen != generation[o.worker] then return; end;
+  where := find(o.key);
+  if where = 3 then
+    if present(o.key) then error "lookup missed a live entry"; end;
+  elsif where = 0 then
+    respond(table[0][hash(0, o.key)], o);
+  elsif where = 1 then
+    respond(table[1][hash(1, o.key)], o);
+  else
+    respond(stash[find_slot(o.key)].entry, o);
+  end;
+end;
+
+procedure decide_mover(o : Op);
+var e : Entry; r : Row;
+begin
+  if !stash[o.slot].busy then
+    error "mover decision for a stash slot that is not busy";
+  end;
+  stash[o.slot].busy := false;
+  if !stash[o.slot].entry.valid then return; end;
+  if stash[o.slot].entry.key != o.key then return; end;
+  e := stash[o.slot].entry;
+  r := hash(o.way, o.key);
+  if !table[o.way][r].valid then
+    table[o.way][r] := e;
+    clear_slot(o.slot);
+  else
+    stash[o.slot].entry := table[o.way][r];
+    stash[o.slot].next := 1 - o.way;
+    if stash[o.slot].kick < KICK_LIMIT then
+      stash[o.slot].kick := stash[o.slot].kick + 1;
+    end;
+    table[o.way][r] := e;
+  end;
+end;
+
+procedure sweep_entry(var e : Entry);
+begin
+  if !e.valid then return; end;
+  if e.count = 0 & e.age >= AGE_IDLE then
+    clear_entry(e);
+  elsif e.count > 0 & e.age >= AGE_TIMEOUT then
+    mark_lost(e.key);
+    e.count := 0;
+    e.age := 0;
+    if FIX_PIN_ON_LOST then e.pin := next_pin(e.pin); end;
+  end;
+end;
+
+procedure decide_sweep(o : Op);
+var s : Slot; keep : boolean;
+begin
+  sweep_entry(table[0][o.row]);
+  sweep_entry(table[1][o.row]);
+  s := o.row % SLOTS;
+  if stash[s].entry.valid then
+    sweep_entry(stash[s].entry);
+    if !stash[s].entry.valid then clear_slot(s); end;
+  end;
+  if o.row = ROWS-1 then
+    for t : Slot do
+      if stash[t].entry.valid then stash[t].kick := 0; end;
+    end;
+  end;
+end;
+
+procedure decide_port(o : Op);
+begin
+  if o.level then
+    down_seen[o.worker] := false;
+  else
+    down_seen[o.worker] := true;
+    for w : Worker do
+      if port_of(w) = o.worker then
+        generation[w] := (generation[w] + 1) % GENS;
+      end;
+    end;
+  end;
+end;
+
+procedure decide_config(o : Op);
+begin
+  if FIX_GEN_ON_DISABLE & enabled[o.worker] & !o.level then
+    generation[o.worker] := (generation[o.worker] + 1) % GENS;
+  end;
+  enabled[o.worker] := o.level;
+end;
+
+procedure host_delete(o : Op);
+var e : Entry;
+begin
+  e := place_entry(o.place);
+  if !e.valid then return; end;
+  mark_lost(e.key);
+  if o.place < ROWS then
+    clear_entry(table[0][o.place]);
+  elsif o.place < 2*ROWS then
+    clear_entry(table[1][o.place-ROWS]);
+  else
+    clear_slot(o.place-2*ROWS);
+  end;
+end;
+
+-- The engine writes what it is given. A host that writes a key which is
+-- already present creates a duplicate, so the model skips such a write and
+-- the host must delete the old entry first. Requests of a key that the host
+-- writes are let go, as they are by a delete.
+procedure host_insert(o : Op);
+var e : Entry;
+begin
+  if present(o.key) then return; end;
+  e := place_entry(o.place);
+  if e.valid then return; end;
+  mark_lost(o.key);
+  undefine e;
+  e.valid := true;
+  e.key := o.key;
+  e.worker := o.worker;
+  e.gen := generation[o.worker];
+  e.pin := first_pin();
+  e.count := 0;
+  e.age := 0;
+  if o.place < ROWS then
+    table[0][o.place] := e;
+  elsif o.place < 2*ROWS then
+    table[1][o.place-ROWS] := e;
+  else
+    stash[o.place-2*ROWS].entry := e;
+    stash[o.place-2*ROWS].next := 0;
+    stash[o.place-2*ROWS].kick := 0;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Property helpers
+-- ----------------------------------------------------------------------------
+function no_duplicate() : boolean;
+var a : Entry; b : Entry;
+begin
+  for p : Place do
+    for q : Place do
+      a := place_entry(p);
+      b := place_entry(q);
+      if p < q & a.valid & b.valid then
+        if a.key = b.key then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function all_legal() : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid then
+      if !legal(p, e.key) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function all_covered() : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid then
+      if e.count < STICKY & e.count < owed(e) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start state
+-- ----------------------------------------------------------------------------
+startstate "engine running, table empty"
+begin
+  for w : Way do
+    for r : Row do
+      clear_entry(table[w][r]);
+    end;
+  end;
+  for s : Slot do
+    undefine stash[s];
+    stash[s].entry.valid := false;
+    stash[s].busy := false;
+  end;
+  for w : Worker do
+    generation[w] := 0;
+    enabled[w] := true;
+    link[w] := true;
+    applied[w] := true;
+    healthy[w] := true;
+    down_seen[w] := false;
+  end;
+  sweep_index := 0;
+  undefine pipe;
+  pipe_length := 0;
+  for f : FlightId do
+    undefine flights[f];
+    flights[f].used := false;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Issue
+-- ----------------------------------------------------------------------------
+ruleset k : Key do
+  rule "issue request"
+    pipe_length < DEPTH & flights_in_use() + requests_in_pipe() < REQUESTS
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := REQUEST;
+    o.key := k;
+    o.healthy := healthy;
+    push(o);
+  end;
+end;
+
+ruleset f : FlightId do
+  rule "worker responds"
+    pipe_length < DEPTH & flights[f].used & (LATE_RESPONSES | !flights[f].lost)
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := RESPONSE;
+    o.key := flights[f].key;
+    o.worker := flights[f].worker;
+    o.gen := flights[f].gen;
+    o.pin := flights[f].pin;
+    o.lost := flights[f].lost;
+    push(o);
+    undefine flights[f];
+    flights[f].used := false;
+  end;
+
+  rule "request dropped at a port that is down"
+    flights[f].used & !link[port_of(flights[f].worker)]
+  ==>
+  begin
+    undefine flights[f];
+    flights[f].used := false;
+  end;
+end;
+
+rule "issue mover step"
+  pipe_length < DEPTH &
+  exists s : Slot do
+    stash[s].entry.valid & stash[s].kick < KICK_LIMIT & !stash[s].busy
+  end
+==>
+var o : Op; found : boolean;
+begin
+  undefine o;
+  found := false;
+  for s : Slot do
+    if !found & stash[s].entry.valid & stash[s].kick < KICK_LIMIT & !stash[s].busy then
+      found := true;
+      o.kind := MOVER;
+      o.slot := s;
+      o.key := stash[s].entry.key;
+      o.way := stash[s].next;
+      stash[s].busy := true;
+    end;
+  end;
+  push(o);
+end;
+
+-- The pipe holds steps of consecutive indices, never two of one row
+rule "issue sweeper step"
+  SWEEP_OPS & pipe_length < DEPTH &
+  !exists i : 0..DEPTH-1 do i < pipe_length & pipe[i].kind = SWEEP & pipe[i].row = sweep_index end
+==>
+var o : Op;
+begin
+  undefine o;
+  o.kind := SWEEP;
+  o.row := sweep_index;
+  push(o);
+  sweep_index := (sweep_index + 1) % ROWS;
+end;
+
+ruleset p : Worker do
+  rule "link changes"
+    LINK_OPS
+  ==>
+  begin
+    link[p] := !link[p];
+  end;
+
+  rule "issue port event"
+    pipe_length < DEPTH & link[p] != applied[p] &
+    !exists q : Worker do q < p & link[q] != applied[q] end
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := PORT;
+    o.worker := p;
+    o.level := link[p];
+    applied[p] := link[p];
+    if MASK_BYPASS then rebuild_masks(); end;
+    push(o);
+  end;
+end;
+
+rule "rebuild masks"
+  exists w : Worker do healthy[w] != (enabled[w] & applied[port_of(w)]) end
+==>
+begin
+  rebuild_masks();
+end;
+
+ruleset w : Worker do
+  rule "issue worker enable or disable"
+    CONFIG_OPS & pipe_length < DEPTH
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := CONFIG;
+    o.worker := w;
+    o.level := !enabled[w];
+    push(o);
+  end;
+end;
+
+ruleset p : Place do
+  rule "issue host delete"
+    HOST_OPS & pipe_length < DEPTH
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := HOST_DELETE;
+    o.place := p;
+    push(o);
+  end;
+
+  ruleset k : Key; w : Worker do
+    rule "issue host insert"
+      HOST_OPS & pipe_length < DEPTH & legal(p, k)
+    ==>
+    var o : Op;
+    begin
+      undefine o;
+      o.kind := HOST_INSERT;
+      o.place := p;
+      o.key := k;
+      o.worker := w;
+      push(o);
+    end;
+  end;
+end;
+
+-- Ages move by whole epochs, far longer than the pipe, so time passes only
+-- while it is empty
+rule "time passes"
+  SWEEP_OPS & pipe_length = 0 & (exists w : Way do exists r : Row do table[w][r].valid & table[w][r].age < AGE_TIMEOUT end end |
+  exists s : Slot do stash[s].entry.valid & stash[s].entry.age < AGE_TIMEOUT end)
+==>
+begin
+  for w : Way do
+    for r : Row do
+      if table[w][r].valid & table[w][r].age < AGE_TIMEOUT then
+        table[w][r].age := table[w][r].age + 1;
+      end;
+    end;
+  end;
+  for s : Slot do
+    if stash[s].entry.valid & stash[s].entry.age < AGE_TIMEOUT then
+      stash[s].entry.age := stash[s].entry.age + 1;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Decide
+-- ----------------------------------------------------------------------------
+ruleset x : Choice; full : boolean do
+  rule "decide request"
+    pipe_length > 0 & pipe[0].kind = REQUEST & choice_valid(pipe[0], x, full)
+  ==>
+  var o : Op;
+  begin
+    o := pipe[0];
+    pop();
+    decide_request(o, x, full);
+  end;
+end;
+
+rule "decide other operation"
+  pipe_length > 0 & pipe[0].kind != REQUEST
+==>
+var o : Op;
+begin
+  o := pipe[0];
+  pop();
+  switch o.kind
+  case RESPONSE:    decide_response(o);
+  case MOVER:       decide_mover(o);
+  case SWEEP:       decide_sweep(o);
+  case PORT:        decide_port(o);
+  case CONFIG:      decide_config(o);
+  case HOST_DELETE: host_delete(o);
+  case HOST_INSERT: host_insert(o);
+  else error "operation kind not expected at the decision";
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+invariant "no duplicate key"
+  no_duplicate();
+
+invariant "every entry in one of its own rows"
+  all_legal();
+
+invariant "count covers the requests it is owed"
+  !CHECK_COVER | all_covered();
+
+invariant "kick count within the limit"
+  forall s : Slot do stash[s].entry.valid -> stash[s].kick <= KICK_LIMIT end;
+
+-- The mover alone comes to rest, so it cannot livelock
+liveness "mover can come to rest"
+  pipe_length = 0 &
+  !exists s : Slot do
+    stash[s].entry.valid & stash[s].kick < KICK_LIMIT & !stash[s].busy
+  end;

@@ -1,0 +1,69 @@
+# ============================================================================
+# model_check.mk : Murphi protocol model runs with Rumur
+# ============================================================================
+
+FORMAL_DIR    := $(BUILD)/formal
+FORMAL_RUN    := FORMAL_DIR=$(FORMAL_DIR) FORMAL_TIMEOUT=300 formal/run_model.sh
+FORMAL_TABLE   := formal/table_messages.m
+FORMAL_PIPE    := formal/pipeline.m
+
+FORMAL_INSERT   := WORKERS=1 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
+FORMAL_AGEING   := KEYS=2 LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
+FORMAL_LINKS    := KEYS=1 SWEEP_OPS=false CONFIG_OPS=false HOST_OPS=false
+FORMAL_CONFIG   := KEYS=1 SWEEP_OPS=false LINK_OPS=false HOST_OPS=false
+FORMAL_HOST     := KEYS=3 WORKERS=1 REQUESTS=1 DEPTH=2 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false
+FORMAL_FORWARD  := KEYS=3 SLOTS=1
+FORMAL_MOVER    := SWEEP_OPS=false
+
+.PHONY: model model-table model-table-amended model-pipeline model-weakened
+
+model:
+	@status=0; \
+	$(MAKE) --no-print-directory model-table          || status=1; \
+	$(MAKE) --no-print-directory model-table-amended  || status=1; \
+	$(MAKE) --no-print-directory model-pipeline       || status=1; \
+	$(MAKE) --no-print-directory model-weakened       || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Table operations as specified
+# ----------------------------------------------------------------------------
+model-table:
+	@status=0; \
+	$(FORMAL_RUN) table_insert  $(FORMAL_TABLE) pass $(FORMAL_INSERT) || status=1; \
+	$(FORMAL_RUN) table_ageing  $(FORMAL_TABLE) pass $(FORMAL_AGEING) || status=1; \
+	$(FORMAL_RUN) table_links   $(FORMAL_TABLE) pass $(FORMAL_LINKS)  || status=1; \
+	$(FORMAL_RUN) table_links_bypass $(FORMAL_TABLE) pass $(FORMAL_LINKS) MASK_BYPASS=true || status=1; \
+	$(FORMAL_RUN) table_config  $(FORMAL_TABLE) pass $(FORMAL_CONFIG) MASK_BYPASS=true || status=1; \
+	$(FORMAL_RUN) table_host    $(FORMAL_TABLE) pass $(FORMAL_HOST) LATE_RESPONSES=false || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Table operations with the proposed rule changes
+# ----------------------------------------------------------------------------
+model-table-amended:
+	@status=0; \
+	$(FORMAL_RUN) table_insert_reserved $(FORMAL_TABLE) pass $(FORMAL_INSERT) FIX_PIN_RESERVED=true || status=1; \
+	$(FORMAL_RUN) table_ageing_advance  $(FORMAL_TABLE) pass $(FORMAL_AGEING) FIX_PIN_ON_LOST=true LATE_RESPONSES=false || status=1; \
+	$(FORMAL_RUN) table_ageing_late     $(FORMAL_TABLE) pass $(FORMAL_AGEING) FIX_PIN_ON_LOST=true || status=1; \
+	$(FORMAL_RUN) table_config_disable_gen $(FORMAL_TABLE) pass $(FORMAL_CONFIG) MASK_BYPASS=true FIX_GEN_ON_DISABLE=true || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pipeline as specified
+# ----------------------------------------------------------------------------
+model-pipeline:
+	@status=0; \
+	$(FORMAL_RUN) pipeline_forward $(FORMAL_PIPE) pass $(FORMAL_FORWARD) || status=1; \
+	$(FORMAL_RUN) pipeline_mover   $(FORMAL_PIPE) pass $(FORMAL_MOVER)   || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Weakened pipelines, each of which must fail
+# ----------------------------------------------------------------------------
+model-weakened:
+	@status=0; \
+	$(FORMAL_RUN) weak_window_oldest   $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_OLDEST=true   || status=1; \
+	$(FORMAL_RUN) weak_window_youngest $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_YOUNGEST=true || status=1; \
+	$(FORMAL_RUN) weak_no_busy_no_key  $(FORMAL_PIPE) "every entry in one of its own rows" $(FORMAL_MOVER) NO_BUSY=true NO_KEY_CHECK=true || status=1; \
+	exit $$status
