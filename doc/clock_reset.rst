@@ -112,8 +112,8 @@ domain         effect of its reset alone
 ``clk_sys``    Packet path, MAC transmit, counters and port-up levels are cleared. Every RX FIFO, the
                operation and decision FIFOs and the pause crossings are flushed. ``port_up`` stays low
                for 256 cycles after the reset, so the engine sees every port go down. The host port,
-               the register file and the PHY reset pin are on ``rst_sys_hard_n`` and are not touched,
-               so the host gets the reply to its SOFT_RESET write.
+               the register file, the MDIO poll and the PHY reset pin are on ``rst_sys_hard_n`` and
+               are not touched, so the host gets the reply to its SOFT_RESET write.
 ``clk_engine`` The engine pipeline is cut off. The operation and decision FIFOs and the host access
                crossing are flushed, the port-level synchronizers of the engine read all ports down,
                and ``engine_reset_seen`` pulses in ``clk_sys`` two to three cycles after the reset is
@@ -131,24 +131,36 @@ domain         effect of its reset alone
 =========================
 
 ``link_monitor`` sets ``port_up[i]`` in ``clk_sys`` when the port is enabled
-(bit 8 of its config word, kept by switch_core), its receive clock is alive
-and the in-band status of the PHY reports link up at 1000 Mb/s full duplex.
-``mac_rx`` takes a new in-band status only after eight equal inter-frame
-words, so a single corrupted word cannot flap the port. The time from the
-loss of a port to ``port_up`` low is given in the following table.
+(bit 8 of its config word, kept by switch_core), its receive clock is alive,
+the in-band status of the PHY reports link up at 1000 Mb/s full duplex, and
+the link status bit of the PHY, read over MDIO, is set. ``mac_rx`` takes a
+new in-band status only after eight equal inter-frame words, so a single
+corrupted word cannot flap the port.
+
+``mdio_master`` reads the basic status register (1) of PHY addresses 0 to 7
+in turn, one 64-bit clause 22 frame each at 2.5 MHz, so every PHY is read
+once in 205 µs. The link bit of that register latches low, so a drop between
+two reads is seen at the next one. A PHY that does not drive the second
+turnaround bit low reads as link down. The poll runs on the pin and lock
+reset only, so a ``clk_sys`` soft reset does not cost a new poll round.
+
+The time from the loss of a port to ``port_up`` low is given in the
+following table.
 
 =============================== ===========================================================
 event                           time to ``port_up`` low
 =============================== ===========================================================
 RXC stops                       16 µs timeout, plus 1 ``clk_sys`` cycle
 PHY reports link down in-band   8 inter-frame words, plus 2 synchronizer and 1 output cycle
+PHY link bit clear over MDIO    at most 205 µs, plus 1 ``clk_sys`` cycle
 port disabled by the host       1 cycle after the config write
 =============================== ===========================================================
 
 The 1 ms limit of the statement of work also contains the PHY's own time to
-detect the loss and the engine's port event. No MDIO master is built, so the
-PHYs are not set to report link loss without the link-fail delay of 802.3.
-This is listed as open in the report of the run.
+detect the loss and the engine's port event. The poll writes no PHY
+register, so the PHYs are not set to report link loss without the
+link-fail delay of 802.3, which would need registers of the part that is
+fitted. This is an open item of the plan.
 
 5. Clock Domain Crossings
 =========================
@@ -169,6 +181,7 @@ from                to                data                             instance 
 ``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``        first stage fed by a flop, no logic
 ``rx_clk[i]``        ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
 ``clk_usb``          ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
+MDIO pin             ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                 first stage fed by the pad, no logic
 ``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM         Gray pointer skew below one destination period
 ``clk_engine``      ``clk_sys``       decisions                        ``u_decision_fifo``, async FIFO 32 × 35, LUT RAM   Gray pointer skew below one destination period
 ``clk_sys``         ``clk_engine``    port up and overload levels      ``u_level_sync``, two flops per bit               first stage fed by a flop, no logic
@@ -227,13 +240,15 @@ testbench                checks                                                 
 ``sync_reset_tb``        latency of release and level, assertion without a clock                   none
 ``clock_reset_tb``       PLL outputs and phase, each soft reset alone, RXC stopped for 100 µs,    divider in domain reset
                          USB clock loss, reset pin (also run four-state in Icarus)
-``mac_port_tb``          one port from pins to stream and back: good, FCS, runt, long and         FCS residue, no stream
-                         errored frames, pause honouring, back-pressure cut, RXC stopped in       closing, short padding,
-                         mid-frame, padding, FCS, pause sending, inter-frame gap, counters        long gap
-``top_smoke_tb``         whole device from its pins: links up, engine start, requests             port levels swapped
-                         forwarded with a good FCS after start, after an engine reset and a
-                         ``clk_sys`` reset in mid-traffic, after RXC of one port stopped for
-                         100 µs in mid-frame, and after one receive port reset
+``mac_port_tb``          one port from pins to stream and back: in-band status and its filter,    FCS residue, no stream
+                         good, FCS, runt, long and errored frames, pause honouring,               closing, short padding,
+                         back-pressure cut, RXC stopped in mid-frame, padding, FCS, pause         long gap, unfiltered
+                         sending, inter-frame gap, counters                                       in-band status
+``top_smoke_tb``         whole device from its pins: links up over in-band status and MDIO,       port levels swapped,
+                         engine start, requests forwarded with a good FCS after start, after an   wrong MDIO status bit
+                         engine reset and a ``clk_sys`` reset in mid-traffic, after RXC of one
+                         port stopped for 100 µs in mid-frame, after one PHY reported link down
+                         over MDIO, and after one receive port reset
 ======================== ======================================================================= ==========================
 
 The routed-delay check of the crossings was not run with this plan, and the

@@ -21,7 +21,7 @@ interface.
 The board is assumed to match each clock trace to its data traces within
 0.1 ns (RGMII) or 0.2 ns (SDRAM) and to keep every trace below 0.3 ns. The
 PHYs are assumed strapped to RGMII with internal delay on receive and without
-internal delay on transmit, because no MDIO master sets them.
+internal delay on transmit, because the MDIO master only reads them.
 
 2. RGMII Receive
 ================
@@ -175,7 +175,37 @@ The inputs from the bridge (data, RXF# and TXE#) therefore need DELAYG cells
 in SCLK_ZEROHOLD mode. Without them the hold time of the I/O register, which
 comes from the insertion delay of the primary clock network, is not met.
 
-6. What Was Not Checked
+6. MDIO at 2.5 MHz
+==================
+
+``mdio_master`` runs on ``clk_sys`` and drives MDC from a flop, high and low
+for 25 cycles each (400 ns period). MDIO changes with the falling edge of
+MDC, and read data is taken one ``clk_sys`` cycle before a rising edge,
+through a two-flop synchronizer. The figures of the budget are given in the
+following table.
+
+=========================================== ============ ===========================================================================
+figure                                      value        source
+=========================================== ============ ===========================================================================
+MDC high and low time                       200 ns       this design
+MDIO setup and hold at the PHY              10 ns        assumed, IEEE 802.3, clause 22.3.4
+PHY output delay after MDC rising           0–300 ns     assumed, IEEE 802.3, clause 22.3.4
+skew between MDC and MDIO outputs           ≤10 ns       assumed
+sample point after MDC rising               392 ns       this design, 49 cycles of 8 ns
+synchronizer sampling uncertainty           ≤16 ns       this design, two ``clk_sys`` cycles
+=========================================== ============ ===========================================================================
+
+The slack of each check is given in the following table.
+
+=============================== ================================= =========
+check                           arithmetic                        slack
+=============================== ================================= =========
+MDIO setup at the PHY           200 − 10 − 10                     180 ns
+MDIO hold at the PHY            200 − 10 − 10                     180 ns
+read data at the sample point   392 − 16 − 300                    76 ns
+=============================== ================================= =========
+
+7. What Was Not Checked
 =======================
 
 None of these budgets is checked by a tool. The assumed figures must be

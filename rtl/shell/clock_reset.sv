@@ -1,0 +1,271 @@
+// ============================================================================
+// clock_reset.sv : PLL, domain resets and receive clock monitors
+// ============================================================================
+
+module clock_reset #(
+  parameter int PORTS         = 8,
+  parameter int ALIVE_TIMEOUT = 2000,
+  parameter int SOFT_CYCLES   = 16
+) (
+  input  logic             osc_25m,
+  input  logic             rst_button_n,
+  input  logic [PORTS-1:0] rx_clk,
+  input  logic             clk_usb,
+
+  // generated clocks
+  output logic             clk_sys,
+  output logic             clk_tx90,
+  output logic             clk_engine,
+  output logic             clk_sdram,
+
+  // soft reset pulses, clk_sys
+  input  logic             soft_reset_sys,
+  input  logic             soft_reset_engine,
+  input  logic             soft_reset_sdram,
+  input  logic             soft_reset_usb,
+  input  logic [PORTS-1:0] soft_reset_rx,
+
+  // domain resets
+  output logic             rst_sys_hard_n,
+  output logic             rst_sys_n,
+  output logic             rst_engine_hard_n,
+  output logic             rst_engine_n,
+  output logic             rst_sdram_n,
+  output logic             rst_usb_n,
+  output logic [PORTS-1:0] rst_rx_n,
+
+  // status, clk_sys
+  output logic             pll_locked,
+  output logic [PORTS-1:0] rx_clock_alive,
+  output logic             usb_clock_alive,
+  output logic             engine_reset_seen
+);
+
+  // --------------------------------------------------------------------------
+  // PLL
+  // --------------------------------------------------------------------------
+  // VCO 500 MHz from 25 MHz with CLKOP feedback. CLKOS starts one VCO cycle
+  // (2 ns) after CLKOP, which is 90 degrees at 125 MHz.
+  logic pll_lock;
+
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "125" *)
+  (* FREQUENCY_PIN_CLKOS = "125" *)
+  (* FREQUENCY_PIN_CLKOS2 = "50" *)
+  (* FREQUENCY_PIN_CLKOS3 = "100" *)
+  (* ICP_CURRENT = "12" *)
+  (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *)
+  (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (5),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (4),
+    .CLKOP_CPHASE    (3),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (4),
+    .CLKOS_CPHASE    (4),
+    .CLKOS_FPHASE    (0),
+    .CLKOS2_ENABLE   ("ENABLED"),
+    .CLKOS2_DIV      (10),
+    .CLKOS2_CPHASE   (9),
+    .CLKOS2_FPHASE   (0),
+    .CLKOS3_ENABLE   ("ENABLED"),
+    .CLKOS3_DIV      (5),
+    .CLKOS3_CPHASE   (4),
+    .CLKOS3_FPHASE   (0)
+  ) u_pll (
+    .CLKI         (osc_25m),
+    .CLKFB        (clk_sys),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (clk_sys),
+    .CLKOS        (clk_tx90),
+    .CLKOS2       (clk_engine),
+    .CLKOS3       (clk_sdram),
+    .LOCK         (pll_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  // --------------------------------------------------------------------------
+  // Base reset of clk_sys: pin and lock only
+  // --------------------------------------------------------------------------
+  logic hard_n;
+  logic rst_base_n;
+
+  assign hard_n = rst_button_n & pll_lock;
+
+  reset_sync u_base_reset (.clk(clk_sys), .arst_n(hard_n), .rst_n(rst_base_n));
+
+  assign rst_sys_hard_n = rst_base_n;
+
+  sync_level u_lock_sync (.clk(clk_sys), .rst_n(rst_base_n), .d(1'b1), .q(pll_locked));
+
+  // --------------------------------------------------------------------------
+  // Soft reset stretchers
+  // --------------------------------------------------------------------------
+  // Each request holds its domain in reset for SOFT_CYCLES clk_sys cycles. The
+  // stretchers run on the base reset, so a clk_sys soft reset ends by itself.
+  localparam int SOFT_BITS = $clog2(SOFT_CYCLES + 1);
+  localparam int SOFT_COUNT = 4 + PORTS;
+
+  logic [SOFT_COUNT-1:0] soft_request;
+  logic [SOFT_COUNT-1:0] soft_hold_q;
+  logic [SOFT_BITS-1:0]  soft_count_q [SOFT_COUNT];
+
+  assign soft_request = {soft_reset_rx, soft_reset_usb, soft_reset_sdram, soft_reset_engine, soft_reset_sys};
+
+  always_ff @(posedge clk_sys or negedge rst_base_n) begin
+    if (!rst_base_n) begin
+      soft_hold_q <= '0;
+      for (int i = 0; i < SOFT_COUNT; i++) soft_count_q[i] <= '0;
+    end else begin
+      for (int i = 0; i < SOFT_COUNT; i++) begin
+        if (soft_request[i]) begin
+          soft_hold_q[i]  <= 1'b1;
+          soft_count_q[i] <= SOFT_BITS'(SOFT_CYCLES - 1);
+        end else if (soft_count_q[i] != '0) begin
+          soft_count_q[i] <= soft_count_q[i] - 1'b1;
+        end else begin
+          soft_hold_q[i]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock-alive monitors
+  // --------------------------------------------------------------------------
+  // The dividers are cleared by the reset pin alone. A receive domain held in
+  // reset for clock loss must keep its divider running, or the returning
+  // clock would never be seen.
+  localparam int MONITORS = PORTS + 1;
+  localparam int TIMER_BITS = $clog2(ALIVE_TIMEOUT + 1);
+
+  logic [MONITORS-1:0] monitored_clk;
+  logic [MONITORS-1:0] divider_msb;
+  logic [MONITORS-1:0] toggle_at_sys;
+  logic [MONITORS-1:0] toggle_last_q;
+  logic [MONITORS-1:0] alive_q;
+  logic [TIMER_BITS-1:0] silence_q [MONITORS];
+
+  assign monitored_clk = {clk_usb, rx_clk};
+
+  for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
+    logic       pin_n;
+    logic [3:0] divider_q;
+
+    reset_sync u_pin_reset (.clk(monitored_clk[m]), .arst_n(rst_button_n), .rst_n(pin_n));
+
+    always_ff @(posedge monitored_clk[m] or negedge pin_n) begin
+      if (!pin_n) divider_q <= '0;
+      else        divider_q <= divider_q + 4'd1;
+    end
+
+    assign divider_msb[m] = divider_q[3];
+  end
+
+  sync_level #(.WIDTH(MONITORS)) u_toggle_sync (
+    .clk   (clk_sys),
+    .rst_n (rst_base_n),
+    .d     (divider_msb),
+    .q     (toggle_at_sys)
+  );
+
+  always_ff @(posedge clk_sys or negedge rst_base_n) begin
+    if (!rst_base_n) begin
+      toggle_last_q <= '0;
+      alive_q       <= '0;
+      for (int m = 0; m < MONITORS; m++) silence_q[m] <= '0;
+    end else begin
+      toggle_last_q <= toggle_at_sys;
+      for (int m = 0; m < MONITORS; m++) begin
+        if (toggle_at_sys[m] != toggle_last_q[m]) begin
+          silence_q[m] <= '0;
+          alive_q[m]   <= 1'b1;
+        end else if (silence_q[m] == TIMER_BITS'(ALIVE_TIMEOUT - 1)) begin
+          alive_q[m]   <= 1'b0;
+        end else begin
+          silence_q[m] <= silence_q[m] + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign rx_clock_alive  = alive_q[PORTS-1:0];
+  assign usb_clock_alive = alive_q[PORTS];
+
+  // --------------------------------------------------------------------------
+  // Domain resets
+  // --------------------------------------------------------------------------
+  // The clk_sys sources of each domain are merged in one flop, so that the
+  // asynchronous reset input sees no glitch from two sources changing at once.
+  logic [SOFT_COUNT-1:0] hold_q;
+
+  always_ff @(posedge clk_sys or negedge rst_base_n) begin
+    if (!rst_base_n) begin
+      hold_q <= '1;
+    end else begin
+      hold_q[2:0]            <= soft_hold_q[2:0];
+      hold_q[3]              <= soft_hold_q[3] | ~alive_q[PORTS];
+      hold_q[SOFT_COUNT-1:4] <= soft_hold_q[SOFT_COUNT-1:4] | ~alive_q[PORTS-1:0];
+    end
+  end
+
+  reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
+  reset_sync u_engine_hard_reset (.clk(clk_engine), .arst_n(hard_n),              .rst_n(rst_engine_hard_n));
+  reset_sync u_engine_reset      (.clk(clk_engine), .arst_n(hard_n & ~hold_q[1]), .rst_n(rst_engine_n));
+  reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(rst_sdram_n));
+  reset_sync u_usb_reset         (.clk(clk_usb),    .arst_n(hard_n & ~hold_q[3]), .rst_n(rst_usb_n));
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_reset
+    reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(hard_n & ~hold_q[4+p]), .rst_n(rst_rx_n[p]));
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine reset report
+  // --------------------------------------------------------------------------
+  logic engine_running_at_sys;
+  logic engine_running_last_q;
+
+  sync_level u_engine_reset_sync (
+    .clk   (clk_sys),
+    .rst_n (rst_base_n),
+    .d     (rst_engine_n),
+    .q     (engine_running_at_sys)
+  );
+
+  always_ff @(posedge clk_sys or negedge rst_base_n) begin
+    if (!rst_base_n) begin
+      engine_running_last_q <= 1'b0;
+      engine_reset_seen     <= 1'b0;
+    end else begin
+      engine_running_last_q <= engine_running_at_sys;
+      engine_reset_seen     <= engine_running_last_q && !engine_running_at_sys;
+    end
+  end
+
+endmodule

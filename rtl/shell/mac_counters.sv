@@ -1,0 +1,148 @@
+// ============================================================================
+// mac_counters.sv : receive stream closing and per-port MAC counters
+// ============================================================================
+
+module mac_counters
+  import ethernet_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // receive FIFO read side
+  input  logic        fifo_valid,
+  input  logic [8:0]  fifo_word,
+  output logic        fifo_ready,
+  input  logic        fifo_active,
+
+  // receive stream to switch_core
+  output logic        rx_valid,
+  output logic [8:0]  rx_word,
+  input  logic        rx_ready,
+
+  // frames dropped in the receive domain before any byte was written
+  input  logic        runt_toggle,
+  input  logic        cut_toggle,
+
+  // transmit events
+  input  logic        tx_frame_sent,
+  input  logic [10:0] tx_frame_bytes,
+  input  logic        tx_pause_sent,
+
+  output logic [31:0] rx_frames,
+  output logic [31:0] rx_bytes,
+  output logic [31:0] rx_fcs_errors,
+  output logic [31:0] rx_runts,
+  output logic [31:0] rx_cut,
+  output logic [31:0] tx_frames,
+  output logic [31:0] tx_bytes,
+  output logic [31:0] pause_sent,
+  output logic [31:0] pause_received
+);
+
+  // --------------------------------------------------------------------------
+  // Stream closing
+  // --------------------------------------------------------------------------
+  // A reset of the receive domain flushes the FIFO, which may hold the start
+  // of a frame that switch_core has begun to read. That frame is ended here
+  // with a cut status, because the MAC can no longer do it.
+  logic frame_open_q;
+  logic closing_q;
+
+  assign rx_valid   = closing_q || fifo_valid;
+  assign rx_word    = closing_q ? {1'b1, STATUS_CUT} : fifo_word;
+  assign fifo_ready = rx_ready && !closing_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open_q <= 1'b0;
+      closing_q    <= 1'b0;
+    end else begin
+      if (rx_valid && rx_ready) frame_open_q <= !rx_word[8];
+      if (closing_q && rx_ready)             closing_q <= 1'b0;
+      else if (frame_open_q && !fifo_active) closing_q <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dropped-frame events
+  // --------------------------------------------------------------------------
+  logic [1:0] toggle_at_sys;
+  logic [1:0] toggle_last_q;
+  logic [3:0] armed_q;
+  logic       runt_dropped;
+  logic       cut_dropped;
+
+  sync_level #(.WIDTH(2)) u_toggle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({cut_toggle, runt_toggle}),
+    .q     (toggle_at_sys)
+  );
+
+  // A reset on either side moves the toggles without an event. Edges count
+  // only once the FIFO has been active long enough for the synchronizer to
+  // have settled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_last_q <= '0;
+      armed_q       <= '0;
+    end else begin
+      toggle_last_q <= toggle_at_sys;
+      armed_q       <= fifo_active ? {armed_q[2:0], 1'b1} : '0;
+    end
+  end
+
+  assign runt_dropped = armed_q[3] && (toggle_at_sys[0] ^ toggle_last_q[0]);
+  assign cut_dropped  = armed_q[3] && (toggle_at_sys[1] ^ toggle_last_q[1]);
+
+  // --------------------------------------------------------------------------
+  // Receive status words
+  // --------------------------------------------------------------------------
+  logic        word_taken;
+  logic        status_word;
+  logic [7:0]  status;
+  logic [10:0] frame_length_q;
+
+  assign word_taken  = rx_valid && rx_ready;
+  assign status_word = word_taken && rx_word[8];
+  assign status      = rx_word[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)           frame_length_q <= '0;
+    else if (status_word) frame_length_q <= '0;
+    else if (word_taken)  frame_length_q <= frame_length_q + 11'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+  // Frames over length are truncated by the MAC and counted as cut.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_frames      <= '0;
+      rx_bytes       <= '0;
+      rx_fcs_errors  <= '0;
+      rx_runts       <= '0;
+      rx_cut         <= '0;
+      tx_frames      <= '0;
+      tx_bytes       <= '0;
+      pause_sent     <= '0;
+      pause_received <= '0;
+    end else begin
+      if (status_word && status == STATUS_GOOD) begin
+        rx_frames <= rx_frames + 32'd1;
+        rx_bytes  <= rx_bytes + 32'(frame_length_q);
+      end
+      if (status_word && status == STATUS_FCS) rx_fcs_errors <= rx_fcs_errors + 32'd1;
+      rx_runts <= rx_runts + 32'(2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped));
+      rx_cut   <= rx_cut + 32'(2'(status_word && (status == STATUS_CUT || status == STATUS_LONG)) + 2'(cut_dropped));
+      if (status_word && status == STATUS_PAUSE) pause_received <= pause_received + 32'd1;
+      if (tx_frame_sent) begin
+        tx_frames <= tx_frames + 32'd1;
+        tx_bytes  <= tx_bytes + 32'(tx_frame_bytes);
+      end
+      if (tx_pause_sent) pause_sent <= pause_sent + 32'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,234 @@
+// ============================================================================
+// mac_rx.sv : RGMII receive MAC with FCS and length checks
+// ============================================================================
+
+module mac_rx
+  import ethernet_pkg::*;
+#(
+  parameter int FIFO_ADDR_BITS = 11
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // from rgmii_io
+  input  logic [7:0]              rx_data,
+  input  logic                    rx_dv,
+  input  logic                    rx_er,
+
+  // receive FIFO write side
+  output logic                    fifo_valid,
+  output logic [8:0]              fifo_word,
+  input  logic                    fifo_active,
+  input  logic [FIFO_ADDR_BITS:0] fifo_level,
+
+  // in-band status, and frames dropped before any byte was written
+  output logic                    link_up,
+  output logic [1:0]              link_speed,
+  output logic                    link_full_duplex,
+  output logic                    link_ready,
+  output logic                    runt_toggle,
+  output logic                    cut_toggle,
+
+  // received pause quanta, to the transmit side
+  output logic                    pause_valid,
+  output logic [15:0]             pause_quanta,
+  input  logic                    pause_ready
+);
+
+  localparam int DEPTH = 1 << FIFO_ADDR_BITS;
+
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_PREAMBLE,
+    S_DATA,
+    S_DISCARD
+  } state_t;
+
+  state_t      state_q;
+  logic [10:0] count_q;
+  logic [31:0] crc_q;
+  logic        crc_ok_q;
+  logic [7:0]  delay_q [4];
+  logic        written_q;
+  logic        pause_match_q;
+  logic [15:0] quanta_q;
+
+  // --------------------------------------------------------------------------
+  // Byte checks
+  // --------------------------------------------------------------------------
+  logic [31:0] crc_next;
+  logic        room_for_data;
+  logic        pause_byte_ok;
+
+  assign crc_next = crc32_byte(crc_q, rx_data);
+
+  // One write may still sit in fifo_word and one slot stays kept for the status
+  assign room_for_data = fifo_level <= (FIFO_ADDR_BITS+1)'(DEPTH - 3);
+
+  always_comb begin
+    case (count_q)
+      11'd0:   pause_byte_ok = rx_data == PAUSE_ADDRESS[47:40];
+      11'd1:   pause_byte_ok = rx_data == PAUSE_ADDRESS[39:32];
+      11'd2:   pause_byte_ok = rx_data == PAUSE_ADDRESS[31:24];
+      11'd3:   pause_byte_ok = rx_data == PAUSE_ADDRESS[23:16];
+      11'd4:   pause_byte_ok = rx_data == PAUSE_ADDRESS[15:8];
+      11'd5:   pause_byte_ok = rx_data == PAUSE_ADDRESS[7:0];
+      11'd12:  pause_byte_ok = rx_data == CONTROL_TYPE[15:8];
+      11'd13:  pause_byte_ok = rx_data == CONTROL_TYPE[7:0];
+      11'd14:  pause_byte_ok = rx_data == PAUSE_OPCODE[15:8];
+      11'd15:  pause_byte_ok = rx_data == PAUSE_OPCODE[7:0];
+      default: pause_byte_ok = 1'b1;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= S_IDLE;
+      count_q       <= '0;
+      crc_q         <= '1;
+      crc_ok_q      <= 1'b0;
+      written_q     <= 1'b0;
+      pause_match_q <= 1'b0;
+      quanta_q      <= '0;
+      fifo_valid    <= 1'b0;
+      fifo_word     <= '0;
+      runt_toggle   <= 1'b0;
+      cut_toggle    <= 1'b0;
+      for (int i = 0; i < 4; i++) delay_q[i] <= '0;
+    end else begin
+      fifo_valid <= 1'b0;
+
+      case (state_q)
+        S_IDLE: begin
+          if (rx_dv && rx_data == PREAMBLE_BYTE) state_q <= S_PREAMBLE;
+          else if (rx_dv)                        state_q <= S_DISCARD;
+        end
+
+        S_PREAMBLE: begin
+          count_q       <= '0;
+          crc_q         <= '1;
+          written_q     <= 1'b0;
+          pause_match_q <= 1'b1;
+          if (!rx_dv)
+            state_q <= S_IDLE;
+          else if (rx_er || (rx_data != PREAMBLE_BYTE && rx_data != SFD_BYTE))
+            state_q <= S_DISCARD;
+          else if (rx_data == SFD_BYTE && fifo_active)
+            state_q <= S_DATA;
+          else if (rx_data == SFD_BYTE)
+            state_q <= S_DISCARD;
+        end
+
+        S_DATA: begin
+          if (!fifo_active) begin
+            // the read side was reset and flushed, so the rest of the frame goes
+            if (rx_dv) state_q <= S_DISCARD;
+            else       state_q <= S_IDLE;
+
+          end else if (!rx_dv) begin
+            // end of frame
+            state_q <= S_IDLE;
+            if (!written_q) begin
+              runt_toggle <= ~runt_toggle;
+            end else begin
+              fifo_valid <= 1'b1;
+              if (count_q < 11'(MIN_FRAME))  fifo_word <= {1'b1, STATUS_RUNT};
+              else if (!crc_ok_q)            fifo_word <= {1'b1, STATUS_FCS};
+              else if (pause_match_q)        fifo_word <= {1'b1, STATUS_PAUSE};
+              else                           fifo_word <= {1'b1, STATUS_GOOD};
+            end
+
+          end else if (rx_er || (count_q >= 11'd4 && !room_for_data)) begin
+            // receive error, or the FIFO cannot take more
+            state_q <= S_DISCARD;
+            if (written_q) begin
+              fifo_valid <= 1'b1;
+              fifo_word  <= {1'b1, STATUS_CUT};
+            end else begin
+              cut_toggle <= ~cut_toggle;
+            end
+
+          end else if (count_q == 11'(MAX_FRAME)) begin
+            state_q    <= S_DISCARD;
+            fifo_valid <= 1'b1;
+            fifo_word  <= {1'b1, STATUS_LONG};
+
+          end else begin
+            // a byte goes in, and the one four bytes older goes out
+            count_q    <= count_q + 11'd1;
+            crc_q      <= crc_next;
+            crc_ok_q   <= crc_next == CRC_RESIDUE;
+            delay_q[0] <= rx_data;
+            for (int i = 1; i < 4; i++) delay_q[i] <= delay_q[i-1];
+            if (!pause_byte_ok) pause_match_q <= 1'b0;
+            if (count_q == 11'd16) quanta_q[15:8] <= rx_data;
+            if (count_q == 11'd17) quanta_q[7:0]  <= rx_data;
+            if (count_q >= 11'd4) begin
+              fifo_valid <= 1'b1;
+              fifo_word  <= {1'b0, delay_q[3]};
+              written_q  <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          if (!rx_dv) state_q <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pause quanta
+  // --------------------------------------------------------------------------
+  // The newest quanta wins when a second pause frame ends before the first
+  // was taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_valid  <= 1'b0;
+      pause_quanta <= '0;
+    end else begin
+      if (pause_valid && pause_ready) pause_valid <= 1'b0;
+      if (state_q == S_DATA && fifo_active && !rx_dv && written_q &&
+          count_q >= 11'(MIN_FRAME) && crc_ok_q && pause_match_q) begin
+        pause_valid  <= 1'b1;
+        pause_quanta <= quanta_q;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // In-band status
+  // --------------------------------------------------------------------------
+  // A new status is taken after eight equal inter-frame words, so a single
+  // corrupted word cannot flap the link.
+  logic [3:0] status_seen_q;
+  logic [2:0] status_repeat_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_seen_q    <= '0;
+      status_repeat_q  <= '0;
+      link_up          <= 1'b0;
+      link_speed       <= '0;
+      link_full_duplex <= 1'b0;
+      link_ready       <= 1'b0;
+    end else if (state_q == S_IDLE && !rx_dv && !rx_er) begin
+      status_seen_q <= rx_data[3:0];
+      if (rx_data[3:0] != status_seen_q) begin
+        status_repeat_q <= '0;
+      end else if (status_repeat_q != 3'd7) begin
+        status_repeat_q <= status_repeat_q + 3'd1;
+      end else begin
+        link_up          <= rx_data[0];
+        link_speed       <= rx_data[2:1];
+        link_full_duplex <= rx_data[3];
+        link_ready       <= rx_data[0] && rx_data[2:1] == SPEED_1000 && rx_data[3];
+      end
+    end
+  end
+
+endmodule

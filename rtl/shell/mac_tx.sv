@@ -1,0 +1,207 @@
+// ============================================================================
+// mac_tx.sv : transmit MAC with padding, FCS and pause
+// ============================================================================
+
+module mac_tx
+  import ethernet_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // byte stream from switch_core
+  input  logic [7:0]  tx_data,
+  input  logic        tx_valid,
+  input  logic        tx_last,
+  output logic        tx_ready,
+
+  // flow control
+  input  logic        pause_xoff,
+  input  logic [47:0] station_address,
+  input  logic        quanta_valid,
+  input  logic [15:0] quanta,
+  output logic        quanta_ready,
+
+  // to rgmii_io
+  output logic [7:0]  gmii_data,
+  output logic        gmii_en,
+
+  // events for the counters
+  output logic        frame_sent,
+  output logic [10:0] frame_bytes,
+  output logic        pause_sent
+);
+
+  localparam int REFRESH_CYCLES = 16'h8000 * 64;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_PREAMBLE,
+    S_DATA,
+    S_PAD,
+    S_FCS,
+    S_GAP
+  } state_t;
+
+  state_t      state_q;
+  logic [10:0] count_q;
+  logic [31:0] crc_q;
+  logic        pause_frame_q;
+  logic [15:0] pause_value_q;
+
+  // --------------------------------------------------------------------------
+  // Pause requests
+  // --------------------------------------------------------------------------
+  // XON is sent when xoff falls and XOFF when it rises, then again every
+  // 0x8000 quanta while it stays high, half the quanta that it asked for.
+  logic        sent_xoff_q;
+  logic [21:0] refresh_q;
+  logic        pause_request;
+  logic        start_pause;
+  logic        start_frame;
+
+  assign pause_request = (pause_xoff != sent_xoff_q) || (sent_xoff_q && refresh_q == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_xoff_q <= 1'b0;
+      refresh_q   <= '0;
+    end else if (start_pause) begin
+      sent_xoff_q <= pause_xoff;
+      refresh_q   <= 22'(REFRESH_CYCLES - 1);
+    end else if (refresh_q != '0) begin
+      refresh_q   <= refresh_q - 22'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pause honouring
+  // --------------------------------------------------------------------------
+  // One quantum is 512 bit times, 64 cycles at 1 Gb/s.
+  logic [21:0] hold_q;
+
+  assign quanta_ready = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)            hold_q <= '0;
+    else if (quanta_valid) hold_q <= {quanta, 6'd0};
+    else if (hold_q != '0) hold_q <= hold_q - 22'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame bytes
+  // --------------------------------------------------------------------------
+  logic [7:0] pause_byte;
+  logic [7:0] frame_byte;
+  logic       last_byte;
+
+  always_comb begin
+    case (count_q)
+      11'd0:   pause_byte = PAUSE_ADDRESS[47:40];
+      11'd1:   pause_byte = PAUSE_ADDRESS[39:32];
+      11'd2:   pause_byte = PAUSE_ADDRESS[31:24];
+      11'd3:   pause_byte = PAUSE_ADDRESS[23:16];
+      11'd4:   pause_byte = PAUSE_ADDRESS[15:8];
+      11'd5:   pause_byte = PAUSE_ADDRESS[7:0];
+      11'd6:   pause_byte = station_address[47:40];
+      11'd7:   pause_byte = station_address[39:32];
+      11'd8:   pause_byte = station_address[31:24];
+      11'd9:   pause_byte = station_address[23:16];
+      11'd10:  pause_byte = station_address[15:8];
+      11'd11:  pause_byte = station_address[7:0];
+      11'd12:  pause_byte = CONTROL_TYPE[15:8];
+      11'd13:  pause_byte = CONTROL_TYPE[7:0];
+      11'd14:  pause_byte = PAUSE_OPCODE[15:8];
+      11'd15:  pause_byte = PAUSE_OPCODE[7:0];
+      11'd16:  pause_byte = pause_value_q[15:8];
+      11'd17:  pause_byte = pause_value_q[7:0];
+      default: pause_byte = 8'd0;
+    endcase
+  end
+
+  assign tx_ready   = state_q == S_DATA && !pause_frame_q;
+  assign frame_byte = state_q == S_PAD ? 8'd0 : (pause_frame_q ? pause_byte : tx_data);
+  assign last_byte  = pause_frame_q ? count_q == 11'(MIN_PAYLOAD - 1) : tx_last;
+
+  assign start_pause = state_q == S_IDLE && pause_request;
+  assign start_frame = state_q == S_IDLE && !pause_request && tx_valid && hold_q == '0;
+
+  // --------------------------------------------------------------------------
+  // Transmit state
+  // --------------------------------------------------------------------------
+  logic [3:0] step_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= S_IDLE;
+      count_q       <= '0;
+      step_q        <= '0;
+      crc_q         <= '1;
+      pause_frame_q <= 1'b0;
+      pause_value_q <= '0;
+      gmii_data     <= '0;
+      gmii_en       <= 1'b0;
+      frame_sent    <= 1'b0;
+      frame_bytes   <= '0;
+      pause_sent    <= 1'b0;
+    end else begin
+      frame_sent <= 1'b0;
+      pause_sent <= 1'b0;
+
+      case (state_q)
+        S_IDLE: begin
+          gmii_en <= 1'b0;
+          count_q <= '0;
+          step_q  <= '0;
+          crc_q   <= '1;
+          if (start_pause || start_frame) begin
+            state_q       <= S_PREAMBLE;
+            pause_frame_q <= start_pause;
+            pause_value_q <= pause_xoff ? 16'hFFFF : 16'h0000;
+          end
+        end
+
+        S_PREAMBLE: begin
+          gmii_en   <= 1'b1;
+          gmii_data <= step_q == 4'd7 ? SFD_BYTE : PREAMBLE_BYTE;
+          step_q    <= step_q + 4'd1;
+          if (step_q == 4'd7) state_q <= S_DATA;
+        end
+
+        S_DATA, S_PAD: begin
+          gmii_en   <= 1'b1;
+          gmii_data <= frame_byte;
+          crc_q     <= crc32_byte(crc_q, frame_byte);
+          count_q   <= count_q + 11'd1;
+          step_q    <= '0;
+          if (state_q == S_DATA && last_byte && count_q < 11'(MIN_PAYLOAD - 1))
+            state_q <= S_PAD;
+          else if (state_q == S_DATA ? last_byte : count_q == 11'(MIN_PAYLOAD - 1))
+            state_q <= S_FCS;
+        end
+
+        S_FCS: begin
+          // the complement of the CRC, least significant byte first
+          gmii_en   <= 1'b1;
+          gmii_data <= ~crc_q[7:0];
+          crc_q     <= {8'hFF, crc_q[31:8]};
+          step_q    <= step_q + 4'd1;
+          if (step_q == 4'd3) begin
+            state_q     <= S_GAP;
+            step_q      <= '0;
+            frame_sent  <= !pause_frame_q;
+            pause_sent  <= pause_frame_q;
+            frame_bytes <= count_q;
+          end
+        end
+
+        default: begin
+          // the cycle in S_IDLE is the last byte of the gap
+          gmii_en <= 1'b0;
+          step_q  <= step_q + 4'd1;
+          if (step_q == 4'(IFG_BYTES - 2)) state_q <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,659 @@
+// ============================================================================
+// rpc_switch_top.sv : device top level of the RPC dispatch switch
+// ============================================================================
+
+module rpc_switch_top
+  import rpc_pkg::*;
+(
+  // clock, reset, trigger and LEDs
+  input  logic        osc_25m,
+  input  logic        rst_button_n,
+  input  logic        trace_trigger,
+  output logic [7:0]  led_link,
+  output logic [1:0]  led_status,
+
+  // RGMII, four bits per port
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+
+  // PHY management
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_reset_n,
+
+  // SDRAM
+  output logic        sdram_clk,
+  input  logic        sdram_clk_fb,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+  inout  wire  [15:0] sdram_dq,
+
+  // USB FIFO bridge
+  input  logic        usb_clkout,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic             clk_sys;
+  logic             clk_tx90;
+  logic             clk_engine;
+  logic             clk_sdram;
+  logic             rst_sys_hard_n;
+  logic             rst_sys_n;
+  logic             rst_engine_hard_n;
+  logic             rst_engine_n;
+  logic             rst_sdram_n;
+  logic             rst_usb_n;
+  logic [PORTS-1:0] rst_rx_n;
+  logic             pll_locked;
+  logic [PORTS-1:0] rx_clock_alive;
+  logic             usb_clock_alive;
+  logic             engine_reset_seen;
+  logic [PORTS-1:0] rx_clk;
+
+  logic             soft_reset_sys;
+  logic             soft_reset_engine;
+  logic             soft_reset_sdram;
+  logic             soft_reset_usb;
+  logic [PORTS-1:0] soft_reset_rx;
+
+  clock_reset #(.PORTS(PORTS)) u_clock_reset (
+    .osc_25m,
+    .rst_button_n,
+    .rx_clk,
+    .clk_usb           (usb_clkout),
+    .clk_sys,
+    .clk_tx90,
+    .clk_engine,
+    .clk_sdram,
+    .soft_reset_sys,
+    .soft_reset_engine,
+    .soft_reset_sdram,
+    .soft_reset_usb,
+    .soft_reset_rx,
+    .rst_sys_hard_n,
+    .rst_sys_n,
+    .rst_engine_hard_n,
+    .rst_engine_n,
+    .rst_sdram_n,
+    .rst_usb_n,
+    .rst_rx_n,
+    .pll_locked,
+    .rx_clock_alive,
+    .usb_clock_alive,
+    .engine_reset_seen
+  );
+
+  // ==========================================================================
+  // Register bus and settings, clk_sys
+  // ==========================================================================
+  logic [15:0]    cfg_addr;
+  logic           cfg_wr;
+  logic [31:0]    cfg_wdata;
+  logic           cfg_rd;
+  logic [31:0]    cfg_rdata;
+  logic [15:0]    rpc_udp_port;
+  logic [47:0]    switch_mac;
+  port_counters_t             mac_counter_set  [PORTS];
+  port_counters_t             core_counter_set [PORTS];
+  port_counters_t [PORTS-1:0] core_counters;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_core_counters
+    assign core_counter_set[p] = core_counters[p];
+  end
+
+  // ==========================================================================
+  // Ethernet ports
+  // ==========================================================================
+  logic [PORTS-1:0][8:0] rx_word;
+  logic [PORTS-1:0]      rx_valid;
+  logic [PORTS-1:0]      rx_ready;
+  logic [PORTS-1:0][7:0] tx_data;
+  logic [PORTS-1:0]      tx_valid;
+  logic [PORTS-1:0]      tx_last;
+  logic [PORTS-1:0]      tx_ready;
+  logic [PORTS-1:0]      pause_xoff;
+  logic [PORTS-1:0]      link_ready;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [7:0]  rx_data;
+    logic        rx_dv;
+    logic        rx_er;
+    logic [7:0]  gmii_data;
+    logic        gmii_en;
+
+    rgmii_io u_rgmii (
+      .rgmii_rxc    (rgmii_rxc[p]),
+      .rgmii_rx_ctl (rgmii_rx_ctl[p]),
+      .rgmii_rxd    (rgmii_rxd[4*p +: 4]),
+      .rgmii_txc    (rgmii_txc[p]),
+      .rgmii_tx_ctl (rgmii_tx_ctl[p]),
+      .rgmii_txd    (rgmii_txd[4*p +: 4]),
+      .rx_clk       (rx_clk[p]),
+      .rx_data,
+      .rx_dv,
+      .rx_er,
+      .clk_sys,
+      .clk_tx90,
+      .tx_data      (gmii_data),
+      .tx_en        (gmii_en)
+    );
+
+    // receive, rx_clk[p]
+    logic        mac_valid;
+    logic [8:0]  mac_word;
+    logic        fifo_wr_ready;
+    logic        fifo_wr_active;
+    logic [11:0] fifo_level;
+    logic        link_up;
+    logic [1:0]  link_speed;
+    logic        link_full_duplex;
+    logic        runt_toggle;
+    logic        cut_toggle;
+    logic        pause_valid;
+    logic [15:0] pause_quanta;
+    logic        pause_ready;
+
+    mac_rx #(.FIFO_ADDR_BITS(11)) u_mac_rx (
+      .clk          (rx_clk[p]),
+      .rst_n        (rst_rx_n[p]),
+      .rx_data,
+      .rx_dv,
+      .rx_er,
+      .fifo_valid   (mac_valid),
+      .fifo_word    (mac_word),
+      .fifo_active  (fifo_wr_active),
+      .fifo_level,
+      .link_up,
+      .link_speed,
+      .link_full_duplex,
+      .link_ready   (link_ready[p]),
+      .runt_toggle,
+      .cut_toggle,
+      .pause_valid,
+      .pause_quanta,
+      .pause_ready
+    );
+
+    // receive FIFO, 2048 x 9 in one DP16KD
+    logic        fifo_rd_valid;
+    logic [8:0]  fifo_rd_word;
+    logic        fifo_rd_ready;
+    logic        fifo_rd_active;
+
+    cdc_async_fifo #(.WIDTH(9), .ADDR_BITS(11), .BLOCK_RAM(1'b1)) u_rx_fifo (
+      .wr_clk    (rx_clk[p]),
+      .wr_rst_n  (rst_rx_n[p]),
+      .wr_valid  (mac_valid),
+      .wr_data   (mac_word),
+      .wr_ready  (fifo_wr_ready),
+      .wr_active (fifo_wr_active),
+      .wr_level  (fifo_level),
+      .rd_clk    (clk_sys),
+      .rd_rst_n  (rst_sys_n),
+      .rd_valid  (fifo_rd_valid),
+      .rd_data   (fifo_rd_word),
+      .rd_ready  (fifo_rd_ready),
+      .rd_active (fifo_rd_active)
+    );
+
+    // received pause quanta to the transmit side
+    logic        quanta_valid;
+    logic [15:0] quanta;
+    logic        quanta_ready;
+
+    cdc_handshake #(.WIDTH(16)) u_pause_crossing (
+      .src_clk   (rx_clk[p]),
+      .src_rst_n (rst_rx_n[p]),
+      .src_valid (pause_valid),
+      .src_data  (pause_quanta),
+      .src_ready (pause_ready),
+      .dst_clk   (clk_sys),
+      .dst_rst_n (rst_sys_n),
+      .dst_valid (quanta_valid),
+      .dst_data  (quanta),
+      .dst_ready (quanta_ready)
+    );
+
+    // transmit, clk_sys
+    logic        frame_sent;
+    logic [10:0] frame_bytes;
+    logic        pause_sent;
+
+    mac_tx u_mac_tx (
+      .clk             (clk_sys),
+      .rst_n           (rst_sys_n),
+      .tx_data         (tx_data[p]),
+      .tx_valid        (tx_valid[p]),
+      .tx_last         (tx_last[p]),
+      .tx_ready        (tx_ready[p]),
+      .pause_xoff      (pause_xoff[p]),
+      .station_address (switch_mac),
+      .quanta_valid,
+      .quanta,
+      .quanta_ready,
+      .gmii_data,
+      .gmii_en,
+      .frame_sent,
+      .frame_bytes,
+      .pause_sent
+    );
+
+    // stream closing and counters, clk_sys
+    port_counters_t counters;
+
+    mac_counters u_mac_counters (
+      .clk            (clk_sys),
+      .rst_n          (rst_sys_n),
+      .fifo_valid     (fifo_rd_valid),
+      .fifo_word      (fifo_rd_word),
+      .fifo_ready     (fifo_rd_ready),
+      .fifo_active    (fifo_rd_active),
+      .rx_valid       (rx_valid[p]),
+      .rx_word        (rx_word[p]),
+      .rx_ready       (rx_ready[p]),
+      .runt_toggle,
+      .cut_toggle,
+      .tx_frame_sent  (frame_sent),
+      .tx_frame_bytes (frame_bytes),
+      .tx_pause_sent  (pause_sent),
+      .rx_frames      (counters.rx_frames),
+      .rx_bytes       (counters.rx_bytes),
+      .rx_fcs_errors  (counters.rx_fcs_errors),
+      .rx_runts       (counters.rx_runts),
+      .rx_cut         (counters.rx_cut),
+      .tx_frames      (counters.tx_frames),
+      .tx_bytes       (counters.tx_bytes),
+      .pause_sent     (counters.pause_sent),
+      .pause_received (counters.pause_received)
+    );
+
+    // switch_core keeps the other fields
+    assign counters.rx_rpc         = '0;
+    assign counters.rx_other       = '0;
+    assign counters.drop_not_rpc   = '0;
+    assign counters.drop_no_worker = '0;
+    assign counters.drop_port_down = '0;
+    assign counters.drop_headroom  = '0;
+    assign counters.drop_reset     = '0;
+
+    assign mac_counter_set[p] = counters;
+  end
+
+  // ==========================================================================
+  // Port up levels
+  // ==========================================================================
+  logic [PORTS-1:0] port_enable;
+  logic [PORTS-1:0] phy_link;
+  logic [PORTS-1:0] port_up;
+
+  link_monitor #(.PORTS(PORTS)) u_link_monitor (
+    .clk            (clk_sys),
+    .rst_n          (rst_sys_n),
+    .port_enable,
+    .rx_clock_alive,
+    .link_ready,
+    .phy_link,
+    .port_up
+  );
+
+  // ==========================================================================
+  // Packet path, clk_sys
+  // ==========================================================================
+  logic             sys_op_valid;
+  packet_op_t       sys_op;
+  logic             sys_op_ready;
+  logic             sys_dec_valid;
+  decision_t        sys_dec;
+  logic             sys_dec_ready;
+  logic [PORTS-1:0] port_overload;
+
+  switch_core u_switch_core (
+    .clk               (clk_sys),
+    .rst_n             (rst_sys_n),
+    .rx_valid,
+    .rx_word,
+    .rx_ready,
+    .tx_data,
+    .tx_valid,
+    .tx_last,
+    .tx_ready,
+    .pause_xoff,
+    .op_valid          (sys_op_valid),
+    .op                (sys_op),
+    .op_ready          (sys_op_ready),
+    .dec_valid         (sys_dec_valid),
+    .dec               (sys_dec),
+    .dec_ready         (sys_dec_ready),
+    .engine_reset_seen,
+    .port_up,
+    .port_overload,
+    .port_enable,
+    .cfg_addr,
+    .cfg_wr,
+    .cfg_wdata,
+    .cfg_rd,
+    .cfg_rdata,
+    .switch_mac,
+    .rpc_udp_port,
+    .counters          (core_counters)
+  );
+
+  // ==========================================================================
+  // Engine crossings
+  // ==========================================================================
+  // Operations, clk_sys to clk_engine
+  logic       engine_op_valid;
+  packet_op_t engine_op;
+  logic       engine_op_ready;
+
+  cdc_async_fifo #(.WIDTH($bits(packet_op_t)), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_op_fifo (
+    .wr_clk    (clk_sys),
+    .wr_rst_n  (rst_sys_n),
+    .wr_valid  (sys_op_valid),
+    .wr_data   (sys_op),
+    .wr_ready  (sys_op_ready),
+    .wr_active (),
+    .wr_level  (),
+    .rd_clk    (clk_engine),
+    .rd_rst_n  (rst_engine_n),
+    .rd_valid  (engine_op_valid),
+    .rd_data   (engine_op),
+    .rd_ready  (engine_op_ready),
+    .rd_active ()
+  );
+
+  // Decisions, clk_engine to clk_sys. The engine never waits, so it is told
+  // to stop taking operations while fewer than 8 decisions would fit. Two more
+  // slots cover the level and flag registers.
+  localparam int DECISION_BITS = 5;
+
+  logic                   engine_dec_valid;
+  decision_t              engine_dec;
+  logic [DECISION_BITS:0] decision_level;
+  logic                   decision_space_q;
+
+  cdc_async_fifo #(.WIDTH($bits(decision_t)), .ADDR_BITS(DECISION_BITS), .BLOCK_RAM(1'b0)) u_decision_fifo (
+    .wr_clk    (clk_engine),
+    .wr_rst_n  (rst_engine_n),
+    .wr_valid  (engine_dec_valid),
+    .wr_data   (engine_dec),
+    .wr_ready  (),
+    .wr_active (),
+    .wr_level  (decision_level),
+    .rd_clk    (clk_sys),
+    .rd_rst_n  (rst_sys_n),
+    .rd_valid  (sys_dec_valid),
+    .rd_data   (sys_dec),
+    .rd_ready  (sys_dec_ready),
+    .rd_active ()
+  );
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
+    if (!rst_engine_n) decision_space_q <= 1'b0;
+    else               decision_space_q <= decision_level <= (DECISION_BITS+1)'((1 << DECISION_BITS) - 8 - 2);
+  end
+
+  // Port levels, clk_sys to clk_engine
+  logic [PORTS-1:0] engine_port_up;
+  logic [PORTS-1:0] engine_port_overload;
+
+  sync_level #(.WIDTH(2*PORTS)) u_level_sync (
+    .clk   (clk_engine),
+    .rst_n (rst_engine_n),
+    .d     ({port_overload, port_up}),
+    .q     ({engine_port_overload, engine_port_up})
+  );
+
+  // ==========================================================================
+  // Dispatch engine, clk_engine
+  // ==========================================================================
+  logic          hreq_valid;
+  host_req_t     hreq;
+  logic          hreq_ready;
+  logic          hrsp_valid;
+  host_rsp_t     hrsp;
+  logic          trace_valid;
+  trace_record_t trace;
+  logic          engine_running;
+
+  dispatch_engine u_engine (
+    .clk            (clk_engine),
+    .rst_pin_n      (rst_engine_hard_n),
+    .rst_n          (rst_engine_n),
+    .op_valid       (engine_op_valid),
+    .op             (engine_op),
+    .op_ready       (engine_op_ready),
+    .decision_space (decision_space_q),
+    .dec_valid      (engine_dec_valid),
+    .dec            (engine_dec),
+    .port_up        (engine_port_up),
+    .port_overload  (engine_port_overload),
+    .hreq_valid,
+    .hreq,
+    .hreq_ready,
+    .hrsp_valid,
+    .hrsp,
+    .trace_valid,
+    .trace,
+    .running        (engine_running)
+  );
+
+  // ==========================================================================
+  // Host port
+  // ==========================================================================
+  // The host port runs on the clk_sys reset of the pin and lock only, so a
+  // shell soft reset is answered and the host link survives it.
+  logic [7:0] usb_data_out;
+  logic [7:0] usb_data_oe;
+  logic       host_rx_valid;
+  logic [7:0] host_rx_data;
+  logic       host_rx_ready;
+  logic       host_tx_valid;
+  logic [7:0] host_tx_data;
+  logic       host_tx_ready;
+  logic       host_link_active;
+
+  usb_fifo_port u_usb (
+    .usb_clk      (usb_clkout),
+    .usb_rst_n    (rst_usb_n),
+    .usb_data_in  (usb_data),
+    .usb_data_out,
+    .usb_data_oe,
+    .usb_rxf_n,
+    .usb_txe_n,
+    .usb_rd_n,
+    .usb_wr_n,
+    .usb_oe_n,
+    .usb_siwu_n,
+    .sys_clk      (clk_sys),
+    .sys_rst_n    (rst_sys_hard_n),
+    .rx_valid     (host_rx_valid),
+    .rx_data      (host_rx_data),
+    .rx_ready     (host_rx_ready),
+    .tx_valid     (host_tx_valid),
+    .tx_data      (host_tx_data),
+    .tx_ready     (host_tx_ready),
+    .link_active  (host_link_active)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_usb_data
+    assign usb_data[i] = usb_data_oe[i] ? usb_data_out[i] : 1'bz;
+  end
+
+  logic        reg_valid;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_done;
+  logic [31:0] reg_rdata;
+  logic        eng_req_valid;
+  host_req_t   eng_req;
+  logic        eng_req_ready;
+  logic        eng_rsp_valid;
+  host_rsp_t   eng_rsp;
+  logic        eng_rsp_refused;
+  logic        host_error;
+  logic        host_timeout;
+  logic        sys_engine_running;
+
+  host_bridge u_host_bridge (
+    .clk             (clk_sys),
+    .rst_n           (rst_sys_hard_n),
+    .link_active     (host_link_active),
+    .rx_valid        (host_rx_valid),
+    .rx_data         (host_rx_data),
+    .rx_ready        (host_rx_ready),
+    .tx_valid        (host_tx_valid),
+    .tx_data         (host_tx_data),
+    .tx_ready        (host_tx_ready),
+    .reg_valid,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_done,
+    .reg_rdata,
+    .eng_req_valid,
+    .eng_req,
+    .eng_req_ready,
+    .eng_rsp_valid,
+    .eng_rsp,
+    .eng_rsp_refused,
+    .host_error,
+    .host_timeout
+  );
+
+  engine_link u_engine_link (
+    .sys_clk            (clk_sys),
+    .sys_rst_n          (rst_sys_hard_n),
+    .sys_req_valid      (eng_req_valid),
+    .sys_req            (eng_req),
+    .sys_req_ready      (eng_req_ready),
+    .sys_rsp_valid      (eng_rsp_valid),
+    .sys_rsp            (eng_rsp),
+    .sys_rsp_refused    (eng_rsp_refused),
+    .sys_engine_running,
+    .engine_clk         (clk_engine),
+    .engine_rst_n       (rst_engine_n),
+    .engine_running,
+    .hreq_valid,
+    .hreq,
+    .hreq_ready,
+    .hrsp_valid,
+    .hrsp
+  );
+
+  register_file u_register_file (
+    .clk               (clk_sys),
+    .rst_n             (rst_sys_hard_n),
+    .reg_valid,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_done,
+    .reg_rdata,
+    .host_error,
+    .host_timeout,
+    .port_up,
+    .pll_locked,
+    .engine_running    (sys_engine_running),
+    .rpc_udp_port,
+    .switch_mac,
+    .soft_reset_engine,
+    .soft_reset_sdram,
+    .soft_reset_usb,
+    .soft_reset_rx,
+    .soft_reset_sys,
+    .cfg_addr,
+    .cfg_wr,
+    .cfg_wdata,
+    .cfg_rd,
+    .cfg_rdata,
+    .mac_counters      (mac_counter_set),
+    .core_counters     (core_counter_set)
+  );
+
+  // ==========================================================================
+  // PHY management
+  // ==========================================================================
+  // The PHY link status bits are polled over MDIO, port p at PHY address p.
+  // No configuration is written, so the PHYs run on their strap settings.
+  // The poll and the PHY reset pin run on the pin and lock reset only.
+  logic mdio_out;
+  logic mdio_drive;
+  logic mdio_in;
+  logic phy_reset_q;
+
+  mdio_master #(.PORTS(PORTS)) u_mdio (
+    .clk        (clk_sys),
+    .rst_n      (rst_sys_hard_n),
+    .mdc        (phy_mdc),
+    .mdio_out,
+    .mdio_drive,
+    .mdio_in,
+    .phy_link
+  );
+
+  BB u_mdio_pad (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
+
+  always_ff @(posedge clk_sys or negedge rst_sys_hard_n) begin
+    if (!rst_sys_hard_n) phy_reset_q <= 1'b0;
+    else                 phy_reset_q <= 1'b1;
+  end
+
+  assign phy_reset_n = phy_reset_q;
+
+  // ==========================================================================
+  // SDRAM and trace capture
+  // ==========================================================================
+  // The SDRAM controller and trace capture are not built yet. The SDRAM is
+  // held idle (CKE low, CS# high, DQM high, DQ released), and trace records
+  // and the trigger input are not used. Released pads are explicit buffers,
+  // because a constant Z assignment reaches synthesis as X.
+  assign sdram_clk   = 1'b0;
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+
+  for (genvar i = 0; i < 16; i++) begin : g_dq_pad
+    BB u_dq_pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
+  end
+
+  // ==========================================================================
+  // LEDs
+  // ==========================================================================
+  logic [25:0] heartbeat_q;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) heartbeat_q <= '0;
+    else            heartbeat_q <= heartbeat_q + 26'd1;
+  end
+
+  assign led_link      = port_up;
+  assign led_status[0] = heartbeat_q[25];
+  assign led_status[1] = sys_engine_running;
+
+endmodule

@@ -1,0 +1,176 @@
+// ============================================================================
+// clock_reset_tb.sv : PLL outputs, soft resets and clock loss
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module clock_reset_tb;
+
+  localparam int PORTS = 8;
+
+  logic             osc_25m = 1'b0;
+  logic             rst_button_n = 1'b0;
+  logic [PORTS-1:0] rx_clk = '0;
+  logic             clk_usb = 1'b0;
+  logic             clk_sys, clk_tx90, clk_engine, clk_sdram;
+  logic             soft_reset_sys;
+  logic             soft_reset_engine;
+  logic             soft_reset_sdram;
+  logic             soft_reset_usb;
+  logic [PORTS-1:0] soft_reset_rx;
+  logic [PORTS+3:0] soft_requests = '0;
+
+  assign {soft_reset_rx, soft_reset_usb, soft_reset_sdram, soft_reset_engine, soft_reset_sys} = soft_requests;
+  logic             rst_sys_hard_n, rst_sys_n, rst_engine_hard_n, rst_engine_n, rst_sdram_n, rst_usb_n;
+  logic [PORTS-1:0] rst_rx_n;
+  logic             pll_locked;
+  logic [PORTS-1:0] rx_clock_alive;
+  logic             usb_clock_alive;
+  logic             engine_reset_seen;
+
+  clock_reset #(.PORTS(PORTS)) dut (.*);
+
+  // --------------------------------------------------------------------------
+  // Stimulus clocks
+  // --------------------------------------------------------------------------
+  logic [PORTS-1:0] rx_run = '1;
+  logic             usb_run = 1'b1;
+
+  always #20000 osc_25m = ~osc_25m;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx
+    // 125 MHz within 100 ppm, a different offset per port
+    always begin
+      #(4000 + (p - 4) * 0.1);
+      if (rx_run[p]) rx_clk[p] = ~rx_clk[p];
+    end
+  end
+
+  always begin
+    #8333;
+    if (usb_run) clk_usb = ~clk_usb;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  int errors = 0;
+
+  task automatic expect_true(bit condition, string what);
+    if (!condition) begin
+      $display("ERROR at %0t: %s", $realtime, what);
+      errors++;
+    end
+  endtask
+
+  task automatic pulse_soft(int index);
+    @(posedge clk_sys); #100;
+    soft_requests[index] = 1'b1;
+    @(posedge clk_sys); #100;
+    soft_requests[index] = 1'b0;
+  endtask
+
+  realtime sys_rise, tx90_rise, engine_rise1, engine_rise2, sdram_rise1, sdram_rise2;
+  int      seen_pulses = 0;
+  int      engine_low_cycles;
+
+  always @(posedge clk_sys) if (engine_reset_seen) seen_pulses++;
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    #1_000_000;
+    rst_button_n = 1'b1;
+    wait (pll_locked);
+    #2_000_000;
+
+    // clock periods and the 90 degree phase
+    @(posedge clk_sys);   sys_rise = $realtime;
+    @(posedge clk_tx90);  tx90_rise = $realtime;
+    @(posedge clk_engine); engine_rise1 = $realtime;
+    @(posedge clk_engine); engine_rise2 = $realtime;
+    @(posedge clk_sdram); sdram_rise1 = $realtime;
+    @(posedge clk_sdram); sdram_rise2 = $realtime;
+    expect_true(tx90_rise - sys_rise > 1990 && tx90_rise - sys_rise < 2010, "clk_tx90 2 ns after clk_sys");
+    expect_true(engine_rise2 - engine_rise1 > 19990 && engine_rise2 - engine_rise1 < 20010, "clk_engine 50 MHz");
+    expect_true(sdram_rise2 - sdram_rise1 > 9990 && sdram_rise2 - sdram_rise1 < 10010, "clk_sdram 100 MHz");
+
+    // every domain out of reset, every clock alive
+    expect_true(rst_sys_n && rst_sys_hard_n && rst_engine_n && rst_engine_hard_n, "sys and engine running");
+    expect_true(rst_sdram_n && rst_usb_n && &rst_rx_n, "sdram, usb and rx running");
+    expect_true(&rx_clock_alive && usb_clock_alive, "all clocks alive");
+
+    // engine soft reset alone
+    fork
+      pulse_soft(1);
+      begin
+        wait (!rst_engine_n);
+        engine_low_cycles = 0;
+        while (!rst_engine_n) begin
+          @(posedge clk_engine);
+          engine_low_cycles++;
+        end
+      end
+    join
+    #1_000_000;
+    expect_true(engine_low_cycles >= 6, "engine reset held for at least 6 cycles");
+    expect_true(seen_pulses == 1, "one engine_reset_seen pulse");
+    expect_true(rst_sys_n && rst_engine_hard_n && rst_sdram_n && &rst_rx_n, "others untouched by engine reset");
+
+    // clk_sys soft reset ends by itself
+    pulse_soft(0);
+    #50_000;
+    expect_true(!rst_sys_n, "sys in soft reset");
+    expect_true(rst_sys_hard_n && rst_engine_n, "hard sys and engine untouched");
+    #500_000;
+    expect_true(rst_sys_n, "sys soft reset released");
+
+    // one receive port soft reset
+    pulse_soft(4 + 3);
+    #50_000;
+    expect_true(!rst_rx_n[3] && rst_rx_n[2] && rst_rx_n[4], "only rx 3 in reset");
+    #500_000;
+    expect_true(rst_rx_n[3], "rx 3 released");
+
+    // clock loss: RXC of port 5 stops for 100 us
+    rx_run[5] = 1'b0;
+    #15_000_000;
+    expect_true(rx_clock_alive[5], "still alive before the 16 us timeout");
+    #2_000_000;
+    expect_true(!rx_clock_alive[5], "lost after 16 us");
+    expect_true(!rst_rx_n[5], "rx 5 held in reset while its clock is stopped");
+    expect_true(&rx_clock_alive[4:0] && &rx_clock_alive[7:6], "other ports alive");
+    #83_000_000;
+    rx_run[5] = 1'b1;
+    #1_000_000;
+    expect_true(rx_clock_alive[5], "alive again after restart");
+    expect_true(rst_rx_n[5], "rx 5 released after restart");
+
+    // USB clock loss
+    usb_run = 1'b0;
+    #20_000_000;
+    expect_true(!usb_clock_alive && !rst_usb_n, "usb domain held in reset without its clock");
+    usb_run = 1'b1;
+    #1_000_000;
+    expect_true(usb_clock_alive && rst_usb_n, "usb domain back");
+
+    // reset pin clears everything
+    rst_button_n = 1'b0;
+    #100_000;
+    expect_true(!rst_sys_hard_n && !rst_sys_n && !rst_engine_hard_n && !rst_engine_n, "pin resets sys and engine");
+    expect_true(!rst_sdram_n && !rst_usb_n && rst_rx_n == '0, "pin resets sdram, usb and rx");
+    rst_button_n = 1'b1;
+    #2_000_000;
+    expect_true(rst_sys_n && rst_engine_n && &rst_rx_n && rst_usb_n, "all back after the pin");
+
+    $display("clock_reset_tb: errors %0d", errors);
+    if (errors != 0) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,350 @@
+// ============================================================================
+// top_smoke_tb.sv : device top from pins, links up and one request
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module top_smoke_tb;
+
+  localparam int PORTS = 8;
+
+  // --------------------------------------------------------------------------
+  // Device
+  // --------------------------------------------------------------------------
+  logic        osc_25m = 1'b0;
+  logic        rst_button_n = 1'b0;
+  logic        trace_trigger = 1'b0;
+  logic [7:0]  led_link;
+  logic [1:0]  led_status;
+  logic [7:0]  rgmii_rxc = '0;
+  logic [7:0]  rgmii_rx_ctl = '0;
+  logic [31:0] rgmii_rxd = '0;
+  logic [7:0]  rgmii_txc;
+  logic [7:0]  rgmii_tx_ctl;
+  logic [31:0] rgmii_txd;
+  logic        phy_mdc, phy_reset_n;
+  wire         phy_mdio;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba, sdram_dqm;
+  logic [12:0] sdram_a;
+  wire  [15:0] sdram_dq;
+  logic        usb_clkout = 1'b0;
+  wire  [7:0]  usb_data;
+  logic        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+
+  rpc_switch_top dut (
+    .osc_25m, .rst_button_n, .trace_trigger, .led_link, .led_status,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .phy_mdc, .phy_mdio, .phy_reset_n,
+    .sdram_clk, .sdram_clk_fb(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
+    .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .usb_clkout, .usb_data, .usb_rxf_n(1'b1), .usb_txe_n(1'b1),
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
+  );
+
+  // --------------------------------------------------------------------------
+  // MDIO of PHYs 0 to 7: basic status register with the link bit
+  // --------------------------------------------------------------------------
+  logic [PORTS-1:0] mdio_link = '1;
+  logic             mdio_drive = 1'b0;
+  logic             mdio_value = 1'b1;
+  int               mdio_ones = 0;
+  int               mdio_state = 0;
+  logic [13:0]      mdio_header;
+  int               mdio_count;
+  logic [15:0]      mdio_data;
+  int               mdio_reads = 0;
+
+  assign phy_mdio = mdio_drive ? mdio_value : 1'bz;
+  pullup (phy_mdio);
+
+  always @(posedge phy_mdc) begin
+    case (mdio_state)
+      0: begin
+        if (phy_mdio === 1'b1) begin
+          mdio_ones++;
+        end else begin
+          if (mdio_ones >= 32) begin
+            mdio_state  = 1;
+            mdio_header = {13'd0, phy_mdio};
+            mdio_count  = 1;
+          end
+          mdio_ones = 0;
+        end
+      end
+      1: begin
+        mdio_header = {mdio_header[12:0], phy_mdio};
+        mdio_count++;
+        if (mdio_count == 14) begin
+          if (mdio_header[13:10] == 4'b0110 && mdio_header[9:5] < 5'(PORTS)) begin
+            mdio_data  = mdio_header[4:0] == 5'd1 ? {13'h0F2D, mdio_link[mdio_header[9:5]], 2'b01} : 16'h0;
+            mdio_state = 2;
+          end else begin
+            mdio_state = 0;
+          end
+        end
+      end
+      2: begin
+        mdio_reads++;
+        #20000 mdio_drive = 1'b1;
+        mdio_value = 1'b0;
+        mdio_count = 15;
+        mdio_state = 3;
+      end
+      default: begin
+        if (mdio_count < 0) begin
+          #20000 mdio_drive = 1'b0;
+          mdio_state = 0;
+        end else begin
+          #20000 mdio_value = mdio_data[mdio_count];
+          mdio_count--;
+        end
+      end
+    endcase
+  end
+  assign usb_data = 'z;
+
+  always #20000 osc_25m = ~osc_25m;
+  always #8333 usb_clkout = ~usb_clkout;
+
+  typedef byte unsigned bytes_t[$];
+
+  int errors = 0;
+
+  task automatic check(bit condition, string what);
+    if (!condition) begin
+      $display("ERROR at %0t: %s", $realtime, what);
+      errors++;
+    end
+  endtask
+
+  function automatic logic [31:0] reference_fcs(bytes_t frame);
+    logic [31:0] value = 32'hFFFF_FFFF;
+    logic [31:0] result;
+    foreach (frame[i])
+      for (int b = 0; b < 8; b++) begin
+        logic feedback = value[31] ^ frame[i][b];
+        value = {value[30:0], 1'b0};
+        if (feedback) value ^= 32'h04C1_1DB7;
+      end
+    for (int b = 0; b < 32; b++) result[b] = ~value[31-b];
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // PHY models: RXC within 100 ppm, in-band status between frames
+  // --------------------------------------------------------------------------
+  bytes_t send_queue [PORTS][$];
+  logic [PORTS-1:0] stopped = '0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_phy
+    realtime half = 4000.0 * (1.0 + (p - 3.5) * 20.0e-6);
+
+    always begin
+      #(half);
+      if (!stopped[p]) rgmii_rxc[p] = ~rgmii_rxc[p];
+    end
+
+    task automatic cycle(logic [7:0] data, logic dv);
+      @(negedge rgmii_rxc[p]);
+      #(half / 2);
+      rgmii_rxd[4*p +: 4] = data[3:0];
+      rgmii_rx_ctl[p]     = dv;
+      @(posedge rgmii_rxc[p]);
+      #(half / 2);
+      rgmii_rxd[4*p +: 4] = data[7:4];
+      rgmii_rx_ctl[p]     = dv;
+    endtask
+
+    initial begin
+      bytes_t frame;
+      logic [31:0] fcs;
+      forever begin
+        if (send_queue[p].size() == 0) begin
+          cycle(8'hDD, 1'b0);
+        end else begin
+          frame = send_queue[p].pop_front();
+          fcs = reference_fcs(frame);
+          for (int i = 0; i < 4; i++) frame.push_back(fcs[8*i +: 8]);
+          repeat (7) cycle(8'h55, 1'b1);
+          cycle(8'hD5, 1'b1);
+          foreach (frame[i]) cycle(frame[i], 1'b1);
+          repeat (12) cycle(8'hDD, 1'b0);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transmit capture on every port
+  // --------------------------------------------------------------------------
+  int tx_frames [PORTS];
+  int tx_bad [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_capture
+    logic [3:0] low;
+    logic       ctl;
+    bytes_t     bytes;
+
+    initial begin
+      tx_frames[p] = 0;
+      tx_bad[p] = 0;
+    end
+
+    always @(posedge rgmii_txc[p]) begin
+      low <= rgmii_txd[4*p +: 4];
+      ctl <= rgmii_tx_ctl[p];
+    end
+
+    always @(negedge rgmii_txc[p]) begin
+      if (ctl) begin
+        bytes.push_back({rgmii_txd[4*p +: 4], low});
+      end else if (bytes.size() > 0) begin
+        automatic bytes_t body;
+        automatic logic [31:0] fcs;
+        for (int i = 8; i < bytes.size() - 4; i++) body.push_back(bytes[i]);
+        fcs = reference_fcs(body);
+        if (bytes[7] == 8'hD5 && {bytes[$], bytes[$-1], bytes[$-2], bytes[$-3]} == fcs) tx_frames[p]++;
+        else tx_bad[p]++;
+        $display("%0t: port %0d sent a frame of %0d bytes", $realtime, p, body.size());
+        bytes.delete();
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request frame: Ethernet, IPv4, UDP to port 7000, RPC request
+  // --------------------------------------------------------------------------
+  function automatic bytes_t request_frame(logic [63:0] key);
+    bytes_t f;
+    logic [15:0] words [10];
+    logic [31:0] sum = 0;
+    f = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,  8'h02, 8'h00, 8'h00, 8'h00, 8'h10, 8'h00,
+          8'h08, 8'h00};
+    words = '{16'h4500, 16'd44, 16'h0000, 16'h0000, 16'h4011, 16'h0000,
+              16'h0A00, 16'h0001, 16'h0A00, 16'h00FE};
+    foreach (words[i]) sum += words[i];
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    words[5] = ~sum[15:0];
+    foreach (words[i]) begin
+      f.push_back(words[i][15:8]);
+      f.push_back(words[i][7:0]);
+    end
+    f = {f, 8'hC0, 8'h00, 8'h1B, 8'h58, 8'h00, 8'd24, 8'h00, 8'h00};
+    f = {f, 8'h11, 8'h00, 8'h00, 8'h00};
+    for (int i = 7; i >= 0; i--) f.push_back(key[8*i +: 8]);
+    f = {f, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00};
+    return f;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  int sent_total;
+
+  function automatic int forwarded();
+    int total = 0;
+    for (int p = 0; p < PORTS; p++) total += tx_frames[p];
+    return total;
+  endfunction
+
+  // four requests from ports 0, 2, 4 and 6, which must all be forwarded
+  task automatic send_requests(int round, string when);
+    int start_count = forwarded();
+    for (int k = 0; k < 4; k++) send_queue[2*k].push_back(request_frame(64'h1234_5678_0000_0000 + 16 * round + k));
+    #30_000_000;
+    check(forwarded() - start_count == 4, $sformatf("%0d of 4 requests forwarded %s", forwarded() - start_count, when));
+  endtask
+
+  // soft reset pulse as the register file gives it, by SOFT_RESET bit
+  task automatic pulse_soft(int bit_index);
+    @(posedge dut.clk_sys);
+    if (bit_index == 0)       force dut.soft_reset_engine = 1'b1;
+    else if (bit_index == 16) force dut.soft_reset_sys = 1'b1;
+    else                      force dut.soft_reset_rx = 8'(1 << (bit_index - 8));
+    @(posedge dut.clk_sys);
+    release dut.soft_reset_engine;
+    release dut.soft_reset_sys;
+    release dut.soft_reset_rx;
+  endtask
+
+  initial begin
+    #1_000_000;
+    rst_button_n = 1'b1;
+
+    wait (led_link == 8'hFF);
+    $display("%0t: all ports up", $realtime);
+    wait (led_status[1]);
+    $display("%0t: engine running", $realtime);
+    check(phy_reset_n && !sdram_cke && sdram_cs_n, "PHY out of reset, SDRAM idle");
+    check(mdio_reads >= 8, $sformatf("%0d MDIO reads before the ports came up", mdio_reads));
+
+    send_requests(0, "after start");
+
+    // engine soft reset in mid-traffic
+    for (int k = 0; k < 8; k++) send_queue[k].push_back(request_frame(64'hE000 + k));
+    #200_000;
+    pulse_soft(0);
+    wait (!led_status[1]);
+    wait (led_status[1]);
+    $display("%0t: engine running again", $realtime);
+    #10_000_000;
+    send_requests(1, "after an engine reset");
+
+    // clk_sys soft reset in mid-traffic
+    for (int k = 0; k < 8; k++) send_queue[k].push_back(request_frame(64'h5000 + k));
+    #200_000;
+    pulse_soft(16);
+    #1_000_000;
+    wait (led_link == 8'hFF);
+    #10_000_000;
+    send_requests(2, "after a clk_sys reset");
+
+    // RXC of port 2 stops for 100 us in mid-frame
+    send_queue[2].push_back(request_frame(64'hC200));
+    #300_000;
+    stopped[2] = 1'b1;
+    #20_000_000;
+    check(!led_link[2] && led_link[1] && led_link[3], "only port 2 down while its RXC is stopped");
+    #80_000_000;
+    stopped[2] = 1'b0;
+    wait (led_link == 8'hFF);
+    #10_000_000;
+    send_requests(3, "after RXC of port 2 returned");
+
+    // PHY 5 reports link down over MDIO
+    mdio_link[5] = 1'b0;
+    #450_000_000;
+    check(!led_link[5] && led_link[4] && led_link[6], "only port 5 down while its PHY reports no link");
+    mdio_link[5] = 1'b1;
+    wait (led_link == 8'hFF);
+    $display("%0t: port 5 up again", $realtime);
+
+    // receive soft reset of port 3
+    pulse_soft(8 + 3);
+    #2_000_000;
+    wait (led_link == 8'hFF);
+    #10_000_000;
+    send_requests(4, "after a port 3 reset");
+
+    for (int p = 0; p < PORTS; p++)
+      check(tx_bad[p] == 0, $sformatf("port %0d sent %0d frames with a bad FCS", p, tx_bad[p]));
+    sent_total = 0;
+    for (int p = 0; p < PORTS; p++) sent_total += tx_frames[p];
+
+    $display("top_smoke_tb: forwarded %0d, errors %0d", sent_total, errors);
+    if (errors != 0) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    $display("FAIL: timeout, led_link %b, led_status %b", led_link, led_status);
+    $fatal(1);
+  end
+
+endmodule

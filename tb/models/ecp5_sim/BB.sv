@@ -1,0 +1,17 @@
+// ============================================================================
+// BB.sv : behavioral ECP5 bidirectional pad buffer
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
