@@ -38,9 +38,10 @@ pack-top: synth-top
 # Place and route, one seed (PNR_SEED) into its own folder
 # ----------------------------------------------------------------------------
 PNR_SEED ?= $(SEED)
+ROUTER   ?= router2
 PNR_DIR   = $(FLOW_DIR)/seed$(PNR_SEED)
 PNR_ARGS  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
-            --placer static --seed $(PNR_SEED) \
+            --placer static --router $(ROUTER) --seed $(PNR_SEED) \
             --report $(PNR_DIR)/report.json --detailed-timing-report \
             --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
 
