@@ -167,14 +167,17 @@ bits   field        meaning
 34:29  worker       pinned worker
 28:26  generation   generation of the pinned worker when it was pinned
 25:23  client       ingress port of the session's first request
-22:21  pin epoch    advanced at every pin change
+22:21  pin epoch    1 to 3, advanced at every pin change and lost-count clear
 20:7   count        requests in flight, 14 bits, sticky at 16,383
 6:0    age          epoch of the last request or response, modulo 128
 ====== ============ =========================================================
 
 The pin epoch takes two bits from the age, which the architecture gave as nine.
 Seven bits hold every age difference that the sweeper can see, as derived in
-section 10.3.
+section 10.3. An entry's pin epoch runs 1, 2, 3, 1, and "the next pin epoch"
+below means that step. Pin epoch 0 is kept for a request dispatched without an
+entry (INSERT_FAIL), so its response never matches a later entry of its
+session.
 
 5.2 Check Code
 --------------
@@ -365,12 +368,12 @@ this order.
 
 1. *P* down, or *e*.generation ≠ gen[*P*]: a plain draw from *E*. With a
    result *X*, the entry is re-pinned as though nothing were in flight
-   (worker *X*, generation gen[*X*], pin epoch + 1, count 1, age *ep*) and the
+   (worker *X*, generation gen[*X*], the next pin epoch, count 1, age *ep*) and the
    request is dispatched to *X* (outcome REPIN). With none, the request is
    dropped with cause 1 and the entry is unchanged (outcome NO_WORKER).
 2. load[*P*] ≥ THRESHOLD, or *P*'s port overloaded: a draw from *E* that
    excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
-   generation gen[*X*], pin epoch + 1, count 1, age *ep*, outcome MOVE). With a
+   generation gen[*X*], the next pin epoch, count 1, age *ep*, outcome MOVE). With a
    result *X* and a count above 0, the request spills to *X*, the pin stays, the
    count is incremented and the age set to *ep* (outcome SPILL). With none, the
    request is dispatched to *P*, the count incremented and the age set to *ep*
@@ -381,7 +384,7 @@ this order.
 A request that misses is a new session and takes a plain draw from *E*. With
 none it is dropped with cause 1 (outcome NO_WORKER). A dropped request's
 decision has egress 0 and tag 0. With a result *X* the new
-entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 0, count 1, age
+entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 1, count 1, age
 *ep*}, placed by the first rule that applies.
 
 1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
@@ -395,6 +398,13 @@ entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 0, count 1, age
 
 A pin never moves while its count is above zero, and a sticky count of 16,383
 is never zero.
+
+A worker is expected to answer within RESP_TIMEOUT epochs. A response that
+comes later than that, after its session's count was cleared as lost and the
+entry evicted and inserted again, or after three pin changes of its session,
+can carry the entry's pin epoch and lower a count that it did not raise. The
+two-bit pin epoch bounds this, and the design review lists it as a residual
+limitation.
 
 8.5 Response
 ------------
@@ -493,8 +503,9 @@ A sweeper step at index *i* reads row *i* of both ways and stash slot *i* mod
 uncorrectable row is written back invalid and counted. A valid entry with age
 difference *d* = (*ep* − age) mod 128 is evicted when its count is 0 and *d* ≥
 IDLE_LIMIT. When its count is above 0 (sticky included) and *d* ≥
-RESP_TIMEOUT, its count is cleared as lost, its age set to *ep*, and the event
-counted. An entry with requests in flight is never evicted as idle. The index
+RESP_TIMEOUT, its count is cleared as lost, its age set to *ep*, its pin epoch
+advanced, and the event counted. The pin epoch moves so that a response to a
+request counted as lost no longer lowers the count of the requests after it. An entry with requests in flight is never evicted as idle. The index
 advances after every step. In the decision cycle of the step at index 8,191
 every stash kick count is cleared, SWEEP_PASSES is counted, and the index
 returns to 0.

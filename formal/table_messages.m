@@ -28,11 +28,11 @@ const
   HOST_OPS           : true;
 
   -- Specification choices under test
-  MASK_BYPASS        : false;
-  LATE_RESPONSES     : true;
+  MASK_BYPASS        : true;
+  LATE_RESPONSES     : false;
   CHECK_COVER        : true;
-  FIX_PIN_RESERVED   : false;
-  FIX_PIN_ON_LOST    : false;
+  FIX_PIN_RESERVED   : true;
+  FIX_PIN_ON_LOST    : true;
   FIX_GEN_ON_DISABLE : false;
 
 -- ----------------------------------------------------------------------------

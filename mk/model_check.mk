@@ -15,12 +15,12 @@ FORMAL_HOST     := KEYS=3 WORKERS=1 REQUESTS=1 DEPTH=2 SWEEP_OPS=false LINK_OPS=
 FORMAL_FORWARD  := KEYS=3 SLOTS=1
 FORMAL_MOVER    := SWEEP_OPS=false
 
-.PHONY: model model-table model-table-amended model-pipeline model-weakened
+.PHONY: model model-table model-table-limits model-pipeline model-weakened
 
 model:
 	@status=0; \
 	$(MAKE) --no-print-directory model-table          || status=1; \
-	$(MAKE) --no-print-directory model-table-amended  || status=1; \
+	$(MAKE) --no-print-directory model-table-limits   || status=1; \
 	$(MAKE) --no-print-directory model-pipeline       || status=1; \
 	$(MAKE) --no-print-directory model-weakened       || status=1; \
 	exit $$status
@@ -33,20 +33,16 @@ model-table:
 	$(FORMAL_RUN) table_insert  $(FORMAL_TABLE) pass $(FORMAL_INSERT) || status=1; \
 	$(FORMAL_RUN) table_ageing  $(FORMAL_TABLE) pass $(FORMAL_AGEING) || status=1; \
 	$(FORMAL_RUN) table_links   $(FORMAL_TABLE) pass $(FORMAL_LINKS)  || status=1; \
-	$(FORMAL_RUN) table_links_bypass $(FORMAL_TABLE) pass $(FORMAL_LINKS) MASK_BYPASS=true || status=1; \
-	$(FORMAL_RUN) table_config  $(FORMAL_TABLE) pass $(FORMAL_CONFIG) MASK_BYPASS=true || status=1; \
-	$(FORMAL_RUN) table_host    $(FORMAL_TABLE) pass $(FORMAL_HOST) LATE_RESPONSES=false || status=1; \
+	$(FORMAL_RUN) table_config  $(FORMAL_TABLE) pass $(FORMAL_CONFIG) || status=1; \
+	$(FORMAL_RUN) table_host    $(FORMAL_TABLE) pass $(FORMAL_HOST)   || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Table operations with the proposed rule changes
+# Responses later than the stated response bound
 # ----------------------------------------------------------------------------
-model-table-amended:
+model-table-limits:
 	@status=0; \
-	$(FORMAL_RUN) table_insert_reserved $(FORMAL_TABLE) pass $(FORMAL_INSERT) FIX_PIN_RESERVED=true || status=1; \
-	$(FORMAL_RUN) table_ageing_advance  $(FORMAL_TABLE) pass $(FORMAL_AGEING) FIX_PIN_ON_LOST=true LATE_RESPONSES=false || status=1; \
-	$(FORMAL_RUN) table_ageing_late     $(FORMAL_TABLE) pass $(FORMAL_AGEING) FIX_PIN_ON_LOST=true || status=1; \
-	$(FORMAL_RUN) table_config_disable_gen $(FORMAL_TABLE) pass $(FORMAL_CONFIG) MASK_BYPASS=true FIX_GEN_ON_DISABLE=true || status=1; \
+	$(FORMAL_RUN) table_ageing_late $(FORMAL_TABLE) pass $(FORMAL_AGEING) LATE_RESPONSES=true || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

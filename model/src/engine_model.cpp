@@ -6,6 +6,9 @@
 
 namespace engine {
 
+// Pin epoch 0 marks an unpinned dispatch, so entries cycle through 1 to 3
+static int next_pin_epoch(int epoch) { return epoch == 3 ? 1 : epoch + 1; }
+
 // ============================================================================
 // Formats
 // ============================================================================
@@ -512,7 +515,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
         outcome = kRepin;
         entry.worker = target;
         entry.generation = generation_[target];
-        entry.pin_epoch = (entry.pin_epoch + 1) & 3;
+        entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
         entry.count = 1;
         entry.age = op.epoch;
         entry_changed = true;
@@ -526,7 +529,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
         outcome = kMove;
         entry.worker = target;
         entry.generation = generation_[target];
-        entry.pin_epoch = (entry.pin_epoch + 1) & 3;
+        entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
         entry.count = 1;
       } else if (target >= 0) {
         outcome = kSpill;
@@ -561,7 +564,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       fresh.worker = target;
       fresh.generation = generation_[target];
       fresh.client = packet.port;
-      fresh.pin_epoch = 0;
+      fresh.pin_epoch = 1;
       fresh.count = 1;
       fresh.age = op.epoch;
 
@@ -588,7 +591,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
         }
       }
     }
-    pin_epoch = 0;
+    pin_epoch = (outcome == kNew || outcome == kNewStash) ? 1 : 0;
   }
 
   // Decision and load
@@ -789,6 +792,7 @@ void EngineModel::decide_sweep(const Operation& op, CycleOutputs& outputs) {
       if (lost_worker < 0) lost_worker = entry.worker;
       entry.count = 0;
       entry.age = op.epoch;
+      entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
       write_row(access, w, entry);
       count(kCntLostCounts);
       lost = true;
@@ -806,6 +810,7 @@ void EngineModel::decide_sweep(const Operation& op, CycleOutputs& outputs) {
       if (lost_worker < 0) lost_worker = entry.worker;
       entry.count = 0;
       entry.age = op.epoch;
+      entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
       set_stash(stash_slot, pack_entry(entry), stash_[stash_slot].next_way,
                 stash_[stash_slot].kick);
       count(kCntLostCounts);

@@ -280,7 +280,7 @@ void test_request_new_and_hit(Check& check) {
   const int worker = tag.worker;
   EXPECT_EQ(first.decision.egress, worker / 8);
   EXPECT_EQ(tag.port, 5);
-  EXPECT_EQ(tag.pin_epoch, 0);
+  EXPECT_EQ(tag.pin_epoch, 1);
   EXPECT_EQ(tag.generation, 0);
   EXPECT_EQ(tag.period, 0);
   EXPECT_EQ(first.trace.kind, int(kTraceRequest));
@@ -296,7 +296,7 @@ void test_request_new_and_hit(Check& check) {
   EXPECT_EQ(stored.worker, worker);
   EXPECT_EQ(stored.client, 5);
   EXPECT_EQ(stored.count, 1u);
-  EXPECT_EQ(stored.pin_epoch, 0);
+  EXPECT_EQ(stored.pin_epoch, 1);
   EXPECT_EQ(b.model->load(worker), 1u);
   EXPECT_EQ(b.model->period_count(worker, 0), 1u);
   EXPECT_EQ(b.model->occupancy(), 1u);
@@ -394,6 +394,15 @@ void test_insert_fail(Check& check) {
   EXPECT_EQ(b.read_reg(kRegFirstFailFill), 0x80000000u | 10u);
   EXPECT_EQ(b.read_reg(kRegFirstFailFrame), r.trace.timestamp);
 
+  // The failed request's response never counts against a later entry
+  b.write_row(0, b.model->hash(0, key), Entry());
+  const Result inserted = b.request(key, 3);
+  EXPECT_EQ(inserted.trace.outcome, int(kNew));
+  EXPECT_EQ(unpack_tag(inserted.decision.tag).pin_epoch, 1);
+  const Result late = b.respond(key, r.decision.tag);
+  EXPECT_EQ(late.trace.outcome, int(kOldPin));
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
+
   // The latch is cleared by the next initialization pass
   b.start(false);
   EXPECT_EQ(b.read_reg(kRegFirstFailFill), 0u);
@@ -416,7 +425,7 @@ void test_request_spill(Check& check) {
     EXPECT_EQ(r.trace.outcome, int(kSpill));
     EXPECT(r.trace.worker != pinned);
     EXPECT_EQ(unpack_tag(r.decision.tag).worker, r.trace.worker);
-    EXPECT_EQ(unpack_tag(r.decision.tag).pin_epoch, 0);
+    EXPECT_EQ(unpack_tag(r.decision.tag).pin_epoch, 1);
     EXPECT_EQ(r.decision.egress, r.trace.worker / 8);
     targets.insert(r.trace.worker);
   }
@@ -424,7 +433,7 @@ void test_request_spill(Check& check) {
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, pinned);
   EXPECT_EQ(entry.count, 41u);
-  EXPECT_EQ(entry.pin_epoch, 0);
+  EXPECT_EQ(entry.pin_epoch, 1);
   EXPECT_EQ(b.model->counter(kCntSpills), 40u);
   EXPECT_EQ(b.model->load(pinned), 1u);
 }
@@ -449,11 +458,11 @@ void test_request_move(Check& check) {
   EXPECT(moved.trace.worker / 8 != port);
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, moved.trace.worker);
-  EXPECT_EQ(entry.pin_epoch, 1);
+  EXPECT_EQ(entry.pin_epoch, 2);
   EXPECT_EQ(entry.count, 1u);
   EXPECT_EQ(entry.generation, b.model->generation(moved.trace.worker));
-  EXPECT_EQ(unpack_tag(moved.decision.tag).pin_epoch, 1);
-  EXPECT_EQ(moved.trace.pin_epoch, 1);
+  EXPECT_EQ(unpack_tag(moved.decision.tag).pin_epoch, 2);
+  EXPECT_EQ(moved.trace.pin_epoch, 2);
   EXPECT_EQ(b.model->counter(kCntMoves), 1u);
 
   // No new session lands on the overloaded port
@@ -487,8 +496,8 @@ void test_request_repin(Check& check) {
   Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, repinned.trace.worker);
   EXPECT_EQ(entry.count, 1u);
-  EXPECT_EQ(entry.pin_epoch, 1);
-  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 1);
+  EXPECT_EQ(entry.pin_epoch, 2);
+  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 2);
   EXPECT_EQ(b.model->counter(kCntRepins), 1u);
 
   // Stale generation with the worker healthy again
@@ -505,7 +514,7 @@ void test_request_repin(Check& check) {
   EXPECT_EQ(stale.trace.outcome, int(kRepin));
   entry = b.row_entry(0, b.model->hash(0, other));
   EXPECT_EQ(entry.generation, b.model->generation(stale.trace.worker));
-  EXPECT_EQ(entry.pin_epoch, 1);
+  EXPECT_EQ(entry.pin_epoch, 2);
   EXPECT_EQ(b.request(other).trace.outcome, int(kHit));
 }
 
@@ -540,7 +549,7 @@ void test_request_no_worker(Check& check) {
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, placed.trace.worker);
   EXPECT_EQ(entry.count, 1u);
-  EXPECT_EQ(entry.pin_epoch, 0);
+  EXPECT_EQ(entry.pin_epoch, 1);
 
   // Exactly one healthy worker takes every new session
   b.inputs.port_up = 0xFF;
@@ -672,7 +681,7 @@ void test_pin_epoch_on_repin(Check& check) {
   const Result repinned = b.request(key);
   EXPECT_EQ(repinned.trace.outcome, int(kRepin));
   EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 1);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 2);
 
   // The spilled response carries the old pin epoch and must not lower the new count
   const uint32_t spill_load = b.model->load(spilled.trace.worker);
@@ -1052,6 +1061,7 @@ void test_sweeper(Check& check) {
   EXPECT_EQ(cleared.count, 0u);
   EXPECT_EQ(cleared.age, 0);
   EXPECT_EQ(cleared.worker, 9);
+  EXPECT_EQ(cleared.pin_epoch, 1);
 
   // Limits not reached
   EXPECT_EQ(b.row_entry(0, row + 1).key, test_key(92));
@@ -1061,6 +1071,7 @@ void test_sweeper(Check& check) {
   // Stash: sticky count cleared as lost, idle evicted, young kept
   EXPECT_EQ(b.stash_entry(3).count, 0u);
   EXPECT_EQ(b.stash_entry(3).age, 0);
+  EXPECT_EQ(b.stash_entry(3).pin_epoch, 1);
   EXPECT(b.stash_entry(4).valid);
   EXPECT(!b.stash_entry(5).valid);
 
@@ -1518,7 +1529,7 @@ void test_random_traffic(Check& check) {
           case kNew:
           case kNewStash:
             EXPECT(!state.present);
-            state = Shadow{true, 1, 0, r.trace.worker};
+            state = Shadow{true, 1, 1, r.trace.worker};
             break;
           case kHit:
           case kPinnedFull:
@@ -1532,11 +1543,11 @@ void test_random_traffic(Check& check) {
             break;
           case kMove:
             EXPECT_EQ(state.count, 0u);
-            state = Shadow{true, 1, (state.pin_epoch + 1) & 3, r.trace.worker};
+            state = Shadow{true, 1, state.pin_epoch == 3 ? 1 : state.pin_epoch + 1, r.trace.worker};
             ++moves;
             break;
           case kRepin:
-            state = Shadow{true, 1, (state.pin_epoch + 1) & 3, r.trace.worker};
+            state = Shadow{true, 1, state.pin_epoch == 3 ? 1 : state.pin_epoch + 1, r.trace.worker};
             ++repins;
             break;
           case kNoWorker:

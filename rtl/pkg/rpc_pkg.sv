@@ -256,6 +256,11 @@ package rpc_pkg;
     return y;
   endfunction
 
+  // Pin epoch 0 marks an unpinned dispatch, so entries cycle through 1 to 3
+  function automatic logic [1:0] next_pin_epoch(input logic [1:0] epoch);
+    return (epoch == 2'd3) ? 2'd1 : epoch + 2'd1;
+  endfunction
+
   function automatic logic [15:0] key_digest(input logic [63:0] key);
     return key[63:48] ^ key[47:32] ^ key[31:16] ^ key[15:0];
   endfunction
