@@ -1,0 +1,83 @@
+# ============================================================================
+# engine_tb.mk : engine testbench against the reference model
+# ============================================================================
+
+ENGINE_TB_DIR      := $(BUILD)/engine_tb
+ENGINE_TB_JOBS     ?= 12
+ENGINE_TB_SEED     ?= 1
+
+ENGINE_TB_RTL       = rtl/pkg/rpc_pkg.sv \
+                      $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                      $(wildcard rtl/wrappers/*.sv) \
+                      $(wildcard rtl/engine/*.sv) \
+                      $(wildcard rtl/host/*.sv)
+ENGINE_TB_SOURCES   = tb/engine/em_dpi_pkg.sv \
+                      tb/models/usb_bridge_model.sv \
+                      tb/engine/engine_tb.sv
+ENGINE_TB_INCLUDES  = $(wildcard tb/engine/*.svh)
+
+# The model's own list is read when the recipe runs. The prerequisites name
+# its files directly, because model.mk is read after this fragment.
+ENGINE_TB_MODEL     = $(wildcard model/src/*.cpp model/src/*.h model/dpi/*.cpp model/dpi/*.h)
+
+ENGINE_TB_VFLAGS    = --binary --timing -j 0 --top-module engine_tb \
+                      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                      -Itb/engine \
+                      -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
+
+ENGINE_TB_BIN       = $(ENGINE_TB_DIR)/obj/Vengine_tb
+ENGINE_TB_COV_BIN   = $(ENGINE_TB_DIR)/cov/Vengine_tb
+
+.PHONY: engine-tb-build engine-tb-short engine-tb-full engine-tb-coverage engine-tb-fill engine-tb-mutants
+
+# ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+$(ENGINE_TB_BIN): $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(ENGINE_TB_INCLUDES) $(ENGINE_TB_MODEL)
+	@mkdir -p $(ENGINE_TB_DIR)
+	verilator $(ENGINE_TB_VFLAGS) -Mdir $(ENGINE_TB_DIR)/obj \
+	  $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
+	  > $(ENGINE_TB_DIR)/build.log 2>&1 || (tail -40 $(ENGINE_TB_DIR)/build.log; exit 1)
+
+$(ENGINE_TB_COV_BIN): $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(ENGINE_TB_INCLUDES) $(ENGINE_TB_MODEL)
+	@mkdir -p $(ENGINE_TB_DIR)
+	verilator $(ENGINE_TB_VFLAGS) --coverage-line -Mdir $(ENGINE_TB_DIR)/cov \
+	  $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
+	  > $(ENGINE_TB_DIR)/build_cov.log 2>&1 || (tail -40 $(ENGINE_TB_DIR)/build_cov.log; exit 1)
+
+engine-tb-build: $(ENGINE_TB_BIN)
+
+# ----------------------------------------------------------------------------
+# Scenario runs
+# ----------------------------------------------------------------------------
+engine-tb-short: $(ENGINE_TB_BIN)
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/short \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED)
+
+engine-tb-full: $(ENGINE_TB_BIN)
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/full \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 10800 --full --plusarg seed=$(ENGINE_TB_SEED) --plusarg time_limit_ms=4000
+
+# ----------------------------------------------------------------------------
+# Line coverage of rtl/ over the short scenarios
+# ----------------------------------------------------------------------------
+engine-tb-coverage: $(ENGINE_TB_COV_BIN)
+	rm -rf $(ENGINE_TB_DIR)/coverage && mkdir -p $(ENGINE_TB_DIR)/coverage
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_DIR)/coverage \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --coverage-dir $(ENGINE_TB_DIR)/coverage \
+	  || echo "some scenarios failed, coverage is reported regardless"
+	verilator_coverage --write-info $(ENGINE_TB_DIR)/coverage/merged.info $(ENGINE_TB_DIR)/coverage/*.dat
+	python3 tb/engine/line_coverage.py $(ENGINE_TB_DIR)/coverage/merged.info rtl/
+
+# ----------------------------------------------------------------------------
+# First failed insert, seeds 1 to 3 at storm and trickle rates
+# ----------------------------------------------------------------------------
+engine-tb-fill: $(ENGINE_TB_BIN)
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/fill \
+	  --jobs 6 --timeout 7200 --plusarg time_limit_ms=4000 --fill-seeds 1 2 3
+
+# ----------------------------------------------------------------------------
+# Planted faults that the testbench must catch
+# ----------------------------------------------------------------------------
+engine-tb-mutants:
+	ENGINE_TB_MUTANT_DIR=$(ENGINE_TB_DIR)/mutants bash tb/engine/mutant_check.sh

@@ -1,0 +1,184 @@
+// ============================================================================
+// engine_tb_cases.svh : directed operation scripts from tests/cases
+// ============================================================================
+
+  // ==========================================================================
+  // Script language
+  // ==========================================================================
+  // key NAME random | value HEX | row0 ROW | same0 OTHER | same OTHER
+  // request NAME [OUTCOME]
+  // response NAME [OUTCOME]          oldest held response of the session,
+  //                                  waiting for its request's decision
+  // fake_response NAME WORKER PIN_EPOCH [OUTCOME]
+  // frames N
+  // config ADDR VALUE
+  // ports UP OVERLOAD
+  // pin_port NAME up | down          port of the session's pinned worker
+  // respond on | off                 automatic responses instead of held ones
+  // audit
+  longint unsigned case_keys [string];
+  int              case_null_next = 0;
+
+  function automatic int outcome_code(input int kind, input string name);
+    for (int i = 0; i < 9; i++) if (outcome_name(kind, i) == name) return i;
+    return -2;
+  endfunction
+
+  function automatic bit case_key(input string name, output longint unsigned key, input int line);
+    if (!case_keys.exists(name)) begin
+      tb_error($sformatf("case line %0d: key %s not defined", line, name));
+      key = 0;
+      return 1'b0;
+    end
+    key = case_keys[name];
+    return 1'b1;
+  endfunction
+
+  task automatic run_case(input string name);
+    string           directory;
+    string           path;
+    string           text;
+    string           command;
+    string           word [6];
+    int              file;
+    int              line = 0;
+    int              fields;
+    int              number;
+    int              code;
+    longint unsigned key;
+    longint unsigned other;
+    logic [31:0]     value;
+    logic [31:0]     address;
+
+    if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+    path = {directory, "/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("case file %s not found", path));
+      return;
+    end
+    build_null_keys();
+    for (int p = 0; p < PORTS; p++) hold_port[p] = 1'b1;
+    queue_limit = 64;
+
+    while ($fgets(text, file) != 0) begin
+      line++;
+      foreach (word[i]) word[i] = "";
+      fields = $sscanf(text, "%s %s %s %s %s %s", word[0], word[1], word[2], word[3], word[4], word[5]);
+      // The count returned is -1 on a line with fewer words than fields, so
+      // the words themselves are looked at.
+      command = word[0].len() == 0 || word[0].substr(0, 0) == "#" ? "" : word[0];
+      case (command)
+        "key": begin
+          case (word[2])
+            "random": case_keys[word[1]] = next_key();
+            "value": begin
+              void'($sscanf(word[3], "%h", key));
+              case_keys[word[1]] = key;
+            end
+            "row0": begin
+              void'($sscanf(word[3], "%d", number));
+              case_keys[word[1]] = key_for_row0(next_key(), number);
+            end
+            "same0": if (case_key(word[3], other, line))
+              case_keys[word[1]] = key_for_row0(next_key(), tb_hash(0, other));
+            "same": if (case_key(word[3], other, line)) begin
+              if (case_null_next >= null_keys.size()) tb_error("case: no null keys left");
+              else case_keys[word[1]] = other ^ null_keys[case_null_next++];
+            end
+            default: tb_error($sformatf("case line %0d: key kind %s", line, word[2]));
+          endcase
+          if (case_keys.exists(word[1])) begin
+            key = case_keys[word[1]];
+            if (em_hash(model, 0, key) != tb_hash(0, key) || em_hash(model, 1, key) != tb_hash(1, key))
+              tb_error($sformatf("case line %0d: model rows %0d/%0d of key %h, section 6 gives %0d/%0d", line,
+                                 em_hash(model, 0, key), em_hash(model, 1, key), key, tb_hash(0, key), tb_hash(1, key)));
+            tb_note($sformatf("key %s = %h rows %0d/%0d", word[1], key, tb_hash(0, key), tb_hash(1, key)));
+          end
+        end
+
+        "request": if (case_key(word[1], key, line)) begin
+          code = word[2] == "" ? -1 : outcome_code(0, word[2]);
+          if (code == -2) tb_error($sformatf("case line %0d: outcome %s", line, word[2]));
+          push_request(key, code);
+        end
+
+        "response": if (case_key(word[1], key, line)) begin
+          int found = -1;
+          code = word[2] == "" ? -1 : outcome_code(1, word[2]);
+          if (code == -2) tb_error($sformatf("case line %0d: outcome %s", line, word[2]));
+          // the request may still be queued or in the pipeline
+          for (int waited = 0; found < 0 && waited < 256; waited++) begin
+            foreach (ledger[id])
+              if (found < 0 && ledger[id].key == key && ledger[id].held && !ledger[id].queued) found = id;
+            if (found < 0) wait_frames(1);
+          end
+          if (found < 0) tb_error($sformatf("case line %0d: no held request of %s", line, word[1]));
+          else queue_response(found, code);
+        end
+
+        "fake_response": if (case_key(word[1], key, line)) begin
+          queued_op_t next;
+          int worker;
+          int pin_epoch;
+          void'($sscanf(word[2], "%d", worker));
+          void'($sscanf(word[3], "%d", pin_epoch));
+          code = word[4] == "" ? -1 : outcome_code(1, word[4]);
+          next.op = '0;
+          next.op.kind = OP_RESPONSE;
+          next.op.key = key;
+          next.op.tag.worker = 6'(worker);
+          next.op.tag.pin_epoch = 2'(pin_epoch);
+          next.op.tag.generation = 3'(em_reg(model, int'(REG_WORKER_GEN) + worker));
+          next.op.tag.port = 3'd2;
+          next.op.port = 3'(worker_port[worker]);
+          next.ledger_id = -1;
+          next.expect_outcome = code;
+          op_queue.push_back(next);
+        end
+
+        "frames": begin
+          void'($sscanf(word[1], "%d", number));
+          wait_frames(number);
+        end
+
+        "config": begin
+          void'($sscanf(word[1], "%h", address));
+          void'($sscanf(word[2], "%h", value));
+          config_write(address, value);
+        end
+
+        "ports": begin
+          logic [7:0] up;
+          logic [7:0] overload;
+          void'($sscanf(word[1], "%h", up));
+          void'($sscanf(word[2], "%h", overload));
+          set_ports(up, overload);
+        end
+
+        "pin_port": if (case_key(word[1], key, line)) begin
+          logic [7:0] up;
+          if (!pin_of.exists(key)) tb_error($sformatf("case line %0d: %s is not pinned", line, word[1]));
+          else begin
+            up = port_up_sys;
+            up[worker_port[pin_of[key]]] = word[2] == "up";
+            set_ports(up, port_overload_sys);
+          end
+        end
+
+        "respond": begin
+          for (int p = 0; p < PORTS; p++)
+            if (word[1] == "on") release_port(p, 16);
+            else hold_port[p] = 1'b1;
+        end
+
+        "audit": audit_table($sformatf("%s line %0d", name, line));
+
+        "": ;
+
+        default: tb_error($sformatf("case line %0d: unknown command %s", line, command));
+      endcase
+    end
+    $fclose(file);
+    if (line == 0) tb_error($sformatf("case file %s is empty", path));
+  endtask

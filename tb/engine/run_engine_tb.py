@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_engine_tb.py : runs engine testbench scenarios and tallies results
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+SCENARIOS = [
+    "insert_storm",
+    "trickle_inserts",
+    "evict_race",
+    "overload_spill",
+    "responses_held",
+    "link_flap_short",
+    "link_flap_long",
+    "one_worker",
+    "zero_workers",
+    "hot_session",
+    "seed_write",
+    "slow_responses",
+    "collide",
+    "mixed",
+    "secded_single",
+    "secded_double",
+    "host_table",
+    "engine_reset",
+    "host_reset",
+    "stalls",
+]
+
+RESULT = re.compile(r"^RESULT (\S+) (PASS|FAIL) errors=(\d+) cycles=(\d+)")
+
+
+def case_tests(cases_dir):
+    names = []
+    for pattern in ("engine_*.txt", "murphi_*.txt"):
+        names += sorted("case:" + path.stem for path in pathlib.Path(cases_dir).glob(pattern))
+    return names
+
+
+FILL = re.compile(r"^FILL (.*)")
+
+
+def run_one(binary, label, name, plusargs, log_dir, timeout):
+    log_path = log_dir / (label.replace(":", "_") + ".log")
+    command = [str(binary), "+test=" + name] + plusargs
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            completed = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        status = completed.returncode
+    except subprocess.TimeoutExpired:
+        return label, False, "time-out after %d s" % timeout, log_path, time.time() - start
+    except OSError as error:
+        return label, False, "could not run: %s" % error, log_path, time.time() - start
+
+    verdict = None
+    detail = "no RESULT line"
+    figures = ""
+    with open(log_path) as log:
+        for line in log:
+            match = RESULT.match(line)
+            if match and match.group(1) == name:
+                verdict = match.group(2) == "PASS"
+                detail = "errors=%s cycles=%s" % (match.group(3), match.group(4))
+            fill = FILL.match(line)
+            if fill:
+                figures += " " + fill.group(1)
+    detail += figures
+    if verdict is None:
+        return label, False, "%s, exit %d" % (detail, status), log_path, time.time() - start
+    if status != 0:
+        return label, False, "%s, exit %d" % (detail, status), log_path, time.time() - start
+    return label, verdict, detail, log_path, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--full", action="store_true")
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--tests", nargs="*")
+    parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--coverage-dir")
+    parser.add_argument("--fill-seeds", nargs="*")
+    args = parser.parse_args()
+
+    plusargs = ["+cases=" + args.cases] + ["+" + p for p in args.plusarg]
+    if args.full:
+        plusargs.append("+full")
+    jobs = []
+    if args.fill_seeds:
+        for seed in args.fill_seeds:
+            for rate in ("fill_storm", "fill_trickle"):
+                jobs.append(("%s_seed%s" % (rate, seed), rate, ["+key_seed=" + seed]))
+    else:
+        names = args.tests if args.tests else SCENARIOS + case_tests(args.cases)
+        jobs = [(name, name, []) for name in names]
+    log_dir = pathlib.Path(args.log_dir)
+    log_dir.mkdir(parents=True, exist_ok=True)
+    binary = pathlib.Path(args.binary)
+
+    def job_plusargs(label, extra):
+        more = list(extra)
+        if args.coverage_dir:
+            more.append("+verilator+coverage+file+%s/%s.dat" % (args.coverage_dir, label.replace(":", "_")))
+        return plusargs + more
+
+    results = []
+    if not binary.is_file():
+        results = [(label, False, "testbench binary %s missing" % binary, None, 0.0) for label, _, _ in jobs]
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_one, binary, label, name, job_plusargs(label, extra), log_dir, args.timeout)
+                       for label, name, extra in jobs]
+            for future in futures:
+                results.append(future.result())
+
+    passed = 0
+    failed = 0
+    for name, ok, detail, log_path, seconds in results:
+        print("%-28s %s  %-36s %6.1f s  %s" % (name, "PASS" if ok else "FAIL", detail, seconds, log_path or ""))
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
