@@ -34,7 +34,7 @@ yet written or not yet passing.
      - serious
      - XOFF, XON and headroom counted in pages at the worst frame length.
        Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port.
-     - not yet written
+     - Top-level testbench: engine_hold_64, engine_hold_65, engine_hold_129, engine_hold_1518 and incast (pass, short runs). Packet path unit test line_rate at 64, 65, 129, 133 and 1,518 bytes with resets and incast (pass).
    * - DR-2
      - Mover steps are decided seven cycles after issue, so three steps in
        flight pick the same stash slot from a stale view, and either write an
@@ -45,7 +45,7 @@ yet written or not yet passing.
        valid, non-busy slot below the kick limit at issue and checks at its
        decision that the slot still holds its key. The model applies the same
        rule at the same distance.
-     - not yet written
+     - Engine testbench: insert_storm (pass) and engine-tb-fill, in which the RTL's first-failure fill and frame equal the model's at storm and trickle rates for seeds 1 to 3. Murphi pipeline_mover (pass) and weak_no_busy_no_key (fails as it must). Model unit test mover_busy_marks.
    * - DR-3
      - A link flap with requests in flight: after a short flap the session is
        not re-pinned and a dropped request keeps its count up; after a long
@@ -55,7 +55,7 @@ yet written or not yet passing.
      - Entries hold their worker's generation at pinning. A stale generation
        re-pins as though nothing were in flight, and a response counts only
        with a current generation.
-     - not yet written
+     - Engine testbench: link_flap_short (0.5 ms) and link_flap_long (2 ms) with held responses (pass, short runs). Model unit test link_flap_held_responses.
    * - DR-4
      - An engine reset clears loads and generations under 200 outstanding
        requests, a ``clk_sys`` reset loses decided frames, and frames whose
@@ -65,13 +65,13 @@ yet written or not yet passing.
        soft reset. A ``clk_sys`` reset reaches the engine as every port down.
        Undecided operations are dropped with cause "engine reset", counted,
        and their pages freed.
-     - not yet written
+     - Engine testbench: engine_reset and host_reset, each alone in mid-traffic with an access in the first cycle after it (pass). Top-level testbench: engine_reset (pass) and sys_reset (failed on a client left paused after the reset; fixed in mac_tx, rerun listed in the README). Packet path unit test reset (pages return to zero).
    * - DR-5
      - The clock-alive toggle of a receive clock is made inside the domain that
        clock loss holds in reset, so a returning clock is never seen.
      - serious
      - The clock-alive divider is cleared only by the reset pin.
-     - not yet written
+     - Top-level testbench: rxc_stop, RXC stopped 100 us in a frame (failed on a frame lost uncounted after the clock returned; fixed in mac_rx, rerun listed in the README). MAC unit testbench mac_port_tb RXC stop (pass).
    * - DR-6
      - With an idle limit shorter than a response time the sweeper evicts a
        session with a request in flight, the next request pins another worker
@@ -79,14 +79,14 @@ yet written or not yet passing.
      - serious
      - Idle eviction only at a count of zero. A count older than the response
        timeout is cleared as lost, counted and traced.
-     - not yet written
+     - Engine testbench: slow_responses and evict_race (pass). Model unit test sweeper.
    * - DR-7
      - ``--ignore-rel-clk`` turns a failing path between a gated clock and
        ``clk_engine`` into a warning.
      - serious
      - The option is not used. The routed timing check fails a run whose
        command line carries it.
-     - not yet run
+     - scripts/timing_check.py fails a run whose command line carries the option; the full-device runs in runs/ show the gated clock timed as u_engine.matrix_clk.
    * - DR-8
      - A spill draw of (pinned, other) returns to the pinned worker, and an
        overloaded port's workers appear in a quarter of the draws.
@@ -94,20 +94,20 @@ yet written or not yet passing.
      - The pinned worker and every worker of an overloaded port are excluded
        from spill and move draws, and with none left the request goes to the
        pinned worker.
-     - not yet written
+     - Engine testbench: overload_spill checks that no spill goes to the pinned worker or to an overloaded port (pass).
    * - DR-9
      - One session at 1.488 Mpps with 3 ms responses has 4,464 requests in
        flight and wraps a 12-bit count to zero.
      - moderate
      - 14-bit count, sticky at 16,383. A sticky count is never zero, so the
        pin cannot move.
-     - not yet written
+     - Engine testbench: hot_session drives one session past 16,383 in flight (pass). Model unit test sticky_count.
    * - DR-10
      - A host write to one word of a hash seed re-hashes most live sessions,
        which then miss and are inserted again.
      - moderate
      - Seeds are shadow registers copied when the initialization pass starts.
-     - not yet written
+     - Engine testbench: seed_write (pass). Model unit test hash_seed_shadow.
    * - DR-11
      - A PHY in its standard mode reports link loss 350 to 750 ms after the
        cable is pulled, so the 1 ms rule cannot be met by polling alone.
@@ -122,7 +122,7 @@ yet written or not yet passing.
      - moderate
      - With one eligible worker the draw takes it, and with none the request
        is dropped, counted and traced.
-     - not yet written
+     - Engine testbench: one_worker and zero_workers (pass). Model unit test draw_reduction.
    * - DR-13
      - A weighted load kept as a sum of steps goes negative when a worker's
        step is rewritten with requests in flight.
@@ -140,7 +140,7 @@ yet written or not yet passing.
        more than 64 epochs old. The session count of a busy session keeps
        such a loss, since every request refreshes its age; that part is
        listed in the known issues.
-     - not yet written
+     - Model unit test period_retire. The engine testbench's full-length runs cross load periods with the RTL equal to the model; no directed RTL test of a lost response yet.
    * - R2-2
      - A worker answers from its own UDP port to the client's ephemeral port,
        so a parser that matches responses on the RPC port treats them as
@@ -148,14 +148,14 @@ yet written or not yet passing.
      - serious
      - A response is recognized by its type and by a UDP source port equal to
        that of the worker named in its route tag.
-     - not yet written
+     - Packet path unit test parser: a response sent from the worker's UDP port to a client's ephemeral port is recognized (pass).
    * - R2-3
      - Stash entries at the kick limit are never tried again, so after the
        storm ends eight live stash entries block every later insert although
        the table has room.
      - moderate
      - Every stash kick count is cleared after each full sweeper pass.
-     - not yet written
+     - Model unit test kick_clear_after_pass. The RTL agrees with the model over every sweeper pass of the engine testbench's full-length runs; no directed RTL test yet.
    * - R2-4
      - A request spilled to B, then the pinned worker goes down and the
        session is re-pinned to C with count one. B's response, with a current
@@ -164,7 +164,7 @@ yet written or not yet passing.
      - A two-bit pin epoch in the entry and the route tag, advanced at every
        pin change. Only a response with the entry's pin epoch lowers the
        session count.
-     - not yet written
+     - Model unit tests pin_epoch_on_repin and insert_fail. Engine testbench cases murphi_insert_fail_pin and murphi_lost_clear_late (pass); murphi_pin_wrap_repin, murphi_pin_wrap_disable and murphi_late_response_reinsert fail on the residual limits below.
 
 2. Residual Limitations
 =======================

@@ -212,33 +212,32 @@ with the reference model, while the key check alone keeps the table correct.
 4. Results
 ==========
 
-The runs of ``make model`` on 15 threads are given in the following table.
+The runs of ``make model`` after the specification took the decisions of
+section 6 are given in the following table. The default switches of the
+message model are the specified rules: masks built from the event's own
+levels, pin epoch 0 reserved, the pin epoch advanced at a lost-count clear,
+and no response later than its request's lost-count clear.
 
-================================= ============ ========== ======= ==================================
-run                               expected     states     time    result
-================================= ============ ========== ======= ==================================
-table_insert                      pass         15,252     0 s     fails, section 5.1
-table_ageing                      pass         15,016     0 s     fails, section 5.2
-table_links                       pass         165        0 s     fails, section 5.4
-table_links_bypass                pass         547,374    14 s     fails, section 5.5
-table_config                      pass         160,952    4 s     fails, section 5.6
-table_host                        pass         285,559    7 s     passes
-table_insert_reserved             pass         49,513     1 s     passes
-table_ageing_advance              pass         2,733,838  71 s   passes
-table_ageing_late                 pass         105,141    0 s     fails, section 5.3
-table_config_disable_gen          pass         1,405,822  13 s    fails, section 5.6
-pipeline_forward                  pass         2,167,537  42 s    passes
-pipeline_mover                    pass         80,160     1 s     passes
-weak_window_oldest                stale row    38,095     0 s     fails as expected
-weak_window_youngest              stale row    15,428     0 s     fails as expected
-weak_no_busy_no_key               own rows     18,786     1 s     fails as expected
-================================= ============ ========== ======= ==================================
+===================== ============ ========== ======= ==================================
+run                   expected     states     time    result
+===================== ============ ========== ======= ==================================
+table_insert          pass         49,513     3 s     passes
+table_ageing          pass         1,351,802  114 s   passes
+table_links           pass         96,108     2 s     fails, section 5.5
+table_config          pass         73,039     1 s     fails, section 5.6
+table_host            pass         285,559    14 s    passes
+table_ageing_late     pass         45,076     1 s     fails, section 5.3
+pipeline_forward      pass         2,167,537  76 s    passes
+pipeline_mover        pass         80,160     2 s     passes
+weak_window_oldest    stale row    92,556     1 s     fails as expected
+weak_window_youngest  stale row    23,369     0 s     fails as expected
+weak_no_busy_no_key   own rows     25,305     0 s     fails as expected
+===================== ============ ========== ======= ==================================
 
-The whole target takes about five minutes. The ``_reserved``, ``_advance``,
-``_late`` and ``_disable_gen`` runs apply the rule changes proposed in section
-5, and ``table_ageing_advance`` also assumes that no response arrives after
-its request was cleared as lost. The state counts of a failing run depend on
-the thread schedule, because the search stops at the first error found.
+The whole target takes about five minutes and ends with an error, because
+the three runs of the stated limits fail. The state counts of a failing run
+depend on the thread schedule, because the search stops at the first error
+found.
 
 5. Counterexamples
 ==================
@@ -372,3 +371,18 @@ murphi_pin_wrap_disable              FAIL   pin moved with 1 request in flight, 
 The failing cases follow the specification and are expected to fail until it
 is changed. The passing case does not show which frame carried the event, so
 it only shows that the RTL dispatched nothing late in that run.
+
+6. Decisions Taken
+==================
+
+The specification took the following decisions from the counterexamples.
+Entries cycle their pin epoch through 1 to 3 and a failed insert is
+dispatched with pin epoch 0, which closes section 5.1. The sweeper advances
+the pin epoch when it clears a count as lost, which closes section 5.2 for
+responses that arrive before the entry is evicted. The masks of a slot 1
+cycle are built from the levels of that cycle's own port event, as section
+5.4 asked. The pin epoch stays two bits wide, and the specification states
+that a response later than the response timeout, or after three pin changes
+of its session, can be counted against a later request. Sections 5.3, 5.5 and
+5.6 are therefore residual limitations, and their runs and engine test cases
+stay failing and listed.

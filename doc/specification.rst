@@ -2,9 +2,9 @@
 .. specification.rst : dispatch engine formats and table semantics
 .. ============================================================================
 
-==========================================
+===========================================
 RPC Dispatch Switch Prototype Specification
-==========================================
+===========================================
 
 1. Design
 =========
@@ -227,7 +227,7 @@ Way *w* uses a matrix M\ :sub:`w` of 64 rows of 13 bits. The row index of a key
 
 Both the matrices and the draw generator use the 32-bit xorshift step
 
-.. code-block:: none
+::
 
    x = x ^ (x << 13);  x = x ^ (x >> 17);  x = x ^ (x << 5);
 
@@ -809,6 +809,20 @@ code  meaning
 17. Protocol Model Findings
 ===========================
 
-The table operations and the pipeline were model-checked before the engine
-RTL was written. The findings and the choices they forced are listed in the
-design review table.
+The table operations and the read-modify-write pipeline were model-checked
+in Murphi (protocol models document). The pipeline model passes with the
+seven-entry forwarding window, the busy marks and the mover's key check, and
+fails when the window is one entry short at either end or when both the busy
+marks and the key check are removed. The message model's findings and the
+rule each one fixed are given in the following table.
+
+============================================ =================================================
+finding                                      rule taken
+============================================ =================================================
+a failed insert's response counted against   pin epoch 0 reserved for unpinned dispatches
+the session's later entry                    (sections 5.1, 8.4)
+a response racing a lost-count clear         the pin epoch advances at the clear (10.2)
+masks rebuilt before a same-cycle port event masks built from that event's levels (8.3)
+late response after eviction and re-insert   stated limit (8.4), residual
+pin epoch wrap after three pin changes       stated limit (8.4), residual
+============================================ =================================================
