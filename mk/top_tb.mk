@@ -1,0 +1,114 @@
+# ============================================================================
+# top_tb.mk : top-level testbench against the model, Icarus reset run
+# ============================================================================
+
+TOP_TB_DIR     := $(BUILD)/top_tb
+TOP_TB_JOBS    ?= 9
+TOP_TB_SEED    ?= 1
+
+TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
+                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                  $(sort $(wildcard rtl/wrappers/*.sv)) \
+                  $(sort $(wildcard rtl/engine/*.sv)) \
+                  $(sort $(wildcard rtl/host/*.sv)) \
+                  $(sort $(wildcard rtl/shell/*.sv))
+TOP_TB_MODELS   = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv) \
+                  tb/models/usb_bridge_model.sv tb/models/rgmii_phy_model.sv
+TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv
+TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
+
+TOP_TB_VFLAGS   = --binary --timing -j 0 --top-module top_tb --timescale 1ps/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+                  -Wno-INITIALDLY -Wno-ZERODLY -Itb/top \
+                  -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
+
+TOP_TB_BIN      = $(TOP_TB_DIR)/obj/Vtop_tb
+TOP_TB_COV_BIN  = $(TOP_TB_DIR)/cov/Vtop_tb
+
+.PHONY: top-tb-build top-tb-short top-tb-full top-tb-coverage top-tb-selfcheck top-icarus
+
+# ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS)
+	@mkdir -p $(TOP_TB_DIR)
+	verilator $(TOP_TB_VFLAGS) -Mdir $(TOP_TB_DIR)/obj \
+	  $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
+	  > $(TOP_TB_DIR)/build.log 2>&1 || (tail -40 $(TOP_TB_DIR)/build.log; exit 1)
+
+$(TOP_TB_COV_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS)
+	@mkdir -p $(TOP_TB_DIR)
+	verilator $(TOP_TB_VFLAGS) --coverage-line -Mdir $(TOP_TB_DIR)/cov \
+	  $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
+	  > $(TOP_TB_DIR)/build_cov.log 2>&1 || (tail -40 $(TOP_TB_DIR)/build_cov.log; exit 1)
+
+top-tb-build: $(TOP_TB_BIN)
+
+# ----------------------------------------------------------------------------
+# Scenario runs
+# ----------------------------------------------------------------------------
+TOP_TB_SHORT = line_rate_64 errored pause_stall engine_hold_129 rxc_stop sys_reset engine_reset worker_loss rx_reset
+TOP_TB_ALL   = line_rate_64 line_rate_1518 mixed_sizes errored pause_stall \
+               engine_hold_64 engine_hold_65 engine_hold_129 engine_hold_1518 incast \
+               rxc_stop sys_reset engine_reset worker_loss rx_reset
+
+top-tb-short: $(TOP_TB_BIN)
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/short \
+	  --jobs $(TOP_TB_JOBS) --timeout 1200 --plusarg seed=$(TOP_TB_SEED) $(TOP_TB_SHORT)
+
+top-tb-full: $(TOP_TB_BIN)
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/full \
+	  --jobs $(TOP_TB_JOBS) --timeout 14400 --full --plusarg seed=$(TOP_TB_SEED) \
+	  --plusarg time_limit_ms=200 $(TOP_TB_ALL)
+
+# ----------------------------------------------------------------------------
+# Line coverage of rtl/ over every scenario at short length
+# ----------------------------------------------------------------------------
+top-tb-coverage: $(TOP_TB_COV_BIN)
+	rm -rf $(TOP_TB_DIR)/coverage && mkdir -p $(TOP_TB_DIR)/coverage
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_COV_BIN) --log-dir $(TOP_TB_DIR)/coverage \
+	  --jobs $(TOP_TB_JOBS) --timeout 2400 --plusarg seed=$(TOP_TB_SEED) \
+	  --coverage-dir $(TOP_TB_DIR)/coverage $(TOP_TB_ALL); status=$$?; \
+	verilator_coverage --write-info $(TOP_TB_DIR)/coverage/merged.info $(TOP_TB_DIR)/coverage/*.dat && \
+	python3 tb/top/top_line_coverage.py $(TOP_TB_DIR)/coverage/merged.info rtl/ && exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state run through reset, Icarus
+# ----------------------------------------------------------------------------
+TOP_ICARUS_DIR    := $(TOP_TB_DIR)/icarus
+TOP_ICARUS_MODELS  = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv)
+
+top-icarus:
+	@mkdir -p $(TOP_ICARUS_DIR)
+	iverilog -g2012 -s top_icarus_tb -o $(TOP_ICARUS_DIR)/top.vvp \
+	  $(TOP_TB_RTL) $(TOP_ICARUS_MODELS) tb/top/icarus/top_icarus_tb.sv \
+	  > $(TOP_ICARUS_DIR)/compile.log 2>&1; status=$$?; \
+	  grep -v 'sorry: constant selects' $(TOP_ICARUS_DIR)/compile.log | head -20; \
+	  if [ $$status -ne 0 ] || [ ! -s $(TOP_ICARUS_DIR)/top.vvp ]; then \
+	    echo "top-icarus: Icarus could not compile the top level"; exit 1; fi
+	timeout 1800 vvp -n $(TOP_ICARUS_DIR)/top.vvp > $(TOP_ICARUS_DIR)/run.log 2>&1; \
+	  tail -5 $(TOP_ICARUS_DIR)/run.log; grep -q '^top_icarus_tb: PASS' $(TOP_ICARUS_DIR)/run.log
+
+# ----------------------------------------------------------------------------
+# Checks seen to fail: each planted fault in a copy of one RTL file
+# ----------------------------------------------------------------------------
+top-tb-selfcheck:
+	@rm -rf $(TOP_TB_DIR)/bugs && mkdir -p $(TOP_TB_DIR)/bugs
+	grep -v '^#' tests/cases/top_bugs.txt | { while IFS='|' read -r name file edit scenario; do \
+	  name=$$(echo $$name); file=$$(echo $$file); scenario=$$(echo $$scenario); \
+	  edit=$$(echo "$$edit" | sed 's/^ *//; s/ *$$//'); dir=$(TOP_TB_DIR)/bugs/$$name; \
+	  mkdir -p $$dir; sed "$$edit" $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "FAIL: $$name changed nothing" > $$dir/result; continue; fi; \
+	  sources=$$(echo $(TOP_TB_RTL) | tr ' ' '\n' | sed "s|^$$file\$$|$$dir/$$(basename $$file)|"); \
+	  ( if ! verilator $(TOP_TB_VFLAGS) -Mdir $$dir/obj $$sources $(TOP_TB_MODELS) $(TOP_TB_SOURCES) \
+	        $(abspath $(MODEL_SOURCES)) > $$dir/build.log 2>&1; then \
+	      echo "FAIL: $$name does not build" > $$dir/result; \
+	    elif timeout 1200 $$dir/obj/Vtop_tb +scenario=$$scenario > $$dir/run.log 2>&1 \
+	        && grep -q "^top_tb: PASS" $$dir/run.log; then \
+	      echo "FAIL: $$scenario passed with $$name" > $$dir/result; \
+	    else \
+	      echo "caught $$name: $$(grep -m1 ERROR $$dir/run.log)" > $$dir/result; \
+	    fi ) & \
+	done; wait; }
+	@cat $(TOP_TB_DIR)/bugs/*/result
+	@test $$(grep -v '^#' tests/cases/top_bugs.txt | grep -c .) -eq $$(cat $(TOP_TB_DIR)/bugs/*/result | grep -c '^caught')

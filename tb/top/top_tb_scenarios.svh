@@ -1,0 +1,413 @@
+// ============================================================================
+// top_tb_scenarios.svh : bring-up and the scenarios selected by plusarg
+// ============================================================================
+
+  // ==========================================================================
+  // PHY access by port number
+  // ==========================================================================
+  // Generate blocks take constant indices only, so every query goes through
+  // one case per port.
+`define TOP_TB_PHY_CASE(expression) \
+    case (port) \
+      0: return g_phy[0].u_phy.expression; \
+      1: return g_phy[1].u_phy.expression; \
+      2: return g_phy[2].u_phy.expression; \
+      3: return g_phy[3].u_phy.expression; \
+      4: return g_phy[4].u_phy.expression; \
+      5: return g_phy[5].u_phy.expression; \
+      6: return g_phy[6].u_phy.expression; \
+      default: return g_phy[7].u_phy.expression; \
+    endcase
+
+  function automatic bit g_phy_started(input int port, input int id);
+    `TOP_TB_PHY_CASE(start_time.exists(id))
+  endfunction
+
+  function automatic realtime g_phy_start_time(input int port, input int id);
+    `TOP_TB_PHY_CASE(start_time[id])
+  endfunction
+
+  function automatic bit g_phy_cut(input int port, input int id);
+    `TOP_TB_PHY_CASE(cut_ids.exists(id))
+  endfunction
+
+  function automatic bit g_phy_tail_cut(input int port, input int id);
+    `TOP_TB_PHY_CASE(tail_cut_ids.exists(id))
+  endfunction
+
+  function automatic longint g_phy_pause_received(input int port);
+    `TOP_TB_PHY_CASE(pause_received)
+  endfunction
+
+  function automatic longint g_phy_pause_sent(input int port);
+    `TOP_TB_PHY_CASE(pause_sent)
+  endfunction
+
+  function automatic longint g_phy_errors(input int port);
+    `TOP_TB_PHY_CASE(receive_errors)
+  endfunction
+
+  function automatic realtime g_phy_error_time(input int port, input int index);
+    `TOP_TB_PHY_CASE(error_times[index])
+  endfunction
+
+  function automatic string g_phy_last_error(input int port);
+    `TOP_TB_PHY_CASE(last_error)
+  endfunction
+
+  function automatic int port_queue(input int port);
+    `TOP_TB_PHY_CASE(send_frames.size())
+  endfunction
+
+  function automatic bit g_phy_sending(input int port);
+    `TOP_TB_PHY_CASE(sending)
+  endfunction
+
+  function automatic longint g_phy_frames_sent(input int port);
+    `TOP_TB_PHY_CASE(frames_sent)
+  endfunction
+
+  function automatic realtime g_phy_pause_until(input int port);
+    `TOP_TB_PHY_CASE(pause_until)
+  endfunction
+
+  function automatic realtime g_phy_paused_total(input int port);
+    `TOP_TB_PHY_CASE(paused_total)
+  endfunction
+
+  task automatic set_clock_run(input int port, input bit run);
+    case (port)
+      0: g_phy[0].u_phy.clock_run = run;
+      1: g_phy[1].u_phy.clock_run = run;
+      2: g_phy[2].u_phy.clock_run = run;
+      3: g_phy[3].u_phy.clock_run = run;
+      4: g_phy[4].u_phy.clock_run = run;
+      5: g_phy[5].u_phy.clock_run = run;
+      6: g_phy[6].u_phy.clock_run = run;
+      default: g_phy[7].u_phy.clock_run = run;
+    endcase
+  endtask
+
+  task automatic set_link(input int port, input bit up);
+    case (port)
+      0: g_phy[0].u_phy.link_up = up;
+      1: g_phy[1].u_phy.link_up = up;
+      2: g_phy[2].u_phy.link_up = up;
+      3: g_phy[3].u_phy.link_up = up;
+      4: g_phy[4].u_phy.link_up = up;
+      5: g_phy[5].u_phy.link_up = up;
+      6: g_phy[6].u_phy.link_up = up;
+      default: g_phy[7].u_phy.link_up = up;
+    endcase
+  endtask
+
+  task automatic send_pause(input int port, input logic [15:0] quanta);
+    case (port)
+      0: g_phy[0].u_phy.queue_pause(quanta);
+      1: g_phy[1].u_phy.queue_pause(quanta);
+      2: g_phy[2].u_phy.queue_pause(quanta);
+      3: g_phy[3].u_phy.queue_pause(quanta);
+      4: g_phy[4].u_phy.queue_pause(quanta);
+      5: g_phy[5].u_phy.queue_pause(quanta);
+      6: g_phy[6].u_phy.queue_pause(quanta);
+      default: g_phy[7].u_phy.queue_pause(quanta);
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+  localparam realtime US = 1_000_000;
+
+  task automatic bring_up();
+    logic [31:0] value;
+    #(2 * US);
+    rst_button_n = 1'b1;
+    while (led_link != 8'hFF && $realtime < 1000 * US) #(1 * US);
+    if (led_link != 8'hFF) begin
+      tb_error($sformatf("ports up %b within 1 ms of the reset", led_link));
+      finish_run();
+    end
+
+    reg_read(32'h0000, value);
+    if (value != 32'h5250_5357) tb_error($sformatf("ID register %h", value));
+
+    // worker addresses and port settings
+    for (int w = 0; w < WORKERS; w++) begin
+      reg_write(32'h0200 + 4 * w + 0, 32'(worker_mac(w) >> 32));
+      reg_write(32'h0200 + 4 * w + 1, worker_mac(w)[31:0]);
+      reg_write(32'h0200 + 4 * w + 2, worker_ip(w));
+      reg_write(32'h0200 + 4 * w + 3, 32'(worker_udp(w)));
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write(32'h0100 + 32'h20 * p, {23'd0, 1'b1, 4'd0, 3'(default_port[p]), forward_other[p]});
+
+    // pause thresholds other than the reset values, for diagnosis only
+    if ($value$plusargs("xoff=%d", value)) begin
+      for (int p = 0; p < PORTS; p++) reg_write(32'h0101 + 32'h20 * p, value);
+      if ($value$plusargs("xon=%d", value))
+        for (int p = 0; p < PORTS; p++) reg_write(32'h0102 + 32'h20 * p, value);
+    end
+
+    while (!led_status[1] && $realtime < 600 * US) #(1 * US);
+    if (!led_status[1]) begin
+      tb_error("engine not running within 600 us of the reset");
+      finish_run();
+    end
+    reg_read(32'h0401, value);
+    if (value[0] != 1'b1) tb_error($sformatf("ENGINE_STATUS %h after start", value));
+    fill_sessions();
+    $display("%t bring-up done, %0d host commands", $time, host_commands);
+  endtask
+
+  task automatic traffic(input int size, input int rate);
+    for (int p = 0; p < PORTS; p++) begin
+      frame_size[p] = size;
+      rate_percent[p] = rate;
+      generate_on[p] = 1'b1;
+    end
+  endtask
+
+  function automatic realtime length_us(input int short_us, input int full_us);
+    return (full_length ? full_us : short_us) * US;
+  endfunction
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  function automatic longint frames_on_wire();
+    longint total = 0;
+    for (int port = 0; port < PORTS; port++) total += g_phy_frames_sent(port);
+    return total;
+  endfunction
+
+  // The rate is taken after the queues have filled, over the rest of the run.
+  task automatic scenario_line_rate(input int size, input int short_us, input int full_us);
+    longint  first;
+    realtime start;
+    real     rate;
+    real     line;
+    traffic(size, 100);
+    churn_percent = 10;
+    #(20 * US);
+    first = frames_on_wire();
+    start = $realtime;
+    #(length_us(short_us, full_us) - 20 * US);
+    if (size == 0) return;
+    rate = real'(frames_on_wire() - first) / (($realtime - start) / 1.0e12) / 1.0e6;
+    line = 8.0 * 1.0e3 / (real'(size + 20) * 8.0);
+    $display("%t offered %0.3f Mpps on eight ports, line rate %0.3f Mpps", $time, rate, line);
+    if (rate < 0.995 * line)
+      tb_error($sformatf("offered %0.3f Mpps, below line rate %0.3f Mpps: the switch held its clients back",
+                         rate, line));
+  endtask
+
+  task automatic scenario_errored();
+    errored_percent = 12;
+    other_percent = 10;
+    traffic(0, 70);
+    #(length_us(300, 3000));
+  endtask
+
+  // Two workers' ports hold the switch's transmitter with PAUSE frames
+  task automatic scenario_pause_stall();
+    other_percent = 5;
+    traffic(0, 70);
+    for (int round = 0; round < (full_length ? 10 : 2); round++) begin
+      #(60 * US);
+      send_pause(1, 16'hFFFF);
+      send_pause(5, 16'hFFFF);
+      #(80 * US);
+      send_pause(1, 16'h0000);
+      send_pause(5, 16'h0000);
+    end
+    #(60 * US);
+  endtask
+
+  // Engine held in reset by repeated soft resets while every port runs at
+  // line rate. Clients obey the switch's PAUSE frames and lose nothing.
+  task automatic scenario_engine_hold(input int size);
+    expect_no_headroom_drop = 1'b1;
+    expect_pause_everywhere = 1'b1;
+    expect_no_reset_drop = 1'b0;
+    traffic(size, 100);
+    #(length_us(60, 300));
+    soft_reset(RESET_ENGINE);
+    #(100 * US);
+    soft_reset(RESET_ENGINE);
+    #(length_us(300, 1000));
+  endtask
+
+  // Every worker on port 0, every client at line rate
+  task automatic scenario_incast();
+    expect_no_headroom_drop = 1'b1;
+    expect_pause_somewhere = 1'b1;
+    for (int w = 8; w < WORKERS; w++) reg_write(32'h0500 + w, {25'd0, 3'(w / 8), 4'b0000});
+    #(20 * US);
+    traffic(64, 100);
+    #(length_us(300, 2000));
+    for (int w = 8; w < WORKERS; w++) reg_write(32'h0500 + w, {25'd0, 3'(w / 8), 4'b0001});
+  endtask
+
+  // RXC of port 2 stops for 100 us in the middle of a frame
+  task automatic scenario_rxc_stop();
+    realtime restart;
+    expect_no_port_down = 1'b0;
+    traffic(0, 80);
+    #(60 * US);
+    while (!g_phy_sending(2)) #(10_000);
+    #(100_000);
+    set_clock_run(2, 1'b0);
+    #(100 * US);
+    set_clock_run(2, 1'b1);
+    restart = $realtime;
+    #(length_us(200, 1000));
+    if (port_up_at[2] < restart)
+      tb_error("port 2 did not come up again after its RXC returned");
+    if (g_phy[2].u_phy.frames_cut == 0)
+      tb_error("the RXC stop cut no frame of port 2");
+  endtask
+
+  // clk_sys soft reset in mid-traffic, reported to the engine as every port down
+  task automatic scenario_sys_reset();
+    realtime at;
+    expect_no_port_down = 1'b0;
+    expect_no_reset_drop = 1'b0;
+    traffic(0, 70);
+    #(length_us(100, 500));
+
+    // reset while the switch holds some client paused
+    while (!any_client_paused() && $realtime < 3000 * US) #(200_000);
+    at = $realtime;
+    counter_from = at - 30 * US;
+    excuse_from.push_back(at - 30 * US);
+    excuse_to.push_back(at + 60 * US);
+    snapshot_before_sys_reset();
+    soft_reset(RESET_SYS);
+    #(length_us(300, 1000));
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_down_at[p] < at)
+        tb_error($sformatf("port %0d: no port-down event reached the engine after the clk_sys reset", p));
+      if (port_up_at[p] < at)
+        tb_error($sformatf("port %0d: not up again after the clk_sys reset", p));
+    end
+  endtask
+
+  function automatic bit any_client_paused();
+    for (int port = 0; port < PORTS; port++)
+      if (g_phy_pause_until(port) > $realtime + 20 * US) begin
+        $display("%t clk_sys reset while port %0d is paused until %0.1f us", $time, port,
+                 g_phy_pause_until(port) / US);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void snapshot_before_sys_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      tx_before_reset[p] = received_count[p];
+      pause_before_reset[p] = g_phy_pause_received(p);
+      pause_sent_before_reset[p] = g_phy_pause_sent(p);
+    end
+  endfunction
+
+  // Engine soft reset in mid-traffic, with operations waiting when it ends
+  task automatic scenario_engine_reset();
+    int earlier;
+    expect_no_reset_drop = 1'b0;
+    traffic(64, 100);
+    #(length_us(80, 500));
+    earlier = restart_first_op.size();
+    soft_reset(RESET_ENGINE);
+    #(length_us(400, 1000));
+    if (restart_first_op.size() <= earlier)
+      tb_error("no operation accepted after the engine reset");
+    else if (restart_first_op[$] != INIT_CYCLES)
+      tb_error($sformatf("first operation after the engine reset taken in cycle %0d, not in cycle %0d of frame 0",
+                         restart_first_op[$], INIT_CYCLES));
+    else
+      $display("%t first operation after the engine reset taken in cycle %0d", $time, restart_first_op[$]);
+  endtask
+
+  // A worker port loses link in-band, another loses its RXC
+  task automatic scenario_worker_loss();
+    realtime at;
+    expect_no_port_down = 1'b0;
+    traffic(0, 60);
+    #(length_us(100, 500));
+
+    at = $realtime;
+    set_link(5, 1'b0);
+    while (port_applied_up[5] && $realtime - at < 2000 * US) #(1 * US);
+    if (port_applied_up[5] || port_down_at[5] - at > 1000 * US)
+      tb_error("workers of port 5 not marked down within 1 ms of the in-band link loss");
+    else
+      $display("%t port 5 link loss: workers marked down after %0.1f us", $time, (port_down_at[5] - at) / US);
+
+    at = $realtime;
+    set_clock_run(6, 1'b0);
+    while (port_applied_up[6] && $realtime - at < 2000 * US) #(1 * US);
+    if (port_applied_up[6] || port_down_at[6] - at > 1000 * US)
+      tb_error("workers of port 6 not marked down within 1 ms of the RXC stop");
+    else
+      $display("%t port 6 RXC stop: workers marked down after %0.1f us", $time, (port_down_at[6] - at) / US);
+
+    #(length_us(150, 600));
+    set_link(5, 1'b1);
+    set_clock_run(6, 1'b1);
+    at = $realtime;
+    #(length_us(150, 600));
+    if (port_up_at[5] < at || port_up_at[6] < at)
+      tb_error("ports 5 and 6 not up again after link and clock returned");
+  endtask
+
+  // Receive domain of port 3 reset through SOFT_RESET in the middle of a frame
+  task automatic scenario_rx_reset();
+    realtime at;
+    expect_no_port_down = 1'b0;
+    traffic(0, 80);
+    #(length_us(100, 500));
+    while (!g_phy_sending(3)) #(10_000);
+    at = $realtime;
+    either_port.push_back(3);
+    either_from.push_back(at - 20 * US);
+    either_to.push_back(at + 20 * US);
+    soft_reset(8 + 3);
+    $display("%t receive domain of port 3 reset, write issued at %0.3f us", $time, at / US);
+    #(length_us(200, 1000));
+    if (port_down_at[3] < at)
+      tb_error("port 3 did not go down for the engine after its receive reset");
+    if (port_up_at[3] < at)
+      tb_error("port 3 not up again after its receive reset");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    bring_up();
+    case (scenario)
+      "line_rate_64":      scenario_line_rate(64, 200, 2000);
+      "line_rate_1518":    scenario_line_rate(1518, 300, 3000);
+      "mixed_sizes":       begin other_percent = 5; scenario_line_rate(0, 300, 3000); end
+      "errored":           scenario_errored();
+      "pause_stall":       scenario_pause_stall();
+      "engine_hold_64":    scenario_engine_hold(64);
+      "engine_hold_65":    scenario_engine_hold(65);
+      "engine_hold_129":   scenario_engine_hold(129);
+      "engine_hold_1518":  scenario_engine_hold(1518);
+      "incast":            scenario_incast();
+      "rxc_stop":          scenario_rxc_stop();
+      "sys_reset":         scenario_sys_reset();
+      "engine_reset":      scenario_engine_reset();
+      "worker_loss":       scenario_worker_loss();
+      "rx_reset":          scenario_rx_reset();
+      default: begin
+        tb_error($sformatf("unknown scenario %s", scenario));
+        finish_run();
+      end
+    endcase
+    drain(300 * US);
+    reconcile();
+    finish_run();
+  end
