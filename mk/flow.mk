@@ -39,13 +39,14 @@ pack-top: synth-top
 # ----------------------------------------------------------------------------
 PNR_SEED ?= $(SEED)
 ROUTER   ?= router2
-PNR_DIR   = $(FLOW_DIR)/seed$(PNR_SEED)
+PNR_DIR   = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_ARGS  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
             --placer static --router $(ROUTER) --seed $(PNR_SEED) \
             --report $(PNR_DIR)/report.json --detailed-timing-report \
             --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
 
-pnr-top: synth-top
+pnr-top:
+	@test -f $(FLOW_DIR)/top.json || { echo "pnr-top: run make synth-top first"; exit 1; }
 	@mkdir -p $(PNR_DIR)
 	echo "nextpnr-ecp5 $(PNR_ARGS)" > $(PNR_DIR)/command.txt
 	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) -- \

@@ -103,8 +103,13 @@ module mac_rx
 
       case (state_q)
         S_IDLE: begin
-          if (rx_dv && rx_data == PREAMBLE_BYTE) state_q <= S_PREAMBLE;
-          else if (rx_dv)                        state_q <= S_DISCARD;
+          if (rx_dv && rx_data == PREAMBLE_BYTE) begin
+            state_q <= S_PREAMBLE;
+          end else if (rx_dv) begin
+            // A frame whose preamble fell into a clock-loss reset is counted as cut
+            state_q    <= S_DISCARD;
+            cut_toggle <= ~cut_toggle;
+          end
         end
 
         S_PREAMBLE: begin
@@ -114,12 +119,15 @@ module mac_rx
           pause_match_q <= 1'b1;
           if (!rx_dv)
             state_q <= S_IDLE;
-          else if (rx_er || (rx_data != PREAMBLE_BYTE && rx_data != SFD_BYTE))
-            state_q <= S_DISCARD;
-          else if (rx_data == SFD_BYTE && fifo_active)
+          else if (rx_er || (rx_data != PREAMBLE_BYTE && rx_data != SFD_BYTE)) begin
+            state_q    <= S_DISCARD;
+            cut_toggle <= ~cut_toggle;
+          end else if (rx_data == SFD_BYTE && fifo_active) begin
             state_q <= S_DATA;
-          else if (rx_data == SFD_BYTE)
-            state_q <= S_DISCARD;
+          end else if (rx_data == SFD_BYTE) begin
+            state_q    <= S_DISCARD;
+            cut_toggle <= ~cut_toggle;
+          end
         end
 
         S_DATA: begin

@@ -53,6 +53,8 @@ module mac_tx
   // --------------------------------------------------------------------------
   // XON is sent when xoff falls and XOFF when it rises, then again every
   // 0x8000 quanta while it stays high, half the quanta that it asked for.
+  // The reset value of sent_xoff_q sends one XON after every reset, so a
+  // client paused before a clk_sys reset is released at once.
   logic        sent_xoff_q;
   logic [21:0] refresh_q;
   logic        pause_request;
@@ -63,7 +65,7 @@ module mac_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_xoff_q <= 1'b0;
+      sent_xoff_q <= 1'b1;
       refresh_q   <= '0;
     end else if (start_pause) begin
       sent_xoff_q <= pause_xoff;

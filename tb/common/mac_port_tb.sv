@@ -372,6 +372,17 @@ module mac_port_tb;
     rst_button_n = 1'b1;
     wait (rst_sys_n && rst_rx_n[0]);
 
+    // the transmitter sends one XON after its reset
+    wait (tx_seen.size() == 1);
+    header = '0;
+    begin
+      automatic bytes_t body = tx_payload(tx_seen[0], fcs_ok);
+      for (int i = 0; i < 18 && i < body.size(); i++) header = {header[8*17-1:0], body[i]};
+      check(fcs_ok && header[47:16] == 32'h8808_0001 && header[15:0] == 16'h0000, "XON after reset");
+    end
+    tx_seen.delete(0);
+    tx_start_time.delete(0);
+
     // in-band status: link up, 1000 Mb/s, full duplex
     phy_idle(40);
     check(link_ready && link_up && link_speed == 2'b10 && link_full_duplex, "in-band link up");
@@ -538,7 +549,7 @@ module mac_port_tb;
           $sformatf("rx_cut %0d, stream %0d and drops %0d", count_cut, stream_cut_frames, cut_events));
     check(count_cut >= 4, "at least four cut or long frames");
     check(count_pause_received == 1, $sformatf("pause_received %0d", count_pause_received));
-    check(count_pause_sent == 2, $sformatf("pause_sent %0d", count_pause_sent));
+    check(count_pause_sent == 3, $sformatf("pause_sent %0d", count_pause_sent));
     check(count_tx_frames == 32'(sent.size()), $sformatf("tx_frames %0d", count_tx_frames));
 
     $display("mac_port_tb: rx frames %0d (cut %0d), counters rx %0d fcs %0d runt %0d cut %0d, tx %0d, errors %0d",
