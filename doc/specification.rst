@@ -175,7 +175,8 @@ bits   field        meaning
 The pin epoch takes two bits from the age, which the architecture gave as nine.
 Seven bits hold every age difference that the sweeper can see, as derived in
 section 10.3. An entry's pin epoch runs 1, 2, 3, 1, and "the next pin epoch"
-below means that step. Pin epoch 0 is kept for a request dispatched without an
+below means that step. The next pin epoch of an entry that the host wrote with
+pin epoch 0 is 1. Pin epoch 0 is kept for a request dispatched without an
 entry (INSERT_FAIL), so its response never matches a later entry of its
 session.
 

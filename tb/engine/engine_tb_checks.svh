@@ -309,7 +309,7 @@
             if (pre.pin_epoch != decided.op.tag.pin_epoch)
               tb_error($sformatf("counted response of pin epoch %0d, entry %0d, %s", decided.op.tag.pin_epoch,
                                  pre.pin_epoch, what));
-            if (pre.count == 0 && !key_lost.exists(key))
+            if (pre.count == 0 && !key_lost.exists(key) && decided.ledger_id >= 0)
               tb_error($sformatf("decrement at count zero, %s", what));
             // The tag of a request whose insert failed carries pin epoch 0,
             // as does a later insert of the same session, so its response

@@ -999,7 +999,6 @@
     if (outcome_count[0][RQ_INSERT_FAIL] == 0) tb_error("no insert failed");
     wait_frames(64);
     read_fill();
-    engine_resets = 1;
   endtask
 
   // ==========================================================================

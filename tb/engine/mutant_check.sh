@@ -18,7 +18,7 @@ forward_early@rtl/engine/dispatch_engine.sv@s/\(bypass_early_q\[0\] *<= \)/\11'b
 forward_last@rtl/engine/dispatch_engine.sv@s/\(bypass_last_q\[0\] *<= \)/\11'b0 \&\& /@collide hot_session insert_storm
 stash_busy@rtl/engine/stash.sv@s/kick_q\[s\] < kick_limit \&\& !busy_q\[s\]/kick_q[s] < kick_limit/@insert_storm case:engine_stash_full
 spill_to_pinned@rtl/engine/dispatch_engine.sv@s/other_first  = candidates >= 7'd1 \&\& first != pinned;/other_first  = candidates >= 7'd1;/@overload_spill
-decrement_at_zero@rtl/engine/dispatch_engine.sv@s/(late_hit_entry_q.count == '0 || late_hit_entry_q.count == 14'(COUNT_MAX))/(late_hit_entry_q.count == 14'(COUNT_MAX))/@slow_responses case:engine_outcomes
+decrement_at_zero@rtl/engine/dispatch_engine.sv@s/(late_hit_entry_q.count == '0 || late_hit_entry_q.count == 14'(COUNT_MAX))/(late_hit_entry_q.count == 14'(COUNT_MAX))/@case:engine_outcomes slow_responses
 move_in_flight@rtl/engine/dispatch_engine.sv@s/else if (late_hit_entry_q.count == '0)  late_outcome = RQ_MOVE;/else if (1'b1)  late_outcome = RQ_MOVE;/@overload_spill
 read_without_oe@rtl/host/usb_fifo_port.sv@0,/oe_n_q           <= 1'b0;/s//oe_n_q           <= 1'b1;/@host_table
 model_move_in_flight@model/src/engine_model.cpp@s/if (target >= 0 \&\& entry.count == 0) {/if (target >= 0) {/@overload_spill

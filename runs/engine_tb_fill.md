@@ -49,6 +49,12 @@ The first insert fails at 40 to 47 % of the 16,392 entries. The trickle rate
 fills further than the storm rate for every seed, because the mover has 32
 steps between inserts instead of two.
 
+The measurement was repeated after the revision of the pin epoch rules
+(run 3) with the same figures. In that repetition the status read first
+delayed the offer of session 0 to frame 17, because the USB bridge model now
+throttles RXF# and TXE#, and the testbench failed the run as offered late.
+The read is now made alongside the offers.
+
 ## 3. Not Checked
 
 The figures hold for the default hash and draw seeds only. The stash insert
