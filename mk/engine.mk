@@ -29,7 +29,8 @@ engine-lint:
 # ----------------------------------------------------------------------------
 ENGINE_SMOKE_BIN := $(ENGINE_DIR)/smoke/Vengine_smoke_tb
 
-$(ENGINE_SMOKE_BIN): tb/engine_smoke/engine_smoke_tb.sv $(ENGINE_RTL) $(ENGINE_SIM_VIEWS) $(MODEL_SOURCES)
+$(ENGINE_SMOKE_BIN): tb/engine_smoke/engine_smoke_tb.sv $(ENGINE_RTL) $(ENGINE_SIM_VIEWS) $(MODEL_SOURCES) \
+                     $(wildcard model/src/*.h model/dpi/*.h)
 	@test -n "$(MODEL_SOURCES)" || { echo "engine-smoke: MODEL_SOURCES is empty"; exit 1; }
 	@mkdir -p $(ENGINE_DIR)/smoke
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
