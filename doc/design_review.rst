@@ -65,13 +65,13 @@ yet written or not yet passing.
        soft reset. A ``clk_sys`` reset reaches the engine as every port down.
        Undecided operations are dropped with cause "engine reset", counted,
        and their pages freed.
-     - Engine testbench: engine_reset and host_reset, each alone in mid-traffic with an access in the first cycle after it (pass). Top-level testbench: engine_reset (pass) and sys_reset (failed on a client left paused after the reset; fixed in mac_tx, rerun listed in the README). Packet path unit test reset (pages return to zero).
+     - Engine testbench: engine_reset and host_reset, each alone in mid-traffic with an access in the first cycle after it (pass). Top-level testbench: engine_reset and sys_reset (pass; sys_reset failed on a client left paused after the reset until mac_tx sent an XON after its reset). Packet path unit test reset (pages return to zero).
    * - DR-5
      - The clock-alive toggle of a receive clock is made inside the domain that
        clock loss holds in reset, so a returning clock is never seen.
      - serious
      - The clock-alive divider is cleared only by the reset pin.
-     - Top-level testbench: rxc_stop, RXC stopped 100 us in a frame (failed on a frame lost uncounted after the clock returned; fixed in mac_rx, rerun listed in the README). MAC unit testbench mac_port_tb RXC stop (pass).
+     - Top-level testbench: rxc_stop, RXC stopped 100 us in a frame, fails: the frame that starts as the clock returns is lost uncounted (known issue). The port does receive again. MAC unit testbench mac_port_tb RXC stop (pass).
    * - DR-6
      - With an idle limit shorter than a response time the sweeper evicts a
        session with a request in flight, the next request pins another worker

@@ -16,7 +16,7 @@ RTL_SYNTH = rtl/pkg/rpc_pkg.sv \
             $(sort $(wildcard rtl/shell/*.sv)) \
             flow/ecp5_cells.sv
 
-.PHONY: synth-top pack-top pnr-top pnr-seeds release-pnr
+.PHONY: synth-top pack-top pnr-top pnr-seeds place-top
 
 # ----------------------------------------------------------------------------
 # Synthesis and pack
@@ -57,3 +57,16 @@ pnr-seeds: synth-top
 
 pnr-seed-%:
 	$(MAKE) pnr-top PNR_SEED=$*
+
+# ----------------------------------------------------------------------------
+# Placement only, for the placement picture and the placer's estimate
+# ----------------------------------------------------------------------------
+PLACE_DIR = $(FLOW_DIR)/place$(PNR_SEED)
+
+place-top:
+	@test -f $(FLOW_DIR)/top.json || { echo "place-top: run make synth-top first"; exit 1; }
+	@mkdir -p $(PLACE_DIR)
+	nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
+	    --placer static --seed $(PNR_SEED) --no-route \
+	    --write $(PLACE_DIR)/placed.json --log $(PLACE_DIR)/place.log
+	python3 scripts/placement_png.py $(PLACE_DIR)/placed.json $(PLACE_DIR)/placement.png

@@ -1,0 +1,130 @@
+# RPC Dispatch Switch Prototype
+
+Pre-silicon prototype of the session-affinity dispatch engine of an RPC switch
+ASIC, on a Lattice ECP5 LFE5U-85F-8BG756. Eight RGMII gigabit ports feed a
+shared packet buffer. RPC requests and responses (UDP/IPv4) are dispatched by
+a cuckoo session table of 2 × 8,192 entries under SECDED in 96 block RAMs,
+read-modified-written at 50 MHz, with a two-choice worker load tracker. Every
+decision produces a trace record, and a host reads registers and table
+entries over a USB FIFO bridge.
+
+The engine (`rtl/engine`) is ASIC RTL that reaches its SRAMs, clock gate and
+clock divider only through the wrappers in `rtl/wrappers`, each with a
+behavioral view and an ECP5 view. The prototype shell is in `rtl/shell`,
+`rtl/host` and `rtl/common`. The C++ reference model is in `model`, the
+Murphi protocol models in `formal`.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | formats, table semantics, registers, host protocol, derived sizes |
+| `doc/interface.rst` | ports, transfers, ordering and reset behaviour at the engine and host port |
+| `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
+| `doc/protocol_models.rst` | Murphi models of the table protocol and the pipeline, with their findings |
+| `doc/clock_reset.rst` | clock and reset plan, crossings |
+| `doc/io_budget.rst` | timing budgets of the external interfaces, assumed figures marked |
+| `model/README.rst` | the C++ reference model and the fill measurement |
+| `runs/` | records of the runs that decided something |
+
+## Commands
+
+| command | what it runs |
+|---|---|
+| `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
+| `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
+| `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, routed timing and crossing checks on every seed, bitstream, placement picture, full-length simulations and coverage |
+
+`.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
+(with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
+expected on the path. `build/` holds every output and may be a link to a
+cache folder; flow stages are redone when their inputs' content changes.
+
+## Status
+
+Figures below name the commit of the RTL that made them. Full-device place
+and route is recorded in `runs/top_pnr_*.md`.
+
+### Met
+
+| item | result | run |
+|---|---|---|
+| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, 20 scenarios at short and full length, seeds 1 to 3 | `runs/engine_tb_3.md`, commit c208520 |
+| first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3 | `runs/engine_tb_fill.md`, commit c208520 |
+| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
+| engine alone at 67 MHz (a third over 50) | 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 96 + 1 DP16KD | `runs/engine_ooc_6.md`, `runs/engine_ooc_7.md` |
+| top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full.md`, commit 2c51221 |
+| pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast | `runs/top_tb_full.md` |
+| worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md` |
+| pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
+| synthesis and pack | whole device packs: 58,806 of 83,640 logic cells (70 %), 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | CI step synth-pack |
+| line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
+
+### Open
+
+| item | state | cause and plan |
+|---|---|---|
+| `clk_sys` at 125 MHz | not met: `switch_core` alone routes at 68.0 MHz; the full device estimates 59 to 68 MHz after placement | long routed nets in the packet path (egress ring pointer to send done, page allocation, parser); the plan is more register stages on the buffer and egress paths and a floorplan of the eight port slices |
+| `clk_engine` at 50 MHz in the full device | see `runs/top_pnr_2.md` | the engine alone meets 67 MHz; in the full device its 96 block RAMs and the tracker spread over most of the die |
+| full-device routing | router1 needs over an hour; router2 oscillates on this design | 70 % of the logic cells against 56 % planned |
+| release runs | four seeds with every clock met, crossing bounds in the routed delays, bitstream, netlist smoke test: not done | timing not met |
+| SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
+| MDIO writes to the PHYs (DR-11) | not built; the MDIO master only polls link status | |
+| second release | not built | |
+
+### Known Issues
+
+1. `clk_sys` misses 125 MHz, as above. The logic is at 70 % of the device
+   against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against
+   11,500 estimated, the packet path 11,400 LUT4 and 1,900 CCU2C, and the
+   register file's counter read multiplexer about 3,500 LUT4.
+2. The engine out of context routed at 66.93 MHz on the final netlist (run
+   8, seed 2), 0.07 ns short of the 67 MHz aim; runs 5 to 7 met it.
+3. Residual protocol limits (specification section 8.4): a response later
+   than the response timeout, after its session was cleared as lost, evicted
+   and inserted again, or after three pin changes of its session, can lower a
+   count that it did not raise. The Murphi runs `table_links`,
+   `table_config` and `table_ageing_late` and the engine cases
+   `murphi_late_response_reinsert`, `murphi_pin_wrap_repin` and
+   `murphi_pin_wrap_disable` fail on this and stay listed; the two pin-wrap
+   case files still carry outcomes written for the earlier pin epoch rule.
+4. A lost response of a busy session keeps that session's count one high,
+   and a request spilled to a worker that then goes down keeps its session's
+   count above zero until the session is quiet for the response timeout.
+5. A new session is dropped with cause NO_WORKER when every healthy worker's
+   port is overloaded (the incast run dropped 17,446 requests this way),
+   where the architecture drops a request only when no worker is healthy.
+   The planned fix lets a plain draw fall back to the healthy mask when the
+   eligible mask is empty.
+6. The top-level `rxc_stop` run loses the frame that starts as a stopped RXC
+   returns, without a count, because the receive domain is still held in
+   clock-loss reset for about 100 ns. Counting a frame without preamble as
+   cut did not reach it.
+7. At 1,518 bytes on all ports the switch pauses its clients for 11 to 16 %
+   of the time (0.568 to 0.618 Mpps offered against 0.650 Mpps). Nothing is
+   lost. Each egress carries its workers' requests and its client's
+   responses, and 48 pages below XOFF are four 1,518-byte frames, so egress
+   imbalance crosses XOFF within a few frames. The line-rate requirement at
+   1,518 bytes is not met.
+8. Icarus 13 cannot compile the top level (`rtl/host/host_bridge.sv` named
+   assignment pattern, member selects of unpacked struct arrays in
+   `rtl/engine/dispatch_engine.sv`), so the four-state run of the top level
+   after reset was not made. The engine alone passes its own Icarus
+   four-state check (`make engine-xcheck`).
+9. OCCUPANCY counts an entry lost to an uncorrectable error until the next
+   initialization pass.
+10. The USB inputs miss hold by 1.7 ns in the I/O budget unless DELAYG cells
+    are added, and the host port writes one byte every two cycles.
+11. A full egress queue stalls every decision behind it in the completion
+    queue, so one blocked port holds the others back.
+12. The Murphi message model runs one group of operations at a time to stay
+    under five minutes, so a fault that needs two groups is not covered.
+
+## Rule Changes
+
+The protocol models found that the first rules let a failed insert's
+response, or a response racing a lost-count clear, take a session count to
+zero with a request in flight. The pin epoch rules of the specification
+(sections 5.1, 8.4, 10.2) close both, and the model, the RTL and the
+testbench were changed together.
