@@ -46,9 +46,10 @@ running           out   1         high from frame 0 on
 A packet operation or host access is transferred in a cycle in which its
 valid and ready are both high. The engine never stalls and never waits on
 its outputs, so the shell must keep ``decision_space`` low while it cannot
-take 8 more decisions. Decisions, host responses and trace records leave the
-engine a fixed number of cycles after their decision cycle, in decision
-order. While ``rst_n`` is low every output valid and ready is low, and no
+take 8 more decisions. Decisions and trace records leave the engine 2 cycles
+after their decision cycle and host responses 5 cycles after it, in decision
+order. An output due in the cycles that an engine reset cuts off is never
+emitted. While ``rst_n`` is low every output valid and ready is low, and no
 operation is accepted until ``running`` is high, 8,192 cycles after the reset
 is released.
 
@@ -127,3 +128,50 @@ SDRAM or the USB clock.
 A reset of the USB domain alone discards a partly received command and a
 partly sent reply. The host resynchronizes on the next 0xA5. A command whose
 first byte arrives in the first cycle after the reset ends is executed.
+
+3. Port and Worker Registers
+============================
+
+3.1 Port Registers
+------------------
+
+Each port *p* has a block of registers at 0x0100 + 0x20\ *p*, given in the
+following table. The counters are 32 bits and wrap.
+
+========= ================ ==== ======= ====================================================
+offset    name             mode reset   meaning
+========= ================ ==== ======= ====================================================
++0x00     PORT_CONFIG      rw   0x100   bit 0 forward other frames, bits 3:1 default port, bit 8 port enabled
++0x01     XOFF_PAGES       rw   48      pages in use at which PAUSE is sent
++0x02     XON_PAGES        rw   32      pages in use at or below which PAUSE is released
++0x03     HEADROOM_PAGES   rw   48      pages above XOFF before a frame is dropped for headroom
++0x04     QUEUE_LIMIT      rw   64      egress queue depth above which the port is overloaded
++0x05     PAGES_IN_USE     ro           pages held by frames received on the port
++0x06     QUEUE_DEPTH      ro           frames in the port's egress queue
++0x10     RX_FRAMES        ro   0       good frames received
++0x11     RX_BYTES         ro   0       bytes of good frames received
++0x12     RX_FCS_ERRORS    ro   0       frames with a bad FCS
++0x13     RX_RUNTS         ro   0       frames shorter than 64 bytes
++0x14     RX_CUT           ro   0       frames cut by clock loss, RX_ER or a full FIFO
++0x15     RX_RPC           ro   0       RPC requests and responses
++0x16     RX_OTHER         ro   0       other frames
++0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting
++0x18     DROP_NO_WORKER   ro   0       requests dropped for lack of a worker
++0x19     DROP_PORT_DOWN   ro   0       frames dropped because their egress port was down
++0x1A     DROP_HEADROOM    ro   0       frames dropped past the pause headroom
++0x1B     DROP_RESET       ro   0       frames dropped undecided at an engine reset
++0x1C     TX_FRAMES        ro   0       frames sent
++0x1D     TX_BYTES         ro   0       bytes sent
++0x1E     PAUSE_SENT       ro   0       PAUSE frames sent, the XON after a reset included
++0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames received
+========= ================ ==== ======= ====================================================
+
+3.2 Worker Addresses
+--------------------
+
+Worker *w* has four registers at 0x0200 + 4\ *w*: the MAC address bits 47:32
+at +0, bits 31:0 at +1, the IPv4 address at +2 and the UDP port in bits 15:0
+at +3. The rewriter writes them into every request sent to the worker, and
+the parser recognizes a response by the UDP source port of the worker named
+in its route tag.
+
