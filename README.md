@@ -68,7 +68,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | `clk_sys` at 125 MHz | not met: `switch_core` alone routes at 68.0 MHz; the full device of commit 0048f35 is estimated at 59.3 MHz after placement (`runs/top_pnr_2.md`) | long routed nets in the packet path (egress ring pointer to send done, page allocation, parser); the plan is more register stages on the buffer and egress paths and a floorplan of the eight port slices |
 | `clk_engine` at 50 MHz in the full device | not met: estimated at 44.7 MHz after placement, commit 0048f35 (`runs/top_pnr_2.md`) | the engine alone meets 67 MHz; in the full device its 96 block RAMs and the tracker spread over most of the die |
 | full-device routing | no run has finished: router1 stalled near 161,000 of 266,000 arcs and router2 oscillated around 3,000 to 4,000 overused wires (`runs/top_pnr_1.md`, `runs/top_pnr_2.md`) | 70 % of the logic cells against 56 % planned |
-| release runs | four seeds with every clock met, crossing bounds in the routed delays, bitstream, netlist smoke test: not done | timing not met |
+| release runs | four seeds with every clock met, crossing bounds in the routed delays, bitstream, netlist smoke test: not done | timing not met and routing unfinished. The routed crossing check (`scripts/cdc_check.py`) has only been run on a two-clock test design, where it failed as it must on an unlisted crossing and on a synchronizer behind a LUT |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | MDIO writes to the PHYs (DR-11) | not built; the MDIO master only polls link status | |
 | second release | not built | |
