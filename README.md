@@ -52,12 +52,12 @@ and route is recorded in `runs/top_pnr_*.md`.
 | engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, 20 scenarios at short and full length, seeds 1 to 3 | `runs/engine_tb_3.md`, commit c208520 |
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3 | `runs/engine_tb_fill.md`, commit c208520 |
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
-| engine alone at 67 MHz (a third over 50) | 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 96 + 1 DP16KD | `runs/engine_ooc_6.md`, `runs/engine_ooc_7.md` |
+| engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
 | top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full.md`, commit 2c51221 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast | `runs/top_tb_full.md` |
 | worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
-| synthesis and pack | whole device packs: 58,806 of 83,640 logic cells (70 %), 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | CI step synth-pack |
+| synthesis and pack | whole device packs: 59,032 of 83,640 logic cells (70 %), 35,719 flip-flops, 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_2.md`, commit 0048f35; CI step synth-pack |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
 
@@ -80,7 +80,8 @@ and route is recorded in `runs/top_pnr_*.md`.
    11,500 estimated, the packet path 11,400 LUT4 and 1,900 CCU2C, and the
    register file's counter read multiplexer about 3,500 LUT4.
 2. The engine out of context routed at 66.93 MHz on the final netlist (run
-   8, seed 2), 0.07 ns short of the 67 MHz aim; runs 5 to 7 met it.
+   8, seed 2), 0.07 ns short of 67 MHz, and its seed 1 did not finish
+   routing; runs 5 to 7 reached 68.7 to 72.2 MHz.
 3. Residual protocol limits (specification section 8.4): a response later
    than the response timeout, after its session was cleared as lost, evicted
    and inserted again, or after three pin changes of its session, can lower a
