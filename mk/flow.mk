@@ -37,23 +37,28 @@ pack-top: synth-top
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder
 # ----------------------------------------------------------------------------
-PNR_SEED ?= $(SEED)
-ROUTER   ?= router2
-PNR_DIR   = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
-PNR_ARGS  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
-            --placer static --router $(ROUTER) --seed $(PNR_SEED) \
-            --report $(PNR_DIR)/report.json --detailed-timing-report \
-            --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
+PNR_SEED  ?= $(SEED)
+ROUTER    ?= router2
+PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
+PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
+             --placer static --seed $(PNR_SEED)
+PNR_ARGS   = $(PNR_INPUT) --router $(ROUTER) \
+             --report $(PNR_DIR)/report.json --detailed-timing-report \
+             --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
 
-pnr-top:
-	@test -f $(FLOW_DIR)/top.json || { echo "pnr-top: run make synth-top first"; exit 1; }
+.PHONY: netlist-present
+netlist-present:
+	@test -f $(FLOW_DIR)/top.json || { echo "run make synth-top first"; exit 1; }
+
+pnr-top: netlist-present
 	@mkdir -p $(PNR_DIR)
 	echo "nextpnr-ecp5 $(PNR_ARGS)" > $(PNR_DIR)/command.txt
 	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) -- \
 	    nextpnr-ecp5 $(PNR_ARGS) --log $(PNR_DIR)/pnr.log
 
+# Every seed runs to its end even when another fails, so all are reported
 pnr-seeds: synth-top
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEED) $(SEEDS_EXTRA))
+	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEED) $(SEEDS_EXTRA))
 
 pnr-seed-%:
 	$(MAKE) pnr-top PNR_SEED=$*
@@ -63,10 +68,8 @@ pnr-seed-%:
 # ----------------------------------------------------------------------------
 PLACE_DIR = $(FLOW_DIR)/place$(PNR_SEED)
 
-place-top:
-	@test -f $(FLOW_DIR)/top.json || { echo "place-top: run make synth-top first"; exit 1; }
+place-top: netlist-present
 	@mkdir -p $(PLACE_DIR)
-	nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
-	    --placer static --seed $(PNR_SEED) --no-route \
+	nextpnr-ecp5 $(PNR_INPUT) --no-route \
 	    --write $(PLACE_DIR)/placed.json --log $(PLACE_DIR)/place.log
 	python3 scripts/placement_png.py $(PLACE_DIR)/placed.json $(PLACE_DIR)/placement.png

@@ -12,8 +12,7 @@ release: release-pnr release-check release-bitstream release-sim
 # ----------------------------------------------------------------------------
 # Place and route on the committed seed and three others, side by side
 # ----------------------------------------------------------------------------
-release-pnr: synth-top
-	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(RUN_SEEDS))
+release-pnr: pnr-seeds
 
 # ----------------------------------------------------------------------------
 # Routed timing and crossings on every seed, all four reported
