@@ -86,8 +86,10 @@ top-icarus:
 	  grep -v 'sorry: constant selects' $(TOP_ICARUS_DIR)/compile.log | head -20; \
 	  if [ $$status -ne 0 ] || [ ! -s $(TOP_ICARUS_DIR)/top.vvp ]; then \
 	    echo "top-icarus: Icarus could not compile the top level"; exit 1; fi
-	timeout 1800 vvp -n $(TOP_ICARUS_DIR)/top.vvp > $(TOP_ICARUS_DIR)/run.log 2>&1; \
-	  tail -5 $(TOP_ICARUS_DIR)/run.log; grep -q '^top_icarus_tb: PASS' $(TOP_ICARUS_DIR)/run.log
+	timeout 900 vvp -n $(TOP_ICARUS_DIR)/top.vvp > $(TOP_ICARUS_DIR)/run.log 2>&1; \
+	  status=$$?; grep -vF '$$finish called' $(TOP_ICARUS_DIR)/run.log | head -240; \
+	  if [ $$status -ne 0 ]; then echo "top-icarus: vvp ended with status $$status"; exit 1; fi; \
+	  grep -q '^top_icarus_tb: PASS' $(TOP_ICARUS_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # Checks seen to fail: each planted fault in a copy of one RTL file

@@ -129,13 +129,11 @@ module host_bridge
 
   // The payload is cleared at every 0xA5, so the bytes beyond a command's own
   // payload are zero and one field layout serves every opcode.
-  assign eng_req = '{
-    table_access : table_command,
-    write        : write_command,
-    addr         : address,
-    wdata        : payload_flat[16 +: ENTRY_DATA],
-    next_way     : payload_flat[120]
-  };
+  assign eng_req.table_access = table_command;
+  assign eng_req.write        = write_command;
+  assign eng_req.addr         = address;
+  assign eng_req.wdata        = payload_flat[16 +: ENTRY_DATA];
+  assign eng_req.next_way     = payload_flat[120];
 
   assign reg_valid     = reg_valid_q;
   assign reg_write     = opcode_q == OP_REG_WRITE;
@@ -251,7 +249,8 @@ module host_bridge
             if (rx_valid) begin
               length_q <= rx_data;
               count_q  <= '0;
-              state_q  <= (rx_data == 8'd0) ? CMD_EXECUTE : CMD_PAYLOAD;
+              if (rx_data == 8'd0) state_q <= CMD_EXECUTE;
+              else                 state_q <= CMD_PAYLOAD;
             end
           end
 

@@ -211,7 +211,8 @@ module register_file
       for (int s = 0; s < 3; s++) source_q[s] <= SOURCE_NONE;
     end else begin
       valid_q     <= {valid_q[2:0], reg_valid};
-      source_q[0] <= reg_write ? SOURCE_NONE : source;
+      if (reg_write) source_q[0] <= SOURCE_NONE;
+      else           source_q[0] <= source;
       source_q[1] <= source_q[0];
       source_q[2] <= source_q[1];
 

@@ -50,7 +50,7 @@ module top_icarus_tb;
     .usb_oe_n, .usb_siwu_n
   );
 
-  // The board pulls MDIO up, and the bridge releases its data bus while OE# is high.
+  // The board pulls MDIO up. No bridge model drives the USB data bus.
   pullup (phy_mdio);
 
   // ==========================================================================
@@ -67,85 +67,188 @@ module top_icarus_tb;
   endgenerate
 
   // ==========================================================================
-  // Control outputs
+  // Watched pins
   // ==========================================================================
-  // Data buses count only while their enables are on: TXD with TX_CTL,
-  // MDIO while the device drives it, the USB data bus while OE# is high.
-  integer errors = 0;
-  integer checks = 0;
-  integer p_index;
+  // A data bit counts only while its own enable is not low: TXD with TX_CTL,
+  // MDIO while the device drives it, a USB data bit while its output enable
+  // is on. An unknown enable counts as on.
+  localparam integer WATCHED = 105;
 
-  task check_bits(input [255:0] name, input [31:0] value, input integer width);
-    integer i;
-    begin
-      checks = checks + 1;
-      for (i = 0; i < width; i = i + 1)
-        if (value[i] === 1'bx || value[i] === 1'bz) begin
-          if (errors < 20) $display("%t ERROR: %0s bit %0d is %b after the resets", $time, name, i, value[i]);
-          errors = errors + 1;
+  wire [WATCHED-1:0] watched;
+  wire [WATCHED-1:0] counted;
+  wire [31:0]        txd_counted;
+  wire [7:0]         usb_data_counted;
+
+  for (p = 0; p < 8; p = p + 1) begin : g_counted
+    assign txd_counted[4*p +: 4] = {4{rgmii_tx_ctl[p] !== 1'b0}};
+    assign usb_data_counted[p]   = dut.usb_data_oe[p] !== 1'b0;
+  end
+
+  assign watched = {led_link, led_status, rgmii_txc, rgmii_tx_ctl, rgmii_txd,
+                    phy_mdc, phy_reset_n, dut.mdio_drive, phy_mdio,
+                    sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                    sdram_ba, sdram_a, sdram_dqm,
+                    usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_data_oe, usb_data};
+
+  assign counted = {{26{1'b1}}, txd_counted,
+                    3'b111, dut.mdio_drive !== 1'b0,
+                    {23{1'b1}},
+                    {12{1'b1}}, usb_data_counted};
+
+  string  pin_name [WATCHED];
+  integer pin_bit  [WATCHED];
+  time    first_failure [WATCHED];
+  time    last_failure  [WATCHED];
+  integer failures      [WATCHED];
+
+  // Names are given from the most significant group of watched down.
+  integer name_cursor = WATCHED;
+
+  task automatic name_pins(input string name, input integer width);
+    name_cursor = name_cursor - width;
+    for (int i = 0; i < width; i++) begin
+      pin_name[name_cursor + i] = name;
+      pin_bit[name_cursor + i]  = i;
+    end
+  endtask
+
+  initial begin
+    name_pins("led_link",        8);
+    name_pins("led_status",      2);
+    name_pins("rgmii_txc",       8);
+    name_pins("rgmii_tx_ctl",    8);
+    name_pins("rgmii_txd",       32);
+    name_pins("phy_mdc",         1);
+    name_pins("phy_reset_n",     1);
+    name_pins("dut.mdio_drive",  1);
+    name_pins("phy_mdio",        1);
+    name_pins("sdram_clk",       1);
+    name_pins("sdram_cke",       1);
+    name_pins("sdram_cs_n",      1);
+    name_pins("sdram_ras_n",     1);
+    name_pins("sdram_cas_n",     1);
+    name_pins("sdram_we_n",      1);
+    name_pins("sdram_ba",        2);
+    name_pins("sdram_a",         13);
+    name_pins("sdram_dqm",       2);
+    name_pins("usb_rd_n",        1);
+    name_pins("usb_wr_n",        1);
+    name_pins("usb_oe_n",        1);
+    name_pins("usb_siwu_n",      1);
+    name_pins("dut.usb_data_oe", 8);
+    name_pins("usb_data",        8);
+    if (name_cursor != 0) begin
+      $display("top_icarus_tb: FAIL, pin names cover %0d of %0d watched bits", WATCHED - name_cursor, WATCHED);
+      $finish;
+    end
+    for (int i = 0; i < WATCHED; i++) failures[i] = 0;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  reg     window      = 1'b0;
+  integer scans       = 0;
+  integer errors      = 0;
+  time    known_since = 0;
+
+  reg [WATCHED-1:0] counted_seen = '0;
+
+  function automatic logic any_unknown;
+    any_unknown = (^(watched & counted)) === 1'bx;
+  endfunction
+
+  task automatic scan;
+    scans        = scans + 1;
+    counted_seen = counted_seen | counted;
+    if (any_unknown()) begin
+      for (int i = 0; i < WATCHED; i++)
+        if (counted[i] === 1'b1 && (watched[i] === 1'bx || watched[i] === 1'bz)) begin
+          if (failures[i] == 0) begin
+            first_failure[i] = $time;
+            $display("%t ERROR: %0s bit %0d is %b", $time, pin_name[i], pin_bit[i], watched[i]);
+          end
+          last_failure[i] = $time;
+          failures[i]     = failures[i] + 1;
+          errors          = errors + 1;
         end
     end
   endtask
 
-  task check_outputs;
-    begin
-      check_bits("led_link", led_link, 8);
-      check_bits("led_status", led_status, 2);
-      check_bits("rgmii_txc", rgmii_txc, 8);
-      check_bits("rgmii_tx_ctl", rgmii_tx_ctl, 8);
-      for (p_index = 0; p_index < 8; p_index = p_index + 1)
-        if (rgmii_tx_ctl[p_index] === 1'b1)
-          check_bits("rgmii_txd", rgmii_txd[4*p_index +: 4], 4);
-      check_bits("phy_mdc", phy_mdc, 1);
-      check_bits("phy_reset_n", phy_reset_n, 1);
-      if (dut.mdio_drive !== 1'b0) check_bits("phy_mdio (driven)", phy_mdio, 1);
-      check_bits("dut.mdio_drive", dut.mdio_drive, 1);
-      check_bits("sdram_clk", sdram_clk, 1);
-      check_bits("sdram_cke", sdram_cke, 1);
-      check_bits("sdram_cs_n", sdram_cs_n, 1);
-      check_bits("sdram_ras_n", sdram_ras_n, 1);
-      check_bits("sdram_cas_n", sdram_cas_n, 1);
-      check_bits("sdram_we_n", sdram_we_n, 1);
-      check_bits("sdram_ba", sdram_ba, 2);
-      check_bits("sdram_a", sdram_a, 13);
-      check_bits("sdram_dqm", sdram_dqm, 2);
-      check_bits("usb_rd_n", usb_rd_n, 1);
-      check_bits("usb_wr_n", usb_wr_n, 1);
-      check_bits("usb_oe_n", usb_oe_n, 1);
-      check_bits("usb_siwu_n", usb_siwu_n, 1);
-      check_bits("dut.usb_data_oe", dut.usb_data_oe, 8);
-      if (usb_oe_n === 1'b1 && dut.usb_data_oe !== 8'h00) check_bits("usb_data (driven)", usb_data, 8);
-    end
-  endtask
+  // Every change is judged 1 ps later, so a value that is unknown only
+  // within one time step is not reported. A change during that 1 ps wait is
+  // not seen here, so every falling clk_sys edge is sampled as well.
+  always @(watched or counted) begin
+    #1;
+    if (window)                scan;
+    else if (any_unknown())    known_since = 0;
+    else if (known_since == 0) known_since = $time;
+  end
+
+  always @(negedge dut.clk_sys)
+    if (window) scan;
 
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  integer cycle;
+  // SETTLE_TIME covers the output registers and level synchronizers behind
+  // the domain resets. The default span runs past the end of the engine
+  // initialization pass (8,192 engine cycles, 164 us).
+  localparam time SETTLE_TIME = 1_000_000;
+  localparam time RESET_HOLD  = 2_000_000;
+
+  time    span_time;
+  time    reset_done        = 0;
+  time    engine_running_at = 0;
+  integer span_us;
+
+  always @(posedge led_status[1])
+    if (led_status[1] === 1'b1 && engine_running_at == 0) engine_running_at = $time;
 
   initial begin
-    #2_000_000;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("span_us=%d", span_us)) span_us = 200;
+    span_time = span_us * 64'd1_000_000;
+
+    #(RESET_HOLD);
     rst_button_n = 1'b1;
 
-    wait (dut.rst_sys_n === 1'b1 && dut.rst_engine_n === 1'b1 && dut.rst_usb_n === 1'b1
-          && dut.rst_rx_n === 8'hFF);
+    wait (dut.rst_sys_hard_n === 1'b1 && dut.rst_sys_n === 1'b1 &&
+          dut.rst_engine_hard_n === 1'b1 && dut.rst_engine_n === 1'b1 &&
+          dut.rst_sdram_n === 1'b1 && dut.rst_usb_n === 1'b1 && dut.rst_rx_n === 8'hFF);
+    reset_done = $time;
     $display("%t resets released", $time);
 
-    for (cycle = 0; cycle < 2500; cycle = cycle + 1) begin
-      @(negedge dut.clk_sys);
-      check_outputs;
-    end
+    #(SETTLE_TIME);
+    if (known_since == 0) $display("%t control outputs not all known at the end of settling", $time);
+    else                  $display("%t control outputs all known since %t", $time, known_since);
+    window = 1'b1;
+    scan;
 
-    $display("top_icarus_tb: %0d checks, %0d errors", checks, errors);
-    if (errors == 0 && checks > 0) $display("top_icarus_tb: PASS");
-    else                           $display("top_icarus_tb: FAIL");
+    #(span_time);
+    window = 1'b0;
+
+    for (int i = 0; i < WATCHED; i++)
+      if (failures[i] != 0)
+        $display("top_icarus_tb: %0s bit %0d unknown %0d times, first %t, last %t",
+                 pin_name[i], pin_bit[i], failures[i], first_failure[i], last_failure[i]);
+    $display("top_icarus_tb: enabled data bits seen, rgmii_txd %0d of 32, phy_mdio %0d of 1, usb_data %0d of 8",
+             $countones(counted_seen[78:47]), counted_seen[43], $countones(counted_seen[7:0]));
+    if (engine_running_at == 0) $display("top_icarus_tb: engine not running by the end of the run");
+    else                        $display("top_icarus_tb: engine running at %t", engine_running_at);
+    $display("top_icarus_tb: checked %0d us from %t, %0d scans, %0d errors",
+             span_us, reset_done + SETTLE_TIME, scans, errors);
+    if (errors == 0 && scans > 0) $display("top_icarus_tb: PASS");
+    else                          $display("top_icarus_tb: FAIL");
     $finish;
   end
 
   initial begin
     #400_000_000;
-    $display("top_icarus_tb: FAIL, resets not released within 400 us");
-    $finish;
+    if (reset_done == 0) begin
+      $display("top_icarus_tb: FAIL, resets not released within 400 us");
+      $finish;
+    end
   end
 
 endmodule
