@@ -120,9 +120,11 @@ yet written or not yet passing.
      - With one healthy worker two distinct workers cannot be drawn, and the
        reduction divides by zero.
      - moderate
-     - With one eligible worker the draw takes it, and with none the request
-       is dropped, counted and traced.
-     - Engine testbench: one_worker and zero_workers (pass). Model unit test draw_reduction.
+     - With one eligible worker the draw takes it. A plain draw with no
+       eligible worker draws from the healthy workers, and with no healthy
+       worker the request is dropped, counted and traced.
+     - Engine testbench: one_worker, zero_workers and overload_all (pass).
+       Model unit tests draw_reduction and request_healthy_fallback.
    * - DR-13
      - A weighted load kept as a sum of steps goes negative when a worker's
        step is rewritten with requests in flight.

@@ -70,7 +70,8 @@ Each operation below is issued into the pipe and decided at its head.
 
 * request: lookup, hit with HIT, SPILL, MOVE, PINNED_FULL or REPIN, miss with
   NEW, NEW_STASH or INSERT_FAIL. The draw result and the threshold test are
-  free choices within the eligible mask taken at issue.
+  free choices within the eligible mask taken at issue. The fallback of a
+  plain draw to the healthy mask when no worker is eligible is not modelled.
 * response: tag with worker, generation and pin epoch.
 * mover step: lowest valid, non-busy slot below the kick limit at issue, key
   check at decision.

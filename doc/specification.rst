@@ -325,23 +325,31 @@ replaced by 1) when the initialization pass starts, and frame *f* uses
 xorshift step of *S*\ :sub:`f`. The draw values are *r*\ :sub:`1` =
 *S*\ :sub:`f`\ [11:0] and *r*\ :sub:`2` = *S*\ :sub:`f`\ [27:16].
 
-For an eligible mask *E* with *n* set bits, select(*E*, *k*) is the index of
-the (*k*\ +1)-th set bit counted from bit 0. The two candidates are
+A draw is made from a worker mask *M*. A plain draw takes *M* = *E*, or
+*M* = *H* when *E* is empty. A draw that excludes a worker takes *M* = *E*
+even when *E* is empty. For *M* with *n* set bits, select(*M*, *k*) is the
+index of the (*k*\ +1)-th set bit counted from bit 0. The two candidates are
 
 * *n* = 0: none
-* *n* = 1: *c*\ :sub:`1` = select(*E*, 0), and no *c*\ :sub:`2`
+* *n* = 1: *c*\ :sub:`1` = select(*M*, 0), and no *c*\ :sub:`2`
 * *n* ≥ 2: *k*\ :sub:`1` = *r*\ :sub:`1` mod *n*, *k*\ :sub:`2` = *r*\ :sub:`2` mod
   (*n* − 1), then *k*\ :sub:`2` is incremented if *k*\ :sub:`2` ≥ *k*\ :sub:`1`;
-  *c*\ :sub:`1` = select(*E*, *k*\ :sub:`1`) and *c*\ :sub:`2` = select(*E*, *k*\ :sub:`2`)
+  *c*\ :sub:`1` = select(*M*, *k*\ :sub:`1`) and *c*\ :sub:`2` = select(*M*, *k*\ :sub:`2`)
 
 The remainders are formed without a multiplier. The candidates depend only on
 values taken at issue, so the hardware can form them while the rows are read.
 
 The choice is made in the decision cycle. A plain draw takes *c*\ :sub:`1`
 unless *c*\ :sub:`2` exists and has a strictly lower load, and a draw with *n*
-= 0 has no result. A draw that excludes worker *P* first removes *P* from the
+= 0 has no result. A plain draw therefore has no result only when no worker is
+healthy. A draw that excludes worker *P* first removes *P* from the
 candidates. With two left it chooses as a plain draw, with one left it takes
 it, and with none it has no result.
+
+When every healthy worker's port is overloaded, *E* is empty and a plain draw
+falls back to *H*. A new session or a re-pin then goes to a worker of an
+overloaded port rather than being dropped, while a spill or move finds no
+other worker and the request stays with its pinned worker.
 
 8.3 Masks
 ---------
@@ -367,11 +375,12 @@ unchanged.
 A request that hits entry *e* with pinned worker *P* = *e*.worker is decided in
 this order.
 
-1. *P* down, or *e*.generation ≠ gen[*P*]: a plain draw from *E*. With a
+1. *P* down, or *e*.generation ≠ gen[*P*]: a plain draw. With a
    result *X*, the entry is re-pinned as though nothing were in flight
    (worker *X*, generation gen[*X*], the next pin epoch, count 1, age *ep*) and the
-   request is dispatched to *X* (outcome REPIN). With none, the request is
-   dropped with cause 1 and the entry is unchanged (outcome NO_WORKER).
+   request is dispatched to *X* (outcome REPIN). With none, no worker is
+   healthy, and the request is dropped with cause 1 and the entry is unchanged
+   (outcome NO_WORKER).
 2. load[*P*] ≥ THRESHOLD, or *P*'s port overloaded: a draw from *E* that
    excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
    generation gen[*X*], the next pin epoch, count 1, age *ep*, outcome MOVE). With a
@@ -382,9 +391,9 @@ this order.
 3. Otherwise the request is dispatched to *P*, the count incremented and the age
    set to *ep* (outcome HIT).
 
-A request that misses is a new session and takes a plain draw from *E*. With
-none it is dropped with cause 1 (outcome NO_WORKER). A dropped request's
-decision has egress 0 and tag 0. With a result *X* the new
+A request that misses is a new session and takes a plain draw. With none, no
+worker is healthy, and it is dropped with cause 1 (outcome NO_WORKER). A
+dropped request's decision has egress 0 and tag 0. With a result *X* the new
 entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 1, count 1, age
 *ep*}, placed by the first rule that applies.
 
@@ -713,7 +722,9 @@ address     name               mode reset        meaning
 WORKER_CFG resets to enabled with port *w* / 8, so each port serves eight
 workers. The host port and the ``clk_sys`` registers are reset by the pin
 only, so SCRATCH, RPC_UDP_PORT and the switch MAC address keep their values
-through a ``clk_sys`` soft reset. Configuration registers keep their values through an engine soft
+through a ``clk_sys`` soft reset. The port counters are cleared by every
+``clk_sys`` reset, and a read of one waits for the counter bank (interface
+specification, section 3.2). Configuration registers keep their values through an engine soft
 reset. A write of a seed register is kept in its shadow until the next
 initialization pass.
 

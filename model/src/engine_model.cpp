@@ -497,7 +497,11 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
   outputs.dec.response = false;
   count(kCntRequests);
 
-  const Candidates candidates = draw_candidates(op.eligible, op.draw);
+  // A plain draw falls back to the healthy workers when none is eligible, and
+  // a draw that excludes the pinned worker never does.
+  const uint64_t plain_mask = op.eligible != 0 ? op.eligible : op.healthy;
+  const Candidates candidates = draw_candidates(plain_mask, op.draw);
+  const Candidates eligible_candidates = draw_candidates(op.eligible, op.draw);
   int outcome = kHit;
   int target = -1;
   int pin_epoch = 0;
@@ -524,7 +528,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       }
     } else if (load_[pinned] >= threshold_ || !pinned_eligible) {
       // Spill or move, never back to the pinned worker
-      target = choose(exclude_candidate(candidates, pinned));
+      target = choose(exclude_candidate(eligible_candidates, pinned));
       if (target >= 0 && entry.count == 0) {
         outcome = kMove;
         entry.worker = target;

@@ -590,8 +590,95 @@ void test_request_pinned_full(Check& check) {
   EXPECT_EQ(overloaded.trace.outcome, int(kPinnedFull));
   EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 3u);
 
-  // A new session has no eligible worker
-  EXPECT_EQ(b.request(test_key(14)).trace.outcome, int(kNoWorker));
+  // A new session falls back to the one healthy worker
+  const Result fresh = b.request(test_key(14));
+  EXPECT_EQ(fresh.trace.outcome, int(kNew));
+  EXPECT_EQ(fresh.trace.worker, 20);
+}
+
+// Request whose worker must be the plain draw from a mask, chosen by the
+// loads before the request
+Result drawn_request(Check& check, Bench& b, uint64_t key, uint64_t mask) {
+  std::vector<uint32_t> loads(kWorkers);
+  for (int w = 0; w < kWorkers; ++w) loads[w] = b.model->load(w);
+  const Result r = b.request(key);
+  const Candidates c = draw_candidates(mask, frame_draw(kDrawSeedDefault, r.trace.timestamp));
+  EXPECT(c.count > 0);
+  if (c.count == 1) EXPECT_EQ(r.trace.worker, c.first);
+  if (c.count == 2) EXPECT_EQ(r.trace.worker, loads[c.second] < loads[c.first] ? c.second : c.first);
+  return r;
+}
+
+void test_request_healthy_fallback(Check& check) {
+  Bench b;
+  b.start();
+
+  // Every port overloaded: new sessions draw from the healthy workers
+  b.inputs.port_overload = 0xFF;
+  b.run_frames(12);
+  EXPECT_EQ(b.model->eligible_mask(), 0u);
+  EXPECT_EQ(b.model->healthy_mask(), ~uint64_t(0));
+  std::vector<uint64_t> keys;
+  std::vector<int> workers;
+  std::vector<uint16_t> tags;
+  for (int i = 0; i < 16; ++i) {
+    const uint64_t key = test_key(3000 + i);
+    const Result r = drawn_request(check, b, key, ~uint64_t(0));
+    EXPECT_EQ(r.trace.outcome, int(kNew));
+    EXPECT_EQ(r.decision.action, int(kActionToWorker));
+    EXPECT_EQ(r.decision.egress, r.trace.worker / 8);
+    keys.push_back(key);
+    workers.push_back(r.trace.worker);
+    tags.push_back(r.decision.tag);
+  }
+  EXPECT_EQ(b.model->counter(kCntNoWorker), 0u);
+
+  // A pinned session finds no other eligible worker, busy or idle
+  const Result busy = b.request(keys[0]);
+  EXPECT_EQ(busy.trace.outcome, int(kPinnedFull));
+  EXPECT_EQ(busy.trace.worker, workers[0]);
+  const Result answered = b.respond(keys[1], tags[1]);
+  EXPECT_EQ(answered.trace.outcome, int(kCounted));
+  const Result idle = b.request(keys[1]);
+  EXPECT_EQ(idle.trace.outcome, int(kPinnedFull));
+  EXPECT_EQ(idle.trace.worker, workers[1]);
+  EXPECT_EQ(b.model->counter(kCntMoves), 0u);
+  EXPECT_EQ(b.model->counter(kCntSpills), 0u);
+
+  // Ports 0 to 5 down, 6 and 7 overloaded: re-pins and new sessions go to
+  // ports 6 and 7
+  b.inputs.port_up = 0xC0;
+  b.run_frames(12);
+  const uint64_t healthy = ~uint64_t(0) << 48;
+  EXPECT_EQ(b.model->healthy_mask(), healthy);
+  EXPECT_EQ(b.model->eligible_mask(), 0u);
+  int repins = 0;
+  for (size_t i = 0; i < keys.size(); ++i) {
+    if (workers[i] / 8 >= 6) continue;
+    const Result r = drawn_request(check, b, keys[i], healthy);
+    EXPECT_EQ(r.trace.outcome, int(kRepin));
+    EXPECT(r.trace.worker / 8 >= 6);
+    ++repins;
+  }
+  EXPECT(repins > 0);
+  for (int i = 0; i < 8; ++i)
+    EXPECT_EQ(drawn_request(check, b, test_key(3100 + i), healthy).trace.outcome, int(kNew));
+  EXPECT_EQ(b.model->counter(kCntNoWorker), 0u);
+
+  // An eligible worker again takes precedence over the healthy ones
+  b.inputs.port_overload = 0x7F;
+  b.run_frames(12);
+  EXPECT_EQ(b.model->eligible_mask(), ~uint64_t(0) << 56);
+  for (int i = 0; i < 8; ++i)
+    EXPECT_EQ(drawn_request(check, b, test_key(3200 + i), ~uint64_t(0) << 56).trace.outcome, int(kNew));
+
+  // No healthy worker: the only drop of a plain draw
+  b.inputs.port_up = 0;
+  b.run_frames(12);
+  EXPECT_EQ(b.model->healthy_mask(), 0u);
+  EXPECT_EQ(b.request(test_key(3300)).trace.outcome, int(kNoWorker));
+  EXPECT_EQ(b.request(keys[0]).trace.outcome, int(kNoWorker));
+  EXPECT_EQ(b.model->counter(kCntNoWorker), 2u);
 }
 
 // ============================================================================
@@ -1659,6 +1746,7 @@ const TestCase kTests[] = {
     {"request_repin", test_request_repin},
     {"request_no_worker", test_request_no_worker},
     {"request_pinned_full", test_request_pinned_full},
+    {"request_healthy_fallback", test_request_healthy_fallback},
     {"response_outcomes", test_response_outcomes},
     {"pin_epoch_on_repin", test_pin_epoch_on_repin},
     {"sticky_count", test_sticky_count},

@@ -233,7 +233,8 @@ module dispatch_engine
   logic               event_up;
   logic               event_overload;
   logic               event_down;
-  logic [WORKERS-1:0] eligible;
+  logic [WORKERS-1:0] draw_mask;
+  logic               draw_fallback;
   logic [WORKERS-1:0] healthy_issued;
   logic [WORKERS-1:0] eligible_issued;
   logic [WORKERS-1:0] over;
@@ -291,7 +292,8 @@ module dispatch_engine
     .event_up              (event_up),
     .event_overload        (event_overload),
     .event_down            (event_down),
-    .eligible              (eligible),
+    .draw_mask             (draw_mask),
+    .draw_fallback         (draw_fallback),
     .healthy_issued        (healthy_issued),
     .eligible_issued       (eligible_issued),
     .generation_start      (generation_start),
@@ -591,7 +593,7 @@ module dispatch_engine
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (issue_packet),
-    .eligible  (eligible),
+    .eligible  (draw_mask),
     .r1        (draw_q[11:0]),
     .r2        (draw_q[27:16]),
     .out_valid (),
@@ -642,6 +644,19 @@ module dispatch_engine
       first_q[s]  <= first_q[s-1];
       second_q[s] <= second_q[s-1];
     end
+  end
+
+  // A draw that fell back to the healthy workers gives a spill or a move no
+  // candidate. Their count is cleared here rather than in the decision cycle,
+  // which has no slack.
+  logic       fallback_q [1:4];
+  logic [6:0] eligible_count_q [5:8];
+
+  always_ff @(posedge clk) begin
+    fallback_q[1] <= draw_fallback;
+    for (int s = 2; s <= 4; s++) fallback_q[s] <= fallback_q[s-1];
+    eligible_count_q[5] <= fallback_q[4] ? '0 : draw_count;
+    for (int s = 6; s <= 8; s++) eligible_count_q[s] <= eligible_count_q[s-1];
   end
 
   // --------------------------------------------------------------------------
@@ -1413,6 +1428,7 @@ module dispatch_engine
   logic [5:0] first;
   logic [5:0] second;
   logic [6:0] candidates;
+  logic [6:0] eligible_count;
   logic [2:0] pinned_generation;
   logic [2:0] first_generation;
   logic [2:0] second_generation;
@@ -1420,10 +1436,11 @@ module dispatch_engine
   logic [2:0] first_port;
   logic [2:0] second_port;
 
-  assign pinned     = late_hit_entry_q.worker;
-  assign first      = first_q[8];
-  assign second     = second_q[8];
-  assign candidates = count_q[8];
+  assign pinned         = late_hit_entry_q.worker;
+  assign first          = first_q[8];
+  assign second         = second_q[8];
+  assign candidates     = count_q[8];
+  assign eligible_count = eligible_count_q[8];
 
   assign pinned_generation = generation[pinned];
   assign first_generation  = generation[first];
@@ -1449,8 +1466,8 @@ module dispatch_engine
     plain_valid  = candidates != '0;
     plain_source = (candidates >= 7'd2 && second_lower) ? SOURCE_SECOND : SOURCE_FIRST;
 
-    other_first  = candidates >= 7'd1 && first != pinned;
-    other_second = candidates >= 7'd2 && second != pinned;
+    other_first  = eligible_count >= 7'd1 && first != pinned;
+    other_second = eligible_count >= 7'd2 && second != pinned;
     other_valid  = other_first || other_second;
     if (other_first && other_second) other_source = plain_source;
     else if (other_first)            other_source = SOURCE_FIRST;

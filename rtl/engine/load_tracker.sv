@@ -24,8 +24,10 @@ module load_tracker
   output logic               event_overload,
   output logic               event_down,
 
-  // Masks now, and as taken by a packet operation in its completion cycle
-  output logic [WORKERS-1:0] eligible,
+  // Draw mask now, and masks as taken by a packet operation in its
+  // completion cycle
+  output logic [WORKERS-1:0] draw_mask,
+  output logic               draw_fallback,
   output logic [WORKERS-1:0] healthy_issued,
   output logic [WORKERS-1:0] eligible_issued,
 
@@ -93,6 +95,7 @@ module load_tracker
   logic [WORKERS-1:0] healthy_next;
   logic [WORKERS-1:0] eligible_next;
   logic [WORKERS-1:0] healthy;
+  logic [WORKERS-1:0] eligible;
   logic [WORKERS-1:0] healthy_previous_q;
   logic [WORKERS-1:0] eligible_previous_q;
 
@@ -145,6 +148,26 @@ module load_tracker
       eligible_previous_q <= eligible;
       healthy_issued      <= healthy_previous_q;
       eligible_issued     <= eligible_previous_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Draw mask
+  // --------------------------------------------------------------------------
+  // The draw mask follows the masks one cycle later, which keeps the empty
+  // test out of the rebuild path. Packet operations issue in slot 0, two
+  // cycles after a rebuild, so they always take a settled draw mask.
+  logic eligible_empty;
+
+  assign eligible_empty = eligible == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draw_mask     <= '0;
+      draw_fallback <= 1'b0;
+    end else begin
+      draw_mask     <= eligible_empty ? healthy : eligible;
+      draw_fallback <= eligible_empty;
     end
   end
 

@@ -364,6 +364,7 @@ module engine_tb;
   // ==========================================================================
   bit       worker_enabled [WORKERS];
   int       worker_port [WORKERS];
+  longint   worker_changed [WORKERS];
   int       cfg_threshold;
   int       cfg_idle_limit;
   int       cfg_resp_timeout;
@@ -374,6 +375,7 @@ module engine_tb;
     for (int w = 0; w < WORKERS; w++) begin
       worker_enabled[w] = 1'b1;
       worker_port[w] = w / 8;
+      worker_changed[w] = abs_cycle;
     end
     cfg_threshold    = THRESHOLD_DEFAULT;
     cfg_idle_limit   = IDLE_LIMIT_DEFAULT;

@@ -9,6 +9,8 @@
   logic [7:0] last_overload_eng = 8'h00;
   longint     up_changed [PORTS];
   longint     overload_changed [PORTS];
+  bit         last_running = 1'b0;
+  longint     running_since = 0;
 
   initial
     for (int p = 0; p < PORTS; p++) begin
@@ -23,6 +25,8 @@
     end
     last_up_eng = port_up_eng;
     last_overload_eng = port_overload_eng;
+    if (running && !last_running) running_since = abs_cycle;
+    last_running = running;
   endfunction
 
   // A level counts as settled for an operation when it held from well before
@@ -36,6 +40,16 @@
 
   function automatic bit port_settled_down(input int port, input longint issue_cycle);
     return !port_up_eng[port] && up_changed[port] < issue_cycle - SETTLE_CYCLES;
+  endfunction
+
+  // The applied levels start again from every port down when the engine
+  // starts running, so a worker is only settled healthy well after that.
+  function automatic bit worker_settled_healthy(input int worker, input longint issue_cycle);
+    int port;
+    port = worker_port[worker];
+    return worker_enabled[worker] && worker_changed[worker] < issue_cycle - SETTLE_CYCLES &&
+           port_up_eng[port] && up_changed[port] < issue_cycle - SETTLE_CYCLES &&
+           running_since < issue_cycle - SETTLE_CYCLES;
   endfunction
 
   // ==========================================================================
@@ -285,6 +299,14 @@
                                d.egress, tag_text(d.tag), what));
           if (decided.pre_found && (!post_found || post != pre))
             tb_error($sformatf("entry changed by a drop: %s to %s, %s", entry_text(pre), entry_text(post), what));
+          // Only a request with no healthy worker is dropped, overloaded
+          // ports or not.
+          for (int w = 0; w < WORKERS; w++)
+            if (worker_settled_healthy(w, decided.accept_cycle)) begin
+              tb_error($sformatf("no-worker drop with worker %0d healthy on port %0d (overloaded %0b), %s", w,
+                                 worker_port[w], port_overload_eng[worker_port[w]], what));
+              break;
+            end
         end
 
         default: tb_error($sformatf("request outcome %0d undefined, %s", t.outcome, what));

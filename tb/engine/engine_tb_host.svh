@@ -404,6 +404,7 @@
         if (addr >= int'(REG_WORKER_CFG) && addr < int'(REG_WORKER_CFG) + WORKERS) begin
           worker_enabled[addr - int'(REG_WORKER_CFG)] = data[0];
           worker_port[addr - int'(REG_WORKER_CFG)] = int'(data[6:4]);
+          worker_changed[addr - int'(REG_WORKER_CFG)] = abs_cycle;
         end
     endcase
   endtask
@@ -415,9 +416,12 @@
   endtask
 
   // A worker is marked enabled here before the write and disabled only after
-  // the write has taken effect, so the dispatch check never runs ahead.
+  // the write has taken effect, so the dispatch check never runs ahead. Its
+  // change time stays in the future until the write completes, so the drop
+  // check does not count it as healthy early.
   task automatic set_worker(input int worker, input bit enabled, input int port);
     if (enabled) worker_enabled[worker] = 1'b1;
+    worker_changed[worker] = 64'h7FFF_FFFF_FFFF_FFFF;
     worker_port[worker] = port;
     config_write(int'(REG_WORKER_CFG) + worker, {25'd0, 3'(port), 3'd0, enabled});
     if (!enabled) begin

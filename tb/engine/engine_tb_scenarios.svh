@@ -300,6 +300,57 @@
                          outcome_count[0][RQ_MOVE]));
   endtask
 
+  // Every healthy worker on an overloaded port: new sessions and re-pins go
+  // to a healthy worker, spills and moves find none, and only a request with
+  // no healthy worker is dropped.
+  task automatic test_overload_all();
+    int fallback_new;
+    int fallback_repin;
+    int pinned_full;
+    config_write(int'(REG_EPOCH_FRAMES), 24'hFFFFFF);
+    config_write(int'(REG_THRESHOLD), 3);
+    resp_delay_min = 50;
+    resp_delay_max = 600;
+    pool_limit = 200;
+    new_every = 4;
+    hit_percent = 85;
+    traffic(1500);
+
+    // every port overloaded
+    fallback_new = outcome_count[0][RQ_NEW] + outcome_count[0][RQ_NEW_STASH];
+    pinned_full = outcome_count[0][RQ_PINNED_FULL];
+    set_ports(8'hFF, 8'hFF);
+    traffic(pick(2000, 40000));
+    audit_table("every port overloaded");
+    fallback_new = outcome_count[0][RQ_NEW] + outcome_count[0][RQ_NEW_STASH] - fallback_new;
+    pinned_full = outcome_count[0][RQ_PINNED_FULL] - pinned_full;
+
+    // ports 0 to 4 down and the others overloaded, so re-pins fall back too
+    fallback_repin = outcome_count[0][RQ_REPIN];
+    set_ports(8'b1110_0000, 8'hFF);
+    traffic(pick(2000, 40000));
+    fallback_repin = outcome_count[0][RQ_REPIN] - fallback_repin;
+
+    // one healthy worker, on an overloaded port
+    for (int w = 0; w < WORKERS; w++) if (w != 45) set_worker(w, 1'b0, w / 8);
+    traffic(pick(1500, 20000));
+    for (int w = 0; w < WORKERS; w++) if (w != 45) set_worker(w, 1'b1, w / 8);
+    audit_table("one healthy worker");
+
+    if (outcome_count[0][RQ_NO_WORKER] != 0)
+      tb_error($sformatf("%0d no-worker drops with a healthy worker", outcome_count[0][RQ_NO_WORKER]));
+    if (fallback_new == 0 || fallback_repin == 0 || pinned_full == 0)
+      tb_error($sformatf("scenario reached %0d new sessions, %0d re-pins and %0d pinned-full requests on overloaded ports",
+                         fallback_new, fallback_repin, pinned_full));
+
+    // no healthy worker at all
+    set_ports(8'h00, 8'hFF);
+    traffic(pick(1000, 10000));
+    if (outcome_count[0][RQ_NO_WORKER] == 0) tb_error("no request dropped without a healthy worker");
+    set_ports(8'hFF, 8'h00);
+    traffic(500);
+  endtask
+
   task automatic test_responses_held();
     config_write(int'(REG_EPOCH_FRAMES), 24'hFFFFFF);
     config_write(int'(REG_THRESHOLD), 40);
@@ -1022,6 +1073,7 @@
   `SCENARIO("trickle_inserts", test_trickle_inserts())
   `SCENARIO("evict_race",      test_evict_race())
   `SCENARIO("overload_spill",  test_overload_spill())
+  `SCENARIO("overload_all",    test_overload_all())
   `SCENARIO("responses_held",  test_responses_held())
   `SCENARIO("link_flap_short", test_link_flap(25_000))
   `SCENARIO("link_flap_long",  test_link_flap(100_000))
@@ -1044,7 +1096,7 @@
 
   `undef SCENARIO
 
-  string scenario_names [] = '{"insert_storm", "trickle_inserts", "evict_race", "overload_spill",
+  string scenario_names [] = '{"insert_storm", "trickle_inserts", "evict_race", "overload_spill", "overload_all",
                                "responses_held", "link_flap_short", "link_flap_long", "one_worker",
                                "zero_workers", "hot_session", "seed_write", "slow_responses", "collide", "mixed",
                                "secded_single", "secded_double", "host_table", "engine_reset",

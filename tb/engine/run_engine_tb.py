@@ -16,6 +16,7 @@ SCENARIOS = [
     "trickle_inserts",
     "evict_race",
     "overload_spill",
+    "overload_all",
     "responses_held",
     "link_flap_short",
     "link_flap_long",
