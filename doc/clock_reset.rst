@@ -98,6 +98,14 @@ is marked alive again at the next toggle, and its domain leaves reset on two
 of its own edges after that. The monitors start with every clock marked lost,
 so a port whose PHY gives no clock after power-up stays in reset.
 
+A receive domain leaves reset 4 to 14 RXC cycles (32 to 112 ns) after the
+first edge of its returning clock. The delay is made up of up to 8 cycles
+until the divider toggles, two ``clk_sys`` cycles in the synchronizer, one
+each for the monitor and the hold flop, and two receive edges in
+``reset_sync``, with one more cycle allowed for a metastable first stage. A
+frame that the PHY starts with the returning clock is therefore not
+received, and it is counted in rx_cut (section 3.4).
+
 3.3 Reset of One Domain Alone
 -----------------------------
 
@@ -123,9 +131,59 @@ domain         effect of its reset alone
                received command and a partly sent reply are lost.
 ``rx_clk[i]``  ``mac_rx`` of port *i* is cleared and its RX FIFO and pause crossing are flushed. A frame
                that switch_core had begun to read is ended by ``mac_counters`` with a cut status (3)
-               and counted in rx_cut. The in-band link level reads down, so port *i* goes down for
-               the engine until link status is seen again.
+               and counted in rx_cut. A frame under way when the reset ends is discarded and
+               counted once (section 3.4). The in-band link level reads down, so port *i* goes down
+               for the engine until link status is seen again.
 ============== ==========================================================================================
+
+3.4 Frames at the End of a Receive Reset
+----------------------------------------
+
+A PHY can start a frame while the receive domain is still held in reset,
+either on the first edges of a returning RXC or during a soft reset. The
+frame cannot be received, because ``mac_rx`` did not see its start, but it
+must not be lost without a count. When ``mac_rx`` finds RX_DV asserted in its
+first cycle after a reset, it discards the rest of that frame and writes a
+status word with the cut status (3) and no data into the RX FIFO once the
+write side is active. The reset flushed the FIFO, so this word is the first
+one after the reset. ``mac_counters`` takes it from the FIFO without passing
+it to switch_core and counts it in rx_cut, except in the case described next.
+
+After a soft reset with the clock running, the frame under way at the end of
+the reset can be the rest of the frame that the reset cut. When switch_core
+had begun to read that frame, ``mac_counters`` has already ended it and
+counted it, and it does not count the status word again. A frame cut by clock
+loss cannot continue, so the status word is always counted after a reset in
+which ``rx_clock_alive`` of the port went low. The count for each case is
+given in the following table.
+
+================================================== ==================================================
+RX_DV in the first cycle after the reset           count in rx_cut
+================================================== ==================================================
+low                                                none, the next frame is received normally
+high, clock lost during the reset                  one, for the frame under way
+high, soft reset that ended no frame               one, for the frame under way
+high, soft reset that ended a frame                none, that frame was counted when it was ended
+================================================== ==================================================
+
+The status word uses no new crossing. It travels in the RX FIFO, and
+``rx_clock_alive`` is a ``clk_sys`` level. Frames whose RX_DV starts after the
+reset ends are received normally, because the FIFO write side leaves the
+same reset two receive edges after ``mac_rx``, before the start of frame
+delimiter can arrive.
+
+The following cases remain uncounted. None of them is covered by a test.
+
+* A burst of RX_DV shorter than 15 byte times that lies wholly inside the
+  reset is not seen. Every frame with its preamble and at least seven bytes
+  after the delimiter is longer than the longest release delay.
+* After a soft reset in which ``mac_counters`` ended a frame, a new frame
+  that starts inside the reset is not counted when the ended frame stopped
+  within about the first five byte times of the reset. Its status word is
+  taken for the rest of the ended frame.
+* A clock-loss reset comes 16 µs after the clock stopped. Words of frames
+  that switch_core has not read by then are flushed, and a frame that it had
+  not begun is not counted.
 
 4. Clock Loss and Port Up
 =========================

@@ -152,7 +152,7 @@ offset    name             mode reset   meaning
 +0x11     RX_BYTES         ro   0       bytes of good frames received
 +0x12     RX_FCS_ERRORS    ro   0       frames with a bad FCS
 +0x13     RX_RUNTS         ro   0       frames shorter than 64 bytes
-+0x14     RX_CUT           ro   0       frames cut by clock loss, RX_ER or a full FIFO
++0x14     RX_CUT           ro   0       frames cut by clock loss, a receive reset, RX_ER or a full FIFO, frames without a preamble, and frames under way as a receive reset ends
 +0x15     RX_RPC           ro   0       RPC requests and responses
 +0x16     RX_OTHER         ro   0       other frames
 +0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting

@@ -14,6 +14,9 @@ module mac_counters
   output logic        fifo_ready,
   input  logic        fifo_active,
 
+  // receive clock of the port seen alive, clk_sys
+  input  logic        clock_alive,
+
   // receive stream to switch_core
   output logic        rx_valid,
   output logic [8:0]  rx_word,
@@ -47,10 +50,12 @@ module mac_counters
   // with a cut status, because the MAC can no longer do it.
   logic frame_open_q;
   logic closing_q;
+  logic lone_status;
 
-  assign rx_valid   = closing_q || fifo_valid;
-  assign rx_word    = closing_q ? {1'b1, STATUS_CUT} : fifo_word;
-  assign fifo_ready = rx_ready && !closing_q;
+  assign lone_status = fifo_valid && fifo_word[8] && !frame_open_q;
+  assign rx_valid    = closing_q || (fifo_valid && !lone_status);
+  assign rx_word     = closing_q ? {1'b1, STATUS_CUT} : fifo_word;
+  assign fifo_ready  = lone_status || (rx_ready && !closing_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,6 +67,31 @@ module mac_counters
       else if (frame_open_q && !fifo_active) closing_q <= 1'b1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Frames under way at the end of a receive reset
+  // --------------------------------------------------------------------------
+  // mac_rx reports such a frame with a status word that has no frame before
+  // it, which is counted here and not passed on. After a soft reset with the
+  // clock running it can be the rest of the frame closed above, already
+  // counted. A frame cut by clock loss never continues.
+  logic active_last_q;
+  logic closed_at_reset_q;
+  logic lone_cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_last_q     <= 1'b0;
+      closed_at_reset_q <= 1'b0;
+    end else begin
+      active_last_q <= fifo_active;
+      if (!clock_alive)                       closed_at_reset_q <= 1'b0;
+      else if (active_last_q && !fifo_active) closed_at_reset_q <= frame_open_q;
+      else if (fifo_valid && fifo_ready)      closed_at_reset_q <= 1'b0;
+    end
+  end
+
+  assign lone_cut = lone_status && !closed_at_reset_q;
 
   // --------------------------------------------------------------------------
   // Dropped-frame events
@@ -117,6 +147,11 @@ module mac_counters
   // Counters
   // --------------------------------------------------------------------------
   // Frames over length are truncated by the MAC and counted as cut.
+  logic [1:0] cut_events;
+
+  assign cut_events = 2'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
+                    + 2'(cut_dropped) + 2'(lone_cut);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frames      <= '0;
@@ -135,7 +170,7 @@ module mac_counters
       end
       if (status_word && status == STATUS_FCS) rx_fcs_errors <= rx_fcs_errors + 32'd1;
       rx_runts <= rx_runts + 32'(2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped));
-      rx_cut   <= rx_cut + 32'(2'(status_word && (status == STATUS_CUT || status == STATUS_LONG)) + 2'(cut_dropped));
+      rx_cut   <= rx_cut + 32'(cut_events);
       if (status_word && status == STATUS_PAUSE) pause_received <= pause_received + 32'd1;
       if (tx_frame_sent) begin
         tx_frames <= tx_frames + 32'd1;

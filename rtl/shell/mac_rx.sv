@@ -50,6 +50,8 @@ module mac_rx
   logic        crc_ok_q;
   logic [7:0]  delay_q [4];
   logic        written_q;
+  logic        running_q;
+  logic        cut_pending_q;
   logic        pause_match_q;
   logic [15:0] quanta_q;
 
@@ -91,6 +93,8 @@ module mac_rx
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
       written_q     <= 1'b0;
+      running_q     <= 1'b0;
+      cut_pending_q <= 1'b0;
       pause_match_q <= 1'b0;
       quanta_q      <= '0;
       fifo_valid    <= 1'b0;
@@ -100,13 +104,18 @@ module mac_rx
       for (int i = 0; i < 4; i++) delay_q[i] <= '0;
     end else begin
       fifo_valid <= 1'b0;
+      running_q  <= 1'b1;
 
       case (state_q)
         S_IDLE: begin
-          if (rx_dv && rx_data == PREAMBLE_BYTE) begin
+          if (rx_dv && !running_q) begin
+            // frame already under way as the domain leaves reset
+            state_q       <= S_DISCARD;
+            cut_pending_q <= 1'b1;
+          end else if (rx_dv && rx_data == PREAMBLE_BYTE) begin
             state_q <= S_PREAMBLE;
           end else if (rx_dv) begin
-            // A frame whose preamble fell into a clock-loss reset is counted as cut
+            // no preamble
             state_q    <= S_DISCARD;
             cut_toggle <= ~cut_toggle;
           end
@@ -186,6 +195,16 @@ module mac_rx
           if (!rx_dv) state_q <= S_IDLE;
         end
       endcase
+
+      // A frame under way as the domain leaves reset is reported as a status
+      // word with no data, once the FIFO write side is active. Being the
+      // first word after the flush lets mac_counters tell it from the rest of
+      // a frame that mac_counters itself ended.
+      if (cut_pending_q && fifo_active) begin
+        fifo_valid    <= 1'b1;
+        fifo_word     <= {1'b1, STATUS_CUT};
+        cut_pending_q <= 1'b0;
+      end
     end
   end
 

@@ -267,6 +267,7 @@ module rpc_switch_top
       .fifo_word      (fifo_rd_word),
       .fifo_ready     (fifo_rd_ready),
       .fifo_active    (fifo_rd_active),
+      .clock_alive    (rx_clock_alive[p]),
       .rx_valid       (rx_valid[p]),
       .rx_word        (rx_word[p]),
       .rx_ready       (rx_ready[p]),

@@ -169,6 +169,18 @@
     return 1'b0;
   endfunction
 
+  // Frames of one port that start while its receive domain is still in
+  // reset after RXC returns, which must be counted cut and never delivered
+  int      reset_cut_port [$];
+  realtime reset_cut_from [$];
+  realtime reset_cut_to [$];
+
+  function automatic bit reset_cut_time(input int port, input realtime at);
+    foreach (reset_cut_port[i])
+      if (reset_cut_port[i] == port && at >= reset_cut_from[i] && at < reset_cut_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit excused_time(input realtime at);
     foreach (excuse_from[i])
       if (at >= excuse_from[i] && at <= excuse_to[i]) return 1'b1;
@@ -211,6 +223,13 @@
       started[p]++;
       if (g_phy_cut(p, id)) begin
         sent_cut[p]++;
+        continue;
+      end
+      if (reset_cut_time(p, started_at)) begin
+        sent_cut[p]++;
+        if (frames[id].state == ST_DONE)
+          tb_error($sformatf("frame %0d from port %0d delivered, though it started at %0.3f us with its receive domain in reset",
+                             id, p, started_at / US));
         continue;
       end
       if (g_phy_tail_cut(p, id) || either_time(p, started_at)) begin

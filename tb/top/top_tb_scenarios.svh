@@ -63,6 +63,14 @@
     `TOP_TB_PHY_CASE(sending)
   endfunction
 
+  function automatic int g_phy_wire_size(input int port);
+    `TOP_TB_PHY_CASE(wire_bytes.size())
+  endfunction
+
+  function automatic int g_phy_wire_index(input int port);
+    `TOP_TB_PHY_CASE(wire_index)
+  endfunction
+
   function automatic longint g_phy_frames_sent(input int port);
     `TOP_TB_PHY_CASE(frames_sent)
   endfunction
@@ -249,9 +257,37 @@
     for (int w = 8; w < WORKERS; w++) reg_write(32'h0500 + w, {25'd0, 3'(w / 8), 4'b0001});
   endtask
 
-  // RXC of port 2 stops for 100 us in the middle of a frame
+  // Frames that start while the receive domain is still in reset after its
+  // clock returns cannot be received, and must be counted cut. Those that
+  // start within two cycles of the release may go either way.
+  localparam realtime RX_RELEASE_MAX = 120_000;
+
+  task automatic restart_clock(input int port, output realtime restart, output realtime released_at);
+    if (dut.rst_rx_n[port] !== 1'b0)
+      tb_error($sformatf("receive domain of port %0d not in reset while its RXC was stopped", port));
+    set_clock_run(port, 1'b1);
+    restart = $realtime;
+    while (dut.rst_rx_n[port] !== 1'b1 && $realtime - restart < 2 * US) #(500);
+    released_at = $realtime;
+    $display("%t RXC of port %0d returned, receive domain out of reset %0.1f ns later", $time, port,
+             (released_at - restart) / 1000.0);
+    if (released_at - restart > RX_RELEASE_MAX)
+      tb_error($sformatf("receive domain of port %0d left reset %0.1f ns after RXC returned, limit %0.1f ns",
+                         port, (released_at - restart) / 1000.0, RX_RELEASE_MAX / 1000.0));
+    reset_cut_port.push_back(port);
+    reset_cut_from.push_back(restart);
+    reset_cut_to.push_back(released_at - 16_000);
+    either_port.push_back(port);
+    either_from.push_back(released_at - 16_000);
+    either_to.push_back(released_at + 8_000);
+  endtask
+
+  // RXC of port 2 stops for 100 us in the middle of a frame, and the PHY
+  // starts its next frame as the clock returns
   task automatic scenario_rxc_stop();
     realtime restart;
+    realtime released_at;
+    int      in_reset;
     expect_no_port_down = 1'b0;
     traffic(0, 80);
     #(60 * US);
@@ -259,13 +295,18 @@
     #(100_000);
     set_clock_run(2, 1'b0);
     #(100 * US);
-    set_clock_run(2, 1'b1);
-    restart = $realtime;
+    restart_clock(2, restart, released_at);
     #(length_us(200, 1000));
     if (port_up_at[2] < restart)
       tb_error("port 2 did not come up again after its RXC returned");
     if (g_phy[2].u_phy.frames_cut == 0)
       tb_error("the RXC stop cut no frame of port 2");
+    in_reset = 0;
+    foreach (frames[id])
+      if (frames[id].port == 2 && g_phy_started(2, id) && reset_cut_time(2, g_phy_start_time(2, id))) in_reset++;
+    $display("%t %0d frames of port 2 started with the receive domain in reset", $time, in_reset);
+    if (in_reset == 0)
+      tb_error("no frame of port 2 started while its receive domain was in reset, so the case was not exercised");
   endtask
 
   // clk_sys soft reset in mid-traffic, reported to the engine as every port down
@@ -332,6 +373,7 @@
   // A worker port loses link in-band, another loses its RXC
   task automatic scenario_worker_loss();
     realtime at;
+    realtime released_at;
     expect_no_port_down = 1'b0;
     traffic(0, 60);
     #(length_us(100, 500));
@@ -354,25 +396,39 @@
 
     #(length_us(150, 600));
     set_link(5, 1'b1);
-    set_clock_run(6, 1'b1);
-    at = $realtime;
+    restart_clock(6, at, released_at);
     #(length_us(150, 600));
     if (port_up_at[5] < at || port_up_at[6] < at)
       tb_error("ports 5 and 6 not up again after link and clock returned");
   endtask
 
-  // Receive domain of port 3 reset through SOFT_RESET in the middle of a frame
+  // Receive domain of port 3 reset through SOFT_RESET in the middle of a
+  // frame. The register write takes about 1 us, so the frame chosen has well
+  // over 1 us left on the wire and is still under way when the reset ends.
   task automatic scenario_rx_reset();
     realtime at;
     expect_no_port_down = 1'b0;
     traffic(0, 80);
     #(length_us(100, 500));
-    while (!g_phy_sending(3)) #(10_000);
+    while (!(g_phy_sending(3) && g_phy_wire_size(3) - g_phy_wire_index(3) > 400) && $realtime < 3000 * US) #(10_000);
     at = $realtime;
     either_port.push_back(3);
     either_from.push_back(at - 20 * US);
     either_to.push_back(at + 20 * US);
-    soft_reset(8 + 3);
+    fork
+      soft_reset(8 + 3);
+      begin
+        fork
+          wait (dut.rst_rx_n[3] === 1'b0);
+          #(10 * US);
+        join_any
+        disable fork;
+        if (dut.rst_rx_n[3] !== 1'b0)
+          tb_error("receive domain of port 3 not reset within 10 us of the write");
+        else if (!g_phy_sending(3))
+          tb_error("the receive reset of port 3 did not fall into a frame");
+      end
+    join
     $display("%t receive domain of port 3 reset, write issued at %0.3f us", $time, at / US);
     #(length_us(200, 1000));
     if (port_down_at[3] < at)
