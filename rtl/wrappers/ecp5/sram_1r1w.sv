@@ -15,19 +15,25 @@ module sram_1r1w #(
   output logic [WIDTH-1:0]         rdata
 );
 
-  // Each DP16KD is 1,024 rows of 18 bits. Write on port A, read on port B.
+  // A memory deeper than 1,024 rows uses the 2,048 x 9 mode, which halves the
+  // bank multiplexer and the read data that meet at it against 1,024 x 18,
+  // for the same number of block RAMs. Write on port A, read on port B.
   localparam int ADDR_BITS  = $clog2(DEPTH);
-  localparam int ROW_BITS   = 10;
-  localparam int BANKS      = (DEPTH + 1023) / 1024;
+  localparam int LANE       = (DEPTH > 1024) ? 9 : 18;
+  localparam int ROW_BITS   = (LANE == 9) ? 11 : 10;
+  localparam int BANK_ROWS  = 1 << ROW_BITS;
+  localparam int BANKS      = (DEPTH + BANK_ROWS - 1) / BANK_ROWS;
   localparam int BANK_BITS  = (BANKS > 1) ? $clog2(BANKS) : 1;
-  localparam int COLUMNS    = (WIDTH + 17) / 18;
-  localparam int PAD_WIDTH  = COLUMNS * 18;
+  localparam int COLUMNS    = (WIDTH + LANE - 1) / LANE;
+  localparam int PAD_WIDTH  = COLUMNS * LANE;
 
   logic [PAD_WIDTH-1:0] write_data;
   logic [ROW_BITS-1:0]  write_row;
   logic [ROW_BITS-1:0]  read_row;
   logic [BANK_BITS-1:0] write_bank;
   logic [BANK_BITS-1:0] read_bank;
+  logic [13:0]          write_pins;
+  logic [13:0]          read_pins;
 
   assign write_data = PAD_WIDTH'(wdata);
 
@@ -43,6 +49,16 @@ module sram_1r1w #(
     assign read_bank  = '0;
   end
 
+  // The row sits in the top address pins. In the 18-bit mode ADA[1:0] are
+  // the byte write enables, held on.
+  if (LANE == 18) begin : g_wide_pins
+    assign write_pins = {write_row, 4'b0011};
+    assign read_pins  = {read_row, 4'b0000};
+  end else begin : g_narrow_pins
+    assign write_pins = {write_row, 3'b000};
+    assign read_pins  = {read_row, 3'b000};
+  end
+
   // --------------------------------------------------------------------------
   // Block RAMs
   // --------------------------------------------------------------------------
@@ -55,17 +71,17 @@ module sram_1r1w #(
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
       logic [17:0] din;
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [17:0] dout;
       logic [17:0] unused_port_a;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-      assign din = write_data[18*column +: 18];
-      assign bank_data[bank][18*column +: 18] = dout;
+      assign din = 18'(write_data[LANE*column +: LANE]);
+      assign bank_data[bank][LANE*column +: LANE] = dout[LANE-1:0];
 
-      // In the 18-bit mode ADx[13:4] is the row and ADA[1:0] are the byte
-      // write enables.
       DP16KD #(
-        .DATA_WIDTH_A        (18),
-        .DATA_WIDTH_B        (18),
+        .DATA_WIDTH_A        (LANE),
+        .DATA_WIDTH_B        (LANE),
         .REGMODE_A           ("NOREG"),
         .REGMODE_B           ("OUTREG"),
         .RESETMODE           ("SYNC"),
@@ -82,11 +98,11 @@ module sram_1r1w #(
         .WEA   (bank_write),
         .RSTA  (1'b0),
         .CSA0  (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
-        .ADA13 (write_row[9]), .ADA12 (write_row[8]), .ADA11 (write_row[7]),
-        .ADA10 (write_row[6]), .ADA9  (write_row[5]), .ADA8  (write_row[4]),
-        .ADA7  (write_row[3]), .ADA6  (write_row[2]), .ADA5  (write_row[1]),
-        .ADA4  (write_row[0]), .ADA3  (1'b0),         .ADA2  (1'b0),
-        .ADA1  (1'b1),         .ADA0  (1'b1),
+        .ADA13 (write_pins[13]), .ADA12 (write_pins[12]), .ADA11 (write_pins[11]),
+        .ADA10 (write_pins[10]), .ADA9  (write_pins[9]),  .ADA8  (write_pins[8]),
+        .ADA7  (write_pins[7]),  .ADA6  (write_pins[6]),  .ADA5  (write_pins[5]),
+        .ADA4  (write_pins[4]),  .ADA3  (write_pins[3]),  .ADA2  (write_pins[2]),
+        .ADA1  (write_pins[1]),  .ADA0  (write_pins[0]),
         .DIA17 (din[17]), .DIA16 (din[16]), .DIA15 (din[15]), .DIA14 (din[14]),
         .DIA13 (din[13]), .DIA12 (din[12]), .DIA11 (din[11]), .DIA10 (din[10]),
         .DIA9  (din[9]),  .DIA8  (din[8]),  .DIA7  (din[7]),  .DIA6  (din[6]),
@@ -105,11 +121,11 @@ module sram_1r1w #(
         .WEB   (1'b0),
         .RSTB  (1'b0),
         .CSB0  (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
-        .ADB13 (read_row[9]), .ADB12 (read_row[8]), .ADB11 (read_row[7]),
-        .ADB10 (read_row[6]), .ADB9  (read_row[5]), .ADB8  (read_row[4]),
-        .ADB7  (read_row[3]), .ADB6  (read_row[2]), .ADB5  (read_row[1]),
-        .ADB4  (read_row[0]), .ADB3  (1'b0),        .ADB2  (1'b0),
-        .ADB1  (1'b0),        .ADB0  (1'b0),
+        .ADB13 (read_pins[13]), .ADB12 (read_pins[12]), .ADB11 (read_pins[11]),
+        .ADB10 (read_pins[10]), .ADB9  (read_pins[9]),  .ADB8  (read_pins[8]),
+        .ADB7  (read_pins[7]),  .ADB6  (read_pins[6]),  .ADB5  (read_pins[5]),
+        .ADB4  (read_pins[4]),  .ADB3  (read_pins[3]),  .ADB2  (read_pins[2]),
+        .ADB1  (read_pins[1]),  .ADB0  (read_pins[0]),
         .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0),
         .DIB13 (1'b0), .DIB12 (1'b0), .DIB11 (1'b0), .DIB10 (1'b0),
         .DIB9  (1'b0), .DIB8  (1'b0), .DIB7  (1'b0), .DIB6  (1'b0),
