@@ -108,9 +108,6 @@ module mac_port_tb;
   logic [8:0]  rx_word;
   logic [31:0] count_rx_frames, count_rx_bytes, count_fcs, count_runts, count_cut;
   logic [31:0] count_tx_frames, count_tx_bytes, count_pause_sent, count_pause_received;
-  logic        rx_frames_add, rx_fcs_errors_add, tx_frames_add, pause_sent_add, pause_received_add;
-  logic [10:0] rx_bytes_add, tx_bytes_add;
-  logic [1:0]  rx_runts_add, rx_cut_add;
 
   mac_counters u_counters (
     .clk(clk_sys), .rst_n(rst_sys_n),
@@ -118,27 +115,10 @@ module mac_port_tb;
     .fifo_active(fifo_rd_active), .clock_alive(rx_clock_alive[0]), .rx_valid, .rx_word, .rx_ready,
     .runt_toggle, .cut_toggle,
     .tx_frame_sent(frame_sent), .tx_frame_bytes(frame_bytes), .tx_pause_sent(pause_sent),
-    .rx_frames_add, .rx_bytes_add, .rx_fcs_errors_add, .rx_runts_add, .rx_cut_add,
-    .tx_frames_add, .tx_bytes_add, .pause_sent_add, .pause_received_add
+    .rx_frames(count_rx_frames), .rx_bytes(count_rx_bytes), .rx_fcs_errors(count_fcs),
+    .rx_runts(count_runts), .rx_cut(count_cut), .tx_frames(count_tx_frames),
+    .tx_bytes(count_tx_bytes), .pause_sent(count_pause_sent), .pause_received(count_pause_received)
   );
-
-  // counts summed from the events, as the counter bank does
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-    if (!rst_sys_n) begin
-      {count_rx_frames, count_rx_bytes, count_fcs, count_runts, count_cut} <= '0;
-      {count_tx_frames, count_tx_bytes, count_pause_sent, count_pause_received} <= '0;
-    end else begin
-      count_rx_frames      <= count_rx_frames + 32'(rx_frames_add);
-      count_rx_bytes       <= count_rx_bytes + 32'(rx_bytes_add);
-      count_fcs            <= count_fcs + 32'(rx_fcs_errors_add);
-      count_runts          <= count_runts + 32'(rx_runts_add);
-      count_cut            <= count_cut + 32'(rx_cut_add);
-      count_tx_frames      <= count_tx_frames + 32'(tx_frames_add);
-      count_tx_bytes       <= count_tx_bytes + 32'(tx_bytes_add);
-      count_pause_sent     <= count_pause_sent + 32'(pause_sent_add);
-      count_pause_received <= count_pause_received + 32'(pause_received_add);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Reference CRC, bit-serial with the unreflected polynomial
