@@ -53,13 +53,16 @@ and route is recorded in `runs/top_pnr_*.md`.
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3 | `runs/engine_tb_fill.md`, commit c208520 |
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
-| top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full.md`, commit 2c51221 |
+| top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full_2.md`, commit 093f9fd (first in `runs/top_tb_full.md`, commit 2c51221) |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast | `runs/top_tb_full.md` |
-| worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md` |
+| worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md`, `runs/top_tb_full_2.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
 | synthesis and pack | whole device packs: 59,032 of 83,640 logic cells (70 %), 35,719 flip-flops, 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_2.md`, commit 0048f35; CI step synth-pack |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
+| no NO_WORKER drop while a worker is healthy | incast at full length: 6,862 frames delivered, none dropped, 0 NO_WORKER decisions (17,446 before the healthy fallback) | `runs/top_tb_full_2.md`, commit 093f9fd |
+| frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
 
 ### Open
 
@@ -93,34 +96,30 @@ and route is recorded in `runs/top_pnr_*.md`.
 4. A lost response of a busy session keeps that session's count one high,
    and a request spilled to a worker that then goes down keeps its session's
    count above zero until the session is quiet for the response timeout.
-5. A new session is dropped with cause NO_WORKER when every healthy worker's
-   port is overloaded (the incast run dropped 17,446 requests this way),
-   where the architecture drops a request only when no worker is healthy.
-   The planned fix lets a plain draw fall back to the healthy mask when the
-   eligible mask is empty.
-6. The top-level `rxc_stop` run loses the frame that starts as a stopped RXC
-   returns, without a count, because the receive domain is still held in
-   clock-loss reset for about 100 ns. Counting a frame without preamble as
-   cut did not reach it.
-7. At 1,518 bytes on all ports the switch pauses its clients for 11 to 16 %
+5. At 1,518 bytes on all ports the switch pauses its clients for 11 to 16 %
    of the time (0.568 to 0.618 Mpps offered against 0.650 Mpps). Nothing is
    lost. Each egress carries its workers' requests and its client's
    responses, and 48 pages below XOFF are four 1,518-byte frames, so egress
    imbalance crosses XOFF within a few frames. The line-rate requirement at
    1,518 bytes is not met.
-8. Icarus 13 cannot compile the top level (`rtl/host/host_bridge.sv` named
-   assignment pattern, member selects of unpacked struct arrays in
-   `rtl/engine/dispatch_engine.sv`), so the four-state run of the top level
-   after reset was not made. The engine alone passes its own Icarus
-   four-state check (`make engine-xcheck`).
-9. OCCUPANCY counts an entry lost to an uncorrectable error until the next
+6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
-10. The USB inputs miss hold by 1.7 ns in the I/O budget unless DELAYG cells
-    are added, and the host port writes one byte every two cycles.
-11. A full egress queue stalls every decision behind it in the completion
-    queue, so one blocked port holds the others back.
-12. The Murphi message model runs one group of operations at a time to stay
-    under five minutes, so a fault that needs two groups is not covered.
+7. The USB inputs miss hold by 1.7 ns in the I/O budget unless DELAYG cells
+   are added, and the host port writes one byte every two cycles.
+8. A full egress queue stalls every decision behind it in the completion
+   queue, so one blocked port holds the others back.
+9. The Murphi message model runs one group of operations at a time to stay
+   under five minutes, so a fault that needs two groups is not covered.
+10. The pipeline Murphi model does not model the fallback of a plain draw
+   to the healthy workers, so that rule is checked by the engine testbench
+   and the model unit tests alone. The engine testbench's NO_WORKER check is
+   skipped for 96 cycles after a worker, port or engine start change.
+11. A receive burst shorter than 15 byte times that falls inside a receive
+   reset is not counted. An RXC stop shorter than the 16 µs clock-loss
+   detector can merge the frames on either side of it into one cut frame,
+   and frames in the receive FIFO are flushed 16 µs after the stop.
+   `mac_counters` samples the FIFO's active flag, which is the read side's
+   reset and is asserted without regard to `clk_sys`, as plain data.
 
 ## Rule Changes
 
