@@ -166,7 +166,60 @@ offset    name             mode reset   meaning
 +0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames received
 ========= ================ ==== ======= ====================================================
 
-3.2 Worker Addresses
+3.2 Port Counters
+-----------------
+
+The 128 port counters are held in one block RAM in ``clk_sys``. Every event
+is added at once to a running count of its port and field, 8 to 12 bits wide,
+which wraps and is cleared only by reset. A scanner visits one counter per
+cycle in address order, so every counter is visited once in 128 cycles
+(1.024 µs). A visit reads the stored value, adds the advance of the running
+count since the previous visit and writes the sum back. After every visit
+the low bits of the stored value equal the running count, so the advance is
+the running count less those bits, taken at the width of the running count.
+
+A counter read is answered with the sum written by the first visit of that
+counter after the read reaches the bank. The answer includes every event
+that occurred in or before the cycle in which ``reg_valid`` gives the read to
+the register file, and it may include later events. ``reg_done`` follows
+``reg_valid`` by 7 to 134 ``clk_sys`` cycles, where every other ``clk_sys``
+register answers after 4. The request takes two cycles to reach the bank,
+waits 0 to 127 cycles for the visit, and the visit and the answer take five
+more. The host bridge waits for ``reg_done``, so the reply to a REG_READ of a
+counter can leave up to 130 cycles (1.04 µs) later than one of another
+register.
+
+A ``clk_sys`` reset clears the running counts but not the block RAM. The
+first pass of the scanner after the reset ends is a clear pass, in which
+every visit writes the running count alone and ignores the stored value. The
+register file is reset by the pin and lock only, so a read issued before or
+during a ``clk_sys`` soft reset is held and is answered at most 133 cycles
+after the reset ends, by a visit of the clear pass or of a later pass. Events
+are not counted while the bank is in reset, because their sources are held
+in the same reset.
+
+A running count is sized so that it cannot gain 2\ :sup:`width` in one
+round of 128 cycles. The bound for each field is given in the following
+table.
+
+=================== ============================================== ========= ====
+fields              largest gain                                   per round bits
+=================== ============================================== ========= ====
+RX_BYTES, TX_BYTES  one frame of at most 2,047 bytes, at its end   2,174     12
+RX_CUT              3 per cycle                                    384       9
+RX_RUNTS            2 per cycle                                    256       9
+every other field   1 per cycle                                    128       8
+=================== ============================================== ========= ====
+
+Every byte of a frame takes a cycle of its own before the length of the frame
+is added. Of the frames whose lengths are added in one round, only the first
+can have bytes from before the round, so a round adds at most 2,047 + 127
+bytes. A cycle can carry three cuts on one port (a status word, a
+dropped-frame toggle and a frame under way as a receive reset ends) and two
+runts (a status word and a dropped-frame toggle). ``switch_core`` reports at
+most one frame classification and one drop per cycle over all ports.
+
+3.3 Worker Addresses
 --------------------
 
 Worker *w* has four registers at 0x0200 + 4\ *w*: the MAC address bits 47:32

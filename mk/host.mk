@@ -13,14 +13,15 @@ HOST_RTL        = rtl/pkg/rpc_pkg.sv \
                   rtl/host/usb_fifo_port.sv \
                   rtl/host/host_bridge.sv \
                   rtl/host/register_file.sv \
-                  rtl/host/engine_link.sv
-HOST_MODULES    = usb_fifo_port host_bridge register_file engine_link
+                  rtl/host/engine_link.sv \
+                  rtl/shell/counter_bank.sv
+HOST_MODULES    = usb_fifo_port host_bridge register_file engine_link counter_bank
 HOST_TB         = tb/host/host_port_ooc.sv tb/host/host_port_tb.sv
 HOST_VFLAGS     = --binary --timing -j 0 --no-sched-zero-delay --timescale 1ps/1ps -O2 \
                   --top-module host_port_tb
 HOST_TB_BIN     = $(HOST_DIR)/sim/obj/host_port_tb
 
-.PHONY: host-lint host-test host-synth host-mutants
+.PHONY: host-lint host-test host-synth host-mutants host-bank-test host-bank-mutants
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -51,11 +52,38 @@ host-test: $(HOST_TB_BIN)
 	done
 
 # ----------------------------------------------------------------------------
+# Counter bank at full event rates
+# ----------------------------------------------------------------------------
+HOST_BANK_RTL   = rtl/pkg/rpc_pkg.sv rtl/shell/counter_bank.sv
+HOST_BANK_TB    = tb/host/counter_bank_tb.sv
+HOST_BANK_FLAGS = --binary --timing -j 0 --timescale 1ps/1ps -O2 --top-module counter_bank_tb
+HOST_BANK_BIN   = $(HOST_DIR)/bank/obj/counter_bank_tb
+
+$(HOST_BANK_BIN): $(HOST_BANK_RTL) $(HOST_BANK_TB)
+	@mkdir -p $(HOST_DIR)/bank
+	verilator $(HOST_BANK_FLAGS) -Mdir $(HOST_DIR)/bank/obj -o counter_bank_tb $(HOST_BANK_RTL) $(HOST_BANK_TB) \
+	  > $(HOST_DIR)/bank/build.log 2>&1 || (tail -40 $(HOST_DIR)/bank/build.log; exit 1)
+
+host-bank-test: $(HOST_BANK_BIN)
+	@for seed in $(HOST_SEEDS); do \
+	  timeout 600 $(HOST_BANK_BIN) +seed=$$seed > $(HOST_DIR)/bank/seed_$$seed.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^- ' $(HOST_DIR)/bank/seed_$$seed.log | tail -8; \
+	  if [ $$status -ne 0 ] || ! grep -q '^counter_bank_tb: PASS' $(HOST_DIR)/bank/seed_$$seed.log; then \
+	    echo "host-bank-test: seed $$seed FAILED (exit $$status)"; exit 1; \
+	  fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 host-mutants:
 	python3 tb/host/host_mutants.py --table tb/host/host_mutants.txt --build $(HOST_DIR)/mutants \
 	  --rtl $(HOST_RTL) --tb $(HOST_TB) --flags "$(HOST_VFLAGS)"
+
+host-bank-mutants:
+	python3 tb/host/host_mutants.py --table tb/host/counter_bank_mutants.txt --build $(HOST_DIR)/bank_mutants \
+	  --rtl $(HOST_BANK_RTL) --tb $(HOST_BANK_TB) --flags "$(HOST_BANK_FLAGS)" --top counter_bank_tb
 
 # ----------------------------------------------------------------------------
 # Out-of-context synthesis, place and route

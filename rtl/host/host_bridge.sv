@@ -216,7 +216,7 @@ module host_bridge
       host_timeout_q <= 1'b0;
 
       // A register access always completes, because its answer comes a
-      // fixed number of cycles later and must not meet the next access.
+      // bounded number of cycles later and must not meet the next access.
       if (!link_active && state_q != CMD_REGISTER) begin
         state_q     <= CMD_START;
         eng_valid_q <= 1'b0;

@@ -41,9 +41,11 @@ module register_file
   output logic           cfg_rd,
   input  logic [31:0]    cfg_rdata,
 
-  // per-port counters
-  input  port_counters_t mac_counters  [PORTS],
-  input  port_counters_t core_counters [PORTS]
+  // port counter bank
+  output logic           counter_request,
+  output logic [6:0]     counter_index,
+  input  logic           counter_done,
+  input  logic [31:0]    counter_data
 );
 
   // --------------------------------------------------------------------------
@@ -63,12 +65,6 @@ module register_file
   localparam logic [31:0] ID_VALUE          = 32'h52505357;
   localparam logic [31:0] VERSION_VALUE     = 32'h00010000;
   localparam logic [47:0] SWITCH_MAC_RESET  = 48'h0200_0000_0001;
-
-  localparam int FIELDS = 16;
-
-  // Fields of port_counters_t kept by switch_core, by declaration index
-  // (rx_rpc to drop_reset). The MAC keeps the others.
-  localparam logic [FIELDS-1:0] CORE_FIELDS = 16'b0000_1111_1110_0000;
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -177,31 +173,39 @@ module register_file
   end
 
   // --------------------------------------------------------------------------
-  // Counter selection
+  // Counter reads
   // --------------------------------------------------------------------------
-  // Field first, then port, one register stage each. The read is answered in
-  // the same cycle as a cfg bus read, so no stage adds latency.
-  logic [31:0] counter_word [PORTS][FIELDS];
-  logic [31:0] field_q [PORTS];
-  logic [31:0] counter_q;
+  // A counter read leaves the fixed pipeline and is held until the bank
+  // answers it at its next visit to the counter, so the wait has no fixed
+  // length.
+  logic counter_read;
+  logic counter_answer;
+  logic counter_done_q;
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < FIELDS; i++)
-        counter_word[p][i] = CORE_FIELDS[i] ? core_counters[p][32*(FIELDS-1-i) +: 32]
-                                            : mac_counters[p][32*(FIELDS-1-i) +: 32];
+  assign counter_read   = reg_valid && !reg_write && source == SOURCE_COUNTER;
+  assign counter_answer = counter_done && counter_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_request <= 1'b0;
+      counter_index   <= '0;
+      counter_done_q  <= 1'b0;
+    end else begin
+      counter_done_q <= counter_answer;
+      if (counter_answer)    counter_request <= 1'b0;
+      else if (counter_read) counter_request <= 1'b1;
+      if (counter_read) counter_index <= {reg_addr[7:5], reg_addr[3:0]};
+    end
   end
 
   // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
-  // cycle 1: cfg_rd, field select, global value
-  // cycle 2: port select
+  // cycle 1: cfg_rd, global value
   // cycle 3: cfg_rdata valid, result registered
   // cycle 4: reg_done
   logic [3:0]  valid_q;
   source_t     source_q [3];
-  logic [2:0]  port_q [2];
   logic [31:0] global_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +214,7 @@ module register_file
       reg_rdata <= '0;
       for (int s = 0; s < 3; s++) source_q[s] <= SOURCE_NONE;
     end else begin
-      valid_q     <= {valid_q[2:0], reg_valid};
+      valid_q     <= {valid_q[2:0], reg_valid && !counter_read};
       if (reg_write) source_q[0] <= SOURCE_NONE;
       else           source_q[0] <= source;
       source_q[1] <= source_q[0];
@@ -219,22 +223,16 @@ module register_file
       if (valid_q[2]) begin
         case (source_q[2])
           SOURCE_GLOBAL:  reg_rdata <= global_q;
-          SOURCE_COUNTER: reg_rdata <= counter_q;
           SOURCE_BUS:     reg_rdata <= cfg_rdata;
           default:        reg_rdata <= '0;
         endcase
       end
+      if (counter_answer) reg_rdata <= counter_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    port_q[0]   <= reg_addr[7:5];
-    port_q[1]   <= port_q[0];
-    global_q    <= global_data;
-    for (int p = 0; p < PORTS; p++) field_q[p] <= counter_word[p][reg_addr[3:0]];
-    counter_q   <= field_q[port_q[0]];
-  end
+  always_ff @(posedge clk) global_q <= global_data;
 
-  assign reg_done = valid_q[3];
+  assign reg_done = valid_q[3] || counter_done_q;
 
 endmodule

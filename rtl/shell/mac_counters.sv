@@ -1,5 +1,5 @@
 // ============================================================================
-// mac_counters.sv : receive stream closing and per-port MAC counters
+// mac_counters.sv : receive stream closing and MAC counter events
 // ============================================================================
 
 module mac_counters
@@ -31,15 +31,16 @@ module mac_counters
   input  logic [10:0] tx_frame_bytes,
   input  logic        tx_pause_sent,
 
-  output logic [31:0] rx_frames,
-  output logic [31:0] rx_bytes,
-  output logic [31:0] rx_fcs_errors,
-  output logic [31:0] rx_runts,
-  output logic [31:0] rx_cut,
-  output logic [31:0] tx_frames,
-  output logic [31:0] tx_bytes,
-  output logic [31:0] pause_sent,
-  output logic [31:0] pause_received
+  // counter events, added by counter_bank
+  output logic        rx_frames_add,
+  output logic [10:0] rx_bytes_add,
+  output logic        rx_fcs_errors_add,
+  output logic [1:0]  rx_runts_add,
+  output logic [1:0]  rx_cut_add,
+  output logic        tx_frames_add,
+  output logic [10:0] tx_bytes_add,
+  output logic        pause_sent_add,
+  output logic        pause_received_add
 );
 
   // --------------------------------------------------------------------------
@@ -144,39 +145,37 @@ module mac_counters
   end
 
   // --------------------------------------------------------------------------
-  // Counters
+  // Counter events
   // --------------------------------------------------------------------------
   // Frames over length are truncated by the MAC and counted as cut.
+  logic       good_frame;
   logic [1:0] cut_events;
 
+  assign good_frame = status_word && status == STATUS_GOOD;
   assign cut_events = 2'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
                     + 2'(cut_dropped) + 2'(lone_cut);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_frames      <= '0;
-      rx_bytes       <= '0;
-      rx_fcs_errors  <= '0;
-      rx_runts       <= '0;
-      rx_cut         <= '0;
-      tx_frames      <= '0;
-      tx_bytes       <= '0;
-      pause_sent     <= '0;
-      pause_received <= '0;
+      rx_frames_add      <= 1'b0;
+      rx_bytes_add       <= '0;
+      rx_fcs_errors_add  <= 1'b0;
+      rx_runts_add       <= '0;
+      rx_cut_add         <= '0;
+      tx_frames_add      <= 1'b0;
+      tx_bytes_add       <= '0;
+      pause_sent_add     <= 1'b0;
+      pause_received_add <= 1'b0;
     end else begin
-      if (status_word && status == STATUS_GOOD) begin
-        rx_frames <= rx_frames + 32'd1;
-        rx_bytes  <= rx_bytes + 32'(frame_length_q);
-      end
-      if (status_word && status == STATUS_FCS) rx_fcs_errors <= rx_fcs_errors + 32'd1;
-      rx_runts <= rx_runts + 32'(2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped));
-      rx_cut   <= rx_cut + 32'(cut_events);
-      if (status_word && status == STATUS_PAUSE) pause_received <= pause_received + 32'd1;
-      if (tx_frame_sent) begin
-        tx_frames <= tx_frames + 32'd1;
-        tx_bytes  <= tx_bytes + 32'(tx_frame_bytes);
-      end
-      if (tx_pause_sent) pause_sent <= pause_sent + 32'd1;
+      rx_frames_add      <= good_frame;
+      rx_bytes_add       <= good_frame ? frame_length_q : 11'd0;
+      rx_fcs_errors_add  <= status_word && status == STATUS_FCS;
+      rx_runts_add       <= 2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped);
+      rx_cut_add         <= cut_events;
+      tx_frames_add      <= tx_frame_sent;
+      tx_bytes_add       <= tx_frame_sent ? tx_frame_bytes : 11'd0;
+      pause_sent_add     <= tx_pause_sent;
+      pause_received_add <= status_word && status == STATUS_PAUSE;
     end
   end
 

@@ -112,13 +112,23 @@ module rpc_switch_top
   logic [31:0]    cfg_rdata;
   logic [15:0]    rpc_udp_port;
   logic [47:0]    switch_mac;
-  port_counters_t             mac_counter_set  [PORTS];
-  port_counters_t             core_counter_set [PORTS];
-  port_counters_t [PORTS-1:0] core_counters;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_core_counters
-    assign core_counter_set[p] = core_counters[p];
-  end
+  // counter events
+  logic [PORTS-1:0]       rx_frames_add;
+  logic [PORTS-1:0][10:0] rx_bytes_add;
+  logic [PORTS-1:0]       rx_fcs_errors_add;
+  logic [PORTS-1:0][1:0]  rx_runts_add;
+  logic [PORTS-1:0][1:0]  rx_cut_add;
+  logic [PORTS-1:0]       tx_frames_add;
+  logic [PORTS-1:0][10:0] tx_bytes_add;
+  logic [PORTS-1:0]       pause_sent_add;
+  logic [PORTS-1:0]       pause_received_add;
+  logic                   rx_counted;
+  logic [2:0]             rx_counted_port;
+  logic                   rx_counted_rpc;
+  logic                   drop_counted;
+  logic [2:0]             drop_counted_port;
+  drop_cause_t            drop_counted_cause;
 
   // ==========================================================================
   // Ethernet ports
@@ -257,46 +267,33 @@ module rpc_switch_top
       .pause_sent
     );
 
-    // stream closing and counters, clk_sys
-    port_counters_t counters;
-
+    // stream closing and counter events, clk_sys
     mac_counters u_mac_counters (
-      .clk            (clk_sys),
-      .rst_n          (rst_sys_n),
-      .fifo_valid     (fifo_rd_valid),
-      .fifo_word      (fifo_rd_word),
-      .fifo_ready     (fifo_rd_ready),
-      .fifo_active    (fifo_rd_active),
-      .clock_alive    (rx_clock_alive[p]),
-      .rx_valid       (rx_valid[p]),
-      .rx_word        (rx_word[p]),
-      .rx_ready       (rx_ready[p]),
+      .clk                (clk_sys),
+      .rst_n              (rst_sys_n),
+      .fifo_valid         (fifo_rd_valid),
+      .fifo_word          (fifo_rd_word),
+      .fifo_ready         (fifo_rd_ready),
+      .fifo_active        (fifo_rd_active),
+      .clock_alive        (rx_clock_alive[p]),
+      .rx_valid           (rx_valid[p]),
+      .rx_word            (rx_word[p]),
+      .rx_ready           (rx_ready[p]),
       .runt_toggle,
       .cut_toggle,
-      .tx_frame_sent  (frame_sent),
-      .tx_frame_bytes (frame_bytes),
-      .tx_pause_sent  (pause_sent),
-      .rx_frames      (counters.rx_frames),
-      .rx_bytes       (counters.rx_bytes),
-      .rx_fcs_errors  (counters.rx_fcs_errors),
-      .rx_runts       (counters.rx_runts),
-      .rx_cut         (counters.rx_cut),
-      .tx_frames      (counters.tx_frames),
-      .tx_bytes       (counters.tx_bytes),
-      .pause_sent     (counters.pause_sent),
-      .pause_received (counters.pause_received)
+      .tx_frame_sent      (frame_sent),
+      .tx_frame_bytes     (frame_bytes),
+      .tx_pause_sent      (pause_sent),
+      .rx_frames_add      (rx_frames_add[p]),
+      .rx_bytes_add       (rx_bytes_add[p]),
+      .rx_fcs_errors_add  (rx_fcs_errors_add[p]),
+      .rx_runts_add       (rx_runts_add[p]),
+      .rx_cut_add         (rx_cut_add[p]),
+      .tx_frames_add      (tx_frames_add[p]),
+      .tx_bytes_add       (tx_bytes_add[p]),
+      .pause_sent_add     (pause_sent_add[p]),
+      .pause_received_add (pause_received_add[p])
     );
-
-    // switch_core keeps the other fields
-    assign counters.rx_rpc         = '0;
-    assign counters.rx_other       = '0;
-    assign counters.drop_not_rpc   = '0;
-    assign counters.drop_no_worker = '0;
-    assign counters.drop_port_down = '0;
-    assign counters.drop_headroom  = '0;
-    assign counters.drop_reset     = '0;
-
-    assign mac_counter_set[p] = counters;
   end
 
   // ==========================================================================
@@ -355,7 +352,12 @@ module rpc_switch_top
     .cfg_rdata,
     .switch_mac,
     .rpc_udp_port,
-    .counters          (core_counters)
+    .rx_counted,
+    .rx_counted_port,
+    .rx_counted_rpc,
+    .drop_counted,
+    .drop_counted_port,
+    .drop_counted_cause
   );
 
   // ==========================================================================
@@ -515,6 +517,10 @@ module rpc_switch_top
   logic        host_error;
   logic        host_timeout;
   logic        sys_engine_running;
+  logic        counter_request;
+  logic [6:0]  counter_index;
+  logic        counter_done;
+  logic [31:0] counter_data;
 
   host_bridge u_host_bridge (
     .clk             (clk_sys),
@@ -588,8 +594,36 @@ module rpc_switch_top
     .cfg_wdata,
     .cfg_rd,
     .cfg_rdata,
-    .mac_counters      (mac_counter_set),
-    .core_counters     (core_counter_set)
+    .counter_request,
+    .counter_index,
+    .counter_done,
+    .counter_data
+  );
+
+  // The counters are cleared by the shell reset. The register file is not,
+  // so a counter read it holds over that reset is answered after it.
+  counter_bank u_counter_bank (
+    .clk                (clk_sys),
+    .rst_n              (rst_sys_n),
+    .rx_frames_add,
+    .rx_bytes_add,
+    .rx_fcs_errors_add,
+    .rx_runts_add,
+    .rx_cut_add,
+    .tx_frames_add,
+    .tx_bytes_add,
+    .pause_sent_add,
+    .pause_received_add,
+    .rx_counted,
+    .rx_counted_port,
+    .rx_counted_rpc,
+    .drop_counted,
+    .drop_counted_port,
+    .drop_counted_cause,
+    .read_request       (counter_request),
+    .read_index         (counter_index),
+    .read_done          (counter_done),
+    .read_data          (counter_data)
   );
 
   // ==========================================================================

@@ -43,7 +43,13 @@ module switch_core
   input  logic [47:0]                   switch_mac,
   input  logic [15:0]                   rpc_udp_port,
 
-  output port_counters_t [PORTS-1:0]    counters
+  // counter events, added by counter_bank
+  output logic                          rx_counted,
+  output logic [2:0]                    rx_counted_port,
+  output logic                          rx_counted_rpc,
+  output logic                          drop_counted,
+  output logic [2:0]                    drop_counted_port,
+  output drop_cause_t                   drop_counted_cause
 );
 
   localparam logic [1:0] KIND_OTHER     = 2'd0;
@@ -814,43 +820,21 @@ module switch_core
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Each counter has its own incrementer and enable, so no counter value is
-  // read through a port multiplexer.
-  localparam int FIELDS = 7;
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_count
-    logic [FIELDS-1:0]       enable;
-    logic [FIELDS-1:0][31:0] value;
-    logic                    count_here;
-    logic                    drop_here;
-
-    assign count_here = count_valid && count_port == 3'(p);
-    assign drop_here  = drop_valid && drop_port == 3'(p);
-
-    assign enable[0] = count_here && count_rpc;
-    assign enable[1] = count_here && !count_rpc;
-    assign enable[2] = drop_here && drop_cause == DROP_NOT_RPC;
-    assign enable[3] = drop_here && drop_cause == DROP_NO_WORKER;
-    assign enable[4] = drop_here && drop_cause == DROP_PORT_DOWN;
-    assign enable[5] = drop_here && drop_cause == DROP_HEADROOM;
-    assign enable[6] = drop_here && drop_cause == DROP_RESET;
-
-    for (genvar f = 0; f < FIELDS; f++) begin : g_field
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)         value[f] <= '0;
-        else if (enable[f]) value[f] <= value[f] + 1'b1;
-      end
-    end
-
-    always_comb begin
-      counters[p]                = '0;
-      counters[p].rx_rpc         = value[0];
-      counters[p].rx_other       = value[1];
-      counters[p].drop_not_rpc   = value[2];
-      counters[p].drop_no_worker = value[3];
-      counters[p].drop_port_down = value[4];
-      counters[p].drop_headroom  = value[5];
-      counters[p].drop_reset     = value[6];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_counted         <= 1'b0;
+      rx_counted_port    <= '0;
+      rx_counted_rpc     <= 1'b0;
+      drop_counted       <= 1'b0;
+      drop_counted_port  <= '0;
+      drop_counted_cause <= DROP_NONE;
+    end else begin
+      rx_counted         <= count_valid;
+      rx_counted_port    <= count_port;
+      rx_counted_rpc     <= count_rpc;
+      drop_counted       <= drop_valid;
+      drop_counted_port  <= drop_port;
+      drop_counted_cause <= drop_cause;
     end
   end
 

@@ -72,10 +72,8 @@
   logic        cfg_wr;
   logic [31:0] cfg_wdata;
   logic        cfg_rd;
-  port_counters_t no_counters [PORTS];
-
-  initial
-    for (int p = 0; p < PORTS; p++) no_counters[p] = '0;
+  logic        counter_request;
+  logic [6:0]  counter_index;
 
   usb_fifo_port u_usb (
     .usb_clk      (clk_usb),
@@ -152,8 +150,10 @@
     .cfg_wdata         (cfg_wdata),
     .cfg_rd            (cfg_rd),
     .cfg_rdata         (32'd0),
-    .mac_counters      (no_counters),
-    .core_counters     (no_counters)
+    .counter_request   (counter_request),
+    .counter_index     (counter_index),
+    .counter_done      (1'b0),
+    .counter_data      (32'd0)
   );
 
   engine_link u_link (

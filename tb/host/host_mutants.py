@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--tb", nargs="+", required=True)
     parser.add_argument("--flags", required=True)
+    parser.add_argument("--top", default="host_port_tb", help="testbench module, also its binary name")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
@@ -61,20 +62,20 @@ def main():
             sys.exit(f"host_mutants: FAIL, {name} is not among the RTL files")
 
         command = ["verilator", *shlex.split(args.flags), "-Mdir", str(work / "obj"),
-                   "-o", "host_port_tb", *sources, *args.tb]
+                   "-o", args.top, *sources, *args.tb]
         with open(work / "build.log", "w") as log:
             if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
                 sys.exit(f"host_mutants: FAIL, fault {index} ({name}) does not build")
 
         with open(work / "run.log", "w") as log:
             try:
-                run = subprocess.run([str(work / "obj" / "host_port_tb"), "+seed=1"],
+                run = subprocess.run([str(work / "obj" / args.top), "+seed=1"],
                                      stdout=log, stderr=subprocess.STDOUT, timeout=600)
                 status = run.returncode
             except subprocess.TimeoutExpired:
                 status = -1
         output = (work / "run.log").read_text()
-        passed = status == 0 and "host_port_tb: PASS" in output
+        passed = status == 0 and f"{args.top}: PASS" in output
         errors = output.count(" ERROR ")
         if passed:
             survivors += 1

@@ -35,8 +35,24 @@ module host_port_ooc
   output logic [31:0]    cfg_wdata,
   output logic           cfg_rd,
   input  logic [31:0]    cfg_rdata,
-  input  port_counters_t mac_counters  [PORTS],
-  input  port_counters_t core_counters [PORTS],
+
+  // clk_sys shell reset and counter events
+  input  logic                   shell_rst_n,
+  input  logic [PORTS-1:0]       rx_frames_add,
+  input  logic [PORTS-1:0][10:0] rx_bytes_add,
+  input  logic [PORTS-1:0]       rx_fcs_errors_add,
+  input  logic [PORTS-1:0][1:0]  rx_runts_add,
+  input  logic [PORTS-1:0][1:0]  rx_cut_add,
+  input  logic [PORTS-1:0]       tx_frames_add,
+  input  logic [PORTS-1:0][10:0] tx_bytes_add,
+  input  logic [PORTS-1:0]       pause_sent_add,
+  input  logic [PORTS-1:0]       pause_received_add,
+  input  logic                   rx_counted,
+  input  logic [2:0]             rx_counted_port,
+  input  logic                   rx_counted_rpc,
+  input  logic                   drop_counted,
+  input  logic [2:0]             drop_counted_port,
+  input  drop_cause_t            drop_counted_cause,
 
   // clk_engine
   input  logic           engine_clk,
@@ -71,6 +87,10 @@ module host_port_ooc
   logic        engine_running_at_sys;
   logic        host_error;
   logic        host_timeout;
+  logic        counter_request;
+  logic [6:0]  counter_index;
+  logic        counter_done;
+  logic [31:0] counter_data;
 
   usb_fifo_port u_usb (
     .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_oe,
@@ -95,7 +115,17 @@ module host_port_ooc
     .rpc_udp_port, .switch_mac,
     .soft_reset_engine, .soft_reset_sdram, .soft_reset_usb, .soft_reset_rx, .soft_reset_sys,
     .cfg_addr, .cfg_wr, .cfg_wdata, .cfg_rd, .cfg_rdata,
-    .mac_counters, .core_counters
+    .counter_request, .counter_index, .counter_done, .counter_data
+  );
+
+  counter_bank u_counters (
+    .clk (sys_clk), .rst_n (shell_rst_n),
+    .rx_frames_add, .rx_bytes_add, .rx_fcs_errors_add, .rx_runts_add, .rx_cut_add,
+    .tx_frames_add, .tx_bytes_add, .pause_sent_add, .pause_received_add,
+    .rx_counted, .rx_counted_port, .rx_counted_rpc,
+    .drop_counted, .drop_counted_port, .drop_counted_cause,
+    .read_request (counter_request), .read_index (counter_index),
+    .read_done (counter_done), .read_data (counter_data)
   );
 
   engine_link u_link (

@@ -1,5 +1,5 @@
 // ============================================================================
-// host_port_tb.sv : host port commands, time-outs, clock stops, resets
+// host_port_tb.sv : host port commands, counters, time-outs, clock stops, resets
 // ============================================================================
 
 `timescale 1ps/1ps
@@ -61,6 +61,19 @@ module host_port_tb;
     else begin @(posedge engine_clk); #1; engine_rst_n = 1'b1; end
   endtask
 
+  // The shell reset of clk_sys is low with the host logic reset, on a clk_sys
+  // soft reset, and when a test holds it.
+  logic shell_hold_n       = 1'b1;
+  logic soft_shell_reset   = 1'b0;
+  int   soft_shell_resets  = 0;
+
+  assign shell_rst_n = sys_rst_n && shell_hold_n && !soft_shell_reset;
+
+  task automatic reset_shell(input bit level);
+    if (!level) shell_hold_n = 1'b0;
+    else begin @(posedge sys_clk); #1; shell_hold_n = 1'b1; end
+  endtask
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
@@ -87,8 +100,22 @@ module host_port_tb;
   logic [31:0]    cfg_wdata;
   logic           cfg_rd;
   logic [31:0]    cfg_rdata;
-  port_counters_t mac_counters  [PORTS];
-  port_counters_t core_counters [PORTS];
+  logic           shell_rst_n;
+  logic [PORTS-1:0]       rx_frames_add      = '0;
+  logic [PORTS-1:0][10:0] rx_bytes_add       = '0;
+  logic [PORTS-1:0]       rx_fcs_errors_add  = '0;
+  logic [PORTS-1:0][1:0]  rx_runts_add       = '0;
+  logic [PORTS-1:0][1:0]  rx_cut_add         = '0;
+  logic [PORTS-1:0]       tx_frames_add      = '0;
+  logic [PORTS-1:0][10:0] tx_bytes_add       = '0;
+  logic [PORTS-1:0]       pause_sent_add     = '0;
+  logic [PORTS-1:0]       pause_received_add = '0;
+  logic                   rx_counted         = 1'b0;
+  logic [2:0]             rx_counted_port    = '0;
+  logic                   rx_counted_rpc     = 1'b0;
+  logic                   drop_counted       = 1'b0;
+  logic [2:0]             drop_counted_port  = '0;
+  drop_cause_t            drop_counted_cause = DROP_NONE;
   logic           engine_running;
   logic           hreq_valid;
   host_req_t      hreq;
@@ -194,22 +221,196 @@ module host_port_tb;
   assign cfg_rdata = unit_data_q[1];
 
   // --------------------------------------------------------------------------
-  // Port counters
+  // Port counter events and reference counts
   // --------------------------------------------------------------------------
-  function automatic logic [31:0] counter_value(input int port, input int field, input bit core);
-    return {core ? 8'hC0 : 8'h3A, 8'(port), 8'(field), 8'(port * 16 + field)};
+  // Events are drawn for the coming cycle and pass one register, as at their
+  // sources, before the bank sees them. The reference counts take an event
+  // at the edge that loads that register.
+  localparam int FIELDS          = 16;
+  localparam int COUNTER_WORDS   = PORTS * FIELDS;
+  localparam int F_RX_FRAMES     = 0;
+  localparam int F_RX_BYTES      = 1;
+  localparam int F_RX_RUNTS      = 3;
+  localparam int F_RX_CUT        = 4;
+  localparam int F_RX_RPC        = 5;
+  localparam int F_RX_OTHER      = 6;
+  localparam int F_DROP_FIRST    = 7;
+  localparam int F_DROP_LAST     = 11;
+  localparam int F_TX_BYTES      = 13;
+
+  localparam drop_cause_t FIELD_CAUSE [5] = '{DROP_NOT_RPC, DROP_NO_WORKER, DROP_PORT_DOWN,
+                                              DROP_HEADROOM, DROP_RESET};
+
+  int unsigned event_next   [PORTS][FIELDS];
+  logic [31:0] model_count  [PORTS][FIELDS];
+  int unsigned byte_credit  [PORTS][2];
+  bit          stray_drop   = 1'b0;
+  int unsigned event_percent = 0;
+  bit          core_events  = 1'b1;
+  longint      sys_cycle    = 0;
+
+  function automatic bit is_core(input int field);
+    return field >= F_RX_RPC && field <= F_DROP_LAST;
   endfunction
 
-  localparam logic [15:0] CORE_FIELD_MASK = 16'b0000_1111_1110_0000;
+  function automatic int byte_slot(input int field);
+    return field == F_RX_BYTES ? 0 : 1;
+  endfunction
 
-  always_comb begin
+  // largest amount one source register carries
+  function automatic int unsigned field_limit(input int field);
+    case (field)
+      F_RX_BYTES, F_TX_BYTES: return 2047;
+      F_RX_RUNTS:             return 2;
+      F_RX_CUT:               return 3;
+      default:                return 1;
+    endcase
+  endfunction
+
+  // One frame and one drop decision per cycle reach the bank from
+  // switch_core, so a core event replaces any other of its kind.
+  function automatic void add_event(input int port, input int field, input int unsigned amount);
+    if (field == F_RX_RPC || field == F_RX_OTHER) begin
+      for (int p = 0; p < PORTS; p++) begin
+        event_next[p][F_RX_RPC]   = 0;
+        event_next[p][F_RX_OTHER] = 0;
+      end
+    end else if (field >= F_DROP_FIRST && field <= F_DROP_LAST) begin
+      stray_drop = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int f = F_DROP_FIRST; f <= F_DROP_LAST; f++) event_next[p][f] = 0;
+    end
+    event_next[port][field] += amount;
+    if (event_next[port][field] > field_limit(field)) event_next[port][field] = field_limit(field);
+  endfunction
+
+  // Background traffic within the rates the pending counts are sized for: a
+  // byte count never exceeds the cycles since the previous one (at most
+  // 2,047), runts and cuts come up to two and three a cycle.
+  function automatic void draw_events();
+    foreach (event_next[p, f]) event_next[p][f] = 0;
+    stray_drop = 1'b0;
+    if (event_percent == 0) return;
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 16; i++) begin
-        mac_counters[p][32*(15-i) +: 32]  = CORE_FIELD_MASK[i] ? 32'hBAD0_0000 : counter_value(p, i, 1'b0);
-        core_counters[p][32*(15-i) +: 32] = CORE_FIELD_MASK[i] ? counter_value(p, i, 1'b1) : 32'hBAD1_0000;
+      for (int f = 0; f < FIELDS; f++) begin
+        if (is_core(f) || $urandom_range(0, 99) >= event_percent) continue;
+        if (f == F_RX_BYTES || f == F_TX_BYTES) begin
+          int unsigned credit = byte_credit[p][byte_slot(f)];
+          if (credit == 0) continue;
+          event_next[p][f] = $urandom_range(1, credit);
+        end else if (f == F_RX_RUNTS) begin
+          event_next[p][f] = $urandom_range(1, 2);
+        end else if (f == F_RX_CUT) begin
+          event_next[p][f] = $urandom_range(1, 3);
+        end else begin
+          event_next[p][f] = 1;
+        end
       end
     end
+    if (core_events && $urandom_range(0, 99) < event_percent)
+      add_event($urandom_range(0, PORTS - 1), $urandom_range(F_RX_RPC, F_RX_OTHER), 1);
+    if (core_events && $urandom_range(0, 99) < event_percent) begin
+      if ($urandom_range(0, 9) == 0) stray_drop = 1'b1;
+      else add_event($urandom_range(0, PORTS - 1), $urandom_range(F_DROP_FIRST, F_DROP_LAST), 1);
+    end
+  endfunction
+
+  // Host reads of counters, watched from reg_valid to reg_done
+  bit          watch_on      = 1'b0;
+  int          watch_port;
+  int          watch_field;
+  logic [31:0] watch_values [$];
+  longint      watch_start;
+  longint      watch_cycles;
+  bit          watch_shell_ready;
+  longint      shell_ready_at = 0;
+
+  always @(posedge sys_clk) begin
+    sys_cycle <= sys_cycle + 1;
+
+    // source registers and reference counts
+    rx_counted   <= 1'b0;
+    drop_counted <= 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_frames_add[p]      <= shell_rst_n && event_next[p][0] != 0;
+      rx_bytes_add[p]       <= shell_rst_n ? 11'(event_next[p][1]) : 11'd0;
+      rx_fcs_errors_add[p]  <= shell_rst_n && event_next[p][2] != 0;
+      rx_runts_add[p]       <= shell_rst_n ? 2'(event_next[p][3]) : 2'd0;
+      rx_cut_add[p]         <= shell_rst_n ? 2'(event_next[p][4]) : 2'd0;
+      tx_frames_add[p]      <= shell_rst_n && event_next[p][12] != 0;
+      tx_bytes_add[p]       <= shell_rst_n ? 11'(event_next[p][13]) : 11'd0;
+      pause_sent_add[p]     <= shell_rst_n && event_next[p][14] != 0;
+      pause_received_add[p] <= shell_rst_n && event_next[p][15] != 0;
+      if (event_next[p][F_RX_RPC] != 0 || event_next[p][F_RX_OTHER] != 0) begin
+        rx_counted      <= shell_rst_n;
+        rx_counted_port <= 3'(p);
+        rx_counted_rpc  <= event_next[p][F_RX_RPC] != 0;
+      end
+      for (int f = F_DROP_FIRST; f <= F_DROP_LAST; f++) begin
+        if (event_next[p][f] != 0) begin
+          drop_counted       <= shell_rst_n;
+          drop_counted_port  <= 3'(p);
+          drop_counted_cause <= FIELD_CAUSE[f - F_DROP_FIRST];
+        end
+      end
+    end
+    if (stray_drop) begin
+      drop_counted       <= shell_rst_n;
+      drop_counted_port  <= 3'($urandom_range(0, PORTS - 1));
+      drop_counted_cause <= ($urandom_range(0, 1) == 0) ? DROP_ERRORED : DROP_NONE;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        if (!shell_rst_n) model_count[p][f] = '0;
+        else              model_count[p][f] = model_count[p][f] + 32'(event_next[p][f]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (event_next[p][k == 0 ? F_RX_BYTES : F_TX_BYTES] != 0) byte_credit[p][k] = 1;
+        else if (byte_credit[p][k] < 2047)                       byte_credit[p][k]++;
+      end
+    end
+    if (!shell_rst_n) shell_ready_at = sys_cycle + 1;
+
+    // counter reads
+    if (watch_on) begin
+      watch_values.push_back(model_count[watch_port][watch_field]);
+      if (dut.reg_done) begin
+        watch_on     = 1'b0;
+        watch_cycles = sys_cycle - watch_start;
+      end
+    end else if (dut.reg_valid && !dut.reg_write && dut.reg_addr[15:8] == 8'h01 && dut.reg_addr[4]) begin
+      watch_on          = 1'b1;
+      watch_port        = int'(dut.reg_addr[7:5]);
+      watch_field       = int'(dut.reg_addr[3:0]);
+      watch_start       = sys_cycle;
+      watch_shell_ready = shell_rst_n;
+      watch_values.delete();
+      watch_values.push_back(model_count[watch_port][watch_field]);
+    end
+
+    draw_events();
   end
+
+  // A clk_sys soft reset holds the shell in reset for 16 cycles
+  initial forever begin
+    @(posedge sys_clk);
+    if (soft_reset_sys) begin
+      #1 soft_shell_reset = 1'b1;
+      soft_shell_resets++;
+      repeat (16) @(posedge sys_clk);
+      #1 soft_shell_reset = 1'b0;
+    end
+  end
+
+  // The bank answers nothing while it is in reset
+  always @(posedge sys_clk) begin
+    if (!shell_rst_n) check(!dut.counter_done, "counter answer while the bank is in reset");
+  end
+
+  function automatic logic [15:0] counter_address(input int port, input int field);
+    return 16'h0110 + 16'(32 * port) + 16'(field);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Engine stub
@@ -532,12 +733,207 @@ module host_port_tb;
     register_read(16'h03FF, 32'h0, "top of clk_sys range");
   endtask
 
+  // A counter read must return one of the reference counts between the edge
+  // that ends its reg_valid cycle and reg_done, so it holds every event
+  // counted up to and in that cycle. reg_done comes 7 to 134 cycles after
+  // reg_valid, and at most 133 cycles after the shell reset ends.
+  localparam longint READ_LATENCY_MIN = 7;
+  localparam longint READ_LATENCY_MAX = 134;
+  localparam longint READ_AFTER_RESET = 133;
+
+  task automatic counter_read(input int port, input int field, input string what,
+                              output logic [31:0] value);
+    send_command(8'h01, le16(counter_address(port, field)));
+    counter_reply(port, field, what, value);
+  endtask
+
+  task automatic counter_reply(input int port, input int field, input string what,
+                               output logic [31:0] value);
+    bit           ok;
+    bit           found;
+    byte unsigned header [8];
+    byte unsigned data [4];
+    longint       limit;
+
+    value = 'x;
+    wait_host_bytes(12, 400, ok);
+    check(ok, $sformatf("%s: no reply", what));
+    if (!ok) return;
+    foreach (header[i]) header[i] = to_host.pop_front();
+    foreach (data[i]) data[i] = to_host.pop_front();
+    check(header[0] == 8'h5A && header[1] == 8'h01 && header[2] == sequence_number && header[3] == 8'd0 &&
+          {header[7], header[6], header[5], header[4]} == 32'd4,
+          $sformatf("%s: reply header %p", what, header));
+    value = {data[3], data[2], data[1], data[0]};
+
+    check(!watch_on && watch_port == port && watch_field == field,
+          $sformatf("%s: read not seen at the register file", what));
+    found = 1'b0;
+    foreach (watch_values[i]) if (watch_values[i] == value) found = 1'b1;
+    check(found, $sformatf("%s: port %0d field %0d read %0d, counts in the read window %0d to %0d",
+                           what, port, field, value, watch_values[0], watch_values[$]));
+    limit = watch_start + READ_LATENCY_MAX;
+    if (shell_ready_at + READ_AFTER_RESET > limit) limit = shell_ready_at + READ_AFTER_RESET;
+    check(watch_cycles >= READ_LATENCY_MIN && watch_start + watch_cycles <= limit,
+          $sformatf("%s: answered %0d cycles after reg_valid, %0d cycles after the shell reset",
+                    what, watch_cycles, watch_start + watch_cycles - shell_ready_at));
+  endtask
+
+  task automatic counter_check(input int port, input int field, input string what);
+    logic [31:0] value;
+    counter_read(port, field, what, value);
+  endtask
+
+  // An event on the counter being read, offset cycles after its reg_valid
+  task automatic counter_race(input int port, input int field, input int offset,
+                              input int unsigned amount, input string what);
+    fork
+      begin
+        do begin @(posedge sys_clk); #1; end while (dut.reg_valid !== 1'b1);
+        repeat (offset) begin @(posedge sys_clk); #1; end
+        add_event(port, field, amount);
+      end
+      counter_check(port, field, what);
+    join
+  endtask
+
+  task automatic wait_shell_clear();
+    while (!shell_rst_n || sys_cycle < shell_ready_at + 130) @(posedge sys_clk);
+  endtask
+
   task automatic test_counters();
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    // every counter with traffic running, then quiet and exact
+    wait_shell_clear();
+    event_percent = 40;
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 16; i++)
-        register_read(16'h0110 + 16'(32 * p) + 16'(i),
-                      counter_value(p, i, CORE_FIELD_MASK[i]),
-                      $sformatf("counter %0d of port %0d", i, p));
+      for (int f = 0; f < FIELDS; f++)
+        counter_check(p, f, $sformatf("counter %0d of port %0d under traffic", f, p));
+    event_percent = 0;
+    settle(300);
+    for (int p = 0; p < PORTS; p++)
+      for (int f = 0; f < FIELDS; f++) begin
+        counter_read(p, f, $sformatf("counter %0d of port %0d at rest", f, p), value);
+        check(value == model_count[p][f], $sformatf("port %0d field %0d at rest: %0d, expected %0d",
+                                                   p, f, value, model_count[p][f]));
+      end
+
+    // an event in the reg_valid cycle is counted, a later one may be
+    foreach (model_count[p, f]) begin
+      if ((p + f) % 5 != 0) continue;
+      previous = model_count[p][f];
+      counter_race(p, f, 0, (f == F_RX_BYTES || f == F_TX_BYTES) ? 1500 : 1,
+                   $sformatf("port %0d field %0d, event in the reg_valid cycle", p, f));
+      counter_read(p, f, "read after the race", value);
+      check(value != previous, $sformatf("port %0d field %0d: racing event lost", p, f));
+    end
+    for (int offset = 1; offset < 4; offset++)
+      counter_race(3, F_RX_RPC, offset, 1, $sformatf("event %0d cycles after reg_valid", offset));
+    event_percent = 60;
+    for (int i = 0; i < 24; i++)
+      counter_race($urandom_range(0, PORTS - 1), $urandom_range(0, FIELDS - 1), $urandom_range(0, 2), 1,
+                   "racing event under traffic");
+    event_percent = 0;
+
+    // Reads aimed so that the scanner reaches the counter one or two cycles
+    // after reg_valid, with an event on it in the reg_valid cycle. One cycle
+    // is a visit too early to answer, two is the earliest that may.
+    for (int ahead = 1; ahead <= 2; ahead++) begin
+      int     hits  = 0;
+      longint delay = 40;
+      for (int attempt = 0; attempt < 150 && hits < 6; attempt++) begin
+        int     index = (int'(dut.u_counters.scan_q) + int'(delay) + ahead) % COUNTER_WORDS;
+        longint sent  = sys_cycle;
+        fork
+          begin
+            do begin @(posedge sys_clk); #1; end while (dut.reg_valid !== 1'b1);
+            if ((int'(dut.u_counters.scan_q) + ahead) % COUNTER_WORDS == index) hits++;
+            delay = sys_cycle - sent;
+            add_event(index / FIELDS, index % FIELDS, 1);
+          end
+          counter_check(index / FIELDS, index % FIELDS,
+                        $sformatf("read with the scanner %0d cycles ahead", ahead));
+        join
+      end
+      check(hits >= 6, $sformatf("%0d reads with the scanner %0d cycles ahead", hits, ahead));
+    end
+  endtask
+
+  task automatic test_counter_resets();
+    logic [31:0] value;
+
+    // Reads held while the bank is in reset. The first counter is visited
+    // in the first cycle after the reset, before the bank sees the request,
+    // so its answer takes the longest.
+    event_percent = 30;
+    for (int i = 0; i < 2; i++) begin
+      int port  = (i == 0) ? 2 : 0;
+      int field = (i == 0) ? F_RX_CUT : F_RX_FRAMES;
+      settle(200);
+      reset_shell(1'b0);
+      settle(5);
+      send_command(8'h01, le16(counter_address(port, field)));
+      settle(2000);
+      check(to_host.size() == 0, "counter read answered while the bank is in reset");
+      fork
+        counter_reply(port, field, "read held over a shell reset", value);
+        begin settle(40); reset_shell(1'b1); end
+      join
+      if (i == 1)
+        check(watch_start + watch_cycles == shell_ready_at + READ_AFTER_RESET,
+              $sformatf("first counter answered %0d cycles after the shell reset",
+                        watch_start + watch_cycles - shell_ready_at));
+    end
+
+    // a read whose reg_valid is the first cycle after the reset
+    for (int i = 0; i < 4; i++) begin
+      int port  = $urandom_range(0, PORTS - 1);
+      int field = (i == 0) ? F_RX_BYTES : $urandom_range(0, FIELDS - 1);
+      reset_shell(1'b0);
+      settle(20);
+      fork
+        begin
+          do begin @(posedge sys_clk); #1; end while (dut.reg_valid !== 1'b1);
+          shell_hold_n = 1'b1;
+        end
+        counter_check(port, field, "read in the first cycle after the shell reset");
+      join
+      check(watch_start == shell_ready_at, $sformatf("reset ended in cycle %0d, reg_valid in %0d",
+                                                     shell_ready_at, watch_start));
+    end
+
+    // reads during the clear pass
+    reset_shell(1'b0);
+    settle(8);
+    reset_shell(1'b1);
+    settle(60);
+    counter_check(7, F_TX_BYTES, "read during the clear pass");
+    counter_check(0, F_RX_FRAMES, "read just after the clear pass");
+
+    // a reset in mid-read
+    wait_shell_clear();
+    fork
+      counter_check(5, F_RX_OTHER, "read cut by a shell reset");
+      begin
+        do begin @(posedge sys_clk); #1; end while (dut.reg_valid !== 1'b1);
+        settle(3);
+        reset_shell(1'b0);
+        settle(30);
+        reset_shell(1'b1);
+      end
+    join
+
+    // SOFT_RESET of clk_sys clears every counter
+    event_percent = 0;
+    settle(300);
+    register_write(16'h0003, 32'h0001_0000, "SOFT_RESET of clk_sys");
+    settle(40);
+    for (int f = 0; f < FIELDS; f++) begin
+      counter_read(6, f, "counter after a clk_sys soft reset", value);
+      check(value == 0, $sformatf("port 6 field %0d is %0d after a soft reset", f, value));
+    end
   endtask
 
   task automatic test_engine_access();
@@ -788,10 +1184,8 @@ module host_port_tb;
           expect_reply(8'h03, 8'd0, table_reply(location, entry, next_way), "random TABLE_READ");
         end
         4: begin
-          int p = $urandom_range(0, PORTS - 1);
-          int i = $urandom_range(0, 15);
-          register_read(16'h0110 + 16'(32 * p) + 16'(i), counter_value(p, i, CORE_FIELD_MASK[i]),
-                        "random counter");
+          event_percent = $urandom_range(0, 50);
+          counter_check($urandom_range(0, PORTS - 1), $urandom_range(0, FIELDS - 1), "random counter");
         end
         default: begin
           int address = $urandom_range(0, 255);
@@ -803,6 +1197,7 @@ module host_port_tb;
     end
     rxf_gap_percent = 0;
     txe_gap_percent = 0;
+    event_percent   = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -834,6 +1229,7 @@ module host_port_tb;
     test_bad_commands();           report("bad commands");
     test_cfg_bus();                report("cfg bus");
     test_counters();               report("port counters");
+    test_counter_resets();         report("counter resets");
     test_engine_access();          report("engine access");
     test_engine_not_running();     report("engine not running");
     test_engine_timeout();         report("engine time-out");

@@ -49,7 +49,12 @@ module core_harness
   logic [31:0]                cfg_rdata;
   logic [47:0]                switch_mac;
   logic [15:0]                rpc_udp_port;
-  port_counters_t [PORTS-1:0] counters;
+  logic                       rx_counted;
+  logic [2:0]                 rx_counted_port;
+  logic                       rx_counted_rpc;
+  logic                       drop_counted;
+  logic [2:0]                 drop_counted_port;
+  drop_cause_t                drop_counted_cause;
 
   localparam int IN = PORTS * 9 + PORTS + PORTS + 1 + 1 + $bits(decision_t) + 1 + PORTS
                     + 16 + 1 + 32 + 1 + 48 + 16;
@@ -63,13 +68,14 @@ module core_harness
   // Output reduction, four inputs per registered level
   // --------------------------------------------------------------------------
   localparam int OUT = PORTS * (1 + 8 + 1 + 1 + 1 + 1 + 1) + 1 + $bits(packet_op_t) + 1 + 32
-                     + PORTS * $bits(port_counters_t);
+                     + 1 + 3 + 1 + 1 + 3 + $bits(drop_cause_t);
 
   logic [OUT-1:0] level0;
 
   always_ff @(posedge clk)
     level0 <= {rx_ready, tx_data, tx_valid, tx_last, pause_xoff, port_overload, port_enable,
-               op_valid, op, dec_ready, cfg_rdata, counters};
+               op_valid, op, dec_ready, cfg_rdata, rx_counted, rx_counted_port, rx_counted_rpc,
+               drop_counted, drop_counted_port, drop_counted_cause};
 
   localparam int L1 = (OUT + 3) / 4;
   localparam int L2 = (L1 + 3) / 4;

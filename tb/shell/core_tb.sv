@@ -43,9 +43,35 @@ module core_tb;
   logic [31:0]                cfg_rdata;
   logic [47:0]                switch_mac;
   logic [15:0]                rpc_udp_port;
+  logic                       rx_counted;
+  logic [2:0]                 rx_counted_port;
+  logic                       rx_counted_rpc;
+  logic                       drop_counted;
+  logic [2:0]                 drop_counted_port;
+  drop_cause_t                drop_counted_cause;
   port_counters_t [PORTS-1:0] counters;
 
   switch_core dut (.*);
+
+  // Counts summed from the event outputs, as the counter bank does
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counters <= '0;
+    end else begin
+      if (rx_counted && rx_counted_rpc)  counters[rx_counted_port].rx_rpc   <= counters[rx_counted_port].rx_rpc + 1;
+      if (rx_counted && !rx_counted_rpc) counters[rx_counted_port].rx_other <= counters[rx_counted_port].rx_other + 1;
+      if (drop_counted) begin
+        case (drop_counted_cause)
+          DROP_NOT_RPC:   counters[drop_counted_port].drop_not_rpc   <= counters[drop_counted_port].drop_not_rpc + 1;
+          DROP_NO_WORKER: counters[drop_counted_port].drop_no_worker <= counters[drop_counted_port].drop_no_worker + 1;
+          DROP_PORT_DOWN: counters[drop_counted_port].drop_port_down <= counters[drop_counted_port].drop_port_down + 1;
+          DROP_HEADROOM:  counters[drop_counted_port].drop_headroom  <= counters[drop_counted_port].drop_headroom + 1;
+          DROP_RESET:     counters[drop_counted_port].drop_reset     <= counters[drop_counted_port].drop_reset + 1;
+          default: ;
+        endcase
+      end
+    end
+  end
 
   localparam logic [47:0] SWITCH_MAC = 48'h02_5e_00_00_00_01;
   localparam int          INIT_SYS   = INIT_CYCLES * 5 / 2;   // 164 us in clk_sys cycles

@@ -77,8 +77,9 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 1. `clk_sys` misses 125 MHz, as above. The logic is at 70 % of the device
    against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against
-   11,500 estimated, the packet path 11,400 LUT4 and 1,900 CCU2C, and the
-   register file's counter read multiplexer about 3,500 LUT4.
+   11,500 estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The
+   port counters are now held in one block RAM in place of flip-flops and a
+   read multiplexer (interface specification, section 3.2).
 2. The engine out of context routed at 66.93 MHz on the final netlist (run
    8, seed 2), 0.07 ns short of 67 MHz, and its seed 1 did not finish
    routing; runs 5 to 7 reached 68.7 to 72.2 MHz.
