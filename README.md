@@ -78,11 +78,13 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz, as above. The logic is at 70 % of the device
-   against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against
-   11,500 estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The
-   port counters are now held in one block RAM in place of flip-flops and a
-   read multiplexer (interface specification, section 3.2).
+1. `clk_sys` misses 125 MHz, as above. The logic is at 65 % of the device
+   (54,269 of 83,640 logic cells packed, commit 5138496) against the 56 %
+   plan: the engine is 23,800 LUT4 and 1,400 CCU2C against 11,500
+   estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The port
+   counters are held in one block RAM in place of flip-flops and a read
+   multiplexer (interface specification, section 3.2), which saved 4,407
+   logic cells.
 2. The engine out of context routed at 66.93 MHz on the final netlist (run
    8, seed 2), 0.07 ns short of 67 MHz, and its seed 1 did not finish
    routing; runs 5 to 7 reached 68.7 to 72.2 MHz.
@@ -121,6 +123,13 @@ and route is recorded in `runs/top_pnr_*.md`.
    and frames in the receive FIFO are flushed 16 µs after the stop.
    `mac_counters` samples the FIFO's active flag, which is the read side's
    reset and is asserted without regard to `clk_sys`, as plain data.
+12. A port counter read is answered 7 to 134 `clk_sys` cycles after it is
+   issued, where the other registers answer after 4. The counter bank
+   relies on the event rates of its sources to size its running counts,
+   and nothing checks that rate in hardware. A block RAM word corrupted in
+   operation stays wrong until the next `clk_sys` reset, and the requester
+   must drop its request within 123 cycles of the answer, which the
+   register file does but nothing asserts.
 
 ## Rule Changes
 
