@@ -120,7 +120,7 @@ domain         effect of its reset alone
 ``clk_sys``    Packet path, MAC transmit, counters and port-up levels are cleared. Every RX FIFO, the
                operation and decision FIFOs and the pause crossings are flushed. ``port_up`` stays low
                for 256 cycles after the reset, so the engine sees every port go down. The host port,
-               the register file, the MDIO poll and the PHY reset pin are on ``rst_sys_hard_n`` and
+               the register file, the MDIO master and the PHY reset pin are on ``rst_sys_hard_n`` and
                are not touched, so the host gets the reply to its SOFT_RESET write.
 ``clk_engine`` The engine pipeline is cut off. The operation and decision FIFOs and the host access
                crossing are flushed, the port-level synchronizers of the engine read all ports down,
@@ -195,12 +195,25 @@ the link status bit of the PHY, read over MDIO, is set. ``mac_rx`` takes a
 new in-band status only after eight equal inter-frame words, so a single
 corrupted word cannot flap the port.
 
-``mdio_master`` reads the basic status register (1) of PHY addresses 0 to 7
-in turn, one 64-bit clause 22 frame each at 2.5 MHz, so every PHY is read
-once in 205 µs. The link bit of that register latches low, so a drop between
-two reads is seen at the next one. A PHY that does not drive the second
-turnaround bit low reads as link down. The poll runs on the pin and lock
-reset only, so a ``clk_sys`` soft reset does not cost a new poll round.
+The PHY reset pin and ``mdio_master`` leave reset with ``rst_sys_hard_n``.
+``mdio_master`` then sends four idle MDIO frames (102.4 µs) and sets up each
+PHY in turn, with a clause 22 write of its set-up register and a read-back
+(specification, section 15.3). Each frame is 64 bits at 2.5 MHz (25.6 µs),
+so the pass takes 409.6 µs when every read-back matches, and 51.2 µs more
+for each repeated write. The link status bits read zero until the poll
+starts, so no port is up before its PHY has been set up or has failed three
+times. When no write is repeated, port *p* can come up at the end of its
+first poll frame, 512 µs + 25.6 (*p* + 1) µs after ``rst_sys_hard_n`` is
+released.
+
+The poll reads the basic status register (1) of PHY addresses 0 to 7 in
+turn, so every PHY is read once in 204.8 µs. The link bit of that register
+latches low, so a drop between two reads is seen at the next one. A PHY that
+does not drive the second turnaround bit low reads as link down. A loss
+just after the PHY has taken the register address of its read is seen in
+its next read, which ends 212 µs later (8 frames and the 18 bits that follow
+the address). The MDIO master runs on the pin and lock reset only, so a
+``clk_sys`` soft reset does not cost a new set-up pass or poll round.
 
 The time from the loss of a port to ``port_up`` low is given in the
 following table.
@@ -210,15 +223,15 @@ event                           time to ``port_up`` low
 =============================== ===========================================================
 RXC stops                       16 µs timeout, plus 1 ``clk_sys`` cycle
 PHY reports link down in-band   8 inter-frame words, plus 2 synchronizer and 1 output cycle
-PHY link bit clear over MDIO    at most 205 µs, plus 1 ``clk_sys`` cycle
+PHY link bit clear over MDIO    at most 212 µs, plus 1 ``clk_sys`` cycle
 port disabled by the host       1 cycle after the config write
 =============================== ===========================================================
 
-The 1 ms limit of the statement of work also contains the PHY's own time to
-detect the loss and the engine's port event. The poll writes no PHY
-register, so the PHYs are not set to report link loss without the
-link-fail delay of 802.3, which would need registers of the part that is
-fitted. This is an open item of the plan.
+The 1 ms limit of the statement of work runs from the PHY's own report of
+the loss, and the PHY's detection time with fast link-down on is an assumed
+figure of the I/O budget (I/O Timing Budgets, section 7). A PHY that
+was not set up keeps the 802.3 link-fail delay and misses the limit. Its
+failed bit in PHY_STATUS shows this to the host.
 
 5. Clock Domain Crossings
 =========================
@@ -302,8 +315,9 @@ testbench                checks                                                 
                          good, FCS, runt, long and errored frames, pause honouring,               closing, short padding,
                          back-pressure cut, RXC stopped in mid-frame, padding, FCS, pause         long gap, unfiltered
                          sending, inter-frame gap, counters                                       in-band status
-``top_smoke_tb``         whole device from its pins: links up over in-band status and MDIO,       port levels swapped,
-                         engine start, requests forwarded with a good FCS after start, after an   wrong MDIO status bit
+``top_smoke_tb``         whole device from its pins: one set-up write to each PHY before the      port levels swapped,
+                         links come up over in-band status and MDIO,                              wrong MDIO status bit
+                         engine start, requests forwarded with a good FCS after start, after an
                          engine reset and a ``clk_sys`` reset in mid-traffic, after RXC of one
                          port stopped for 100 µs in mid-frame, after one PHY reported link down
                          over MDIO, and after one receive port reset

@@ -113,9 +113,18 @@ yet written or not yet passing.
        cable is pulled, so the 1 ms rule cannot be met by polling alone.
      - moderate
      - The PHYs are set over MDIO to report link loss without the link-fail
-       delay, and the 1 ms is budgeted from the PHY's report, an assumed
-       figure.
-     - not built (MDIO master)
+       delay. The MDIO master writes the set-up register of every PHY after
+       reset and reads it back before the poll starts, and a PHY that still
+       differs after three writes is reported (specification, section 15.3).
+       The 1 ms is budgeted from the PHY's report, an assumed figure (I/O
+       Timing Budgets, section 7).
+     - Top-level testbench: cable_pull (pass, seeds 1 and 2). Workers are
+       marked down 0.5 and 4.7 µs after the cable pull with the loss reported
+       in-band and over MDIO, and 128.2 µs after it over MDIO alone. With the
+       set-up write dropped by the PHY model (plusarg phy_setup_ignored=5)
+       the same run marks them down after 1,400.4 µs and fails, and the
+       planted fault phy_setup_unwritten is caught. worker_loss covers a
+       stopped RXC (16.2 µs, pass).
    * - DR-12
      - With one healthy worker two distinct workers cannot be drawn, and the
        reduction divides by zero.

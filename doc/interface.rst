@@ -175,3 +175,52 @@ at +3. The rewriter writes them into every request sent to the worker, and
 the parser recognizes a response by the UDP source port of the worker named
 in its route tag.
 
+3.3 PHY Management Registers
+----------------------------
+
+The MDIO master keeps the registers at 0x0300 to 0x0305, given in the
+following table. They are reset by the reset pin only, as the MDIO master
+is, and keep their values through a ``clk_sys`` soft reset. The defaults of
+the three settings are given in the specification, section 15.3.
+
+======= =================== ==== ======= =================================================================
+address name                mode reset   meaning
+======= =================== ==== ======= =================================================================
+0x0300  PHY_SETUP_REGISTER  rw   default bits 4:0 clause 22 register written and read back
+0x0301  PHY_SETUP_VALUE     rw   default bits 15:0 value written
+0x0302  PHY_SETUP_MASK      rw   default bits 15:0 read-back bits compared with the value
+0x0303  PHY_SETUP_START     wo           1 in bit 0 starts a new set-up pass, reads 0
+0x0304  PHY_STATUS          ro           bits 7:0 PHY *p* set up, bits 15:8 PHY *p* failed, bits 23:16 polled link bit of PHY *p*, bit 24 set-up pass under way
+0x0305  PHY_READBACK_ERRORS ro   0       read-backs that differed from the value under the mask, 32 bits, wraps
+======= =================== ==== ======= =================================================================
+
+A set-up pass takes the three settings as they are when it starts. For each
+PHY in turn it sends a clause 22 write frame and then a read frame of the same
+register. A read-back that matches under the mask, with the second turnaround
+bit driven low by the PHY, sets the PHY's set-up bit. Otherwise the write is
+repeated, and after the third mismatch the PHY's failed bit is set and the
+pass goes on to the next PHY. The poll of the link status bits starts when
+the eighth PHY is done.
+
+The first pass starts after the reset pin, four idle frames (102.4 µs)
+after the PHY reset pin is released. A write of 1 to PHY_SETUP_START starts
+another pass at PHY 0 when the MDIO frame under way ends, whether a pass or
+the poll is running. It clears the set-up and failed bits first. Bit 24 of
+PHY_STATUS is high from the reset or the start until the poll resumes.
+While a pass runs the link bits keep their last polled values, so a link
+lost during a pass reaches ``port_up`` through MDIO only when the poll
+resumes (the link bit of the PHY latches low, so the loss is not missed).
+The in-band status and the clock-loss detector are not affected.
+
+Requests that meet on these registers have the outcomes given in the
+following table.
+
+============================================== =================================================================
+meeting                                        outcome
+============================================== =================================================================
+a settings write during a pass                 the pass under way keeps its settings, the next pass uses the new ones
+a start during a pass                          the pass restarts at PHY 0 when the frame under way ends
+a start written as an earlier one is taken     the pass restarts again when its first frame ends
+a PHY_STATUS read during a pass                the bits of the PHYs already done, and bit 24 high
+============================================== =================================================================
+

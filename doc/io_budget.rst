@@ -21,7 +21,7 @@ interface.
 The board is assumed to match each clock trace to its data traces within
 0.1 ns (RGMII) or 0.2 ns (SDRAM) and to keep every trace below 0.3 ns. The
 PHYs are assumed strapped to RGMII with internal delay on receive and without
-internal delay on transmit, because the MDIO master only reads them.
+internal delay on transmit, because the MDIO master writes no delay setting.
 
 2. RGMII Receive
 ================
@@ -180,9 +180,9 @@ comes from the insertion delay of the primary clock network, is not met.
 
 ``mdio_master`` runs on ``clk_sys`` and drives MDC from a flop, high and low
 for 25 cycles each (400 ns period). MDIO changes with the falling edge of
-MDC, and read data is taken one ``clk_sys`` cycle before a rising edge,
-through a two-flop synchronizer. The figures of the budget are given in the
-following table.
+MDC, in write frames for all 64 bits, and read data is taken one ``clk_sys``
+cycle before a rising edge, through a two-flop synchronizer. The figures of
+the budget are given in the following table.
 
 =========================================== ============ ===========================================================================
 figure                                      value        source
@@ -193,6 +193,7 @@ PHY output delay after MDC rising           0–300 ns     assumed, IEEE 802.3, 
 skew between MDC and MDIO outputs           ≤10 ns       assumed
 sample point after MDC rising               392 ns       this design, 49 cycles of 8 ns
 synchronizer sampling uncertainty           ≤16 ns       this design, two ``clk_sys`` cycles
+PHY ready for MDIO after its reset pin      ≤102.4 µs    assumed, four idle frames before the first write
 =========================================== ============ ===========================================================================
 
 The slack of each check is given in the following table.
@@ -205,11 +206,50 @@ MDIO hold at the PHY            200 − 10 − 10                     180 ns
 read data at the sample point   392 − 16 − 300                    76 ns
 =============================== ================================= =========
 
-7. What Was Not Checked
+7. Link Loss to Workers Down
+============================
+
+The 1 ms from the loss of a worker link to its workers being marked down is
+counted from the cable pull. The PHYs are set up for fast link-down
+(specification, section 15.3), and the part of the 1 ms that the PHY takes to
+detect the loss is an assumed figure. The switch's part runs from the PHY's
+report, in-band or in its link status bit, to the engine's port event. The
+figures are given in the following table.
+
+=========================================== ============ ===========================================================================
+figure                                      value        source
+=========================================== ============ ===========================================================================
+PHY detection with fast link-down on        ≤0.7 ms      assumed, must be checked against the data sheet of the fitted PHY
+frame on the wire before in-band status     ≤12.2 µs     this design, 1,526 bytes of a 1,518-byte frame with preamble
+in-band filter and synchronizer             ≤0.1 µs      this design, 8 inter-frame words and 3 ``clk_sys`` cycles
+MDIO poll, loss just after a read           ≤212.0 µs    this design, 8 frames of 25.6 µs and the 18 bits after the register address
+port event in the engine                    ≤1.0 µs      this design, 2 synchronizer cycles, 8 port events one a frame, pipeline
+=========================================== ============ ===========================================================================
+
+The time of each path and the slack against 1 ms are given in the following
+table. The MDIO path alone counts for a PHY whose in-band status does not
+change.
+
+=============================== ================================= =========
+path                            arithmetic                        slack
+=============================== ================================= =========
+in-band status                  1000 − 700 − 12.2 − 0.1 − 1.0     286.7 µs
+MDIO link bit                   1000 − 700 − 212.0 − 1.0          87.0 µs
+=============================== ================================= =========
+
+The MDIO path holds only while the poll runs. A set-up pass started by the
+host stops the poll for 409.6 µs, or up to 1,228.8 µs when every PHY is
+written three times, and in that time only the in-band status and the
+clock-loss detector report a loss within 1 ms. A PHY that was not set up
+keeps the link-fail delay of 350 to 750 ms and misses the 1 ms by far.
+
+8. What Was Not Checked
 =======================
 
 None of these budgets is checked by a tool. The assumed figures must be
 replaced by the data sheet values of the parts on the board, and the slack
 recomputed, before a board is built. The DELAYG cells of the SDRAM and USB
 inputs are part of units that are not in this plan, and their presence is not
-checked by any script.
+checked by any script. The width of the PHY reset pulse, which lasts while
+the reset pin or PLL lock holds ``rst_sys_hard_n`` low, is not checked
+against the minimum of the PHY.

@@ -698,6 +698,7 @@ address     name               mode reset        meaning
 0x0009      HOST_TIMEOUTS      ro   0            engine accesses that timed out
 0x0100+     port registers                       per port *p* at 0x0100 + 0x20\ *p* (interface specification)
 0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
+0x0300+     PHY management                       set-up settings and status at 0x0300 to 0x0305 (interface specification)
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
 0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
@@ -758,6 +759,37 @@ address name                   counts
 0x0422  PORT_EVENTS            port events
 0x0423  SWEEP_PASSES           completed sweeper passes
 ======= ====================== ===============================================
+
+15.3 PHY Set-Up
+---------------
+
+After the reset pin, the MDIO master writes one set-up register in each of
+the eight PHYs and reads it back before it starts the link status poll. The
+set-up turns on fast link-down, so a PHY reports a lost link within its own
+detection time instead of after the link-fail delay of 802.3 (350 to 750 ms
+for 1000BASE-T). The
+defaults are given in the following table. They are assumed figures, modelled
+on the fast link-down control of the Marvell 88E1540 family (copper control
+register 3 on page 0), and must be checked against the data sheet of the PHY
+that is fitted.
+
+===================== ======== ===========================================================
+setting               default  meaning
+===================== ======== ===========================================================
+register              26       clause 22 register address, on the page selected after reset
+value                 0x0200   bit 9 fast link-down enabled, bits 11:10 link-down delay 0 ms
+check mask            0x0E00   bits of the read-back that must equal the value
+===================== ======== ===========================================================
+
+A PHY whose read-back differs under the mask is written again, at most
+three times in all, and then left on its own settings and reported as
+failed. The host can change the settings and start a new pass through the
+PHY management registers (interface specification, section 3.3).
+
+The whole 16-bit value is written, so every bit outside the mask is written
+as in the value. No other PHY register is written, so a part that needs a
+page select, an extended register or Energy Efficient Ethernet turned off
+for fast link-down is not covered by this set-up.
 
 16. Host Protocol
 =================

@@ -110,6 +110,7 @@ module rpc_switch_top
   logic [31:0]    cfg_wdata;
   logic           cfg_rd;
   logic [31:0]    cfg_rdata;
+  logic [31:0]    core_cfg_rdata;
   logic [15:0]    rpc_udp_port;
   logic [47:0]    switch_mac;
   port_counters_t             mac_counter_set  [PORTS];
@@ -352,7 +353,7 @@ module rpc_switch_top
     .cfg_wr,
     .cfg_wdata,
     .cfg_rd,
-    .cfg_rdata,
+    .cfg_rdata         (core_cfg_rdata),
     .switch_mac,
     .rpc_udp_port,
     .counters          (core_counters)
@@ -595,13 +596,14 @@ module rpc_switch_top
   // ==========================================================================
   // PHY management
   // ==========================================================================
-  // The PHY link status bits are polled over MDIO, port p at PHY address p.
-  // No configuration is written, so the PHYs run on their strap settings.
-  // The poll and the PHY reset pin run on the pin and lock reset only.
-  logic mdio_out;
-  logic mdio_drive;
-  logic mdio_in;
-  logic phy_reset_q;
+  // Each PHY is set up over MDIO after reset, port p at PHY address p, and
+  // its link status bit is then polled. The MDIO master and the PHY reset pin
+  // run on the pin and lock reset only.
+  logic        mdio_out;
+  logic        mdio_drive;
+  logic        mdio_in;
+  logic        phy_reset_q;
+  logic [31:0] mdio_cfg_rdata;
 
   mdio_master #(.PORTS(PORTS)) u_mdio (
     .clk        (clk_sys),
@@ -610,8 +612,15 @@ module rpc_switch_top
     .mdio_out,
     .mdio_drive,
     .mdio_in,
+    .cfg_addr,
+    .cfg_wr,
+    .cfg_wdata,
+    .cfg_rd,
+    .cfg_rdata  (mdio_cfg_rdata),
     .phy_link
   );
+
+  assign cfg_rdata = core_cfg_rdata | mdio_cfg_rdata;
 
   BB u_mdio_pad (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
 

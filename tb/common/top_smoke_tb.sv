@@ -43,7 +43,8 @@ module top_smoke_tb;
   );
 
   // --------------------------------------------------------------------------
-  // MDIO of PHYs 0 to 7: basic status register with the link bit
+  // MDIO of PHYs 0 to 7: basic status register with the link bit, and the
+  // set-up register (26), which keeps what is written
   // --------------------------------------------------------------------------
   logic [PORTS-1:0] mdio_link = '1;
   logic             mdio_drive = 1'b0;
@@ -54,6 +55,10 @@ module top_smoke_tb;
   int               mdio_count;
   logic [15:0]      mdio_data;
   int               mdio_reads = 0;
+  int               mdio_writes = 0;
+  logic [15:0]      mdio_setup [PORTS];
+
+  initial for (int p = 0; p < PORTS; p++) mdio_setup[p] = 16'h0000;
 
   assign phy_mdio = mdio_drive ? mdio_value : 1'bz;
   pullup (phy_mdio);
@@ -77,8 +82,15 @@ module top_smoke_tb;
         mdio_count++;
         if (mdio_count == 14) begin
           if (mdio_header[13:10] == 4'b0110 && mdio_header[9:5] < 5'(PORTS)) begin
-            mdio_data  = mdio_header[4:0] == 5'd1 ? {13'h0F2D, mdio_link[mdio_header[9:5]], 2'b01} : 16'h0;
+            case (mdio_header[4:0])
+              5'd1:    mdio_data = {13'h0F2D, mdio_link[mdio_header[9:5]], 2'b01};
+              5'd26:   mdio_data = mdio_setup[mdio_header[9:5]];
+              default: mdio_data = 16'h0;
+            endcase
             mdio_state = 2;
+          end else if (mdio_header[13:10] == 4'b0101 && mdio_header[9:5] < 5'(PORTS)) begin
+            mdio_count = 18;
+            mdio_state = 4;
           end else begin
             mdio_state = 0;
           end
@@ -90,6 +102,16 @@ module top_smoke_tb;
         mdio_value = 1'b0;
         mdio_count = 15;
         mdio_state = 3;
+      end
+      4: begin
+        // turnaround and data of a write
+        mdio_data = {mdio_data[14:0], phy_mdio};
+        mdio_count--;
+        if (mdio_count == 0) begin
+          mdio_writes++;
+          if (mdio_header[4:0] == 5'd26) mdio_setup[mdio_header[9:5]] = mdio_data;
+          mdio_state = 0;
+        end
       end
       default: begin
         if (mdio_count < 0) begin
@@ -277,7 +299,10 @@ module top_smoke_tb;
     wait (led_status[1]);
     $display("%0t: engine running", $realtime);
     check(phy_reset_n && !sdram_cke && sdram_cs_n, "PHY out of reset, SDRAM idle");
-    check(mdio_reads >= 8, $sformatf("%0d MDIO reads before the ports came up", mdio_reads));
+    check(mdio_reads >= 16, $sformatf("%0d MDIO reads before the ports came up", mdio_reads));
+    check(mdio_writes == 8, $sformatf("%0d MDIO writes before the ports came up", mdio_writes));
+    for (int p = 0; p < PORTS; p++)
+      check(mdio_setup[p] == 16'h0200, $sformatf("PHY %0d set-up register %h", p, mdio_setup[p]));
 
     send_requests(0, "after start");
 

@@ -38,7 +38,9 @@ module rgmii_phy_model #(
   real drift_ppm       = 0.0;
   real drift_step_ppm  = 0.0;
   bit  clock_run       = 1'b1;
-  bit  link_up         = 1'b1;
+  bit  cable_in        = 1'b1;
+  bit  inband_stuck_up = 1'b0;
+  bit  setup_ignored   = 1'b0;
   bit  honour_pause    = 1'b1;
   int  gap_bytes       = 12;
   int  restart_quiet   = 0;
@@ -91,8 +93,48 @@ module rgmii_phy_model #(
   endfunction
 
   function automatic logic [3:0] status_nibble();
-    return {1'b1, 2'b10, link_up};
+    return {1'b1, 2'b10, link_up || inband_stuck_up};
   endfunction
+
+  // ==========================================================================
+  // Link status after the cable is pulled
+  // ==========================================================================
+  // Without fast link-down the loss is reported after the 802.3 link-fail
+  // delay, here the short end of 350 to 750 ms scaled by 1/250 to 1.4 ms.
+  // With fast link-down on it is reported at once. A returning cable brings
+  // the link up at once, with no autonegotiation time.
+  localparam logic [4:0]  SETUP_REGISTER   = 5'd26;
+  localparam logic [15:0] FAST_LINK_MASK   = 16'h0E00;
+  localparam logic [15:0] FAST_LINK_VALUE  = 16'h0200;
+  localparam realtime     LINK_FAIL_DELAY  = 1_400_000_000;
+
+  bit          link_up        = 1'b1;
+  logic [15:0] setup_register = 16'h0000;
+  int          cable_pulls    = 0;
+
+  function automatic bit fast_link_down();
+    return (setup_register & FAST_LINK_MASK) == FAST_LINK_VALUE;
+  endfunction
+
+  always @(cable_in) begin
+    if (cable_in) begin
+      link_up = 1'b1;
+    end else begin
+      cable_pulls++;
+      if (fast_link_down()) link_up = 1'b0;
+      else                  link_fail_after_delay(cable_pulls);
+    end
+  end
+
+  // A pull that the cable's return has overtaken is not reported
+  task automatic link_fail_after_delay(input int pull);
+    fork
+      begin
+        #(LINK_FAIL_DELAY);
+        if (!cable_in && cable_pulls == pull) link_up = 1'b0;
+      end
+    join_none
+  endtask
 
   // ==========================================================================
   // Frame queue tasks
@@ -183,7 +225,7 @@ module rgmii_phy_model #(
     if (!sending) begin
       paused_now = honour_pause && now < pause_until;
       if (paused_now) paused_total += 4.0 * quarter_ps;
-      if (gap_count >= gap_bytes && link_up && send_frames.size() != 0
+      if (gap_count >= gap_bytes && link_up && cable_in && send_frames.size() != 0
           && (!paused_now || send_ids[0] < 0)) begin
         bytes_t frame;
         frame      = send_frames.pop_front();
@@ -324,16 +366,20 @@ module rgmii_phy_model #(
   // MDIO, clause 22, PHY address PORT
   // ==========================================================================
   // The link bit of the basic status register latches low until it is read.
-  // Read data is driven MDIO_DELAY_PS after the rising MDC edge.
+  // Read data is driven MDIO_DELAY_PS after the rising MDC edge. Only the
+  // set-up register can be written, and setup_ignored drops those writes.
   localparam int MDIO_DELAY_PS = 40_000;
 
   int          mdio_ones   = 0;
   int          mdio_bit    = -1;
   logic [13:0] mdio_header = '0;
   logic [15:0] mdio_value  = '0;
+  logic [4:0]  mdio_register_address = '0;
   bit          mdio_addressed = 1'b0;
+  bit          mdio_writing = 1'b0;
   bit          link_latched_low = 1'b0;
   longint      mdio_reads  = 0;
+  longint      mdio_writes = 0;
   longint      mdio_errors = 0;
 
   initial begin
@@ -346,16 +392,26 @@ module rgmii_phy_model #(
   function automatic logic [15:0] mdio_register(input logic [4:0] address);
     logic [15:0] value;
     case (address)
-      5'd0:    value = 16'h1140;
-      5'd1:    begin
-                 value = 16'h7969 | {13'd0, link_up && !link_latched_low, 2'b00};
-                 link_latched_low = 1'b0;
-               end
-      5'd2:    value = 16'h0022;
-      5'd3:    value = 16'h1620 | 16'(PORT);
-      default: value = 16'h0000;
+      5'd0:           value = 16'h1140;
+      5'd1:           begin
+                        value = 16'h7969 | {13'd0, link_up && !link_latched_low, 2'b00};
+                        link_latched_low = 1'b0;
+                      end
+      5'd2:           value = 16'h0022;
+      5'd3:           value = 16'h1620 | 16'(PORT);
+      SETUP_REGISTER: value = setup_register;
+      default:        value = 16'h0000;
     endcase
     return value;
+  endfunction
+
+  function automatic void mdio_write(input logic [4:0] address, input logic [15:0] value);
+    mdio_writes++;
+    if (address == SETUP_REGISTER && !setup_ignored) begin
+      setup_register = value;
+      $display("%t PHY %0d: set-up register written with %h, fast link-down %s", $realtime, PORT, value,
+               fast_link_down() ? string'("on") : string'("off"));
+    end
   endfunction
 
   always @(posedge mdc) begin
@@ -376,23 +432,31 @@ module rgmii_phy_model #(
           mdio_bit = -1;
           mdio_ones = 0;
         end else begin
+          mdio_register_address = mdio_header[4:0];
           mdio_addressed = mdio_header[11:10] == 2'b10 && mdio_header[9:5] == 5'(PORT);
+          mdio_writing   = mdio_header[11:10] == 2'b01 && mdio_header[9:5] == 5'(PORT);
           if (mdio_addressed) begin
-            mdio_value = mdio_register(mdio_header[4:0]);
+            mdio_value = mdio_register(mdio_register_address);
             mdio_reads++;
           end
         end
       end
     end else begin
-      // turnaround and data, driven only when this PHY is addressed
+      // turnaround and data, driven only when this PHY is read
       mdio_bit++;
       if (mdio_addressed) begin
         if (mdio_bit == 14) mdio_drive_after(1'b1, 1'b0);
         else if (mdio_bit <= 30) mdio_drive_after(1'b1, mdio_value[30 - mdio_bit]);
         else mdio_drive_after(1'b0, 1'b1);
       end
+      if (mdio_writing) begin
+        if (mdio_bit == 15 && mdio_in !== 1'b0) mdio_errors++;
+        if (mdio_bit >= 16) mdio_value = {mdio_value[14:0], mdio_in === 1'b1};
+        if (mdio_bit == 31) mdio_write(mdio_register_address, mdio_value);
+      end
       if (mdio_bit > 30) begin
         mdio_addressed = 1'b0;
+        mdio_writing = 1'b0;
         mdio_bit = -1;
         mdio_ones = 0;
       end

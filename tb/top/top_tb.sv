@@ -160,10 +160,12 @@ module top_tb;
     );
 
     initial begin
+      int ignored_port;
       u_phy.offset_ppm     = real'(int'($urandom % 161) - 80);
       u_phy.drift_step_ppm = 0.5;
       u_phy.log_pause      = $test$plusargs("pause_log");
       void'($value$plusargs("restart_quiet=%d", u_phy.restart_quiet));
+      if ($value$plusargs("phy_setup_ignored=%d", ignored_port)) u_phy.setup_ignored = ignored_port == p;
     end
   end
 

@@ -83,6 +83,22 @@
     `TOP_TB_PHY_CASE(paused_total)
   endfunction
 
+  function automatic logic [15:0] g_phy_setup_register(input int port);
+    `TOP_TB_PHY_CASE(setup_register)
+  endfunction
+
+  function automatic bit g_phy_fast_link_down(input int port);
+    `TOP_TB_PHY_CASE(fast_link_down())
+  endfunction
+
+  function automatic longint g_phy_mdio_writes(input int port);
+    `TOP_TB_PHY_CASE(mdio_writes)
+  endfunction
+
+  function automatic longint g_phy_mdio_errors(input int port);
+    `TOP_TB_PHY_CASE(mdio_errors)
+  endfunction
+
   task automatic set_clock_run(input int port, input bit run);
     case (port)
       0: g_phy[0].u_phy.clock_run = run;
@@ -96,16 +112,31 @@
     endcase
   endtask
 
+  // The cable of a port is pulled or plugged in. The PHY reports the change
+  // as its set-up allows.
   task automatic set_link(input int port, input bit up);
     case (port)
-      0: g_phy[0].u_phy.link_up = up;
-      1: g_phy[1].u_phy.link_up = up;
-      2: g_phy[2].u_phy.link_up = up;
-      3: g_phy[3].u_phy.link_up = up;
-      4: g_phy[4].u_phy.link_up = up;
-      5: g_phy[5].u_phy.link_up = up;
-      6: g_phy[6].u_phy.link_up = up;
-      default: g_phy[7].u_phy.link_up = up;
+      0: g_phy[0].u_phy.cable_in = up;
+      1: g_phy[1].u_phy.cable_in = up;
+      2: g_phy[2].u_phy.cable_in = up;
+      3: g_phy[3].u_phy.cable_in = up;
+      4: g_phy[4].u_phy.cable_in = up;
+      5: g_phy[5].u_phy.cable_in = up;
+      6: g_phy[6].u_phy.cable_in = up;
+      default: g_phy[7].u_phy.cable_in = up;
+    endcase
+  endtask
+
+  task automatic set_inband_stuck_up(input int port, input bit stuck);
+    case (port)
+      0: g_phy[0].u_phy.inband_stuck_up = stuck;
+      1: g_phy[1].u_phy.inband_stuck_up = stuck;
+      2: g_phy[2].u_phy.inband_stuck_up = stuck;
+      3: g_phy[3].u_phy.inband_stuck_up = stuck;
+      4: g_phy[4].u_phy.inband_stuck_up = stuck;
+      5: g_phy[5].u_phy.inband_stuck_up = stuck;
+      6: g_phy[6].u_phy.inband_stuck_up = stuck;
+      default: g_phy[7].u_phy.inband_stuck_up = stuck;
     endcase
   endtask
 
@@ -127,15 +158,18 @@
   // ==========================================================================
   localparam realtime US = 1_000_000;
 
+  // The MDIO master sets up every PHY before its first poll, so the ports
+  // come up about 0.75 ms after the reset, and later when set-up is retried.
   task automatic bring_up();
     logic [31:0] value;
     #(2 * US);
     rst_button_n = 1'b1;
-    while (led_link != 8'hFF && $realtime < 1000 * US) #(1 * US);
+    while (led_link != 8'hFF && $realtime < 2000 * US) #(1 * US);
     if (led_link != 8'hFF) begin
-      tb_error($sformatf("ports up %b within 1 ms of the reset", led_link));
+      tb_error($sformatf("ports up %b within 2 ms of the reset", led_link));
       finish_run();
     end
+    $display("%t every port up", $time);
 
     reg_read(32'h0000, value);
     if (value != 32'h5250_5357) tb_error($sformatf("ID register %h", value));
@@ -438,6 +472,117 @@
   endtask
 
   // ==========================================================================
+  // Cable pull on a PHY set up by the switch
+  // ==========================================================================
+  localparam int      REG_PHY_SETUP_START   = 32'h0303;
+  localparam int      REG_PHY_STATUS        = 32'h0304;
+  localparam int      REG_READBACK_ERRORS   = 32'h0305;
+  localparam realtime WORKER_DOWN_LIMIT     = 1000 * US;
+  localparam realtime LINK_LOSS_WATCH       = 3000 * US;
+
+  // Times from the pull to the in-band link level of the MAC falling, to the
+  // polled MDIO link bit clearing and to the engine's port event. A path that
+  // is not seen within the watch is returned as -1.
+  task automatic pull_cable(input int port, input bit inband_expected, output realtime inband_after,
+                            output realtime mdio_after, output realtime workers_after);
+    realtime pulled;
+    pulled        = $realtime;
+    inband_after  = -1;
+    mdio_after    = -1;
+    workers_after = -1;
+    set_link(port, 1'b0);
+    while ($realtime - pulled < LINK_LOSS_WATCH
+           && ((inband_expected && inband_after < 0) || mdio_after < 0 || workers_after < 0)) begin
+      #(100_000);
+      if (inband_after < 0 && dut.link_ready[port] !== 1'b1) inband_after = $realtime - pulled;
+      if (mdio_after < 0 && dut.phy_link[port] !== 1'b1)     mdio_after = $realtime - pulled;
+      if (workers_after < 0 && !port_applied_up[port])       workers_after = port_down_at[port] - pulled;
+    end
+    $display("%t port %0d cable pulled: in-band link down %s, MDIO link bit clear %s, workers marked down %s",
+             $time, port, after_text(inband_after), after_text(mdio_after), after_text(workers_after));
+    if (workers_after < 0 || workers_after > WORKER_DOWN_LIMIT)
+      tb_error($sformatf("workers of port %0d not marked down within 1 ms of the cable pull (%s)", port,
+                         after_text(workers_after)));
+    if (mdio_after < 0 || mdio_after > WORKER_DOWN_LIMIT)
+      tb_error($sformatf("MDIO link bit of port %0d not clear within 1 ms of the cable pull (%s)", port,
+                         after_text(mdio_after)));
+    if (inband_expected && (inband_after < 0 || inband_after > WORKER_DOWN_LIMIT))
+      tb_error($sformatf("in-band link of port %0d not down within 1 ms of the cable pull (%s)", port,
+                         after_text(inband_after)));
+    if (!inband_expected && dut.link_ready[port] !== 1'b1)
+      tb_error($sformatf("in-band link of port %0d went down although its PHY held it up", port));
+  endtask
+
+  function automatic string after_text(input realtime after);
+    if (after < 0) return $sformatf("not within %0.0f us", LINK_LOSS_WATCH / US);
+    return $sformatf("after %0.1f us", after / US);
+  endfunction
+
+  function automatic void check_phy_status(input logic [31:0] status, input logic [7:0] link, input string when);
+    if (status[7:0] != 8'hFF || status[15:8] != 8'h00 || status[24] != 1'b0 || status[23:16] != link)
+      tb_error($sformatf("PHY_STATUS %h %s: set up %b, failed %b, link %b, busy %b, expected link %b", status,
+                         when, status[7:0], status[15:8], status[23:16], status[24], link));
+  endfunction
+
+  // Port 5 reports the loss in-band and over MDIO. The PHY of port 2 keeps
+  // its in-band status up, so only the MDIO poll reports its loss. A host
+  // start then runs the set-up pass again with the links up.
+  task automatic scenario_cable_pull();
+    realtime     inband_after;
+    realtime     mdio_after;
+    realtime     workers_after;
+    realtime     at;
+    logic [31:0] value;
+    expect_no_port_down = 1'b0;
+    traffic(0, 60);
+    #(length_us(100, 500));
+
+    pull_cable(5, 1'b1, inband_after, mdio_after, workers_after);
+    set_inband_stuck_up(2, 1'b1);
+    pull_cable(2, 1'b0, inband_after, mdio_after, workers_after);
+    reg_read(REG_PHY_STATUS, value);
+    if (value[23:16] != 8'hDB)
+      tb_error($sformatf("PHY_STATUS %h with the cables of ports 2 and 5 out, link bits %b", value, value[23:16]));
+
+    at = $realtime;
+    set_link(5, 1'b1);
+    set_link(2, 1'b1);
+    set_inband_stuck_up(2, 1'b0);
+    #(length_us(300, 600));
+    if (port_up_at[5] < at || port_up_at[2] < at)
+      tb_error("ports 2 and 5 not up again after their cables returned");
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (!g_phy_fast_link_down(p))
+        tb_error($sformatf("PHY %0d set-up register %h, fast link-down off", p, g_phy_setup_register(p)));
+      if (g_phy_mdio_writes(p) != 1)
+        tb_error($sformatf("PHY %0d saw %0d set-up writes after reset, expected 1", p, g_phy_mdio_writes(p)));
+    end
+    reg_read(REG_PHY_STATUS, value);
+    check_phy_status(value, 8'hFF, "after reset");
+    reg_read(REG_READBACK_ERRORS, value);
+    if (value != 0) tb_error($sformatf("PHY_READBACK_ERRORS %0d after reset", value));
+
+    // second pass started by the host
+    at = $realtime;
+    reg_write(REG_PHY_SETUP_START, 32'd1);
+    do begin
+      #(20 * US);
+      reg_read(REG_PHY_STATUS, value);
+    end while (value[24] && $realtime - at < 2000 * US);
+    $display("%t set-up pass started by the host done after %0.1f us", $time, ($realtime - at) / US);
+    check_phy_status(value, 8'hFF, "after the host start");
+    for (int p = 0; p < PORTS; p++) begin
+      if (g_phy_mdio_writes(p) != 2)
+        tb_error($sformatf("PHY %0d saw %0d set-up writes after the host start, expected 2", p,
+                           g_phy_mdio_writes(p)));
+      if (g_phy_mdio_errors(p) != 0)
+        tb_error($sformatf("PHY %0d saw %0d malformed MDIO frames", p, g_phy_mdio_errors(p)));
+    end
+    #(length_us(50, 200));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -458,6 +603,7 @@
       "engine_reset":      scenario_engine_reset();
       "worker_loss":       scenario_worker_loss();
       "rx_reset":          scenario_rx_reset();
+      "cable_pull":        scenario_cable_pull();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();

@@ -56,6 +56,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full.md`, commit 2c51221 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast | `runs/top_tb_full.md` |
 | worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md` |
+| PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
 | synthesis and pack | whole device packs: 59,032 of 83,640 logic cells (70 %), 35,719 flip-flops, 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_2.md`, commit 0048f35; CI step synth-pack |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
@@ -70,7 +71,6 @@ and route is recorded in `runs/top_pnr_*.md`.
 | full-device routing | no run has finished: router1 stalled near 161,000 of 266,000 arcs and router2 oscillated around 3,000 to 4,000 overused wires (`runs/top_pnr_1.md`, `runs/top_pnr_2.md`) | 70 % of the logic cells against 56 % planned |
 | release runs | four seeds with every clock met, crossing bounds in the routed delays, bitstream, netlist smoke test: not done | timing not met and routing unfinished. The routed crossing check (`scripts/cdc_check.py`) has only been run on a two-clock test design, where it failed as it must on an unlisted crossing and on a synchronizer behind a LUT |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
-| MDIO writes to the PHYs (DR-11) | not built; the MDIO master only polls link status | |
 | second release | not built | |
 
 ### Known Issues
@@ -121,6 +121,12 @@ and route is recorded in `runs/top_pnr_*.md`.
     queue, so one blocked port holds the others back.
 12. The Murphi message model runs one group of operations at a time to stay
     under five minutes, so a fault that needs two groups is not covered.
+13. The PHY set-up register, its value and its check mask (specification,
+    section 15.3) and the PHY's detection time with fast link-down on (I/O
+    budget, section 7) are assumed, and only one PHY register is written.
+    The PHY model scales the link-fail delay by 1/250 to 1.4 ms. A set-up
+    pass started by the host stops the MDIO poll for 0.41 to 1.23 ms, in
+    which only in-band status and clock loss mark a port down within 1 ms.
 
 ## Rule Changes
 
