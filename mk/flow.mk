@@ -37,8 +37,10 @@ pack-top: synth-top
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder
 # ----------------------------------------------------------------------------
+# Router2 brings this design down to a few hundred overused wires and then
+# diverges with every congestion weighting tried, so router1 is the default.
 PNR_SEED  ?= $(SEED)
-ROUTER    ?= router2
+ROUTER    ?= router1
 PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
              --placer static --seed $(PNR_SEED)

@@ -58,7 +58,10 @@ and route is recorded in `runs/top_pnr_*.md`.
 | worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md`, `runs/top_tb_full_2.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
-| synthesis and pack | whole device packs: 59,032 of 83,640 logic cells (70 %), 35,719 flip-flops, 171 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_2.md`, commit 0048f35; CI step synth-pack |
+| synthesis and pack | whole device packs: 54,449 of 83,640 logic cells (65 %), 33,317 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_3.md`, commit 12cd4c2; CI step synth-pack |
+| full-device place and route | seeds 1, 3 and 4 route with router1 (`make pnr-seeds`) with no hold violation, and seed 1's bitstream packs; seed 2 had not finished routing after 30 minutes | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| `clk_engine` at 50 MHz in the full device | 60.76, 61.51 and 57.36 MHz routed on seeds 1, 3 and 4 | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 115.49 MHz or more against 60, `matrix_clk` 206.19 MHz or more against 50, on every routed seed | `runs/top_pnr_3.md`, commit 12cd4c2 |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
@@ -69,10 +72,8 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met: `switch_core` alone routes at 68.0 MHz; the full device of commit 0048f35 is estimated at 59.3 MHz after placement (`runs/top_pnr_2.md`) | long routed nets in the packet path (egress ring pointer to send done, page allocation, parser); the plan is more register stages on the buffer and egress paths and a floorplan of the eight port slices |
-| `clk_engine` at 50 MHz in the full device | not met: estimated at 44.7 MHz after placement, commit 0048f35 (`runs/top_pnr_2.md`) | the engine alone meets 67 MHz; in the full device its 96 block RAMs and the tracker spread over most of the die |
-| full-device routing | no run has finished: router1 stalled near 161,000 of 266,000 arcs and router2 oscillated around 3,000 to 4,000 overused wires (`runs/top_pnr_1.md`, `runs/top_pnr_2.md`) | 70 % of the logic cells against 56 % planned |
-| release runs | four seeds with every clock met, crossing bounds in the routed delays, bitstream, netlist smoke test: not done | timing not met and routing unfinished. The routed crossing check (`scripts/cdc_check.py`) has only been run on a two-clock test design, where it failed as it must on an unlisted crossing and on a synchronizer behind a LUT |
+| `clk_sys` at 125 MHz | not met: 83.97, 84.68 and 81.59 MHz routed on seeds 1, 3 and 4 (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 68.0 MHz | paths from a port slice at the die edge into the egress queue and back (send done, pause), three quarters routing; the plan is register stages on the egress and buffer paths |
+| release runs | three of four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check reports the 2,058 paths from `clk_engine` into its gated `matrix_clk` as unlisted crossings, and the reset bridges from `clk_sys` into five receive domains exceed their bound of one receive period (up to 12.45 ns against 8 ns); nextpnr does not time the paths between a clock and its gated copy, so they need a bound of their own in the crossing check, and the reset bridges need a bound that fits their asynchronous assertion or a synchronizer at each port slice |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 
@@ -138,6 +139,10 @@ and route is recorded in `runs/top_pnr_*.md`.
    which only in-band status and clock loss mark a port down within 1 ms,
    and a PHY that resets itself later loses its set-up unnoticed. Ports
    come up about 0.72 ms after reset, against about 0.2 ms before.
+13. Router2 does not route the whole device: it brings the overused wires
+   down to a few hundred and then diverges with every congestion weighting
+   tried (`runs/top_pnr_3.md`, section 3), so the flow routes with router1,
+   which takes about 20 minutes a seed.
 
 ## Rule Changes
 
