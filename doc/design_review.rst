@@ -71,7 +71,10 @@ yet written or not yet passing.
        clock loss holds in reset, so a returning clock is never seen.
      - serious
      - The clock-alive divider is cleared only by the reset pin.
-     - Top-level testbench: rxc_stop, RXC stopped 100 us in a frame, fails: the frame that starts as the clock returns is lost uncounted (known issue). The port does receive again. MAC unit testbench mac_port_tb RXC stop (pass).
+     - Top-level testbench: rxc_stop, RXC stopped 100 us in a frame and
+       restarted: the port receives again and the frame under way as the
+       receive reset ends is counted as cut (pass, short and full length).
+       MAC unit testbench mac_port_tb RXC stop (pass).
    * - DR-6
      - With an idle limit shorter than a response time the sweeper evicts a
        session with a request in flight, the next request pins another worker
