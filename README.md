@@ -59,9 +59,9 @@ and route is recorded in `runs/top_pnr_*.md`.
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
 | synthesis and pack | whole device packs: 54,449 of 83,640 logic cells (65 %), 33,317 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_3.md`, commit 12cd4c2; CI step synth-pack |
-| full-device place and route | seeds 1, 3 and 4 route with router1 (`make pnr-seeds`) with no hold violation, and seed 1's bitstream packs; seed 2 had not finished routing after 30 minutes | `runs/top_pnr_3.md`, commit 12cd4c2 |
-| `clk_engine` at 50 MHz in the full device | 60.76, 61.51 and 57.36 MHz routed on seeds 1, 3 and 4 | `runs/top_pnr_3.md`, commit 12cd4c2 |
-| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 115.49 MHz or more against 60, `matrix_clk` 206.19 MHz or more against 50, on every routed seed | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 (`make pnr-seeds`) with no hold violation, and seed 1's bitstream packs | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| `clk_engine` at 50 MHz in the full device | 60.76, 60.60, 61.51 and 57.36 MHz routed on seeds 1 to 4 | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 206.19 MHz or more against 50, on every seed | `runs/top_pnr_3.md`, commit 12cd4c2 |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
@@ -72,8 +72,8 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met: 83.97, 84.68 and 81.59 MHz routed on seeds 1, 3 and 4 (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 68.0 MHz | paths from a port slice at the die edge into the egress queue and back (send done, pause), three quarters routing; the plan is register stages on the egress and buffer paths |
-| release runs | three of four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check reports the 2,058 paths from `clk_engine` into its gated `matrix_clk` as unlisted crossings, and the reset bridges from `clk_sys` into five receive domains exceed their bound of one receive period (up to 12.45 ns against 8 ns); nextpnr does not time the paths between a clock and its gated copy, so they need a bound of their own in the crossing check, and the reset bridges need a bound that fits their asynchronous assertion or a synchronizer at each port slice |
+| `clk_sys` at 125 MHz | not met: 83.97, 84.65, 84.68 and 81.59 MHz routed on seeds 1 to 4 (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 68.0 MHz | paths from a port slice at the die edge into the egress queue and back (send done, pause), three quarters routing; the plan is register stages on the egress and buffer paths |
+| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check reports the 2,058 paths from `clk_engine` into its gated `matrix_clk` as unlisted crossings, and the reset bridges from `clk_sys` into five receive domains exceed their bound of one receive period (up to 12.45 ns against 8 ns); nextpnr does not time the paths between a clock and its gated copy, so they need a bound of their own in the crossing check, and the reset bridges need a bound that fits their asynchronous assertion or a synchronizer at each port slice |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 

@@ -16,9 +16,9 @@ The routed crossing check (`scripts/cdc_check.py`) was run on seed 1 and
 
 ## 2. Result
 
-Seeds 1, 3 and 4 routed. Placement took about 20 minutes per seed and
-router1 18.5 to 22 minutes. Seed 2 was still routing when this record was
-written, with about 9,000 of 266,000 arcs left after 30 minutes. The routed design is given in the following table
+Every seed routed. Placement took about 20 minutes per seed, and router1
+took 18.5 to 22 minutes on seeds 1, 3 and 4 and 32 minutes on seed 2, which
+hovered near 9,000 arcs left for ten minutes before it finished. The routed design is given in the following table
 (seed 1).
 
 | resource | used | of |
@@ -37,11 +37,11 @@ from `scripts/timing_check.py` on each seed's report.
 
 | clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| `clk_sys` | 125 | 83.97 | routing | 84.68 | 81.59 |
-| `clk_engine` | 50 | 60.76 | routing | 61.51 | 57.36 |
-| `u_engine.matrix_clk` (gated) | 50 | 206.19 | routing | 212.27 | 213.68 |
-| `rgmii_rxc[0..7]` | 125 | 136.05 to 160.03 | routing | 129.20 to 167.59 | 144.95 to 165.76 |
-| `usb_clkout` | 60 | 144.57 | routing | 115.49 | 128.09 |
+| `clk_sys` | 125 | 83.97 | 84.65 | 84.68 | 81.59 |
+| `clk_engine` | 50 | 60.76 | 60.60 | 61.51 | 57.36 |
+| `u_engine.matrix_clk` (gated) | 50 | 206.19 | 228.68 | 212.27 | 213.68 |
+| `rgmii_rxc[0..7]` | 125 | 136.05 to 160.03 | 140.06 to 163.35 | 129.20 to 167.59 | 144.95 to 165.76 |
+| `usb_clkout` | 60 | 144.57 | 114.69 | 115.49 | 128.09 |
 
 No seed reports a hold (min-delay) violation. `clk_sys` misses its target on
 every seed, so `timing_check.py` fails every seed, as it must:
@@ -127,7 +127,7 @@ full width of two block RAM rows and their read and write data meet the
 decode, forwarding and decision logic in the middle. Router2 raises its
 present-congestion cost every pass, and past a few hundred overused wires
 the detours it forces create more overuse than they remove. Router1 rips up
-and reroutes single arcs, and it finished three seeds of four, so the flow now uses
+and reroutes single arcs, and it finished every seed, so the flow now uses
 router1 by default.
 
 `clk_sys` misses by a third: its paths run from a port slice at the die
