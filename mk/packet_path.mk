@@ -78,16 +78,24 @@ packet_path-synth: $(PP_BUILD)/synth/switch_core.json
 # ----------------------------------------------------------------------------
 # Out-of-context place and route of switch_core (outside CI)
 # ----------------------------------------------------------------------------
-$(PP_BUILD)/timing/harness.json: $(PP_RTL) tb/shell/core_harness.sv
+PP_SEED    ?= 1
+PP_TIMING  := $(PP_BUILD)/timing
+
+$(PP_TIMING)/harness.json: $(PP_RTL) tb/shell/core_harness.sv
 	mkdir -p $(@D)
 	$(PP_YOSYS) -q -l $(@D)/yosys.log -p "read_slang $(PP_RTL) tb/shell/core_harness.sv; \
-	  synth_ecp5 -nowidelut -top core_harness -json $@"
+	  synth_ecp5 -nowidelut -top core_harness -json $@; tee -o $(@D)/harness_stat.txt stat"
 
-packet_path-timing: $(PP_BUILD)/timing/harness.json
+# Seeds run side by side with PP_SEED set, after the netlist is built once.
+# The report carries the arrival time of every register input, so paths
+# below the worst one can be ranked.
+packet_path-timing: $(PP_TIMING)/harness.json
+	mkdir -p $(PP_TIMING)/seed$(PP_SEED)
 	timeout 5400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
-	  --out-of-context --freq 125 --seed 1 --router router2 --report $(PP_BUILD)/timing/report.json \
-	  -l $(PP_BUILD)/timing/nextpnr.log
-	grep "Max frequency for clock" $(PP_BUILD)/timing/nextpnr.log
+	  --out-of-context --freq 125 --seed $(PP_SEED) --router router2 \
+	  --report $(PP_TIMING)/seed$(PP_SEED)/report.json --detailed-timing-report \
+	  -l $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log
+	grep "Max frequency for clock" $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log
 
 packet_path-clean:
 	rm -rf $(PP_BUILD)

@@ -106,14 +106,15 @@ module egress_queue
     end
   end
 
-  // Two entries of margin cover the registered enqueue path.
+  // Three entries of margin cover the registered enqueue path and the
+  // dispatch side's registered copy of this flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full     <= 1'b0;
       depth    <= '0;
       overload <= 1'b0;
     end else begin
-      full     <= stored >= (PTR_BITS+1)'(DEPTH - 3);
+      full     <= stored >= (PTR_BITS+1)'(DEPTH - 4);
       depth    <= 10'(stored) + 10'(head_valid) + 10'(fetch_q);
       overload <= depth > depth_limit;
     end
@@ -217,26 +218,39 @@ module egress_queue
   // --------------------------------------------------------------------------
   // Row ring and byte output
   // --------------------------------------------------------------------------
-  // Three rows: the one being sent and two waiting. A row is requested only
-  // while fewer than two wait or are in flight, which leaves a full row time
-  // of slack against the read latency.
-  logic [2:0][127:0] ring_data;
-  logic [2:0][3:0]   ring_bytes;
-  logic [2:0]        ring_last;
-  logic [1:0]        ring_wr;
-  logic [1:0]        ring_rd;
+  // Two rows wait in the ring and the row being sent sits in a shift
+  // register. A row is requested only while fewer than two wait or are in
+  // flight, which leaves a full row time of slack against the read latency.
+  logic [1:0][127:0] ring_data;
+  logic [1:0][3:0]   ring_bytes;
+  logic [1:0]        ring_last;
+  logic              ring_wr;
+  logic              ring_rd;
   logic [1:0]        ring_count;
-  logic [3:0]        send_index;
+  logic              ring_ready;
+  logic [127:0]      send_row;
+  logic [3:0]        send_left;
+  logic              send_last;
+  logic              send_full;
+  logic              send_end;
   logic              send_load;
   logic              send_done;
-  logic [127:0]      send_data;
+  logic              refill;
+  logic              skid_valid;
+  logic [7:0]        skid_data;
+  logic              skid_last;
+  logic              byte_valid;
+  logic [7:0]        byte_data;
+  logic              byte_last;
 
-  // The transmit byte is presented from flops one byte ahead of the ring,
-  // because the MAC feeds it straight into its CRC update.
-  assign held      = (ring_count == 2'd0) ? 2'd0 : ring_count - 2'd1;
-  assign send_data = ring_data[ring_rd];
-  assign send_load = ring_count != 2'd0 && (!tx_valid || tx_ready);
-  assign send_done = send_load && send_index == ring_bytes[ring_rd];
+  // The transmit byte is presented from flops, because the MAC feeds it
+  // straight into its CRC update. Shifting the row keeps the byte select
+  // out of that path, and a skid register keeps tx_ready out of the row
+  // shifter. The refill decision is one LUT of flops.
+  assign held      = ring_count;
+  assign send_load = send_full && !skid_valid;
+  assign send_done = send_load && send_end;
+  assign refill    = ring_ready && (!send_full || (!skid_valid && send_end));
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
@@ -248,27 +262,117 @@ module egress_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_wr    <= '0;
-      ring_rd    <= '0;
+      ring_wr    <= 1'b0;
+      ring_rd    <= 1'b0;
       ring_count <= '0;
-      send_index <= '0;
+      ring_ready <= 1'b0;
+      send_left  <= '0;
+      send_end   <= 1'b0;
+      send_last  <= 1'b0;
+      send_full  <= 1'b0;
+    end else begin
+      if (row_valid)
+        ring_wr <= !ring_wr;
+      if (refill)
+        ring_rd <= !ring_rd;
+      ring_count <= ring_count + 2'(row_valid) - 2'(refill);
+      ring_ready <= row_valid || ring_count == 2'd2 || (ring_count == 2'd1 && !refill);
+
+      if (refill) begin
+        send_full <= 1'b1;
+        send_left <= ring_bytes[ring_rd];
+        send_end  <= ring_bytes[ring_rd] == 4'd0;
+        send_last <= ring_last[ring_rd];
+      end else if (send_done) begin
+        send_full <= 1'b0;
+      end else if (send_load) begin
+        send_left <= send_left - 1'b1;
+        send_end  <= send_left == 4'd1;
+      end
+    end
+  end
+
+  // The shift register is split into four lane groups, each with its own
+  // copy of the refill and shift conditions, so that no control net drives
+  // more than one group. Each copy is stepped from its own value by the
+  // same rule as the registers above, because copies loaded from one next
+  // value are merged back into one register by synthesis.
+  localparam int LANES = 4;
+
+  (* keep *) logic [LANES-1:0] lane_ready;
+  (* keep *) logic [LANES-1:0] lane_rd;
+  (* keep *) logic [LANES-1:0] lane_full;
+  (* keep *) logic [LANES-1:0] lane_end;
+  (* keep *) logic [LANES-1:0] lane_skid;
+
+  for (genvar g = 0; g < LANES; g++) begin : g_lane
+    logic        lane_load;
+    logic        lane_refill;
+    logic [31:0] shifted;
+
+    assign lane_load   = lane_full[g] && !lane_skid[g];
+    assign lane_refill = lane_ready[g] && (!lane_full[g] || (!lane_skid[g] && lane_end[g]));
+
+    if (g == LANES - 1) begin : g_top
+      assign shifted = {8'd0, send_row[127:104]};
+    end else begin : g_inner
+      assign shifted = send_row[32*g+8 +: 32];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_ready[g] <= 1'b0;
+        lane_rd[g]    <= 1'b0;
+        lane_full[g]  <= 1'b0;
+        lane_end[g]   <= 1'b0;
+        lane_skid[g]  <= 1'b0;
+      end else begin
+        lane_ready[g] <= row_valid || (lane_ready[g] && !(lane_refill && ring_count == 2'd1));
+        if (lane_refill)
+          lane_rd[g] <= !lane_rd[g];
+        if (lane_refill)
+          lane_full[g] <= 1'b1;
+        else if (lane_load && lane_end[g])
+          lane_full[g] <= 1'b0;
+        if (lane_refill)
+          lane_end[g] <= (lane_rd[g] ? ring_bytes[1] : ring_bytes[0]) == 4'd0;
+        else if (lane_load && !lane_end[g])
+          lane_end[g] <= send_left == 4'd1;
+        lane_skid[g] <= (!tx_valid || tx_ready) ? 1'b0 : (lane_skid[g] || lane_load);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lane_refill)
+        send_row[32*g +: 32] <= lane_rd[g] ? ring_data[1][32*g +: 32] : ring_data[0][32*g +: 32];
+      else if (lane_load)
+        send_row[32*g +: 32] <= shifted;
+    end
+  end
+
+  // byte output with skid
+  assign byte_valid = skid_valid || send_load;
+  assign byte_data  = skid_valid ? skid_data : send_row[7:0];
+  assign byte_last  = skid_valid ? skid_last : (send_last && send_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+      skid_last  <= 1'b0;
       tx_valid   <= 1'b0;
       tx_data    <= '0;
       tx_last    <= 1'b0;
     end else begin
-      if (row_valid)
-        ring_wr <= (ring_wr == 2'd2) ? 2'd0 : ring_wr + 2'd1;
-      if (send_done)
-        ring_rd <= (ring_rd == 2'd2) ? 2'd0 : ring_rd + 2'd1;
-      ring_count <= ring_count + 2'(row_valid) - 2'(send_done);
-
-      if (send_load) begin
-        tx_valid   <= 1'b1;
-        tx_data    <= send_data[8*send_index +: 8];
-        tx_last    <= ring_last[ring_rd] && send_index == ring_bytes[ring_rd];
-        send_index <= send_done ? 4'd0 : send_index + 1'b1;
-      end else if (tx_ready) begin
-        tx_valid   <= 1'b0;
+      if (!tx_valid || tx_ready) begin
+        tx_valid   <= byte_valid;
+        tx_data    <= byte_data;
+        tx_last    <= byte_last;
+        skid_valid <= 1'b0;
+      end else if (send_load) begin
+        skid_valid <= 1'b1;
+        skid_data  <= send_row[7:0];
+        skid_last  <= send_last && send_end;
       end
     end
   end

@@ -59,30 +59,36 @@ module header_parser
   localparam logic [1:0] KIND_REQUEST  = 2'd1;
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
   localparam int         MAX_PAGES     = 12;
-  localparam int         MIN_GOOD      = 60;
-  localparam int         MIN_RPC       = 58;
 
-  function automatic logic [15:0] ones_add(logic [15:0] a, logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[15:0] + 16'(sum[16]);
-  endfunction
-
-  // The slot counter is kept in separate copies for the chunk, header and
-  // page-state multiplexers, to hold the fanout of each to a few hundred.
-  (* keep *) logic [2:0] slot;
-  (* keep *) logic [2:0] slot_data;
-  (* keep *) logic [2:0] slot_field;
+  // The slot counter is kept in separate copies for the chunk, key, other
+  // header and page-state multiplexers, to hold the fanout of each to a few
+  // hundred. Two more copies run three and two slots ahead for the worker
+  // lookup.
+  (* keep *) logic [2:0]       slot;
+  (* keep *) logic [2:0]       slot_data;
+  (* keep *) logic [2:0]       slot_key;
+  (* keep *) logic [2:0]       slot_field;
+  (* keep *) logic [2:0]       slot_lookup;
+  (* keep *) logic [2:0]       slot_source;
+  logic [PORTS-1:0]            slot_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot       <= '0;
-      slot_data  <= '0;
-      slot_field <= '0;
+      slot        <= '0;
+      slot_data   <= '0;
+      slot_key    <= '0;
+      slot_field  <= '0;
+      slot_lookup <= 3'd3;
+      slot_source <= 3'd2;
+      slot_hot    <= PORTS'(1);
     end else begin
-      slot       <= slot + 1'b1;
-      slot_data  <= slot_data + 1'b1;
-      slot_field <= slot_field + 1'b1;
+      slot        <= slot + 1'b1;
+      slot_data   <= slot_data + 1'b1;
+      slot_key    <= slot_key + 1'b1;
+      slot_field  <= slot_field + 1'b1;
+      slot_lookup <= slot_lookup + 1'b1;
+      slot_source <= slot_source + 1'b1;
+      slot_hot    <= {slot_hot[PORTS-2:0], slot_hot[PORTS-1]};
     end
   end
 
@@ -91,20 +97,23 @@ module header_parser
   // --------------------------------------------------------------------------
   // Chunk ready for the write slot
   logic [PORTS-1:0]              pend_valid;
-  logic [PORTS-1:0]              pend_ready;
   logic [PORTS-1:0]              pend_data_valid;
   logic [PORTS-1:0]              pend_end;
   logic [PORTS-1:0][127:0]       pend_data;
   logic [PORTS-1:0][3:0]         pend_bytes;
-  logic [PORTS-1:0][7:0]         pend_status;
+  logic [PORTS-1:0]              pend_status_ok;
   logic [PORTS-1:0][6:0]         pend_row;
+  logic [PORTS-1:0][3:0]         pend_field;
+  logic [PORTS-1:0]              pend_ready_q;
 
-  // Header fields of the frame being received
-  logic [PORTS-1:0][10:0]        byte_count;
-  logic [PORTS-1:0]              rpc_shape;
+  // Header fields of the frame being received, taken from its pending rows
+  logic [PORTS-1:0]              length_rpc;
+  logic [PORTS-1:0]              length_good;
+  logic [PORTS-1:0][2:0]         shape;
   logic [PORTS-1:0][3:0]         rpc_type;
   logic [PORTS-1:0][15:0]        udp_source;
   logic [PORTS-1:0][15:0]        udp_destination;
+  logic [PORTS-1:0]              destination_match;
   logic [PORTS-1:0][15:0]        tag;
   logic [PORTS-1:0][63:0]        key;
   logic [PORTS-1:0][15:0]        partial_sum;
@@ -134,11 +143,33 @@ module header_parser
     logic         accept;
     logic         accept_byte;
     logic         accept_end;
-    logic         pend_free;
+    logic         pend_busy;
+    logic         end_busy;
+    logic         fill_full;
     logic         move_full;
     logic         move_last;
+    logic         frame_done;
     logic [7:0]   data_byte;
     logic [15:0]  word;
+    logic [127:0] row_data;
+    logic         row_read;
+    logic [15:0]  lane_q;
+    logic [7:0]   byte_q;
+    logic         move_q;
+    logic         last_q;
+    logic [3:0]   group_q;
+    logic         complete_q;
+    logic [6:0]   row_q;
+    logic [3:0]   bytes_q;
+    logic         data_valid_q;
+    logic         status_ok_q;
+    logic         sum_first;
+    logic         sum_next;
+    logic         sum_last;
+    logic [17:0]  sum_raw;
+    logic [16:0]  sum_folded;
+    logic         fold_first;
+    logic         fold_second;
 
     // Two-word input buffer, so the receive FIFO sees a registered ready and
     // the header logic starts from flops.
@@ -173,142 +204,246 @@ module header_parser
       end
     end
 
+    // The fill count never passes 16, so its top bit alone marks a full
+    // accumulator.
     assign data_byte   = word_in[7:0];
     assign status_word = word_in[8];
     assign word        = {previous, data_byte};
-    assign pend_free   = !pend_valid[p];
+    assign fill_full   = fill[4];
+    assign frame_done  = take[p] && pend_end[p];
 
-    // New bytes wait while a frame end is still pending, so the header
-    // fields stay those of the frame being finished.
-    assign word_ready  = !(pend_valid[p] && pend_end[p])
-                       && (status_word ? (fill != 5'd16 && pend_free)
-                                       : (fill != 5'd16 || pend_free));
+    // A row is busy from the cycle its move is decided, one cycle before it
+    // reaches the pending register. New bytes wait while a frame end is
+    // pending or on its way, so the header fields stay those of the frame
+    // being finished.
+    assign pend_busy   = pend_valid[p] || move_q || last_q;
+    assign end_busy    = (pend_valid[p] && pend_end[p]) || last_q;
+    assign word_ready  = !end_busy && (status_word ? (!fill_full && !pend_busy)
+                                                   : (!fill_full || !pend_busy));
     assign accept      = word_valid && word_ready;
     assign accept_byte = accept && !status_word;
     assign accept_end  = accept && status_word;
-    assign move_full   = pend_free && (fill == 5'd16 || (fill == 5'd15 && accept_byte));
+    assign move_full   = !pend_busy && (fill_full || (fill[3:0] == 4'd15 && accept_byte));
     assign move_last   = accept_end;
 
     // Row 1 is written once the checksum partial sum is known, or when the
-    // frame ends before the IPv4 destination address.
-    assign pend_ready[p] = pend_valid[p]
-                        && (pend_end[p] || !pend_data_valid[p] || pend_row[p] != 7'd1
-                            || partial_valid[p] || (word_valid && status_word));
+    // frame ends before the IPv4 destination address. The flag is a cycle
+    // late, which is safe because the port's slot comes every eighth cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pend_ready_q[p] <= 1'b0;
+      else
+        pend_ready_q[p] <= pend_valid[p]
+                        && (pend_end[p] || !pend_data_valid[p] || !pend_field[p][1]
+                            || partial_valid[p]
+                            || (word_valid && status_word && !fold_first && !fold_second));
+    end
+
+    // Byte count: decides each byte and each row move a cycle ahead of the
+    // accumulator, so the wide registers below load from flops.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill           <= '0;
+        row            <= '0;
+        lane_q         <= '0;
+        byte_q         <= '0;
+        move_q         <= 1'b0;
+        last_q         <= 1'b0;
+        group_q        <= '0;
+        complete_q     <= 1'b0;
+        row_q          <= '0;
+        bytes_q        <= '0;
+        data_valid_q   <= 1'b0;
+        status_ok_q    <= 1'b0;
+        length_rpc[p]  <= 1'b0;
+        length_good[p] <= 1'b0;
+      end else begin
+        lane_q <= '0;
+        if (accept_byte)
+          lane_q[fill[3:0]] <= 1'b1;
+        byte_q     <= data_byte;
+        move_q     <= move_full;
+        last_q     <= move_last;
+        complete_q <= !fill_full;
+        for (int g = 0; g < 4; g++)
+          group_q[g] <= move_full || (move_last && fill > 5'(4 * g));
+
+        if (move_full) begin
+          row_q        <= row;
+          bytes_q      <= 4'd15;
+          data_valid_q <= 1'b1;
+          if (row != 7'd127)
+            row <= row + 1'b1;
+          fill <= (fill_full && accept_byte) ? 5'd1 : 5'd0;
+        end else if (move_last) begin
+          row_q          <= (fill != 5'd0) ? row : row - 1'b1;
+          bytes_q        <= 4'(fill - 5'd1);
+          data_valid_q   <= fill != 5'd0;
+          status_ok_q    <= data_byte == 8'd0;
+          length_rpc[p]  <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd10);
+          length_good[p] <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd12);
+          fill           <= '0;
+          row            <= '0;
+        end else if (accept_byte) begin
+          fill <= fill + 1'b1;
+        end
+      end
+    end
+
+    // Accumulator and pending row. A byte that completes a row at lane 15
+    // goes to both in the same cycle. The pending row is loaded in four
+    // groups of four bytes, and a last row loads only the groups it reaches,
+    // which gives each group a load strobe of its own.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        acc <= '0;
+      else
+        for (int i = 0; i < 16; i++)
+          if (lane_q[i])
+            acc[8*i +: 8] <= byte_q;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        acc                <= '0;
-        fill               <= '0;
-        row                <= '0;
-        previous           <= '0;
         pend_valid[p]      <= 1'b0;
         pend_data_valid[p] <= 1'b0;
         pend_end[p]        <= 1'b0;
         pend_data[p]       <= '0;
         pend_bytes[p]      <= '0;
-        pend_status[p]     <= '0;
+        pend_status_ok[p]  <= 1'b0;
         pend_row[p]        <= '0;
-        byte_count[p]      <= '0;
-        rpc_shape[p]       <= 1'b1;
+        pend_field[p]      <= '0;
+      end else begin
+        if (take[p])
+          pend_valid[p] <= 1'b0;
+        if (move_q || last_q) begin
+          pend_valid[p]      <= 1'b1;
+          pend_data_valid[p] <= data_valid_q;
+          pend_end[p]        <= last_q;
+          pend_bytes[p]      <= bytes_q;
+          pend_row[p]        <= row_q;
+          for (int k = 0; k < 4; k++)
+            pend_field[p][k] <= row_q == 7'(k);
+          if (last_q)
+            pend_status_ok[p] <= status_ok_q;
+        end
+        for (int g = 0; g < 3; g++)
+          if (group_q[g])
+            pend_data[p][32*g +: 32] <= acc[32*g +: 32];
+        if (group_q[3])
+          pend_data[p][127:96] <= {(move_q && complete_q) ? byte_q : acc[127:120], acc[119:96]};
+      end
+    end
+
+    // Header fields are read from a pending row, one cycle after it is
+    // moved and before it can be taken. A frame long enough to be an RPC
+    // frame has rows 0 to 2 pending in turn, so stale fields of a shorter
+    // frame are never used.
+    assign row_data = pend_data[p];
+    assign row_read = pend_valid[p] && pend_data_valid[p];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shape[p]           <= '0;
         rpc_type[p]        <= '0;
         udp_source[p]      <= '0;
         udp_destination[p] <= '0;
         tag[p]             <= '0;
         key[p]             <= '0;
-        partial_sum[p]     <= '0;
-        partial_valid[p]   <= 1'b0;
       end else begin
-        // accumulator
-        if (take[p])
-          pend_valid[p] <= 1'b0;
-
-        if (move_full) begin
-          pend_valid[p]      <= 1'b1;
-          pend_data_valid[p] <= 1'b1;
-          pend_end[p]        <= 1'b0;
-          pend_data[p]       <= (fill == 5'd16) ? acc : {data_byte, acc[119:0]};
-          pend_bytes[p]      <= 4'd15;
-          pend_row[p]        <= row;
-          if (row != 7'd127)
-            row <= row + 1'b1;
-          if (fill == 5'd16 && accept_byte) begin
-            acc[7:0] <= data_byte;
-            fill     <= 5'd1;
-          end else begin
-            fill     <= 5'd0;
-          end
-        end else if (move_last) begin
-          pend_valid[p]      <= 1'b1;
-          pend_data_valid[p] <= fill != 5'd0;
-          pend_end[p]        <= 1'b1;
-          pend_data[p]       <= acc;
-          pend_bytes[p]      <= 4'(fill - 5'd1);
-          pend_status[p]     <= data_byte;
-          pend_row[p]        <= (fill != 5'd0) ? row : row - 1'b1;
-          fill               <= '0;
-          row                <= '0;
-        end else if (accept_byte) begin
-          acc[8*fill[3:0] +: 8] <= data_byte;
-          fill                  <= fill + 1'b1;
+        if (row_read && pend_field[p][0])
+          shape[p][0] <= row_data[8*12 +: 8] == 8'h08 && row_data[8*13 +: 8] == 8'h00
+                      && row_data[8*14 +: 8] == 8'h45;
+        if (row_read && pend_field[p][1])
+          shape[p][1] <= row_data[8*4 +: 6] == 6'd0 && row_data[8*5 +: 8] == 8'h00
+                      && row_data[8*7 +: 8] == 8'd17;
+        if (row_read && pend_field[p][2]) begin
+          shape[p][2]        <= row_data[8*10+4 +: 4] == RPC_VERSION;
+          udp_source[p]      <= {row_data[8*2 +: 8], row_data[8*3 +: 8]};
+          udp_destination[p] <= {row_data[8*4 +: 8], row_data[8*5 +: 8]};
+          rpc_type[p]        <= row_data[8*10 +: 4];
+          tag[p]             <= {row_data[8*12 +: 8], row_data[8*13 +: 8]};
+          key[p][63:48]      <= {row_data[8*14 +: 8], row_data[8*15 +: 8]};
         end
-
-        // header fields
-        if (accept_byte) begin
-          previous <= data_byte;
-          if (byte_count[p] != 11'h7ff)
-            byte_count[p] <= byte_count[p] + 1'b1;
-          case (byte_count[p])
-            11'd12: if (data_byte != 8'h08)          rpc_shape[p] <= 1'b0;
-            11'd13: if (data_byte != 8'h00)          rpc_shape[p] <= 1'b0;
-            11'd14: if (data_byte != 8'h45)          rpc_shape[p] <= 1'b0;
-            11'd20: if (data_byte[5:0] != 6'd0)      rpc_shape[p] <= 1'b0;
-            11'd21: if (data_byte != 8'h00)          rpc_shape[p] <= 1'b0;
-            11'd23: if (data_byte != 8'd17)          rpc_shape[p] <= 1'b0;
-            11'd25: partial_sum[p] <= ~word;
-            11'd31: partial_sum[p] <= ones_add(partial_sum[p], ~word);
-            11'd33: begin
-              partial_sum[p]   <= ones_add(partial_sum[p], ~word);
-              partial_valid[p] <= 1'b1;
-            end
-            11'd35: udp_source[p]      <= word;
-            11'd37: udp_destination[p] <= word;
-            11'd42: begin
-              rpc_type[p] <= data_byte[3:0];
-              if (data_byte[7:4] != RPC_VERSION) rpc_shape[p] <= 1'b0;
-            end
-            11'd45: tag[p] <= word;
-            default: ;
-          endcase
-          if (byte_count[p] >= 11'd46 && byte_count[p] <= 11'd53)
-            key[p] <= {key[p][55:0], data_byte};
-        end
-
-        if (take[p] && pend_end[p]) begin
-          byte_count[p]    <= '0;
-          rpc_shape[p]     <= 1'b1;
-          partial_valid[p] <= 1'b0;
-        end
+        if (row_read && pend_field[p][3])
+          key[p][47:0] <= {row_data[8*0 +: 8], row_data[8*1 +: 8], row_data[8*2 +: 8],
+                           row_data[8*3 +: 8], row_data[8*4 +: 8], row_data[8*5 +: 8]};
       end
+    end
+
+    // checksum words at bytes 24, 30 and 32 of the stream
+    assign sum_first = row == 7'd1 && fill == 5'd9;
+    assign sum_next  = (row == 7'd1 && fill == 5'd15) || sum_last;
+    assign sum_last  = row == 7'd2 && fill == 5'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        previous <= '0;
+        sum_raw  <= '0;
+      end else if (accept_byte) begin
+        previous <= data_byte;
+        if (sum_first) sum_raw <= {2'b00, ~word};
+        if (sum_next)  sum_raw <= sum_raw + {2'b00, ~word};
+      end
+    end
+
+    // The three checksum words are summed without end-around carry and
+    // folded in the two cycles after byte 33, to keep each step one adder.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fold_first       <= 1'b0;
+        fold_second      <= 1'b0;
+        sum_folded       <= '0;
+        partial_sum[p]   <= '0;
+        partial_valid[p] <= 1'b0;
+      end else begin
+        fold_first  <= accept_byte && sum_last;
+        fold_second <= fold_first;
+        if (fold_first)
+          sum_folded <= {1'b0, sum_raw[15:0]} + 17'(sum_raw[17:16]);
+        if (fold_second) begin
+          partial_sum[p]   <= sum_folded[15:0] + 16'(sum_folded[16]);
+          partial_valid[p] <= 1'b1;
+        end
+        if (frame_done)
+          partial_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) destination_match[p] <= 1'b0;
+      else        destination_match[p] <= udp_destination[p] == rpc_udp_port;
     end
   end
 
   // --------------------------------------------------------------------------
   // Slot stage 0: take the chunk of the port in its slot
   // --------------------------------------------------------------------------
-  always_comb begin
-    take = '0;
-    take[slot] = pend_ready[slot] && (!pend_end[slot] || release_space);
+  for (genvar p = 0; p < PORTS; p++) begin : g_take
+    assign take[p] = slot_hot[p] && pend_ready_q[p] && (!pend_end[p] || release_space);
   end
 
-  // The lookup address is registered a cycle ahead of the port's slot, so
-  // the answer arrives in stage 1 of that slot.
-  route_tag_t next_tag;
+  // The worker's UDP port is looked up three cycles ahead of the port's
+  // slot and compared with the frame's source port in the cycle before it,
+  // so stage 1 gets a registered match. The tag and source port of an RPC
+  // frame are final once its row 2 has been pending, at least one slot
+  // period before its last row is taken.
+  route_tag_t             next_tag;
+  logic [15:0]            source_next;
+  logic                   source_match_next;
 
-  assign next_tag = route_tag_t'(tag[slot_field + 3'd1]);
+  assign next_tag = route_tag_t'(tag[slot_lookup]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) lookup_worker <= '0;
-    else        lookup_worker <= next_tag.worker;
+    if (!rst_n) begin
+      lookup_worker     <= '0;
+      source_next       <= '0;
+      source_match_next <= 1'b0;
+    end else begin
+      lookup_worker     <= next_tag.worker;
+      source_next       <= udp_source[slot_source];
+      source_match_next <= source_next == lookup_udp_port;
+    end
   end
 
   logic                   s1_valid;
@@ -317,14 +452,17 @@ module header_parser
   logic                   s1_end;
   logic [127:0]           s1_data;
   logic [3:0]             s1_bytes;
-  logic [7:0]             s1_status;
+  logic                   s1_status_ok;
   logic [6:0]             s1_row;
+  logic                   s1_first;
+  logic                   s1_second;
   logic [15:0]            s1_partial;
-  logic [10:0]            s1_length;
+  logic                   s1_long_rpc;
+  logic                   s1_long_good;
   logic                   s1_shape;
   logic [3:0]             s1_type;
-  logic [15:0]            s1_source;
-  logic [15:0]            s1_destination;
+  logic                   s1_source_match;
+  logic                   s1_destination_match;
   logic [15:0]            s1_tag;
   logic [63:0]            s1_key;
   logic [HANDLE_BITS-1:0] s1_page;
@@ -335,15 +473,36 @@ module header_parser
   logic                   s1_need_page;
   logic                   s1_allow;
 
-  logic [6:0] slot_row;
+  // Page need and the port's limits are settled per port a cycle ahead.
+  // Both are stable by then, since a row waits a cycle before its slot and
+  // the page state is written back six cycles before the port's next slot.
+  logic [PORTS-1:0] need_ahead;
+  logic [PORTS-1:0] allow_ahead;
+  logic [3:0]       slot_field_flags;
 
-  assign slot_row = pend_row[slot];
+  for (genvar p = 0; p < PORTS; p++) begin : g_ahead
+    logic [6:0] ahead_row;
+
+    assign ahead_row = pend_row[p];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        need_ahead[p]  <= 1'b0;
+        allow_ahead[p] <= 1'b0;
+      end else begin
+        need_ahead[p]  <= pend_data_valid[p] && !dropping[p] && ahead_row[2:0] == 3'd0;
+        allow_ahead[p] <= allow[p] && pages[p] != 4'(MAX_PAGES);
+      end
+    end
+  end
+
+  assign slot_field_flags = pend_field[slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= take[slot];
+      s1_valid <= take != '0;
     end
   end
 
@@ -353,23 +512,26 @@ module header_parser
     s1_end         <= pend_end[slot];
     s1_data        <= pend_data[slot_data];
     s1_bytes       <= pend_bytes[slot];
-    s1_status      <= pend_status[slot];
+    s1_status_ok   <= pend_status_ok[slot];
     s1_row         <= pend_row[slot];
+    s1_first       <= slot_field_flags[0];
+    s1_second      <= slot_field_flags[1];
     s1_partial     <= partial_sum[slot_field];
-    s1_length      <= byte_count[slot_field];
-    s1_shape       <= rpc_shape[slot_field];
+    s1_long_rpc    <= length_rpc[slot_field];
+    s1_long_good   <= length_good[slot_field];
+    s1_shape       <= &shape[slot_field];
     s1_type        <= rpc_type[slot_field];
-    s1_source      <= udp_source[slot_field];
-    s1_destination <= udp_destination[slot_field];
+    s1_source_match      <= source_match_next;
+    s1_destination_match <= destination_match[slot_field];
     s1_tag         <= tag[slot_field];
-    s1_key         <= key[slot_field];
+    s1_key         <= key[slot_key];
     s1_page        <= page[slot];
     s1_head        <= head[slot];
     s1_pages       <= pages[slot];
     s1_dropping    <= dropping[slot];
     s1_headroom    <= headroom_drop[slot];
-    s1_need_page   <= pend_data_valid[slot] && !dropping[slot] && slot_row[2:0] == 3'd0;
-    s1_allow       <= allow[slot] && pages[slot] != 4'(MAX_PAGES);
+    s1_need_page   <= need_ahead[slot];
+    s1_allow       <= allow_ahead[slot];
   end
 
   // --------------------------------------------------------------------------
@@ -396,23 +558,23 @@ module header_parser
   assign alloc_port = s1_port;
 
   assign write_page   = got_page ? alloc_page : s1_page;
-  assign new_head     = (got_page && s1_row == 7'd0) ? alloc_page : s1_head;
+  assign new_head     = (got_page && s1_first) ? alloc_page : s1_head;
   assign new_pages    = s1_pages + 4'(got_page);
   assign new_dropping = s1_dropping || lost_page;
   assign new_headroom = s1_headroom || (lost_page && s1_pages != 4'(MAX_PAGES));
 
-  assign link_en   = got_page && s1_row != 7'd0;
+  assign link_en   = got_page && !s1_first;
   assign link_page = s1_page;
   assign link_next = alloc_page;
 
-  assign good = s1_status == 8'd0 && !new_dropping && s1_length >= 11'(MIN_GOOD);
-  assign rpc  = s1_shape && s1_length >= 11'(MIN_RPC);
+  assign good = s1_status_ok && !new_dropping && s1_long_good;
+  assign rpc  = s1_shape && s1_long_rpc;
 
   always_comb begin
     kind = KIND_OTHER;
-    if (rpc && s1_type == RPC_TYPE_REQUEST && s1_destination == rpc_udp_port)
+    if (rpc && s1_type == RPC_TYPE_REQUEST && s1_destination_match)
       kind = KIND_REQUEST;
-    else if (rpc && s1_type == RPC_TYPE_RESPONSE && s1_source == lookup_udp_port)
+    else if (rpc && s1_type == RPC_TYPE_RESPONSE && s1_source_match)
       kind = KIND_RESPONSE;
   end
 
@@ -461,7 +623,7 @@ module header_parser
   // --------------------------------------------------------------------------
   logic [15:0] side;
 
-  assign side = (s1_row == 7'd1) ? s1_partial : {12'd0, s1_bytes};
+  assign side = s1_second ? s1_partial : {12'd0, s1_bytes};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,7 +635,7 @@ module header_parser
       wr_en         <= s1_valid && s1_data_valid && !new_dropping;
       done_valid    <= s1_valid && s1_end && good;
       release_valid <= s1_valid && s1_end && !good
-                    && (new_pages != 4'd0 || (new_headroom && s1_status == 8'd0));
+                    && (s1_pages != 4'd0 || got_page || (new_headroom && s1_status_ok));
       count_valid   <= s1_valid && s1_end && good;
     end
   end
@@ -490,7 +652,7 @@ module header_parser
     release_head  <= new_head;
     release_pages <= new_pages;
     release_port  <= s1_port;
-    release_cause <= drop_cause_t'((new_headroom && s1_status == 8'd0) ? DROP_HEADROOM : DROP_NONE);
+    release_cause <= drop_cause_t'((new_headroom && s1_status_ok) ? DROP_HEADROOM : DROP_NONE);
     count_port    <= s1_port;
     count_rpc     <= kind != KIND_OTHER;
   end

@@ -62,28 +62,36 @@ module header_rewriter
   logic                 valid_r;
   logic [127:0]         data_r;
   logic [15:0]          side_r;
-  logic [6:0]           row_r;
-  logic                 request_r;
-  logic                 source_r;
+  logic                 mac_edit_r;
+  logic                 second_edit_r;
+  logic                 third_edit_r;
+  logic                 source_edit_r;
   route_tag_t           tag_r;
   logic [INFO_BITS-1:0] info_r;
   logic [47:0]          mac_r;
   logic [31:0]          ip_r;
   logic [15:0]          udp_r;
   logic [16:0]          sum_r;
+  logic [15:0]          sum_carried_r;
 
   always_ff @(posedge clk) begin
-    data_r    <= data_q;
-    side_r    <= side_q;
-    row_r     <= row_q;
-    request_r <= request_q;
-    source_r  <= source_q;
-    tag_r     <= tag_q;
-    info_r    <= info_q;
-    mac_r     <= worker_mac;
-    ip_r      <= worker_ip;
-    udp_r     <= worker_udp_port;
-    sum_r     <= {1'b0, side_q} + {1'b0, worker_ip_sum};
+    data_r        <= data_q;
+    side_r        <= side_q;
+    tag_r         <= tag_q;
+    info_r        <= info_q;
+    mac_r         <= worker_mac;
+    ip_r          <= worker_ip;
+    udp_r         <= worker_udp_port;
+    sum_r         <= {1'b0, side_q} + {1'b0, worker_ip_sum};
+    sum_carried_r <= side_q + worker_ip_sum + 16'd1;
+  end
+
+  // The rows to edit are decoded here, so stage 3 only selects.
+  always_ff @(posedge clk) begin
+    mac_edit_r    <= request_q && row_q == 7'd0;
+    second_edit_r <= request_q && row_q == 7'd1;
+    third_edit_r  <= request_q && row_q == 7'd2;
+    source_edit_r <= (request_q || source_q) && row_q == 7'd0;
   end
 
   // --------------------------------------------------------------------------
@@ -107,7 +115,9 @@ module header_rewriter
   logic [15:0]  checksum;
   logic [127:0] data;
 
-  assign checksum = ~(sum_r[15:0] + 16'(sum_r[16]));
+  // The end-around carry is added in stage 2 on a second adder, so stage 3
+  // only selects.
+  assign checksum = sum_r[16] ? ~sum_carried_r : ~sum_r[15:0];
 
   function automatic logic [127:0] put_byte(logic [127:0] row, int index, logic [7:0] value);
     row[8*index +: 8] = value;
@@ -117,32 +127,28 @@ module header_rewriter
   always_comb begin
     data = data_r;
 
-    if (request_r) begin
-      case (row_r)
-        7'd0: begin
-          for (int i = 0; i < 6; i++) data = put_byte(data, i, mac_r[47-8*i -: 8]);
-        end
-        7'd1: begin
-          data = put_byte(data, 8,  checksum[15:8]);
-          data = put_byte(data, 9,  checksum[7:0]);
-          data = put_byte(data, 14, ip_r[31:24]);
-          data = put_byte(data, 15, ip_r[23:16]);
-        end
-        7'd2: begin
-          data = put_byte(data, 0,  ip_r[15:8]);
-          data = put_byte(data, 1,  ip_r[7:0]);
-          data = put_byte(data, 4,  udp_r[15:8]);
-          data = put_byte(data, 5,  udp_r[7:0]);
-          data = put_byte(data, 8,  8'h00);
-          data = put_byte(data, 9,  8'h00);
-          data = put_byte(data, 12, tag_r[15:8]);
-          data = put_byte(data, 13, tag_r[7:0]);
-        end
-        default: ;
-      endcase
+    if (mac_edit_r)
+      for (int i = 0; i < 6; i++) data = put_byte(data, i, mac_r[47-8*i -: 8]);
+
+    if (second_edit_r) begin
+      data = put_byte(data, 8,  checksum[15:8]);
+      data = put_byte(data, 9,  checksum[7:0]);
+      data = put_byte(data, 14, ip_r[31:24]);
+      data = put_byte(data, 15, ip_r[23:16]);
     end
 
-    if ((request_r || source_r) && row_r == 7'd0)
+    if (third_edit_r) begin
+      data = put_byte(data, 0,  ip_r[15:8]);
+      data = put_byte(data, 1,  ip_r[7:0]);
+      data = put_byte(data, 4,  udp_r[15:8]);
+      data = put_byte(data, 5,  udp_r[7:0]);
+      data = put_byte(data, 8,  8'h00);
+      data = put_byte(data, 9,  8'h00);
+      data = put_byte(data, 12, tag_r[15:8]);
+      data = put_byte(data, 13, tag_r[7:0]);
+    end
+
+    if (source_edit_r)
       for (int i = 0; i < 6; i++) data = put_byte(data, 6 + i, switch_mac[47-8*i -: 8]);
   end
 

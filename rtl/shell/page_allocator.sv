@@ -51,6 +51,7 @@ module page_allocator
   logic [HANDLE_BITS-1:0] list_mem  [PAGE_COUNT];
   logic [HANDLE_BITS-1:0] chain_addr;
   logic [HANDLE_BITS-1:0] chain_data;
+  logic [HANDLE_BITS-1:0] chain_q;
 
   // The link is written a cycle late. A chain entry is read only once its
   // frame is complete, long after.
@@ -69,6 +70,7 @@ module page_allocator
     if (link_q)
       chain_mem[link_page_q] <= link_next_q;
     chain_data <= chain_mem[chain_addr];
+    chain_q    <= chain_data;
   end
 
   assign next_page = chain_data;
@@ -76,10 +78,12 @@ module page_allocator
   // --------------------------------------------------------------------------
   // Walker
   // --------------------------------------------------------------------------
-  // A page is read in one cycle and released in the next. The egress reader
-  // has the chain port first, and the walker waits in its cycles.
+  // A page is read in one cycle and released two cycles later, from a
+  // register behind the block RAM output. The egress reader has the chain
+  // port first, and the walker waits in its cycles.
   logic                   walk_active;
   logic                   walk_read;
+  logic                   walk_wait;
   logic                   walk_first;
   logic [HANDLE_BITS-1:0] walk_page;
   logic [3:0]             walk_left;
@@ -88,24 +92,29 @@ module page_allocator
   logic                   walk_step;
 
   assign chain_addr = next_request ? next_addr : walk_page;
-  assign walk_step  = walk_active && walk_read;
+  assign walk_step  = walk_active && walk_wait;
   assign free_ready = !walk_active || (walk_step && walk_left == 4'd1 && !walk_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_read   <= 1'b0;
+      walk_wait   <= 1'b0;
       walk_first  <= 1'b0;
       walk_page   <= '0;
       walk_left   <= '0;
       walk_port   <= '0;
       walk_cause  <= DROP_NONE;
     end else begin
-      if (walk_active && !walk_read && !next_request)
+      if (walk_active && !walk_read && !walk_wait && !next_request)
         walk_read <= 1'b1;
+      if (walk_read) begin
+        walk_read <= 1'b0;
+        walk_wait <= 1'b1;
+      end
       if (walk_step) begin
-        walk_read  <= 1'b0;
-        walk_page  <= chain_data;
+        walk_wait  <= 1'b0;
+        walk_page  <= chain_q;
         walk_left  <= walk_left - 4'd1;
         walk_first <= 1'b0;
         if (walk_left == 4'd1)
@@ -114,6 +123,7 @@ module page_allocator
       if (free_valid && free_ready) begin
         walk_active <= free_pages != 4'd0;
         walk_read   <= 1'b0;
+        walk_wait   <= 1'b0;
         walk_first  <= 1'b1;
         walk_page   <= free_head;
         walk_left   <= free_pages;
@@ -165,6 +175,8 @@ module page_allocator
   logic [HANDLE_BITS-1:0]            list_data;
   logic                              list_fetch;
   logic                              list_fetch_q;
+  logic                              list_fetch_qq;
+  logic [HANDLE_BITS-1:0]            list_q;
   logic                              fresh_pop;
   logic                              room;
   logic [READY-1:0][HANDLE_BITS-1:0] ready_page;
@@ -176,26 +188,30 @@ module page_allocator
     if (walk_step)
       list_mem[list_wr] <= walk_page;
     list_data <= list_mem[list_rd];
+    list_q    <= list_data;
   end
 
-  assign room       = ready_count + 3'(list_fetch_q) < 3'(READY);
+  // A listed page is pushed two cycles after its fetch, from a register
+  // behind the block RAM output, so both fetches in flight hold room.
+  assign room       = ready_count + 3'(list_fetch_q) + 3'(list_fetch_qq) < 3'(READY);
   assign fresh_pop  = room && fresh != (HANDLE_BITS+1)'(PAGE_COUNT);
   assign list_fetch = room && !fresh_pop && list_count != '0;
-  assign ready_push = fresh_pop || list_fetch_q;
-  assign push_page  = list_fetch_q ? list_data : fresh[HANDLE_BITS-1:0];
+  assign ready_push = fresh_pop || list_fetch_qq;
+  assign push_page  = list_fetch_qq ? list_q : fresh[HANDLE_BITS-1:0];
 
   assign alloc_valid = ready_count != '0;
   assign alloc_page  = ready_page[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_page   <= '0;
-      ready_count  <= '0;
-      fresh        <= '0;
-      list_rd      <= '0;
-      list_wr      <= '0;
-      list_count   <= '0;
-      list_fetch_q <= 1'b0;
+      ready_page    <= '0;
+      ready_count   <= '0;
+      fresh         <= '0;
+      list_rd       <= '0;
+      list_wr       <= '0;
+      list_count    <= '0;
+      list_fetch_q  <= 1'b0;
+      list_fetch_qq <= 1'b0;
     end else begin
       // ready pages, oldest first
       for (int i = 0; i < READY; i++) begin
@@ -212,7 +228,8 @@ module page_allocator
         fresh <= fresh + 1'b1;
 
       // list
-      list_fetch_q <= list_fetch;
+      list_fetch_q  <= list_fetch;
+      list_fetch_qq <= list_fetch_q;
       if (list_fetch)
         list_rd <= (list_rd == HANDLE_BITS'(PAGE_COUNT-1)) ? '0 : list_rd + 1'b1;
       if (walk_step)

@@ -38,13 +38,51 @@ module pause_control
   // --------------------------------------------------------------------------
   // Register writes
   // --------------------------------------------------------------------------
-  logic       port_hit;
-  logic [2:0] port_sel;
-  logic [4:0] port_reg;
+  // The bus is registered here first and decoded on the way, because it is
+  // driven from across the die. A read still returns in the cycle the
+  // register file expects. The write data is loaded on a port register
+  // write only, which keeps it apart from the bus registers of the other
+  // blocks.
+  logic [PORTS-1:0]     write_xoff;
+  logic [PORTS-1:0]     write_xon;
+  logic [PORTS-1:0]     write_headroom;
+  logic [PORTS-1:0]     read_xoff;
+  logic [PORTS-1:0]     read_xon;
+  logic [PORTS-1:0]     read_headroom;
+  logic [PORTS-1:0]     read_pages;
+  logic [HANDLE_BITS:0] bus_wdata;
+  logic                 port_hit;
+  logic [PORTS-1:0]     port_onehot;
 
   assign port_hit = cfg_addr[15:8] == PORT_BASE[15:8];
-  assign port_sel = cfg_addr[7:5];
-  assign port_reg = cfg_addr[4:0];
+
+  always_comb begin
+    port_onehot = '0;
+    port_onehot[cfg_addr[7:5]] = port_hit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_xoff     <= '0;
+      write_xon      <= '0;
+      write_headroom <= '0;
+      read_xoff      <= '0;
+      read_xon       <= '0;
+      read_headroom  <= '0;
+      read_pages     <= '0;
+      bus_wdata      <= '0;
+    end else begin
+      write_xoff     <= (cfg_wr && cfg_addr[4:0] == 5'h01) ? port_onehot : '0;
+      write_xon      <= (cfg_wr && cfg_addr[4:0] == 5'h02) ? port_onehot : '0;
+      write_headroom <= (cfg_wr && cfg_addr[4:0] == 5'h03) ? port_onehot : '0;
+      read_xoff      <= (cfg_rd && cfg_addr[4:0] == 5'h01) ? port_onehot : '0;
+      read_xon       <= (cfg_rd && cfg_addr[4:0] == 5'h02) ? port_onehot : '0;
+      read_headroom  <= (cfg_rd && cfg_addr[4:0] == 5'h03) ? port_onehot : '0;
+      read_pages     <= (cfg_rd && cfg_addr[4:0] == 5'h05) ? port_onehot : '0;
+      if (cfg_wr && port_hit)
+        bus_wdata <= cfg_wdata[HANDLE_BITS:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,13 +91,12 @@ module pause_control
         xon[p]      <= (HANDLE_BITS+1)'(XON_DEFAULT);
         headroom[p] <= (HANDLE_BITS+1)'(HEADROOM_DEFAULT);
       end
-    end else if (cfg_wr && port_hit) begin
-      case (port_reg)
-        5'h01: xoff[port_sel]     <= cfg_wdata[HANDLE_BITS:0];
-        5'h02: xon[port_sel]      <= cfg_wdata[HANDLE_BITS:0];
-        5'h03: headroom[port_sel] <= cfg_wdata[HANDLE_BITS:0];
-        default: ;
-      endcase
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (write_xoff[p])     xoff[p]     <= bus_wdata;
+        if (write_xon[p])      xon[p]      <= bus_wdata;
+        if (write_headroom[p]) headroom[p] <= bus_wdata;
+      end
     end
   end
 
@@ -109,26 +146,20 @@ module pause_control
   // --------------------------------------------------------------------------
   // Register reads
   // --------------------------------------------------------------------------
-  logic        read_q;
   logic [31:0] read_data;
 
+  always_comb begin
+    read_data = '0;
+    for (int p = 0; p < PORTS; p++)
+      read_data |= ({32{read_xoff[p]}} & 32'(xoff[p]))
+                 | ({32{read_xon[p]}} & 32'(xon[p]))
+                 | ({32{read_headroom[p]}} & 32'(headroom[p]))
+                 | ({32{read_pages[p]}} & 32'(pages[p]));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_q    <= 1'b0;
-      read_data <= '0;
-      cfg_rdata <= '0;
-    end else begin
-      read_q    <= cfg_rd && port_hit;
-      read_data <= '0;
-      case (port_reg)
-        5'h01: read_data <= 32'(xoff[port_sel]);
-        5'h02: read_data <= 32'(xon[port_sel]);
-        5'h03: read_data <= 32'(headroom[port_sel]);
-        5'h05: read_data <= 32'(pages[port_sel]);
-        default: ;
-      endcase
-      cfg_rdata <= read_q ? read_data : '0;
-    end
+    if (!rst_n) cfg_rdata <= '0;
+    else        cfg_rdata <= read_data;
   end
 
 endmodule

@@ -60,13 +60,46 @@ module switch_core
   logic [PORTS-1:0][2:0]  default_port;
   logic [PORTS-1:0][9:0]  depth_limit;
   logic [PORTS-1:0][9:0]  queue_depth;
-  logic                   port_hit;
-  logic [2:0]             port_sel;
-  logic [4:0]             port_reg;
+  logic [PORTS-1:0][9:0]  depth_read;
+
+  // The bus is registered here first and decoded on the way, because it is
+  // driven from across the die. A read still returns in the cycle the
+  // register file expects. The write data is loaded on a write only, which
+  // keeps it apart from the bus registers of the other blocks.
+  logic [PORTS-1:0] write_config;
+  logic [PORTS-1:0] write_limit;
+  logic [PORTS-1:0] read_config;
+  logic [PORTS-1:0] read_limit;
+  logic [PORTS-1:0] read_depth;
+  logic [9:0]       bus_wdata;
+  logic             port_hit;
+  logic [PORTS-1:0] port_onehot;
 
   assign port_hit = cfg_addr[15:8] == 8'h01;
-  assign port_sel = cfg_addr[7:5];
-  assign port_reg = cfg_addr[4:0];
+
+  always_comb begin
+    port_onehot = '0;
+    port_onehot[cfg_addr[7:5]] = port_hit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_config <= '0;
+      write_limit  <= '0;
+      read_config  <= '0;
+      read_limit   <= '0;
+      read_depth   <= '0;
+      bus_wdata    <= '0;
+    end else begin
+      write_config <= (cfg_wr && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
+      write_limit  <= (cfg_wr && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
+      read_config  <= (cfg_rd && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
+      read_limit   <= (cfg_rd && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
+      read_depth   <= (cfg_rd && cfg_addr[4:0] == 5'h06) ? port_onehot : '0;
+      if (cfg_wr)
+        bus_wdata <= cfg_wdata[9:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,42 +107,41 @@ module switch_core
       default_port  <= '0;
       port_enable   <= '1;
       depth_limit   <= {PORTS{10'd64}};
-    end else if (cfg_wr && port_hit) begin
-      case (port_reg)
-        5'h00: begin
-          forward_other[port_sel] <= cfg_wdata[0];
-          default_port[port_sel]  <= cfg_wdata[3:1];
-          port_enable[port_sel]   <= cfg_wdata[8];
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (write_config[p]) begin
+          forward_other[p] <= bus_wdata[0];
+          default_port[p]  <= bus_wdata[3:1];
+          port_enable[p]   <= bus_wdata[8];
         end
-        5'h04: depth_limit[port_sel] <= cfg_wdata[9:0];
-        default: ;
-      endcase
+        if (write_limit[p])
+          depth_limit[p] <= bus_wdata;
+      end
     end
   end
 
-  logic        core_read_q;
+  // The queue depths are read from a local copy one cycle old, so the read
+  // multiplexer does not wait on the eight queues across the die.
   logic [31:0] core_read_data;
   logic [31:0] core_rdata;
   logic [31:0] pause_rdata;
   logic [31:0] table_rdata;
 
+  always_ff @(posedge clk)
+    depth_read <= queue_depth;
+
+  always_comb begin
+    core_read_data = '0;
+    for (int p = 0; p < PORTS; p++)
+      core_read_data |= ({32{read_config[p]}} & {23'd0, port_enable[p], 4'd0,
+                                                 default_port[p], forward_other[p]})
+                      | ({32{read_limit[p]}} & 32'(depth_limit[p]))
+                      | ({32{read_depth[p]}} & 32'(depth_read[p]));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_read_q    <= 1'b0;
-      core_read_data <= '0;
-      core_rdata     <= '0;
-    end else begin
-      core_read_q    <= cfg_rd && port_hit;
-      core_read_data <= '0;
-      case (port_reg)
-        5'h00: core_read_data <= {23'd0, port_enable[port_sel], 4'd0,
-                                  default_port[port_sel], forward_other[port_sel]};
-        5'h04: core_read_data <= 32'(depth_limit[port_sel]);
-        5'h06: core_read_data <= 32'(queue_depth[port_sel]);
-        default: ;
-      endcase
-      core_rdata <= core_read_q ? core_read_data : '0;
-    end
+    if (!rst_n) core_rdata <= '0;
+    else        core_rdata <= core_read_data;
   end
 
   assign cfg_rdata = core_rdata | pause_rdata | table_rdata;
@@ -233,6 +265,7 @@ module switch_core
   logic                   op_fetch_q;
   logic [OP_BITS-1:0]     op_fetch_data;
   logic                   head_valid;
+  logic                   head_settled;
   logic [1:0]             head_kind;
   logic [63:0]            head_key;
   route_tag_t             head_tag;
@@ -338,6 +371,7 @@ module switch_core
   logic                   dec_checked;
   logic                   dec_match_q;
   logic                   dec_up_q;
+  logic                   dec_full_q;
   logic                   out_room;
   decision_t              dec_q;
   logic                   draining;
@@ -352,16 +386,34 @@ module switch_core
   logic                   drain_release;
   logic                   release_free;
   logic                   head_rpc;
-  logic                   other_up;
-  logic [2:0]             other_port;
+  logic                   other_up_q;
+  logic                   other_full_q;
+  logic [2:0]             other_port_q;
   logic                   dec_forward;
   logic                   dec_match;
   drop_cause_t            dec_cause;
 
-  assign release_free = !dispatch_release_valid || dispatch_release_taken;
+  // The release register is refilled only once it is empty, so that the
+  // refill does not wait on the arbiter in the same cycle.
+  assign release_free = !dispatch_release_valid;
   assign head_rpc     = head_kind != KIND_OTHER;
-  assign other_port   = default_port[head_port];
-  assign other_up     = forward_other[head_port] && port_up[other_port];
+
+  // Default port of a non-RPC head, looked up a cycle after the head is
+  // loaded. Such a head waits for the lookup, so its queue check is a
+  // register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_settled <= 1'b0;
+      other_port_q <= '0;
+      other_up_q   <= 1'b0;
+      other_full_q <= 1'b0;
+    end else begin
+      head_settled <= head_valid && !head_take;
+      other_port_q <= default_port[head_port];
+      other_up_q   <= forward_other[head_port] && port_up[default_port[head_port]];
+      other_full_q <= queue_full[default_port[head_port]];
+    end
+  end
 
   // reset drain first, then decisions, then the queue head
   assign drain_release = draining && drain_left != '0 && out_count != '0 && release_free;
@@ -371,8 +423,8 @@ module switch_core
   assign dec_match   = out_count != '0 && out_handle == dec_q.handle;
   assign dec_forward = dec_q.action == ACT_TO_WORKER || dec_q.action == ACT_TO_CLIENT;
   assign dec_enqueue = dec_checked && !draining && dec_match_q && dec_forward
-                    && dec_up_q && !queue_full[dec_q.egress];
-  assign dec_release = dec_checked && !draining && dec_match_q && release_free && !drain_release
+                    && dec_up_q && !dec_full_q;
+  assign dec_release = dec_checked && !draining && dec_match_q && release_free
                     && !(dec_forward && dec_up_q);
   assign dec_discard = dec_checked && !draining && !dec_match_q;
 
@@ -386,9 +438,9 @@ module switch_core
   end
 
   assign send_op       = head_valid && head_rpc && (!op_valid || op_ready) && out_room;
-  assign other_enqueue = head_valid && !head_rpc && other_up && !queue_full[other_port]
+  assign other_enqueue = head_settled && !head_rpc && other_up_q && !other_full_q
                       && !dec_enqueue;
-  assign other_release = head_valid && !head_rpc && !other_up && release_free
+  assign other_release = head_settled && !head_rpc && !other_up_q && release_free
                       && !drain_release && !dec_release;
   assign head_take     = send_op || other_enqueue || other_release;
 
@@ -405,6 +457,7 @@ module switch_core
       dec_checked     <= 1'b0;
       dec_match_q     <= 1'b0;
       dec_up_q        <= 1'b0;
+      dec_full_q      <= 1'b0;
       out_room        <= 1'b0;
       dec_q           <= '0;
       draining        <= 1'b0;
@@ -434,6 +487,7 @@ module switch_core
       dec_checked <= dec_held && !(dec_enqueue || dec_release || dec_discard) && !engine_reset_seen;
       dec_match_q <= dec_match;
       dec_up_q    <= port_up[dec_q.egress];
+      dec_full_q  <= queue_full[dec_q.egress];
       out_room    <= (out_count + 7'(op_valid)) < 7'(OUT_DEPTH - 3);
 
       // Operations accepted before the engine reset will never be decided.
@@ -469,7 +523,7 @@ module switch_core
         enq_tag     <= {dec_q.tag[15:3], out_port};
         enq_rows    <= out_rows;
       end else begin
-        enq_port    <= other_port;
+        enq_port    <= other_port_q;
         enq_head    <= head_handle;
         enq_rewrite <= 2'b00;
         enq_tag     <= route_tag_t'({13'd0, head_port});
@@ -529,16 +583,21 @@ module switch_core
                                     parse_release_port, parse_release_cause};
   end
 
+  logic parse_fifo_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parse_fifo_wr       <= '0;
       parse_fifo_rd       <= '0;
       parse_fifo_count    <= '0;
+      parse_fifo_ready    <= 1'b0;
       parse_release_space <= 1'b0;
     end else begin
       if (parse_release_valid) parse_fifo_wr <= parse_fifo_wr + 1'b1;
       if (parse_fifo_taken)    parse_fifo_rd <= parse_fifo_rd + 1'b1;
       parse_fifo_count <= parse_fifo_count + 4'(parse_release_valid) - 4'(parse_fifo_taken);
+      parse_fifo_ready <= parse_release_valid || parse_fifo_count > 4'd1
+                       || (parse_fifo_count == 4'd1 && !parse_fifo_taken);
       parse_release_space <= parse_fifo_count <= 4'(RELEASE_DEPTH - 4);
     end
   end
@@ -550,28 +609,65 @@ module switch_core
   logic [PORTS-1:0][2:0]             egress_release_port;
   drop_cause_t [PORTS-1:0]           egress_release_cause;
   logic                              load_release;
+  logic                              pick_valid;
+  logic                              pick_taken;
+  logic [HANDLE_BITS-1:0]            pick_head;
+  logic [3:0]                        pick_pages;
+  logic [2:0]                        pick_port;
+  drop_cause_t                       pick_cause;
 
-  // The arbiter loads only into an empty register, so its choice depends on
-  // registers alone. A release every other cycle is far above demand.
-  assign load_release = !free_valid;
-
-  always_comb begin
-    parse_fifo_taken       = 1'b0;
-    dispatch_release_taken = 1'b0;
-    egress_release_ready   = '0;
-    if (load_release) begin
-      if (parse_fifo_count != '0)
-        parse_fifo_taken = 1'b1;
-      else if (dispatch_release_valid)
-        dispatch_release_taken = 1'b1;
-      else
+  // Egress releases are granted from registers, lowest port first, and
+  // collected into a pick register in the next cycle, because the eight
+  // queues lie across the die. A grant is given only while no grant is
+  // outstanding and the pick register is empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_release_ready <= '0;
+    end else begin
+      egress_release_ready <= '0;
+      if (egress_release_ready == '0 && !pick_valid)
         for (int p = PORTS - 1; p >= 0; p--)
           if (egress_release_valid[p]) begin
-            egress_release_ready    = '0;
-            egress_release_ready[p] = 1'b1;
+            egress_release_ready    <= '0;
+            egress_release_ready[p] <= 1'b1;
           end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_head  <= '0;
+      pick_pages <= '0;
+      pick_port  <= '0;
+      pick_cause <= DROP_NONE;
+    end else begin
+      if (pick_taken)
+        pick_valid <= 1'b0;
+      if (egress_release_ready != '0) begin
+        pick_valid <= 1'b1;
+        pick_head  <= '0;
+        pick_pages <= '0;
+        pick_port  <= '0;
+        pick_cause <= DROP_NONE;
+        for (int p = 0; p < PORTS; p++)
+          if (egress_release_ready[p]) begin
+            pick_head  <= egress_release_head[p];
+            pick_pages <= egress_release_pages[p];
+            pick_port  <= egress_release_port[p];
+            pick_cause <= drop_cause_t'(egress_release_cause[p]);
+          end
+      end
+    end
+  end
+
+  // The arbiter loads only into an empty register, so its choice depends on
+  // registers alone. A release every other cycle is far above demand.
+  assign load_release           = !free_valid;
+  assign parse_fifo_taken       = load_release && parse_fifo_ready;
+  assign dispatch_release_taken = load_release && !parse_fifo_ready && dispatch_release_valid;
+  assign pick_taken             = load_release && !parse_fifo_ready && !dispatch_release_valid
+                                && pick_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,25 +680,22 @@ module switch_core
       if (free_ready)
         free_valid <= 1'b0;
     end else begin
-      free_valid <= parse_fifo_taken || dispatch_release_taken || egress_release_ready != '0;
-      if (parse_fifo_taken) begin
+      free_valid <= parse_fifo_ready || dispatch_release_valid || pick_valid;
+      if (parse_fifo_ready) begin
         free_head  <= parse_fifo_head;
         free_pages <= parse_fifo_pages;
         free_port  <= parse_fifo_port;
         free_cause <= parse_fifo_cause;
-      end else if (dispatch_release_taken) begin
+      end else if (dispatch_release_valid) begin
         free_head  <= dispatch_release_head;
         free_pages <= dispatch_release_pages;
         free_port  <= dispatch_release_port;
         free_cause <= dispatch_release_cause;
       end else begin
-        for (int p = 0; p < PORTS; p++)
-          if (egress_release_ready[p]) begin
-            free_head  <= egress_release_head[p];
-            free_pages <= egress_release_pages[p];
-            free_port  <= egress_release_port[p];
-            free_cause <= drop_cause_t'(egress_release_cause[p]);
-          end
+        free_head  <= pick_head;
+        free_pages <= pick_pages;
+        free_port  <= pick_port;
+        free_cause <= pick_cause;
       end
     end
   end
@@ -771,14 +864,17 @@ module switch_core
   logic [INFO_BITS-1:0] rewritten_info;
   logic                 rewritten_valid;
   route_tag_t           rewrite_tag;
+  route_tag_t           lookup_tag;
 
+  // The worker lookup takes two cycles, so it starts a cycle ahead of the row.
   assign rewrite_tag = delay_tag[READ_LATENCY-1];
+  assign lookup_tag  = delay_tag[READ_LATENCY-2];
 
   worker_table u_workers (
     .clk, .rst_n,
     .parse_worker    (lookup_worker),
     .parse_udp_port  (lookup_udp_port),
-    .egress_worker   (rewrite_tag.worker),
+    .egress_worker   (lookup_tag.worker),
     .egress_mac      (worker_mac),
     .egress_ip       (worker_ip),
     .egress_ip_sum   (worker_ip_sum),

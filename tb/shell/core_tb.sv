@@ -376,6 +376,28 @@ module core_tb;
                      && !(tx_valid[p] && tx_last[p] && tx_ready[p]);
 
   // ==========================================================================
+  // Egress lane copies
+  // ==========================================================================
+  // Every lane group of a queue steps its own copy of the send registers, and
+  // each copy must equal the register it stands for in every cycle.
+  int lane_mismatches = 0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_lane_check
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (dut.g_egress[p].u_queue.lane_ready != {4{dut.g_egress[p].u_queue.ring_ready}}
+            || dut.g_egress[p].u_queue.lane_rd   != {4{dut.g_egress[p].u_queue.ring_rd}}
+            || dut.g_egress[p].u_queue.lane_full != {4{dut.g_egress[p].u_queue.send_full}}
+            || dut.g_egress[p].u_queue.lane_end  != {4{dut.g_egress[p].u_queue.send_end}}
+            || dut.g_egress[p].u_queue.lane_skid != {4{dut.g_egress[p].u_queue.skid_valid}}) begin
+          lane_mismatches++;
+          if (lane_mismatches <= 5) fail($sformatf("port %0d lane copies differ from the send registers", p));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Engine model
   // ==========================================================================
   typedef struct {
@@ -908,6 +930,7 @@ module core_tb;
     endcase
     check(rx_overflow == 0, $sformatf("%0d RX FIFO overflows", rx_overflow));
     check(underruns == 0, $sformatf("%0d underruns", underruns));
+    check(lane_mismatches == 0, $sformatf("%0d cycles with lane copies apart", lane_mismatches));
     $display("%s: %0d passed, %0d failed", test_name, checks > errors ? checks - errors : 0, errors);
     $finish;
   end
