@@ -23,11 +23,11 @@ release-check:
 	for seed in $(RUN_SEEDS); do \
 	  echo "== seed $$seed"; \
 	  if python3 scripts/timing_check.py $(FLOW_DIR)/seed$$seed flow/clocks.txt \
-	       --markdown $(RELEASE_DIR)/timing_seed$$seed.md; then \
+	       --gated flow/gated_clocks.txt --markdown $(RELEASE_DIR)/timing_seed$$seed.md; then \
 	    if [ $$seed = $(SEED) ]; then met=1; fi; \
 	  else status=1; fi; \
 	  python3 scripts/cdc_check.py $(FLOW_DIR)/seed$$seed/report.json flow/clocks.txt flow/crossings.txt \
-	       --markdown $(RELEASE_DIR)/cdc_seed$$seed.md || status=1; \
+	       --gated flow/gated_clocks.txt --markdown $(RELEASE_DIR)/cdc_seed$$seed.md || status=1; \
 	done; \
 	echo "committed seed met: $$met"; exit $$status
 

@@ -2,16 +2,20 @@
 # ============================================================================
 # cdc_check.py : clock-crossing check on routed net delays
 # ============================================================================
-"""Usage: cdc_check.py REPORT_JSON CLOCKS CROSSINGS [--markdown OUT]
+"""Usage: cdc_check.py REPORT_JSON CLOCKS CROSSINGS [--gated FILE] [--markdown OUT]
 
 REPORT_JSON is a nextpnr report written with --detailed-timing-report.
 Every routed arc whose endpoint is clocked by another clock than the one
 that launched its net is a crossing. CROSSINGS names, per endpoint cell
 pattern, the crossing method and the bound on the routed net delay as a
-fraction of the destination clock period. A synchronizer first stage must be
+fraction of the destination clock period. A pattern written from:PATTERN
+matches the driving cell instead, for a capture register whose name
+synthesis took from the logic it feeds. A synchronizer first stage must be
 driven straight from a flip-flop output. The check fails on a crossing that
 no rule names, an arc over its bound, a synchronizer with logic in front of
-it, or a missing report section.
+it, or a missing report section. Paths between a gated clock and its
+source, listed in FILE, are synchronous and are bounded by timing_check.py
+instead.
 """
 
 import json
@@ -19,7 +23,7 @@ import re
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from timing_check import load_clocks  # noqa: E402
+from timing_check import load_clocks, load_gated  # noqa: E402
 
 
 def load_rules(path):
@@ -31,7 +35,11 @@ def load_rules(path):
         fields = line.split()
         if len(fields) != 3 or fields[1] not in ("sync_first", "held_bus", "fifo_read", "reset_sync"):
             sys.exit(f"cdc_check: {path}: unparsed line {line!r}")
-        rules.append((re.compile(fields[0]), fields[0], fields[1], float(fields[2])))
+        pattern = fields[0]
+        on_driver = pattern.startswith("from:")
+        if on_driver:
+            pattern = pattern[len("from:"):]
+        rules.append((re.compile(pattern), fields[0], fields[1], float(fields[2]), on_driver))
     if not rules:
         sys.exit(f"cdc_check: {path}: no rules")
     return rules
@@ -49,6 +57,7 @@ def main():
     clocks = load_clocks(sys.argv[2])
     rules = load_rules(sys.argv[3])
     markdown = sys.argv[sys.argv.index("--markdown") + 1] if "--markdown" in sys.argv else None
+    gated = load_gated(sys.argv[sys.argv.index("--gated") + 1]) if "--gated" in sys.argv else []
     nets = report.get("detailed_net_timings")
     if not nets:
         sys.exit("cdc_check: report has no detailed_net_timings section")
@@ -68,17 +77,24 @@ def main():
             destination = clock_of(end.get("event", ""))
             if not destination or destination == source:
                 continue
+            if any((g.search(destination) and c.search(source)) or (g.search(source) and c.search(destination))
+                   for g, c, _, _ in gated):
+                continue
             delay = max(end["delay"])
-            rule = next((r for r in rules if r[0].search(end["cell"])), None)
+            rule = next((r for r in rules if not r[4] and r[0].search(end["cell"])), None)
+            if rule is None:
+                rule = next((r for r in rules if r[4] and r[0].search(net["driver"])), None)
             if rule is None:
                 faults.append(f"unlisted crossing {source} -> {destination}: {net['driver']} -> {end['cell']}.{end['port']}")
                 continue
-            _, pattern, kind, fraction = rule
+            _, pattern, kind, fraction, _ = rule
             dest_period = period(destination)
             if dest_period is None:
                 faults.append(f"destination clock {destination} has no single target")
                 continue
             bound = fraction * dest_period
+            if rule[4] and end["port"] not in ("M", "DI"):
+                faults.append(f"{kind} {end['cell']}.{end['port']}: not a flip-flop data input")
             if kind == "sync_first" and net["port"] != "Q":
                 faults.append(f"synchronizer {end['cell']} driven through logic ({net['driver']}.{net['port']})")
             if delay > bound:

@@ -2,13 +2,17 @@
 # ============================================================================
 # timing_check.py : routed timing check of a nextpnr run
 # ============================================================================
-"""Usage: timing_check.py RUN_DIR CLOCKS [--markdown OUT]
+"""Usage: timing_check.py RUN_DIR CLOCKS [--gated FILE] [--markdown OUT]
 
 RUN_DIR holds pnr.log, report.json and command.txt of one nextpnr-ecp5 run.
 CLOCKS lists a regex, a target in MHz and an instance count per clock.
 Fails when a file or section is missing, a clock is unmatched or missing,
 a clock misses its target, any hold (min-delay) violation is reported, or the
 command line carries an option that waives a timing or constraint check.
+FILE lists gated clocks with their source clock and a skew allowance; the
+routed maximum delay between each pair, in either direction, must be within
+the destination period less the allowance, and at least one such delay
+must be reported.
 """
 
 import json
@@ -18,6 +22,7 @@ import sys
 
 FORBIDDEN = ("--timing-allow-fail", "--lpf-allow-unconstrained",
              "--ignore-rel-clk", "--ignore-loops", "--no-tmdriv")
+MAX_DELAY = re.compile(r"Max delay posedge (\S+)\s+-> posedge (\S+)\s+: ([\d.]+) ns")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
@@ -36,11 +41,54 @@ def load_clocks(path):
     return clocks
 
 
+def load_gated(path):
+    pairs = []
+    for line in open(path):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"timing_check: {path}: unparsed line {line!r}")
+        pairs.append((re.compile(fields[0]), re.compile(fields[1]), float(fields[2]), line))
+    if not pairs:
+        sys.exit(f"timing_check: {path}: no gated clocks")
+    return pairs
+
+
+def gated_faults(log, pairs, clocks, rows):
+    """Bound the paths between each gated clock and its source."""
+    # the last line per clock pair in the log is the routed one
+    delays = {}
+    for start, end, value in MAX_DELAY.findall(log):
+        delays[(start, end)] = float(value)
+    faults = []
+    for gated, source, skew, text in pairs:
+        found = 0
+        for (start, end), value in sorted(delays.items()):
+            if not ((source.search(start) and gated.search(end)) or
+                    (gated.search(start) and source.search(end))):
+                continue
+            hits = [c for c in clocks if c[0].search(end)]
+            if len(hits) != 1:
+                faults.append(f"gated pair {start} -> {end}: destination has no single target")
+                continue
+            bound = 1000.0 / hits[0][2] - skew
+            found += 1
+            rows.append((start, end, value, bound))
+            if value > bound:
+                faults.append(f"gated pair {start} -> {end}: {value:.2f} ns over its bound of {bound:.2f} ns")
+        if not found:
+            faults.append(f"gated clock line {text!r}: no routed delay found between the pair")
+    return faults
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     run, clock_file = sys.argv[1], sys.argv[2]
     markdown = sys.argv[sys.argv.index("--markdown") + 1] if "--markdown" in sys.argv else None
+    gated = load_gated(sys.argv[sys.argv.index("--gated") + 1]) if "--gated" in sys.argv else []
     for name in ("pnr.log", "report.json", "command.txt"):
         if not os.path.exists(os.path.join(run, name)):
             sys.exit(f"timing_check: {run}: {name} missing")
@@ -93,8 +141,15 @@ def main():
         if matched[pattern] != count:
             faults.append(f"pattern {pattern}: {matched[pattern]} clocks found, {count} expected")
 
+    gated_rows = []
+    faults += gated_faults(log, gated, clocks, gated_rows)
+
     text = ["| clock | target MHz | achieved MHz | result |", "|---|---|---|---|"]
     text += [f"| {n} | {t:.1f} | {a:.2f} | {v} |" for n, t, a, v in rows]
+    if gated_rows:
+        text.append("")
+        text += ["| from | to (gated pair) | max delay ns | bound ns |", "|---|---|---|---|"]
+        text += [f"| {a} | {b} | {v:.2f} | {m:.2f} |" for a, b, v, m in gated_rows]
     text.append("")
     text.append(f"Hold: {'violations reported' if holds else 'no hold/min-delay violation reported'}.")
     print("\n".join(text))

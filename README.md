@@ -73,7 +73,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | item | state | cause and plan |
 |---|---|---|
 | `clk_sys` at 125 MHz | not met: 83.97, 84.65, 84.68 and 81.59 MHz routed on seeds 1 to 4 (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a port slice at the die edge into the egress queue and back (send done, pause), three quarters routing; the plan is register stages on the egress and buffer paths |
-| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check reports the 2,058 paths from `clk_engine` into its gated `matrix_clk` as unlisted crossings, and the reset bridges from `clk_sys` into five receive domains exceed their bound of one receive period (up to 12.45 ns against 8 ns); nextpnr does not time the paths between a clock and its gated copy, so they need a bound of their own in the crossing check, and the reset bridges need a bound that fits their asynchronous assertion or a synchronizer at each port slice |
+| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check fails on six reset bridges from `clk_sys`, five into receive domains, over their bound of one receive period (up to 12.45 ns against 8 ns); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. Paths between `clk_engine` and its gated `matrix_clk`, which nextpnr does not time, are bounded by the timing check at 10.09 ns against 19 ns |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 

@@ -11,8 +11,9 @@ this netlist holds each 9-bit lane of a session table way in four 2,048 x 9
 block RAMs instead of eight 1,024 x 18 ones, and keeps the port counters in
 one block RAM instead of flip-flops and a 128-way read multiplexer.
 
-The routed crossing check (`scripts/cdc_check.py`) was run on seed 1 and
-`ecppack --compress` packed seed 1's configuration.
+The routed crossing check (`scripts/cdc_check.py`) was run on seed 1, before
+and after the additions of section 4, and `ecppack --compress` packed seed
+1's configuration.
 
 ## 2. Result
 
@@ -104,21 +105,41 @@ because the static placer ignores regions until then.
 
 ## 4. Crossings
 
-The routed crossing check on seed 1 found every listed crossing and failed
-on two counts. Every path from `clk_engine` into the gated `matrix_clk`
-(2,058 arcs in the two hash matrices) is reported as an unlisted crossing,
-although both clocks come from one source through the clock gate. The reset
-bridges from `clk_sys` into five receive domains exceed their bound of one
-receive period:
+The routed crossing check on seed 1 first failed on three counts. Every path
+from `clk_engine` into the gated `matrix_clk` (2,058 arcs in the two hash
+matrices) was reported as an unlisted crossing, although both clocks come
+from one source through the clock gate. The capture registers of the held
+buses (`cdc_handshake`) into `clk_sys` and `clk_engine`, 236 arcs, were
+reported as unlisted too, because synthesis named them after the logic they
+feed. And the reset bridges from `clk_sys` into five receive domains
+exceeded their bound of one receive period.
+
+The first two are gaps of the check, which now has a list of gated clocks
+(`flow/gated_clocks.txt`) and finds a held-bus capture register by the held
+register that drives it, provided the arc ends on a flip-flop data input.
+Each addition was seen to fail: a skew allowance of 15 ns, a pair with no
+path, and a held bus ending on a LUT input each fail the check. nextpnr
+times the gated clock as a clock of its own and does not check the paths
+between it and its source against either period, so `timing_check.py` now
+bounds them by the destination period less 1 ns of skew:
+
+```
+| $glbnet$clk_engine | u_engine.matrix_clk | 10.09 | 19.00 |
+| u_engine.matrix_clk | $glbnet$clk_engine | 6.41 | 19.00 |
+```
+
+With these the check fails on the reset bridges alone, six of them over
+their bound:
 
 ```
 | $glbnet$clk_sys | $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | reset_sync | 8 | 12.27 | 8.00 |
 | $glbnet$clk_sys | $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | reset_sync | 8 | 12.45 | 8.00 |
 ```
 
-Ports 2, 3 and 7 follow with 10.51, 9.97 and 8.65 ns. Every other listed
-crossing is within its bound, the largest being 4.11 ns from `clk_engine`
-into `clk_sys` against 8 ns.
+Ports 2, 3 and 7 follow with 10.51, 9.97 and 8.65 ns, and the source-side
+reset of port 1's pause crossing with 8.06 ns. Every other crossing is
+within its bound, the largest being 4.11 ns from `clk_engine` into
+`clk_sys` against 8 ns.
 
 ## 5. Cause and Fix
 
@@ -137,18 +158,14 @@ egress and buffer paths, which `switch_core` alone also needs (68 MHz out of
 context). `clk_engine` meets 50 MHz on every seed with 15 to 23 % margin,
 less than the third the engine has alone (67 MHz).
 
-nextpnr times the gated `matrix_clk` as a clock of its own, so the paths
-between it and `clk_engine` are reported as cross-domain paths and not
-checked against either period. They need a bound of their own in the
-crossing check, one `clk_engine` period less the skew of the clock gate.
 The reset bridges into the receive domains need a bound that matches their
-asynchronous assertion, or a synchronizer placed at each port slice. Both
-are open.
+asynchronous assertion, or a synchronizer placed at each port slice. This
+is open.
 
 ## 6. Not Checked
 
 The netlist smoke test was not run on the routed netlist, and the crossing
-check was run on seed 1 only. The router2 runs of section 3 on netlist
+check and the gated-clock bound were run on seed 1 only. The router2 runs of section 3 on netlist
 f487788 were routed from placed netlists without their clock constraints
 (nextpnr does not restore them with `--no-pack --no-place`), so their
 routing was not driven by the 125 and 50 MHz targets. Their logs are not
