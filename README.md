@@ -33,6 +33,7 @@ Murphi protocol models in `formal`.
 |---|---|
 | `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
+| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck` | hand-written planted faults of the top-level, host port, counter bank and shell benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
 | `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, routed timing and crossing checks on every seed, bitstream, placement picture, full-length simulations and coverage |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
