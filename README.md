@@ -60,8 +60,8 @@ and route is recorded in `runs/top_pnr_*.md`.
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
 | synthesis and pack | whole device packs: 53,541 of 83,640 logic cells (64 %), 34,537 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2, and seeds 1 to 3 of commit a70cb05, routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
-| `clk_engine` at 50 MHz in the full device | 56.87, 68.78 and 65.95 MHz routed on seeds 1 to 3 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
+| full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2 and of commit a70cb05 routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
+| `clk_engine` at 50 MHz in the full device | 56.87, 68.78, 65.95 and 64.15 MHz routed on seeds 1 to 4 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
 | receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 206.19 MHz or more against 50, on every seed | `runs/top_pnr_3.md`, commit 12cd4c2 |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
@@ -73,7 +73,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met: 86.89, 93.10 and 89.37 MHz routed on seeds 1 to 3 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
+| `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
 | release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check fails on the reset bridges from `clk_sys` into six receive domains, over their bound of one receive period (up to 12.14 ns against 8 ns on seed 1 of commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. Paths between `clk_engine` and its gated `matrix_clk`, which nextpnr does not time, are bounded by the timing check at 10.58 ns or less against 19 ns |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |

@@ -12,19 +12,18 @@ check ran with the gated-clock bound, and the crossing check and
 
 ## 2. Result
 
-Seeds 1 to 3 routed in 17 to 24 minutes of router1, each with 53,541 of
-83,640 logic cells (64 %), 34,537 flip-flops and 172 of 208 block RAMs.
-Seed 4 was still routing when this record was written. The routed maximum
-frequency of each clock is given in the following table, with run 3's range
-for comparison.
+Every seed routed, in 17 to 26 minutes of router1, each with 53,541 of
+83,640 logic cells (64 %), 34,537 flip-flops and 172 of 208 block RAMs. The
+routed maximum frequency of each clock is given in the following table,
+with run 3's range for comparison.
 
-| clock | target MHz | seed 1 | seed 2 | seed 3 | run 3, seeds 1 to 4 |
-|---|---|---|---|---|---|
-| `clk_sys` | 125 | 86.89 | 93.10 | 89.37 | 81.59 to 84.68 |
-| `clk_engine` | 50 | 56.87 | 68.78 | 65.95 | 57.36 to 61.51 |
-| `u_engine.matrix_clk` (gated) | 50 | 224.01 | 214.64 | 222.87 | 206.19 to 228.68 |
-| `rgmii_rxc[0..7]` | 125 | 132.33 to 169.55 | 129.99 to 171.67 | 136.17 to 162.07 | 129.20 to 167.59 |
-| `usb_clkout` | 60 | 144.36 | 136.80 | 141.52 | 114.69 to 144.57 |
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 | run 3, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| `clk_sys` | 125 | 86.89 | 93.10 | 89.37 | 88.87 | 81.59 to 84.68 |
+| `clk_engine` | 50 | 56.87 | 68.78 | 65.95 | 64.15 | 57.36 to 61.51 |
+| `u_engine.matrix_clk` (gated) | 50 | 224.01 | 214.64 | 222.87 | 203.62 | 206.19 to 228.68 |
+| `rgmii_rxc[0..7]` | 125 | 132.33 to 169.55 | 129.99 to 171.67 | 136.17 to 162.07 | 137.87 to 162.23 | 129.20 to 167.59 |
+| `usb_clkout` | 60 | 144.36 | 136.80 | 141.52 | 131.94 | 114.69 to 144.57 |
 
 No seed reports a hold violation, and the paths between `clk_engine` and
 its gated `matrix_clk` stay within their bound of 19 ns (at most 10.58 ns).
@@ -64,5 +63,5 @@ path of `clk_sys` crosses half the die in one cycle.
 
 ## 5. Not Checked
 
-Seed 4 had not finished routing, the crossing check ran on seed 1 only, and
-the netlist smoke test was not run.
+The crossing check ran on seed 1 only, and the netlist smoke test was not
+run.
