@@ -74,7 +74,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | item | state | cause and plan |
 |---|---|---|
 | `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
-| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check fails on the reset bridges from `clk_sys` into six receive domains, over their bound of one receive period (up to 12.14 ns against 8 ns on seed 1 of commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. Paths between `clk_engine` and its gated `matrix_clk`, which nextpnr does not time, are bounded by the timing check at 10.58 ns or less against 19 ns |
+| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. Paths between `clk_engine` and its gated `matrix_clk`, which nextpnr does not time, are bounded by the timing check at 10.58 ns or less against 19 ns |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 

@@ -7,7 +7,7 @@ LUT4, 3,950 CCU2C, 34,537 flip-flops, 172 DP16KD) and placed and routed on
 seeds 1 to 4 side by side with `make pnr-seeds`, whose router is now router1.
 Against run 3 this netlist adds the packet path's register stages
 (`runs/packet_path_timing_1.md`) and the PHY set-up over MDIO. The timing
-check ran with the gated-clock bound, and the crossing check and
+and crossing checks ran on every seed through `make release-check`, and
 `ecppack --compress` on seed 1.
 
 ## 2. Result
@@ -49,8 +49,19 @@ edges.
 
 ## 3. Crossings
 
-The crossing check on seed 1 fails on the reset bridges from `clk_sys` into
-six receive domains, 8.33 to 12.14 ns against 8 ns, and on nothing else.
+`make release-check` ran the timing and crossing checks on all four seeds.
+No seed has an unlisted crossing, and every seed fails on the reset bridges
+from `clk_sys` into the receive domains alone, against their bound of 8 ns.
+
+| seed | reset bridges over the bound | worst ns |
+|---|---|---|
+| 1 | 6 (ports 0 to 3, 6, 7) | 12.14 |
+| 2 | 4 (ports 0 to 3) | 11.79 |
+| 3 | 8 | 13.74 |
+| 4 | 6 (ports 0 to 3, 6, 7) | 13.26 |
+
+The committed seed meets no target, so the release check ends with
+`committed seed met: 0`.
 
 ## 4. Cause and Fix
 
@@ -63,5 +74,4 @@ path of `clk_sys` crosses half the die in one cycle.
 
 ## 5. Not Checked
 
-The crossing check ran on seed 1 only, and the netlist smoke test was not
-run.
+The netlist smoke test was not run on the routed netlist.
