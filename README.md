@@ -62,7 +62,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | synthesis and pack | whole device packs: 53,541 of 83,640 logic cells (64 %), 34,537 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
 | full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2 and of commit a70cb05 routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
 | `clk_engine` at 50 MHz in the full device | 56.87, 68.78, 65.95 and 64.15 MHz routed on seeds 1 to 4 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
-| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 206.19 MHz or more against 50, on every seed | `runs/top_pnr_3.md`, commit 12cd4c2 |
+| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 203.62 MHz or more against 50, on every seed of both netlists; paths between `clk_engine` and `matrix_clk` 10.58 ns or less against 19 ns | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
@@ -74,7 +74,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 | item | state | cause and plan |
 |---|---|---|
 | `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
-| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; the routed crossing check fails on seed 1; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. Paths between `clk_engine` and its gated `matrix_clk`, which nextpnr does not time, are bounded by the timing check at 10.58 ns or less against 19 ns |
+| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; `make release-check` fails on every seed; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 
