@@ -23,25 +23,19 @@ import re
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from timing_check import load_clocks, load_gated  # noqa: E402
+from timing_check import clock_period, is_gated_pair, load_clocks, load_gated, read_rows, unparsed  # noqa: E402
 
 
 def load_rules(path):
     rules = []
-    for line in open(path):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        fields = line.split()
+    for fields, line in read_rows(path, "cdc_check", "rules"):
         if len(fields) != 3 or fields[1] not in ("sync_first", "held_bus", "fifo_read", "reset_sync"):
-            sys.exit(f"cdc_check: {path}: unparsed line {line!r}")
+            unparsed(path, "cdc_check", line)
         pattern = fields[0]
         on_driver = pattern.startswith("from:")
         if on_driver:
             pattern = pattern[len("from:"):]
         rules.append((re.compile(pattern), fields[0], fields[1], float(fields[2]), on_driver))
-    if not rules:
-        sys.exit(f"cdc_check: {path}: no rules")
     return rules
 
 
@@ -62,12 +56,6 @@ def main():
     if not nets:
         sys.exit("cdc_check: report has no detailed_net_timings section")
 
-    def period(clock):
-        hits = [c for c in clocks if c[0].search(clock)]
-        if len(hits) != 1:
-            return None
-        return 1000.0 / hits[0][2]
-
     faults, summary = [], {}
     for net in nets:
         source = clock_of(net.get("event", ""))
@@ -77,8 +65,7 @@ def main():
             destination = clock_of(end.get("event", ""))
             if not destination or destination == source:
                 continue
-            if any((g.search(destination) and c.search(source)) or (g.search(source) and c.search(destination))
-                   for g, c, _, _ in gated):
+            if any(is_gated_pair(pair, source, destination) for pair in gated):
                 continue
             delay = max(end["delay"])
             rule = next((r for r in rules if not r[4] and r[0].search(end["cell"])), None)
@@ -87,13 +74,13 @@ def main():
             if rule is None:
                 faults.append(f"unlisted crossing {source} -> {destination}: {net['driver']} -> {end['cell']}.{end['port']}")
                 continue
-            _, pattern, kind, fraction, _ = rule
-            dest_period = period(destination)
+            _, pattern, kind, fraction, on_driver = rule
+            dest_period = clock_period(clocks, destination)
             if dest_period is None:
                 faults.append(f"destination clock {destination} has no single target")
                 continue
             bound = fraction * dest_period
-            if rule[4] and end["port"] not in ("M", "DI"):
+            if on_driver and end["port"] not in ("M", "DI"):
                 faults.append(f"{kind} {end['cell']}.{end['port']}: not a flip-flop data input")
             if kind == "sync_first" and net["port"] != "Q":
                 faults.append(f"synchronizer {end['cell']} driven through logic ({net['driver']}.{net['port']})")

@@ -26,34 +26,51 @@ MAX_DELAY = re.compile(r"Max delay posedge (\S+)\s+-> posedge (\S+)\s+: ([\d.]+)
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
-def load_clocks(path):
-    clocks = []
+def read_rows(path, tool, what):
+    """Rows of a whitespace table with # comments, each as (fields, line)."""
+    rows = []
     for line in open(path):
         line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        fields = line.split()
+        if line:
+            rows.append((line.split(), line))
+    if not rows:
+        sys.exit(f"{tool}: {path}: no {what}")
+    return rows
+
+
+def unparsed(path, tool, line):
+    sys.exit(f"{tool}: {path}: unparsed line {line!r}")
+
+
+def load_clocks(path):
+    clocks = []
+    for fields, line in read_rows(path, "timing_check", "clocks"):
         if len(fields) != 3:
-            sys.exit(f"timing_check: {path}: unparsed line {line!r}")
+            unparsed(path, "timing_check", line)
         clocks.append((re.compile(fields[0]), fields[0], float(fields[1]), int(fields[2])))
-    if not clocks:
-        sys.exit(f"timing_check: {path}: no clocks")
     return clocks
+
+
+def clock_period(clocks, name):
+    """Target period in ns of the one clock pattern matching name, else None."""
+    hits = [c for c in clocks if c[0].search(name)]
+    return 1000.0 / hits[0][2] if len(hits) == 1 else None
 
 
 def load_gated(path):
     pairs = []
-    for line in open(path):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        fields = line.split()
+    for fields, line in read_rows(path, "timing_check", "gated clocks"):
         if len(fields) != 3:
-            sys.exit(f"timing_check: {path}: unparsed line {line!r}")
+            unparsed(path, "timing_check", line)
         pairs.append((re.compile(fields[0]), re.compile(fields[1]), float(fields[2]), line))
-    if not pairs:
-        sys.exit(f"timing_check: {path}: no gated clocks")
     return pairs
+
+
+def is_gated_pair(pair, first, second):
+    """True when the two clocks are a gated clock and its source, either way."""
+    gated, source = pair[0], pair[1]
+    return bool((source.search(first) and gated.search(second)) or
+                (gated.search(first) and source.search(second)))
 
 
 def gated_faults(log, pairs, clocks, rows):
@@ -63,17 +80,17 @@ def gated_faults(log, pairs, clocks, rows):
     for start, end, value in MAX_DELAY.findall(log):
         delays[(start, end)] = float(value)
     faults = []
-    for gated, source, skew, text in pairs:
+    for pair in pairs:
+        skew, text = pair[2], pair[3]
         found = 0
         for (start, end), value in sorted(delays.items()):
-            if not ((source.search(start) and gated.search(end)) or
-                    (gated.search(start) and source.search(end))):
+            if not is_gated_pair(pair, start, end):
                 continue
-            hits = [c for c in clocks if c[0].search(end)]
-            if len(hits) != 1:
+            period = clock_period(clocks, end)
+            if period is None:
                 faults.append(f"gated pair {start} -> {end}: destination has no single target")
                 continue
-            bound = 1000.0 / hits[0][2] - skew
+            bound = period - skew
             found += 1
             rows.append((start, end, value, bound))
             if value > bound:
