@@ -598,7 +598,7 @@ is produced per cycle.
 bits   field        meaning
 ====== ============ =====================================================
 63:40  timestamp    frame number of the issue, modulo 2\ :sup:`24`
-39:36  kind         0 request, 1 response, 2 port, 3 config, 4 sweep, 5 restart
+39:36  kind         0 request, 1 response, 2 port, 3 config, 4 sweep, 5 restart, 6 gap, 7 fill
 35:32  outcome      by kind, section 13.2
 31:29  port         ingress port, client port or event port
 28:23  worker       dispatched, responding or first lost worker
@@ -696,9 +696,13 @@ address     name               mode reset        meaning
 0x0007      STATUS             ro                bits 7:0 port up, bit 8 PLL locked, bit 9 engine running
 0x0008      HOST_ERRORS        ro   0            framing errors on the host port
 0x0009      HOST_TIMEOUTS      ro   0            engine accesses that timed out
+0x0010      BUFFER_SHIFT       rw   1            pause threshold is the free shared pages times 2\ :sup:`BUFFER_SHIFT`, 0 to 3 (section 17.2)
+0x0011      XON_GAP            rw   16           pages below the threshold at which XOFF is released
+0x0012      HEADROOM_PAGES     rw   48           pages a port may take after XOFF, reserved for each port
 0x0100+     port registers                       per port *p* at 0x0100 + 0x20\ *p* (interface specification)
 0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
 0x0300+     PHY management                       set-up settings and status at 0x0300 to 0x0305 (interface specification)
+0x0380+     trace capture                        section 18.6
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
 0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
@@ -848,9 +852,231 @@ code  meaning
 2     bad length or location
 3     engine not running, or no answer within 100 µs
 4     not built (trace readout while the trace unit is absent)
+5     trace busy: capture armed, ``clk_sdram`` in reset or the SDRAM initializing
 ===== ===============================================================
 
-17. Protocol Model Findings
+17. Packet Buffer
+=================
+
+17.1 Pages
+----------
+
+The packet buffer holds 768 pages of 128 bytes. Every frame starts a new
+page, and its pages are counted against the port that received it until the
+last of its bytes has been sent or the frame is dropped. The pages in use on
+port *p* are *u*\ :sub:`p`, and *U* is their sum over the eight ports.
+
+17.2 Pause Thresholds
+---------------------
+
+The pages are divided into a reserve and a shared pool. The reserve holds the
+pause headroom of every port, HEADROOM_PAGES (48 pages, design review finding
+DR-1) times eight, and the shared pool *S* is the remaining 384 pages. The
+free shared pages are *F* = *S* − *U*, or 0 when *U* ≥ *S*. A port is sent
+XOFF when *u*\ :sub:`p` ≥ *T*, where *T* = *F* × 2\ :sup:`BUFFER_SHIFT`, and
+it is released (XON) when *u*\ :sub:`p` + XON_GAP ≤ *T*. *T* is computed
+again for every page allocated or freed, so it falls for every port as the
+pool fills.
+
+Because *T* is 0 once *U* reaches *S*, every port is held off by then. A port
+receives at most HEADROOM_PAGES after its last XOFF, and the pages it held
+before that XOFF were held when *U* was at most *S*, so the buffer never
+holds more than *S* + 8 × 48 = 768 pages. A frame that would take a port past
+its last *T* plus HEADROOM_PAGES is dropped and counted in DROP_HEADROOM. With
+one port busy and the others idle, that port reaches XOFF at 256 pages
+(BUFFER_SHIFT 1), and with all eight ports equally loaded at 45 pages each.
+
+17.3 Egress Queues
+------------------
+
+Each egress port has a queue of frames, kept as a linked list through a
+next-frame table of 768 entries indexed by the frame's first page, with a
+head, a tail and a frame count per port. A descriptor table, also indexed by
+the first page, holds each queued frame's length, rewrite and tag. Because
+every queued frame holds at least one page, a queue can never fill, and a
+decision is never held back by a full queue. Back-pressure from a slow or
+paused egress port reaches only the ingress ports whose frames wait for it,
+through their pages and section 17.2.
+
+A port whose queue holds more than QUEUE_LIMIT frames is reported to the
+engine as overloaded (section 8.3), so new sessions and spills go to the
+workers of other ports. QUEUE_DEPTH reads the frame count.
+
+17.4 Transmit Interface
+-----------------------
+
+The queues and the buffer's read side are in the middle of the die, and the
+MAC transmitters at the edges. Every signal between a port slice and the
+shared logic is registered at both ends. The transmitter asks for frames
+with credits: each port holds two credits of frame descriptors and returns
+one when it starts a frame, and the read side sends the frame's bytes into a
+per-port transmit FIFO whose level is returned as credits, never as a
+combinational full flag.
+
+18. Trace Capture
+=================
+
+18.1 Record Stream
+------------------
+
+While capture is armed, every trace record of the engine (section 13) is
+written into an asynchronous FIFO of 512 entries of 72 bits (two DP16KD) in
+``clk_engine`` and read in ``clk_sdram``. The FIFO depth is derived in the
+following table from the longest write stall at the full decision rate.
+
+=================================== ================================================= ==============
+figure                              derivation                                        value
+=================================== ================================================= ==============
+record arrival rate, full load       one per frame of four ``clk_engine`` cycles       12.5 M/s
+SDRAM write rate, row open           one record per four ``clk_sdram`` cycles           25 M/s
+longest write stall                  end of a burst, tWR, precharge all, refresh,      16 cycles, 160 ns
+                                     activate (2 + 2 + 2 + 7 + 3)
+records arriving in a stall          160 ns × 12.5 M/s                                 2
+records arriving in a burst of       four records per frame, 32 frames                 128
+port, config and sweep records
+FIFO depth                           next power of two above 128 + 2, block RAM size   512
+=================================== ================================================= ==============
+
+A readout never runs while capture is armed, so no readout stalls the
+writer. A record that arrives at a full FIFO is lost. Lost records are counted
+in TRACE_LOST, and the first record written after a loss is preceded in the
+stored stream by a gap record (kind 6) whose digest holds the number of
+records lost in that gap, saturating at 65,535, and whose timestamp is that of
+the record after it. Every other field of a gap record is 0. A record held in
+the FIFO when capture is stopped is still written.
+
+18.2 Ring
+---------
+
+The ring holds 2\ :sup:`TRACE_RING_LOG2` records (4,194,304 at the reset
+value 22), and record *r* of the ring is stored at word address 4\ *r* in
+four 16-bit words, bits 15:0 first. Word address bits 8:0 are the column,
+bits 10:9 the bank and bits 23:11 the row, so a row holds 128 records and
+consecutive rows alternate banks.
+
+18.3 Arm and Trigger
+--------------------
+
+Writing TRACE_CONTROL bit 0 arms capture. Arming clears the write count, the
+trigger position, TRACE_LOST and TRACE_GAPS, and records are then written
+from ring position 0. A trigger is taken from TRACE_CONTROL bit 1, from a
+rising edge of the ``trace_trigger`` pin, and, where TRACE_TRIGGER_ENABLE
+allows it, from a request record with outcome INSERT_FAIL or a record with
+the uncorrectable flag set. The first trigger after arming is kept and the
+rest are ignored. The trigger position is the write count of the first record
+written after the trigger is seen in ``clk_sdram``, or of the triggering
+record itself. Capture stops after TRACE_POST records from the trigger
+position, and the kept records are the last min(TRACE_PRE, trigger position)
+records before it and the TRACE_POST records from it. When TRACE_PRE +
+TRACE_POST exceeds the ring, TRACE_PRE is cut to the ring size minus
+TRACE_POST at arming. TRACE_CONTROL bit 2 stops capture at once. The kept
+records are then the pre-trigger records and the post-trigger records
+written so far, or without a trigger the last min(TRACE_PRE, write count)
+records.
+
+18.4 Readout
+------------
+
+TRACE_READ (section 16.2) returns kept records oldest first, record 0 being
+the oldest, each as eight bytes, least significant first. A request whose first
+record plus count exceeds TRACE_KEPT is answered with status 2, and one made
+while capture is armed, or while ``clk_sdram`` is in reset or the SDRAM is
+initializing, with status 5 and no payload.
+
+18.5 Reset of ``clk_sdram``
+---------------------------
+
+A reset of ``clk_sdram`` alone (pin, PLL lock or SOFT_RESET bit 1) disarms
+capture, clears every trace register but the settings, and leaves TRACE_KEPT
+at 0, because the SDRAM is not refreshed during the reset. The FIFO's write
+side stops taking records while its read side is in reset, and such records
+are neither kept nor counted as lost. A readout under way when the reset
+starts is completed with fill records (kind 7, all other fields 0), so the
+host receives the length it was promised. After the reset ends the controller
+initializes the SDRAM (section 19.2), and TRACE_READ is answered with status 5
+until that is done.
+
+18.6 Registers
+--------------
+
+The trace registers are in the ``clk_sys`` page and reach ``clk_sdram``
+through a handshake crossing. They are given in the following table.
+
+=========== ====================== ==== ========== =====================================================
+address     name                   mode reset      meaning
+=========== ====================== ==== ========== =====================================================
+0x0380      TRACE_CONTROL          wo   0          bit 0 arm, bit 1 trigger, bit 2 stop
+0x0381      TRACE_STATUS           ro              bits 1:0 state (0 idle, 1 armed, 2 triggered, 3 stopped), bit 4 wrapped, bit 6 SDRAM ready, bit 7 in reset
+0x0382      TRACE_PRE              rw   2097152    pre-trigger records, 23 bits
+0x0383      TRACE_POST             rw   2097152    post-trigger records, 23 bits
+0x0384      TRACE_RING_LOG2        rw   22         ring size, 10 to 22
+0x0385      TRACE_TRIGGER_ENABLE   rw   0          bit 0 insert failure, bit 1 uncorrectable error
+0x0386      TRACE_WRITE_COUNT      ro   0          records written since arming
+0x0387      TRACE_TRIGGER_POS      ro   0          write count at the trigger
+0x0388      TRACE_KEPT             ro   0          records a readout can return
+0x0389      TRACE_LOST             ro   0          records lost at a full FIFO since arming
+0x038A      TRACE_GAPS             ro   0          gap records written since arming
+0x038B      SDRAM_DATA_CYCLES      ro   0          ``clk_sdram`` cycles with data on DQ since arming
+0x038C      SDRAM_BUSY_CYCLES      ro   0          cycles in which the writer had records waiting
+=========== ====================== ==== ========== =====================================================
+
+The SDRAM efficiency is SDRAM_DATA_CYCLES / SDRAM_BUSY_CYCLES, which the
+specification sets at 70 % or more (section 2).
+
+19. SDRAM Controller
+====================
+
+19.1 Part
+---------
+
+The SDRAM is a 16-bit SDR part of 32 MB (4 banks × 8,192 rows × 512
+columns) on ``clk_sdram`` at 100 MHz, run at CAS latency 3 with a burst
+length of 4 (one record). Its timing figures are assumed (I/O budget, section
+4), and the controller counts them in cycles as given in the following table.
+
+========= ========= ========
+figure    assumed   cycles
+========= ========= ========
+tRCD      15 ns     2
+tRP       15 ns     2
+tRAS      37 ns     4
+tRC       60 ns     6
+tRRD      14 ns     2
+tWR       15 ns     2
+tMRD      2 clocks  2
+tRFC      66 ns     7
+tREFI     7.8 µs    at most 780 between refreshes
+========= ========= ========
+
+19.2 Initialization
+-------------------
+
+After ``clk_sdram`` leaves reset the controller holds CKE high with NOP
+commands for 100 µs, precharges all banks, issues two auto-refreshes and
+loads the mode register (CAS latency 3, burst length 4, sequential, write
+bursts as programmed). It then reports ready.
+
+19.3 Requests
+-------------
+
+The trace unit asks for a burst of 1 to 128 records within one row, to read
+or write, with its first record number. For a write the controller takes one
+record every four cycles from the requester, which has it ready, and for a
+read it returns one record every four cycles with no back-pressure, so the
+requester asks only for records it has room for. Write commands follow each
+other without a gap within a row. At a row end the next row, which is in the
+other bank pair, is activated while the last records of the current row are
+written.
+
+19.4 Refresh
+------------
+
+A refresh is due every 780 cycles. A due refresh is issued at the next
+record boundary, after the open rows are closed, so no interval exceeds 780
+plus the length of one record and the close. The burst then continues in the
+same row after the refresh.
+
+20. Protocol Model Findings
 ===========================
 
 The table operations and the read-modify-write pipeline were model-checked
