@@ -96,8 +96,10 @@ and route is recorded in `runs/top_pnr_*.md`.
    count that it did not raise. The Murphi runs `table_links`,
    `table_config` and `table_ageing_late` and the engine cases
    `murphi_late_response_reinsert`, `murphi_pin_wrap_repin` and
-   `murphi_pin_wrap_disable` fail on this and stay listed; the two pin-wrap
-   case files still carry outcomes written for the earlier pin epoch rule.
+   `murphi_pin_wrap_disable` fail on this and stay listed. The two pin-wrap
+   cases wrap after three re-pins (pin epochs 1, 2, 3, 1), every decision
+   has the expected outcome and equals the model, and the engine
+   testbench's ledger reports the lost pin.
 4. A lost response of a busy session keeps that session's count one high,
    and a request spilled to a worker that then goes down keeps its session's
    count above zero until the session is quiet for the response timeout.
