@@ -31,17 +31,18 @@ The clocks of the device are given in the following table. The PLL outputs
 have no FREQUENCY constraint of their own, because nextpnr derives them from
 the PLL settings and the 25 MHz constraint on ``osc_25m``.
 
-============== ========== ================================= ========================================================
-clock          frequency  source                            drives
-============== ========== ================================= ========================================================
-``osc_25m``    25 MHz     oscillator on URC_GPLL1T_IN       PLL reference only
-``clk_sys``    125 MHz    PLL CLKOP, divider 4              MAC transmit, packet path, host port, crossings
-``clk_tx90``   125 MHz    PLL CLKOS, divider 4, +1 VCO      the eight TXC output cells only
-``clk_engine`` 50 MHz     PLL CLKOS2, divider 10            dispatch engine
-``clk_sdram``  100 MHz    PLL CLKOS3, divider 5             SDRAM controller (not built)
-``rx_clk[i]``  125 MHz    RXC of PHY *i* on its PCLKT pin   ``mac_rx``, write side of the RX FIFO
-``clk_usb``    60 MHz     bridge CLKOUT on PCLKT1_0         USB port side of the host FIFOs
-============== ========== ================================= ========================================================
+================ ========= ================================== ========================================================
+clock            frequency source                             drives
+================ ========= ================================== ========================================================
+``osc_25m``      25 MHz    oscillator on URC_GPLL1T_IN        PLL reference only
+``clk_sys``      125 MHz   PLL CLKOP, divider 4               MAC transmit, packet path, host port, crossings
+``clk_tx90``     125 MHz   PLL CLKOS, divider 4, +1 VCO       the eight TXC output cells only
+``clk_engine``   50 MHz    PLL CLKOS2, divider 10             dispatch engine
+``clk_sdram``    100 MHz   PLL CLKOS3, divider 5              SDRAM controller, ``sdram_clk`` output cell
+``sdram_clk_fb`` 100 MHz   ``sdram_clk`` returned on PCLKT0_0 SDRAM pin registers and read capture
+``rx_clk[i]``    125 MHz   RXC of PHY *i* on its PCLKT pin    ``mac_rx``, write side of the RX FIFO
+``clk_usb``      60 MHz    bridge CLKOUT on PCLKT1_0          USB port side of the host FIFOs
+================ ========= ================================== ========================================================
 
 The PLL settings are given in the following table. The feedback path is
 CLKOP, so the VCO is 25 MHz × CLKFB_DIV × CLKOP_DIV = 500 MHz. A phase value
@@ -58,8 +59,9 @@ CLKOS2     10      9       0
 CLKOS3     5       4       0
 ========== ======= ======= ======
 
-With ``clk_sdram`` unused, 12 of the 16 primary clock networks are taken by
-clocks of this plan, and the engine may add at most two gated clocks.
+``clk_sdram`` and ``sdram_clk_fb`` bring the clocks of this plan to 14 of
+the 16 primary clock networks. The engine's gated ``matrix_clk`` takes the
+15th, so one more gated clock is possible.
 
 3. Resets
 =========
@@ -126,7 +128,10 @@ domain         effect of its reset alone
                crossing are flushed, the port-level synchronizers of the engine read all ports down,
                and ``engine_reset_seen`` pulses in ``clk_sys`` two to three cycles after the reset is
                asserted, so that switch_core drops every frame whose operation had no decision.
-``clk_sdram``  No logic is built in this domain yet.
+``clk_sdram``  The SDRAM controller drops a held request and its read words in flight. The returned
+               clock side takes the SDRAM pins to their reset state two or three of its cycles later,
+               and the SDRAM is initialized again after the reset (specification, section 19.7).
+               Trace capture is not built.
 ``clk_usb``    The USB side of the host FIFOs is cleared and both host FIFOs are flushed. A partly
                received command and a partly sent reply are lost.
 ``rx_clk[i]``  ``mac_rx`` of port *i* is cleared and its RX FIFO and pause crossing are flushed. A frame
@@ -266,6 +271,13 @@ The crossings of the trace path (``clk_engine`` to ``clk_sdram``,
 ``clk_sys`` to ``clk_sdram`` and ``clk_sdram`` to ``clk_usb``) belong to
 trace capture, which is not built. ``clk_tx90`` has no crossing, because it
 clocks only output cells with constant data.
+
+The crossings inside the SDRAM controller, between ``clk_sdram`` and the
+returned clock ``sdram_clk_fb``, are given with their instance names in the
+specification, section 19.6. Their capture registers are named like those
+of ``cdc_async_fifo`` and the synchronizers (``fetch_data_q``,
+``sync_meta_q``, ``sync_rst_q``), so the routed-delay check applies its
+existing rules to them.
 
 5.2 Reset Bridge
 ----------------

@@ -96,44 +96,69 @@ falling, hold      8.0 − (6.0 + 0.1) − 0.5 − 1.0           0.4 ns
 4. SDRAM at 100 MHz
 ===================
 
-The SDRAM controller is not built, so this budget sets the scheme that it
-must use. Commands, addresses, DQM and write data leave I/O registers on
-``clk_sdram``. ``sdram_clk`` leaves an ODDRX1F on ``clk_sdram`` with the
-constants 0 and 1, so the SDRAM sees its rising edge half a period after each
-launch. The clock is returned on ``sdram_clk_fb`` (PCLKT0_0) over a trace
-matched to DQ, and read data is captured by that clock through DELAYG cells in
-SCLK_ZEROHOLD mode, then passed to ``clk_sdram`` through a small asynchronous
-FIFO. The figures of the budget are given in the following table. The SDRAM
+``sdram_clk`` leaves an ODDRX1F on ``clk_sdram`` with the constants 1 and 0.
+The clock is returned on ``sdram_clk_fb`` (PCLKT0_0) over a trace that is
+matched to DQ and leaves the SDRAM's clock pin, and every other SDRAM pin is
+registered in its I/O cell on that returned clock. Commands, addresses, DQM
+and write data leave their registers on a returned edge and are taken by the
+SDRAM on its next edge. Read data is taken through a DELAYG in SCLK_ZEROHOLD
+mode on the returned edge one period after the SDRAM edge that launched it.
+The delay of the clock output, which the data sheet gives as a maximum only,
+therefore drops out of both directions.
+
+The DQ output and input registers of a pin share one I/O logic cell, which
+has a single clock (nextpnr stops with "conflicting clocks" otherwise), so
+they cannot run on two clocks. Capture on ``clk_sdram`` would need at least
+2.5 ns of clock output delay to hold the data, against the 1.5 ns assumed
+below. The controller logic stays on ``clk_sdram``, and its command stream
+reaches the returned clock through an eight-slot ring with a fixed delay
+(specification, section 19.6).
+
+The figures of the budget are given in the following table. The SDRAM
 figures are typical values that the data sheets of 16-bit SDR SDRAMs of the
 143 MHz grade give, and are all assumed.
 
 =========================================== ========= ===========================================================================
 figure                                      value     source
 =========================================== ========= ===========================================================================
-input setup, command and data (tIS)         1.5 ns    assumed, SDR SDRAM data sheet, AC characteristics
-input hold, command and data (tIH)          0.8 ns    assumed, same table
+input setup, command, DQM and data (tIS)    1.5 ns    assumed, SDR SDRAM data sheet, AC characteristics
+input hold, command, DQM and data (tIH)     0.8 ns    assumed, same table
 access time from clock, CAS latency 3       5.4 ns    assumed, same table
 output hold from clock (tOH)                2.5 ns    assumed, same table
-output skew, clock pin to command pins      ±0.5 ns   assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
-board skew, clock to command and DQ         ±0.2 ns   assumed, board rule of section 1
-input setup with SCLK_ZEROHOLD delay        2.5 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+output to high impedance (tHZ)              5.4 ns    assumed, same table
+clock pin to output pad, I/O register       5.4 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+clock pin to output pad, minimum            1.5 ns    assumed, the data sheet gives maxima only, to be confirmed with the vendor timing model
+input setup with SCLK_ZEROHOLD delay        1.3 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
 input hold with SCLK_ZEROHOLD delay         0.0 ns    assumed, same table
+input hold, no delay                        2.7 ns    assumed, same table
+board trace, every SDRAM signal             ≤0.3 ns   assumed, board rule of section 1
+returned clock trace against DQ             ±0.2 ns   assumed, board rule of section 1
 =========================================== ========= ===========================================================================
 
-The slack of each check is given in the following table. A read is captured
-on the returned clock edge one period after the SDRAM edge that launched it.
+The slack of each check is given in the following table. The output checks
+take the latest and the earliest arrival after a returned edge, which
+follows the SDRAM's edge by the returned clock trace.
 
-================== ================================= ========
-check              arithmetic                        slack
-================== ================================= ========
-command setup      5.0 − 0.5 − 0.2 − 1.5             2.8 ns
-command hold       5.0 − 0.5 − 0.2 − 0.8             3.5 ns
-read setup         10.0 − 5.4 − 0.2 − 2.5            1.9 ns
-read hold          2.5 − 0.2 − 0.0                   2.3 ns
-================== ================================= ========
+=============================== ================================= =========
+check                           arithmetic                        slack
+=============================== ================================= =========
+output setup at the SDRAM       10.0 − 0.3 − 5.4 − 0.3 − 1.5      2.5 ns
+output hold at the SDRAM        0.0 + 1.5 + 0.0 − 0.8             0.7 ns
+read setup                      10.0 − 5.4 − 0.2 − 1.3            3.1 ns
+read hold                       2.5 − 0.2 − 0.0                   2.3 ns
+DQ turnaround, READ to WRITE    10.0 + 1.5 − 5.4 − 0.3            5.8 ns
+=============================== ================================= =========
 
-The returned clock takes one more primary clock network, which brings the
-plan to 14 of 16 with two engine clock gates still free.
+Without the input delay the read hold slack would be 2.5 − 0.2 − 2.7 =
+−0.4 ns, so the DQ inputs need their DELAYG cells. The turnaround row takes
+a WRITE eight cycles after a READ, the shortest spacing the controller
+allows, and compares the SDRAM's release of DQ after the last read word
+with the FPGA's earliest drive. The output hold slack is the smallest and
+rests on the assumed minimum output delay.
+
+``sdram_clk_fb`` takes a primary clock network. With ``clk_sdram`` and the
+engine's gated ``matrix_clk`` the plan uses 15 of the 16 networks, so one
+more gated clock is possible.
 
 5. USB FIFO Bridge at 60 MHz
 ============================
@@ -248,8 +273,10 @@ keeps the link-fail delay of 350 to 750 ms and misses the 1 ms by far.
 
 None of these budgets is checked by a tool. The assumed figures must be
 replaced by the data sheet values of the parts on the board, and the slack
-recomputed, before a board is built. The DELAYG cells of the SDRAM and USB
-inputs are part of units that are not in this plan, and their presence is not
-checked by any script. The width of the PHY reset pulse, which lasts while
+recomputed, before a board is built. ``make trace-sdram-pnr`` places the
+SDRAM controller on its pins and fails when a register of an SDRAM pin is
+left outside its I/O cell. It does not read back the delay setting of the DQ
+inputs. The DELAYG cells of the USB inputs are part of a unit that is not in
+this plan, and their presence is not checked by any script. The width of the PHY reset pulse, which lasts while
 the reset pin or PLL lock holds ``rst_sys_hard_n`` low, is not checked
 against the minimum of the PHY.

@@ -951,8 +951,8 @@ the FIFO when capture is stopped is still written.
 The ring holds 2\ :sup:`TRACE_RING_LOG2` records (4,194,304 at the reset
 value 22), and record *r* of the ring is stored at word address 4\ *r* in
 four 16-bit words, bits 15:0 first. Word address bits 8:0 are the column,
-bits 10:9 the bank and bits 23:11 the row, so a row holds 128 records and
-consecutive rows alternate banks.
+bits 10:9 the bank and bits 23:11 the row, so a row of one bank holds a
+block of 128 records, and consecutive blocks step through the four banks.
 
 18.3 Arm and Trigger
 --------------------
@@ -992,9 +992,10 @@ at 0, because the SDRAM is not refreshed during the reset. The FIFO's write
 side stops taking records while its read side is in reset, and such records
 are neither kept nor counted as lost. A readout under way when the reset
 starts is completed with fill records (kind 7, all other fields 0), so the
-host receives the length it was promised. After the reset ends the controller
-initializes the SDRAM (section 19.2), and TRACE_READ is answered with status 5
-until that is done.
+host receives the length it was promised. What the reset does to the SDRAM
+pins and to an open row is given in section 19.7. After the reset ends the
+controller initializes the SDRAM (section 19.3) and reports ready 10,054
+cycles (100.5 µs) later. TRACE_READ is answered with status 5 until then.
 
 18.6 Registers
 --------------
@@ -1030,13 +1031,15 @@ specification sets at 70 % or more (section 2).
 ---------
 
 The SDRAM is a 16-bit SDR part of 32 MB (4 banks × 8,192 rows × 512
-columns) on ``clk_sdram`` at 100 MHz, run at CAS latency 3 with a burst
-length of 4 (one record). Its timing figures are assumed (I/O budget, section
+columns) on ``clk_sdram`` at 100 MHz, run at CAS latency 3 with a
+sequential burst of 4 words, which is one record. Record *r* is held in bank
+*r*\ [8:7], row *r*\ [21:9] and columns 4 × *r*\ [6:0] to 4 × *r*\ [6:0] + 3
+(section 18.2). The part's timing figures are assumed (I/O budget, section
 4), and the controller counts them in cycles as given in the following table.
 
-========= ========= ========
+========= ========= ====================================
 figure    assumed   cycles
-========= ========= ========
+========= ========= ====================================
 tRCD      15 ns     2
 tRP       15 ns     2
 tRAS      37 ns     4
@@ -1045,36 +1048,177 @@ tRRD      14 ns     2
 tWR       15 ns     2
 tMRD      2 clocks  2
 tRFC      66 ns     7
-tREFI     7.8 µs    at most 780 between refreshes
-========= ========= ========
+tREFI     7.8 µs    at most 780 between AUTO REFRESH
+========= ========= ====================================
 
-19.2 Initialization
+19.2 Ports
+----------
+
+``sdram_controller`` runs on ``clk_sdram`` with its synchronized reset
+``rst_n``. Its ports are given in the following table. The SDRAM pins are
+listed in the pin plan.
+
+============== ====== ==========================================================================
+port           dir    meaning
+============== ====== ==========================================================================
+``ready``      out    initialization done, requests are taken from now on
+``req_valid``  in     a request is offered
+``req_ready``  out    a request is taken in a cycle with ``req_valid`` and ``req_ready`` high
+``req_write``  in     1 write, 0 read
+``req_record`` in     first record, 22 bits
+``req_count``  in     1 to 128 records, all in the block of 128 of the first record
+``wr_take``    out    one cycle per record written, in record order
+``wr_data``    in     the record to write, valid in the cycle of ``wr_take``
+``rd_valid``   out    one cycle per record read, in request order, without back-pressure
+``rd_data``    out    the record read, valid in the cycle of ``rd_valid``
+``data_cycle`` out    a cycle of the command stream with a data word on DQ
+============== ====== ==========================================================================
+
+``req_ready`` is high while ``ready`` is high and no request is held, so a
+request is held from the cycle after it is taken until its last READ or
+WRITE is decided. Word 0 of a record (bits 15:0) is the first word of its
+burst. ``wr_take`` is high in the cycle in which the WRITE of its record is
+decided, so the requester's FIFO must show that record then. The first record
+of a read arrives about 23 cycles after its READ is decided, and the records
+of a request follow 4 cycles apart. ``data_cycle`` is high for the four word
+cycles of every burst, counted in the controller's command stream, so it
+counts exactly the words that the SDRAM moves.
+
+19.3 Initialization
 -------------------
 
-After ``clk_sdram`` leaves reset the controller holds CKE high with NOP
-commands for 100 µs, precharges all banks, issues two auto-refreshes and
-loads the mode register (CAS latency 3, burst length 4, sequential, write
-bursts as programmed). It then reports ready.
+After ``rst_n`` rises the pins keep their reset state until the returned
+clock layer runs (section 19.6), about 20 cycles later. The controller
+then holds CKE high with NOP commands and DQM high for INIT_CYCLES cycles
+(10,000, 100 µs), counted from that point, so that the SDRAM sees all of
+them. It then issues PRECHARGE ALL, AUTO REFRESH tRP later, AUTO REFRESH
+tRFC later and LOAD MODE REGISTER (0x032: CAS latency 3, burst length 4,
+sequential, burst writes) tRFC later. ``ready`` rises 16 cycles after LOAD
+MODE REGISTER, when that command has certainly reached the pins, 10,054
+cycles after the reset ends. DQM is low from then on.
 
-19.3 Requests
--------------
+19.4 Requests and Rows
+----------------------
 
-The trace unit asks for a burst of 1 to 128 records within one row, to read
-or write, with its first record number. For a write the controller takes one
-record every four cycles from the requester, which has it ready, and for a
-read it returns one record every four cycles with no back-pressure, so the
-requester asks only for records it has room for. Write commands follow each
-other without a gap within a row. At a row end the next row, which is in the
-other bank pair, is activated while the last records of the current row are
-written.
+Each bank keeps its row open until a request needs another row of that bank
+or a refresh closes it. A READ or WRITE is decided when its row is open,
+after a PRECHARGE and an ACTIVE where another row is open, or after an
+ACTIVE where none is. When a request is taken, the block of 128 records
+after it (the next bank, and the next row after bank 3) is opened ahead in
+the free command cycles between the bursts, so a writer that moves on to
+the next block finds its row open and loses no cycle. One command is decided
+per cycle, in the following order: a due refresh, the held request's READ
+or WRITE, its PRECHARGE, its ACTIVE, and the PRECHARGE or ACTIVE of the next
+block. No command of a request is decided in the cycle after it is taken.
+The controller uses neither auto-precharge nor BURST TERMINATE.
 
-19.4 Refresh
+The shortest spacing between two commands, in cycles, is given in the
+following table.
+
+============================ ====== =============================================
+from, to                     cycles reason
+============================ ====== =============================================
+ACTIVE, READ or WRITE        2      tRCD, same bank
+ACTIVE, PRECHARGE            4      tRAS, same bank
+ACTIVE, ACTIVE               6      tRC, same bank
+ACTIVE, ACTIVE               2      tRRD, other bank
+PRECHARGE, ACTIVE            2      tRP, same bank
+WRITE, PRECHARGE             5      three more words and tWR, same bank
+READ, PRECHARGE              4      the burst, same bank
+READ or WRITE, READ          4      the burst
+WRITE, WRITE                 4      the burst
+READ, WRITE                  8      the last read word and the DQ turnaround
+AUTO REFRESH, any            7      tRFC
+LOAD MODE REGISTER, any      2      tMRD
+============================ ====== =============================================
+
+WRITE commands to open rows follow each other 4 cycles apart, within a
+request and from one request to the next, when the requester offers its
+next request as soon as ``req_ready`` rises. The write rate is then one
+record per 4 cycles less the refreshes, 24.6 M records/s. A smoke run
+against the SDRAM model wrote 8,192 records in requests of 128 in 33,313
+cycles and 2,048 records in requests of one in 8,369 cycles.
+
+19.5 Refresh
 ------------
 
-A refresh is due every 780 cycles. A due refresh is issued at the next
-record boundary, after the open rows are closed, so no interval exceeds 780
-plus the length of one record and the close. The burst then continues in the
-same row after the refresh.
+A refresh falls due 774 cycles after the previous AUTO REFRESH was decided.
+From then on no READ, WRITE or ACTIVE is decided. The open banks are closed
+by one PRECHARGE ALL as soon as each of them allows it, and AUTO REFRESH
+follows tRP later. The longest wait comes from a WRITE decided in the cycle
+before the refresh fell due. Its burst and tWR hold the PRECHARGE ALL off
+for 4 more cycles, and tRP holds the AUTO REFRESH off for 2 after that. No
+interval between two AUTO REFRESH commands therefore exceeds 780 cycles,
+and 8,192 of them take at most 63.9 ms. The SDRAM model measured 780
+cycles as the longest interval in the smoke run. The held request then
+continues with a new ACTIVE. A refresh in a write stream puts 16 cycles
+between two WRITE commands instead of 4, which costs 12 cycles of data per
+refresh.
+
+19.6 Returned Clock Layer
+-------------------------
+
+``sdram_clk`` leaves an ODDRX1F on ``clk_sdram``, and every other SDRAM pin
+is registered in its I/O cell on the returned clock ``sdram_clk_fb`` (I/O
+budget, section 4). The controller writes its command stream (CKE, RAS#,
+CAS#, WE#, BA, A, DQM, write data and DQ enable) into a ring of eight slots
+in LUT RAM, one slot per ``clk_sdram`` cycle. The returned clock side reads
+one slot per cycle into the I/O registers. It starts 16 cycles after its
+reset ends, three slots behind the write index that it receives through a
+Gray-coded synchronizer. Both clocks have exactly the same rate, so the
+pointers never slip, and the SDRAM sees the stream cycle for cycle, 7 to 9
+cycles after each decision. A slot is read at least four cycles after it is
+written and at least two cycles before it is written again, which leaves
+more than a period for any drift of the returned clock's phase.
+
+A READ that leaves the I/O registers on returned edge *n* is taken by the
+SDRAM on its edge *n* + 1, and its word 0 by the input registers on edge
+*n* + 4. The returned clock side marks its own READ commands, so it knows
+which four captured words belong to a burst, and no calibration is needed.
+It pushes them into an asynchronous FIFO of 16 words, whose ``clk_sdram``
+side takes a word in every cycle and assembles four words into a record.
+
+The reset of the returned clock side is ``rst_n`` taken through two flops
+of that clock, and it acts on all of its registers synchronously, so a pin
+changes only after a returned edge. If ``sdram_clk_fb`` does not toggle,
+the controller stays in initialization and ``ready`` stays low.
+
+The crossings of the controller are given in the following table. The
+instance names are those inside ``sdram_controller``.
+
+================= ================= ============================== ============================================ ==================================================
+from              to                data                           instance and method                           bound
+================= ================= ============================== ============================================ ==================================================
+``clk_sdram``     ``sdram_clk_fb``  command stream                 ``u_phy.fetch_data_q``, ring of 8 × 38        one destination period (read 4 to 6 cycles late)
+``clk_sdram``     ``sdram_clk_fb``  ring write index               ``u_phy.u_index_sync``, Gray code, two flops  first stage fed by a flop, no logic
+``clk_sdram``     ``sdram_clk_fb``  ``rst_n``                      ``u_phy.u_run_sync``, two flops               first stage fed by a flop, no logic
+``sdram_clk_fb``  ``clk_sdram``     read words                     ``u_phy.u_return_fifo``, async FIFO 16 × 16   Gray pointer skew below one destination period
+``sdram_clk_fb``  ``clk_sdram``     returned side running          ``u_phy.u_started_sync``, two flops           first stage fed by a flop, no logic
+================= ================= ============================== ============================================ ==================================================
+
+19.7 Reset of ``clk_sdram``
+---------------------------
+
+While ``rst_n`` is low, ``ready``, ``req_ready``, ``wr_take``, ``rd_valid``
+and ``data_cycle`` are low from its first cycle. A held request and the read
+words in flight are dropped, and the return FIFO is flushed. ``sdram_clk``
+keeps running.
+
+The returned clock side sees the reset two or three of its cycles after
+``rst_n`` falls. Until then the SDRAM receives the commands and words that
+the controller decided before the reset, at most three cycles of them. On
+one returned edge the pins then take their reset state: CKE low, CS#, RAS#,
+CAS# and WE# high, DQM high, DQ released, BA and A low. CKE low suspends a
+burst in progress. When the initialization takes CKE high again, DQM is
+high, so the rest of a write burst writes nothing and the rest of a read
+burst leaves DQ two cycles later.
+
+A row that is open when the reset starts stays open, and no bank is
+refreshed, until the PRECHARGE ALL of the initialization, 100 µs after the
+reset ends. A reset longer than 12 µs can therefore keep a row open longer
+than the tRAS maximum of common parts (120 µs, assumed). The contents are
+lost in any case, and the trace unit keeps nothing across the reset
+(section 18.5).
 
 20. Protocol Model Findings
 ===========================

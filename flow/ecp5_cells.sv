@@ -228,6 +228,42 @@ module ODDRX1F #(
 endmodule
 
 (* blackbox *)
+module OFS1P3IX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3JX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3IX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module DELAYG #(
   parameter DEL_MODE = "USER_DEFINED",
   parameter DEL_VALUE = 0

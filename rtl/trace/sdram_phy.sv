@@ -1,0 +1,216 @@
+// ============================================================================
+// sdram_phy.sv : SDRAM pins on the returned clock
+// ============================================================================
+
+module sdram_phy #(
+  parameter int CAS_LATENCY = 3
+) (
+  // command stream, clk_sdram
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cke,
+  input  logic [2:0]  cmd,
+  input  logic [1:0]  ba,
+  input  logic [12:0] a,
+  input  logic [1:0]  dqm,
+  input  logic [15:0] dq_out,
+  input  logic        dq_oe,
+
+  // status and read words, clk_sdram
+  output logic        started,
+  output logic        word_valid,
+  output logic [15:0] word_data,
+
+  // pads
+  output logic        sdram_clk,
+  input  logic        sdram_clk_fb,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+  inout  wire  [15:0] sdram_dq
+);
+
+  localparam int WORD_BITS   = 38;
+  localparam int START_DELAY = 15;
+
+  // {CKE, RAS#, CAS#, WE#, BA, A, DQM, DQ, DQ enable}
+  localparam logic [WORD_BITS-1:0] IDLE_WORD = {1'b0, 3'b111, 2'b00, 13'h0000, 2'b11, 16'h0000, 1'b0};
+
+  logic clk_fb;
+  logic run_fb;
+
+  assign clk_fb = sdram_clk_fb;
+
+  // --------------------------------------------------------------------------
+  // Command ring, written in clk_sdram
+  // --------------------------------------------------------------------------
+  // Both clocks run at exactly the same rate, so the pointers never slip once
+  // the read side has been placed about half a ring behind. The
+  // SDRAM then sees the command stream cycle for cycle, a fixed number of
+  // cycles late.
+  (* ram_style = "distributed" *) logic [WORD_BITS-1:0] ring [8];
+
+  logic [2:0] write_index_q;
+  logic [2:0] write_gray_q;
+  logic [2:0] write_index_next;
+
+  assign write_index_next = write_index_q + 1'b1;
+
+  always_ff @(posedge clk)
+    ring[write_index_q] <= {cke, cmd, ba, a, dqm, dq_out, dq_oe};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      write_gray_q  <= '0;
+    end else begin
+      write_index_q <= write_index_next;
+      write_gray_q  <= write_index_next ^ (write_index_next >> 1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Returned clock domain
+  // --------------------------------------------------------------------------
+  // The reset of this domain is synchronous on both edges, so that the pins
+  // never change between two SDRAM clock edges. It takes effect two or three
+  // cycles after rst_n falls, before the read side reaches a slot that the
+  // write side left stale at its reset.
+  sync_level u_run_sync (.clk(clk_fb), .rst_n(1'b1), .d(rst_n), .q(run_fb));
+
+  logic [2:0] write_gray_at_fb;
+  logic [2:0] write_index_at_fb;
+
+  sync_level #(.WIDTH(3)) u_index_sync (
+    .clk   (clk_fb),
+    .rst_n (1'b1),
+    .d     (write_gray_q),
+    .q     (write_gray_at_fb)
+  );
+
+  always_comb
+    for (int i = 0; i < 3; i++) write_index_at_fb[i] = ^(write_gray_at_fb >> i);
+
+  // The read side starts once every slot has been written, three slots
+  // behind the synchronized write index, which is itself one to three slots
+  // old.
+  logic [3:0]           start_count_q;
+  logic                 running_q;
+  logic [2:0]           read_index_q;
+  logic [WORD_BITS-1:0] fetch_data_q;
+
+  always_ff @(posedge clk_fb) begin
+    if (!run_fb) begin
+      start_count_q <= '0;
+      running_q     <= 1'b0;
+      read_index_q  <= '0;
+      fetch_data_q  <= IDLE_WORD;
+    end else if (!running_q) begin
+      start_count_q <= start_count_q + 1'b1;
+      if (start_count_q == 4'(START_DELAY)) begin
+        running_q    <= 1'b1;
+        read_index_q <= write_index_at_fb - 3'd3;
+      end
+    end else begin
+      read_index_q <= read_index_q + 1'b1;
+      fetch_data_q <= ring[read_index_q];
+    end
+  end
+
+  sync_level u_started_sync (.clk(clk), .rst_n(rst_n), .d(running_q), .q(started));
+
+  // --------------------------------------------------------------------------
+  // I/O cells
+  // --------------------------------------------------------------------------
+  logic        pin_cke;
+  logic [2:0]  pin_cmd;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [1:0]  pin_dqm;
+  logic [15:0] pin_dq_out;
+  logic        pin_dq_oe;
+  logic [15:0] dq_in;
+
+  assign {pin_cke, pin_cmd, pin_ba, pin_a, pin_dqm, pin_dq_out, pin_dq_oe} = fetch_data_q;
+
+  sdram_pads u_pads (
+    .clk          (clk),
+    .clk_fb       (clk_fb),
+    .run_fb       (run_fb),
+    .cke          (pin_cke),
+    .cmd          (pin_cmd),
+    .ba           (pin_ba),
+    .a            (pin_a),
+    .dqm          (pin_dqm),
+    .dq_out       (pin_dq_out),
+    .dq_oe        (pin_dq_oe),
+    .dq_in        (dq_in),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq     (sdram_dq)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read capture
+  // --------------------------------------------------------------------------
+  // A READ leaves its I/O register on one edge, the SDRAM takes it on the
+  // next and drives word 0 for the edge CAS_LATENCY after that, where the
+  // input register takes it. The four words of the burst follow.
+  localparam int CAPTURE_DELAY = CAS_LATENCY + 1;
+
+  logic [CAPTURE_DELAY+3:0] read_mark_q;
+  logic                     capture_valid;
+
+  // Only the simulation check reads them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                     return_ready;
+  logic                     return_active;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_fb) begin
+    if (!run_fb) read_mark_q <= '0;
+    else         read_mark_q <= {read_mark_q[CAPTURE_DELAY+2:0], pin_cke && pin_cmd == 3'b101};
+  end
+
+  assign capture_valid = read_mark_q[CAPTURE_DELAY+3:CAPTURE_DELAY] != '0;
+
+  // The read side takes a word every cycle, so the FIFO never fills
+  cdc_async_fifo #(
+    .WIDTH     (16),
+    .ADDR_BITS (4),
+    .BLOCK_RAM (1'b0)
+  ) u_return_fifo (
+    .wr_clk    (clk_fb),
+    .wr_rst_n  (run_fb),
+    .wr_valid  (capture_valid),
+    .wr_data   (dq_in),
+    .wr_ready  (return_ready),
+    .wr_active (return_active),
+    .wr_level  (),
+    .rd_clk    (clk),
+    .rd_rst_n  (rst_n),
+    .rd_valid  (word_valid),
+    .rd_data   (word_data),
+    .rd_ready  (1'b1),
+    .rd_active ()
+  );
+
+`ifndef SYNTHESIS
+  always @(posedge clk_fb)
+    if (return_active && capture_valid && !return_ready)
+      $error("sdram_phy: read word lost at a full return FIFO");
+`endif
+
+endmodule

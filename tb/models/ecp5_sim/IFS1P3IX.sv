@@ -1,0 +1,22 @@
+// ============================================================================
+// IFS1P3IX.sv : behavioral ECP5 input register, synchronous clear to 0
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module IFS1P3IX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+
+  always @(posedge SCLK) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule
