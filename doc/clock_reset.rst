@@ -38,7 +38,7 @@ clock          frequency  source                            drives
 ``clk_sys``    125 MHz    PLL CLKOP, divider 4              MAC transmit, packet path, host port, crossings
 ``clk_tx90``   125 MHz    PLL CLKOS, divider 4, +1 VCO      the eight TXC output cells only
 ``clk_engine`` 50 MHz     PLL CLKOS2, divider 10            dispatch engine
-``clk_sdram``  100 MHz    PLL CLKOS3, divider 5             SDRAM controller (not built)
+``clk_sdram``  100 MHz    PLL CLKOS3, divider 5             SDRAM controller, trace capture
 ``rx_clk[i]``  125 MHz    RXC of PHY *i* on its PCLKT pin   ``mac_rx``, write side of the RX FIFO
 ``clk_usb``    60 MHz     bridge CLKOUT on PCLKT1_0         USB port side of the host FIFOs
 ============== ========== ================================= ========================================================
@@ -58,8 +58,10 @@ CLKOS2     10      9       0
 CLKOS3     5       4       0
 ========== ======= ======= ======
 
-With ``clk_sdram`` unused, 12 of the 16 primary clock networks are taken by
-clocks of this plan, and the engine may add at most two gated clocks.
+The clocks of this plan take 13 of the 16 primary clock networks, and the
+clock returned by the SDRAM on ``sdram_clk_fb`` (I/O budget, section 4) takes
+one more. The engine's gated ``matrix_clk`` brings the count to 15, so one
+more gated clock is possible.
 
 3. Resets
 =========
@@ -125,8 +127,16 @@ domain         effect of its reset alone
 ``clk_engine`` The engine pipeline is cut off. The operation and decision FIFOs and the host access
                crossing are flushed, the port-level synchronizers of the engine read all ports down,
                and ``engine_reset_seen`` pulses in ``clk_sys`` two to three cycles after the reset is
-               asserted, so that switch_core drops every frame whose operation had no decision.
-``clk_sdram``  No logic is built in this domain yet.
+               asserted, so that switch_core drops every frame whose operation had no decision. The
+               write side of the trace record FIFO is on ``rst_engine_hard_n``, so the records already
+               in it are kept.
+``clk_sdram``  The SDRAM controller and the clk_sdram part of trace capture are cleared, and capture returns
+               to idle. The record FIFO, the readout FIFO and the two register handshakes are flushed.
+               Trace register accesses are answered in ``clk_sys`` (TRACE_STATUS 0x80, other reads 0,
+               writes dropped), and a readout under way is completed there with fill records. The trace
+               settings are on a reset of their own from the pin and lock (``u_trace.u_settings_reset``)
+               and are kept. The engine and the packet path are not touched, and the records that the
+               engine emits meanwhile are neither kept nor counted as lost (specification, section 18.6).
 ``clk_usb``    The USB side of the host FIFOs is cleared and both host FIFOs are flushed. A partly
                received command and a partly sent reply are lost.
 ``rx_clk[i]``  ``mac_rx`` of port *i* is cleared and its RX FIFO and pause crossing are flushed. A frame
@@ -259,13 +269,30 @@ MDIO pin             ``clk_sys``       MDIO read data                   ``u_mdio
 ``clk_engine``      ``clk_sys``       engine reset level               ``u_clock_reset.u_engine_reset_sync``             first stage fed by a flop, no logic
 ``clk_sys``         ``clk_engine``    host register and table access   ``u_engine_link`` (host port)                    held bus delay below two destination periods
 ``clk_usb``         ``clk_sys``       host commands and replies        ``u_usb`` (host port), async FIFO each way       Gray pointer skew below one destination period
+``clk_engine``      ``clk_sdram``     trace records and lost counts    ``u_trace.u_record_fifo``, async FIFO 16 × 96,     Gray pointer skew below one destination period
+                                                                       LUT RAM
+``clk_sys``         ``clk_sdram``     trace register and readout       ``u_trace.u_link.u_request``, handshake 70 bit   held bus delay below two destination periods
+                                      requests
+``clk_sdram``       ``clk_sys``       trace register values and        ``u_trace.u_link.u_answer``, handshake 32 bit    held bus delay below two destination periods
+                                      readout status
+``clk_sdram``       ``clk_sys``       readout records                  ``u_trace.u_link.u_readout_fifo``, async FIFO     Gray pointer skew below one destination period
+                                                                       512 × 64, block RAM
+``clk_sdram``       ``clk_sys``       ``clk_sdram`` out of reset       ``u_trace.u_link.u_active_sync``, two flops       first stage fed by a flop, no logic
+``trace_trigger``   ``clk_sdram``     trigger pin level                ``u_trace.u_trigger_sync``, two flops            first stage fed by the pad, no logic
 ``clk_sys``         every domain      reset requests                   ``u_clock_reset`` hold flops into ``reset_sync``  asynchronous assertion, release on two destination edges
+``clk_sys``         ``clk_sdram``     trace settings reset (pin and    ``u_trace.u_settings_reset``, ``reset_sync``      asynchronous assertion, release on two destination edges
+                                      lock)
 =================== ================= ================================ ================================================ =========================================================
 
-The crossings of the trace path (``clk_engine`` to ``clk_sdram``,
-``clk_sys`` to ``clk_sdram`` and ``clk_sdram`` to ``clk_usb``) belong to
-trace capture, which is not built. ``clk_tx90`` has no crossing, because it
-clocks only output cells with constant data.
+The synchronizer and capture flops of every trace crossing carry the names
+of section 5.3 (``sync_meta_q`` in the pointer and level synchronizers,
+``sync_bus_q`` in the handshakes, ``fetch_data_q`` at the FIFO reads), so the
+patterns of the routed-delay check find them. No level crosses into
+``clk_engine`` for trace capture, because the record FIFO is always written
+and capture decides in ``clk_sdram`` which records it keeps. The crossings
+between ``clk_sdram`` and the returned SDRAM clock are inside the SDRAM
+controller and follow its I/O scheme (I/O budget, section 4). ``clk_tx90``
+has no crossing, because it clocks only output cells with constant data.
 
 5.2 Reset Bridge
 ----------------

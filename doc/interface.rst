@@ -119,8 +119,9 @@ crossing, and an answer whose tag does not match the access waiting for it is
 dropped. An engine access while the engine is not running is refused at once
 with status 3. An engine access that is
 not answered within 100 µs is answered with status 3, and a late answer is
-discarded. A register access to ``clk_sys`` never waits on the engine, the
-SDRAM or the USB clock.
+discarded. A register access to ``clk_sys`` never waits on the engine or the
+USB clock, and an access to a trace register waits only for the handshake to
+``clk_sdram`` (section 4.2).
 
 2.3 Reset
 ---------
@@ -277,3 +278,108 @@ a start written as an earlier one is taken     the pass restarts again when its 
 a PHY_STATUS read during a pass                the bits of the PHYs already done, and bit 24 high
 ============================================== =================================================================
 
+
+4. Trace Capture
+================
+
+4.1 Ports
+---------
+
+Trace capture takes the engine's ``trace_valid`` and ``trace`` ports
+(section 1.1) and drives the SDRAM pins through the SDRAM controller, whose
+I/O timing is given in the I/O budget, section 4. The host reaches it through
+the registers at 0x0380 to 0x038F and the TRACE_READ command (specification,
+sections 16 and 18). The pin that it adds is given in the following table.
+
+============== ===== ===== =====================================================================
+pin            dir   width meaning
+============== ===== ===== =====================================================================
+trace_trigger  in    1     a rising edge triggers an armed capture, synchronized into ``clk_sdram``
+============== ===== ===== =====================================================================
+
+A level on ``trace_trigger`` must last at least two ``clk_sdram`` cycles
+(20 ns) to be seen, and a rising edge is taken two to three cycles after it
+arrives.
+
+4.2 Register Accesses
+---------------------
+
+The register file passes an access to 0x0380 to 0x038F to trace capture and
+holds it until the answer comes back through the handshake crossing to
+``clk_sdram``. A read is answered with the value of the register in the
+``clk_sdram`` cycle that executes it, and a write takes effect in that cycle.
+Writes are acknowledged the same way, so a REG_WRITE reply to a trace
+register means that the write has taken effect. ``reg_done`` follows
+``reg_valid`` by 15 to 16 ``clk_sys`` cycles, where the other ``clk_sys``
+registers answer after 4.
+
+While ``clk_sdram`` is in reset, an access is answered in ``clk_sys``, and
+``reg_done`` follows ``reg_valid`` by 4 cycles. TRACE_STATUS then reads 0x80, every other trace register reads 0,
+and writes are dropped. The ``clk_sys`` side learns of the reset through a
+two-flop synchronizer, so an access issued up to 4 ``clk_sys`` cycles after
+``rst_sdram_n`` is released is still answered as in reset. An access under way
+when the reset starts is answered as in reset, and a write that reached
+``clk_sdram`` before the reset may have taken effect.
+
+4.3 Readout
+-----------
+
+A TRACE_READ command is checked in ``clk_sdram`` (specification, section
+18.5). The answer returns 13 to 14 ``clk_sys`` cycles after the request
+reaches trace capture, so the reply header leaves about 16 cycles after the
+last command byte. It gives a payload length of eight bytes per record, and the
+records follow as the readout FIFO and the USB bridge allow. The SDRAM reads
+a record every 40 ns, which is faster than the bridge sends its eight bytes,
+so a long reply is paced by the bridge. The host port sends nothing else
+until the reply has ended, and it executes the next command only then.
+
+4.4 Requests That Meet
+----------------------
+
+Host requests and capture can meet on the capture state, the ring and the
+SDRAM. The outcome of each meeting is given in the following table.
+
+================================================ ========================================================================
+meeting                                          outcome
+================================================ ========================================================================
+arm during a readout                             the arm waits until the readout has read its last record from the SDRAM,
+                                                 and the readout returns the records of the earlier capture. Because
+                                                 commands run one at a time, this happens only after a reply was cut by a
+                                                 lost USB link
+trigger twice                                    the first trigger taken after arming sets the position, later ones,
+                                                 from any source, are ignored
+register or pin trigger and a triggering         the same position, the write count of that record
+record in one cycle
+stop and arm in one write                        the running capture ends and a new capture is armed (order stop, arm,
+                                                 trigger)
+arm and trigger in one write                     a capture triggered at position 0 once the arm completes
+stop and trigger in one write                    the capture ends without the trigger
+arm while a capture runs                         the capture ends, the arm waits for the burst in flight, and records
+                                                 that were not yet asked for are discarded
+trigger or stop while not capturing              ignored
+setting written during a capture                 takes effect at the next arming, and the running capture and its
+                                                 readout keep the latched values
+TRACE_READ during a capture or its end           status 5, no payload
+TRACE_READ while a cut reply is drained          waits until the last record of the cut reply has been discarded
+TRACE_READ in the first cycle after a            status 5 until the SDRAM is initialized (about 100 µs), then checked
+``clk_sdram`` reset                              against TRACE_KEPT, which is 0
+register access in the first cycle after a       answered as in reset for up to 4 ``clk_sys`` cycles, then executed
+``clk_sdram`` reset
+arm in the first cycle after a ``clk_sdram``     the arm waits until the SDRAM is ready, and no record is added before
+reset                                            (the arm itself is dropped if it is answered as in reset)
+``clk_sdram`` reset during a readout             the reply is completed with fill records (kind 7)
+``clk_engine`` reset during a capture            records already in the record FIFO are kept, the capture goes on
+================================================ ========================================================================
+
+Requests of the host are executed one at a time, so two host requests never
+meet in trace capture.
+
+4.5 Reset
+---------
+
+A reset of ``clk_sdram`` alone has the effects given in the specification,
+section 18.6. The register handshake, the readout FIFO and the record FIFO
+are flushed on both sides by their reset bridges, and the ``clk_sys`` side
+completes the access or the reply under way as described above. A reset of
+``clk_sys`` alone does not reach trace capture, because its ``clk_sys`` side
+runs on the pin reset like the rest of the host port.

@@ -702,7 +702,7 @@ address     name               mode reset        meaning
 0x0100+     port registers                       per port *p* at 0x0100 + 0x20\ *p* (interface specification)
 0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
 0x0300+     PHY management                       set-up settings and status at 0x0300 to 0x0305 (interface specification)
-0x0380+     trace capture                        section 18.6
+0x0380+     trace capture                        section 18.7
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
 0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
@@ -851,8 +851,8 @@ code  meaning
 1     unknown opcode
 2     bad length or location
 3     engine not running, or no answer within 100 µs
-4     not built (trace readout while the trace unit is absent)
-5     trace busy: capture armed, ``clk_sdram`` in reset or the SDRAM initializing
+4     not built (trace readout in a build without the trace unit)
+5     trace busy: a capture running or ending, an arm waiting, ``clk_sdram`` in reset or the SDRAM initializing
 ===== ===============================================================
 
 17. Packet Buffer
@@ -916,112 +916,232 @@ combinational full flag.
 18. Trace Capture
 =================
 
-18.1 Record Stream
-------------------
+18.1 Record Path
+----------------
 
-While capture is armed, every trace record of the engine (section 13) is
-written into an asynchronous FIFO of 512 entries of 72 bits (two DP16KD) in
-``clk_engine`` and read in ``clk_sdram``. The FIFO depth is derived in the
-following table from the longest write stall at the full decision rate.
+Trace capture stores the trace records of the engine (section 13) in a ring
+in the SDRAM and returns the kept records to the host. Its core runs on
+``clk_sdram``. Records enter from ``clk_engine``, and the host reaches the
+registers and the readout from ``clk_sys``.
 
-=================================== ================================================= ==============
-figure                              derivation                                        value
-=================================== ================================================= ==============
-record arrival rate, full load       one per frame of four ``clk_engine`` cycles       12.5 M/s
-SDRAM write rate, row open           one record per four ``clk_sdram`` cycles           25 M/s
-longest write stall                  end of a burst, tWR, precharge all, refresh,      16 cycles, 160 ns
-                                     activate (2 + 2 + 2 + 7 + 3)
-records arriving in a stall          160 ns × 12.5 M/s                                 2
-records arriving in a burst of       four records per frame, 32 frames                 128
-port, config and sweep records
-FIFO depth                           next power of two above 128 + 2, block RAM size   512
-=================================== ================================================= ==============
+Every record that the engine emits is written into the record FIFO, an
+asynchronous FIFO of 16 entries in LUT RAM from ``clk_engine`` to
+``clk_sdram``. An entry holds the record and a 32-bit lost count. A record
+that arrives while the FIFO is full is lost. The write side counts the lost
+records, and the next record written carries their number as its lost count,
+saturating at 2\ :sup:`32` − 1, after which the count starts again from 0.
+The write side runs on the pin reset of ``clk_engine``, so an engine soft
+reset does not flush it.
 
-A readout never runs while capture is armed, so no readout stalls the
-writer. A record that arrives at a full FIFO is lost. Lost records are counted
-in TRACE_LOST, and the first record written after a loss is preceded in the
-stored stream by a gap record (kind 6) whose digest holds the number of
-records lost in that gap, saturating at 65,535, and whose timestamp is that of
-the record after it. Every other field of a gap record is 0. A record held in
-the FIFO when capture is stopped is still written.
+In ``clk_sdram`` the capture stage takes one entry per cycle. While no
+capture is running (section 18.3) the entries are taken and discarded. While a
+capture is running, an entry with a lost count above 0 adds two records to
+the capture, a gap record and then its own record. A gap record has kind 6,
+the timestamp of the record after it, the lost count saturated at 65,535 as
+its digest, and 0 in every other field. Every record added to a capture is
+numbered by the write count, which starts from 0 at arming, and belongs at
+ring position write count modulo the ring size. It enters the ring buffer, a
+FIFO of 512 records in two DP16KD, from which the ring writer writes it to
+the SDRAM. While the ring buffer is full the capture stage takes no entry, so
+the record FIFO fills and records are lost at its write side.
+
+The rates that size the ring buffer are derived in the following table.
+
+===================================== ================================================ ==============
+figure                                derivation                                       value
+===================================== ================================================ ==============
+peak record rate                      slots 0, 1 and 2 of a frame, 3 records per 80 ns 37.5 M/s
+records at full line rate             one request or response per 64-byte frame        11.905 M/s
+write rate, row open                  one record per four ``clk_sdram`` cycles         25 M/s
+sustained write rate                  25 M/s × (780 − 16) / 780, one refresh stall      24.49 M/s
+longest write stall                   end of burst, tWR, precharge, refresh, activate  16 cycles, 160 ns
+                                      (2 + 2 + 2 + 7 + 3)
+records in a stall at the peak rate   160 ns × 37.5 M/s                                6
+worst sustained rate without          full line rate and one sweep record per frame    24.41 M/s
+port records                          (11.905 + 12.5)
+ring buffer                           512 records, 20.5 µs of writing                  2 DP16KD
+===================================== ================================================ ==============
+
+A stall or a burst of port, configuration and sweep records is absorbed by the
+528 entries of the ring buffer and the record FIFO. The worst sustained case
+is a sweeper pass in which nearly every step reports a cleared count (8,192
+frames, 655 µs) at full line rate, which stays 0.34 % below the sustained
+write rate. Port records come on top only when port levels change, and trace
+capture does not bound their rate. With one port record every four frames
+during such a pass, 3.04 M/s exceed the writer for 655 µs, and about 1,460
+records are lost, counted in TRACE_LOST and marked by gap records.
 
 18.2 Ring
 ---------
 
-The ring holds 2\ :sup:`TRACE_RING_LOG2` records (4,194,304 at the reset
-value 22), and record *r* of the ring is stored at word address 4\ *r* in
-four 16-bit words, bits 15:0 first. Word address bits 8:0 are the column,
-bits 10:9 the bank and bits 23:11 the row, so a row holds 128 records and
-consecutive rows alternate banks.
+The ring holds *N* = 2\ :sup:`R` records, where *R* is TRACE_RING_LOG2 as
+latched at arming (4,194,304 records at the reset value 22). The record at
+ring position *p* is stored at word address 4\ *p* in four 16-bit words, bits
+15:0 first. Word address bits 8:0 are the column, bits 10:9 the bank and
+bits 23:11 the row, so a row holds 128 records and consecutive rows alternate
+banks.
 
-18.3 Arm and Trigger
---------------------
+The ring writer asks the SDRAM controller for write bursts. A burst starts at
+the ring position of the oldest record in the ring buffer that has not been
+asked for, and takes every such record up to the end of the row, so it has 1
+to 128 records. The next burst is asked for as soon as the controller accepts
+a request and the ring buffer holds records not yet asked for, so a backlog
+is written in whole rows. Bit 0 of TRACE_TEST holds the writer. No burst is
+asked for while it is set, and a burst already asked for is completed.
 
-Writing TRACE_CONTROL bit 0 arms capture. Arming clears the write count, the
-trigger position, TRACE_LOST and TRACE_GAPS, and records are then written
-from ring position 0. A trigger is taken from TRACE_CONTROL bit 1, from a
-rising edge of the ``trace_trigger`` pin, and, where TRACE_TRIGGER_ENABLE
-allows it, from a request record with outcome INSERT_FAIL or a record with
-the uncorrectable flag set. The first trigger after arming is kept and the
-rest are ignored. The trigger position is the write count of the first record
-written after the trigger is seen in ``clk_sdram``, or of the triggering
-record itself. Capture stops after TRACE_POST records from the trigger
-position, and the kept records are the last min(TRACE_PRE, trigger position)
-records before it and the TRACE_POST records from it. When TRACE_PRE +
-TRACE_POST exceeds the ring, TRACE_PRE is cut to the ring size minus
-TRACE_POST at arming. TRACE_CONTROL bit 2 stops capture at once. The kept
-records are then the pre-trigger records and the post-trigger records
-written so far, or without a trigger the last min(TRACE_PRE, write count)
-records.
+18.3 Arm, Trigger and Stop
+--------------------------
 
-18.4 Readout
+The state of capture is read in TRACE_STATUS bits 1:0, with the values given
+in the following table.
+
+===== ========== =====================================================================
+value state      meaning
+===== ========== =====================================================================
+0     idle       no capture since the ``clk_sdram`` reset
+1     armed      a capture without a trigger
+2     triggered  a capture whose trigger was taken
+3     stopped    the capture has ended and every record added to it is in the SDRAM
+===== ========== =====================================================================
+
+A capture runs from its arming until it ends by a stop, by its post-trigger
+count or by a new arm. When it has ended, the state stays at 1 or 2 with
+TRACE_STATUS bit 2 set until the ring writer has written every record of the
+ring buffer, and then changes to 3.
+
+A write of 1 to TRACE_CONTROL bit 0 arms capture. The arm waits, with
+TRACE_STATUS bit 3 set, while a write burst is in flight, while a readout is
+under way and while the SDRAM is not ready (TRACE_STATUS bit 6). A capture
+that was running ends at once, and no record is added while the arm waits.
+Arming empties the ring buffer, clears the write count, the trigger position,
+TRACE_KEPT, TRACE_LOST, TRACE_GAPS and both cycle counters, and latches the
+settings as follows, with *N* = 2\ :sup:`R`.
+
+* the ring size *N*
+* POST = min(TRACE_POST, *N*)
+* PRE = min(TRACE_PRE, *N* − POST)
+* the trigger enables of TRACE_TRIGGER_ENABLE
+
+A write of a setting takes effect at the next arming, and a readout uses the
+ring size of the capture that it reads.
+
+A trigger is taken only in state 1 while the capture runs. Its sources are
+TRACE_CONTROL bit 1, a rising edge of the ``trace_trigger`` pin, seen two to
+three ``clk_sdram`` cycles after the edge, and, where the latched enables allow
+it, a request record with outcome INSERT_FAIL (bit 0) or any record with the
+uncorrectable flag, bit 17 (bit 1). A gap record never triggers. The trigger
+position *P* is the write count of a triggering record, or for a register or
+pin trigger the write count when the trigger is seen, which is the number of
+the next record added. The first trigger is taken and later ones are ignored.
+
+The capture ends when the write count reaches *P* + POST. A record trigger
+with POST 0 therefore ends it without adding the record, and a register or
+pin trigger with POST 0 ends it at once. A write of 1 to TRACE_CONTROL bit 2
+ends it at once. When one write sets several bits of TRACE_CONTROL, they are
+applied in the order stop, arm, trigger, so stop with arm starts a new
+capture, and arm with trigger takes the trigger as the arm completes, at
+position 0.
+
+Records are numbered where they enter the ring buffer, and the capture ends
+at that point, so every record that the ring writer still holds when the
+capture ends belongs to it and lies inside the kept window.
+
+18.4 Kept Records
+-----------------
+
+The ring is filled once the write count has reached *N*, which TRACE_STATUS
+bit 4 shows until the next arming. In state 3 TRACE_KEPT holds the number *K*
+of kept records, and in every other state it reads 0. With *W* the write count
+at the end of the capture and *C* the number of records added from *P* on,
+*K* is as follows.
+
+* after a trigger, *K* = *C* + *B*, where *B* is PRE when the ring was filled
+  at the trigger and min(PRE, *P*) otherwise
+* without a trigger, *K* is PRE when the ring was filled and min(PRE, *W*)
+  otherwise
+
+Kept record *i*, with 0 the oldest, is at ring position (*W* − *K* + *i*)
+modulo *N*. Because PRE + POST ≤ *N*, no record of the capture overwrites a
+kept record.
+
+18.5 Readout
 ------------
 
-TRACE_READ (section 16.2) returns kept records oldest first, record 0 being
-the oldest, each as eight bytes, least significant first. A request whose first
-record plus count exceeds TRACE_KEPT is answered with status 2, and one made
-while capture is armed, or while ``clk_sdram`` is in reset or the SDRAM is
-initializing, with status 5 and no payload.
+A TRACE_READ command (section 16.2) with first record *F* and count *M* is
+checked in ``clk_sdram``. It is answered with status 5 in states 1 and 2,
+while an arm waits or while the SDRAM is not ready, and with status 2 when
+*F* + *M*, taken in 33 bits, exceeds TRACE_KEPT. Otherwise it is answered with
+status 0 and the kept records *F* to *F* + *M* − 1, oldest first, each as
+eight bytes, least significant first. The kept records can be read any number
+of times until the next arming or ``clk_sdram`` reset.
 
-18.5 Reset of ``clk_sdram``
----------------------------
+The records pass to ``clk_sys`` through the readout FIFO, an asynchronous FIFO
+of 512 records in two DP16KD. Each read burst takes, from the ring position of
+the next record, the records still to be read up to the end of the row, and
+no more than the free room of the readout FIFO less the records asked for and
+not yet returned, so the FIFO cannot overflow. The host port takes the
+records from the FIFO as it sends them. TRACE_STATUS bit 5 is set from the
+acceptance of the command until its last record has been read from the SDRAM.
 
-A reset of ``clk_sdram`` alone (pin, PLL lock or SOFT_RESET bit 1) disarms
-capture, clears every trace register but the settings, and leaves TRACE_KEPT
-at 0, because the SDRAM is not refreshed during the reset. The FIFO's write
-side stops taking records while its read side is in reset, and such records
-are neither kept nor counted as lost. A readout under way when the reset
-starts is completed with fill records (kind 7, all other fields 0), so the
-host receives the length it was promised. After the reset ends the controller
-initializes the SDRAM (section 19.2), and TRACE_READ is answered with status 5
-until that is done.
+When the host port loses the USB link during the reply, the readout still
+runs to its end and the rest of its records are discarded in ``clk_sys``. A
+TRACE_READ that arrives meanwhile waits until the last of them has been
+discarded, at most 40 ns per record.
 
-18.6 Registers
+18.6 Resets
+-----------
+
+A reset of ``clk_sdram`` alone (SOFT_RESET bit 1) ends any capture and returns
+capture to state 0. It clears every trace register and TRACE_TEST except the
+settings TRACE_PRE, TRACE_POST, TRACE_RING_LOG2 and TRACE_TRIGGER_ENABLE, which
+are cleared by the reset pin and PLL lock only. The record FIFO and the
+readout FIFO are flushed, and the ring contents are lost because the SDRAM is
+not refreshed during the reset. While ``clk_sdram`` is in reset, host accesses
+are answered in ``clk_sys``: TRACE_STATUS reads 0x80, every other trace
+register reads 0, writes are dropped and TRACE_READ is answered with status 5.
+A readout under way when the reset starts is completed with fill records
+(kind 7, every other field 0), so the host receives the length it was
+promised. After the reset the controller initializes the SDRAM (section
+19.2). Until that is done TRACE_STATUS bit 6 is low, TRACE_READ is answered
+with status 5 and an arm waits.
+
+A reset of ``clk_engine`` alone does not reach the record FIFO, so records
+written before it are kept, and a running capture goes on. The engine emits
+no record while it is in reset, and its restart record after the
+initialization pass is captured like any other. The trace registers and the
+readout are on the pin reset of ``clk_sys``, so a ``clk_sys`` soft reset does
+not reach them, and a ``clk_usb`` reset ends a readout as a lost link does.
+
+18.7 Registers
 --------------
 
-The trace registers are in the ``clk_sys`` page and reach ``clk_sdram``
-through a handshake crossing. They are given in the following table.
+The trace registers are at 0x0380 to 0x038F in the ``clk_sys`` page and reach
+``clk_sdram`` through a handshake crossing. They are given in the following
+table, and 0x038E and 0x038F read 0.
 
-=========== ====================== ==== ========== =====================================================
+=========== ====================== ==== ========== =========================================================================
 address     name                   mode reset      meaning
-=========== ====================== ==== ========== =====================================================
-0x0380      TRACE_CONTROL          wo   0          bit 0 arm, bit 1 trigger, bit 2 stop
-0x0381      TRACE_STATUS           ro              bits 1:0 state (0 idle, 1 armed, 2 triggered, 3 stopped), bit 4 wrapped, bit 6 SDRAM ready, bit 7 in reset
+=========== ====================== ==== ========== =========================================================================
+0x0380      TRACE_CONTROL          wo   0          bit 0 arm, bit 1 trigger, bit 2 stop, reads 0
+0x0381      TRACE_STATUS           ro              bits 1:0 state, bit 2 capture ended with records still to write, bit 3 arm waiting, bit 4 ring filled, bit 5 readout under way, bit 6 SDRAM ready, bit 7 ``clk_sdram`` in reset
 0x0382      TRACE_PRE              rw   2097152    pre-trigger records, 23 bits
 0x0383      TRACE_POST             rw   2097152    post-trigger records, 23 bits
-0x0384      TRACE_RING_LOG2        rw   22         ring size, 10 to 22
+0x0384      TRACE_RING_LOG2        rw   22         ring size, 5 bits, a value below 10 is stored as 10 and one above 22 as 22
 0x0385      TRACE_TRIGGER_ENABLE   rw   0          bit 0 insert failure, bit 1 uncorrectable error
-0x0386      TRACE_WRITE_COUNT      ro   0          records written since arming
+0x0386      TRACE_WRITE_COUNT      ro   0          records added since arming, 32 bits, wraps
 0x0387      TRACE_TRIGGER_POS      ro   0          write count at the trigger
 0x0388      TRACE_KEPT             ro   0          records a readout can return
-0x0389      TRACE_LOST             ro   0          records lost at a full FIFO since arming
-0x038A      TRACE_GAPS             ro   0          gap records written since arming
-0x038B      SDRAM_DATA_CYCLES      ro   0          ``clk_sdram`` cycles with data on DQ since arming
-0x038C      SDRAM_BUSY_CYCLES      ro   0          cycles in which the writer had records waiting
-=========== ====================== ==== ========== =====================================================
+0x0389      TRACE_LOST             ro   0          sum of the lost counts of the gap records added since arming, wraps
+0x038A      TRACE_GAPS             ro   0          gap records added since arming
+0x038B      SDRAM_DATA_CYCLES      ro   0          ``clk_sdram`` cycles with data on DQ since arming, outside readouts
+0x038C      SDRAM_BUSY_CYCLES      ro   0          cycles since arming in which the ring writer held a record or a burst was in flight and was not held
+0x038D      TRACE_TEST             rw   0          bit 0 holds the ring writer
+=========== ====================== ==== ========== =========================================================================
 
-The SDRAM efficiency is SDRAM_DATA_CYCLES / SDRAM_BUSY_CYCLES, which the
-specification sets at 70 % or more (section 2).
+The SDRAM efficiency is SDRAM_DATA_CYCLES / SDRAM_BUSY_CYCLES, which must be
+70 % or more (section 2) while a backlog is written. Both counters stop when
+SDRAM_BUSY_CYCLES reaches 2\ :sup:`32` − 1, after 42.9 s of busy time, so the
+ratio is that of the first 42.9 s.
 
 19. SDRAM Controller
 ====================

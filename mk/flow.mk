@@ -14,6 +14,7 @@ RTL_SYNTH = rtl/pkg/rpc_pkg.sv \
             $(sort $(wildcard rtl/engine/*.sv)) \
             $(sort $(wildcard rtl/host/*.sv)) \
             $(sort $(wildcard rtl/shell/*.sv)) \
+            $(sort $(wildcard rtl/trace/*.sv)) \
             flow/ecp5_cells.sv
 
 .PHONY: synth-top pack-top pnr-top pnr-seeds place-top

@@ -22,6 +22,7 @@ SHELL_IO_RTL = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                $(sort $(wildcard rtl/engine/*.sv)) \
                $(sort $(wildcard rtl/host/*.sv)) \
                $(sort $(wildcard rtl/shell/*.sv)) \
+               $(sort $(wildcard rtl/trace/*.sv)) \
                flow/ecp5_cells.sv $(SHELL_IO_EXTRA)
 
 .PHONY: shell_io-test shell_io-lint shell_io-tb shell_io-tb-icarus shell_io-top-smoke shell_io-pins \

@@ -6,13 +6,18 @@ TOP_TB_DIR     := $(BUILD)/top_tb
 TOP_TB_JOBS    ?= 9
 TOP_TB_SEED    ?= 1
 
+# Every ECP5 cell model but the block RAM and clock gate, whose wrappers use
+# their behavioral views in these benches
+TOP_ECP5_MODELS = $(filter-out %/DP16KD.sv %/DCCA.sv,$(sort $(wildcard tb/models/ecp5_sim/*.sv)))
+
 TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   $(sort $(wildcard rtl/wrappers/*.sv)) \
                   $(sort $(wildcard rtl/engine/*.sv)) \
                   $(sort $(wildcard rtl/host/*.sv)) \
-                  $(sort $(wildcard rtl/shell/*.sv))
-TOP_TB_MODELS   = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv) \
+                  $(sort $(wildcard rtl/shell/*.sv)) \
+                  $(sort $(wildcard rtl/trace/*.sv))
+TOP_TB_MODELS   = $(TOP_ECP5_MODELS) \
                   tb/models/usb_bridge_model.sv tb/models/rgmii_phy_model.sv
 TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
@@ -77,7 +82,7 @@ top-tb-coverage: $(TOP_TB_COV_BIN)
 # Four-state run through reset, Icarus
 # ----------------------------------------------------------------------------
 TOP_ICARUS_DIR    := $(TOP_TB_DIR)/icarus
-TOP_ICARUS_MODELS  = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv)
+TOP_ICARUS_MODELS  = $(TOP_ECP5_MODELS)
 
 top-icarus:
 	@mkdir -p $(TOP_ICARUS_DIR)

@@ -35,6 +35,18 @@ module host_bridge
   input  host_rsp_t   eng_rsp,
   input  logic        eng_rsp_refused,
 
+  // trace readout, trace_present tied low in a build without the unit
+  input  logic        trace_present,
+  output logic        trace_read_request,
+  output logic [31:0] trace_read_first,
+  output logic [31:0] trace_read_count,
+  input  logic        trace_read_done,
+  input  logic [7:0]  trace_read_status,
+  input  logic        trace_record_valid,
+  input  logic [63:0] trace_record,
+  output logic        trace_record_ready,
+  output logic        trace_cancel,
+
   // counter events
   output logic        host_error,
   output logic        host_timeout
@@ -76,7 +88,9 @@ module host_bridge
     CMD_EXECUTE,
     CMD_REGISTER,
     CMD_ENGINE,
-    CMD_REPLY
+    CMD_TRACE,
+    CMD_REPLY,
+    CMD_RECORDS
   } command_state_t;
 
   command_state_t        state_q;
@@ -96,6 +110,13 @@ module host_bridge
   logic [TIMER_BITS-1:0] timer_q;
   logic                  host_error_q;
   logic                  host_timeout_q;
+  logic                  trace_request_q;
+  logic                  trace_reply_q;
+  logic [31:0]           records_left_q;
+  logic [63:0]           record_q;
+  logic [2:0]            record_byte_q;
+  logic                  record_held_q;
+  logic                  trace_cancel_q;
 
   // --------------------------------------------------------------------------
   // Command fields
@@ -143,13 +164,21 @@ module host_bridge
   assign host_error    = host_error_q;
   assign host_timeout  = host_timeout_q;
 
+  assign trace_read_request = trace_request_q;
+  assign trace_read_first   = payload_flat[31:0];
+  assign trace_read_count   = payload_flat[63:32];
+  assign trace_cancel       = trace_cancel_q;
+
   // --------------------------------------------------------------------------
   // Reply bytes
   // --------------------------------------------------------------------------
-  logic [7:0] reply_byte;
-  logic [3:0] payload_index;
+  logic [7:0]  reply_byte;
+  logic [3:0]  payload_index;
+  logic [31:0] reply_size;
 
+  // A readout reply is eight bytes per record and streams from trace capture
   assign payload_index = {~reply_index_q[3], reply_index_q[2:0]};
+  assign reply_size    = trace_reply_q ? {records_left_q[28:0], 3'b000} : {27'd0, reply_length_q};
 
   always_comb begin
     case (reply_index_q)
@@ -157,16 +186,18 @@ module host_bridge
       5'd1:    reply_byte = opcode_q;
       5'd2:    reply_byte = sequence_q;
       5'd3:    reply_byte = status_q;
-      5'd4:    reply_byte = {3'b000, reply_length_q};
-      5'd5,
-      5'd6,
-      5'd7:    reply_byte = 8'h00;
+      5'd4:    reply_byte = reply_size[7:0];
+      5'd5:    reply_byte = reply_size[15:8];
+      5'd6:    reply_byte = reply_size[23:16];
+      5'd7:    reply_byte = reply_size[31:24];
       default: reply_byte = reply_payload_q[8*payload_index +: 8];
     endcase
   end
 
-  assign tx_valid = state_q == CMD_REPLY && link_active;
-  assign tx_data  = reply_byte;
+  assign tx_valid = link_active && (state_q == CMD_REPLY || (state_q == CMD_RECORDS && record_held_q));
+  assign tx_data  = (state_q == CMD_RECORDS) ? record_q[7:0] : reply_byte;
+
+  assign trace_record_ready = state_q == CMD_RECORDS && !record_held_q;
   assign rx_ready = link_active && (state_q == CMD_START  || state_q == CMD_OPCODE ||
                                     state_q == CMD_SEQUENCE || state_q == CMD_LENGTH ||
                                     state_q == CMD_PAYLOAD);
@@ -210,16 +241,29 @@ module host_bridge
       timer_q          <= '0;
       host_error_q     <= 1'b0;
       host_timeout_q   <= 1'b0;
+      trace_request_q  <= 1'b0;
+      trace_reply_q    <= 1'b0;
+      records_left_q   <= '0;
+      record_q         <= '0;
+      record_byte_q    <= '0;
+      record_held_q    <= 1'b0;
+      trace_cancel_q   <= 1'b0;
     end else begin
       reg_valid_q    <= 1'b0;
       host_error_q   <= 1'b0;
       host_timeout_q <= 1'b0;
+      trace_cancel_q <= 1'b0;
 
-      // A register access always completes, because its answer comes a
-      // bounded number of cycles later and must not meet the next access.
-      if (!link_active && state_q != CMD_REGISTER) begin
-        state_q     <= CMD_START;
-        eng_valid_q <= 1'b0;
+      // A register access and a readout request always complete, because
+      // their answers come a bounded number of cycles later and must not
+      // meet the next access. A readout reply cut here is drained by trace
+      // capture.
+      if (!link_active && state_q != CMD_REGISTER && state_q != CMD_TRACE) begin
+        state_q        <= CMD_START;
+        eng_valid_q    <= 1'b0;
+        trace_reply_q  <= 1'b0;
+        record_held_q  <= 1'b0;
+        trace_cancel_q <= trace_reply_q;
       end else begin
         case (state_q)
 
@@ -293,7 +337,14 @@ module host_bridge
               end
 
               OP_TRACE_READ: begin
-                start_reply((length_q == 8'd8) ? ST_NOT_BUILT : ST_BAD_LENGTH, 5'd0);
+                if (length_q != 8'd8) begin
+                  start_reply(ST_BAD_LENGTH, 5'd0);
+                end else if (!trace_present) begin
+                  start_reply(ST_NOT_BUILT, 5'd0);
+                end else begin
+                  trace_request_q <= 1'b1;
+                  state_q         <= CMD_TRACE;
+                end
               end
 
               default: begin
@@ -344,11 +395,46 @@ module host_bridge
             end
           end
 
+          // trace capture answer
+          CMD_TRACE: begin
+            if (trace_read_done) begin
+              trace_request_q <= 1'b0;
+              trace_reply_q   <= trace_read_status == ST_DONE && trace_read_count != '0;
+              records_left_q  <= trace_read_count;
+              start_reply(trace_read_status, 5'd0);
+            end
+          end
+
           // reply
           CMD_REPLY: begin
             if (tx_ready) begin
               reply_index_q <= reply_index_q + 5'd1;
-              if (reply_index_q == 5'd7 + reply_length_q) state_q <= CMD_START;
+              if (reply_index_q == 5'd7 + reply_length_q) begin
+                if (trace_reply_q) state_q <= CMD_RECORDS;
+                else               state_q <= CMD_START;
+              end
+            end
+          end
+
+          // readout records, least significant byte first
+          CMD_RECORDS: begin
+            if (!record_held_q) begin
+              if (trace_record_valid) begin
+                record_q      <= trace_record;
+                record_byte_q <= '0;
+                record_held_q <= 1'b1;
+              end
+            end else if (tx_ready) begin
+              record_q      <= {8'h00, record_q[63:8]};
+              record_byte_q <= record_byte_q + 3'd1;
+              if (record_byte_q == 3'd7) begin
+                record_held_q  <= 1'b0;
+                records_left_q <= records_left_q - 32'd1;
+                if (records_left_q == 32'd1) begin
+                  trace_reply_q <= 1'b0;
+                  state_q       <= CMD_START;
+                end
+              end
             end
           end
 

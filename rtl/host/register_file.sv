@@ -45,7 +45,15 @@ module register_file
   output logic           counter_request,
   output logic [6:0]     counter_index,
   input  logic           counter_done,
-  input  logic [31:0]    counter_data
+  input  logic [31:0]    counter_data,
+
+  // trace registers, 0x0380 to 0x038F
+  output logic           trace_request,
+  output logic           trace_write,
+  output logic [3:0]     trace_index,
+  output logic [31:0]    trace_wdata,
+  input  logic           trace_done,
+  input  logic [31:0]    trace_data
 );
 
   // --------------------------------------------------------------------------
@@ -77,11 +85,13 @@ module register_file
   // Decode
   // --------------------------------------------------------------------------
   logic    in_global;
+  logic    in_trace;
   logic    in_bus;
   source_t source;
 
   assign in_global = reg_addr[15:8] == 8'h00;
-  assign in_bus    = reg_addr >= 16'h0100 && reg_addr < 16'h0400;
+  assign in_trace  = reg_addr[15:4] == 12'h038;
+  assign in_bus    = reg_addr >= 16'h0100 && reg_addr < 16'h0400 && !in_trace;
 
   always_comb begin
     if (in_global)                                    source = SOURCE_GLOBAL;
@@ -199,6 +209,37 @@ module register_file
   end
 
   // --------------------------------------------------------------------------
+  // Trace registers
+  // --------------------------------------------------------------------------
+  // A trace access, read or write, is held until trace capture answers it
+  // through its clk_sdram crossing.
+  logic trace_access;
+  logic trace_answer;
+  logic trace_done_q;
+
+  assign trace_access = reg_valid && in_trace;
+  assign trace_answer = trace_done && trace_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_request <= 1'b0;
+      trace_write   <= 1'b0;
+      trace_index   <= '0;
+      trace_wdata   <= '0;
+      trace_done_q  <= 1'b0;
+    end else begin
+      trace_done_q <= trace_answer;
+      if (trace_answer)      trace_request <= 1'b0;
+      else if (trace_access) trace_request <= 1'b1;
+      if (trace_access) begin
+        trace_write <= reg_write;
+        trace_index <= reg_addr[3:0];
+        trace_wdata <= reg_wdata;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
   // cycle 1: cfg_rd, global value
@@ -214,7 +255,7 @@ module register_file
       reg_rdata <= '0;
       for (int s = 0; s < 3; s++) source_q[s] <= SOURCE_NONE;
     end else begin
-      valid_q     <= {valid_q[2:0], reg_valid && !counter_read};
+      valid_q     <= {valid_q[2:0], reg_valid && !counter_read && !trace_access};
       if (reg_write) source_q[0] <= SOURCE_NONE;
       else           source_q[0] <= source;
       source_q[1] <= source_q[0];
@@ -228,11 +269,12 @@ module register_file
         endcase
       end
       if (counter_answer) reg_rdata <= counter_data;
+      if (trace_answer)   reg_rdata <= trace_data;
     end
   end
 
   always_ff @(posedge clk) global_q <= global_data;
 
-  assign reg_done = valid_q[3] || counter_done_q;
+  assign reg_done = valid_q[3] || counter_done_q || trace_done_q;
 
 endmodule

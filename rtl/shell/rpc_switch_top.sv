@@ -522,6 +522,21 @@ module rpc_switch_top
   logic [6:0]  counter_index;
   logic        counter_done;
   logic [31:0] counter_data;
+  logic        trace_request;
+  logic        trace_write;
+  logic [3:0]  trace_index;
+  logic [31:0] trace_wdata;
+  logic        trace_done;
+  logic [31:0] trace_data;
+  logic        trace_read_request;
+  logic [31:0] trace_read_first;
+  logic [31:0] trace_read_count;
+  logic        trace_read_done;
+  logic [7:0]  trace_read_status;
+  logic        trace_record_valid;
+  logic [63:0] trace_record;
+  logic        trace_record_ready;
+  logic        trace_cancel;
 
   host_bridge u_host_bridge (
     .clk             (clk_sys),
@@ -545,6 +560,16 @@ module rpc_switch_top
     .eng_rsp_valid,
     .eng_rsp,
     .eng_rsp_refused,
+    .trace_present      (1'b1),
+    .trace_read_request,
+    .trace_read_first,
+    .trace_read_count,
+    .trace_read_done,
+    .trace_read_status,
+    .trace_record_valid,
+    .trace_record,
+    .trace_record_ready,
+    .trace_cancel,
     .host_error,
     .host_timeout
   );
@@ -598,7 +623,13 @@ module rpc_switch_top
     .counter_request,
     .counter_index,
     .counter_done,
-    .counter_data
+    .counter_data,
+    .trace_request,
+    .trace_write,
+    .trace_index,
+    .trace_wdata,
+    .trace_done,
+    .trace_data
   );
 
   // The counters are cleared by the shell reset. The register file is not,
@@ -668,23 +699,85 @@ module rpc_switch_top
   // ==========================================================================
   // SDRAM and trace capture
   // ==========================================================================
-  // The SDRAM controller and trace capture are not built yet. The SDRAM is
-  // held idle (CKE low, CS# high, DQM high, DQ released), and trace records
-  // and the trigger input are not used. Released pads are explicit buffers,
-  // because a constant Z assignment reaches synthesis as X.
-  assign sdram_clk   = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
+  // Trace capture takes the engine's records on the pin reset of clk_engine,
+  // so an engine soft reset keeps the records already in its FIFO. Its host
+  // side runs on the clk_sys pin reset, like the host port.
+  logic        memory_ready;
+  logic        memory_req_valid;
+  logic        memory_req_ready;
+  logic        memory_req_write;
+  logic [21:0] memory_req_record;
+  logic [7:0]  memory_req_count;
+  logic        memory_wr_take;
+  logic [63:0] memory_wr_data;
+  logic        memory_rd_valid;
+  logic [63:0] memory_rd_data;
+  logic        memory_data_cycle;
 
-  for (genvar i = 0; i < 16; i++) begin : g_dq_pad
-    BB u_dq_pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
-  end
+  sdram_controller u_sdram (
+    .clk          (clk_sdram),
+    .rst_n        (rst_sdram_n),
+    .ready        (memory_ready),
+    .req_valid    (memory_req_valid),
+    .req_ready    (memory_req_ready),
+    .req_write    (memory_req_write),
+    .req_record   (memory_req_record),
+    .req_count    (memory_req_count),
+    .wr_take      (memory_wr_take),
+    .wr_data      (memory_wr_data),
+    .rd_valid     (memory_rd_valid),
+    .rd_data      (memory_rd_data),
+    .data_cycle   (memory_data_cycle),
+    .sdram_clk,
+    .sdram_clk_fb,
+    .sdram_cke,
+    .sdram_cs_n,
+    .sdram_ras_n,
+    .sdram_cas_n,
+    .sdram_we_n,
+    .sdram_ba,
+    .sdram_a,
+    .sdram_dqm,
+    .sdram_dq
+  );
+
+  trace_capture u_trace (
+    .engine_clk        (clk_engine),
+    .engine_rst_n      (rst_engine_hard_n),
+    .trace_valid,
+    .trace,
+    .sdram_clk         (clk_sdram),
+    .sdram_rst_n       (rst_sdram_n),
+    .trigger_pin       (trace_trigger),
+    .memory_ready,
+    .memory_req_valid,
+    .memory_req_ready,
+    .memory_req_write,
+    .memory_req_record,
+    .memory_req_count,
+    .memory_wr_take,
+    .memory_wr_data,
+    .memory_rd_valid,
+    .memory_rd_data,
+    .memory_data_cycle,
+    .sys_clk           (clk_sys),
+    .sys_rst_n         (rst_sys_hard_n),
+    .reg_request       (trace_request),
+    .reg_write         (trace_write),
+    .reg_index         (trace_index),
+    .reg_wdata         (trace_wdata),
+    .reg_done          (trace_done),
+    .reg_rdata         (trace_data),
+    .read_request      (trace_read_request),
+    .read_first        (trace_read_first),
+    .read_count        (trace_read_count),
+    .read_done         (trace_read_done),
+    .read_status       (trace_read_status),
+    .record_valid      (trace_record_valid),
+    .record_data       (trace_record),
+    .record_ready      (trace_record_ready),
+    .read_cancel       (trace_cancel)
+  );
 
   // ==========================================================================
   // LEDs

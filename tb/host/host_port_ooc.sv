@@ -92,6 +92,20 @@ module host_port_ooc
   logic        counter_done;
   logic [31:0] counter_data;
 
+  // No trace unit in this wrapper. Trace registers answer 0 at once, and
+  // TRACE_READ is answered "not built".
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        trace_request;
+  logic        trace_write;
+  logic [3:0]  trace_index;
+  logic [31:0] trace_wdata;
+  logic        trace_read_request;
+  logic [31:0] trace_read_first;
+  logic [31:0] trace_read_count;
+  logic        trace_record_ready;
+  logic        trace_cancel;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   usb_fifo_port u_usb (
     .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_oe,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
@@ -104,6 +118,9 @@ module host_port_ooc
     .link_active, .rx_valid, .rx_data, .rx_ready, .tx_valid, .tx_data, .tx_ready,
     .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata,
     .eng_req_valid, .eng_req, .eng_req_ready, .eng_rsp_valid, .eng_rsp, .eng_rsp_refused,
+    .trace_present (1'b0), .trace_read_request, .trace_read_first, .trace_read_count,
+    .trace_read_done (1'b0), .trace_read_status (8'd0),
+    .trace_record_valid (1'b0), .trace_record (64'd0), .trace_record_ready, .trace_cancel,
     .host_error, .host_timeout
   );
 
@@ -115,7 +132,9 @@ module host_port_ooc
     .rpc_udp_port, .switch_mac,
     .soft_reset_engine, .soft_reset_sdram, .soft_reset_usb, .soft_reset_rx, .soft_reset_sys,
     .cfg_addr, .cfg_wr, .cfg_wdata, .cfg_rd, .cfg_rdata,
-    .counter_request, .counter_index, .counter_done, .counter_data
+    .counter_request, .counter_index, .counter_done, .counter_data,
+    .trace_request, .trace_write, .trace_index, .trace_wdata,
+    .trace_done (trace_request), .trace_data (32'd0)
   );
 
   counter_bank u_counters (

@@ -1,0 +1,258 @@
+// ============================================================================
+// trace_capture.sv : trace record capture into the SDRAM ring
+// ============================================================================
+
+module trace_capture (
+  // clk_engine, pin and lock reset, trace_record_t records
+  input  logic          engine_clk,
+  input  logic          engine_rst_n,
+  input  logic          trace_valid,
+  input  logic [63:0]   trace,
+
+  // clk_sdram
+  input  logic          sdram_clk,
+  input  logic          sdram_rst_n,
+  input  logic          trigger_pin,
+
+  // SDRAM controller
+  input  logic          memory_ready,
+  output logic          memory_req_valid,
+  input  logic          memory_req_ready,
+  output logic          memory_req_write,
+  output logic [21:0]   memory_req_record,
+  output logic [7:0]    memory_req_count,
+  input  logic          memory_wr_take,
+  output logic [63:0]   memory_wr_data,
+  input  logic          memory_rd_valid,
+  input  logic [63:0]   memory_rd_data,
+  input  logic          memory_data_cycle,
+
+  // clk_sys, pin and lock reset
+  input  logic          sys_clk,
+  input  logic          sys_rst_n,
+  input  logic          reg_request,
+  input  logic          reg_write,
+  input  logic [3:0]    reg_index,
+  input  logic [31:0]   reg_wdata,
+  output logic          reg_done,
+  output logic [31:0]   reg_rdata,
+  input  logic          read_request,
+  input  logic [31:0]   read_first,
+  input  logic [31:0]   read_count,
+  output logic          read_done,
+  output logic [7:0]    read_status,
+  output logic          record_valid,
+  output logic [63:0]   record_data,
+  input  logic          record_ready,
+  input  logic          read_cancel
+);
+
+  localparam int READOUT_ADDR_BITS = 9;
+
+  // ==========================================================================
+  // Record FIFO, clk_engine to clk_sdram
+  // ==========================================================================
+  // Each entry carries the number of records lost just before it. The write
+  // side takes its reset from the FIFO's own bridge, so a flush also clears a
+  // pending count.
+  logic        record_wr_ready;
+  logic        record_wr_active;
+  logic [31:0] lost_q;
+  logic        entry_valid;
+  logic [95:0] entry;
+  logic        entry_take;
+
+  always_ff @(posedge engine_clk or negedge record_wr_active) begin
+    if (!record_wr_active)                      lost_q <= '0;
+    else if (trace_valid && record_wr_ready)    lost_q <= '0;
+    else if (trace_valid && lost_q != '1)       lost_q <= lost_q + 32'd1;
+  end
+
+  cdc_async_fifo #(.WIDTH(96), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_record_fifo (
+    .wr_clk    (engine_clk),
+    .wr_rst_n  (engine_rst_n),
+    .wr_valid  (trace_valid),
+    .wr_data   ({lost_q, trace}),
+    .wr_ready  (record_wr_ready),
+    .wr_active (record_wr_active),
+    .wr_level  (),
+    .rd_clk    (sdram_clk),
+    .rd_rst_n  (sdram_rst_n),
+    .rd_valid  (entry_valid),
+    .rd_data   (entry),
+    .rd_ready  (entry_take),
+    .rd_active ()
+  );
+
+  // ==========================================================================
+  // Synchronizers into clk_sdram
+  // ==========================================================================
+  logic trigger_level;
+  logic settings_rst_n;
+
+  sync_level u_trigger_sync (
+    .clk   (sdram_clk),
+    .rst_n (sdram_rst_n),
+    .d     (trigger_pin),
+    .q     (trigger_level)
+  );
+
+  // The settings survive a clk_sdram reset and are cleared by the pin and
+  // lock only, which the clk_sys pin reset carries.
+  reset_sync u_settings_reset (.clk(sdram_clk), .arst_n(sys_rst_n), .rst_n(settings_rst_n));
+
+  // ==========================================================================
+  // Host link
+  // ==========================================================================
+  logic                       cmd_valid;
+  logic [1:0]                 cmd_kind;
+  logic [3:0]                 cmd_index;
+  logic [63:0]                cmd_data;
+  logic                       answer_valid;
+  logic [31:0]                answer_data;
+  logic                       readout_valid;
+  logic [63:0]                readout_data;
+  logic [READOUT_ADDR_BITS:0] readout_level;
+
+  trace_link #(.FIFO_ADDR_BITS(READOUT_ADDR_BITS)) u_link (
+    .sys_clk,
+    .sys_rst_n,
+    .reg_request,
+    .reg_write,
+    .reg_index,
+    .reg_wdata,
+    .reg_done,
+    .reg_rdata,
+    .read_request,
+    .read_first,
+    .read_count,
+    .read_done,
+    .read_status,
+    .record_valid,
+    .record_data,
+    .record_ready,
+    .read_cancel,
+    .sdram_clk,
+    .sdram_rst_n,
+    .cmd_valid,
+    .cmd_kind,
+    .cmd_index,
+    .cmd_data,
+    .answer_valid,
+    .answer_data,
+    .readout_valid,
+    .readout_data,
+    .readout_level
+  );
+
+  // ==========================================================================
+  // Capture control, clk_sdram
+  // ==========================================================================
+  logic        push_valid;
+  logic [63:0] push_record;
+  logic        writer_space;
+  logic        writer_has_records;
+  logic        writer_in_flight;
+  logic        writer_flush;
+  logic        writer_pause;
+  logic        writer_hold;
+  logic [21:0] ring_mask;
+  logic        readout_start;
+  logic [21:0] readout_position;
+  logic [22:0] readout_count;
+  logic        readout_busy;
+
+  trace_control u_control (
+    .clk              (sdram_clk),
+    .rst_n            (sdram_rst_n),
+    .settings_rst_n,
+    .entry_valid,
+    .entry,
+    .entry_take,
+    .trigger_level,
+    .cmd_valid,
+    .cmd_kind,
+    .cmd_index,
+    .cmd_data,
+    .answer_valid,
+    .answer_data,
+    .push_valid,
+    .push_record,
+    .writer_space,
+    .writer_has_records,
+    .writer_in_flight,
+    .writer_flush,
+    .writer_pause,
+    .writer_hold,
+    .ring_mask,
+    .readout_start,
+    .readout_position,
+    .readout_count,
+    .readout_busy,
+    .memory_ready,
+    .data_cycle       (memory_data_cycle)
+  );
+
+  // ==========================================================================
+  // Ring writer and readout
+  // ==========================================================================
+  logic        write_req_valid;
+  logic        write_req_ready;
+  logic [21:0] write_req_record;
+  logic [7:0]  write_req_count;
+  logic        read_req_valid;
+  logic        read_req_ready;
+  logic [21:0] read_req_record;
+  logic [7:0]  read_req_count;
+
+  trace_writer u_writer (
+    .clk          (sdram_clk),
+    .rst_n        (sdram_rst_n),
+    .push_valid,
+    .push_record,
+    .space        (writer_space),
+    .has_records  (writer_has_records),
+    .in_flight    (writer_in_flight),
+    .flush        (writer_flush),
+    .pause        (writer_pause),
+    .hold         (writer_hold),
+    .ring_mask,
+    .memory_ready,
+    .req_valid    (write_req_valid),
+    .req_ready    (write_req_ready),
+    .req_record   (write_req_record),
+    .req_count    (write_req_count),
+    .wr_take      (memory_wr_take),
+    .wr_data      (memory_wr_data)
+  );
+
+  trace_readout #(.FIFO_ADDR_BITS(READOUT_ADDR_BITS)) u_readout (
+    .clk            (sdram_clk),
+    .rst_n          (sdram_rst_n),
+    .start          (readout_start),
+    .start_position (readout_position),
+    .start_count    (readout_count),
+    .ring_mask,
+    .busy           (readout_busy),
+    .fifo_level     (readout_level),
+    .fifo_valid     (readout_valid),
+    .fifo_data      (readout_data),
+    .memory_ready,
+    .req_valid      (read_req_valid),
+    .req_ready      (read_req_ready),
+    .req_record     (read_req_record),
+    .req_count      (read_req_count),
+    .rd_valid       (memory_rd_valid),
+    .rd_data        (memory_rd_data)
+  );
+
+  // Writes and readouts never run at once, because a readout is refused and
+  // an arm waits while the other is under way. Writes win regardless.
+  assign memory_req_valid  = write_req_valid || read_req_valid;
+  assign memory_req_write  = write_req_valid;
+  assign memory_req_record = write_req_valid ? write_req_record : read_req_record;
+  assign memory_req_count  = write_req_valid ? write_req_count : read_req_count;
+  assign write_req_ready   = memory_req_ready;
+  assign read_req_ready    = memory_req_ready && !write_req_valid;
+
+endmodule

@@ -1,0 +1,290 @@
+// ============================================================================
+// trace_link.sv : host crossings between clk_sys and clk_sdram
+// ============================================================================
+
+module trace_link #(
+  parameter int FIFO_ADDR_BITS = 9
+) (
+  // clk_sys side, on the pin reset
+  input  logic                    sys_clk,
+  input  logic                    sys_rst_n,
+  input  logic                    reg_request,
+  input  logic                    reg_write,
+  input  logic [3:0]              reg_index,
+  input  logic [31:0]             reg_wdata,
+  output logic                    reg_done,
+  output logic [31:0]             reg_rdata,
+  input  logic                    read_request,
+  input  logic [31:0]             read_first,
+  input  logic [31:0]             read_count,
+  output logic                    read_done,
+  output logic [7:0]              read_status,
+  output logic                    record_valid,
+  output logic [63:0]             record_data,
+  input  logic                    record_ready,
+  input  logic                    read_cancel,
+
+  // clk_sdram side
+  input  logic                    sdram_clk,
+  input  logic                    sdram_rst_n,
+  output logic                    cmd_valid,
+  output logic [1:0]              cmd_kind,
+  output logic [3:0]              cmd_index,
+  output logic [63:0]             cmd_data,
+  input  logic                    answer_valid,
+  input  logic [31:0]             answer_data,
+  input  logic                    readout_valid,
+  input  logic [63:0]             readout_data,
+  output logic [FIFO_ADDR_BITS:0] readout_level
+);
+
+  localparam logic [1:0] CMD_READ    = 2'd0;
+  localparam logic [1:0] CMD_WRITE   = 2'd1;
+  localparam logic [1:0] CMD_READOUT = 2'd2;
+
+  localparam logic [7:0]  STATUS_BUSY    = 8'd5;
+  localparam logic [3:0]  REG_STATUS     = 4'h1;
+  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0080;
+  localparam logic [63:0] FILL_RECORD    = 64'h0000_0070_0000_0000;
+
+  localparam int REQUEST_BITS = 2 + 4 + 64;
+
+  // --------------------------------------------------------------------------
+  // clk_sdram out of reset, seen in clk_sys
+  // --------------------------------------------------------------------------
+  logic sdram_active_q;
+  logic sdram_running;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) sdram_active_q <= 1'b0;
+    else              sdram_active_q <= 1'b1;
+  end
+
+  sync_level u_active_sync (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (sdram_active_q),
+    .q     (sdram_running)
+  );
+
+  // --------------------------------------------------------------------------
+  // Request and answer crossings
+  // --------------------------------------------------------------------------
+  logic                    request_valid;
+  logic [REQUEST_BITS-1:0] request_data;
+  logic                    request_ready;
+  logic                    arrived_valid;
+  logic [REQUEST_BITS-1:0] arrived_data;
+  logic                    arrived_ready;
+  logic                    reply_valid;
+  logic [31:0]             reply_data;
+  logic                    reply_ready;
+  logic                    returned_valid;
+  logic [31:0]             returned_data;
+
+  cdc_handshake #(.WIDTH(REQUEST_BITS)) u_request (
+    .src_clk   (sys_clk),
+    .src_rst_n (sys_rst_n),
+    .src_valid (request_valid),
+    .src_data  (request_data),
+    .src_ready (request_ready),
+    .dst_clk   (sdram_clk),
+    .dst_rst_n (sdram_rst_n),
+    .dst_valid (arrived_valid),
+    .dst_data  (arrived_data),
+    .dst_ready (arrived_ready)
+  );
+
+  cdc_handshake #(.WIDTH(32)) u_answer (
+    .src_clk   (sdram_clk),
+    .src_rst_n (sdram_rst_n),
+    .src_valid (reply_valid),
+    .src_data  (reply_data),
+    .src_ready (reply_ready),
+    .dst_clk   (sys_clk),
+    .dst_rst_n (sys_rst_n),
+    .dst_valid (returned_valid),
+    .dst_data  (returned_data),
+    .dst_ready (1'b1)
+  );
+
+  // --------------------------------------------------------------------------
+  // clk_sdram side: execute one command, send its answer
+  // --------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    REMOTE_IDLE,
+    REMOTE_WAIT,
+    REMOTE_SEND
+  } remote_state_t;
+
+  remote_state_t remote_state_q;
+  logic [31:0]   reply_q;
+
+  assign arrived_ready = remote_state_q == REMOTE_IDLE;
+  assign cmd_valid     = remote_state_q == REMOTE_IDLE && arrived_valid;
+  assign cmd_kind      = arrived_data[REQUEST_BITS-1 -: 2];
+  assign cmd_index     = arrived_data[64 +: 4];
+  assign cmd_data      = arrived_data[63:0];
+  assign reply_valid   = remote_state_q == REMOTE_SEND;
+  assign reply_data    = reply_q;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      remote_state_q <= REMOTE_IDLE;
+      reply_q        <= '0;
+    end else begin
+      case (remote_state_q)
+        REMOTE_IDLE: if (cmd_valid) remote_state_q <= REMOTE_WAIT;
+        REMOTE_WAIT: begin
+          if (answer_valid) begin
+            reply_q        <= answer_data;
+            remote_state_q <= REMOTE_SEND;
+          end
+        end
+        default:     if (reply_ready) remote_state_q <= REMOTE_IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // clk_sys side: one access or readout request at a time
+  // --------------------------------------------------------------------------
+  // While clk_sdram is in reset an access is answered here, and an access
+  // under way is answered as soon as the reset is seen. The reset flushes
+  // both crossings, so no late answer can follow.
+  typedef enum logic [2:0] {
+    LOCAL_IDLE,
+    LOCAL_SEND,
+    LOCAL_WAIT,
+    LOCAL_ANSWER
+  } local_state_t;
+
+  local_state_t local_state_q;
+  logic         for_readout_q;
+  logic [1:0]   kind_q;
+  logic [31:0]  answer_q;
+  logic [31:0]  owed_q;
+  logic         fill_q;
+  logic         drain_q;
+  logic         readout_free;
+  logic         take_register;
+  logic         take_readout;
+
+  assign readout_free  = owed_q == '0;
+  assign take_register = local_state_q == LOCAL_IDLE && reg_request;
+  assign take_readout  = local_state_q == LOCAL_IDLE && !reg_request && read_request && readout_free;
+
+  assign request_valid = local_state_q == LOCAL_SEND && sdram_running;
+  assign request_data  = for_readout_q ? {CMD_READOUT, 4'h0, read_count, read_first}
+                                       : {kind_q, reg_index, 32'd0, reg_wdata};
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      local_state_q <= LOCAL_IDLE;
+      for_readout_q <= 1'b0;
+      kind_q        <= CMD_READ;
+      answer_q      <= '0;
+    end else begin
+      case (local_state_q)
+        LOCAL_IDLE: begin
+          if (take_register || take_readout) begin
+            for_readout_q <= take_readout;
+            kind_q        <= reg_write ? CMD_WRITE : CMD_READ;
+            if (sdram_running) begin
+              local_state_q <= LOCAL_SEND;
+            end else begin
+              answer_q      <= take_readout ? {24'd0, STATUS_BUSY} :
+                               (!reg_write && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+              local_state_q <= LOCAL_ANSWER;
+            end
+          end
+        end
+
+        LOCAL_SEND: begin
+          if (!sdram_running) begin
+            answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
+                             (kind_q == CMD_READ && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+            local_state_q <= LOCAL_ANSWER;
+          end else if (request_ready) begin
+            local_state_q <= LOCAL_WAIT;
+          end
+        end
+
+        LOCAL_WAIT: begin
+          if (returned_valid) begin
+            answer_q      <= returned_data;
+            local_state_q <= LOCAL_ANSWER;
+          end else if (!sdram_running) begin
+            answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
+                             (kind_q == CMD_READ && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+            local_state_q <= LOCAL_ANSWER;
+          end
+        end
+
+        default: local_state_q <= LOCAL_IDLE;
+      endcase
+    end
+  end
+
+  assign reg_done    = local_state_q == LOCAL_ANSWER && !for_readout_q;
+  assign reg_rdata   = answer_q;
+  assign read_done   = local_state_q == LOCAL_ANSWER && for_readout_q;
+  assign read_status = answer_q[7:0];
+
+  // --------------------------------------------------------------------------
+  // Readout FIFO, clk_sdram to clk_sys
+  // --------------------------------------------------------------------------
+  logic        fifo_valid;
+  logic [63:0] fifo_data;
+  logic        fifo_ready;
+
+  cdc_async_fifo #(.WIDTH(64), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1)) u_readout_fifo (
+    .wr_clk    (sdram_clk),
+    .wr_rst_n  (sdram_rst_n),
+    .wr_valid  (readout_valid),
+    .wr_data   (readout_data),
+    .wr_ready  (),
+    .wr_active (),
+    .wr_level  (readout_level),
+    .rd_clk    (sys_clk),
+    .rd_rst_n  (sys_rst_n),
+    .rd_valid  (fifo_valid),
+    .rd_data   (fifo_data),
+    .rd_ready  (fifo_ready),
+    .rd_active ()
+  );
+
+  // --------------------------------------------------------------------------
+  // Records owed to the host port
+  // --------------------------------------------------------------------------
+  // A reply cut by a clk_sdram reset is completed with fill records. A reply
+  // that the host port gave up is drained here, so its records never reach a
+  // later reply.
+  logic accepted;
+  logic pop;
+
+  assign accepted     = read_done && answer_q[7:0] == 8'd0;
+  assign record_valid = owed_q != '0 && !drain_q && (fill_q || fifo_valid);
+  assign record_data  = fill_q ? FILL_RECORD : fifo_data;
+  assign fifo_ready   = owed_q != '0 && !fill_q && (drain_q || record_ready);
+  assign pop          = owed_q != '0 && (fill_q || fifo_valid) && (drain_q || record_ready);
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      owed_q  <= '0;
+      fill_q  <= 1'b0;
+      drain_q <= 1'b0;
+    end else begin
+      if (accepted)                 owed_q <= read_count;
+      else if (fill_q && drain_q)   owed_q <= '0;
+      else if (pop)                 owed_q <= owed_q - 32'd1;
+
+      if (owed_q == '0 || accepted)  fill_q <= 1'b0;
+      else if (!sdram_running)       fill_q <= 1'b1;
+
+      if (owed_q == '0 || accepted)  drain_q <= 1'b0;
+      else if (read_cancel)          drain_q <= 1'b1;
+    end
+  end
+
+endmodule

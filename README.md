@@ -5,13 +5,14 @@ ASIC, on a Lattice ECP5 LFE5U-85F-8BG756. Eight RGMII gigabit ports feed a
 shared packet buffer. RPC requests and responses (UDP/IPv4) are dispatched by
 a cuckoo session table of 2 × 8,192 entries under SECDED in 96 block RAMs,
 read-modified-written at 50 MHz, with a two-choice worker load tracker. Every
-decision produces a trace record, and a host reads registers and table
-entries over a USB FIFO bridge.
+decision produces a trace record, which trace capture keeps in a ring in an
+SDR SDRAM, and a host reads registers, table entries and the kept records
+over a USB FIFO bridge.
 
 The engine (`rtl/engine`) is ASIC RTL that reaches its SRAMs, clock gate and
 clock divider only through the wrappers in `rtl/wrappers`, each with a
 behavioral view and an ECP5 view. The prototype shell is in `rtl/shell`,
-`rtl/host` and `rtl/common`. The C++ reference model is in `model`, the
+`rtl/host`, `rtl/trace` and `rtl/common`. The C++ reference model is in `model`, the
 Murphi protocol models in `formal`.
 
 ## Documents
@@ -75,7 +76,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 |---|---|---|
 | `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
 | release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; `make release-check` fails on every seed; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. |
-| SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
+| SDRAM controller and trace capture | trace capture (`rtl/trace`) is integrated at the top level with the SDRAM controller; the whole device synthesizes and packs with it, and the top-level runs `line_rate_64` and `sys_reset` pass (`runs/trace_capture_1.md`, uncommitted working tree) | its unit and top-level trace scenarios against an SDRAM model, routed timing and the crossing check of the trace path are not run yet |
 | second release | not built | |
 
 ### Known Issues
