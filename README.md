@@ -33,7 +33,8 @@ Murphi protocol models in `formal`.
 |---|---|
 | `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
-| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck` | hand-written planted faults of the top-level, host port, counter bank and shell benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
+| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller and trace capture benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
+| `make sdram-model-check`, `make sdram-tb`, `make trace-tb` | the SDRAM model against good commands and one planted fault per checked figure, and the unit testbenches of the SDRAM controller and of trace capture with that model |
 | `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, routed timing and crossing checks on every seed, bitstream, placement picture, full-length simulations and coverage |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
@@ -153,6 +154,12 @@ and route is recorded in `runs/top_pnr_*.md`.
    stay apart in synthesis only because each is loaded differently, which
    the core testbench checks. The parser's 58-byte RPC length check can no
    longer change a result, because the 60-byte good-frame check covers it.
+15. A sweeper pass at full line rate with one port toggling its overload
+   level every four frames loses 6,374 to 6,791 trace records in 5,000 to
+   5,421 gaps in the trace capture testbench, against about 1,460 stated in
+   specification section 18.1. Every gap record takes a write slot of its own,
+   which the stated figure leaves out. The step `trace-tb-stated-loss` is a
+   known miss. Figures from the uncommitted working tree.
 
 ## Rule Changes
 
