@@ -100,6 +100,11 @@ is marked alive again at the next toggle, and its domain leaves reset on two
 of its own edges after that. The monitors start with every clock marked lost,
 so a port whose PHY gives no clock after power-up stays in reset.
 
+The returned SDRAM clock ``sdram_clk_fb`` has no monitor here. The SDRAM
+controller watches it with its own 60 ns timeout and slip check, and holds
+itself and the ``clk_sdram`` part of trace capture in reset while the clock
+is lost (specification, sections 18.6 and 19.6).
+
 A receive domain leaves reset 4 to 14 RXC cycles (32 to 112 ns) after the
 first edge of its returning clock. The delay is made up of up to 8 cycles
 until the divider toggles, two ``clk_sys`` cycles in the synchronizer, one

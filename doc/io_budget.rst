@@ -133,6 +133,7 @@ input hold with SCLK_ZEROHOLD delay         0.0 ns    assumed, same table
 input hold, no delay                        2.7 ns    assumed, same table
 board trace, every SDRAM signal             ≤0.3 ns   assumed, board rule of section 1
 returned clock trace against DQ             ±0.2 ns   assumed, board rule of section 1
+returned clock trace *f*                    ≤0.3 ns   assumed, board rule of section 1, limit 2.5 ns derived below
 =========================================== ========= ===========================================================================
 
 The slack of each check is given in the following table. The output checks
@@ -155,6 +156,28 @@ a WRITE eight cycles after a READ, the shortest spacing the controller
 allows, and compares the SDRAM's release of DQ after the last read word
 with the FPGA's earliest drive. The output hold slack is the smallest and
 rests on the assumed minimum output delay.
+
+The returned clock trace *f* runs from the SDRAM's clock ball to the
+``sdram_clk_fb`` ball. Every returned edge follows the SDRAM's edge by *f*,
+so *f* enters the output checks and the read hold directly. The limits it
+sets are given in the following table, with *d* the DQ trace.
+
+=============================== ============================== =====================
+check                           slack                          limit on *f*
+=============================== ============================== =====================
+output setup at the SDRAM       10.0 − *f* − 5.4 − 0.3 − 1.5   *f* ≤ 2.8 ns
+read hold                       2.5 + *d* − *f* − 0.0          *f* ≤ 2.5 ns at *d* = 0
+output hold at the SDRAM        0.0 + *f* + 1.5 + 0.0 − 0.8    none for *f* ≥ 0
+=============================== ============================== =====================
+
+The board must therefore keep *f* between 0 and 2.5 ns, whatever the DQ
+traces, and the budget above assumes 0.3 ns. The trace must leave the
+SDRAM's clock ball as a short continuation of the clock line. With a
+series-terminated clock driver the SDRAM sees a half-swing step on each
+edge until the reflection from the end of the continuation returns, 2\ *f*
+later. That is 0.6 ns at the assumed length but the whole 5 ns phase at the
+timing limit, so the 2.5 ns limit is one of timing only. The clock's signal
+integrity was not simulated.
 
 ``sdram_clk_fb`` takes a primary clock network. With ``clk_sdram`` and the
 engine's gated ``matrix_clk`` the plan uses 15 of the 16 networks, so one

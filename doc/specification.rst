@@ -1103,9 +1103,20 @@ A readout under way when the reset starts is completed with fill records
 (kind 7, every other field 0), so the host receives the length it was
 promised. What the reset does to the SDRAM pins and to an open row is given
 in section 19.7. After the reset the controller initializes the SDRAM
-(section 19.3) and reports ready 10,054 cycles (100.5 µs) later. Until that
+(section 19.3) and reports ready 10,072 cycles (100.7 µs) later. Until that
 is done TRACE_STATUS bit 6 is low, TRACE_READ is answered
 with status 5 and an arm waits.
+
+Outside a reset of ``clk_sdram``, ``memory_ready`` falls only when the SDRAM
+controller loses its returned clock (section 19.6). Trace capture then
+resets its own ``clk_sdram`` part for 16 cycles, with the effects of a reset
+of ``clk_sdram`` alone given above. A capture under way ends and capture
+returns to state 0, a burst in flight is dropped, and a readout under way is
+completed in ``clk_sys`` with fill records. The kept records are lost with
+the SDRAM contents. TRACE_STATUS bit 8 is set by the loss and cleared when
+the next arm completes or by a reset of ``clk_sdram``. While the clock stays
+lost and during the initialization that follows its return, TRACE_STATUS
+bit 6 is low, TRACE_READ is answered with status 5 and an arm waits.
 
 A reset of ``clk_engine`` alone does not reach the record FIFO, so records
 written before it are kept, and a running capture goes on. The engine emits
@@ -1125,7 +1136,7 @@ table, and 0x038E and 0x038F read 0.
 address     name                   mode reset      meaning
 =========== ====================== ==== ========== =========================================================================
 0x0380      TRACE_CONTROL          wo   0          bit 0 arm, bit 1 trigger, bit 2 stop, reads 0
-0x0381      TRACE_STATUS           ro              bits 1:0 state, bit 2 capture ended with records still to write, bit 3 arm waiting, bit 4 ring filled, bit 5 readout under way, bit 6 SDRAM ready, bit 7 ``clk_sdram`` in reset
+0x0381      TRACE_STATUS           ro              bits 1:0 state, bit 2 capture ended with records still to write, bit 3 arm waiting, bit 4 ring filled, bit 5 readout under way, bit 6 SDRAM ready, bit 7 ``clk_sdram`` in reset, bit 8 returned SDRAM clock lost since the last arming
 0x0382      TRACE_PRE              rw   2097152    pre-trigger records, 23 bits
 0x0383      TRACE_POST             rw   2097152    post-trigger records, 23 bits
 0x0384      TRACE_RING_LOG2        rw   22         ring size, 5 bits, a value below 10 is stored as 10 and one above 22 as 22
@@ -1182,7 +1193,7 @@ listed in the pin plan.
 ============== ====== ==========================================================================
 port           dir    meaning
 ============== ====== ==========================================================================
-``ready``      out    initialization done, requests are taken from now on
+``ready``      out    initialization done, requests are taken from now on, low again only at a reset or a loss of the returned clock
 ``req_valid``  in     a request is offered
 ``req_ready``  out    a request is taken in a cycle with ``req_valid`` and ``req_ready`` high
 ``req_write``  in     1 write, 0 read
@@ -1209,14 +1220,15 @@ counts exactly the words that the SDRAM moves.
 -------------------
 
 After ``rst_n`` rises the pins keep their reset state until the returned
-clock layer runs (section 19.6), about 20 cycles later. The controller
-then holds CKE high with NOP commands and DQM high for INIT_CYCLES cycles
-(10,000, 100 µs), counted from that point, so that the SDRAM sees all of
-them. It then issues PRECHARGE ALL, AUTO REFRESH tRP later, AUTO REFRESH
-tRFC later and LOAD MODE REGISTER (0x032: CAS latency 3, burst length 4,
-sequential, burst writes) tRFC later. ``ready`` rises 16 cycles after LOAD
-MODE REGISTER, when that command has certainly reached the pins, 10,054
-cycles after the reset ends. DQM is low from then on.
+clock has been seen running and the returned clock layer has started
+(section 19.6), about 40 cycles later. The controller then holds CKE high
+with NOP commands and DQM high for INIT_CYCLES cycles (10,000, 100 µs),
+counted from that point, so that the SDRAM sees all of them. It then issues
+PRECHARGE ALL, AUTO REFRESH tRP later, AUTO REFRESH tRFC later and LOAD MODE
+REGISTER (0x032: CAS latency 3, burst length 4, sequential, burst writes)
+tRFC later. ``ready`` rises 16 cycles after LOAD MODE REGISTER, when that
+command has certainly reached the pins, 10,072 cycles after the reset ends.
+DQM is low from then on.
 
 19.4 Requests and Rows
 ----------------------
@@ -1287,10 +1299,11 @@ in LUT RAM, one slot per ``clk_sdram`` cycle. The returned clock side reads
 one slot per cycle into the I/O registers. It starts 16 cycles after its
 reset ends, three slots behind the write index that it receives through a
 Gray-coded synchronizer. Both clocks have exactly the same rate, so the
-pointers never slip, and the SDRAM sees the stream cycle for cycle, 7 to 9
-cycles after each decision. A slot is read at least four cycles after it is
-written and at least two cycles before it is written again, which leaves
-more than a period for any drift of the returned clock's phase.
+pointers never slip while the returned clock runs, and the SDRAM sees the
+stream cycle for cycle, 7 to 9 cycles after each decision. A slot is read at
+least four cycles after it is written and at least two cycles before it is
+written again, which leaves more than a period for any drift of the returned
+clock's phase.
 
 A READ that leaves the I/O registers on returned edge *n* is taken by the
 SDRAM on its edge *n* + 1, and its word 0 by the input registers on edge
@@ -1299,10 +1312,69 @@ which four captured words belong to a burst, and no calibration is needed.
 It pushes them into an asynchronous FIFO of 16 words, whose ``clk_sdram``
 side takes a word in every cycle and assembles four words into a record.
 
-The reset of the returned clock side is ``rst_n`` taken through two flops
-of that clock, and it acts on all of its registers synchronously, so a pin
-changes only after a returned edge. If ``sdram_clk_fb`` does not toggle,
-the controller stays in initialization and ``ready`` stays low.
+The controller runs on ``core_rst_n``, which is ``rst_n`` or a lost
+returned clock, released on two ``clk_sdram`` edges. The returned clock
+side takes ``core_rst_n`` through two flops of its own clock and resets all
+of its registers synchronously, so a pin changes only after a returned edge
+(section 19.7). The write index of the ring is cleared by ``rst_n`` only and
+keeps running while ``core_rst_n`` is low, so that every slot soon holds the
+reset state of the pins.
+
+The returned clock is watched from ``clk_sdram`` in two ways. A two-bit
+divider on ``sdram_clk_fb``, cleared by ``rst_n`` alone, toggles its top bit
+every two returned cycles, and the synchronized bit changes in ``clk_sdram``
+at least every three cycles while the clock runs. The returned clock side
+also checks, in every cycle, that the synchronized write index leads its
+read index by 3 to 5 slots (4, with one slot either way for the
+synchronizer). Any other lead means that returned edges were missed, and
+the returned clock side then takes the pins to their reset state on its
+next edge and reports a slip. The returned clock is taken as lost after 6
+``clk_sdram`` cycles without a change of the divided toggle, or at a slip.
+Until the first change after ``rst_n`` the monitor waits 15 cycles, because
+the divider leaves its own reset two returned edges after ``rst_n``.
+
+A loss holds the controller in reset, with the effects of section 19.7.
+``ready``, ``req_ready``, ``wr_take``, ``rd_valid`` and ``data_cycle`` fall,
+a held request and the read words in flight are dropped, and no request is
+taken. Without returned edges the I/O registers keep the last command, which
+the SDRAM would take again on every edge of ``sdram_clk``. A loss by timeout
+therefore also presets CS# through the asynchronous preset of its I/O cell,
+driven from a falling edge of ``clk_sdram`` so that it reaches the pin about
+half a period away from the SDRAM's clock edge. The SDRAM then takes
+deselect until the controller restarts. The controller leaves the reset when
+the divided toggle has been seen for 16 cycles without a new loss and the
+returned clock side is seen stopped, so that its read side is placed anew,
+and it then initializes the SDRAM as after a reset (section 19.3). The
+monitor starts with the clock taken as lost, so the first start after
+``rst_n`` also waits for a running returned clock. As after a reset, the
+SDRAM contents are lost and a row that was open stays open until the
+PRECHARGE ALL of the initialization.
+
+The times of a loss are given in the following table. The first two bounds
+follow from the 6-cycle timeout, up to three cycles of synchronizer delay
+and one cycle each for the monitor and the CS# preset. The third allows the
+restart wait and the start of the returned clock side on top of the
+initialization. The measured figures are those of a directed run against
+the SDRAM model, with INIT_CYCLES at 300, on the uncommitted working tree.
+
+================================================ ========================= =========================
+event                                            bound                     measured
+================================================ ========================= =========================
+``ready`` low after the last returned edge       11 cycles                 10 to 11 cycles
+SDRAM edges that take the frozen command         11                        9 to 10
+``ready`` after the returned clock comes back    INIT_CYCLES + 100 cycles  INIT_CYCLES + 76 to 79
+returned clock paused for 2 to 12 cycles         detected                  detected at every length
+returned clock paused for one cycle              not detected              one read record shifted
+================================================ ========================= =========================
+
+A pause of a single returned cycle moves the lead to 5, which is still
+allowed. The SDRAM then takes the command of that cycle twice, and a read
+burst in flight is captured one word late. A second such pause is detected.
+A ``clk_sdram`` reset during a loss clears the CS# preset without changing
+the pin. When the returned clock comes back before the monitor has timed out
+again, the one command held in the returned clock side can reach the SDRAM
+with CS# low before the slip check resets the pins. The initialization that
+follows sets the SDRAM up again in both cases.
 
 The crossings of the controller are given in the following table. The
 instance names are those inside ``sdram_controller``.
@@ -1312,7 +1384,11 @@ from              to                data                           instance and 
 ================= ================= ============================== ============================================ ==================================================
 ``clk_sdram``     ``sdram_clk_fb``  command stream                 ``u_phy.fetch_data_q``, ring of 8 × 38        one destination period (read 4 to 6 cycles late)
 ``clk_sdram``     ``sdram_clk_fb``  ring write index               ``u_phy.u_index_sync``, Gray code, two flops  first stage fed by a flop, no logic
-``clk_sdram``     ``sdram_clk_fb``  ``rst_n``                      ``u_phy.u_run_sync``, two flops               first stage fed by a flop, no logic
+``clk_sdram``     ``sdram_clk_fb``  ``core_rst_n``                 ``u_phy.u_run_sync``, two flops               first stage fed by a flop, no logic
+``clk_sdram``     ``sdram_clk_fb``  ``rst_n`` to the divider       ``u_phy.u_divider_reset``, ``reset_sync``     asynchronous assertion, release on two edges
+``clk_sdram``     ``sdram_clk_fb``  CS# preset on a loss           ``u_phy.deselect_pin_q`` to ``u_pads.u_cs``   half a destination period, asynchronous preset
+``sdram_clk_fb``  ``clk_sdram``     divided returned clock         ``u_phy.u_alive_sync``, two flops             first stage fed by a flop, no logic
+``sdram_clk_fb``  ``clk_sdram``     slip                           ``u_phy.u_slip_sync``, two flops              first stage fed by a flop, no logic
 ``sdram_clk_fb``  ``clk_sdram``     read words                     ``u_phy.u_return_fifo``, async FIFO 16 × 16   Gray pointer skew below one destination period
 ``sdram_clk_fb``  ``clk_sdram``     returned side running          ``u_phy.u_started_sync``, two flops           first stage fed by a flop, no logic
 ================= ================= ============================== ============================================ ==================================================
@@ -1333,6 +1409,20 @@ CAS# and WE# high, DQM high, DQ released, BA and A low. CKE low suspends a
 burst in progress. When the initialization takes CKE high again, DQM is
 high, so the rest of a write burst writes nothing and the rest of a read
 burst leaves DQ two cycles later.
+
+However ``rst_n`` is asserted, it reaches the pins only through
+``u_phy.u_run_sync`` and the synchronous resets of the I/O registers. CS#
+takes the reset through its data input. Every pin therefore takes its reset
+state just after a returned edge, with the output timing of any other
+command (I/O budget, section 4). The asynchronous preset of CS# acts only on
+a lost returned clock (section 19.6), and a reset clears it without changing
+the pin. CKE, CS# and DQM move only at a reset and at the start of the
+initialization, so a pin that misses the SDRAM's setup time through a
+returned clock trace over the limit of I/O budget section 4 shows there
+first in a model that checks these pins at every edge. In the directed run
+of section 19.6, 40 assertions of ``rst_n`` at random phases with requests
+in flight moved the pins 218,946 times, each time on a returned edge, and
+the SDRAM model reported no violation.
 
 A row that is open when the reset starts stays open, and no bank is
 refreshed, until the PRECHARGE ALL of the initialization, 100 µs after the

@@ -228,6 +228,18 @@ module ODDRX1F #(
 endmodule
 
 (* blackbox *)
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module OFS1P3IX #(
   parameter GSR = "ENABLED"
 ) (

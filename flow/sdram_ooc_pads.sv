@@ -10,6 +10,7 @@ module sdram_pads (
   input  logic        clk,
   input  logic        clk_fb,
   input  logic        run_fb,
+  input  logic        deselect,
 
   // returned clock domain
   input  logic        cke,
@@ -42,7 +43,6 @@ module sdram_pads (
   always_ff @(posedge clk_fb) begin
     if (!run_fb) begin
       sdram_cke   <= 1'b0;
-      sdram_cs_n  <= 1'b1;
       sdram_ras_n <= 1'b1;
       sdram_cas_n <= 1'b1;
       sdram_we_n  <= 1'b1;
@@ -54,7 +54,6 @@ module sdram_pads (
       dq_in       <= '0;
     end else begin
       sdram_cke                              <= cke;
-      sdram_cs_n                             <= 1'b0;
       {sdram_ras_n, sdram_cas_n, sdram_we_n} <= cmd;
       sdram_ba                               <= ba;
       sdram_a                                <= a;
@@ -63,6 +62,11 @@ module sdram_pads (
       off_q                                  <= {16{!dq_oe}};
       dq_in                                  <= sdram_dq;
     end
+  end
+
+  always_ff @(posedge clk_fb or posedge deselect) begin
+    if (deselect) sdram_cs_n <= 1'b1;
+    else          sdram_cs_n <= !run_fb;
   end
 
   assign sdram_dq = out_q & ~off_q;

@@ -146,6 +146,8 @@ module sdram_controller #(
   logic [1:0]             words_left_q;
   logic [5:0]             read_pipe_q;
 
+  // rst_n, or the returned clock lost
+  logic                   core_rst_n;
   logic                   phy_started;
   logic                   word_valid;
   logic [15:0]            word_data;
@@ -263,8 +265,8 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // The 100 us wait is counted once the command stream reaches the pins, so
   // that the SDRAM sees all of it with CKE high.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       init_state_q <= INIT_START;
       init_count_q <= '0;
       ready_q      <= 1'b0;
@@ -299,8 +301,8 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // Refresh interval
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       refresh_count_q <= '0;
       refresh_due_q   <= 1'b0;
     end else if (issue == CMD_REFRESH) begin
@@ -323,8 +325,8 @@ module sdram_controller #(
   logic issue_all;
   assign issue_all = (issue == CMD_PRECHARGE) && issue_addr[10];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bank_open_q    <= '0;
       wait_rrd_q     <= '0;
       wait_refresh_q <= '0;
@@ -399,8 +401,8 @@ module sdram_controller #(
   assign req_next_block = req_record[21:7] + 1'b1;
   assign cas_issued     = (issue == CMD_WRITE) || (issue == CMD_READ);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cur_valid_q  <= 1'b0;
       cur_write_q  <= 1'b0;
       cur_bank_q   <= '0;
@@ -433,8 +435,8 @@ module sdram_controller #(
   // A flag is one cycle old, which is safe: after an ACTIVE or PRECHARGE the
   // spacing waits hold off the same command for longer than that, and no
   // request is served in the cycle after it is taken.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       settled_q       <= 1'b0;
       cur_hit_q       <= 1'b0;
       cur_other_row_q <= 1'b0;
@@ -456,8 +458,8 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // DQM stays high until the mode is loaded, so that a write burst cut by a
   // reset writes nothing when the SDRAM finishes it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cke_q        <= 1'b0;
       cmd_q        <= CMD_NOP;
       ba_q         <= '0;
@@ -509,6 +511,7 @@ module sdram_controller #(
     .dqm          (dqm_q),
     .dq_out       (dq_q),
     .dq_oe        (dq_oe_q),
+    .core_rst_n   (core_rst_n),
     .started      (phy_started),
     .word_valid   (word_valid),
     .word_data    (word_data),
@@ -532,8 +535,8 @@ module sdram_controller #(
   // with the records from reset on.
   logic [1:0] word_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       word_index_q <= '0;
       rd_valid     <= 1'b0;
       rd_data      <= '0;
@@ -551,7 +554,7 @@ module sdram_controller #(
   // Request rules
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (rst_n && req_valid && req_ready) begin
+    if (core_rst_n && req_valid && req_ready) begin
       if (req_count == '0 || req_count > 8'd128)
         $error("sdram_controller: request of %0d records", req_count);
       if ({1'b0, req_record[6:0]} + req_count > 9'd128)

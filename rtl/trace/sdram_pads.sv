@@ -6,6 +6,7 @@ module sdram_pads (
   input  logic        clk,
   input  logic        clk_fb,
   input  logic        run_fb,
+  input  logic        deselect,
 
   // returned clock domain
   input  logic        cke,
@@ -52,10 +53,15 @@ module sdram_pads (
   // Control, reset to a deselected, suspended part
   // --------------------------------------------------------------------------
   OFS1P3IX u_cke  (.SCLK(clk_fb), .SP(1'b1), .CD(reset), .D(cke),    .Q(sdram_cke));
-  OFS1P3JX u_cs   (.SCLK(clk_fb), .SP(1'b1), .PD(reset), .D(1'b0),   .Q(sdram_cs_n));
   OFS1P3JX u_ras  (.SCLK(clk_fb), .SP(1'b1), .PD(reset), .D(cmd[2]), .Q(sdram_ras_n));
   OFS1P3JX u_cas  (.SCLK(clk_fb), .SP(1'b1), .PD(reset), .D(cmd[1]), .Q(sdram_cas_n));
   OFS1P3JX u_we   (.SCLK(clk_fb), .SP(1'b1), .PD(reset), .D(cmd[0]), .Q(sdram_we_n));
+
+  // CS# takes the reset through its data input, with the timing of the
+  // synchronous presets. Its own preset is asynchronous and deselects the
+  // SDRAM when the returned clock is lost, since without returned edges the
+  // last command would be repeated on every SDRAM edge.
+  OFS1P3BX u_cs (.SCLK(clk_fb), .SP(1'b1), .PD(deselect), .D(reset), .Q(sdram_cs_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_ba
     OFS1P3IX u_ba (.SCLK(clk_fb), .SP(1'b1), .CD(reset), .D(ba[i]), .Q(sdram_ba[i]));

@@ -16,7 +16,8 @@ module sdram_phy #(
   input  logic [15:0] dq_out,
   input  logic        dq_oe,
 
-  // status and read words, clk_sdram
+  // controller reset, status and read words, clk_sdram
+  output logic        core_rst_n,
   output logic        started,
   output logic        word_valid,
   output logic [15:0] word_data,
@@ -47,12 +48,104 @@ module sdram_phy #(
   assign clk_fb = sdram_clk_fb;
 
   // --------------------------------------------------------------------------
+  // Returned clock monitor
+  // --------------------------------------------------------------------------
+  // The top bit of the divider changes every two returned cycles, so clk_sdram
+  // sees a change at least every three cycles while the clock runs, a
+  // metastable sample included. The divider is cleared by rst_n alone and
+  // keeps running while the controller is held for a lost clock, so that the
+  // returning clock is seen.
+  localparam int LOST_CYCLES    = 6;
+  localparam int FIRST_CYCLES   = 15;
+  localparam int RESTART_CYCLES = 16;
+
+  logic       divider_rst_n;
+  logic [1:0] divider_q;
+  logic       slip_q;
+  logic       slip_at_clk;
+  logic       toggle_at_clk;
+  logic       toggle_last_q;
+  logic       toggle_seen_q;
+  logic [3:0] silence_q;
+  logic       timeout;
+  logic [4:0] steady_q;
+  logic       lost_q;
+  logic       deselect_q;
+  logic       deselect_pin_q;
+
+  reset_sync u_divider_reset (.clk(clk_fb), .arst_n(rst_n), .rst_n(divider_rst_n));
+
+  always_ff @(posedge clk_fb or negedge divider_rst_n) begin
+    if (!divider_rst_n) divider_q <= '0;
+    else                divider_q <= divider_q + 2'd1;
+  end
+
+  sync_level u_alive_sync (.clk(clk), .rst_n(rst_n), .d(divider_q[1]), .q(toggle_at_clk));
+  sync_level u_slip_sync  (.clk(clk), .rst_n(rst_n), .d(slip_q),       .q(slip_at_clk));
+
+  // The clock is lost after LOST_CYCLES without a change, or when the
+  // returned side reports a slip. The controller is then held in reset
+  // until the clock has run again for RESTART_CYCLES and the returned side
+  // is seen stopped, so that its read side is placed anew. The monitor
+  // starts with the clock taken as lost, which also covers a reset given
+  // while the returned side was frozen in its run state. Until the first
+  // change after rst_n it waits FIRST_CYCLES, because the divider leaves
+  // its own reset two returned edges late.
+  assign timeout = toggle_seen_q ? (silence_q >= 4'(LOST_CYCLES)) : (silence_q == 4'(FIRST_CYCLES));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_last_q <= 1'b0;
+      toggle_seen_q <= 1'b0;
+      silence_q     <= '0;
+      steady_q      <= '0;
+      lost_q        <= 1'b1;
+      deselect_q    <= 1'b0;
+    end else begin
+      toggle_last_q <= toggle_at_clk;
+
+      if (toggle_at_clk != toggle_last_q) begin
+        silence_q     <= '0;
+        toggle_seen_q <= 1'b1;
+      end else if (silence_q != 4'(FIRST_CYCLES)) begin
+        silence_q <= silence_q + 4'd1;
+      end
+
+      if (timeout) begin
+        lost_q     <= 1'b1;
+        deselect_q <= 1'b1;
+        steady_q   <= '0;
+      end else if (slip_at_clk) begin
+        lost_q     <= 1'b1;
+        steady_q   <= '0;
+      end else if (lost_q) begin
+        if (steady_q != 5'(RESTART_CYCLES)) begin
+          steady_q <= steady_q + 5'd1;
+        end else if (!started) begin
+          lost_q     <= 1'b0;
+          deselect_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The preset of CS# is taken from a falling edge, so that it reaches the
+  // pin about half a period away from the SDRAM's clock edge.
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) deselect_pin_q <= 1'b0;
+    else        deselect_pin_q <= deselect_q;
+  end
+
+  reset_sync u_core_reset (.clk(clk), .arst_n(rst_n & !lost_q), .rst_n(core_rst_n));
+
+  // --------------------------------------------------------------------------
   // Command ring, written in clk_sdram
   // --------------------------------------------------------------------------
   // Both clocks run at exactly the same rate, so the pointers never slip once
   // the read side has been placed about half a ring behind. The
   // SDRAM then sees the command stream cycle for cycle, a fixed number of
-  // cycles late.
+  // cycles late. The write index keeps running while the controller is held
+  // in reset, so every slot soon holds the reset state of the pins.
   (* ram_style = "distributed" *) logic [WORD_BITS-1:0] ring [8];
 
   logic [2:0] write_index_q;
@@ -79,9 +172,8 @@ module sdram_phy #(
   // --------------------------------------------------------------------------
   // The reset of this domain is synchronous on both edges, so that the pins
   // never change between two SDRAM clock edges. It takes effect two or three
-  // cycles after rst_n falls, before the read side reaches a slot that the
-  // write side left stale at its reset.
-  sync_level u_run_sync (.clk(clk_fb), .rst_n(1'b1), .d(rst_n), .q(run_fb));
+  // cycles after core_rst_n falls.
+  sync_level u_run_sync (.clk(clk_fb), .rst_n(1'b1), .d(core_rst_n), .q(run_fb));
 
   logic [2:0] write_gray_at_fb;
   logic [2:0] write_index_at_fb;
@@ -103,6 +195,14 @@ module sdram_phy #(
   logic                 running_q;
   logic [2:0]           read_index_q;
   logic [WORD_BITS-1:0] fetch_data_q;
+  logic [2:0]           read_lead;
+  logic                 pins_run;
+
+  // The write index leads the read index by 4 slots when running, give or
+  // take one for the synchronizer. Any other lead means that returned edges
+  // were missed, so the pins are reset at once and the controller restarts.
+  assign read_lead = write_index_at_fb - read_index_q;
+  assign pins_run  = run_fb && !slip_q;
 
   always_ff @(posedge clk_fb) begin
     if (!run_fb) begin
@@ -110,6 +210,7 @@ module sdram_phy #(
       running_q     <= 1'b0;
       read_index_q  <= '0;
       fetch_data_q  <= IDLE_WORD;
+      slip_q        <= 1'b0;
     end else if (!running_q) begin
       start_count_q <= start_count_q + 1'b1;
       if (start_count_q == 4'(START_DELAY)) begin
@@ -119,6 +220,7 @@ module sdram_phy #(
     end else begin
       read_index_q <= read_index_q + 1'b1;
       fetch_data_q <= ring[read_index_q];
+      if (read_lead < 3'd3 || read_lead > 3'd5) slip_q <= 1'b1;
     end
   end
 
@@ -141,7 +243,8 @@ module sdram_phy #(
   sdram_pads u_pads (
     .clk          (clk),
     .clk_fb       (clk_fb),
-    .run_fb       (run_fb),
+    .run_fb       (pins_run),
+    .deselect     (deselect_pin_q),
     .cke          (pin_cke),
     .cmd          (pin_cmd),
     .ba           (pin_ba),
@@ -200,7 +303,7 @@ module sdram_phy #(
     .wr_active (return_active),
     .wr_level  (),
     .rd_clk    (clk),
-    .rd_rst_n  (rst_n),
+    .rd_rst_n  (core_rst_n),
     .rd_valid  (word_valid),
     .rd_data   (word_data),
     .rd_ready  (1'b1),

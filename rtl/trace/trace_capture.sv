@@ -48,6 +48,50 @@ module trace_capture (
 );
 
   localparam int READOUT_ADDR_BITS = 9;
+  localparam int LOSS_CYCLES       = 16;
+
+  // ==========================================================================
+  // Loss of the SDRAM, clk_sdram
+  // ==========================================================================
+  // Outside a clk_sdram reset, memory_ready falls only when the controller
+  // has lost its returned clock. The clk_sdram part of capture is then reset
+  // for LOSS_CYCLES cycles, as by a clk_sdram reset, which drops a burst or
+  // readout in flight and has clk_sys complete the reply with fill records.
+  // TRACE_STATUS shows the loss until the next arming.
+  logic       ready_last_q;
+  logic       ready_fell;
+  logic [3:0] loss_count_q;
+  logic       loss_hold_q;
+  logic       memory_lost_q;
+  logic       capture_rst_n;
+  logic       arm_done;
+
+  assign ready_fell = ready_last_q && !memory_ready;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      ready_last_q  <= 1'b0;
+      loss_count_q  <= '0;
+      loss_hold_q   <= 1'b0;
+      memory_lost_q <= 1'b0;
+    end else begin
+      ready_last_q <= memory_ready;
+
+      if (ready_fell) begin
+        loss_count_q <= 4'(LOSS_CYCLES - 1);
+        loss_hold_q  <= 1'b1;
+      end else if (loss_count_q != '0) begin
+        loss_count_q <= loss_count_q - 4'd1;
+      end else begin
+        loss_hold_q  <= 1'b0;
+      end
+
+      if (ready_fell)    memory_lost_q <= 1'b1;
+      else if (arm_done) memory_lost_q <= 1'b0;
+    end
+  end
+
+  reset_sync u_capture_reset (.clk(sdram_clk), .arst_n(sdram_rst_n & !loss_hold_q), .rst_n(capture_rst_n));
 
   // ==========================================================================
   // Record FIFO, clk_engine to clk_sdram
@@ -77,7 +121,7 @@ module trace_capture (
     .wr_active (record_wr_active),
     .wr_level  (),
     .rd_clk    (sdram_clk),
-    .rd_rst_n  (sdram_rst_n),
+    .rd_rst_n  (capture_rst_n),
     .rd_valid  (entry_valid),
     .rd_data   (entry),
     .rd_ready  (entry_take),
@@ -92,7 +136,7 @@ module trace_capture (
 
   sync_level u_trigger_sync (
     .clk   (sdram_clk),
-    .rst_n (sdram_rst_n),
+    .rst_n (capture_rst_n),
     .d     (trigger_pin),
     .q     (trigger_level)
   );
@@ -133,7 +177,7 @@ module trace_capture (
     .record_ready,
     .read_cancel,
     .sdram_clk,
-    .sdram_rst_n,
+    .sdram_rst_n      (capture_rst_n),
     .cmd_valid,
     .cmd_kind,
     .cmd_index,
@@ -164,7 +208,7 @@ module trace_capture (
 
   trace_control u_control (
     .clk              (sdram_clk),
-    .rst_n            (sdram_rst_n),
+    .rst_n            (capture_rst_n),
     .settings_rst_n,
     .entry_valid,
     .entry,
@@ -190,8 +234,11 @@ module trace_capture (
     .readout_count,
     .readout_busy,
     .memory_ready,
+    .memory_lost      (memory_lost_q),
     .data_cycle       (memory_data_cycle)
   );
+
+  assign arm_done = writer_flush;
 
   // ==========================================================================
   // Ring writer and readout
@@ -207,7 +254,7 @@ module trace_capture (
 
   trace_writer u_writer (
     .clk          (sdram_clk),
-    .rst_n        (sdram_rst_n),
+    .rst_n        (capture_rst_n),
     .push_valid,
     .push_record,
     .space        (writer_space),
@@ -228,7 +275,7 @@ module trace_capture (
 
   trace_readout #(.FIFO_ADDR_BITS(READOUT_ADDR_BITS)) u_readout (
     .clk            (sdram_clk),
-    .rst_n          (sdram_rst_n),
+    .rst_n          (capture_rst_n),
     .start          (readout_start),
     .start_position (readout_position),
     .start_count    (readout_count),

@@ -42,6 +42,7 @@ module trace_control (
 
   // SDRAM controller status
   input  logic        memory_ready,
+  input  logic        memory_lost,
   input  logic        data_cycle
 );
 
@@ -381,7 +382,7 @@ module trace_control (
 
   always_comb begin
     case (cmd_index)
-      REG_STATUS:         register_data = {24'd0, status_bits};
+      REG_STATUS:         register_data = {23'd0, memory_lost, status_bits};
       REG_PRE:            register_data = {9'd0, pre_setting_q};
       REG_POST:           register_data = {9'd0, post_setting_q};
       REG_RING_LOG2:      register_data = {27'd0, ring_setting_q};
