@@ -5,19 +5,26 @@
 TOP_TB_DIR     := $(BUILD)/top_tb
 TOP_TB_JOBS    ?= 9
 TOP_TB_SEED    ?= 1
+TOP_TB_BUILD_JOBS ?= 0
+
+# Every ECP5 cell model but the block RAM and clock gate, whose wrappers use
+# their behavioral views in these benches
+TOP_ECP5_MODELS = $(filter-out %/DP16KD.sv %/DCCA.sv,$(sort $(wildcard tb/models/ecp5_sim/*.sv)))
 
 TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   $(sort $(wildcard rtl/wrappers/*.sv)) \
                   $(sort $(wildcard rtl/engine/*.sv)) \
                   $(sort $(wildcard rtl/host/*.sv)) \
-                  $(sort $(wildcard rtl/shell/*.sv))
-TOP_TB_MODELS   = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv) \
+                  $(sort $(wildcard rtl/shell/*.sv)) \
+                  $(sort $(wildcard rtl/trace/*.sv))
+TOP_TB_MODELS   = $(TOP_ECP5_MODELS) \
                   tb/models/usb_bridge_model.sv tb/models/rgmii_phy_model.sv
 TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
+TOP_TB_MODELS  += tb/models/transport_delay.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 
-TOP_TB_VFLAGS   = --binary --timing -j 0 --top-module top_tb --timescale 1ps/1ps \
+TOP_TB_VFLAGS   = --binary --timing -j $(TOP_TB_BUILD_JOBS) --top-module top_tb --timescale 1ps/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                   -Wno-INITIALDLY -Wno-ZERODLY -Itb/top \
                   -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
@@ -48,10 +55,11 @@ top-tb-build: $(TOP_TB_BIN)
 # Scenario runs
 # ----------------------------------------------------------------------------
 TOP_TB_SHORT = line_rate_64 errored pause_stall engine_hold_129 rxc_stop sys_reset engine_reset worker_loss rx_reset \
-               cable_pull
+               cable_pull trace_readout trace_rate_64 trace_overflow sdram_reset
 TOP_TB_ALL   = line_rate_64 line_rate_1518 mixed_sizes errored pause_stall \
                engine_hold_64 engine_hold_65 engine_hold_129 engine_hold_1518 incast \
-               rxc_stop sys_reset engine_reset worker_loss rx_reset cable_pull
+               rxc_stop sys_reset engine_reset worker_loss rx_reset cable_pull \
+               trace_readout trace_rate_64 trace_overflow sdram_reset pause_holdoff
 
 top-tb-short: $(TOP_TB_BIN)
 	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/short \
@@ -77,7 +85,7 @@ top-tb-coverage: $(TOP_TB_COV_BIN)
 # Four-state run through reset, Icarus
 # ----------------------------------------------------------------------------
 TOP_ICARUS_DIR    := $(TOP_TB_DIR)/icarus
-TOP_ICARUS_MODELS  = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv)
+TOP_ICARUS_MODELS  = $(TOP_ECP5_MODELS)
 
 top-icarus:
 	@mkdir -p $(TOP_ICARUS_DIR)
@@ -106,7 +114,7 @@ top-tb-selfcheck:
 	  ( if ! verilator $(TOP_TB_VFLAGS) -Mdir $$dir/obj $$sources $(TOP_TB_MODELS) $(TOP_TB_SOURCES) \
 	        $(abspath $(MODEL_SOURCES)) > $$dir/build.log 2>&1; then \
 	      echo "FAIL: $$name does not build" > $$dir/result; \
-	    elif timeout 1200 $$dir/obj/Vtop_tb +scenario=$$scenario > $$dir/run.log 2>&1 \
+	    elif timeout 1200 $$dir/obj/Vtop_tb +scenario=$$scenario +verilator+error+limit+1000000 > $$dir/run.log 2>&1 \
 	        && grep -q "^top_tb: PASS" $$dir/run.log; then \
 	      echo "FAIL: $$scenario passed with $$name" > $$dir/result; \
 	    else \

@@ -20,7 +20,7 @@ import time
 
 def run_one(args, scenario):
     log = os.path.join(args.log_dir, f"{scenario}.log")
-    command = [args.binary, f"+scenario={scenario}"]
+    command = [args.binary, f"+scenario={scenario}", "+verilator+error+limit+1000000"]
     command += [f"+{p}" for p in args.plusarg]
     if args.full:
         command.append("+full")

@@ -67,6 +67,7 @@ module top_tb;
   wire         phy_mdio;
   logic        phy_reset_n;
   logic        sdram_clk;
+  logic        sdram_clk_fb;
   logic        sdram_cke;
   logic        sdram_cs_n;
   logic        sdram_ras_n;
@@ -89,7 +90,7 @@ module top_tb;
     .osc_25m, .rst_button_n, .trace_trigger, .led_link, .led_status,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .phy_mdc, .phy_mdio, .phy_reset_n,
-    .sdram_clk, .sdram_clk_fb (sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n,
+    .sdram_clk, .sdram_clk_fb, .sdram_cke, .sdram_cs_n, .sdram_ras_n,
     .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
     .usb_clkout, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
     .usb_siwu_n
@@ -180,10 +181,12 @@ module top_tb;
   end
 
   `include "top_tb_host.svh"
+  `include "top_tb_sdram.svh"
   `include "top_tb_model.svh"
   `include "top_tb_frames.svh"
   `include "top_tb_traffic.svh"
   `include "top_tb_checks.svh"
+  `include "top_tb_trace.svh"
   `include "top_tb_scenarios.svh"
 
   // ==========================================================================

@@ -12,6 +12,8 @@
   longint  dispatched [PORTS];
   longint  decisions_seen = 0;
   longint  outcome_count [2][16];
+  longint  decided_to [PORTS];
+  bit      port_overload_seen [PORTS];
 
   initial
     for (int p = 0; p < PORTS; p++) begin
@@ -19,6 +21,8 @@
       port_down_at[p] = -1;
       port_up_at[p] = -1;
       dispatched[p] = 0;
+      decided_to[p] = 0;
+      port_overload_seen[p] = 1'b0;
     end
 
   // Called from the probe with the model's outputs of one cycle. At most one
@@ -30,12 +34,14 @@
       if (r.outcome[0] && !port_applied_up[r.port]) port_up_at[r.port] = $realtime;
       if (!r.outcome[0] && port_applied_up[r.port]) port_down_at[r.port] = $realtime;
       port_applied_up[r.port] = r.outcome[0];
+      if (r.outcome[1]) port_overload_seen[r.port] = 1'b1;
       tb_note($sformatf("port event: port %0d up %0d overloaded %0d", r.port, r.outcome[0], r.outcome[1]));
     end
     if (trace_valid && (r.kind == TR_REQUEST || r.kind == TR_RESPONSE))
       outcome_count[r.kind][r.outcome]++;
     if (dec_valid) begin
       decisions_seen++;
+      if (d.action != ACT_DROP) decided_to[d.egress]++;
       if (d.action == ACT_TO_WORKER) begin
         dispatched[d.egress]++;
         if (!port_applied_up[d.egress])
@@ -383,6 +389,7 @@
     $display("responses: counted %0d stale %0d no_session %0d old_pin %0d, port events %0d",
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3], port_events);
     if (stream_compared[0] == 0) tb_error("no decision was compared with the model");
+    sdram_summary();
     $display("top_tb: scenario %s seed %0d, %0d errors, simulated %0t", scenario, run_seed, errors, $time);
     if (errors == 0) $display("top_tb: PASS %s", scenario);
     else             $display("top_tb: FAIL %s", scenario);

@@ -2,17 +2,93 @@
 // top_tb_host.svh : host commands through the USB bridge model
 // ============================================================================
 
-  localparam byte unsigned OPC_REG_READ  = 8'h01;
-  localparam byte unsigned OPC_REG_WRITE = 8'h02;
+  localparam byte unsigned OPC_REG_READ    = 8'h01;
+  localparam byte unsigned OPC_REG_WRITE   = 8'h02;
+  localparam byte unsigned OPC_TRACE_READ  = 8'h05;
   localparam longint       HOST_TIMEOUT_PS = 64'd400_000_000;
 
   byte unsigned host_sequence = 8'd0;
   int           host_commands = 0;
-  semaphore     host_lock = new(1);
 
-  // One command at a time. Returns the status byte, or 255 when the reply
-  // did not arrive or was malformed.
-  task automatic host_command(input byte unsigned opcode, input bytes_t payload,
+  // ==========================================================================
+  // Command queue
+  // ==========================================================================
+  // Commands are queued to one process that builds them, runs them in order
+  // and checks their replies. Verilator inlines a task at every call, so
+  // the callers are kept to a few statements to hold the build time down.
+  typedef struct {
+    byte unsigned opcode;
+    int unsigned  address;
+    logic [31:0]  data;
+    int unsigned  first;
+    int unsigned  count;
+  } host_job_t;
+
+  typedef struct {
+    byte unsigned status;
+    logic [31:0]  data;
+    bytes_t       reply;
+  } host_result_t;
+
+  host_job_t    host_jobs [$];
+  int           host_jobs_queued = 0;
+  int           host_jobs_done   = 0;
+  host_result_t host_results [int];
+
+  initial forever begin
+    host_job_t    job;
+    host_result_t result;
+    bytes_t       payload;
+    wait (host_jobs.size() != 0);
+    job = host_jobs.pop_front();
+    result.data = '0;
+    case (job.opcode)
+      OPC_REG_WRITE:
+        payload = '{8'(job.address), 8'(job.address >> 8), job.data[7:0], job.data[15:8], job.data[23:16],
+                    job.data[31:24]};
+      OPC_REG_READ:
+        payload = '{8'(job.address), 8'(job.address >> 8)};
+      default:
+        payload = '{job.first[7:0], job.first[15:8], job.first[23:16], job.first[31:24],
+                    job.count[7:0], job.count[15:8], job.count[23:16], job.count[31:24]};
+    endcase
+    host_execute(job.opcode, payload, job.opcode == OPC_TRACE_READ ? job.count * 8 : 64, result.status,
+                 result.reply);
+    case (job.opcode)
+      OPC_REG_WRITE:
+        if (result.status != 0)
+          tb_error($sformatf("register write %h of %h: status %0d", job.address, job.data, result.status));
+      OPC_REG_READ:
+        if (result.status != 0)
+          tb_error($sformatf("register read %h: status %0d", job.address, result.status));
+        else if (result.reply.size() != 4)
+          tb_error($sformatf("register read %h: %0d reply bytes", job.address, result.reply.size()));
+        else
+          result.data = {result.reply[3], result.reply[2], result.reply[1], result.reply[0]};
+      default:
+        if (result.status == 0 && result.reply.size() != job.count * 8)
+          tb_error($sformatf("TRACE_READ of %0d records from %0d: %0d reply bytes", job.count, job.first,
+                             result.reply.size()));
+        else if (result.status != 0 && result.status != 8'hFF && result.reply.size() != 0)
+          tb_error($sformatf("TRACE_READ answered status %0d with %0d payload bytes", result.status,
+                             result.reply.size()));
+    endcase
+    host_results[host_jobs_done] = result;
+    host_jobs_done++;
+  end
+
+  task automatic host_run(input host_job_t job, output host_result_t result);
+    int id;
+    id = host_jobs_queued++;
+    host_jobs.push_back(job);
+    wait (host_jobs_done > id);
+    result = host_results[id];
+    host_results.delete(id);
+  endtask
+
+  // Returns the status byte, or 255 when the reply did not arrive or was
+  // malformed. A reply longer than max_length is malformed.
+  task automatic host_execute(input byte unsigned opcode, input bytes_t payload, input int unsigned max_length,
                               output byte unsigned status, output bytes_t reply);
     byte unsigned header [8];
     byte unsigned value;
@@ -20,7 +96,6 @@
     int unsigned  length;
     longint       waited;
 
-    host_lock.get(1);
     host_sequence++;
     host_commands++;
     reply.delete();
@@ -49,7 +124,8 @@
           header[i] = value;
           if (i == 7) begin
             length = {header[7], header[6], header[5], header[4]};
-            if (header[0] != 8'h5A || header[1] != opcode || header[2] != host_sequence || length > 64) begin
+            if (header[0] != 8'h5A || header[1] != opcode || header[2] != host_sequence
+                || length > max_length) begin
               tb_error($sformatf("host reply header %p to opcode %0d sequence %0d", header, opcode,
                                  host_sequence));
               ok = 1'b0;
@@ -63,32 +139,21 @@
       end
     end
     if (!ok) status = 8'hFF;
-    host_lock.put(1);
   endtask
 
   task automatic reg_write(input int addr, input logic [31:0] data);
-    bytes_t       payload;
-    bytes_t       reply;
-    byte unsigned status;
-    payload = '{8'(addr), 8'(addr >> 8), data[7:0], data[15:8], data[23:16], data[31:24]};
-    host_command(OPC_REG_WRITE, payload, status, reply);
-    if (status != 0)
-      tb_error($sformatf("register write %h of %h: status %0d", addr, data, status));
+    host_job_t    job;
+    host_result_t result;
+    job = '{OPC_REG_WRITE, addr, data, 0, 0};
+    host_run(job, result);
   endtask
 
   task automatic reg_read(input int addr, output logic [31:0] data);
-    bytes_t       payload;
-    bytes_t       reply;
-    byte unsigned status;
-    payload = '{8'(addr), 8'(addr >> 8)};
-    host_command(OPC_REG_READ, payload, status, reply);
-    data = '0;
-    if (status != 0)
-      tb_error($sformatf("register read %h: status %0d", addr, status));
-    else if (reply.size() != 4)
-      tb_error($sformatf("register read %h: %0d reply bytes", addr, reply.size()));
-    else
-      data = {reply[3], reply[2], reply[1], reply[0]};
+    host_job_t    job;
+    host_result_t result;
+    job = '{OPC_REG_READ, addr, '0, 0, 0};
+    host_run(job, result);
+    data = result.data;
   endtask
 
   // Soft reset pulse through SOFT_RESET

@@ -90,6 +90,7 @@
              m_dec_valid, m_dec, m_hrsp_valid, m_hrsp, m_trace_valid, m_trace);
 
     model_outputs(m_dec_valid, decision_t'(m_dec), m_trace_valid, trace_record_t'(m_trace));
+    if (m_trace_valid) trace_logged(m_trace);
 
     // cycle-exact outputs
     if (m_op_ready != dut.u_engine.op_ready)

@@ -583,6 +583,122 @@
   endtask
 
   // ==========================================================================
+  // PAUSE hold-off of one egress port
+  // ==========================================================================
+  // The partner of port 3 holds the switch's transmitter off for 2 ms while
+  // the other seven run 64-byte frames at line rate with churn. Frames for
+  // port 3 are the requests pinned to its workers that arrive before it is
+  // reported overloaded (QUEUE_LIMIT 64), and the responses to its own
+  // client, whose requests go to workers of the seven.
+  //
+  // Every waiting frame holds at least one page, counted against the port
+  // it came in on, and a port is paused once its pages reach
+  // T = 2 (384 - U). With W frames for port 3 spread over the seven, each
+  // holding about 4 pages in passage as well, the seven stay unpaused only
+  // while W / 7 + 4 < 2 (384 - W - 28), that is W < 330. The old egress
+  // queue depth of 508 cannot be reached without pausing them, so the
+  // client of port 3 drops to 5 % of line rate for the hold-off, which
+  // leaves about 150 responses and the pinned requests, under 200 frames,
+  // waiting for it.
+  localparam int      HOLD_PORT        = 3;
+  localparam realtime HOLD_TIME        = 2000 * US;
+  localparam realtime HOLD_REFRESH     = 200 * US;
+  localparam int      HOLD_CLIENT_RATE = 5;
+
+  task automatic scenario_pause_holdoff();
+    longint      offered_from [PORTS];
+    longint      delivered_from [PORTS];
+    longint      paused_from [PORTS];
+    longint      decided_from;
+    realtime     start;
+    realtime     measure_from;
+    realtime     released;
+    realtime     next_refresh;
+    real         line;
+    real         offered;
+    real         delivered;
+    logic [31:0] value;
+    int          depth_max;
+    int          pages_max;
+    int          client_rate;
+
+    expect_no_headroom_drop = 1'b1;
+    if (!$value$plusargs("hold_client_rate=%d", client_rate)) client_rate = HOLD_CLIENT_RATE;
+    traffic(64, 100);
+    churn_percent = 10;
+    #(50 * US);
+
+    // hold-off, refreshed before it can run out
+    rate_percent[HOLD_PORT] = client_rate;
+    start = $realtime;
+    decided_from = decided_to[HOLD_PORT];
+    send_pause(HOLD_PORT, 16'hFFFF);
+    #(50 * US);
+    measure_from = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      offered_from[p] = g_phy_frames_sent(p);
+      delivered_from[p] = received_count[p];
+      paused_from[p] = g_phy_pause_received(p);
+    end
+    depth_max = 0;
+    pages_max = 0;
+    next_refresh = start + HOLD_REFRESH;
+    while ($realtime - start < HOLD_TIME) begin
+      if ($realtime >= next_refresh) begin
+        send_pause(HOLD_PORT, 16'hFFFF);
+        next_refresh += HOLD_REFRESH;
+      end
+      reg_read(32'h0100 + 32'h20 * HOLD_PORT + 32'h06, value);
+      if (int'(value) > depth_max) depth_max = value;
+      for (int p = 0; p < PORTS; p++)
+        if (p != HOLD_PORT) begin
+          reg_read(32'h0100 + 32'h20 * p + 32'h05, value);
+          if (int'(value) > pages_max) pages_max = value;
+        end
+      #(40 * US);
+    end
+
+    // rates of the seven over the hold-off
+    line = 1.0e3 / (84.0 * 8.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == HOLD_PORT) continue;
+      offered = real'(g_phy_frames_sent(p) - offered_from[p]) / (($realtime - measure_from) / 1.0e12) / 1.0e6;
+      delivered = real'(received_count[p] - delivered_from[p]) / (($realtime - measure_from) / 1.0e12) / 1.0e6;
+      $display("%t port %0d during the hold-off: offered %0.3f Mpps, delivered %0.3f Mpps, line rate %0.3f Mpps",
+               $time, p, offered, delivered, line);
+      if (offered < 0.995 * line)
+        tb_error($sformatf("port %0d offered %0.3f Mpps during the hold-off of port %0d, below line rate", p, offered,
+                           HOLD_PORT));
+      if (delivered < 0.99 * line)
+        tb_error($sformatf("port %0d delivered %0.3f Mpps during the hold-off of port %0d, below line rate", p,
+                           delivered, HOLD_PORT));
+      if (g_phy_pause_received(p) != paused_from[p])
+        tb_error($sformatf("port %0d paused by the switch during the hold-off of port %0d", p, HOLD_PORT));
+    end
+    $display("%t port %0d held off: %0d frames decided for it, queue depth up to %0d, pages of another port up to %0d",
+             $time, HOLD_PORT, decided_to[HOLD_PORT] - decided_from, depth_max, pages_max);
+    if (!port_overload_seen[HOLD_PORT])
+      tb_error($sformatf("port %0d never reported overloaded to the engine during its hold-off", HOLD_PORT));
+    if (received_count[HOLD_PORT] != delivered_from[HOLD_PORT])
+      tb_error($sformatf("port %0d sent %0d frames while its partner held it off", HOLD_PORT,
+                         received_count[HOLD_PORT] - delivered_from[HOLD_PORT]));
+
+    // Release. The client stays at its low rate until the backlog is out,
+    // because a port at line rate has no spare capacity to drain it.
+    send_pause(HOLD_PORT, 16'h0000);
+    released = $realtime;
+    do begin
+      #(10 * US);
+      reg_read(32'h0100 + 32'h20 * HOLD_PORT + 32'h06, value);
+    end while (value > 8 && $realtime - released < 1000 * US);
+    $display("%t port %0d queue down to %0d frames %0.1f us after the release", $time, HOLD_PORT, value,
+             ($realtime - released) / US);
+    if (value > 8) tb_error($sformatf("port %0d still holds %0d frames 1 ms after its release", HOLD_PORT, value));
+    rate_percent[HOLD_PORT] = 100;
+    #(length_us(100, 300));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -604,6 +720,11 @@
       "worker_loss":       scenario_worker_loss();
       "rx_reset":          scenario_rx_reset();
       "cable_pull":        scenario_cable_pull();
+      "pause_holdoff":     scenario_pause_holdoff();
+      "trace_readout":     scenario_trace_readout();
+      "trace_rate_64":     scenario_trace_rate();
+      "trace_overflow":    scenario_trace_overflow();
+      "sdram_reset":       scenario_sdram_reset();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();

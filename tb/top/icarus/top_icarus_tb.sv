@@ -70,29 +70,37 @@ module top_icarus_tb;
   // Watched pins
   // ==========================================================================
   // A data bit counts only while its own enable is not low: TXD with TX_CTL,
-  // MDIO while the device drives it, a USB data bit while its output enable
-  // is on. An unknown enable counts as on.
-  localparam integer WATCHED = 105;
+  // MDIO while the device drives it, an SDRAM or USB data bit while its
+  // output enable is on. An unknown enable counts as on. The SDRAM enable is
+  // the output-off register of each DQ cell, so on is 0 there.
+  localparam integer WATCHED = 137;
 
   wire [WATCHED-1:0] watched;
   wire [WATCHED-1:0] counted;
   wire [31:0]        txd_counted;
   wire [7:0]         usb_data_counted;
+  wire [15:0]        sdram_dq_off;
+  wire [15:0]        sdram_dq_counted;
 
   for (p = 0; p < 8; p = p + 1) begin : g_counted
     assign txd_counted[4*p +: 4] = {4{rgmii_tx_ctl[p] !== 1'b0}};
     assign usb_data_counted[p]   = dut.usb_data_oe[p] !== 1'b0;
   end
 
+  for (p = 0; p < 16; p = p + 1) begin : g_dq_counted
+    assign sdram_dq_off[p]     = dut.u_sdram.u_phy.u_pads.g_dq[p].off_q;
+    assign sdram_dq_counted[p] = sdram_dq_off[p] !== 1'b1;
+  end
+
   assign watched = {led_link, led_status, rgmii_txc, rgmii_tx_ctl, rgmii_txd,
                     phy_mdc, phy_reset_n, dut.mdio_drive, phy_mdio,
                     sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                    sdram_ba, sdram_a, sdram_dqm,
+                    sdram_ba, sdram_a, sdram_dqm, sdram_dq_off, sdram_dq,
                     usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_data_oe, usb_data};
 
   assign counted = {{26{1'b1}}, txd_counted,
                     3'b111, dut.mdio_drive !== 1'b0,
-                    {23{1'b1}},
+                    {39{1'b1}}, sdram_dq_counted,
                     {12{1'b1}}, usb_data_counted};
 
   string  pin_name [WATCHED];
@@ -131,6 +139,8 @@ module top_icarus_tb;
     name_pins("sdram_ba",        2);
     name_pins("sdram_a",         13);
     name_pins("sdram_dqm",       2);
+    name_pins("sdram_dq_off",    16);
+    name_pins("sdram_dq",        16);
     name_pins("usb_rd_n",        1);
     name_pins("usb_wr_n",        1);
     name_pins("usb_oe_n",        1);
@@ -232,8 +242,9 @@ module top_icarus_tb;
       if (failures[i] != 0)
         $display("top_icarus_tb: %0s bit %0d unknown %0d times, first %t, last %t",
                  pin_name[i], pin_bit[i], failures[i], first_failure[i], last_failure[i]);
-    $display("top_icarus_tb: enabled data bits seen, rgmii_txd %0d of 32, phy_mdio %0d of 1, usb_data %0d of 8",
-             $countones(counted_seen[78:47]), counted_seen[43], $countones(counted_seen[7:0]));
+    $display("top_icarus_tb: enabled data bits seen, rgmii_txd %0d of 32, phy_mdio %0d of 1, sdram_dq %0d of 16, usb_data %0d of 8",
+             $countones(counted_seen[110:79]), counted_seen[75], $countones(counted_seen[35:20]),
+             $countones(counted_seen[7:0]));
     if (engine_running_at == 0) $display("top_icarus_tb: engine not running by the end of the run");
     else                        $display("top_icarus_tb: engine running at %t", engine_running_at);
     $display("top_icarus_tb: checked %0d us from %t, %0d scans, %0d errors",
