@@ -22,7 +22,10 @@ combination of the reset pin, PLL lock, a soft reset from the register file
 and, for the receive and USB domains, loss of the domain clock. The sources
 that are held in ``clk_sys`` are merged in one flop per domain before they
 reach the asynchronous input, so two sources changing in one cycle cannot
-glitch it.
+glitch it. For the receive and USB domains this flop (the run flop) is
+cleared by the pin and lock itself and drives the reset synchronizer with no
+logic between them, so the only path from ``clk_sys`` into such a domain is
+the clock-to-out of its run flop.
 
 2. Clocks
 =========
@@ -101,7 +104,7 @@ so a port whose PHY gives no clock after power-up stays in reset.
 A receive domain leaves reset 4 to 14 RXC cycles (32 to 112 ns) after the
 first edge of its returning clock. The delay is made up of up to 8 cycles
 until the divider toggles, two ``clk_sys`` cycles in the synchronizer, one
-each for the monitor and the hold flop, and two receive edges in
+each for the monitor and the run flop, and two receive edges in
 ``reset_sync``, with one more cycle allowed for a metastable first stage. A
 frame that the PHY starts with the returning clock is therefore not
 received, and it is counted in rx_cut (section 3.4).
@@ -240,27 +243,40 @@ failed bit in PHY_STATUS shows this to the host.
 -----------------
 
 Every crossing of the device is given in the following table, with its
-instance in ``rpc_switch_top`` and the bound that the routed-delay check must
-show. The destination period is the period of the receiving clock.
+instance in ``rpc_switch_top`` and the kind of routed bound of section 5.3
+that applies to it.
 
-=================== ================= ================================ ================================================ =========================================================
-from                to                data                             instance and method                               bound
-=================== ================= ================================ ================================================ =========================================================
-``rx_clk[i]``       ``clk_sys``       received bytes and status        ``g_port[i].u_rx_fifo``, async FIFO 2,048 × 9      Gray pointer skew below one destination period
-``rx_clk[i]``       ``clk_sys``       received pause quanta            ``g_port[i].u_pause_crossing``, handshake 16 bit   held bus delay below two destination periods
-``rx_clk[i]``       ``clk_sys``       in-band link level               ``u_link_monitor.u_link_sync``, two flops         first stage fed by a flop, no logic
-``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``        first stage fed by a flop, no logic
-``rx_clk[i]``        ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
-``clk_usb``          ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops        first stage fed by a flop, no logic
-MDIO pin             ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                 first stage fed by the pad, no logic
-``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM         Gray pointer skew below one destination period
-``clk_engine``      ``clk_sys``       decisions                        ``u_decision_fifo``, async FIFO 32 × 35, LUT RAM   Gray pointer skew below one destination period
-``clk_sys``         ``clk_engine``    port up and overload levels      ``u_level_sync``, two flops per bit               first stage fed by a flop, no logic
-``clk_engine``      ``clk_sys``       engine reset level               ``u_clock_reset.u_engine_reset_sync``             first stage fed by a flop, no logic
-``clk_sys``         ``clk_engine``    host register and table access   ``u_engine_link`` (host port)                    held bus delay below two destination periods
-``clk_usb``         ``clk_sys``       host commands and replies        ``u_usb`` (host port), async FIFO each way       Gray pointer skew below one destination period
-``clk_sys``         every domain      reset requests                   ``u_clock_reset`` hold flops into ``reset_sync``  asynchronous assertion, release on two destination edges
-=================== ================= ================================ ================================================ =========================================================
+=================== ================= ================================ =================================================== ============
+from                to                data                             instance and method                                  bound
+=================== ================= ================================ =================================================== ============
+``rx_clk[i]``       ``clk_sys``       received bytes and status        ``g_port[i].u_rx_fifo``, async FIFO 2,048 × 9         sync_first
+``rx_clk[i]``       ``clk_sys``       received pause quanta            ``g_port[i].u_pause_crossing``, handshake 16 bit      held_bus
+``rx_clk[i]``       ``clk_sys``       in-band link level               ``u_link_monitor.u_link_sync``, two flops            sync_first
+``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``           sync_first
+``rx_clk[i]``       ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops           sync_first
+``clk_usb``         ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops           sync_first
+MDIO pin            ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                    pad, none
+``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM           sync_first, fifo_read
+``clk_engine``      ``clk_sys``       decisions                        ``u_decision_fifo``, async FIFO 32 × 35, LUT RAM     sync_first, fifo_read
+``clk_sys``         ``clk_engine``    port up and overload levels      ``u_level_sync``, two flops per bit                  sync_first
+``clk_engine``      ``clk_sys``       engine reset level               ``u_clock_reset.u_engine_reset_sync``                sync_first
+``clk_sys``         ``clk_engine``    host register and table access   ``u_engine_link`` (host port)                       held_bus
+``clk_usb``         ``clk_sys``       host commands and replies        ``u_usb`` (host port), async FIFO each way          sync_first
+``clk_sys``         every domain      reset requests                   ``u_clock_reset`` run and hold flops                 reset_sync
+either side         both sides        reset of a FIFO or handshake     ``reset_sync`` of each side, on the AND of both      reset_sync
+RX FIFO read reset  ``clk_sys``       FIFO active flag                 ``g_port[i].u_mac_counters.u_active_sync``           same clock
+=================== ================= ================================ =================================================== ============
+
+The read side of each RX FIFO leaves reset on a ``clk_sys`` edge but enters
+it without regard to ``clk_sys``, so its active flag is a ``clk_sys`` level
+whose falling edge is asynchronous. ``mac_counters`` takes it through a
+two-flop synchronizer before any flop samples it, and its drop-event arming
+is cleared by the flag itself as a reset. The synchronized flag lags by two
+cycles. This is safe because the first word after a read-side reset leaves
+the FIFO six cycles after the release at the earliest (pointer synchronizer,
+conversion, level, fetch and output register), so the flag is high again
+before a new frame can open. The routed check finds no crossing here,
+because both ends are clocked by ``clk_sys``.
 
 The crossings of the trace path (``clk_engine`` to ``clk_sdram``,
 ``clk_sys`` to ``clk_sdram`` and ``clk_sdram`` to ``clk_usb``) belong to
@@ -278,7 +294,109 @@ While either side is in reset, ``wr_ready``, ``rd_valid``, ``src_ready`` and
 ``mac_rx`` uses to drop a frame whose read side was flushed, and
 ``wr_level``, from which it keeps one FIFO word free for the status word.
 
-5.3 Synchronizer Names
+5.3 Routed Bounds
+-----------------
+
+Each kind of crossing needs its own bound on the routed arrival time at the
+destination flop, counted from the launching edge and including clock-to-out
+and any logic. The bounds follow from what each method relies on, and are
+derived below. *T*\ :sub:`d` is the destination period, *T*\ :sub:`s` the
+source period.
+
+**Synchronizer first stage** (sync_first). An independent level or toggle
+needs no bound for correctness, only for latency. A Gray-coded pointer
+changes one bit per increment, and increments are at least *T*\ :sub:`s`
+apart, so the destination reads the old or the new pointer only if the
+arrival times of its bits differ by less than *T*\ :sub:`s`. The latency
+figures of this plan (for example two ``clk_sys`` cycles in a synchronizer)
+count one destination period for the hop to the first stage. The bound is
+therefore the shorter of *T*\ :sub:`s` and *T*\ :sub:`d`. The first stage
+must also be fed straight from a flop of the source clock, with no logic.
+
+**Held bus** (held_bus). The bus is loaded on the edge that raises the
+request and is held until the acknowledge returns. The destination captures
+it on its second edge after the first stage has taken the request, so the
+bus must arrive within two destination periods of the request, less the
+sampling window of that first stage, taken as 0.5 ns. The bound is
+2 *T*\ :sub:`d` − 0.5 ns.
+
+**FIFO read of LUT RAM** (fifo_read). A word is written on the same edge
+that advances the write pointer, and it is fetched no earlier than the
+fourth destination edge after the pointer reaches the first synchronizer
+stage (synchronizer, conversion, level, fetch). The bound is
+4 *T*\ :sub:`d` − 0.5 ns. nextpnr has no timing arc from the write side of
+a LUT RAM to its read output, so no arrival of this kind is reported. The
+write is timed in the source domain and the read from the address in the
+destination domain, and together they stay within this bound while both
+clocks meet their targets.
+
+**Reset bridge** (reset_sync). Assertion is asynchronous. The destination
+flops are cleared whenever the request arrives, with or without a clock, and
+nothing in the destination samples the request as data, so the assertion
+needs no bound. The request lasts at least 16 ``clk_sys`` cycles (a soft
+reset) or the whole clock loss, and both of its edges take the same path, so
+it arrives with its width intact. The other side of each crossing learns of
+the reset only through its own reset bridge, which takes the destination's
+reset after the synchronizer, so no ordering depends on the delay. The
+release has two conditions.
+
+* The last stage of the synchronizer must leave reset before the first stage
+  can hand it a one, or it could go metastable with its input high. The
+  first stage hands on a one no sooner than one destination period after its
+  own release, so the release must reach all stages within
+  *T*\ :sub:`d` − *t*\ :sub:`rec` of each other.
+* The release latency of section 3.2 (4 to 14 receive cycles after a
+  returning clock) counts one destination period from the run flop's edge to
+  the first stage. The arrival must therefore stay within
+  *T*\ :sub:`d` − *t*\ :sub:`rec`.
+
+*t*\ :sub:`rec` is the recovery time of a slice flop's LSR input, 0.29 ns
+in the nextpnr timing model. A path from the reset pin or PLL lock is an
+asynchronous input and is not bounded. The latency condition is needed only
+by the domain resets. The reset bridges inside a FIFO or handshake need only
+the first condition, because each side restarts from zero whenever it
+leaves reset, but the check applies both to every reset synchronizer.
+
+The bounds that the routed check applies are given in the following table,
+for the destination clocks of this plan. *T*\ :sub:`s` is 8 ns for every
+source in the crossings that use it.
+
+============ ========================= =========================== ==================
+kind         bound                     ``rx_clk`` or ``clk_sys``   ``clk_engine``
+============ ========================= =========================== ==================
+sync_first   min(Ts, Td)               8.00 ns                     8.00 ns
+held_bus     2 Td − 0.5 ns             15.50 ns                    39.50 ns
+fifo_read    4 Td − 0.5 ns             31.50 ns                    79.50 ns
+reset_sync   Td − 0.29 ns              7.71 ns                     19.71 ns
+============ ========================= =========================== ==================
+
+5.4 Routed Crossing Check
+-------------------------
+
+``scripts/cdc_check.py`` reads the report, routed netlist and log of one
+seed. nextpnr's report gives, for each endpoint, one arrival per launching
+clock, but names only one launching clock per net. A net that carries both a
+``clk_sys`` and an asynchronous arrival, or a same-clock and a crossing
+arrival, is therefore labelled with only one of them. The check traces the
+routed netlist back from every endpoint to the flops, block RAMs, I/O
+registers and pads that feed it, and takes the set of launching clocks from
+there. Where several clocks reach one endpoint, an arrival is credited to a
+clock only if it is within that clock pair's routed maximum delay in the
+log, and the largest credited arrival is checked. Endpoints are matched to
+their kind by name (section 5.5), by the RTL file that a renamed flop came
+from, or by the register that drives a held bus.
+
+With the earlier check, which took the net's label as the launching clock,
+every seed of run 4 failed on the receive reset bridges at up to 13.74 ns.
+Those arrivals were the reset pin's path across the die into the same
+synchronizer inputs, and not the arcs from the hold flops, which were 1.0 to
+2.2 ns on seed 1. With the run flops of this plan, seed 1 of run 5
+(uncommitted working tree) gives 1.20 to 2.12 ns. The same
+labelling made the earlier check skip the reset bridges of the RX FIFO and
+pause crossing from each receive domain into ``clk_sys``, because their nets
+were labelled ``clk_sys``.
+
+5.5 Synchronizer Names
 ----------------------
 
 The synchronizer flops carry fixed name prefixes, so that a script can find
@@ -323,5 +441,11 @@ testbench                checks                                                 
                          over MDIO, and after one receive port reset
 ======================== ======================================================================= ==========================
 
-The routed-delay check of the crossings was not run with this plan, and the
-top-level run checks only that requests are forwarded, not their contents.
+``top_smoke_tb`` also runs on the synthesized netlist with the ECP5 cell
+models of Yosys (``make netlist-smoke``). It checks only that requests are
+forwarded, not their contents. The routed crossing check of section 5.4 runs
+on every seed in ``make release-check``, and a copy of the crossing table
+with a reset bound of a tenth of a period
+(``tests/cases/crossings_bad_bound.txt``) must make it fail. The reset bridge
+of this plan is checked on routed runs only, and no simulation shows the
+metastability that its stage bound guards against.

@@ -9,11 +9,11 @@ I/O Timing Budgets
 1. Design
 =========
 
-Every external interface is registered in the I/O cells of its bank, so the
-budgets below depend on the I/O cells, the board and the far device, and not
-on the placement of the fabric logic. nextpnr does not time the paths between
-pins and I/O registers, so each budget is arithmetic on the figures in its
-table, and no tool run checks it. Every figure that is not fixed by this
+Every external interface is registered in the I/O cells of its bank, except
+the USB outputs (section 5), so the budgets below depend on the I/O cells,
+the board and the far device, and not on the placement of the fabric logic.
+nextpnr does not time the paths between pins and I/O registers, so each
+budget is arithmetic on the figures in its table, and no tool run checks it. Every figure that is not fixed by this
 design is marked *assumed*, with the document it is taken from or must be
 checked against. A margin is the smallest slack over all the cases of an
 interface.
@@ -28,9 +28,13 @@ internal delay on transmit, because the MDIO master writes no delay setting.
 
 The PHY centres RXC in the data eye by its internal delay. RXC enters on a
 PCLKT pin and reaches the IDDRX1F cells through a primary clock network. Each
-data input passes a DELAYG in SCLK_CENTERED mode, whose delay matches that
-clock insertion, so the centring survives the trip from the pins to the
-cells. The figures of the budget are given in the following table.
+data input passes a DELAYG of 39 taps, the SCLK_CENTERED preset, whose delay
+matches that clock insertion, so the centring survives the trip from the
+pins to the cells. The taps are given as a value, because nextpnr lets any
+DEL_VALUE that synthesis passes replace the preset of DEL_MODE, and
+read_slang passes the default of 0. Every bitstream up to run 4 was built
+with no delay on these inputs. The figures of the budget are given in the
+following table.
 
 =========================================== ========= ===========================================================================
 figure                                      value     source
@@ -41,6 +45,7 @@ RXC half period, 45 % duty cycle            3.6 ns    assumed, RGMII specificati
 board skew, RXC to data                     ±0.1 ns   assumed, board rule of section 1
 IDDRX1F setup, centred clock with DELAYG    0.5 ns    assumed, ECP5 and ECP5-5G Family Data Sheet, generic DDR X1 input timing
 IDDRX1F hold, centred clock with DELAYG     0.5 ns    assumed, same table
+DELAYG, 39 taps of 25 ps                    0.975 ns  assumed tap, Lattice DELAYG simulation library; 39 is nextpnr's SCLK_CENTERED preset
 residual of the DELAYG match over PVT       ±0.3 ns   assumed
 =========================================== ========= ===========================================================================
 
@@ -139,10 +144,13 @@ plan to 14 of 16 with two engine clock gates still free.
 ============================
 
 The bridge runs in synchronous FIFO mode and drives CLKOUT, which enters on
-PCLKT1_0 as ``clk_usb``. Every bridge signal is registered in I/O cells on
-``clk_usb``. The figures of the budget are given in the following table. The
-bridge figures are typical values that the data sheets of such USB FIFO
-bridges give for synchronous FIFO mode, and are all assumed.
+PCLKT1_0 as ``clk_usb``. Data, RXF# and TXE# pass a DELAYG of 120 taps and
+are registered in the I/O cells (``u_usb_io``, IFS1P3DX and IFS1P3BX). RD#,
+WR#, OE# and the output data leave flops in the fabric, because each of them
+also feeds the port's own logic, so the routed path from those flops to the
+pads adds to the clock-to-out of an I/O register. The figures of the budget
+are given in the following table. The bridge figures are typical values that
+the data sheets of such USB FIFO bridges give for synchronous FIFO mode.
 
 =========================================== ============ ===========================================================================
 figure                                      value        source
@@ -152,28 +160,41 @@ bridge output delay after CLKOUT            1.0–7.15 ns  assumed, bridge data 
 bridge input setup (data, RD#, WR#, OE#)    8.0 ns       assumed, same table
 bridge input hold                           0.0 ns       assumed, same table
 clock pin to output pad, I/O register       5.4 ns       assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
+fabric flop to output pad, routed           ≤2.7 ns      routed maximum delay from ``clk_usb`` to the pads, runs 4 and 5
 input setup, I/O register, no delay         0.0 ns       assumed, same table
 input hold, I/O register, no delay          2.7 ns       assumed, same table
-input setup with SCLK_ZEROHOLD delay        1.3 ns       assumed, same table
-input hold with SCLK_ZEROHOLD delay         0.0 ns       assumed, same table
-board delay                                 ≤0.3 ns      assumed, board rule of section 1
+DELAYG tap                                  25 ps ±25 %  assumed, Lattice DELAYG simulation library, spread not published
+board delay                                 0–0.3 ns     assumed, board rule of section 1
 =========================================== ============ ===========================================================================
+
+The delay must hold the earliest bridge output past the 2.7 ns hold of the
+I/O register at the shortest tap, with CLKOUT on the longest trace and the
+data on the shortest, and the latest output must still meet setup at the
+longest tap. The hold needs 2.7 + 0.3 − 1.0 = 2.0 ns, which is 107 taps of
+18.75 ps, and setup allows up to 9.22 ns, which is 295 taps of 31.25 ps and
+more than the 127 that the cell has. 120 taps (2.25 to 3.75 ns) give the
+hold 13 taps of margin and keep seven in hand for a correction once the
+board is measured. The data sheet figures for the SCLK_ZEROHOLD preset
+(1.3 ns setup, 0.0 ns hold) are not used, because its 59 taps (1.48 ns
+nominal) would not cover the 2.7 ns hold of the same table.
 
 The slack of each check is given in the following table.
 
-=============================== ================================= =========
-check                           arithmetic                        slack
-=============================== ================================= =========
-FPGA outputs, setup at bridge   16.67 − 5.4 − 0.3 − 8.0           3.0 ns
-FPGA outputs, hold at bridge    output delay ≥ 0                  met
-FPGA inputs, setup              16.67 − 7.15 − 0.3 − 1.3          7.9 ns
-FPGA inputs, hold, with delay   1.0 − 0.0                         1.0 ns
-FPGA inputs, hold, no delay     1.0 − 2.7                         −1.7 ns
-=============================== ================================= =========
+=============================== ===================================== =========
+check                           arithmetic                            slack
+=============================== ===================================== =========
+FPGA outputs, setup at bridge   16.67 − (5.4 + 2.7) − 0.3 − 8.0        0.27 ns
+FPGA outputs, hold at bridge    output delay ≥ 0                      met
+FPGA inputs, setup              16.67 − 7.15 − 0.3 − 3.75 − 0.0        5.47 ns
+FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 ns
+=============================== ===================================== =========
 
-The inputs from the bridge (data, RXF# and TXE#) therefore need DELAYG cells
-in SCLK_ZEROHOLD mode. Without them the hold time of the I/O register, which
-comes from the insertion delay of the primary clock network, is not met.
+The output setup margin depends on the routed delay from the fabric flops to
+the pads, which the log gives as the maximum delay from ``clk_usb`` to the
+asynchronous endpoints (2.31 to 2.69 ns on the seeds of run 4, 2.16 ns on
+run 5). A run in which it exceeds 2.97 ns leaves the outputs short of setup
+at the bridge, and no script checks it. Moving RD#, WR#, OE# and the data
+into output registers of the I/O cells would remove that dependence.
 
 6. MDIO at 2.5 MHz
 ==================
@@ -248,8 +269,9 @@ keeps the link-fail delay of 350 to 750 ms and misses the 1 ms by far.
 
 None of these budgets is checked by a tool. The assumed figures must be
 replaced by the data sheet values of the parts on the board, and the slack
-recomputed, before a board is built. The DELAYG cells of the SDRAM and USB
-inputs are part of units that are not in this plan, and their presence is not
-checked by any script. The width of the PHY reset pulse, which lasts while
+recomputed, before a board is built. The tap values of the RGMII and USB
+inputs were read from the routed netlist of run 5 by hand, and no script
+checks them. The DELAYG cells of the SDRAM inputs belong to the SDRAM
+controller and are not covered here. The width of the PHY reset pulse, which lasts while
 the reset pin or PLL lock holds ``rst_sys_hard_n`` low, is not checked
 against the minimum of the PHY.

@@ -238,6 +238,30 @@ module DELAYG #(
 endmodule
 
 (* blackbox *)
+module IFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  PD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  CD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module DCCA (
   input  CLKI,
   input  CE,

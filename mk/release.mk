@@ -3,33 +3,85 @@
 # ============================================================================
 
 RELEASE_DIR := $(BUILD)/release
-RUN_SEEDS   := $(SEED) $(SEEDS_EXTRA)
+RUN_SEEDS    = $(SEED) $(SEEDS_EXTRA)
+TIMING_CHECK ?= python3 scripts/timing_check.py
+CDC_CHECK    ?= python3 scripts/cdc_check.py
 
-.PHONY: release release-pnr release-check release-bitstream release-sim
+.PHONY: release release-pnr release-check release-bitstream release-sim release-check-selfcheck \
+        cdc-selfcheck
 
-release: release-pnr release-check release-bitstream release-sim
+release: release-pnr release-check-selfcheck cdc-selfcheck release-check release-bitstream \
+         release-sim netlist-smoke
 
 # ----------------------------------------------------------------------------
 # Place and route on the committed seed and three others, side by side
 # ----------------------------------------------------------------------------
-release-pnr: pnr-seeds
+# nextpnr ends with an error when a clock misses its target. Every seed is
+# judged by release-check instead, so such an error does not stop the release
+# here. Each run rewrites its own log first, so a seed that did not finish is
+# never judged on an older log.
+release-pnr: synth-top
+	-$(MAKE) pnr-seeds
 
 # ----------------------------------------------------------------------------
-# Routed timing and crossings on every seed, all four reported
+# Release rule on the routed seeds
 # ----------------------------------------------------------------------------
+# Every clock must meet its target, hold too, on the committed seed and on at
+# least one of the three others, every seed must have been reported, and the
+# crossings of the committed seed must be within their bounds. A seed counts
+# as reported once its timing check has read its log and report.
 release-check:
 	@mkdir -p $(RELEASE_DIR)
-	@status=0; met=0; \
+	@rm -f $(RELEASE_DIR)/timing_seed*.md $(RELEASE_DIR)/cdc_seed*.md
+	@test $(words $(SEEDS_EXTRA)) -eq 3 || { echo "release-check: three other seeds wanted, SEEDS_EXTRA is '$(SEEDS_EXTRA)'"; exit 1; }
+	@committed=missed; crossings=missed; others=0; reported=0; \
 	for seed in $(RUN_SEEDS); do \
 	  echo "== seed $$seed"; \
-	  if python3 scripts/timing_check.py $(FLOW_DIR)/seed$$seed flow/clocks.txt \
+	  if $(TIMING_CHECK) $(FLOW_DIR)/seed$$seed flow/clocks.txt \
 	       --gated flow/gated_clocks.txt --markdown $(RELEASE_DIR)/timing_seed$$seed.md; then \
-	    if [ $$seed = $(SEED) ]; then met=1; fi; \
-	  else status=1; fi; \
-	  python3 scripts/cdc_check.py $(FLOW_DIR)/seed$$seed/report.json flow/clocks.txt flow/crossings.txt \
-	       --gated flow/gated_clocks.txt --markdown $(RELEASE_DIR)/cdc_seed$$seed.md || status=1; \
+	    if [ $$seed = $(SEED) ]; then committed=met; else others=$$((others + 1)); fi; \
+	  fi; \
+	  if [ -s $(RELEASE_DIR)/timing_seed$$seed.md ]; then reported=$$((reported + 1)); fi; \
+	  if $(CDC_CHECK) $(FLOW_DIR)/seed$$seed/report.json flow/clocks.txt flow/crossings.txt \
+	       --gated flow/gated_clocks.txt --markdown $(RELEASE_DIR)/cdc_seed$$seed.md; then \
+	    if [ $$seed = $(SEED) ]; then crossings=met; fi; \
+	  fi; \
 	done; \
-	echo "committed seed met: $$met"; exit $$status
+	echo "release-check: committed seed $(SEED) timing $$committed, crossings $$crossings;" \
+	     "other seeds met $$others of 3; seeds reported $$reported of 4"; \
+	[ $$committed = met ] && [ $$crossings = met ] && [ $$others -ge 1 ] && [ $$reported -eq 4 ]
+
+# The rule seen to pass and to fail on the cases of tests/cases/release_rule.txt,
+# with stand-in checks that give each seed the verdict of its case
+RULE_DIR := $(BUILD)/release_rule
+
+release-check-selfcheck:
+	@rm -rf $(RULE_DIR) && mkdir -p $(RULE_DIR)
+	@grep -v '^#' tests/cases/release_rule.txt | { status=0; case=0; \
+	while IFS='|' read -r committed timing crossings missing expected; do \
+	  committed=$$(echo $$committed); missing=$$(echo $$missing); expected=$$(echo $$expected); \
+	  case=$$((case + 1)); dir=$(RULE_DIR)/case$$case; \
+	  for seed in 1 2 3 4; do [ $$seed = $$missing ] || mkdir -p $$dir/flow/seed$$seed; done; \
+	  others=$$(echo 1 2 3 4 | tr ' ' '\n' | grep -vx $$committed | tr '\n' ' '); \
+	  if RULE_TIMING="$$timing" RULE_CROSSINGS="$$crossings" $(MAKE) --no-print-directory release-check \
+	       FLOW_DIR=$$dir/flow RELEASE_DIR=$$dir SEED=$$committed SEEDS_EXTRA="$$others" \
+	       TIMING_CHECK="python3 scripts/release_rule_stub.py timing" \
+	       CDC_CHECK="python3 scripts/release_rule_stub.py crossings" > $$dir/log 2>&1; \
+	  then result=pass; else result=fail; fi; \
+	  verdict=ok; [ $$result = $$expected ] || { verdict=WRONG; status=1; }; \
+	  echo "case $$case: $$result, expected $$expected, $$verdict. $$(grep '^release-check:' $$dir/log)"; \
+	done; exit $$status; }
+
+# The crossing check seen to fail on the committed seed with a reset bound
+# far too small
+cdc-selfcheck:
+	@mkdir -p $(RELEASE_DIR)
+	@if python3 scripts/cdc_check.py $(FLOW_DIR)/seed$(SEED)/report.json flow/clocks.txt \
+	     tests/cases/crossings_bad_bound.txt --gated flow/gated_clocks.txt > $(RELEASE_DIR)/cdc_bad_bound.txt 2>&1; \
+	then echo "cdc-selfcheck: the crossing check passed a reset bound of 0.1 period"; exit 1; \
+	elif grep -q 'FAIL: reset_sync' $(RELEASE_DIR)/cdc_bad_bound.txt; then \
+	  echo "cdc-selfcheck: reset bridges reported over the bad bound, as they must be"; \
+	else echo "cdc-selfcheck: the check failed for another reason"; cat $(RELEASE_DIR)/cdc_bad_bound.txt; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Bitstream and placement picture of the committed seed

@@ -12,7 +12,8 @@ TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                   $(sort $(wildcard rtl/engine/*.sv)) \
                   $(sort $(wildcard rtl/host/*.sv)) \
                   $(sort $(wildcard rtl/shell/*.sv))
-TOP_TB_MODELS   = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv) \
+TOP_TB_MODELS   = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv \
+                    IFS1P3BX.sv IFS1P3DX.sv) \
                   tb/models/usb_bridge_model.sv tb/models/rgmii_phy_model.sv
 TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
@@ -77,7 +78,8 @@ top-tb-coverage: $(TOP_TB_COV_BIN)
 # Four-state run through reset, Icarus
 # ----------------------------------------------------------------------------
 TOP_ICARUS_DIR    := $(TOP_TB_DIR)/icarus
-TOP_ICARUS_MODELS  = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv)
+TOP_ICARUS_MODELS  = $(addprefix tb/models/ecp5_sim/,EHXPLLL.sv IDDRX1F.sv ODDRX1F.sv DELAYG.sv BB.sv \
+                       IFS1P3BX.sv IFS1P3DX.sv)
 
 top-icarus:
 	@mkdir -p $(TOP_ICARUS_DIR)

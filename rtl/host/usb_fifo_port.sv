@@ -4,7 +4,8 @@
 
 module usb_fifo_port #(
   parameter int FIFO_ADDR_BITS = 11,
-  parameter int BURST_BYTES    = 64
+  parameter int BURST_BYTES    = 64,
+  parameter bit IO_REGISTERS   = 1'b0
 ) (
   // bridge pins, clk_usb
   input  logic       usb_clk,
@@ -134,18 +135,29 @@ module usb_fifo_port #(
 
   assign usb_active = rx_wr_active && tx_rd_active;
 
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) begin
-      data_in_q   <= '0;
-      rxf_n_q     <= 1'b1;
-      txe_n_q     <= 1'b1;
-      rd_n_seen_q <= 1'b1;
-    end else begin
-      data_in_q   <= usb_data_in;
-      rxf_n_q     <= usb_rxf_n;
-      txe_n_q     <= usb_txe_n;
-      rd_n_seen_q <= usb_rd_n;
+  // With IO_REGISTERS set, data, RXF# and TXE# arrive already registered in
+  // the I/O cells on usb_clk, so the latency is the same either way.
+  if (IO_REGISTERS) begin : g_io_registers
+    assign data_in_q = usb_data_in;
+    assign rxf_n_q   = usb_rxf_n;
+    assign txe_n_q   = usb_txe_n;
+  end else begin : g_fabric_registers
+    always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+      if (!usb_rst_n) begin
+        data_in_q <= '0;
+        rxf_n_q   <= 1'b1;
+        txe_n_q   <= 1'b1;
+      end else begin
+        data_in_q <= usb_data_in;
+        rxf_n_q   <= usb_rxf_n;
+        txe_n_q   <= usb_txe_n;
+      end
     end
+  end
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) rd_n_seen_q <= 1'b1;
+    else            rd_n_seen_q <= usb_rd_n;
   end
 
   // A byte was taken at the last edge when RD# and RXF# were both low there.

@@ -223,26 +223,39 @@ module clock_reset #(
   // --------------------------------------------------------------------------
   // The clk_sys sources of each domain are merged in one flop, so that the
   // asynchronous reset input sees no glitch from two sources changing at once.
-  logic [SOFT_COUNT-1:0] hold_q;
+  logic [2:0] hold_q;
 
   always_ff @(posedge clk_sys or negedge rst_base_n) begin
-    if (!rst_base_n) begin
-      hold_q <= '1;
-    end else begin
-      hold_q[2:0]            <= soft_hold_q[2:0];
-      hold_q[3]              <= soft_hold_q[3] | ~alive_q[PORTS];
-      hold_q[SOFT_COUNT-1:4] <= soft_hold_q[SOFT_COUNT-1:4] | ~alive_q[PORTS-1:0];
-    end
+    if (!rst_base_n) hold_q <= '1;
+    else             hold_q <= soft_hold_q[2:0];
   end
 
   reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
   reset_sync u_engine_hard_reset (.clk(clk_engine), .arst_n(hard_n),              .rst_n(rst_engine_hard_n));
   reset_sync u_engine_reset      (.clk(clk_engine), .arst_n(hard_n & ~hold_q[1]), .rst_n(rst_engine_n));
   reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(rst_sdram_n));
-  reset_sync u_usb_reset         (.clk(clk_usb),    .arst_n(hard_n & ~hold_q[3]), .rst_n(rst_usb_n));
+
+  // Receive and USB domains
+  // The pin and lock clear each run flop directly, and the flop alone drives
+  // its domain's reset synchronizer, so no logic and no path of the base
+  // reset reach the asynchronous input from clk_sys. The clear is released
+  // without regard to clk_sys, which is safe because the clock monitors hold
+  // the flop's input low for two more edges.
+  logic [PORTS:0] run_q;
+
+  always_ff @(posedge clk_sys or negedge hard_n) begin
+    if (!hard_n) begin
+      run_q <= '0;
+    end else begin
+      run_q[PORTS]     <= ~soft_hold_q[3] & alive_q[PORTS];
+      run_q[PORTS-1:0] <= ~soft_hold_q[SOFT_COUNT-1:4] & alive_q[PORTS-1:0];
+    end
+  end
+
+  reset_sync u_usb_reset (.clk(clk_usb), .arst_n(run_q[PORTS]), .rst_n(rst_usb_n));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_rx_reset
-    reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(hard_n & ~hold_q[4+p]), .rst_n(rst_rx_n[p]));
+    reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(run_q[p]), .rst_n(rst_rx_n[p]));
   end
 
   // --------------------------------------------------------------------------

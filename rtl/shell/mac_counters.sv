@@ -52,6 +52,16 @@ module mac_counters
   logic frame_open_q;
   logic closing_q;
   logic lone_status;
+  logic active_at_sys;
+
+  // The active flag is the read side's reset, which falls without regard to
+  // clk_sys, so it is synchronized before any flop takes it as data.
+  sync_level u_active_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fifo_active),
+    .q     (active_at_sys)
+  );
 
   assign lone_status = fifo_valid && fifo_word[8] && !frame_open_q;
   assign rx_valid    = closing_q || (fifo_valid && !lone_status);
@@ -64,8 +74,8 @@ module mac_counters
       closing_q    <= 1'b0;
     end else begin
       if (rx_valid && rx_ready) frame_open_q <= !rx_word[8];
-      if (closing_q && rx_ready)             closing_q <= 1'b0;
-      else if (frame_open_q && !fifo_active) closing_q <= 1'b1;
+      if (closing_q && rx_ready)               closing_q <= 1'b0;
+      else if (frame_open_q && !active_at_sys) closing_q <= 1'b1;
     end
   end
 
@@ -85,10 +95,10 @@ module mac_counters
       active_last_q     <= 1'b0;
       closed_at_reset_q <= 1'b0;
     end else begin
-      active_last_q <= fifo_active;
-      if (!clock_alive)                       closed_at_reset_q <= 1'b0;
-      else if (active_last_q && !fifo_active) closed_at_reset_q <= frame_open_q;
-      else if (fifo_valid && fifo_ready)      closed_at_reset_q <= 1'b0;
+      active_last_q <= active_at_sys;
+      if (!clock_alive)                         closed_at_reset_q <= 1'b0;
+      else if (active_last_q && !active_at_sys) closed_at_reset_q <= frame_open_q;
+      else if (fifo_valid && fifo_ready)        closed_at_reset_q <= 1'b0;
     end
   end
 
@@ -112,15 +122,21 @@ module mac_counters
 
   // A reset on either side moves the toggles without an event. Edges count
   // only once the FIFO has been active long enough for the synchronizer to
-  // have settled.
+  // have settled. The arming is cleared by the read side's reset itself,
+  // because a synchronized copy of it would clear it one edge after the
+  // moved toggles arrive.
+  logic armed_rst_n;
+
+  assign armed_rst_n = rst_n & fifo_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      toggle_last_q <= '0;
-      armed_q       <= '0;
-    end else begin
-      toggle_last_q <= toggle_at_sys;
-      armed_q       <= fifo_active ? {armed_q[2:0], 1'b1} : '0;
-    end
+    if (!rst_n) toggle_last_q <= '0;
+    else        toggle_last_q <= toggle_at_sys;
+  end
+
+  always_ff @(posedge clk or negedge armed_rst_n) begin
+    if (!armed_rst_n) armed_q <= '0;
+    else              armed_q <= {armed_q[2:0], 1'b1};
   end
 
   assign runt_dropped = armed_q[3] && (toggle_at_sys[0] ^ toggle_last_q[0]);

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rgmii_io #(
-  parameter RX_DELAY_MODE = "SCLK_CENTERED"
+  parameter int RX_DELAY_TAPS = 39
 ) (
   // pins
   input  logic       rgmii_rxc,
@@ -33,6 +33,9 @@ module rgmii_io #(
   // --------------------------------------------------------------------------
   // The PHY centres RXC in the data eye. The input delay matches the clock
   // tree insertion delay, so the centring survives the trip to the cells.
+  // The delay is given in taps, 39 being the SCLK_CENTERED preset, because
+  // nextpnr lets a DEL_VALUE from synthesis replace the preset of DEL_MODE,
+  // and read_slang always passes one.
   logic [4:0] rx_pins;
   logic [4:0] rx_delayed;
   logic [4:0] rx_rise;
@@ -42,8 +45,8 @@ module rgmii_io #(
 
   for (genvar i = 0; i < 5; i++) begin : g_rx
     DELAYG #(
-      .DEL_MODE  (RX_DELAY_MODE),
-      .DEL_VALUE (0)
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (RX_DELAY_TAPS)
     ) u_delay (
       .A (rx_pins[i]),
       .Z (rx_delayed[i])

@@ -476,14 +476,29 @@ module rpc_switch_top
   logic       host_tx_ready;
   logic       host_link_active;
 
-  usb_fifo_port u_usb (
-    .usb_clk      (usb_clkout),
-    .usb_rst_n    (rst_usb_n),
-    .usb_data_in  (usb_data),
-    .usb_data_out,
-    .usb_data_oe,
+  logic [7:0] usb_data_q;
+  logic       usb_rxf_n_q;
+  logic       usb_txe_n_q;
+
+  usb_io u_usb_io (
+    .clk       (usb_clkout),
+    .rst_n     (rst_usb_n),
+    .usb_data,
     .usb_rxf_n,
     .usb_txe_n,
+    .data_q    (usb_data_q),
+    .rxf_n_q   (usb_rxf_n_q),
+    .txe_n_q   (usb_txe_n_q)
+  );
+
+  usb_fifo_port #(.IO_REGISTERS(1'b1)) u_usb (
+    .usb_clk      (usb_clkout),
+    .usb_rst_n    (rst_usb_n),
+    .usb_data_in  (usb_data_q),
+    .usb_data_out,
+    .usb_data_oe,
+    .usb_rxf_n    (usb_rxf_n_q),
+    .usb_txe_n    (usb_txe_n_q),
     .usb_rd_n,
     .usb_wr_n,
     .usb_oe_n,

@@ -4,6 +4,17 @@
 
 `timescale 1ps/1ps
 
+// The soft reset requests are forced by name. On the synthesized netlist the
+// names of the nets that carry them come from an include file, and may be
+// escaped identifiers, so a space must follow each use.
+`ifdef NETLIST_NAMES
+`include "netlist_names.svh"
+`else
+`define SOFT_RESET_SYS    dut.soft_reset_sys
+`define SOFT_RESET_ENGINE dut.soft_reset_engine
+`define SOFT_RESET_RX     dut.soft_reset_rx
+`endif
+
 module top_smoke_tb;
 
   localparam int PORTS = 8;
@@ -281,13 +292,13 @@ module top_smoke_tb;
   // soft reset pulse as the register file gives it, by SOFT_RESET bit
   task automatic pulse_soft(int bit_index);
     @(posedge dut.clk_sys);
-    if (bit_index == 0)       force dut.soft_reset_engine = 1'b1;
-    else if (bit_index == 16) force dut.soft_reset_sys = 1'b1;
-    else                      force dut.soft_reset_rx = 8'(1 << (bit_index - 8));
+    if (bit_index == 0)       force `SOFT_RESET_ENGINE = 1'b1;
+    else if (bit_index == 16) force `SOFT_RESET_SYS = 1'b1;
+    else                      force `SOFT_RESET_RX = 8'(1 << (bit_index - 8));
     @(posedge dut.clk_sys);
-    release dut.soft_reset_engine;
-    release dut.soft_reset_sys;
-    release dut.soft_reset_rx;
+    release `SOFT_RESET_ENGINE ;
+    release `SOFT_RESET_SYS ;
+    release `SOFT_RESET_RX ;
   endtask
 
   initial begin

@@ -1,0 +1,66 @@
+// ============================================================================
+// usb_io.sv : USB bridge input delays and I/O registers
+// ============================================================================
+
+module usb_io #(
+  parameter int DELAY_TAPS = 120
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // pins
+  input  logic [7:0] usb_data,
+  input  logic       usb_rxf_n,
+  input  logic       usb_txe_n,
+
+  // registered, clk
+  output logic [7:0] data_q,
+  output logic       rxf_n_q,
+  output logic       txe_n_q
+);
+
+  // The delay holds the data past the clock insertion of the I/O register,
+  // whose hold time the bridge's earliest output would otherwise miss.
+  logic [9:0] pins;
+  logic [9:0] delayed;
+
+  assign pins = {usb_txe_n, usb_rxf_n, usb_data};
+
+  for (genvar i = 0; i < 10; i++) begin : g_delay
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (DELAY_TAPS)
+    ) u_delay (
+      .A (pins[i]),
+      .Z (delayed[i])
+    );
+  end
+
+  // data clears to 0, the active-low flags to 1
+  for (genvar i = 0; i < 8; i++) begin : g_data
+    IFS1P3DX #(.GSR("DISABLED")) u_register (
+      .CD   (~rst_n),
+      .D    (delayed[i]),
+      .SP   (1'b1),
+      .SCLK (clk),
+      .Q    (data_q[i])
+    );
+  end
+
+  IFS1P3BX #(.GSR("DISABLED")) u_rxf_register (
+    .PD   (~rst_n),
+    .D    (delayed[8]),
+    .SP   (1'b1),
+    .SCLK (clk),
+    .Q    (rxf_n_q)
+  );
+
+  IFS1P3BX #(.GSR("DISABLED")) u_txe_register (
+    .PD   (~rst_n),
+    .D    (delayed[9]),
+    .SP   (1'b1),
+    .SCLK (clk),
+    .Q    (txe_n_q)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// IFS1P3DX.sv : behavioral ECP5 input register, asynchronous clear
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic CD,
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  output logic Q
+);
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule

@@ -34,7 +34,7 @@ Murphi protocol models in `formal`.
 | `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
 | `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck` | hand-written planted faults of the top-level, host port, counter bank and shell benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
-| `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, routed timing and crossing checks on every seed, bitstream, placement picture, full-length simulations and coverage |
+| `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, the release rule (`make release-check`) with its own checks seen to fail (`make release-check-selfcheck`, `make cdc-selfcheck`), bitstream, placement picture, full-length simulations and coverage, and the smoke test on the synthesized netlist (`make netlist-smoke`) |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
@@ -62,19 +62,21 @@ and route is recorded in `runs/top_pnr_*.md`.
 | synthesis and pack | whole device packs: 53,541 of 83,640 logic cells (64 %), 34,537 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
 | full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2 and of commit a70cb05 routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
 | `clk_engine` at 50 MHz in the full device | 56.87, 68.78, 65.95 and 64.15 MHz routed on seeds 1 to 4 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
-| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 203.62 MHz or more against 50, on every seed of both netlists; paths between `clk_engine` and `matrix_clk` 10.58 ns or less against 19 ns | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
+| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 203.62 MHz or more against 50, on every seed of both netlists; paths between `clk_engine` and `matrix_clk` 10.58 ns or less against 19 ns. Seed 1 of run 5 misses `rgmii_rxc[0]` (124.12 MHz, Open) | `runs/top_pnr_3.md`, `runs/top_pnr_4.md`, `runs/top_pnr_5.md` |
 | line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 6,862 frames delivered, none dropped, 0 NO_WORKER decisions (17,446 before the healthy fallback) | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
+| crossings bounded in the routed delays | every crossing within the bound of its kind (clock and reset plan, section 5.3) on seeds 1 to 4 of run 4 and seed 1 of run 5; receive reset synchronizers 1.20 to 2.12 ns from `clk_sys` against 7.71 ns | `runs/top_pnr_5.md`, commit a70cb05 and uncommitted working tree; `make release-check`, `make cdc-selfcheck` |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/netlist_smoke_1.md`, uncommitted working tree; `make netlist-smoke` |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
 | `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
-| release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; `make release-check` fails on every seed; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. |
+| release runs | `make release-check` applies the release rule: every clock met, hold too, on the committed seed and on at least one of three others, all four seeds reported, and the crossings of the committed seed within their bounds. It fails on the seeds of run 4 (`clk_sys` on every seed, and `clk_sdram`, which has no logic yet). Seed 1 of the uncommitted working tree also misses `rgmii_rxc[0]` (124.12 MHz); its seeds 2 to 4 were not routed | `clk_sys` as above. The crossing check now passes every seed of run 4 and seed 1 of run 5: the earlier failures were the reset pin's path, which nextpnr's report listed under the `clk_sys` label; the `clk_sys` arcs into the receive reset synchronizers are 1.20 to 2.12 ns against 7.71 ns (`runs/top_pnr_5.md`). The netlist smoke test passes (`runs/netlist_smoke_1.md`) |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
 
@@ -109,8 +111,12 @@ and route is recorded in `runs/top_pnr_*.md`.
    1,518 bytes is not met.
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
-7. The USB inputs miss hold by 1.7 ns in the I/O budget unless DELAYG cells
-   are added, and the host port writes one byte every two cycles.
+7. The USB outputs (RD#, WR#, OE#, data) leave fabric flops, so their setup
+   at the bridge depends on the routed path to the pads and holds only while
+   it stays within 2.97 ns (I/O budget, section 5), which no script checks. The inputs now pass
+   DELAYG cells of 120 taps into I/O registers, whose hold margin of 0.25 ns
+   rests on an assumed tap spread of 25 %. The host port writes one byte
+   every two cycles.
 8. A full egress queue stalls every decision behind it in the completion
    queue, so one blocked port holds the others back.
 9. The Murphi message model runs one group of operations at a time to stay
@@ -123,8 +129,6 @@ and route is recorded in `runs/top_pnr_*.md`.
    reset is not counted. An RXC stop shorter than the 16 µs clock-loss
    detector can merge the frames on either side of it into one cut frame,
    and frames in the receive FIFO are flushed 16 µs after the stop.
-   `mac_counters` samples the FIFO's active flag, which is the read side's
-   reset and is asserted without regard to `clk_sys`, as plain data.
 12. A port counter read is answered 7 to 134 `clk_sys` cycles after it is
    issued, where the other registers answer after 4. The counter bank
    relies on the event rates of its sources to size its running counts,
@@ -153,6 +157,21 @@ and route is recorded in `runs/top_pnr_*.md`.
    stay apart in synthesis only because each is loaded differently, which
    the core testbench checks. The parser's 58-byte RPC length check can no
    longer change a result, because the 60-byte good-frame check covers it.
+15. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
+   lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
+   read_slang passes the default of 0. The taps are now given as a value
+   (39, the SCLK_CENTERED preset) and were read back from the routed netlist
+   by hand. No script checks them.
+16. The crossing check cannot see the write-to-read path of the two LUT RAM
+   FIFOs, which nextpnr does not time, and where an asynchronous and a
+   clocked arrival reach one input it credits both to the clock. The reset
+   bridges of the pause crossings and RX FIFOs take `rst_sys_n` over a
+   high-fanout net and come within 0.56 ns of their bound (7.15 ns against
+   7.71 ns, run 5 seed 1).
+17. The netlist smoke test uses the Yosys models of the logic cells and this
+   project's own models of the block RAMs, PLL, clock gate, DDR cells,
+   delays and pads, without delays, and checks only that requests are
+   forwarded.
 
 ## Rule Changes
 
