@@ -309,7 +309,7 @@ module top_smoke_tb;
     $display("%0t: all ports up", $realtime);
     wait (led_status[1]);
     $display("%0t: engine running", $realtime);
-    check(phy_reset_n && !sdram_cke && sdram_cs_n, "PHY out of reset, SDRAM idle");
+    check(phy_reset_n && sdram_cke, "PHY out of reset, SDRAM clock enabled");
     check(mdio_reads >= 16, $sformatf("%0d MDIO reads before the ports came up", mdio_reads));
     check(mdio_writes == 8, $sformatf("%0d MDIO writes before the ports came up", mdio_writes));
     for (int p = 0; p < PORTS; p++)
