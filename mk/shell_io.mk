@@ -26,8 +26,8 @@ SHELL_IO_RTL = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                flow/ecp5_cells.sv $(SHELL_IO_EXTRA)
 
 .PHONY: shell_io-test shell_io-lint shell_io-tb shell_io-tb-icarus shell_io-top-smoke shell_io-pins \
-        shell_io-pins-cases shell_io-lpf-fresh shell_io-synth shell_io-pack shell_io-stat \
-        shell_io-selfcheck
+        shell_io-pins-cases shell_io-lpf-fresh shell_io-pin-doc shell_io-pin-netlist shell_io-synth \
+        shell_io-pack shell_io-stat shell_io-selfcheck
 
 shell_io-test: shell_io-lint shell_io-pins shell_io-tb shell_io-tb-icarus shell_io-top-smoke
 
@@ -96,7 +96,7 @@ shell_io-tb-icarus:
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-shell_io-pins: shell_io-lpf-fresh shell_io-pins-cases
+shell_io-pins: shell_io-lpf-fresh shell_io-pins-cases shell_io-pin-doc
 	python3 scripts/check_pins.py
 
 # The committed LPF must be what the generator writes from the committed plan
@@ -117,6 +117,24 @@ shell_io-pins-cases:
 	        echo "FAIL: $$case did not report: $$message"; cat $(SHELL_IO_DIR)/pins/$$case.log; exit 1; fi; \
 	    echo "caught $$case: $$message"; \
 	done
+
+# The tables of the pin plan document must be what its script writes, and a
+# copy with one ball edited by hand must fail
+shell_io-pin-doc:
+	@mkdir -p $(SHELL_IO_DIR)/pins
+	python3 scripts/pin_plan_doc.py
+	sed -f tests/cases/pin_doc_bad_ball.sed doc/pin_plan.rst > $(SHELL_IO_DIR)/pins/pin_plan_bad.rst
+	if cmp -s doc/pin_plan.rst $(SHELL_IO_DIR)/pins/pin_plan_bad.rst; then \
+	    echo "FAIL: pin_doc_bad_ball.sed changed nothing"; exit 1; fi
+	if python3 scripts/pin_plan_doc.py --doc $(SHELL_IO_DIR)/pins/pin_plan_bad.rst \
+	        > $(SHELL_IO_DIR)/pins/pin_plan_bad.log 2>&1; then \
+	    echo "FAIL: the edited pin plan document passed"; exit 1; fi
+	grep -q '^-``sdram_clk_fb`` C18 ' $(SHELL_IO_DIR)/pins/pin_plan_bad.log
+	grep -F 'FAIL' $(SHELL_IO_DIR)/pins/pin_plan_bad.log
+
+# I/O cells and input delays of the synthesized netlist against the document
+shell_io-pin-netlist: synth-top
+	python3 scripts/pin_plan_doc.py --netlist $(FLOW_DIR)/top.json
 
 # ----------------------------------------------------------------------------
 # Synthesis and pack of the whole device

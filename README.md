@@ -25,6 +25,7 @@ Murphi protocol models in `formal`.
 | `doc/protocol_models.rst` | Murphi models of the table protocol and the pipeline, with their findings |
 | `doc/clock_reset.rst` | clock and reset plan, crossings |
 | `doc/io_budget.rst` | timing budgets of the external interfaces, assumed figures marked |
+| `doc/pin_plan.rst` | pin and bank plan: banks, balls, I/O standards and cells, pin budget, board rules |
 | `model/README.rst` | the C++ reference model and the fill measurement |
 | `runs/` | records of the runs that decided something |
 
@@ -182,6 +183,12 @@ and route is recorded in `runs/top_pnr_*.md`.
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
    forwarded.
+19. The SDRAM DQ inputs get no input delay. `sdram_pads` gives their DELAYG
+   cells SCLK_ZEROHOLD mode with DEL_VALUE 0, and nextpnr takes the value
+   over the 59 taps of the preset, so the read hold slack is −0.4 ns (I/O
+   budget, section 4; pin plan, section 4.3). The CI step `pins-netlist`
+   (`make shell_io-pin-netlist`) is a known miss on these 16 pins. Figures
+   from the uncommitted working tree.
 
 ## Rule Changes
 
