@@ -106,8 +106,8 @@ The clock is returned on ``sdram_clk_fb`` (PCLKT0_0) over a trace that is
 matched to DQ and leaves the SDRAM's clock pin, and every other SDRAM pin is
 registered in its I/O cell on that returned clock. Commands, addresses, DQM
 and write data leave their registers on a returned edge and are taken by the
-SDRAM on its next edge. Read data is taken through a DELAYG in SCLK_ZEROHOLD
-mode on the returned edge one period after the SDRAM edge that launched it.
+SDRAM on its next edge. Read data is taken through a DELAYG set to 59 taps, the
+SCLK_ZEROHOLD preset, on the returned edge one period after the SDRAM edge that launched it.
 The delay of the clock output, which the data sheet gives as a maximum only,
 therefore drops out of both directions.
 

@@ -78,7 +78,9 @@ module sdram_pads (
   // --------------------------------------------------------------------------
   // Data
   // --------------------------------------------------------------------------
-  // The input delay takes the hold time of the input register to zero.
+  // The input delay takes the hold time of the input register to zero. Its
+  // taps are given as a value, the 59 of the SCLK_ZEROHOLD preset, because
+  // nextpnr lets the DEL_VALUE of synthesis replace a preset.
   for (genvar i = 0; i < 16; i++) begin : g_dq
     logic out_q;
     logic off_q;
@@ -91,8 +93,8 @@ module sdram_pads (
     BB u_pad (.I(out_q), .T(off_q), .O(pad_in), .B(sdram_dq[i]));
 
     DELAYG #(
-      .DEL_MODE  ("SCLK_ZEROHOLD"),
-      .DEL_VALUE (0)
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (59)
     ) u_delay (
       .A (pad_in),
       .Z (delayed)

@@ -183,12 +183,6 @@ and route is recorded in `runs/top_pnr_*.md`.
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
    forwarded.
-19. The SDRAM DQ inputs get no input delay. `sdram_pads` gives their DELAYG
-   cells SCLK_ZEROHOLD mode with DEL_VALUE 0, and nextpnr takes the value
-   over the 59 taps of the preset, so the read hold slack is −0.4 ns (I/O
-   budget, section 4; pin plan, section 4.3). The CI step `pins-netlist`
-   (`make shell_io-pin-netlist`) is a known miss on these 16 pins. Figures
-   from the uncommitted working tree.
 
 ## Rule Changes
 
