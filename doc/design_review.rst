@@ -11,9 +11,10 @@ Design Review
 
 The architecture was reviewed against the statement of work before design
 work started, by working concrete cases through it and recomputing its
-budgets. A second reading of the plan added four cases (R2-1 to R2-4). Each
-finding is given in the following table with its severity, the fix or the
-reason for none, and the test or run that covers it. The coverage column
+budgets. A second reading of the plan added four cases (R2-1 to R2-4), and a
+review of the shared packet buffer and linked egress queues added R3-1 to
+R3-4. Each finding is given in the following table with its severity, the
+fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
 
@@ -33,7 +34,8 @@ yet written or not yet passing.
        buffer and obeying clients still lose requests during an engine reset.
      - serious
      - XOFF, XON and headroom counted in pages at the worst frame length.
-       Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port.
+       Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port,
+       and later grown to 64 DP16KD (1,024 pages, R3-3).
      - Top-level testbench: engine_hold_64, engine_hold_65, engine_hold_129, engine_hold_1518 and incast (pass, short runs). Packet path unit test line_rate at 64, 65, 129, 133 and 1,518 bytes with resets and incast (pass).
    * - DR-2
      - Mover steps are decided seven cycles after issue, so three steps in
@@ -179,6 +181,63 @@ yet written or not yet passing.
        pin change. Only a response with the entry's pin epoch lowers the
        session count.
      - Model unit tests pin_epoch_on_repin and insert_fail. Engine testbench cases murphi_insert_fail_pin and murphi_lost_clear_late (pass); murphi_pin_wrap_repin, murphi_pin_wrap_disable and murphi_late_response_reinsert fail on the residual limits below.
+   * - R3-1
+     - One egress port held by its partner's PAUSE for 2 ms at 1,518 bytes
+       fills the pool with the responses to its own client in about 394 µs.
+       *T* then falls to 0 and every port is held off, including ports that
+       hold no page, so all eight clients stop.
+     - serious
+     - A port is also held off when the pages queued for it reach *T*, which
+       stops its client's requests at their source. A port that holds no
+       page is never sent XOFF. New requests are steered away from the held
+       port by its overload level (R3-2). The buffer grows to 1,024 pages,
+       so the pool stays below *S* while the held queue sits near *T*. A
+       transmitter held by PAUSE still sends PAUSE (specification, section
+       17.2).
+     - Packet path unit test pause: port 6 stalled with 36 frames of 1,514
+       bytes from ports 1 to 3 queued for it is held off once, and ports 1 to
+       3 never are (pass). A top-level run outside the suite with port 7 held
+       for 2 ms at 1,518 bytes lost no frame, but ports 0 to 6 offered 81 to
+       99 % of line rate, so the finding is not closed
+       (``runs/top_tb_full_3.md``, section 5). The top-level scenario is not
+       yet written.
+   * - R3-2
+     - The overload limit of 64 frames is 780 pages at 1,518 bytes, more than
+       the buffer, so a congested port is never reported overloaded and has
+       no hysteresis.
+     - moderate
+     - QUEUE_LIMIT counts pages (24 at reset, two 1,518-byte frames), and
+       the level is released at QUEUE_LIMIT − XON_GAP.
+     - Packet path unit test pause: overload raised above 24 queued pages and
+       released at 8 or fewer (pass). Top-level line_rate_1518 at full
+       length, seeds 1 to 3 (pass). The top-level scenario with one egress
+       at half rate is not yet written.
+   * - R3-3
+     - With 768 pages and eight ports equally loaded at 1,518 bytes, XOFF
+       comes at 46 pages a port, about what the fixed XOFF of 48 gave, so
+       the line-rate run stays unmet.
+     - serious
+     - The run needs both a lower overload limit and more pages below XOFF.
+       At 768 pages with 96 pages a port below XOFF and no steering it still
+       offered 2.6 % below line rate. The buffer is 64 DP16KD (1,024
+       pages, *S* = 624, XOFF at 73 pages with eight equal ports), and
+       QUEUE_LIMIT is 24 pages (R3-2).
+     - Top-level line_rate_1518 at full length on seeds 1 to 3: 0.648 of
+       0.650 Mpps against the 99.5 % check (pass), but 62 to 104 PAUSE frames
+       beyond the XON after reset, so a run without PAUSE is not reached.
+       Packet path unit test pause checks XOFF at 416 pages for one port
+       alone.
+   * - R3-4
+     - The per-port XOFF_PAGES, XON_PAGES and HEADROOM_PAGES registers sit
+       beside the global ones. HEADROOM_PAGES of 96 or more leaves no pool
+       or a negative one, 32 loses frames of an obeying client at 129 bytes,
+       and BUFFER_SHIFT 4 to 7 is undefined.
+     - moderate
+     - The per-port threshold registers are removed. HEADROOM_PAGES is taken
+       as 48 to 96 and applied when the buffer is empty, BUFFER_SHIFT is
+       clamped to 3 and XON_GAP to 255.
+     - Packet path unit test pause writes each limit and the held headroom
+       (pass).
 
 2. Residual Limitations
 =======================

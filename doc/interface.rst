@@ -136,18 +136,19 @@ first byte arrives in the first cycle after the reset ends is executed.
 ------------------
 
 Each port *p* has a block of registers at 0x0100 + 0x20\ *p*, given in the
-following table. The counters are 32 bits and wrap.
+following table. The counters are 32 bits and wrap. Offsets 0x01 to 0x03 and
+0x08 to 0x0F read 0 and ignore writes. The pause thresholds are set for all
+ports together by the buffer registers at 0x0010 to 0x0014 (specification,
+sections 15.1 and 17.2).
 
 ========= ================ ==== ======= ====================================================
 offset    name             mode reset   meaning
 ========= ================ ==== ======= ====================================================
 +0x00     PORT_CONFIG      rw   0x100   bit 0 forward other frames, bits 3:1 default port, bit 8 port enabled
-+0x01     XOFF_PAGES       rw   48      pages in use at which PAUSE is sent
-+0x02     XON_PAGES        rw   32      pages in use at or below which PAUSE is released
-+0x03     HEADROOM_PAGES   rw   48      pages above XOFF before a frame is dropped for headroom
-+0x04     QUEUE_LIMIT      rw   64      egress queue depth above which the port is overloaded
-+0x05     PAGES_IN_USE     ro           pages held by frames received on the port
-+0x06     QUEUE_DEPTH      ro           frames in the port's egress queue
++0x04     QUEUE_LIMIT      rw   24      pages queued for the port above which it is overloaded, 11 bits
++0x05     PAGES_IN_USE     ro           pages held by frames received on the port (*u*\ :sub:`p`)
++0x06     QUEUE_DEPTH      ro           frames in the port's egress queue, the frame being sent excluded
++0x07     QUEUE_PAGES      ro           pages of the frames queued for the port, the frame being sent included (*q*\ :sub:`p`)
 +0x10     RX_FRAMES        ro   0       good frames received
 +0x11     RX_BYTES         ro   0       bytes of good frames received
 +0x12     RX_FCS_ERRORS    ro   0       frames with a bad FCS
@@ -165,6 +166,18 @@ offset    name             mode reset   meaning
 +0x1E     PAUSE_SENT       ro   0       PAUSE frames sent, the XON after a reset included
 +0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames received
 ========= ================ ==== ======= ====================================================
+
+Requests that meet on the buffer registers and the port registers above
+have the outcomes given in the following table.
+
+============================================== =================================================================
+meeting                                        outcome
+============================================== =================================================================
+a HEADROOM_PAGES write with pages in use       held, and applied in the first cycle with no page in use; reads return the value written
+a BUFFER_SHIFT or XON_GAP write and traffic    used for every pause and overload level decided from the sixth cycle after the bus write
+a QUEUE_LIMIT write and traffic                used for the overload level decided from the fourth cycle after the bus write
+a PAGES_IN_USE or QUEUE_PAGES read and traffic the count as it stood one cycle after the bus read
+============================================== =================================================================
 
 3.2 Port Counters
 -----------------

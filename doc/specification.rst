@@ -697,8 +697,10 @@ address     name               mode reset        meaning
 0x0008      HOST_ERRORS        ro   0            framing errors on the host port
 0x0009      HOST_TIMEOUTS      ro   0            engine accesses that timed out
 0x0010      BUFFER_SHIFT       rw   1            pause threshold is the free shared pages times 2\ :sup:`BUFFER_SHIFT`, 0 to 3 (section 17.2)
-0x0011      XON_GAP            rw   16           pages below the threshold at which XOFF is released
-0x0012      HEADROOM_PAGES     rw   48           pages a port may take after XOFF, reserved for each port
+0x0011      XON_GAP            rw   16           pages below the threshold at which XOFF and overload are released, 0 to 255
+0x0012      HEADROOM_PAGES     rw   48           pages a port may take after XOFF, 48 to 96, applied when the buffer is empty
+0x0013      PAUSE_THRESHOLD    ro                pause threshold *T* in pages
+0x0014      SHARED_PAGES       ro   624          shared pool *S* in pages
 0x0100+     port registers                       per port *p* at 0x0100 + 0x20\ *p* (interface specification)
 0x0200+     worker addresses                     per worker *w* at 0x0200 + 4\ *w* (interface specification)
 0x0300+     PHY management                       set-up settings and status at 0x0300 to 0x0305 (interface specification)
@@ -725,8 +727,9 @@ address     name               mode reset        meaning
 =========== ================== ==== ============ ================================================
 
 WORKER_CFG resets to enabled with port *w* / 8, so each port serves eight
-workers. The host port and the ``clk_sys`` registers are reset by the pin
-only, so SCRATCH, RPC_UDP_PORT and the switch MAC address keep their values
+workers. The buffer registers at 0x0010 to 0x0014 are kept in the packet
+path and reset with ``clk_sys``, as the port registers are. The host port
+and the other ``clk_sys`` registers are reset by the pin only, so SCRATCH, RPC_UDP_PORT and the switch MAC address keep their values
 through a ``clk_sys`` soft reset. The port counters are cleared by every
 ``clk_sys`` reset, and a read of one waits for the counter bank (interface
 specification, section 3.2). Configuration registers keep their values through an engine soft
@@ -861,57 +864,113 @@ code  meaning
 17.1 Pages
 ----------
 
-The packet buffer holds 768 pages of 128 bytes. Every frame starts a new
-page, and its pages are counted against the port that received it until the
-last of its bytes has been sent or the frame is dropped. The pages in use on
-port *p* are *u*\ :sub:`p`, and *U* is their sum over the eight ports.
+The packet buffer holds 1,024 pages of 128 bytes in 64 DP16KD, four banks of
+16 in 2K × 9 mode. Every frame starts a new page, and its pages are counted
+against the port that received it until the last of its bytes has been sent
+or the frame is dropped. The pages in use on port *p* are *u*\ :sub:`p`, and
+*U* is their sum over the eight ports. The pages of the frames queued for
+egress port *p*, from their enqueue to their release, are *q*\ :sub:`p`.
 
 17.2 Pause Thresholds
 ---------------------
 
-The pages are divided into a reserve and a shared pool. The reserve holds the
-pause headroom of every port, HEADROOM_PAGES (48 pages, design review finding
-DR-1) times eight, and the shared pool *S* is the remaining 384 pages. The
-free shared pages are *F* = *S* − *U*, or 0 when *U* ≥ *S*. A port is sent
-XOFF when *u*\ :sub:`p` ≥ *T*, where *T* = *F* × 2\ :sup:`BUFFER_SHIFT`, and
-it is released (XON) when *u*\ :sub:`p` + XON_GAP ≤ *T*. *T* is computed
-again for every page allocated or freed, so it falls for every port as the
-pool fills.
+The pages are divided into a reserve of *R* = 8 × (HEADROOM_PAGES + 2) pages
+and a shared pool of *S* = 1,024 − *R* pages, 624 at the reset values. The
+free shared pages are *F* = *S* − *U*, or 0 when *U* ≥ *S*, and the pause
+threshold is *T* = *F* × 2\ :sup:`BUFFER_SHIFT`. Port *p* is sent XOFF when
+*u*\ :sub:`p` > 0 and either *u*\ :sub:`p` ≥ *T* or *q*\ :sub:`p` ≥ *T*. It is
+released (XON) when both *u*\ :sub:`p` + XON_GAP ≤ *T* and *q*\ :sub:`p` +
+XON_GAP ≤ *T*. *T* is computed again for every page allocated or freed, so it
+falls for every port as the pool fills. From its XOFF on, a port may take
+HEADROOM_PAGES pages, and a frame that needs a page beyond them is dropped and
+counted in DROP_HEADROOM.
 
-Because *T* is 0 once *U* reaches *S*, every port is held off by then. A port
-receives at most HEADROOM_PAGES after its last XOFF, and the pages it held
-before that XOFF were held when *U* was at most *S*, so the buffer never
-holds more than *S* + 8 × 48 = 768 pages. A frame that would take a port past
-its last *T* plus HEADROOM_PAGES is dropped and counted in DROP_HEADROOM. With
-one port busy and the others idle, that port reaches XOFF at 256 pages
-(BUFFER_SHIFT 1), and with all eight ports equally loaded at 45 pages each.
+The threshold levels at the reset values are given in the following table.
+
+================================ ================================ ==========
+case                             derivation                       pages
+================================ ================================ ==========
+one port busy, XOFF              *u* = 2 (624 − *u*)              416
+one port busy, XON               *u* + 16 ≤ 2 (624 − *u*)         410
+eight ports equally loaded, XOFF *u* = 2 (624 − 8\ *u*)           73
+================================ ================================ ==========
+
+Because *T* is 0 once *U* reaches *S*, every port that holds a page is held
+off by then, and a port that holds none is held off at its first page. A port
+takes at most HEADROOM_PAGES pages after its XOFF, one page before it when it
+held none, and one page in the six cycles between a threshold crossing and
+its XOFF, because a port takes a page at most every 32 cycles. The buffer
+therefore never holds more than *S* + *R* = 1,024 pages, and a client that
+obeys PAUSE never loses a frame. A paused port's transmitter still sends
+PAUSE frames, as 802.3 Annex 31B allows, so a port held by its own partner
+can still hold its client off.
+
+The egress condition is needed because a stalled egress port fills with the
+responses to its own client, which keeps sending requests. Holding that port
+off stops those requests at their source. The other ports' frames that wait
+in the stalled queue are not a reason to pause them, because new requests
+are steered away by the overload level (section 17.3). The stalled queue
+still grows past *T* by the responses to requests already sent, which lowers
+*T* for every port, so the other ports can be held off while it is large.
+
+The buffer was doubled from the 48 KB estimate to 96 KB for the headroom of
+DR-1 and is now 128 KB. With 768 pages, eight equally loaded ports reach XOFF
+at 46 pages each, under four 1,518-byte frames, and the 1,518-byte line-rate
+run offered 14 % below line rate, still 2.6 % below with 96 pages a port
+below XOFF. With 1,024 pages eight equal ports reach 73 pages, and together
+with the overload level of section 17.3 the run is at line rate.
+
+BUFFER_SHIFT takes 0 to 3, and a larger value is taken as 3. XON_GAP takes 0
+to 255 pages. HEADROOM_PAGES takes 48 to 96, and a value outside is taken as
+the nearer limit, since below 48 a client that obeys PAUSE can lose frames at
+129 bytes (DR-1). A new HEADROOM_PAGES takes effect in the first cycle in
+which no page is in use, because the reserve can move only while the buffer
+is empty, and reads return the value written.
 
 17.3 Egress Queues
 ------------------
 
 Each egress port has a queue of frames, kept as a linked list through a
-next-frame table of 768 entries indexed by the frame's first page, with a
+next-frame table of 1,024 entries indexed by the frame's first page, with a
 head, a tail and a frame count per port. A descriptor table, also indexed by
-the first page, holds each queued frame's length, rewrite and tag. Because
-every queued frame holds at least one page, a queue can never fill, and a
-decision is never held back by a full queue. Back-pressure from a slow or
-paused egress port reaches only the ingress ports whose frames wait for it,
-through their pages and section 17.2.
+the first page, holds each queued frame's rows, rewrite and tag. Both tables
+are block RAMs with one write and one read port. An enqueue writes the
+descriptor at its first page and, when the list is not empty, the first page
+into the next-frame entry of the tail. The lists are served in turn, one
+port a cycle. A port's fetch is chosen in its slot from registers, the
+tables are read at its head in the next cycle, and its front frame is loaded
+three cycles after the choice. When the last frame of a list is fetched, the
+head is left to the next enqueue, because that frame's next-frame entry is
+not yet written. Because every queued frame holds at least one page, a queue
+can never fill, and a decision is never held back by a full queue.
+Back-pressure from a slow or paused egress port reaches its own client
+(section 17.2) and, as the shared pool fills, the other ports.
 
-A port whose queue holds more than QUEUE_LIMIT frames is reported to the
-engine as overloaded (section 8.3), so new sessions and spills go to the
-workers of other ports. QUEUE_DEPTH reads the frame count.
+A port whose queue holds more than QUEUE_LIMIT pages (24 at reset) is reported
+to the engine as overloaded (section 8.3), so new sessions and spills go to
+the workers of other ports, and the level is released when *q*\ :sub:`p` +
+XON_GAP ≤ QUEUE_LIMIT. At 1,518 bytes the limit is two frames. The earlier
+limit of 64 frames was 780 pages at 1,518 bytes, more than the buffer, so a
+congested port was never reported and the egress load was never balanced.
+QUEUE_DEPTH reads the frames in the queue and QUEUE_PAGES reads *q*\ :sub:`p`.
 
 17.4 Transmit Interface
 -----------------------
 
 The queues and the buffer's read side are in the middle of the die, and the
-MAC transmitters at the edges. Every signal between a port slice and the
-shared logic is registered at both ends. The transmitter asks for frames
-with credits: each port holds two credits of frame descriptors and returns
-one when it starts a frame, and the read side sends the frame's bytes into a
-per-port transmit FIFO whose level is returned as credits, never as a
-combinational full flag.
+MAC transmitters at the edges. Every transmit signal between a port slice and
+the shared logic is registered at both ends. The egress reader sends one byte
+a cycle against 16 credits, and a port-side FIFO (``port_tx_fifo``) in the
+port slice takes each byte into an input register, stores it in 16 entries and
+presents it to ``mac_tx`` from an output register. The FIFO returns one
+credit, from a register, for every byte that leaves its storage, and the
+reader counts the credit one cycle after it arrives. A credit returns six
+cycles after its byte was sent, so a frame streams at one byte a cycle with
+ten credits to spare, and the eight-byte preamble fills the FIFO before
+``mac_tx`` takes the first byte. A transmitter held by a received PAUSE stops
+taking bytes, the FIFO fills and the reader stops when its credits run out, so
+no frame credit is needed. The pause level is registered at both ends in the
+same way.
 
 18. Trace Capture
 =================

@@ -33,6 +33,7 @@ pack-top: synth-top
 	    nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
 	        --pack-only --log $(FLOW_DIR)/pack.log
 	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
+	python3 scripts/lane_check.py $(FLOW_DIR)/top.json rtl/shell/egress_reader.sv
 
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder

@@ -11,16 +11,19 @@ PP_RTL     := rtl/pkg/rpc_pkg.sv \
               rtl/shell/worker_table.sv \
               rtl/shell/header_rewriter.sv \
               rtl/shell/egress_queue.sv \
+              rtl/shell/egress_reader.sv \
+              rtl/shell/port_tx_fifo.sv \
               rtl/shell/header_parser.sv \
               rtl/shell/switch_core.sv
 PP_CORE    := parser pause reset port_down line_rate
+PP_CORE_RAMS := 75
 PP_TESTS   := rewriter $(PP_CORE)
 PP_VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH \
               -Irtl/pkg -O2 --x-assign unique --x-initial unique
 PP_YOSYS   := TMPDIR=/tmp yosys
 
 .PHONY: packet_path-all packet_path-lint packet_path-test packet_path-synth \
-        packet_path-timing packet_path-clean $(addprefix packet_path-test-,$(PP_TESTS))
+        packet_path-lane-selfcheck packet_path-timing packet_path-clean $(addprefix packet_path-test-,$(PP_TESTS))
 
 packet_path-all: packet_path-lint packet_path-test packet_path-synth
 
@@ -70,10 +73,26 @@ $(PP_BUILD)/synth/switch_core.json: $(PP_RTL)
 # fails the comparison.
 packet_path-synth: $(PP_BUILD)/synth/switch_core.json
 	awk '$$2 == "DP16KD" { n = $$1 } END { print "packet_buffer DP16KD:", n; \
-	  exit (n != 48) }' $(PP_BUILD)/synth/buffer_stat.txt
+	  exit (n != 64) }' $(PP_BUILD)/synth/buffer_stat.txt
 	awk '$$2 == "DP16KD" { n = $$1 } $$2 == "LUT4" { l = $$1 } \
 	  END { print "switch_core DP16KD:", n, "LUT4:", l; \
-	  exit (n != 64 || l == "" || l > 13000) }' $(PP_BUILD)/synth/core_stat.txt
+	  exit (n != $(PP_CORE_RAMS) || l == "" || l > 13000) }' $(PP_BUILD)/synth/core_stat.txt
+	python3 scripts/lane_check.py $< rtl/shell/egress_reader.sv
+
+# ----------------------------------------------------------------------------
+# Lane check seen to fail: the copies without their keep attribute
+# ----------------------------------------------------------------------------
+PP_NOKEEP := $(PP_BUILD)/nokeep
+
+packet_path-lane-selfcheck:
+	mkdir -p $(PP_NOKEEP)
+	sed '/^    (\* keep \*)$$/d' rtl/shell/egress_reader.sv > $(PP_NOKEEP)/egress_reader.sv
+	! cmp -s rtl/shell/egress_reader.sv $(PP_NOKEEP)/egress_reader.sv
+	$(PP_YOSYS) -q -l $(PP_NOKEEP)/core.log -p "read_slang \
+	  $(patsubst rtl/shell/egress_reader.sv,$(PP_NOKEEP)/egress_reader.sv,$(PP_RTL)); \
+	  synth_ecp5 -nowidelut -top switch_core -json $(PP_NOKEEP)/switch_core.json"
+	! python3 scripts/lane_check.py $(PP_NOKEEP)/switch_core.json $(PP_NOKEEP)/egress_reader.sv
+	@echo "packet_path-lane-selfcheck: merged lane copies caught"
 
 # ----------------------------------------------------------------------------
 # Out-of-context place and route of switch_core (outside CI)

@@ -80,8 +80,8 @@ module register_file
   logic    in_bus;
   source_t source;
 
-  assign in_global = reg_addr[15:8] == 8'h00;
-  assign in_bus    = reg_addr >= 16'h0100 && reg_addr < 16'h0400;
+  assign in_global = reg_addr[15:4] == 12'h000;
+  assign in_bus    = reg_addr[15:4] == 12'h001 || (reg_addr >= 16'h0100 && reg_addr < 16'h0400);
 
   always_comb begin
     if (in_global)                                    source = SOURCE_GLOBAL;

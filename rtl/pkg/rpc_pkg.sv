@@ -15,7 +15,7 @@ package rpc_pkg;
   localparam int ENTRY_DATA     = 100;
   localparam int ENTRY_CHECK    = 8;
   localparam int ENTRY_BITS     = ENTRY_DATA + ENTRY_CHECK;
-  localparam int PAGES          = 768;
+  localparam int PAGES          = 1024;
   localparam int HANDLE_BITS    = 10;
   localparam int COUNT_MAX      = 16383;
   localparam int LOAD_MAX       = 65535;

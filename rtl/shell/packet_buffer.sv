@@ -1,9 +1,9 @@
 // ============================================================================
-// packet_buffer.sv : 96 KB frame store, one write and one read row
+// packet_buffer.sv : 128 KB frame store, one write and one read row
 // ============================================================================
 
 module packet_buffer #(
-  parameter int BANKS     = 3,
+  parameter int BANKS     = 4,
   parameter int BANK_ROWS = 2048,
   parameter int WIDTH     = 144
 ) (
@@ -21,11 +21,14 @@ module packet_buffer #(
   // Input registers, one copy per bank
   // --------------------------------------------------------------------------
   // Each bank is 16 block RAMs in 2K x 9 mode, so a copy drives 16 of them.
+  // The copies have the same inputs and are marked keep, or synthesis merges
+  // them into one set that reaches across all 64.
   logic [BANKS-1:0]            wr_en_q;
   logic [BANKS-1:0][12:0]      wr_addr_q;
   logic [BANKS-1:0][WIDTH-1:0] wr_data_q;
   logic [BANKS-1:0][12:0]      rd_addr_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       wr_en_q[b]   <= wr_en;
@@ -40,17 +43,25 @@ module packet_buffer #(
   // --------------------------------------------------------------------------
   logic [BANKS-1:0][WIDTH-1:0] bank_data;
 
+  // A row is never read in the cycle it is written, because a frame is read
+  // only once it is complete, so the memories are marked to leave out the
+  // collision logic that synthesis would otherwise put on the read data.
+  localparam int LANES = WIDTH / 9;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [WIDTH-1:0] mem [BANK_ROWS];
-    logic [WIDTH-1:0] data;
+    logic write;
 
-    always_ff @(posedge clk) begin
-      if (wr_en_q[b] && wr_addr_q[b][12:11] == 2'(b))
-        mem[wr_addr_q[b][10:0]] <= wr_data_q[b];
-      data <= mem[rd_addr_q[b][10:0]];
+    assign write = wr_en_q[b] && wr_addr_q[b][12:11] == 2'(b);
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      (* no_rw_check *) logic [8:0] mem [BANK_ROWS];
+
+      always_ff @(posedge clk) begin
+        if (write)
+          mem[wr_addr_q[b][10:0]] <= wr_data_q[b][9*l +: 9];
+        bank_data[b][9*l +: 9] <= mem[rd_addr_q[b][10:0]];
+      end
     end
-
-    assign bank_data[b] = data;
   end
 
   // --------------------------------------------------------------------------

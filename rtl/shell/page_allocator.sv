@@ -45,10 +45,11 @@ module page_allocator
   // Block RAMs
   // --------------------------------------------------------------------------
   // Chains and the free list sit in one block RAM each. In distributed RAM
-  // their 768-entry read multiplexers spread over the die and did not meet
-  // 8 ns.
-  logic [HANDLE_BITS-1:0] chain_mem [PAGE_COUNT];
-  logic [HANDLE_BITS-1:0] list_mem  [PAGE_COUNT];
+  // their read multiplexers over every page spread over the die and did not
+  // meet 8 ns. A read never meets a write at the same address, so both are
+  // marked to leave out the collision logic on their read data.
+  (* no_rw_check *) logic [HANDLE_BITS-1:0] chain_mem [PAGE_COUNT];
+  (* no_rw_check *) logic [HANDLE_BITS-1:0] list_mem  [PAGE_COUNT];
   logic [HANDLE_BITS-1:0] chain_addr;
   logic [HANDLE_BITS-1:0] chain_data;
   logic [HANDLE_BITS-1:0] chain_q;

@@ -1,24 +1,35 @@
 // ============================================================================
-// pause_control.sv : ingress page accounting and pause thresholds
+// pause_control.sv : shared pool accounting, pause and overload levels
 // ============================================================================
 
 module pause_control
   import rpc_pkg::*;
 #(
-  parameter int XOFF_DEFAULT     = 48,
-  parameter int XON_DEFAULT      = 32,
-  parameter int HEADROOM_DEFAULT = 48
+  parameter int SHIFT_DEFAULT       = 1,
+  parameter int XON_GAP_DEFAULT     = 16,
+  parameter int HEADROOM_DEFAULT    = 48,
+  parameter int QUEUE_LIMIT_DEFAULT = 24
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
 
+  // pages taken and freed, counted against the receiving port
   input  logic                    alloc_valid,
   input  logic [2:0]              alloc_port,
   input  logic                    freed_valid,
   input  logic [2:0]              freed_port,
 
-  output logic [PORTS-1:0]        allow,        // below XOFF plus headroom
+  // frames entering and leaving the egress queues
+  input  logic                    enq_valid,
+  input  logic [2:0]              enq_port,
+  input  logic [3:0]              enq_pages,
+  input  logic                    deq_valid,
+  input  logic [2:0]              deq_port,
+  input  logic [3:0]              deq_pages,
+
+  output logic [PORTS-1:0]        allow,        // the port may take a page
   output logic [PORTS-1:0]        pause_xoff,
+  output logic [PORTS-1:0]        overload,
 
   input  logic [15:0]             cfg_addr,
   input  logic                    cfg_wr,
@@ -27,34 +38,43 @@ module pause_control
   output logic [31:0]             cfg_rdata
 );
 
-  localparam logic [15:0] PORT_BASE = 16'h0100;
+  localparam int COUNT_BITS     = HANDLE_BITS + 1;
+  localparam int LEVEL_BITS     = COUNT_BITS + 3;
+  localparam int HEADROOM_MIN   = 48;
+  localparam int HEADROOM_MAX   = 96;
 
-  logic [PORTS-1:0][HANDLE_BITS:0] pages;
-  logic [PORTS-1:0][HANDLE_BITS:0] xoff;
-  logic [PORTS-1:0][HANDLE_BITS:0] xon;
-  logic [PORTS-1:0][HANDLE_BITS:0] headroom;
-  logic [PORTS-1:0][HANDLE_BITS+1:0] limit;
+  // Each port's reserve holds its headroom and two pages more: the page that
+  // a port holding none may take before it is held off, and one page taken
+  // in the cycles between a threshold crossing and its XOFF.
+  localparam int RESERVE_EXTRA  = 2;
 
   // --------------------------------------------------------------------------
-  // Register writes
+  // Register bus
   // --------------------------------------------------------------------------
   // The bus is registered here first and decoded on the way, because it is
   // driven from across the die. A read still returns in the cycle the
-  // register file expects. The write data is loaded on a port register
-  // write only, which keeps it apart from the bus registers of the other
-  // blocks.
-  logic [PORTS-1:0]     write_xoff;
-  logic [PORTS-1:0]     write_xon;
-  logic [PORTS-1:0]     write_headroom;
-  logic [PORTS-1:0]     read_xoff;
-  logic [PORTS-1:0]     read_xon;
-  logic [PORTS-1:0]     read_headroom;
-  logic [PORTS-1:0]     read_pages;
-  logic [HANDLE_BITS:0] bus_wdata;
-  logic                 port_hit;
-  logic [PORTS-1:0]     port_onehot;
+  // register file expects. The write data is loaded on a write to this
+  // block only, which keeps it apart from the bus registers of the others.
+  logic                   global_hit;
+  logic                   port_hit;
+  logic [PORTS-1:0]       port_onehot;
+  logic                   write_shift;
+  logic                   write_gap;
+  logic                   write_headroom;
+  logic [PORTS-1:0]       write_limit;
+  logic                   read_shift;
+  logic                   read_gap;
+  logic                   read_headroom;
+  logic                   read_threshold;
+  logic                   read_shared;
+  logic [PORTS-1:0]       read_limit;
+  logic [PORTS-1:0]       read_pages;
+  logic [PORTS-1:0]       read_queued;
+  logic [COUNT_BITS-1:0]  bus_wdata;
+  logic                   bus_wide;
 
-  assign port_hit = cfg_addr[15:8] == PORT_BASE[15:8];
+  assign global_hit = cfg_addr[15:4] == 12'h001;
+  assign port_hit   = cfg_addr[15:8] == 8'h01;
 
   always_comb begin
     port_onehot = '0;
@@ -63,50 +83,98 @@ module pause_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_xoff     <= '0;
-      write_xon      <= '0;
-      write_headroom <= '0;
-      read_xoff      <= '0;
-      read_xon       <= '0;
-      read_headroom  <= '0;
+      write_shift    <= 1'b0;
+      write_gap      <= 1'b0;
+      write_headroom <= 1'b0;
+      write_limit    <= '0;
+      read_shift     <= 1'b0;
+      read_gap       <= 1'b0;
+      read_headroom  <= 1'b0;
+      read_threshold <= 1'b0;
+      read_shared    <= 1'b0;
+      read_limit     <= '0;
       read_pages     <= '0;
+      read_queued    <= '0;
       bus_wdata      <= '0;
+      bus_wide       <= 1'b0;
     end else begin
-      write_xoff     <= (cfg_wr && cfg_addr[4:0] == 5'h01) ? port_onehot : '0;
-      write_xon      <= (cfg_wr && cfg_addr[4:0] == 5'h02) ? port_onehot : '0;
-      write_headroom <= (cfg_wr && cfg_addr[4:0] == 5'h03) ? port_onehot : '0;
-      read_xoff      <= (cfg_rd && cfg_addr[4:0] == 5'h01) ? port_onehot : '0;
-      read_xon       <= (cfg_rd && cfg_addr[4:0] == 5'h02) ? port_onehot : '0;
-      read_headroom  <= (cfg_rd && cfg_addr[4:0] == 5'h03) ? port_onehot : '0;
+      write_shift    <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h0;
+      write_gap      <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h1;
+      write_headroom <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h2;
+      write_limit    <= (cfg_wr && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
+      read_shift     <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h0;
+      read_gap       <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h1;
+      read_headroom  <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h2;
+      read_threshold <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h3;
+      read_shared    <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h4;
+      read_limit     <= (cfg_rd && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
       read_pages     <= (cfg_rd && cfg_addr[4:0] == 5'h05) ? port_onehot : '0;
-      if (cfg_wr && port_hit)
-        bus_wdata <= cfg_wdata[HANDLE_BITS:0];
+      read_queued    <= (cfg_rd && cfg_addr[4:0] == 5'h07) ? port_onehot : '0;
+      if (cfg_wr && (port_hit || global_hit)) begin
+        bus_wdata <= cfg_wdata[COUNT_BITS-1:0];
+        bus_wide  <= cfg_wdata[31:COUNT_BITS] != '0;
+      end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  // A headroom write is held until no page is in use, because the reserve it
+  // sets is only safe to move while the buffer is empty.
+  logic [1:0]            shift;
+  logic [7:0]            xon_gap;
+  logic [6:0]            headroom;
+  logic [6:0]            headroom_next;
+  logic [PORTS-1:0][COUNT_BITS-1:0] queue_limit;
+  logic [COUNT_BITS-1:0] total;
+  logic [COUNT_BITS-1:0] shared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        xoff[p]     <= (HANDLE_BITS+1)'(XOFF_DEFAULT);
-        xon[p]      <= (HANDLE_BITS+1)'(XON_DEFAULT);
-        headroom[p] <= (HANDLE_BITS+1)'(HEADROOM_DEFAULT);
-      end
+      shift         <= 2'(SHIFT_DEFAULT);
+      xon_gap       <= 8'(XON_GAP_DEFAULT);
+      headroom      <= 7'(HEADROOM_DEFAULT);
+      headroom_next <= 7'(HEADROOM_DEFAULT);
+      queue_limit   <= {PORTS{COUNT_BITS'(QUEUE_LIMIT_DEFAULT)}};
+      shared        <= COUNT_BITS'(PAGES - PORTS * (HEADROOM_DEFAULT + RESERVE_EXTRA));
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (write_xoff[p])     xoff[p]     <= bus_wdata;
-        if (write_xon[p])      xon[p]      <= bus_wdata;
-        if (write_headroom[p]) headroom[p] <= bus_wdata;
+      if (write_shift)
+        shift <= (bus_wide || bus_wdata > COUNT_BITS'(3)) ? 2'd3 : bus_wdata[1:0];
+      if (write_gap)
+        xon_gap <= (bus_wide || bus_wdata > COUNT_BITS'(255)) ? 8'd255 : bus_wdata[7:0];
+      if (write_headroom) begin
+        if (bus_wide || bus_wdata > COUNT_BITS'(HEADROOM_MAX))
+          headroom_next <= 7'(HEADROOM_MAX);
+        else if (bus_wdata < COUNT_BITS'(HEADROOM_MIN))
+          headroom_next <= 7'(HEADROOM_MIN);
+        else
+          headroom_next <= bus_wdata[6:0];
       end
+      if (total == '0)
+        headroom <= headroom_next;
+      shared <= COUNT_BITS'(PAGES) - {headroom + 7'(RESERVE_EXTRA), 3'd0};
+      for (int p = 0; p < PORTS; p++)
+        if (write_limit[p])
+          queue_limit[p] <= bus_wide ? '1 : bus_wdata;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Page counts and pause levels
+  // Page counts
   // --------------------------------------------------------------------------
-  logic       alloc_q;
-  logic [2:0] alloc_port_q;
-  logic       freed_q;
-  logic [2:0] freed_port_q;
+  logic                  alloc_q;
+  logic [2:0]            alloc_port_q;
+  logic                  freed_q;
+  logic [2:0]            freed_port_q;
+  logic                  enq_q;
+  logic [2:0]            enq_port_q;
+  logic [3:0]            enq_pages_q;
+  logic                  deq_q;
+  logic [2:0]            deq_port_q;
+  logic [3:0]            deq_pages_q;
+  logic [PORTS-1:0][COUNT_BITS-1:0] pages;
+  logic [PORTS-1:0][COUNT_BITS-1:0] queued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,31 +182,134 @@ module pause_control
       alloc_port_q <= '0;
       freed_q      <= 1'b0;
       freed_port_q <= '0;
+      enq_q        <= 1'b0;
+      enq_port_q   <= '0;
+      enq_pages_q  <= '0;
+      deq_q        <= 1'b0;
+      deq_port_q   <= '0;
+      deq_pages_q  <= '0;
     end else begin
       alloc_q      <= alloc_valid;
       alloc_port_q <= alloc_port;
       freed_q      <= freed_valid;
       freed_port_q <= freed_port;
+      enq_q        <= enq_valid;
+      enq_port_q   <= enq_port;
+      enq_pages_q  <= enq_pages;
+      deq_q        <= deq_valid;
+      deq_port_q   <= deq_port;
+      deq_pages_q  <= deq_pages;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pages      <= '0;
-      limit      <= '0;
-      allow      <= '0;
-      pause_xoff <= '0;
+      pages  <= '0;
+      queued <= '0;
+      total  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        pages[p] <= pages[p]
-                  + (HANDLE_BITS+1)'(alloc_q && alloc_port_q == 3'(p))
-                  - (HANDLE_BITS+1)'(freed_q && freed_port_q == 3'(p));
-        limit[p] <= {1'b0, xoff[p]} + {1'b0, headroom[p]};
-        allow[p] <= {1'b0, pages[p]} < limit[p];
-        if (pages[p] >= xoff[p])
+        pages[p]  <= pages[p]
+                   + COUNT_BITS'(alloc_q && alloc_port_q == 3'(p))
+                   - COUNT_BITS'(freed_q && freed_port_q == 3'(p));
+        queued[p] <= queued[p]
+                   + ((enq_q && enq_port_q == 3'(p)) ? COUNT_BITS'(enq_pages_q) : '0)
+                   - ((deq_q && deq_port_q == 3'(p)) ? COUNT_BITS'(deq_pages_q) : '0);
+      end
+      total <= total + COUNT_BITS'(alloc_q) - COUNT_BITS'(freed_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Threshold
+  // --------------------------------------------------------------------------
+  // The release levels T - XON_GAP and QUEUE_LIMIT - XON_GAP are kept as
+  // registers, with a flag where the gap is the larger, so that each level
+  // below is a single comparison.
+  logic [COUNT_BITS-1:0]             free_shared;
+  logic [LEVEL_BITS-1:0]             threshold;
+  logic [LEVEL_BITS-1:0]             release_level;
+  logic                              release_none;
+  logic [PORTS-1:0][COUNT_BITS-1:0]  limit_release;
+  logic [PORTS-1:0]                  limit_none;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_shared   <= '0;
+      threshold     <= '0;
+      release_level <= '0;
+      release_none  <= 1'b1;
+      limit_release <= '0;
+      limit_none    <= '0;
+    end else begin
+      free_shared   <= (total < shared) ? shared - total : '0;
+      threshold     <= LEVEL_BITS'(free_shared) << shift;
+      release_level <= threshold - LEVEL_BITS'(xon_gap);
+      release_none  <= threshold < LEVEL_BITS'(xon_gap);
+      for (int p = 0; p < PORTS; p++) begin
+        limit_release[p] <= queue_limit[p] - COUNT_BITS'(xon_gap);
+        limit_none[p]    <= queue_limit[p] < COUNT_BITS'(xon_gap);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pause, headroom and overload levels
+  // --------------------------------------------------------------------------
+  // A port is held off when the pages it received, or the pages queued to
+  // leave through it, reach the threshold, and never while it holds none.
+  // Once held off it may take HEADROOM_PAGES more pages. The comparisons
+  // are registered before they set the levels.
+  logic [PORTS-1:0]      xoff_set;
+  logic [PORTS-1:0]      xon_ready;
+  logic [PORTS-1:0]      over_limit;
+  logic [PORTS-1:0]      under_limit;
+  logic [PORTS-1:0][6:0] taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xoff_set    <= '0;
+      xon_ready   <= '0;
+      over_limit  <= '0;
+      under_limit <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [LEVEL_BITS-1:0] received;
+        logic [LEVEL_BITS-1:0] waiting;
+        received = LEVEL_BITS'(pages[p]);
+        waiting  = LEVEL_BITS'(queued[p]);
+
+        xoff_set[p]    <= pages[p] != '0 && (received >= threshold || waiting >= threshold);
+        xon_ready[p]   <= !release_none && received <= release_level && waiting <= release_level;
+        over_limit[p]  <= queued[p] > queue_limit[p];
+        under_limit[p] <= !limit_none[p] && queued[p] <= limit_release[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_xoff <= '0;
+      taken      <= '0;
+      allow      <= '1;
+      overload   <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (xoff_set[p])
           pause_xoff[p] <= 1'b1;
-        else if (pages[p] <= xon[p])
+        else if (xon_ready[p])
           pause_xoff[p] <= 1'b0;
+
+        if (!pause_xoff[p])
+          taken[p] <= '0;
+        else if (alloc_q && alloc_port_q == 3'(p) && taken[p] != 7'h7F)
+          taken[p] <= taken[p] + 7'd1;
+        allow[p] <= !pause_xoff[p] || taken[p] < headroom;
+
+        if (over_limit[p])
+          overload[p] <= 1'b1;
+        else if (under_limit[p])
+          overload[p] <= 1'b0;
       end
     end
   end
@@ -149,12 +320,15 @@ module pause_control
   logic [31:0] read_data;
 
   always_comb begin
-    read_data = '0;
+    read_data = ({32{read_shift}} & 32'(shift))
+              | ({32{read_gap}} & 32'(xon_gap))
+              | ({32{read_headroom}} & 32'(headroom_next))
+              | ({32{read_threshold}} & 32'(threshold))
+              | ({32{read_shared}} & 32'(shared));
     for (int p = 0; p < PORTS; p++)
-      read_data |= ({32{read_xoff[p]}} & 32'(xoff[p]))
-                 | ({32{read_xon[p]}} & 32'(xon[p]))
-                 | ({32{read_headroom[p]}} & 32'(headroom[p]))
-                 | ({32{read_pages[p]}} & 32'(pages[p]));
+      read_data |= ({32{read_limit[p]}} & 32'(queue_limit[p]))
+                 | ({32{read_pages[p]}} & 32'(pages[p]))
+                 | ({32{read_queued[p]}} & 32'(queued[p]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

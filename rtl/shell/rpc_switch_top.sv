@@ -140,7 +140,7 @@ module rpc_switch_top
   logic [PORTS-1:0][7:0] tx_data;
   logic [PORTS-1:0]      tx_valid;
   logic [PORTS-1:0]      tx_last;
-  logic [PORTS-1:0]      tx_ready;
+  logic [PORTS-1:0]      tx_credit;
   logic [PORTS-1:0]      pause_xoff;
   logic [PORTS-1:0]      link_ready;
 
@@ -248,15 +248,35 @@ module rpc_switch_top
     logic        frame_sent;
     logic [10:0] frame_bytes;
     logic        pause_sent;
+    logic [7:0]  mac_tx_data;
+    logic        mac_tx_valid;
+    logic        mac_tx_last;
+    logic        mac_tx_ready;
+    logic        mac_pause_xoff;
+
+    port_tx_fifo u_tx_fifo (
+      .clk        (clk_sys),
+      .rst_n      (rst_sys_n),
+      .in_data    (tx_data[p]),
+      .in_valid   (tx_valid[p]),
+      .in_last    (tx_last[p]),
+      .credit     (tx_credit[p]),
+      .pause_in   (pause_xoff[p]),
+      .tx_data    (mac_tx_data),
+      .tx_valid   (mac_tx_valid),
+      .tx_last    (mac_tx_last),
+      .tx_ready   (mac_tx_ready),
+      .pause_xoff (mac_pause_xoff)
+    );
 
     mac_tx u_mac_tx (
       .clk             (clk_sys),
       .rst_n           (rst_sys_n),
-      .tx_data         (tx_data[p]),
-      .tx_valid        (tx_valid[p]),
-      .tx_last         (tx_last[p]),
-      .tx_ready        (tx_ready[p]),
-      .pause_xoff      (pause_xoff[p]),
+      .tx_data         (mac_tx_data),
+      .tx_valid        (mac_tx_valid),
+      .tx_last         (mac_tx_last),
+      .tx_ready        (mac_tx_ready),
+      .pause_xoff      (mac_pause_xoff),
       .station_address (switch_mac),
       .quanta_valid,
       .quanta,
@@ -334,7 +354,7 @@ module rpc_switch_top
     .tx_data,
     .tx_valid,
     .tx_last,
-    .tx_ready,
+    .tx_credit,
     .pause_xoff,
     .op_valid          (sys_op_valid),
     .op                (sys_op),

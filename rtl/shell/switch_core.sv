@@ -13,11 +13,11 @@ module switch_core
   input  logic [PORTS-1:0]              rx_valid,
   output logic [PORTS-1:0]              rx_ready,
 
-  // transmit byte streams
+  // transmit byte streams, one credit back per byte
   output logic [PORTS-1:0][7:0]         tx_data,
   output logic [PORTS-1:0]              tx_valid,
   output logic [PORTS-1:0]              tx_last,
-  input  logic [PORTS-1:0]              tx_ready,
+  input  logic [PORTS-1:0]              tx_credit,
   output logic [PORTS-1:0]              pause_xoff,
 
   // engine
@@ -64,7 +64,6 @@ module switch_core
   // ==========================================================================
   logic [PORTS-1:0]       forward_other;
   logic [PORTS-1:0][2:0]  default_port;
-  logic [PORTS-1:0][9:0]  depth_limit;
   logic [PORTS-1:0][9:0]  queue_depth;
   logic [PORTS-1:0][9:0]  depth_read;
 
@@ -73,11 +72,9 @@ module switch_core
   // register file expects. The write data is loaded on a write only, which
   // keeps it apart from the bus registers of the other blocks.
   logic [PORTS-1:0] write_config;
-  logic [PORTS-1:0] write_limit;
   logic [PORTS-1:0] read_config;
-  logic [PORTS-1:0] read_limit;
   logic [PORTS-1:0] read_depth;
-  logic [9:0]       bus_wdata;
+  logic [8:0]       bus_wdata;
   logic             port_hit;
   logic [PORTS-1:0] port_onehot;
 
@@ -91,19 +88,15 @@ module switch_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_config <= '0;
-      write_limit  <= '0;
       read_config  <= '0;
-      read_limit   <= '0;
       read_depth   <= '0;
       bus_wdata    <= '0;
     end else begin
       write_config <= (cfg_wr && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
-      write_limit  <= (cfg_wr && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
       read_config  <= (cfg_rd && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
-      read_limit   <= (cfg_rd && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
       read_depth   <= (cfg_rd && cfg_addr[4:0] == 5'h06) ? port_onehot : '0;
       if (cfg_wr)
-        bus_wdata <= cfg_wdata[9:0];
+        bus_wdata <= cfg_wdata[8:0];
     end
   end
 
@@ -112,17 +105,13 @@ module switch_core
       forward_other <= '0;
       default_port  <= '0;
       port_enable   <= '1;
-      depth_limit   <= {PORTS{10'd64}};
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
+      for (int p = 0; p < PORTS; p++)
         if (write_config[p]) begin
           forward_other[p] <= bus_wdata[0];
           default_port[p]  <= bus_wdata[3:1];
           port_enable[p]   <= bus_wdata[8];
         end
-        if (write_limit[p])
-          depth_limit[p] <= bus_wdata;
-      end
     end
   end
 
@@ -141,7 +130,6 @@ module switch_core
     for (int p = 0; p < PORTS; p++)
       core_read_data |= ({32{read_config[p]}} & {23'd0, port_enable[p], 4'd0,
                                                  default_port[p], forward_other[p]})
-                      | ({32{read_limit[p]}} & 32'(depth_limit[p]))
                       | ({32{read_depth[p]}} & 32'(depth_read[p]));
   end
 
@@ -234,12 +222,28 @@ module switch_core
     .drop_valid, .drop_port, .drop_cause
   );
 
+  // frames entering and leaving the egress queues
+  logic                   enq_valid;
+  logic [2:0]             enq_port;
+  logic [HANDLE_BITS-1:0] enq_head;
+  logic [1:0]             enq_rewrite;
+  route_tag_t             enq_tag;
+  logic [6:0]             enq_rows;
+  logic                   deq_valid;
+  logic [2:0]             deq_port;
+  logic [3:0]             deq_pages;
+
   pause_control u_pause (
     .clk, .rst_n,
     .alloc_valid (alloc_take),
     .alloc_port,
     .freed_valid, .freed_port,
+    .enq_valid,
+    .enq_port,
+    .enq_pages   (4'(enq_rows[6:3]) + 4'd1),
+    .deq_valid, .deq_port, .deq_pages,
     .allow, .pause_xoff,
+    .overload    (port_overload),
     .cfg_addr, .cfg_wr, .cfg_wdata, .cfg_rd,
     .cfg_rdata   (pause_rdata)
   );
@@ -259,11 +263,13 @@ module switch_core
   // ==========================================================================
   // Completed frames in arrival order
   // ==========================================================================
-  // Every frame in the queue holds at least one page, so 768 entries is the
-  // most it can hold and the write side needs no full check.
+  // Every frame in the queue holds at least one page, so a page count of
+  // entries is the most it can hold and the write side needs no full check.
+  // The read never meets the write at an entry in use, so the memory carries
+  // no collision logic.
   localparam int OP_BITS = 2 + 64 + 16 + 3 + HANDLE_BITS + 7;
 
-  logic [OP_BITS-1:0]     op_mem [OP_DEPTH];
+  (* no_rw_check *) logic [OP_BITS-1:0] op_mem [OP_DEPTH];
   logic [9:0]             op_wr;
   logic [9:0]             op_rd;
   logic [10:0]            op_stored;
@@ -355,16 +361,6 @@ module switch_core
   // ==========================================================================
   // Dispatch: operations, decisions, reset drain
   // ==========================================================================
-  logic [PORTS-1:0]       queue_full;
-
-  // enqueue bus, one descriptor per cycle
-  logic                   enq_valid;
-  logic [2:0]             enq_port;
-  logic [HANDLE_BITS-1:0] enq_head;
-  logic [1:0]             enq_rewrite;
-  route_tag_t             enq_tag;
-  logic [6:0]             enq_rows;
-
   // release register of the dispatch side
   logic                   dispatch_release_valid;
   logic                   dispatch_release_taken;
@@ -377,7 +373,6 @@ module switch_core
   logic                   dec_checked;
   logic                   dec_match_q;
   logic                   dec_up_q;
-  logic                   dec_full_q;
   logic                   out_room;
   decision_t              dec_q;
   logic                   draining;
@@ -393,7 +388,6 @@ module switch_core
   logic                   release_free;
   logic                   head_rpc;
   logic                   other_up_q;
-  logic                   other_full_q;
   logic [2:0]             other_port_q;
   logic                   dec_forward;
   logic                   dec_match;
@@ -405,19 +399,16 @@ module switch_core
   assign head_rpc     = head_kind != KIND_OTHER;
 
   // Default port of a non-RPC head, looked up a cycle after the head is
-  // loaded. Such a head waits for the lookup, so its queue check is a
-  // register.
+  // loaded. Such a head waits for the lookup.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_settled <= 1'b0;
       other_port_q <= '0;
       other_up_q   <= 1'b0;
-      other_full_q <= 1'b0;
     end else begin
       head_settled <= head_valid && !head_take;
       other_port_q <= default_port[head_port];
       other_up_q   <= forward_other[head_port] && port_up[default_port[head_port]];
-      other_full_q <= queue_full[default_port[head_port]];
     end
   end
 
@@ -428,8 +419,7 @@ module switch_core
   // after it is taken, and acted on in the next.
   assign dec_match   = out_count != '0 && out_handle == dec_q.handle;
   assign dec_forward = dec_q.action == ACT_TO_WORKER || dec_q.action == ACT_TO_CLIENT;
-  assign dec_enqueue = dec_checked && !draining && dec_match_q && dec_forward
-                    && dec_up_q && !dec_full_q;
+  assign dec_enqueue = dec_checked && !draining && dec_match_q && dec_forward && dec_up_q;
   assign dec_release = dec_checked && !draining && dec_match_q && release_free
                     && !(dec_forward && dec_up_q);
   assign dec_discard = dec_checked && !draining && !dec_match_q;
@@ -444,8 +434,7 @@ module switch_core
   end
 
   assign send_op       = head_valid && head_rpc && (!op_valid || op_ready) && out_room;
-  assign other_enqueue = head_settled && !head_rpc && other_up_q && !other_full_q
-                      && !dec_enqueue;
+  assign other_enqueue = head_settled && !head_rpc && other_up_q && !dec_enqueue;
   assign other_release = head_settled && !head_rpc && !other_up_q && release_free
                       && !drain_release && !dec_release;
   assign head_take     = send_op || other_enqueue || other_release;
@@ -463,7 +452,6 @@ module switch_core
       dec_checked     <= 1'b0;
       dec_match_q     <= 1'b0;
       dec_up_q        <= 1'b0;
-      dec_full_q      <= 1'b0;
       out_room        <= 1'b0;
       dec_q           <= '0;
       draining        <= 1'b0;
@@ -493,7 +481,6 @@ module switch_core
       dec_checked <= dec_held && !(dec_enqueue || dec_release || dec_discard) && !engine_reset_seen;
       dec_match_q <= dec_match;
       dec_up_q    <= port_up[dec_q.egress];
-      dec_full_q  <= queue_full[dec_q.egress];
       out_room    <= (out_count + 7'(op_valid)) < 7'(OUT_DEPTH - 3);
 
       // Operations accepted before the engine reset will never be decided.
@@ -640,6 +627,7 @@ module switch_core
     end
   end
 
+  // A frame leaves its egress queue's page count when its release is picked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
@@ -647,21 +635,29 @@ module switch_core
       pick_pages <= '0;
       pick_port  <= '0;
       pick_cause <= DROP_NONE;
+      deq_valid  <= 1'b0;
+      deq_port   <= '0;
+      deq_pages  <= '0;
     end else begin
       if (pick_taken)
         pick_valid <= 1'b0;
+      deq_valid <= egress_release_ready != '0;
       if (egress_release_ready != '0) begin
         pick_valid <= 1'b1;
         pick_head  <= '0;
         pick_pages <= '0;
         pick_port  <= '0;
         pick_cause <= DROP_NONE;
+        deq_port   <= '0;
+        deq_pages  <= '0;
         for (int p = 0; p < PORTS; p++)
           if (egress_release_ready[p]) begin
             pick_head  <= egress_release_head[p];
             pick_pages <= egress_release_pages[p];
             pick_port  <= egress_release_port[p];
             pick_cause <= drop_cause_t'(egress_release_cause[p]);
+            deq_port   <= 3'(p);
+            deq_pages  <= egress_release_pages[p];
           end
       end
     end
@@ -746,15 +742,30 @@ module switch_core
     slot_onehot[read_slot] = 1'b1;
   end
 
+  localparam int DESC_BITS = 2 + 16 + 7;
+
+  logic [PORTS-1:0]                  front_valid;
+  logic [PORTS-1:0][HANDLE_BITS-1:0] front_head;
+  logic [PORTS-1:0][DESC_BITS-1:0]   front_desc;
+  logic [PORTS-1:0]                  front_take;
+
+  egress_queue #(.DESC_BITS(DESC_BITS)) u_queue (
+    .clk, .rst_n,
+    .enq_valid, .enq_port, .enq_head,
+    .enq_desc     ({enq_rewrite, enq_tag, enq_rows}),
+    .front_valid, .front_head, .front_desc, .front_take,
+    .depth        (queue_depth)
+  );
+
   for (genvar p = 0; p < PORTS; p++) begin : g_egress
-    egress_queue u_queue (
+    egress_reader u_reader (
       .clk, .rst_n,
-      .enq_valid     (enq_valid && enq_port == 3'(p)),
-      .enq_head, .enq_rewrite, .enq_tag, .enq_rows,
-      .full          (queue_full[p]),
-      .depth_limit   (depth_limit[p]),
-      .depth         (queue_depth[p]),
-      .overload      (port_overload[p]),
+      .front_valid   (front_valid[p]),
+      .front_head    (front_head[p]),
+      .front_rewrite (front_desc[p][DESC_BITS-1 -: 2]),
+      .front_tag     (route_tag_t'(front_desc[p][22:7])),
+      .front_rows    (front_desc[p][6:0]),
+      .front_take    (front_take[p]),
       .port_up       (port_up[p]),
       .slot          (slot_onehot[p]),
       .rd_request    (rd_request[p]),
@@ -771,7 +782,7 @@ module switch_core
       .tx_data       (tx_data[p]),
       .tx_valid      (tx_valid[p]),
       .tx_last       (tx_last[p]),
-      .tx_ready      (tx_ready[p]),
+      .tx_credit     (tx_credit[p]),
       .release_valid (egress_release_valid[p]),
       .release_ready (egress_release_ready[p]),
       .release_head  (egress_release_head[p]),

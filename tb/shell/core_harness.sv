@@ -30,7 +30,7 @@ module core_harness
   logic [PORTS-1:0][7:0]      tx_data;
   logic [PORTS-1:0]           tx_valid;
   logic [PORTS-1:0]           tx_last;
-  logic [PORTS-1:0]           tx_ready;
+  logic [PORTS-1:0]           tx_credit;
   logic [PORTS-1:0]           pause_xoff;
   logic                       op_valid;
   packet_op_t                 op;
@@ -59,7 +59,7 @@ module core_harness
   localparam int IN = PORTS * 9 + PORTS + PORTS + 1 + 1 + $bits(decision_t) + 1 + PORTS
                     + 16 + 1 + 32 + 1 + 48 + 16;
 
-  assign {rx_word, rx_valid, tx_ready, op_ready, dec_valid, dec, engine_reset_seen, port_up,
+  assign {rx_word, rx_valid, tx_credit, op_ready, dec_valid, dec, engine_reset_seen, port_up,
           cfg_addr, cfg_wr, cfg_wdata, cfg_rd, switch_mac, rpc_udp_port} = stim[IN-1:0];
 
   switch_core u_core (.*);

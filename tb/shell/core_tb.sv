@@ -24,7 +24,7 @@ module core_tb;
   logic [PORTS-1:0][7:0]      tx_data;
   logic [PORTS-1:0]           tx_valid;
   logic [PORTS-1:0]           tx_last;
-  logic [PORTS-1:0]           tx_ready;
+  logic [PORTS-1:0]           tx_credit;
   logic [PORTS-1:0]           pause_xoff;
   logic                       op_valid;
   packet_op_t                 op;
@@ -50,6 +50,13 @@ module core_tb;
   logic [2:0]                 drop_counted_port;
   drop_cause_t                drop_counted_cause;
   port_counters_t [PORTS-1:0] counters;
+
+  // MAC side of the port-side transmit FIFOs
+  logic [PORTS-1:0][7:0]      mac_data;
+  logic [PORTS-1:0]           mac_valid;
+  logic [PORTS-1:0]           mac_last;
+  logic [PORTS-1:0]           mac_ready;
+  logic [PORTS-1:0]           mac_xoff;
 
   switch_core dut (.*);
 
@@ -244,7 +251,7 @@ module core_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      xoff_history[p][int'(now) & 4095] = pause_xoff[p];
+      xoff_history[p][int'(now) & 4095] = mac_xoff[p];
 
       if (rx_valid[p] && rx_ready[p])
         void'(rx_fifo[p].pop_front());
@@ -288,6 +295,24 @@ module core_tb;
   // ==========================================================================
   // Transmit sinks and frame checker
   // ==========================================================================
+  // The port-side FIFO of the device is placed here, and the MAC model
+  // below reads it as mac_tx does.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_fifo
+    port_tx_fifo u_fifo (
+      .clk, .rst_n,
+      .in_data    (tx_data[p]),
+      .in_valid   (tx_valid[p]),
+      .in_last    (tx_last[p]),
+      .credit     (tx_credit[p]),
+      .pause_in   (pause_xoff[p]),
+      .tx_data    (mac_data[p]),
+      .tx_valid   (mac_valid[p]),
+      .tx_last    (mac_last[p]),
+      .tx_ready   (mac_ready[p]),
+      .pause_xoff (mac_xoff[p])
+    );
+  end
+
   logic [7:0] tx_bytes     [PORTS][1536];
   int         tx_length    [PORTS];
   bit         tx_in_frame  [PORTS];
@@ -372,34 +397,47 @@ module core_tb;
 
   int other_egress [PORTS];
 
+  // MAC model: a frame starts when a byte waits, after the gap, and its
+  // bytes are taken one a cycle after an eight-byte preamble.
+  int tx_phase [PORTS];
+  int tx_step  [PORTS];
+
   always @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (tx_ready[p] && tx_in_frame[p] && !tx_valid[p]) begin
-        underruns++;
-        fail($sformatf("underrun on port %0d", p));
-      end
-      if (tx_valid[p] && tx_ready[p]) begin
-        if (tx_length[p] < 1536) tx_bytes[p][tx_length[p]] = tx_data[p];
-        tx_length[p]++;
-        tx_in_frame[p] = 1'b1;
-        if (tx_last[p]) begin
-          check_frame(p);
-          tx_frames[p]++;
-          tx_total++;
-          tx_length[p]   = 0;
-          tx_in_frame[p] = 1'b0;
-          tx_hold[p]     = 24;
+      if (tx_phase[p] == 2 && mac_ready[p]) begin
+        if (!mac_valid[p]) begin
+          underruns++;
+          fail($sformatf("underrun on port %0d", p));
+        end else begin
+          if (tx_length[p] < 1536) tx_bytes[p][tx_length[p]] = mac_data[p];
+          tx_length[p]++;
+          tx_in_frame[p] = 1'b1;
+          if (mac_last[p]) begin
+            check_frame(p);
+            tx_frames[p]++;
+            tx_total++;
+            tx_length[p]   = 0;
+            tx_in_frame[p] = 1'b0;
+            tx_phase[p]    = 0;
+            tx_hold[p]     = 16;
+          end
         end
-      end else if (tx_hold[p] > 0) begin
-        tx_hold[p]--;
+      end else if (tx_phase[p] == 1) begin
+        tx_step[p]--;
+        if (tx_step[p] == 0) tx_phase[p] = 2;
+      end else if (tx_phase[p] == 0) begin
+        if (tx_hold[p] > 0) tx_hold[p]--;
+        else if (mac_valid[p] && !tx_stall[p]) begin
+          tx_phase[p] = 1;
+          tx_step[p]  = 8;
+        end
       end
     end
   end
 
   always @(negedge clk)
     for (int p = 0; p < PORTS; p++)
-      tx_ready[p] <= tx_hold[p] == 0 && !tx_stall[p]
-                     && !(tx_valid[p] && tx_last[p] && tx_ready[p]);
+      mac_ready[p] <= tx_phase[p] == 2;
 
   // ==========================================================================
   // Egress lane copies
@@ -411,11 +449,11 @@ module core_tb;
   for (genvar p = 0; p < PORTS; p++) begin : g_lane_check
     always @(posedge clk) begin
       if (rst_n) begin
-        if (dut.g_egress[p].u_queue.lane_ready != {4{dut.g_egress[p].u_queue.ring_ready}}
-            || dut.g_egress[p].u_queue.lane_rd   != {4{dut.g_egress[p].u_queue.ring_rd}}
-            || dut.g_egress[p].u_queue.lane_full != {4{dut.g_egress[p].u_queue.send_full}}
-            || dut.g_egress[p].u_queue.lane_end  != {4{dut.g_egress[p].u_queue.send_end}}
-            || dut.g_egress[p].u_queue.lane_skid != {4{dut.g_egress[p].u_queue.skid_valid}}) begin
+        if (dut.g_egress[p].u_reader.lane_ready    != {4{dut.g_egress[p].u_reader.ring_ready}}
+            || dut.g_egress[p].u_reader.lane_rd     != {4{dut.g_egress[p].u_reader.ring_rd}}
+            || dut.g_egress[p].u_reader.lane_full   != {4{dut.g_egress[p].u_reader.send_full}}
+            || dut.g_egress[p].u_reader.lane_end    != {4{dut.g_egress[p].u_reader.send_end}}
+            || dut.g_egress[p].u_reader.lane_credit != {4{dut.g_egress[p].u_reader.credit_ok}}) begin
           lane_mismatches++;
           if (lane_mismatches <= 5) fail($sformatf("port %0d lane copies differ from the send registers", p));
         end
@@ -579,6 +617,7 @@ module core_tb;
       send_id[p] = -1; send_index[p] = 0; send_wait[p] = 0;
       obey_pause[p] = 1'b1; gap_cycles[p] = 19; other_egress[p] = 0;
       tx_length[p] = 0; tx_in_frame[p] = 1'b0; tx_hold[p] = 0; tx_frames[p] = 0;
+      tx_phase[p] = 0; tx_step[p] = 0;
       xoff_history[p] = '0; rx_fifo_peak[p] = 0; tx_stall[p] = 1'b0;
     end
     repeat (5) @(posedge clk);
@@ -685,58 +724,175 @@ module core_tb;
     check(pages == 0, $sformatf("%0d pages still in use", pages));
   endtask
 
-  // Page counts, XOFF, XON and headroom with a partner that ignores pause.
+  // Shared pool: pause threshold, XON, headroom and overload levels.
+  localparam logic [15:0] REG_BUFFER_SHIFT    = 16'h0010;
+  localparam logic [15:0] REG_XON_GAP         = 16'h0011;
+  localparam logic [15:0] REG_HEADROOM_PAGES  = 16'h0012;
+  localparam logic [15:0] REG_PAUSE_THRESHOLD = 16'h0013;
+  localparam logic [15:0] REG_SHARED_PAGES    = 16'h0014;
+  localparam int          SHARED_DEFAULT      = PAGES - PORTS * (48 + 2);
+  localparam int          QUEUE_LIMIT_RESET   = 24;
+
+  int xoff_rise_pages [PORTS];
+  int xoff_fall_pages [PORTS];
+  int xoff_rises      [PORTS];
+  int overload_rise_pages [PORTS];
+  int overload_fall_pages [PORTS];
+  logic [PORTS-1:0] xoff_seen = '0;
+  logic [PORTS-1:0] overload_seen = '0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (pause_xoff[p] && !xoff_seen[p]) begin
+        xoff_rise_pages[p] = int'(dut.u_pause.pages[p]);
+        xoff_rises[p]++;
+      end
+      if (!pause_xoff[p] && xoff_seen[p]) xoff_fall_pages[p] = int'(dut.u_pause.pages[p]);
+      if (port_overload[p] && !overload_seen[p]) overload_rise_pages[p] = int'(dut.u_pause.queued[p]);
+      if (!port_overload[p] && overload_seen[p]) overload_fall_pages[p] = int'(dut.u_pause.queued[p]);
+    end
+    xoff_seen     = pause_xoff;
+    overload_seen = port_overload;
+  end
+
+  task automatic send_and_wait(int port, int count, int length);
+    int frames;
+    for (int n = 0; n < count; n++) tx_plan[port].push_back(new_frame(port, length, V_REQUEST));
+    frames = 0;
+    while (frames < count) begin
+      @(posedge clk);
+      if (rx_valid[port] && rx_ready[port] && rx_word[port][8]) frames++;
+    end
+    repeat (200) @(posedge clk);
+  endtask
+
   task automatic test_pause();
     logic [31:0] value;
     int pages;
-    int frames;
+    int kept;
+    int expected;
 
+    for (int p = 0; p < PORTS; p++) xoff_rises[p] = 0;
+
+    // reset values
+    cfg_read(REG_BUFFER_SHIFT, value);
+    check(value == 1, $sformatf("BUFFER_SHIFT reads %0d", value));
+    cfg_read(REG_XON_GAP, value);
+    check(value == 16, $sformatf("XON_GAP reads %0d", value));
+    cfg_read(REG_HEADROOM_PAGES, value);
+    check(value == 48, $sformatf("HEADROOM_PAGES reads %0d", value));
+    cfg_read(REG_SHARED_PAGES, value);
+    check(int'(value) == SHARED_DEFAULT, $sformatf("SHARED_PAGES reads %0d", value));
+    cfg_read(REG_PAUSE_THRESHOLD, value);
+    check(int'(value) == 2 * SHARED_DEFAULT, $sformatf("PAUSE_THRESHOLD reads %0d with the buffer empty", value));
+    cfg_read(port_register(4, 4), value);
+    check(int'(value) == QUEUE_LIMIT_RESET, $sformatf("QUEUE_LIMIT reads %0d", value));
+
+    // One port alone, partner ignoring pause, nothing leaves. 1,514-byte
+    // frames take 12 pages. XOFF comes at u = 2 (S - u), 416 pages, and the
+    // port then takes at most 48 pages more.
     obey_pause[4] = 1'b0;
     gap_cycles[4] = 300;
     engine_hold   = 1'b1;
-
-    // 1,514-byte frames take 12 pages each
-    for (int n = 0; n < 10; n++) tx_plan[4].push_back(new_frame(4, 1514, V_REQUEST));
-    frames = 0;
-    while (frames < 10) begin
-      @(posedge clk);
-      if (rx_valid[4] && rx_ready[4] && rx_word[4][8]) begin
-        frames++;
-        repeat (30) @(posedge clk);
-        cfg_read(port_register(4, 5), value);
-        pages = frames <= 8 ? 12 * frames : 96;
-        check(int'(value) == pages, $sformatf("after %0d frames %0d pages, expected %0d",
-                                              frames, value, pages));
-        check(pause_xoff[4] == (pages >= 48),
-              $sformatf("pause_xoff %0d at %0d pages", pause_xoff[4], value));
-      end
-    end
-    check(int'(counters[4].drop_headroom) == 2,
-          $sformatf("drop_headroom %0d, expected 2", counters[4].drop_headroom));
-    check(pause_xoff == 8'h10, $sformatf("pause_xoff %02x", pause_xoff));
-
-    // XON at 32 pages: release one decision at a time
-    engine_hold = 1'b0;
-    while (pause_xoff[4]) begin
-      @(posedge clk);
-    end
+    send_and_wait(4, 44, 1514);
     cfg_read(port_register(4, 5), value);
-    check(int'(value) <= 32, $sformatf("pause released at %0d pages", value));
-    wait_idle(200000);
+    pages = int'(value);
+    kept  = 44 - int'(counters[4].drop_headroom);
+    check(xoff_rises[4] == 1, $sformatf("port 4 paused %0d times", xoff_rises[4]));
+    check(xoff_rise_pages[4] == 2 * SHARED_DEFAULT / 3,
+          $sformatf("XOFF at %0d pages, expected %0d", xoff_rise_pages[4], 2 * SHARED_DEFAULT / 3));
+    check(pages - xoff_rise_pages[4] <= 48 && pages - xoff_rise_pages[4] > 48 - 12,
+          $sformatf("%0d pages held, %0d taken after XOFF", pages, pages - xoff_rise_pages[4]));
+    check(pages == 12 * kept, $sformatf("%0d pages held by %0d frames", pages, kept));
+    check(kept < 44, "no frame dropped past the headroom");
+    check(pause_xoff == 8'h10, $sformatf("pause_xoff %02x", pause_xoff));
+    cfg_read(REG_PAUSE_THRESHOLD, value);
+    expected = pages < SHARED_DEFAULT ? 2 * (SHARED_DEFAULT - pages) : 0;
+    check(int'(value) == expected, $sformatf("PAUSE_THRESHOLD %0d at %0d pages, expected %0d", value, pages, expected));
+
+    // XON once u + XON_GAP <= 2 (S - u), at 410 pages or fewer
+    engine_hold = 1'b0;
+    wait_idle(400000);
+    check(xoff_fall_pages[4] <= (2 * SHARED_DEFAULT - 16) / 3 && xoff_fall_pages[4] >= (2 * SHARED_DEFAULT - 16) / 3 - 4,
+          $sformatf("XON at %0d pages, expected %0d", xoff_fall_pages[4], (2 * SHARED_DEFAULT - 16) / 3));
     cfg_read(port_register(4, 5), value);
     check(value == 0, $sformatf("%0d pages left", value));
+    check(pause_xoff == '0, $sformatf("pause_xoff %02x after the drain", pause_xoff));
 
-    // a lower XOFF threshold takes effect
-    cfg_write(port_register(4, 1), 20);
-    cfg_write(port_register(4, 2), 10);
+    // Limits of the settings. A headroom write waits for an empty buffer.
+    cfg_write(REG_BUFFER_SHIFT, 7);
+    cfg_read(REG_BUFFER_SHIFT, value);
+    check(value == 3, $sformatf("BUFFER_SHIFT 7 reads %0d", value));
+    cfg_write(REG_XON_GAP, 300);
+    cfg_read(REG_XON_GAP, value);
+    check(value == 255, $sformatf("XON_GAP 300 reads %0d", value));
+    cfg_write(REG_HEADROOM_PAGES, 32);
+    cfg_read(REG_HEADROOM_PAGES, value);
+    check(value == 48, $sformatf("HEADROOM_PAGES 32 reads %0d", value));
     engine_hold = 1'b1;
-    tx_plan[4].push_back(new_frame(4, 1514, V_REQUEST));
-    tx_plan[4].push_back(new_frame(4, 1514, V_REQUEST));
-    repeat (4000) @(posedge clk);
-    check(pause_xoff[4] == 1'b1, "no pause at 24 pages with XOFF 20");
+    send_and_wait(4, 1, 1514);
+    cfg_write(REG_HEADROOM_PAGES, 200);
+    cfg_read(REG_HEADROOM_PAGES, value);
+    check(value == 96, $sformatf("HEADROOM_PAGES 200 reads %0d", value));
+    cfg_read(REG_SHARED_PAGES, value);
+    check(int'(value) == SHARED_DEFAULT, $sformatf("SHARED_PAGES %0d with pages in use", value));
     engine_hold = 1'b0;
-    wait_idle(200000);
-    check(pause_xoff[4] == 1'b0, "pause held after the buffer emptied");
+    wait_idle(100000);
+    repeat (20) @(posedge clk);
+    cfg_read(REG_SHARED_PAGES, value);
+    check(int'(value) == PAGES - 8 * (96 + 2), $sformatf("SHARED_PAGES %0d after the drain", value));
+    cfg_write(REG_HEADROOM_PAGES, 48);
+    cfg_write(REG_XON_GAP, 16);
+    repeat (20) @(posedge clk);
+    cfg_read(REG_SHARED_PAGES, value);
+    check(int'(value) == SHARED_DEFAULT, $sformatf("SHARED_PAGES %0d back at 48", value));
+
+    // BUFFER_SHIFT 0: XOFF at u = S - u
+    cfg_write(REG_BUFFER_SHIFT, 0);
+    engine_hold = 1'b1;
+    send_and_wait(4, 28, 1514);
+    check(xoff_rise_pages[4] == SHARED_DEFAULT / 2,
+          $sformatf("XOFF at %0d pages with BUFFER_SHIFT 0, expected %0d", xoff_rise_pages[4], SHARED_DEFAULT / 2));
+    engine_hold = 1'b0;
+    wait_idle(400000);
+    cfg_write(REG_BUFFER_SHIFT, 1);
+    obey_pause[4] = 1'b1;
+    gap_cycles[4] = 19;
+
+    // A stalled egress: its queue's pages hold off its own port, never the
+    // ports whose frames wait in it, and it is reported overloaded above
+    // QUEUE_LIMIT pages until it falls to QUEUE_LIMIT - XON_GAP.
+    for (int p = 0; p < PORTS; p++) xoff_rises[p] = 0;
+    tx_stall[6] = 1'b1;
+    for (int n = 0; n < 36; n++) begin
+      int id;
+      id = new_frame(1 + n % 3, 1514, V_REQUEST);
+      while (int'(key_of(id)[2:0]) != 6) id = new_frame(1 + n % 3, 1514, V_REQUEST);
+      tx_plan[1 + n % 3].push_back(id);
+    end
+    for (int n = 0; n < 200; n++) begin
+      int id;
+      id = new_frame(6, 200, V_REQUEST);
+      while (int'(key_of(id)[2:0]) == 6) id = new_frame(6, 200, V_REQUEST);
+      tx_plan[6].push_back(id);
+    end
+    while (tx_plan[1].size() + tx_plan[2].size() + tx_plan[3].size() != 0) @(posedge clk);
+    repeat (20000) @(posedge clk);
+    check(overload_rise_pages[6] > QUEUE_LIMIT_RESET && overload_rise_pages[6] <= QUEUE_LIMIT_RESET + 12,
+          $sformatf("port 6 overloaded at %0d queued pages", overload_rise_pages[6]));
+    check(xoff_rises[6] == 1, $sformatf("port 6 paused %0d times", xoff_rises[6]));
+    check(xoff_rises[1] + xoff_rises[2] + xoff_rises[3] == 0,
+          $sformatf("ports 1 to 3 paused %0d, %0d and %0d times for frames waiting on port 6",
+                    xoff_rises[1], xoff_rises[2], xoff_rises[3]));
+    cfg_read(port_register(6, 7), value);
+    check(int'(value) >= 2 * SHARED_DEFAULT / 3 - 12, $sformatf("%0d pages queued for port 6", value));
+    tx_stall[6] = 1'b0;
+    wait_idle(1000000);
+    check(overload_fall_pages[6] <= QUEUE_LIMIT_RESET - 16 && overload_fall_pages[6] > QUEUE_LIMIT_RESET - 28,
+          $sformatf("port 6 overload released at %0d queued pages", overload_fall_pages[6]));
+    check(port_overload == '0 && pause_xoff == '0, "levels held after the drain");
+    pages_in_use(pages);
+    check(pages == 0, $sformatf("%0d pages still in use", pages));
   endtask
 
   // Outstanding operations dropped with DROP_RESET on an engine reset.
@@ -783,6 +939,7 @@ module core_tb;
   // in mid-traffic, then an incast on port 0 with a second reset inside it.
   int max_pages [PORTS];
   int max_depth = 0;
+  int max_total = 0;
   int pause_edges = 0;
   logic [PORTS-1:0] xoff_last = '0;
 
@@ -790,6 +947,7 @@ module core_tb;
     for (int p = 0; p < PORTS; p++)
       if (int'(dut.u_pause.pages[p]) > max_pages[p]) max_pages[p] = int'(dut.u_pause.pages[p]);
     if (int'(dut.queue_depth[0]) > max_depth) max_depth = int'(dut.queue_depth[0]);
+    if (int'(dut.u_pause.total) > max_total) max_total = int'(dut.u_pause.total);
     pause_edges += $countones(pause_xoff & ~xoff_last);
     xoff_last = pause_xoff;
   end
@@ -853,7 +1011,8 @@ module core_tb;
                length + 4, busy, sent, tx_total);
       $display("line_rate:   drop_reset %0d, drop_headroom %0d, pause edges %0d, RX FIFO peak %0d words,",
                counter_sum(6), counter_sum(5), pause_edges, peak);
-      $display("line_rate:   port 0 queue peak %0d, page peaks %p, cycle %0d", max_depth, max_pages, now);
+      $display("line_rate:   port 0 queue peak %0d, page peaks %p, total peak %0d, cycle %0d", max_depth,
+               max_pages, max_total, now);
     end
 
     check(resets_with_work == 10, $sformatf("only %0d resets hit outstanding operations", resets_with_work));
@@ -861,8 +1020,7 @@ module core_tb;
     check(rx_overflow == 0, $sformatf("%0d RX FIFO overflows", rx_overflow));
     check(underruns == 0, $sformatf("%0d underruns", underruns));
     check(pause_edges != 0, "pause was never asserted");
-    for (int p = 0; p < PORTS; p++)
-      check(max_pages[p] <= 96, $sformatf("port %0d peaked at %0d pages", p, max_pages[p]));
+    check(max_total < PAGES, $sformatf("the buffer peaked at %0d of %0d pages", max_total, PAGES));
     check(tx_total + counter_sum(6) == sent,
           $sformatf("%0d sent, %0d transmitted, %0d dropped at reset", sent, tx_total, counter_sum(6)));
     seen = 0;

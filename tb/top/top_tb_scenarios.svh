@@ -184,12 +184,11 @@
     for (int p = 0; p < PORTS; p++)
       reg_write(32'h0100 + 32'h20 * p, {23'd0, 1'b1, 4'd0, 3'(default_port[p]), forward_other[p]});
 
-    // pause thresholds other than the reset values, for diagnosis only
-    if ($value$plusargs("xoff=%d", value)) begin
-      for (int p = 0; p < PORTS; p++) reg_write(32'h0101 + 32'h20 * p, value);
-      if ($value$plusargs("xon=%d", value))
-        for (int p = 0; p < PORTS; p++) reg_write(32'h0102 + 32'h20 * p, value);
-    end
+    // buffer settings other than the reset values, for diagnosis only
+    if ($value$plusargs("buffer_shift=%d", value)) reg_write(32'h0010, value);
+    if ($value$plusargs("xon_gap=%d", value)) reg_write(32'h0011, value);
+    if ($value$plusargs("queue_limit=%d", value))
+      for (int p = 0; p < PORTS; p++) reg_write(32'h0104 + 32'h20 * p, value);
 
     while (!led_status[1] && $realtime < 600 * US) #(1 * US);
     if (!led_status[1]) begin
@@ -224,20 +223,39 @@
   endfunction
 
   // The rate is taken after the queues have filled, over the rest of the run.
+  // With mixed sizes the line rate is that of the mean size on the wire of
+  // the frames that started in the window.
+  function automatic real wire_bytes_since(input realtime start, output longint count);
+    real total = 0.0;
+    count = 0;
+    foreach (frames[id])
+      if (g_phy_started(frames[id].port, id) && g_phy_start_time(frames[id].port, id) >= start) begin
+        total += real'(frame_data[id].size() + 4 + 20);
+        count++;
+      end
+    return total;
+  endfunction
+
   task automatic scenario_line_rate(input int size, input int short_us, input int full_us);
     longint  first;
+    longint  started;
     realtime start;
     real     rate;
     real     line;
+    real     on_wire;
     traffic(size, 100);
     churn_percent = 10;
     #(20 * US);
     first = frames_on_wire();
     start = $realtime;
     #(length_us(short_us, full_us) - 20 * US);
-    if (size == 0) return;
     rate = real'(frames_on_wire() - first) / (($realtime - start) / 1.0e12) / 1.0e6;
-    line = 8.0 * 1.0e3 / (real'(size + 20) * 8.0);
+    if (size != 0) begin
+      line = 8.0 * 1.0e3 / (real'(size + 20) * 8.0);
+    end else begin
+      on_wire = wire_bytes_since(start, started);
+      line = started == 0 ? 1.0 : 8.0 * 1.0e3 / (on_wire / real'(started) * 8.0);
+    end
     $display("%t offered %0.3f Mpps on eight ports, line rate %0.3f Mpps", $time, rate, line);
     if (rate < 0.995 * line)
       tb_error($sformatf("offered %0.3f Mpps, below line rate %0.3f Mpps: the switch held its clients back",

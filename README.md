@@ -55,11 +55,12 @@ and route is recorded in `runs/top_pnr_*.md`.
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
 | top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full_2.md`, commit 093f9fd (first in `runs/top_tb_full.md`, commit 2c51221) |
-| pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast | `runs/top_tb_full.md` |
+| top level, 1,518-byte line rate | 0.648 Mpps offered against 0.650 (99.7 %, check at 99.5 %) on all eight ports with churn on seeds 1 to 3, every frame delivered; 64 bytes 11.907 Mpps and `mixed_sizes` at its line rate on seeds 1 to 3 | `runs/top_tb_full_3.md`, uncommitted working tree |
+| pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast, with the fixed split and again with the shared pool | `runs/top_tb_full.md`, `runs/top_tb_full_3.md` |
 | worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md`, `runs/top_tb_full_2.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
-| synthesis and pack | whole device packs: 53,541 of 83,640 logic cells (64 %), 34,537 flip-flops, 172 of 208 DP16KD, 167 I/O, 13 global clocks, no multiplier | `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
+| synthesis and pack | whole device packs: 54,180 of 83,640 logic cells (65 %), 34,915 flip-flops, 183 of 208 DP16KD, 167 I/O, no multiplier; 53,541 cells and 172 DP16KD before the shared buffer | `make pack-top` on the uncommitted working tree; `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
 | full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2 and of commit a70cb05 routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
 | `clk_engine` at 50 MHz in the full device | 56.87, 68.78, 65.95 and 64.15 MHz routed on seeds 1 to 4 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
 | receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 203.62 MHz or more against 50, on every seed of both netlists; paths between `clk_engine` and `matrix_clk` 10.58 ns or less against 19 ns | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
@@ -73,7 +74,7 @@ and route is recorded in `runs/top_pnr_*.md`.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing; the plan is a register stage on each side of that distance |
+| `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing. The transmit interface is now registered at both ends with credits back (specification, section 17.4), and `switch_core` alone routes at 108.66 MHz with router2 (seed 1) and 138.45 MHz with router1 (seed 2), against 100.83 and 127.18 MHz (router2, seeds 2 and 3) and 137.14 MHz (router1, seed 2) before, and 166 MHz wanted (`runs/packet_path_timing_2.md`, uncommitted working tree). The buffer's block RAM outputs, without their output register, and the parser's slot stage now set the figure; the full device has not been placed again |
 | release runs | four seeds routed with every clock but `clk_sys` met, no hold violation, seed 1's bitstream packs; `make release-check` fails on every seed; netlist smoke test not run | `clk_sys` as above. The crossing check finds no unlisted crossing and fails on every seed on the reset bridges from `clk_sys` into four to eight receive domains, over their bound of one receive period (up to 13.74 ns against 8 ns, commit a70cb05); they need a bound that fits their asynchronous assertion or a synchronizer at each port slice. |
 | SDRAM controller and trace capture | not built; trace records stop at the engine port and TRACE_READ answers "not built" | next step of the first release |
 | second release | not built | |
@@ -101,18 +102,26 @@ and route is recorded in `runs/top_pnr_*.md`.
 4. A lost response of a busy session keeps that session's count one high,
    and a request spilled to a worker that then goes down keeps its session's
    count above zero until the session is quiet for the response timeout.
-5. At 1,518 bytes on all ports the switch pauses its clients for 11 to 16 %
-   of the time (0.568 to 0.618 Mpps offered against 0.650 Mpps). Nothing is
-   lost. Each egress carries its workers' requests and its client's
-   responses, and 48 pages below XOFF are four 1,518-byte frames, so egress
-   imbalance crosses XOFF within a few frames. The line-rate requirement at
-   1,518 bytes is not met.
+5. At line rate every egress port carries as much as its ingress, so its
+   queue wanders and the clients are held off when the shared pool runs
+   short. `line_rate_1518` offered 0.648 of 0.650 Mpps (99.7 %) on seeds 1
+   to 3, with each client held off for at most 65 µs, and `mixed_sizes` its
+   full line rate (`runs/top_tb_full_3.md`). The margin to the 99.5 % check
+   is small. With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its full
+   rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port is
+   reported overloaded much of the time at 1,518 bytes, so the engine can
+   rarely steer. The rate of `mixed_sizes` is checked from this run on.
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
 7. The USB inputs miss hold by 1.7 ns in the I/O budget unless DELAYG cells
    are added, and the host port writes one byte every two cycles.
-8. A full egress queue stalls every decision behind it in the completion
-   queue, so one blocked port holds the others back.
+8. A port held by its partner's PAUSE (design review R3-1) holds its own
+   client off once its queue reaches the pause threshold, but its queue then
+   grows to about 324 pages at 1,518 bytes and the pool runs short for the
+   others. In a run outside the suite with port 7 held for 2 ms, no frame
+   was lost, but ports 0 to 6 offered 81 to 99 % of line rate
+   (`runs/top_tb_full_3.md`, section 5), against 99 % wanted. The scenario
+   with an egress at half rate (R3-2) is not in the testbench either.
 9. The Murphi message model runs one group of operations at a time to stay
    under five minutes, so a fault that needs two groups is not covered.
 10. The pipeline Murphi model does not model the fallback of a plain draw
@@ -147,12 +156,15 @@ and route is recorded in `runs/top_pnr_*.md`.
 14. The register stages of the packet path change timing at the ports that
    the interface specification leaves open: a worker-table write takes
    effect 3 to 4 cycles after its bus write and a port-register write one
-   cycle later than before, a QUEUE_DEPTH read is one cycle old, and an
-   egress queue reports full one entry sooner (at 508). With no gap at all
-   between frames the parser is about 0.6 % slower. The egress lane copies
-   stay apart in synthesis only because each is loaded differently, which
-   the core testbench checks. The parser's 58-byte RPC length check can no
-   longer change a result, because the 60-byte good-frame check covers it.
+   cycle later than before, and a QUEUE_DEPTH read is one cycle old. With
+   no gap at all between frames the parser is about 0.6 % slower. The egress
+   lane copies are kept apart by a keep attribute on their registers, and
+   `scripts/lane_check.py` counts their flip-flops in the synthesized
+   netlist (`make packet_path-synth`, and `make pack-top` in CI); without the
+   attribute Yosys merges the 160 flip-flops into 40, which
+   `make packet_path-lane-selfcheck` shows. The parser's 58-byte RPC length
+   check can no longer change a result, because the 60-byte good-frame check
+   covers it.
 
 ## Rule Changes
 
