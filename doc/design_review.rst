@@ -11,9 +11,11 @@ Design Review
 
 The architecture was reviewed against the statement of work before design
 work started, by working concrete cases through it and recomputing its
-budgets. A second reading of the plan added four cases (R2-1 to R2-4). Each
-finding is given in the following table with its severity, the fix or the
-reason for none, and the test or run that covers it. The coverage column
+budgets. A second reading of the plan added four cases (R2-1 to R2-4), a
+review of the shared packet buffer, the linked egress queues, trace capture
+and the SDRAM controller added R3-1 to R3-10, and a review of the SDRAM
+controller's returned-clock I/O as built added R4-1 to R4-4. Each finding is given in the following table with its severity, the
+fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
 
@@ -33,7 +35,8 @@ yet written or not yet passing.
        buffer and obeying clients still lose requests during an engine reset.
      - serious
      - XOFF, XON and headroom counted in pages at the worst frame length.
-       Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port.
+       Buffer doubled to 48 DP16KD (768 pages), 48 pages of headroom a port,
+       and later grown to 64 DP16KD (1,024 pages, R3-3).
      - Top-level testbench: engine_hold_64, engine_hold_65, engine_hold_129, engine_hold_1518 and incast (pass, short runs). Packet path unit test line_rate at 64, 65, 129, 133 and 1,518 bytes with resets and incast (pass).
    * - DR-2
      - Mover steps are decided seven cycles after issue, so three steps in
@@ -179,6 +182,162 @@ yet written or not yet passing.
        pin change. Only a response with the entry's pin epoch lowers the
        session count.
      - Model unit tests pin_epoch_on_repin and insert_fail. Engine testbench cases murphi_insert_fail_pin and murphi_lost_clear_late (pass); murphi_pin_wrap_repin, murphi_pin_wrap_disable and murphi_late_response_reinsert fail on the residual limits below.
+   * - R3-1
+     - One egress port held by its partner's PAUSE for 2 ms at 1,518 bytes
+       fills the pool with the responses to its own client in about 394 µs.
+       *T* then falls to 0 and every port is held off, including ports that
+       hold no page, so all eight clients stop.
+     - serious
+     - A port is also held off when the pages queued for it reach *T*, which
+       stops its client's requests at their source. A port that holds no
+       page is never sent XOFF. New requests are steered away from the held
+       port by its overload level (R3-2). The buffer grows to 1,024 pages,
+       so the pool stays below *S* while the held queue sits near *T*. A
+       transmitter held by PAUSE still sends PAUSE (specification, section
+       17.2).
+     - Packet path unit test pause: port 6 stalled with 36 frames of 1,514
+       bytes from ports 1 to 3 queued for it is held off once, and ports 1 to
+       3 never are (pass). A top-level run outside the suite with port 7 held
+       for 2 ms at 1,518 bytes lost no frame, but ports 0 to 6 offered 81 to
+       99 % of line rate, so the finding is not closed
+       (``runs/top_tb_full_3.md``, section 5). The top-level scenario is not
+       yet written.
+   * - R3-2
+     - The overload limit of 64 frames is 780 pages at 1,518 bytes, more than
+       the buffer, so a congested port is never reported overloaded and has
+       no hysteresis.
+     - moderate
+     - QUEUE_LIMIT counts pages (24 at reset, two 1,518-byte frames), and
+       the level is released at QUEUE_LIMIT − XON_GAP.
+     - Packet path unit test pause: overload raised above 24 queued pages and
+       released at 8 or fewer (pass). Top-level line_rate_1518 at full
+       length, seeds 1 to 3 (pass). The top-level scenario with one egress
+       at half rate is not yet written.
+   * - R3-3
+     - With 768 pages and eight ports equally loaded at 1,518 bytes, XOFF
+       comes at 46 pages a port, about what the fixed XOFF of 48 gave, so
+       the line-rate run stays unmet.
+     - serious
+     - The run needs both a lower overload limit and more pages below XOFF.
+       At 768 pages with 96 pages a port below XOFF and no steering it still
+       offered 2.6 % below line rate. The buffer is 64 DP16KD (1,024
+       pages, *S* = 624, XOFF at 73 pages with eight equal ports), and
+       QUEUE_LIMIT is 24 pages (R3-2).
+     - Top-level line_rate_1518 at full length on seeds 1 to 3: 0.648 of
+       0.650 Mpps against the 99.5 % check (pass), but 62 to 104 PAUSE frames
+       beyond the XON after reset, so a run without PAUSE is not reached.
+       Packet path unit test pause checks XOFF at 416 pages for one port
+       alone.
+   * - R3-4
+     - The per-port XOFF_PAGES, XON_PAGES and HEADROOM_PAGES registers sit
+       beside the global ones. HEADROOM_PAGES of 96 or more leaves no pool
+       or a negative one, 32 loses frames of an obeying client at 129 bytes,
+       and BUFFER_SHIFT 4 to 7 is undefined.
+     - moderate
+     - The per-port threshold registers are removed. HEADROOM_PAGES is taken
+       as 48 to 96 and applied when the buffer is empty, BUFFER_SHIFT is
+       clamped to 3 and XON_GAP to 255.
+     - Packet path unit test pause writes each limit and the held headroom
+       (pass).
+   * - R3-5
+     - Slots 0 to 2 give up to three records a frame, and a sweeper pass of
+       lost-count clears gives one record a frame for 8,192 frames. With
+       64-byte line rate (11.9 M/s) and such a pass the record rate is 24.4
+       M/s against 24.6 M/s that the writer sustains, and a port toggling
+       overload on top fills any FIFO of the planned depth.
+     - moderate
+     - The sustained rate is derived in the specification (section 18.1)
+       with the loss stated for the worst case (about 1,460 records in a
+       pass). Records wait in a 512-record ring buffer in ``clk_sdram``
+       behind a 16-entry crossing FIFO, every loss is counted exactly, and a
+       gap record marks it. The overload level has hysteresis (R3-2).
+     - Trace unit testbench, writer hold with gap records and exact lost
+       count; top-level trace_overflow.
+   * - R3-6
+     - Records still in the FIFO when capture stops were written after the
+       post-trigger count, onto the ring positions of the two oldest kept
+       records, so readout records 0 and 1 differ from the model.
+     - serious
+     - Ring positions and the end of capture are decided where records
+       enter the ring buffer, so every record written after the end lies
+       inside the kept window (section 18.3).
+     - Trace unit testbench, trigger with ring wrap and readout of the whole
+       kept window; top-level trace_readout.
+   * - R3-7
+     - A 1,024-record ring with the default PRE and POST gives a negative
+       pre-trigger count, a ring size written after a stop misreads the
+       kept records, and a 32-bit write count wraps after 343.6 s.
+     - moderate
+     - POST is clamped to the ring and PRE to the ring less POST at arming,
+       both are latched with the ring size and used by the readout, and a
+       sticky ring-filled bit feeds the kept count.
+     - Trace unit testbench, ring of 1,024 records with default PRE and
+       POST.
+   * - R3-8
+     - An engine reset flushed the trace FIFO without a count, a USB link
+       lost during a readout left its records to feed the next reply, and
+       an arm right after a ``clk_sdram`` reset lost the records of the
+       100 µs initialization.
+     - moderate
+     - The record FIFO's write side is on the engine's pin reset, a reply
+       cut by a lost link is drained in ``clk_sys`` before the next
+       TRACE_READ starts, and an arm waits until the SDRAM is ready.
+     - Trace unit testbench, arm during initialization; top-level
+       sdram_reset and engine_reset.
+   * - R3-9
+     - The returned clock, the trace status, the trigger pin and the
+       returned-clock domain's reset were missing from the crossing list,
+       and the clock network count left one free network, not two.
+     - minor
+     - Every trace and SDRAM crossing is listed with its instance and bound
+       (clock and reset plan, section 5.1), the returned-clock side has a
+       reset, and the count is 15 of 16.
+     - Crossing check of the full device.
+   * - R3-10
+     - A TRACE_READ with first record 0xFFFFFFFF and count 2 wraps the bound
+       check, a refresh timer restarted at issue stretches 8,192 refreshes to
+       64.47 ms, and the SDRAM cycle counters wrap after 43 s.
+     - minor
+     - The bound is checked in 33 bits, a refresh falls due 774 cycles after
+       the last one and waits at most 6 more, and the cycle counters
+       saturate.
+     - SDRAM controller testbench, longest refresh interval 780 cycles and
+       the SDRAM model's refresh check; trace unit testbench readout bounds.
+   * - R4-1
+     - A returned clock that stops after start-up freezes the SDRAM pins with
+       the last command while ``ready`` stays high, so a readout never ends.
+     - moderate
+     - A divider on the returned clock is watched from ``clk_sdram``. After
+       6 cycles without a change the controller is held in reset with
+       ``ready`` low, CS# is preset high, trace capture ends a readout with
+       fill records, and the SDRAM is initialized again when the clock
+       returns (specification, section 19.6). A pause of a single returned
+       cycle is not detected.
+     - Directed benches of the returned clock stopped in a read, a write,
+       idle and initialization, and paused for 2 to 12 cycles
+       (``runs/sdram_clock_loss_1.md``). These benches are not in the
+       repository, so the check cannot be rerun.
+   * - R4-2
+     - nextpnr has no timing arc through LUT RAM, so the crossing check does
+       not see the read paths of the LUT-RAM crossing FIFOs and passes
+       without them.
+     - moderate
+     - Open. The bound of the LUT-RAM read paths is not measured (known
+       issues).
+     - None.
+   * - R4-3
+     - The SDRAM figures of the specification were measured on a model and
+       testbench that were not in the repository.
+     - moderate
+     - The SDRAM model and the controller's unit testbench are committed.
+     - ``make sdram-model-check``, ``make sdram-tb``.
+   * - R4-4
+     - The budget did not state the returned-clock trace delay. At 3 ns the
+       output setup is −0.2 ns and the read hold −0.5 ns.
+     - minor
+     - The board requirement of 0 to 2.5 ns is stated in the I/O budget,
+       section 4.
+     - I/O budget arithmetic.
 
 2. Residual Limitations
 =======================
