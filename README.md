@@ -33,7 +33,8 @@ Murphi protocol models in `formal`.
 |---|---|
 | `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
-| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck` | hand-written planted faults of the top-level, host port, counter bank and shell benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
+| `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI steps buffer-tb and buffer-tb-misses) |
+| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
 | `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, routed timing and crossing checks on every seed, bitstream, placement picture, full-length simulations and coverage |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
@@ -153,6 +154,16 @@ and route is recorded in `runs/top_pnr_*.md`.
    stay apart in synthesis only because each is loaded differently, which
    the core testbench checks. The parser's 58-byte RPC length check can no
    longer change a result, because the 60-byte good-frame check covers it.
+15. An egress port held by PAUSE whose queue keeps taking frames, because
+   the decisions do not steer away from its overload level, fills the
+   shared pool. Once *U* reaches *S* every port that holds a page is held
+   off, including ports with no frame for the held one. The buffer
+   testbench's `egress_isolation` fails on this and stays listed: the
+   streams between three other ports carry 189 of 416 64-byte frames, and
+   at 1,518 bytes they keep their rate but each gets XOFF 64 times
+   (`runs/buffer_tb_1.md`). The specification states this limit (sections
+   17.2 and 17.3). With requests steered away (`egress_steering`) they keep
+   their rate with no XOFF.
 
 ## Rule Changes
 
