@@ -35,7 +35,8 @@ Murphi protocol models in `formal`.
 |---|---|
 | `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
-| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller and trace capture benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
+| `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI steps buffer-tb and buffer-tb-misses) |
+| `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller, trace capture and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
 | `make sdram-model-check`, `make sdram-tb`, `make trace-tb` | the SDRAM model against good commands and one planted fault per checked figure, and the unit testbenches of the SDRAM controller and of trace capture with that model |
 | `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, the release rule (`make release-check`) with its own checks seen to fail (`make release-check-selfcheck`, `make cdc-selfcheck`), bitstream, placement picture, full-length simulations and coverage, and the smoke test on the synthesized netlist (`make netlist-smoke`) |
 
@@ -158,11 +159,11 @@ and route is recorded in `runs/top_pnr_*.md`.
    which only in-band status and clock loss mark a port down within 1 ms,
    and a PHY that resets itself later loses its set-up unnoticed. Ports
    come up about 0.72 ms after reset, against about 0.2 ms before.
-13. Router2 does not route the whole device: it brings the overused wires
+14. Router2 does not route the whole device: it brings the overused wires
    down to a few hundred and then diverges with every congestion weighting
    tried (`runs/top_pnr_3.md`, section 3), so the flow routes with router1,
    which takes about 20 minutes a seed.
-14. The register stages of the packet path change timing at the ports that
+15. The register stages of the packet path change timing at the ports that
    the interface specification leaves open: a worker-table write takes
    effect 3 to 4 cycles after its bus write and a port-register write one
    cycle later than before, and a QUEUE_DEPTH read is one cycle old. With
@@ -174,27 +175,37 @@ and route is recorded in `runs/top_pnr_*.md`.
    `make packet_path-lane-selfcheck` shows. The parser's 58-byte RPC length
    check can no longer change a result, because the 60-byte good-frame check
    covers it.
-15. A sweeper pass at full line rate with one port toggling its overload
+16. A sweeper pass at full line rate with one port toggling its overload
    level every four frames loses 6,374 to 6,791 trace records in 5,000 to
    5,421 gaps in the trace capture testbench, against about 1,460 stated in
    specification section 18.1. Every gap record takes a write slot of its own,
    which the stated figure leaves out. The step `trace-tb-stated-loss` is a
    known miss. Figures from the uncommitted working tree.
-16. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
+17. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
    lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
    read_slang passes the default of 0. The taps are now given as a value
    (39, the SCLK_CENTERED preset) and were read back from the routed netlist
    by hand. No script checks them.
-17. The crossing check cannot see the write-to-read path of the two LUT RAM
+18. The crossing check cannot see the write-to-read path of the two LUT RAM
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock. The reset
    bridges of the pause crossings and RX FIFOs take `rst_sys_n` over a
    high-fanout net and come within 0.56 ns of their bound (7.15 ns against
    7.71 ns, run 5 seed 1).
-18. The netlist smoke test uses the Yosys models of the logic cells and this
+19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
    forwarded.
+20. An egress port held by PAUSE whose queue keeps taking frames, because
+   the decisions do not steer away from its overload level, fills the
+   shared pool. Once *U* reaches *S* every port that holds a page is held
+   off, including ports with no frame for the held one. The buffer
+   testbench's `egress_isolation` fails on this and stays listed: the
+   streams between three other ports carry 189 of 416 64-byte frames, and
+   at 1,518 bytes they keep their rate but each gets XOFF 64 times
+   (`runs/buffer_tb_1.md`). The specification states this limit (sections
+   17.2 and 17.3). With requests steered away (`egress_steering`) they keep
+   their rate with no XOFF.
 
 ## Rule Changes
 
