@@ -2,11 +2,12 @@
 # ============================================================================
 # sdram_timing_report.py : figures and pass check of SDRAM timing runs
 # ============================================================================
-"""Usage: sdram_timing_report.py REPORT_JSON TARGET_MHZ CLOCK... [--io-log PNR_LOG]
+"""Usage: sdram_timing_report.py REPORT_JSON TARGET_MHZ CLOCK[=MHZ]... [--io-log PNR_LOG]
 
 Prints the cell counts and the fmax of each named clock from a nextpnr
 report, and fails when the report is missing or incomplete, when a named
-clock is absent or below TARGET_MHZ, or, with --io-log, when a flip-flop of
+clock is absent or below its target (TARGET_MHZ, or MHZ where a clock is
+given as CLOCK=MHZ), or, with --io-log, when a flip-flop of
 the SDRAM pins was left in the fabric or an I/O cell type is missing from
 the packer's counts.
 """
@@ -72,15 +73,22 @@ def main():
     print("Fmax")
     failures = []
     for clock in clocks:
+        clock_target = target
+        if "=" in clock:
+            clock, _, value = clock.partition("=")
+            try:
+                clock_target = float(value)
+            except ValueError:
+                fail("bad target in %s=%s" % (clock, value))
         # A clock from a pin is named $glbnet$PORT$TRELLIS_IO_IN after packing
         names = [name for name in report["fmax"] if clock in name.split("$")]
         if len(names) != 1:
             failures.append("clock %s found %d times in %s" % (clock, len(names), sorted(report["fmax"])))
             continue
         achieved = report["fmax"][names[0]]["achieved"]
-        print("  %-14s %7.2f MHz (target %.2f MHz)" % (clock, achieved, target))
-        if achieved < target:
-            failures.append("%s at %.2f MHz misses %.2f MHz" % (clock, achieved, target))
+        print("  %-14s %7.2f MHz (target %.2f MHz)" % (clock, achieved, clock_target))
+        if achieved < clock_target:
+            failures.append("%s at %.2f MHz misses %.2f MHz" % (clock, achieved, clock_target))
 
     if io_log is not None:
         check_io(io_log)

@@ -50,6 +50,9 @@ module trace_capture (
   localparam int READOUT_ADDR_BITS = 9;
   localparam int LOSS_CYCLES       = 16;
 
+  localparam logic [3:0] KIND_REQUEST        = 4'd0;
+  localparam logic [3:0] OUTCOME_INSERT_FAIL = 4'd3;
+
   // ==========================================================================
   // Loss of the SDRAM, clk_sdram
   // ==========================================================================
@@ -96,14 +99,16 @@ module trace_capture (
   // ==========================================================================
   // Record FIFO, clk_engine to clk_sdram
   // ==========================================================================
-  // Each entry carries the number of records lost just before it. The write
-  // side takes its reset from the FIFO's own bridge, so a flush also clears a
-  // pending count.
+  // Each entry carries the number of records lost just before it. The tests
+  // of the lost count for above 0 and above 65,535, and of the record for a
+  // failed insert, are made here, where clk_engine has the time for them. The write side takes its reset from the FIFO's own
+  // bridge, so a flush also clears a pending count.
   logic        record_wr_ready;
   logic        record_wr_active;
   logic [31:0] lost_q;
   logic        entry_valid;
-  logic [95:0] entry;
+  logic [98:0] entry;
+  logic        insert_fail;
   logic        entry_take;
 
   always_ff @(posedge engine_clk or negedge record_wr_active) begin
@@ -112,11 +117,13 @@ module trace_capture (
     else if (trace_valid && lost_q != '1)       lost_q <= lost_q + 32'd1;
   end
 
-  cdc_async_fifo #(.WIDTH(96), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_record_fifo (
+  assign insert_fail = trace[39:36] == KIND_REQUEST && trace[35:32] == OUTCOME_INSERT_FAIL;
+
+  cdc_async_fifo #(.WIDTH(99), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_record_fifo (
     .wr_clk    (engine_clk),
     .wr_rst_n  (engine_rst_n),
     .wr_valid  (trace_valid),
-    .wr_data   ({lost_q, trace}),
+    .wr_data   ({insert_fail, lost_q != '0, lost_q[31:16] != '0, lost_q, trace}),
     .wr_ready  (record_wr_ready),
     .wr_active (record_wr_active),
     .wr_level  (),

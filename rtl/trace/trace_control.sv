@@ -9,7 +9,7 @@ module trace_control (
 
   // record FIFO, read side
   input  logic        entry_valid,
-  input  logic [95:0] entry,
+  input  logic [98:0] entry,
   output logic        entry_take,
 
   // trigger pin, synchronized
@@ -77,9 +77,7 @@ module trace_control (
   localparam logic [7:0] STATUS_BAD  = 8'd2;
   localparam logic [7:0] STATUS_BUSY = 8'd5;
 
-  localparam logic [3:0] KIND_REQUEST       = 4'd0;
-  localparam logic [3:0] KIND_GAP           = 4'd6;
-  localparam logic [3:0] OUTCOME_INSERT_FAIL = 4'd3;
+  localparam logic [3:0] KIND_GAP = 4'd6;
 
   localparam logic [22:0] PRE_RESET  = 23'd2097152;
   localparam logic [22:0] POST_RESET = 23'd2097152;
@@ -153,6 +151,9 @@ module trace_control (
   logic [21:0] write_position_q;
   logic [31:0] trigger_position_q;
   logic [22:0] post_count_q;
+  logic [22:0] post_left_q;
+  logic        post_left_zero_q;
+  logic        post_left_one_q;
   logic [22:0] pre_kept_q;
   logic [22:0] kept_q;
   logic [31:0] lost_q;
@@ -163,23 +164,39 @@ module trace_control (
   // latched at arming
   logic [21:0] ring_mask_q;
   logic [22:0] pre_q;
-  logic [22:0] post_q;
   logic [1:0]  enable_q;
 
   // Settings as they will be latched
+  // The clamps are registered in two steps behind the settings. A setting
+  // and an arm are separate commands over the handshake crossing, which
+  // leaves many cycles between them, so an arm never sees a stale clamp.
   logic [22:0] ring_size;
-  logic [22:0] post_clamped;
+  logic [22:0] ring_size_q;
+  logic [22:0] post_clamped_q;
   logic [22:0] pre_room;
-  logic [22:0] pre_clamped;
+  logic [22:0] pre_clamped_q;
 
-  assign ring_size    = 23'd1 << ring_setting_q;
-  assign post_clamped = (post_setting_q > ring_size) ? ring_size : post_setting_q;
-  assign pre_room     = ring_size - post_clamped;
-  assign pre_clamped  = (pre_setting_q > pre_room) ? pre_room : pre_setting_q;
+  assign ring_size = 23'd1 << ring_setting_q;
+  assign pre_room  = ring_size_q - post_clamped_q;
+
+  always_ff @(posedge clk or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
+      ring_size_q    <= 23'd1 << RING_RESET;
+      post_clamped_q <= POST_RESET;
+      pre_clamped_q  <= PRE_RESET;
+    end else begin
+      ring_size_q    <= ring_size;
+      post_clamped_q <= (post_setting_q > ring_size) ? ring_size : post_setting_q;
+      pre_clamped_q  <= (pre_setting_q > pre_room) ? pre_room : pre_setting_q;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Capture stage
   // --------------------------------------------------------------------------
+  logic        entry_fail;
+  logic        entry_gap;
+  logic        entry_wide;
   logic [31:0] entry_lost;
   logic [63:0] entry_record;
   logic        capturing;
@@ -190,43 +207,41 @@ module trace_control (
   logic        trigger_now;
   logic        push;
   logic [63:0] gap_record;
-  logic [22:0] post_next;
   logic        post_reached;
   logic        arm_go;
 
+  assign entry_fail   = entry[98];
+  assign entry_gap    = entry[97];
+  assign entry_wide   = entry[96];
   assign entry_lost   = entry[95:64];
   assign entry_record = entry[63:0];
 
   assign capturing       = running_q && !stop_bit && !arm_bit;
   assign pin_edge        = trigger_level && !trigger_last_q;
   assign outside_trigger = pin_edge || trigger_bit;
-  assign gap_step        = entry_lost != '0 && !gap_done_q;
+  assign gap_step        = entry_gap && !gap_done_q;
 
   // Record triggers are taken from the record itself, never from a gap
   assign record_trigger = entry_valid && !gap_step &&
-                          ((enable_q[0] && entry_record[39:36] == KIND_REQUEST &&
-                            entry_record[35:32] == OUTCOME_INSERT_FAIL) ||
-                           (enable_q[1] && entry_record[17]));
+                          ((enable_q[0] && entry_fail) || (enable_q[1] && entry_record[17]));
 
   assign trigger_now = capturing && state_q == STATE_ARMED && (outside_trigger || record_trigger);
 
   // A trigger with no post-trigger records ends the capture before its record
-  assign push = capturing && entry_valid && writer_space && !(trigger_now && post_q == '0);
+  assign push = capturing && entry_valid && writer_space && !(trigger_now && post_left_zero_q);
 
   assign gap_record = {entry_record[63:40], KIND_GAP, 20'd0,
-                       (entry_lost > 32'd65535) ? 16'hFFFF : entry_lost[15:0]};
+                       entry_wide ? 16'hFFFF : entry_lost[15:0]};
 
   assign push_valid  = push;
   assign push_record = gap_step ? gap_record : entry_record;
   assign entry_take  = entry_valid && (capturing ? (push && !gap_step) : 1'b1);
 
-  always_comb begin
-    if (trigger_now)                    post_next = {22'd0, push};
-    else if (state_q == STATE_TRIGGERED) post_next = post_count_q + {22'd0, push};
-    else                                post_next = post_count_q;
-  end
-
-  assign post_reached = (trigger_now || state_q == STATE_TRIGGERED) && post_next == post_q;
+  // The records still to add after the trigger are counted down beside the
+  // post-trigger count, with their tests for 0 and 1 registered, so the end
+  // of a capture needs no compare of the 23-bit count.
+  assign post_reached = (trigger_now || state_q == STATE_TRIGGERED) &&
+                        (push ? post_left_one_q : post_left_zero_q);
 
   // The arm waits for the burst in flight, a readout and the SDRAM
   assign arm_go = arm_wait_q && !writer_in_flight && !readout_busy && memory_ready;
@@ -269,6 +284,9 @@ module trace_control (
       write_position_q   <= '0;
       trigger_position_q <= '0;
       post_count_q       <= '0;
+      post_left_q        <= '0;
+      post_left_zero_q   <= 1'b1;
+      post_left_one_q    <= 1'b0;
       pre_kept_q         <= '0;
       kept_q             <= '0;
       lost_q             <= '0;
@@ -277,7 +295,6 @@ module trace_control (
       busy_cycles_q      <= '0;
       ring_mask_q        <= '0;
       pre_q              <= '0;
-      post_q             <= '0;
       enable_q           <= '0;
     end else begin
       trigger_last_q <= trigger_level;
@@ -310,7 +327,14 @@ module trace_control (
         trigger_position_q <= write_count_q;
         pre_kept_q         <= pre_available;
       end
-      post_count_q <= post_next;
+      if (trigger_now)                               post_count_q <= {22'd0, push};
+      else if (push && state_q == STATE_TRIGGERED)   post_count_q <= post_count_q + 23'd1;
+
+      if (push && (trigger_now || state_q == STATE_TRIGGERED)) begin
+        post_left_q      <= post_left_q - 23'd1;
+        post_left_zero_q <= post_left_one_q;
+        post_left_one_q  <= post_left_q == 23'd2;
+      end
 
       // end of a capture
       if (stop_bit || arm_bit || (capturing && post_reached)) running_q <= 1'b0;
@@ -328,22 +352,24 @@ module trace_control (
         arm_trigger_q <= write_data[1];
       end else if (arm_go) begin
         arm_wait_q         <= 1'b0;
-        running_q          <= !(arm_trigger_q && post_clamped == '0);
+        running_q          <= !(arm_trigger_q && post_clamped_q == '0);
         state_q            <= arm_trigger_q ? STATE_TRIGGERED : STATE_ARMED;
         filled_q           <= 1'b0;
         write_count_q      <= '0;
         write_position_q   <= '0;
         trigger_position_q <= '0;
         post_count_q       <= '0;
+        post_left_q        <= post_clamped_q;
+        post_left_zero_q   <= post_clamped_q == '0;
+        post_left_one_q    <= post_clamped_q == 23'd1;
         pre_kept_q         <= '0;
         kept_q             <= '0;
         lost_q             <= '0;
         gaps_q             <= '0;
         data_cycles_q      <= '0;
         busy_cycles_q      <= '0;
-        ring_mask_q        <= ring_size[21:0] - 22'd1;
-        pre_q              <= pre_clamped;
-        post_q             <= post_clamped;
+        ring_mask_q        <= ring_size_q[21:0] - 22'd1;
+        pre_q              <= pre_clamped_q;
         enable_q           <= enable_setting_q;
       end
     end
@@ -365,10 +391,28 @@ module trace_control (
                             !memory_ready || readout_busy;
   assign readout_too_long = {1'b0, readout_first} + {1'b0, readout_length} > {10'd0, kept_q};
 
-  assign readout_start    = readout_request && !readout_refused && !readout_too_long &&
+  // The start goes to the readout a cycle after the check, which is earlier
+  // than any later command can arrive over the handshake crossing.
+  logic        readout_start_q;
+  logic [21:0] readout_position_q;
+  logic [22:0] readout_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_start_q    <= 1'b0;
+      readout_position_q <= '0;
+      readout_count_q    <= '0;
+    end else begin
+      readout_start_q    <= readout_request && !readout_refused && !readout_too_long &&
                             readout_length != '0;
-  assign readout_position = (write_position_q - kept_q[21:0] + readout_first[21:0]) & ring_mask_q;
-  assign readout_count    = readout_length[22:0];
+      readout_position_q <= (write_position_q - kept_q[21:0] + readout_first[21:0]) & ring_mask_q;
+      readout_count_q    <= readout_length[22:0];
+    end
+  end
+
+  assign readout_start    = readout_start_q;
+  assign readout_position = readout_position_q;
+  assign readout_count    = readout_count_q;
 
   // --------------------------------------------------------------------------
   // Answers

@@ -164,13 +164,14 @@ module trace_link #(
   logic [1:0]   kind_q;
   logic [31:0]  answer_q;
   logic [31:0]  owed_q;
+  logic         owed_none_q;
   logic         fill_q;
   logic         drain_q;
   logic         readout_free;
   logic         take_register;
   logic         take_readout;
 
-  assign readout_free  = owed_q == '0;
+  assign readout_free  = owed_none_q;
   assign take_register = local_state_q == LOCAL_IDLE && reg_request;
   assign take_readout  = local_state_q == LOCAL_IDLE && !reg_request && read_request && readout_free;
 
@@ -259,31 +260,40 @@ module trace_link #(
   // --------------------------------------------------------------------------
   // A reply cut by a clk_sdram reset is completed with fill records. A reply
   // that the host port gave up is drained here, so its records never reach a
-  // later reply.
+  // later reply. The zero test of the 32-bit count is kept in its own
+  // register, because it gates every record handed to the host port.
   logic accepted;
   logic pop;
 
   assign accepted     = read_done && answer_q[7:0] == 8'd0;
-  assign record_valid = owed_q != '0 && !drain_q && (fill_q || fifo_valid);
+  assign record_valid = !owed_none_q && !drain_q && (fill_q || fifo_valid);
   assign record_data  = fill_q ? FILL_RECORD : fifo_data;
-  assign fifo_ready   = owed_q != '0 && !fill_q && (drain_q || record_ready);
-  assign pop          = owed_q != '0 && (fill_q || fifo_valid) && (drain_q || record_ready);
+  assign fifo_ready   = !owed_none_q && !fill_q && (drain_q || record_ready);
+  assign pop          = !owed_none_q && (fill_q || fifo_valid) && (drain_q || record_ready);
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      owed_q  <= '0;
-      fill_q  <= 1'b0;
-      drain_q <= 1'b0;
+      owed_q      <= '0;
+      owed_none_q <= 1'b1;
+      fill_q      <= 1'b0;
+      drain_q     <= 1'b0;
     end else begin
-      if (accepted)                 owed_q <= read_count;
-      else if (fill_q && drain_q)   owed_q <= '0;
-      else if (pop)                 owed_q <= owed_q - 32'd1;
+      if (accepted) begin
+        owed_q      <= read_count;
+        owed_none_q <= read_count == '0;
+      end else if (fill_q && drain_q) begin
+        owed_q      <= '0;
+        owed_none_q <= 1'b1;
+      end else if (pop) begin
+        owed_q      <= owed_q - 32'd1;
+        owed_none_q <= owed_q == 32'd1;
+      end
 
-      if (owed_q == '0 || accepted)  fill_q <= 1'b0;
-      else if (!sdram_running)       fill_q <= 1'b1;
+      if (owed_none_q || accepted)  fill_q <= 1'b0;
+      else if (!sdram_running)      fill_q <= 1'b1;
 
-      if (owed_q == '0 || accepted)  drain_q <= 1'b0;
-      else if (read_cancel)          drain_q <= 1'b1;
+      if (owed_none_q || accepted)  drain_q <= 1'b0;
+      else if (read_cancel)         drain_q <= 1'b1;
     end
   end
 

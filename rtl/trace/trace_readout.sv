@@ -44,24 +44,35 @@ module trace_readout #(
   // Burst size
   // --------------------------------------------------------------------------
   // Records asked for and not yet returned are counted against the FIFO's
-  // room, because the controller returns them without back-pressure.
-  logic [FIFO_ADDR_BITS:0] room;
+  // room, because the controller returns them without back-pressure. The
+  // burst is worked out in two register stages and is not used for two
+  // cycles after a start or an issue. A stale room can only be too small,
+  // because the FIFO and the records owed to it only drain between issues.
+  logic [FIFO_ADDR_BITS:0] room_q;
   logic [7:0]              row_room;
-  logic [22:0]             burst_wide;
-  logic [7:0]              burst;
+  logic [7:0]              row_part_q;
+  logic [7:0]              burst_q;
+  logic [1:0]              burst_fresh_q;
   logic                    issue;
 
-  assign room     = (FIFO_ADDR_BITS+1)'(DEPTH) - fifo_level - outstanding_q;
   assign row_room = 8'(ROW_RECORDS) - {1'b0, position_q[6:0]};
 
-  always_comb begin
-    burst_wide = remaining_q;
-    if (burst_wide > {15'd0, row_room})                           burst_wide = {15'd0, row_room};
-    if (burst_wide > {{(22-FIFO_ADDR_BITS){1'b0}}, room})          burst_wide = {{(22-FIFO_ADDR_BITS){1'b0}}, room};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_q        <= '0;
+      row_part_q    <= '0;
+      burst_q       <= '0;
+      burst_fresh_q <= '0;
+    end else begin
+      room_q        <= (FIFO_ADDR_BITS+1)'(DEPTH) - fifo_level - outstanding_q;
+      row_part_q    <= (remaining_q > {15'd0, row_room}) ? row_room : remaining_q[7:0];
+      burst_q       <= ({{(FIFO_ADDR_BITS-7){1'b0}}, row_part_q} > room_q) ? room_q[7:0] : row_part_q;
+      burst_fresh_q <= {burst_fresh_q[0], 1'b1} & {2{!(start || issue)}};
+    end
   end
 
-  assign burst = burst_wide[7:0];
-  assign issue = !request_q && remaining_q != '0 && room != '0 && memory_ready;
+  // A burst of 0 means no record left to read or no room
+  assign issue = !request_q && burst_fresh_q[1] && burst_q != '0 && memory_ready;
 
   // --------------------------------------------------------------------------
   // Requests and returns
@@ -75,21 +86,21 @@ module trace_readout #(
       request_record_q <= '0;
       request_count_q  <= '0;
     end else begin
-      outstanding_q <= outstanding_q + (issue ? (FIFO_ADDR_BITS+1)'(burst) : '0)
+      outstanding_q <= outstanding_q + (issue ? (FIFO_ADDR_BITS+1)'(burst_q) : '0)
                                      - {{FIFO_ADDR_BITS{1'b0}}, rd_valid};
 
       if (start) begin
         remaining_q <= start_count;
         position_q  <= start_position;
       end else if (issue) begin
-        remaining_q <= remaining_q - {15'd0, burst};
-        position_q  <= (position_q + {14'd0, burst}) & ring_mask;
+        remaining_q <= remaining_q - {15'd0, burst_q};
+        position_q  <= (position_q + {14'd0, burst_q}) & ring_mask;
       end
 
       if (issue) begin
         request_q        <= 1'b1;
         request_record_q <= position_q;
-        request_count_q  <= burst;
+        request_count_q  <= burst_q;
       end else if (req_ready) begin
         request_q        <= 1'b0;
       end

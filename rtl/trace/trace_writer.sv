@@ -46,6 +46,8 @@ module trace_writer (
   logic [63:0]          head_q;
   logic                 fetched_q;
   logic                 head_valid_q;
+  logic                 count_zero_q;
+  logic                 count_full_q;
   logic                 fetch;
   logic                 advance;
 
@@ -66,6 +68,8 @@ module trace_writer (
       fetch_pointer_q <= '0;
       stored_q        <= '0;
       count_q         <= '0;
+      count_zero_q    <= 1'b1;
+      count_full_q    <= 1'b0;
       fetched_q       <= 1'b0;
       head_valid_q    <= 1'b0;
     end else if (flush) begin
@@ -73,6 +77,8 @@ module trace_writer (
       fetch_pointer_q <= '0;
       stored_q        <= '0;
       count_q         <= '0;
+      count_zero_q    <= 1'b1;
+      count_full_q    <= 1'b0;
       fetched_q       <= 1'b0;
       head_valid_q    <= 1'b0;
     end else begin
@@ -80,6 +86,13 @@ module trace_writer (
       if (fetch)      fetch_pointer_q <= fetch_pointer_q + 1'b1;
       stored_q <= stored_q + {{ADDR_BITS{1'b0}}, push_valid} - {{ADDR_BITS{1'b0}}, fetch};
       count_q  <= count_q + {{ADDR_BITS{1'b0}}, push_valid} - {{ADDR_BITS{1'b0}}, wr_take};
+      if (push_valid && !wr_take) begin
+        count_zero_q <= 1'b0;
+        count_full_q <= count_q == (ADDR_BITS+1)'(DEPTH - 1);
+      end else if (!push_valid && wr_take) begin
+        count_zero_q <= count_q == (ADDR_BITS+1)'(1);
+        count_full_q <= 1'b0;
+      end
 
       if (fetch)        fetched_q <= 1'b1;
       else if (advance) fetched_q <= 1'b0;
@@ -92,8 +105,10 @@ module trace_writer (
     if (advance) head_q <= fetch_data_q;
 
   assign wr_data     = head_q;
-  assign space       = count_q != (ADDR_BITS+1)'(DEPTH);
-  assign has_records = count_q != '0;
+  // The tests of the count for empty and full are kept in registers beside
+  // it, because both feed the capture decision of the same cycle.
+  assign space       = !count_full_q;
+  assign has_records = !count_zero_q;
 
   // --------------------------------------------------------------------------
   // Burst requests
@@ -107,12 +122,19 @@ module trace_writer (
   logic               request_q;
   logic [21:0]        request_record_q;
   logic [7:0]         request_count_q;
-  logic [7:0]         row_room;
+  logic               asked_zero_q;
+  logic [7:0]         row_room_q;
   logic [7:0]         burst;
   logic               start;
 
-  assign row_room = 8'(ROW_RECORDS) - {1'b0, next_record_q[6:0]};
-  assign burst    = (askable_q < {2'b00, row_room}) ? askable_q[7:0] : row_room;
+  // The room left in the row is registered behind the next position. It is
+  // stale only in the cycle after a start or a flush, when no start can come.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) row_room_q <= 8'(ROW_RECORDS);
+    else        row_room_q <= 8'(ROW_RECORDS) - {1'b0, next_record_q[6:0]};
+  end
+
+  assign burst    = (askable_q < {2'b00, row_room_q}) ? askable_q[7:0] : row_room_q;
   assign start    = !request_q && askable_q != '0 && !hold && !pause && memory_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,6 +142,7 @@ module trace_writer (
       pushed_q         <= '0;
       askable_q        <= '0;
       asked_q          <= '0;
+      asked_zero_q     <= 1'b1;
       next_record_q    <= '0;
       request_q        <= 1'b0;
       request_record_q <= '0;
@@ -128,12 +151,15 @@ module trace_writer (
       pushed_q         <= '0;
       askable_q        <= '0;
       asked_q          <= '0;
+      asked_zero_q     <= 1'b1;
       next_record_q    <= '0;
       request_q        <= 1'b0;
     end else begin
       pushed_q  <= {pushed_q[1:0], push_valid};
       askable_q <= askable_q + {{ADDR_BITS{1'b0}}, pushed_q[2]} - (start ? {2'b00, burst} : '0);
       asked_q   <= asked_q + (start ? {2'b00, burst} : '0) - {{ADDR_BITS{1'b0}}, wr_take};
+      if (start)        asked_zero_q <= 1'b0;
+      else if (wr_take) asked_zero_q <= asked_q == (ADDR_BITS+1)'(1);
 
       if (start) begin
         request_q        <= 1'b1;
@@ -149,6 +175,6 @@ module trace_writer (
   assign req_valid  = request_q;
   assign req_record = request_record_q;
   assign req_count  = request_count_q;
-  assign in_flight  = request_q || asked_q != '0;
+  assign in_flight  = request_q || !asked_zero_q;
 
 endmodule

@@ -195,6 +195,13 @@ and route is recorded in `runs/top_pnr_*.md`.
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
    forwarded.
+19. Trace capture out of context (`make trace-capture-ooc`) routes
+   `clk_sdram` at 120.98 to 130.86 MHz on seeds 1 to 3 against 133 MHz,
+   after register stages raised it from 83.69 to 87.92 MHz
+   (`runs/trace_ooc_1.md`). The paths left run from the readout FIFO level
+   and the ring writer into the arm and stop decisions. The full device has
+   not been routed again with these changes. Figures from the uncommitted
+   working tree.
 
 ## Rule Changes
 
