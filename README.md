@@ -206,6 +206,13 @@ and route is recorded in `runs/top_pnr_*.md`.
    (`runs/buffer_tb_1.md`). The specification states this limit (sections
    17.2 and 17.3). With requests steered away (`egress_steering`) they keep
    their rate with no XOFF.
+21. Trace capture out of context (`make trace-capture-ooc`) routes
+   `clk_sdram` at 120.98 to 130.86 MHz on seeds 1 to 3 against 133 MHz,
+   after register stages raised it from 83.69 to 87.92 MHz
+   (`runs/trace_ooc_1.md`). The paths left run from the readout FIFO level
+   and the ring writer into the arm and stop decisions. The full device has
+   not been routed again with these changes. Figures from the uncommitted
+   working tree.
 
 ## Rule Changes
 
