@@ -17,7 +17,7 @@ RTL_SYNTH = rtl/pkg/rpc_pkg.sv \
             $(sort $(wildcard rtl/trace/*.sv)) \
             flow/ecp5_cells.sv
 
-.PHONY: synth-top pack-top pnr-top pnr-seeds place-top
+.PHONY: synth-top pack-top pnr-top pnr-seeds place-top place-floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis and pack
@@ -77,3 +77,18 @@ place-top: netlist-present
 	nextpnr-ecp5 $(PNR_INPUT) --no-route \
 	    --write $(PLACE_DIR)/placed.json --log $(PLACE_DIR)/place.log
 	python3 scripts/placement_png.py $(PLACE_DIR)/placed.json $(PLACE_DIR)/placement.png
+
+# ----------------------------------------------------------------------------
+# Placement with the port slice regions of flow/floorplan.py
+# ----------------------------------------------------------------------------
+# The static placer ignores regions until legalization, so this placement
+# uses the analytical placer, which honours them.
+FLOORPLAN_DIR = $(FLOW_DIR)/floorplan$(PNR_SEED)
+
+place-floorplan: netlist-present
+	@mkdir -p $(FLOORPLAN_DIR)
+	nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
+	    --placer heap --seed $(PNR_SEED) --no-route --pre-place flow/floorplan.py \
+	    --write $(FLOORPLAN_DIR)/placed.json --log $(FLOORPLAN_DIR)/place.log \
+	    > $(FLOORPLAN_DIR)/stdout.log 2>&1 || { grep -m1 ERROR $(FLOORPLAN_DIR)/place.log; exit 1; }
+	python3 scripts/placement_png.py $(FLOORPLAN_DIR)/placed.json $(FLOORPLAN_DIR)/placement.png
