@@ -92,36 +92,38 @@ module mac_tx
   // --------------------------------------------------------------------------
   // Frame bytes
   // --------------------------------------------------------------------------
-  logic [7:0] pause_byte;
+  // The PAUSE frame byte is looked up one count ahead and registered, so the
+  // count decode stays off the CRC path.
+  logic [7:0] pause_byte_q;
   logic [7:0] frame_byte;
   logic       last_byte;
 
-  always_comb begin
-    case (count_q)
-      11'd0:   pause_byte = PAUSE_ADDRESS[47:40];
-      11'd1:   pause_byte = PAUSE_ADDRESS[39:32];
-      11'd2:   pause_byte = PAUSE_ADDRESS[31:24];
-      11'd3:   pause_byte = PAUSE_ADDRESS[23:16];
-      11'd4:   pause_byte = PAUSE_ADDRESS[15:8];
-      11'd5:   pause_byte = PAUSE_ADDRESS[7:0];
-      11'd6:   pause_byte = station_address[47:40];
-      11'd7:   pause_byte = station_address[39:32];
-      11'd8:   pause_byte = station_address[31:24];
-      11'd9:   pause_byte = station_address[23:16];
-      11'd10:  pause_byte = station_address[15:8];
-      11'd11:  pause_byte = station_address[7:0];
-      11'd12:  pause_byte = CONTROL_TYPE[15:8];
-      11'd13:  pause_byte = CONTROL_TYPE[7:0];
-      11'd14:  pause_byte = PAUSE_OPCODE[15:8];
-      11'd15:  pause_byte = PAUSE_OPCODE[7:0];
-      11'd16:  pause_byte = pause_value_q[15:8];
-      11'd17:  pause_byte = pause_value_q[7:0];
-      default: pause_byte = 8'd0;
+  function automatic logic [7:0] pause_byte_at(input logic [10:0] index);
+    case (index)
+      11'd0:   return PAUSE_ADDRESS[47:40];
+      11'd1:   return PAUSE_ADDRESS[39:32];
+      11'd2:   return PAUSE_ADDRESS[31:24];
+      11'd3:   return PAUSE_ADDRESS[23:16];
+      11'd4:   return PAUSE_ADDRESS[15:8];
+      11'd5:   return PAUSE_ADDRESS[7:0];
+      11'd6:   return station_address[47:40];
+      11'd7:   return station_address[39:32];
+      11'd8:   return station_address[31:24];
+      11'd9:   return station_address[23:16];
+      11'd10:  return station_address[15:8];
+      11'd11:  return station_address[7:0];
+      11'd12:  return CONTROL_TYPE[15:8];
+      11'd13:  return CONTROL_TYPE[7:0];
+      11'd14:  return PAUSE_OPCODE[15:8];
+      11'd15:  return PAUSE_OPCODE[7:0];
+      11'd16:  return pause_value_q[15:8];
+      11'd17:  return pause_value_q[7:0];
+      default: return 8'd0;
     endcase
-  end
+  endfunction
 
   assign tx_ready   = state_q == S_DATA && !pause_frame_q;
-  assign frame_byte = state_q == S_PAD ? 8'd0 : (pause_frame_q ? pause_byte : tx_data);
+  assign frame_byte = state_q == S_PAD ? 8'd0 : (pause_frame_q ? pause_byte_q : tx_data);
   assign last_byte  = pause_frame_q ? count_q == 11'(MIN_PAYLOAD - 1) : tx_last;
 
   assign start_pause = state_q == S_IDLE && pause_request;
@@ -140,6 +142,7 @@ module mac_tx
       crc_q         <= '1;
       pause_frame_q <= 1'b0;
       pause_value_q <= '0;
+      pause_byte_q  <= '0;
       gmii_data     <= '0;
       gmii_en       <= 1'b0;
       frame_sent    <= 1'b0;
@@ -151,8 +154,9 @@ module mac_tx
 
       case (state_q)
         S_IDLE: begin
-          gmii_en <= 1'b0;
-          count_q <= '0;
+          gmii_en      <= 1'b0;
+          count_q      <= '0;
+          pause_byte_q <= pause_byte_at(11'd0);
           step_q  <= '0;
           crc_q   <= '1;
           if (start_pause || start_frame) begin
@@ -170,11 +174,12 @@ module mac_tx
         end
 
         S_DATA, S_PAD: begin
-          gmii_en   <= 1'b1;
-          gmii_data <= frame_byte;
-          crc_q     <= crc32_byte(crc_q, frame_byte);
-          count_q   <= count_q + 11'd1;
-          step_q    <= '0;
+          gmii_en      <= 1'b1;
+          gmii_data    <= frame_byte;
+          crc_q        <= crc32_byte(crc_q, frame_byte);
+          count_q      <= count_q + 11'd1;
+          step_q       <= '0;
+          pause_byte_q <= pause_byte_at(count_q + 11'd1);
           if (state_q == S_DATA && last_byte && count_q < 11'(MIN_PAYLOAD - 1))
             state_q <= S_PAD;
           else if (state_q == S_DATA ? last_byte : count_q == 11'(MIN_PAYLOAD - 1))
