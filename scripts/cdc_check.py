@@ -62,6 +62,11 @@ CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "ECLK", "WCK", "SCLK")
 DPRAM_READ = ("A", "B", "C", "D")
 
 
+def wide_read(cell):
+    width = str(cell["parameters"].get("DATA_WIDTH_B", "0"))
+    return int(width, 2 if set(width) <= {"0", "1"} and len(width) > 2 else 10) == 36
+
+
 def load_rules(path):
     rules = []
     for fields, line in read_rows(path, "cdc_check", "rules"):
@@ -132,7 +137,10 @@ class Netlist:
         else:
             cell = self.cells[cell_name]
             kind = cell["type"]
-            if kind in CLOCKED_OUTPUTS:
+            if kind == "DP16KD" and port.startswith("DO") and wide_read(cell):
+                # a 36-bit read port puts its data on DOA and DOB, both on CLKB
+                result.add(self.clock(cell_name, "CLKB"))
+            elif kind in CLOCKED_OUTPUTS:
                 for prefix, clock_port in CLOCKED_OUTPUTS[kind]:
                     if port.startswith(prefix):
                         result.add(self.clock(cell_name, clock_port))
@@ -175,10 +183,15 @@ class Netlist:
 
 
 def routed_max_delays(log_path):
-    """Last (routed) maximum delay of every clock pair in the log."""
-    delays = {}
+    """Last (routed) maximum delay of every clock pair in the log, the larger
+    over the edges of a pair."""
+    by_edge = {}
     for start, end, value in MAX_DELAY.findall(open(log_path, errors="replace").read()):
-        delays[(clock_of(start), clock_of(end))] = float(value)
+        by_edge[(start, end)] = float(value)
+    delays = {}
+    for (start, end), value in by_edge.items():
+        pair = (clock_of(start), clock_of(end))
+        delays[pair] = max(delays.get(pair, 0.0), value)
     if not delays:
         sys.exit(f"cdc_check: {log_path}: no cross-clock maximum delays in the log")
     return delays
