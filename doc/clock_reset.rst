@@ -429,7 +429,7 @@ every seed of run 4 failed on the receive reset bridges at up to 13.74 ns.
 Those arrivals were the reset pin's path across the die into the same
 synchronizer inputs, and not the arcs from the hold flops, which were 1.0 to
 2.2 ns on seed 1. With the run flops of this plan, seed 1 of run 5
-(uncommitted working tree) gives 1.20 to 2.12 ns. The same
+(commit 9533f3f) gives 1.20 to 2.12 ns. The same
 labelling made the earlier check skip the reset bridges of the RX FIFO and
 pause crossing from each receive domain into ``clk_sys``, because their nets
 were labelled ``clk_sys``.

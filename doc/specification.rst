@@ -1416,7 +1416,7 @@ follow from the 6-cycle timeout, up to three cycles of synchronizer delay
 and one cycle each for the monitor and the CS# preset. The third allows the
 restart wait and the start of the returned clock side on top of the
 initialization. The measured figures are those of a directed run against
-the SDRAM model, with INIT_CYCLES at 300, on the uncommitted working tree.
+the SDRAM model, with INIT_CYCLES at 300, on the RTL of commit b4c6986.
 
 ================================================ ========================= =========================
 event                                            bound                     measured

@@ -1,0 +1,65 @@
+.. ============================================================================
+.. floorplan.rst : placement of the units on the die
+.. ============================================================================
+
+=========
+Floorplan
+=========
+
+1. Design
+=========
+
+The LFE5U-85F is an array of 126 × 95 tiles with four rows of block RAM
+(Y 22, 46, 70 and 82, 52 DP16KD each) and I/O on all four edges. The PHYs sit
+on the left and right edges at 2.5 V, ports 0 to 3 on the left (pads X0, Y29
+to Y62) and ports 4 to 7 on the right (X126, the same rows), and the SDRAM
+and USB bridge on the top edge at 3.3 V (pin and bank plan). The placement
+follows from those pins and from the block RAMs that each unit needs. It is
+given in the following table for run 6 (commit 007ad23, seed 3).
+
+======================== ================================ ============ ==============================================
+unit                     place                            block RAMs   reason
+======================== ================================ ============ ==============================================
+dispatch engine          upper 60 % of the die            97           96 table RAMs and the tracker, upper rows
+packet buffer and core   lower 40 %, middle               75           buffer 64, operations 6, queues 3, pages 2
+port slices              left and right edges, Y 29 to 70 8            beside their PHY banks
+trace capture            top left, under bank 0           4            beside the SDRAM pins
+SDRAM controller         top edge, bank 0                 0            I/O registers in the pads
+host port and counters   top right, port slices           3            USB FIFOs 2, counter bank 1
+======================== ================================ ============ ==============================================
+
+The picture shows run 6, seed 3: the engine in red, the packet path in
+green, the port slices in yellow, trace capture in blue and the block RAMs
+in white.
+
+.. image:: floorplan_run6.png
+
+2. Regions
+==========
+
+The regions of the plan keep each pair of port slices beside its bank, so
+that the paths between a MAC and the credited transmit FIFO stay short. They
+are given in the following table, in tiles, and are written in
+``flow/floorplan.py``, a nextpnr pre-place script.
+
+===================== ========== ========== =====
+region                X          Y          ports
+===================== ========== ========== =====
+``ports_left_upper``  2 to 24    44 to 68   0, 1
+``ports_left_lower``  2 to 24    20 to 48   2, 3
+``ports_right_lower`` 100 to 122 20 to 48   4, 5
+``ports_right_upper`` 100 to 122 44 to 68   6, 7
+===================== ========== ========== =====
+
+The static placer of the committed flow ignores regions until its
+legalization, and the analytical placer that honours them did not finish
+with them on this design (run record ``floorplan_1``). The committed flow
+therefore places without regions, and ``make place-floorplan`` reproduces
+the regioned placement.
+
+3. Limits
+=========
+
+No region has been routed, so the floorplan of this document is the
+placer's own arrangement of run 6. Regions for the packet buffer and the
+engine were not tried with the analytical placer.

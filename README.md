@@ -25,6 +25,7 @@ Murphi protocol models in `formal`.
 | `doc/protocol_models.rst` | Murphi models of the table protocol and the pipeline, with their findings |
 | `doc/clock_reset.rst` | clock and reset plan, crossings |
 | `doc/io_budget.rst` | timing budgets of the external interfaces, assumed figures marked |
+| `doc/floorplan.rst` | placement of the units on the die and the port slice regions |
 | `doc/pin_plan.rst` | pin and bank plan: banks, balls, I/O standards and cells, pin budget, board rules |
 | `model/README.rst` | the C++ reference model and the fill measurement |
 | `runs/` | records of the runs that decided something |

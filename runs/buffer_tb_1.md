@@ -23,7 +23,7 @@ returned, that every frame a partner finished was either sent or counted as
 a drop on its ingress port, that each egress port sent its frames in the
 order they were decided, and that no decision waited more than 16 cycles.
 
-"After" is the shared pool RTL in the uncommitted working tree, with the
+"After" is the shared pool RTL of commit aa81db8, with the
 1,024-page buffer, the linked egress queues and the credited transmit
 interface. "Before" is the RTL of commit 3ba9d22, run with a copy of the
 bench whose MAC model drives `tx_ready` in place of the transmit FIFOs. The

@@ -13,7 +13,7 @@ clock gate, DDR cells and delays take this project's own models in
 the Yosys pad model. The soft resets that the test forces are found under
 the net names that Yosys keeps.
 
-The run was made on the netlist of the uncommitted working tree (commit
+The run was made on the netlist of commit 9533f3f (commit
 e0420e4 plus the changes of run 5, `runs/top_pnr_5.md`), and on the netlist
 of commit a70cb05 (run 4) to bring up the flow.
 
@@ -34,7 +34,7 @@ The runs are given in the following table.
 
 | netlist | block RAM model | build | simulation | result |
 |---|---|---|---|---|
-| uncommitted working tree | own | 1,044 s, 3 threads | 228 s | pass, 43 forwarded |
+| commit 9533f3f | own | 1,044 s, 3 threads | 228 s | pass, 43 forwarded |
 | commit a70cb05 | own | not timed | 239 s | pass, 43 forwarded |
 | commit a70cb05 | Yosys black box | not timed | not timed | fail, 0 of 4 forwarded in each round |
 | working tree, port 0 RXD[0] pad wired to RXD[1] | own | not timed | 2 ms, timeout | fail, port 0 never up |

@@ -11,7 +11,7 @@ stopped and replaced by the next seed. Endpoints were ranked by their arrival
 time in the report and grouped by the instance they belong to.
 
 The "before" netlist is the RTL of commit 3ba9d22. The "after" netlist is the
-uncommitted working tree with the shared buffer pool, the linked egress
+RTL of commit aa81db8 with the shared buffer pool, the linked egress
 queues and the credited transmit interface. Two intermediate netlists were
 also routed on the way.
 

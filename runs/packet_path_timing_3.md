@@ -12,7 +12,7 @@ their arrival time in `report.json` and grouped by the instance they belong
 to.
 
 The "before" netlist is the RTL of run 2 (the committed head of this run).
-The "after" netlist is the uncommitted working tree.
+The "after" netlist is the RTL of commit 7d25643.
 
 ## 2. Result
 

@@ -6,7 +6,7 @@ The SDRAM controller was given a monitor of its returned clock, a slip check
 on the command ring and an asynchronous CS# preset for a lost clock, and
 trace capture was made to reset its `clk_sdram` part when `memory_ready`
 falls (specification, sections 18.6, 19.6 and 19.7). All figures are from
-the uncommitted working tree.
+the RTL of commit b4c6986.
 
 The following were run:
 

@@ -9,7 +9,7 @@ on the LFE5U-85F-8BG756. Both clocks, `clk` (`clk_sdram`, 100 MHz in the
 design) and `sdram_clk_fb`, are held to 133 MHz, a third over their rate.
 `make trace-sdram-pnr` routes the same RTL with its real I/O cells on the
 SDRAM pins of the pin plan, the oscillator pin standing in for `clk_sdram`,
-at 100 MHz. The RTL is the uncommitted working tree. Seeds 1 to 3 were run.
+at 100 MHz. The RTL is that of commit ff60075. Seeds 1 to 3 were run.
 
 ## 2. Result
 

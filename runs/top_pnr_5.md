@@ -2,7 +2,7 @@
 
 ## 1. Setup
 
-The netlist of the uncommitted working tree (on commit e0420e4) was
+The netlist of commit 9533f3f (on commit e0420e4) was
 synthesized with `make synth-top` (39,907 LUT4, 3,942 CCU2C, 34,561
 flip-flops, 172 DP16KD, 50 DELAYG) and placed and routed on seed 1 alone
 with `make pnr-top PNR_SEED=1` and router1. Against run 4 it adds the run

@@ -5,7 +5,7 @@
 The line-rate scenarios were run at full length (`+full +time_limit_ms=200`,
 as `make top-tb-full` runs them) in Verilator 5.046 through
 `tb/top/run_top_tb.py`, with the registers at their reset values. The RTL is
-the uncommitted working tree, which holds the shared buffer pool of 1,024
+that of commit aa81db8, which holds the shared buffer pool of 1,024
 pages, the linked egress queues and the credited transmit interface
 (specification, sections 17.2 to 17.4). `line_rate_1518`, `line_rate_64`,
 `mixed_sizes` and `incast` ran on seeds 1, 2 and 3, and the other twelve

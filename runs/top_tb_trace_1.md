@@ -10,9 +10,9 @@ start of each trace scenario and matches every record read back over the
 USB bridge against them, gap and fill records included.
 
 The RTL was the trace capture and SDRAM controller of commit 493e2d5 with
-this uncommitted working tree on top (testbench, SDRAM model files not yet
-in the tree). `pause_holdoff` was also run with the uncommitted shared
-buffer pool and linked egress queues on top of that. All runs used seed 1.
+the testbench of commit 2679cc3 and the SDRAM model of commit a50bde6.
+`pause_holdoff` was also run with the shared buffer pool and linked egress
+queues of commit aa81db8 on top of that. All runs used seed 1.
 The following were run:
 
 * the ten existing short scenarios and the four new short trace scenarios

@@ -6,8 +6,8 @@ Trace capture (`rtl/trace/trace_capture.sv` and its sub-modules) was
 integrated at the top level with the SDRAM controller, the trace registers
 were routed from the register file through their handshake crossing, and
 TRACE_READ was added to the host bridge. All figures are from the
-uncommitted working tree, built together with a draft of the SDRAM
-controller that is not yet in this tree.
+RTL of commit c3c844e, built together with a draft of the SDRAM
+controller of commit ff60075.
 
 The following were run:
 

@@ -10,7 +10,7 @@ ports stay module ports. `flow/trace_ooc_clocks.py` holds every clock a
 third over its rate: `sdram_clk` (`clk_sdram`, 100 MHz) at 133 MHz,
 `engine_clk` (50 MHz) at 67 MHz and `sys_clk` (125 MHz) at 166 MHz.
 `flow/sdram_timing_report.py` reads each report and fails a clock below its
-own target. The RTL is the uncommitted working tree.
+own target. The RTL is that of commit d967bbc.
 
 ## 2. Result
 
