@@ -865,9 +865,7 @@ code  meaning
 ----------
 
 The packet buffer holds 1,024 pages of 128 bytes in 64 DP16KD, four banks of
-16 in 2K × 9 mode. Each read uses the DP16KD output register and one fabric
-register behind it, and its row leaves the buffer five ``clk_sys`` cycles
-after the read address enters it. Every frame starts a new page, and its pages are counted
+16 in 2K × 9 mode. Every frame starts a new page, and its pages are counted
 against the port that received it until the last of its bytes has been sent
 or the frame is dropped. The pages in use on port *p* are *u*\ :sub:`p`, and
 *U* is their sum over the eight ports. The pages of the frames queued for

@@ -4,7 +4,8 @@
 
 BUILD      ?= build
 PP_BUILD   := $(BUILD)/packet_path
-PP_SHELL   := rtl/shell/page_allocator.sv \
+PP_RTL     := rtl/pkg/rpc_pkg.sv \
+              rtl/shell/page_allocator.sv \
               rtl/shell/pause_control.sv \
               rtl/shell/packet_buffer.sv \
               rtl/shell/worker_table.sv \
@@ -14,9 +15,6 @@ PP_SHELL   := rtl/shell/page_allocator.sv \
               rtl/shell/port_tx_fifo.sv \
               rtl/shell/header_parser.sv \
               rtl/shell/switch_core.sv
-PP_RTL     := rtl/pkg/rpc_pkg.sv rtl/wrappers/sram_1r1w.sv $(PP_SHELL)
-PP_ECP5    := rtl/wrappers/ecp5/ecp5_primitives.sv rtl/wrappers/ecp5/sram_1r1w.sv
-PP_SYNTH   := rtl/pkg/rpc_pkg.sv $(PP_ECP5) $(PP_SHELL)
 PP_CORE    := parser pause reset port_down line_rate
 PP_CORE_RAMS := 75
 PP_TESTS   := rewriter $(PP_CORE)
@@ -64,11 +62,11 @@ packet_path-test: $(addprefix packet_path-test-,$(PP_TESTS))
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(PP_BUILD)/synth/switch_core.json: $(PP_SYNTH)
+$(PP_BUILD)/synth/switch_core.json: $(PP_RTL)
 	mkdir -p $(@D)
-	$(PP_YOSYS) -q -l $(@D)/buffer.log -p "read_slang $(PP_ECP5) rtl/shell/packet_buffer.sv; \
+	$(PP_YOSYS) -q -l $(@D)/buffer.log -p "read_slang rtl/shell/packet_buffer.sv; \
 	  synth_ecp5 -nowidelut -top packet_buffer; tee -o $(@D)/buffer_stat.txt stat"
-	$(PP_YOSYS) -q -l $(@D)/core.log -p "read_slang $(PP_SYNTH); \
+	$(PP_YOSYS) -q -l $(@D)/core.log -p "read_slang $(PP_RTL); \
 	  synth_ecp5 -nowidelut -top switch_core -json $@; tee -o $(@D)/core_stat.txt stat"
 
 # A count line missing from the report leaves the variable empty, which
@@ -91,7 +89,7 @@ packet_path-lane-selfcheck:
 	sed '/^    (\* keep \*)$$/d' rtl/shell/egress_reader.sv > $(PP_NOKEEP)/egress_reader.sv
 	! cmp -s rtl/shell/egress_reader.sv $(PP_NOKEEP)/egress_reader.sv
 	$(PP_YOSYS) -q -l $(PP_NOKEEP)/core.log -p "read_slang \
-	  $(patsubst rtl/shell/egress_reader.sv,$(PP_NOKEEP)/egress_reader.sv,$(PP_SYNTH)); \
+	  $(patsubst rtl/shell/egress_reader.sv,$(PP_NOKEEP)/egress_reader.sv,$(PP_RTL)); \
 	  synth_ecp5 -nowidelut -top switch_core -json $(PP_NOKEEP)/switch_core.json"
 	! python3 scripts/lane_check.py $(PP_NOKEEP)/switch_core.json $(PP_NOKEEP)/egress_reader.sv
 	@echo "packet_path-lane-selfcheck: merged lane copies caught"
@@ -100,25 +98,23 @@ packet_path-lane-selfcheck:
 # Out-of-context place and route of switch_core (outside CI)
 # ----------------------------------------------------------------------------
 PP_SEED    ?= 1
-PP_ROUTER  ?= router2
-PP_RUN      = $(PP_TIMING)/$(PP_ROUTER)_seed$(PP_SEED)
 PP_TIMING  := $(PP_BUILD)/timing
 
-$(PP_TIMING)/harness.json: $(PP_SYNTH) tb/shell/core_harness.sv
+$(PP_TIMING)/harness.json: $(PP_RTL) tb/shell/core_harness.sv
 	mkdir -p $(@D)
-	$(PP_YOSYS) -q -l $(@D)/yosys.log -p "read_slang $(PP_SYNTH) tb/shell/core_harness.sv; \
+	$(PP_YOSYS) -q -l $(@D)/yosys.log -p "read_slang $(PP_RTL) tb/shell/core_harness.sv; \
 	  synth_ecp5 -nowidelut -top core_harness -json $@; tee -o $(@D)/harness_stat.txt stat"
 
 # Seeds run side by side with PP_SEED set, after the netlist is built once.
 # The report carries the arrival time of every register input, so paths
 # below the worst one can be ranked.
 packet_path-timing: $(PP_TIMING)/harness.json
-	mkdir -p $(PP_RUN)
+	mkdir -p $(PP_TIMING)/seed$(PP_SEED)
 	timeout 5400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
-	  --out-of-context --freq 125 --seed $(PP_SEED) --router $(PP_ROUTER) \
-	  --report $(PP_RUN)/report.json --detailed-timing-report \
-	  -l $(PP_RUN)/nextpnr.log
-	grep "Max frequency for clock" $(PP_RUN)/nextpnr.log
+	  --out-of-context --freq 125 --seed $(PP_SEED) --router router2 \
+	  --report $(PP_TIMING)/seed$(PP_SEED)/report.json --detailed-timing-report \
+	  -l $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log
+	grep "Max frequency for clock" $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log
 
 packet_path-clean:
 	rm -rf $(PP_BUILD)

@@ -42,7 +42,7 @@ module header_parser
   output logic [HANDLE_BITS-1:0]       done_head,
   output logic [6:0]                   done_rows,     // rows less one
 
-  // frame to release, with room for four guaranteed by the caller
+  // frame to release, with room for three guaranteed by the caller
   input  logic                         release_space,
   output logic                         release_valid,
   output logic [HANDLE_BITS-1:0]       release_head,
@@ -60,18 +60,32 @@ module header_parser
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
   localparam int         MAX_PAGES     = 12;
 
-  // The slot is kept as a one-hot ring for the take decision and as two
-  // counters that run three and two slots ahead for the worker lookup.
+  // The slot counter is kept in separate copies for the chunk, key, other
+  // header and page-state multiplexers, to hold the fanout of each to a few
+  // hundred. Two more copies run three and two slots ahead for the worker
+  // lookup.
+  (* keep *) logic [2:0]       slot;
+  (* keep *) logic [2:0]       slot_data;
+  (* keep *) logic [2:0]       slot_key;
+  (* keep *) logic [2:0]       slot_field;
   (* keep *) logic [2:0]       slot_lookup;
   (* keep *) logic [2:0]       slot_source;
   logic [PORTS-1:0]            slot_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot        <= '0;
+      slot_data   <= '0;
+      slot_key    <= '0;
+      slot_field  <= '0;
       slot_lookup <= 3'd3;
       slot_source <= 3'd2;
       slot_hot    <= PORTS'(1);
     end else begin
+      slot        <= slot + 1'b1;
+      slot_data   <= slot_data + 1'b1;
+      slot_key    <= slot_key + 1'b1;
+      slot_field  <= slot_field + 1'b1;
       slot_lookup <= slot_lookup + 1'b1;
       slot_source <= slot_source + 1'b1;
       slot_hot    <= {slot_hot[PORTS-2:0], slot_hot[PORTS-1]};
@@ -461,9 +475,10 @@ module header_parser
 
   // Page need and the port's limits are settled per port a cycle ahead.
   // Both are stable by then, since a row waits a cycle before its slot and
-  // the page state is written back five cycles before the port's next slot.
+  // the page state is written back six cycles before the port's next slot.
   logic [PORTS-1:0] need_ahead;
   logic [PORTS-1:0] allow_ahead;
+  logic [3:0]       slot_field_flags;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_ahead
     logic [6:0] ahead_row;
@@ -481,156 +496,42 @@ module header_parser
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Slot stage 0: pair registers
-  // --------------------------------------------------------------------------
-  // The ports lie apart on the die, so an 8-to-1 slot multiplexer into the
-  // stage 1 registers does not fit a cycle. Each pair of ports is chosen
-  // into registers beside it, and the pair is picked a cycle later. The pair
-  // and pick selects are counters of their own, kept to hold their fanout to
-  // a few hundred.
-  localparam int PAIRS = PORTS / 2;
-
-  typedef struct packed {
-    logic                   data_valid;
-    logic                   last;
-    logic [3:0]             bytes;
-    logic                   status_ok;
-    logic [6:0]             row;
-    logic                   first;
-    logic                   second;
-    logic [15:0]            partial;
-    logic                   long_rpc;
-    logic                   long_good;
-    logic                   shape;
-    logic [3:0]             rpc_type;
-    logic                   destination_match;
-    logic [15:0]            tag;
-    logic [HANDLE_BITS-1:0] page;
-    logic [HANDLE_BITS-1:0] head;
-    logic [3:0]             pages;
-    logic                   dropping;
-    logic                   headroom;
-    logic                   need_page;
-    logic                   allow;
-  } slot_field_t;
-
-  slot_field_t [PORTS-1:0] port_field;
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_field
-    assign port_field[p] = '{
-      data_valid:        pend_data_valid[p],
-      last:              pend_end[p],
-      bytes:             pend_bytes[p],
-      status_ok:         pend_status_ok[p],
-      row:               pend_row[p],
-      first:             pend_field[p][0],
-      second:            pend_field[p][1],
-      partial:           partial_sum[p],
-      long_rpc:          length_rpc[p],
-      long_good:         length_good[p],
-      shape:             &shape[p],
-      rpc_type:          rpc_type[p],
-      destination_match: destination_match[p],
-      tag:               tag[p],
-      page:              page[p],
-      head:              head[p],
-      pages:             pages[p],
-      dropping:          dropping[p],
-      headroom:          headroom_drop[p],
-      need_page:         need_ahead[p],
-      allow:             allow_ahead[p]
-    };
-  end
-
-  (* keep *) logic [PAIRS-1:0] pair_odd;
-  logic [PAIRS-1:0]            pair_valid_q;
-  logic [PAIRS-1:0][127:0]     pair_data_q;
-  logic [PAIRS-1:0][63:0]      pair_key_q;
-  slot_field_t [PAIRS-1:0]     pair_field_q;
-  logic                        pair_source_match_q;
-
-  for (genvar g = 0; g < PAIRS; g++) begin : g_pair
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pair_odd[g]     <= 1'b0;
-        pair_valid_q[g] <= 1'b0;
-      end else begin
-        pair_odd[g]     <= !pair_odd[g];
-        pair_valid_q[g] <= take[2*g] || take[2*g+1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      pair_data_q[g]  <= pend_data[2*g + int'(pair_odd[g])];
-      pair_key_q[g]   <= key[2*g + int'(pair_odd[g])];
-      pair_field_q[g] <= port_field[2*g + int'(pair_odd[g])];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) pair_source_match_q <= 1'b0;
-    else        pair_source_match_q <= source_match_next;
-  end
-
-  // The pick counters run one slot behind the take decision.
-  (* keep *) logic [2:0] pick_data;
-  (* keep *) logic [2:0] pick_key;
-  (* keep *) logic [2:0] pick_field;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick_data  <= 3'd7;
-      pick_key   <= 3'd7;
-      pick_field <= 3'd7;
-    end else begin
-      pick_data  <= pick_data + 1'b1;
-      pick_key   <= pick_key + 1'b1;
-      pick_field <= pick_field + 1'b1;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Slot stage 0: pick of the pair
-  // --------------------------------------------------------------------------
-  slot_field_t picked;
-
-  assign picked = pair_field_q[pick_field[2:1]];
+  assign slot_field_flags = pend_field[slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= pair_valid_q != '0;
+      s1_valid <= take != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_port        <= pick_field;
-    s1_data_valid  <= picked.data_valid;
-    s1_end         <= picked.last;
-    s1_data        <= pair_data_q[pick_data[2:1]];
-    s1_bytes       <= picked.bytes;
-    s1_status_ok   <= picked.status_ok;
-    s1_row         <= picked.row;
-    s1_first       <= picked.first;
-    s1_second      <= picked.second;
-    s1_partial     <= picked.partial;
-    s1_long_rpc    <= picked.long_rpc;
-    s1_long_good   <= picked.long_good;
-    s1_shape       <= picked.shape;
-    s1_type        <= picked.rpc_type;
-    s1_source_match      <= pair_source_match_q;
-    s1_destination_match <= picked.destination_match;
-    s1_tag         <= picked.tag;
-    s1_key         <= pair_key_q[pick_key[2:1]];
-    s1_page        <= picked.page;
-    s1_head        <= picked.head;
-    s1_pages       <= picked.pages;
-    s1_dropping    <= picked.dropping;
-    s1_headroom    <= picked.headroom;
-    s1_need_page   <= picked.need_page;
-    s1_allow       <= picked.allow;
+    s1_port        <= slot;
+    s1_data_valid  <= pend_data_valid[slot];
+    s1_end         <= pend_end[slot];
+    s1_data        <= pend_data[slot_data];
+    s1_bytes       <= pend_bytes[slot];
+    s1_status_ok   <= pend_status_ok[slot];
+    s1_row         <= pend_row[slot];
+    s1_first       <= slot_field_flags[0];
+    s1_second      <= slot_field_flags[1];
+    s1_partial     <= partial_sum[slot_field];
+    s1_long_rpc    <= length_rpc[slot_field];
+    s1_long_good   <= length_good[slot_field];
+    s1_shape       <= &shape[slot_field];
+    s1_type        <= rpc_type[slot_field];
+    s1_source_match      <= source_match_next;
+    s1_destination_match <= destination_match[slot_field];
+    s1_tag         <= tag[slot_field];
+    s1_key         <= key[slot_key];
+    s1_page        <= page[slot];
+    s1_head        <= head[slot];
+    s1_pages       <= pages[slot];
+    s1_dropping    <= dropping[slot];
+    s1_headroom    <= headroom_drop[slot];
+    s1_need_page   <= need_ahead[slot];
+    s1_allow       <= allow_ahead[slot];
   end
 
   // --------------------------------------------------------------------------
@@ -678,7 +579,7 @@ module header_parser
   end
 
   // Write-back of the port page state, registered once before it fans out
-  // to the ports. The port's next slot is six cycles later.
+  // to the ports. The port's next slot is seven cycles later.
   logic                   back_valid;
   logic [2:0]             back_port;
   logic [HANDLE_BITS-1:0] back_page;

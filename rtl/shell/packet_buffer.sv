@@ -14,7 +14,7 @@ module packet_buffer #(
   input  logic [WIDTH-1:0]  wr_data,
 
   input  logic [12:0]       rd_addr,
-  output logic [WIDTH-1:0]  rd_data     // five cycles after rd_addr
+  output logic [WIDTH-1:0]  rd_data     // four cycles after rd_addr
 );
 
   // --------------------------------------------------------------------------
@@ -41,40 +41,43 @@ module packet_buffer #(
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  // Each bank is a wrapper of 2K rows, so the block RAM output register is
-  // used and a fabric register follows it. Yosys never maps its own read
-  // register into REGMODE OUTREG, which left the 4.26 ns clock-to-output of
-  // the array in front of the hold register. A row is never read in the
-  // cycle it is written, because a frame is read only once it is complete.
   logic [BANKS-1:0][WIDTH-1:0] bank_data;
+
+  // A row is never read in the cycle it is written, because a frame is read
+  // only once it is complete, so the memories are marked to leave out the
+  // collision logic that synthesis would otherwise put on the read data.
+  localparam int LANES = WIDTH / 9;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic write;
 
     assign write = wr_en_q[b] && wr_addr_q[b][12:11] == 2'(b);
 
-    sram_1r1w #(
-      .WIDTH (WIDTH),
-      .DEPTH (BANK_ROWS)
-    ) u_bank (
-      .clk,
-      .we    (write),
-      .waddr (wr_addr_q[b][10:0]),
-      .wdata (wr_data_q[b]),
-      .re    (1'b1),
-      .raddr (rd_addr_q[b][10:0]),
-      .rdata (bank_data[b])
-    );
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      (* no_rw_check *) logic [8:0] mem [BANK_ROWS];
+
+      always_ff @(posedge clk) begin
+        if (write)
+          mem[wr_addr_q[b][10:0]] <= wr_data_q[b][9*l +: 9];
+        bank_data[b][9*l +: 9] <= mem[rd_addr_q[b][10:0]];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Bank selection
+  // Output registers, then the bank selection
   // --------------------------------------------------------------------------
-  logic [2:0][1:0] bank_q;
+  // Each bank output is registered before the multiplexer, so the block RAM
+  // clock-to-output delay does not share a cycle with logic.
+  logic [1:0]                  bank_q;
+  logic [1:0]                  bank_qq;
+  logic [BANKS-1:0][WIDTH-1:0] bank_hold;
 
   always_ff @(posedge clk) begin
-    bank_q  <= {bank_q[1:0], rd_addr_q[0][12:11]};
-    rd_data <= bank_data[bank_q[2]];
+    bank_q    <= rd_addr_q[0][12:11];
+    bank_qq   <= bank_q;
+    bank_hold <= bank_data;
+    rd_data   <= bank_hold[bank_qq];
   end
 
 endmodule

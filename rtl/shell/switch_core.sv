@@ -576,8 +576,6 @@ module switch_core
                                     parse_release_port, parse_release_cause};
   end
 
-  // Up to five parser releases can be decided before a push is counted, the
-  // one taken in the current cycle and four in the parser pipeline.
   logic parse_fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -593,7 +591,7 @@ module switch_core
       parse_fifo_count <= parse_fifo_count + 4'(parse_release_valid) - 4'(parse_fifo_taken);
       parse_fifo_ready <= parse_release_valid || parse_fifo_count > 4'd1
                        || (parse_fifo_count == 4'd1 && !parse_fifo_taken);
-      parse_release_space <= parse_fifo_count <= 4'(RELEASE_DEPTH - 5);
+      parse_release_space <= parse_fifo_count <= 4'(RELEASE_DEPTH - 4);
     end
   end
 
@@ -848,7 +846,7 @@ module switch_core
   // --------------------------------------------------------------------------
   // Read slot: align with the buffer output
   // --------------------------------------------------------------------------
-  localparam int READ_LATENCY = 5;
+  localparam int READ_LATENCY = 4;
   localparam int INFO_BITS    = 3 + 1;
 
   logic [READ_LATENCY-1:0]             delay_valid;

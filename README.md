@@ -168,9 +168,7 @@ and route is recorded in `runs/top_pnr_*.md`.
    the interface specification leaves open: a worker-table write takes
    effect 3 to 4 cycles after its bus write and a port-register write one
    cycle later than before, and a QUEUE_DEPTH read is one cycle old. With
-   no gap at all between frames the parser is about 0.6 % slower. A buffer
-   row now returns five cycles after its read address, against four, and
-   a parser chunk reaches its buffer write one cycle later than before. The egress
+   no gap at all between frames the parser is about 0.6 % slower. The egress
    lane copies are kept apart by a keep attribute on their registers, and
    `scripts/lane_check.py` counts their flip-flops in the synthesized
    netlist (`make packet_path-synth`, and `make pack-top` in CI); without the

@@ -104,3 +104,12 @@ after 2,600 s with 686 wires still overused, so seed 1 has no before figure.
 The full device was not placed with this netlist, so the
 effect on `clk_sys` at 125 MHz is not known. nextpnr reports no hold check
 for these runs. Router2 was not run.
+
+## 5. Reverted
+
+These changes were taken out again. At full length `line_rate_1518` on seed
+2 offered 0.646 Mpps against 0.650 with them (commit 6ad7801), under the
+99.5 % rate check, and 0.648 Mpps without them (commit ce22e35), where seeds
+1 and 3 reached 0.648 and 0.647 Mpps. The margin of that run is a few tenths
+of a percent, and a change of a cycle in the buffer read and the parser moves
+it across the check. Full-device run 7 routed the netlist with them.
