@@ -105,7 +105,7 @@ The full device was not placed with this netlist, so the
 effect on `clk_sys` at 125 MHz is not known. nextpnr reports no hold check
 for these runs. Router2 was not run.
 
-## 5. Reverted
+## 6. Reverted
 
 These changes were taken out again. At full length `line_rate_1518` on seed
 2 offered 0.646 Mpps against 0.650 with them (commit 6ad7801), under the
