@@ -34,7 +34,7 @@ Murphi protocol models in `formal`.
 
 | command | what it runs |
 |---|---|
-| `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Ends with `N passed, N failed` |
+| `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Steps run in lanes, three at once (`tests/suite.txt`); ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
 | `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI steps buffer-tb and buffer-tb-misses) |
 | `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller, trace capture and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
@@ -49,7 +49,9 @@ cache folder; flow stages are redone when their inputs' content changes.
 ## Status
 
 Figures below name the commit of the RTL that made them. Full-device place
-and route is recorded in `runs/top_pnr_*.md`.
+and route is recorded in `runs/top_pnr_*.md`. Release 1.0 has not been run:
+`clk_sys` and `clk_sdram` miss in the full device, so the release rule
+fails (Open).
 
 ### Met
 
@@ -59,38 +61,46 @@ and route is recorded in `runs/top_pnr_*.md`.
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3 | `runs/engine_tb_fill.md`, commit c208520 |
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
-| top level, 64-byte line rate | 11.905 Mpps offered on all eight ports, every frame delivered and checked, every decision equal to the model | `runs/top_tb_full_2.md`, commit 093f9fd (first in `runs/top_tb_full.md`, commit 2c51221) |
-| top level, 1,518-byte line rate | 0.648 Mpps offered against 0.650 (99.7 %, check at 99.5 %) on all eight ports with churn on seeds 1 to 3, every frame delivered; 64 bytes 11.907 Mpps and `mixed_sizes` at its line rate on seeds 1 to 3 | `runs/top_tb_full_3.md`, uncommitted working tree |
-| pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast, with the fixed split and again with the shared pool | `runs/top_tb_full.md`, `runs/top_tb_full_3.md` |
-| worker marked down within 1 ms | 1.6 to 10.4 us after in-band link loss, 16.2 to 16.3 us after RXC stops | `runs/top_tb_full.md`, `runs/top_tb_full_2.md` |
-| PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; after a cable pull the workers are marked down in 0.5 to 4.7 us (in-band and MDIO) and 128.2 us (MDIO only); a PHY left in its standard mode takes 1,400 us and fails the run | `runs/top_tb_cable_pull.md` |
-| pins | 167 of 365, every port with a site and an I/O standard, checked against the package database | `make shell_io-pins` |
-| synthesis and pack | whole device packs: 54,180 of 83,640 logic cells (65 %), 34,915 flip-flops, 183 of 208 DP16KD, 167 I/O, no multiplier; 53,541 cells and 172 DP16KD before the shared buffer | `make pack-top` on the uncommitted working tree; `runs/top_pnr_4.md`, commit a70cb05; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 of commit 12cd4c2 and of commit a70cb05 routes with router1 (`make pnr-seeds`) with no hold violation; seed 1's bitstream packs | `runs/top_pnr_3.md`, `runs/top_pnr_4.md` |
-| `clk_engine` at 50 MHz in the full device | 56.87, 68.78, 65.95 and 64.15 MHz routed on seeds 1 to 4 of commit a70cb05; 57.36 to 61.51 MHz on seeds 1 to 4 of commit 12cd4c2 | `runs/top_pnr_4.md`, `runs/top_pnr_3.md` |
-| receive, USB and gated matrix clocks | every `rgmii_rxc` 129.20 MHz or more against 125, `usb_clkout` 114.69 MHz or more against 60, `matrix_clk` 203.62 MHz or more against 50, on every seed of both netlists; paths between `clk_engine` and `matrix_clk` 10.58 ns or less against 19 ns. Seed 1 of run 5 misses `rgmii_rxc[0]` (124.12 MHz, Open) | `runs/top_pnr_3.md`, `runs/top_pnr_4.md`, `runs/top_pnr_5.md` |
-| line coverage | top-level testbench 92.6 % of 2,810 lines; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_short.md`, `runs/engine_tb_3.md` |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught | CI step planted-faults |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 105 control output bits known; planted X sources are caught | `make top-icarus`, commit 64a1d9c; CI step top-icarus |
-| no NO_WORKER drop while a worker is healthy | incast at full length: 6,862 frames delivered, none dropped, 0 NO_WORKER decisions (17,446 before the healthy fallback) | `runs/top_tb_full_2.md`, commit 093f9fd |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.648 Mpps against 0.650 (check at 99.5 %), `mixed_sizes` at the line rate of its sizes | `runs/top_tb_full_4.md`, commit 8a0cbe0; `runs/top_tb_full_3.md`, commit aa81db8 |
+| one port held off by PAUSE for 2 ms | the other seven ports delivered 1.483 to 1.485 Mpps of 1.488 offered, nothing dropped; the 179 frames decided for the held port waited and left within 129 µs of the release | `runs/top_tb_full_4.md`, commit 6ad7801, seed 1 |
+| pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
+| trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/top_tb_full_4.md`, commit 6ad7801 |
+| sustained trace rate | 11.95 M records/s at 64-byte line rate with refresh running, 0 lost | `runs/top_tb_full_4.md` (`trace_rate_64`) |
+| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing) and marked by gap records; the backlog drains at 95.1 % SDRAM efficiency in the top level and 98.5 % in the controller testbench, against 70 % | `runs/top_tb_full_4.md` (`trace_overflow`), CI step sdram-tb |
+| `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |
+| SDRAM model | checks every command against the assumed figures and reports each of 26 planted violations | CI step sdram-model |
+| worker marked down within 1 ms | 6.7 µs after in-band link loss, 16.2 µs after RXC stops, 128.2 µs after a cable pull seen over MDIO only | `runs/top_tb_full_4.md`, `runs/top_tb_cable_pull.md` |
+| PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
+| pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
+| synthesis and pack | whole device with the SDRAM controller and trace capture: 42,534 LUT4, 4,671 CCU2C, 354 LUT RAM cells, 37,802 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier (commit 8a0cbe0); 57,034 of 83,640 logic cells packed (68 %) for commit 007ad23 | `make synth-top`; `runs/top_pnr_6.md`; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 of commit 007ad23 routes with router1 with no hold violation | `runs/top_pnr_6.md` |
+| `clk_engine` at 50 MHz in the full device | 69.25 to 70.26 MHz routed on seeds 1 to 4 of commit 007ad23 | `runs/top_pnr_6.md` |
+| receive, returned SDRAM, USB and gated clocks | every `rgmii_rxc` 134.92 MHz or more against 125, `sdram_clk_fb` 246.43 MHz or more against 100, `usb_clkout` 86.30 MHz or more against 60, `matrix_clk` 210.39 MHz or more against 50, on every seed of commit 007ad23 | `runs/top_pnr_6.md` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB (DELAYG and input registers), assumed figures marked | `doc/io_budget.rst` |
+| line coverage | top-level testbench 94.5 % of 4,079 lines of `rtl/`; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_full_4.md`, commit 6ad7801; `runs/engine_tb_3.md` |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; the rows of the hand-written tables of the top-level (10), buffer (7), SDRAM and trace (14) benches were each caught on the RTL they were written against, and were not run again on commit 8a0cbe0 | CI step planted-faults; `make top-tb-selfcheck`, `make buffer-tb-selfcheck`, `make sdram-tb-selfcheck` |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 137 watched control output bits known, the SDRAM pins and DQ enables among them; planted X sources are caught | `make top-icarus`; CI step top-icarus |
+| no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| crossings bounded in the routed delays | every crossing within the bound of its kind (clock and reset plan, section 5.3) on seeds 1 to 4 of run 4 and seed 1 of run 5; receive reset synchronizers 1.20 to 2.12 ns from `clk_sys` against 7.71 ns | `runs/top_pnr_5.md`, commit a70cb05 and uncommitted working tree; `make release-check`, `make cdc-selfcheck` |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/netlist_smoke_1.md`, uncommitted working tree; `make netlist-smoke` |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 14 min 53 s with three lanes at once, on a host shared with two full-device runs | commit 8a0cbe0 |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/netlist_smoke_1.md`, commit 9533f3f; `make netlist-smoke` |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met: 86.89, 93.10, 89.37 and 88.87 MHz routed on seeds 1 to 4 (`runs/top_pnr_4.md`, commit a70cb05), 81.59 to 84.68 MHz before the packet path's register stages (`runs/top_pnr_3.md`, commit 12cd4c2); `switch_core` alone routes at 108.62 to 113.78 MHz after its register stages, against 70.34 to 78.24 MHz before and 166 MHz wanted (`runs/packet_path_timing_1.md`, commit a02b0b4) | paths from a MAC transmitter's byte count at the die edge into the egress queue's send logic, three quarters routing. The transmit interface is now registered at both ends with credits back (specification, section 17.4), and `switch_core` alone routes at 108.66 MHz with router2 (seed 1) and 138.45 MHz with router1 (seed 2), against 100.83 and 127.18 MHz (router2, seeds 2 and 3) and 137.14 MHz (router1, seed 2) before, and 166 MHz wanted (`runs/packet_path_timing_2.md`, uncommitted working tree). The buffer's block RAM outputs, without their output register, and the parser's slot stage now set the figure; the full device has not been placed again |
-| release runs | `make release-check` applies the release rule: every clock met, hold too, on the committed seed and on at least one of three others, all four seeds reported, and the crossings of the committed seed within their bounds. It fails on the seeds of run 4 (`clk_sys` on every seed, and `clk_sdram`, which has no logic yet). Seed 1 of the uncommitted working tree also misses `rgmii_rxc[0]` (124.12 MHz); its seeds 2 to 4 were not routed | `clk_sys` as above. The crossing check now passes every seed of run 4 and seed 1 of run 5: the earlier failures were the reset pin's path, which nextpnr's report listed under the `clk_sys` label; the `clk_sys` arcs into the receive reset synchronizers are 1.20 to 2.12 ns against 7.71 ns (`runs/top_pnr_5.md`). The netlist smoke test passes (`runs/netlist_smoke_1.md`) |
-| SDRAM controller and trace capture | trace capture (`rtl/trace`) is integrated at the top level with the SDRAM controller; the whole device synthesizes and packs with it, and the top-level runs `line_rate_64` and `sys_reset` pass (`runs/trace_capture_1.md`, uncommitted working tree) | its unit and top-level trace scenarios against an SDRAM model, routed timing and the crossing check of the trace path are not run yet |
+| `clk_sys` at 125 MHz | not met after three attempts. Best: 98.84 MHz (run 7, seed 1). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 and 3; the output register was then reverted) | the remaining paths are the shell reset taken as logic into the port slices across the die (run 7), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
+| `clk_sdram` at 100 MHz | met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801) after trace capture's register stages; missed on every seed of run 6 (81.88 to 86.99 MHz, commit 007ad23); not yet shown on a committed seed and one other of the final netlist | trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`); registered flags for the readout busy test and the writer start are next |
+| crossings on every seed | seeds 1 and 3 of run 6 pass; seeds 2 and 4 of run 6 and seeds 1 and 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.44 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
+| release 1.0 | not run: the release rule fails on `clk_sys` on every routed seed and on the pause-crossing reset bridges | after `clk_sys` closes or is listed after its attempts, from a clean checkout |
+| line rate at 1,518 bytes, margin | passes by a few tenths of a percent (0.647 to 0.648 Mpps against a check at 0.6468); a cycle more of buffer read latency took seed 2 under it | more pages below XOFF or a finer overload steer |
 | second release | not built | |
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz, as above. The logic is at 64 % of the device
-   (53,541 of 83,640 logic cells packed, commit a70cb05) against the 56 %
-   plan: the engine is 23,800 LUT4 and 1,400 CCU2C against 11,500
+1. `clk_sys` misses 125 MHz after three attempts, as above (best 98.84
+   MHz, run 7). The logic is at 68 to 70 % of the device (57,034 of 83,640
+   logic cells packed in run 6, 58,619 in run 7) against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against 11,500
    estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The port
    counters are held in one block RAM in place of flip-flops and a read
    multiplexer (interface specification, section 3.2), which saved 4,407
@@ -115,8 +125,10 @@ and route is recorded in `runs/top_pnr_*.md`.
    queue wanders and the clients are held off when the shared pool runs
    short. `line_rate_1518` offered 0.648 of 0.650 Mpps (99.7 %) on seeds 1
    to 3, with each client held off for at most 65 µs, and `mixed_sizes` its
-   full line rate (`runs/top_tb_full_3.md`). The margin to the 99.5 % check
-   is small. With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its full
+   full line rate (`runs/top_tb_full_3.md`, and again on commit 8a0cbe0 in
+   `runs/top_tb_full_4.md`). The margin to the 99.5 % check is small: one
+   cycle more of buffer read latency brought seed 2 to 0.646 Mpps, under
+   the check. With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its full
    rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port is
    reported overloaded much of the time at 1,518 bytes, so the engine can
    rarely steer. The rate of `mixed_sizes` is checked from this run on.
@@ -133,8 +145,10 @@ and route is recorded in `runs/top_pnr_*.md`.
    grows to about 324 pages at 1,518 bytes and the pool runs short for the
    others. In a run outside the suite with port 7 held for 2 ms, no frame
    was lost, but ports 0 to 6 offered 81 to 99 % of line rate
-   (`runs/top_tb_full_3.md`, section 5), against 99 % wanted. The scenario
-   with an egress at half rate (R3-2) is not in the testbench either.
+   (`runs/top_tb_full_3.md`, section 5), against 99 % wanted. At 64 bytes
+   `pause_holdoff` passes (`runs/top_tb_full_4.md`), because the engine
+   steers new requests away from the held port. The scenario with an egress
+   at half rate (R3-2) is not in the testbench.
 9. The Murphi message model runs one group of operations at a time to stay
    under five minutes, so a fault that needs two groups is not covered.
 10. The pipeline Murphi model does not model the fallback of a plain draw
@@ -181,7 +195,7 @@ and route is recorded in `runs/top_pnr_*.md`.
    5,421 gaps in the trace capture testbench, against about 1,460 stated in
    specification section 18.1. Every gap record takes a write slot of its own,
    which the stated figure leaves out. The step `trace-tb-stated-loss` is a
-   known miss. Figures from the uncommitted working tree.
+   known miss (commit a50bde6).
 17. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
    lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
    read_slang passes the default of 0. The taps are now given as a value
@@ -190,9 +204,9 @@ and route is recorded in `runs/top_pnr_*.md`.
 18. The crossing check cannot see the write-to-read path of the two LUT RAM
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock. The reset
-   bridges of the pause crossings and RX FIFOs take `rst_sys_n` over a
-   high-fanout net and come within 0.56 ns of their bound (7.15 ns against
-   7.71 ns, run 5 seed 1).
+   bridges of the pause crossings take `rst_sys_n` over a high-fanout net
+   and miss their bound on seeds 2 and 4 of run 6 and seeds 1 and 3 of run
+   7 (7.72 to 8.44 ns against 7.71 ns).
 19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
@@ -210,10 +224,21 @@ and route is recorded in `runs/top_pnr_*.md`.
 21. Trace capture out of context (`make trace-capture-ooc`) routes
    `clk_sdram` at 120.98 to 130.86 MHz on seeds 1 to 3 against 133 MHz,
    after register stages raised it from 83.69 to 87.92 MHz
-   (`runs/trace_ooc_1.md`). The paths left run from the readout FIFO level
-   and the ring writer into the arm and stop decisions. The full device has
-   not been routed again with these changes. Figures from the uncommitted
-   working tree.
+   (`runs/trace_ooc_1.md`, commit d967bbc). The paths left run from the
+   readout FIFO level and the ring writer into the arm and stop decisions.
+   In the full device it met 100 MHz on both routed seeds of run 7.
+22. A pause of a single cycle of the returned SDRAM clock is not detected:
+   the SDRAM repeats one command and one read burst lands a word late
+   (specification, section 19.6). The directed benches of the returned
+   clock's loss (`runs/sdram_clock_loss_1.md`) are not in the repository.
+23. The crossing check does not bound the LUT RAM read paths of the
+   returned-clock command ring and return FIFO, the record FIFO and the
+   engine FIFOs (design review R4-2), because nextpnr has no arc through
+   LUT RAM.
+24. A floorplan of the port slices does not place: the analytical placer
+   stalls with the regions of `flow/floorplan.py`, and the static placer
+   ignores them (`runs/floorplan_1.md`). The floorplan document gives the
+   placer's own arrangement.
 
 ## Rule Changes
 
