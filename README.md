@@ -89,16 +89,16 @@ fails (Open).
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met after three attempts. Best: 98.84 MHz (run 7, seed 1). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 and 3; the output register was then reverted) | the remaining paths are the shell reset taken as logic into the port slices across the die (run 7), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
-| `clk_sdram` at 100 MHz | met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801) after trace capture's register stages; missed on every seed of run 6 (81.88 to 86.99 MHz, commit 007ad23); not yet shown on a committed seed and one other of the final netlist | trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`); registered flags for the readout busy test and the writer start are next |
-| crossings on every seed | seeds 1 and 3 of run 6 pass; seeds 2 and 4 of run 6 and seeds 1 and 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.44 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
+| `clk_sys` at 125 MHz | not met after three attempts. Best: 102.42 MHz (run 7, seed 2). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84, 102.42 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 to 3; the output register was then reverted) | the remaining paths are the shell reset taken as logic into the port slices across the die (run 7), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
+| `clk_sdram` at 100 MHz | met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801) after trace capture's register stages, 99.24 MHz on seed 2; missed on every seed of run 6 (81.88 to 86.99 MHz, commit 007ad23); not yet shown on a committed seed and one other of the final netlist | trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`); registered flags for the readout busy test and the writer start are next |
+| crossings on every seed | seeds 1 and 3 of run 6 pass; seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.44 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
 | release 1.0 | not run: the release rule fails on `clk_sys` on every routed seed and on the pause-crossing reset bridges | after `clk_sys` closes or is listed after its attempts, from a clean checkout |
 | line rate at 1,518 bytes, margin | passes by a few tenths of a percent (0.647 to 0.648 Mpps against a check at 0.6468); a cycle more of buffer read latency took seed 2 under it | more pages below XOFF or a finer overload steer |
 | second release | not built | |
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz after three attempts, as above (best 98.84
+1. `clk_sys` misses 125 MHz after three attempts, as above (best 102.42
    MHz, run 7). The logic is at 68 to 70 % of the device (57,034 of 83,640
    logic cells packed in run 6, 58,619 in run 7) against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against 11,500
    estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The port
@@ -205,8 +205,8 @@ fails (Open).
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock. The reset
    bridges of the pause crossings take `rst_sys_n` over a high-fanout net
-   and miss their bound on seeds 2 and 4 of run 6 and seeds 1 and 3 of run
-   7 (7.72 to 8.44 ns against 7.71 ns).
+   and miss their bound on seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7
+   (7.72 to 8.44 ns against 7.71 ns).
 19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
