@@ -62,9 +62,9 @@ fails (Open).
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
 | top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.648 Mpps against 0.650 (check at 99.5 %), `mixed_sizes` at the line rate of its sizes | `runs/top_tb_full_4.md`, commit 8a0cbe0; `runs/top_tb_full_3.md`, commit aa81db8 |
-| one port held off by PAUSE for 2 ms | the other seven ports delivered 1.483 to 1.485 Mpps of 1.488 offered, nothing dropped; the 179 frames decided for the held port waited and left within 129 µs of the release | `runs/top_tb_full_4.md`, commit 6ad7801, seed 1 |
+| one port held off by PAUSE for 2 ms | the other seven ports delivered 1.483 to 1.486 Mpps of 1.488 offered at 64 bytes, nothing dropped; the 180 frames decided for the held port waited and were sent after the release | `runs/top_tb_full_4.md`, commits 6ad7801 and 8a0cbe0, seed 1 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
-| trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/top_tb_full_4.md`, commit 6ad7801 |
+| trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 (commit 6ad7801) and seed 1 (commit 8a0cbe0) | `runs/top_tb_full_4.md` |
 | sustained trace rate | 11.95 M records/s at 64-byte line rate with refresh running, 0 lost | `runs/top_tb_full_4.md` (`trace_rate_64`) |
 | records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing) and marked by gap records; the backlog drains at 95.1 % SDRAM efficiency in the top level and 98.5 % in the controller testbench, against 70 % | `runs/top_tb_full_4.md` (`trace_overflow`), CI step sdram-tb |
 | `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |

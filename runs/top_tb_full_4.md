@@ -51,6 +51,8 @@ following table.
 
 The 1,518-byte run passes by about 0.2 %, which is the margin that one
 cycle more of buffer read latency took away on seed 2 (section 2).
+`pause_holdoff` and `trace_readout` were also run again on seed 1 of this
+RTL and passed.
 
 ## 4. Not run
 
