@@ -48,8 +48,10 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 ## Status
 
-Figures below name the commit of the RTL that made them. Full-device place
-and route is recorded in `runs/top_pnr_*.md`. Release 1.0 has not been run:
+The RTL described here is that of commit 8a0cbe0; the commits after it
+change documents and run records only. Figures below name the commit of the
+RTL that made them. Full-device place and route is recorded in
+`runs/top_pnr_*.md`. Release 1.0 has not been run:
 `clk_sys` and `clk_sdram` miss in the full device, so the release rule
 fails (Open).
 
