@@ -75,8 +75,8 @@ fails (Open).
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
 | synthesis and pack | whole device with the SDRAM controller and trace capture: 42,534 LUT4, 4,671 CCU2C, 354 LUT RAM cells, 37,802 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier (commit 8a0cbe0); 57,034 of 83,640 logic cells packed (68 %) for commit 007ad23 | `make synth-top`; `runs/top_pnr_6.md`; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 of commit 007ad23 and seeds 1 and 2 of the final commit 8a0cbe0 route with router1 with no hold violation; 57,256 of 83,640 logic cells (68 %), 187 of 208 DP16KD for 8a0cbe0 | `runs/top_pnr_6.md`, `runs/top_pnr_8.md` |
-| `clk_engine` at 50 MHz in the full device | 68.29 and 65.89 MHz on seeds 1 and 2 of commit 8a0cbe0; 69.25 to 70.26 MHz on seeds 1 to 4 of commit 007ad23 | `runs/top_pnr_8.md`, `runs/top_pnr_6.md` |
+| full-device place and route | every one of seeds 1 to 4 of commit 007ad23 and of the final commit 8a0cbe0 route with router1 with no hold violation; 57,256 of 83,640 logic cells (68 %), 187 of 208 DP16KD for 8a0cbe0 | `runs/top_pnr_6.md`, `runs/top_pnr_8.md` |
+| `clk_engine` at 50 MHz in the full device | 65.89 to 70.42 MHz on seeds 1 to 4 of commit 8a0cbe0; 69.25 to 70.26 MHz on seeds 1 to 4 of commit 007ad23 | `runs/top_pnr_8.md`, `runs/top_pnr_6.md` |
 | receive, returned SDRAM, USB and gated clocks | every `rgmii_rxc` 134.92 MHz or more against 125, `sdram_clk_fb` 246.43 MHz or more against 100, `usb_clkout` 86.30 MHz or more against 60, `matrix_clk` 210.39 MHz or more against 50, on every seed of commit 007ad23; on run 8 the same except `rgmii_rxc[0]` on seed 1 (119.65 MHz) | `runs/top_pnr_6.md`, `runs/top_pnr_8.md` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB (DELAYG and input registers), assumed figures marked | `doc/io_budget.rst` |
 | line coverage | top-level testbench 94.5 % of 4,079 lines of `rtl/`; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_full_4.md`, commit 6ad7801; `runs/engine_tb_3.md` |
@@ -91,9 +91,9 @@ fails (Open).
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met after three attempts. Best: 110.19 MHz (run 8, seed 1, commit 8a0cbe0). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84, 102.42 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 to 3); without the output register, which was reverted, 110.19 and 102.06 MHz (run 8, commit 8a0cbe0, seeds 1 and 2) | the remaining paths are the parser's per-port lane registers and the shell reset taken as logic into the port slices across the die (runs 7 and 8), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
-| `clk_sdram` at 100 MHz | met on seed 2 of run 8 (105.55 MHz, commit 8a0cbe0) and missed by 0.18 ns on its committed seed 1 (98.22 MHz); met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801), 99.24 MHz on its seed 2; missed on every seed of run 6 before trace capture's register stages | the controller's bank state into its CAS decision and into the trace writer's burst start (`runs/top_pnr_8.md`); trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`) |
-| crossings on every seed | seeds 1 and 2 of run 8 (the final RTL) and seeds 1 and 3 of run 6 pass; seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.44 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
+| `clk_sys` at 125 MHz | not met after three attempts. Best: 110.19 MHz (run 8, seed 1, commit 8a0cbe0). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84, 102.42 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 to 3); without the output register, which was reverted, 110.19, 102.06, 105.21 and 94.90 MHz (run 8, commit 8a0cbe0, seeds 1 to 4) | the remaining paths are the parser's per-port lane registers and the shell reset taken as logic into the port slices across the die (runs 7 and 8), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
+| `clk_sdram` at 100 MHz | met on seed 2 of run 8 (105.55 MHz, commit 8a0cbe0) and missed on seeds 1, 3 and 4 (98.22, 87.65 and 99.59 MHz); met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801), 99.24 MHz on its seed 2; missed on every seed of run 6 before trace capture's register stages | the controller's bank state into its CAS decision and into the trace writer's burst start (`runs/top_pnr_8.md`); trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`) |
+| crossings on every seed | seeds 1 to 3 of run 8 (the final RTL) and seeds 1 and 3 of run 6 pass; seed 4 of run 8, seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.57 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
 | release 1.0 | not run: the release rule fails on `clk_sys` on every routed seed, and on the committed seed of run 8 also on `clk_sdram` (0.18 ns) and `rgmii_rxc[0]` (119.65 MHz, 0.36 ns) | after `clk_sys` closes or is listed after its attempts, from a clean checkout |
 | line rate at 1,518 bytes, margin | passes by a few tenths of a percent (0.647 to 0.648 Mpps against a check at 0.6468); a cycle more of buffer read latency took seed 2 under it | more pages below XOFF or a finer overload steer |
 | second release | not built | |
@@ -207,8 +207,8 @@ fails (Open).
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock. The reset
    bridges of the pause crossings take `rst_sys_n` over a high-fanout net
-   and miss their bound on seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7
-   (7.72 to 8.44 ns against 7.71 ns).
+   and miss their bound on seeds 2 and 4 of run 6, seeds 1 to 3 of run 7
+   and seed 4 of run 8 (7.72 to 8.57 ns against 7.71 ns).
 19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
