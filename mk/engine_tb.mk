@@ -54,8 +54,10 @@ engine-tb-short: $(ENGINE_TB_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/short \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED)
 
+ENGINE_TB_FULL_DIR ?= $(ENGINE_TB_DIR)/full
+
 engine-tb-full: $(ENGINE_TB_BIN)
-	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/full \
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_FULL_DIR) \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 10800 --full --plusarg seed=$(ENGINE_TB_SEED) --plusarg time_limit_ms=4000
 
 # ----------------------------------------------------------------------------

@@ -4,14 +4,43 @@
 
 RELEASE_DIR := $(BUILD)/release
 RUN_SEEDS    = $(SEED) $(SEEDS_EXTRA)
+SIM_SEEDS   ?= 1 2 3
 TIMING_CHECK ?= python3 scripts/timing_check.py
 CDC_CHECK    ?= python3 scripts/cdc_check.py
 
 .PHONY: release release-pnr release-check release-bitstream release-sim release-check-selfcheck \
-        cdc-selfcheck
+        cdc-selfcheck release-io io-check-selfcheck
 
-release: release-pnr release-check-selfcheck cdc-selfcheck release-check release-bitstream \
-         release-sim netlist-smoke
+# ----------------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------------
+# Every step runs to its end and is judged on its own, so one miss does not
+# hide the others. The simulations and the netlist smoke test run beside
+# place and route. Each step's log is kept in the release folder, and
+# steps.txt gives every verdict with its time and the wall time of the run.
+RELEASE_STEP = step() { name=$$1; shift; begin=$$(date +%s); \
+  if "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+  printf '%-26s %-5s %6d s\n' $$name $$result $$(( $$(date +%s) - begin )) >> $(RELEASE_DIR)/steps.txt; }
+
+release:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@$(RELEASE_STEP); start=$$(date +%s); \
+	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt; \
+	git status --porcelain > $(RELEASE_DIR)/tree_status.txt; \
+	step synth-pack $(MAKE) pack-top; \
+	{ step netlist-smoke $(MAKE) netlist-smoke; step release-sim $(MAKE) release-sim; } & background=$$!; \
+	step place-route $(MAKE) release-pnr; \
+	step release-check-selfcheck $(MAKE) release-check-selfcheck; \
+	step cdc-selfcheck $(MAKE) cdc-selfcheck; \
+	step io-check-selfcheck $(MAKE) io-check-selfcheck; \
+	step release-check $(MAKE) release-check; \
+	step io-check $(MAKE) release-io; \
+	step bitstream $(MAKE) release-bitstream; \
+	wait $$background; \
+	printf '%-26s %-5s %6d s\n' wall-time - $$(( $$(date +%s) - start )) >> $(RELEASE_DIR)/steps.txt; \
+	echo "release of $$(cat $(RELEASE_DIR)/commit.txt)"; cat $(RELEASE_DIR)/steps.txt; \
+	test -s $(RELEASE_DIR)/tree_status.txt && echo "release: the work tree was not clean"; \
+	! grep -q ' FAIL ' $(RELEASE_DIR)/steps.txt && ! test -s $(RELEASE_DIR)/tree_status.txt
 
 # ----------------------------------------------------------------------------
 # Place and route on the committed seed and three others, side by side
@@ -94,4 +123,34 @@ release-bitstream:
 # Full-length simulations and coverage
 # ----------------------------------------------------------------------------
 release-sim:
-	$(MAKE) engine-tb-full top-tb-full engine-tb-coverage top-tb-coverage top-icarus
+	@status=0; \
+	for seed in $(SIM_SEEDS); do \
+	  $(MAKE) engine-tb-full ENGINE_TB_SEED=$$seed ENGINE_TB_FULL_DIR=$(ENGINE_TB_DIR)/full_seed$$seed || status=1; \
+	  $(MAKE) top-tb-full TOP_TB_SEED=$$seed TOP_TB_FULL_DIR=$(TOP_TB_DIR)/full_seed$$seed || status=1; \
+	done; \
+	$(MAKE) engine-tb-coverage || status=1; \
+	$(MAKE) top-tb-coverage || status=1; \
+	$(MAKE) top-icarus || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pad paths of every seed against the I/O budgets
+# ----------------------------------------------------------------------------
+release-io:
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; for seed in $(RUN_SEEDS); do echo "== seed $$seed"; \
+	  python3 scripts/io_check.py $(FLOW_DIR)/seed$$seed flow/io_paths.txt \
+	    --markdown $(RELEASE_DIR)/io_seed$$seed.md > $(RELEASE_DIR)/io_seed$$seed.txt || status=1; \
+	  tail -1 $(RELEASE_DIR)/io_seed$$seed.txt; grep "^FAIL" $(RELEASE_DIR)/io_seed$$seed.txt; done; exit $$status
+
+# The pad check seen to fail on the committed seed with a USB bound far too
+# small and with the trigger pin left out of the table
+io-check-selfcheck:
+	@mkdir -p $(RELEASE_DIR)
+	@status=0; for case in bad_bound unlisted; do \
+	  if python3 scripts/io_check.py $(FLOW_DIR)/seed$(SEED) tests/cases/io_paths_$$case.txt \
+	       > $(RELEASE_DIR)/io_$$case.txt 2>&1; then \
+	    echo "io-check-selfcheck: $$case passed"; status=1; \
+	  elif grep -q '^FAIL: ' $(RELEASE_DIR)/io_$$case.txt; then \
+	    echo "io-check-selfcheck: $$case failed as it must: $$(grep -m1 '^FAIL: ' $(RELEASE_DIR)/io_$$case.txt)"; \
+	  else echo "io-check-selfcheck: $$case failed for another reason"; status=1; fi; done; exit $$status

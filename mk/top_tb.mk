@@ -69,8 +69,10 @@ top-tb-short: $(TOP_TB_BIN)
 	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/short \
 	  --jobs $(TOP_TB_JOBS) --timeout 1200 --plusarg seed=$(TOP_TB_SEED) $(TOP_TB_SHORT)
 
+TOP_TB_FULL_DIR ?= $(TOP_TB_DIR)/full
+
 top-tb-full: $(TOP_TB_BIN)
-	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/full \
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_FULL_DIR) \
 	  --jobs $(TOP_TB_JOBS) --timeout 14400 --full --plusarg seed=$(TOP_TB_SEED) \
 	  --plusarg time_limit_ms=200 $(TOP_TB_ALL)
 
