@@ -25,7 +25,8 @@ reach the asynchronous input, so two sources changing in one cycle cannot
 glitch it. For the receive and USB domains this flop (the run flop) is
 cleared by the pin and lock itself and drives the reset synchronizer with no
 logic between them, so the only path from ``clk_sys`` into such a domain is
-the clock-to-out of its run flop.
+the clock-to-out of its run flop. The two ``clk_sys`` resets reach their
+loads through local copies, one per port slice and large unit (section 3.5).
 
 2. Clocks
 =========
@@ -206,6 +207,70 @@ The following cases remain uncounted. None of them is covered by a test.
   that switch_core has not read by then are flushed, and a frame that it had
   not begun is not counted.
 
+3.5 Reset Copies in ``clk_sys``
+-------------------------------
+
+``rst_sys_n`` and ``rst_sys_hard_n`` each reach every flop of their port
+slices and units, about 10,600 and 1,140 flops, which lie across the whole
+die. Their synchronizers (``u_sys_reset`` and ``u_base_reset``) are therefore
+roots that drive only local copies. A copy is one flop in ``clock_reset``
+(``sys_local_q[c]`` or ``hard_local_q[c]``), cleared asynchronously by its
+root and set on the next ``clk_sys`` edge after the root leaves reset. The
+root's flop is the only driver of the copies, so their release is an
+ordinary ``clk_sys`` path of a few loads. No load is
+connected to a root, so every load of one reset leaves it on the same
+``clk_sys`` edge, including the small units that share a copy. Assertion
+stays asynchronous and reaches a load through its copy alone.
+
+The copies are given in the following table. ``rpc_switch_top`` sets their
+number with ``SYS_COPIES`` and ``HARD_COPIES``.
+
+============================= ================== ===================================================================
+copy                          root               loads
+============================= ================== ===================================================================
+``rst_sys_local_n[p]``, 0–7   ``rst_sys_n``      port slice *p*: read side of ``u_rx_fifo``, ``clk_sys`` side of
+                                                 ``u_pause_crossing``, ``u_tx_fifo``, ``u_mac_tx``, ``u_mac_counters``
+``rst_sys_local_n[8]``        ``rst_sys_n``      ``u_switch_core``
+``rst_sys_local_n[9]``        ``rst_sys_n``      ``u_counter_bank``
+``rst_sys_local_n[10]``       ``rst_sys_n``      ``u_link_monitor``, ``clk_sys`` sides of ``u_op_fifo`` and
+                                                 ``u_decision_fifo``, LED heartbeat
+``rst_sys_hard_local_n[0]``   ``rst_sys_hard_n`` host port: ``clk_sys`` sides of ``u_usb`` and ``u_engine_link``,
+                                                 ``u_host_bridge``, ``u_register_file``
+``rst_sys_hard_local_n[1]``   ``rst_sys_hard_n`` ``clk_sys`` side of ``u_trace``
+``rst_sys_hard_local_n[2]``   ``rst_sys_hard_n`` ``u_mdio``, PHY reset pin
+============================= ================== ===================================================================
+
+The stretchers, clock monitors, hold and run flops of ``clock_reset`` make
+the resets and run on the root of ``rst_sys_hard_n`` itself. The times of
+section 4 that count from the release of ``rst_sys_hard_n`` are reached one
+cycle (8 ns) later at the loads.
+
+The copies have identical inputs, so synthesis would merge them back into
+one net. Each is marked keep, and ``make pack-top`` runs
+``scripts/reset_copy_check.py`` on the synthesized netlist. The check
+requires 11 and 3 copies, each on a net of its own, and requires the root of
+``rst_sys_n`` to drive its 11 copies and nothing else. ``make
+reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
+attribute and requires the check to fail on the merged copies. The fanout
+of each root and copy in the ``synth-top`` netlist is given in the following
+table. It is counted in cell inputs, through the inverter that synthesis
+places before the LSR inputs (commit 74fec5e before, uncommitted working
+tree with the copies).
+
+========================= ============================== ==========================================
+net                       before the copies              with the copies
+========================= ============================== ==========================================
+``rst_sys_n``             10,633 (10,616 LSR, 17 logic)  11 (its copies)
+``rst_sys_hard_n``        1,140 (1,137 LSR, 3 logic)     219 (3 copies, 216 ``clock_reset`` flops)
+copy of a port slice      none                           221 each
+copy of ``u_switch_core`` none                           7,659
+copy of the counter bank  none                           1,146
+shared ``rst_sys_n`` copy none                           60
+host port copy            none                           605
+trace capture copy        none                           78
+MDIO and PHY reset copy   none                           242
+========================= ============================== ==========================================
+
 4. Clock Loss and Port Up
 =========================
 
@@ -216,7 +281,8 @@ the link status bit of the PHY, read over MDIO, is set. ``mac_rx`` takes a
 new in-band status only after eight equal inter-frame words, so a single
 corrupted word cannot flap the port.
 
-The PHY reset pin and ``mdio_master`` leave reset with ``rst_sys_hard_n``.
+The PHY reset pin and ``mdio_master`` leave reset with their copy of
+``rst_sys_hard_n`` (section 3.5).
 ``mdio_master`` then sends four idle MDIO frames (102.4 µs) and sets up each
 PHY in turn, with a clause 22 write of its set-up register and a read-back
 (specification, section 15.3). Each frame is 64 bits at 2.5 MHz (25.6 µs),
@@ -395,6 +461,16 @@ by the domain resets. The reset bridges inside a FIFO or handshake need only
 the first condition, because each side restarts from zero whenever it
 leaves reset, but the check applies both to every reset synchronizer.
 
+The ``clk_sys`` request of the reset bridges of ``g_port[i].u_rx_fifo`` and
+``g_port[i].u_pause_crossing`` comes from ``rst_sys_local_n[i]``, the copy
+of their own port slice (section 3.5). Its net and the AND gate of the
+bridge therefore lie within the slice, and the arrival at the
+``rx_clk[i]`` synchronizer is a short local path. When these bridges took
+``rst_sys_n`` itself, the request crossed the die on a net with more than
+10,000 loads, and the pause crossings missed the bound on some seeds (up to
+8.57 ns against 7.71 ns in runs 6 to 8). The bound is unchanged. The
+routed arrival with the copies has not been measured yet.
+
 The bounds that the routed check applies are given in the following table,
 for the destination clocks of this plan. *T*\ :sub:`s` is 8 ns for every
 source in the crossings that use it.
@@ -465,8 +541,9 @@ testbench                checks                                                 
                          reset (depth 16 and 32 in LUT RAM and block RAM, 2,048 in block RAM)
 ``cdc_handshake_tb``     order, reset of each side alone                                          early acknowledge release
 ``sync_reset_tb``        latency of release and level, assertion without a clock                   none
-``clock_reset_tb``       PLL outputs and phase, each soft reset alone, RXC stopped for 100 µs,    divider in domain reset
-                         USB clock loss, reset pin (also run four-state in Icarus)
+``clock_reset_tb``       PLL outputs and phase, each soft reset alone, RXC stopped for 100 µs,    divider in domain reset,
+                         USB clock loss, reset pin (also run four-state in Icarus), local reset   copy released early
+                         copies one cycle behind their root on every edge
 ``mac_port_tb``          one port from pins to stream and back: in-band status and its filter,    FCS residue, no stream
                          good, FCS, runt, long and errored frames, pause honouring,               closing, short padding,
                          back-pressure cut, RXC stopped in mid-frame, padding, FCS, pause         long gap, unfiltered

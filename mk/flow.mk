@@ -35,6 +35,35 @@ pack-top: synth-top
 	        --pack-only --log $(FLOW_DIR)/pack.log
 	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json rtl/shell/egress_reader.sv
+	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
+	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES) --sole sys_local_q
+
+# ----------------------------------------------------------------------------
+# Reset copy check seen to fail: the copies without their keep attribute
+# ----------------------------------------------------------------------------
+# The counts are those of rpc_switch_top. clock_reset is synthesized alone
+# here, where its root is also an output, so the sole-root rule is left out.
+SYS_RESET_COPIES  := 11
+HARD_RESET_COPIES := 3
+RESET_COPY_DIR    := $(FLOW_DIR)/reset_copy
+RESET_COPY_RTL     = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv
+RESET_COPY_SYNTH   = read_slang -D SYNTHESIS --top clock_reset -G SYS_COPIES=$(SYS_RESET_COPIES) \
+                     -G HARD_COPIES=$(HARD_RESET_COPIES) $(RESET_COPY_RTL)
+
+.PHONY: reset-copy-selfcheck
+reset-copy-selfcheck:
+	@mkdir -p $(RESET_COPY_DIR)
+	sed '/^    (\* keep \*)$$/d' rtl/shell/clock_reset.sv > $(RESET_COPY_DIR)/clock_reset.sv
+	! cmp -s rtl/shell/clock_reset.sv $(RESET_COPY_DIR)/clock_reset.sv
+	yosys -q -l $(RESET_COPY_DIR)/keep.log -p "$(RESET_COPY_SYNTH) rtl/shell/clock_reset.sv; \
+	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/keep.json"
+	python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/keep.json rtl/shell/clock_reset.sv \
+	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES)
+	yosys -q -l $(RESET_COPY_DIR)/nokeep.log -p "$(RESET_COPY_SYNTH) $(RESET_COPY_DIR)/clock_reset.sv; \
+	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/nokeep.json"
+	! python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/nokeep.json $(RESET_COPY_DIR)/clock_reset.sv \
+	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES)
+	@echo "reset-copy-selfcheck: merged reset copies caught"
 
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder

@@ -5,40 +5,44 @@
 module clock_reset #(
   parameter int PORTS         = 8,
   parameter int ALIVE_TIMEOUT = 2000,
-  parameter int SOFT_CYCLES   = 16
+  parameter int SOFT_CYCLES   = 16,
+  parameter int SYS_COPIES    = 1,
+  parameter int HARD_COPIES   = 1
 ) (
-  input  logic             osc_25m,
-  input  logic             rst_button_n,
-  input  logic [PORTS-1:0] rx_clk,
-  input  logic             clk_usb,
+  input  logic                   osc_25m,
+  input  logic                   rst_button_n,
+  input  logic [PORTS-1:0]       rx_clk,
+  input  logic                   clk_usb,
 
   // generated clocks
-  output logic             clk_sys,
-  output logic             clk_tx90,
-  output logic             clk_engine,
-  output logic             clk_sdram,
+  output logic                   clk_sys,
+  output logic                   clk_tx90,
+  output logic                   clk_engine,
+  output logic                   clk_sdram,
 
   // soft reset pulses, clk_sys
-  input  logic             soft_reset_sys,
-  input  logic             soft_reset_engine,
-  input  logic             soft_reset_sdram,
-  input  logic             soft_reset_usb,
-  input  logic [PORTS-1:0] soft_reset_rx,
+  input  logic                   soft_reset_sys,
+  input  logic                   soft_reset_engine,
+  input  logic                   soft_reset_sdram,
+  input  logic                   soft_reset_usb,
+  input  logic [PORTS-1:0]       soft_reset_rx,
 
   // domain resets
-  output logic             rst_sys_hard_n,
-  output logic             rst_sys_n,
-  output logic             rst_engine_hard_n,
-  output logic             rst_engine_n,
-  output logic             rst_sdram_n,
-  output logic             rst_usb_n,
-  output logic [PORTS-1:0] rst_rx_n,
+  output logic                   rst_sys_hard_n,
+  output logic                   rst_sys_n,
+  output logic [SYS_COPIES-1:0]  rst_sys_local_n,
+  output logic [HARD_COPIES-1:0] rst_sys_hard_local_n,
+  output logic                   rst_engine_hard_n,
+  output logic                   rst_engine_n,
+  output logic                   rst_sdram_n,
+  output logic                   rst_usb_n,
+  output logic [PORTS-1:0]       rst_rx_n,
 
   // status, clk_sys
-  output logic             pll_locked,
-  output logic [PORTS-1:0] rx_clock_alive,
-  output logic             usb_clock_alive,
-  output logic             engine_reset_seen
+  output logic                   pll_locked,
+  output logic [PORTS-1:0]       rx_clock_alive,
+  output logic                   usb_clock_alive,
+  output logic                   engine_reset_seen
 );
 
   // --------------------------------------------------------------------------
@@ -257,6 +261,37 @@ module clock_reset #(
   for (genvar p = 0; p < PORTS; p++) begin : g_rx_reset
     reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(run_q[p]), .rst_n(rst_rx_n[p]));
   end
+
+  // --------------------------------------------------------------------------
+  // Local copies of the clk_sys resets
+  // --------------------------------------------------------------------------
+  // Each port slice and large unit takes its reset from a copy of its own, so
+  // that no reset net spans the die. A copy is cleared by its root and
+  // releases one cycle after it, and every consumer is on a copy, so all are
+  // released on one edge. Only the root's flop drives the copies, so the
+  // release is a plain clk_sys path. The copies have identical inputs and are
+  // marked keep to stop synthesis merging them.
+  logic [SYS_COPIES-1:0]  sys_local_q;
+  logic [HARD_COPIES-1:0] hard_local_q;
+
+  for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
+    (* keep *)
+    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+      if (!rst_sys_n) sys_local_q[c] <= 1'b0;
+      else            sys_local_q[c] <= 1'b1;
+    end
+  end
+
+  for (genvar c = 0; c < HARD_COPIES; c++) begin : g_hard_local
+    (* keep *)
+    always_ff @(posedge clk_sys or negedge rst_base_n) begin
+      if (!rst_base_n) hard_local_q[c] <= 1'b0;
+      else             hard_local_q[c] <= 1'b1;
+    end
+  end
+
+  assign rst_sys_local_n      = sys_local_q;
+  assign rst_sys_hard_local_n = hard_local_q;
 
   // --------------------------------------------------------------------------
   // Engine reset report

@@ -69,13 +69,44 @@ module rpc_switch_top
   logic             engine_reset_seen;
   logic [PORTS-1:0] rx_clk;
 
+  // Local copies of the clk_sys resets, one per port slice and large unit.
+  // Small consumers share the last copy of each.
+  localparam int SYS_COPY_CORE     = PORTS;
+  localparam int SYS_COPY_COUNTERS = PORTS + 1;
+  localparam int SYS_COPY_SHARED   = PORTS + 2;
+  localparam int SYS_COPIES        = PORTS + 3;
+  localparam int HARD_COPY_HOST    = 0;
+  localparam int HARD_COPY_TRACE   = 1;
+  localparam int HARD_COPY_SHARED  = 2;
+  localparam int HARD_COPIES       = 3;
+
+  logic [SYS_COPIES-1:0]  rst_sys_local_n;
+  logic [HARD_COPIES-1:0] rst_sys_hard_local_n;
+  logic                   rst_core_n;
+  logic                   rst_counters_n;
+  logic                   rst_shared_n;
+  logic                   rst_host_n;
+  logic                   rst_trace_sys_n;
+  logic                   rst_hard_shared_n;
+
+  assign rst_core_n        = rst_sys_local_n[SYS_COPY_CORE];
+  assign rst_counters_n    = rst_sys_local_n[SYS_COPY_COUNTERS];
+  assign rst_shared_n      = rst_sys_local_n[SYS_COPY_SHARED];
+  assign rst_host_n        = rst_sys_hard_local_n[HARD_COPY_HOST];
+  assign rst_trace_sys_n   = rst_sys_hard_local_n[HARD_COPY_TRACE];
+  assign rst_hard_shared_n = rst_sys_hard_local_n[HARD_COPY_SHARED];
+
   logic             soft_reset_sys;
   logic             soft_reset_engine;
   logic             soft_reset_sdram;
   logic             soft_reset_usb;
   logic [PORTS-1:0] soft_reset_rx;
 
-  clock_reset #(.PORTS(PORTS)) u_clock_reset (
+  clock_reset #(
+    .PORTS       (PORTS),
+    .SYS_COPIES  (SYS_COPIES),
+    .HARD_COPIES (HARD_COPIES)
+  ) u_clock_reset (
     .osc_25m,
     .rst_button_n,
     .rx_clk,
@@ -91,6 +122,8 @@ module rpc_switch_top
     .soft_reset_rx,
     .rst_sys_hard_n,
     .rst_sys_n,
+    .rst_sys_local_n,
+    .rst_sys_hard_local_n,
     .rst_engine_hard_n,
     .rst_engine_n,
     .rst_sdram_n,
@@ -145,6 +178,7 @@ module rpc_switch_top
   logic [PORTS-1:0]      link_ready;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic        port_rst_n;
     logic [7:0]  rx_data;
     logic        rx_dv;
     logic        rx_er;
@@ -167,6 +201,8 @@ module rpc_switch_top
       .tx_data      (gmii_data),
       .tx_en        (gmii_en)
     );
+
+    assign port_rst_n = rst_sys_local_n[p];
 
     // receive, rx_clk[p]
     logic        mac_valid;
@@ -219,7 +255,7 @@ module rpc_switch_top
       .wr_active (fifo_wr_active),
       .wr_level  (fifo_level),
       .rd_clk    (clk_sys),
-      .rd_rst_n  (rst_sys_n),
+      .rd_rst_n  (port_rst_n),
       .rd_valid  (fifo_rd_valid),
       .rd_data   (fifo_rd_word),
       .rd_ready  (fifo_rd_ready),
@@ -238,7 +274,7 @@ module rpc_switch_top
       .src_data  (pause_quanta),
       .src_ready (pause_ready),
       .dst_clk   (clk_sys),
-      .dst_rst_n (rst_sys_n),
+      .dst_rst_n (port_rst_n),
       .dst_valid (quanta_valid),
       .dst_data  (quanta),
       .dst_ready (quanta_ready)
@@ -256,7 +292,7 @@ module rpc_switch_top
 
     port_tx_fifo u_tx_fifo (
       .clk        (clk_sys),
-      .rst_n      (rst_sys_n),
+      .rst_n      (port_rst_n),
       .in_data    (tx_data[p]),
       .in_valid   (tx_valid[p]),
       .in_last    (tx_last[p]),
@@ -271,7 +307,7 @@ module rpc_switch_top
 
     mac_tx u_mac_tx (
       .clk             (clk_sys),
-      .rst_n           (rst_sys_n),
+      .rst_n           (port_rst_n),
       .tx_data         (mac_tx_data),
       .tx_valid        (mac_tx_valid),
       .tx_last         (mac_tx_last),
@@ -291,7 +327,7 @@ module rpc_switch_top
     // stream closing and counter events, clk_sys
     mac_counters u_mac_counters (
       .clk                (clk_sys),
-      .rst_n              (rst_sys_n),
+      .rst_n              (port_rst_n),
       .fifo_valid         (fifo_rd_valid),
       .fifo_word          (fifo_rd_word),
       .fifo_ready         (fifo_rd_ready),
@@ -326,7 +362,7 @@ module rpc_switch_top
 
   link_monitor #(.PORTS(PORTS)) u_link_monitor (
     .clk            (clk_sys),
-    .rst_n          (rst_sys_n),
+    .rst_n          (rst_shared_n),
     .port_enable,
     .rx_clock_alive,
     .link_ready,
@@ -347,7 +383,7 @@ module rpc_switch_top
 
   switch_core u_switch_core (
     .clk               (clk_sys),
-    .rst_n             (rst_sys_n),
+    .rst_n             (rst_core_n),
     .rx_valid,
     .rx_word,
     .rx_ready,
@@ -391,7 +427,7 @@ module rpc_switch_top
 
   cdc_async_fifo #(.WIDTH($bits(packet_op_t)), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_op_fifo (
     .wr_clk    (clk_sys),
-    .wr_rst_n  (rst_sys_n),
+    .wr_rst_n  (rst_shared_n),
     .wr_valid  (sys_op_valid),
     .wr_data   (sys_op),
     .wr_ready  (sys_op_ready),
@@ -424,7 +460,7 @@ module rpc_switch_top
     .wr_active (),
     .wr_level  (decision_level),
     .rd_clk    (clk_sys),
-    .rd_rst_n  (rst_sys_n),
+    .rd_rst_n  (rst_shared_n),
     .rd_valid  (sys_dec_valid),
     .rd_data   (sys_dec),
     .rd_ready  (sys_dec_ready),
@@ -524,7 +560,7 @@ module rpc_switch_top
     .usb_oe_n,
     .usb_siwu_n,
     .sys_clk      (clk_sys),
-    .sys_rst_n    (rst_sys_hard_n),
+    .sys_rst_n    (rst_host_n),
     .rx_valid     (host_rx_valid),
     .rx_data      (host_rx_data),
     .rx_ready     (host_rx_ready),
@@ -575,7 +611,7 @@ module rpc_switch_top
 
   host_bridge u_host_bridge (
     .clk             (clk_sys),
-    .rst_n           (rst_sys_hard_n),
+    .rst_n           (rst_host_n),
     .link_active     (host_link_active),
     .rx_valid        (host_rx_valid),
     .rx_data         (host_rx_data),
@@ -611,7 +647,7 @@ module rpc_switch_top
 
   engine_link u_engine_link (
     .sys_clk            (clk_sys),
-    .sys_rst_n          (rst_sys_hard_n),
+    .sys_rst_n          (rst_host_n),
     .sys_req_valid      (eng_req_valid),
     .sys_req            (eng_req),
     .sys_req_ready      (eng_req_ready),
@@ -631,7 +667,7 @@ module rpc_switch_top
 
   register_file u_register_file (
     .clk               (clk_sys),
-    .rst_n             (rst_sys_hard_n),
+    .rst_n             (rst_host_n),
     .reg_valid,
     .reg_write,
     .reg_addr,
@@ -671,7 +707,7 @@ module rpc_switch_top
   // so a counter read it holds over that reset is answered after it.
   counter_bank u_counter_bank (
     .clk                (clk_sys),
-    .rst_n              (rst_sys_n),
+    .rst_n              (rst_counters_n),
     .rx_frames_add,
     .rx_bytes_add,
     .rx_fcs_errors_add,
@@ -707,7 +743,7 @@ module rpc_switch_top
 
   mdio_master #(.PORTS(PORTS)) u_mdio (
     .clk        (clk_sys),
-    .rst_n      (rst_sys_hard_n),
+    .rst_n      (rst_hard_shared_n),
     .mdc        (phy_mdc),
     .mdio_out,
     .mdio_drive,
@@ -724,9 +760,9 @@ module rpc_switch_top
 
   BB u_mdio_pad (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
 
-  always_ff @(posedge clk_sys or negedge rst_sys_hard_n) begin
-    if (!rst_sys_hard_n) phy_reset_q <= 1'b0;
-    else                 phy_reset_q <= 1'b1;
+  always_ff @(posedge clk_sys or negedge rst_hard_shared_n) begin
+    if (!rst_hard_shared_n) phy_reset_q <= 1'b0;
+    else                    phy_reset_q <= 1'b1;
   end
 
   assign phy_reset_n = phy_reset_q;
@@ -796,7 +832,7 @@ module rpc_switch_top
     .memory_rd_data,
     .memory_data_cycle,
     .sys_clk           (clk_sys),
-    .sys_rst_n         (rst_sys_hard_n),
+    .sys_rst_n         (rst_trace_sys_n),
     .reg_request       (trace_request),
     .reg_write         (trace_write),
     .reg_index         (trace_index),
@@ -819,9 +855,9 @@ module rpc_switch_top
   // ==========================================================================
   logic [25:0] heartbeat_q;
 
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-    if (!rst_sys_n) heartbeat_q <= '0;
-    else            heartbeat_q <= heartbeat_q + 26'd1;
+  always_ff @(posedge clk_sys or negedge rst_shared_n) begin
+    if (!rst_shared_n) heartbeat_q <= '0;
+    else               heartbeat_q <= heartbeat_q + 26'd1;
   end
 
   assign led_link      = port_up;

@@ -93,7 +93,7 @@ fails (Open).
 |---|---|---|
 | `clk_sys` at 125 MHz | not met after three attempts. Best: 110.19 MHz (run 8, seed 1, commit 8a0cbe0). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84, 102.42 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 to 3); without the output register, which was reverted, 110.19, 102.06, 105.21 and 94.90 MHz (run 8, commit 8a0cbe0, seeds 1 to 4) | the remaining paths are the parser's per-port lane registers and the shell reset taken as logic into the port slices across the die (runs 7 and 8), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
 | `clk_sdram` at 100 MHz | met on seed 2 of run 8 (105.55 MHz, commit 8a0cbe0) and missed on seeds 1, 3 and 4 (98.22, 87.65 and 99.59 MHz); met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801), 99.24 MHz on its seed 2; missed on every seed of run 6 before trace capture's register stages | the controller's bank state into its CAS decision and into the trace writer's burst start (`runs/top_pnr_8.md`); trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`) |
-| crossings on every seed | seeds 1 to 3 of run 8 (the final RTL) and seeds 1 and 3 of run 6 pass; seed 4 of run 8, seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.57 ns against 7.71 ns), whose `rst_sys_n` comes over the high-fanout shell reset net | a local reset flop per port slice for those bridges |
+| crossings on every seed | seeds 1 to 3 of run 8 (the final RTL) and seeds 1 and 3 of run 6 pass; seed 4 of run 8, seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.57 ns against 7.71 ns), whose `rst_sys_n` came over the high-fanout shell reset net | the bridges now take the local reset copy of their own port slice (clock and reset plan, section 3.5, uncommitted working tree), which no routed run has measured yet |
 | release 1.0 | not run: the release rule fails on `clk_sys` on every routed seed, and on the committed seed of run 8 also on `clk_sdram` (0.18 ns) and `rgmii_rxc[0]` (119.65 MHz, 0.36 ns) | after `clk_sys` closes or is listed after its attempts, from a clean checkout |
 | line rate at 1,518 bytes, margin | passes by a few tenths of a percent (0.647 to 0.648 Mpps against a check at 0.6468); a cycle more of buffer read latency took seed 2 under it | more pages below XOFF or a finer overload steer |
 | second release | not built | |
@@ -206,9 +206,10 @@ fails (Open).
 18. The crossing check cannot see the write-to-read path of the two LUT RAM
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock. The reset
-   bridges of the pause crossings take `rst_sys_n` over a high-fanout net
-   and miss their bound on seeds 2 and 4 of run 6, seeds 1 to 3 of run 7
-   and seed 4 of run 8 (7.72 to 8.57 ns against 7.71 ns).
+   bridges of the pause crossings took `rst_sys_n` over a high-fanout net
+   and missed their bound on seeds 2 and 4 of run 6, seeds 1 to 3 of run 7
+   and seed 4 of run 8 (7.72 to 8.57 ns against 7.71 ns). They now take a
+   local copy of that reset, and no routed run has been made with it.
 19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
