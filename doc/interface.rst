@@ -339,9 +339,10 @@ when the reset starts is answered as in reset, and a write that reached
 
 A TRACE_READ command is checked in ``clk_sdram`` (specification, section
 18.5). The answer returns 13 to 14 ``clk_sys`` cycles after the request
-reaches trace capture, so the reply header leaves about 16 cycles after the
-last command byte. It gives a payload length of eight bytes per record, and the
-records follow as the readout FIFO and the USB bridge allow. The SDRAM reads
+reaches trace capture, so the reply header reaches the USB transmit FIFO
+about 19 cycles after the last command byte leaves the receive FIFO. It
+gives a payload length of eight bytes per record, and the records follow as
+the readout FIFO and the USB bridge allow. The SDRAM reads
 a record every 40 ns, which is faster than the bridge sends its eight bytes,
 so a long reply is paced by the bridge. The host port sends nothing else
 until the reply has ended, and it executes the next command only then.

@@ -10,6 +10,7 @@ HOST_RTL        = rtl/pkg/rpc_pkg.sv \
                   rtl/common/sync_level.sv \
                   rtl/common/cdc_async_fifo.sv \
                   rtl/common/cdc_handshake.sv \
+                  rtl/common/skid_buffer.sv \
                   rtl/host/usb_fifo_port.sv \
                   rtl/host/host_bridge.sv \
                   rtl/host/register_file.sv \

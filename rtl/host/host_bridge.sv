@@ -119,6 +119,50 @@ module host_bridge
   logic                  trace_cancel_q;
 
   // --------------------------------------------------------------------------
+  // Port slices
+  // --------------------------------------------------------------------------
+  // The USB FIFOs may be placed across the die. A slice on each stream here
+  // and another in usb_fifo_port leave only flop-to-flop routing between the
+  // two, and link_active is registered for the same reason. A byte taken in
+  // the cycle after the link drops is flushed with the slice.
+  logic       link_active_q;
+  logic       command_valid;
+  logic [7:0] command_byte;
+  logic       command_ready;
+  logic       reply_valid;
+  logic [7:0] reply_data;
+  logic       reply_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) link_active_q <= 1'b0;
+    else        link_active_q <= link_active;
+  end
+
+  skid_buffer #(.WIDTH(8)) u_command_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (!link_active_q),
+    .in_valid  (rx_valid),
+    .in_data   (rx_data),
+    .in_ready  (rx_ready),
+    .out_valid (command_valid),
+    .out_data  (command_byte),
+    .out_ready (command_ready)
+  );
+
+  skid_buffer #(.WIDTH(8)) u_reply_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (!link_active_q),
+    .in_valid  (reply_valid),
+    .in_data   (reply_data),
+    .in_ready  (reply_ready),
+    .out_valid (tx_valid),
+    .out_data  (tx_data),
+    .out_ready (tx_ready)
+  );
+
+  // --------------------------------------------------------------------------
   // Command fields
   // --------------------------------------------------------------------------
   /* verilator lint_off UNUSEDSIGNAL */
@@ -194,22 +238,22 @@ module host_bridge
     endcase
   end
 
-  assign tx_valid = link_active && (state_q == CMD_REPLY || (state_q == CMD_RECORDS && record_held_q));
-  assign tx_data  = (state_q == CMD_RECORDS) ? record_q[7:0] : reply_byte;
+  assign reply_valid = link_active_q && (state_q == CMD_REPLY || (state_q == CMD_RECORDS && record_held_q));
+  assign reply_data  = (state_q == CMD_RECORDS) ? record_q[7:0] : reply_byte;
 
   assign trace_record_ready = state_q == CMD_RECORDS && !record_held_q;
-  assign rx_ready = link_active && (state_q == CMD_START  || state_q == CMD_OPCODE ||
-                                    state_q == CMD_SEQUENCE || state_q == CMD_LENGTH ||
-                                    state_q == CMD_PAYLOAD);
+  assign command_ready = link_active_q && (state_q == CMD_START    || state_q == CMD_OPCODE ||
+                                           state_q == CMD_SEQUENCE || state_q == CMD_LENGTH ||
+                                           state_q == CMD_PAYLOAD);
 
   // --------------------------------------------------------------------------
   // Payload capture
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (state_q == CMD_START && rx_valid && rx_ready) begin
+    if (state_q == CMD_START && command_valid && command_ready) begin
       for (int i = 0; i < 16; i++) payload_q[i] <= '0;
-    end else if (state_q == CMD_PAYLOAD && rx_valid && rx_ready && count_q < 8'd16) begin
-      payload_q[count_q[3:0]] <= rx_data;
+    end else if (state_q == CMD_PAYLOAD && command_valid && command_ready && count_q < 8'd16) begin
+      payload_q[count_q[3:0]] <= command_byte;
     end
   end
 
@@ -258,7 +302,7 @@ module host_bridge
       // their answers come a bounded number of cycles later and must not
       // meet the next access. A readout reply cut here is drained by trace
       // capture.
-      if (!link_active && state_q != CMD_REGISTER && state_q != CMD_TRACE) begin
+      if (!link_active_q && state_q != CMD_REGISTER && state_q != CMD_TRACE) begin
         state_q        <= CMD_START;
         eng_valid_q    <= 1'b0;
         trace_reply_q  <= 1'b0;
@@ -269,37 +313,37 @@ module host_bridge
 
           // header
           CMD_START: begin
-            if (rx_valid) begin
-              if (rx_data == COMMAND_START) state_q <= CMD_OPCODE;
-              else                          host_error_q <= 1'b1;
+            if (command_valid) begin
+              if (command_byte == COMMAND_START) state_q <= CMD_OPCODE;
+              else                               host_error_q <= 1'b1;
             end
           end
 
           CMD_OPCODE: begin
-            if (rx_valid) begin
-              opcode_q <= rx_data;
+            if (command_valid) begin
+              opcode_q <= command_byte;
               state_q  <= CMD_SEQUENCE;
             end
           end
 
           CMD_SEQUENCE: begin
-            if (rx_valid) begin
-              sequence_q <= rx_data;
+            if (command_valid) begin
+              sequence_q <= command_byte;
               state_q    <= CMD_LENGTH;
             end
           end
 
           CMD_LENGTH: begin
-            if (rx_valid) begin
-              length_q <= rx_data;
+            if (command_valid) begin
+              length_q <= command_byte;
               count_q  <= '0;
-              if (rx_data == 8'd0) state_q <= CMD_EXECUTE;
-              else                 state_q <= CMD_PAYLOAD;
+              if (command_byte == 8'd0) state_q <= CMD_EXECUTE;
+              else                      state_q <= CMD_PAYLOAD;
             end
           end
 
           CMD_PAYLOAD: begin
-            if (rx_valid) begin
+            if (command_valid) begin
               count_q <= count_q + 8'd1;
               if (count_q + 8'd1 == length_q) state_q <= CMD_EXECUTE;
             end
@@ -407,7 +451,7 @@ module host_bridge
 
           // reply
           CMD_REPLY: begin
-            if (tx_ready) begin
+            if (reply_ready) begin
               reply_index_q <= reply_index_q + 5'd1;
               if (reply_index_q == 5'd7 + reply_length_q) begin
                 if (trace_reply_q) state_q <= CMD_RECORDS;
@@ -424,7 +468,7 @@ module host_bridge
                 record_byte_q <= '0;
                 record_held_q <= 1'b1;
               end
-            end else if (tx_ready) begin
+            end else if (reply_ready) begin
               record_q      <= {8'h00, record_q[63:8]};
               record_byte_q <= record_byte_q + 3'd1;
               if (record_byte_q == 3'd7) begin

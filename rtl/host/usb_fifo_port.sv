@@ -69,29 +69,27 @@ module usb_fifo_port #(
     .rd_active (rx_rd_active)
   );
 
-  // Output register in clk_sys. The block RAM read takes most of a 125 MHz
-  // cycle, so its data goes to a flop before any decoding.
-  logic       rx_hold_valid_q;
-  logic [7:0] rx_hold_data_q;
-
-  assign rx_fifo_ready = !rx_hold_valid_q || rx_ready;
-
-  always_ff @(posedge sys_clk or negedge rx_rd_active) begin
-    if (!rx_rd_active) begin
-      rx_hold_valid_q <= 1'b0;
-      rx_hold_data_q  <= '0;
-    end else if (rx_fifo_ready) begin
-      rx_hold_valid_q <= rx_fifo_valid;
-      rx_hold_data_q  <= rx_fifo_data;
-    end
-  end
-
-  assign rx_valid = rx_hold_valid_q;
-  assign rx_data  = rx_hold_data_q;
+  // Read slice in clk_sys, placed by the FIFO. The block RAM read takes most
+  // of a 125 MHz cycle, and the bridge that takes the bytes may sit across
+  // the die, so the FIFO sees only the slice's own flops.
+  skid_buffer #(.WIDTH(8)) u_rx_slice (
+    .clk       (sys_clk),
+    .rst_n     (rx_rd_active),
+    .clear     (1'b0),
+    .in_valid  (rx_fifo_valid),
+    .in_data   (rx_fifo_data),
+    .in_ready  (rx_fifo_ready),
+    .out_valid (rx_valid),
+    .out_data  (rx_data),
+    .out_ready (rx_ready)
+  );
 
   // --------------------------------------------------------------------------
   // Switch to host FIFO
   // --------------------------------------------------------------------------
+  logic                    tx_slice_ready;
+  logic                    tx_slice_valid;
+  logic [7:0]              tx_slice_data;
   logic                    tx_fifo_ready;
   logic                    tx_wr_active;
   logic                    tx_pop;
@@ -103,11 +101,24 @@ module usb_fifo_port #(
   logic [FIFO_ADDR_BITS:0] tx_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Write slice in clk_sys, placed by the FIFO, for the same reason
+  skid_buffer #(.WIDTH(8)) u_tx_slice (
+    .clk       (sys_clk),
+    .rst_n     (tx_wr_active),
+    .clear     (1'b0),
+    .in_valid  (tx_valid),
+    .in_data   (tx_data),
+    .in_ready  (tx_slice_ready),
+    .out_valid (tx_slice_valid),
+    .out_data  (tx_slice_data),
+    .out_ready (tx_fifo_ready)
+  );
+
   cdc_async_fifo #(.WIDTH(8), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1)) u_tx_fifo (
     .wr_clk    (sys_clk),
     .wr_rst_n  (sys_rst_n),
-    .wr_valid  (tx_valid && tx_wr_active),
-    .wr_data   (tx_data),
+    .wr_valid  (tx_slice_valid),
+    .wr_data   (tx_slice_data),
     .wr_ready  (tx_fifo_ready),
     .wr_active (tx_wr_active),
     .wr_level  (tx_level),
@@ -122,7 +133,7 @@ module usb_fifo_port #(
   // Bytes offered while either side is in reset are dropped, so clk_sys never
   // waits on a stopped or reset USB domain.
   assign link_active = rx_rd_active && tx_wr_active;
-  assign tx_ready    = tx_fifo_ready || !tx_wr_active;
+  assign tx_ready    = tx_slice_ready || !tx_wr_active;
 
   // --------------------------------------------------------------------------
   // Pad input registers

@@ -54,18 +54,26 @@ module mac_rx
   logic        cut_pending_q;
   logic        pause_match_q;
   logic [15:0] quanta_q;
+  logic        room_q;
+  logic        delay_full_q;
+  logic        at_max_q;
 
   // --------------------------------------------------------------------------
   // Byte checks
   // --------------------------------------------------------------------------
   logic [31:0] crc_next;
-  logic        room_for_data;
   logic        pause_byte_ok;
 
   assign crc_next = crc32_byte(crc_q, rx_data);
 
-  // One write may still sit in fifo_word and one slot stays kept for the status
-  assign room_for_data = fifo_level <= (FIFO_ADDR_BITS+1)'(DEPTH - 3);
+  // Room and length are kept as flags, because the byte enable of the whole
+  // data path hangs on them and a compare there would add a carry chain.
+  // The room flag is a cycle old, so its margin allows for one write in
+  // flight, one in fifo_word and the slot kept for the status.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) room_q <= 1'b0;
+    else        room_q <= fifo_level <= (FIFO_ADDR_BITS+1)'(DEPTH - 4);
+  end
 
   always_comb begin
     case (count_q)
@@ -90,6 +98,8 @@ module mac_rx
     if (!rst_n) begin
       state_q       <= S_IDLE;
       count_q       <= '0;
+      delay_full_q  <= 1'b0;
+      at_max_q      <= 1'b0;
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
       written_q     <= 1'b0;
@@ -123,6 +133,8 @@ module mac_rx
 
         S_PREAMBLE: begin
           count_q       <= '0;
+          delay_full_q  <= 1'b0;
+          at_max_q      <= 1'b0;
           crc_q         <= '1;
           written_q     <= 1'b0;
           pause_match_q <= 1'b1;
@@ -158,7 +170,7 @@ module mac_rx
               else                           fifo_word <= {1'b1, STATUS_GOOD};
             end
 
-          end else if (rx_er || (count_q >= 11'd4 && !room_for_data)) begin
+          end else if (rx_er || (delay_full_q && !room_q)) begin
             // receive error, or the FIFO cannot take more
             state_q <= S_DISCARD;
             if (written_q) begin
@@ -168,7 +180,7 @@ module mac_rx
               cut_toggle <= ~cut_toggle;
             end
 
-          end else if (count_q == 11'(MAX_FRAME)) begin
+          end else if (at_max_q) begin
             state_q    <= S_DISCARD;
             fifo_valid <= 1'b1;
             fifo_word  <= {1'b1, STATUS_LONG};
@@ -176,6 +188,8 @@ module mac_rx
           end else begin
             // a byte goes in, and the one four bytes older goes out
             count_q    <= count_q + 11'd1;
+            if (count_q == 11'd3) delay_full_q <= 1'b1;
+            at_max_q   <= count_q == 11'(MAX_FRAME - 1);
             crc_q      <= crc_next;
             crc_ok_q   <= crc_next == CRC_RESIDUE;
             delay_q[0] <= rx_data;
