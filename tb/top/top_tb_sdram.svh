@@ -33,6 +33,9 @@
   longint sdram_last_refresh  = -1;
   longint sdram_refresh_gap   = 0;
   longint sdram_in_reset_cmds = 0;
+  int     sdram_reset_edges   = 0;
+
+  always @(negedge dut.rst_sdram_n) sdram_reset_edges = 0;
 
   always @(posedge sdram_clk) begin
     int command;
@@ -50,9 +53,11 @@
       endcase
     if (command >= 0) sdram_commands[command]++;
 
-    // a domain in reset takes no transfer
+    // The SDRAM still receives what the controller decided before the reset
+    // for at most three returned-clock edges (specification, section 19.7).
     if (dut.rst_sdram_n !== 1'b1) begin
-      if (command >= 0) begin
+      sdram_reset_edges++;
+      if (command >= 0 && sdram_reset_edges > 3) begin
         sdram_in_reset_cmds++;
         if (sdram_in_reset_cmds <= 4)
           tb_error($sformatf("SDRAM command %0d issued while clk_sdram is in reset", command));

@@ -671,6 +671,10 @@
       readout = trial % 4 == 3;
       delay = trial == 0 ? 0 : first_offset + 60_000 - 4_000 * (trial - 1);
       if (delay < 0) delay = 0;
+      // The request is quantized to the USB clock and the reset's end to
+      // clk_sdram. Starting on one of three USB edges shifts their offsets by
+      // thirds of a clk_sdram cycle, so the sweep cannot step over a window.
+      repeat (trial % 3) @(posedge usb_clkout);
       access_at = -1;
       queued = host_jobs_queued;
       fork
