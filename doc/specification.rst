@@ -1269,9 +1269,10 @@ port           dir    meaning
 request is held from the cycle after it is taken until its last READ or
 WRITE is decided. Word 0 of a record (bits 15:0) is the first word of its
 burst. ``wr_take`` is high in the cycle in which the WRITE of its record is
-decided, so the requester's FIFO must show that record then. The first record
-of a read arrives about 23 cycles after its READ is decided, and the records
-of a request follow 4 cycles apart. ``data_cycle`` is high for the four word
+decided, so the requester's FIFO must show that record then. Both
+``req_ready`` and ``wr_take`` are driven straight from registers. The first
+record of a read arrives about 23 cycles after its READ is decided, and the
+records of a request follow 4 cycles apart. ``data_cycle`` is high for the four word
 cycles of every burst, counted in the controller's command stream, so it
 counts exactly the words that the SDRAM moves.
 

@@ -4,9 +4,12 @@
 
 SDRAM_TB_DIR     := $(BUILD)/sdram_tb
 SDRAM_TB_FLAGS   := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -O2
-SDRAM_TB_RUNARGS := +verilator+error+limit+1000000
 SDRAM_TB_SEED    ?= 1
 SDRAM_TB_BUGS    ?= .
+
+# The error limit keeps a run going past an RTL assertion, so a bench fails
+# on any %Error line in its log as well as on a missing PASS.
+SDRAM_TB_RUNARGS := +verilator+error+limit+1000000
 
 # Clock pin to output pad of the I/O registers, latest and earliest (I/O
 # budget, section 4), in ps
@@ -64,7 +67,8 @@ sdram-tb: $(SDRAM_TB_DIR)/controller/sim
 	    log=$<.$$corner.log; \
 	    timeout 600 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +output_ps=$$corner > $$log 2>&1; code=$$?; \
 	    grep -v -e '^-' -e '^\[' $$log | tail -14; grep -m5 '^\[' $$log; \
-	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log; then echo "FAIL: output delay $$corner ps"; exit 1; fi; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log || grep -q '%Error' $$log; then \
+	        echo "FAIL: output delay $$corner ps"; exit 1; fi; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -84,7 +88,8 @@ trace-tb: $(SDRAM_TB_DIR)/capture/sim
 	    log=$<.$$corner.log; \
 	    timeout 900 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +output_ps=$$corner > $$log 2>&1; code=$$?; \
 	    grep -v -e '^-' -e '^\[' $$log | tail -30; grep -m5 '^\[' $$log; \
-	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log; then echo "FAIL: output delay $$corner ps"; exit 1; fi; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log || grep -q '%Error' $$log; then \
+	        echo "FAIL: output delay $$corner ps"; exit 1; fi; \
 	done
 
 # The loss of a sweep pass with a port toggling its overload level, against

@@ -160,36 +160,35 @@ module sdram_controller #(
   logic [12:0] issue_addr;
   logic        all_closed_ready;
   logic        open_precharge_ready;
-  logic        cur_cas_ready;
   logic        cur_active_ready;
   logic        next_active_ready;
 
   // Row state of the current and the next block, one cycle old
   logic        settled_q;
-  logic        cur_hit_q;
   logic        cur_other_row_q;
   logic        cur_closed_q;
   logic        next_hit_q;
   logic        next_open_q;
 
+  // READ or WRITE of the held request, decided a cycle ahead
+  logic        cur_hit;
+  logic        cas_go_q;
+  logic        write_go_q;
+
   // Low bit of each wait: the command is still held off
   logic [3:0] active_busy;
   logic [3:0] precharge_busy;
-  logic [3:0] cas_busy;
   logic       refresh_busy;
 
   for (genvar b = 0; b < 4; b++) begin : g_busy
     assign active_busy[b]    = wait_active_q[b][0];
     assign precharge_busy[b] = wait_precharge_q[b][0];
-    assign cas_busy[b]       = wait_cas_q[b][0];
   end
 
   assign refresh_busy         = wait_refresh_q[0];
   assign all_closed_ready     = !refresh_busy && (active_busy == '0);
   assign open_precharge_ready = !refresh_busy && ((bank_open_q & precharge_busy) == '0);
 
-  assign cur_cas_ready = !cas_busy[cur_bank_q] && !refresh_busy &&
-                         (cur_write_q ? !wait_write_q[0] : !wait_read_q[0]);
   assign cur_active_ready  = !active_busy[cur_bank_q] && !wait_rrd_q[0] && !refresh_busy;
   assign next_active_ready = !active_busy[next_bank_q] && !wait_rrd_q[0] && !refresh_busy;
 
@@ -230,7 +229,7 @@ module sdram_controller #(
 
     end else begin
       // Current burst first, the next row of the ring in the gaps
-      if (settled_q && cur_valid_q && cur_hit_q && cur_cas_ready) begin
+      if (cas_go_q) begin
         if (cur_write_q) issue = CMD_WRITE;
         else             issue = CMD_READ;
         issue_bank      = cur_bank_q;
@@ -258,13 +257,17 @@ module sdram_controller #(
     end
   end
 
-  assign wr_take = (issue == CMD_WRITE);
+  assign wr_take = write_go_q;
 
   // --------------------------------------------------------------------------
   // Initialization sequence
   // --------------------------------------------------------------------------
   // The 100 us wait is counted once the command stream reaches the pins, so
   // that the SDRAM sees all of it with CKE high.
+  logic settle_done;
+
+  assign settle_done = (init_state_q == INIT_SETTLE) && (init_count_q == INIT_BITS'(SETTLE_CYCLES - 1));
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       init_state_q <= INIT_START;
@@ -286,7 +289,7 @@ module sdram_controller #(
         end
         INIT_SETTLE: begin
           init_count_q <= init_count_q + 1'b1;
-          if (init_count_q == INIT_BITS'(SETTLE_CYCLES - 1)) begin
+          if (settle_done) begin
             init_state_q <= INIT_DONE;
             ready_q      <= 1'b1;
           end
@@ -301,6 +304,10 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // Refresh interval
   // --------------------------------------------------------------------------
+  logic refresh_falls_due;
+
+  assign refresh_falls_due = refresh_count_q == REFRESH_BITS'(REFRESH_DUE - 1);
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       refresh_count_q <= '0;
@@ -310,7 +317,7 @@ module sdram_controller #(
       refresh_due_q   <= 1'b0;
     end else if (!refresh_due_q) begin
       refresh_count_q <= refresh_count_q + 1'b1;
-      refresh_due_q   <= refresh_count_q == REFRESH_BITS'(REFRESH_DUE - 1);
+      refresh_due_q   <= refresh_falls_due;
     end
   end
 
@@ -395,11 +402,12 @@ module sdram_controller #(
   // Consecutive blocks of 128 records step through the banks, so the block
   // after the current one is opened ahead in another bank.
   logic [14:0] req_next_block;
-  logic        cas_issued;
+  logic        req_taken;
+  logic        req_ready_q;
 
-  assign req_ready      = ready_q && !cur_valid_q;
+  assign req_ready      = req_ready_q;
+  assign req_taken      = req_valid && req_ready_q;
   assign req_next_block = req_record[21:7] + 1'b1;
-  assign cas_issued     = (issue == CMD_WRITE) || (issue == CMD_READ);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -413,7 +421,7 @@ module sdram_controller #(
       next_bank_q  <= '0;
       next_row_q   <= '0;
     end else begin
-      if (req_valid && req_ready) begin
+      if (req_taken) begin
         cur_valid_q  <= 1'b1;
         cur_write_q  <= req_write;
         cur_bank_q   <= req_record[8:7];
@@ -423,12 +431,19 @@ module sdram_controller #(
         next_valid_q <= 1'b1;
         next_bank_q  <= req_next_block[1:0];
         next_row_q   <= req_next_block[14:2];
-      end else if (cas_issued) begin
+      end else if (cas_go_q) begin
         cur_column_q <= cur_column_q + 1'b1;
         cur_left_q   <= cur_left_q - 1'b1;
         if (cur_left_q == 8'd1) cur_valid_q <= 1'b0;
       end
     end
+  end
+
+  // req_ready_q takes the next state of ready_q && !cur_valid_q
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) req_ready_q <= 1'b0;
+    else             req_ready_q <= (ready_q || settle_done) && !req_taken &&
+                                    (!cur_valid_q || (cas_go_q && cur_left_q == 8'd1));
   end
 
   // The row state is registered to keep the row compare out of the decision.
@@ -438,18 +453,42 @@ module sdram_controller #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settled_q       <= 1'b0;
-      cur_hit_q       <= 1'b0;
       cur_other_row_q <= 1'b0;
       cur_closed_q    <= 1'b0;
       next_hit_q      <= 1'b0;
       next_open_q     <= 1'b0;
     end else begin
-      settled_q       <= !(req_valid && req_ready);
-      cur_hit_q       <= bank_open_q[cur_bank_q] && (bank_row_q[cur_bank_q] == cur_row_q);
+      settled_q       <= !req_taken;
       cur_other_row_q <= bank_open_q[cur_bank_q] && (bank_row_q[cur_bank_q] != cur_row_q);
       cur_closed_q    <= !bank_open_q[cur_bank_q];
       next_hit_q      <= bank_open_q[next_bank_q] && (bank_row_q[next_bank_q] == next_row_q);
       next_open_q     <= bank_open_q[next_bank_q];
+    end
+  end
+
+  // The READ or WRITE is decided a cycle ahead, so that wr_take and the
+  // column count come straight from registers. cur_hit is the row flag of
+  // the next cycle, and bit 1 of a wait is its low bit of the next cycle.
+  // The loads that bit 1 misses cannot matter: an ACTIVE of the bank leaves
+  // its row closed in cur_hit, a REFRESH is only issued once one is due, LOAD
+  // MODE REGISTER comes before any request, and a READ or WRITE holds off
+  // the next one for CAS_TO_CAS cycles.
+  logic cas_wait_soon;
+  logic cas_next;
+
+  assign cur_hit       = bank_open_q[cur_bank_q] && (bank_row_q[cur_bank_q] == cur_row_q);
+  assign cas_wait_soon = wait_cas_q[cur_bank_q][1] || wait_refresh_q[1] ||
+                         (cur_write_q ? wait_write_q[1] : wait_read_q[1]);
+  assign cas_next      = !req_taken && cur_valid_q && !cas_go_q && cur_hit && !cas_wait_soon &&
+                         !refresh_due_q && !refresh_falls_due;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cas_go_q   <= 1'b0;
+      write_go_q <= 1'b0;
+    end else begin
+      cas_go_q   <= cas_next;
+      write_go_q <= cas_next && cur_write_q;
     end
   end
 
@@ -560,6 +599,27 @@ module sdram_controller #(
       if ({1'b0, req_record[6:0]} + req_count > 9'd128)
         $error("sdram_controller: request at record %0d for %0d records crosses a row", req_record, req_count);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Early READ or WRITE decision
+  // --------------------------------------------------------------------------
+  logic hit_seen_q;
+  logic cas_allowed;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) hit_seen_q <= 1'b0;
+    else             hit_seen_q <= cur_hit;
+  end
+
+  assign cas_allowed = ready_q && !refresh_due_q && settled_q && cur_valid_q && hit_seen_q &&
+                       !wait_cas_q[cur_bank_q][0] && !refresh_busy &&
+                       (cur_write_q ? !wait_write_q[0] : !wait_read_q[0]);
+
+  always @(posedge clk) begin
+    if (core_rst_n && (cas_go_q != cas_allowed || write_go_q != (cas_allowed && cur_write_q)))
+      $error("sdram_controller: early decision %0b, write %0b, against %0b from the waits",
+             cas_go_q, write_go_q, cas_allowed);
   end
 `endif
 
