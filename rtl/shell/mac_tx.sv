@@ -93,31 +93,36 @@ module mac_tx
   // Frame bytes
   // --------------------------------------------------------------------------
   // The PAUSE frame byte is looked up one count ahead and registered, so the
-  // count decode stays off the CRC path.
+  // count decode stays off the CRC path. The lookahead index has a register
+  // of its own that stops at PAUSE_BYTES, so no adder sits in front of the
+  // decode.
+  localparam int PAUSE_BYTES = 18;
+
   logic [7:0] pause_byte_q;
+  logic [4:0] pause_index_q;
   logic [7:0] frame_byte;
   logic       last_byte;
 
-  function automatic logic [7:0] pause_byte_at(input logic [10:0] index);
+  function automatic logic [7:0] pause_byte_at(input logic [4:0] index);
     case (index)
-      11'd0:   return PAUSE_ADDRESS[47:40];
-      11'd1:   return PAUSE_ADDRESS[39:32];
-      11'd2:   return PAUSE_ADDRESS[31:24];
-      11'd3:   return PAUSE_ADDRESS[23:16];
-      11'd4:   return PAUSE_ADDRESS[15:8];
-      11'd5:   return PAUSE_ADDRESS[7:0];
-      11'd6:   return station_address[47:40];
-      11'd7:   return station_address[39:32];
-      11'd8:   return station_address[31:24];
-      11'd9:   return station_address[23:16];
-      11'd10:  return station_address[15:8];
-      11'd11:  return station_address[7:0];
-      11'd12:  return CONTROL_TYPE[15:8];
-      11'd13:  return CONTROL_TYPE[7:0];
-      11'd14:  return PAUSE_OPCODE[15:8];
-      11'd15:  return PAUSE_OPCODE[7:0];
-      11'd16:  return pause_value_q[15:8];
-      11'd17:  return pause_value_q[7:0];
+      5'd0:    return PAUSE_ADDRESS[47:40];
+      5'd1:    return PAUSE_ADDRESS[39:32];
+      5'd2:    return PAUSE_ADDRESS[31:24];
+      5'd3:    return PAUSE_ADDRESS[23:16];
+      5'd4:    return PAUSE_ADDRESS[15:8];
+      5'd5:    return PAUSE_ADDRESS[7:0];
+      5'd6:    return station_address[47:40];
+      5'd7:    return station_address[39:32];
+      5'd8:    return station_address[31:24];
+      5'd9:    return station_address[23:16];
+      5'd10:   return station_address[15:8];
+      5'd11:   return station_address[7:0];
+      5'd12:   return CONTROL_TYPE[15:8];
+      5'd13:   return CONTROL_TYPE[7:0];
+      5'd14:   return PAUSE_OPCODE[15:8];
+      5'd15:   return PAUSE_OPCODE[7:0];
+      5'd16:   return pause_value_q[15:8];
+      5'd17:   return pause_value_q[7:0];
       default: return 8'd0;
     endcase
   endfunction
@@ -143,6 +148,7 @@ module mac_tx
       pause_frame_q <= 1'b0;
       pause_value_q <= '0;
       pause_byte_q  <= '0;
+      pause_index_q <= '0;
       gmii_data     <= '0;
       gmii_en       <= 1'b0;
       frame_sent    <= 1'b0;
@@ -154,9 +160,10 @@ module mac_tx
 
       case (state_q)
         S_IDLE: begin
-          gmii_en      <= 1'b0;
-          count_q      <= '0;
-          pause_byte_q <= pause_byte_at(11'd0);
+          gmii_en       <= 1'b0;
+          count_q       <= '0;
+          pause_byte_q  <= pause_byte_at(5'd0);
+          pause_index_q <= 5'd1;
           step_q  <= '0;
           crc_q   <= '1;
           if (start_pause || start_frame) begin
@@ -179,7 +186,9 @@ module mac_tx
           crc_q        <= crc32_byte(crc_q, frame_byte);
           count_q      <= count_q + 11'd1;
           step_q       <= '0;
-          pause_byte_q <= pause_byte_at(count_q + 11'd1);
+          pause_byte_q <= pause_byte_at(pause_index_q);
+          if (pause_index_q != 5'(PAUSE_BYTES))
+            pause_index_q <= pause_index_q + 5'd1;
           if (state_q == S_DATA && last_byte && count_q < 11'(MIN_PAYLOAD - 1))
             state_q <= S_PAD;
           else if (state_q == S_DATA ? last_byte : count_q == 11'(MIN_PAYLOAD - 1))

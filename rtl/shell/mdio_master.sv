@@ -131,21 +131,24 @@ module mdio_master #(
   // MDC falls at phase 0, where MDIO changes, and rises at HALF_PERIOD, where
   // the PHY samples. Read data is taken one cycle before the rising edge,
   // which leaves the PHY almost a whole MDC period after its own rising edge.
+  // The last phase of a bit is flagged a cycle ahead, so that frame ends
+  // are decoded from registers.
   logic [PHASE_BITS-1:0] phase_q;
   logic                  bit_start;
   logic                  sample_point;
-  logic                  bit_end;
+  logic                  bit_end_q;
 
   assign bit_start    = phase_q == '0;
   assign sample_point = phase_q == PHASE_BITS'(HALF_PERIOD - 1);
-  assign bit_end      = phase_q == PHASE_BITS'(2 * HALF_PERIOD - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q <= '0;
-      mdc     <= 1'b0;
+      phase_q   <= '0;
+      bit_end_q <= 1'b0;
+      mdc       <= 1'b0;
     end else begin
-      phase_q <= bit_end ? '0 : phase_q + 1'b1;
+      phase_q   <= bit_end_q ? '0 : phase_q + 1'b1;
+      bit_end_q <= !bit_end_q && phase_q == PHASE_BITS'(2 * HALF_PERIOD - 2);
       if (bit_start)                                       mdc <= 1'b0;
       else if (phase_q == PHASE_BITS'(HALF_PERIOD))        mdc <= 1'b1;
     end
@@ -164,12 +167,13 @@ module mdio_master #(
   logic                    mdio_at_clk;
   logic                    turnaround_low_q;
   logic [15:0]             status_q;
+  logic                    last_bit_q;
   logic                    frame_end;
-  logic                    readback_good;
+  logic                    readback_good_q;
   logic                    pass_start;
 
   assign phy_address = ADDRESS_BASE + 5'(port_q);
-  assign frame_end   = bit_end && bit_q == 6'(FRAME_BITS - 1);
+  assign frame_end   = bit_end_q && last_bit_q;
 
   // Bits 32 to 63 of a frame, after the 32 preamble ones. A 64-bit frame
   // word made ABC abort in the whole-device synthesis, so it is kept short.
@@ -186,7 +190,6 @@ module mdio_master #(
     endcase
   end
 
-  assign readback_good = turnaround_low_q && ((status_q ^ pass_value_q) & pass_mask_q) == 16'h0000;
   assign start_taken   = frame_end && start_pending_q;
   assign pass_start    = frame_end && (start_pending_q || (kind_q == FRAME_WAIT && wait_q == '0));
 
@@ -214,6 +217,8 @@ module mdio_master #(
       mdio_drive       <= 1'b0;
       turnaround_low_q <= 1'b0;
       status_q         <= '0;
+      last_bit_q       <= 1'b0;
+      readback_good_q  <= 1'b0;
       phy_link         <= '0;
     end else begin
       if (bit_start) begin
@@ -227,7 +232,12 @@ module mdio_master #(
         if (bit_q >= 6'(DRIVEN_BITS + 2)) status_q <= {status_q[14:0], mdio_at_clk};
       end
 
-      if (bit_end) bit_q <= bit_q + 6'd1;
+      if (bit_end_q) bit_q <= bit_q + 6'd1;
+
+      // The status is complete half a bit before the frame ends, so the
+      // frame-end decisions take both flags from registers.
+      last_bit_q      <= bit_q == 6'(FRAME_BITS - 1);
+      readback_good_q <= turnaround_low_q && ((status_q ^ pass_value_q) & pass_mask_q) == 16'h0000;
 
       // Every frame of a pass uses the settings held at its start
       if (pass_start) begin
@@ -248,10 +258,10 @@ module mdio_master #(
           // A PHY whose read-back differs is written again, up to ATTEMPTS
           // times, and is then left on its own settings and reported.
           FRAME_CHECK: begin
-            if (!readback_good) mismatches_q <= mismatches_q + 32'd1;
-            if (readback_good || attempt_q == ATTEMPT_BITS'(ATTEMPTS - 1)) begin
-              setup_done_q[port_q]   <= readback_good;
-              setup_failed_q[port_q] <= !readback_good;
+            if (!readback_good_q) mismatches_q <= mismatches_q + 32'd1;
+            if (readback_good_q || attempt_q == ATTEMPT_BITS'(ATTEMPTS - 1)) begin
+              setup_done_q[port_q]   <= readback_good_q;
+              setup_failed_q[port_q] <= !readback_good_q;
               attempt_q              <= '0;
               port_q                 <= (port_q == PORT_BITS'(PORTS - 1)) ? '0 : port_q + 1'b1;
               if (port_q == PORT_BITS'(PORTS - 1)) kind_q <= FRAME_POLL;

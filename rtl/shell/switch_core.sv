@@ -376,6 +376,8 @@ module switch_core
   logic                   out_room;
   decision_t              dec_q;
   logic                   draining;
+  logic                   drain_load;
+  logic                   drain_pending;
   logic [6:0]             drain_left;
 
   logic                   send_op;
@@ -413,7 +415,7 @@ module switch_core
   end
 
   // reset drain first, then decisions, then the queue head
-  assign drain_release = draining && drain_left != '0 && out_count != '0 && release_free;
+  assign drain_release = drain_pending && release_free;
 
   // A decision is checked against the oldest outstanding handle one cycle
   // after it is taken, and acted on in the next.
@@ -455,6 +457,8 @@ module switch_core
       out_room        <= 1'b0;
       dec_q           <= '0;
       draining        <= 1'b0;
+      drain_load      <= 1'b0;
+      drain_pending   <= 1'b0;
       drain_left      <= '0;
     end else begin
       // operation register
@@ -484,14 +488,25 @@ module switch_core
       out_room    <= (out_count + 7'(op_valid)) < 7'(OUT_DEPTH - 3);
 
       // Operations accepted before the engine reset will never be decided.
-      // The decision held here belongs to one of them and goes too.
+      // The decision held here belongs to one of them and goes too. The
+      // count to drain is loaded from out_count a cycle after the reset is
+      // seen, when that cycle's push and pop are in it, and drain_pending
+      // stands for a count above zero. Both keep out_pop off an adder and a
+      // count compare. drain_left never exceeds out_count from then on.
+      drain_load <= engine_reset_seen;
       if (engine_reset_seen) begin
-        draining   <= 1'b1;
-        drain_left <= out_count + 7'(out_push) - 7'(drain_release);
-        dec_held   <= 1'b0;
+        draining      <= 1'b1;
+        drain_pending <= 1'b0;
+        drain_left    <= '0;
+        dec_held      <= 1'b0;
+      end else if (drain_load) begin
+        drain_pending <= out_count != '0;
+        drain_left    <= out_count;
       end else if (draining) begin
-        if (drain_release)
-          drain_left <= drain_left - 1'b1;
+        if (drain_release) begin
+          drain_pending <= drain_left != 7'd1;
+          drain_left    <= drain_left - 1'b1;
+        end
         if (drain_left == '0 || (drain_left == 7'd1 && drain_release))
           draining <= 1'b0;
       end
