@@ -225,20 +225,23 @@ stays asynchronous and reaches a load through its copy alone.
 The copies are given in the following table. ``rpc_switch_top`` sets their
 number with ``SYS_COPIES`` and ``HARD_COPIES``.
 
-============================= ================== ===================================================================
-copy                          root               loads
-============================= ================== ===================================================================
-``rst_sys_local_n[p]``, 0–7   ``rst_sys_n``      port slice *p*: read side of ``u_rx_fifo``, ``clk_sys`` side of
-                                                 ``u_pause_crossing``, ``u_tx_fifo``, ``u_mac_tx``, ``u_mac_counters``
-``rst_sys_local_n[8]``        ``rst_sys_n``      ``u_switch_core``
-``rst_sys_local_n[9]``        ``rst_sys_n``      ``u_counter_bank``
-``rst_sys_local_n[10]``       ``rst_sys_n``      ``u_link_monitor``, ``clk_sys`` sides of ``u_op_fifo`` and
-                                                 ``u_decision_fifo``, LED heartbeat
-``rst_sys_hard_local_n[0]``   ``rst_sys_hard_n`` host port: ``clk_sys`` sides of ``u_usb`` and ``u_engine_link``,
-                                                 ``u_host_bridge``, ``u_register_file``
-``rst_sys_hard_local_n[1]``   ``rst_sys_hard_n`` ``clk_sys`` side of ``u_trace``
-``rst_sys_hard_local_n[2]``   ``rst_sys_hard_n`` ``u_mdio``, PHY reset pin
-============================= ================== ===================================================================
+=========================== ================== ======================================================================
+copy                        root               loads
+=========================== ================== ======================================================================
+``rst_sys_local_n[p]``, 0–7 ``rst_sys_n``      port slice *p*: read side of ``u_rx_fifo``, ``clk_sys`` side of
+                                               ``u_pause_crossing``, ``u_tx_fifo``, ``u_mac_tx``, ``u_mac_counters``
+``rst_sys_local_n[8]``      ``rst_sys_n``      ``u_switch_core``: ``u_workers``, ``u_rewriter`` and the core's own
+                                               registers
+``rst_sys_local_n[9]``      ``rst_sys_n``      ``u_counter_bank``
+``rst_sys_local_n[10]``     ``rst_sys_n``      ``u_link_monitor``, ``clk_sys`` sides of ``u_op_fifo`` and
+                                               ``u_decision_fifo``, LED heartbeat
+``rst_sys_local_n[11..14]`` ``rst_sys_n``      ``u_switch_core``: ``u_parser``, ``u_pages``, ``u_pause``, ``u_queue``
+``rst_sys_local_n[15..22]`` ``rst_sys_n``      ``u_switch_core.g_egress[p].u_reader``, one each
+``rst_sys_hard_local_n[0]`` ``rst_sys_hard_n`` host port: ``clk_sys`` sides of ``u_usb`` and ``u_engine_link``,
+                                               ``u_host_bridge``, ``u_register_file``
+``rst_sys_hard_local_n[1]`` ``rst_sys_hard_n`` ``clk_sys`` side of ``u_trace``
+``rst_sys_hard_local_n[2]`` ``rst_sys_hard_n`` ``u_mdio``, PHY reset pin
+=========================== ================== ======================================================================
 
 The stretchers, clock monitors, hold and run flops of ``clock_reset`` make
 the resets and run on the root of ``rst_sys_hard_n`` itself. The times of
@@ -248,8 +251,8 @@ cycle (8 ns) later at the loads.
 The copies have identical inputs, so synthesis would merge them back into
 one net. Each is marked keep, and ``make pack-top`` runs
 ``scripts/reset_copy_check.py`` on the synthesized netlist. The check
-requires 11 and 3 copies, each on a net of its own, and requires the root of
-``rst_sys_n`` to drive its 11 copies and nothing else. ``make
+requires 23 and 3 copies, each on a net of its own, and requires the root of
+``rst_sys_n`` to drive its 23 copies and nothing else. ``make
 reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
 attribute and requires the check to fail on the merged copies. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following

@@ -43,7 +43,7 @@ pack-top: synth-top
 # ----------------------------------------------------------------------------
 # The counts are those of rpc_switch_top. clock_reset is synthesized alone
 # here, where its root is also an output, so the sole-root rule is left out.
-SYS_RESET_COPIES  := 11
+SYS_RESET_COPIES  := 23
 HARD_RESET_COPIES := 3
 RESET_COPY_DIR    := $(FLOW_DIR)/reset_copy
 RESET_COPY_RTL     = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv

@@ -74,7 +74,8 @@ module rpc_switch_top
   localparam int SYS_COPY_CORE     = PORTS;
   localparam int SYS_COPY_COUNTERS = PORTS + 1;
   localparam int SYS_COPY_SHARED   = PORTS + 2;
-  localparam int SYS_COPIES        = PORTS + 3;
+  localparam int SYS_COPY_UNITS    = PORTS + 3;
+  localparam int SYS_COPIES        = PORTS + 3 + CORE_RESETS;
   localparam int HARD_COPY_HOST    = 0;
   localparam int HARD_COPY_TRACE   = 1;
   localparam int HARD_COPY_SHARED  = 2;
@@ -384,6 +385,7 @@ module rpc_switch_top
   switch_core u_switch_core (
     .clk               (clk_sys),
     .rst_n             (rst_core_n),
+    .rst_unit_n        (rst_sys_local_n[SYS_COPY_UNITS +: CORE_RESETS]),
     .rx_valid,
     .rx_word,
     .rx_ready,

@@ -7,6 +7,7 @@ module switch_core
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [CORE_RESETS-1:0]        rst_unit_n,
 
   // receive FIFO read side
   input  logic [PORTS-1:0][8:0]         rx_word,
@@ -51,6 +52,27 @@ module switch_core
   output logic [2:0]                    drop_counted_port,
   output drop_cause_t                   drop_counted_cause
 );
+
+  // --------------------------------------------------------------------------
+  // Unit resets
+  // --------------------------------------------------------------------------
+  // Each unit and egress reader has a copy of the core reset of its own, made
+  // beside the root in clock_reset and released on the same edge as rst_n.
+  localparam int RESET_PARSER = 0;
+  localparam int RESET_PAGES  = 1;
+  localparam int RESET_PAUSE  = 2;
+  localparam int RESET_QUEUE  = 3;
+  localparam int RESET_EGRESS = 4;
+
+  logic rst_parser_n;
+  logic rst_pages_n;
+  logic rst_pause_n;
+  logic rst_queue_n;
+
+  assign rst_parser_n = rst_unit_n[RESET_PARSER];
+  assign rst_pages_n  = rst_unit_n[RESET_PAGES];
+  assign rst_pause_n  = rst_unit_n[RESET_PAUSE];
+  assign rst_queue_n  = rst_unit_n[RESET_QUEUE];
 
   localparam logic [1:0] KIND_OTHER     = 2'd0;
   localparam logic [1:0] REWRITE_SOURCE = 2'b01;
@@ -174,7 +196,8 @@ module switch_core
   logic                   count_rpc;
 
   header_parser u_parser (
-    .clk, .rst_n,
+    .clk,
+    .rst_n (rst_parser_n),
     .rx_word, .rx_valid, .rx_ready,
     .rpc_udp_port,
     .lookup_worker, .lookup_udp_port,
@@ -213,7 +236,8 @@ module switch_core
   logic [HANDLE_BITS-1:0] next_page;
 
   page_allocator u_pages (
-    .clk, .rst_n,
+    .clk,
+    .rst_n (rst_pages_n),
     .alloc_valid, .alloc_page, .alloc_take,
     .link_en, .link_page, .link_next,
     .next_request, .next_addr, .next_page,
@@ -234,7 +258,8 @@ module switch_core
   logic [3:0]             deq_pages;
 
   pause_control u_pause (
-    .clk, .rst_n,
+    .clk,
+    .rst_n (rst_pause_n),
     .alloc_valid (alloc_take),
     .alloc_port,
     .freed_valid, .freed_port,
@@ -765,7 +790,8 @@ module switch_core
   logic [PORTS-1:0]                  front_take;
 
   egress_queue #(.DESC_BITS(DESC_BITS)) u_queue (
-    .clk, .rst_n,
+    .clk,
+    .rst_n        (rst_queue_n),
     .enq_valid, .enq_port, .enq_head,
     .enq_desc     ({enq_rewrite, enq_tag, enq_rows}),
     .front_valid, .front_head, .front_desc, .front_take,
@@ -774,7 +800,8 @@ module switch_core
 
   for (genvar p = 0; p < PORTS; p++) begin : g_egress
     egress_reader u_reader (
-      .clk, .rst_n,
+      .clk,
+      .rst_n         (rst_unit_n[RESET_EGRESS + p]),
       .front_valid   (front_valid[p]),
       .front_head    (front_head[p]),
       .front_rewrite (front_desc[p][DESC_BITS-1 -: 2]),

@@ -50,6 +50,10 @@ module buffer_tb;
   logic [2:0]                 drop_counted_port;
   drop_cause_t                drop_counted_cause;
 
+  logic [CORE_RESETS-1:0] rst_unit_n;
+
+  assign rst_unit_n = {CORE_RESETS{rst_n}};
+
   switch_core dut (.*);
 
   // Port transmit FIFOs as in the top level, in front of the MAC model

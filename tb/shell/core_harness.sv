@@ -62,6 +62,10 @@ module core_harness
   assign {rx_word, rx_valid, tx_credit, op_ready, dec_valid, dec, engine_reset_seen, port_up,
           cfg_addr, cfg_wr, cfg_wdata, cfg_rd, switch_mac, rpc_udp_port} = stim[IN-1:0];
 
+  logic [CORE_RESETS-1:0] rst_unit_n;
+
+  assign rst_unit_n = {CORE_RESETS{rst_n}};
+
   switch_core u_core (.*);
 
   // --------------------------------------------------------------------------

@@ -58,6 +58,10 @@ module core_tb;
   logic [PORTS-1:0]           mac_ready;
   logic [PORTS-1:0]           mac_xoff;
 
+  logic [CORE_RESETS-1:0] rst_unit_n;
+
+  assign rst_unit_n = {CORE_RESETS{rst_n}};
+
   switch_core dut (.*);
 
   // Counts summed from the event outputs, as the counter bank does
