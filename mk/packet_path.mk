@@ -98,6 +98,7 @@ packet_path-lane-selfcheck:
 # Out-of-context place and route of switch_core (outside CI)
 # ----------------------------------------------------------------------------
 PP_SEED    ?= 1
+PP_ROUTER  ?= router2
 PP_TIMING  := $(PP_BUILD)/timing
 
 $(PP_TIMING)/harness.json: $(PP_RTL) tb/shell/core_harness.sv
@@ -105,13 +106,14 @@ $(PP_TIMING)/harness.json: $(PP_RTL) tb/shell/core_harness.sv
 	$(PP_YOSYS) -q -l $(@D)/yosys.log -p "read_slang $(PP_RTL) tb/shell/core_harness.sv; \
 	  synth_ecp5 -nowidelut -top core_harness -json $@; tee -o $(@D)/harness_stat.txt stat"
 
-# Seeds run side by side with PP_SEED set, after the netlist is built once.
+# Seeds run side by side with PP_SEED set, after the netlist is built once,
+# and PP_ROUTER picks the router.
 # The report carries the arrival time of every register input, so paths
 # below the worst one can be ranked.
 packet_path-timing: $(PP_TIMING)/harness.json
 	mkdir -p $(PP_TIMING)/seed$(PP_SEED)
 	timeout 5400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< \
-	  --out-of-context --freq 125 --seed $(PP_SEED) --router router2 \
+	  --out-of-context --freq 125 --seed $(PP_SEED) --router $(PP_ROUTER) \
 	  --report $(PP_TIMING)/seed$(PP_SEED)/report.json --detailed-timing-report \
 	  -l $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log
 	grep "Max frequency for clock" $(PP_TIMING)/seed$(PP_SEED)/nextpnr.log

@@ -133,7 +133,6 @@ module header_parser
     logic [8:0]   word_in;
     logic         spare_valid;
     logic [8:0]   spare_word;
-    logic         word_ready;
     logic         word_take;
     logic [127:0] acc;
     logic [4:0]   fill;
@@ -143,8 +142,14 @@ module header_parser
     logic         accept;
     logic         accept_byte;
     logic         accept_end;
-    logic         pend_busy;
-    logic         end_busy;
+    logic         busy_q;
+    logic         byte_open_q;
+    logic         end_open_q;
+    logic         pend_valid_next;
+    logic         pend_end_next;
+    logic         fill_full_next;
+    logic         busy_next;
+    logic         end_busy_next;
     logic         fill_full;
     logic         move_full;
     logic         move_last;
@@ -158,7 +163,6 @@ module header_parser
     logic         move_q;
     logic         last_q;
     logic [3:0]   group_q;
-    logic         complete_q;
     logic [6:0]   row_q;
     logic [3:0]   bytes_q;
     logic         data_valid_q;
@@ -216,15 +220,36 @@ module header_parser
     // reaches the pending register. New bytes wait while a frame end is
     // pending or on its way, so the header fields stay those of the frame
     // being finished.
-    assign pend_busy   = pend_valid[p] || move_q || last_q;
-    assign end_busy    = (pend_valid[p] && pend_end[p]) || last_q;
-    assign word_ready  = !end_busy && (status_word ? (!fill_full && !pend_busy)
-                                                   : (!fill_full || !pend_busy));
-    assign accept      = word_valid && word_ready;
-    assign accept_byte = accept && !status_word;
-    assign accept_end  = accept && status_word;
-    assign move_full   = !pend_busy && (fill_full || (fill[3:0] == 4'd15 && accept_byte));
+    //
+    // A full row moves only once all 16 bytes are in the accumulator, in
+    // the cycle that can also take the first byte of the next row, so the
+    // move never waits on the accept of the same cycle.
+    assign accept_byte = word_valid && !status_word && byte_open_q;
+    assign accept_end  = word_valid && status_word && end_open_q;
+    assign accept      = accept_byte || accept_end;
+    assign move_full   = fill_full && !busy_q;
     assign move_last   = accept_end;
+
+    // Accept flags, decided a cycle ahead from the next pending, move and
+    // fill state. The accept is then one LUT from the port's own flops, and
+    // the take of the slot stage reaches the input side only through them.
+    assign pend_valid_next = (pend_valid[p] && !take[p]) || move_q || last_q;
+    assign pend_end_next   = (move_q || last_q) ? last_q : pend_end[p];
+    assign fill_full_next  = fill_full ? busy_q : (fill[3:0] == 4'd15 && accept_byte);
+    assign busy_next       = pend_valid_next || move_full || move_last;
+    assign end_busy_next   = (pend_valid_next && pend_end_next) || move_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy_q      <= 1'b0;
+        byte_open_q <= 1'b1;
+        end_open_q  <= 1'b1;
+      end else begin
+        busy_q      <= busy_next;
+        byte_open_q <= !end_busy_next && (!fill_full_next || !busy_next);
+        end_open_q  <= !end_busy_next && !fill_full_next && !busy_next;
+      end
+    end
 
     // Row 1 is written once the checksum partial sum is known, or when the
     // frame ends before the IPv4 destination address. The flag is a cycle
@@ -250,7 +275,6 @@ module header_parser
         move_q         <= 1'b0;
         last_q         <= 1'b0;
         group_q        <= '0;
-        complete_q     <= 1'b0;
         row_q          <= '0;
         bytes_q        <= '0;
         data_valid_q   <= 1'b0;
@@ -264,7 +288,6 @@ module header_parser
         byte_q     <= data_byte;
         move_q     <= move_full;
         last_q     <= move_last;
-        complete_q <= !fill_full;
         for (int g = 0; g < 4; g++)
           group_q[g] <= move_full || (move_last && fill > 5'(4 * g));
 
@@ -274,7 +297,7 @@ module header_parser
           data_valid_q <= 1'b1;
           if (row != 7'd127)
             row <= row + 1'b1;
-          fill <= (fill_full && accept_byte) ? 5'd1 : 5'd0;
+          fill <= accept_byte ? 5'd1 : 5'd0;
         end else if (move_last) begin
           row_q          <= (fill != 5'd0) ? row : row - 1'b1;
           bytes_q        <= 4'(fill - 5'd1);
@@ -290,10 +313,11 @@ module header_parser
       end
     end
 
-    // Accumulator and pending row. A byte that completes a row at lane 15
-    // goes to both in the same cycle. The pending row is loaded in four
-    // groups of four bytes, and a last row loads only the groups it reaches,
-    // which gives each group a load strobe of its own.
+    // Accumulator and pending row. The pending row is loaded in four groups
+    // of four bytes, and a last row loads only the groups it reaches, which
+    // gives each group a load strobe of its own. The first byte of the next
+    // row is written to lane 0 at the edge that copies the row, so the copy
+    // still gets the old lane.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         acc <= '0;
@@ -327,11 +351,9 @@ module header_parser
           if (last_q)
             pend_status_ok[p] <= status_ok_q;
         end
-        for (int g = 0; g < 3; g++)
+        for (int g = 0; g < 4; g++)
           if (group_q[g])
             pend_data[p][32*g +: 32] <= acc[32*g +: 32];
-        if (group_q[3])
-          pend_data[p][127:96] <= {(move_q && complete_q) ? byte_q : acc[127:120], acc[119:96]};
       end
     end
 
