@@ -1,4 +1,4 @@
-# Packet Path Out-of-Context Timing Run 4
+# Packet Path Out-of-Context Timing Run 5
 
 ## 1. Setup
 
