@@ -6,7 +6,8 @@
 
 Counts the flip-flops of a Yosys JSON netlist that come from the always_ff
 block of SOURCE.sv that assigns REGISTER[c], and requires N of them, each
-driving a net of its own. Synthesis renames these flops, so they are found
+driving a net of its own. The root of a copy is the net on its data input,
+or for a copy set to a constant, the net that clears it. Synthesis renames these flops, so they are found
 by the source line that Yosys records on every cell. The fanout of every
 copy and of the root net that feeds the copies is printed, counted through
 the reset inverters that synthesis adds. With --sole, the
@@ -61,6 +62,16 @@ def sinks(module):
     return count
 
 
+def inverter_inputs(module):
+    """Input of each LUT inverter, by its output bit."""
+    inputs = {}
+    for cell in module.get("cells", {}).values():
+        connections = cell.get("connections", {})
+        if cell.get("type") == "LUT4" and all(connections.get(pin) == ["0"] for pin in "ABC"):
+            inputs[connections["Z"][0]] = connections["D"][0]
+    return inputs
+
+
 def main():
     args = sys.argv[1:]
     sole = set()
@@ -100,10 +111,16 @@ def main():
         copies = []
         for module in netlist.get("modules", {}).values():
             fanout = sinks(module)
+            inverted = inverter_inputs(module)
             for cell in module.get("cells", {}).values():
                 if cell.get("type") in FLOPS and tag.search(str(cell.get("attributes", {}).get("src", ""))):
                     connections = cell.get("connections", {})
-                    copies.append((connections.get("Q", [None])[0], connections.get("DI", [None])[0], fanout))
+                    root = connections.get("DI", [None])[0]
+                    if isinstance(root, str):
+                        # a copy set to a constant is cleared by its root
+                        clear = connections.get("LSR", [None])[0]
+                        root = inverted.get(clear, clear)
+                    copies.append((connections.get("Q", [None])[0], root, fanout))
 
         outputs = {q for q, _, _ in copies}
         roots = {d for _, d, _ in copies}
