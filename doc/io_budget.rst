@@ -196,7 +196,10 @@ PCLKT1_0 as ``clk_usb``. Data, RXF# and TXE# pass a DELAYG of 120 taps and
 are registered in the I/O cells (``u_usb_io``, IFS1P3DX and IFS1P3BX). RD#,
 WR#, OE# and the output data leave flops in the fabric, because each of them
 also feeds the port's own logic, so the routed path from those flops to the
-pads adds to the clock-to-out of an I/O register. The figures of the budget
+pads adds to the clock-to-out of an I/O register. The data pads are BB cells
+placed in ``u_usb_io``. Each T input is driven directly by a tristate flop of
+its own (``data_off_q`` in ``usb_fifo_port``), and the eight flops are loaded
+together at every change of bus direction. The figures of the budget
 are given in the following table. The bridge figures are typical values that
 the data sheets of such USB FIFO bridges give for synchronous FIFO mode.
 
@@ -238,11 +241,24 @@ FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 
 =============================== ===================================== =========
 
 The output setup margin depends on the routed delay from the fabric flops to
-the pads, which the log gives as the maximum delay from ``clk_usb`` to the
-asynchronous endpoints (2.31 to 2.69 ns on the seeds of run 4, 2.16 ns on
-run 5). A run in which it exceeds 2.97 ns leaves the outputs short of setup
-at the bridge, and no script checks it. Moving RD#, WR#, OE# and the data
-into output registers of the I/O cells would remove that dependence.
+the pads. A routed arrival over 2.97 ns at any USB output or enable pin
+leaves it short of setup at the bridge, and the pad path check of a release
+(``make release-io``) fails on it. The routed arrivals of run 8 are given in
+the following table. In that run one enable flop drove all eight T inputs
+through the inverter LUT that nextpnr places in front of an inferred
+tristate. The RTL with one flop per pad has been synthesized and packed, but
+it has not yet been placed and routed.
+
+=================== ============= ============= ============= =============
+pad pins, run 8     seed 1        seed 2        seed 3        seed 4
+=================== ============= ============= ============= =============
+data (I)            1.45–1.82 ns  1.36–1.65 ns  1.13–1.55 ns  1.30–1.81 ns
+enable (T)          1.87–2.67 ns  2.42–3.20 ns  1.65–2.84 ns  2.36–2.80 ns
+RD#, WR#, OE#       1.13–1.19 ns  1.74–1.85 ns  1.20–1.36 ns  1.62–1.73 ns
+=================== ============= ============= ============= =============
+
+Moving RD#, WR#, OE# and the data into output registers of the I/O cells
+would remove the dependence on routing.
 
 6. MDIO at 2.5 MHz
 ==================

@@ -35,6 +35,7 @@ pack-top: synth-top
 	        --pack-only --log $(FLOW_DIR)/pack.log
 	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json rtl/shell/egress_reader.sv
+	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
 	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES) --sole sys_local_q
 
@@ -64,6 +65,32 @@ reset-copy-selfcheck:
 	! python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/nokeep.json $(RESET_COPY_DIR)/clock_reset.sv \
 	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES)
 	@echo "reset-copy-selfcheck: merged reset copies caught"
+
+# ----------------------------------------------------------------------------
+# Pad flop check seen to fail: the USB tristate flops without keep
+# ----------------------------------------------------------------------------
+# The port and its pads are synthesized alone, once as written and once with
+# the keep attribute of the tristate flops removed, which lets them merge.
+USB_PAD_REGEX := 'u_usb_io\.g_pad\[\d\]\.u_pad'
+PAD_FLOP_DIR  := $(FLOW_DIR)/pad_flop
+PAD_FLOP_RTL   = rtl/pkg/rpc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+                 rtl/common/cdc_async_fifo.sv rtl/common/skid_buffer.sv rtl/shell/usb_io.sv \
+                 tests/cases/usb_pads_top.sv flow/ecp5_cells.sv
+
+.PHONY: pad-flop-selfcheck
+pad-flop-selfcheck:
+	@mkdir -p $(PAD_FLOP_DIR)
+	sed '/^    (\* keep \*)$$/d' rtl/host/usb_fifo_port.sv > $(PAD_FLOP_DIR)/usb_fifo_port.sv
+	! cmp -s rtl/host/usb_fifo_port.sv $(PAD_FLOP_DIR)/usb_fifo_port.sv
+	yosys -q -l $(PAD_FLOP_DIR)/keep.log -p "read_slang -D SYNTHESIS --top usb_pads_top \
+	  $(PAD_FLOP_RTL) rtl/host/usb_fifo_port.sv; \
+	  synth_ecp5 -nowidelut -top usb_pads_top -json $(PAD_FLOP_DIR)/keep.json"
+	python3 scripts/pad_flop_check.py $(PAD_FLOP_DIR)/keep.json $(USB_PAD_REGEX) T 8
+	yosys -q -l $(PAD_FLOP_DIR)/nokeep.log -p "read_slang -D SYNTHESIS --top usb_pads_top \
+	  $(PAD_FLOP_RTL) $(PAD_FLOP_DIR)/usb_fifo_port.sv; \
+	  synth_ecp5 -nowidelut -top usb_pads_top -json $(PAD_FLOP_DIR)/nokeep.json"
+	! python3 scripts/pad_flop_check.py $(PAD_FLOP_DIR)/nokeep.json $(USB_PAD_REGEX) T 8
+	@echo "pad-flop-selfcheck: merged tristate flops caught"
 
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder

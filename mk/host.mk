@@ -22,7 +22,7 @@ HOST_VFLAGS     = --binary --timing -j 0 --no-sched-zero-delay --timescale 1ps/1
                   --top-module host_port_tb
 HOST_TB_BIN     = $(HOST_DIR)/sim/obj/host_port_tb
 
-.PHONY: host-lint host-test host-synth host-mutants host-bank-test host-bank-mutants
+.PHONY: host-lint host-test host-synth host-mutants host-bank-test host-bank-mutants host-regfile-test
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -42,7 +42,7 @@ $(HOST_TB_BIN): $(HOST_RTL) $(HOST_TB)
 	verilator $(HOST_VFLAGS) -Mdir $(HOST_DIR)/sim/obj -o host_port_tb $(HOST_RTL) $(HOST_TB) \
 	  > $(HOST_DIR)/sim/build.log 2>&1 || (tail -40 $(HOST_DIR)/sim/build.log; exit 1)
 
-host-test: $(HOST_TB_BIN)
+host-test: $(HOST_TB_BIN) host-regfile-test
 	@for seed in $(HOST_SEEDS); do \
 	  timeout 600 $(HOST_TB_BIN) +seed=$$seed > $(HOST_DIR)/sim/seed_$$seed.log 2>&1; \
 	  status=$$?; \
@@ -51,6 +51,27 @@ host-test: $(HOST_TB_BIN)
 	    echo "host-test: seed $$seed FAILED (exit $$status)"; exit 1; \
 	  fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Register file requests in consecutive cycles
+# ----------------------------------------------------------------------------
+HOST_REGFILE_RTL   = rtl/pkg/rpc_pkg.sv rtl/host/register_file.sv
+HOST_REGFILE_TB    = tb/host/register_file_tb.sv
+HOST_REGFILE_FLAGS = --binary --timing -j 0 --timescale 1ps/1ps -O2 --top-module register_file_tb
+HOST_REGFILE_BIN   = $(HOST_DIR)/regfile/obj/register_file_tb
+
+$(HOST_REGFILE_BIN): $(HOST_REGFILE_RTL) $(HOST_REGFILE_TB)
+	@mkdir -p $(HOST_DIR)/regfile
+	verilator $(HOST_REGFILE_FLAGS) -Mdir $(HOST_DIR)/regfile/obj -o register_file_tb \
+	  $(HOST_REGFILE_RTL) $(HOST_REGFILE_TB) \
+	  > $(HOST_DIR)/regfile/build.log 2>&1 || (tail -40 $(HOST_DIR)/regfile/build.log; exit 1)
+
+host-regfile-test: $(HOST_REGFILE_BIN)
+	@timeout 60 $(HOST_REGFILE_BIN) > $(HOST_DIR)/regfile/run.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(HOST_DIR)/regfile/run.log | tail -8; \
+	  if [ $$status -ne 0 ] || ! grep -q '^register_file_tb: PASS' $(HOST_DIR)/regfile/run.log; then \
+	    echo "host-regfile-test: FAILED (exit $$status)"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------------
 # Counter bank at full event rates

@@ -67,7 +67,7 @@ CELL_USE = {
     "sdram_dqm":     OUTPUT_REGISTER,
     "sdram_dq":      ("BB, three registers, DELAYG (4.3)", "``sdram_clk_fb``", ("BB", "OREG", "IREG", "DELAYG"), 59),
     "usb_clkout":    CLOCK_PIN,
-    "usb_data":      ("DELAYG 120 taps, input register", "``clk_usb``", ("DELAYG", "IREG", "TBUF"), 120),
+    "usb_data":      ("BB, DELAYG 120 taps, input register", "``clk_usb``", ("BB", "DELAYG", "IREG"), 120),
     "usb_rxf_n":     USB_INPUT,
     "usb_txe_n":     USB_INPUT,
     "usb_rd_n":      USB_OUTPUT,

@@ -109,9 +109,32 @@ module register_file
   logic [31:0] host_errors_q;
   logic [31:0] host_timeouts_q;
   logic [11:0] soft_reset_q;
-  logic        global_write;
 
-  assign global_write = reg_valid && reg_write && in_global;
+  // The bridge and the status sources may be placed across the die, so a
+  // request is registered here and both the writes and the read multiplexer
+  // start from local flops. A global write takes effect one cycle later.
+  logic        global_write_q;
+  logic [3:0]  index_q [2];
+  logic [31:0] wdata_q;
+  logic [9:0]  status_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_write_q <= 1'b0;
+      index_q[0]     <= '0;
+      index_q[1]     <= '0;
+      wdata_q        <= '0;
+      status_q       <= '0;
+    end else begin
+      global_write_q <= reg_valid && reg_write && in_global;
+      if (reg_valid) begin
+        index_q[0] <= reg_addr[3:0];
+        wdata_q    <= reg_wdata;
+      end
+      index_q[1] <= index_q[0];
+      status_q   <= {engine_running, pll_locked, port_up};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,13 +146,13 @@ module register_file
       soft_reset_q    <= '0;
     end else begin
       soft_reset_q <= '0;
-      if (global_write) begin
-        case (reg_addr)
-          REG_SCRATCH:       scratch_q        <= reg_wdata;
-          REG_SOFT_RESET:    soft_reset_q     <= {reg_wdata[16:8], reg_wdata[2:0]};
-          REG_RPC_UDP_PORT:  udp_port_q       <= reg_wdata[15:0];
-          REG_SWITCH_MAC_HI: mac_q[47:32]     <= reg_wdata[15:0];
-          REG_SWITCH_MAC_LO: mac_q[31:0]      <= reg_wdata;
+      if (global_write_q) begin
+        case (index_q[0])
+          REG_SCRATCH[3:0]:       scratch_q        <= wdata_q;
+          REG_SOFT_RESET[3:0]:    soft_reset_q     <= {wdata_q[16:8], wdata_q[2:0]};
+          REG_RPC_UDP_PORT[3:0]:  udp_port_q       <= wdata_q[15:0];
+          REG_SWITCH_MAC_HI[3:0]: mac_q[47:32]     <= wdata_q[15:0];
+          REG_SWITCH_MAC_LO[3:0]: mac_q[31:0]      <= wdata_q;
           default: ;
         endcase
       end
@@ -148,18 +171,20 @@ module register_file
 
   logic [31:0] global_data;
 
+  // The read index passes a second register, so global_q holds the value of
+  // a request at valid_q[2] even when another request follows it directly.
   always_comb begin
-    case (reg_addr)
-      REG_ID:            global_data = ID_VALUE;
-      REG_VERSION:       global_data = VERSION_VALUE;
-      REG_SCRATCH:       global_data = scratch_q;
-      REG_RPC_UDP_PORT:  global_data = {16'h0000, udp_port_q};
-      REG_SWITCH_MAC_HI: global_data = {16'h0000, mac_q[47:32]};
-      REG_SWITCH_MAC_LO: global_data = mac_q[31:0];
-      REG_STATUS:        global_data = {22'd0, engine_running, pll_locked, port_up};
-      REG_HOST_ERRORS:   global_data = host_errors_q;
-      REG_HOST_TIMEOUTS: global_data = host_timeouts_q;
-      default:           global_data = '0;
+    case (index_q[1])
+      REG_ID[3:0]:            global_data = ID_VALUE;
+      REG_VERSION[3:0]:       global_data = VERSION_VALUE;
+      REG_SCRATCH[3:0]:       global_data = scratch_q;
+      REG_RPC_UDP_PORT[3:0]:  global_data = {16'h0000, udp_port_q};
+      REG_SWITCH_MAC_HI[3:0]: global_data = {16'h0000, mac_q[47:32]};
+      REG_SWITCH_MAC_LO[3:0]: global_data = mac_q[31:0];
+      REG_STATUS[3:0]:        global_data = {22'd0, status_q};
+      REG_HOST_ERRORS[3:0]:   global_data = host_errors_q;
+      REG_HOST_TIMEOUTS[3:0]: global_data = host_timeouts_q;
+      default:                global_data = '0;
     endcase
   end
 
@@ -242,8 +267,8 @@ module register_file
   // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
-  // cycle 1: cfg_rd, global value
-  // cycle 3: cfg_rdata valid, result registered
+  // cycle 1: cfg_rd, read index registered
+  // cycle 3: global_q and cfg_rdata valid, result registered
   // cycle 4: reg_done
   logic [3:0]  valid_q;
   source_t     source_q [3];

@@ -12,7 +12,7 @@ module usb_fifo_port #(
   input  logic       usb_rst_n,
   input  logic [7:0] usb_data_in,
   output logic [7:0] usb_data_out,
-  output logic [7:0] usb_data_oe,
+  output logic [7:0] usb_data_off,
   input  logic       usb_rxf_n,
   input  logic       usb_txe_n,
   output logic       usb_rd_n,
@@ -192,7 +192,6 @@ module usb_fifo_port #(
   logic                 oe_n_q;
   logic                 rd_n_q;
   logic                 wr_n_q;
-  logic                 drive_q;
   logic [7:0]           data_out_q;
   logic                 tx_pending_q;
   logic                 last_was_write_q;
@@ -229,7 +228,6 @@ module usb_fifo_port #(
       oe_n_q           <= 1'b1;
       rd_n_q           <= 1'b1;
       wr_n_q           <= 1'b1;
-      drive_q          <= 1'b0;
       data_out_q       <= '0;
       tx_pending_q     <= 1'b0;
       last_was_write_q <= 1'b0;
@@ -239,7 +237,6 @@ module usb_fifo_port #(
       oe_n_q       <= 1'b1;
       rd_n_q       <= 1'b1;
       wr_n_q       <= 1'b1;
-      drive_q      <= 1'b0;
       tx_pending_q <= 1'b0;
     end else begin
       case (state_q)
@@ -250,7 +247,6 @@ module usb_fifo_port #(
           if (write_wanted && (!read_wanted || !last_was_write_q)) begin
             if (!tx_pending_q) data_out_q <= tx_head;
             tx_pending_q     <= 1'b1;
-            drive_q          <= 1'b1;
             wr_n_q           <= 1'b0;
             last_was_write_q <= 1'b1;
             state_q          <= BUS_WRITE_STROBE;
@@ -302,11 +298,9 @@ module usb_fifo_port #(
               state_q    <= BUS_WRITE_STROBE;
             end else begin
               tx_pending_q <= 1'b0;
-              drive_q      <= 1'b0;
               state_q      <= BUS_TURN;
             end
           end else begin
-            drive_q <= 1'b0;
             state_q <= BUS_TURN;
           end
         end
@@ -321,13 +315,37 @@ module usb_fifo_port #(
   end
 
   // --------------------------------------------------------------------------
+  // Data bus tristate
+  // --------------------------------------------------------------------------
+  // Each data pad has a tristate flop of its own, active high, so T is driven
+  // with no LUT between. The flops have identical inputs and are marked keep
+  // to stop synthesis merging them. They take the bus at the first strobe of
+  // a write and release it when the write ends.
+  logic       drive_start;
+  logic       drive_end;
+  logic [7:0] data_off_q;
+
+  assign drive_start = usb_active && state_q == BUS_IDLE && write_wanted &&
+                       (!read_wanted || !last_was_write_q);
+  assign drive_end   = !usb_active || (state_q == BUS_WRITE_CHECK && !tx_pop);
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_off
+    (* keep *)
+    always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+      if (!usb_rst_n)       data_off_q[i] <= 1'b1;
+      else if (drive_start) data_off_q[i] <= 1'b0;
+      else if (drive_end)   data_off_q[i] <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pad outputs
   // --------------------------------------------------------------------------
   assign usb_rd_n     = rd_n_q;
   assign usb_wr_n     = wr_n_q;
   assign usb_oe_n     = oe_n_q;
   assign usb_data_out = data_out_q;
-  assign usb_data_oe  = {8{drive_q}};
+  assign usb_data_off = data_off_q;
   assign usb_siwu_n   = 1'b1;
 
 endmodule

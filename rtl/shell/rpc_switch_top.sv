@@ -523,7 +523,7 @@ module rpc_switch_top
   // The host port runs on the clk_sys reset of the pin and lock only, so a
   // shell soft reset is answered and the host link survives it.
   logic [7:0] usb_data_out;
-  logic [7:0] usb_data_oe;
+  logic [7:0] usb_data_off;
   logic       host_rx_valid;
   logic [7:0] host_rx_data;
   logic       host_rx_ready;
@@ -542,6 +542,8 @@ module rpc_switch_top
     .usb_data,
     .usb_rxf_n,
     .usb_txe_n,
+    .data_out  (usb_data_out),
+    .data_off  (usb_data_off),
     .data_q    (usb_data_q),
     .rxf_n_q   (usb_rxf_n_q),
     .txe_n_q   (usb_txe_n_q)
@@ -552,7 +554,7 @@ module rpc_switch_top
     .usb_rst_n    (rst_usb_n),
     .usb_data_in  (usb_data_q),
     .usb_data_out,
-    .usb_data_oe,
+    .usb_data_off,
     .usb_rxf_n    (usb_rxf_n_q),
     .usb_txe_n    (usb_txe_n_q),
     .usb_rd_n,
@@ -569,10 +571,6 @@ module rpc_switch_top
     .tx_ready     (host_tx_ready),
     .link_active  (host_link_active)
   );
-
-  for (genvar i = 0; i < 8; i++) begin : g_usb_data
-    assign usb_data[i] = usb_data_oe[i] ? usb_data_out[i] : 1'bz;
-  end
 
   logic        reg_valid;
   logic        reg_write;

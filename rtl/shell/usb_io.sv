@@ -1,5 +1,5 @@
 // ============================================================================
-// usb_io.sv : USB bridge input delays and I/O registers
+// usb_io.sv : USB bridge data pads, input delays and registers
 // ============================================================================
 
 module usb_io #(
@@ -9,9 +9,13 @@ module usb_io #(
   input  logic       rst_n,
 
   // pins
-  input  logic [7:0] usb_data,
+  inout  wire  [7:0] usb_data,
   input  logic       usb_rxf_n,
   input  logic       usb_txe_n,
+
+  // data outputs, from fabric flops on clk
+  input  logic [7:0] data_out,
+  input  logic [7:0] data_off,
 
   // registered, clk
   output logic [7:0] data_q,
@@ -19,12 +23,21 @@ module usb_io #(
   output logic       txe_n_q
 );
 
+  // Data pads
+  // The pads are placed here rather than inferred from a tristate assign,
+  // because the packer then puts an inverter LUT in front of every T input.
+  logic [7:0] data_in;
+
+  for (genvar i = 0; i < 8; i++) begin : g_pad
+    BB u_pad (.I(data_out[i]), .T(data_off[i]), .O(data_in[i]), .B(usb_data[i]));
+  end
+
   // The delay holds the data past the clock insertion of the I/O register,
   // whose hold time the bridge's earliest output would otherwise miss.
   logic [9:0] pins;
   logic [9:0] delayed;
 
-  assign pins = {usb_txe_n, usb_rxf_n, usb_data};
+  assign pins = {usb_txe_n, usb_rxf_n, data_in};
 
   for (genvar i = 0; i < 10; i++) begin : g_delay
     DELAYG #(

@@ -10,7 +10,7 @@ module host_port_ooc
   input  logic           usb_rst_n,
   input  logic [7:0]     usb_data_in,
   output logic [7:0]     usb_data_out,
-  output logic [7:0]     usb_data_oe,
+  output logic [7:0]     usb_data_off,
   input  logic           usb_rxf_n,
   input  logic           usb_txe_n,
   output logic           usb_rd_n,
@@ -107,7 +107,7 @@ module host_port_ooc
   /* verilator lint_on UNUSEDSIGNAL */
 
   usb_fifo_port u_usb (
-    .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_oe,
+    .usb_clk, .usb_rst_n, .usb_data_in, .usb_data_out, .usb_data_off,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .sys_clk, .sys_rst_n, .rx_valid, .rx_data, .rx_ready,
     .tx_valid, .tx_data, .tx_ready, .link_active

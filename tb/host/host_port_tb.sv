@@ -79,7 +79,7 @@ module host_port_tb;
   // --------------------------------------------------------------------------
   logic [7:0]     usb_data_in;
   logic [7:0]     usb_data_out;
-  logic [7:0]     usb_data_oe;
+  logic [7:0]     usb_data_off;
   logic           usb_rxf_n;
   logic           usb_txe_n;
   logic           usb_rd_n;
@@ -169,12 +169,12 @@ module host_port_tb;
     end
 
     if (!usb_wr_n && !model_txe_n) begin
-      check(usb_data_oe == 8'hFF, "WR# low while the data bus is not driven");
+      check(usb_data_off == 8'h00, "WR# low while the data bus is not driven");
       check(usb_oe_n, "WR# low while OE# is low");
       to_host.push_back(usb_data_out);
     end
 
-    if (model_drive) check(usb_data_oe == 8'h00, "data bus driven by both sides");
+    if (model_drive) check(usb_data_off == 8'hFF, "data bus driven by both sides");
     check(usb_siwu_n, "SIWU asserted");
 
     oe_n_before <= usb_oe_n;
@@ -189,7 +189,7 @@ module host_port_tb;
 
   assign usb_rxf_n   = model_rxf_n;
   assign usb_txe_n   = model_txe_n;
-  assign usb_data_in = model_drive ? model_data : (usb_data_oe[0] ? usb_data_out : 8'hEE);
+  assign usb_data_in = model_drive ? model_data : (usb_data_off[0] ? 8'hEE : usb_data_out);
 
   // --------------------------------------------------------------------------
   // cfg bus unit: worker address table at 0x0200 to 0x02FF

@@ -127,7 +127,7 @@ module top_tb;
     .data_out      (bridge_data),
     .data_drive    (bridge_drive),
     .data_in       (usb_data),
-    .data_in_drive (|dut.usb_data_oe),
+    .data_in_drive (!(&dut.usb_data_off)),
     .rxf_n         (usb_rxf_n),
     .txe_n         (usb_txe_n),
     .rd_n          (usb_rd_n),
