@@ -323,7 +323,7 @@ holds it until the answer comes back through the handshake crossing to
 ``clk_sdram`` cycle that executes it, and a write takes effect in that cycle.
 Writes are acknowledged the same way, so a REG_WRITE reply to a trace
 register means that the write has taken effect. ``reg_done`` follows
-``reg_valid`` by 15 to 16 ``clk_sys`` cycles, where the other ``clk_sys``
+``reg_valid`` by 16 to 18 ``clk_sys`` cycles, where the other ``clk_sys``
 registers answer after 4.
 
 While ``clk_sdram`` is in reset, an access is answered in ``clk_sys``, and
@@ -338,9 +338,9 @@ when the reset starts is answered as in reset, and a write that reached
 -----------
 
 A TRACE_READ command is checked in ``clk_sdram`` (specification, section
-18.5). The answer returns 13 to 14 ``clk_sys`` cycles after the request
+18.5). The answer returns 14 to 16 ``clk_sys`` cycles after the request
 reaches trace capture, so the reply header reaches the USB transmit FIFO
-about 19 cycles after the last command byte leaves the receive FIFO. It
+about 20 cycles after the last command byte leaves the receive FIFO. It
 gives a payload length of eight bytes per record, and the records follow as
 the readout FIFO and the USB bridge allow. The SDRAM reads
 a record every 40 ns, which is faster than the bridge sends its eight bytes,

@@ -84,18 +84,64 @@ module trace_control (
   localparam logic [4:0]  RING_RESET = 5'd22;
 
   // --------------------------------------------------------------------------
+  // Command register
+  // --------------------------------------------------------------------------
+  // Every command is taken a cycle after trace_link offers it, with its
+  // write and control bits decoded on the way in. The link waits for the
+  // answer, so only the answer moves by the cycle. One write applies its
+  // control bits in the order stop, arm, trigger. An arm ends the running
+  // capture at once, and a trigger written with it is kept until the arm
+  // completes.
+  logic        command_q;
+  logic [1:0]  command_kind_q;
+  logic [3:0]  command_index_q;
+  logic [63:0] command_data_q;
+  logic        register_write_q;
+  logic        stop_bit_q;
+  logic        arm_bit_q;
+  logic        trigger_bit_q;
+  logic        test_write_q;
+  logic        control_write;
+
+  assign control_write = cmd_valid && cmd_kind == CMD_WRITE && cmd_index == REG_CONTROL;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_q        <= 1'b0;
+      command_kind_q   <= CMD_READ;
+      command_index_q  <= '0;
+      command_data_q   <= '0;
+      register_write_q <= 1'b0;
+      stop_bit_q       <= 1'b0;
+      arm_bit_q        <= 1'b0;
+      trigger_bit_q    <= 1'b0;
+      test_write_q     <= 1'b0;
+    end else begin
+      command_q        <= cmd_valid;
+      register_write_q <= cmd_valid && cmd_kind == CMD_WRITE;
+      stop_bit_q       <= control_write && cmd_data[2];
+      arm_bit_q        <= control_write && cmd_data[0];
+      trigger_bit_q    <= control_write && cmd_data[1] && !cmd_data[0];
+      test_write_q     <= cmd_valid && cmd_kind == CMD_WRITE && cmd_index == REG_TEST;
+      if (cmd_valid) begin
+        command_kind_q  <= cmd_kind;
+        command_index_q <= cmd_index;
+        command_data_q  <= cmd_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Settings, cleared by the pin and lock only
   // --------------------------------------------------------------------------
   logic [22:0] pre_setting_q;
   logic [22:0] post_setting_q;
   logic [4:0]  ring_setting_q;
   logic [1:0]  enable_setting_q;
-  logic        register_write;
   logic [31:0] write_data;
   logic [4:0]  ring_written;
 
-  assign register_write = cmd_valid && cmd_kind == CMD_WRITE;
-  assign write_data     = cmd_data[31:0];
+  assign write_data = command_data_q[31:0];
 
   always_comb begin
     if (write_data < 32'd10)      ring_written = 5'd10;
@@ -109,8 +155,8 @@ module trace_control (
       post_setting_q   <= POST_RESET;
       ring_setting_q   <= RING_RESET;
       enable_setting_q <= '0;
-    end else if (register_write) begin
-      case (cmd_index)
+    end else if (register_write_q) begin
+      case (command_index_q)
         REG_PRE:            pre_setting_q    <= write_data[22:0];
         REG_POST:           post_setting_q   <= write_data[22:0];
         REG_RING_LOG2:      ring_setting_q   <= ring_written;
@@ -119,22 +165,6 @@ module trace_control (
       endcase
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Control bits
-  // --------------------------------------------------------------------------
-  // One write applies its bits in the order stop, arm, trigger. An arm ends
-  // the running capture at once, and a trigger written with it is kept until
-  // the arm completes.
-  logic control_write;
-  logic stop_bit;
-  logic arm_bit;
-  logic trigger_bit;
-
-  assign control_write = register_write && cmd_index == REG_CONTROL;
-  assign stop_bit      = control_write && write_data[2];
-  assign arm_bit       = control_write && write_data[0];
-  assign trigger_bit   = control_write && write_data[1] && !write_data[0];
 
   // --------------------------------------------------------------------------
   // Capture state
@@ -209,6 +239,7 @@ module trace_control (
   logic [63:0] gap_record;
   logic        post_reached;
   logic        arm_go;
+  logic        arm_go_q;
 
   assign entry_fail   = entry[98];
   assign entry_gap    = entry[97];
@@ -216,9 +247,9 @@ module trace_control (
   assign entry_lost   = entry[95:64];
   assign entry_record = entry[63:0];
 
-  assign capturing       = running_q && !stop_bit && !arm_bit;
+  assign capturing       = running_q && !stop_bit_q && !arm_bit_q;
   assign pin_edge        = trigger_level && !trigger_last_q;
-  assign outside_trigger = pin_edge || trigger_bit;
+  assign outside_trigger = pin_edge || trigger_bit_q;
   assign gap_step        = entry_gap && !gap_done_q;
 
   // Record triggers are taken from the record itself, never from a gap
@@ -233,9 +264,12 @@ module trace_control (
   assign gap_record = {entry_record[63:40], KIND_GAP, 20'd0,
                        entry_wide ? 16'hFFFF : entry_lost[15:0]};
 
+  // An entry that a trigger with no post-trigger records leaves out is taken
+  // and dropped at once, which the next cycle would do anyway because the
+  // capture has ended. This keeps the trigger out of the record FIFO fetch.
   assign push_valid  = push;
   assign push_record = gap_step ? gap_record : entry_record;
-  assign entry_take  = entry_valid && (capturing ? (push && !gap_step) : 1'b1);
+  assign entry_take  = entry_valid && (!capturing || (writer_space && !gap_step));
 
   // The records still to add after the trigger are counted down beside the
   // post-trigger count, with their tests for 0 and 1 registered, so the end
@@ -243,10 +277,13 @@ module trace_control (
   assign post_reached = (trigger_now || state_q == STATE_TRIGGERED) &&
                         (push ? post_left_one_q : post_left_zero_q);
 
-  // The arm waits for the burst in flight, a readout and the SDRAM
-  assign arm_go = arm_wait_q && !writer_in_flight && !readout_busy && memory_ready;
+  // The arm waits for the burst in flight, a readout and the SDRAM. It
+  // completes a cycle after the wait is seen to end, so the flush of the ring
+  // writer and the clears of arming come straight from arm_go_q. Nothing can
+  // start in that cycle, because the writer is paused and readouts refused.
+  assign arm_go = arm_wait_q && !arm_go_q && !writer_in_flight && !readout_busy && memory_ready;
 
-  assign writer_flush = arm_go;
+  assign writer_flush = arm_go_q;
   assign writer_pause = arm_wait_q;
   assign writer_hold  = test_hold_q;
   assign ring_mask    = ring_mask_q;
@@ -266,8 +303,9 @@ module trace_control (
   // --------------------------------------------------------------------------
   logic counting;
   logic writer_busy;
+  logic busy_full_q;
 
-  assign counting    = busy_cycles_q != '1;
+  assign counting    = !busy_full_q;
   assign writer_busy = (writer_has_records || writer_in_flight) && !test_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,6 +318,8 @@ module trace_control (
       filled_q           <= 1'b0;
       trigger_last_q     <= 1'b0;
       test_hold_q        <= 1'b0;
+      arm_go_q           <= 1'b0;
+      busy_full_q        <= 1'b0;
       write_count_q      <= '0;
       write_position_q   <= '0;
       trigger_position_q <= '0;
@@ -299,12 +339,17 @@ module trace_control (
     end else begin
       trigger_last_q <= trigger_level;
 
-      if (register_write && cmd_index == REG_TEST) test_hold_q <= write_data[0];
+      if (test_write_q) test_hold_q <= write_data[0];
+
+      arm_go_q <= arm_go;
 
       // efficiency counters, frozen once the busy count is full
       if (counting) begin
         if (data_cycle && !readout_busy) data_cycles_q <= data_cycles_q + 32'd1;
-        if (writer_busy)                 busy_cycles_q <= busy_cycles_q + 32'd1;
+        if (writer_busy) begin
+          busy_cycles_q <= busy_cycles_q + 32'd1;
+          busy_full_q   <= busy_cycles_q == 32'hFFFF_FFFE;
+        end
       end
 
       // records added
@@ -336,21 +381,9 @@ module trace_control (
         post_left_one_q  <= post_left_q == 23'd2;
       end
 
-      // end of a capture
-      if (stop_bit || arm_bit || (capturing && post_reached)) running_q <= 1'b0;
-
-      // stopped once every record added has been written
-      if ((state_q == STATE_ARMED || state_q == STATE_TRIGGERED) && !running_q && !arm_wait_q &&
-          !writer_has_records && !writer_in_flight) begin
-        state_q <= STATE_STOPPED;
-        kept_q  <= (state_q == STATE_TRIGGERED) ? post_count_q + pre_kept_q : pre_available;
-      end
-
-      // arming
-      if (arm_bit) begin
-        arm_wait_q    <= 1'b1;
-        arm_trigger_q <= write_data[1];
-      end else if (arm_go) begin
+      // Arming. An arm written in the cycle that completes the last one
+      // starts a new wait below, as it would a cycle later.
+      if (arm_go_q) begin
         arm_wait_q         <= 1'b0;
         running_q          <= !(arm_trigger_q && post_clamped_q == '0);
         state_q            <= arm_trigger_q ? STATE_TRIGGERED : STATE_ARMED;
@@ -368,9 +401,26 @@ module trace_control (
         gaps_q             <= '0;
         data_cycles_q      <= '0;
         busy_cycles_q      <= '0;
+        busy_full_q        <= 1'b0;
         ring_mask_q        <= ring_size_q[21:0] - 22'd1;
         pre_q              <= pre_clamped_q;
         enable_q           <= enable_setting_q;
+      end
+
+      // End of a capture. A stop in the cycle of arming is dropped, as it is
+      // while the arm waits.
+      if ((stop_bit_q && !arm_go_q) || arm_bit_q || (capturing && post_reached)) running_q <= 1'b0;
+
+      if (arm_bit_q) begin
+        arm_wait_q    <= 1'b1;
+        arm_trigger_q <= write_data[1];
+      end
+
+      // stopped once every record added has been written
+      if ((state_q == STATE_ARMED || state_q == STATE_TRIGGERED) && !running_q && !arm_wait_q &&
+          !writer_has_records && !writer_in_flight) begin
+        state_q <= STATE_STOPPED;
+        kept_q  <= (state_q == STATE_TRIGGERED) ? post_count_q + pre_kept_q : pre_available;
       end
     end
   end
@@ -384,9 +434,9 @@ module trace_control (
   logic [31:0] readout_first;
   logic [31:0] readout_length;
 
-  assign readout_request  = cmd_valid && cmd_kind == CMD_READOUT;
-  assign readout_first    = cmd_data[31:0];
-  assign readout_length   = cmd_data[63:32];
+  assign readout_request  = command_q && command_kind_q == CMD_READOUT;
+  assign readout_first    = command_data_q[31:0];
+  assign readout_length   = command_data_q[63:32];
   assign readout_refused  = state_q == STATE_ARMED || state_q == STATE_TRIGGERED || arm_wait_q ||
                             !memory_ready || readout_busy;
   assign readout_too_long = {1'b0, readout_first} + {1'b0, readout_length} > {10'd0, kept_q};
@@ -425,7 +475,7 @@ module trace_control (
   assign status_bits = {1'b0, memory_ready, readout_busy, filled_q, arm_wait_q, ending, state_q};
 
   always_comb begin
-    case (cmd_index)
+    case (command_index_q)
       REG_STATUS:         register_data = {23'd0, memory_lost, status_bits};
       REG_PRE:            register_data = {9'd0, pre_setting_q};
       REG_POST:           register_data = {9'd0, post_setting_q};
@@ -448,12 +498,12 @@ module trace_control (
       answer_valid <= 1'b0;
       answer_data  <= '0;
     end else begin
-      answer_valid <= cmd_valid;
-      if (cmd_valid) begin
-        if (cmd_kind == CMD_READOUT)
+      answer_valid <= command_q;
+      if (command_q) begin
+        if (command_kind_q == CMD_READOUT)
           answer_data <= {24'd0, readout_refused ? STATUS_BUSY :
                                  readout_too_long ? STATUS_BAD : STATUS_DONE};
-        else if (cmd_kind == CMD_READ)
+        else if (command_kind_q == CMD_READ)
           answer_data <= register_data;
         else
           answer_data <= '0;

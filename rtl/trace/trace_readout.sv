@@ -39,6 +39,8 @@ module trace_readout #(
   logic                    request_q;
   logic [21:0]             request_record_q;
   logic [7:0]              request_count_q;
+  logic                    remaining_zero_q;
+  logic                    outstanding_zero_q;
 
   // --------------------------------------------------------------------------
   // Burst size
@@ -77,24 +79,32 @@ module trace_readout #(
   // --------------------------------------------------------------------------
   // Requests and returns
   // --------------------------------------------------------------------------
+  // The zero tests of the remaining and outstanding counts are kept in
+  // registers beside them, because busy holds off an arm in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining_q      <= '0;
-      position_q       <= '0;
-      outstanding_q    <= '0;
-      request_q        <= 1'b0;
-      request_record_q <= '0;
-      request_count_q  <= '0;
+      remaining_q        <= '0;
+      remaining_zero_q   <= 1'b1;
+      position_q         <= '0;
+      outstanding_q      <= '0;
+      outstanding_zero_q <= 1'b1;
+      request_q          <= 1'b0;
+      request_record_q   <= '0;
+      request_count_q    <= '0;
     end else begin
       outstanding_q <= outstanding_q + (issue ? (FIFO_ADDR_BITS+1)'(burst_q) : '0)
                                      - {{FIFO_ADDR_BITS{1'b0}}, rd_valid};
+      if (issue)         outstanding_zero_q <= outstanding_zero_q && rd_valid && burst_q == 8'd1;
+      else if (rd_valid) outstanding_zero_q <= outstanding_q == (FIFO_ADDR_BITS+1)'(1);
 
       if (start) begin
-        remaining_q <= start_count;
-        position_q  <= start_position;
+        remaining_q      <= start_count;
+        remaining_zero_q <= start_count == '0;
+        position_q       <= start_position;
       end else if (issue) begin
-        remaining_q <= remaining_q - {15'd0, burst_q};
-        position_q  <= (position_q + {14'd0, burst_q}) & ring_mask;
+        remaining_q      <= remaining_q - {15'd0, burst_q};
+        remaining_zero_q <= remaining_q == {15'd0, burst_q};
+        position_q       <= (position_q + {14'd0, burst_q}) & ring_mask;
       end
 
       if (issue) begin
@@ -107,7 +117,7 @@ module trace_readout #(
     end
   end
 
-  assign busy       = remaining_q != '0 || outstanding_q != '0 || request_q;
+  assign busy       = !remaining_zero_q || !outstanding_zero_q || request_q;
   assign req_valid  = request_q;
   assign req_record = request_record_q;
   assign req_count  = request_count_q;

@@ -48,6 +48,7 @@ module trace_writer (
   logic                 head_valid_q;
   logic                 count_zero_q;
   logic                 count_full_q;
+  logic                 stored_zero_q;
   logic                 fetch;
   logic                 advance;
 
@@ -60,13 +61,14 @@ module trace_writer (
   // The head register feeds wr_data, because the block RAM output is too
   // slow to meet the controller's take in the same cycle.
   assign advance = fetched_q && (!head_valid_q || wr_take);
-  assign fetch   = stored_q != '0 && (!fetched_q || advance);
+  assign fetch   = !stored_zero_q && (!fetched_q || advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       fetch_pointer_q <= '0;
       stored_q        <= '0;
+      stored_zero_q   <= 1'b1;
       count_q         <= '0;
       count_zero_q    <= 1'b1;
       count_full_q    <= 1'b0;
@@ -76,6 +78,7 @@ module trace_writer (
       write_pointer_q <= '0;
       fetch_pointer_q <= '0;
       stored_q        <= '0;
+      stored_zero_q   <= 1'b1;
       count_q         <= '0;
       count_zero_q    <= 1'b1;
       count_full_q    <= 1'b0;
@@ -85,6 +88,8 @@ module trace_writer (
       if (push_valid) write_pointer_q <= write_pointer_q + 1'b1;
       if (fetch)      fetch_pointer_q <= fetch_pointer_q + 1'b1;
       stored_q <= stored_q + {{ADDR_BITS{1'b0}}, push_valid} - {{ADDR_BITS{1'b0}}, fetch};
+      if (push_valid)  stored_zero_q <= 1'b0;
+      else if (fetch)  stored_zero_q <= stored_q == (ADDR_BITS+1)'(1);
       count_q  <= count_q + {{ADDR_BITS{1'b0}}, push_valid} - {{ADDR_BITS{1'b0}}, wr_take};
       if (push_valid && !wr_take) begin
         count_zero_q <= 1'b0;
@@ -105,8 +110,9 @@ module trace_writer (
     if (advance) head_q <= fetch_data_q;
 
   assign wr_data     = head_q;
-  // The tests of the count for empty and full are kept in registers beside
-  // it, because both feed the capture decision of the same cycle.
+  // The tests of the counts for empty and full are kept in registers beside
+  // them, because they feed the capture decision and the fetch of the same
+  // cycle.
   assign space       = !count_full_q;
   assign has_records = !count_zero_q;
 
@@ -123,6 +129,7 @@ module trace_writer (
   logic [21:0]        request_record_q;
   logic [7:0]         request_count_q;
   logic               asked_zero_q;
+  logic               askable_zero_q;
   logic [7:0]         row_room_q;
   logic [7:0]         burst;
   logic               start;
@@ -135,7 +142,7 @@ module trace_writer (
   end
 
   assign burst    = (askable_q < {2'b00, row_room_q}) ? askable_q[7:0] : row_room_q;
-  assign start    = !request_q && askable_q != '0 && !hold && !pause && memory_ready;
+  assign start    = !request_q && !askable_zero_q && !hold && !pause && memory_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,6 +150,7 @@ module trace_writer (
       askable_q        <= '0;
       asked_q          <= '0;
       asked_zero_q     <= 1'b1;
+      askable_zero_q   <= 1'b1;
       next_record_q    <= '0;
       request_q        <= 1'b0;
       request_record_q <= '0;
@@ -152,11 +160,14 @@ module trace_writer (
       askable_q        <= '0;
       asked_q          <= '0;
       asked_zero_q     <= 1'b1;
+      askable_zero_q   <= 1'b1;
       next_record_q    <= '0;
       request_q        <= 1'b0;
     end else begin
       pushed_q  <= {pushed_q[1:0], push_valid};
       askable_q <= askable_q + {{ADDR_BITS{1'b0}}, pushed_q[2]} - (start ? {2'b00, burst} : '0);
+      if (pushed_q[2]) askable_zero_q <= 1'b0;
+      else if (start)  askable_zero_q <= askable_q <= {2'b00, row_room_q};
       asked_q   <= asked_q + (start ? {2'b00, burst} : '0) - {{ADDR_BITS{1'b0}}, wr_take};
       if (start)        asked_zero_q <= 1'b0;
       else if (wr_take) asked_zero_q <= asked_q == (ADDR_BITS+1)'(1);
