@@ -8,7 +8,7 @@
   logic [7:0] bridge_data;
   logic       bridge_drive;
   logic [7:0] usb_data_out;
-  logic [7:0] usb_data_oe;
+  logic [7:0] usb_data_off;
   logic [7:0] usb_pad;
   logic       usb_rxf_n;
   logic       usb_txe_n;
@@ -22,7 +22,7 @@
     .data_out      (bridge_data),
     .data_drive    (bridge_drive),
     .data_in       (usb_data_out),
-    .data_in_drive (|usb_data_oe),
+    .data_in_drive (~&usb_data_off),
     .rxf_n         (usb_rxf_n),
     .txe_n         (usb_txe_n),
     .rd_n          (usb_rd_n),
@@ -34,7 +34,7 @@
   // Undriven pads float high through the bridge's pull-ups.
   always_comb
     for (int i = 0; i < 8; i++)
-      usb_pad[i] = usb_data_oe[i] ? usb_data_out[i] : (bridge_drive ? bridge_data[i] : 1'b1);
+      usb_pad[i] = !usb_data_off[i] ? usb_data_out[i] : (bridge_drive ? bridge_data[i] : 1'b1);
 
   // ==========================================================================
   // Host port RTL
@@ -80,7 +80,7 @@
     .usb_rst_n    (usb_rst_n),
     .usb_data_in  (usb_pad),
     .usb_data_out (usb_data_out),
-    .usb_data_oe  (usb_data_oe),
+    .usb_data_off (usb_data_off),
     .usb_rxf_n    (usb_rxf_n),
     .usb_txe_n    (usb_txe_n),
     .usb_rd_n     (usb_rd_n),
