@@ -257,22 +257,27 @@ reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
 attribute and requires the check to fail on the merged copies. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following
 table. It is counted in cell inputs, through the inverter that synthesis
-places before the LSR inputs (commit 74fec5e before, uncommitted working
-tree with the copies).
+places before the LSR inputs, for commit 74fec5e (before the copies) and
+for commit b86b264 (release 1.0).
 
-========================= ============================== ==========================================
-net                       before the copies              with the copies
-========================= ============================== ==========================================
-``rst_sys_n``             10,633 (10,616 LSR, 17 logic)  11 (its copies)
-``rst_sys_hard_n``        1,140 (1,137 LSR, 3 logic)     219 (3 copies, 216 ``clock_reset`` flops)
-copy of a port slice      none                           221 each
-copy of ``u_switch_core`` none                           7,659
-copy of the counter bank  none                           1,146
-shared ``rst_sys_n`` copy none                           60
-host port copy            none                           605
-trace capture copy        none                           78
-MDIO and PHY reset copy   none                           242
-========================= ============================== ==========================================
+========================= ============================= =========================================
+net                       before the copies             release 1.0
+========================= ============================= =========================================
+``rst_sys_n``             10,633 (10,616 LSR, 17 logic) 23 (its copies)
+``rst_sys_hard_n``        1,140 (1,137 LSR, 3 logic)    218 (3 copies, 215 ``clock_reset`` flops)
+copy of a port slice      none                          226 each
+copy of ``u_parser``      none                          4,582
+copy of ``u_pages``       none                          123
+copy of ``u_pause``       none                          645
+copy of ``u_queue``       none                          679
+copy of an egress reader  none                          126 each
+copy of ``u_switch_core`` none                          640
+copy of the counter bank  none                          1,146
+shared ``rst_sys_n`` copy none                          60
+host port copy            none                          627
+trace capture copy        none                          78
+MDIO and PHY reset copy   none                          246
+========================= ============================= =========================================
 
 4. Clock Loss and Port Up
 =========================
@@ -471,8 +476,9 @@ bridge therefore lie within the slice, and the arrival at the
 ``rx_clk[i]`` synchronizer is a short local path. When these bridges took
 ``rst_sys_n`` itself, the request crossed the die on a net with more than
 10,000 loads, and the pause crossings missed the bound on some seeds (up to
-8.57 ns against 7.71 ns in runs 6 to 8). The bound is unchanged. The
-routed arrival with the copies has not been measured yet.
+8.57 ns against 7.71 ns in runs 6 to 8). The bound is unchanged. With the
+copies the worst arrival of these bridges per seed is 2.08 to 3.62 ns in
+runs 9 and 10.
 
 The bounds that the routed check applies are given in the following table,
 for the destination clocks of this plan. *T*\ :sub:`s` is 8 ns for every

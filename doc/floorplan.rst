@@ -14,25 +14,27 @@ The LFE5U-85F is an array of 126 × 95 tiles with four rows of block RAM
 on the left and right edges at 2.5 V, ports 0 to 3 on the left (pads X0, Y29
 to Y62) and ports 4 to 7 on the right (X126, the same rows), and the SDRAM
 and USB bridge on the top edge at 3.3 V (pin and bank plan). The placement
-follows from those pins and from the block RAMs that each unit needs. It is
-given in the following table for run 6 (commit 007ad23, seed 3).
+follows from those pins and from the block RAMs that each unit needs. It is given in the following
+table for the release 1.0 run (commit b86b264, seed 1), with the span of the
+middle 80 % of each unit's cells in tiles.
 
-======================== ================================ ============ ==============================================
-unit                     place                            block RAMs   reason
-======================== ================================ ============ ==============================================
-dispatch engine          upper 60 % of the die            97           96 table RAMs and the tracker, upper rows
-packet buffer and core   lower 40 %, middle               75           buffer 64, operations 6, queues 3, pages 2
-port slices              left and right edges, Y 29 to 70 8            beside their PHY banks
-trace capture            top left, under bank 0           4            beside the SDRAM pins
-SDRAM controller         top edge, bank 0                 0            I/O registers in the pads
-host port and counters   top right, port slices           3            USB FIFOs 2, counter bank 1
-======================== ================================ ============ ==============================================
+======================== =============== ============== ============ ==============================================
+unit                     X               Y              block RAMs   reason
+======================== =============== ============== ============ ==============================================
+dispatch engine          32 to 102       8 to 61        97           96 table RAMs and the tracker, upper rows
+packet buffer and core   16 to 97        65 to 91       75           buffer 64, operations 6, queues 3, pages 2
+port slices              4 to 122        20 to 81       8            beside their PHY banks, left and right edges
+trace capture            3 to 25         5 to 26        4            beside the SDRAM pins
+SDRAM controller         7 to 26         2 to 33        0            I/O registers in the pads
+host port and counters   22 to 111       3 to 60        3            USB FIFOs 2, counter bank 1
+======================== =============== ============== ============ ==============================================
 
-The picture shows run 6, seed 3: the engine in red, the packet path in
-green, the port slices in yellow, trace capture in blue and the block RAMs
-in white.
+The picture shows the same run: the engine in red, the packet path in
+green, the port slices in yellow, trace capture in blue, the SDRAM
+controller in cyan, the counter bank in purple, the register file in
+magenta and the block RAM rows in white.
 
-.. image:: floorplan_run6.png
+.. image:: floorplan_release.png
 
 2. Regions
 ==========
@@ -61,5 +63,8 @@ the regioned placement.
 =========
 
 No region has been routed, so the floorplan of this document is the
-placer's own arrangement of run 6. Regions for the packet buffer and the
+placer's own arrangement of the release 1.0 run. The host port and the
+counter bank spread over 90 columns between the USB pins, the engine and
+the port slices, and their reset and register paths are among the last
+``clk_sys`` misses of that run. Regions for the packet buffer and the
 engine were not tried with the analytical placer.

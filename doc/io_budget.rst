@@ -243,18 +243,18 @@ FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 
 The output setup margin depends on the routed delay from the fabric flops to
 the pads. A routed arrival over 2.97 ns at any USB output or enable pin
 leaves it short of setup at the bridge, and the pad path check of a release
-(``make release-io``) fails on it. The routed arrivals of run 8 are given in
-the following table. In that run one enable flop drove all eight T inputs
-through the inverter LUT that nextpnr places in front of an inferred
-tristate. The RTL with one flop per pad has been synthesized and packed, but
-it has not yet been placed and routed.
+(``make release-io``) fails on it. In run 8 one enable flop drove all eight
+T inputs through the inverter LUT that nextpnr places in front of an
+inferred tristate, and the enables reached 3.20 ns on seed 2. Each data pad
+is now a BB cell whose T input leaves a flop of its own. The latest routed
+arrivals of run 8 and of the release 1.0 run (commit b86b264) are given in
+the following table.
 
 =================== ============= ============= ============= =============
-pad pins, run 8     seed 1        seed 2        seed 3        seed 4
+latest arrival      seed 1        seed 2        seed 3        seed 4
 =================== ============= ============= ============= =============
-data (I)            1.45–1.82 ns  1.36–1.65 ns  1.13–1.55 ns  1.30–1.81 ns
-enable (T)          1.87–2.67 ns  2.42–3.20 ns  1.65–2.84 ns  2.36–2.80 ns
-RD#, WR#, OE#       1.13–1.19 ns  1.74–1.85 ns  1.20–1.36 ns  1.62–1.73 ns
+run 8, enable (T)   2.67 ns       3.20 ns       2.84 ns       2.80 ns
+release 1.0, any    2.18 ns       2.28 ns       1.84 ns       1.63 ns
 =================== ============= ============= ============= =============
 
 Moving RD#, WR#, OE# and the data into output registers of the I/O cells

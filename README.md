@@ -39,7 +39,7 @@ Murphi protocol models in `formal`.
 | `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI steps buffer-tb and buffer-tb-misses) |
 | `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller, trace capture and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
 | `make sdram-model-check`, `make sdram-tb`, `make trace-tb` | the SDRAM model against good commands and one planted fault per checked figure, and the unit testbenches of the SDRAM controller and of trace capture with that model |
-| `make release` | full-size runs outside CI: synthesis, place and route on seeds 1 to 4 side by side, the release rule (`make release-check`) with its own checks seen to fail (`make release-check-selfcheck`, `make cdc-selfcheck`), bitstream, placement picture, full-length simulations and coverage, and the smoke test on the synthesized netlist (`make netlist-smoke`) |
+| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side, the release rule (`make release-check`), the crossing and pad path checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, and beside place and route the netlist smoke test and the full-length simulations on seeds 1 to 3 with coverage and the Icarus run. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
@@ -48,12 +48,15 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 ## Status
 
-The RTL described here is that of commit 8a0cbe0; the commits after it
-change documents and run records only. Figures below name the commit of the
-RTL that made them. Full-device place and route is recorded in
-`runs/top_pnr_*.md`. Release 1.0 has not been run:
-`clk_sys` misses in the full device on every seed, so the release rule
-fails (Open).
+Release 1.0 is the release run of commit b86b264 (`runs/release_1_0.md`):
+`make release` from a clean clone with an empty build folder, 89 minutes of
+wall time. The RTL described here is that of commit b86b264, and the
+commits after it change documents and run records only. In that run every
+clock but `clk_sys` is met with hold on all four seeds, the crossing and pad
+checks pass on all four, and the bitstream packs. The release rule fails on
+`clk_sys` (best 120.96 MHz against 125, seed 4), which stays open after its
+attempts, and `line_rate_1518` misses its check on seeds 2 and 3 (Open).
+Other figures below name the run and commit that made them.
 
 ### Met
 
@@ -63,50 +66,53 @@ fails (Open).
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3 | `runs/engine_tb_fill.md`, commit c208520 |
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.648 Mpps against 0.650 (check at 99.5 %), `mixed_sizes` at the line rate of its sizes | `runs/top_tb_full_4.md`, commit 8a0cbe0; `runs/top_tb_full_3.md`, commit aa81db8 |
-| one port held off by PAUSE for 2 ms | the other seven ports delivered 1.483 to 1.486 Mpps of 1.488 offered at 64 bytes, nothing dropped; the 180 frames decided for the held port waited and were sent after the release | `runs/top_tb_full_4.md`, commits 6ad7801 and 8a0cbe0, seed 1 |
+| trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
+| top level, line rate at 64 bytes and with mixed sizes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.904 to 11.905 Mpps offered against 11.905, `mixed_sizes` at the line rate of its sizes (2.372 of 2.375, 2.429 of 2.430, 2.390 of 2.391 Mpps); 1,518 bytes is met on seed 1 only (Open) | `runs/release_1_0.md`, commit b86b264 |
+| one port held off by PAUSE for 2 ms | the other seven ports delivered 1.480 to 1.488 Mpps of 1.488 offered at 64 bytes, nothing dropped, seeds 1 to 3; the frames decided for the held port (182 on seed 1) waited and were sent after the release | `runs/release_1_0.md`, commit b86b264 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
-| trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 (commit 6ad7801) and seed 1 (commit 8a0cbe0) | `runs/top_tb_full_4.md` |
-| sustained trace rate | 11.95 M records/s at 64-byte line rate with refresh running, 0 lost | `runs/top_tb_full_4.md` (`trace_rate_64`) |
-| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing) and marked by gap records; the backlog drains at 95.1 % SDRAM efficiency in the top level and 98.5 % in the controller testbench, against 70 % | `runs/top_tb_full_4.md` (`trace_overflow`), CI step sdram-tb |
+| trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
+| sustained trace rate | 11.92 to 11.95 M records/s at 64-byte line rate with refresh running, 0 lost, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 (`trace_rate_64`) |
+| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,180, 6,159 and 6,165 on seeds 1 to 3) and marked by gap records; the backlog drains at 95.0 % SDRAM efficiency in the top level and 98.5 % in the controller testbench, against 70 % | `runs/release_1_0.md`, commit b86b264 (`trace_overflow`), CI step sdram-tb |
 | `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |
 | SDRAM model | checks every command against the assumed figures and reports each of 26 planted violations | CI step sdram-model |
-| worker marked down within 1 ms | 6.7 µs after in-band link loss, 16.2 µs after RXC stops, 128.2 µs after a cable pull seen over MDIO only | `runs/top_tb_full_4.md`, `runs/top_tb_cable_pull.md` |
+| worker marked down within 1 ms | 0.9 to 11.3 µs after in-band link loss, 16.2 µs after RXC stops, 128.1 µs after a cable pull seen over MDIO only, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device with the SDRAM controller and trace capture: 42,534 LUT4, 4,671 CCU2C, 354 LUT RAM cells, 37,802 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier (commit 8a0cbe0); 57,034 of 83,640 logic cells packed (68 %) for commit 007ad23 | `make synth-top`; `runs/top_pnr_6.md`; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 of commit 007ad23 and of the final commit 8a0cbe0 route with router1 with no hold violation; 57,256 of 83,640 logic cells (68 %), 187 of 208 DP16KD for 8a0cbe0 | `runs/top_pnr_6.md`, `runs/top_pnr_8.md` |
-| `clk_engine` at 50 MHz in the full device | 65.89 to 70.42 MHz on seeds 1 to 4 of commit 8a0cbe0; 69.25 to 70.26 MHz on seeds 1 to 4 of commit 007ad23 | `runs/top_pnr_8.md`, `runs/top_pnr_6.md` |
-| receive, returned SDRAM, USB and gated clocks | every `rgmii_rxc` 134.92 MHz or more against 125, `sdram_clk_fb` 246.43 MHz or more against 100, `usb_clkout` 86.30 MHz or more against 60, `matrix_clk` 210.39 MHz or more against 50, on every seed of commit 007ad23; on run 8 the same except `rgmii_rxc[0]` on seed 1 (119.65 MHz) | `runs/top_pnr_6.md`, `runs/top_pnr_8.md` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB (DELAYG and input registers), assumed figures marked | `doc/io_budget.rst` |
-| line coverage | top-level testbench 94.5 % of 4,079 lines of `rtl/`; engine testbench 96.4 % of 1,605 lines | `runs/top_tb_full_4.md`, commit 6ad7801; `runs/engine_tb_3.md` |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; the rows of the hand-written tables of the top-level (10), buffer (7), SDRAM and trace (14) benches were each caught on the RTL they were written against, and were not run again on commit 8a0cbe0 | CI step planted-faults; `make top-tb-selfcheck`, `make buffer-tb-selfcheck`, `make sdram-tb-selfcheck` |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every one of its 137 watched control output bits known, the SDRAM pins and DQ enables among them; planted X sources are caught | `make top-icarus`; CI step top-icarus |
+| synthesis and pack | whole device: 42,499 LUT4, 4,671 CCU2C, 354 LUT RAM cells, 38,081 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier; 57,221 of 83,640 logic cells packed (68 %); lane copies, USB enable flops and the 23 + 3 reset copies kept apart, each checked in the netlist | `runs/release_1_0.md`, commit b86b264; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs | `runs/release_1_0.md`, commit b86b264 |
+| `clk_engine` at 50 MHz in the full device | 69.23, 54.77, 67.04 and 66.39 MHz on seeds 1 to 4; the gated `matrix_clk` 213.49 MHz or more, its paths to and from `clk_engine` within 10.02 ns of 19 | `runs/release_1_0.md`, commit b86b264 |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 103.78, 115.63, 114.38 and 117.67 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 127.31 MHz or more against 125, `sdram_clk_fb` 217.91 MHz or more against 100, `usb_clkout` 115.86 MHz or more against 60, on every seed | `runs/release_1_0.md`, commit b86b264 |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the reset bridges from `clk_sys` into the receive domains at 2.02 to 3.61 ns against 7.71 (5.71 to 8.57 ns in run 8); the check seen to fail on a bound of 0.1 period | `runs/release_1_0.md`, commit b86b264; `make cdc-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
+| line coverage | top-level testbench 94.7 % of 4,197 lines of `rtl/`; engine testbench 94.2 % of 1,712 lines | `runs/release_1_0.md`, commit b86b264 |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI, the host parser fault after its anchor followed the host slices; the shell (16 rows) and host (10) tables were caught on commits 8666e73 and 8ff1b46; the rows of the top-level (10), buffer (7), SDRAM and trace (14) tables were each caught on the RTL they were written against, and the trace rows again on commit fc2cf5a | CI step planted-faults; `make shell_io-selfcheck`, `make host-mutants`, `make top-tb-selfcheck`, `make buffer-tb-selfcheck`, `make sdram-tb-selfcheck` |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known from 282 ns after power-up, the SDRAM pins and DQ enables among them, 0 errors; planted X sources are caught | `runs/release_1_0.md`, commit b86b264; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 14 min 53 s with three lanes at once, on a host shared with two full-device runs | commit 8a0cbe0 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/netlist_smoke_1.md`, commit 9533f3f; `make netlist-smoke` |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 898 s (15 min) with three lanes at once, beside the first 15 minutes of the release run | commit b86b264 |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/release_1_0.md`, commit b86b264; `make netlist-smoke` |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met after three attempts. Best: 110.19 MHz (run 8, seed 1, commit 8a0cbe0). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead in the MAC transmitter, trace capture's register stages and the buffer's block RAM output register: 98.84, 102.42 and 93.39 MHz (run 7, commit 6ad7801, seeds 1 to 3); without the output register, which was reverted, 110.19, 102.06, 105.21 and 94.90 MHz (run 8, commit 8a0cbe0, seeds 1 to 4) | the remaining paths are the parser's per-port lane registers and the shell reset taken as logic into the port slices across the die (runs 7 and 8), the host bridge into the USB FIFO's block RAM across the die (run 6), and the block RAMs of the packet path read without their output register (`runs/packet_path_timing_3.md`, whose output-register change cost line rate at 1,518 bytes and was reverted). A floorplan of the port slices stalls in the analytical placer (`runs/floorplan_1.md`) |
-| `clk_sdram` at 100 MHz | met on seed 2 of run 8 (105.55 MHz, commit 8a0cbe0) and missed on seeds 1, 3 and 4 (98.22, 87.65 and 99.59 MHz); met on seeds 1 and 3 of run 7 (109.16 and 102.03 MHz, commit 6ad7801), 99.24 MHz on its seed 2; missed on every seed of run 6 before trace capture's register stages | the controller's bank state into its CAS decision and into the trace writer's burst start (`runs/top_pnr_8.md`); trace capture alone reaches 120.98 to 130.86 MHz out of context against 133 (`runs/trace_ooc_1.md`) |
-| crossings on every seed | seeds 1 to 3 of run 8 (the final RTL) and seeds 1 and 3 of run 6 pass; seed 4 of run 8, seeds 2 and 4 of run 6 and seeds 1 to 3 of run 7 fail on the pause crossings' reset bridges alone (7.72 to 8.57 ns against 7.71 ns), whose `rst_sys_n` came over the high-fanout shell reset net | the bridges now take the local reset copy of their own port slice (clock and reset plan, section 3.5, uncommitted working tree), which no routed run has measured yet |
-| release 1.0 | not run: the release rule fails on `clk_sys` on every routed seed, and on the committed seed of run 8 also on `clk_sdram` (0.18 ns) and `rgmii_rxc[0]` (119.65 MHz, 0.36 ns) | after `clk_sys` closes or is listed after its attempts, from a clean checkout |
-| line rate at 1,518 bytes, margin | passes by a few tenths of a percent (0.647 to 0.648 Mpps against a check at 0.6468); a cycle more of buffer read latency took seed 2 under it | more pages below XOFF or a finer overload steer |
+| `clk_sys` at 125 MHz | not met after four attempts. Best: 120.96 MHz (release 1.0, seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | the paths left are resets that do not come from a copy: the clear of each port's active-flag synchronizer in `mac_counters`, which combines the root of `rst_sys_hard_n` with the receive reset, and the resets of `clock_reset`'s own synchronizers (8.27 ns on seed 4, up to 9.82 ns on seed 1), and the host bridge's reply slice, whose clock enable takes the engine link's response through a LUT placed between the two (up to 9.62 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
+| release rule | fails on `clk_sys` alone: every other clock is met with hold on all four seeds and the crossings of the committed seed pass (`runs/release_1_0.md`) | after `clk_sys` closes |
+| line rate at 1,518 bytes | met on seed 1 (0.647 Mpps against a check at 0.6468) and missed on seeds 2 and 3 (0.646 Mpps) of the release run; commit 8a0cbe0 offered 0.648 on seeds 1 to 3. With the parser's accept, the receive MAC's flags, the port slice decisions or the register file put back alone, seed 2 still offers 0.646, so no single change of attempt 4 is the cause; `mixed_sizes` also misses at short length in the coverage run (2.407 of 2.428 Mpps) | more pages below XOFF or a finer overload steer, as before |
 | second release | not built | |
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz after three attempts, as above (best 110.19
-   MHz, run 8). The logic is at 68 to 70 % of the device (57,034 of 83,640
-   logic cells packed in run 6, 58,619 in run 7) against the 56 % plan: the engine is 23,800 LUT4 and 1,400 CCU2C against 11,500
-   estimated, and the packet path 11,400 LUT4 and 1,900 CCU2C. The port
-   counters are held in one block RAM in place of flip-flops and a read
-   multiplexer (interface specification, section 3.2), which saved 4,407
-   logic cells.
+1. `clk_sys` misses 125 MHz after four attempts, as above (best 120.96
+   MHz, release 1.0, seed 4). The logic is at 68 % of the device (57,221 of
+   83,640 logic cells packed in the release run) against the 56 % plan: the
+   engine is 23,800 LUT4 and 1,400 CCU2C against 11,500 estimated, and the
+   packet path 11,400 LUT4 and 1,900 CCU2C. The port counters are held in
+   one block RAM in place of flip-flops and a read multiplexer (interface
+   specification, section 3.2), which saved 4,407 logic cells. The
+   synthesized LUT4 count moved between 42,499 and 43,728 over the commits
+   of attempt 4 without a matching RTL change, almost all of it in cells
+   named after the engine's load tracker; its cause was not found.
 2. The engine out of context routed at 66.93 MHz on the final netlist (run
    8, seed 2), 0.07 ns short of 67 MHz, and its seed 1 did not finish
    routing; runs 5 to 7 reached 68.7 to 72.2 MHz.
@@ -126,19 +132,20 @@ fails (Open).
 5. At line rate every egress port carries as much as its ingress, so its
    queue wanders and the clients are held off when the shared pool runs
    short. `line_rate_1518` offered 0.648 of 0.650 Mpps (99.7 %) on seeds 1
-   to 3, with each client held off for at most 65 µs, and `mixed_sizes` its
-   full line rate (`runs/top_tb_full_3.md`, and again on commit 8a0cbe0 in
-   `runs/top_tb_full_4.md`). The margin to the 99.5 % check is small: one
-   cycle more of buffer read latency brought seed 2 to 0.646 Mpps, under
-   the check. With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its full
-   rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port is
-   reported overloaded much of the time at 1,518 bytes, so the engine can
-   rarely steer. The rate of `mixed_sizes` is checked from this run on.
+   to 3 of commit 8a0cbe0 (`runs/top_tb_full_4.md`) and 0.647, 0.646 and
+   0.646 Mpps in the release run, which fails the 99.5 % check on seeds 2
+   and 3 (Open). With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its
+   full rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port
+   is reported overloaded much of the time at 1,518 bytes, so the engine
+   can rarely steer.
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
 7. The USB outputs (RD#, WR#, OE#, data) leave fabric flops, so their setup
    at the bridge depends on the routed path to the pads and holds only while
-   it stays within 2.97 ns (I/O budget, section 5), which no script checks. The inputs now pass
+   it stays within 2.97 ns (I/O budget, section 5). `make release-io`
+   checks it on every routed seed. Each data enable now leaves a flop of
+   its own with no LUT before the pad, since one enable flop with the
+   tristate inverter reached 3.20 ns on seed 2 of run 8. The inputs pass
    DELAYG cells of 120 taps into I/O registers, whose hold margin of 0.25 ns
    rests on an assumed tap spread of 25 %. The host port writes one byte
    every two cycles.
@@ -197,7 +204,8 @@ fails (Open).
    5,421 gaps in the trace capture testbench, against about 1,460 stated in
    specification section 18.1. Every gap record takes a write slot of its own,
    which the stated figure leaves out. The step `trace-tb-stated-loss` is a
-   known miss (commit a50bde6).
+   known miss (commit a50bde6); with the trace command registers it loses
+   6,849 records in 5,476 gaps (commit fc2cf5a).
 17. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
    lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
    read_slang passes the default of 0. The taps are now given as a value
@@ -205,11 +213,7 @@ fails (Open).
    by hand. No script checks them.
 18. The crossing check cannot see the write-to-read path of the two LUT RAM
    FIFOs, which nextpnr does not time, and where an asynchronous and a
-   clocked arrival reach one input it credits both to the clock. The reset
-   bridges of the pause crossings took `rst_sys_n` over a high-fanout net
-   and missed their bound on seeds 2 and 4 of run 6, seeds 1 to 3 of run 7
-   and seed 4 of run 8 (7.72 to 8.57 ns against 7.71 ns). They now take a
-   local copy of that reset, and no routed run has been made with it.
+   clocked arrival reach one input it credits both to the clock.
 19. The netlist smoke test uses the Yosys models of the logic cells and this
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
@@ -224,12 +228,12 @@ fails (Open).
    (`runs/buffer_tb_1.md`). The specification states this limit (sections
    17.2 and 17.3). With requests steered away (`egress_steering`) they keep
    their rate with no XOFF.
-21. Trace capture out of context (`make trace-capture-ooc`) routes
-   `clk_sdram` at 120.98 to 130.86 MHz on seeds 1 to 3 against 133 MHz,
-   after register stages raised it from 83.69 to 87.92 MHz
-   (`runs/trace_ooc_1.md`, commit d967bbc). The paths left run from the
-   readout FIFO level and the ring writer into the arm and stop decisions.
-   In the full device it met 100 MHz on both routed seeds of run 7.
+21. Two receive clocks missed in run 10 and were met on every seed of run 9
+   and of the release run, on the same receive logic: port 1's cut flag
+   takes `rx_er` through four LUTs and 4.9 ns of routing (116.81 MHz), and
+   port 0's PAUSE quanta register takes its clock enable through nine LUTs
+   (124.15 MHz), both in `mac_rx` (`runs/top_pnr_10.md`). The lowest
+   receive clock of the release run is 127.31 MHz.
 22. A pause of a single cycle of the returned SDRAM clock is not detected:
    the SDRAM repeats one command and one read burst lands a word late
    (specification, section 19.6). The directed benches of the returned
@@ -242,6 +246,18 @@ fails (Open).
    stalls with the regions of `flow/floorplan.py`, and the static placer
    ignores them (`runs/floorplan_1.md`). The floorplan document gives the
    placer's own arrangement.
+25. A step that `tests/suite.txt` lists as a known miss counts as the
+   known miss whenever it fails, whatever the reason: in one CI run the
+   engine testbench did not build, and `engine-tb-limits` was reported as
+   its known miss. Only the step `engine-tb`, which failed with it, showed
+   the fault.
+26. The top-level bench allowed no SDRAM command at a clock edge inside a
+   `clk_sdram` reset, while the specification (section 19.7) lets the
+   SDRAM receive up to three cycles of commands decided before the reset.
+   With the host slices `sdram_reset` met that case, and the check now
+   allows those three edges. Its access sweep around the end of a reset also
+   starts on one of three USB edges, so it cannot step over the first
+   `clk_sys` cycle after the reset.
 
 ## Rule Changes
 

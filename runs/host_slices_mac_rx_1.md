@@ -62,7 +62,7 @@ input pipeline. It was dropped because the failing path did not start there.
 Both netlists were synthesized with `synth_ecp5 -nowidelut` and placed and
 routed out of context with `nextpnr-ecp5 --85k --package CABGA756 --speed 8
 --out-of-context --seed 1`. The "before" netlist is commit 74fec5e and
-the "after" netlist is the uncommitted working tree. For `mac_rx`, a
+the "after" netlist is the RTL of commit 7f04ca6. For `mac_rx`, a
 125 MHz clock was put on `clk`. The host port ran as `host_port_ooc` with
 the clocks of `tb/host/host_port_ooc_clocks.py`, once placed freely and
 once with every cell named `u_bridge.*` held in X90 to X124, Y60 to Y92 and
@@ -91,7 +91,7 @@ were not ranked on their own.
 
 ## 4. Tests
 
-The tests run on the working tree and their results are given in the
+The tests run on the RTL of commit 7f04ca6 and their results are given in the
 following table.
 
 | run                                                               | result                    |

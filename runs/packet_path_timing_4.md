@@ -15,8 +15,8 @@ and routed in `tb/shell/core_harness.sv` with `make packet_path-timing
 PP_SEED=1` (router2, 125 MHz target). `mac_tx` and `mdio_master` have no
 harness, and each was synthesized alone with `synth_ecp5 -nowidelut` and
 routed with `nextpnr-ecp5 --out-of-context --freq 125 --seed 1`. The
-"before" RTL is commit 74fec5e and the "after" RTL is the uncommitted
-working tree.
+"before" RTL is commit 74fec5e and the "after" RTL is that of
+commit 247f672.
 
 ## 2. Cause
 
@@ -99,7 +99,7 @@ held decision. It was not in the failing list of run 8 and was not changed.
 
 ## 5. Simulation
 
-The working tree was checked with the testbenches in the following table,
+The commit 247f672 was checked with the testbenches in the following table,
 all on seed 1. The top-level runs used Verilator 5.046 through
 `tb/top/run_top_tb.py`.
 

@@ -15,7 +15,7 @@ same netlist in run 3. Register inputs were ranked by their arrival time in
 
 The "before" netlist is the RTL of commit 74fec5e, which synthesizes to the
 same cell counts as the "before" netlist of run 3 and gives the same fmax on
-seed 2. The "after" netlist is the uncommitted working tree with the parser
+seed 2. The "after" netlist is the RTL of commit c1278d0 with the parser
 input change of section 3.
 
 ## 2. Result

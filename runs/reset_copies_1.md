@@ -23,11 +23,11 @@ take the copy of port slice *p*. The copies are marked keep, and
 ## 3. Result
 
 The netlists were made with `make synth-top`, from the committed RTL
-(commit 74fec5e) and from the uncommitted working tree. The fanout of the
+(commit 74fec5e) and from the RTL of commit f640422. The fanout of the
 reset nets is given in the following table, counted in cell inputs through
 the inverter that synthesis puts before the LSR inputs.
 
-| net | commit 74fec5e | working tree |
+| net | commit 74fec5e | commit f640422 |
 |---|---|---|
 | `rst_sys_n` root | 10,633 (10,616 LSR, 17 logic) | 11, its copies only |
 | `rst_sys_hard_n` root | 1,140 (1,137 LSR, 3 logic) | 219, 3 copies and 216 flops of `clock_reset` |
@@ -42,7 +42,7 @@ reset_copy_check: every copy kept
 
 The cell counts of the two netlists are given in the following table.
 
-| cell | commit 74fec5e | working tree |
+| cell | commit 74fec5e | commit f640422 |
 |---|---|---|
 | LUT4 | 42,534 | 43,558 |
 | CCU2C | 4,671 | 4,673 |
@@ -74,7 +74,7 @@ releases one cycle behind the root. The planted bug `copy_released_early`,
 a copy loaded with a constant one, is caught (7 errors, the first at
 1,032 ns).
 
-The following were run on the working tree and pass: `make shell_io-lint
+The following were run on the RTL of commit f640422 and pass: `make shell_io-lint
 packet_path-lint`, `make shell_io-tb`, `make shell_io-tb-icarus`,
 `make pack-top` (pack, pack check, lane check and reset copy check),
 `make top-tb-short TOP_TB_SHORT="sys_reset rx_reset line_rate_64

@@ -6,8 +6,8 @@
 CAPTURE_SEEDS="1 2"` were run on seeds 1 and 2 on the
 LFE5U-85F-8BG756. Every clock is held a third over its rate, as in the SDRAM
 controller run 1 and the trace capture run 1. The "before" figures come from
-an export of commit 74fec5e, and the "after" figures from the uncommitted
-working tree, which changes only `sdram_controller.sv` in the RTL.
+an export of commit 74fec5e, and the "after" figures from the RTL of
+commit d011844, which changes only `sdram_controller.sv` in the RTL.
 
 ## 2. Cause
 
@@ -94,7 +94,7 @@ logic) and 5.95 ns on seed 2. None of them leaves the controller.
 
 ## 5. Benches
 
-The following were run on the working tree, with the results given.
+The following were run on the RTL of commit d011844, with the results given.
 
 | step                                  | result |
 |---------------------------------------|--------|
@@ -114,7 +114,7 @@ In `top-tb-short` the scenarios were `trace_readout`, `trace_rate_64`,
 
 `make sdram-tb` and `make trace-tb` were also run on the export of commit
 74fec5e. Their logs at both output delays are the same line for line as
-those of the working tree, simulation times included, so the command
+those of commit d011844, simulation times included, so the command
 stream has not moved by a cycle in any of their scenarios.
 
 ## 6. Not Checked

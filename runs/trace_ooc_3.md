@@ -6,7 +6,7 @@
 LFE5U-85F-8BG756 before and after the changes, with every clock held a third
 over its rate as in trace capture run 1. Seed 3 was also routed on the final
 netlist. The "before" figures come from an export of commit 3265870,
-and the "after" figures from the uncommitted working tree, which changes
+and the "after" figures from the RTL of commit fc2cf5a, which changes
 `trace_control.sv`, `trace_readout.sv` and `trace_writer.sv` in the RTL.
 
 ## 2. Cause
@@ -133,7 +133,7 @@ Most of the 82 new flip-flops are the command register (71 bits).
 
 ## 5. Benches
 
-The following were run on the working tree, with the results given.
+The following were run on the RTL of commit fc2cf5a, with the results given.
 
 | step                                  | result |
 |---------------------------------------|--------|

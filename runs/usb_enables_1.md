@@ -45,8 +45,8 @@ bridge never issues, are now answered correctly.
 
 ## 3. Results
 
-The netlists were made with `make synth-top` from the uncommitted working
-tree. The T drivers of the data pads are given in the following table.
+The netlists were made with `make synth-top` from the RTL of
+commit 44947e9. The T drivers of the data pads are given in the following table.
 
 | netlist | T drivers | inverter LUTs on T |
 |---|---|---|
@@ -69,10 +69,10 @@ table.
 | MDIO pad, T from a LUT | fail, driven by LUT4 |
 | whole device, committed RTL | fail, no pad cell matches |
 
-The cell counts of the committed RTL and of the working tree are given in
+The cell counts of the committed RTL and of commit 44947e9 are given in
 the following table.
 
-| cell | committed RTL | working tree |
+| cell | committed RTL | commit 44947e9 |
 |---|---|---|
 | LUT4 | 43,728 | 43,692 |
 | CCU2C | 4,655 | 4,663 |
@@ -85,7 +85,7 @@ of one cycle. It fails on the register file of the committed RTL (which
 reads `reg_addr` as it is at the end of the pipeline) and on a version with
 a single address stage.
 
-The following were run on the working tree and pass: `make host-lint
+The following were run on the RTL of commit 44947e9 and pass: `make host-lint
 host-test host-bank-test`, `make shell_io-lint shell_io-tb`,
 `make top-tb-short TOP_TB_SHORT="line_rate_64 trace_readout sdram_reset
 sys_reset"`, `make top-icarus`, `make shell_io-pins` and
@@ -104,4 +104,4 @@ netlist of the committed RTL fails that rule in the same way (15,528).
 `make host-mutants` stops at its second register file row, whose original
 text (`reg_valid && !counter_read};`) is not in the committed RTL either.
 The other three host rows that touch `usb_fifo_port` and `register_file`
-were run on the working tree and are caught.
+were run on the RTL of commit 44947e9 and are caught.
