@@ -128,11 +128,18 @@ engine testbench. In the top-level coverage run `mixed_sizes` failed at
 short length (2.407 Mpps offered against 2.428), which it passed at the same
 length on commit 6ad7801.
 
-## 7. Not Run
+## 7. Planted Faults
 
-The hand-written planted-fault tables of the top-level, buffer and SDRAM
-benches were not run on this commit. The drawn faults ran in CI on this
-commit. The shell table ran on commit 8666e73, before the USB pad flops and
-the trace command registers, and the host table on commit 8ff1b46, before
-the trace command registers. No engine
-out-of-context run was made on this netlist.
+After the release run, the hand-written planted-fault tables were run on
+the same RTL (commit a072bb0, which changes documents only) with
+`make top-tb-selfcheck`, `make buffer-tb-selfcheck` and
+`make sdram-tb-selfcheck`. Every row was caught: 10 of 10 in the top-level
+bench, 7 of 7 in the buffer bench and 14 of 14 in the SDRAM and trace
+benches. The drawn faults ran in CI on commit b86b264. The shell table ran
+on commit 8666e73, before the USB pad flops and the trace command
+registers, and the host table on commit 8ff1b46, before the trace command
+registers.
+
+## 8. Not Run
+
+No engine out-of-context run was made on this netlist.
