@@ -85,7 +85,7 @@ Other figures below name the run and commit that made them.
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the reset bridges from `clk_sys` into the receive domains at 2.02 to 3.61 ns against 7.71 (5.71 to 8.57 ns in run 8); the check seen to fail on a bound of 0.1 period | `runs/release_1_0.md`, commit b86b264; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
 | line coverage | top-level testbench 94.7 % of 4,197 lines of `rtl/`; engine testbench 94.2 % of 1,712 lines | `runs/release_1_0.md`, commit b86b264 |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI, the host parser fault after its anchor followed the host slices; every row of the top-level (10), buffer (7), SDRAM and trace (14) tables is caught on the release RTL, and the shell (16) and host (10) tables on commits 8666e73 and 8ff1b46 | CI step planted-faults; `runs/release_1_0.md`, section 7 |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI, the host parser fault after its anchor followed the host slices; every row of the top-level (10), buffer (7), SDRAM and trace (14), shell (12), host port (10) and counter bank (10) tables is caught on the release RTL | CI step planted-faults; `runs/release_1_0.md`, section 7 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known from 282 ns after power-up, the SDRAM pins and DQ enables among them, 0 errors; planted X sources are caught | `runs/release_1_0.md`, commit b86b264; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |

@@ -135,10 +135,10 @@ the same RTL (commit a072bb0, which changes documents only) with
 `make top-tb-selfcheck`, `make buffer-tb-selfcheck` and
 `make sdram-tb-selfcheck`. Every row was caught: 10 of 10 in the top-level
 bench, 7 of 7 in the buffer bench and 14 of 14 in the SDRAM and trace
-benches. The drawn faults ran in CI on commit b86b264. The shell table ran
-on commit 8666e73, before the USB pad flops and the trace command
-registers, and the host table on commit 8ff1b46, before the trace command
-registers.
+benches. The shell (12 of 12), host port (10 of 10) and counter bank (10 of 10)
+tables, run with `make shell_io-selfcheck`, `make host-mutants` and
+`make host-bank-mutants` on the same RTL, were caught as well. The drawn
+faults ran in CI on commit b86b264.
 
 ## 8. Not Run
 
