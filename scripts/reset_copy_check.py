@@ -42,12 +42,9 @@ def sinks(module):
     inverter's sinks in place of the inverter itself.
     """
     count = {}
-    inverters = []
     for cell in module.get("cells", {}).values():
         directions = cell.get("port_directions", {})
         connections = cell.get("connections", {})
-        if cell.get("type") == "LUT4" and all(connections.get(pin) == ["0"] for pin in "ABC"):
-            inverters.append((connections["D"][0], connections["Z"][0]))
         for port, bits in connections.items():
             if directions.get(port) == "input":
                 for bit in bits:
@@ -57,7 +54,7 @@ def sinks(module):
             for bit in port.get("bits", []):
                 count[bit] = count.get(bit, 0) + 1
     direct = dict(count)
-    for source, output in inverters:
+    for output, source in inverter_inputs(module).items():
         count[source] = count.get(source, 0) - 1 + direct.get(output, 0)
     return count
 

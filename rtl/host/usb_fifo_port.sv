@@ -202,19 +202,21 @@ module usb_fifo_port #(
   logic write_wanted;
   logic burst_done;
   logic write_accepted;
+  logic write_start;
 
   assign rx_space       = rx_push_ready && (rx_level <= (FIFO_ADDR_BITS+1)'(FIFO_DEPTH - READ_MARGIN));
   assign read_wanted    = !rxf_n_q && rx_space;
   assign write_wanted   = (tx_pending_q || tx_head_valid) && !txe_n_q;
   assign burst_done     = burst_q >= BURST_BITS'(BURST_BYTES - 1);
   assign write_accepted = !txe_n_q;
+  assign write_start    = write_wanted && (!read_wanted || !last_was_write_q);
 
   always_comb begin
     tx_pop = 1'b0;
     if (usb_active) begin
       case (state_q)
         BUS_IDLE:
-          tx_pop = write_wanted && (!read_wanted || !last_was_write_q) && !tx_pending_q;
+          tx_pop = write_start && !tx_pending_q;
         BUS_WRITE_CHECK:
           tx_pop = write_accepted && tx_head_valid && !(burst_done && read_wanted);
         default: ;
@@ -244,7 +246,7 @@ module usb_fifo_port #(
         // choose a direction, alternating when both are wanted
         BUS_IDLE: begin
           burst_q <= '0;
-          if (write_wanted && (!read_wanted || !last_was_write_q)) begin
+          if (write_start) begin
             if (!tx_pending_q) data_out_q <= tx_head;
             tx_pending_q     <= 1'b1;
             wr_n_q           <= 1'b0;
@@ -325,8 +327,7 @@ module usb_fifo_port #(
   logic       drive_end;
   logic [7:0] data_off_q;
 
-  assign drive_start = usb_active && state_q == BUS_IDLE && write_wanted &&
-                       (!read_wanted || !last_was_write_q);
+  assign drive_start = usb_active && state_q == BUS_IDLE && write_start;
   assign drive_end   = !usb_active || (state_q == BUS_WRITE_CHECK && !tx_pop);
 
   for (genvar i = 0; i < 8; i++) begin : g_data_off

@@ -50,8 +50,12 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 Release 1.0 is the release run of commit b86b264 (`runs/release_1_0.md`):
 `make release` from a clean clone with an empty build folder, 89 minutes of
-wall time. The RTL described here is that of commit b86b264, and the
-commits after it change documents and run records only. In that run every
+wall time. The RTL described here is that of commit b86b264. The commits
+after it change documents and run records, except one that names the USB
+port's write-start condition once in place of three copies of it, with the
+same logic, and lets the reset copy check find inverters in one place; the
+host, engine and top-level benches, the Icarus run and the pack checks
+passed on it, and it was not placed and routed. In that run every
 clock but `clk_sys` is met with hold on all four seeds, the crossing and pad
 checks pass on all four, and the bitstream packs. The release rule fails on
 `clk_sys` (best 120.96 MHz against 125, seed 4), which stays open after its
