@@ -133,6 +133,12 @@ first byte arrives in the first cycle after the reset ends is executed.
 3. Port and Worker Registers
 ============================
 
+The port, buffer, worker and PHY registers are reached over the register
+file's cfg bus, which passes two register stages on its way out and one on
+its way back, because its blocks lie across the die. A bus write or read
+reaches the blocks two cycles after its ``reg_valid`` cycle, and the cycles
+counted below from a bus write or read start from that cycle.
+
 3.1 Port Registers
 ------------------
 
@@ -196,18 +202,20 @@ A counter read is answered with the sum written by the first visit of that
 counter after the read reaches the bank. The answer includes every event
 that occurred in or before the cycle in which ``reg_valid`` gives the read to
 the register file, and it may include later events. ``reg_done`` follows
-``reg_valid`` by 7 to 134 ``clk_sys`` cycles, where every other ``clk_sys``
-register answers after 4. The request takes two cycles to reach the bank,
+``reg_valid`` by 8 to 135 ``clk_sys`` cycles, where every other ``clk_sys``
+register answers after 6. The request takes three cycles to reach the bank,
 waits 0 to 127 cycles for the visit, and the visit and the answer take five
-more. The host bridge waits for ``reg_done``, so the reply to a REG_READ of a
-counter can leave up to 130 cycles (1.04 µs) later than one of another
-register.
+more. Every event passes one register at the bank before it is added, and
+the request passes two there, so the answer still holds the events of the
+``reg_valid`` cycle. The host bridge waits for ``reg_done``, so the reply to a
+REG_READ of a counter can leave up to 129 cycles (1.03 µs) later than one of
+another register.
 
 A ``clk_sys`` reset clears the running counts but not the block RAM. The
 first pass of the scanner after the reset ends is a clear pass, in which
 every visit writes the running count alone and ignores the stored value. The
 register file is reset by the pin and lock only, so a read issued before or
-during a ``clk_sys`` soft reset is held and is answered at most 133 cycles
+during a ``clk_sys`` soft reset is held and is answered at most 134 cycles
 after the reset ends, by a visit of the clear pass or of a later pass. Events
 are not counted while the bank is in reset, because their sources are held
 in the same reset.
@@ -324,7 +332,7 @@ holds it until the answer comes back through the handshake crossing to
 Writes are acknowledged the same way, so a REG_WRITE reply to a trace
 register means that the write has taken effect. ``reg_done`` follows
 ``reg_valid`` by 16 to 18 ``clk_sys`` cycles, where the other ``clk_sys``
-registers answer after 4.
+registers answer after 6.
 
 While ``clk_sdram`` is in reset, an access is answered in ``clk_sys``, and
 ``reg_done`` follows ``reg_valid`` by 4 cycles. TRACE_STATUS then reads 0x80, every other trace register reads 0,

@@ -37,19 +37,22 @@ pack-top: synth-top
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json rtl/shell/egress_reader.sv
 	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
-	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES) --sole sys_local_q
+	    sys_local_q=$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES) --sole sys_local_q --sole hard_local_q
 
 # ----------------------------------------------------------------------------
 # Reset copy check seen to fail: the copies without their keep attribute
 # ----------------------------------------------------------------------------
 # The counts are those of rpc_switch_top. clock_reset is synthesized alone
 # here, where its root is also an output, so the sole-root rule is left out.
-SYS_RESET_COPIES  := 23
-HARD_RESET_COPIES := 3
+# The copies of the base reset are the units' 3, one for each of the nine
+# clock monitors and one for clock_reset itself.
+SYS_RESET_COPIES  := 31
+HARD_UNIT_COPIES  := 3
+HARD_RESET_COPIES := 13
 RESET_COPY_DIR    := $(FLOW_DIR)/reset_copy
 RESET_COPY_RTL     = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv
 RESET_COPY_SYNTH   = read_slang -D SYNTHESIS --top clock_reset -G SYS_COPIES=$(SYS_RESET_COPIES) \
-                     -G HARD_COPIES=$(HARD_RESET_COPIES) $(RESET_COPY_RTL)
+                     -G HARD_COPIES=$(HARD_UNIT_COPIES) $(RESET_COPY_RTL)
 
 .PHONY: reset-copy-selfcheck
 reset-copy-selfcheck:

@@ -85,6 +85,7 @@ module host_bridge
     CMD_SEQUENCE,
     CMD_LENGTH,
     CMD_PAYLOAD,
+    CMD_CAPTURE,
     CMD_EXECUTE,
     CMD_REGISTER,
     CMD_ENGINE,
@@ -99,6 +100,9 @@ module host_bridge
   logic [7:0]            length_q;
   logic [7:0]            count_q;
   logic [7:0]            payload_q [16];
+  logic                  payload_clear_q;
+  logic [15:0]           payload_write_q;
+  logic [7:0]            payload_byte_q;
   logic [7:0]            status_q;
   logic [4:0]            reply_length_q;
   logic [4:0]            reply_index_q;
@@ -249,12 +253,27 @@ module host_bridge
   // --------------------------------------------------------------------------
   // Payload capture
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (state_q == CMD_START && command_valid && command_ready) begin
-      for (int i = 0; i < 16; i++) payload_q[i] <= '0;
-    end else if (state_q == CMD_PAYLOAD && command_valid && command_ready && count_q < 8'd16) begin
-      payload_q[count_q[3:0]] <= command_byte;
+  // The payload registers are placed near the units they address, so the
+  // clear and the byte enables are decided a cycle ahead and reach them from
+  // flops. CMD_CAPTURE waits for the last byte to land.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_clear_q <= 1'b0;
+      payload_write_q <= '0;
+      payload_byte_q  <= '0;
+    end else begin
+      payload_clear_q <= state_q == CMD_START && command_valid && command_ready;
+      payload_byte_q  <= command_byte;
+      for (int i = 0; i < 16; i++)
+        payload_write_q[i] <= state_q == CMD_PAYLOAD && command_valid && command_ready &&
+                              count_q == 8'(i);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++)
+      if (payload_clear_q)         payload_q[i] <= '0;
+      else if (payload_write_q[i]) payload_q[i] <= payload_byte_q;
   end
 
   // --------------------------------------------------------------------------
@@ -345,9 +364,11 @@ module host_bridge
           CMD_PAYLOAD: begin
             if (command_valid) begin
               count_q <= count_q + 8'd1;
-              if (count_q + 8'd1 == length_q) state_q <= CMD_EXECUTE;
+              if (count_q + 8'd1 == length_q) state_q <= CMD_CAPTURE;
             end
           end
+
+          CMD_CAPTURE: state_q <= CMD_EXECUTE;
 
           // checks and dispatch
           CMD_EXECUTE: begin

@@ -191,19 +191,38 @@ module register_file
   // --------------------------------------------------------------------------
   // cfg bus strobes
   // --------------------------------------------------------------------------
+  // The bus reaches the port, pause and MDIO registers across the die, so it
+  // passes two register stages on the way out and one on the way back, with
+  // no logic after the first.
+  logic [15:0] bus_addr_q;
+  logic        bus_wr_q;
+  logic [31:0] bus_wdata_q;
+  logic        bus_rd_q;
+  logic [31:0] bus_rdata_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
-      cfg_wr    <= 1'b0;
-      cfg_rd    <= 1'b0;
+      bus_addr_q  <= '0;
+      bus_wdata_q <= '0;
+      bus_wr_q    <= 1'b0;
+      bus_rd_q    <= 1'b0;
+      cfg_addr    <= '0;
+      cfg_wdata   <= '0;
+      cfg_wr      <= 1'b0;
+      cfg_rd      <= 1'b0;
+      bus_rdata_q <= '0;
     end else begin
-      cfg_wr <= reg_valid && reg_write && in_bus;
-      cfg_rd <= reg_valid && !reg_write && in_bus;
+      bus_wr_q <= reg_valid && reg_write && in_bus;
+      bus_rd_q <= reg_valid && !reg_write && in_bus;
       if (reg_valid) begin
-        cfg_addr  <= reg_addr;
-        cfg_wdata <= reg_wdata;
+        bus_addr_q  <= reg_addr;
+        bus_wdata_q <= reg_wdata;
       end
+      cfg_addr    <= bus_addr_q;
+      cfg_wdata   <= bus_wdata_q;
+      cfg_wr      <= bus_wr_q;
+      cfg_rd      <= bus_rd_q;
+      bus_rdata_q <= cfg_rdata;
     end
   end
 
@@ -267,29 +286,31 @@ module register_file
   // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
-  // cycle 1: cfg_rd, read index registered
-  // cycle 3: global_q and cfg_rdata valid, result registered
-  // cycle 4: reg_done
-  logic [3:0]  valid_q;
-  source_t     source_q [3];
-  logic [31:0] global_q;
+  // cycle 1: bus stage 1, read index registered
+  // cycle 2: cfg_rd at the blocks
+  // cycle 3: global_q valid
+  // cycle 4: cfg_rdata valid at the blocks
+  // cycle 5: bus_rdata_q and the delayed global_q valid, result registered
+  // cycle 6: reg_done
+  logic [5:0]  valid_q;
+  source_t     source_q [5];
+  logic [31:0] global_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q   <= '0;
       reg_rdata <= '0;
-      for (int s = 0; s < 3; s++) source_q[s] <= SOURCE_NONE;
+      for (int s = 0; s < 5; s++) source_q[s] <= SOURCE_NONE;
     end else begin
-      valid_q     <= {valid_q[2:0], reg_valid && !counter_read && !trace_access};
+      valid_q     <= {valid_q[4:0], reg_valid && !counter_read && !trace_access};
       if (reg_write) source_q[0] <= SOURCE_NONE;
       else           source_q[0] <= source;
-      source_q[1] <= source_q[0];
-      source_q[2] <= source_q[1];
+      for (int s = 1; s < 5; s++) source_q[s] <= source_q[s-1];
 
-      if (valid_q[2]) begin
-        case (source_q[2])
-          SOURCE_GLOBAL:  reg_rdata <= global_q;
-          SOURCE_BUS:     reg_rdata <= cfg_rdata;
+      if (valid_q[4]) begin
+        case (source_q[4])
+          SOURCE_GLOBAL:  reg_rdata <= global_q[2];
+          SOURCE_BUS:     reg_rdata <= bus_rdata_q;
           default:        reg_rdata <= '0;
         endcase
       end
@@ -298,8 +319,12 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk) global_q <= global_data;
+  always_ff @(posedge clk) begin
+    global_q[0] <= global_data;
+    global_q[1] <= global_q[0];
+    global_q[2] <= global_q[1];
+  end
 
-  assign reg_done = valid_q[3] || counter_done_q || trace_done_q;
+  assign reg_done = valid_q[5] || counter_done_q || trace_done_q;
 
 endmodule

@@ -8,7 +8,7 @@ package rpc_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int PORTS          = 8;
-  localparam int CORE_RESETS    = PORTS + 4;
+  localparam int CORE_RESETS    = 2 * PORTS + 4;
   localparam int WORKERS        = 64;
   localparam int ROWS           = 8192;
   localparam int ROW_BITS       = 13;

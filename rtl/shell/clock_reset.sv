@@ -126,7 +126,30 @@ module clock_reset #(
 
   assign rst_sys_hard_n = rst_base_n;
 
-  sync_level u_lock_sync (.clk(clk_sys), .rst_n(rst_base_n), .d(1'b1), .q(pll_locked));
+  // Copies of the base reset. The first HARD_COPIES go to the units, one
+  // clears each clock monitor, which is placed near its port, and the last
+  // clears the stretchers and status flops here. Every flop on the base
+  // reset takes a copy, so no net of the root spans the die.
+  localparam int MONITORS     = PORTS + 1;
+  localparam int COPY_MONITOR = HARD_COPIES;
+  localparam int COPY_LOCAL   = HARD_COPIES + MONITORS;
+  localparam int BASE_COPIES  = HARD_COPIES + MONITORS + 1;
+
+  logic [BASE_COPIES-1:0] hard_local_q;
+  logic                   rst_local_n;
+
+  for (genvar c = 0; c < BASE_COPIES; c++) begin : g_hard_local
+    (* keep *)
+    always_ff @(posedge clk_sys or negedge rst_base_n) begin
+      if (!rst_base_n) hard_local_q[c] <= 1'b0;
+      else             hard_local_q[c] <= 1'b1;
+    end
+  end
+
+  assign rst_sys_hard_local_n = hard_local_q[HARD_COPIES-1:0];
+  assign rst_local_n          = hard_local_q[COPY_LOCAL];
+
+  sync_level u_lock_sync (.clk(clk_sys), .rst_n(rst_local_n), .d(1'b1), .q(pll_locked));
 
   // --------------------------------------------------------------------------
   // Soft reset stretchers
@@ -142,8 +165,8 @@ module clock_reset #(
 
   assign soft_request = {soft_reset_rx, soft_reset_usb, soft_reset_sdram, soft_reset_engine, soft_reset_sys};
 
-  always_ff @(posedge clk_sys or negedge rst_base_n) begin
-    if (!rst_base_n) begin
+  always_ff @(posedge clk_sys or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       soft_hold_q <= '0;
       for (int i = 0; i < SOFT_COUNT; i++) soft_count_q[i] <= '0;
     end else begin
@@ -166,21 +189,21 @@ module clock_reset #(
   // The dividers are cleared by the reset pin alone. A receive domain held in
   // reset for clock loss must keep its divider running, or the returning
   // clock would never be seen.
-  localparam int MONITORS = PORTS + 1;
   localparam int TIMER_BITS = $clog2(ALIVE_TIMEOUT + 1);
 
   logic [MONITORS-1:0] monitored_clk;
-  logic [MONITORS-1:0] divider_msb;
-  logic [MONITORS-1:0] toggle_at_sys;
-  logic [MONITORS-1:0] toggle_last_q;
-  logic [MONITORS-1:0] alive_q;
-  logic [TIMER_BITS-1:0] silence_q [MONITORS];
+  logic [MONITORS-1:0] alive;
 
   assign monitored_clk = {clk_usb, rx_clk};
 
   for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
-    logic       pin_n;
-    logic [3:0] divider_q;
+    logic                  pin_n;
+    logic [3:0]            divider_q;
+    logic                  monitor_rst_n;
+    logic                  toggle_at_sys;
+    logic                  toggle_last_q;
+    logic                  alive_q;
+    logic [TIMER_BITS-1:0] silence_q;
 
     reset_sync u_pin_reset (.clk(monitored_clk[m]), .arst_n(rst_button_n), .rst_n(pin_n));
 
@@ -189,38 +212,38 @@ module clock_reset #(
       else        divider_q <= divider_q + 4'd1;
     end
 
-    assign divider_msb[m] = divider_q[3];
-  end
+    assign monitor_rst_n = hard_local_q[COPY_MONITOR + m];
 
-  sync_level #(.WIDTH(MONITORS)) u_toggle_sync (
-    .clk   (clk_sys),
-    .rst_n (rst_base_n),
-    .d     (divider_msb),
-    .q     (toggle_at_sys)
-  );
+    sync_level u_toggle_sync (
+      .clk   (clk_sys),
+      .rst_n (monitor_rst_n),
+      .d     (divider_q[3]),
+      .q     (toggle_at_sys)
+    );
 
-  always_ff @(posedge clk_sys or negedge rst_base_n) begin
-    if (!rst_base_n) begin
-      toggle_last_q <= '0;
-      alive_q       <= '0;
-      for (int m = 0; m < MONITORS; m++) silence_q[m] <= '0;
-    end else begin
-      toggle_last_q <= toggle_at_sys;
-      for (int m = 0; m < MONITORS; m++) begin
-        if (toggle_at_sys[m] != toggle_last_q[m]) begin
-          silence_q[m] <= '0;
-          alive_q[m]   <= 1'b1;
-        end else if (silence_q[m] == TIMER_BITS'(ALIVE_TIMEOUT - 1)) begin
-          alive_q[m]   <= 1'b0;
+    always_ff @(posedge clk_sys or negedge monitor_rst_n) begin
+      if (!monitor_rst_n) begin
+        toggle_last_q <= 1'b0;
+        alive_q       <= 1'b0;
+        silence_q     <= '0;
+      end else begin
+        toggle_last_q <= toggle_at_sys;
+        if (toggle_at_sys != toggle_last_q) begin
+          silence_q <= '0;
+          alive_q   <= 1'b1;
+        end else if (silence_q == TIMER_BITS'(ALIVE_TIMEOUT - 1)) begin
+          alive_q   <= 1'b0;
         end else begin
-          silence_q[m] <= silence_q[m] + 1'b1;
+          silence_q <= silence_q + 1'b1;
         end
       end
     end
+
+    assign alive[m] = alive_q;
   end
 
-  assign rx_clock_alive  = alive_q[PORTS-1:0];
-  assign usb_clock_alive = alive_q[PORTS];
+  assign rx_clock_alive  = alive[PORTS-1:0];
+  assign usb_clock_alive = alive[PORTS];
 
   // --------------------------------------------------------------------------
   // Domain resets
@@ -229,8 +252,8 @@ module clock_reset #(
   // asynchronous reset input sees no glitch from two sources changing at once.
   logic [2:0] hold_q;
 
-  always_ff @(posedge clk_sys or negedge rst_base_n) begin
-    if (!rst_base_n) hold_q <= '1;
+  always_ff @(posedge clk_sys or negedge rst_local_n) begin
+    if (!rst_local_n) hold_q <= '1;
     else             hold_q <= soft_hold_q[2:0];
   end
 
@@ -251,8 +274,8 @@ module clock_reset #(
     if (!hard_n) begin
       run_q <= '0;
     end else begin
-      run_q[PORTS]     <= ~soft_hold_q[3] & alive_q[PORTS];
-      run_q[PORTS-1:0] <= ~soft_hold_q[SOFT_COUNT-1:4] & alive_q[PORTS-1:0];
+      run_q[PORTS]     <= ~soft_hold_q[3] & alive[PORTS];
+      run_q[PORTS-1:0] <= ~soft_hold_q[SOFT_COUNT-1:4] & alive[PORTS-1:0];
     end
   end
 
@@ -270,9 +293,9 @@ module clock_reset #(
   // releases one cycle after it, and every consumer is on a copy, so all are
   // released on one edge. Only the root's flop drives the copies, so the
   // release is a plain clk_sys path. The copies have identical inputs and are
-  // marked keep to stop synthesis merging them.
-  logic [SYS_COPIES-1:0]  sys_local_q;
-  logic [HARD_COPIES-1:0] hard_local_q;
+  // marked keep to stop synthesis merging them. The copies of rst_sys_hard_n
+  // are made with the base reset above.
+  logic [SYS_COPIES-1:0] sys_local_q;
 
   for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
     (* keep *)
@@ -282,16 +305,7 @@ module clock_reset #(
     end
   end
 
-  for (genvar c = 0; c < HARD_COPIES; c++) begin : g_hard_local
-    (* keep *)
-    always_ff @(posedge clk_sys or negedge rst_base_n) begin
-      if (!rst_base_n) hard_local_q[c] <= 1'b0;
-      else             hard_local_q[c] <= 1'b1;
-    end
-  end
-
-  assign rst_sys_local_n      = sys_local_q;
-  assign rst_sys_hard_local_n = hard_local_q;
+  assign rst_sys_local_n = sys_local_q;
 
   // --------------------------------------------------------------------------
   // Engine reset report
@@ -301,13 +315,13 @@ module clock_reset #(
 
   sync_level u_engine_reset_sync (
     .clk   (clk_sys),
-    .rst_n (rst_base_n),
+    .rst_n (rst_local_n),
     .d     (rst_engine_n),
     .q     (engine_running_at_sys)
   );
 
-  always_ff @(posedge clk_sys or negedge rst_base_n) begin
-    if (!rst_base_n) begin
+  always_ff @(posedge clk_sys or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       engine_running_last_q <= 1'b0;
       engine_reset_seen     <= 1'b0;
     end else begin

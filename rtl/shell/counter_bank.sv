@@ -92,6 +92,64 @@ module counter_bank
   end
 
   // ==========================================================================
+  // Event registers
+  // ==========================================================================
+  // The sources sit at the ports and in switch_core, so every event passes
+  // a register here before it reaches an adder. All are counted one cycle
+  // later.
+  logic [PORTS-1:0]       rx_frames_q;
+  logic [PORTS-1:0][10:0] rx_bytes_q;
+  logic [PORTS-1:0]       rx_fcs_errors_q;
+  logic [PORTS-1:0][1:0]  rx_runts_q;
+  logic [PORTS-1:0][1:0]  rx_cut_q;
+  logic [PORTS-1:0]       tx_frames_q;
+  logic [PORTS-1:0][10:0] tx_bytes_q;
+  logic [PORTS-1:0]       pause_sent_q;
+  logic [PORTS-1:0]       pause_received_q;
+  logic                   rx_counted_q;
+  logic [2:0]             rx_counted_port_q;
+  logic                   rx_counted_rpc_q;
+  logic                   drop_counted_q;
+  logic [2:0]             drop_counted_port_q;
+  drop_cause_t            drop_counted_cause_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_frames_q          <= '0;
+      rx_bytes_q           <= '0;
+      rx_fcs_errors_q      <= '0;
+      rx_runts_q           <= '0;
+      rx_cut_q             <= '0;
+      tx_frames_q          <= '0;
+      tx_bytes_q           <= '0;
+      pause_sent_q         <= '0;
+      pause_received_q     <= '0;
+      rx_counted_q         <= 1'b0;
+      rx_counted_port_q    <= '0;
+      rx_counted_rpc_q     <= 1'b0;
+      drop_counted_q       <= 1'b0;
+      drop_counted_port_q  <= '0;
+      drop_counted_cause_q <= DROP_NONE;
+    end else begin
+      rx_frames_q          <= rx_frames_add;
+      rx_bytes_q           <= rx_bytes_add;
+      rx_fcs_errors_q      <= rx_fcs_errors_add;
+      rx_runts_q           <= rx_runts_add;
+      rx_cut_q             <= rx_cut_add;
+      tx_frames_q          <= tx_frames_add;
+      tx_bytes_q           <= tx_bytes_add;
+      pause_sent_q         <= pause_sent_add;
+      pause_received_q     <= pause_received_add;
+      rx_counted_q         <= rx_counted;
+      rx_counted_port_q    <= rx_counted_port;
+      rx_counted_rpc_q     <= rx_counted_rpc;
+      drop_counted_q       <= drop_counted;
+      drop_counted_port_q  <= drop_counted_port;
+      drop_counted_cause_q <= drop_counted_cause;
+    end
+  end
+
+  // ==========================================================================
   // Running counts
   // ==========================================================================
   // The counts are never cleared outside reset and wrap at their own width.
@@ -106,25 +164,25 @@ module counter_bank
     logic [FIELDS-1:0][COUNT_BITS-1:0] count;
     logic [COUNT_BITS-1:0]             sample;
 
-    assign rx_here   = rx_counted && rx_counted_port == 3'(p);
-    assign drop_here = drop_counted && drop_counted_port == 3'(p);
+    assign rx_here   = rx_counted_q && rx_counted_port_q == 3'(p);
+    assign drop_here = drop_counted_q && drop_counted_port_q == 3'(p);
 
-    assign increment[FIELD_RX_FRAMES]      = COUNT_BITS'(rx_frames_add[p]);
-    assign increment[FIELD_RX_BYTES]       = COUNT_BITS'(rx_bytes_add[p]);
-    assign increment[FIELD_RX_FCS_ERRORS]  = COUNT_BITS'(rx_fcs_errors_add[p]);
-    assign increment[FIELD_RX_RUNTS]       = COUNT_BITS'(rx_runts_add[p]);
-    assign increment[FIELD_RX_CUT]         = COUNT_BITS'(rx_cut_add[p]);
-    assign increment[FIELD_RX_RPC]         = COUNT_BITS'(rx_here && rx_counted_rpc);
-    assign increment[FIELD_RX_OTHER]       = COUNT_BITS'(rx_here && !rx_counted_rpc);
-    assign increment[FIELD_DROP_NOT_RPC]   = COUNT_BITS'(drop_here && drop_counted_cause == DROP_NOT_RPC);
-    assign increment[FIELD_DROP_NO_WORKER] = COUNT_BITS'(drop_here && drop_counted_cause == DROP_NO_WORKER);
-    assign increment[FIELD_DROP_PORT_DOWN] = COUNT_BITS'(drop_here && drop_counted_cause == DROP_PORT_DOWN);
-    assign increment[FIELD_DROP_HEADROOM]  = COUNT_BITS'(drop_here && drop_counted_cause == DROP_HEADROOM);
-    assign increment[FIELD_DROP_RESET]     = COUNT_BITS'(drop_here && drop_counted_cause == DROP_RESET);
-    assign increment[FIELD_TX_FRAMES]      = COUNT_BITS'(tx_frames_add[p]);
-    assign increment[FIELD_TX_BYTES]       = COUNT_BITS'(tx_bytes_add[p]);
-    assign increment[FIELD_PAUSE_SENT]     = COUNT_BITS'(pause_sent_add[p]);
-    assign increment[FIELD_PAUSE_RECEIVED] = COUNT_BITS'(pause_received_add[p]);
+    assign increment[FIELD_RX_FRAMES]      = COUNT_BITS'(rx_frames_q[p]);
+    assign increment[FIELD_RX_BYTES]       = COUNT_BITS'(rx_bytes_q[p]);
+    assign increment[FIELD_RX_FCS_ERRORS]  = COUNT_BITS'(rx_fcs_errors_q[p]);
+    assign increment[FIELD_RX_RUNTS]       = COUNT_BITS'(rx_runts_q[p]);
+    assign increment[FIELD_RX_CUT]         = COUNT_BITS'(rx_cut_q[p]);
+    assign increment[FIELD_RX_RPC]         = COUNT_BITS'(rx_here && rx_counted_rpc_q);
+    assign increment[FIELD_RX_OTHER]       = COUNT_BITS'(rx_here && !rx_counted_rpc_q);
+    assign increment[FIELD_DROP_NOT_RPC]   = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_NOT_RPC);
+    assign increment[FIELD_DROP_NO_WORKER] = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_NO_WORKER);
+    assign increment[FIELD_DROP_PORT_DOWN] = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_PORT_DOWN);
+    assign increment[FIELD_DROP_HEADROOM]  = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_HEADROOM);
+    assign increment[FIELD_DROP_RESET]     = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_RESET);
+    assign increment[FIELD_TX_FRAMES]      = COUNT_BITS'(tx_frames_q[p]);
+    assign increment[FIELD_TX_BYTES]       = COUNT_BITS'(tx_bytes_q[p]);
+    assign increment[FIELD_PAUSE_SENT]     = COUNT_BITS'(pause_sent_q[p]);
+    assign increment[FIELD_PAUSE_RECEIVED] = COUNT_BITS'(pause_received_q[p]);
 
     for (genvar f = 0; f < FIELDS; f++) begin : g_field
       localparam int WIDTH = count_bits(f);
@@ -153,20 +211,27 @@ module counter_bank
   // A read is answered by the first visit to its counter after the request
   // arrived here, so every event that reached the bank before the request is
   // in the answer. A visit of the clear pass gives an exact answer too. The
-  // requester drops the request after done, long before the next visit.
+  // requester drops the request after done, long before the next visit. The
+  // request passes two registers here, to stay behind the event registers.
   logic       request_q;
   logic [6:0] request_index_q;
+  logic       request_late_q;
+  logic [6:0] request_late_index_q;
   logic       claim;
 
-  assign claim = request_q && scan_q == request_index_q;
+  assign claim = request_late_q && scan_q == request_late_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_q       <= 1'b0;
-      request_index_q <= '0;
+      request_q            <= 1'b0;
+      request_index_q      <= '0;
+      request_late_q       <= 1'b0;
+      request_late_index_q <= '0;
     end else begin
-      request_q       <= read_request;
-      request_index_q <= read_index;
+      request_q            <= read_request;
+      request_index_q      <= read_index;
+      request_late_q       <= request_q;
+      request_late_index_q <= request_index_q;
     end
   end
 

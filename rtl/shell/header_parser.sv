@@ -7,6 +7,7 @@ module header_parser
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic [PORTS-1:0]             rst_port_n,
 
   input  logic [PORTS-1:0][8:0]        rx_word,
   input  logic [PORTS-1:0]             rx_valid,
@@ -96,7 +97,6 @@ module header_parser
   // Per-port state
   // --------------------------------------------------------------------------
   // Chunk ready for the write slot
-  logic [PORTS-1:0]              pend_valid;
   logic [PORTS-1:0]              pend_data_valid;
   logic [PORTS-1:0]              pend_end;
   logic [PORTS-1:0][127:0]       pend_data;
@@ -112,12 +112,10 @@ module header_parser
   logic [PORTS-1:0][2:0]         shape;
   logic [PORTS-1:0][3:0]         rpc_type;
   logic [PORTS-1:0][15:0]        udp_source;
-  logic [PORTS-1:0][15:0]        udp_destination;
   logic [PORTS-1:0]              destination_match;
   logic [PORTS-1:0][15:0]        tag;
   logic [PORTS-1:0][63:0]        key;
   logic [PORTS-1:0][15:0]        partial_sum;
-  logic [PORTS-1:0]              partial_valid;
 
   // Pages of the frame being received, written back by the slot pipeline
   logic [PORTS-1:0][HANDLE_BITS-1:0] page;
@@ -129,6 +127,27 @@ module header_parser
   logic [PORTS-1:0]              take;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic         port_rst_n;
+    logic         port_pend_valid;
+    logic         port_pend_data_valid;
+    logic         port_pend_end;
+    logic [127:0] port_pend_data;
+    logic [3:0]   port_pend_bytes;
+    logic         port_pend_status_ok;
+    logic [6:0]   port_pend_row;
+    logic [3:0]   port_pend_field;
+    logic         port_pend_ready_q;
+    logic         port_length_rpc;
+    logic         port_length_good;
+    logic [2:0]   port_shape;
+    logic [3:0]   port_rpc_type;
+    logic [15:0]  port_udp_source;
+    logic [15:0]  port_udp_destination;
+    logic         port_destination_match;
+    logic [15:0]  port_tag;
+    logic [63:0]  port_key;
+    logic [15:0]  port_partial_sum;
+    logic         port_partial_valid;
     logic         word_valid;
     logic [8:0]   word_in;
     logic         spare_valid;
@@ -175,13 +194,16 @@ module header_parser
     logic         fold_first;
     logic         fold_second;
 
+    // port reset copy
+    assign port_rst_n = rst_port_n[p];
+
     // Two-word input buffer, so the receive FIFO sees a registered ready and
     // the header logic starts from flops.
     assign rx_ready[p] = !spare_valid;
     assign word_take   = rx_valid[p] && !spare_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
         word_valid  <= 1'b0;
         word_in     <= '0;
         spare_valid <= 1'b0;
@@ -214,7 +236,7 @@ module header_parser
     assign status_word = word_in[8];
     assign word        = {previous, data_byte};
     assign fill_full   = fill[4];
-    assign frame_done  = take[p] && pend_end[p];
+    assign frame_done  = take[p] && port_pend_end;
 
     // A row is busy from the cycle its move is decided, one cycle before it
     // reaches the pending register. New bytes wait while a frame end is
@@ -233,14 +255,14 @@ module header_parser
     // Accept flags, decided a cycle ahead from the next pending, move and
     // fill state. The accept is then one LUT from the port's own flops, and
     // the take of the slot stage reaches the input side only through them.
-    assign pend_valid_next = (pend_valid[p] && !take[p]) || move_q || last_q;
-    assign pend_end_next   = (move_q || last_q) ? last_q : pend_end[p];
+    assign pend_valid_next = (port_pend_valid && !take[p]) || move_q || last_q;
+    assign pend_end_next   = (move_q || last_q) ? last_q : port_pend_end;
     assign fill_full_next  = fill_full ? busy_q : (fill[3:0] == 4'd15 && accept_byte);
     assign busy_next       = pend_valid_next || move_full || move_last;
     assign end_busy_next   = (pend_valid_next && pend_end_next) || move_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
         busy_q      <= 1'b0;
         byte_open_q <= 1'b1;
         end_open_q  <= 1'b1;
@@ -254,33 +276,33 @@ module header_parser
     // Row 1 is written once the checksum partial sum is known, or when the
     // frame ends before the IPv4 destination address. The flag is a cycle
     // late, which is safe because the port's slot comes every eighth cycle.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        pend_ready_q[p] <= 1'b0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n)
+        port_pend_ready_q <= 1'b0;
       else
-        pend_ready_q[p] <= pend_valid[p]
-                        && (pend_end[p] || !pend_data_valid[p] || !pend_field[p][1]
-                            || partial_valid[p]
-                            || (word_valid && status_word && !fold_first && !fold_second));
+        port_pend_ready_q <= port_pend_valid
+                          && (port_pend_end || !port_pend_data_valid || !port_pend_field[1]
+                              || port_partial_valid
+                              || (word_valid && status_word && !fold_first && !fold_second));
     end
 
     // Byte count: decides each byte and each row move a cycle ahead of the
     // accumulator, so the wide registers below load from flops.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fill           <= '0;
-        row            <= '0;
-        lane_q         <= '0;
-        byte_q         <= '0;
-        move_q         <= 1'b0;
-        last_q         <= 1'b0;
-        group_q        <= '0;
-        row_q          <= '0;
-        bytes_q        <= '0;
-        data_valid_q   <= 1'b0;
-        status_ok_q    <= 1'b0;
-        length_rpc[p]  <= 1'b0;
-        length_good[p] <= 1'b0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        fill             <= '0;
+        row              <= '0;
+        lane_q           <= '0;
+        byte_q           <= '0;
+        move_q           <= 1'b0;
+        last_q           <= 1'b0;
+        group_q          <= '0;
+        row_q            <= '0;
+        bytes_q          <= '0;
+        data_valid_q     <= 1'b0;
+        status_ok_q      <= 1'b0;
+        port_length_rpc  <= 1'b0;
+        port_length_good <= 1'b0;
       end else begin
         lane_q <= '0;
         if (accept_byte)
@@ -299,14 +321,14 @@ module header_parser
             row <= row + 1'b1;
           fill <= accept_byte ? 5'd1 : 5'd0;
         end else if (move_last) begin
-          row_q          <= (fill != 5'd0) ? row : row - 1'b1;
-          bytes_q        <= 4'(fill - 5'd1);
-          data_valid_q   <= fill != 5'd0;
-          status_ok_q    <= data_byte == 8'd0;
-          length_rpc[p]  <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd10);
-          length_good[p] <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd12);
-          fill           <= '0;
-          row            <= '0;
+          row_q            <= (fill != 5'd0) ? row : row - 1'b1;
+          bytes_q          <= 4'(fill - 5'd1);
+          data_valid_q     <= fill != 5'd0;
+          status_ok_q      <= data_byte == 8'd0;
+          port_length_rpc  <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd10);
+          port_length_good <= row >= 7'd4 || (row == 7'd3 && fill >= 5'd12);
+          fill             <= '0;
+          row              <= '0;
         end else if (accept_byte) begin
           fill <= fill + 1'b1;
         end
@@ -318,8 +340,8 @@ module header_parser
     // gives each group a load strobe of its own. The first byte of the next
     // row is written to lane 0 at the edge that copies the row, so the copy
     // still gets the old lane.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n)
         acc <= '0;
       else
         for (int i = 0; i < 16; i++)
@@ -327,33 +349,33 @@ module header_parser
             acc[8*i +: 8] <= byte_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pend_valid[p]      <= 1'b0;
-        pend_data_valid[p] <= 1'b0;
-        pend_end[p]        <= 1'b0;
-        pend_data[p]       <= '0;
-        pend_bytes[p]      <= '0;
-        pend_status_ok[p]  <= 1'b0;
-        pend_row[p]        <= '0;
-        pend_field[p]      <= '0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        port_pend_valid      <= 1'b0;
+        port_pend_data_valid <= 1'b0;
+        port_pend_end        <= 1'b0;
+        port_pend_data       <= '0;
+        port_pend_bytes      <= '0;
+        port_pend_status_ok  <= 1'b0;
+        port_pend_row        <= '0;
+        port_pend_field      <= '0;
       end else begin
         if (take[p])
-          pend_valid[p] <= 1'b0;
+          port_pend_valid <= 1'b0;
         if (move_q || last_q) begin
-          pend_valid[p]      <= 1'b1;
-          pend_data_valid[p] <= data_valid_q;
-          pend_end[p]        <= last_q;
-          pend_bytes[p]      <= bytes_q;
-          pend_row[p]        <= row_q;
+          port_pend_valid      <= 1'b1;
+          port_pend_data_valid <= data_valid_q;
+          port_pend_end        <= last_q;
+          port_pend_bytes      <= bytes_q;
+          port_pend_row        <= row_q;
           for (int k = 0; k < 4; k++)
-            pend_field[p][k] <= row_q == 7'(k);
+            port_pend_field[k] <= row_q == 7'(k);
           if (last_q)
-            pend_status_ok[p] <= status_ok_q;
+            port_pend_status_ok <= status_ok_q;
         end
         for (int g = 0; g < 4; g++)
           if (group_q[g])
-            pend_data[p][32*g +: 32] <= acc[32*g +: 32];
+            port_pend_data[32*g +: 32] <= acc[32*g +: 32];
       end
     end
 
@@ -361,35 +383,35 @@ module header_parser
     // moved and before it can be taken. A frame long enough to be an RPC
     // frame has rows 0 to 2 pending in turn, so stale fields of a shorter
     // frame are never used.
-    assign row_data = pend_data[p];
-    assign row_read = pend_valid[p] && pend_data_valid[p];
+    assign row_data = port_pend_data;
+    assign row_read = port_pend_valid && port_pend_data_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        shape[p]           <= '0;
-        rpc_type[p]        <= '0;
-        udp_source[p]      <= '0;
-        udp_destination[p] <= '0;
-        tag[p]             <= '0;
-        key[p]             <= '0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        port_shape           <= '0;
+        port_rpc_type        <= '0;
+        port_udp_source      <= '0;
+        port_udp_destination <= '0;
+        port_tag             <= '0;
+        port_key             <= '0;
       end else begin
-        if (row_read && pend_field[p][0])
-          shape[p][0] <= row_data[8*12 +: 8] == 8'h08 && row_data[8*13 +: 8] == 8'h00
-                      && row_data[8*14 +: 8] == 8'h45;
-        if (row_read && pend_field[p][1])
-          shape[p][1] <= row_data[8*4 +: 6] == 6'd0 && row_data[8*5 +: 8] == 8'h00
-                      && row_data[8*7 +: 8] == 8'd17;
-        if (row_read && pend_field[p][2]) begin
-          shape[p][2]        <= row_data[8*10+4 +: 4] == RPC_VERSION;
-          udp_source[p]      <= {row_data[8*2 +: 8], row_data[8*3 +: 8]};
-          udp_destination[p] <= {row_data[8*4 +: 8], row_data[8*5 +: 8]};
-          rpc_type[p]        <= row_data[8*10 +: 4];
-          tag[p]             <= {row_data[8*12 +: 8], row_data[8*13 +: 8]};
-          key[p][63:48]      <= {row_data[8*14 +: 8], row_data[8*15 +: 8]};
+        if (row_read && port_pend_field[0])
+          port_shape[0] <= row_data[8*12 +: 8] == 8'h08 && row_data[8*13 +: 8] == 8'h00
+                        && row_data[8*14 +: 8] == 8'h45;
+        if (row_read && port_pend_field[1])
+          port_shape[1] <= row_data[8*4 +: 6] == 6'd0 && row_data[8*5 +: 8] == 8'h00
+                        && row_data[8*7 +: 8] == 8'd17;
+        if (row_read && port_pend_field[2]) begin
+          port_shape[2]        <= row_data[8*10+4 +: 4] == RPC_VERSION;
+          port_udp_source      <= {row_data[8*2 +: 8], row_data[8*3 +: 8]};
+          port_udp_destination <= {row_data[8*4 +: 8], row_data[8*5 +: 8]};
+          port_rpc_type        <= row_data[8*10 +: 4];
+          port_tag             <= {row_data[8*12 +: 8], row_data[8*13 +: 8]};
+          port_key[63:48]      <= {row_data[8*14 +: 8], row_data[8*15 +: 8]};
         end
-        if (row_read && pend_field[p][3])
-          key[p][47:0] <= {row_data[8*0 +: 8], row_data[8*1 +: 8], row_data[8*2 +: 8],
-                           row_data[8*3 +: 8], row_data[8*4 +: 8], row_data[8*5 +: 8]};
+        if (row_read && port_pend_field[3])
+          port_key[47:0] <= {row_data[8*0 +: 8], row_data[8*1 +: 8], row_data[8*2 +: 8],
+                             row_data[8*3 +: 8], row_data[8*4 +: 8], row_data[8*5 +: 8]};
       end
     end
 
@@ -398,8 +420,8 @@ module header_parser
     assign sum_next  = (row == 7'd1 && fill == 5'd15) || sum_last;
     assign sum_last  = row == 7'd2 && fill == 5'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
         previous <= '0;
         sum_raw  <= '0;
       end else if (accept_byte) begin
@@ -411,31 +433,50 @@ module header_parser
 
     // The three checksum words are summed without end-around carry and
     // folded in the two cycles after byte 33, to keep each step one adder.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fold_first       <= 1'b0;
-        fold_second      <= 1'b0;
-        sum_folded       <= '0;
-        partial_sum[p]   <= '0;
-        partial_valid[p] <= 1'b0;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        fold_first         <= 1'b0;
+        fold_second        <= 1'b0;
+        sum_folded         <= '0;
+        port_partial_sum   <= '0;
+        port_partial_valid <= 1'b0;
       end else begin
         fold_first  <= accept_byte && sum_last;
         fold_second <= fold_first;
         if (fold_first)
           sum_folded <= {1'b0, sum_raw[15:0]} + 17'(sum_raw[17:16]);
         if (fold_second) begin
-          partial_sum[p]   <= sum_folded[15:0] + 16'(sum_folded[16]);
-          partial_valid[p] <= 1'b1;
+          port_partial_sum   <= sum_folded[15:0] + 16'(sum_folded[16]);
+          port_partial_valid <= 1'b1;
         end
         if (frame_done)
-          partial_valid[p] <= 1'b0;
+          port_partial_valid <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) destination_match[p] <= 1'b0;
-      else        destination_match[p] <= udp_destination[p] == rpc_udp_port;
+    always_ff @(posedge clk or negedge port_rst_n) begin
+      if (!port_rst_n) port_destination_match <= 1'b0;
+      else             port_destination_match <= port_udp_destination == rpc_udp_port;
     end
+
+    // per-port state seen by the shared slot pipeline
+    assign pend_data_valid[p]   = port_pend_data_valid;
+    assign pend_end[p]          = port_pend_end;
+    assign pend_data[p]         = port_pend_data;
+    assign pend_bytes[p]        = port_pend_bytes;
+    assign pend_status_ok[p]    = port_pend_status_ok;
+    assign pend_row[p]          = port_pend_row;
+    assign pend_field[p]        = port_pend_field;
+    assign pend_ready_q[p]      = port_pend_ready_q;
+    assign length_rpc[p]        = port_length_rpc;
+    assign length_good[p]       = port_length_good;
+    assign shape[p]             = port_shape;
+    assign rpc_type[p]          = port_rpc_type;
+    assign udp_source[p]        = port_udp_source;
+    assign destination_match[p] = port_destination_match;
+    assign tag[p]               = port_tag;
+    assign key[p]               = port_key;
+    assign partial_sum[p]       = port_partial_sum;
   end
 
   // --------------------------------------------------------------------------

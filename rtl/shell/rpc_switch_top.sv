@@ -326,6 +326,10 @@ module rpc_switch_top
     );
 
     // stream closing and counter events, clk_sys
+    logic       closed_valid;
+    logic [8:0] closed_word;
+    logic       closed_ready;
+
     mac_counters u_mac_counters (
       .clk                (clk_sys),
       .rst_n              (port_rst_n),
@@ -334,9 +338,9 @@ module rpc_switch_top
       .fifo_ready         (fifo_rd_ready),
       .fifo_active        (fifo_rd_active),
       .clock_alive        (rx_clock_alive[p]),
-      .rx_valid           (rx_valid[p]),
-      .rx_word            (rx_word[p]),
-      .rx_ready           (rx_ready[p]),
+      .rx_valid           (closed_valid),
+      .rx_word            (closed_word),
+      .rx_ready           (closed_ready),
       .runt_toggle,
       .cut_toggle,
       .tx_frame_sent      (frame_sent),
@@ -351,6 +355,20 @@ module rpc_switch_top
       .tx_bytes_add       (tx_bytes_add[p]),
       .pause_sent_add     (pause_sent_add[p]),
       .pause_received_add (pause_received_add[p])
+    );
+
+    // The parser input may be placed well away from the port, so the stream
+    // leaves the port slice from flops.
+    skid_buffer #(.WIDTH(9)) u_rx_slice (
+      .clk       (clk_sys),
+      .rst_n     (port_rst_n),
+      .clear     (1'b0),
+      .in_valid  (closed_valid),
+      .in_data   (closed_word),
+      .in_ready  (closed_ready),
+      .out_valid (rx_valid[p]),
+      .out_data  (rx_word[p]),
+      .out_ready (rx_ready[p])
     );
   end
 

@@ -56,13 +56,15 @@ module switch_core
   // --------------------------------------------------------------------------
   // Unit resets
   // --------------------------------------------------------------------------
-  // Each unit and egress reader has a copy of the core reset of its own, made
-  // beside the root in clock_reset and released on the same edge as rst_n.
-  localparam int RESET_PARSER = 0;
-  localparam int RESET_PAGES  = 1;
-  localparam int RESET_PAUSE  = 2;
-  localparam int RESET_QUEUE  = 3;
-  localparam int RESET_EGRESS = 4;
+  // Each unit, egress reader and parser port has a copy of the core reset of
+  // its own, made beside the root in clock_reset and released on the same
+  // edge as rst_n.
+  localparam int RESET_PARSER      = 0;
+  localparam int RESET_PAGES       = 1;
+  localparam int RESET_PAUSE       = 2;
+  localparam int RESET_QUEUE       = 3;
+  localparam int RESET_EGRESS      = 4;
+  localparam int RESET_PARSER_PORT = RESET_EGRESS + PORTS;
 
   logic rst_parser_n;
   logic rst_pages_n;
@@ -197,7 +199,8 @@ module switch_core
 
   header_parser u_parser (
     .clk,
-    .rst_n (rst_parser_n),
+    .rst_n      (rst_parser_n),
+    .rst_port_n (rst_unit_n[RESET_PARSER_PORT +: PORTS]),
     .rx_word, .rx_valid, .rx_ready,
     .rpc_udp_port,
     .lookup_worker, .lookup_udp_port,

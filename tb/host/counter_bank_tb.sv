@@ -27,7 +27,7 @@ module counter_bank_tb;
 
   // Cycles from the first request cycle at the bank, or from the first cycle
   // after a reset if that is later, to read_done
-  localparam longint LATENCY_MAX = 132;
+  localparam longint LATENCY_MAX = 133;
 
   // --------------------------------------------------------------------------
   // Clock, reset and device under test

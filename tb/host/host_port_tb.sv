@@ -735,11 +735,11 @@ module host_port_tb;
 
   // A counter read must return one of the reference counts between the edge
   // that ends its reg_valid cycle and reg_done, so it holds every event
-  // counted up to and in that cycle. reg_done comes 7 to 134 cycles after
-  // reg_valid, and at most 133 cycles after the shell reset ends.
-  localparam longint READ_LATENCY_MIN = 7;
-  localparam longint READ_LATENCY_MAX = 134;
-  localparam longint READ_AFTER_RESET = 133;
+  // counted up to and in that cycle. reg_done comes 8 to 135 cycles after
+  // reg_valid, and at most 134 cycles after the shell reset ends.
+  localparam longint READ_LATENCY_MIN = 8;
+  localparam longint READ_LATENCY_MAX = 135;
+  localparam longint READ_AFTER_RESET = 134;
 
   task automatic counter_read(input int port, input int field, input string what,
                               output logic [31:0] value);
@@ -864,13 +864,13 @@ module host_port_tb;
   task automatic test_counter_resets();
     logic [31:0] value;
 
-    // Reads held while the bank is in reset. The first counter is visited
-    // in the first cycle after the reset, before the bank sees the request,
-    // so its answer takes the longest.
+    // Reads held while the bank is in reset. The first two counters are
+    // visited in the first two cycles after the reset, before the bank sees
+    // the request, so their answers take the longest.
     event_percent = 30;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       int port  = (i == 0) ? 2 : 0;
-      int field = (i == 0) ? F_RX_CUT : F_RX_FRAMES;
+      int field = (i == 0) ? F_RX_CUT : (i == 1) ? F_RX_FRAMES : F_RX_BYTES;
       settle(200);
       reset_shell(1'b0);
       settle(5);
@@ -881,9 +881,9 @@ module host_port_tb;
         counter_reply(port, field, "read held over a shell reset", value);
         begin settle(40); reset_shell(1'b1); end
       join
-      if (i == 1)
-        check(watch_start + watch_cycles == shell_ready_at + READ_AFTER_RESET,
-              $sformatf("first counter answered %0d cycles after the shell reset",
+      if (i > 0)
+        check(watch_start + watch_cycles == shell_ready_at + READ_AFTER_RESET - 2 + longint'(i),
+              $sformatf("counter %0d answered %0d cycles after the shell reset", i - 1,
                         watch_start + watch_cycles - shell_ready_at));
     end
 

@@ -9,7 +9,7 @@ module register_file_tb;
   import rpc_pkg::*;
 
   // Cycles from the reg_valid cycle to reg_done, as the host bridge sees them
-  localparam longint LATENCY = 4;
+  localparam longint LATENCY = 6;
 
   // --------------------------------------------------------------------------
   // Clock, reset and device under test
