@@ -235,49 +235,60 @@ copy                        root               loads
 ``rst_sys_local_n[9]``      ``rst_sys_n``      ``u_counter_bank``
 ``rst_sys_local_n[10]``     ``rst_sys_n``      ``u_link_monitor``, ``clk_sys`` sides of ``u_op_fifo`` and
                                                ``u_decision_fifo``, LED heartbeat
-``rst_sys_local_n[11..14]`` ``rst_sys_n``      ``u_switch_core``: ``u_parser``, ``u_pages``, ``u_pause``, ``u_queue``
+``rst_sys_local_n[11..14]`` ``rst_sys_n``      ``u_switch_core``: ``u_parser`` (slot counters and shared stages),
+                                               ``u_pages``, ``u_pause``, ``u_queue``
 ``rst_sys_local_n[15..22]`` ``rst_sys_n``      ``u_switch_core.g_egress[p].u_reader``, one each
+``rst_sys_local_n[23..30]`` ``rst_sys_n``      ``u_switch_core.u_parser.g_port[p]``, one each
 ``rst_sys_hard_local_n[0]`` ``rst_sys_hard_n`` host port: ``clk_sys`` sides of ``u_usb`` and ``u_engine_link``,
                                                ``u_host_bridge``, ``u_register_file``
 ``rst_sys_hard_local_n[1]`` ``rst_sys_hard_n`` ``clk_sys`` side of ``u_trace``
 ``rst_sys_hard_local_n[2]`` ``rst_sys_hard_n`` ``u_mdio``, PHY reset pin
+``hard_local_q[3..11]``     ``rst_sys_hard_n`` ``clock_reset.g_monitor[m]``, one for each receive clock monitor and the USB
+                                               clock monitor
+``hard_local_q[12]``        ``rst_sys_hard_n`` stretchers, hold flops, lock and engine reset synchronizers of
+                                               ``clock_reset``
 =========================== ================== ======================================================================
 
-The stretchers, clock monitors, hold and run flops of ``clock_reset`` make
-the resets and run on the root of ``rst_sys_hard_n`` itself. The times of
-section 4 that count from the release of ``rst_sys_hard_n`` are reached one
-cycle (8 ns) later at the loads.
+The last ten copies stay inside ``clock_reset``, because the clock monitors
+are placed near their ports and would otherwise spread one net of the root
+across the die. The run flops are cleared by the pin and lock directly
+(section 1). The times of section 4 that count from the release of
+``rst_sys_hard_n`` are reached one cycle (8 ns) later at the loads, and the
+soft reset stretchers and clock monitors start one cycle later as well.
 
 The copies have identical inputs, so synthesis would merge them back into
 one net. Each is marked keep, and ``make pack-top`` runs
 ``scripts/reset_copy_check.py`` on the synthesized netlist. The check
-requires 23 and 3 copies, each on a net of its own, and requires the root of
-``rst_sys_n`` to drive its 23 copies and nothing else. ``make
+requires 31 and 13 copies, each on a net of its own, and requires the roots of
+``rst_sys_n`` and ``rst_sys_hard_n`` to drive their copies and nothing else. ``make
 reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
 attribute and requires the check to fail on the merged copies. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following
 table. It is counted in cell inputs, through the inverter that synthesis
-places before the LSR inputs, for commit 74fec5e (before the copies) and
-for commit b86b264 (release 1.0).
+places before the LSR inputs, for commit 74fec5e (before the copies), for
+commit b86b264 (release 1.0) and for commit e8bc0e9 (CI step synth-pack).
 
-========================= ============================= =========================================
-net                       before the copies             release 1.0
-========================= ============================= =========================================
-``rst_sys_n``             10,633 (10,616 LSR, 17 logic) 23 (its copies)
-``rst_sys_hard_n``        1,140 (1,137 LSR, 3 logic)    218 (3 copies, 215 ``clock_reset`` flops)
-copy of a port slice      none                          226 each
-copy of ``u_parser``      none                          4,582
-copy of ``u_pages``       none                          123
-copy of ``u_pause``       none                          645
-copy of ``u_queue``       none                          679
-copy of an egress reader  none                          126 each
-copy of ``u_switch_core`` none                          640
-copy of the counter bank  none                          1,146
-shared ``rst_sys_n`` copy none                          60
-host port copy            none                          627
-trace capture copy        none                          78
-MDIO and PHY reset copy   none                          246
-========================= ============================= =========================================
+=========================== ============================= ========================================= =====================
+net                         before the copies             release 1.0                               commit e8bc0e9
+=========================== ============================= ========================================= =====================
+``rst_sys_n``               10,633 (10,616 LSR, 17 logic) 23 (its copies)                           31 (its copies)
+``rst_sys_hard_n``          1,140 (1,137 LSR, 3 logic)    218 (3 copies, 215 ``clock_reset`` flops) 13 (its copies)
+copy of a port slice        none                          226 each                                  229 each
+copy of ``u_parser``        none                          4,582                                     278
+copy of a parser port       none                          none                                      538 each
+copy of ``u_pages``         none                          123                                       123
+copy of ``u_pause``         none                          645                                       645
+copy of ``u_queue``         none                          679                                       679
+copy of an egress reader    none                          126 each                                  126 each
+copy of ``u_switch_core``   none                          640                                       640
+copy of the counter bank    none                          1,146                                     1,406
+shared ``rst_sys_n`` copy   none                          60                                        60
+host port copy              none                          627                                       737
+trace capture copy          none                          78                                        78
+MDIO and PHY reset copy     none                          246                                       245
+copy of a clock monitor     none                          none                                      15 each
+copy of ``clock_reset``     none                          none                                      81
+=========================== ============================= ========================================= =====================
 
 4. Clock Loss and Port Up
 =========================
@@ -345,8 +356,8 @@ from                to                data                             instance 
 ``rx_clk[i]``       ``clk_sys``       received pause quanta            ``g_port[i].u_pause_crossing``, handshake 16 bit      held_bus
 ``rx_clk[i]``       ``clk_sys``       in-band link level               ``u_link_monitor.u_link_sync``, two flops            sync_first
 ``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``           sync_first
-``rx_clk[i]``       ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops           sync_first
-``clk_usb``         ``clk_sys``       clock-alive toggles              ``u_clock_reset.u_toggle_sync``, two flops           sync_first
+``rx_clk[i]``       ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[i].u_toggle_sync``         sync_first
+``clk_usb``         ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[8].u_toggle_sync``         sync_first
 MDIO pin            ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                    pad, none
 ``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM           sync_first, fifo_read
 ``clk_engine``      ``clk_sys``       decisions                        ``u_decision_fifo``, async FIFO 32 × 35, LUT RAM     sync_first, fifo_read

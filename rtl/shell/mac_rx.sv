@@ -57,6 +57,7 @@ module mac_rx
   logic        room_q;
   logic        delay_full_q;
   logic        at_max_q;
+  logic        long_q;
 
   // --------------------------------------------------------------------------
   // Byte checks
@@ -67,7 +68,8 @@ module mac_rx
   assign crc_next = crc32_byte(crc_q, rx_data);
 
   // Room and length are kept as flags, because the byte enable of the whole
-  // data path hangs on them and a compare there would add a carry chain.
+  // data path and the frame end hang on them and a compare there would add
+  // a carry chain.
   // The room flag is a cycle old, so its margin allows for one write in
   // flight, one in fifo_word and the slot kept for the status.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,6 +102,7 @@ module mac_rx
       count_q       <= '0;
       delay_full_q  <= 1'b0;
       at_max_q      <= 1'b0;
+      long_q        <= 1'b0;
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
       written_q     <= 1'b0;
@@ -135,6 +138,7 @@ module mac_rx
           count_q       <= '0;
           delay_full_q  <= 1'b0;
           at_max_q      <= 1'b0;
+          long_q        <= 1'b0;
           crc_q         <= '1;
           written_q     <= 1'b0;
           pause_match_q <= 1'b1;
@@ -164,7 +168,7 @@ module mac_rx
               runt_toggle <= ~runt_toggle;
             end else begin
               fifo_valid <= 1'b1;
-              if (count_q < 11'(MIN_FRAME))  fifo_word <= {1'b1, STATUS_RUNT};
+              if (!long_q)                   fifo_word <= {1'b1, STATUS_RUNT};
               else if (!crc_ok_q)            fifo_word <= {1'b1, STATUS_FCS};
               else if (pause_match_q)        fifo_word <= {1'b1, STATUS_PAUSE};
               else                           fifo_word <= {1'b1, STATUS_GOOD};
@@ -190,6 +194,7 @@ module mac_rx
             count_q    <= count_q + 11'd1;
             if (count_q == 11'd3) delay_full_q <= 1'b1;
             at_max_q   <= count_q == 11'(MAX_FRAME - 1);
+            long_q     <= count_q >= 11'(MIN_FRAME - 1);
             crc_q      <= crc_next;
             crc_ok_q   <= crc_next == CRC_RESIDUE;
             delay_q[0] <= rx_data;
@@ -234,7 +239,7 @@ module mac_rx
     end else begin
       if (pause_valid && pause_ready) pause_valid <= 1'b0;
       if (state_q == S_DATA && fifo_active && !rx_dv && written_q &&
-          count_q >= 11'(MIN_FRAME) && crc_ok_q && pause_match_q) begin
+          long_q && crc_ok_q && pause_match_q) begin
         pause_valid  <= 1'b1;
         pause_quanta <= quanta_q;
       end
