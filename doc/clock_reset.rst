@@ -243,23 +243,29 @@ copy                        root               loads
                                                ``u_host_bridge``, ``u_register_file``
 ``rst_sys_hard_local_n[1]`` ``rst_sys_hard_n`` ``clk_sys`` side of ``u_trace``
 ``rst_sys_hard_local_n[2]`` ``rst_sys_hard_n`` ``u_mdio``, PHY reset pin
-``hard_local_q[3..11]``     ``rst_sys_hard_n`` ``clock_reset.g_monitor[m]``, one for each receive clock monitor and the USB
-                                               clock monitor
-``hard_local_q[12]``        ``rst_sys_hard_n`` stretchers, hold flops, lock and engine reset synchronizers of
-                                               ``clock_reset``
+``hard_local_q[3]``         ``rst_sys_hard_n`` ``clk_sys``, engine and SDRAM stretchers, hold flops, lock and engine
+                                               reset synchronizers of ``clock_reset``
+``hard_local_q[4..5]``      ``rst_sys_hard_n`` side copies, the first for the monitors of ports 0 to 3, the second for
+                                               ports 4 to 7 and the USB clock
+``g_monitor[m].copy_q``     side copy          clock monitor *m* (receive clocks 0 to 7, USB clock 8) and its soft
+                                               reset stretcher
 =========================== ================== ======================================================================
 
-The last ten copies stay inside ``clock_reset``, because the clock monitors
-are placed near their ports and would otherwise spread one net of the root
-across the die. The run flops are cleared by the pin and lock directly
-(section 1). The times of section 4 that count from the release of
-``rst_sys_hard_n`` are reached one cycle (8 ns) later at the loads, and the
-soft reset stretchers and clock monitors start one cycle later as well.
+The last twelve copies stay inside ``clock_reset``. The clock monitors and
+their stretchers are placed near their ports, and a single net to them
+spread across the die (8.48 ns on seed 4 of run 11), so they are reached
+through the two side copies and released one cycle after the other loads.
+A monitor and its stretcher only start counting on that edge, and the
+ports they reset are held in reset by them for many cycles more. The run
+flops are cleared by the pin and lock directly (section 1). The times of
+section 4 that count from the release of ``rst_sys_hard_n`` are reached
+one cycle (8 ns) later at the loads.
 
 The copies have identical inputs, so synthesis would merge them back into
 one net. Each is marked keep, and ``make pack-top`` runs
 ``scripts/reset_copy_check.py`` on the synthesized netlist. The check
-requires 31 and 13 copies, each on a net of its own, and requires the roots of
+requires 31 and 6 copies of the two roots and 9 monitor copies fed from two
+side copies, each copy on a net of its own, and requires the roots of
 ``rst_sys_n`` and ``rst_sys_hard_n`` to drive their copies and nothing else. ``make
 reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
 attribute and requires the check to fail on the merged copies. The fanout

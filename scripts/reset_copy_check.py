@@ -2,12 +2,13 @@
 # ============================================================================
 # reset_copy_check.py : local reset copies kept apart in a netlist
 # ============================================================================
-"""Usage: reset_copy_check.py NETLIST.json SOURCE.sv REGISTER=N [REGISTER=N ...] [--sole REGISTER]
+"""Usage: reset_copy_check.py NETLIST.json SOURCE.sv REGISTER=N[:R] [REGISTER=N[:R] ...] [--sole REGISTER]
 
 Counts the flip-flops of a Yosys JSON netlist that come from the always_ff
-block of SOURCE.sv that assigns REGISTER[c], and requires N of them, each
-driving a net of its own. The root of a copy is the net on its data input,
-or for a copy set to a constant, the net that clears it. Synthesis renames these flops, so they are found
+block of SOURCE.sv that assigns REGISTER[c], or REGISTER alone inside a
+generate loop, and requires N of them, each driving a net of its own, fed
+from R root nets (one if R is left out). The root of a copy is the net on
+its data input, or for a copy set to a constant, the net that clears it. Synthesis renames these flops, so they are found
 by the source line that Yosys records on every cell. The fanout of every
 copy and of the root net that feeds the copies is printed, counted through
 the reset inverters that synthesis adds. With --sole, the
@@ -29,7 +30,7 @@ def copy_block_line(lines, path, register):
     starts = [i for i, line in enumerate(lines) if re.match(r"^\s*always_ff\b", line)]
     for n, start in enumerate(starts):
         end = starts[n + 1] if n + 1 < len(starts) else len(lines)
-        if re.search(rf"\b{register}\[\w+\]\s*<=", "\n".join(lines[start:end])):
+        if re.search(rf"\b{register}(\[\w+\])?\s*<=", "\n".join(lines[start:end])):
             return start + 1
     sys.exit(f"reset_copy_check: {path}: no always_ff block assigns {register}")
 
@@ -83,10 +84,10 @@ def main():
     netlist_path, source_path = args[0], args[1]
     expected = {}
     for arg in args[2:]:
-        match = re.fullmatch(r"(\w+)=(\d+)", arg)
+        match = re.fullmatch(r"(\w+)=(\d+)(?::(\d+))?", arg)
         if not match:
             sys.exit(f"reset_copy_check: bad copy count {arg!r}\n{__doc__}")
-        expected[match.group(1)] = int(match.group(2))
+        expected[match.group(1)] = (int(match.group(2)), int(match.group(3) or 1))
     if not sole <= set(expected):
         sys.exit(f"reset_copy_check: --sole names a register with no count: {sorted(sole - set(expected))}")
 
@@ -102,7 +103,7 @@ def main():
 
     name = os.path.basename(source_path)
     failed = False
-    for register, count in expected.items():
+    for register, (count, root_count) in expected.items():
         line = copy_block_line(lines, source_path, register)
         tag = re.compile(rf"(^|[|/]){re.escape(name)}:{line}\.")
         copies = []
@@ -129,8 +130,9 @@ def main():
         if len(copies) != count or len(outputs) != count or None in outputs:
             print(f"reset_copy_check: {register}: expected {count} copies on {count} nets: copies merged or lost")
             failed = True
-        if len(roots) != 1 or None in roots:
-            print(f"reset_copy_check: {register}: the copies are not fed from one root net")
+        if len(roots) != root_count or None in roots:
+            print(f"reset_copy_check: {register}: the copies are fed from {len(roots)} root nets, "
+                  f"not {root_count}")
             failed = True
         elif register in sole and root_loads[0] != count:
             print(f"reset_copy_check: {register}: the root drives {root_loads[0]} inputs, "

@@ -167,6 +167,35 @@ module host_bridge
   );
 
   // --------------------------------------------------------------------------
+  // Answers
+  // --------------------------------------------------------------------------
+  // The register file and the engine link may be placed away from the reply
+  // registers, so their answers are registered here first. An engine answer
+  // is kept only if its access was accepted when it came, as before.
+  logic        reg_done_q;
+  logic [31:0] reg_rdata_q;
+  logic        eng_rsp_valid_q;
+  logic        eng_rsp_refused_q;
+  host_rsp_t   eng_rsp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_done_q        <= 1'b0;
+      eng_rsp_valid_q   <= 1'b0;
+      eng_rsp_refused_q <= 1'b0;
+    end else begin
+      reg_done_q        <= reg_done;
+      eng_rsp_valid_q   <= eng_rsp_valid && eng_accepted_q;
+      eng_rsp_refused_q <= eng_rsp_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_rdata_q <= reg_rdata;
+    eng_rsp_q   <= eng_rsp;
+  end
+
+  // --------------------------------------------------------------------------
   // Command fields
   // --------------------------------------------------------------------------
   /* verilator lint_off UNUSEDSIGNAL */
@@ -420,8 +449,8 @@ module host_bridge
 
           // register file answer
           CMD_REGISTER: begin
-            if (reg_done) begin
-              reply_payload_q[31:0] <= reg_rdata;
+            if (reg_done_q) begin
+              reply_payload_q[31:0] <= reg_rdata_q;
               if (reply_suppress_q) state_q <= CMD_START;
               else start_reply(ST_DONE, reg_write ? 5'd0 : 5'd4);
             end
@@ -438,19 +467,19 @@ module host_bridge
               eng_accepted_q <= 1'b1;
             end
 
-            if (eng_accepted_q && eng_rsp_valid) begin
-              if (eng_rsp_refused) begin
+            if (eng_accepted_q && eng_rsp_valid_q) begin
+              if (eng_rsp_refused_q) begin
                 host_timeout_q <= 1'b1;
                 start_reply(ST_NO_ENGINE, 5'd0);
               end else if (table_command) begin
                 reply_payload_q <= {8'h00,
-                                    4'h0, eng_rsp.kick,
-                                    4'h0, eng_rsp.next_way, eng_rsp.busy,
-                                    eng_rsp.uncorrectable, eng_rsp.corrected,
-                                    4'h0, eng_rsp.rdata};
+                                    4'h0, eng_rsp_q.kick,
+                                    4'h0, eng_rsp_q.next_way, eng_rsp_q.busy,
+                                    eng_rsp_q.uncorrectable, eng_rsp_q.corrected,
+                                    4'h0, eng_rsp_q.rdata};
                 start_reply(ST_DONE, write_command ? 5'd0 : 5'd16);
               end else begin
-                reply_payload_q[31:0] <= eng_rsp.rdata[31:0];
+                reply_payload_q[31:0] <= eng_rsp_q.rdata[31:0];
                 start_reply(ST_DONE, write_command ? 5'd0 : 5'd4);
               end
             end else if (timer_q == TIMER_BITS'(TIMEOUT_CYCLES - 1)) begin

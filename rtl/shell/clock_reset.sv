@@ -126,14 +126,16 @@ module clock_reset #(
 
   assign rst_sys_hard_n = rst_base_n;
 
-  // Copies of the base reset. The first HARD_COPIES go to the units, one
-  // clears each clock monitor, which is placed near its port, and the last
-  // clears the stretchers and status flops here. Every flop on the base
-  // reset takes a copy, so no net of the root spans the die.
-  localparam int MONITORS     = PORTS + 1;
-  localparam int COPY_MONITOR = HARD_COPIES;
-  localparam int COPY_LOCAL   = HARD_COPIES + MONITORS;
-  localparam int BASE_COPIES  = HARD_COPIES + MONITORS + 1;
+  // Copies of the base reset. The first HARD_COPIES go to the units and the
+  // next clears the status flops here. The clock monitors and their soft
+  // reset stretchers are placed near their ports, so each monitor takes a
+  // copy of one of two side copies, the first for ports 0 to 3 and the
+  // second for ports 4 to 7 and the USB clock. Every flop on the base reset
+  // takes a copy, and no net of the tree spans the die.
+  localparam int MONITORS    = PORTS + 1;
+  localparam int COPY_LOCAL  = HARD_COPIES;
+  localparam int COPY_SIDE   = HARD_COPIES + 1;
+  localparam int BASE_COPIES = HARD_COPIES + 3;
 
   logic [BASE_COPIES-1:0] hard_local_q;
   logic                   rst_local_n;
@@ -156,31 +158,40 @@ module clock_reset #(
   // --------------------------------------------------------------------------
   // Each request holds its domain in reset for SOFT_CYCLES clk_sys cycles. The
   // stretchers run on the base reset, so a clk_sys soft reset ends by itself.
+  // The USB and receive stretchers run on the copy of their clock monitor.
   localparam int SOFT_BITS = $clog2(SOFT_CYCLES + 1);
   localparam int SOFT_COUNT = 4 + PORTS;
 
   logic [SOFT_COUNT-1:0] soft_request;
-  logic [SOFT_COUNT-1:0] soft_hold_q;
-  logic [SOFT_BITS-1:0]  soft_count_q [SOFT_COUNT];
+  logic [SOFT_COUNT-1:0] soft_hold;
+  logic [MONITORS-1:0]   monitor_rst_n;
 
   assign soft_request = {soft_reset_rx, soft_reset_usb, soft_reset_sdram, soft_reset_engine, soft_reset_sys};
 
-  always_ff @(posedge clk_sys or negedge rst_local_n) begin
-    if (!rst_local_n) begin
-      soft_hold_q <= '0;
-      for (int i = 0; i < SOFT_COUNT; i++) soft_count_q[i] <= '0;
-    end else begin
-      for (int i = 0; i < SOFT_COUNT; i++) begin
-        if (soft_request[i]) begin
-          soft_hold_q[i]  <= 1'b1;
-          soft_count_q[i] <= SOFT_BITS'(SOFT_CYCLES - 1);
-        end else if (soft_count_q[i] != '0) begin
-          soft_count_q[i] <= soft_count_q[i] - 1'b1;
-        end else begin
-          soft_hold_q[i]  <= 1'b0;
-        end
+  for (genvar i = 0; i < SOFT_COUNT; i++) begin : g_soft
+    localparam int MONITOR = (i < 4) ? PORTS : i - 4;
+
+    logic                 stretch_rst_n;
+    logic                 held_q;
+    logic [SOFT_BITS-1:0] count_q;
+
+    assign stretch_rst_n = (i < 3) ? rst_local_n : monitor_rst_n[MONITOR];
+
+    always_ff @(posedge clk_sys or negedge stretch_rst_n) begin
+      if (!stretch_rst_n) begin
+        held_q  <= 1'b0;
+        count_q <= '0;
+      end else if (soft_request[i]) begin
+        held_q  <= 1'b1;
+        count_q <= SOFT_BITS'(SOFT_CYCLES - 1);
+      end else if (count_q != '0) begin
+        count_q <= count_q - 1'b1;
+      end else begin
+        held_q  <= 1'b0;
       end
     end
+
+    assign soft_hold[i] = held_q;
   end
 
   // --------------------------------------------------------------------------
@@ -199,7 +210,8 @@ module clock_reset #(
   for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
     logic                  pin_n;
     logic [3:0]            divider_q;
-    logic                  monitor_rst_n;
+    logic                  side_n;
+    logic                  copy_q;
     logic                  toggle_at_sys;
     logic                  toggle_last_q;
     logic                  alive_q;
@@ -212,17 +224,25 @@ module clock_reset #(
       else        divider_q <= divider_q + 4'd1;
     end
 
-    assign monitor_rst_n = hard_local_q[COPY_MONITOR + m];
+    assign side_n = hard_local_q[COPY_SIDE + ((m < PORTS / 2) ? 0 : 1)];
+
+    (* keep *)
+    always_ff @(posedge clk_sys or negedge side_n) begin
+      if (!side_n) copy_q <= 1'b0;
+      else         copy_q <= 1'b1;
+    end
+
+    assign monitor_rst_n[m] = copy_q;
 
     sync_level u_toggle_sync (
       .clk   (clk_sys),
-      .rst_n (monitor_rst_n),
+      .rst_n (copy_q),
       .d     (divider_q[3]),
       .q     (toggle_at_sys)
     );
 
-    always_ff @(posedge clk_sys or negedge monitor_rst_n) begin
-      if (!monitor_rst_n) begin
+    always_ff @(posedge clk_sys or negedge copy_q) begin
+      if (!copy_q) begin
         toggle_last_q <= 1'b0;
         alive_q       <= 1'b0;
         silence_q     <= '0;
@@ -254,7 +274,7 @@ module clock_reset #(
 
   always_ff @(posedge clk_sys or negedge rst_local_n) begin
     if (!rst_local_n) hold_q <= '1;
-    else             hold_q <= soft_hold_q[2:0];
+    else             hold_q <= soft_hold[2:0];
   end
 
   reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
@@ -274,8 +294,8 @@ module clock_reset #(
     if (!hard_n) begin
       run_q <= '0;
     end else begin
-      run_q[PORTS]     <= ~soft_hold_q[3] & alive[PORTS];
-      run_q[PORTS-1:0] <= ~soft_hold_q[SOFT_COUNT-1:4] & alive[PORTS-1:0];
+      run_q[PORTS]     <= ~soft_hold[3] & alive[PORTS];
+      run_q[PORTS-1:0] <= ~soft_hold[SOFT_COUNT-1:4] & alive[PORTS-1:0];
     end
   end
 

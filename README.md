@@ -172,12 +172,12 @@ Other figures below name the run and commit that made them.
    reset is not counted. An RXC stop shorter than the 16 µs clock-loss
    detector can merge the frames on either side of it into one cut frame,
    and frames in the receive FIFO are flushed 16 µs after the stop.
-12. A port counter read is answered 7 to 134 `clk_sys` cycles after it is
-   issued, where the other registers answer after 4. The counter bank
+12. A port counter read is answered 8 to 135 `clk_sys` cycles after it is
+   issued, where the other registers answer after 6. The counter bank
    relies on the event rates of its sources to size its running counts,
    and nothing checks that rate in hardware. A block RAM word corrupted in
    operation stays wrong until the next `clk_sys` reset, and the requester
-   must drop its request within 123 cycles of the answer, which the
+   must drop its request within 122 cycles of the answer, which the
    register file does but nothing asserts.
 13. The PHY set-up register, its value and its check mask (specification,
    section 15.3) and the PHY's detection time with fast link-down on (I/O
