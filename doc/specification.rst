@@ -972,6 +972,14 @@ taking bytes, the FIFO fills and the reader stops when its credits run out, so
 no frame credit is needed. The pause level is registered at both ends in the
 same way.
 
+A reader releases its frame when the last row returns from the buffer, and
+the releases of the eight readers pass one arbiter and the page walker, which
+frees a page every three cycles. A reader starts its next frame while that
+release still waits and holds back only the new frame's last row until the
+release is taken. A busy port therefore sends its frames 12 bytes apart
+whatever the release wait, which reached 177 cycles at 1,518 bytes when the
+reader waited for it before starting.
+
 18. Trace Capture
 =================
 

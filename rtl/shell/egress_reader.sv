@@ -88,16 +88,21 @@ module egress_reader
   logic [6:0]             frame_rows;
   logic [1:0]             inflight;
   logic [1:0]             held;
+  logic [6:0]             rows_left;
+  logic                   at_last;
   logic                   start;
   logic                   flush;
   logic                   issue;
 
-  assign start      = front_valid && !frame_open && !release_valid && port_up;
+  // A frame starts while the release of the one before still waits for the
+  // arbiter, so a slow release leaves no gap on the wire. Only its last row
+  // is held back, because that row's return loads the release register.
+  assign start      = front_valid && !frame_open && port_up;
   assign flush      = front_valid && !frame_open && !release_valid && !port_up;
   assign front_take = start || flush;
 
-  assign rd_request = issuing && !page_wait && (held + inflight) < 2'd2;
-  assign rd_last    = rd_frame_row == frame_rows;
+  assign rd_request = issuing && !page_wait && (held + inflight) < 2'd2 && !(at_last && release_valid);
+  assign rd_last    = at_last;
   assign issue      = slot && rd_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,6 +112,8 @@ module egress_reader
       page_wait     <= 1'b0;
       frame_head    <= '0;
       frame_rows    <= '0;
+      rows_left     <= '0;
+      at_last       <= 1'b0;
       rd_page       <= '0;
       rd_page_row   <= '0;
       rd_frame_row  <= '0;
@@ -124,6 +131,8 @@ module egress_reader
         issuing      <= 1'b1;
         frame_head   <= front_head;
         frame_rows   <= front_rows;
+        rows_left    <= front_rows;
+        at_last      <= front_rows == '0;
         rd_page      <= front_head;
         rd_page_row  <= '0;
         rd_frame_row <= '0;
@@ -134,6 +143,8 @@ module egress_reader
       if (issue) begin
         rd_page_row  <= rd_page_row + 1'b1;
         rd_frame_row <= rd_frame_row + 1'b1;
+        rows_left    <= rows_left - 1'b1;
+        at_last      <= rows_left == 7'd1;
         if (rd_last)
           issuing <= 1'b0;
         else if (rd_page_row == 3'd7)
