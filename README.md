@@ -50,16 +50,22 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 Release 1.0 is the release run of commit b86b264 (`runs/release_1_0.md`):
 `make release` from a clean clone with an empty build folder, 89 minutes of
-wall time. The RTL described here is that of commit b86b264. The commits
-after it change documents and run records, except one that names the USB
-port's write-start condition once in place of three copies of it, with the
-same logic, and lets the reset copy check find inverters in one place; the
-host, engine and top-level benches, the Icarus run and the pack checks
-passed on it, and it was not placed and routed. In that run every
-clock but `clk_sys` is met with hold on all four seeds, the crossing and pad
-checks pass on all four, and the bitstream packs. The release rule fails on
-`clk_sys` (best 120.96 MHz against 125, seed 4), which stays open after its
-attempts, and `line_rate_1518` misses its check on seeds 2 and 3 (Open).
+wall time. In that run every clock but `clk_sys` is met with hold on all
+four seeds, the crossing and pad checks pass on all four, and the bitstream
+packs; the release rule fails on `clk_sys` (best 120.96 MHz against 125,
+seed 4), and `line_rate_1518` misses its check on seeds 2 and 3.
+
+The latest release run is that of commit b55ab9d (`runs/release_run_2.md`,
+71 minutes), the RTL described here. It fails the release rule: `clk_sys`
+reaches 114.69, 110.84, 112.79 and 108.54 MHz on seeds 1 to 4, and port 1's
+receive clock 112.40 MHz on seed 1, because the reset tree of the clock
+monitors' stretchers (commit 69d182c) put LUTs on the clears of `run_q` and
+of a receive reset synchronizer (11.52 and 10.55 ns). Run 11 (commit
+e8bc0e9, before that step) met every clock on seed 1 with `clk_sys` at
+127.37 MHz. In the same release run `line_rate_1518` passes on seeds 2 and
+3 and misses on seed 1 (0.647 Mpps), and `cable_pull` fails on seed 2
+(known issue 27); hold, crossings, pads, coverage (94.7 %), the netlist
+smoke test, the Icarus run and the bitstream pass.
 Other figures below name the run and commit that made them.
 
 ### Met
@@ -100,8 +106,8 @@ Other figures below name the run and commit that made them.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met after four attempts. Best: 120.96 MHz (release 1.0, seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | the paths left are resets that do not come from a copy: the clear of each port's active-flag synchronizer in `mac_counters`, which combines the root of `rst_sys_hard_n` with the receive reset, and the resets of `clock_reset`'s own synchronizers (8.27 ns on seed 4, up to 9.82 ns on seed 1), and the host bridge's reply slice, whose clock enable takes the engine link's response through a LUT placed between the two (up to 9.62 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
-| release rule | fails on `clk_sys` alone: every other clock is met with hold on all four seeds and the crossings of the committed seed pass (`runs/release_1_0.md`) | after `clk_sys` closes |
+| `clk_sys` at 125 MHz | not met on the release rule after five attempts. Best: 127.37 MHz on seed 1 of run 11 (commit e8bc0e9, seeds 2 to 4 at 114.39, 120.13 and 117.88 MHz, `runs/top_pnr_11.md`), and 114.69, 110.84, 112.79 and 108.54 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`, known issue 28). Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors. Release 1.0 gave 120.96 MHz (seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | the paths left are resets that do not come from a copy: the clear of each port's active-flag synchronizer in `mac_counters`, which combines the root of `rst_sys_hard_n` with the receive reset, and the resets of `clock_reset`'s own synchronizers (8.27 ns on seed 4, up to 9.82 ns on seed 1), and the host bridge's reply slice, whose clock enable takes the engine link's response through a LUT placed between the two (up to 9.62 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
+| release rule | fails on `clk_sys` in release 1.0 (`runs/release_1_0.md`), and on `clk_sys` and port 1's receive clock in the release run of commit b55ab9d (`runs/release_run_2.md`); hold, crossings and pads pass in both | after `clk_sys` closes |
 | line rate at 1,518 bytes | met on seed 1 (0.647 Mpps against a check at 0.6468) and missed on seeds 2 and 3 (0.646 Mpps) of the release run; commit 8a0cbe0 offered 0.648 on seeds 1 to 3. With the parser's accept, the receive MAC's flags, the port slice decisions or the register file put back alone, seed 2 still offers 0.646, so no single change of attempt 4 is the cause; `mixed_sizes` also misses at short length in the coverage run (2.407 of 2.428 Mpps) | more pages below XOFF or a finer overload steer, as before |
 | second release | not built | |
 
@@ -262,6 +268,19 @@ Other figures below name the run and commit that made them.
    allows those three edges. Its access sweep around the end of a reset also
    starts on one of three USB edges, so it cannot step over the first
    `clk_sys` cycle after the reset.
+
+27. `cable_pull` failed on seed 2 of the release run of commit b55ab9d
+   (`runs/release_run_2.md`): port 5 sent a frame with an unknown
+   identifier and port 0 lost 5 frames, 4 counted as port-down drops. It
+   passed on seeds 1 and 3, at short length and in release 1.0. It was not
+   taken apart; the egress reader's start of a frame while the release of
+   the frame before waits (commit b55ab9d) is the first suspect.
+28. The reset tree of the clock monitors' stretchers (commit 69d182c)
+   reaches the clear of `clock_reset`'s `run_q` flops and port 1's receive
+   reset synchronizer through LUTs (11.52 and 10.55 ns on seed 1 of the
+   release run of commit b55ab9d), against the clock and reset plan's rule
+   that each such clear is driven by one flop. It is the largest `clk_sys`
+   and receive miss of that run, and it is not fixed.
 
 ## Rule Changes
 
