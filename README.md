@@ -58,10 +58,12 @@ seed 4), and `line_rate_1518` misses its check on seeds 2 and 3.
 The latest release run is that of commit b55ab9d (`runs/release_run_2.md`,
 71 minutes), the RTL described here. It fails the release rule: `clk_sys`
 reaches 114.69, 110.84, 112.79 and 108.54 MHz on seeds 1 to 4, and port 1's
-receive clock 112.40 MHz on seed 1, because the reset tree of the clock
-monitors' stretchers (commit 69d182c) put LUTs on the clears of `run_q` and
-of a receive reset synchronizer (11.52 and 10.55 ns). Run 11 (commit
-e8bc0e9, before that step) met every clock on seed 1 with `clk_sys` at
+receive clock 112.40 MHz on seed 1. The paths that set these figures are
+the worker table's write hit into the pause control's clock enable, the
+host bridge's register write into its reply slice's clock enable, a
+receive reset synchronizer's clear through a LUT, and `mac_rx`'s frame
+state clock enable (known issue 28). Run 11 (commit e8bc0e9, before the
+last two steps of attempt 5) met every clock on seed 1 with `clk_sys` at
 127.37 MHz. In the same release run `line_rate_1518` passes on seeds 2 and
 3 and misses on seed 1 (0.647 Mpps), and `cable_pull` fails on seed 2
 (known issue 27); hold, crossings, pads, coverage (94.7 %), the netlist
@@ -106,9 +108,9 @@ Other figures below name the run and commit that made them.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met on the release rule after five attempts. Best: 127.37 MHz on seed 1 of run 11 (commit e8bc0e9, seeds 2 to 4 at 114.39, 120.13 and 117.88 MHz, `runs/top_pnr_11.md`), and 114.69, 110.84, 112.79 and 108.54 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`, known issue 28). Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors. Release 1.0 gave 120.96 MHz (seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | the paths left are resets that do not come from a copy: the clear of each port's active-flag synchronizer in `mac_counters`, which combines the root of `rst_sys_hard_n` with the receive reset, and the resets of `clock_reset`'s own synchronizers (8.27 ns on seed 4, up to 9.82 ns on seed 1), and the host bridge's reply slice, whose clock enable takes the engine link's response through a LUT placed between the two (up to 9.62 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
+| `clk_sys` at 125 MHz | not met on the release rule after five attempts. Best: 127.37 MHz on seed 1 of run 11 (commit e8bc0e9, seeds 2 to 4 at 114.39, 120.13 and 117.88 MHz, `runs/top_pnr_11.md`), and 114.69, 110.84, 112.79 and 108.54 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`, known issue 28). Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors. Release 1.0 gave 120.96 MHz (seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | in the release run of commit b55ab9d the paths that set `clk_sys` are the worker table's write hit into the pause control's clock enable (8.72 ns), the host bridge's register write into its reply slice's clock enable (up to 9.21 ns) and a receive reset synchronizer's clear through a LUT (9.02 ns) (known issue 28). In release 1.0 they were the clears of `mac_counters`' active-flag synchronizers, the resets of `clock_reset`'s own synchronizers and the host bridge's reply slice (up to 9.82 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
 | release rule | fails on `clk_sys` in release 1.0 (`runs/release_1_0.md`), and on `clk_sys` and port 1's receive clock in the release run of commit b55ab9d (`runs/release_run_2.md`); hold, crossings and pads pass in both | after `clk_sys` closes |
-| line rate at 1,518 bytes | met on seed 1 (0.647 Mpps against a check at 0.6468) and missed on seeds 2 and 3 (0.646 Mpps) of the release run; commit 8a0cbe0 offered 0.648 on seeds 1 to 3. With the parser's accept, the receive MAC's flags, the port slice decisions or the register file put back alone, seed 2 still offers 0.646, so no single change of attempt 4 is the cause; `mixed_sizes` also misses at short length in the coverage run (2.407 of 2.428 Mpps) | more pages below XOFF or a finer overload steer, as before |
+| line rate at 1,518 bytes | the release run of commit b55ab9d offered 0.647 Mpps on seed 1, below the check at 0.6468, and 0.648 and 0.649 on seeds 2 and 3 (`runs/release_run_2.md`); release 1.0 offered 0.647, 0.646 and 0.646 (`runs/release_1_0.md`). The egress reader of commit b55ab9d no longer leaves gaps while a release waits (`runs/egress_release_1.md`), and the margin is still a few frames in 1,930 (known issue 5) | more pages below XOFF or a finer overload steer |
 | second release | not built | |
 
 ### Known Issues
@@ -275,12 +277,16 @@ Other figures below name the run and commit that made them.
    passed on seeds 1 and 3, at short length and in release 1.0. It was not
    taken apart; the egress reader's start of a frame while the release of
    the frame before waits (commit b55ab9d) is the first suspect.
-28. The reset tree of the clock monitors' stretchers (commit 69d182c)
-   reaches the clear of `clock_reset`'s `run_q` flops and port 1's receive
-   reset synchronizer through LUTs (11.52 and 10.55 ns on seed 1 of the
-   release run of commit b55ab9d), against the clock and reset plan's rule
-   that each such clear is driven by one flop. It is the largest `clk_sys`
-   and receive miss of that run, and it is not fixed.
+28. In the release run of commit b55ab9d (`runs/release_run_2.md`) the
+   `clk_sys` frequency of each seed is set by one of three kinds of path:
+   the worker table's write hit into the pause control's write gap clock
+   enable (8.72 ns, seed 1), the host bridge's register write into its
+   reply slice's clock enable (8.87 and 9.21 ns, seeds 3 and 4), and the
+   system reset synchronizer into port 5's receive reset synchronizer
+   clear through a LUT (9.02 ns, seed 2). Port 1's receive clock is set
+   by `mac_rx`'s frame state clock enable (8.90 ns). Which of these the
+   last steps of attempt 5 (commits 728062f and 69d182c) made longer was
+   not taken apart. None is fixed.
 
 ## Rule Changes
 

@@ -47,22 +47,36 @@ The release rule reported `committed seed 1 timing missed, crossings met;
 other seeds met 0 of 3; seeds reported 4 of 4`. The pad check passes 37
 fabric pad pins on every seed.
 
-The worst endpoints of seed 1, from the arrival times of nextpnr's detailed
-net timings grouped by source line:
+The path that sets each missed clock's frequency, from the critical path
+of each seed's `report.json`:
 
-| clock | ns | endpoint | source |
-|---|---|---|---|
-| `clk_sys` | 11.52 | clear of the `run_q` flops of `clock_reset` (5 endpoints) | the base reset combined with a stretcher's `held_q` in a LUT |
-| `clk_sys` | 8.72 | `pause_control` write gap, clock enable | one data path |
-| `clk_sys` | 8.56 | `host_bridge` registers of line 318, clock enable (15) | the register write strobe through four LUTs |
-| `rgmii_rxc[1]` | 10.55 | port 1's receive reset synchronizer, clear | the reset button through a LUT |
-| `rgmii_rxc[1]` | 8.90 | `mac_rx` frame state, clock enable | one data path |
+| seed | clock | ns | from | to |
+|---|---|---|---|---|
+| 1 | `clk_sys` | 8.72 | `worker_table` write hit | `pause_control` write gap, clock enable |
+| 2 | `clk_sys` | 9.02 | `clock_reset` system reset synchronizer | port 5's receive reset synchronizer, clear, through a LUT |
+| 3 | `clk_sys` | 8.87 | `host_bridge` register write | `host_bridge` reply slice, clock enable |
+| 4 | `clk_sys` | 9.21 | `host_bridge` register write | `host_bridge` reply slice, clock enable |
+| 1 | `rgmii_rxc[1]` | 8.90 | port 1 `rgmii_io` receive error flag | `mac_rx` frame state, clock enable |
+| 4 | `rgmii_rxc[1]` | 8.39 | port 1 `rgmii_io` receive error flag | `mac_rx` frame state, clock enable |
 
-The new reset tree of the stretchers thus put logic back on the clears of
-the receive domains: `run_q` and the receive reset synchronizers are reached
-through LUTs, against the rule of the clock and reset plan that each such
-clear is one flop. Run 11 (commit e8bc0e9), before that step, met every
-clock on seed 1 (127.37 MHz).
+So the misses are spread over three kinds of path: data paths from one unit
+into another unit's clock enable (worker table into pause control), the host
+bridge's reply slice, whose clock enable still takes the register write
+strobe through LUTs, and one reset synchronizer clear reached through a LUT
+in `clock_reset`. The receive miss of port 1 is the `mac_rx` clock enable
+that the frame length flag of commit 728062f was meant to shorten. Which of
+these commit 69d182c made longer was not taken apart: the seeds place
+differently, and run 11 (commit e8bc0e9), before commits 728062f and
+69d182c, met every clock on seed 1 (127.37 MHz) and reached 114.39 to
+120.13 MHz on seeds 2 to 4.
+
+The arrival times of nextpnr's detailed net timings also show later
+endpoints that do not set these frequencies: the reset pin through a LUT,
+together with the PLL lock, into the clears of `clock_reset`'s
+synchronizers (11.52 ns on seed 1) and into the monitors' pin reset
+synchronizers (10.55 ns). They start at an input pad, so they are the
+asynchronous assertion of the hard reset, which the clock and reset plan
+does not time against a clock period.
 
 ## 4. Simulations
 
