@@ -213,11 +213,15 @@ The following cases remain uncounted. None of them is covered by a test.
 ``rst_sys_n`` and ``rst_sys_hard_n`` each reach every flop of their port
 slices and units, about 10,600 and 1,140 flops, which lie across the whole
 die. Their synchronizers (``u_sys_reset`` and ``u_base_reset``) are therefore
-roots that drive only local copies. A copy is one flop in ``clock_reset``
-(``sys_local_q[c]`` or ``hard_local_q[c]``), cleared asynchronously by its
-root and set on the next ``clk_sys`` edge after the root leaves reset. The
-root's flop is the only driver of the copies, so their release is an
-ordinary ``clk_sys`` path of a few loads. No load is
+roots that drive only local copies. Each root drives one active-high flop
+(``sys_root_q`` or ``base_root_q``), set asynchronously by the root and
+cleared on the next ``clk_sys`` edge. A copy is one flop in ``clock_reset``
+(``sys_local_q[c]`` or ``hard_local_q[c]``), cleared asynchronously by that
+flop and set on the edge after it clears, so a copy leaves reset on the
+second ``clk_sys`` edge after its root. The active-high flop is the only
+driver of the copies, so their release is an ordinary ``clk_sys`` path with
+no LUT. An active-low clear would take the inverter LUT that synthesis adds,
+shared by copies across the die, and double the route. No load is
 connected to a root, so every load of one reset leaves it on the same
 ``clk_sys`` edge, including the small units that share a copy. Assertion
 stays asynchronous and reaches a load through its copy alone.

@@ -973,12 +973,17 @@ no frame credit is needed. The pause level is registered at both ends in the
 same way.
 
 A reader releases its frame when the last row returns from the buffer, and
-the releases of the eight readers pass one arbiter and the page walker, which
-frees a page every three cycles. A reader starts its next frame while that
-release still waits and holds back only the new frame's last row until the
-release is taken. A busy port therefore sends its frames 12 bytes apart
-whatever the release wait, which reached 177 cycles at 1,518 bytes when the
-reader waited for it before starting.
+the releases of the eight readers pass one arbiter, lowest port first, and
+the page walker, which frees a page every three cycles. A reader has a
+release register and a spare behind it. It starts its next frame while the
+release of the frame before still waits, and the new frame's release goes
+into the spare if that wait outlasts the frame. A frame starts or is flushed
+only while the spare is empty. Once a frame has started, none of its rows is
+held back, because ``mac_tx`` cannot pause inside a frame and would repeat
+its last byte until the next one arrived. A busy port therefore sends its
+frames 12 bytes apart unless a release waits longer than the frame after it.
+The wait reached 177 cycles at 1,518 bytes, and more than 100 cycles for a
+one-page frame of port 5 among frames of mixed sizes.
 
 18. Trace Capture
 =================

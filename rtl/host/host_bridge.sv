@@ -107,6 +107,10 @@ module host_bridge
   logic [4:0]            reply_length_q;
   logic [4:0]            reply_index_q;
   logic [127:0]          reply_payload_q;
+  logic                  payload_zero_q;
+  logic                  payload_register_q;
+  logic                  payload_table_q;
+  logic                  payload_word_q;
   logic                  reply_suppress_q;
   logic                  reg_valid_q;
   logic                  eng_valid_q;
@@ -174,9 +178,11 @@ module host_bridge
   // is kept only if its access was accepted when it came, as before.
   logic        reg_done_q;
   logic [31:0] reg_rdata_q;
+  logic [31:0] reg_rdata_late_q;
   logic        eng_rsp_valid_q;
   logic        eng_rsp_refused_q;
   host_rsp_t   eng_rsp_q;
+  host_rsp_t   eng_rsp_late_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,8 +197,10 @@ module host_bridge
   end
 
   always_ff @(posedge clk) begin
-    reg_rdata_q <= reg_rdata;
-    eng_rsp_q   <= eng_rsp;
+    reg_rdata_q      <= reg_rdata;
+    eng_rsp_q        <= eng_rsp;
+    reg_rdata_late_q <= reg_rdata_q;
+    eng_rsp_late_q   <= eng_rsp_q;
   end
 
   // --------------------------------------------------------------------------
@@ -306,6 +314,30 @@ module host_bridge
   end
 
   // --------------------------------------------------------------------------
+  // Reply payload
+  // --------------------------------------------------------------------------
+  // The payload is loaded in the cycle after the sequencer decides, from
+  // strobe flops and from answer copies one cycle older, because its wide
+  // enable would otherwise hang on the sequencer's decode. It is first sent
+  // eight cycles after the reply starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reply_payload_q <= '0;
+    else if (payload_table_q)
+      reply_payload_q <= {8'h00,
+                          4'h0, eng_rsp_late_q.kick,
+                          4'h0, eng_rsp_late_q.next_way, eng_rsp_late_q.busy,
+                          eng_rsp_late_q.uncorrectable, eng_rsp_late_q.corrected,
+                          4'h0, eng_rsp_late_q.rdata};
+    else if (payload_word_q)
+      reply_payload_q[31:0] <= eng_rsp_late_q.rdata[31:0];
+    else if (payload_register_q)
+      reply_payload_q[31:0] <= reg_rdata_late_q;
+    else if (payload_zero_q)
+      reply_payload_q <= '0;
+  end
+
+  // --------------------------------------------------------------------------
   // Command sequencer
   // --------------------------------------------------------------------------
   task automatic start_reply(input logic [7:0] status, input logic [4:0] length);
@@ -325,7 +357,10 @@ module host_bridge
       status_q         <= '0;
       reply_length_q   <= '0;
       reply_index_q    <= '0;
-      reply_payload_q  <= '0;
+      payload_zero_q   <= 1'b0;
+      payload_register_q <= 1'b0;
+      payload_table_q  <= 1'b0;
+      payload_word_q   <= 1'b0;
       reply_suppress_q <= 1'b0;
       reg_valid_q      <= 1'b0;
       eng_valid_q      <= 1'b0;
@@ -342,6 +377,10 @@ module host_bridge
       trace_cancel_q   <= 1'b0;
     end else begin
       reg_valid_q    <= 1'b0;
+      payload_zero_q <= 1'b0;
+      payload_register_q <= 1'b0;
+      payload_table_q <= 1'b0;
+      payload_word_q <= 1'b0;
       host_error_q   <= 1'b0;
       host_timeout_q <= 1'b0;
       trace_cancel_q <= 1'b0;
@@ -401,7 +440,7 @@ module host_bridge
 
           // checks and dispatch
           CMD_EXECUTE: begin
-            reply_payload_q  <= '0;
+            payload_zero_q   <= 1'b1;
             reply_suppress_q <= 1'b0;
             timer_q          <= '0;
             eng_accepted_q   <= 1'b0;
@@ -450,7 +489,7 @@ module host_bridge
           // register file answer
           CMD_REGISTER: begin
             if (reg_done_q) begin
-              reply_payload_q[31:0] <= reg_rdata_q;
+              payload_register_q <= 1'b1;
               if (reply_suppress_q) state_q <= CMD_START;
               else start_reply(ST_DONE, reg_write ? 5'd0 : 5'd4);
             end
@@ -472,14 +511,10 @@ module host_bridge
                 host_timeout_q <= 1'b1;
                 start_reply(ST_NO_ENGINE, 5'd0);
               end else if (table_command) begin
-                reply_payload_q <= {8'h00,
-                                    4'h0, eng_rsp_q.kick,
-                                    4'h0, eng_rsp_q.next_way, eng_rsp_q.busy,
-                                    eng_rsp_q.uncorrectable, eng_rsp_q.corrected,
-                                    4'h0, eng_rsp_q.rdata};
+                payload_table_q <= 1'b1;
                 start_reply(ST_DONE, write_command ? 5'd0 : 5'd16);
               end else begin
-                reply_payload_q[31:0] <= eng_rsp_q.rdata[31:0];
+                payload_word_q <= 1'b1;
                 start_reply(ST_DONE, write_command ? 5'd0 : 5'd4);
               end
             end else if (timer_q == TIMER_BITS'(TIMEOUT_CYCLES - 1)) begin

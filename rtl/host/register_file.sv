@@ -191,14 +191,20 @@ module register_file
   // --------------------------------------------------------------------------
   // cfg bus strobes
   // --------------------------------------------------------------------------
-  // The bus reaches the port, pause and MDIO registers across the die, so it
-  // passes two register stages on the way out and one on the way back, with
-  // no logic after the first.
+  // The bus reaches the port, pause, worker and MDIO registers across the
+  // die, so it passes two register stages on the way out and one on the way
+  // back. The first is here; the second is a copy in each block, by the
+  // block, with nothing but routing between the two.
   logic [15:0] bus_addr_q;
   logic        bus_wr_q;
   logic [31:0] bus_wdata_q;
   logic        bus_rd_q;
   logic [31:0] bus_rdata_q;
+
+  assign cfg_addr  = bus_addr_q;
+  assign cfg_wdata = bus_wdata_q;
+  assign cfg_wr    = bus_wr_q;
+  assign cfg_rd    = bus_rd_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,10 +212,6 @@ module register_file
       bus_wdata_q <= '0;
       bus_wr_q    <= 1'b0;
       bus_rd_q    <= 1'b0;
-      cfg_addr    <= '0;
-      cfg_wdata   <= '0;
-      cfg_wr      <= 1'b0;
-      cfg_rd      <= 1'b0;
       bus_rdata_q <= '0;
     end else begin
       bus_wr_q <= reg_valid && reg_write && in_bus;
@@ -218,10 +220,6 @@ module register_file
         bus_addr_q  <= reg_addr;
         bus_wdata_q <= reg_wdata;
       end
-      cfg_addr    <= bus_addr_q;
-      cfg_wdata   <= bus_wdata_q;
-      cfg_wr      <= bus_wr_q;
-      cfg_rd      <= bus_rd_q;
       bus_rdata_q <= cfg_rdata;
     end
   end
@@ -287,7 +285,7 @@ module register_file
   // Read pipeline
   // --------------------------------------------------------------------------
   // cycle 1: bus stage 1, read index registered
-  // cycle 2: cfg_rd at the blocks
+  // cycle 2: cfg_rd at the blocks, in their bus stage
   // cycle 3: global_q valid
   // cycle 4: cfg_rdata valid at the blocks
   // cycle 5: bus_rdata_q and the delayed global_q valid, result registered

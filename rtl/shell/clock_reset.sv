@@ -137,13 +137,22 @@ module clock_reset #(
   localparam int COPY_SIDE   = HARD_COPIES + 1;
   localparam int BASE_COPIES = HARD_COPIES + 3;
 
+  // The copies are cleared from an active-high root flop. Synthesis puts an
+  // inverter LUT on an active-low clear, and one inverter shared by copies
+  // across the die would lie between them and double the route.
   logic [BASE_COPIES-1:0] hard_local_q;
   logic                   rst_local_n;
+  logic                   base_root_q;
+
+  always_ff @(posedge clk_sys or negedge rst_base_n) begin
+    if (!rst_base_n) base_root_q <= 1'b1;
+    else             base_root_q <= 1'b0;
+  end
 
   for (genvar c = 0; c < BASE_COPIES; c++) begin : g_hard_local
     (* keep *)
-    always_ff @(posedge clk_sys or negedge rst_base_n) begin
-      if (!rst_base_n) hard_local_q[c] <= 1'b0;
+    always_ff @(posedge clk_sys or posedge base_root_q) begin
+      if (base_root_q) hard_local_q[c] <= 1'b0;
       else             hard_local_q[c] <= 1'b1;
     end
   end
@@ -315,12 +324,19 @@ module clock_reset #(
   // release is a plain clk_sys path. The copies have identical inputs and are
   // marked keep to stop synthesis merging them. The copies of rst_sys_hard_n
   // are made with the base reset above.
+  // As for the base reset, the copies are cleared from an active-high root.
   logic [SYS_COPIES-1:0] sys_local_q;
+  logic                  sys_root_q;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) sys_root_q <= 1'b1;
+    else            sys_root_q <= 1'b0;
+  end
 
   for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
     (* keep *)
-    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-      if (!rst_sys_n) sys_local_q[c] <= 1'b0;
+    always_ff @(posedge clk_sys or posedge sys_root_q) begin
+      if (sys_root_q) sys_local_q[c] <= 1'b0;
       else            sys_local_q[c] <= 1'b1;
     end
   end

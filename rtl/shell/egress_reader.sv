@@ -93,17 +93,50 @@ module egress_reader
   logic                   start;
   logic                   flush;
   logic                   issue;
+  logic                   release_load;
+  logic                   release_free;
+  logic                   spare_write;
+  logic                   spare_valid;
+  logic [HANDLE_BITS-1:0] spare_head;
+  logic [3:0]             spare_pages;
+  logic [2:0]             spare_port;
+  drop_cause_t            spare_cause;
+  logic [HANDLE_BITS-1:0] load_head;
+  logic [3:0]             load_pages;
+  logic [2:0]             load_port;
+  drop_cause_t            load_cause;
 
   // A frame starts while the release of the one before still waits for the
-  // arbiter, so a slow release leaves no gap on the wire. Only its last row
-  // is held back, because that row's return loads the release register.
-  assign start      = front_valid && !frame_open && port_up;
-  assign flush      = front_valid && !frame_open && !release_valid && !port_up;
+  // arbiter, so a slow release leaves no gap on the wire. Its own release
+  // goes to the spare register if that wait outlasts it. No row of a started
+  // frame may be held back, because mac_tx cannot stop inside a frame, so
+  // the next start waits for the spare register instead.
+  assign start      = front_valid && !frame_open && !spare_valid && port_up;
+  assign flush      = front_valid && !frame_open && !spare_valid && !port_up;
   assign front_take = start || flush;
 
-  assign rd_request = issuing && !page_wait && (held + inflight) < 2'd2 && !(at_last && release_valid);
+  assign rd_request = issuing && !page_wait && (held + inflight) < 2'd2;
   assign rd_last    = at_last;
   assign issue      = slot && rd_request;
+
+  // release of the frame ended or flushed
+  assign release_load = (row_valid_q && row_last_q) || flush;
+  assign release_free = !release_valid || release_ready;
+  assign spare_write  = release_load && (spare_valid || !release_free);
+
+  always_comb begin
+    if (frame_open) begin
+      load_head  = frame_head;
+      load_pages = 4'(frame_rows[6:3]) + 4'd1;
+      load_port  = rd_tag.port;
+      load_cause = DROP_NONE;
+    end else begin
+      load_head  = front_head;
+      load_pages = 4'(front_rows[6:3]) + 4'd1;
+      load_port  = front_tag.port;
+      load_cause = DROP_PORT_DOWN;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,6 +158,11 @@ module egress_reader
       release_pages <= '0;
       release_port  <= '0;
       release_cause <= DROP_NONE;
+      spare_valid   <= 1'b0;
+      spare_head    <= '0;
+      spare_pages   <= '0;
+      spare_port    <= '0;
+      spare_cause   <= DROP_NONE;
     end else begin
       if (start) begin
         frame_open   <= 1'b1;
@@ -158,22 +196,33 @@ module egress_reader
 
       inflight <= inflight + 2'(issue) - 2'(row_valid_q);
 
-      if (release_valid && release_ready)
-        release_valid <= 1'b0;
+      if (row_valid_q && row_last_q)
+        frame_open <= 1'b0;
 
-      if (row_valid_q && row_last_q) begin
-        frame_open    <= 1'b0;
-        release_valid <= 1'b1;
-        release_head  <= frame_head;
-        release_pages <= 4'(frame_rows[6:3]) + 4'd1;
-        release_port  <= rd_tag.port;
-        release_cause <= DROP_NONE;
-      end else if (flush) begin
-        release_valid <= 1'b1;
-        release_head  <= front_head;
-        release_pages <= 4'(front_rows[6:3]) + 4'd1;
-        release_port  <= front_tag.port;
-        release_cause <= DROP_PORT_DOWN;
+      // release register, refilled from the spare first
+      if (release_free) begin
+        release_valid <= spare_valid || release_load;
+        if (spare_valid) begin
+          release_head  <= spare_head;
+          release_pages <= spare_pages;
+          release_port  <= spare_port;
+          release_cause <= spare_cause;
+        end else if (release_load) begin
+          release_head  <= load_head;
+          release_pages <= load_pages;
+          release_port  <= load_port;
+          release_cause <= load_cause;
+        end
+      end
+
+      if (spare_write) begin
+        spare_valid <= 1'b1;
+        spare_head  <= load_head;
+        spare_pages <= load_pages;
+        spare_port  <= load_port;
+        spare_cause <= load_cause;
+      end else if (release_free) begin
+        spare_valid <= 1'b0;
       end
     end
   end

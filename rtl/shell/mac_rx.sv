@@ -94,27 +94,58 @@ module mac_rx
   end
 
   // --------------------------------------------------------------------------
-  // Frame state
+  // Byte path
   // --------------------------------------------------------------------------
+  // The byte path shifts on every byte of S_DATA, so its wide enable hangs on
+  // the state and rx_dv alone. A byte taken in the cycle that ends the frame
+  // for an error, a full FIFO or the length limit is never used: the frame
+  // is discarded, and S_PREAMBLE clears the path for the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q       <= S_IDLE;
       count_q       <= '0;
       delay_full_q  <= 1'b0;
       at_max_q      <= 1'b0;
       long_q        <= 1'b0;
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
+      pause_match_q <= 1'b0;
+      quanta_q      <= '0;
+      for (int i = 0; i < 4; i++) delay_q[i] <= '0;
+    end else if (state_q == S_PREAMBLE) begin
+      count_q       <= '0;
+      delay_full_q  <= 1'b0;
+      at_max_q      <= 1'b0;
+      long_q        <= 1'b0;
+      crc_q         <= '1;
+      pause_match_q <= 1'b1;
+    end else if (state_q == S_DATA && rx_dv) begin
+      count_q    <= count_q + 11'd1;
+      if (count_q == 11'd3) delay_full_q <= 1'b1;
+      at_max_q   <= count_q == 11'(MAX_FRAME - 1);
+      long_q     <= count_q >= 11'(MIN_FRAME - 1);
+      crc_q      <= crc_next;
+      crc_ok_q   <= crc_next == CRC_RESIDUE;
+      delay_q[0] <= rx_data;
+      for (int i = 1; i < 4; i++) delay_q[i] <= delay_q[i-1];
+      if (!pause_byte_ok) pause_match_q <= 1'b0;
+      if (count_q == 11'd16) quanta_q[15:8] <= rx_data;
+      if (count_q == 11'd17) quanta_q[7:0]  <= rx_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= S_IDLE;
       written_q     <= 1'b0;
       running_q     <= 1'b0;
       cut_pending_q <= 1'b0;
-      pause_match_q <= 1'b0;
-      quanta_q      <= '0;
       fifo_valid    <= 1'b0;
       fifo_word     <= '0;
       runt_toggle   <= 1'b0;
       cut_toggle    <= 1'b0;
-      for (int i = 0; i < 4; i++) delay_q[i] <= '0;
     end else begin
       fifo_valid <= 1'b0;
       running_q  <= 1'b1;
@@ -135,13 +166,7 @@ module mac_rx
         end
 
         S_PREAMBLE: begin
-          count_q       <= '0;
-          delay_full_q  <= 1'b0;
-          at_max_q      <= 1'b0;
-          long_q        <= 1'b0;
-          crc_q         <= '1;
-          written_q     <= 1'b0;
-          pause_match_q <= 1'b1;
+          written_q <= 1'b0;
           if (!rx_dv)
             state_q <= S_IDLE;
           else if (rx_er || (rx_data != PREAMBLE_BYTE && rx_data != SFD_BYTE)) begin
@@ -191,17 +216,6 @@ module mac_rx
 
           end else begin
             // a byte goes in, and the one four bytes older goes out
-            count_q    <= count_q + 11'd1;
-            if (count_q == 11'd3) delay_full_q <= 1'b1;
-            at_max_q   <= count_q == 11'(MAX_FRAME - 1);
-            long_q     <= count_q >= 11'(MIN_FRAME - 1);
-            crc_q      <= crc_next;
-            crc_ok_q   <= crc_next == CRC_RESIDUE;
-            delay_q[0] <= rx_data;
-            for (int i = 1; i < 4; i++) delay_q[i] <= delay_q[i-1];
-            if (!pause_byte_ok) pause_match_q <= 1'b0;
-            if (count_q == 11'd16) quanta_q[15:8] <= rx_data;
-            if (count_q == 11'd17) quanta_q[7:0]  <= rx_data;
             if (count_q >= 11'd4) begin
               fifo_valid <= 1'b1;
               fifo_word  <= {1'b0, delay_q[3]};

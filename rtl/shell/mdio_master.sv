@@ -30,6 +30,35 @@ module mdio_master #(
   output logic [PORTS-1:0] phy_link
 );
 
+  // --------------------------------------------------------------------------
+  // cfg bus stage
+  // --------------------------------------------------------------------------
+  // The bus comes from the register file's first stage, which may be across
+  // the die, and lands here in flops with no logic before them. Each block
+  // has its own copy, kept apart so that it is placed by the block. The
+  // register file allows for this stage in its read pipeline.
+  logic [15:0]  cfg_addr_q;
+  logic         cfg_wr_q;
+  logic         cfg_rd_q;
+  logic [15:0]  cfg_wdata_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[15:0];
+  end
+
   // Clause 22 read of the basic status register (1), whose bit 2 is the link
   // status. The bit latches low, so a link drop between two polls is seen.
   localparam logic [4:0] STATUS_REGISTER = 5'd1;
@@ -78,7 +107,7 @@ module mdio_master #(
   frame_t           kind_q;
   logic             page_hit;
 
-  assign page_hit = cfg_addr[15:8] == REG_PAGE;
+  assign page_hit = cfg_addr_q[15:8] == REG_PAGE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,19 +117,19 @@ module mdio_master #(
       start_pending_q  <= 1'b0;
     end else begin
       if (start_taken) start_pending_q <= 1'b0;
-      if (cfg_wr && page_hit) begin
-        case (cfg_addr[7:0])
-          REG_SETUP_REGISTER:  setup_register_q <= cfg_wdata[4:0];
-          REG_SETUP_VALUE:     setup_value_q    <= cfg_wdata[15:0];
-          REG_SETUP_MASK:      setup_mask_q     <= cfg_wdata[15:0];
-          REG_SETUP_START:     if (cfg_wdata[0]) start_pending_q <= 1'b1;
+      if (cfg_wr_q && page_hit) begin
+        case (cfg_addr_q[7:0])
+          REG_SETUP_REGISTER:  setup_register_q <= cfg_wdata_q[4:0];
+          REG_SETUP_VALUE:     setup_value_q    <= cfg_wdata_q[15:0];
+          REG_SETUP_MASK:      setup_mask_q     <= cfg_wdata_q[15:0];
+          REG_SETUP_START:     if (cfg_wdata_q[0]) start_pending_q <= 1'b1;
           default: ;
         endcase
       end
     end
   end
 
-  // Reads, two cycles after cfg_rd
+  // Reads, two cycles after cfg_rd_q
   logic        read_q;
   logic [31:0] read_data;
 
@@ -110,9 +139,9 @@ module mdio_master #(
       read_data <= '0;
       cfg_rdata <= '0;
     end else begin
-      read_q    <= cfg_rd && page_hit;
+      read_q    <= cfg_rd_q && page_hit;
       read_data <= '0;
-      case (cfg_addr[7:0])
+      case (cfg_addr_q[7:0])
         REG_SETUP_REGISTER:  read_data <= 32'(setup_register_q);
         REG_SETUP_VALUE:     read_data <= 32'(setup_value_q);
         REG_SETUP_MASK:      read_data <= 32'(setup_mask_q);

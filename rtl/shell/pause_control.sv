@@ -38,6 +38,35 @@ module pause_control
   output logic [31:0]             cfg_rdata
 );
 
+  // --------------------------------------------------------------------------
+  // cfg bus stage
+  // --------------------------------------------------------------------------
+  // The bus comes from the register file's first stage, which may be across
+  // the die, and lands here in flops with no logic before them. Each block
+  // has its own copy, kept apart so that it is placed by the block. The
+  // register file allows for this stage in its read pipeline.
+  logic [15:0]  cfg_addr_q;
+  logic         cfg_wr_q;
+  logic         cfg_rd_q;
+  logic [31:0]  cfg_wdata_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+  end
+
   localparam int COUNT_BITS     = HANDLE_BITS + 1;
   localparam int LEVEL_BITS     = COUNT_BITS + 3;
   localparam int HEADROOM_MIN   = 48;
@@ -73,12 +102,12 @@ module pause_control
   logic [COUNT_BITS-1:0]  bus_wdata;
   logic                   bus_wide;
 
-  assign global_hit = cfg_addr[15:4] == 12'h001;
-  assign port_hit   = cfg_addr[15:8] == 8'h01;
+  assign global_hit = cfg_addr_q[15:4] == 12'h001;
+  assign port_hit   = cfg_addr_q[15:8] == 8'h01;
 
   always_comb begin
     port_onehot = '0;
-    port_onehot[cfg_addr[7:5]] = port_hit;
+    port_onehot[cfg_addr_q[7:5]] = port_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,21 +127,21 @@ module pause_control
       bus_wdata      <= '0;
       bus_wide       <= 1'b0;
     end else begin
-      write_shift    <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h0;
-      write_gap      <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h1;
-      write_headroom <= cfg_wr && global_hit && cfg_addr[3:0] == 4'h2;
-      write_limit    <= (cfg_wr && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
-      read_shift     <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h0;
-      read_gap       <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h1;
-      read_headroom  <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h2;
-      read_threshold <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h3;
-      read_shared    <= cfg_rd && global_hit && cfg_addr[3:0] == 4'h4;
-      read_limit     <= (cfg_rd && cfg_addr[4:0] == 5'h04) ? port_onehot : '0;
-      read_pages     <= (cfg_rd && cfg_addr[4:0] == 5'h05) ? port_onehot : '0;
-      read_queued    <= (cfg_rd && cfg_addr[4:0] == 5'h07) ? port_onehot : '0;
-      if (cfg_wr && (port_hit || global_hit)) begin
-        bus_wdata <= cfg_wdata[COUNT_BITS-1:0];
-        bus_wide  <= cfg_wdata[31:COUNT_BITS] != '0;
+      write_shift    <= cfg_wr_q && global_hit && cfg_addr_q[3:0] == 4'h0;
+      write_gap      <= cfg_wr_q && global_hit && cfg_addr_q[3:0] == 4'h1;
+      write_headroom <= cfg_wr_q && global_hit && cfg_addr_q[3:0] == 4'h2;
+      write_limit    <= (cfg_wr_q && cfg_addr_q[4:0] == 5'h04) ? port_onehot : '0;
+      read_shift     <= cfg_rd_q && global_hit && cfg_addr_q[3:0] == 4'h0;
+      read_gap       <= cfg_rd_q && global_hit && cfg_addr_q[3:0] == 4'h1;
+      read_headroom  <= cfg_rd_q && global_hit && cfg_addr_q[3:0] == 4'h2;
+      read_threshold <= cfg_rd_q && global_hit && cfg_addr_q[3:0] == 4'h3;
+      read_shared    <= cfg_rd_q && global_hit && cfg_addr_q[3:0] == 4'h4;
+      read_limit     <= (cfg_rd_q && cfg_addr_q[4:0] == 5'h04) ? port_onehot : '0;
+      read_pages     <= (cfg_rd_q && cfg_addr_q[4:0] == 5'h05) ? port_onehot : '0;
+      read_queued    <= (cfg_rd_q && cfg_addr_q[4:0] == 5'h07) ? port_onehot : '0;
+      if (cfg_wr_q && (port_hit || global_hit)) begin
+        bus_wdata <= cfg_wdata_q[COUNT_BITS-1:0];
+        bus_wide  <= cfg_wdata_q[31:COUNT_BITS] != '0;
       end
     end
   end

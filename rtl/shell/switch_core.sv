@@ -54,6 +54,35 @@ module switch_core
 );
 
   // --------------------------------------------------------------------------
+  // cfg bus stage
+  // --------------------------------------------------------------------------
+  // The bus comes from the register file's first stage, which may be across
+  // the die, and lands here in flops with no logic before them. Each block
+  // has its own copy, kept apart so that it is placed by the block. The
+  // register file allows for this stage in its read pipeline.
+  logic [15:0]  cfg_addr_q;
+  logic         cfg_wr_q;
+  logic         cfg_rd_q;
+  logic [8:0]   cfg_wdata_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[8:0];
+  end
+
+  // --------------------------------------------------------------------------
   // Unit resets
   // --------------------------------------------------------------------------
   // Each unit, egress reader and parser port has a copy of the core reset of
@@ -91,10 +120,10 @@ module switch_core
   logic [PORTS-1:0][9:0]  queue_depth;
   logic [PORTS-1:0][9:0]  depth_read;
 
-  // The bus is registered here first and decoded on the way, because it is
-  // driven from across the die. A read still returns in the cycle the
-  // register file expects. The write data is loaded on a write only, which
-  // keeps it apart from the bus registers of the other blocks.
+  // The bus stage above is decoded into one strobe flop per port, because
+  // the port registers lie by their port slices. A read still returns in the
+  // cycle the register file expects. The write data is loaded on a write
+  // only.
   logic [PORTS-1:0] write_config;
   logic [PORTS-1:0] read_config;
   logic [PORTS-1:0] read_depth;
@@ -102,11 +131,11 @@ module switch_core
   logic             port_hit;
   logic [PORTS-1:0] port_onehot;
 
-  assign port_hit = cfg_addr[15:8] == 8'h01;
+  assign port_hit = cfg_addr_q[15:8] == 8'h01;
 
   always_comb begin
     port_onehot = '0;
-    port_onehot[cfg_addr[7:5]] = port_hit;
+    port_onehot[cfg_addr_q[7:5]] = port_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,11 +145,11 @@ module switch_core
       read_depth   <= '0;
       bus_wdata    <= '0;
     end else begin
-      write_config <= (cfg_wr && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
-      read_config  <= (cfg_rd && cfg_addr[4:0] == 5'h00) ? port_onehot : '0;
-      read_depth   <= (cfg_rd && cfg_addr[4:0] == 5'h06) ? port_onehot : '0;
-      if (cfg_wr)
-        bus_wdata <= cfg_wdata[8:0];
+      write_config <= (cfg_wr_q && cfg_addr_q[4:0] == 5'h00) ? port_onehot : '0;
+      read_config  <= (cfg_rd_q && cfg_addr_q[4:0] == 5'h00) ? port_onehot : '0;
+      read_depth   <= (cfg_rd_q && cfg_addr_q[4:0] == 5'h06) ? port_onehot : '0;
+      if (cfg_wr_q)
+        bus_wdata <= cfg_wdata_q[8:0];
     end
   end
 

@@ -26,6 +26,35 @@ module worker_table
   output logic [31:0] cfg_rdata
 );
 
+  // --------------------------------------------------------------------------
+  // cfg bus stage
+  // --------------------------------------------------------------------------
+  // The bus comes from the register file's first stage, which may be across
+  // the die, and lands here in flops with no logic before them. Each block
+  // has its own copy, kept apart so that it is placed by the block. The
+  // register file allows for this stage in its read pipeline.
+  logic [15:0]  cfg_addr_q;
+  logic         cfg_wr_q;
+  logic         cfg_rd_q;
+  logic [31:0]  cfg_wdata_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+  end
+
   localparam logic [7:0] TABLE_PAGE = 8'h02;
 
   // --------------------------------------------------------------------------
@@ -39,7 +68,7 @@ module worker_table
   logic [31:0] write_data;
   logic        write_hit;
 
-  assign write_hit = cfg_wr && cfg_addr[15:8] == TABLE_PAGE;
+  assign write_hit = cfg_wr_q && cfg_addr_q[15:8] == TABLE_PAGE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) write_q <= 1'b0;
@@ -48,9 +77,9 @@ module worker_table
 
   always_ff @(posedge clk) begin
     if (write_hit) begin
-      write_worker <= cfg_addr[7:2];
-      write_word   <= cfg_addr[1:0];
-      write_data   <= cfg_wdata;
+      write_worker <= cfg_addr_q[7:2];
+      write_word   <= cfg_addr_q[1:0];
+      write_data   <= cfg_wdata_q;
     end
   end
 
@@ -176,7 +205,7 @@ module worker_table
   // --------------------------------------------------------------------------
   // The read address is registered first, because the bus is driven from
   // across the die, in one copy for each word loaded on reads of that word
-  // only. The answer still comes two cycles after cfg_rd.
+  // only. The answer still comes two cycles after cfg_rd_q.
   (* ram_style = "distributed" *) logic [15:0] host_mac_high_mem [WORKERS];
   (* ram_style = "distributed" *) logic [31:0] host_mac_low_mem  [WORKERS];
   (* ram_style = "distributed" *) logic [31:0] host_ip_mem       [WORKERS];
@@ -199,7 +228,7 @@ module worker_table
 
   always_comb begin
     read_hit = '0;
-    read_hit[cfg_addr[1:0]] = cfg_rd && cfg_addr[15:8] == TABLE_PAGE;
+    read_hit[cfg_addr_q[1:0]] = cfg_rd_q && cfg_addr_q[15:8] == TABLE_PAGE;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +239,7 @@ module worker_table
   always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++)
       if (read_hit[w])
-        read_worker[w] <= cfg_addr[7:2];
+        read_worker[w] <= cfg_addr_q[7:2];
   end
 
   assign read_data = ({32{read_q[0]}} & 32'(host_mac_high_mem[read_worker[0]]))

@@ -195,7 +195,7 @@ module host_port_tb;
   // cfg bus unit: worker address table at 0x0200 to 0x02FF
   // --------------------------------------------------------------------------
   logic [31:0] unit_table [256];
-  logic [31:0] unit_data_q [2];
+  logic [31:0] unit_data_q [3];
   int          cfg_writes = 0;
   logic        cfg_rd_last = 1'b0;
   logic        cfg_wr_last = 1'b0;
@@ -203,6 +203,7 @@ module host_port_tb;
   always @(posedge sys_clk) begin
     unit_data_q[0] <= (cfg_rd && cfg_addr[15:8] == 8'h02) ? unit_table[cfg_addr[7:0]] : 32'h0;
     unit_data_q[1] <= unit_data_q[0];
+    unit_data_q[2] <= unit_data_q[1];
     if (cfg_wr && cfg_addr[15:8] == 8'h02) begin
       unit_table[cfg_addr[7:0]] <= cfg_wdata;
       cfg_writes++;
@@ -216,9 +217,10 @@ module host_port_tb;
     cfg_wr_last <= cfg_wr;
   end
 
-  // Data is on the bus in exactly the second cycle after cfg_rd and zero
-  // otherwise, so a read sampled one cycle early or late returns zero.
-  assign cfg_rdata = unit_data_q[1];
+  // Data is on the bus in exactly the third cycle after cfg_rd, as from a
+  // block's bus stage, decode and read data register, and zero otherwise, so
+  // a read sampled one cycle early or late returns zero.
+  assign cfg_rdata = unit_data_q[2];
 
   // --------------------------------------------------------------------------
   // Port counter events and reference counts

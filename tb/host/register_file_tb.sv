@@ -55,15 +55,17 @@ module register_file_tb;
 
   register_file dut (.*);
 
-  // A bus read returns its address two cycles after cfg_rd, as the blocks do
-  logic [15:0] bus_addr_q [2];
+  // A bus read returns its address three cycles after cfg_rd, as the blocks
+  // do: their bus stage, their decode and their read data register
+  logic [15:0] bus_addr_q [3];
 
   always_ff @(posedge clk) begin
     bus_addr_q[0] <= cfg_addr;
     bus_addr_q[1] <= bus_addr_q[0];
+    bus_addr_q[2] <= bus_addr_q[1];
   end
 
-  assign cfg_rdata = {16'hB000, bus_addr_q[1]};
+  assign cfg_rdata = {16'hB000, bus_addr_q[2]};
 
   // --------------------------------------------------------------------------
   // Checks

@@ -607,7 +607,8 @@ module buffer_tb;
     cfg_rd   = 1'b1;
     @(negedge clk);
     cfg_rd   = 1'b0;
-    @(negedge clk);
+    // the block's bus stage, decode and read data register
+    repeat (2) @(negedge clk);
     data = cfg_rdata;
     bus.put(1);
   endtask

@@ -273,10 +273,12 @@ Other figures below name the run and commit that made them.
 
 27. `cable_pull` failed on seed 2 of the release run of commit b55ab9d
    (`runs/release_run_2.md`): port 5 sent a frame with an unknown
-   identifier and port 0 lost 5 frames, 4 counted as port-down drops. It
-   passed on seeds 1 and 3, at short length and in release 1.0. It was not
-   taken apart; the egress reader's start of a frame while the release of
-   the frame before waits (commit b55ab9d) is the first suspect.
+   identifier and port 0 lost 5 frames, 4 counted as port-down drops. The
+   egress reader of that commit held back a frame's last row while the
+   release of the frame before waited, and `mac_tx` ran dry inside the
+   frame. The reader now keeps a spare release register instead, and
+   `cable_pull` passes on seeds 1 to 3 at full length
+   (`runs/egress_release_2.md`). No release run has been made with the fix.
 28. In the release run of commit b55ab9d (`runs/release_run_2.md`) the
    `clk_sys` frequency of each seed is set by one of three kinds of path:
    the worker table's write hit into the pause control's write gap clock
