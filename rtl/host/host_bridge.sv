@@ -86,6 +86,7 @@ module host_bridge
     CMD_LENGTH,
     CMD_PAYLOAD,
     CMD_CAPTURE,
+    CMD_DECODE,
     CMD_EXECUTE,
     CMD_REGISTER,
     CMD_ENGINE,
@@ -235,14 +236,63 @@ module host_bridge
 
   // The payload is cleared at every 0xA5, so the bytes beyond a command's own
   // payload are zero and one field layout serves every opcode.
-  assign eng_req.table_access = table_command;
-  assign eng_req.write        = write_command;
+  // --------------------------------------------------------------------------
+  // Command decode
+  // --------------------------------------------------------------------------
+  // The opcode, length and address checks are registered in CMD_DECODE, so
+  // that the sequencer's decisions in CMD_EXECUTE and after hang on flops.
+  logic register_op_q;
+  logic table_op_q;
+  logic trace_op_q;
+  logic bad_length_q;
+  logic to_registers_q;
+  logic to_engine_q;
+  logic suppress_q;
+  logic table_q;
+  logic write_q;
+  logic register_write_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_op_q    <= 1'b0;
+      table_op_q       <= 1'b0;
+      trace_op_q       <= 1'b0;
+      bad_length_q     <= 1'b0;
+      to_registers_q   <= 1'b0;
+      to_engine_q      <= 1'b0;
+      suppress_q       <= 1'b0;
+      table_q          <= 1'b0;
+      write_q          <= 1'b0;
+      register_write_q <= 1'b0;
+    end else if (state_q == CMD_DECODE) begin
+      register_op_q    <= opcode_q == OP_REG_READ || opcode_q == OP_REG_WRITE;
+      table_op_q       <= table_command;
+      trace_op_q       <= opcode_q == OP_TRACE_READ;
+      case (opcode_q)
+        OP_REG_READ:    bad_length_q <= length_q != 8'd2;
+        OP_REG_WRITE:   bad_length_q <= length_q != 8'd6;
+        OP_TABLE_READ:  bad_length_q <= length_q != 8'd2 || location_bad;
+        OP_TABLE_WRITE: bad_length_q <= length_q != 8'd16 || location_bad;
+        OP_TRACE_READ:  bad_length_q <= length_q != 8'd8;
+        default:        bad_length_q <= 1'b0;
+      endcase
+      to_registers_q   <= to_registers;
+      to_engine_q      <= to_engine;
+      suppress_q       <= opcode_q == OP_REG_WRITE && soft_reset_of_port;
+      table_q          <= table_command;
+      write_q          <= write_command;
+      register_write_q <= opcode_q == OP_REG_WRITE;
+    end
+  end
+
+  assign eng_req.table_access = table_q;
+  assign eng_req.write        = write_q;
   assign eng_req.addr         = address;
   assign eng_req.wdata        = payload_flat[16 +: ENTRY_DATA];
   assign eng_req.next_way     = payload_flat[120];
 
   assign reg_valid     = reg_valid_q;
-  assign reg_write     = opcode_q == OP_REG_WRITE;
+  assign reg_write     = register_write_q;
   assign reg_addr      = address;
   assign reg_wdata     = payload_flat[47:16];
   assign eng_req_valid = eng_valid_q;
@@ -424,7 +474,7 @@ module host_bridge
             if (command_valid) begin
               length_q <= command_byte;
               count_q  <= '0;
-              if (command_byte == 8'd0) state_q <= CMD_EXECUTE;
+              if (command_byte == 8'd0) state_q <= CMD_DECODE;
               else                      state_q <= CMD_PAYLOAD;
             end
           end
@@ -436,7 +486,9 @@ module host_bridge
             end
           end
 
-          CMD_CAPTURE: state_q <= CMD_EXECUTE;
+          CMD_CAPTURE: state_q <= CMD_DECODE;
+
+          CMD_DECODE:  state_q <= CMD_EXECUTE;
 
           // checks and dispatch
           CMD_EXECUTE: begin
@@ -444,46 +496,38 @@ module host_bridge
             reply_suppress_q <= 1'b0;
             timer_q          <= '0;
             eng_accepted_q   <= 1'b0;
-            case (opcode_q)
-              OP_REG_READ, OP_REG_WRITE: begin
-                if (length_q != ((opcode_q == OP_REG_READ) ? 8'd2 : 8'd6)) begin
-                  start_reply(ST_BAD_LENGTH, 5'd0);
-                end else if (to_registers) begin
-                  reg_valid_q      <= 1'b1;
-                  reply_suppress_q <= opcode_q == OP_REG_WRITE && soft_reset_of_port;
-                  state_q          <= CMD_REGISTER;
-                end else if (to_engine) begin
-                  eng_valid_q <= 1'b1;
-                  state_q     <= CMD_ENGINE;
-                end else begin
-                  start_reply(ST_DONE, (opcode_q == OP_REG_READ) ? 5'd4 : 5'd0);
-                end
+            if (register_op_q) begin
+              if (bad_length_q) begin
+                start_reply(ST_BAD_LENGTH, 5'd0);
+              end else if (to_registers_q) begin
+                reg_valid_q      <= 1'b1;
+                reply_suppress_q <= suppress_q;
+                state_q          <= CMD_REGISTER;
+              end else if (to_engine_q) begin
+                eng_valid_q <= 1'b1;
+                state_q     <= CMD_ENGINE;
+              end else begin
+                start_reply(ST_DONE, register_write_q ? 5'd0 : 5'd4);
               end
-
-              OP_TABLE_READ, OP_TABLE_WRITE: begin
-                if (length_q != ((opcode_q == OP_TABLE_READ) ? 8'd2 : 8'd16) || location_bad) begin
-                  start_reply(ST_BAD_LENGTH, 5'd0);
-                end else begin
-                  eng_valid_q <= 1'b1;
-                  state_q     <= CMD_ENGINE;
-                end
+            end else if (table_op_q) begin
+              if (bad_length_q) begin
+                start_reply(ST_BAD_LENGTH, 5'd0);
+              end else begin
+                eng_valid_q <= 1'b1;
+                state_q     <= CMD_ENGINE;
               end
-
-              OP_TRACE_READ: begin
-                if (length_q != 8'd8) begin
-                  start_reply(ST_BAD_LENGTH, 5'd0);
-                end else if (!trace_present) begin
-                  start_reply(ST_NOT_BUILT, 5'd0);
-                end else begin
-                  trace_request_q <= 1'b1;
-                  state_q         <= CMD_TRACE;
-                end
+            end else if (trace_op_q) begin
+              if (bad_length_q) begin
+                start_reply(ST_BAD_LENGTH, 5'd0);
+              end else if (!trace_present) begin
+                start_reply(ST_NOT_BUILT, 5'd0);
+              end else begin
+                trace_request_q <= 1'b1;
+                state_q         <= CMD_TRACE;
               end
-
-              default: begin
-                start_reply(ST_UNKNOWN, 5'd0);
-              end
-            endcase
+            end else begin
+              start_reply(ST_UNKNOWN, 5'd0);
+            end
           end
 
           // register file answer
@@ -491,7 +535,7 @@ module host_bridge
             if (reg_done_q) begin
               payload_register_q <= 1'b1;
               if (reply_suppress_q) state_q <= CMD_START;
-              else start_reply(ST_DONE, reg_write ? 5'd0 : 5'd4);
+              else start_reply(ST_DONE, register_write_q ? 5'd0 : 5'd4);
             end
           end
 
@@ -510,12 +554,12 @@ module host_bridge
               if (eng_rsp_refused_q) begin
                 host_timeout_q <= 1'b1;
                 start_reply(ST_NO_ENGINE, 5'd0);
-              end else if (table_command) begin
+              end else if (table_q) begin
                 payload_table_q <= 1'b1;
-                start_reply(ST_DONE, write_command ? 5'd0 : 5'd16);
+                start_reply(ST_DONE, write_q ? 5'd0 : 5'd16);
               end else begin
                 payload_word_q <= 1'b1;
-                start_reply(ST_DONE, write_command ? 5'd0 : 5'd4);
+                start_reply(ST_DONE, write_q ? 5'd0 : 5'd4);
               end
             end else if (timer_q == TIMER_BITS'(TIMEOUT_CYCLES - 1)) begin
               eng_valid_q    <= 1'b0;

@@ -53,6 +53,7 @@ module mac_rx
   logic        running_q;
   logic        cut_pending_q;
   logic        pause_match_q;
+  logic        pause_miss_q;
   logic [15:0] quanta_q;
   logic        room_q;
   logic        delay_full_q;
@@ -99,7 +100,9 @@ module mac_rx
   // The byte path shifts on every byte of S_DATA, so its wide enable hangs on
   // the state and rx_dv alone. A byte taken in the cycle that ends the frame
   // for an error, a full FIFO or the length limit is never used: the frame
-  // is discarded, and S_PREAMBLE clears the path for the next one.
+  // is discarded, and S_PREAMBLE clears the path for the next one. A PAUSE
+  // byte that does not match clears the match a cycle later, which is early
+  // enough because a PAUSE frame must be long.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q       <= '0;
@@ -109,6 +112,7 @@ module mac_rx
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
       pause_match_q <= 1'b0;
+      pause_miss_q  <= 1'b0;
       quanta_q      <= '0;
       for (int i = 0; i < 4; i++) delay_q[i] <= '0;
     end else if (state_q == S_PREAMBLE) begin
@@ -118,7 +122,10 @@ module mac_rx
       long_q        <= 1'b0;
       crc_q         <= '1;
       pause_match_q <= 1'b1;
+      pause_miss_q  <= 1'b0;
     end else if (state_q == S_DATA && rx_dv) begin
+      if (pause_miss_q) pause_match_q <= 1'b0;
+      pause_miss_q <= !pause_byte_ok;
       count_q    <= count_q + 11'd1;
       if (count_q == 11'd3) delay_full_q <= 1'b1;
       at_max_q   <= count_q == 11'(MAX_FRAME - 1);
@@ -127,9 +134,10 @@ module mac_rx
       crc_ok_q   <= crc_next == CRC_RESIDUE;
       delay_q[0] <= rx_data;
       for (int i = 1; i < 4; i++) delay_q[i] <= delay_q[i-1];
-      if (!pause_byte_ok) pause_match_q <= 1'b0;
       if (count_q == 11'd16) quanta_q[15:8] <= rx_data;
       if (count_q == 11'd17) quanta_q[7:0]  <= rx_data;
+    end else if (pause_miss_q) begin
+      pause_match_q <= 1'b0;
     end
   end
 

@@ -156,6 +156,7 @@ module sdram_controller #(
   // Decision of the next command
   // --------------------------------------------------------------------------
   command_t    issue;
+  logic        write_issue;
   logic [1:0]  issue_bank;
   logic [12:0] issue_addr;
   logic        all_closed_ready;
@@ -256,6 +257,10 @@ module sdram_controller #(
       end
     end
   end
+
+  // The write is decoded apart from the command, so the enable of the write
+  // data registers does not wait for the whole decision.
+  assign write_issue = ready_q && !refresh_due_q && cas_go_q && cur_write_q;
 
   assign wr_take = write_go_q;
 
@@ -517,7 +522,7 @@ module sdram_controller #(
       dqm_q       <= {2{!ready_q}};
       read_pipe_q <= {read_pipe_q[4:0], cmd_q == CMD_READ};
 
-      if (issue == CMD_WRITE) begin
+      if (write_issue) begin
         dq_q         <= wr_data[15:0];
         wr_hold_q    <= wr_data[63:16];
         dq_oe_q      <= 1'b1;

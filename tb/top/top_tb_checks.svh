@@ -61,6 +61,19 @@
   endfunction
 
   // ==========================================================================
+  // Transmit underrun
+  // ==========================================================================
+  // mac_tx cannot stop inside a frame and repeats its last byte when no byte
+  // is there, with a good FCS, so an underrun is caught here and not only by
+  // the identifier it corrupts.
+  for (genvar p = 0; p < PORTS; p++) begin : g_underrun
+    always @(posedge dut.g_port[p].u_mac_tx.clk)
+      if (dut.g_port[p].u_mac_tx.rst_n && dut.g_port[p].u_mac_tx.tx_ready
+          && !dut.g_port[p].u_mac_tx.tx_valid)
+        tb_error($sformatf("port %0d ran out of bytes inside a frame", p));
+  end
+
+  // ==========================================================================
   // Drain
   // ==========================================================================
   function automatic int outstanding();
