@@ -171,6 +171,42 @@ module mac_counters
   assign cut_events = 2'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
                     + 2'(cut_dropped) + 2'(lone_cut);
 
+  // The events are decoded into local flops and pass a second register on
+  // their way to counter_bank, which lies across the die.
+  logic        rx_frames_q;
+  logic [10:0] rx_bytes_q;
+  logic        rx_fcs_errors_q;
+  logic [1:0]  rx_runts_q;
+  logic [1:0]  rx_cut_q;
+  logic        tx_frames_q;
+  logic [10:0] tx_bytes_q;
+  logic        pause_sent_q;
+  logic        pause_received_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_frames_q      <= 1'b0;
+      rx_bytes_q       <= '0;
+      rx_fcs_errors_q  <= 1'b0;
+      rx_runts_q       <= '0;
+      rx_cut_q         <= '0;
+      tx_frames_q      <= 1'b0;
+      tx_bytes_q       <= '0;
+      pause_sent_q     <= 1'b0;
+      pause_received_q <= 1'b0;
+    end else begin
+      rx_frames_q      <= good_frame;
+      rx_bytes_q       <= good_frame ? frame_length_q : 11'd0;
+      rx_fcs_errors_q  <= status_word && status == STATUS_FCS;
+      rx_runts_q       <= 2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped);
+      rx_cut_q         <= cut_events;
+      tx_frames_q      <= tx_frame_sent;
+      tx_bytes_q       <= tx_frame_sent ? tx_frame_bytes : 11'd0;
+      pause_sent_q     <= tx_pause_sent;
+      pause_received_q <= status_word && status == STATUS_PAUSE;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frames_add      <= 1'b0;
@@ -183,15 +219,15 @@ module mac_counters
       pause_sent_add     <= 1'b0;
       pause_received_add <= 1'b0;
     end else begin
-      rx_frames_add      <= good_frame;
-      rx_bytes_add       <= good_frame ? frame_length_q : 11'd0;
-      rx_fcs_errors_add  <= status_word && status == STATUS_FCS;
-      rx_runts_add       <= 2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped);
-      rx_cut_add         <= cut_events;
-      tx_frames_add      <= tx_frame_sent;
-      tx_bytes_add       <= tx_frame_sent ? tx_frame_bytes : 11'd0;
-      pause_sent_add     <= tx_pause_sent;
-      pause_received_add <= status_word && status == STATUS_PAUSE;
+      rx_frames_add      <= rx_frames_q;
+      rx_bytes_add       <= rx_bytes_q;
+      rx_fcs_errors_add  <= rx_fcs_errors_q;
+      rx_runts_add       <= rx_runts_q;
+      rx_cut_add         <= rx_cut_q;
+      tx_frames_add      <= tx_frames_q;
+      tx_bytes_add       <= tx_bytes_q;
+      pause_sent_add     <= pause_sent_q;
+      pause_received_add <= pause_received_q;
     end
   end
 
