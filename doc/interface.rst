@@ -202,20 +202,20 @@ A counter read is answered with the sum written by the first visit of that
 counter after the read reaches the bank. The answer includes every event
 that occurred in or before the cycle in which ``reg_valid`` gives the read to
 the register file, and it may include later events. ``reg_done`` follows
-``reg_valid`` by 8 to 135 ``clk_sys`` cycles, where every other ``clk_sys``
-register answers after 6. The request takes three cycles to reach the bank,
-waits 0 to 127 cycles for the visit, and the visit and the answer take five
-more. Every event passes one register at the bank before it is added, and
-the request passes two there, so the answer still holds the events of the
-``reg_valid`` cycle. The host bridge waits for ``reg_done``, so the reply to a
-REG_READ of a counter can leave up to 129 cycles (1.03 µs) later than one of
-another register.
+``reg_valid`` by 9 to 136 ``clk_sys`` cycles, where every other ``clk_sys``
+register answers after 6. The request takes four cycles to reach the bank's
+scanner, waits 0 to 127 cycles for the visit, and the visit and the answer
+take five more. Every event passes two registers in ``mac_counters`` and one
+at the bank before it is added, and the request passes three at the bank,
+so the answer still holds the events of the ``reg_valid`` cycle. The host
+bridge waits for ``reg_done``, so the reply to a REG_READ of a counter can
+leave up to 130 cycles (1.04 µs) later than one of another register.
 
 A ``clk_sys`` reset clears the running counts but not the block RAM. The
 first pass of the scanner after the reset ends is a clear pass, in which
 every visit writes the running count alone and ignores the stored value. The
 register file is reset by the pin and lock only, so a read issued before or
-during a ``clk_sys`` soft reset is held and is answered at most 134 cycles
+during a ``clk_sys`` soft reset is held and is answered at most 135 cycles
 after the reset ends, by a visit of the clear pass or of a later pass. Events
 are not counted while the bank is in reset, because their sources are held
 in the same reset.

@@ -212,7 +212,10 @@ module counter_bank
   // arrived here, so every event that reached the bank before the request is
   // in the answer. A visit of the clear pass gives an exact answer too. The
   // requester drops the request after done, long before the next visit. The
-  // request passes two registers here, to stay behind the event registers.
+  // request passes three registers here, to stay behind the event registers
+  // at the port and at the bank.
+  logic       request_first_q;
+  logic [6:0] request_first_index_q;
   logic       request_q;
   logic [6:0] request_index_q;
   logic       request_late_q;
@@ -223,15 +226,19 @@ module counter_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_q            <= 1'b0;
-      request_index_q      <= '0;
-      request_late_q       <= 1'b0;
-      request_late_index_q <= '0;
+      request_first_q       <= 1'b0;
+      request_first_index_q <= '0;
+      request_q             <= 1'b0;
+      request_index_q       <= '0;
+      request_late_q        <= 1'b0;
+      request_late_index_q  <= '0;
     end else begin
-      request_q            <= read_request;
-      request_index_q      <= read_index;
-      request_late_q       <= request_q;
-      request_late_index_q <= request_index_q;
+      request_first_q       <= read_request;
+      request_first_index_q <= read_index;
+      request_q             <= request_first_q;
+      request_index_q       <= request_first_index_q;
+      request_late_q        <= request_q;
+      request_late_index_q  <= request_index_q;
     end
   end
 

@@ -27,7 +27,7 @@ module counter_bank_tb;
 
   // Cycles from the first request cycle at the bank, or from the first cycle
   // after a reset if that is later, to read_done
-  localparam longint LATENCY_MAX = 133;
+  localparam longint LATENCY_MAX = 134;
 
   // --------------------------------------------------------------------------
   // Clock, reset and device under test

@@ -180,7 +180,7 @@ Other figures below name the run and commit that made them.
    reset is not counted. An RXC stop shorter than the 16 µs clock-loss
    detector can merge the frames on either side of it into one cut frame,
    and frames in the receive FIFO are flushed 16 µs after the stop.
-12. A port counter read is answered 8 to 135 `clk_sys` cycles after it is
+12. A port counter read is answered 9 to 136 `clk_sys` cycles after it is
    issued, where the other registers answer after 6. The counter bank
    relies on the event rates of its sources to size its running counts,
    and nothing checks that rate in hardware. A block RAM word corrupted in

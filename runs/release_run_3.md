@@ -84,10 +84,40 @@ The three engine failures on every seed are the stated protocol limits
 seeds with the spare release register. `mixed_sizes` on seed 3 offered
 98.6 % of line rate against the 99.5 % check. The seed's traffic differs
 from earlier runs (line rate 2.354 against 2.369 Mpps), because the new
-register and reset latencies shift the draw, so the miss was not yet set
-against the egress reader change.
+register and reset latencies shift the draw.
 
 Line coverage of the top-level testbench is 94.8 % (4,136 of 4,363 lines
 of `rtl/`), and of the engine testbench 94.4 % (1,659 of 1,758). The
 netlist smoke test forwarded 43 requests with no error. The Icarus run
 checked 200 µs from 3,208 ns with 0 errors.
+
+## 5. `mixed_sizes` on Seed 3
+
+Counters added for one run outside the repository (reader waits, PAUSE
+causes, queue and pool levels) show that the egress reader's spare release
+register held no start on seed 3: no reader had a frame waiting while its
+spare was full, on any port. The clients were held off by PAUSE instead.
+The queues of egress ports 6 and 1 reached 257 and 220 pages, their wires
+were busy for the whole traffic window, and the shared pool reached 575 of
+624 pages, so the pause threshold fell to 98 pages and three more ports
+were paused by the pages they had received. The paused time adds up to
+1.43 % of the port time, against a shortfall of 1.44 %. On seeds 1 and 2
+the pool peaked at 456 and 454 pages and no port was paused. The overload
+flag that steers new sessions was on for most of the run on every port, so
+it could not move load off ports 1 and 6.
+
+A release queue of three entries in place of the spare gave the same
+figures line for line. The miss is the pool margin of known issue 5 and
+stays listed there.
+
+| seed | pool peak (pages) | lowest threshold | ports paused | offered of line rate |
+|---|---|---|---|---|
+| 1 | 456 | 336 | 0 | 2.436 of 2.436 |
+| 2 | 454 | 340 | 0 | 2.398 of 2.400 |
+| 3 | 575 | 98 | 5 | 2.320 of 2.354 |
+
+## 6. Not Run
+
+The planted-fault tables of the top level, buffer and SDRAM benches were
+not run on this commit. The shell table was run on it (12 of 12 caught),
+and the host port table on commit 24150f2.
