@@ -737,11 +737,11 @@ module host_port_tb;
 
   // A counter read must return one of the reference counts between the edge
   // that ends its reg_valid cycle and reg_done, so it holds every event
-  // counted up to and in that cycle. reg_done comes 8 to 135 cycles after
-  // reg_valid, and at most 134 cycles after the shell reset ends.
-  localparam longint READ_LATENCY_MIN = 8;
-  localparam longint READ_LATENCY_MAX = 135;
-  localparam longint READ_AFTER_RESET = 134;
+  // counted up to and in that cycle. reg_done comes 9 to 136 cycles after
+  // reg_valid, and at most 135 cycles after the shell reset ends.
+  localparam longint READ_LATENCY_MIN = 9;
+  localparam longint READ_LATENCY_MAX = 136;
+  localparam longint READ_AFTER_RESET = 135;
 
   task automatic counter_read(input int port, input int field, input string what,
                               output logic [31:0] value);
@@ -839,10 +839,10 @@ module host_port_tb;
                    "racing event under traffic");
     event_percent = 0;
 
-    // Reads aimed so that the scanner reaches the counter one or two cycles
-    // after reg_valid, with an event on it in the reg_valid cycle. One cycle
-    // is a visit too early to answer, two is the earliest that may.
-    for (int ahead = 1; ahead <= 2; ahead++) begin
+    // Reads aimed so that the scanner reaches the counter two or three
+    // cycles after reg_valid, with an event on it in the reg_valid cycle. Two
+    // cycles is a visit too early to answer, three is the earliest that may.
+    for (int ahead = 2; ahead <= 3; ahead++) begin
       int     hits  = 0;
       longint delay = 40;
       for (int attempt = 0; attempt < 150 && hits < 6; attempt++) begin
@@ -866,8 +866,8 @@ module host_port_tb;
   task automatic test_counter_resets();
     logic [31:0] value;
 
-    // Reads held while the bank is in reset. The first two counters are
-    // visited in the first two cycles after the reset, before the bank sees
+    // Reads held while the bank is in reset. The first three counters are
+    // visited in the first three cycles after the reset, before the bank sees
     // the request, so their answers take the longest.
     event_percent = 30;
     for (int i = 0; i < 3; i++) begin
@@ -884,7 +884,7 @@ module host_port_tb;
         begin settle(40); reset_shell(1'b1); end
       join
       if (i > 0)
-        check(watch_start + watch_cycles == shell_ready_at + READ_AFTER_RESET - 2 + longint'(i),
+        check(watch_start + watch_cycles == shell_ready_at + READ_AFTER_RESET - 3 + longint'(i),
               $sformatf("counter %0d answered %0d cycles after the shell reset", i - 1,
                         watch_start + watch_cycles - shell_ready_at));
     end
