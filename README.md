@@ -48,26 +48,20 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 ## Status
 
-Release 1.0 is the release run of commit b86b264 (`runs/release_1_0.md`):
-`make release` from a clean clone with an empty build folder, 89 minutes of
-wall time. In that run every clock but `clk_sys` is met with hold on all
-four seeds, the crossing and pad checks pass on all four, and the bitstream
-packs; the release rule fails on `clk_sys` (best 120.96 MHz against 125,
-seed 4), and `line_rate_1518` misses its check on seeds 2 and 3.
-
-The latest release run is that of commit b55ab9d (`runs/release_run_2.md`,
-71 minutes), the RTL described here. It fails the release rule: `clk_sys`
-reaches 114.69, 110.84, 112.79 and 108.54 MHz on seeds 1 to 4, and port 1's
-receive clock 112.40 MHz on seed 1. The paths that set these figures are
-the worker table's write hit into the pause control's clock enable, the
-host bridge's register write into its reply slice's clock enable, a
-receive reset synchronizer's clear through a LUT, and `mac_rx`'s frame
-state clock enable (known issue 28). Run 11 (commit e8bc0e9, before the
-last two steps of attempt 5) met every clock on seed 1 with `clk_sys` at
-127.37 MHz. In the same release run `line_rate_1518` passes on seeds 2 and
-3 and misses on seed 1 (0.647 Mpps), and `cable_pull` fails on seed 2
-(known issue 27); hold, crossings, pads, coverage (94.7 %), the netlist
-smoke test, the Icarus run and the bitstream pass.
+Release 1.0 is the release run of commit 7bce7dd (`runs/release_run_4.md`):
+`make release` from a clean clone with an empty build folder, 67 minutes of
+wall time. The RTL described here is that commit's; commit 62e55c2 after it
+corrects only the host port bench's counter read bounds. In that run seeds
+2, 3 and 4 meet every clock with hold (`clk_sys` 130.16, 132.19 and 129.28
+MHz), the committed seed 1 meets every clock but `clk_sys` (116.66 MHz
+against 125), so the release rule fails on the committed seed alone after
+six attempts (Open). Crossings and pads pass on all four seeds, the
+bitstream packs, line rate at 64 and 1,518 bytes is met on seeds 1 to 3 at
+full length, coverage is 94.7 %, and the netlist smoke test and the Icarus
+run pass. `mixed_sizes` and `worker_loss` miss on seed 3 (Open). An earlier
+release run of commit b86b264 was first named release 1.0
+(`runs/release_1_0.md`); the runs of commits b55ab9d and d14dbee
+(`runs/release_run_2.md`, `runs/release_run_3.md`) came between.
 Other figures below name the run and commit that made them.
 
 ### Met
@@ -79,7 +73,7 @@ Other figures below name the run and commit that made them.
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 bytes and with mixed sizes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.904 to 11.905 Mpps offered against 11.905, `mixed_sizes` at the line rate of its sizes (2.372 of 2.375, 2.429 of 2.430, 2.390 of 2.391 Mpps); 1,518 bytes is met on seed 1 only (Open) | `runs/release_1_0.md`, commit b86b264 |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.906 Mpps offered against 11.905 on each seed, 1,518 bytes 0.649, 0.649 and 0.648 Mpps against 0.650 (check 0.6468); `mixed_sizes` at the line rate of its sizes on seeds 1 and 2 (2.487 of 2.486, 2.375 of 2.378 Mpps), missed on seed 3 (Open) | `runs/release_run_4.md`, commit 7bce7dd |
 | one port held off by PAUSE for 2 ms | the other seven ports delivered 1.480 to 1.488 Mpps of 1.488 offered at 64 bytes, nothing dropped, seeds 1 to 3; the frames decided for the held port (182 on seed 1) waited and were sent after the release | `runs/release_1_0.md`, commit b86b264 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
@@ -90,33 +84,34 @@ Other figures below name the run and commit that made them.
 | worker marked down within 1 ms | 0.9 to 11.3 µs after in-band link loss, 16.2 µs after RXC stops, 128.1 µs after a cable pull seen over MDIO only, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 42,499 LUT4, 4,671 CCU2C, 354 LUT RAM cells, 38,081 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier; 57,221 of 83,640 logic cells packed (68 %); lane copies, USB enable flops and the 23 + 3 reset copies kept apart, each checked in the netlist | `runs/release_1_0.md`, commit b86b264; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs | `runs/release_1_0.md`, commit b86b264 |
-| `clk_engine` at 50 MHz in the full device | 69.23, 54.77, 67.04 and 66.39 MHz on seeds 1 to 4; the gated `matrix_clk` 213.49 MHz or more, its paths to and from `clk_engine` within 10.02 ns of 19 | `runs/release_1_0.md`, commit b86b264 |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 103.78, 115.63, 114.38 and 117.67 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 127.31 MHz or more against 125, `sdram_clk_fb` 217.91 MHz or more against 100, `usb_clkout` 115.86 MHz or more against 60, on every seed | `runs/release_1_0.md`, commit b86b264 |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the reset bridges from `clk_sys` into the receive domains at 2.02 to 3.61 ns against 7.71 (5.71 to 8.57 ns in run 8); the check seen to fail on a bound of 0.1 period | `runs/release_1_0.md`, commit b86b264; `make cdc-selfcheck` |
+| synthesis and pack | whole device: 43,081 LUT4, 4,708 CCU2C, 354 LUT RAM cells, 39,593 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier; 57,889 of 83,640 logic cells placed (69 %); lane copies, USB enable flops, the cfg bus copies of four blocks (read by hand in the netlist of commit d14dbee, no script) and the 31 + 6 + 9 reset copies kept apart, the lane, pad and reset copies each checked in the netlist | `runs/release_run_4.md`, commit 7bce7dd; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs; seeds 2, 3 and 4 meet every clock | `runs/release_run_4.md`, commit 7bce7dd |
+| `clk_engine` at 50 MHz in the full device | 63.82, 65.79, 68.76 and 67.27 MHz on seeds 1 to 4; the gated `matrix_clk` 203.54 MHz or more | `runs/release_run_4.md`, commit 7bce7dd |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 118.33, 120.70, 121.48 and 122.96 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 146.43 MHz or more against 125, `sdram_clk_fb` 236.57 MHz or more against 100, `usb_clkout` 94.86 MHz or more against 60, on every seed | `runs/release_run_4.md`, commit 7bce7dd |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_4.md`, commit 7bce7dd; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
-| line coverage | top-level testbench 94.7 % of 4,197 lines of `rtl/`; engine testbench 94.2 % of 1,712 lines | `runs/release_1_0.md`, commit b86b264 |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI, the host parser fault after its anchor followed the host slices; every row of the top-level (10), buffer (7), SDRAM and trace (14), shell (12), host port (10) and counter bank (10) tables is caught on the release RTL | CI step planted-faults; `runs/release_1_0.md`, section 7 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known from 282 ns after power-up, the SDRAM pins and DQ enables among them, 0 errors; planted X sources are caught | `runs/release_1_0.md`, commit b86b264; CI step top-icarus |
+| line coverage | top-level testbench 94.7 % of 4,422 lines of `rtl/`; engine testbench 94.5 % of 1,787 lines | `runs/release_run_4.md`, commit 7bce7dd |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (10), buffer (7), SDRAM and trace (14), host port (10) and counter bank (10) tables is caught on the RTL of commit 7bce7dd, the shell table (12) on that of commit d14dbee | CI step planted-faults; `runs/release_run_4.md`, section 5 |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_4.md`, commit 7bce7dd; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 898 s (15 min) with three lanes at once, beside the first 15 minutes of the release run | commit b86b264 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/release_1_0.md`, commit b86b264; `make netlist-smoke` |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 424 s (7 min), alone on the machine | commit 62e55c2 |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/release_run_4.md`, commit 7bce7dd; `make netlist-smoke` |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | not met on the release rule after five attempts. Best: 127.37 MHz on seed 1 of run 11 (commit e8bc0e9, seeds 2 to 4 at 114.39, 120.13 and 117.88 MHz, `runs/top_pnr_11.md`), and 114.69, 110.84, 112.79 and 108.54 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`, known issue 28). Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors. Release 1.0 gave 120.96 MHz (seed 4, commit b86b264); 101.84, 106.36, 116.92 and 120.96 MHz on seeds 1 to 4 of that run. Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4, commit a70cb05). Attempt 2, credited transmit interfaces registered at both ends and linked egress queues: 84.18 to 88.33 MHz (run 6, commit 007ad23). Attempt 3, the PAUSE byte looked up ahead, trace capture's register stages and the buffer's block RAM output register (reverted): 93.39 to 110.19 MHz (runs 7 and 8, commits 6ad7801 and 8a0cbe0). Attempt 4, local reset copies for every port slice and unit, register slices between the host bridge and the USB FIFOs, the parser's accept from per-port flops, port slice decisions registered ahead and the register file's read path from local flops: 95.73 to 112.92 MHz (run 9), 106.70 to 111.63 MHz (run 10) and the release run | in the release run of commit b55ab9d the paths that set `clk_sys` are the worker table's write hit into the pause control's clock enable (8.72 ns), the host bridge's register write into its reply slice's clock enable (up to 9.21 ns) and a receive reset synchronizer's clear through a LUT (9.02 ns) (known issue 28). In release 1.0 they were the clears of `mac_counters`' active-flag synchronizers, the resets of `clock_reset`'s own synchronizers and the host bridge's reply slice (up to 9.82 ns). The host port and counter bank spread over 90 columns (`doc/floorplan.rst`) |
-| release rule | fails on `clk_sys` in release 1.0 (`runs/release_1_0.md`), and on `clk_sys` and port 1's receive clock in the release run of commit b55ab9d (`runs/release_run_2.md`); hold, crossings and pads pass in both | after `clk_sys` closes |
-| line rate at 1,518 bytes | the release run of commit b55ab9d offered 0.647 Mpps on seed 1, below the check at 0.6468, and 0.648 and 0.649 on seeds 2 and 3 (`runs/release_run_2.md`); release 1.0 offered 0.647, 0.646 and 0.646 (`runs/release_1_0.md`). The egress reader of commit b55ab9d no longer leaves gaps while a release waits (`runs/egress_release_1.md`), and the margin is still a few frames in 1,930 (known issue 5) | more pages below XOFF or a finer overload steer |
-| second release | not built | |
+| `clk_sys` at 125 MHz | met on seeds 2, 3 and 4 (130.16, 132.19, 129.28 MHz) and missed on the committed seed 1 (116.66 MHz) in the release run of commit 7bce7dd (`runs/release_run_4.md`), after six attempts. Attempt 6: a cfg bus stage in each block, reset copies cleared from active-high roots, the host reply payload loaded from strobes and the host checks registered in a decode cycle, the `mac_rx` byte path and PAUSE match on short enables, the SDRAM write decoded apart and counter events registered twice: 122.90, 125.22, 115.78 and 116.23 MHz in the run of commit d14dbee (`runs/release_run_3.md`), then the figures above. Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors: 127.37 MHz on seed 1 of run 11 and 108.54 to 114.69 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`). Attempt 4, local reset copies, host slices, per-port parser accept and registered port decisions: 95.73 to 120.96 MHz (runs 9, 10 and `runs/release_1_0.md`). Attempt 3, the PAUSE byte looked up ahead and trace capture register stages: 93.39 to 110.19 MHz (runs 7 and 8). Attempt 2, credited transmit interfaces and linked egress queues: 84.18 to 88.33 MHz (run 6). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4) | the path of seed 1 runs from the host sequencer through four LUTs into the enable of the 67 readout record flops of `host_bridge`, which were drawn from column 6 to 66 toward the trace readout (8.57 ns, known issue 28); a register slice for the record by the trace readout is the next step |
+| release rule | fails only on the committed seed 1, on `clk_sys`, in the release run of commit 7bce7dd (`runs/release_run_4.md`): seeds 2, 3 and 4 meet every clock with hold, and crossings and pads pass on all four | the seed 1 path of `clk_sys` above |
+| `mixed_sizes` at line rate | missed on seed 3 in the release runs of commits d14dbee and 7bce7dd (2.320 of 2.354 and 2.393 of 2.416 Mpps, check 99.5 %); the pool filled behind two saturated egress ports and PAUSE held the clients off for 1.43 % of the port time (`runs/release_run_3.md`, section 5, known issue 5) | more pages below XOFF or a finer overload steer |
+| `worker_loss` on seed 3 | one cut frame of port 6 not counted by the MAC after its RXC stop, in the release run of commit 7bce7dd (known issue 29) | not taken apart |
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz after four attempts, as above (best 120.96
-   MHz, release 1.0, seed 4). The logic is at 68 % of the device (57,221 of
+1. `clk_sys` misses 125 MHz on the committed seed after six attempts, as
+   above (116.66 MHz on seed 1 of release 1.0, with 129.28 to 132.19 MHz on
+   seeds 2 to 4). The logic is at 68 % of the device (57,221 of
    83,640 logic cells packed in the release run) against the 56 % plan: the
    engine is 23,800 LUT4 and 1,400 CCU2C against 11,500 estimated, and the
    packet path 11,400 LUT4 and 1,900 CCU2C. The port counters are held in
@@ -149,7 +144,11 @@ Other figures below name the run and commit that made them.
    and 3 (Open). With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its
    full rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port
    is reported overloaded much of the time at 1,518 bytes, so the engine
-   can rarely steer.
+   can rarely steer. In release 1.0 `line_rate_1518` passes on seeds 1 to
+   3 and `mixed_sizes` misses on seed 3 (2.393 of 2.416 Mpps); on that seed
+   two saturated egress ports filled the pool, the pause threshold fell to
+   98 pages and PAUSE held five ports' clients off for 1.43 % of the port
+   time (`runs/release_run_3.md`, section 5).
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
 7. The USB outputs (RD#, WR#, OE#, data) leave fabric flops, so their setup
@@ -272,23 +271,30 @@ Other figures below name the run and commit that made them.
    `clk_sys` cycle after the reset.
 
 27. `cable_pull` failed on seed 2 of the release run of commit b55ab9d
-   (`runs/release_run_2.md`): port 5 sent a frame with an unknown
-   identifier and port 0 lost 5 frames, 4 counted as port-down drops. The
-   egress reader of that commit held back a frame's last row while the
-   release of the frame before waited, and `mac_tx` ran dry inside the
-   frame. The reader now keeps a spare release register instead, and
-   `cable_pull` passes on seeds 1 to 3 at full length
-   (`runs/egress_release_2.md`). No release run has been made with the fix.
-28. In the release run of commit b55ab9d (`runs/release_run_2.md`) the
-   `clk_sys` frequency of each seed is set by one of three kinds of path:
-   the worker table's write hit into the pause control's write gap clock
-   enable (8.72 ns, seed 1), the host bridge's register write into its
-   reply slice's clock enable (8.87 and 9.21 ns, seeds 3 and 4), and the
-   system reset synchronizer into port 5's receive reset synchronizer
-   clear through a LUT (9.02 ns, seed 2). Port 1's receive clock is set
-   by `mac_rx`'s frame state clock enable (8.90 ns). Which of these the
-   last steps of attempt 5 (commits 728062f and 69d182c) made longer was
-   not taken apart. None is fixed.
+   (`runs/release_run_2.md`): the egress reader held back a frame's last
+   row while the release of the frame before waited, and `mac_tx` ran dry
+   inside the frame. The reader now keeps a spare release register
+   (`runs/egress_release_2.md`), `cable_pull` passes on seeds 1 to 3 in the
+   release runs of commits d14dbee and 7bce7dd, and the top-level bench
+   now fails any port that runs out of bytes inside a frame (seen to fail
+   on the reader of commit b55ab9d).
+28. On the committed seed of release 1.0 `clk_sys` is set by the host
+   sequencer's state register into the enable of the readout record
+   register and record count of `host_bridge` (8.57 ns). The 67 flops share
+   one enable and were placed from column 6 to 66, drawn toward the trace
+   readout. The kinds of path that set `clk_sys` in the release run of
+   commit b55ab9d (cfg bus decode, reset copies through an inverter, host
+   reply enables, `mac_rx` enables) no longer appear.
+29. `worker_loss` failed on seed 3 of release 1.0: port 6 put 348 frames on
+   the wire and its MAC counted 347, with `rx_cut` 1 where 2 were expected,
+   after the RXC stop of port 6. It passes on seeds 1 and 2 and at short
+   length. It was not taken apart; the receive changes of attempt 6
+   (`mac_rx` byte path, `mac_counters` event registers) are the first
+   suspects.
+30. The cfg bus stage is written out in each of four blocks
+   (`switch_core`, `pause_control`, `worker_table`, `mdio_master`) rather
+   than kept in one module, and its copies are kept apart by a keep
+   attribute that no script checks.
 
 ## Rule Changes
 
