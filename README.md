@@ -288,9 +288,11 @@ Other figures below name the run and commit that made them.
 29. `worker_loss` failed on seed 3 of release 1.0: port 6 put 348 frames on
    the wire and its MAC counted 347, with `rx_cut` 1 where 2 were expected,
    after the RXC stop of port 6. It passes on seeds 1 and 2 and at short
-   length. It was not taken apart; the receive changes of attempt 6
-   (`mac_rx` byte path, `mac_counters` event registers) are the first
-   suspects.
+   length. With `mac_rx` as of commit 0ce66b8, or with `mac_counters` and
+   `counter_bank` as of commit 24150f2, it fails in the same way at the
+   same time, so the receive changes of attempt 6 do not cause it. It was
+   not taken further; the limits of a receive reset in known issue 11 are
+   the nearest stated cause, not confirmed.
 30. The cfg bus stage is written out in each of four blocks
    (`switch_core`, `pause_control`, `worker_table`, `mdio_master`) rather
    than kept in one module, and its copies are kept apart by a keep

@@ -82,7 +82,11 @@ The engine failures are the three stated protocol limits (known issue 3).
 check, the pool margin of known issue 5 (run 3 took the same kind of miss
 apart). `worker_loss` on seed 3 reports port 6 with 348 frames on the wire
 and 347 counted by the MAC, `rx_cut` 1 where 2 were expected, after the
-RXC stop of port 6 at 1,450.67 µs. It was not taken apart. The transmit
+RXC stop of port 6 at 1,450.67 µs. Rerun alone on the same seed, it fails
+with the same two errors at the same simulated time on this RTL, with
+`mac_rx` as of commit 0ce66b8, and with `mac_counters` and `counter_bank`
+as of commit 24150f2, so the receive changes since commit b55ab9d do not
+cause it. It was not taken further. The transmit
 underrun check stayed quiet in every scenario.
 
 Line coverage of the top-level testbench is 94.7 % (4,189 of 4,422 lines
