@@ -105,7 +105,7 @@ Other figures below name the run and commit that made them.
 | `clk_sys` at 125 MHz | met on seeds 2, 3 and 4 (130.16, 132.19, 129.28 MHz) and missed on the committed seed 1 (116.66 MHz) in the release run of commit 7bce7dd (`runs/release_run_4.md`), after six attempts. Attempt 6: a cfg bus stage in each block, reset copies cleared from active-high roots, the host reply payload loaded from strobes and the host checks registered in a decode cycle, the `mac_rx` byte path and PAUSE match on short enables, the SDRAM write decoded apart and counter events registered twice: 122.90, 125.22, 115.78 and 116.23 MHz in the run of commit d14dbee (`runs/release_run_3.md`), then the figures above. Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors: 127.37 MHz on seed 1 of run 11 and 108.54 to 114.69 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`). Attempt 4, local reset copies, host slices, per-port parser accept and registered port decisions: 95.73 to 120.96 MHz (runs 9, 10 and `runs/release_1_0.md`). Attempt 3, the PAUSE byte looked up ahead and trace capture register stages: 93.39 to 110.19 MHz (runs 7 and 8). Attempt 2, credited transmit interfaces and linked egress queues: 84.18 to 88.33 MHz (run 6). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4) | the path of seed 1 runs from the host sequencer through four LUTs into the enable of the 67 readout record flops of `host_bridge`, which were drawn from column 6 to 66 toward the trace readout (8.57 ns, known issue 28); a register slice for the record by the trace readout is the next step |
 | release rule | fails only on the committed seed 1, on `clk_sys`, in the release run of commit 7bce7dd (`runs/release_run_4.md`): seeds 2, 3 and 4 meet every clock with hold, and crossings and pads pass on all four | the seed 1 path of `clk_sys` above |
 | `mixed_sizes` at line rate | missed on seed 3 in the release runs of commits d14dbee and 7bce7dd (2.320 of 2.354 and 2.393 of 2.416 Mpps, check 99.5 %); the pool filled behind two saturated egress ports and PAUSE held the clients off for 1.43 % of the port time (`runs/release_run_3.md`, section 5, known issue 5) | more pages below XOFF or a finer overload steer |
-| `worker_loss` on seed 3 | one cut frame of port 6 not counted by the MAC after its RXC stop, in the release run of commit 7bce7dd (known issue 29) | not taken apart |
+| `worker_loss` on seed 3 | one cut frame of port 6 not counted by the MAC after its RXC stop, in the release run of commit 7bce7dd (known issue 29); the receive RTL from before attempt 6 fails the same way | cause not found |
 
 ### Known Issues
 
