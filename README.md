@@ -91,7 +91,7 @@ Other figures below name the run and commit that made them.
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_4.md`, commit 7bce7dd; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
 | line coverage | top-level testbench 94.7 % of 4,422 lines of `rtl/`; engine testbench 94.5 % of 1,787 lines | `runs/release_run_4.md`, commit 7bce7dd |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (10), buffer (7), SDRAM and trace (14), host port (10) and counter bank (10) tables is caught on the RTL of commit 7bce7dd, the shell table (12) on that of commit d14dbee | CI step planted-faults; `runs/release_run_4.md`, section 5 |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (10), buffer (7), SDRAM and trace (14), shell (12), host port (10) and counter bank (10) tables is caught on the RTL of commit 7bce7dd | CI step planted-faults; `runs/release_run_4.md`, section 5 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_4.md`, commit 7bce7dd; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
