@@ -153,7 +153,9 @@ domain         effect of its reset alone
                received command and a partly sent reply are lost.
 ``rx_clk[i]``  ``mac_rx`` of port *i* is cleared and its RX FIFO and pause crossing are flushed. A frame
                that switch_core had begun to read is ended by ``mac_counters`` with a cut status (3)
-               and counted in rx_cut. A frame under way when the reset ends is discarded and
+               and counted in rx_cut. A frame that RXC stopped before ``mac_rx`` wrote a word of it is
+               counted in rx_cut in the cycle in which ``rx_clock_alive`` falls, from a ``mac_rx`` flag
+               that the stopped clock holds still. A frame under way when the reset ends is discarded and
                counted once (section 3.4). The in-band link level reads down, so port *i* goes down
                for the engine until link status is seen again.
 ============== ==========================================================================================
@@ -204,8 +206,10 @@ The following cases remain uncounted. None of them is covered by a test.
   within about the first five byte times of the reset. Its status word is
   taken for the rest of the ended frame.
 * A clock-loss reset comes 16 µs after the clock stopped. Words of frames
-  that switch_core has not read by then are flushed, and a frame that it had
-  not begun is not counted.
+  that switch_core has not read by then are flushed, and a frame with words
+  in the FIFO that it had not begun is not counted.
+* A frame is not seen when RXC stops within its first three byte times on
+  the pins, because its first bytes are still in the input registers.
 
 3.5 Reset Copies in ``clk_sys``
 -------------------------------
@@ -215,13 +219,17 @@ slices and units, about 10,600 and 1,140 flops, which lie across the whole
 die. Their synchronizers (``u_sys_reset`` and ``u_base_reset``) are therefore
 roots that drive only local copies. Each root drives one active-high flop
 (``sys_root_q`` or ``base_root_q``), set asynchronously by the root and
-cleared on the next ``clk_sys`` edge. A copy is one flop in ``clock_reset``
-(``sys_local_q[c]`` or ``hard_local_q[c]``), cleared asynchronously by that
-flop and set on the edge after it clears, so a copy leaves reset on the
-second ``clk_sys`` edge after its root. The active-high flop is the only
-driver of the copies, so their release is an ordinary ``clk_sys`` path with
-no LUT. An active-low clear would take the inverter LUT that synthesis adds,
-shared by copies across the die, and double the route. No load is
+cleared on the next ``clk_sys`` edge. A copy of ``rst_sys_hard_n`` is one
+flop in ``clock_reset`` (``hard_local_q[c]``), cleared asynchronously by
+that flop and set on the edge after it clears, so it leaves reset on the
+second ``clk_sys`` edge after its root. A copy of ``rst_sys_n``
+(``g_sys_local[c].sys_local_q``) is cleared in the same way by an
+active-high branch flop of its own (``g_sys_local[c].sys_branch_q``), which
+``sys_root_q`` sets. It leaves reset on the third edge after its root, and
+each release hop spans about half the die, because the branch is placed
+between the root and its copy. Every release is an ordinary ``clk_sys``
+path with no LUT. An active-low clear would take the inverter LUT that
+synthesis adds, shared by copies across the die, and double the route. No load is
 connected to a root, so every load of one reset leaves it on the same
 ``clk_sys`` edge, including the small units that share a copy. Assertion
 stays asynchronous and reaches a load through its copy alone.
@@ -237,8 +245,8 @@ copy                        root               loads
 ``rst_sys_local_n[8]``      ``rst_sys_n``      ``u_switch_core``: ``u_workers``, ``u_rewriter`` and the core's own
                                                registers
 ``rst_sys_local_n[9]``      ``rst_sys_n``      ``u_counter_bank``
-``rst_sys_local_n[10]``     ``rst_sys_n``      ``u_link_monitor``, ``clk_sys`` sides of ``u_op_fifo`` and
-                                               ``u_decision_fifo``, LED heartbeat
+``rst_sys_local_n[10]``     ``rst_sys_n``      ``u_link_monitor``, ``u_op_slice``, ``clk_sys`` sides of ``u_op_fifo``
+                                               and ``u_decision_fifo``, LED heartbeat
 ``rst_sys_local_n[11..14]`` ``rst_sys_n``      ``u_switch_core``: ``u_parser`` (slot counters and shared stages),
                                                ``u_pages``, ``u_pause``, ``u_queue``
 ``rst_sys_local_n[15..22]`` ``rst_sys_n``      ``u_switch_core.g_egress[p].u_reader``, one each
@@ -366,6 +374,7 @@ from                to                data                             instance 
 ``rx_clk[i]``       ``clk_sys``       received pause quanta            ``g_port[i].u_pause_crossing``, handshake 16 bit      held_bus
 ``rx_clk[i]``       ``clk_sys``       in-band link level               ``u_link_monitor.u_link_sync``, two flops            sync_first
 ``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``           sync_first
+``rx_clk[i]``       ``clk_sys``       frame with no word written       ``g_port[i].u_mac_counters.u_unwritten_sync``        sync_first
 ``rx_clk[i]``       ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[i].u_toggle_sync``         sync_first
 ``clk_usb``         ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[8].u_toggle_sync``         sync_first
 MDIO pin            ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                    pad, none

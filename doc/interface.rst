@@ -129,6 +129,10 @@ USB clock, and an access to a trace register waits only for the handshake to
 A reset of the USB domain alone discards a partly received command and a
 partly sent reply. The host resynchronizes on the next 0xA5. A command whose
 first byte arrives in the first cycle after the reset ends is executed.
+A register access or a TRACE_READ request that is under way when the link
+drops is completed. Its reply is sent only if the link is back by the time
+the answer comes, and the host tells it from a later reply by its sequence
+number.
 
 3. Port and Worker Registers
 ============================
@@ -238,7 +242,9 @@ is added. Of the frames whose lengths are added in one round, only the first
 can have bytes from before the round, so a round adds at most 2,047 + 127
 bytes. A cycle can carry three cuts on one port (a status word, a
 dropped-frame toggle and a frame under way as a receive reset ends) and two
-runts (a status word and a dropped-frame toggle). ``switch_core`` reports at
+runts (a status word and a dropped-frame toggle). A frame cut by clock loss
+before its first word is counted 16 µs after the port's last toggle and lone
+status word, so it can meet only a status word. ``switch_core`` reports at
 most one frame classification and one drop per cycle over all ports.
 
 3.3 Worker Addresses

@@ -104,8 +104,8 @@ module host_bridge
   logic                  payload_clear_q;
   logic [15:0]           payload_write_q;
   logic [7:0]            payload_byte_q;
-  logic [7:0]            status_q;
   logic [4:0]            reply_length_q;
+  logic [63:0]           reply_header_q;
   logic [4:0]            reply_index_q;
   logic [127:0]          reply_payload_q;
   logic                  payload_zero_q;
@@ -122,9 +122,7 @@ module host_bridge
   logic                  trace_request_q;
   logic                  trace_reply_q;
   logic [31:0]           records_left_q;
-  logic [63:0]           record_q;
-  logic [2:0]            record_byte_q;
-  logic                  record_held_q;
+  logic [2:0]            sent_byte_q;
   logic                  trace_cancel_q;
 
   // --------------------------------------------------------------------------
@@ -169,6 +167,57 @@ module host_bridge
     .out_valid (tx_valid),
     .out_data  (tx_data),
     .out_ready (tx_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Readout record bytes
+  // --------------------------------------------------------------------------
+  // Trace capture may be placed across the die. Each record is taken into a
+  // shift register whose enable hangs on its own flop and the slice's ready,
+  // so that it is placed by trace capture, and only its bytes cross to the
+  // reply, through a slice. Both are emptied when a cut reply is given up, in
+  // the cycle the drain is asked for, and a record handed over in that cycle
+  // is dropped, as the drain would drop it.
+  logic [63:0] record_q;
+  logic [2:0]  record_byte_q;
+  logic        record_full_q;
+  logic        byte_ready;
+  logic        record_byte_valid;
+  logic [7:0]  record_byte;
+  logic        record_byte_ready;
+
+  assign trace_record_ready = !record_full_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_full_q <= 1'b0;
+      record_byte_q <= '0;
+    end else if (trace_cancel_q) begin
+      record_full_q <= 1'b0;
+    end else if (!record_full_q) begin
+      record_full_q <= trace_record_valid;
+      record_byte_q <= '0;
+    end else if (byte_ready) begin
+      record_byte_q <= record_byte_q + 3'd1;
+      if (record_byte_q == 3'd7) record_full_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!record_full_q)  record_q <= trace_record;
+    else if (byte_ready) record_q <= {8'h00, record_q[63:8]};
+  end
+
+  skid_buffer #(.WIDTH(8)) u_record_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (trace_cancel_q),
+    .in_valid  (record_full_q),
+    .in_data   (record_q[7:0]),
+    .in_ready  (byte_ready),
+    .out_valid (record_byte_valid),
+    .out_data  (record_byte),
+    .out_ready (record_byte_ready)
   );
 
   // --------------------------------------------------------------------------
@@ -234,15 +283,12 @@ module host_bridge
   assign write_command      = opcode_q == OP_REG_WRITE || opcode_q == OP_TABLE_WRITE;
   assign soft_reset_of_port = address == SOFT_RESET_REG && payload_flat[18];
 
-  // The payload is cleared at every 0xA5, so the bytes beyond a command's own
-  // payload are zero and one field layout serves every opcode.
   // --------------------------------------------------------------------------
   // Command decode
   // --------------------------------------------------------------------------
   // The opcode, length and address checks are registered in CMD_DECODE, so
   // that the sequencer's decisions in CMD_EXECUTE and after hang on flops.
   logic register_op_q;
-  logic table_op_q;
   logic trace_op_q;
   logic bad_length_q;
   logic to_registers_q;
@@ -255,7 +301,6 @@ module host_bridge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       register_op_q    <= 1'b0;
-      table_op_q       <= 1'b0;
       trace_op_q       <= 1'b0;
       bad_length_q     <= 1'b0;
       to_registers_q   <= 1'b0;
@@ -266,7 +311,6 @@ module host_bridge
       register_write_q <= 1'b0;
     end else if (state_q == CMD_DECODE) begin
       register_op_q    <= opcode_q == OP_REG_READ || opcode_q == OP_REG_WRITE;
-      table_op_q       <= table_command;
       trace_op_q       <= opcode_q == OP_TRACE_READ;
       case (opcode_q)
         OP_REG_READ:    bad_length_q <= length_q != 8'd2;
@@ -285,6 +329,8 @@ module host_bridge
     end
   end
 
+  // The payload is cleared at every 0xA5, so the bytes beyond a command's own
+  // payload are zero and one field layout serves every opcode.
   assign eng_req.table_access = table_q;
   assign eng_req.write        = write_q;
   assign eng_req.addr         = address;
@@ -307,32 +353,22 @@ module host_bridge
   // --------------------------------------------------------------------------
   // Reply bytes
   // --------------------------------------------------------------------------
-  logic [7:0]  reply_byte;
-  logic [3:0]  payload_index;
-  logic [31:0] reply_size;
+  // The header and the payload are shifted out of their registers, so each
+  // reply byte is one of two flops. A readout reply gives a size of eight
+  // bytes per record, and its records stream from trace capture after the
+  // header.
+  logic [7:0] reply_byte;
+  logic       header_byte;
+  logic       payload_shift;
 
-  // A readout reply is eight bytes per record and streams from trace capture
-  assign payload_index = {~reply_index_q[3], reply_index_q[2:0]};
-  assign reply_size    = trace_reply_q ? {records_left_q[28:0], 3'b000} : {27'd0, reply_length_q};
+  assign header_byte   = reply_index_q[4:3] == 2'b00;
+  assign reply_byte    = header_byte ? reply_header_q[7:0] : reply_payload_q[7:0];
+  assign payload_shift = link_active_q && state_q == CMD_REPLY && reply_ready && !header_byte;
 
-  always_comb begin
-    case (reply_index_q)
-      5'd0:    reply_byte = REPLY_START;
-      5'd1:    reply_byte = opcode_q;
-      5'd2:    reply_byte = sequence_q;
-      5'd3:    reply_byte = status_q;
-      5'd4:    reply_byte = reply_size[7:0];
-      5'd5:    reply_byte = reply_size[15:8];
-      5'd6:    reply_byte = reply_size[23:16];
-      5'd7:    reply_byte = reply_size[31:24];
-      default: reply_byte = reply_payload_q[8*payload_index +: 8];
-    endcase
-  end
+  assign reply_valid = link_active_q && (state_q == CMD_REPLY || (state_q == CMD_RECORDS && record_byte_valid));
+  assign reply_data  = (state_q == CMD_RECORDS) ? record_byte : reply_byte;
 
-  assign reply_valid = link_active_q && (state_q == CMD_REPLY || (state_q == CMD_RECORDS && record_held_q));
-  assign reply_data  = (state_q == CMD_RECORDS) ? record_q[7:0] : reply_byte;
-
-  assign trace_record_ready = state_q == CMD_RECORDS && !record_held_q;
+  assign record_byte_ready = link_active_q && state_q == CMD_RECORDS && reply_ready;
   assign command_ready = link_active_q && (state_q == CMD_START    || state_q == CMD_OPCODE ||
                                            state_q == CMD_SEQUENCE || state_q == CMD_LENGTH ||
                                            state_q == CMD_PAYLOAD);
@@ -385,14 +421,16 @@ module host_bridge
       reply_payload_q[31:0] <= reg_rdata_late_q;
     else if (payload_zero_q)
       reply_payload_q <= '0;
+    else if (payload_shift)
+      reply_payload_q <= {8'h00, reply_payload_q[127:8]};
   end
 
   // --------------------------------------------------------------------------
   // Command sequencer
   // --------------------------------------------------------------------------
   task automatic start_reply(input logic [7:0] status, input logic [4:0] length);
-    status_q       <= status;
     reply_length_q <= length;
+    reply_header_q <= {27'd0, length, status, sequence_q, opcode_q, REPLY_START};
     reply_index_q  <= '0;
     state_q        <= CMD_REPLY;
   endtask
@@ -404,8 +442,8 @@ module host_bridge
       sequence_q       <= '0;
       length_q         <= '0;
       count_q          <= '0;
-      status_q         <= '0;
       reply_length_q   <= '0;
+      reply_header_q   <= '0;
       reply_index_q    <= '0;
       payload_zero_q   <= 1'b0;
       payload_register_q <= 1'b0;
@@ -421,9 +459,7 @@ module host_bridge
       trace_request_q  <= 1'b0;
       trace_reply_q    <= 1'b0;
       records_left_q   <= '0;
-      record_q         <= '0;
-      record_byte_q    <= '0;
-      record_held_q    <= 1'b0;
+      sent_byte_q      <= '0;
       trace_cancel_q   <= 1'b0;
     end else begin
       reg_valid_q    <= 1'b0;
@@ -443,7 +479,6 @@ module host_bridge
         state_q        <= CMD_START;
         eng_valid_q    <= 1'b0;
         trace_reply_q  <= 1'b0;
-        record_held_q  <= 1'b0;
         trace_cancel_q <= trace_reply_q;
       end else begin
         case (state_q)
@@ -509,7 +544,7 @@ module host_bridge
               end else begin
                 start_reply(ST_DONE, register_write_q ? 5'd0 : 5'd4);
               end
-            end else if (table_op_q) begin
+            end else if (table_q) begin
               if (bad_length_q) begin
                 start_reply(ST_BAD_LENGTH, 5'd0);
               end else begin
@@ -574,7 +609,9 @@ module host_bridge
               trace_request_q <= 1'b0;
               trace_reply_q   <= trace_read_status == ST_DONE && trace_read_count != '0;
               records_left_q  <= trace_read_count;
+              sent_byte_q     <= '0;
               start_reply(trace_read_status, 5'd0);
+              if (trace_read_status == ST_DONE) reply_header_q[63:32] <= {trace_read_count[28:0], 3'b000};
             end
           end
 
@@ -582,6 +619,7 @@ module host_bridge
           CMD_REPLY: begin
             if (reply_ready) begin
               reply_index_q <= reply_index_q + 5'd1;
+              if (header_byte) reply_header_q <= {8'h00, reply_header_q[63:8]};
               if (reply_index_q == 5'd7 + reply_length_q) begin
                 if (trace_reply_q) state_q <= CMD_RECORDS;
                 else               state_q <= CMD_START;
@@ -591,17 +629,9 @@ module host_bridge
 
           // readout records, least significant byte first
           CMD_RECORDS: begin
-            if (!record_held_q) begin
-              if (trace_record_valid) begin
-                record_q      <= trace_record;
-                record_byte_q <= '0;
-                record_held_q <= 1'b1;
-              end
-            end else if (reply_ready) begin
-              record_q      <= {8'h00, record_q[63:8]};
-              record_byte_q <= record_byte_q + 3'd1;
-              if (record_byte_q == 3'd7) begin
-                record_held_q  <= 1'b0;
+            if (record_byte_valid && reply_ready) begin
+              sent_byte_q <= sent_byte_q + 3'd1;
+              if (sent_byte_q == 3'd7) begin
                 records_left_q <= records_left_q - 32'd1;
                 if (records_left_q == 32'd1) begin
                   trace_reply_q <= 1'b0;

@@ -318,15 +318,15 @@ module clock_reset #(
   // Local copies of the clk_sys resets
   // --------------------------------------------------------------------------
   // Each port slice and large unit takes its reset from a copy of its own, so
-  // that no reset net spans the die. A copy is cleared by its root and
-  // releases one cycle after it, and every consumer is on a copy, so all are
-  // released on one edge. Only the root's flop drives the copies, so the
-  // release is a plain clk_sys path. The copies have identical inputs and are
+  // that no reset net spans the die. A copy is cleared through a branch flop
+  // of its own, which the root clears, so that each hop of the release is a
+  // plain clk_sys path of about half the die. The copies release two cycles
+  // after the root, and every consumer is on a copy, so all are released on
+  // one edge. The branches and the copies have identical inputs and are
   // marked keep to stop synthesis merging them. The copies of rst_sys_hard_n
   // are made with the base reset above.
-  // As for the base reset, the copies are cleared from an active-high root.
-  logic [SYS_COPIES-1:0] sys_local_q;
-  logic                  sys_root_q;
+  // As for the base reset, the copies are cleared from active-high flops.
+  logic sys_root_q;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) sys_root_q <= 1'b1;
@@ -334,14 +334,23 @@ module clock_reset #(
   end
 
   for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
+    logic sys_branch_q;
+    logic sys_local_q;
+
     (* keep *)
     always_ff @(posedge clk_sys or posedge sys_root_q) begin
-      if (sys_root_q) sys_local_q[c] <= 1'b0;
-      else            sys_local_q[c] <= 1'b1;
+      if (sys_root_q) sys_branch_q <= 1'b1;
+      else            sys_branch_q <= 1'b0;
     end
-  end
 
-  assign rst_sys_local_n = sys_local_q;
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge sys_branch_q) begin
+      if (sys_branch_q) sys_local_q <= 1'b0;
+      else              sys_local_q <= 1'b1;
+    end
+
+    assign rst_sys_local_n[c] = sys_local_q;
+  end
 
   // --------------------------------------------------------------------------
   // Engine reset report

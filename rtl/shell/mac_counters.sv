@@ -22,9 +22,10 @@ module mac_counters
   output logic [8:0]  rx_word,
   input  logic        rx_ready,
 
-  // frames dropped in the receive domain before any byte was written
+  // frames in the receive domain with no byte written
   input  logic        runt_toggle,
   input  logic        cut_toggle,
+  input  logic        frame_unwritten,
 
   // transmit events
   input  logic        tx_frame_sent,
@@ -143,6 +144,30 @@ module mac_counters
   assign cut_dropped  = armed_q[3] && (toggle_at_sys[1] ^ toggle_last_q[1]);
 
   // --------------------------------------------------------------------------
+  // Frames cut by clock loss before any word was written
+  // --------------------------------------------------------------------------
+  // The flag has been still for the whole 16 us detection time when
+  // clock_alive falls, and the receive reset that clears it follows a cycle
+  // later, so its synchronized copy still holds it in the cycle of the fall.
+  logic unwritten_at_sys;
+  logic alive_last_q;
+  logic lost_cut;
+
+  sync_level u_unwritten_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_unwritten),
+    .q     (unwritten_at_sys)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) alive_last_q <= 1'b0;
+    else        alive_last_q <= clock_alive;
+  end
+
+  assign lost_cut = alive_last_q && !clock_alive && unwritten_at_sys;
+
+  // --------------------------------------------------------------------------
   // Receive status words
   // --------------------------------------------------------------------------
   logic        word_taken;
@@ -163,72 +188,45 @@ module mac_counters
   // --------------------------------------------------------------------------
   // Counter events
   // --------------------------------------------------------------------------
-  // Frames over length are truncated by the MAC and counted as cut.
+  // Frames over length are truncated by the MAC and counted as cut. A frame
+  // lost with the clock comes 16 us after the last toggle or lone status
+  // word of the port, so at most two cuts meet in one cycle.
   logic       good_frame;
   logic [1:0] cut_events;
 
   assign good_frame = status_word && status == STATUS_GOOD;
   assign cut_events = 2'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
-                    + 2'(cut_dropped) + 2'(lone_cut);
+                    + 2'(cut_dropped) + 2'(lone_cut) + 2'(lost_cut);
 
   // The events are decoded into local flops and pass a second register on
   // their way to counter_bank, which lies across the die.
-  logic        rx_frames_q;
-  logic [10:0] rx_bytes_q;
-  logic        rx_fcs_errors_q;
-  logic [1:0]  rx_runts_q;
-  logic [1:0]  rx_cut_q;
-  logic        tx_frames_q;
-  logic [10:0] tx_bytes_q;
-  logic        pause_sent_q;
-  logic        pause_received_q;
+  localparam int EVENT_BITS = 1 + 11 + 1 + 2 + 2 + 1 + 11 + 1 + 1;
+
+  logic [EVENT_BITS-1:0] events;
+  logic [EVENT_BITS-1:0] events_q;
+  logic [EVENT_BITS-1:0] events_late_q;
+
+  assign events = {good_frame,
+                   good_frame ? frame_length_q : 11'd0,
+                   status_word && status == STATUS_FCS,
+                   2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped),
+                   cut_events,
+                   tx_frame_sent,
+                   tx_frame_sent ? tx_frame_bytes : 11'd0,
+                   tx_pause_sent,
+                   status_word && status == STATUS_PAUSE};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_frames_q      <= 1'b0;
-      rx_bytes_q       <= '0;
-      rx_fcs_errors_q  <= 1'b0;
-      rx_runts_q       <= '0;
-      rx_cut_q         <= '0;
-      tx_frames_q      <= 1'b0;
-      tx_bytes_q       <= '0;
-      pause_sent_q     <= 1'b0;
-      pause_received_q <= 1'b0;
+      events_q      <= '0;
+      events_late_q <= '0;
     end else begin
-      rx_frames_q      <= good_frame;
-      rx_bytes_q       <= good_frame ? frame_length_q : 11'd0;
-      rx_fcs_errors_q  <= status_word && status == STATUS_FCS;
-      rx_runts_q       <= 2'(status_word && status == STATUS_RUNT) + 2'(runt_dropped);
-      rx_cut_q         <= cut_events;
-      tx_frames_q      <= tx_frame_sent;
-      tx_bytes_q       <= tx_frame_sent ? tx_frame_bytes : 11'd0;
-      pause_sent_q     <= tx_pause_sent;
-      pause_received_q <= status_word && status == STATUS_PAUSE;
+      events_q      <= events;
+      events_late_q <= events_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_frames_add      <= 1'b0;
-      rx_bytes_add       <= '0;
-      rx_fcs_errors_add  <= 1'b0;
-      rx_runts_add       <= '0;
-      rx_cut_add         <= '0;
-      tx_frames_add      <= 1'b0;
-      tx_bytes_add       <= '0;
-      pause_sent_add     <= 1'b0;
-      pause_received_add <= 1'b0;
-    end else begin
-      rx_frames_add      <= rx_frames_q;
-      rx_bytes_add       <= rx_bytes_q;
-      rx_fcs_errors_add  <= rx_fcs_errors_q;
-      rx_runts_add       <= rx_runts_q;
-      rx_cut_add         <= rx_cut_q;
-      tx_frames_add      <= tx_frames_q;
-      tx_bytes_add       <= tx_bytes_q;
-      pause_sent_add     <= pause_sent_q;
-      pause_received_add <= pause_received_q;
-    end
-  end
+  assign {rx_frames_add, rx_bytes_add, rx_fcs_errors_add, rx_runts_add, rx_cut_add,
+          tx_frames_add, tx_bytes_add, pause_sent_add, pause_received_add} = events_late_q;
 
 endmodule

@@ -21,13 +21,14 @@ module mac_rx
   input  logic                    fifo_active,
   input  logic [FIFO_ADDR_BITS:0] fifo_level,
 
-  // in-band status, and frames dropped before any byte was written
+  // in-band status, and frames with no byte written
   output logic                    link_up,
   output logic [1:0]              link_speed,
   output logic                    link_full_duplex,
   output logic                    link_ready,
   output logic                    runt_toggle,
   output logic                    cut_toggle,
+  output logic                    frame_unwritten,
 
   // received pause quanta, to the transmit side
   output logic                    pause_valid,
@@ -78,21 +79,28 @@ module mac_rx
     else        room_q <= fifo_level <= (FIFO_ADDR_BITS+1)'(DEPTH - 4);
   end
 
+  // The PAUSE byte is looked up a byte ahead, for the byte after count_q, so
+  // that each received byte is compared against a flop.
+  logic [7:0] pause_expect_q;
+  logic       pause_check_q;
+  logic [8:0] pause_next;
+
   always_comb begin
     case (count_q)
-      11'd0:   pause_byte_ok = rx_data == PAUSE_ADDRESS[47:40];
-      11'd1:   pause_byte_ok = rx_data == PAUSE_ADDRESS[39:32];
-      11'd2:   pause_byte_ok = rx_data == PAUSE_ADDRESS[31:24];
-      11'd3:   pause_byte_ok = rx_data == PAUSE_ADDRESS[23:16];
-      11'd4:   pause_byte_ok = rx_data == PAUSE_ADDRESS[15:8];
-      11'd5:   pause_byte_ok = rx_data == PAUSE_ADDRESS[7:0];
-      11'd12:  pause_byte_ok = rx_data == CONTROL_TYPE[15:8];
-      11'd13:  pause_byte_ok = rx_data == CONTROL_TYPE[7:0];
-      11'd14:  pause_byte_ok = rx_data == PAUSE_OPCODE[15:8];
-      11'd15:  pause_byte_ok = rx_data == PAUSE_OPCODE[7:0];
-      default: pause_byte_ok = 1'b1;
+      11'd0:   pause_next = {1'b1, PAUSE_ADDRESS[39:32]};
+      11'd1:   pause_next = {1'b1, PAUSE_ADDRESS[31:24]};
+      11'd2:   pause_next = {1'b1, PAUSE_ADDRESS[23:16]};
+      11'd3:   pause_next = {1'b1, PAUSE_ADDRESS[15:8]};
+      11'd4:   pause_next = {1'b1, PAUSE_ADDRESS[7:0]};
+      11'd11:  pause_next = {1'b1, CONTROL_TYPE[15:8]};
+      11'd12:  pause_next = {1'b1, CONTROL_TYPE[7:0]};
+      11'd13:  pause_next = {1'b1, PAUSE_OPCODE[15:8]};
+      11'd14:  pause_next = {1'b1, PAUSE_OPCODE[7:0]};
+      default: pause_next = 9'd0;
     endcase
   end
+
+  assign pause_byte_ok = !pause_check_q || rx_data == pause_expect_q;
 
   // --------------------------------------------------------------------------
   // Byte path
@@ -100,9 +108,7 @@ module mac_rx
   // The byte path shifts on every byte of S_DATA, so its wide enable hangs on
   // the state and rx_dv alone. A byte taken in the cycle that ends the frame
   // for an error, a full FIFO or the length limit is never used: the frame
-  // is discarded, and S_PREAMBLE clears the path for the next one. A PAUSE
-  // byte that does not match clears the match a cycle later, which is early
-  // enough because a PAUSE frame must be long.
+  // is discarded, and S_PREAMBLE clears the path for the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q       <= '0;
@@ -111,9 +117,9 @@ module mac_rx
       long_q        <= 1'b0;
       crc_q         <= '1;
       crc_ok_q      <= 1'b0;
-      pause_match_q <= 1'b0;
-      pause_miss_q  <= 1'b0;
       quanta_q      <= '0;
+      pause_check_q <= 1'b0;
+      pause_expect_q <= '0;
       for (int i = 0; i < 4; i++) delay_q[i] <= '0;
     end else if (state_q == S_PREAMBLE) begin
       count_q       <= '0;
@@ -121,12 +127,10 @@ module mac_rx
       at_max_q      <= 1'b0;
       long_q        <= 1'b0;
       crc_q         <= '1;
-      pause_match_q <= 1'b1;
-      pause_miss_q  <= 1'b0;
+      {pause_check_q, pause_expect_q} <= {1'b1, PAUSE_ADDRESS[47:40]};
     end else if (state_q == S_DATA && rx_dv) begin
-      if (pause_miss_q) pause_match_q <= 1'b0;
-      pause_miss_q <= !pause_byte_ok;
       count_q    <= count_q + 11'd1;
+      {pause_check_q, pause_expect_q} <= pause_next;
       if (count_q == 11'd3) delay_full_q <= 1'b1;
       at_max_q   <= count_q == 11'(MAX_FRAME - 1);
       long_q     <= count_q >= 11'(MIN_FRAME - 1);
@@ -136,27 +140,45 @@ module mac_rx
       for (int i = 1; i < 4; i++) delay_q[i] <= delay_q[i-1];
       if (count_q == 11'd16) quanta_q[15:8] <= rx_data;
       if (count_q == 11'd17) quanta_q[7:0]  <= rx_data;
-    end else if (pause_miss_q) begin
+    end
+  end
+
+  // A PAUSE byte that does not match clears the match a cycle later, which
+  // is early enough because a PAUSE frame must be long.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pause_match_q <= 1'b0;
+      pause_miss_q  <= 1'b0;
+    end else if (state_q == S_PREAMBLE) begin
+      pause_match_q <= 1'b1;
+      pause_miss_q  <= 1'b0;
+    end else begin
+      if (pause_miss_q)               pause_match_q <= 1'b0;
+      if (state_q == S_DATA && rx_dv) pause_miss_q <= !pause_byte_ok;
     end
   end
 
   // --------------------------------------------------------------------------
   // Frame state
   // --------------------------------------------------------------------------
+  // frame_unwritten is high while a frame is under way and none of its words
+  // has reached the FIFO. A clock that stops then leaves no word for
+  // mac_counters to close, so mac_counters counts the frame from this flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q       <= S_IDLE;
-      written_q     <= 1'b0;
-      running_q     <= 1'b0;
-      cut_pending_q <= 1'b0;
-      fifo_valid    <= 1'b0;
-      fifo_word     <= '0;
-      runt_toggle   <= 1'b0;
-      cut_toggle    <= 1'b0;
+      state_q         <= S_IDLE;
+      written_q       <= 1'b0;
+      running_q       <= 1'b0;
+      cut_pending_q   <= 1'b0;
+      fifo_valid      <= 1'b0;
+      fifo_word       <= '0;
+      runt_toggle     <= 1'b0;
+      cut_toggle      <= 1'b0;
+      frame_unwritten <= 1'b0;
     end else begin
-      fifo_valid <= 1'b0;
-      running_q  <= 1'b1;
+      fifo_valid      <= 1'b0;
+      running_q       <= 1'b1;
+      frame_unwritten <= 1'b0;
 
       case (state_q)
         S_IDLE: begin
@@ -165,7 +187,8 @@ module mac_rx
             state_q       <= S_DISCARD;
             cut_pending_q <= 1'b1;
           end else if (rx_dv && rx_data == PREAMBLE_BYTE) begin
-            state_q <= S_PREAMBLE;
+            state_q         <= S_PREAMBLE;
+            frame_unwritten <= 1'b1;
           end else if (rx_dv) begin
             // no preamble
             state_q    <= S_DISCARD;
@@ -181,10 +204,13 @@ module mac_rx
             state_q    <= S_DISCARD;
             cut_toggle <= ~cut_toggle;
           end else if (rx_data == SFD_BYTE && fifo_active) begin
-            state_q <= S_DATA;
+            state_q         <= S_DATA;
+            frame_unwritten <= 1'b1;
           end else if (rx_data == SFD_BYTE) begin
             state_q    <= S_DISCARD;
             cut_toggle <= ~cut_toggle;
+          end else begin
+            frame_unwritten <= 1'b1;
           end
         end
 
@@ -224,6 +250,7 @@ module mac_rx
 
           end else begin
             // a byte goes in, and the one four bytes older goes out
+            frame_unwritten <= !written_q;
             if (count_q >= 11'd4) begin
               fifo_valid <= 1'b1;
               fifo_word  <= {1'b0, delay_q[3]};

@@ -216,6 +216,7 @@ module rpc_switch_top
     logic        link_full_duplex;
     logic        runt_toggle;
     logic        cut_toggle;
+    logic        frame_unwritten;
     logic        pause_valid;
     logic [15:0] pause_quanta;
     logic        pause_ready;
@@ -236,6 +237,7 @@ module rpc_switch_top
       .link_ready   (link_ready[p]),
       .runt_toggle,
       .cut_toggle,
+      .frame_unwritten,
       .pause_valid,
       .pause_quanta,
       .pause_ready
@@ -343,6 +345,7 @@ module rpc_switch_top
       .rx_ready           (closed_ready),
       .runt_toggle,
       .cut_toggle,
+      .frame_unwritten,
       .tx_frame_sent      (frame_sent),
       .tx_frame_bytes     (frame_bytes),
       .tx_pause_sent      (pause_sent),
@@ -440,18 +443,39 @@ module rpc_switch_top
   // ==========================================================================
   // Engine crossings
   // ==========================================================================
-  // Operations, clk_sys to clk_engine
+  // Operations, clk_sys to clk_engine. The operation register of
+  // switch_core and the FIFO's write side lie far apart, so a slice between
+  // them leaves only flop-to-flop routing on either side. The slice is held
+  // empty while the FIFO's write side is in reset, so that the operations in
+  // it are flushed with the FIFO and the one in switch_core waits, as
+  // without the slice.
+  logic       op_fifo_active;
+  logic       slice_op_valid;
+  packet_op_t slice_op;
+  logic       slice_op_ready;
   logic       engine_op_valid;
   packet_op_t engine_op;
   logic       engine_op_ready;
 
+  skid_buffer #(.WIDTH($bits(packet_op_t))) u_op_slice (
+    .clk       (clk_sys),
+    .rst_n     (rst_shared_n),
+    .clear     (!op_fifo_active),
+    .in_valid  (sys_op_valid),
+    .in_data   (sys_op),
+    .in_ready  (sys_op_ready),
+    .out_valid (slice_op_valid),
+    .out_data  (slice_op),
+    .out_ready (slice_op_ready)
+  );
+
   cdc_async_fifo #(.WIDTH($bits(packet_op_t)), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_op_fifo (
     .wr_clk    (clk_sys),
     .wr_rst_n  (rst_shared_n),
-    .wr_valid  (sys_op_valid),
-    .wr_data   (sys_op),
-    .wr_ready  (sys_op_ready),
-    .wr_active (),
+    .wr_valid  (slice_op_valid),
+    .wr_data   (slice_op),
+    .wr_ready  (slice_op_ready),
+    .wr_active (op_fifo_active),
     .wr_level  (),
     .rd_clk    (clk_engine),
     .rd_rst_n  (rst_engine_n),

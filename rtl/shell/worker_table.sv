@@ -30,32 +30,34 @@ module worker_table
   // cfg bus stage
   // --------------------------------------------------------------------------
   // The bus comes from the register file's first stage, which may be across
-  // the die, and lands here in flops with no logic before them. Each block
-  // has its own copy, kept apart so that it is placed by the block. The
-  // register file allows for this stage in its read pipeline.
-  logic [15:0]  cfg_addr_q;
-  logic         cfg_wr_q;
-  logic         cfg_rd_q;
+  // the die, and lands here in flops. Each block has its own copy, kept apart
+  // so that it is placed by the block. The register file allows for this
+  // stage in its read pipeline. The table page is decoded into the strobes
+  // on their way in, because the read decode after the stage would otherwise
+  // take five levels of logic.
+  localparam logic [7:0] TABLE_PAGE = 8'h02;
+
+  logic [7:0]   cfg_addr_q;
+  logic         table_wr_q;
+  logic         table_rd_q;
   logic [31:0]  cfg_wdata_q;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_wr_q <= 1'b0;
-      cfg_rd_q <= 1'b0;
+      table_wr_q <= 1'b0;
+      table_rd_q <= 1'b0;
     end else begin
-      cfg_wr_q <= cfg_wr;
-      cfg_rd_q <= cfg_rd;
+      table_wr_q <= cfg_wr && cfg_addr[15:8] == TABLE_PAGE;
+      table_rd_q <= cfg_rd && cfg_addr[15:8] == TABLE_PAGE;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    cfg_addr_q  <= cfg_addr;
+    cfg_addr_q  <= cfg_addr[7:0];
     cfg_wdata_q <= cfg_wdata;
   end
-
-  localparam logic [7:0] TABLE_PAGE = 8'h02;
 
   // --------------------------------------------------------------------------
   // Bus register
@@ -68,7 +70,7 @@ module worker_table
   logic [31:0] write_data;
   logic        write_hit;
 
-  assign write_hit = cfg_wr_q && cfg_addr_q[15:8] == TABLE_PAGE;
+  assign write_hit = table_wr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) write_q <= 1'b0;
@@ -205,7 +207,7 @@ module worker_table
   // --------------------------------------------------------------------------
   // The read address is registered first, because the bus is driven from
   // across the die, in one copy for each word loaded on reads of that word
-  // only. The answer still comes two cycles after cfg_rd_q.
+  // only. The answer still comes two cycles after table_rd_q.
   (* ram_style = "distributed" *) logic [15:0] host_mac_high_mem [WORKERS];
   (* ram_style = "distributed" *) logic [31:0] host_mac_low_mem  [WORKERS];
   (* ram_style = "distributed" *) logic [31:0] host_ip_mem       [WORKERS];
@@ -228,7 +230,7 @@ module worker_table
 
   always_comb begin
     read_hit = '0;
-    read_hit[cfg_addr_q[1:0]] = cfg_rd_q && cfg_addr_q[15:8] == TABLE_PAGE;
+    read_hit[cfg_addr_q[1:0]] = table_rd_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

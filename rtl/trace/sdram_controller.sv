@@ -258,9 +258,10 @@ module sdram_controller #(
     end
   end
 
-  // The write is decoded apart from the command, so the enable of the write
-  // data registers does not wait for the whole decision.
-  assign write_issue = ready_q && !refresh_due_q && cas_go_q && cur_write_q;
+  // The write is decoded from the early write flag, which synthesis cannot
+  // relate to the command decision, so the enable of the write data
+  // registers never waits for that decision.
+  assign write_issue = ready_q && !refresh_due_q && write_go_q;
 
   assign wr_take = write_go_q;
 
@@ -625,6 +626,13 @@ module sdram_controller #(
     if (core_rst_n && (cas_go_q != cas_allowed || write_go_q != (cas_allowed && cur_write_q)))
       $error("sdram_controller: early decision %0b, write %0b, against %0b from the waits",
              cas_go_q, write_go_q, cas_allowed);
+  end
+
+  // The write data registers load on write_issue, which must name exactly
+  // the cycles in which the command decision chooses CMD_WRITE.
+  always @(posedge clk) begin
+    if (core_rst_n && write_issue != (issue == CMD_WRITE))
+      $error("sdram_controller: write_issue %0b with command %0d", write_issue, issue);
   end
 `endif
 

@@ -83,10 +83,10 @@ module clock_reset_tb;
   always @(posedge clk_sys) if (engine_reset_seen) seen_pulses++;
 
   // Local copies
-  // Sampled on the falling edge, a copy must equal its root of two edges
-  // before, through the active-high root flop, and be low at once when its
-  // root is asserted.
-  logic [1:0] sys_root_last  = '0;
+  // Sampled on the falling edge, a sys copy must equal its root of three
+  // edges before, through the root and branch flops, a hard copy its root of
+  // two edges before, and each must be low at once when its root is asserted.
+  logic [2:0] sys_root_last  = '0;
   logic [1:0] hard_root_last = '0;
   int         copy_releases  = 0;
 
@@ -96,8 +96,8 @@ module clock_reset_tb;
     if (rst_sys_hard_local_n != {HARD_COPIES{&hard_root_last & rst_sys_hard_n}})
       expect_true(1'b0, $sformatf("hard copies %b, root %b after %b", rst_sys_hard_local_n, rst_sys_hard_n,
                                   hard_root_last));
-    if (sys_root_last == 2'b01 && rst_sys_n && rst_sys_local_n == '0) copy_releases++;
-    sys_root_last  <= {sys_root_last[0], rst_sys_n};
+    if (sys_root_last == 3'b011 && rst_sys_n && rst_sys_local_n == '0) copy_releases++;
+    sys_root_last  <= {sys_root_last[1:0], rst_sys_n};
     hard_root_last <= {hard_root_last[0], rst_sys_hard_n};
   end
 
@@ -189,7 +189,7 @@ module clock_reset_tb;
     #2_000_000;
     expect_true(rst_sys_n && rst_engine_n && &rst_rx_n && rst_usb_n, "all back after the pin");
     expect_true(&rst_sys_local_n && &rst_sys_hard_local_n, "local copies back after the pin");
-    expect_true(copy_releases == 3, $sformatf("sys copies released two cycles after the root 3 times, not %0d",
+    expect_true(copy_releases == 3, $sformatf("sys copies released three cycles after the root 3 times, not %0d",
                                               copy_releases));
 
     $display("clock_reset_tb: errors %0d", errors);

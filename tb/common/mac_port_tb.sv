@@ -59,7 +59,7 @@ module mac_port_tb;
   logic [FIFO_BITS:0]   fifo_level;
   logic                 link_up, link_full_duplex, link_ready;
   logic [1:0]           link_speed;
-  logic                 runt_toggle, cut_toggle;
+  logic                 runt_toggle, cut_toggle, frame_unwritten;
   logic                 pause_valid, pause_ready;
   logic [15:0]          pause_quanta;
 
@@ -67,7 +67,7 @@ module mac_port_tb;
     .clk(rx_clk), .rst_n(rst_rx_n[0]), .rx_data, .rx_dv, .rx_er,
     .fifo_valid(mac_fifo_valid), .fifo_word(mac_fifo_word),
     .fifo_active(fifo_wr_active), .fifo_level,
-    .link_up, .link_speed, .link_full_duplex, .link_ready, .runt_toggle, .cut_toggle,
+    .link_up, .link_speed, .link_full_duplex, .link_ready, .runt_toggle, .cut_toggle, .frame_unwritten,
     .pause_valid, .pause_quanta, .pause_ready
   );
 
@@ -116,7 +116,7 @@ module mac_port_tb;
     .clk(clk_sys), .rst_n(rst_sys_n),
     .fifo_valid(fifo_rd_valid), .fifo_word(fifo_rd_word), .fifo_ready(fifo_rd_ready),
     .fifo_active(fifo_rd_active), .clock_alive(rx_clock_alive[0]), .rx_valid, .rx_word, .rx_ready,
-    .runt_toggle, .cut_toggle,
+    .runt_toggle, .cut_toggle, .frame_unwritten,
     .tx_frame_sent(frame_sent), .tx_frame_bytes(frame_bytes), .tx_pause_sent(pause_sent),
     .rx_frames_add, .rx_bytes_add, .rx_fcs_errors_add, .rx_runts_add, .rx_cut_add,
     .tx_frames_add, .tx_bytes_add, .pause_sent_add, .pause_received_add
@@ -222,6 +222,24 @@ module mac_port_tb;
     phy_idle(12);
   endtask
 
+  // Drive the first bytes of a frame, preamble and delimiter included, and
+  // hold RXC low from the falling edge of the last one. The pins go idle at
+  // once, so the returning clock brings no RX_DV.
+  task automatic phy_send_stopped(bytes_t frame, int pin_bytes);
+    bytes_t line;
+    repeat (7) line.push_back(PREAMBLE_BYTE);
+    line.push_back(SFD_BYTE);
+    foreach (frame[i]) line.push_back(frame[i]);
+
+    for (int i = 0; i < pin_bytes; i++) phy_cycle(line[i], 1'b1, 1'b0);
+    @(negedge rxc);
+    rx_running = 1'b0;
+
+    #(rx_half / 2);
+    rgmii_rxd    = inband;
+    rgmii_rx_ctl = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Expected receive stream
   // --------------------------------------------------------------------------
@@ -315,6 +333,7 @@ module mac_port_tb;
     if (verbose && u_counters.runt_dropped) $display("%0t: runt dropped in the receive domain", $realtime);
     if (u_counters.cut_dropped) cut_events++;
     if (u_counters.lone_cut) cut_events++;
+    if (u_counters.lost_cut) cut_events++;
     if (verbose && u_counters.cut_dropped) $display("%0t: frame cut in the receive domain", $realtime);
   end
 
@@ -387,6 +406,13 @@ module mac_port_tb;
   bytes_t corrupted;
   int     rx_lengths[] = '{64, 65, 127, 512, 1518, 64};
   int     tx_lengths[] = '{1, 14, 59, 60, 61, 1514};
+
+  // clock stops
+  localparam int INPUT_REGISTER_BYTES = 3;
+  localparam int STOPPED_FRAME_BYTES  = 1000;
+  localparam int LOSS_WAIT_CYCLES     = 2500;
+
+  int     stop_bytes[$];
 
   initial begin
     #500_000;
@@ -520,6 +546,60 @@ module mac_port_tb;
     good_frames++;
     good_bytes += frame.size();
     phy_idle(200);
+
+    // RXC stops after a given number of bytes on the pins
+    // A frame whose clock stops in its first three byte times may go
+    // uncounted, because those bytes are still in the input registers. Every
+    // later stop must give exactly one cut, whether or not a word of the
+    // frame reached the FIFO.
+    for (int n = 1; n <= 32; n++) stop_bytes.push_back(n);
+    stop_bytes = {stop_bytes, 40, 64, 100, 600};
+    foreach (stop_bytes[k]) begin
+      automatic int stopped_at   = stop_bytes[k];
+      automatic int cut_before   = int'(count_cut);
+      automatic int frame_before = int'(count_rx_frames);
+      automatic int cuts;
+      automatic int waited       = 0;
+
+      frame = random_frame(STOPPED_FRAME_BYTES);
+      expect_frame(frame, 0, 1'b1);
+      phy_send_stopped(with_fcs(frame), stopped_at);
+
+      while (rx_clock_alive[0] && waited < LOSS_WAIT_CYCLES) begin
+        @(posedge clk_sys);
+        waited++;
+      end
+      check(!rx_clock_alive[0], $sformatf("stop after %0d bytes: clock loss not seen in %0d cycles",
+                                          stopped_at, LOSS_WAIT_CYCLES));
+      repeat (100) @(posedge clk_sys);
+      rx_running = 1'b1;
+      phy_idle(200);
+      check(rx_clock_alive[0] && rst_rx_n[0], $sformatf("stop after %0d bytes: receive domain back", stopped_at));
+
+      cuts = int'(count_cut) - cut_before;
+      if (verbose) $display("%0t: stop after %0d bytes, rx_cut gained %0d", $realtime, stopped_at, cuts);
+      if (stopped_at <= INPUT_REGISTER_BYTES)
+        check(cuts <= 1, $sformatf("stop after %0d bytes: rx_cut gained %0d, expected 0 or 1", stopped_at, cuts));
+      else
+        check(cuts == 1, $sformatf("stop after %0d bytes: rx_cut gained %0d, expected 1", stopped_at, cuts));
+      check(int'(count_rx_frames) == frame_before,
+            $sformatf("stop after %0d bytes: rx_frames gained %0d for the cut frame", stopped_at,
+                      int'(count_rx_frames) - frame_before));
+
+      // the next frame is received whole
+      frame = random_frame(60);
+      expect_frame(frame, 0);
+      phy_send(with_fcs(frame));
+      good_frames++;
+      good_bytes += frame.size();
+      phy_idle(100);
+      check(int'(count_rx_frames) == frame_before + 1,
+            $sformatf("stop after %0d bytes: rx_frames gained %0d with the next frame, expected 1", stopped_at,
+                      int'(count_rx_frames) - frame_before));
+      check(int'(count_cut) == cut_before + cuts,
+            $sformatf("stop after %0d bytes: rx_cut gained %0d more with the next frame", stopped_at,
+                      int'(count_cut) - cut_before - cuts));
+    end
 
     // transmit: short frames are padded, then pause on and off
     foreach (tx_lengths[k]) begin

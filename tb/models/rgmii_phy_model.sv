@@ -76,6 +76,7 @@ module rgmii_phy_model #(
   bit      log_pause         = 1'b0;
   int      last_id           = -1;
   bit      tail_cut_ids [int];
+  bit      head_cut_ids [int];
   bit      paused_now        = 1'b0;
   string   last_error        = "";
 
@@ -205,12 +206,15 @@ module rgmii_phy_model #(
     now = $realtime;
 
     // A stop of the clock cuts the frame that was on the wire. A frame that
-    // ended a few byte times before the stop has no end seen by the MAC either.
+    // ended a few byte times before the stop has no end seen by the MAC
+    // either, and one with fewer than four bytes on the wire is still in the
+    // input registers and not seen at all.
     if (stops_seen != clock_stops) begin
       if (sending) begin
         sending = 1'b0;
         frames_cut++;
         if (wire_id >= 0) cut_ids[wire_id] = 1'b1;
+        if (wire_id >= 0 && wire_index < 4) head_cut_ids[wire_id] = 1'b1;
         $display("%t PHY %0d: RXC stopped in frame %0d at byte %0d of %0d", now, PORT, wire_id, wire_index,
                  wire_bytes.size());
         gap_count = 0;

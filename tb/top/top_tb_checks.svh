@@ -240,8 +240,10 @@
         continue;
       end
       started[p]++;
+      // a frame whose start was still in the input registers is not seen
       if (g_phy_cut(p, id)) begin
-        sent_cut[p]++;
+        if (g_phy_head_cut(p, id)) uncertain[p]++;
+        else                       sent_cut[p]++;
         continue;
       end
       if (reset_cut_time(p, started_at)) begin

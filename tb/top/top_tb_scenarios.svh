@@ -35,6 +35,10 @@
     `TOP_TB_PHY_CASE(tail_cut_ids.exists(id))
   endfunction
 
+  function automatic bit g_phy_head_cut(input int port, input int id);
+    `TOP_TB_PHY_CASE(head_cut_ids.exists(id))
+  endfunction
+
   function automatic longint g_phy_pause_received(input int port);
     `TOP_TB_PHY_CASE(pause_received)
   endfunction
@@ -740,6 +744,7 @@
       "cable_pull":        scenario_cable_pull();
       "pause_holdoff":     scenario_pause_holdoff();
       "trace_readout":     scenario_trace_readout();
+      "trace_readout_cut": scenario_trace_readout_cut();
       "trace_rate_64":     scenario_trace_rate();
       "trace_overflow":    scenario_trace_overflow();
       "sdram_reset":       scenario_sdram_reset();

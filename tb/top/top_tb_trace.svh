@@ -342,7 +342,8 @@
   localparam int TRIGGER_REGISTER = 0;
   localparam int TRIGGER_PIN      = 1;
 
-  int captures_checked = 0;
+  int       captures_checked = 0;
+  records_t captured;
 
   task automatic trace_capture(input int ring_log2, input int pre, input int post, input int source,
                                input realtime trigger_after);
@@ -419,6 +420,7 @@
     $display("%t %s: %0d records read back and compared, %0d before the trigger position", $time, what,
              records.size(), pre_kept);
     captures_checked++;
+    captured = records;
   endtask
 
   // ==========================================================================
@@ -795,4 +797,275 @@
     // capture after every reset, and nothing counted lost for the resets
     trace_capture(10, 700, 300, TRIGGER_PIN, 60 * US);
     $display("%t %0d clk_sdram resets", $time, sdram_resets);
+  endtask
+
+  // ==========================================================================
+  // Readout cut by a lost USB link
+  // ==========================================================================
+  localparam int REG_ID      = 32'h0000;
+  localparam int REG_SCRATCH = 32'h0002;
+
+  localparam int CUT_EARLY  = 0;
+  localparam int CUT_MIDDLE = 1;
+  localparam int CUT_LATE   = 2;
+
+  localparam int CUT_BY_CLOCK_STOP = 0;
+  localparam int CUT_BY_PORT_RESET = 1;
+
+  longint records_to_host = 0;
+  longint trace_cancels   = 0;
+  bit     read_met_drain  = 1'b0;
+
+  // records handed to the host port, drains asked for
+  always @(posedge dut.clk_sys) begin
+    if (dut.trace_record_valid && dut.trace_record_ready) records_to_host++;
+    if (dut.trace_cancel) trace_cancels++;
+  end
+
+  // drain under way as a readout request arrives
+  always @(posedge dut.trace_read_request) read_met_drain = dut.u_trace.u_link.drain_q;
+
+  // SOFT_RESET bit 2 as the register file gives it, for one clk_sys cycle.
+  // The host port takes no command while it sends a reply, so the write
+  // cannot come through the port itself.
+  task automatic pulse_usb_reset();
+    @(posedge dut.clk_sys);
+    force dut.soft_reset_usb = 1'b1;
+    @(posedge dut.clk_sys);
+    release dut.soft_reset_usb;
+  endtask
+
+  // TRACE_READ sent past the command queue, so that its reply can be given
+  // up part-way. The host reads the reply as it arrives until the host port
+  // has taken cut_at records from trace capture and extra_cycles more
+  // clk_sys cycles have passed, or the reply header shows a refusal. The
+  // link is then cut and the bridge's buffers are lost. A stopped USB clock
+  // drops the link only when the clock monitor times out, about 16 us later.
+  task automatic trace_read_cut(input int first, input int count, input int cut_at, input int extra_cycles,
+                                input int method, output bytes_t received, output longint taken_at_cut,
+                                output longint taken_at_drop);
+    longint  taken_from;
+    realtime from;
+
+    host_sequence++;
+    host_commands++;
+    received.delete();
+    taken_from = records_to_host;
+    u_bridge.host_send(8'hA5);
+    u_bridge.host_send(OPC_TRACE_READ);
+    u_bridge.host_send(host_sequence);
+    u_bridge.host_send(8'd8);
+    for (int i = 0; i < 4; i++) u_bridge.host_send(8'(first >> 8 * i));
+    for (int i = 0; i < 4; i++) u_bridge.host_send(8'(count >> 8 * i));
+
+    // reply read until the cut
+    from = $realtime;
+    while (records_to_host - taken_from < cut_at && !(received.size() > 3 && received[3] != TRACE_OK)
+           && $realtime - from < 2000 * US) begin
+      @(posedge dut.clk_sys);
+      while (u_bridge.to_host.size() != 0) received.push_back(u_bridge.to_host.pop_front());
+    end
+    repeat (extra_cycles) @(posedge dut.clk_sys);
+    taken_at_cut = records_to_host - taken_from;
+    if (taken_at_cut < cut_at)
+      tb_error($sformatf("TRACE_READ of %0d records from %0d: %0d records taken by the host port, the cut was due at %0d",
+                         count, first, taken_at_cut, cut_at));
+
+    // link cut
+    from = $realtime;
+    if (method == CUT_BY_CLOCK_STOP) u_bridge.clock_enable = 1'b0;
+    else                             pulse_usb_reset();
+    while (dut.host_link_active !== 1'b0 && $realtime - from < 40 * US) begin
+      @(posedge dut.clk_sys);
+      while (u_bridge.to_host.size() != 0) received.push_back(u_bridge.to_host.pop_front());
+    end
+    taken_at_drop = records_to_host - taken_from;
+    u_bridge.host_flush();
+    if (dut.host_link_active !== 1'b0)
+      tb_error($sformatf("USB link still active %0.1f us after the cut", ($realtime - from) / US));
+
+    // link back
+    if (method == CUT_BY_CLOCK_STOP) begin
+      #(($urandom % 3000) * 1000);
+      u_bridge.clock_enable = 1'b1;
+    end
+    from = $realtime;
+    while (dut.host_link_active !== 1'b1 && $realtime - from < 20 * US) @(posedge dut.clk_sys);
+    if (dut.host_link_active !== 1'b1) tb_error("USB link not active again 20 us after the cut ended");
+  endtask
+
+  // The bytes of a cut reply that reached the host are the start of the
+  // whole reply.
+  function automatic void check_cut_prefix(input bytes_t received, input int first, input int count,
+                                           input byte unsigned sequence_number, input string what);
+    byte unsigned header [8];
+    logic [63:0]  record;
+    int           records;
+    header = '{8'h5A, OPC_TRACE_READ, sequence_number, TRACE_OK, 8'(count * 8), 8'(count * 8 >> 8),
+               8'(count * 8 >> 16), 8'(count * 8 >> 24)};
+    for (int i = 0; i < 8 && i < received.size(); i++)
+      if (received[i] != header[i]) begin
+        tb_error($sformatf("%s: reply header byte %0d is %h, expected %h", what, i, received[i], header[i]));
+        return;
+      end
+    records = received.size() < 8 ? 0 : (received.size() - 8) / 8;
+    if (records > count) tb_error($sformatf("%s: %0d bytes received for %0d records", what, received.size(), count));
+    for (int i = 0; i < records && i < count; i++) begin
+      for (int b = 7; b >= 0; b--) record = {record[55:0], received[8 + 8 * i + b]};
+      if (record !== captured[first + i]) begin
+        tb_error($sformatf("%s: record %0d received before the cut is %h, expected capture record %0d, %h", what,
+                           i, record, first + i, captured[first + i]));
+        return;
+      end
+    end
+  endfunction
+
+  // Every record of a readout against the capture read back before the
+  // cuts. A record out of place is looked up in the span of the cut reply,
+  // where a record left over from the cut would come from.
+  function automatic void check_against_capture(input records_t records, input int first, input int cut_first,
+                                                input int cut_count, input string what);
+    int faults = 0;
+    foreach (records[i]) begin
+      int found;
+      if (records[i] === captured[first + i]) continue;
+      faults++;
+      if (faults > 3) continue;
+      found = -1;
+      for (int j = cut_first; j < cut_first + cut_count && found < 0; j++)
+        if (captured[j] === records[i]) found = j - cut_first;
+      tb_error($sformatf("%s: record %0d is %h, expected capture record %0d%s", what, i, records[i], first + i,
+                         found >= 0 ? $sformatf(", it is record %0d of the cut reply", found) : ""));
+    end
+    if (faults > 3) tb_error($sformatf("%s: %0d records out of place in all", what, faults));
+  endfunction
+
+  // Readouts cut at early, middle and late records, by a stopped USB clock
+  // or a reset of the USB domain, each followed by a TRACE_READ at once and
+  // another later, and then by ordinary commands. The first cut is an early
+  // port reset, whose drain outlasts the link's return, so that the read at
+  // once meets the drain in every run.
+  task automatic scenario_trace_readout_cut();
+    realtime      ready_after;
+    records_t     records;
+    bytes_t       received;
+    byte unsigned status;
+    byte unsigned want;
+    logic [31:0]  value;
+    logic [31:0]  scratch;
+    int           position [$];
+    longint       lost;
+    int           gaps;
+    int           fills;
+    int           kept;
+    int           trials;
+    int           point;
+    int           method;
+    int           cut_first;
+    int           cut_count;
+    int           cut_at;
+    int           first;
+    int           count;
+    longint       taken_at_cut;
+    longint       taken_at_drop;
+    longint       cancels_before;
+    bit           met;
+    string        when;
+    int           early_cuts;
+    int           drains;
+    int           meetings;
+    string        what;
+
+    trace_traffic();
+    #(20 * US);
+    trace_wait_ready(200 * US, ready_after);
+    if (full_length) trace_capture(12, 3000, 600, TRIGGER_PIN, 320 * US);
+    else             trace_capture(10, 900, 300, TRIGGER_REGISTER, 150 * US);
+    kept = captured.size();
+    if (kept < 400) begin
+      tb_error($sformatf("%0d records read back from the capture, too few to cut a readout of hundreds", kept));
+      return;
+    end
+
+    trials     = full_length ? 12 : 6;
+    early_cuts = 0;
+    drains     = 0;
+    meetings   = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+
+      // cut reply
+      point     = trial % 3;
+      method    = trial == 0 ? CUT_BY_PORT_RESET : $urandom % 2;
+      cut_count = 300 + $urandom % (kept * 3 / 4 - 299);
+      cut_first = $urandom % (kept - cut_count + 1);
+      case (point)
+        CUT_EARLY:  cut_at = 2 + $urandom % 4;
+        CUT_MIDDLE: cut_at = 7 + $urandom % (cut_count / 2);
+        CUT_LATE:   cut_at = cut_count - $urandom % 9;
+      endcase
+      what = $sformatf("cut %0d (%0d records from %0d, %s)", trial, cut_count, cut_first,
+                       method == CUT_BY_CLOCK_STOP ? string'("USB clock stop") : string'("USB reset"));
+      cancels_before = trace_cancels;
+      trace_read_cut(cut_first, cut_count, cut_at, $urandom % 16, method, received, taken_at_cut, taken_at_drop);
+      check_cut_prefix(received, cut_first, cut_count, host_sequence, what);
+      if (taken_at_drop < cut_count && trace_cancels == cancels_before)
+        tb_error($sformatf("%s: link lost with %0d records taken, and the reply was not given up", what,
+                           taken_at_drop));
+      if (trace_cancels > cancels_before + 1)
+        tb_error($sformatf("%s: %0d drains asked for one reply", what, trace_cancels - cancels_before));
+      if (taken_at_cut <= 8) early_cuts++;
+      if (trace_cancels != cancels_before) drains++;
+
+      // TRACE_READ at once, then later
+      for (int again = 0; again < 2; again++) begin
+        when = again == 0 ? string'("at once") : string'("later");
+        if (again == 1) #((2 + $urandom % 30) * US);
+        count = 1 + $urandom % 160;
+        first = $urandom % (kept - count + 1);
+        want = TRACE_OK;
+        if (again == 0 && trial % 4 == 3) begin
+          first = kept - count + 1 + $urandom % count;
+          want = TRACE_BAD_SPAN;
+        end
+        read_met_drain = 1'b0;
+        trace_read(first, count, status, records);
+        if (again == 0) met = read_met_drain;
+        if (status == 8'hFF) begin
+          tb_error($sformatf("%s: the host port no longer answers", what));
+          finish_run();
+          return;
+        end
+        if (status != want) begin
+          tb_error($sformatf("%s: TRACE_READ of %0d records from %0d %s: status %0d, expected %0d", what, count,
+                             first, when, status, want));
+          continue;
+        end
+        if (want != TRACE_OK) continue;
+        check_against_capture(records, first, cut_first, cut_count, $sformatf("%s, TRACE_READ %s", what, when));
+        void'(trace_match(records, position, lost, gaps, fills));
+        check_contiguous(position, $sformatf("%s, TRACE_READ %s", what, when));
+      end
+
+      // ordinary commands
+      scratch = $urandom;
+      reg_write(REG_SCRATCH, scratch);
+      reg_read(REG_SCRATCH, value);
+      if (value != scratch) tb_error($sformatf("%s: SCRATCH reads %h after %h was written", what, value, scratch));
+      reg_read(REG_ID, value);
+      if (value != 32'h5250_5357) tb_error($sformatf("%s: ID register %h", what, value));
+      reg_read(REG_TRACE_KEPT, value);
+      if (value != kept) tb_error($sformatf("%s: TRACE_KEPT %0d, %0d before the cut", what, value, kept));
+
+      if (met) meetings++;
+      $display("%t %s: %0d records taken by the host port at the cut, %0d at the link drop, %0d bytes received, drain %0s, TRACE_READ at once %0s it",
+               $time, what, taken_at_cut, taken_at_drop, received.size(),
+               trace_cancels != cancels_before ? string'("asked for") : string'("not needed"),
+               met ? string'("met") : string'("did not meet"));
+    end
+
+    $display("%t %0d readouts cut, %0d within the first 8 records, %0d drained, %0d TRACE_READs met a drain", $time,
+             trials, early_cuts, drains, meetings);
+    if (meetings == 0) tb_error("no TRACE_READ met the drain of a cut reply");
+    if (u_bridge.protocol_errors != 0)
+      tb_error($sformatf("%0d bus protocol errors at the USB bridge", u_bridge.protocol_errors));
   endtask
