@@ -109,6 +109,9 @@ top-icarus:
 # ----------------------------------------------------------------------------
 # Checks seen to fail: each planted fault in a copy of one RTL file
 # ----------------------------------------------------------------------------
+# A run that times out, or ends with no error line, counts as a miss
+TOP_TB_BUG_TIMEOUT ?= 1200
+
 top-tb-selfcheck:
 	@rm -rf $(TOP_TB_DIR)/bugs && mkdir -p $(TOP_TB_DIR)/bugs
 	grep -v '^#' tests/cases/top_bugs.txt | { while IFS='|' read -r name file edit scenario; do \
@@ -120,12 +123,16 @@ top-tb-selfcheck:
 	  ( if ! verilator $(TOP_TB_VFLAGS) -Mdir $$dir/obj $$sources $(TOP_TB_MODELS) $(TOP_TB_SOURCES) \
 	        $(abspath $(MODEL_SOURCES)) > $$dir/build.log 2>&1; then \
 	      echo "FAIL: $$name does not build" > $$dir/result; \
-	    elif timeout 1200 $$dir/obj/Vtop_tb +scenario=$$scenario +verilator+error+limit+1000000 > $$dir/run.log 2>&1 \
-	        && grep -q "^top_tb: PASS" $$dir/run.log; then \
+	    else timeout $(TOP_TB_BUG_TIMEOUT) $$dir/obj/Vtop_tb +scenario=$$scenario +verilator+error+limit+1000000 > $$dir/run.log 2>&1; \
+	      status=$$?; if [ $$status -eq 124 ]; then \
+	      echo "FAIL: $$scenario timed out with $$name" > $$dir/result; \
+	    elif grep -q "^top_tb: PASS" $$dir/run.log; then \
 	      echo "FAIL: $$scenario passed with $$name" > $$dir/result; \
+	    elif grep -q -e ERROR -e '%Error' $$dir/run.log; then \
+	      echo "caught $$name: $$(grep -m1 -e ERROR -e '%Error' $$dir/run.log)" > $$dir/result; \
 	    else \
-	      echo "caught $$name: $$(grep -m1 ERROR $$dir/run.log)" > $$dir/result; \
-	    fi ) & \
+	      echo "FAIL: $$scenario ended with status $$status and no error with $$name" > $$dir/result; \
+	    fi; fi ) & \
 	done; wait; }
 	@cat $(TOP_TB_DIR)/bugs/*/result
 	@test $$(grep -v '^#' tests/cases/top_bugs.txt | grep -c .) -eq $$(cat $(TOP_TB_DIR)/bugs/*/result | grep -c '^caught')

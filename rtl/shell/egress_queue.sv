@@ -127,14 +127,22 @@ module egress_queue
       back_last_q <= {back_last_q[0], apply_last};
       back_head_q <= {back_head_q[0], read_addr};
 
+      // The flags follow from the old flags and a compare of the old count,
+      // so that they do not wait for the count's carry chain. A fetch is
+      // only applied to a list that holds a frame.
       for (int p = 0; p < PORTS; p++) begin
         logic [HANDLE_BITS-1:0] left;
-        logic [HANDLE_BITS-1:0] count_next;
-        left       = count[p] - HANDLE_BITS'(apply[p]);
-        count_next = left + HANDLE_BITS'(enq_onehot[p]);
-        count[p]  <= count_next;
-        empty[p]  <= count_next == '0;
-        single[p] <= count_next == HANDLE_BITS'(1);
+        logic                   two;
+        left      = count[p] - HANDLE_BITS'(apply[p]);
+        two       = count[p] == HANDLE_BITS'(2);
+        count[p] <= left + HANDLE_BITS'(enq_onehot[p]);
+        if (enq_onehot[p] && !apply[p]) begin
+          empty[p]  <= 1'b0;
+          single[p] <= empty[p];
+        end else if (apply[p] && !enq_onehot[p]) begin
+          empty[p]  <= single[p];
+          single[p] <= two;
+        end
         if (enq_onehot[p]) begin
           tail[p] <= enq_head;
           if (empty[p] || (apply[p] && single[p]))
