@@ -284,10 +284,10 @@ attribute and requires the check to fail on the merged copies. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following
 table. It is counted in cell inputs, through the inverter that synthesis
 places before the LSR inputs, for commit 74fec5e (before the copies), for
-commit b86b264 (release 1.0) and for commit e8bc0e9 (CI step synth-pack).
+the release run of commit b86b264 and for commit e8bc0e9 (CI step synth-pack).
 
 =========================== ============================= ========================================= =====================
-net                         before the copies             release 1.0                               commit e8bc0e9
+net                         before the copies             commit b86b264                            commit e8bc0e9
 =========================== ============================= ========================================= =====================
 ``rst_sys_n``               10,633 (10,616 LSR, 17 logic) 23 (its copies)                           31 (its copies)
 ``rst_sys_hard_n``          1,140 (1,137 LSR, 3 logic)    218 (3 copies, 215 ``clock_reset`` flops) 13 (its copies)

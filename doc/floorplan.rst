@@ -15,7 +15,7 @@ on the left and right edges at 2.5 V, ports 0 to 3 on the left (pads X0, Y29
 to Y62) and ports 4 to 7 on the right (X126, the same rows), and the SDRAM
 and USB bridge on the top edge at 3.3 V (pin and bank plan). The placement
 follows from those pins and from the block RAMs that each unit needs. It is given in the following
-table for the release 1.0 run (commit b86b264, seed 1), with the span of the
+table for the release run of commit b86b264 (seed 1), with the span of the
 middle 80 % of each unit's cells in tiles.
 
 ======================== =============== ============== ============ ==============================================
@@ -63,7 +63,7 @@ the regioned placement.
 =========
 
 No region has been routed, so the floorplan of this document is the
-placer's own arrangement of the release 1.0 run. The host port and the
+placer's own arrangement in the release run of commit b86b264. The host port and the
 counter bank spread over 90 columns between the USB pins, the engine and
 the port slices, and their reset and register paths are among the last
 ``clk_sys`` misses of that run. Regions for the packet buffer and the

@@ -247,14 +247,14 @@ leaves it short of setup at the bridge, and the pad path check of a release
 T inputs through the inverter LUT that nextpnr places in front of an
 inferred tristate, and the enables reached 3.20 ns on seed 2. Each data pad
 is now a BB cell whose T input leaves a flop of its own. The latest routed
-arrivals of run 8 and of the release 1.0 run (commit b86b264) are given in
+arrivals of run 8 and of the release run of commit b86b264 are given in
 the following table.
 
 =================== ============= ============= ============= =============
 latest arrival      seed 1        seed 2        seed 3        seed 4
 =================== ============= ============= ============= =============
 run 8, enable (T)   2.67 ns       3.20 ns       2.84 ns       2.80 ns
-release 1.0, any    2.18 ns       2.28 ns       1.84 ns       1.63 ns
+b86b264, any        2.18 ns       2.28 ns       1.84 ns       1.63 ns
 =================== ============= ============= ============= =============
 
 Moving RD#, WR#, OE# and the data into output registers of the I/O cells

@@ -48,21 +48,24 @@ cache folder; flow stages are redone when their inputs' content changes.
 
 ## Status
 
-Release 1.0 is the release run of commit 7bce7dd (`runs/release_run_4.md`):
-`make release` from a clean clone with an empty build folder, 67 minutes of
-wall time. The RTL described here is that commit's; commit 62e55c2 after it
-corrects only the host port bench's counter read bounds. In that run seeds
-2, 3 and 4 meet every clock with hold (`clk_sys` 130.16, 132.19 and 129.28
-MHz), the committed seed 1 meets every clock but `clk_sys` (116.66 MHz
-against 125), so the release rule fails on the committed seed alone after
-six attempts (Open). Crossings and pads pass on all four seeds, the
-bitstream packs, line rate at 64 and 1,518 bytes is met on seeds 1 to 3 at
-full length, coverage is 94.7 %, and the netlist smoke test and the Icarus
-run pass. `mixed_sizes` and `worker_loss` miss on seed 3 (Open). An earlier
-release run of commit b86b264 was first named release 1.0
-(`runs/release_1_0.md`); the runs of commits b55ab9d and d14dbee
-(`runs/release_run_2.md`, `runs/release_run_3.md`) came between.
-Other figures below name the run and commit that made them.
+Release 1.0 is the release run of commit e4836d2 (`runs/release_run_6.md`):
+`make release` from a clean clone with an empty build folder, 62 minutes of
+wall time. The RTL described here is that commit's; the commits after it
+change only documents and run records. In that run the committed seed 1
+and seed 3 meet every clock with hold (`clk_sys` 132.29 and 127.57 MHz),
+so the release rule is met; seeds 2 and 4 miss `clk_sys` (113.88 and
+122.50 MHz, known issues 1 and 28). Crossings and pads pass on all four
+seeds, the bitstream packs, every top-level scenario passes at full length
+on seeds 1 to 3 (line rate at 64 and 1,518 bytes and `mixed_sizes`
+included), coverage is 94.9 %, and the netlist smoke test and the Icarus
+run pass. The engine testbench misses only the three stated protocol
+limits (known issue 3). Earlier release runs are in `runs/`: commit b86b264
+(`runs/release_1_0.md`), commits b55ab9d, d14dbee and 7bce7dd
+(`runs/release_run_2.md` to `runs/release_run_4.md`; 7bce7dd's run was
+named release 1.0 until this one, when its committed seed missed
+`clk_sys`), and commit b98ad3a, stopped once run 16 had met the rule
+(`runs/release_run_5.md`). Other figures below name the run and commit
+that made them.
 
 ### Met
 
@@ -73,7 +76,7 @@ Other figures below name the run and commit that made them.
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 66.93 MHz on the netlist of commit 0048f35 (run 8, seed 2; seed 1 did not finish routing), 71.46 and 71.45 MHz (run 6), 71.45 and 70.97 MHz (run 7); 23,808 LUT4, 12,512 FF, 96 + 1 DP16KD | `runs/engine_ooc_6.md` to `runs/engine_ooc_8.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.906 Mpps offered against 11.905 on each seed, 1,518 bytes 0.649, 0.649 and 0.648 Mpps against 0.650 (check 0.6468); `mixed_sizes` at the line rate of its sizes on seeds 1 and 2 (2.487 of 2.486, 2.375 of 2.378 Mpps), missed on seed 3 (Open) | `runs/release_run_4.md`, commit 7bce7dd |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.649, 0.649 and 0.648 Mpps against 0.650 (check 0.6468); `mixed_sizes` at the line rate of its sizes on seeds 1 to 3 (2.405 of 2.405, 2.462 of 2.467, 2.349 of 2.351 Mpps) | `runs/release_run_6.md`, commit e4836d2 |
 | one port held off by PAUSE for 2 ms | the other seven ports delivered 1.480 to 1.488 Mpps of 1.488 offered at 64 bytes, nothing dropped, seeds 1 to 3; the frames decided for the held port (182 on seed 1) waited and were sent after the release | `runs/release_1_0.md`, commit b86b264 |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
@@ -81,45 +84,48 @@ Other figures below name the run and commit that made them.
 | records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,180, 6,159 and 6,165 on seeds 1 to 3) and marked by gap records; the backlog drains at 95.0 % SDRAM efficiency in the top level and 98.5 % in the controller testbench, against 70 % | `runs/release_1_0.md`, commit b86b264 (`trace_overflow`), CI step sdram-tb |
 | `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |
 | SDRAM model | checks every command against the assumed figures and reports each of 26 planted violations | CI step sdram-model |
-| worker marked down within 1 ms | 0.9 to 11.3 µs after in-band link loss, 16.2 µs after RXC stops, 128.1 µs after a cable pull seen over MDIO only, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264; `runs/top_tb_cable_pull.md` |
+| worker marked down within 1 ms | 0.6 to 12.2 µs after in-band link loss, 16.2 to 16.3 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_6.md`, commit e4836d2; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 43,081 LUT4, 4,708 CCU2C, 354 LUT RAM cells, 39,593 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier; 57,889 of 83,640 logic cells placed (69 %); lane copies, USB enable flops, the cfg bus copies of four blocks (read by hand in the netlist of commit d14dbee, no script) and the 31 + 6 + 9 reset copies kept apart, the lane, pad and reset copies each checked in the netlist | `runs/release_run_4.md`, commit 7bce7dd; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs; seeds 2, 3 and 4 meet every clock | `runs/release_run_4.md`, commit 7bce7dd |
-| `clk_engine` at 50 MHz in the full device | 63.82, 65.79, 68.76 and 67.27 MHz on seeds 1 to 4; the gated `matrix_clk` 203.54 MHz or more | `runs/release_run_4.md`, commit 7bce7dd |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 118.33, 120.70, 121.48 and 122.96 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 146.43 MHz or more against 125, `sdram_clk_fb` 236.57 MHz or more against 100, `usb_clkout` 94.86 MHz or more against 60, on every seed | `runs/release_run_4.md`, commit 7bce7dd |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_4.md`, commit 7bce7dd; `make cdc-selfcheck` |
+| synthesis and pack | whole device: 44,090 LUT4, 4,729 CCU2C, 354 LUT RAM cells, 39,954 flip-flops, 187 of 208 DP16KD, 167 I/O, 15 global clocks, no multiplier; 58,964 of 83,640 logic cells placed (70 %); lane copies, USB enable flops, the cfg bus copies of four blocks (read by hand in the netlist of commit d14dbee, no script) and the reset copies (31 branches and 31 copies of `rst_sys_n`, 6 + 9 of the base reset) kept apart, the lane, pad and reset copies each checked in the netlist | `runs/release_run_6.md`, commit e4836d2; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs | `runs/release_run_6.md`, commit e4836d2 |
+| `clk_sys` at 125 MHz and the release rule | the committed seed 1 and seed 3 meet every clock with hold (`clk_sys` 132.29 and 127.57 MHz); `make release-check`: committed seed met, crossings met, other seeds met 1 of 3, 4 of 4 reported. Seeds 2 and 4 miss `clk_sys` (known issues 1 and 28) | `runs/release_run_6.md`, commit e4836d2 |
+| `clk_engine` at 50 MHz in the full device | 68.37, 67.20, 62.96 and 65.29 MHz on seeds 1 to 4; the gated `matrix_clk` 207.21 MHz or more | `runs/release_run_6.md`, commit e4836d2 |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 119.96, 110.41, 118.78 and 107.08 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 125.93 MHz or more against 125, `sdram_clk_fb` 230.15 MHz or more against 100, `usb_clkout` 105.36 MHz or more against 60, on every seed | `runs/release_run_6.md`, commit e4836d2 |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4, the new flag of a frame with no word written among them; the check seen to fail on a bound of 0.1 period | `runs/release_run_6.md`, commit e4836d2; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
-| line coverage | top-level testbench 94.7 % of 4,422 lines of `rtl/`; engine testbench 94.5 % of 1,787 lines | `runs/release_run_4.md`, commit 7bce7dd |
-| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (10), buffer (7), SDRAM and trace (14), shell (12), host port (10) and counter bank (10) tables is caught on the RTL of commit 7bce7dd | CI step planted-faults; `runs/release_run_4.md`, section 5 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_4.md`, commit 7bce7dd; CI step top-icarus |
+| line coverage | top-level testbench 94.9 % of 4,407 lines of `rtl/`; engine testbench 94.4 % of 1,784 lines | `runs/release_run_6.md`, commit e4836d2 |
+| planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (15), buffer (7), SDRAM and trace (15), shell (13), host port (10) and counter bank (10) tables is caught, on the RTL given in the run record; the top-level table counts a run that times out or ends with no error line as a miss, seen to fail on a 5 s limit | CI step planted-faults; `runs/release_run_6.md`, section 5 |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_6.md`, commit e4836d2; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 424 s (7 min), alone on the machine | commit 62e55c2 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/release_run_4.md`, commit 7bce7dd; `make netlist-smoke` |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME: 20 passed, 0 failed, known misses engine-tb-limits, trace-tb-stated-loss and buffer-tb-misses, in 469 s (8 min), beside the end of the release run | commit e4836d2 |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 43 requests forwarded, no error | `runs/release_run_6.md`, commit e4836d2; `make netlist-smoke` |
+| frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
+| readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` at 125 MHz | met on seeds 2, 3 and 4 (130.16, 132.19, 129.28 MHz) and missed on the committed seed 1 (116.66 MHz) in the release run of commit 7bce7dd (`runs/release_run_4.md`), after six attempts. Attempt 6: a cfg bus stage in each block, reset copies cleared from active-high roots, the host reply payload loaded from strobes and the host checks registered in a decode cycle, the `mac_rx` byte path and PAUSE match on short enables, the SDRAM write decoded apart and counter events registered twice: 122.90, 125.22, 115.78 and 116.23 MHz in the run of commit d14dbee (`runs/release_run_3.md`), then the figures above. Attempt 5, local resets for `clock_reset` and the parser ports, registered host answers, a pipelined cfg bus and counter events, a receive slice after `mac_counters` and a reset tree for the clock monitors: 127.37 MHz on seed 1 of run 11 and 108.54 to 114.69 MHz in the release run of commit b55ab9d (`runs/release_run_2.md`). Attempt 4, local reset copies, host slices, per-port parser accept and registered port decisions: 95.73 to 120.96 MHz (runs 9, 10 and `runs/release_1_0.md`). Attempt 3, the PAUSE byte looked up ahead and trace capture register stages: 93.39 to 110.19 MHz (runs 7 and 8). Attempt 2, credited transmit interfaces and linked egress queues: 84.18 to 88.33 MHz (run 6). Attempt 1, register stages in the packet path: 86.89 to 93.10 MHz (run 4) | the path of seed 1 runs from the host sequencer through four LUTs into the enable of the 67 readout record flops of `host_bridge`, which were drawn from column 6 to 66 toward the trace readout (8.57 ns, known issue 28); a register slice for the record by the trace readout is the next step |
-| release rule | fails only on the committed seed 1, on `clk_sys`, in the release run of commit 7bce7dd (`runs/release_run_4.md`): seeds 2, 3 and 4 meet every clock with hold, and crossings and pads pass on all four | the seed 1 path of `clk_sys` above |
-| `mixed_sizes` at line rate | missed on seed 3 in the release runs of commits d14dbee and 7bce7dd (2.320 of 2.354 and 2.393 of 2.416 Mpps, check 99.5 %); the pool filled behind two saturated egress ports and PAUSE held the clients off for 1.43 % of the port time (`runs/release_run_3.md`, section 5, known issue 5) | more pages below XOFF or a finer overload steer |
-| `worker_loss` on seed 3 | one cut frame of port 6 not counted by the MAC after its RXC stop, in the release run of commit 7bce7dd (known issue 29); the receive RTL from before attempt 6 fails the same way | cause not found |
+| `clk_sys` on seeds 2 and 4 | 113.88 and 122.50 MHz in the release run of commit e4836d2, where the committed seed 1 and seed 3 meet (`runs/release_run_6.md`), after seven attempts. Attempt 7: readout records shifted into bytes beside trace capture, the host reply shifted out of registers, a branch flop for each `rst_sys_n` copy, worker table strobes decoded into the cfg bus stage, a slice before the operation FIFO, the PAUSE byte looked up a byte ahead, the SDRAM write enable from the early write flag and the egress queue flags from the old flags (runs 12 to 16). Attempts 1 to 6 are in `runs/release_run_4.md` and the runs it names | the read side of the trace readout FIFO (known issue 28); a register for the record in `trace_link` lost records in the trace capture testbench and was not kept |
 
 ### Known Issues
 
-1. `clk_sys` misses 125 MHz on the committed seed after six attempts, as
-   above (116.66 MHz on seed 1 of release 1.0, with 129.28 to 132.19 MHz on
-   seeds 2 to 4). The logic is at 68 % of the device (57,221 of
-   83,640 logic cells packed in the release run) against the 56 % plan: the
-   engine is 23,800 LUT4 and 1,400 CCU2C against 11,500 estimated, and the
-   packet path 11,400 LUT4 and 1,900 CCU2C. The port counters are held in
-   one block RAM in place of flip-flops and a read multiplexer (interface
-   specification, section 3.2), which saved 4,407 logic cells. The
-   synthesized LUT4 count moved between 42,499 and 43,728 over the commits
-   of attempt 4 without a matching RTL change, almost all of it in cells
-   named after the engine's load tracker; its cause was not found.
+1. `clk_sys` meets 125 MHz on the committed seed 1 and on seed 3 of
+   release 1.0 (132.29 and 127.57 MHz) and misses it on seeds 2 and 4
+   (113.88 and 122.50 MHz), after seven attempts (known issue 28). The
+   logic is at 70 % of the device (58,964 of 83,640 logic cells packed in
+   the release run) against the 56 % plan: the engine is 23,800 LUT4 and
+   1,400 CCU2C against 11,500 estimated, and the packet path 11,400 LUT4
+   and 1,900 CCU2C. The port counters are held in one block RAM in place of
+   flip-flops and a read multiplexer (interface specification, section
+   3.2), which saved 4,407 logic cells. The synthesized LUT4 count moves
+   with the whole-device mapping rather than with the RTL: between 42,499
+   and 43,728 over the commits of attempt 4, and between 43,072 and 44,306
+   in runs 12 to 16, where a change that moved its own module by under 60
+   LUT4 moved the device by up to 1,225 (`runs/top_pnr_12.md`); its cause
+   was not found.
 2. The engine out of context routed at 66.93 MHz on the final netlist (run
    8, seed 2), 0.07 ns short of 67 MHz, and its seed 1 did not finish
    routing; runs 5 to 7 reached 68.7 to 72.2 MHz.
@@ -144,11 +150,13 @@ Other figures below name the run and commit that made them.
    and 3 (Open). With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its
    full rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port
    is reported overloaded much of the time at 1,518 bytes, so the engine
-   can rarely steer. In release 1.0 `line_rate_1518` passes on seeds 1 to
-   3 and `mixed_sizes` misses on seed 3 (2.393 of 2.416 Mpps); on that seed
-   two saturated egress ports filled the pool, the pause threshold fell to
-   98 pages and PAUSE held five ports' clients off for 1.43 % of the port
-   time (`runs/release_run_3.md`, section 5).
+   can rarely steer. In the release run of commit 7bce7dd `mixed_sizes`
+   missed on seed 3 (2.393 of 2.416 Mpps); two saturated egress ports
+   filled the pool, the pause threshold fell to 98 pages and PAUSE held
+   five ports' clients off for 1.43 % of the port time
+   (`runs/release_run_3.md`, section 5). In release 1.0 (commit e4836d2)
+   `line_rate_1518` and `mixed_sizes` pass on seeds 1 to 3, but the margin
+   is small (2.349 of 2.351 Mpps on seed 3) and the cause is unchanged.
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
 7. The USB outputs (RD#, WR#, OE#, data) leave fabric flops, so their setup
@@ -278,25 +286,50 @@ Other figures below name the run and commit that made them.
    release runs of commits d14dbee and 7bce7dd, and the top-level bench
    now fails any port that runs out of bytes inside a frame (seen to fail
    on the reader of commit b55ab9d).
-28. On the committed seed of release 1.0 `clk_sys` is set by the host
-   sequencer's state register into the enable of the readout record
-   register and record count of `host_bridge` (8.57 ns). The 67 flops share
-   one enable and were placed from column 6 to 66, drawn toward the trace
-   readout. The kinds of path that set `clk_sys` in the release run of
-   commit b55ab9d (cfg bus decode, reset copies through an inverter, host
-   reply enables, `mac_rx` enables) no longer appear.
-29. `worker_loss` failed on seed 3 of release 1.0: port 6 put 348 frames on
-   the wire and its MAC counted 347, with `rx_cut` 1 where 2 were expected,
-   after the RXC stop of port 6. It passes on seeds 1 and 2 and at short
-   length. With `mac_rx` as of commit 0ce66b8, or with `mac_counters` and
-   `counter_bank` as of commit 24150f2, it fails in the same way at the
-   same time, so the receive changes of attempt 6 do not cause it. It was
-   not taken further; the limits of a receive reset in known issue 11 are
-   the nearest stated cause, not confirmed.
+28. On seeds 2 and 4 of release 1.0 `clk_sys` is set by the read side of
+   the trace readout FIFO in `trace_link` (8.78 and 8.16 ns): the host
+   record flag passes the owed-record logic and the FIFO's advance and fetch
+   decisions, and then 4.0 to 4.6 ns of route to a block RAM or output
+   register placed 50 to 70 columns away (`runs/top_pnr_16.md`). A register
+   for the record in `trace_link` was tried and not kept, because the trace
+   capture testbench then lost records and the cause was not found. In runs
+   12 to 15 the slowest paths of other seeds were the egress queue's list
+   flags (fixed in commit e4836d2), the counter bank's choice of a port's
+   sample (8.42 ns) and, on `clk_sdram`, trace control's use of the SDRAM
+   ready flag through a LUT placed 63 columns away (97.17 MHz on seed 4 of
+   run 15). The host record enable that set seed 1 of the release run of
+   commit 7bce7dd no longer appears.
+29. A frame cut by an RXC stop before any of its words reached the
+   receive FIFO was counted nowhere, which failed `worker_loss` on seed 3
+   of the release run of commit 7bce7dd (port 6, `rx_cut` 1 where 2 were
+   expected). `mac_rx` now flags such a frame and `mac_counters` counts it
+   when the clock-loss detector fires (clock and reset plan, section 3.4).
+   A frame whose clock stops within its first three byte times on the pins
+   is still in the input registers and may go uncounted, which the
+   specification states and the benches allow.
 30. The cfg bus stage is written out in each of four blocks
    (`switch_core`, `pause_control`, `worker_table`, `mdio_master`) rather
    than kept in one module, and its copies are kept apart by a keep
    attribute that no script checks.
+31. In `mac_port_tb` the end-of-run RX_CUT check takes its expected count
+   from `mac_counters`' own event signals, so it cannot catch a fault in how
+   they are made; only the section that stops RXC after a given number of
+   bytes checks the count from what it drove. The bench also fails at its
+   first check when flops start at random values
+   (`+verilator+rand+reset+2`), and its reader never stalls for the 16 µs
+   detection time, so the stated uncounted case of a frame with words in
+   the FIFO that switch_core had not begun is never reached.
+32. A port's cut events are summed in two bits. A cut by clock loss before
+   the first word comes 16 µs after the port's last toggle and lone status
+   word, so at most two cuts meet in one cycle (interface specification,
+   section 3.2); nothing checks this in hardware or in a testbench.
+33. `trace_readout_cut` reads the drain flag of `trace_link` by its
+   hierarchical name to count the readouts that met a drain. A cut by a
+   stopped USB clock is seen about 16 µs later, after 220 to 280 more
+   records, so a TRACE_READ sent at once after a late cut of that kind
+   rarely meets the drain; the USB resets of the scenario do.
+   `make top-tb-selfcheck` builds every row at once and cannot be limited
+   to some rows.
 
 ## Rule Changes
 
