@@ -71,7 +71,14 @@ a sweeper eviction and a request               a request decided after the evict
 two mover steps                                never share a stash slot, because a slot is busy from issue to decision
 a port event and a packet operation            a packet operation decided after the event was issued with the new masks
 a seed write and traffic                       no effect until the next initialization pass
-a configuration write and traffic              packet operations issued from the fourth frame after the write's frame see it
+a configuration write and traffic              packet operations issued from the fourth frame after the write's frame see a new enable or port
+a weight write and a draw                      packet operations issued from the frame after the write's frame compare with the new weight
+a weight write and a spill test                the worker's spill limit changes at its first walk visit after the write, 1 to 64 cycles after the write's decision
+a THRESHOLD write and a spill test             packet operations issued from the frame after the write's frame test workers of weight 1 against the new value, and other workers from their first walk visit after the write
+a SESSION_QUOTA write and a new session        packet operations issued from the frame after the write's frame are tested against the new quota, and a lowered quota evicts nothing
+two new sessions of a port one below its quota the first is inserted and brings SESSIONS to the quota, the second is refused (QUOTA)
+a new session and an eviction of its port      a request decided after the eviction sees the count lowered by it
+a SESSIONS read and traffic                    the count after every decision before the read's decision cycle
 ============================================== =================================================================
 
 1.4 Reset

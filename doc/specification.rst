@@ -177,8 +177,8 @@ Seven bits hold every age difference that the sweeper can see, as derived in
 section 10.3. An entry's pin epoch runs 1, 2, 3, 1, and "the next pin epoch"
 below means that step. The next pin epoch of an entry that the host wrote with
 pin epoch 0 is 1. Pin epoch 0 is kept for a request dispatched without an
-entry (INSERT_FAIL), so its response never matches a later entry of its
-session.
+entry (INSERT_FAIL or QUOTA), so its response never matches a later entry
+of its session.
 
 5.2 Check Code
 --------------
@@ -292,7 +292,9 @@ decision. The model reproduces each of them at the same cycle.
 * for a port event, the port and its new levels
 
 Every other value (table rows, stash, loads, generations, worker
-configuration, registers) is read in the decision cycle.
+configuration with the capacity weights, session counts, quotas, registers)
+is read in the decision cycle. The spill limits are the exception, because
+they follow a walk of their own (section 9.6).
 
 7.4 Accepting Operations
 ------------------------
@@ -339,12 +341,19 @@ index of the (*k*\ +1)-th set bit counted from bit 0. The two candidates are
 The remainders are formed without a multiplier. The candidates depend only on
 values taken at issue, so the hardware can form them while the rows are read.
 
-The choice is made in the decision cycle. A plain draw takes *c*\ :sub:`1`
-unless *c*\ :sub:`2` exists and has a strictly lower load, and a draw with *n*
-= 0 has no result. A plain draw therefore has no result only when no worker is
-healthy. A draw that excludes worker *P* first removes *P* from the
-candidates. With two left it chooses as a plain draw, with one left it takes
-it, and with none it has no result.
+The choice is made in the decision cycle, from the loads and capacity weights
+(section 9.6) of that cycle. A plain draw takes *c*\ :sub:`2` only when
+*c*\ :sub:`2` exists and
+
+   load[*c*\ :sub:`2`] × *w*\ [*c*\ :sub:`1`] < load[*c*\ :sub:`1`] × *w*\ [*c*\ :sub:`2`],
+
+and otherwise takes *c*\ :sub:`1`. A draw with *n* = 0 has no result. Both
+products are exact (a 16-bit load times a 4-bit weight) and are formed without
+a multiplier. With equal weights *c*\ :sub:`2` is taken exactly when its load
+is strictly lower, which is the rule of release 1. A plain draw therefore has
+no result only when no worker is healthy. A draw that excludes worker *P*
+first removes *P* from the candidates. With two left it chooses as a plain
+draw, with one left it takes it, and with none it has no result.
 
 When every healthy worker's port is overloaded, *E* is empty and a plain draw
 falls back to *H*. A new session or a re-pin then goes to a worker of an
@@ -381,8 +390,8 @@ this order.
    request is dispatched to *X* (outcome REPIN). With none, no worker is
    healthy, and the request is dropped with cause 1 and the entry is unchanged
    (outcome NO_WORKER).
-2. load[*P*] ≥ THRESHOLD, or *P*'s port overloaded: a draw from *E* that
-   excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
+2. load[*P*] ≥ limit[*P*] (the spill limit of section 9.6), or *P*'s port
+   overloaded: a draw from *E* that excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
    generation gen[*X*], the next pin epoch, count 1, age *ep*, outcome MOVE). With a
    result *X* and a count above 0, the request spills to *X*, the pin stays, the
    count is incremented and the age set to *ep* (outcome SPILL). With none, the
@@ -393,9 +402,12 @@ this order.
 
 A request that misses is a new session and takes a plain draw. With none, no
 worker is healthy, and it is dropped with cause 1 (outcome NO_WORKER). A
-dropped request's decision has egress 0 and tag 0. With a result *X* the new
-entry is {valid, *K*, *X*, gen[*X*], ingress port, pin epoch 1, count 1, age
-*ep*}, placed by the first rule that applies.
+dropped request's decision has egress 0 and tag 0. With a result *X* and
+SESSIONS[*c*] ≥ SESSION_QUOTA[*c*] for its ingress port *c* (section 13.4),
+no entry is written and the request is dispatched to *X* with pin epoch 0
+(outcome QUOTA), as an insert failure is. A request is never dropped for its
+quota. Otherwise the new entry is {valid, *K*, *X*, gen[*X*], ingress port,
+pin epoch 1, count 1, age *ep*}, placed by the first rule that applies.
 
 1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
 2. Row h\ :sub:`1`\ (*K*) of way 1 empty: the entry goes there (outcome NEW).
@@ -446,7 +458,8 @@ a new session.
 ---------
 
 For each of the 64 workers the tracker holds a 16-bit load, four 16-bit period
-counts, a 3-bit generation and the worker configuration (enable and port). For
+counts, a 3-bit generation, a 16-bit spill limit and the worker configuration
+(enable, port and capacity weight). For
 each port it holds the applied up and overload levels.
 
 9.2 Load Updates
@@ -493,6 +506,71 @@ decided after the event's decision was issued with the new masks.
 Generations are cleared only by the reset pin. An engine soft reset advances
 every generation by one when the initialization pass starts. A ``clk_sys``
 reset reaches the engine as every port going down.
+
+9.6 Capacity Weights and Spill Limits
+-------------------------------------
+
+Every worker has a capacity weight *w* from 1 to 15 (WORKER_CFG bits 11:8,
+reset value 1). A written 0 is stored as 1, so a worker leaves service only
+through its enable bit. The weight scales the two-choice comparison (section
+8.2) and the worker's spill limit
+
+   limit[*j*] = min(THRESHOLD × *w*\ [*j*], 65,535).
+
+The tracker holds limit[*j*] in a register per worker, because the pinned
+worker is known too late in the decision to form the product there. One
+shared shift-and-add refreshes the registers in a fixed walk. In every cycle
+*t* (section 7.1, counted from cycle 0 of the initialization pass), worker
+*t* mod 64 is visited: its product is formed from THRESHOLD and its weight as
+visible in cycle *t*, and the new limit is visible from cycle *t* + 2. A
+decision in cycle *d* reads the limit left by the visits up to cycle *d* − 2.
+
+A THRESHOLD write decided in cycle *t*\ :sub:`w` also loads the new value,
+in cycle *t*\ :sub:`w` + 1, into the limit of every worker whose weight is 1
+in that cycle, visible from cycle *t*\ :sub:`w` + 2. That load takes the
+place of the visit of cycle *t*\ :sub:`w`, so the worker visited in cycle
+*t*\ :sub:`w` keeps its old limit until its next visit. The next packet
+decision is in cycle *t*\ :sub:`w` + 2 at the earliest, so with every weight
+at 1 each spill test reads THRESHOLD as written, as in release 1. A weight
+write, and a THRESHOLD write for a worker of another weight, reach the
+worker's limit at its first visit after the write, 1 to 64 cycles after the
+write's decision cycle, and the decisions between use the old limit. The
+walk runs through the initialization pass, so every limit is settled by
+frame 0, and the engine domain reset sets every limit to 64.
+
+Under steady traffic the comparison shares the requests out by weight. A
+worker is a candidate in about 2/*n* of the draws over *n* healthy workers, so
+its share can follow its weight only while *w*\ [*j*] / *W* stays below 2/*n*,
+where *W* is the sum of the weights. Between two draws of one worker about
+*n*/2 other draws raise the common level of load per unit of weight, Λ, by at
+most *n* / (2\ *W*). When the worker is drawn again it takes the request if its
+own load per unit of weight lies below its rival's, so each worker stays
+within about 1/*w* + *n* / (2\ *W*) of Λ. With every request answered after
+the same delay, a worker's mean load is its request rate times that delay
+(Little's law), so its share of the requests is its share of the mean load.
+The figures for the case that the engine testbench runs are derived in the
+following table.
+
+=============================== =============================================== ==============
+figure                          derivation                                      value
+=============================== =============================================== ==============
+workers and weights             8 of weight 1, 8 of 2, 16 of 4, 32 of 8         64
+sum of weights *W*              8 + 16 + 64 + 256                               344
+largest share against 2/*n*     8 / 344 against 2 / 64                          0.023 < 0.031
+level per unit of weight Λ      mean load in flight / *W*, at least             20
+band of a weight 1 worker       1/1 + 64 / 688                                  1.09
+tolerance                       band / Λ, rounded up                            ± 10 %
+=============================== =============================================== ==============
+
+Each group's mean load per unit of weight must lie within the tolerance of
+Λ, and each group's share of the new sessions within the tolerance of its
+share of *W*.
+
+The weights change no order in the engine. They enter only the comparison of
+two candidates that are already drawn and the limit flags of the tracker,
+both read in the decision cycle like the loads of release 1, so no operation
+is decided in another cycle or reads another operation's state changes
+because of them.
 
 10. Sweeper and Ageing
 ======================
@@ -625,10 +703,12 @@ code  request      response          other kinds
 6     REPIN
 7     NO_WORKER
 8     PINNED_FULL
+9     QUOTA
 ===== ============ ================= ========================================
 
 Request and response records carry the tag's generation and pin epoch, and
-the flags of the operation's own row reads. A response record's port is the
+the flags of the operation's own row reads, so a QUOTA record carries pin
+epoch 0 as an INSERT_FAIL record does. A response record's port is the
 tag's client port. For a request that is dropped the
 worker field is the pinned worker of a hit, or 0, and generation and pin epoch
 are 0. A sweep record has port 0, the worker of the first entry whose count it
@@ -651,14 +731,63 @@ FIRST_FAIL_FRAME the issue frame of that request. An uncorrectable row counts
 as empty as read, so a valid entry lost to a double error stays counted until
 the next initialization pass.
 
+13.4 Session Counts and Quotas
+------------------------------
+
+The client field of an entry (section 5.1) names the ingress port of the
+session's first request. For every port *p* the engine counts in SESSIONS[*p*]
+(15 bits) the valid entries in both ways and the stash whose client is *p*,
+and the host sets a quota SESSION_QUOTA[*p*] (15 bits, reset value 32,767).
+A new session of a port at or over its quota is dispatched without an entry
+(outcome QUOTA, section 8.4) and counted in QUOTA_REFUSED[*p*]. Both
+SESSIONS and the quota are read in the decision cycle.
+
+SESSIONS follows the accounting of the occupancy. Every decision adds the
+valid entries that it writes with client *p* and subtracts the valid entries
+with client *p* that it replaces or invalidates, as read by that decision.
+The changes by kind of decision are given in the following table.
+
+========================================== ==================================================
+decision                                   change of SESSIONS
+========================================== ==================================================
+NEW                                        +1 for the ingress port
+NEW_STASH                                  +1 for the ingress port, the displaced entry keeps its client in the stash
+INSERT_FAIL, QUOTA, NO_WORKER of a miss    none
+a hit, of any outcome, and a response      none, since a re-pin or move keeps the client
+mover step                                 none, the moved entries keep their clients
+sweeper eviction                           −1 for the client of each evicted entry
+lost-count clear                           none
+uncorrectable row written back invalid     none, the row counted as empty as read
+host table write                           −1 for the client of a valid entry replaced, +1 for the client of a valid entry written
+engine domain reset                        every count cleared with the table
+========================================== ==================================================
+
+A row lost to an uncorrectable error counts as empty as read, and its client
+cannot be recovered because the 108-bit word has no spare bit, so its
+session stays counted until the next initialization pass, as in the
+occupancy. SESSIONS[*p*] therefore equals the valid entries of client *p* plus
+the rows of client *p* lost since the initialization pass, and a port can be
+refused a new session below its quota after such a loss. This is a residual
+limitation. ECC_UNCORRECTABLE tells the host when it may apply, and an engine
+soft reset restores the count. Lowering a quota below the present count
+evicts nothing. New sessions of that port are refused until evictions bring
+the count below the quota.
+
+The table holds at most 16,392 entries, and the reset quota of 32,767 also
+stays above a count raised by lost rows, so at the reset values no request is
+refused and every decision is that of release 1. A quota equal to the table
+capacity would turn a full table's INSERT_FAIL, and a NEW after one lost row
+at full occupancy, into QUOTA.
+
 14. Reset and Initialization
 ============================
 
 The engine has two resets. The reset pin (and PLL lock) clears everything,
 including the configuration registers, the shadow seeds and the generations.
 The engine domain reset (the pin or the engine soft reset) clears everything
-else: the pipeline, the stash, the loads and period counts, the applied port
-levels (all ports down), the frame number and the epoch. Operations in the
+else: the pipeline, the stash, the loads and period counts, the spill limits
+(to 64), the session counts, the applied port levels (all ports down), the
+frame number and the epoch. Operations in the
 pipeline are lost without a decision, and the shell drops the frames it had
 sent with cause "engine reset", counted per port. The table SRAMs keep their
 contents through a reset.
@@ -687,7 +816,7 @@ Reads of unmapped addresses return 0.
 address     name               mode reset        meaning
 =========== ================== ==== ============ ================================================
 0x0000      ID                 ro   0x52505357   "RPSW"
-0x0001      VERSION            ro   0x00010000   release 1
+0x0001      VERSION            ro   0x00020000   release 2
 0x0002      SCRATCH            rw   0
 0x0003      SOFT_RESET         wo   0            1 pulses a reset: bit 0 engine, bit 1 trace and SDRAM, bit 2 USB port, bits 15:8 receive port *i*, bit 16 ``clk_sys`` shell
 0x0004      RPC_UDP_PORT       rw   7000         UDP destination port of requests
@@ -721,13 +850,15 @@ address     name               mode reset        meaning
 0x040D      FIRST_FAIL_FILL    ro                bit 31 latched, bits 14:0 occupancy
 0x040E      FIRST_FAIL_FRAME   ro                frame of the first insert failure
 0x0410      counters           ro   0            section 15.2
-0x0500+\ w  WORKER_CFG         rw   see text     bit 0 enabled, bits 6:4 port
+0x0500+\ w  WORKER_CFG         rw   see text     bit 0 enabled, bits 6:4 port, bits 11:8 capacity weight (a written 0 is stored as 1)
 0x0540+\ w  WORKER_LOAD        ro                load of worker *w*
 0x0580+\ w  WORKER_GEN         ro                generation of worker *w*
+0x05C0+\ p  SESSION_QUOTA      rw   32767        session quota of port *p*, 15 bits (section 13.4)
+0x05C8+\ p  SESSIONS           ro   0            valid entries whose client is port *p*, 15 bits
 =========== ================== ==== ============ ================================================
 
-WORKER_CFG resets to enabled with port *w* / 8, so each port serves eight
-workers. The buffer registers at 0x0010 to 0x0014 are kept in the packet
+WORKER_CFG resets to enabled with port *w* / 8 and weight 1, so each port
+serves eight workers of equal capacity. The buffer registers at 0x0010 to 0x0014 are kept in the packet
 path and reset with ``clk_sys``, as the port registers are. The host port
 and the other ``clk_sys`` registers are reset by the pin only, so SCRATCH, RPC_UDP_PORT and the switch MAC address keep their values
 through a ``clk_sys`` soft reset. The port counters are cleared by every
@@ -742,30 +873,31 @@ initialization pass.
 The engine counters are 32 bits, wrap, and are cleared by the engine domain
 reset. They are given in the following table.
 
-======= ====================== ===============================================
-address name                   counts
-======= ====================== ===============================================
-0x0410  REQUESTS               requests decided
-0x0411  RESPONSES              responses decided
-0x0412  HITS                   outcome HIT
-0x0413  INSERTS                outcomes NEW and NEW_STASH
-0x0414  INSERTS_STASH          outcome NEW_STASH
-0x0415  INSERT_FAILS           outcome INSERT_FAIL
-0x0416  SPILLS                 outcome SPILL
-0x0417  MOVES                  outcome MOVE
-0x0418  REPINS                 outcome REPIN
-0x0419  NO_WORKER              outcome NO_WORKER
-0x041A  STALE_RESPONSES        outcome STALE_GEN
-0x041B  OLD_PIN_RESPONSES      outcome OLD_PIN
-0x041C  NO_SESSION_RESPONSES   outcome NO_SESSION
-0x041D  EVICTIONS              idle evictions
-0x041E  LOST_COUNTS            counts cleared by the response timeout
-0x041F  ECC_CORRECTED          corrected rows read
-0x0420  ECC_UNCORRECTABLE      uncorrectable rows read
-0x0421  MOVER_STEPS            mover steps that wrote a row
-0x0422  PORT_EVENTS            port events
-0x0423  SWEEP_PASSES           completed sweeper passes
-======= ====================== ===============================================
+========= ====================== ===============================================
+address   name                   counts
+========= ====================== ===============================================
+0x0410    REQUESTS               requests decided
+0x0411    RESPONSES              responses decided
+0x0412    HITS                   outcome HIT
+0x0413    INSERTS                outcomes NEW and NEW_STASH
+0x0414    INSERTS_STASH          outcome NEW_STASH
+0x0415    INSERT_FAILS           outcome INSERT_FAIL
+0x0416    SPILLS                 outcome SPILL
+0x0417    MOVES                  outcome MOVE
+0x0418    REPINS                 outcome REPIN
+0x0419    NO_WORKER              outcome NO_WORKER
+0x041A    STALE_RESPONSES        outcome STALE_GEN
+0x041B    OLD_PIN_RESPONSES      outcome OLD_PIN
+0x041C    NO_SESSION_RESPONSES   outcome NO_SESSION
+0x041D    EVICTIONS              idle evictions
+0x041E    LOST_COUNTS            counts cleared by the response timeout
+0x041F    ECC_CORRECTED          corrected rows read
+0x0420    ECC_UNCORRECTABLE      uncorrectable rows read
+0x0421    MOVER_STEPS            mover steps that wrote a row
+0x0422    PORT_EVENTS            port events
+0x0423    SWEEP_PASSES           completed sweeper passes
+0x0424+p  QUOTA_REFUSED          outcome QUOTA of ingress port *p*
+========= ====================== ===============================================
 
 15.3 PHY Set-Up
 ---------------
