@@ -528,8 +528,9 @@ decision in cycle *d* reads the limit left by the visits up to cycle *d* − 2.
 A THRESHOLD write decided in cycle *t*\ :sub:`w` also loads the new value,
 in cycle *t*\ :sub:`w` + 1, into the limit of every worker whose weight is 1
 in that cycle, visible from cycle *t*\ :sub:`w` + 2. That load takes the
-place of the visit of cycle *t*\ :sub:`w`, so the worker visited in cycle
-*t*\ :sub:`w` keeps its old limit until its next visit. The next packet
+place of the visit of cycle *t*\ :sub:`w`, so a worker of another weight
+visited in cycle *t*\ :sub:`w` keeps its old limit until its next visit. A
+write of an unchanged THRESHOLD loads it in the same way. The next packet
 decision is in cycle *t*\ :sub:`w` + 2 at the earliest, so with every weight
 at 1 each spill test reads THRESHOLD as written, as in release 1. A weight
 write, and a THRESHOLD write for a worker of another weight, reach the

@@ -15,7 +15,7 @@ MODEL_HEADERS  := $(wildcard model/src/*.h) model/dpi/engine_model_dpi.h
 MODEL_OBJECTS  := $(patsubst model/%.cpp,$(MODEL_DIR)/obj/%.o,$(MODEL_SOURCES))
 MODEL_LIB      := $(MODEL_DIR)/libengine_model.a
 
-.PHONY: model-lib model-test model-fill
+.PHONY: model-lib model-test model-unit-tests model-fill model-fill-quota
 
 # ----------------------------------------------------------------------------
 # Library
@@ -36,8 +36,10 @@ model-lib: $(MODEL_LIB)
 $(MODEL_DIR)/model_tests: model/tests/model_tests.cpp $(MODEL_LIB) $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_INCLUDES) $< $(MODEL_LIB) -o $@
 
-model-test: $(MODEL_DIR)/model_tests
+model-unit-tests: $(MODEL_DIR)/model_tests
 	$(MODEL_DIR)/model_tests
+
+model-test: model-unit-tests model-release1 model-release1-plant
 
 # ----------------------------------------------------------------------------
 # First failed insert, storm and trickle rates
@@ -45,8 +47,14 @@ model-test: $(MODEL_DIR)/model_tests
 $(MODEL_DIR)/engine_fill: model/fill/engine_fill.cpp $(MODEL_LIB) $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_INCLUDES) $< $(MODEL_LIB) -o $@
 
+# At reset values the figures must be those of release 1
 model-fill: $(MODEL_DIR)/engine_fill
 	set -o pipefail; $(MODEL_DIR)/engine_fill 1 2 3 | tee $(MODEL_DIR)/fill.txt
+	grep -v '^#' tests/cases/model_fill_release1.txt | diff - $(MODEL_DIR)/fill.txt
+
+model-fill-quota: $(MODEL_DIR)/engine_fill
+	set -o pipefail; { $(MODEL_DIR)/engine_fill --quota 1000 --port 0 1 2 3 && \
+	  $(MODEL_DIR)/engine_fill --quota 1000 1 2 3; } | tee $(MODEL_DIR)/fill_quota.txt
 
 # ----------------------------------------------------------------------------
 # DPI build and call check under Verilator
@@ -61,3 +69,49 @@ model-dpi:
 	    $(MODEL_SOURCES) -CFLAGS "-O2 $(MODEL_VFLAGS)" \
 	    --Mdir $(MODEL_DIR)/dpi_smoke -o em_dpi_smoke
 	$(MODEL_DIR)/dpi_smoke/em_dpi_smoke
+
+# ----------------------------------------------------------------------------
+# Release 1 equality at reset values
+# ----------------------------------------------------------------------------
+# The release 1 model is taken from the repository history and built with its
+# namespace renamed, so both models link into one program.
+RELEASE1_COMMIT   := e4836d2
+RELEASE1_DIR      := $(MODEL_DIR)/release1
+RELEASE1_NAMES    := secded hashing engine_model
+RELEASE1_HEADERS  := $(patsubst %,$(RELEASE1_DIR)/src/%.h,$(RELEASE1_NAMES))
+RELEASE1_OBJECTS  := $(patsubst %,$(RELEASE1_DIR)/obj/%.o,$(RELEASE1_NAMES)) \
+                     $(RELEASE1_DIR)/obj/release1_model.o
+RELEASE1_CXXFLAGS := $(MODEL_CXXFLAGS) -Dengine=engine_release1 -I$(RELEASE1_DIR)/src -Imodel/tests
+RELEASE1_SEEDS    ?= 1 2 3
+RELEASE1_CYCLES   ?= 1000000
+
+.PHONY: model-release1 model-release1-plant
+.SECONDARY: $(patsubst %,$(RELEASE1_DIR)/src/%.cpp,$(RELEASE1_NAMES)) $(RELEASE1_HEADERS)
+
+$(RELEASE1_DIR)/src/%:
+	@mkdir -p $(dir $@)
+	git show $(RELEASE1_COMMIT):model/src/$* > $@.part || \
+	  { rm -f $@.part; echo "model-release1: commit $(RELEASE1_COMMIT) is not in this checkout's history"; exit 1; }
+	mv $@.part $@
+
+$(RELEASE1_DIR)/obj/%.o: $(RELEASE1_DIR)/src/%.cpp $(RELEASE1_HEADERS)
+	@mkdir -p $(dir $@)
+	$(MODEL_CXX) $(RELEASE1_CXXFLAGS) -c $< -o $@
+
+$(RELEASE1_DIR)/obj/release1_model.o: model/tests/release1_model.cpp model/tests/release1_model.h \
+                                      $(RELEASE1_HEADERS)
+	@mkdir -p $(dir $@)
+	$(MODEL_CXX) $(RELEASE1_CXXFLAGS) -c $< -o $@
+
+$(MODEL_DIR)/release1_equal: model/tests/release1_equal.cpp model/tests/release1_model.h \
+                             $(RELEASE1_OBJECTS) $(MODEL_LIB) $(MODEL_HEADERS)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_INCLUDES) -Imodel/tests $< $(RELEASE1_OBJECTS) $(MODEL_LIB) -o $@
+
+model-release1: $(MODEL_DIR)/release1_equal
+	$(MODEL_DIR)/release1_equal --cycles $(RELEASE1_CYCLES) $(RELEASE1_SEEDS)
+
+# Worker 5 at weight 2 must make the streams differ
+model-release1-plant: $(MODEL_DIR)/release1_equal
+	set -o pipefail; ! $(MODEL_DIR)/release1_equal --cycles $(RELEASE1_CYCLES) --plant-weight 5:2 1 \
+	  | tee $(MODEL_DIR)/release1_plant.txt
+	grep -q '^MISMATCH ' $(MODEL_DIR)/release1_plant.txt

@@ -102,13 +102,15 @@ module em_dpi_smoke;
       tick();
       if (dec_valid) decided = dec[34:25] == 10'd5 && dec[24] == 1'b0 && dec[23:22] == 2'd0
                                && dec[21:19] == 3'd0 && dec[18:16] == dec[8:6]
-                               && dec[15:9] == 7'd0 && dec[2:0] == 3'd3;
+                               && dec[15:14] == 2'd0 && dec[13:12] == 2'd1 && dec[11:9] == 3'd0
+                               && dec[2:0] == 3'd3;
       if (dec_valid) worker = dec[8:3];
     end
     expect_true(decided, "request decision fields");
     row = em_hash(h, 0, key);
     em_row(h, 0, row, word);
     expect_true(word[99] && word[98:35] == key && word[34:29] == worker, "stored entry in way 0");
+    expect_true(em_reg(h, 32'h05CB) == 32'd1 && em_reg(h, 32'h05C3) == 32'd32767, "SESSIONS and SESSION_QUOTA of port 3");
 
     // Host register read of THRESHOLD
     hreq = {1'b0, 1'b0, 16'h0402, 100'h0, 1'b0};

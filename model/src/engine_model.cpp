@@ -113,9 +113,10 @@ void EngineModel::reset_configuration() {
   hash_seed_shadow_[1]  = kHashSeed1Default;
   draw_seed_shadow_     = kDrawSeedDefault;
   for (int w = 0; w < kWorkers; ++w) {
-    worker_config_[w] = 1u | (uint32_t(w / 8) << 4);
+    worker_config_[w] = 1u | (uint32_t(w / 8) << 4) | (1u << 8);
     generation_[w] = 0;
   }
+  session_quota_.fill(kSessionQuotaDefault);
 }
 
 void EngineModel::reset(bool pin) {
@@ -144,6 +145,12 @@ void EngineModel::reset(bool pin) {
   applied_overload_ = 0;
   healthy_ = 0;
   eligible_ = 0;
+
+  limit_.fill(kLimitReset);
+  visit_ = LimitWrite();
+  limit_write_ = LimitWrite();
+  threshold_written_ = false;
+  sessions_.fill(0);
 
   occupancy_ = 0;
   first_fail_latched_ = false;
@@ -179,6 +186,7 @@ void EngineModel::cycle(const CycleInputs& inputs, CycleOutputs& outputs) {
     ways_[0][cycle_] = 0;
     ways_[1][cycle_] = 0;
   }
+  walk_limits();
 
   // Issue, from the state visible at the start of the cycle
   if (cycle_ >= uint64_t(kInitCycles)) {
@@ -204,8 +212,34 @@ void EngineModel::cycle(const CycleInputs& inputs, CycleOutputs& outputs) {
     outputs.trace.timestamp = frame_ & 0xFFFFFF;
   }
 
+  write_limits();
   previous_decision_space_ = inputs.decision_space;
   ++cycle_;
+}
+
+// A visit formed in cycle t is written in cycle t + 1, so a decision in
+// cycle d reads the visits up to cycle d - 2. The load after a THRESHOLD
+// write drops the visit formed in the write's decision cycle.
+void EngineModel::walk_limits() {
+  if (threshold_written_) {
+    limit_write_.workers = 0;
+    for (int w = 0; w < kWorkers; ++w)
+      if (worker_weight(w) == 1) limit_write_.workers |= uint64_t(1) << w;
+    limit_write_.value = threshold_;
+    threshold_written_ = false;
+  } else {
+    limit_write_ = visit_;
+  }
+
+  const int worker = int(cycle_ % kWorkers);
+  const uint32_t product = threshold_ * uint32_t(worker_weight(worker));
+  visit_.workers = uint64_t(1) << worker;
+  visit_.value = product > kLimitMax ? kLimitMax : product;
+}
+
+void EngineModel::write_limits() {
+  for (int w = 0; w < kWorkers; ++w)
+    if ((limit_write_.workers >> w) & 1) limit_[w] = limit_write_.value;
 }
 
 void EngineModel::start_frame(uint32_t frame) {
@@ -389,6 +423,11 @@ void EngineModel::add_occupancy(bool before, bool after) {
   if (after && !before) ++occupancy_;
 }
 
+void EngineModel::add_sessions(bool before, int before_client, bool after, int after_client) {
+  if (before) sessions_[before_client] = (sessions_[before_client] - 1) & kSessionMask;
+  if (after) sessions_[after_client] = (sessions_[after_client] + 1) & kSessionMask;
+}
+
 void EngineModel::read_rows(const Operation& op, RowAccess& access) {
   access.flags = 0;
   for (int w = 0; w < kWays; ++w) {
@@ -413,6 +452,8 @@ void EngineModel::write_row_data(RowAccess& access, int way, Word128 data) {
   data &= mask128(kDataBits);
   const bool valid = test128(data, 99);
   add_occupancy(access.valid_as_read[way], valid);
+  add_sessions(access.valid_as_read[way], access.entry[way].client, valid,
+               unpack_entry(data).client);
   access.valid_as_read[way] = valid;
   access.data[way] = data;
   access.entry[way] = unpack_entry(data);
@@ -434,6 +475,8 @@ void EngineModel::write_back(const Operation& op, RowAccess& access) {
 void EngineModel::set_stash(int slot, Word128 data, int next_way, int kick) {
   data &= mask128(kDataBits);
   add_occupancy(test128(stash_[slot].data, 99), test128(data, 99));
+  add_sessions(test128(stash_[slot].data, 99), unpack_entry(stash_[slot].data).client,
+               test128(data, 99), unpack_entry(data).client);
   stash_[slot].data = data;
   stash_[slot].next_way = next_way & 1;
   stash_[slot].kick = kick & 0xF;
@@ -442,8 +485,13 @@ void EngineModel::set_stash(int slot, Word128 data, int next_way, int kick) {
 int EngineModel::choose(const Candidates& candidates) const {
   if (candidates.count == 0) return -1;
   if (candidates.count == 1) return candidates.first;
-  return load_[candidates.second] < load_[candidates.first] ? candidates.second
-                                                             : candidates.first;
+
+  // Load per unit of capacity, compared by cross products
+  const int first = candidates.first;
+  const int second = candidates.second;
+  const uint64_t second_scaled = uint64_t(load_[second]) * uint64_t(worker_weight(first));
+  const uint64_t first_scaled = uint64_t(load_[first]) * uint64_t(worker_weight(second));
+  return second_scaled < first_scaled ? second : first;
 }
 
 void EngineModel::dispatch(const Operation& op, int worker, int pin_epoch,
@@ -526,7 +574,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       } else {
         outcome = kNoWorker;
       }
-    } else if (load_[pinned] >= threshold_ || !pinned_eligible) {
+    } else if (load_[pinned] >= limit_[pinned] || !pinned_eligible) {
       // Spill or move, never back to the pinned worker
       target = choose(exclude_candidate(eligible_candidates, pinned));
       if (target >= 0 && entry.count == 0) {
@@ -561,6 +609,8 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
     target = choose(candidates);
     if (target < 0) {
       outcome = kNoWorker;
+    } else if (sessions_[packet.port] >= session_quota_[packet.port]) {
+      outcome = kQuota;
     } else {
       Entry fresh;
       fresh.valid = true;
@@ -617,6 +667,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
     case kMove:       count(kCntMoves); break;
     case kRepin:      count(kCntRepins); break;
     case kNoWorker:   count(kCntNoWorker); break;
+    case kQuota:      count(kCntQuotaRefused + packet.port); break;
     default:          break;
   }
 
@@ -911,11 +962,19 @@ void EngineModel::decide_host(const Operation& op, CycleOutputs& outputs) {
 
 void EngineModel::write_register(uint32_t addr, uint32_t value) {
   if (addr >= kRegWorkerCfg && addr < kRegWorkerCfg + kWorkers) {
-    worker_config_[addr - kRegWorkerCfg] = value & 0x71;
+    const uint32_t weight = (value >> 8) & 0xF;
+    worker_config_[addr - kRegWorkerCfg] = (value & 0x71) | ((weight == 0 ? 1 : weight) << 8);
+    return;
+  }
+  if (addr >= kRegSessionQuota && addr < kRegSessionQuota + kPorts) {
+    session_quota_[addr - kRegSessionQuota] = value & kSessionMask;
     return;
   }
   switch (addr) {
-    case kRegThreshold:   threshold_ = value & 0xFFFF; break;
+    case kRegThreshold:
+      threshold_ = value & 0xFFFF;
+      threshold_written_ = true;
+      break;
     case kRegIdleLimit:   idle_limit_ = value & 0x7F; break;
     case kRegRespTimeout: resp_timeout_ = value & 0x7F; break;
     case kRegEpochFrames: epoch_frames_ = value & 0xFFFFFF; break;
@@ -932,6 +991,8 @@ uint32_t EngineModel::read_register(uint32_t addr) const {
   if (addr >= kRegWorkerCfg && addr < kRegWorkerCfg + kWorkers) return worker_config_[addr - kRegWorkerCfg];
   if (addr >= kRegWorkerLoad && addr < kRegWorkerLoad + kWorkers) return load_[addr - kRegWorkerLoad];
   if (addr >= kRegWorkerGen && addr < kRegWorkerGen + kWorkers) return uint32_t(generation_[addr - kRegWorkerGen]);
+  if (addr >= kRegSessionQuota && addr < kRegSessionQuota + kPorts) return session_quota_[addr - kRegSessionQuota];
+  if (addr >= kRegSessions && addr < kRegSessions + kPorts) return sessions_[addr - kRegSessions];
 
   switch (addr) {
     case kRegEngineId:       return kEngineIdValue;

@@ -27,7 +27,8 @@ constexpr int      kInitCycles     = 8192;
 constexpr int      kDecideDistance = 7;
 constexpr uint32_t kCountMax       = 16383;
 constexpr uint32_t kLoadMax        = 65535;
-constexpr int      kCounters       = 20;
+constexpr uint32_t kLimitMax       = 65535;
+constexpr int      kCounters       = 28;
 
 // ----------------------------------------------------------------------------
 // Codes
@@ -53,7 +54,8 @@ enum RequestOutcome {
   kMove       = 5,
   kRepin      = 6,
   kNoWorker   = 7,
-  kPinnedFull = 8
+  kPinnedFull = 8,
+  kQuota      = 9
 };
 
 enum ResponseOutcome { kCounted = 0, kStaleGen = 1, kNoSession = 2, kOldPin = 3 };
@@ -78,7 +80,8 @@ enum CounterIndex {
   kCntEccUncorrect   = 16,
   kCntMoverSteps     = 17,
   kCntPortEvents     = 18,
-  kCntSweepPasses    = 19
+  kCntSweepPasses    = 19,
+  kCntQuotaRefused   = 20
 };
 
 // ----------------------------------------------------------------------------
@@ -103,18 +106,23 @@ enum RegisterAddress : uint16_t {
   kRegCounters       = 0x0410,
   kRegWorkerCfg      = 0x0500,
   kRegWorkerLoad     = 0x0540,
-  kRegWorkerGen      = 0x0580
+  kRegWorkerGen      = 0x0580,
+  kRegSessionQuota   = 0x05C0,
+  kRegSessions       = 0x05C8
 };
 
-constexpr uint32_t kEngineIdValue      = 0x454E4731;
-constexpr uint32_t kThresholdDefault   = 64;
-constexpr uint32_t kIdleLimitDefault   = 5;
-constexpr uint32_t kRespTimeoutDefault = 50;
-constexpr uint32_t kEpochFramesDefault = 12500;
-constexpr uint32_t kKickLimitDefault   = 8;
-constexpr uint32_t kHashSeed0Default   = 0x2545F491;
-constexpr uint32_t kHashSeed1Default   = 0x9E3779B9;
-constexpr uint32_t kDrawSeedDefault    = 0x6C8E9CF5;
+constexpr uint32_t kEngineIdValue       = 0x454E4731;
+constexpr uint32_t kThresholdDefault    = 64;
+constexpr uint32_t kIdleLimitDefault    = 5;
+constexpr uint32_t kRespTimeoutDefault  = 50;
+constexpr uint32_t kEpochFramesDefault  = 12500;
+constexpr uint32_t kKickLimitDefault    = 8;
+constexpr uint32_t kHashSeed0Default    = 0x2545F491;
+constexpr uint32_t kHashSeed1Default    = 0x9E3779B9;
+constexpr uint32_t kDrawSeedDefault     = 0x6C8E9CF5;
+constexpr uint32_t kSessionQuotaDefault = 32767;
+constexpr uint32_t kLimitReset          = 64;
+constexpr uint32_t kSessionMask         = 0x7FFF;
 
 // ----------------------------------------------------------------------------
 // Formats
@@ -258,6 +266,10 @@ class EngineModel {
   uint64_t eligible_mask() const { return eligible_; }
   uint32_t occupancy() const { return occupancy_; }
   uint32_t counter(int index) const { return counters_[index]; }
+  int      weight(int worker) const { return worker_weight(worker); }
+  uint32_t spill_limit(int worker) const { return limit_[worker]; }
+  uint32_t sessions(int port) const { return sessions_[port]; }
+  uint32_t session_quota(int port) const { return session_quota_[port]; }
 
  private:
   enum OperationKind { kOpNone, kOpPacket, kOpSlot1, kOpMover, kOpSweep, kOpHost };
@@ -337,8 +349,12 @@ class EngineModel {
   void     dispatch(const Operation& op, int worker, int pin_epoch, CycleOutputs& outputs);
   int      choose(const Candidates& candidates) const;
   int      worker_port(int worker) const { return (worker_config_[worker] >> 4) & 7; }
+  int      worker_weight(int worker) const { return (worker_config_[worker] >> 8) & 0xF; }
   void     count(int index) { ++counters_[index]; }
   void     add_occupancy(bool before, bool after);
+  void     add_sessions(bool before, int before_client, bool after, int after_client);
+  void     walk_limits();
+  void     write_limits();
   static uint32_t increment_count(uint32_t count) { return count >= kCountMax ? kCountMax : count + 1; }
 
   // Table and stash
@@ -364,6 +380,7 @@ class EngineModel {
   uint32_t draw_seed_shadow_;
   std::array<uint32_t, kWorkers> worker_config_;
   std::array<int, kWorkers>      generation_;
+  std::array<uint32_t, kPorts>   session_quota_;
 
   // Hashing and draws
   HashMatrix matrix_[kWays];
@@ -384,6 +401,20 @@ class EngineModel {
   uint8_t  applied_overload_;
   uint64_t healthy_;
   uint64_t eligible_;
+
+  // Spill limits and their walk
+  struct LimitWrite {
+    uint64_t workers;
+    uint32_t value;
+  };
+
+  std::array<uint32_t, kWorkers> limit_;
+  LimitWrite                     visit_;
+  LimitWrite                     limit_write_;
+  bool                           threshold_written_;
+
+  // Session counts
+  std::array<uint32_t, kPorts> sessions_;
 
   // Status and counters
   uint32_t occupancy_;

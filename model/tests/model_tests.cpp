@@ -1208,10 +1208,11 @@ void test_host_timing(Check& check) {
   EXPECT_EQ(b.read_reg(kRegKickLimit), 8u);
   EXPECT_EQ(b.read_reg(kRegEpochFrames), 12500u);
   EXPECT_EQ(b.read_reg(kRegDrawSeed), kDrawSeedDefault);
-  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 17)), 0x21u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 17)), 0x121u);
   b.write_reg(uint16_t(kRegWorkerCfg + 17), 0xFFFFFFFF);
-  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 17)), 0x71u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 17)), 0xF71u);
   b.write_reg(uint16_t(kRegWorkerCfg + 17), 0x21);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 17)), 0x121u);
 
   // A read returns the frame of its decision cycle
   const HostResult frame = b.host(Bench::register_access(false, kRegFrame, 0));
@@ -1372,7 +1373,7 @@ void test_soft_reset_generations(Check& check) {
   for (int w = 0; w < kWorkers; ++w) EXPECT_EQ(b.model->generation(w), 1);
   EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerGen + 63)), 1u);
   EXPECT_EQ(b.read_reg(kRegThreshold), 7u);
-  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 3)), 0u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 3)), 0x100u);
   EXPECT_EQ(b.read_reg(kRegCounters + kCntRequests), 0u);
   EXPECT_EQ(b.model->occupancy(), 0u);
   EXPECT(b.model->row_word(0, b.model->hash(0, key)) == 0);
@@ -1389,7 +1390,7 @@ void test_soft_reset_generations(Check& check) {
   b.start(true);
   EXPECT_EQ(b.model->generation(0), 0);
   EXPECT_EQ(b.read_reg(kRegThreshold), 64u);
-  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 3)), 1u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 3)), 0x101u);
 
   // The pin low in any cycle of a longer reset counts as a pin reset
   b.reset(true, 1);
@@ -1722,6 +1723,489 @@ void test_operation_order(Check& check) {
 }
 
 // ============================================================================
+// Capacity weights and spill limits
+// ============================================================================
+
+uint32_t worker_config(int worker, bool enabled, int weight) {
+  return (enabled ? 1u : 0u) | (uint32_t(worker / 8) << 4) | (uint32_t(weight) << 8);
+}
+
+// Leaves only the workers of the mask enabled, at weight 1
+void enable_only(Bench& b, uint64_t mask) {
+  for (int w = 0; w < kWorkers; ++w)
+    if (!((mask >> w) & 1)) b.write_reg(uint16_t(kRegWorkerCfg + w), worker_config(w, false, 1));
+  b.run_frames(4);
+}
+
+// Raises the load of a worker by hits on a session pinned to it
+void raise_load(Bench& b, int worker, uint32_t requests, uint64_t key) {
+  b.write_row(0, b.model->hash(0, key),
+              make_entry(key, worker, 0, b.model->epoch(), 1, b.model->generation(worker)));
+  for (uint32_t i = 0; i < requests; ++i) b.request(key);
+}
+
+// New session decided in a frame whose first candidate is the given worker
+Result session_with_first(Bench& b, uint64_t mask, int first, uint64_t key) {
+  uint32_t frame = b.frame() + 2;
+  while (draw_candidates(mask, frame_draw(kDrawSeedDefault, frame)).first != first) ++frame;
+  b.run_to_frame(frame);
+  return b.request(key);
+}
+
+void test_weighted_choice(Check& check) {
+  const int a = 20;
+  const int c = 45;
+  const uint64_t mask = (uint64_t(1) << a) | (uint64_t(1) << c);
+
+  // Loads and weights of a and c, and the expected worker with a or c first.
+  // Ties keep the first candidate.
+  struct Case {
+    uint32_t load_a, load_c;
+    int      weight_a, weight_c;
+    int      a_first, c_first;
+  };
+  const Case cases[] = {
+      {3, 2, 1, 1, c, c},     // equal weights, strictly lower load
+      {2, 2, 1, 1, a, c},     // equal weights, equal loads
+      {4, 2, 2, 1, a, c},     // 4 x 1 against 2 x 2
+      {5, 2, 2, 1, c, c},     // 2.5 per unit against 2
+      {3, 2, 2, 1, a, a},     // 1.5 per unit against 2, release 1 takes c
+      {14, 1, 15, 1, a, a},   // 14 / 15 against 1
+      {15, 1, 15, 1, a, c},   // 15 / 15 against 1
+      {4, 5, 3, 3, a, a},     // equal weights above 1
+      {5, 5, 3, 3, a, c},
+  };
+
+  uint64_t index = 0;
+  for (const Case& test : cases) {
+    for (int order = 0; order < 2; ++order) {
+      Bench b;
+      b.start();
+      b.write_reg(kRegThreshold, 0xFFFF);
+      enable_only(b, mask);
+      b.write_reg(uint16_t(kRegWorkerCfg + a), worker_config(a, true, test.weight_a));
+      b.write_reg(uint16_t(kRegWorkerCfg + c), worker_config(c, true, test.weight_c));
+      raise_load(b, a, test.load_a, test_key(3000 + index++));
+      raise_load(b, c, test.load_c, test_key(3000 + index++));
+      EXPECT_EQ(b.model->load(a), test.load_a);
+      EXPECT_EQ(b.model->load(c), test.load_c);
+
+      const int first = order == 0 ? a : c;
+      const Result r = session_with_first(b, mask, first, test_key(3000 + index++));
+      EXPECT_EQ(r.trace.outcome, int(kNew));
+      EXPECT_EQ(r.trace.worker, order == 0 ? test.a_first : test.c_first);
+    }
+  }
+}
+
+void test_weighted_spill_draw(Check& check) {
+  Bench b;
+  b.start();
+  const int pinned = 3;
+  const int a = 30;
+  const int c = 50;
+  const uint64_t mask = (uint64_t(1) << pinned) | (uint64_t(1) << a) | (uint64_t(1) << c);
+  enable_only(b, mask);
+  b.write_reg(kRegThreshold, 0xFFFF);
+  b.write_reg(uint16_t(kRegWorkerCfg + a), worker_config(a, true, 4));
+  raise_load(b, a, 6, test_key(3100));
+  raise_load(b, c, 2, test_key(3101));
+
+  // Pinned worker full, two candidates left after removing it
+  const uint64_t key = test_key(3102);
+  raise_load(b, pinned, 1, key);
+  b.write_reg(kRegThreshold, 1);
+  uint32_t frame = b.frame() + 2;
+  for (;; ++frame) {
+    const Candidates drawn = draw_candidates(mask, frame_draw(kDrawSeedDefault, frame));
+    if (drawn.first != pinned && drawn.second != pinned && drawn.first == c) break;
+  }
+  b.run_to_frame(frame);
+  const Result r = b.request(key);
+  EXPECT_EQ(r.trace.outcome, int(kSpill));
+  EXPECT_EQ(r.trace.worker, a);
+}
+
+void test_weight_register(Check& check) {
+  Bench b;
+  b.start();
+  EXPECT_EQ(b.model->weight(12), 1);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 12)), 0x111u);
+
+  b.write_reg(uint16_t(kRegWorkerCfg + 12), 0x011);
+  EXPECT_EQ(b.model->weight(12), 1);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 12)), 0x111u);
+  b.write_reg(uint16_t(kRegWorkerCfg + 12), 0x7A11);
+  EXPECT_EQ(b.model->weight(12), 10);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 12)), 0xA11u);
+  b.write_reg(uint16_t(kRegWorkerCfg + 12), 0xF000);
+  EXPECT_EQ(b.model->weight(12), 1);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegWorkerCfg + 12)), 0x100u);
+
+  // Kept through an engine reset, cleared by the pin
+  b.write_reg(uint16_t(kRegWorkerCfg + 12), 0x511);
+  b.start(false);
+  EXPECT_EQ(b.model->weight(12), 5);
+  b.start(true);
+  EXPECT_EQ(b.model->weight(12), 1);
+}
+
+void test_spill_limit_product(Check& check) {
+  Bench b;
+  b.start();
+  const struct { uint32_t threshold; int weight; uint32_t limit; } cases[] = {
+      {4368, 15, 65520}, {4369, 15, 65535}, {4370, 15, 65535}, {5000, 15, 65535},
+      {65535, 1, 65535}, {65535, 2, 65535}, {0, 7, 0},         {300, 3, 900},
+  };
+  for (const auto& test : cases) {
+    b.write_reg(uint16_t(kRegWorkerCfg + 40), worker_config(40, true, test.weight));
+    b.write_reg(kRegThreshold, test.threshold);
+    b.run(2 * kWorkers);
+    EXPECT_EQ(b.model->spill_limit(40), test.limit);
+    EXPECT_EQ(b.model->spill_limit(41), test.threshold);
+  }
+
+  // Spill at exactly THRESHOLD x w
+  b.write_reg(kRegThreshold, 2);
+  b.write_reg(uint16_t(kRegWorkerCfg + 40), worker_config(40, true, 3));
+  b.run(2 * kWorkers);
+  const uint64_t key = test_key(3200);
+  b.write_row(0, b.model->hash(0, key), make_entry(key, 40, 0, b.model->epoch(), 1));
+  for (int i = 0; i < 6; ++i) EXPECT_EQ(b.request(key).trace.outcome, int(kHit));
+  EXPECT_EQ(b.model->load(40), 6u);
+  const Result spilled = b.request(key);
+  EXPECT_EQ(spilled.trace.outcome, int(kSpill));
+  EXPECT(spilled.trace.worker != 40);
+}
+
+void test_walk_schedule(Check& check) {
+  Bench b;
+  b.start();
+  for (int w = 0; w < kWorkers; ++w) EXPECT_EQ(b.model->spill_limit(w), kThresholdDefault);
+
+  // A weight write reaches the limit at the first visit after it, visible
+  // two cycles after the visit
+  const HostResult weight = b.host(Bench::register_access(true, uint16_t(kRegWorkerCfg + 30),
+                                                          worker_config(30, true, 3)));
+  while (b.model->spill_limit(30) == kThresholdDefault) b.step();
+  const uint64_t visit = b.now() - 2;
+  EXPECT_EQ(visit % kWorkers, 30u);
+  EXPECT(visit > weight.decide_cycle);
+  EXPECT(visit <= weight.decide_cycle + kWorkers);
+  EXPECT_EQ(b.model->spill_limit(30), 192u);
+
+  // THRESHOLD written so that its decision cycle visits worker 13
+  b.write_reg(uint16_t(kRegWorkerCfg + 13), worker_config(13, true, 2));
+  b.write_reg(uint16_t(kRegWorkerCfg + 17), worker_config(17, true, 2));
+  b.run(2 * kWorkers);
+  EXPECT_EQ(b.model->spill_limit(13), 128u);
+  uint32_t frame = b.frame() + 1;
+  while ((uint64_t(kInitCycles) + 4 * frame + 2 + kDecideDistance) % kWorkers != 13) ++frame;
+  b.run_to_frame(frame);
+  const HostResult threshold = b.host(Bench::register_access(true, kRegThreshold, 20));
+  const uint64_t written = threshold.decide_cycle;
+  EXPECT_EQ(written % kWorkers, 13u);
+  EXPECT_EQ(b.now(), written + 1);
+  EXPECT_EQ(b.model->spill_limit(0), 64u);
+
+  // Weight 1 workers at once, from the write's cycle + 2
+  b.step();
+  for (int w = 0; w < kWorkers; ++w) {
+    if (w == 13 || w == 17 || w == 30) continue;
+    EXPECT_EQ(b.model->spill_limit(w), 20u);
+  }
+  EXPECT_EQ(b.model->spill_limit(17), 128u);
+  EXPECT_EQ(b.model->spill_limit(30), 192u);
+
+  // Worker 17 at its visit four cycles later, worker 13 a walk later
+  // because the load took the place of its visit
+  while (b.now() < written + 5) b.step();
+  EXPECT_EQ(b.model->spill_limit(17), 128u);
+  b.step();
+  EXPECT_EQ(b.model->spill_limit(17), 40u);
+  while (b.now() < written + 2 + kWorkers - 1) b.step();
+  EXPECT_EQ(b.model->spill_limit(13), 128u);
+  b.step();
+  EXPECT_EQ(b.model->spill_limit(13), 40u);
+  EXPECT_EQ(b.model->spill_limit(30), 60u);
+
+  // The engine reset sets every limit to 64, the walk reloads them
+  b.reset(false);
+  for (int w = 0; w < kWorkers; ++w) EXPECT_EQ(b.model->spill_limit(w), 64u);
+  b.run(kInitCycles);
+  EXPECT_EQ(b.model->spill_limit(13), 40u);
+  EXPECT_EQ(b.model->spill_limit(0), 20u);
+}
+
+// A retire lowers a candidate's load in the slot 0 cycle, and a draw decided
+// later in that frame reads the lowered load
+void test_draw_after_retire(Check& check) {
+  Bench b;
+  b.start();
+  const uint64_t mask = (uint64_t(1) << 5) | (uint64_t(1) << 9);
+  enable_only(b, mask);
+  b.write_reg(kRegThreshold, 0xFFFF);
+  b.write_reg(kRegEpochFrames, 8);
+  b.write_reg(kRegRespTimeout, 127);
+  EXPECT_EQ((b.model->epoch() >> 5) & 3, 0);
+
+  // 30 of worker 5's load in period 0, 10 more and worker 9's 20 in period 1
+  raise_load(b, 5, 30, test_key(3300));
+  while (((b.model->epoch() >> 5) & 3) != 1) b.run_frames(8);
+  raise_load(b, 5, 10, test_key(3300));
+  raise_load(b, 9, 20, test_key(3301));
+  EXPECT_EQ(b.model->period_count(5, 0), 30u);
+
+  // Period 3 retires period 0, worker 5 in the slot 0 cycle of its frame + 7
+  while (b.model->epoch() != 96) b.step();
+  const uint32_t start = b.model->frame();
+  b.run_to_frame(start + 5);
+  EXPECT_EQ(b.model->load(5), 40u);
+  EXPECT_EQ(b.model->load(9), 20u);
+  b.offer(b.make_request(test_key(3302)));
+  b.offer(b.make_request(test_key(3303)));
+  const size_t first = b.decisions.size();
+  b.settle();
+  const Result before = b.decisions[first];
+  const Result after = b.decisions[first + 1];
+  EXPECT_EQ(before.trace.timestamp, start + 5);
+  EXPECT_EQ(after.trace.timestamp, start + 6);
+  EXPECT_EQ(before.trace.worker, 9);
+  EXPECT_EQ(after.trace.worker, 5);
+  EXPECT_EQ(b.model->period_count(5, 0), 0u);
+  EXPECT_EQ(b.model->load(5), 11u);
+  EXPECT_EQ(b.model->load(9), 21u);
+}
+
+// ============================================================================
+// Session counts and quotas
+// ============================================================================
+
+uint32_t valid_entries(const Bench& b, int client) {
+  uint32_t count = 0;
+  for (int w = 0; w < kWays; ++w) {
+    for (int row = 0; row < kRows; ++row) {
+      const DecodedWord decoded = secded_decode(b.model->row_word(w, row));
+      const Entry entry = unpack_entry(decoded.data);
+      if (decoded.status != CheckStatus::kUncorrectable && entry.valid && entry.client == client) ++count;
+    }
+  }
+  for (int s = 0; s < kStashSlots; ++s) {
+    const Entry entry = b.stash_entry(s);
+    if (entry.valid && entry.client == client) ++count;
+  }
+  return count;
+}
+
+void test_quota_outcome(Check& check) {
+  Bench b;
+  b.start();
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessionQuota + 3)), kSessionQuotaDefault);
+  b.write_reg(uint16_t(kRegSessionQuota + 3), 3);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessionQuota + 3)), 3u);
+  EXPECT_EQ(b.request(test_key(3400), 3).trace.outcome, int(kNew));
+  EXPECT_EQ(b.request(test_key(3401), 3).trace.outcome, int(kNew));
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessions + 3)), 2u);
+
+  // Two new sessions back to back, one below the quota
+  const uint64_t refused_key = test_key(3403);
+  b.offer(b.make_request(test_key(3402), 3));
+  b.offer(b.make_request(refused_key, 3));
+  const size_t first = b.decisions.size();
+  std::vector<uint32_t> loads(kWorkers);
+  b.run(kDecideDistance + 2);
+  for (int w = 0; w < kWorkers; ++w) loads[w] = b.model->load(w);
+  b.settle();
+  EXPECT_EQ(b.decisions[first].trace.outcome, int(kNew));
+  const Result refused = b.decisions[first + 1];
+  EXPECT_EQ(refused.trace.outcome, int(kQuota));
+  EXPECT_EQ(b.model->sessions(3), 3u);
+
+  // Dispatched with pin epoch 0 and no entry
+  const RouteTag tag = unpack_tag(refused.decision.tag);
+  EXPECT_EQ(refused.decision.action, int(kActionToWorker));
+  EXPECT_EQ(refused.decision.egress, tag.worker / 8);
+  EXPECT_EQ(tag.pin_epoch, 0);
+  EXPECT_EQ(tag.port, 3);
+  EXPECT_EQ(tag.generation, b.model->generation(tag.worker));
+  EXPECT_EQ(refused.trace.kind, int(kTraceRequest));
+  EXPECT_EQ(refused.trace.worker, tag.worker);
+  EXPECT_EQ(refused.trace.pin_epoch, 0);
+  EXPECT_EQ(refused.trace.port, 3);
+  EXPECT_EQ(refused.trace.digest, key_digest(refused_key));
+  EXPECT_EQ(b.model->load(tag.worker), loads[tag.worker] + 1);
+  Entry entry;
+  EXPECT(!locate(b, refused_key, entry));
+  EXPECT_EQ(b.model->occupancy(), 3u);
+
+  // Counters, and no insert failure latched
+  EXPECT_EQ(b.read_reg(kRegCounters + kCntRequests), 4u);
+  EXPECT_EQ(b.read_reg(kRegCounters + kCntInserts), 3u);
+  EXPECT_EQ(b.read_reg(kRegCounters + kCntInsertFails), 0u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegCounters + kCntQuotaRefused + 3)), 1u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegCounters + kCntQuotaRefused + 2)), 0u);
+  EXPECT_EQ(b.read_reg(0x0427), 1u);
+  EXPECT_EQ(b.read_reg(kRegFirstFailFill), 0u);
+
+  // Other ports and hits go on
+  EXPECT_EQ(b.request(test_key(3404), 4).trace.outcome, int(kNew));
+  EXPECT_EQ(b.request(test_key(3400), 3).trace.outcome, int(kHit));
+  EXPECT_EQ(b.request(test_key(3400), 5).trace.outcome, int(kHit));
+
+  // The refused request's response never counts against a later entry
+  b.write_reg(uint16_t(kRegSessionQuota + 3), 10);
+  const Result inserted = b.request(refused_key, 3);
+  EXPECT_EQ(inserted.trace.outcome, int(kNew));
+  EXPECT_EQ(b.respond(refused_key, refused.decision.tag).trace.outcome, int(kOldPin));
+  EXPECT_EQ(b.model->sessions(3), 4u);
+  EXPECT_EQ(b.model->sessions(4), 1u);
+}
+
+void test_quota_lowered(Check& check) {
+  Bench b;
+  b.start();
+  for (int i = 0; i < 3; ++i) EXPECT_EQ(b.request(test_key(3500 + i), 6).trace.outcome, int(kNew));
+  b.write_reg(uint16_t(kRegSessionQuota + 6), 1);
+
+  // Nothing evicted, new sessions refused, pinned sessions served
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessions + 6)), 3u);
+  EXPECT_EQ(b.model->occupancy(), 3u);
+  EXPECT_EQ(b.request(test_key(3503), 6).trace.outcome, int(kQuota));
+  EXPECT_EQ(b.request(test_key(3501), 6).trace.outcome, int(kHit));
+  EXPECT_EQ(valid_entries(b, 6), 3u);
+
+  // Fifteen bits, a pin reset restores 32,767
+  b.write_reg(uint16_t(kRegSessionQuota + 6), 0xFFFFFFFF);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessionQuota + 6)), 0x7FFFu);
+  b.write_reg(uint16_t(kRegSessionQuota + 6), 0);
+  EXPECT_EQ(b.request(test_key(3504), 6).trace.outcome, int(kQuota));
+  b.start(true);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessionQuota + 6)), kSessionQuotaDefault);
+}
+
+void test_quota_eviction(Check& check) {
+  Bench b;
+  b.start();
+  b.write_reg(uint16_t(kRegSessionQuota + 2), 1);
+  const uint64_t key = test_key(3600);
+  const Result placed = b.request(key, 2);
+  EXPECT_EQ(placed.trace.outcome, int(kNew));
+  EXPECT_EQ(b.respond(key, placed.decision.tag).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.request(test_key(3601), 2).trace.outcome, int(kQuota));
+
+  // Idle eviction by the sweeper frees the quota
+  b.write_reg(kRegEpochFrames, 1);
+  b.write_reg(kRegIdleLimit, 2);
+  const uint32_t evictions = b.model->counter(kCntEvictions);
+  for (int i = 0; i < 3 * kRows && b.model->sessions(2) != 0; ++i) b.run_frames(1);
+  EXPECT_EQ(b.model->sessions(2), 0u);
+  EXPECT_EQ(b.model->counter(kCntEvictions), evictions + 1);
+  EXPECT_EQ(b.model->occupancy(), 0u);
+  EXPECT_EQ(b.request(test_key(3601), 2).trace.outcome, int(kNew));
+  EXPECT_EQ(b.model->sessions(2), 1u);
+}
+
+void test_sessions_stash_and_mover(Check& check) {
+  Bench b;
+  b.start();
+  b.write_reg(kRegKickLimit, 0);
+  const uint64_t key = test_key(3700);
+  const Entry first = make_entry(test_key(3701), 3, 0, 0, 1, 0, 1);
+  const Entry second = make_entry(test_key(3702), 4, 0, 0, 1, 0, 2);
+  b.write_row(0, b.model->hash(0, key), first);
+  b.write_row(1, b.model->hash(1, key), second);
+  EXPECT_EQ(b.model->sessions(1), 1u);
+  EXPECT_EQ(b.model->sessions(2), 1u);
+
+  // NEW_STASH counts the new session, the displaced entry keeps its client
+  EXPECT_EQ(b.request(key, 5).trace.outcome, int(kNewStash));
+  EXPECT_EQ(unpack_entry(b.model->stash(0).data).client, 1);
+  EXPECT_EQ(b.model->sessions(1), 1u);
+  EXPECT_EQ(b.model->sessions(2), 1u);
+  EXPECT_EQ(b.model->sessions(5), 1u);
+  EXPECT_EQ(b.model->occupancy(), 3u);
+
+  // Mover steps change no count
+  b.write_reg(kRegKickLimit, 8);
+  const uint32_t steps = b.model->counter(kCntMoverSteps);
+  b.run_frames(8);
+  EXPECT(b.model->counter(kCntMoverSteps) > steps);
+  EXPECT(!test128(b.model->stash(0).data, 99));
+  Entry moved;
+  EXPECT(locate(b, first.key, moved));
+  EXPECT_EQ(moved.client, 1);
+  EXPECT_EQ(b.model->sessions(1), 1u);
+  EXPECT_EQ(b.model->sessions(2), 1u);
+  EXPECT_EQ(b.model->sessions(5), 1u);
+  for (int p = 0; p < kPorts; ++p) EXPECT_EQ(b.model->sessions(p), valid_entries(b, p));
+}
+
+void test_sessions_host_writes(Check& check) {
+  Bench b;
+  b.start();
+  b.write_reg(kRegKickLimit, 0);
+
+  // Ways
+  b.write_row(0, 100, make_entry(test_key(3800), 1, 0, 0, 1, 0, 6));
+  EXPECT_EQ(b.model->sessions(6), 1u);
+  b.write_row(0, 100, make_entry(test_key(3801), 1, 0, 0, 1, 0, 2));
+  EXPECT_EQ(b.model->sessions(6), 0u);
+  EXPECT_EQ(b.model->sessions(2), 1u);
+  b.write_row(0, 100, Entry());
+  EXPECT_EQ(b.model->sessions(2), 0u);
+
+  // Stash
+  b.write_stash(4, make_entry(test_key(3802), 1, 0, 0, 1, 0, 4), 1);
+  EXPECT_EQ(b.model->sessions(4), 1u);
+  b.write_stash(4, make_entry(test_key(3803), 1, 0, 0, 1, 0, 7), 1);
+  EXPECT_EQ(b.model->sessions(4), 0u);
+  EXPECT_EQ(b.model->sessions(7), 1u);
+  b.write_stash(4, Entry(), 0);
+  EXPECT_EQ(b.model->sessions(7), 0u);
+
+  // An uncorrectable row is replaced as empty, its client stays counted
+  b.write_row(1, 200, make_entry(test_key(3804), 1, 0, 0, 1, 0, 3));
+  b.model->flip(1, 200, 10);
+  b.model->flip(1, 200, 60);
+  b.write_row(1, 200, make_entry(test_key(3805), 1, 0, 0, 1, 0, 5));
+  EXPECT_EQ(b.model->sessions(3), 1u);
+  EXPECT_EQ(b.model->sessions(5), 1u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessions + 3)), 1u);
+  EXPECT_EQ(valid_entries(b, 3), 0u);
+}
+
+void test_quota_after_double_error(Check& check) {
+  Bench b;
+  b.start();
+  b.write_reg(uint16_t(kRegSessionQuota + 3), 3);
+  const uint64_t lost_key = test_key(3900);
+  EXPECT_EQ(b.request(lost_key, 3).trace.outcome, int(kNew));
+  EXPECT_EQ(b.request(test_key(3901), 3).trace.outcome, int(kNew));
+
+  // The session's row is lost and its next request inserts it again
+  const int row = b.model->hash(0, lost_key);
+  b.model->flip(0, row, 4);
+  b.model->flip(0, row, 77);
+  const Result again = b.request(lost_key, 3);
+  EXPECT_EQ(again.trace.outcome, int(kNew));
+  EXPECT_EQ(again.trace.flags, 2);
+  EXPECT_EQ(b.model->counter(kCntEccUncorrect), 1u);
+  EXPECT_EQ(b.model->sessions(3), 3u);
+  EXPECT_EQ(valid_entries(b, 3), 2u);
+
+  // Refused below the quota by valid entries
+  EXPECT_EQ(b.request(test_key(3902), 3).trace.outcome, int(kQuota));
+
+  // An engine reset clears the count and keeps the quota
+  b.start(false);
+  EXPECT_EQ(b.model->sessions(3), 0u);
+  EXPECT_EQ(b.read_reg(uint16_t(kRegSessionQuota + 3)), 3u);
+  for (int i = 0; i < 3; ++i) EXPECT_EQ(b.request(test_key(3903 + i), 3).trace.outcome, int(kNew));
+  EXPECT_EQ(b.request(test_key(3906), 3).trace.outcome, int(kQuota));
+  EXPECT_EQ(b.model->sessions(3), valid_entries(b, 3));
+}
+
+// ============================================================================
 // Runner
 // ============================================================================
 
@@ -1769,6 +2253,18 @@ const TestCase kTests[] = {
     {"storm_audit", test_storm_audit},
     {"operation_order", test_operation_order},
     {"random_traffic", test_random_traffic},
+    {"weighted_choice", test_weighted_choice},
+    {"weighted_spill_draw", test_weighted_spill_draw},
+    {"weight_register", test_weight_register},
+    {"spill_limit_product", test_spill_limit_product},
+    {"walk_schedule", test_walk_schedule},
+    {"draw_after_retire", test_draw_after_retire},
+    {"quota_outcome", test_quota_outcome},
+    {"quota_lowered", test_quota_lowered},
+    {"quota_eviction", test_quota_eviction},
+    {"sessions_stash_and_mover", test_sessions_stash_and_mover},
+    {"sessions_host_writes", test_sessions_host_writes},
+    {"quota_after_double_error", test_quota_after_double_error},
 };
 
 }  // namespace
