@@ -19,7 +19,8 @@ equal.
 issued into an in-order pipe and decided atomically at its head, with the
 rules of the specification sections 8 to 11. The environment (clients,
 workers, links, host and time) issues operations in any order. This model
-checks the session rules: pins, counts, generations and pin epochs.
+checks the session rules: pins, counts, generations, pin epochs and the
+session count of each port.
 
 ``formal/pipeline.m`` runs the read-modify-write pipeline cycle by cycle: the
 four-slot frame, the SRAM read and write, the forwarding window, the stash
@@ -133,6 +134,98 @@ table_host         three keys, one worker, one request, host writes,    sweeper,
 
 A fault that needs two of these groups at once is not covered.
 
+2.5 Session Counts
+------------------
+
+Every entry carries its client port, and the model keeps the engine's count
+SESSIONS[*p*] and quota SESSION_QUOTA[*p*] for each port. A decision changes
+the count only where it writes or removes a valid entry, as the specification
+states it.
+
+=============================== ==============================================
+decision                        change of SESSIONS
+=============================== ==============================================
+NEW                             +1 for the ingress port
+NEW_STASH                       +1 for the ingress port, −1 and +1 for the
+                                displaced entry's port (way 0 and stash)
+QUOTA, INSERT_FAIL, NO_WORKER   none
+hit, response, lost-count clear none, the client is kept
+mover step                      none, the client moves with the entry
+idle eviction                   −1 for the evicted entry's port
+host delete                     −1 for the deleted entry's port
+host write                      +1 for the written port, −1 for the port of
+                                an entry that it overwrites
+quota write                     none, a lowered quota evicts nothing
+double error                    none, the entry reads as empty
+=============================== ==============================================
+
+A request that misses with a draw result, while SESSIONS of its ingress port
+is at or above the port's quota, is dispatched with pin epoch 0 and writes no
+entry (QUOTA). The test comes before placement, so a full table at the quota
+gives QUOTA, not INSERT_FAIL.
+
+A double error is modelled as the loss of a valid entry from a way row (the
+stash has no check code). Every operation reads such a row as empty and writes
+it back invalid, so the entry is removed at once and a ghost count of rows
+lost for its client is incremented. Requests in flight to the lost session
+are not let go, because the engine cannot tell them apart. The model has no
+initialization pass, so a lost row stays counted to the end of the run.
+
+The checks added to section 2.3 are given in the following table.
+
+=============================================== ===================================================
+check                                           failure
+=============================================== ===================================================
+session count equals entries and lost rows of   SESSIONS[*p*] differs from the valid entries of
+its client                                      client *p* plus the rows of client *p* lost, in
+                                                any state
+session count out of range                      a count taken below 0 or above the table size
+                                                plus the lost rows
+new session refused below its quota             QUOTA while the valid entries of the port are
+                                                below its quota
+cover: port 0 session in the stash              never reached in a quota run
+cover: port 0 above a lowered quota             never reached in a quota run
+cover: new session dispatched with pin epoch 0  never reached in a quota run
+cover: port 0 at its quota with a lost row      never reached in a quota run with errors
+=============================================== ===================================================
+
+Keys 0 and 1 come from port 0 and key 2 from port 1, and all three share row
+0 of both ways. Two ports are the fewest at which a count charged to the
+wrong port is seen. Port 0 alone has a writable quota (0 to 2, reset 2), and
+the quota of port 1 stays at 2. The runs are given in the following table.
+
+================= ===================================================== ==============================
+run               size and switches                                     left out
+================= ===================================================== ==============================
+table_quota       3 keys, 1 row per way, 1 stash slot, 2 ports, 1       links, config, host, requests
+                  worker, 1 request, pipe depth 2, sweeper with         from another port than their
+                  IDLE_LIMIT equal to RESP_TIMEOUT, quota writes, one   key's, INSERT_FAIL (no fourth
+                  double error on any way row                           key), the refusal check
+table_clients     table_host with 2 ports, host writes of either port   sweeper, links, config, quota
+                  that may overwrite a valid entry                      writes, double errors
+table_quota_lost  table_quota with the refusal check                    as table_quota
+table_lost_busy   1 key, 1 worker, 2 requests, one double error on a    sweeper, links, config, host,
+                  row with requests in flight                           quota writes
+================= ===================================================== ==============================
+
+This is the smallest table in which the third insert of one row displaces an
+entry of port 0 into the stash, the mover kicks it between the ways, and the
+sweeper evicts it, while requests of port 0 are refused or admitted by the
+quota. With one row per way every sweeper step ends a pass, so it also clears
+the kick counts. With one request in flight no request of a lost session can
+be held when its key is inserted again, so that case is run alone in
+``table_lost_busy``. Two larger sizes were stopped undecided on one thread:
+requests of either port for every key (``ANY_CLIENT``) at more than 6.2
+million states after 200 s, and two rows per way with the idle limit and the
+response timeout apart, without quota writes, at more than 2.7 million states
+after 150 s.
+
+The capacity weights need no change to the model. The draw result and the
+threshold test are already free choices within the masks, so a weighted
+comparison or a scaled threshold only selects one of the outcomes that the
+model explores. The counts are read and written in the decision cycle and
+need no forwarding, so the pipeline model is unchanged.
+
 3. Pipeline Model
 =================
 
@@ -214,7 +307,7 @@ with the reference model, while the key check alone keeps the table correct.
 ==========
 
 The runs of ``make model`` after the specification took the decisions of
-section 6 are given in the following table. The default switches of the
+section 7 are given in the following table. The default switches of the
 message model are the specified rules: masks built from the event's own
 levels, pin epoch 0 reserved, the pin epoch advanced at a lost-count clear,
 and no response later than its request's lost-count clear.
@@ -228,17 +321,33 @@ table_links           pass         96,108     2 s     fails, section 5.5
 table_config          pass         73,039     1 s     fails, section 5.6
 table_host            pass         285,559    14 s    passes
 table_ageing_late     pass         45,076     1 s     fails, section 5.3
+table_quota           pass         3,669,252  97 s    passes
+table_clients         pass         3,452,662  117 s   passes
+table_quota_lost      refusal      1,225      0 s     fails as expected, section 5.8
+table_lost_busy       pass         16         0 s     fails, section 5.9
 pipeline_forward      pass         2,167,537  76 s    passes
 pipeline_mover        pass         80,160     2 s     passes
 weak_window_oldest    stale row    92,556     1 s     fails as expected
 weak_window_youngest  stale row    23,369     0 s     fails as expected
 weak_no_busy_no_key   own rows     25,305     0 s     fails as expected
+weak_count_stash      count        5,051      0 s     fails as expected
+weak_count_mover      count        11,138     0 s     fails as expected
 ===================== ============ ========== ======= ==================================
 
-The whole target takes about five minutes and ends with an error, because
-the three runs of the stated limits fail. The state counts of a failing run
-depend on the thread schedule, because the search stops at the first error
-found.
+The session count runs (``table_quota`` to ``table_lost_busy``,
+``weak_count_stash`` and ``weak_count_mover``) were measured with two verifier
+threads (``FORMAL_THREADS=2``). ``weak_count_stash`` leaves the displaced
+entry out of the count of a NEW_STASH, and ``weak_count_mover`` takes the
+occupant that a mover step swaps into the stash off its count. Both fail the
+session count invariant within a few thousand states. A run of
+``table_quota`` with two keys, which never fill both rows, fails its stash
+cover (50,082 states), so the covers are seen to fail as well.
+
+The target ends with an error, because the three runs of the stated limits
+and ``table_lost_busy`` fail. Without the session count runs it took about
+five minutes, and with them it took 7 min 20 s on two threads. The state
+counts of a failing run depend on the thread schedule, because the search
+stops at the first error found.
 
 5. Counterexamples
 ==================
@@ -347,6 +456,33 @@ it to its own row, an insert refills the slot with key 0, and the second step
 writes key 0 into row 1 of way 1, which is not one of its rows. These runs
 show that the checks can fail, and they are not directed tests.
 
+5.8 Refusal Below the Quota After a Lost Row
+--------------------------------------------
+
+Found by ``table_quota_lost``. A session of port 0 is inserted and answered,
+and a double error then makes its row uncorrectable. The count of port 0
+still holds the lost entry, so after a quota write of 1 the next new session
+of port 0 is refused with no valid entry of that port. This is the residual
+limitation that the specification states for rows lost to uncorrectable
+errors, and the run is expected to fail with this check. With the check off,
+``table_quota`` shows that the count still equals the valid entries plus the
+lost rows of each port in every state. Case file
+``murphi_quota_lost_row.txt``.
+
+5.9 Request Held While Its Row Is Lost
+--------------------------------------
+
+Found by ``table_lost_busy``. A session is inserted with pin epoch 1 and its
+request is held at the worker. A double error removes the entry, and the next
+request inserts the session again with pin epoch 1 and count 1. The held
+request carries a current generation and pin epoch 1, so its response is
+counted against the new entry, and the count reaches zero with the second
+request in flight. A request over threshold then moves the pin. The engine
+cannot tell such a response apart, because the lost entry's pin epoch cannot
+be read. The specification must state this as a limitation beside the lost
+count of a row, or give a re-insert another pin epoch. Case file
+``murphi_lost_row_in_flight.txt``.
+
 6. Case File Use
 ================
 
@@ -357,23 +493,32 @@ ends in the step at which the checks of the testbench report the fault. The
 results on the engine RTL and reference model, built by Verilator from the
 current sources, are given in the following table.
 
-==================================== ====== ===============================================
-case                                 result report
-==================================== ====== ===============================================
-murphi_insert_fail_pin               FAIL   failed-insert response counted, then lost pin
-murphi_lost_clear_late               FAIL   pin moved with 1 request in flight
-murphi_late_response_reinsert        FAIL   pin moved with 1 request in flight
-murphi_mask_after_port_down          pass   no dispatch to port 0 after the event
-murphi_pin_wrap_repin                FAIL   pin moved with 1 request in flight
-murphi_pin_wrap_disable              FAIL   pin moved with 1 request in flight, then
-                                            decrement at count zero
-==================================== ====== ===============================================
+==================================== ======= ===============================================
+case                                 result  report
+==================================== ======= ===============================================
+murphi_insert_fail_pin               FAIL    failed-insert response counted, then lost pin
+murphi_lost_clear_late               FAIL    pin moved with 1 request in flight
+murphi_late_response_reinsert        FAIL    pin moved with 1 request in flight
+murphi_mask_after_port_down          pass    no dispatch to port 0 after the event
+murphi_pin_wrap_repin                FAIL    pin moved with 1 request in flight
+murphi_pin_wrap_disable              FAIL    pin moved with 1 request in flight, then
+                                             decrement at count zero
+murphi_quota_lost_row                not run needs the commands quota, double_error,
+                                             sessions and engine_reset and outcome QUOTA
+murphi_lost_row_in_flight            not run needs the command double_error
+==================================== ======= ===============================================
 
 The failing cases follow the specification and are expected to fail until it
 is changed. The passing case does not show which frame carried the event, so
 it only shows that the RTL dispatched nothing late in that run.
 
-6. Decisions Taken
+The last two cases use commands that the case language does not have yet,
+so they were not run. In ``murphi_quota_lost_row`` the quota of every port is
+set to 1, because the testbench derives the ingress port from the key.
+``murphi_lost_row_in_flight`` fails only if the testbench keeps its pin checks
+on a key whose row it damaged.
+
+7. Decisions Taken
 ==================
 
 The specification took the following decisions from the counterexamples.

@@ -426,7 +426,10 @@ comes later than that, after its session's count was cleared as lost and the
 entry evicted and inserted again, or after three pin changes of its session,
 can carry the entry's pin epoch and lower a count that it did not raise. The
 two-bit pin epoch bounds this, and the design review lists it as a residual
-limitation.
+limitation. In the same way a request in flight when its session's row is
+lost to an uncorrectable error carries a pin epoch of 1 or more, and the
+session's next request inserts it again with pin epoch 1, so the old response
+can lower the new entry's count.
 
 8.5 Response
 ------------
@@ -567,11 +570,14 @@ Each group's mean load per unit of weight must lie within the tolerance of
 Λ, and each group's share of the new sessions within the tolerance of its
 share of *W*.
 
-The weights change no order in the engine. They enter only the comparison of
-two candidates that are already drawn and the limit flags of the tracker,
-both read in the decision cycle like the loads of release 1, so no operation
-is decided in another cycle or reads another operation's state changes
-because of them.
+The weights change no order in the engine. They change only which of two
+drawn candidates a plain draw takes and when a pinned worker is full. They
+add no operation, slot, table access or forwarding path, and every outcome
+that a weighted comparison or a spill limit gives is one that some loads
+would give with equal weights, so the order of section 8.6 and the table
+protocol are unchanged. The quota test and the SESSIONS update of a decision
+are made in its decision cycle, so two new sessions of one port see each
+other's counts, as two operations on one key do.
 
 10. Sweeper and Ageing
 ======================
@@ -1656,4 +1662,8 @@ a response racing a lost-count clear         the pin epoch advances at the clear
 masks rebuilt before a same-cycle port event masks built from that event's levels (8.3)
 late response after eviction and re-insert   stated limit (8.4), residual
 pin epoch wrap after three pin changes       stated limit (8.4), residual
+new session refused below its quota after a  stated limit (13.4), residual
+row of its port was lost
+request in flight when its row is lost, the  stated limit (8.4), residual
+session inserted again with pin epoch 1
 ============================================ =================================================

@@ -55,6 +55,9 @@ elif grep -q 'error(s) found' "$out/$name.log"; then
     result=$(sed -n '/error trace for the error/,$p' "$out/$name.log" \
              | sed -n '2,$p' | grep -m1 -v '^[[:space:]]*$' | sed -E 's/^[[:space:]]+//')
     if [ -z "$result" ]; then
+        result=$(grep -m1 -E '^[[:space:]]*cover ".*" not hit' "$out/$name.log" | sed -E 's/^[[:space:]]+//')
+    fi
+    if [ -z "$result" ]; then
         result="error not parsed"
     fi
 else

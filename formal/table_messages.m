@@ -16,6 +16,9 @@ const
   KICK_LIMIT  : 3;
   REQUESTS    : 2;
   DEPTH       : 3;
+  CLIENTS     : 1;
+  ERRORS      : 0;
+  QUOTA_RESET : 2*ROWS+SLOTS+ERRORS+1;
 
   -- Ages are levels: 0 fresh, 1 past IDLE_LIMIT, 2 past RESP_TIMEOUT
   AGE_IDLE    : 1;
@@ -26,6 +29,10 @@ const
   LINK_OPS           : true;
   CONFIG_OPS         : true;
   HOST_OPS           : true;
+  QUOTA_OPS          : false;
+  ANY_CLIENT         : false;
+  HOST_REPLACE       : false;
+  ERROR_BUSY         : false;
 
   -- Specification choices under test
   MASK_BYPASS        : true;
@@ -34,6 +41,10 @@ const
   FIX_PIN_RESERVED   : true;
   FIX_PIN_ON_LOST    : true;
   FIX_GEN_ON_DISABLE : false;
+  CHECK_REFUSAL      : true;
+
+  -- Planted count faults: 1 stash insert, 2 mover step
+  FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -53,6 +64,10 @@ type
   Depth    : 0..DEPTH;
   Place    : 0..2*ROWS+SLOTS-1;
   FlightId : scalarset(REQUESTS);
+  Client   : 0..CLIENTS-1;
+  Quota    : 0..QUOTA_RESET;
+  Sessions : 0..2*ROWS+SLOTS+ERRORS;
+  Lost     : 0..ERRORS;
   Mask     : array [Worker] of boolean;
 
   Entry : record
@@ -61,6 +76,7 @@ type
     worker : Worker;
     gen    : Gen;
     pin    : Pin;
+    client : Client;
     count  : Count;
     age    : Age;
   end;
@@ -72,7 +88,7 @@ type
     busy  : boolean;
   end;
 
-  OpKind : enum { REQUEST, RESPONSE, MOVER, SWEEP, PORT, CONFIG, HOST_DELETE, HOST_INSERT };
+  OpKind : enum { REQUEST, RESPONSE, MOVER, SWEEP, PORT, CONFIG, HOST_DELETE, HOST_INSERT, QUOTA_WRITE };
 
   Op : record
     kind    : OpKind;
@@ -87,6 +103,8 @@ type
     lost    : boolean;
     level   : boolean;
     place   : Place;
+    client  : Client;
+    quota   : Quota;
   end;
 
   Flight : record
@@ -114,6 +132,9 @@ var
   pipe_length : Depth;
   flights     : array [FlightId] of Flight;
   down_seen   : array [Worker] of boolean;
+  sessions    : array [Client] of Sessions;
+  quota       : array [Client] of Quota;
+  lost_rows   : array [Client] of Lost;
 
 -- ----------------------------------------------------------------------------
 -- Hashes
@@ -131,6 +152,15 @@ end;
 function port_of(w : Worker) : Worker;
 begin
   return w;
+end;
+
+-- The last CLIENTS-1 keys come from ports 1 up, and every other key from
+-- port 0, so the keys of port 0 share rows with each other and with another
+-- port. With ANY_CLIENT a request may come from any port.
+function client_of(k : Key) : Client;
+begin
+  if k + CLIENTS <= KEYS then return 0; end;
+  return k + CLIENTS - KEYS;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -273,6 +303,45 @@ begin
   end;
 end;
 
+-- Session counts of the engine, changed only where a decision writes or
+-- removes a valid entry
+procedure count_add(c : Client);
+begin
+  if sessions[c] = 2*ROWS+SLOTS+ERRORS then
+    error "session count out of range";
+  end;
+  sessions[c] := sessions[c] + 1;
+end;
+
+procedure count_sub(c : Client);
+begin
+  if sessions[c] = 0 then
+    error "session count out of range";
+  end;
+  sessions[c] := sessions[c] - 1;
+end;
+
+function entries_of(c : Client) : Sessions;
+var n : Sessions; e : Entry;
+begin
+  n := 0;
+  for p : Place do
+    e := place_entry(p);
+    if e.valid then
+      if e.client = c then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function lost_total() : 0..CLIENTS*ERRORS;
+var n : 0..CLIENTS*ERRORS;
+begin
+  n := 0;
+  for c : Client do n := n + lost_rows[c]; end;
+  return n;
+end;
+
 -- Outcome of a dispatch: the request is sent to worker x with its tag
 procedure dispatch(k : Key; x : Worker; pin : Pin);
 var placed : boolean;
@@ -310,13 +379,14 @@ begin
   e.age := 0;
 end;
 
-procedure new_entry(var e : Entry; k : Key; x : Worker);
+procedure new_entry(var e : Entry; k : Key; x : Worker; c : Client);
 begin
   e.valid := true;
   e.key := k;
   e.worker := x;
   e.gen := generation[x];
   e.pin := first_pin();
+  e.client := c;
   e.count := 1;
   e.age := 0;
 end;
@@ -423,12 +493,24 @@ begin
       error "lookup missed a live entry";
     end;
     if x = WORKERS then return; end;
+
+    -- Quota refusal, dispatched as an insert failure
+    if sessions[o.client] >= quota[o.client] then
+      if CHECK_REFUSAL & entries_of(o.client) < quota[o.client] then
+        error "new session refused below its quota";
+      end;
+      dispatch(o.key, x, 0);
+      return;
+    end;
+
     undefine fresh;
-    new_entry(fresh, o.key, x);
+    new_entry(fresh, o.key, x, o.client);
     if !table[0][hash(0, o.key)].valid then
       table[0][hash(0, o.key)] := fresh;
+      count_add(o.client);
     elsif !table[1][hash(1, o.key)].valid then
       table[1][hash(1, o.key)] := fresh;
+      count_add(o.client);
     else
       free := false;
       for t : Slot do
@@ -440,9 +522,12 @@ begin
       if free then
         displaced := table[0][hash(0, o.key)];
         table[0][hash(0, o.key)] := fresh;
+        count_sub(displaced.client);
+        count_add(o.client);
         stash[s].entry := displaced;
         stash[s].next := 1;
         stash[s].kick := 0;
+        if FAULT != 1 then count_add(displaced.client); end;
       else
         dispatch(o.key, x, 0);
         return;
@@ -503,6 +588,7 @@ begin
     table[o.way][r] := e;
     clear_slot(o.slot);
   else
+    if FAULT = 2 then count_sub(table[o.way][r].client); end;
     stash[o.slot].entry := table[o.way][r];
     stash[o.slot].next := 1 - o.way;
     if stash[o.slot].kick < KICK_LIMIT then
@@ -516,6 +602,7 @@ procedure sweep_entry(var e : Entry);
 begin
   if !e.valid then return; end;
   if e.count = 0 & e.age >= AGE_IDLE then
+    count_sub(e.client);
     clear_entry(e);
   elsif e.count > 0 & e.age >= AGE_TIMEOUT then
     mark_lost(e.key);
@@ -570,6 +657,7 @@ begin
   e := place_entry(o.place);
   if !e.valid then return; end;
   mark_lost(e.key);
+  count_sub(e.client);
   if o.place < ROWS then
     clear_entry(table[0][o.place]);
   elsif o.place < 2*ROWS then
@@ -580,15 +668,21 @@ begin
 end;
 
 -- The engine writes what it is given. A host that writes a key which is
--- already present creates a duplicate, so the model skips such a write and
+-- present elsewhere creates a duplicate, so the model skips such a write and
 -- the host must delete the old entry first. Requests of a key that the host
--- writes are let go, as they are by a delete.
+-- writes or overwrites are let go, as they are by a delete.
 procedure host_insert(o : Op);
 var e : Entry;
 begin
-  if present(o.key) then return; end;
   e := place_entry(o.place);
-  if e.valid then return; end;
+  if e.valid then
+    if !HOST_REPLACE then return; end;
+    if e.key != o.key & present(o.key) then return; end;
+    mark_lost(e.key);
+    count_sub(e.client);
+  else
+    if present(o.key) then return; end;
+  end;
   mark_lost(o.key);
   undefine e;
   e.valid := true;
@@ -596,8 +690,10 @@ begin
   e.worker := o.worker;
   e.gen := generation[o.worker];
   e.pin := first_pin();
+  e.client := o.client;
   e.count := 0;
   e.age := 0;
+  count_add(o.client);
   if o.place < ROWS then
     table[0][o.place] := e;
   elsif o.place < 2*ROWS then
@@ -607,6 +703,12 @@ begin
     stash[o.place-2*ROWS].next := 0;
     stash[o.place-2*ROWS].kick := 0;
   end;
+end;
+
+-- Lowering a quota below the count evicts nothing
+procedure quota_write(o : Op);
+begin
+  quota[o.client] := o.quota;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -674,6 +776,11 @@ begin
     healthy[w] := true;
     down_seen[w] := false;
   end;
+  for c : Client do
+    sessions[c] := 0;
+    quota[c] := QUOTA_RESET;
+    lost_rows[c] := 0;
+  end;
   sweep_index := 0;
   undefine pipe;
   pipe_length := 0;
@@ -686,15 +793,17 @@ end;
 -- ----------------------------------------------------------------------------
 -- Issue
 -- ----------------------------------------------------------------------------
-ruleset k : Key do
+ruleset k : Key; c : Client do
   rule "issue request"
-    pipe_length < DEPTH & flights_in_use() + requests_in_pipe() < REQUESTS
+    pipe_length < DEPTH & flights_in_use() + requests_in_pipe() < REQUESTS &
+    (ANY_CLIENT | c = client_of(k))
   ==>
   var o : Op;
   begin
     undefine o;
     o.kind := REQUEST;
     o.key := k;
+    o.client := c;
     o.healthy := healthy;
     push(o);
   end;
@@ -821,7 +930,7 @@ ruleset p : Place do
     push(o);
   end;
 
-  ruleset k : Key; w : Worker do
+  ruleset k : Key; w : Worker; c : Client do
     rule "issue host insert"
       HOST_OPS & pipe_length < DEPTH & legal(p, k)
     ==>
@@ -832,8 +941,36 @@ ruleset p : Place do
       o.place := p;
       o.key := k;
       o.worker := w;
+      o.client := c;
       push(o);
     end;
+  end;
+end;
+
+ruleset c : Client; q : Quota do
+  rule "issue quota write"
+    QUOTA_OPS & pipe_length < DEPTH & c = 0 & q != quota[c]
+  ==>
+  var o : Op;
+  begin
+    undefine o;
+    o.kind := QUOTA_WRITE;
+    o.client := c;
+    o.quota := q;
+    push(o);
+  end;
+end;
+
+-- A double error makes a row uncorrectable. Every operation reads it as
+-- empty and writes it back invalid, so the entry is gone at once while its
+-- client stays counted. The stash has no check code.
+ruleset w : Way; r : Row do
+  rule "double error in a row"
+    lost_total() < ERRORS & table[w][r].valid & (ERROR_BUSY | table[w][r].count = 0)
+  ==>
+  begin
+    lost_rows[table[w][r].client] := lost_rows[table[w][r].client] + 1;
+    clear_entry(table[w][r]);
   end;
 end;
 
@@ -888,6 +1025,7 @@ begin
   case CONFIG:      decide_config(o);
   case HOST_DELETE: host_delete(o);
   case HOST_INSERT: host_insert(o);
+  case QUOTA_WRITE: quota_write(o);
   else error "operation kind not expected at the decision";
   end;
 end;
@@ -904,8 +1042,24 @@ invariant "every entry in one of its own rows"
 invariant "count covers the requests it is owed"
   !CHECK_COVER | all_covered();
 
+invariant "session count equals entries and lost rows of its client"
+  forall c : Client do sessions[c] = entries_of(c) + lost_rows[c] end;
+
 invariant "kick count within the limit"
   forall s : Slot do stash[s].entry.valid -> stash[s].kick <= KICK_LIMIT end;
+
+-- Quota runs must reach each of these
+cover "port 0 session in the stash"
+  !QUOTA_OPS | (stash[0].entry.valid & stash[0].entry.client = 0);
+
+cover "port 0 above a lowered quota"
+  !QUOTA_OPS | sessions[0] > quota[0];
+
+cover "new session dispatched with pin epoch 0"
+  !QUOTA_OPS | exists f : FlightId do flights[f].used & flights[f].pin = 0 end;
+
+cover "port 0 at its quota with a lost row"
+  !QUOTA_OPS | ERRORS = 0 | (lost_rows[0] > 0 & sessions[0] >= quota[0]);
 
 -- The mover alone comes to rest, so it cannot livelock
 liveness "mover can come to rest"
