@@ -28,7 +28,8 @@ ENGINE_TB_VFLAGS    = --binary --timing -j 0 --top-module engine_tb \
 ENGINE_TB_BIN       = $(ENGINE_TB_DIR)/obj/Vengine_tb
 ENGINE_TB_COV_BIN   = $(ENGINE_TB_DIR)/cov/Vengine_tb
 
-.PHONY: engine-tb-build engine-tb-short engine-tb-full engine-tb-coverage engine-tb-fill engine-tb-mutants
+.PHONY: engine-tb-build engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
+        engine-tb-coverage-report engine-tb-fill engine-tb-mutants
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -63,13 +64,23 @@ engine-tb-full: $(ENGINE_TB_BIN)
 # ----------------------------------------------------------------------------
 # Line coverage of rtl/ over the short scenarios
 # ----------------------------------------------------------------------------
-engine-tb-coverage: $(ENGINE_TB_COV_BIN)
+# The runs and the report are separate steps of the release, which judges
+# the runs against the listed misses. The folder is cleared before the build,
+# so a report never reads the counts of an earlier run.
+engine-tb-coverage-runs:
 	rm -rf $(ENGINE_TB_DIR)/coverage && mkdir -p $(ENGINE_TB_DIR)/coverage
+	$(MAKE) --no-print-directory $(ENGINE_TB_COV_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_DIR)/coverage \
-	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --coverage-dir $(ENGINE_TB_DIR)/coverage \
-	  || echo "some scenarios failed, coverage is reported regardless"
+	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --coverage-dir $(ENGINE_TB_DIR)/coverage
+
+engine-tb-coverage-report:
 	verilator_coverage --write-info $(ENGINE_TB_DIR)/coverage/merged.info $(ENGINE_TB_DIR)/coverage/*.dat
 	python3 tb/engine/line_coverage.py $(ENGINE_TB_DIR)/coverage/merged.info rtl/
+
+# Both, the report made whether or not every scenario passed
+engine-tb-coverage:
+	@status=0; $(MAKE) --no-print-directory engine-tb-coverage-runs || status=1; \
+	$(MAKE) --no-print-directory engine-tb-coverage-report && exit $$status
 
 # ----------------------------------------------------------------------------
 # First failed insert, seeds 1 to 3 at storm and trickle rates

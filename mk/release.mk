@@ -8,8 +8,8 @@ SIM_SEEDS   ?= 1 2 3
 TIMING_CHECK ?= python3 scripts/timing_check.py
 CDC_CHECK    ?= python3 scripts/cdc_check.py
 
-.PHONY: release release-pnr release-check release-bitstream release-sim release-check-selfcheck \
-        cdc-selfcheck release-io io-check-selfcheck
+.PHONY: release release-pnr release-check release-bitstream release-sim release-top-full \
+        release-check-selfcheck cdc-selfcheck release-io io-check-selfcheck
 
 # ----------------------------------------------------------------------------
 # Release run
@@ -18,9 +18,30 @@ CDC_CHECK    ?= python3 scripts/cdc_check.py
 # hide the others. The simulations and the netlist smoke test run beside
 # place and route. Each step's log is kept in the release folder, and
 # steps.txt gives every verdict with its time and the wall time of the run.
+# A step with cases in tests/cases/known_misses.txt is judged as in CI: it is
+# a known miss only when exactly its listed cases fail for their reasons,
+# and its line then names them.
+RELEASE_STEPS ?= $(RELEASE_DIR)/steps.txt
+RELEASE_JUDGE ?= python3 scripts/run_tests.py --judge
+
 RELEASE_STEP = step() { name=$$1; shift; begin=$$(date +%s); \
-  if "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
-  printf '%-26s %-5s %6d s\n' $$name $$result $$(( $$(date +%s) - begin )) >> $(RELEASE_DIR)/steps.txt; }
+  "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; code=$$?; \
+  result=$$($(RELEASE_JUDGE) $$name $$code $(RELEASE_DIR)/$$name.log 2>&1) || result="FAIL judge: $$result"; \
+  verdict=$${result%% *}; note=$${result\#"$$verdict"}; note=$${note\# }; \
+  case $$verdict in pass|known-miss|FAIL) ;; *) verdict=FAIL; note=$$result;; esac; \
+  printf '%-26s %-10s %6d s%s\n' $$name $$verdict $$(( $$(date +%s) - begin )) "$${note:+ $$note}" >> $(RELEASE_STEPS); }
+
+# Full-length simulations on SIM_SEEDS, coverage and the Icarus run, one
+# step each
+RELEASE_SIMS = for seed in $(SIM_SEEDS); do \
+    step engine-full-seed$$seed $(MAKE) engine-tb-full ENGINE_TB_SEED=$$seed \
+      ENGINE_TB_FULL_DIR=$(ENGINE_TB_DIR)/full_seed$$seed; \
+    step top-full-seed$$seed $(MAKE) release-top-full TOP_TB_SEED=$$seed TOP_TB_FULL_DIR=$(TOP_TB_DIR)/full_seed$$seed; \
+  done; \
+  step engine-coverage-runs $(MAKE) engine-tb-coverage-runs; \
+  step engine-coverage $(MAKE) engine-tb-coverage-report; \
+  step top-coverage $(MAKE) top-tb-coverage; \
+  step top-icarus $(MAKE) top-icarus
 
 release:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
@@ -28,7 +49,7 @@ release:
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt; \
 	git status --porcelain > $(RELEASE_DIR)/tree_status.txt; \
 	step synth-pack $(MAKE) pack-top; \
-	{ step netlist-smoke $(MAKE) netlist-smoke; step release-sim $(MAKE) release-sim; } & background=$$!; \
+	{ step netlist-smoke $(MAKE) netlist-smoke; $(RELEASE_SIMS); } & background=$$!; \
 	step place-route $(MAKE) release-pnr; \
 	step release-check-selfcheck $(MAKE) release-check-selfcheck; \
 	step cdc-selfcheck $(MAKE) cdc-selfcheck; \
@@ -37,7 +58,7 @@ release:
 	step io-check $(MAKE) release-io; \
 	step bitstream $(MAKE) release-bitstream; \
 	wait $$background; \
-	printf '%-26s %-5s %6d s\n' wall-time - $$(( $$(date +%s) - start )) >> $(RELEASE_DIR)/steps.txt; \
+	printf '%-26s %-10s %6d s\n' wall-time - $$(( $$(date +%s) - start )) >> $(RELEASE_DIR)/steps.txt; \
 	echo "release of $$(cat $(RELEASE_DIR)/commit.txt)"; cat $(RELEASE_DIR)/steps.txt; \
 	test -s $(RELEASE_DIR)/tree_status.txt && echo "release: the work tree was not clean"; \
 	! grep -q ' FAIL ' $(RELEASE_DIR)/steps.txt && ! test -s $(RELEASE_DIR)/tree_status.txt
@@ -122,16 +143,16 @@ release-bitstream:
 # ----------------------------------------------------------------------------
 # Full-length simulations and coverage
 # ----------------------------------------------------------------------------
+release-top-full:
+	$(MAKE) --no-print-directory top-tb-full
+
+# The same steps alone, with their verdicts in sim_steps.txt
 release-sim:
-	@status=0; \
-	for seed in $(SIM_SEEDS); do \
-	  $(MAKE) engine-tb-full ENGINE_TB_SEED=$$seed ENGINE_TB_FULL_DIR=$(ENGINE_TB_DIR)/full_seed$$seed || status=1; \
-	  $(MAKE) top-tb-full TOP_TB_SEED=$$seed TOP_TB_FULL_DIR=$(TOP_TB_DIR)/full_seed$$seed || status=1; \
-	done; \
-	$(MAKE) engine-tb-coverage || status=1; \
-	$(MAKE) top-tb-coverage || status=1; \
-	$(MAKE) top-icarus || status=1; \
-	exit $$status
+	@mkdir -p $(RELEASE_DIR) && rm -f $(RELEASE_DIR)/sim_steps.txt
+	@$(RELEASE_STEP); $(RELEASE_SIMS); \
+	cat $(RELEASE_DIR)/sim_steps.txt; ! grep -q ' FAIL ' $(RELEASE_DIR)/sim_steps.txt
+
+release-sim: RELEASE_STEPS = $(RELEASE_DIR)/sim_steps.txt
 
 # ----------------------------------------------------------------------------
 # Pad paths of every seed against the I/O budgets

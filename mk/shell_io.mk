@@ -64,11 +64,21 @@ $(SHELL_IO_DIR)/tb/fifo_%/sim: tb/common/cdc_async_fifo_tb.sv $(SHELL_IO_COMMON)
 SHELL_IO_TB_BINS = $(addsuffix /sim,$(addprefix $(SHELL_IO_DIR)/tb/, \
                    fifo_4_0 fifo_5_1 fifo_11_1 cdc_handshake_tb sync_reset_tb clock_reset_tb mac_port_tb))
 
+# mac_port_tb also runs with every flop at a random start value, on three
+# seeds of that value
+SHELL_IO_RANDOM_SEEDS := 1 2 3
+
 shell_io-tb: $(SHELL_IO_TB_BINS)
 	for bin in $(SHELL_IO_TB_BINS); do \
 	    timeout 600 $$bin > $$bin.log 2>&1; code=$$?; \
 	    grep -v '^-' $$bin.log | tail -2; \
 	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$bin.log; then echo "FAIL: $$bin"; exit 1; fi; \
+	done
+	for seed in $(SHELL_IO_RANDOM_SEEDS); do \
+	    bin=$(SHELL_IO_DIR)/tb/mac_port_tb/sim; log=$$bin.random_$$seed.log; \
+	    timeout 600 $$bin +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; code=$$?; \
+	    echo "random start values, seed $$seed: $$(grep -m1 '^mac_port_tb:' $$log)"; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log; then grep -m5 ERROR $$log; echo "FAIL: $$log"; exit 1; fi; \
 	done
 
 # Whole device from its pins: links, engine start, requests forwarded, and

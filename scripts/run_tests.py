@@ -3,17 +3,26 @@
 # run_tests.py : run the CI test suite and summarize it
 # ============================================================================
 """Usage: run_tests.py SUITE [--jobs N] [--only NAME...]
+       run_tests.py --judge STEP EXIT LOG
 
 SUITE lists one step a line: name, time limit in seconds, kind, lane and
 command, separated by '|'. Kind 'test' must pass. Kind 'known-miss' is a
-listed miss of the known issues: it runs, and its failure is reported but
-does not fail the suite, while an unexpected pass is reported so the list
-can be updated. A step that cannot start, crashes or runs past its limit
-fails. The steps of one lane run in their order, because a later one can
-use what an earlier one built, and up to N lanes run at once (default 3).
+listed miss of the known issues, whose failing cases and their reasons are
+listed in tests/cases/known_misses.txt. It counts as its known miss only
+when every case it ran left a verdict, exactly the listed cases failed, and
+every error of each is of its listed reason. Any other failure fails the
+suite, and so does a listed case that passed, so the list can be updated.
+A step that cannot start, crashes or runs past its limit fails. The steps
+of one lane run in their order, because a later one can use what an
+earlier one built, and up to N lanes run at once (default 3).
+
+--judge prints the verdict of one step from its exit status and log (pass,
+known-miss with its cases, or FAIL with the reason) for the release run.
 """
 
+import fnmatch
 import os
+import re
 import subprocess
 import sys
 import threading
@@ -21,6 +30,132 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 KINDS = ("test", "known-miss")
+KNOWN_MISSES = os.path.join("tests", "cases", "known_misses.txt")
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+def load_misses(path=KNOWN_MISSES):
+    rows = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = [f.strip() for f in line.split("|", 3)]
+        if len(fields) != 4 or not all(fields):
+            sys.exit(f"run_tests: {path}:{number}: unparsed line")
+        try:
+            reason = re.compile(fields[3])
+        except re.error as error:
+            sys.exit(f"run_tests: {path}:{number}: bad reason: {error}")
+        rows.append({"step": fields[0], "case": fields[1], "log": fields[2], "reason": reason})
+    return rows
+
+
+def listed_for(step, rows):
+    return {row["case"]: row for row in rows if fnmatch.fnmatchcase(step, row["step"])}
+
+
+# Case verdicts as each runner prints them
+ENGINE_CASE = re.compile(r"^(\S+)\s+(PASS|FAIL)\s+(.*?)\s+\d+\.\d s\s+(\S*)$")
+ENGINE_TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
+ENGINE_RAN = re.compile(r"^errors=\d+ cycles=\d+( [^,]*)?$")
+LOOP_CASE = re.compile(r"^(PASS|FAIL) (\S+?)(?:: (.*))?$")
+BENCH_TOTAL = re.compile(r"^(\w+): (\d+) scenarios, .*, (\d+) errors$")
+
+# The error count that a bench gives in its own log
+BENCH_ERRORS = (re.compile(r"^RESULT \S+ (?:PASS|FAIL) errors=(\d+)"),
+                re.compile(r"^buffer_tb: \S+ FAIL, (\d+) of \d+ checks failed"),
+                re.compile(r"^\w+: \d+ scenarios, .*, (\d+) errors$"))
+ERROR_LINE = re.compile(r"\bERROR\b")
+# A simulator error is the bench's own end only when it names a bench file
+SIMULATOR_ERROR = re.compile(r"%(Error|Fatal)")
+BENCH_STOP = re.compile(r"%(Error|Fatal): (\S*/)?\w+_tb\.sv:\d+: (Verilog \$stop|Assertion failed in \S+)\s*$")
+
+
+def case_verdicts(lines, listed):
+    """Cases of a step's output as {name: (failed, detail, log)}, or None.
+
+    The detail is None for a case that ended without its own verdict.
+    """
+    cases = {}
+    totals = [ENGINE_TOTAL.match(line) for line in lines if ENGINE_TOTAL.match(line)]
+    if totals:
+        for line in lines:
+            match = ENGINE_CASE.match(line)
+            if match:
+                ran = bool(ENGINE_RAN.match(match.group(3)))
+                cases[match.group(1)] = (match.group(2) == "FAIL", match.group(3) if ran else None,
+                                         match.group(4) or None)
+        passed, failed = int(totals[-1].group(1)), int(totals[-1].group(2))
+        if passed + failed != len(cases) or sum(f for f, _, _ in cases.values()) != failed:
+            return None
+        return cases
+    for line in lines:
+        match = LOOP_CASE.match(line)
+        if match:
+            ran = match.group(3) != "no verdict"
+            cases[match.group(2)] = (match.group(1) == "FAIL", match.group(3) or "" if ran else None, None)
+    if cases:
+        return cases
+    benches = [BENCH_TOTAL.match(line) for line in lines if BENCH_TOTAL.match(line)]
+    ends = [line for line in lines if line in ("PASS", "FAIL")]
+    if len(benches) == 1 and len(ends) == 1 and len(listed) == 1:
+        failed = ends[0] == "FAIL" or int(benches[0].group(3)) != 0
+        return {next(iter(listed)): (failed, benches[0].group(0), None)}
+    return None
+
+
+def stated_reason(case, row, log):
+    """None when the case failed for its listed reason, else what is wrong."""
+    path = row["log"].replace("{case}", case.replace(":", "_")) if row["log"] != "-" else log
+    if not path or not os.path.isfile(path):
+        return f"{case}: log {path} missing"
+    text = open(path, errors="replace").read().splitlines()
+    counts = [int(m.group(1)) for line in text for pattern in BENCH_ERRORS for m in [pattern.match(line)] if m]
+    if len(counts) != 1:
+        return f"{case}: no error count of its own in {path}"
+    for line in text:
+        if SIMULATOR_ERROR.search(line) and not BENCH_STOP.search(line):
+            return f"{case}: simulator error: {line.strip()}"
+    errors = [line for line in text if ERROR_LINE.search(line)]
+    for line in errors:
+        if not row["reason"].search(line):
+            return f"{case}: error of another reason: {line.strip()}"
+    if len(errors) != counts[0] or not errors:
+        return f"{case}: {counts[0]} errors counted, {len(errors)} of the listed reason printed"
+    return None
+
+
+def judge(step, code, log_path, rows):
+    """(verdict, note): pass, known-miss or FAIL."""
+    listed = listed_for(step, rows)
+    if not listed:
+        return ("pass", "") if code == 0 else ("FAIL", f"exit {code}")
+    lines = open(log_path, errors="replace").read().splitlines() if os.path.isfile(log_path) else []
+    cases = case_verdicts(lines, listed)
+    if cases is None:
+        return "FAIL", "no complete list of case verdicts"
+    missing = [case for case in listed if case not in cases]
+    if missing:
+        return "FAIL", f"listed cases not run: {', '.join(missing)}"
+    others = [case for case, (failed, _, _) in cases.items() if failed and case not in listed]
+    if others:
+        return "FAIL", f"failed, not listed: {', '.join(others)}"
+    passed = [case for case in listed if not cases[case][0]]
+    if len(passed) == len(listed) and code == 0:
+        return "UNEXPECTED PASS", f"listed cases passed: {', '.join(passed)}"
+    if passed:
+        return "FAIL", f"listed cases passed: {', '.join(passed)}"
+    if code == 0:
+        return "FAIL", "exit 0 with failed cases"
+    for case in listed:
+        if cases[case][1] is None:
+            return "FAIL", f"{case}: ended without its verdict"
+        wrong = stated_reason(case, listed[case], cases[case][2])
+        if wrong:
+            return "FAIL", wrong
+    return "known-miss", " ".join(listed)
 
 
 def load(path):
@@ -36,7 +171,12 @@ def load(path):
                       "lane": fields[3], "command": fields[4]})
     if not steps:
         sys.exit(f"run_tests: {path}: no steps")
-    return steps
+    rows = load_misses()
+    for step in steps:
+        if (step["kind"] == "known-miss") != bool(listed_for(step["name"], rows)):
+            sys.exit(f"run_tests: {path}: step {step['name']} is {step['kind']}, "
+                     f"and {KNOWN_MISSES} {'lists' if listed_for(step['name'], rows) else 'lists no'} cases of it")
+    return steps, rows
 
 
 def option(name, default):
@@ -51,7 +191,15 @@ def option(name, default):
 def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
-    steps = load(sys.argv[1])
+    if sys.argv[1] == "--judge":
+        if len(sys.argv) != 5 or not re.fullmatch(r"-?\d+", sys.argv[3]):
+            sys.exit(__doc__)
+        verdict, note = judge(sys.argv[2], int(sys.argv[3]), sys.argv[4], load_misses())
+        if verdict == "UNEXPECTED PASS":
+            verdict = "FAIL"
+        print(f"{verdict} {note}".strip())
+        return 0
+    steps, rows = load(sys.argv[1])
     jobs = option("--jobs", 3)
     if "--only" in sys.argv:
         wanted = set(sys.argv[sys.argv.index("--only") + 1:])
@@ -72,15 +220,16 @@ def main():
             except subprocess.TimeoutExpired:
                 code, note = -1, f"time-out after {step['limit']} s"
         seconds = time.time() - start
-        ok = code == 0
-        if step["kind"] == "known-miss":
-            verdict = "KNOWN MISS" if not ok else "UNEXPECTED PASS"
+        if step["kind"] == "known-miss" and code != -1:
+            verdict, reason = judge(step["name"], code, log, rows)
+            verdict = {"known-miss": "KNOWN MISS"}.get(verdict, verdict)
+            note += f", {reason}"
         else:
-            verdict = "PASS" if ok else "FAIL"
-        results[step["name"]] = (ok, step["kind"])
+            verdict = "PASS" if code == 0 else "FAIL"
+        results[step["name"]] = verdict
         with printing:
             print(f"{verdict:<16} {step['name']:<28} {seconds:7.1f} s  ({note})", flush=True)
-            if not ok and step["kind"] == "test":
+            if verdict == "FAIL":
                 tail = open(log, errors="replace").read().splitlines()[-25:]
                 print("\n".join("    " + line for line in tail), flush=True)
 
@@ -100,10 +249,10 @@ def main():
             future.result()
 
     # Summary in suite order
-    passed = [s["name"] for s in steps if s["kind"] == "test" and results[s["name"]][0]]
-    failed = [s["name"] for s in steps if s["kind"] == "test" and not results[s["name"]][0]]
-    misses = [s["name"] for s in steps if s["kind"] == "known-miss" and not results[s["name"]][0]]
-    surprises = [s["name"] for s in steps if s["kind"] == "known-miss" and results[s["name"]][0]]
+    passed = [s["name"] for s in steps if results[s["name"]] == "PASS"]
+    failed = [s["name"] for s in steps if results[s["name"]] == "FAIL"]
+    misses = [s["name"] for s in steps if results[s["name"]] == "KNOWN MISS"]
+    surprises = [s["name"] for s in steps if results[s["name"]] == "UNEXPECTED PASS"]
     if misses:
         print(f"known misses (listed in the README known issues): {', '.join(misses)}")
     if surprises:

@@ -229,4 +229,29 @@ module mac_counters
   assign {rx_frames_add, rx_bytes_add, rx_fcs_errors_add, rx_runts_add, rx_cut_add,
           tx_frames_add, tx_bytes_add, pause_sent_add, pause_received_add} = events_late_q;
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Cut event sum
+  // --------------------------------------------------------------------------
+  // The sum is taken again at three bits, so that four cuts in one cycle are
+  // reported, and so is a clock-loss cut beside a dropped frame or a lone
+  // status word, which the argument for the two-bit sum rules out. The
+  // check is left out of line coverage, because its reports never run in a
+  // passing test.
+  /* verilator coverage_off */
+  logic [2:0] cut_events_wide;
+
+  assign cut_events_wide = 3'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
+                         + 3'(cut_dropped) + 3'(lone_cut) + 3'(lost_cut);
+
+  always @(posedge clk) begin
+    if (rst_n && cut_events_wide > 3'd3)
+      $error("mac_counters: %0d cut events in one cycle", cut_events_wide);
+    if (rst_n && lost_cut && (cut_dropped || lone_cut))
+      $error("mac_counters: clock loss cut with a dropped frame %0b or a lone status word %0b",
+             cut_dropped, lone_cut);
+  end
+  /* verilator coverage_on */
+`endif
+
 endmodule

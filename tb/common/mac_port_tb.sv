@@ -247,19 +247,32 @@ module mac_port_tb;
     bytes_t data;
     int     status;
     bit     may_cut;
+    bit     may_go_uncounted;
   } expected_t;
 
   expected_t expected[$];
   int received_frames = 0;
   int cut_frames = 0;
 
-  task automatic expect_frame(bytes_t data, int status, bit may_cut = 1'b0);
+  // RX_CUT owed by the frames driven
+  // A frame that may be cut owes one cut unless it arrives good, and one
+  // that may go uncounted owes none or one.
+  int cuts_owed = 0;
+  int cuts_optional = 0;
+
+  task automatic expect_frame(bytes_t data, int status, bit may_cut = 1'b0, bit may_go_uncounted = 1'b0);
     expected_t e;
     e.data = data;
     e.status = status;
     e.may_cut = may_cut;
+    e.may_go_uncounted = may_go_uncounted;
     expected.push_back(e);
   endtask
+
+  function automatic void owe_cut(expected_t e);
+    if (e.may_go_uncounted) cuts_optional++;
+    else                    cuts_owed++;
+  endfunction
 
   function automatic bit starts_like(bytes_t seen, bytes_t data);
     for (int i = 0; i < 8; i++)
@@ -270,8 +283,6 @@ module mac_port_tb;
   bytes_t current;
   int     stall_percent = 10;
   int     status_good_frames = 0;
-  int     stream_cut_frames = 0;
-  int     cut_events = 0;
   int     status_good_bytes = 0;
 
   always @(posedge clk_sys) begin
@@ -281,18 +292,18 @@ module mac_port_tb;
       end else begin
         received_frames++;
         if (verbose) $display("%0t: frame of %0d bytes, status %0d", $realtime, current.size(), rx_word[7:0]);
-        if (rx_word[7:0] == 8'd3 || rx_word[7:0] == 8'd4) stream_cut_frames++;
         if (rx_word[7:0] == 8'd0) begin
           status_good_frames++;
           status_good_bytes += current.size();
         end
         // skip frames that were allowed to go missing entirely
         while (expected.size() > 0 && expected[0].may_cut && !starts_like(current, expected[0].data))
-          void'(expected.pop_front());
+          owe_cut(expected.pop_front());
         if (expected.size() == 0) begin
           check(0, $sformatf("unexpected frame of %0d bytes, status %0d", current.size(), rx_word[7:0]));
         end else if (rx_word[7:0] == 8'd3 && expected[0].may_cut) begin
           cut_frames++;
+          cuts_owed++;
           check(current.size() <= expected[0].data.size(), "cut frame longer than expected");
           foreach (current[i]) if (current[i] != expected[0].data[i]) begin
             check(0, $sformatf("cut frame byte %0d differs", i));
@@ -302,6 +313,7 @@ module mac_port_tb;
         end else begin
           check(rx_word[7:0] == 8'(expected[0].status),
                 $sformatf("status %0d, expected %0d", rx_word[7:0], expected[0].status));
+          if (expected[0].status == 3 || expected[0].status == 4) cuts_owed++;
           check(current.size() == expected[0].data.size(),
                 $sformatf("length %0d, expected %0d", current.size(), expected[0].data.size()));
           foreach (current[i]) if (i < expected[0].data.size() && current[i] != expected[0].data[i]) begin
@@ -331,9 +343,6 @@ module mac_port_tb;
 
   always @(posedge clk_sys) begin
     if (verbose && u_counters.runt_dropped) $display("%0t: runt dropped in the receive domain", $realtime);
-    if (u_counters.cut_dropped) cut_events++;
-    if (u_counters.lone_cut) cut_events++;
-    if (u_counters.lost_cut) cut_events++;
     if (verbose && u_counters.cut_dropped) $display("%0t: frame cut in the receive domain", $realtime);
   end
 
@@ -342,8 +351,12 @@ module mac_port_tb;
     tx_ctl_rise <= rgmii_tx_ctl;
   end
 
+  // The pins are watched from the release of the reset pin, because the pad
+  // registers have no reset of their own and start at random values.
   always @(negedge rgmii_txc) begin
-    if (tx_ctl_rise) begin
+    if (!rst_button_n) begin
+      tx_in_frame = 1'b0;
+    end else if (tx_ctl_rise) begin
       if (!tx_in_frame) begin
         if (tx_gap < 12) short_gaps++;
         if (tx_gap < shortest_gap) shortest_gap = tx_gap;
@@ -562,7 +575,7 @@ module mac_port_tb;
       automatic int waited       = 0;
 
       frame = random_frame(STOPPED_FRAME_BYTES);
-      expect_frame(frame, 0, 1'b1);
+      expect_frame(frame, 0, 1'b1, stopped_at <= INPUT_REGISTER_BYTES);
       phy_send_stopped(with_fcs(frame), stopped_at);
 
       while (rx_clock_alive[0] && waited < LOSS_WAIT_CYCLES) begin
@@ -646,16 +659,17 @@ module mac_port_tb;
     check(status_good_frames >= good_frames, "every good frame arrived");
     check(count_fcs == 1, $sformatf("rx_fcs_errors %0d", count_fcs));
     check(count_runts == 2, $sformatf("rx_runts %0d", count_runts));
-    check(count_cut == 32'(stream_cut_frames + cut_events),
-          $sformatf("rx_cut %0d, stream %0d and drops %0d", count_cut, stream_cut_frames, cut_events));
+    check(count_cut >= 32'(cuts_owed) && count_cut <= 32'(cuts_owed + cuts_optional),
+          $sformatf("rx_cut %0d, expected %0d to %0d from the frames driven", count_cut, cuts_owed,
+                    cuts_owed + cuts_optional));
     check(count_cut >= 4, "at least four cut or long frames");
     check(count_pause_received == 1, $sformatf("pause_received %0d", count_pause_received));
     check(count_pause_sent == 3, $sformatf("pause_sent %0d", count_pause_sent));
     check(count_tx_frames == 32'(sent.size()), $sformatf("tx_frames %0d", count_tx_frames));
 
-    $display("mac_port_tb: rx frames %0d (cut %0d), counters rx %0d fcs %0d runt %0d cut %0d, tx %0d, errors %0d",
+    $display("mac_port_tb: rx frames %0d (cut %0d), counters rx %0d fcs %0d runt %0d cut %0d (owed %0d to %0d), tx %0d, errors %0d",
              received_frames, cut_frames, count_rx_frames, count_fcs, count_runts, count_cut,
-             count_tx_frames, errors);
+             cuts_owed, cuts_owed + cuts_optional, count_tx_frames, errors);
     if (errors != 0) begin
       $display("FAIL");
       $fatal(1);

@@ -38,9 +38,10 @@ def run_one(args, scenario):
             code, note = -1, f"could not start: {error}"
     seconds = time.time() - start
     text = open(log, errors="replace").read()
-    passed = code == 0 and f"top_tb: PASS {scenario}" in text
+    # An RTL assertion prints %Error and lets the run go on to its PASS line
+    passed = code == 0 and f"top_tb: PASS {scenario}" in text and "%Error" not in text
     summary = [line for line in text.splitlines() if line.startswith("top_tb: scenario")]
-    errors = [line.strip() for line in text.splitlines() if "ERROR" in line][:3]
+    errors = [line.strip() for line in text.splitlines() if "ERROR" in line or "%Error" in line][:3]
     return scenario, passed, note, seconds, summary, errors, log
 
 

@@ -6,11 +6,16 @@
 
 Prints the lines hit per file under SOURCE_PREFIX and fails when the total
 is below the target (90 unless given) or when no line of it was recorded.
+Lines of functions evaluated only at elaboration are left out of the count
+and shown in their own column (line_coverage.py).
 """
 
 import argparse
 import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "engine"))
+from line_coverage import read_info, report  # noqa: E402
 
 
 def main():
@@ -24,33 +29,15 @@ def main():
         print(f"coverage file {args.info} missing")
         return 1
 
-    files = {}
-    current = None
-    for line in open(args.info):
-        line = line.strip()
-        if line.startswith("SF:"):
-            path = os.path.normpath(os.path.relpath(line[3:]))
-            current = files.setdefault(path, {}) if path.startswith(prefix) else None
-        elif line.startswith("DA:") and current is not None:
-            number, hits = line[3:].split(",")[:2]
-            current[int(number)] = max(current.get(int(number), 0), int(hits))
-        elif line == "end_of_record":
-            current = None
-
+    files = read_info(args.info, prefix)
     if not files:
         print(f"no lines of {prefix} in {args.info}")
         return 1
 
-    total_lines = total_hit = 0
-    print(f"{'file':44s} {'lines':>7s} {'hit':>7s} {'percent':>8s}")
-    for path in sorted(files):
-        lines = len(files[path])
-        hit = sum(1 for hits in files[path].values() if hits > 0)
-        total_lines += lines
-        total_hit += hit
-        print(f"{path:44s} {lines:7d} {hit:7d} {100.0 * hit / max(lines, 1):7.1f}%")
-    percent = 100.0 * total_hit / total_lines
-    print(f"{'total':44s} {total_lines:7d} {total_hit:7d} {percent:7.1f}%")
+    percent = report(files, prefix)
+    if percent is None:
+        print(f"no counted line of {prefix} in {args.info}")
+        return 1
     if percent < args.target:
         print(f"line coverage {percent:.1f}% is below the target of {args.target:.0f}%")
         return 1

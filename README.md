@@ -94,7 +94,7 @@ that made them.
 | `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 119.96, 110.41, 118.78 and 107.08 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 125.93 MHz or more against 125, `sdram_clk_fb` 230.15 MHz or more against 100, `usb_clkout` 105.36 MHz or more against 60, on every seed | `runs/release_run_6.md`, commit e4836d2 |
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4, the new flag of a frame with no word written among them; the check seen to fail on a bound of 0.1 period | `runs/release_run_6.md`, commit e4836d2; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
-| line coverage | top-level testbench 94.9 % of 4,407 lines of `rtl/`; engine testbench 94.4 % of 1,784 lines | `runs/release_run_6.md`, commit e4836d2 |
+| line coverage | top-level testbench 95.4 % of 4,381 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.8 % of 1,758 lines (short scenarios, seed 1); the release run counted 94.9 % of 4,407 and 94.4 % of 1,784. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are now left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules have no counted line and are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too | `runs/release_run_6.md`, commit e4836d2; `make top-tb-coverage` and `make engine-tb-coverage` on the same RTL |
 | planted faults | the three drawn faults (LPF bank standard, draw remainder, host parser) are each caught in CI; every row of the top-level (15), buffer (7), SDRAM and trace (15), shell (13), host port (10) and counter bank (10) tables is caught, on the RTL given in the run record; the top-level table counts a run that times out or ends with no error line as a miss, seen to fail on a 5 s limit | CI step planted-faults; `runs/release_run_6.md`, section 5 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_6.md`, commit e4836d2; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
@@ -265,11 +265,35 @@ that made them.
    stalls with the regions of `flow/floorplan.py`, and the static placer
    ignores them (`runs/floorplan_1.md`). The floorplan document gives the
    placer's own arrangement.
-25. A step that `tests/suite.txt` lists as a known miss counts as the
-   known miss whenever it fails, whatever the reason: in one CI run the
+25. A step that `tests/suite.txt` lists as a known miss counted as the
+   known miss whenever it failed, whatever the reason: in one CI run the
    engine testbench did not build, and `engine-tb-limits` was reported as
-   its known miss. Only the step `engine-tb`, which failed with it, showed
-   the fault.
+   its known miss. Each such step now names its failing cases and their
+   reasons in `tests/cases/known_misses.txt`, and `scripts/run_tests.py`
+   reads the step's output and the cases' logs. The step is a known miss
+   only when every case left its verdict, exactly the listed cases failed,
+   and every error of each matches its reason, with no simulator error.
+   Any other failure, and a listed case that passes, fails the suite. With
+   a source that does not compile added to each build, the engine, trace
+   capture and buffer steps each fail with "no complete list of case
+   verdicts", where the earlier runner reported all three as known misses.
+   The release run judges each of its simulations the same way, one step per
+   full-length run, and `build/release/steps.txt` gives such a step the
+   verdict `known-miss` with its cases, so the exit status of `make release`
+   no longer fails on the three stated protocol limits alone. This was
+   tried on stand-in make targets, not on a release run. The top-level
+   runner passed a scenario whose log held an RTL assertion message (a
+   planted `$error` printed 2,488 `%Error` lines in a passing run). It now
+   fails any run whose log holds `%Error`, seen to fail on a stand-in
+   binary that prints one before its PASS line. The reasons are patterns, so a listed case whose figures change
+   (records lost, frames carried) still counts as its known miss. In the
+   engine coverage runs `murphi_pin_wrap_disable` fails on three outcomes
+   that differ from its case file (HIT where REPIN is expected, then
+   OLD_PIN and SPILL) instead of the lost pin, so the release step
+   `engine-coverage-runs` fails. The coverage build draws other clock
+   phases from the same seed (the first host command ends in cycle 8317
+   against 8331), and the case's expected outcomes hold only at some
+   phases.
 26. The top-level bench allowed no SDRAM command at a clock edge inside a
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
@@ -311,18 +335,37 @@ that made them.
    (`switch_core`, `pause_control`, `worker_table`, `mdio_master`) rather
    than kept in one module, and its copies are kept apart by a keep
    attribute that no script checks.
-31. In `mac_port_tb` the end-of-run RX_CUT check takes its expected count
-   from `mac_counters`' own event signals, so it cannot catch a fault in how
-   they are made; only the section that stops RXC after a given number of
-   bytes checks the count from what it drove. The bench also fails at its
-   first check when flops start at random values
-   (`+verilator+rand+reset+2`), and its reader never stalls for the 16 µs
-   detection time, so the stated uncounted case of a frame with words in
-   the FIFO that switch_core had not begun is never reached.
+31. In `mac_port_tb` the end-of-run RX_CUT check took its expected count
+   from `mac_counters`' own event signals. It now counts from the frames
+   driven: every frame that may be cut and does not arrive good owes one
+   cut, every frame expected with a cut or long status owes one, and a
+   frame whose clock stops in its first three byte times owes none or one
+   (38 to 41 in the run, RX_CUT 38). With `cut_dropped` planted at zero
+   the old check passed (RX_CUT 37) and the new one fails. With flops at
+   random start values (`+verilator+rand+reset+2`) the bench failed at its
+   first check ("XON after reset"): it took a one-byte frame on the
+   transmit pins at 258 ns, before the reset pin was released. The reset
+   pin is low from time zero, so the resets take effect only at the first
+   clock edge, and the pad registers of `rgmii_io` have no reset input and
+   rely on the device's global reset, which their cell model leaves out.
+   Every other flop on that path has a reset, so this is a bench matter:
+   the transmit pins are now watched from the release of the reset pin,
+   and `make shell_io-tb` also runs the bench with random start values on
+   seeds 1 to 3 (30 seeds passed outside CI). The other unit benches of
+   `shell_io-tb` still fail with random start values (for example "rd_valid
+   high during reset" in `cdc_async_fifo_tb`) and run at zero start values
+   only. The bench's reader never stalls for the 16 µs detection time, so
+   the stated uncounted case of a frame with words in the FIFO that
+   switch_core had not begun is never reached.
 32. A port's cut events are summed in two bits. A cut by clock loss before
    the first word comes 16 µs after the port's last toggle and lone status
    word, so at most two cuts meet in one cycle (interface specification,
-   section 3.2); nothing checks this in hardware or in a testbench.
+   section 3.2). A simulation assertion in `mac_counters` reports four cuts
+   in one cycle and a clock-loss cut beside a dropped frame or a lone
+   status word. It fired on four forced events and on a planted
+   `lost_cut` that also followed `cut_dropped`, and it holds in
+   `mac_port_tb` and the top-level short runs. Nothing checks it in
+   hardware.
 33. `trace_readout_cut` reads the drain flag of `trace_link` by its
    hierarchical name to count the readouts that met a drain. A cut by a
    stopped USB clock is seen about 16 µs later, after 220 to 280 more
