@@ -9,6 +9,7 @@ TIMING_CHECK ?= python3 scripts/timing_check.py
 CDC_CHECK    ?= python3 scripts/cdc_check.py
 
 .PHONY: release release-pnr release-check release-bitstream release-sim release-top-full \
+        release-pins-clocks \
         release-check-selfcheck cdc-selfcheck release-io io-check-selfcheck
 
 # ----------------------------------------------------------------------------
@@ -48,6 +49,7 @@ release:
 	@$(RELEASE_STEP); start=$$(date +%s); \
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt; \
 	git status --porcelain > $(RELEASE_DIR)/tree_status.txt; \
+	step pins-clocks $(MAKE) release-pins-clocks; \
 	step synth-pack $(MAKE) pack-top; \
 	{ step netlist-smoke $(MAKE) netlist-smoke; $(RELEASE_SIMS); } & background=$$!; \
 	step place-route $(MAKE) release-pnr; \
@@ -139,6 +141,17 @@ cdc-selfcheck:
 release-bitstream:
 	ecppack --compress $(FLOW_DIR)/seed$(SEED)/top.config $(RELEASE_DIR)/rpc_switch.bit
 	python3 scripts/placement_png.py $(FLOW_DIR)/seed$(SEED)/routed.json $(RELEASE_DIR)/placement.png
+
+# ----------------------------------------------------------------------------
+# Pins and clocks against release 1
+# ----------------------------------------------------------------------------
+# The image is closed again on the pins and clocks of release 1, so both
+# files must be unchanged from its commit. The diff is kept, empty.
+release-pins-clocks:
+	@mkdir -p $(RELEASE_DIR)
+	git diff --exit-code $(RELEASE1_COMMIT) -- constraints/rpc_switch.lpf flow/clocks.txt \
+	  > $(RELEASE_DIR)/pins_clocks_diff.txt
+	@echo "pins and clocks: diff against $(RELEASE1_COMMIT) of $$(wc -l < $(RELEASE_DIR)/pins_clocks_diff.txt) lines"
 
 # ----------------------------------------------------------------------------
 # Full-length simulations and coverage

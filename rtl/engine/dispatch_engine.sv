@@ -181,6 +181,9 @@ module dispatch_engine
   logic [31:0]        draw_seed;
   logic [WORKERS-1:0] worker_enable;
   logic [2:0]         worker_port [WORKERS];
+  logic [3:0]         worker_weight [WORKERS];
+  logic [5:0]         weight_index;
+  logic [3:0]         weight_read;
   logic [2:0]         generation  [WORKERS];
 
   logic               reg_write;
@@ -190,38 +193,55 @@ module dispatch_engine
   logic signed [2:0]  occupancy_add;
   logic               fail_event;
   logic [31:0]        fail_frame;
+  logic               session_add;
+  logic [2:0]         session_add_client;
+  logic [2:0]         session_remove;
+  logic [2:0][2:0]    session_remove_client;
+  logic               quota_ask;
+  logic [2:0]         quota_port;
+  logic               quota_reached;
   logic [15:0]        reg_read_addr;
   logic [31:0]        reg_read_data;
   logic [31:0]        frame_q;
   logic [6:0]         epoch_q;
 
   engine_regs u_regs (
-    .clk           (clk),
-    .rst_pin_n     (rst_pin_n),
-    .rst_n         (rst_n),
-    .write_valid   (reg_write),
-    .write_addr    (reg_write_addr),
-    .write_data    (reg_write_data),
-    .threshold     (threshold),
-    .idle_limit    (idle_limit),
-    .resp_timeout  (resp_timeout),
-    .epoch_frames  (epoch_frames),
-    .kick_limit    (kick_limit),
-    .hash_seed0    (hash_seed0),
-    .hash_seed1    (hash_seed1),
-    .draw_seed     (draw_seed),
-    .worker_enable (worker_enable),
-    .worker_port   (worker_port),
-    .count_add     (count_add),
-    .occupancy_add (occupancy_add),
-    .fail_event    (fail_event),
-    .fail_frame    (fail_frame),
-    .read_addr     (reg_read_addr),
-    .frame         (frame_q),
-    .epoch         (epoch_q),
-    .running       (running_q),
-    .generation    (generation),
-    .read_data     (reg_read_data)
+    .clk                   (clk),
+    .rst_pin_n             (rst_pin_n),
+    .rst_n                 (rst_n),
+    .write_valid           (reg_write),
+    .write_addr            (reg_write_addr),
+    .write_data            (reg_write_data),
+    .threshold             (threshold),
+    .idle_limit            (idle_limit),
+    .resp_timeout          (resp_timeout),
+    .epoch_frames          (epoch_frames),
+    .kick_limit            (kick_limit),
+    .hash_seed0            (hash_seed0),
+    .hash_seed1            (hash_seed1),
+    .draw_seed             (draw_seed),
+    .worker_enable         (worker_enable),
+    .worker_port           (worker_port),
+    .worker_weight         (worker_weight),
+    .weight_index          (weight_index),
+    .weight_read           (weight_read),
+    .count_add             (count_add),
+    .occupancy_add         (occupancy_add),
+    .fail_event            (fail_event),
+    .fail_frame            (fail_frame),
+    .session_add           (session_add),
+    .session_add_client    (session_add_client),
+    .session_remove        (session_remove),
+    .session_remove_client (session_remove_client),
+    .quota_ask             (quota_ask),
+    .quota_port            (quota_port),
+    .quota_reached         (quota_reached),
+    .read_addr             (reg_read_addr),
+    .frame                 (frame_q),
+    .epoch                 (epoch_q),
+    .running               (running_q),
+    .generation            (generation),
+    .read_data             (reg_read_data)
   );
 
   // --------------------------------------------------------------------------
@@ -240,6 +260,9 @@ module dispatch_engine
   logic [WORKERS-1:0] over;
   logic               event_decide;
   logic [2:0]         event_decide_port;
+  logic               threshold_write;
+  logic               weight_take;
+  logic               draw_prepare;
   logic               draw_read;
   logic [5:0]         draw_first;
   logic [5:0]         draw_second;
@@ -270,20 +293,24 @@ module dispatch_engine
   operation_t         late_op;
   operation_t         hash_op;
   operation_t         read_op;
+  operation_t         weight_op;
   operation_t         match_op;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign hash_op  = op_q[1];
-  assign read_op  = op_q[2];
-  assign match_op = op_q[6];
+  assign hash_op   = op_q[1];
+  assign read_op   = op_q[2];
+  assign weight_op = op_q[5];
+  assign match_op  = op_q[6];
 
   load_tracker u_tracker (
     .clk                   (clk),
     .rst_pin_n             (rst_pin_n),
     .rst_n                 (rst_n),
     .threshold             (threshold),
+    .threshold_write       (threshold_write),
     .worker_enable         (worker_enable),
     .worker_port           (worker_port),
+    .worker_weight         (worker_weight),
     .issue_slot1           (issue_slot1),
     .port_up               (port_up),
     .port_overload         (port_overload),
@@ -301,9 +328,12 @@ module dispatch_engine
     .event_decide_port     (event_decide_port),
     .generation            (generation),
     .over                  (over),
-    .draw_read             (draw_read),
+    .weight_take           (weight_take),
+    .candidate_weight      (weight_read),
+    .draw_prepare          (draw_prepare),
     .draw_first            (draw_first),
     .draw_second           (draw_second),
+    .draw_read             (draw_read),
     .second_lower          (second_lower),
     .pinned_read           (pinned_read),
     .pinned                (pinned_worker),
@@ -950,6 +980,7 @@ module dispatch_engine
   logic       insert_way1;
   logic       insert_stash;
   logic       insert_fail;
+  logic       insert_refused;
 
   always_comb begin
     hit_way0  = view_match[0];
@@ -969,15 +1000,17 @@ module dispatch_engine
     else if (hit_way1) hit_entry = view_entry[1];
     else               hit_entry = slot_entry[hit_slot];
 
-    insert_way0  = 1'b0;
-    insert_way1  = 1'b0;
-    insert_stash = 1'b0;
-    insert_fail  = 1'b0;
+    insert_way0    = 1'b0;
+    insert_way1    = 1'b0;
+    insert_stash   = 1'b0;
+    insert_fail    = 1'b0;
+    insert_refused = 1'b0;
     if (decide_op.packet && !decide_op.response && !lookup_hit && count_q[7] != '0) begin
-      if (!view_present[0])      insert_way0  = 1'b1;
-      else if (!view_present[1]) insert_way1  = 1'b1;
-      else if (free_valid)       insert_stash = 1'b1;
-      else                       insert_fail  = 1'b1;
+      if (quota_reached)         insert_refused = 1'b1;
+      else if (!view_present[0]) insert_way0    = 1'b1;
+      else if (!view_present[1]) insert_way1    = 1'b1;
+      else if (free_valid)       insert_stash   = 1'b1;
+      else                       insert_fail    = 1'b1;
     end
   end
 
@@ -1175,6 +1208,61 @@ module dispatch_engine
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Session count changes of the decision
+  // --------------------------------------------------------------------------
+  // They follow the occupancy changes above entry by entry, each with the
+  // client of the entry written or removed.
+  logic            session_add_next;
+  logic [2:0]      session_add_client_next;
+  logic [2:0]      session_remove_next;
+  logic [2:0][2:0] session_remove_client_next;
+
+  always_comb begin
+    session_add_next        = 1'b0;
+    session_add_client_next = host_entry.client;
+    session_remove_next     = '0;
+    for (int i = 0; i < 3; i++) begin
+      session_remove_client_next[i] = (i == 2) ? early_slot_entry.client : view_entry[i].client;
+    end
+
+    if (decide_op.packet) begin
+      session_add_next        = insert_way0 || insert_way1 || insert_stash;
+      session_add_client_next = decide_op.port;
+    end
+
+    if (decide_op.sweep) session_remove_next = sweep_evict;
+
+    if (decide_op.host && decide_op.table_access && decide_op.write) begin
+      session_add_next = host_entry.valid;
+      if (host_table_way) begin
+        session_remove_next[0]        = view_present[host_target_way];
+        session_remove_client_next[0] = view_entry[host_target_way].client;
+      end else begin
+        session_remove_next[0]        = early_slot_entry.valid;
+        session_remove_client_next[0] = early_slot_entry.client;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      session_add    <= 1'b0;
+      session_remove <= '0;
+    end else begin
+      session_add    <= session_add_next;
+      session_remove <= session_remove_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    session_add_client    <= session_add_client_next;
+    session_remove_client <= session_remove_client_next;
+  end
+
+  assign quota_ask  = match_op.packet && !match_op.response;
+  assign quota_port = match_op.port;
+
   // Stash data of the decision, by the same scheme. Every decision that
   // writes a slot through this port writes the slot of its operation.
   assign stash_write_slot = early_slot;
@@ -1235,9 +1323,21 @@ module dispatch_engine
   assign event_decide      = decide_op.slot1 && decide_op.event_valid && decide_op.event_down;
   assign event_decide_port = decide_op.event_port;
 
-  assign draw_read   = decide_op.packet;
-  assign draw_first  = first_q[7];
-  assign draw_second = second_q[7];
+  assign threshold_write = reg_write && reg_write_addr == REG_THRESHOLD;
+
+  assign weight_take  = weight_op.packet;
+  assign draw_prepare = match_op.packet;
+  assign draw_first   = first_q[6];
+  assign draw_second  = second_q[6];
+  assign draw_read    = decide_op.packet;
+
+  // The first candidate's weight is read two cycles before the decision, the
+  // second's one cycle before, and a WORKER_CFG read after both.
+  always_comb begin
+    if (weight_op.packet)     weight_index = first_q[5];
+    else if (match_op.packet) weight_index = second_q[6];
+    else                      weight_index = reg_read_addr[5:0];
+  end
 
   assign response_read = match_op.packet && match_op.response;
   assign retire_read   = match_op.slot1 && match_op.retire;
@@ -1391,6 +1491,7 @@ module dispatch_engine
   logic       late_hit_q;
   logic       late_insert_stash_q;
   logic       late_fail_q;
+  logic       late_refused_q;
   entry_t     late_hit_entry_q;
   logic [1:0] late_flags_q;
 
@@ -1414,6 +1515,7 @@ module dispatch_engine
     late_hit_q          <= lookup_hit;
     late_insert_stash_q <= insert_stash;
     late_fail_q         <= insert_fail;
+    late_refused_q      <= insert_refused;
     late_hit_entry_q    <= hit_entry;
     late_flags_q        <= {|uncorrectable_reads, |corrected_reads};
   end
@@ -1533,6 +1635,7 @@ module dispatch_engine
         late_source   = plain_source;
         late_dispatch = plain_valid;
         if (!plain_valid)             late_outcome = RQ_NO_WORKER;
+        else if (late_refused_q)      late_outcome = RQ_QUOTA;
         else if (late_fail_q)         late_outcome = RQ_INSERT_FAIL;
         else if (late_insert_stash_q) late_outcome = RQ_NEW_STASH;
         else                          late_outcome = RQ_NEW;
@@ -1722,6 +1825,7 @@ module dispatch_engine
         RQ_MOVE:        late_count_add[CNT_MOVES]         = 2'd1;
         RQ_REPIN:       late_count_add[CNT_REPINS]        = 2'd1;
         RQ_NO_WORKER:   late_count_add[CNT_NO_WORKER]     = 2'd1;
+        RQ_QUOTA:       late_count_add[CNT_QUOTA_REFUSED + 32'(late_op.port)] = 2'd1;
         default: ;
       endcase
       late_fail = late_outcome == RQ_INSERT_FAIL;
@@ -1860,5 +1964,13 @@ module dispatch_engine
 
   assign reg_read_addr = host_addr_q[2];
   assign host_worker   = host_addr_q[3][5:0];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (host_read_q[2] && reg_read_addr[15:6] == REG_WORKER_CFG[15:6]
+        && weight_index != reg_read_addr[5:0])
+      $error("dispatch_engine: WORKER_CFG read meets a candidate weight read");
+  end
+`endif
 
 endmodule

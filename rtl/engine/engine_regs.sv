@@ -25,12 +25,28 @@ module engine_regs
   output logic [31:0]            draw_seed,
   output logic [WORKERS-1:0]     worker_enable,
   output logic [2:0]             worker_port [WORKERS],
+  output logic [3:0]             worker_weight [WORKERS],
+
+  // Weight of one worker as it stands in the next cycle
+  input  logic [5:0]             weight_index,
+  output logic [3:0]             weight_read,
 
   // Events, two cycles after their decision
   input  logic [COUNTERS-1:0][1:0] count_add,
   input  logic signed [2:0]      occupancy_add,
   input  logic                   fail_event,
   input  logic [31:0]            fail_frame,
+
+  // Session count changes, one cycle after their decision
+  input  logic                   session_add,
+  input  logic [2:0]             session_add_client,
+  input  logic [2:0]             session_remove,
+  input  logic [2:0][2:0]        session_remove_client,
+
+  // Quota test, asked one cycle before the decision that takes it
+  input  logic                   quota_ask,
+  input  logic [2:0]             quota_port,
+  output logic                   quota_reached,
 
   // Read, two cycles after the decision of the access
   input  logic [15:0]            read_addr,
@@ -44,6 +60,13 @@ module engine_regs
   // --------------------------------------------------------------------------
   // Configuration, cleared by the pin only
   // --------------------------------------------------------------------------
+  logic [14:0] session_quota [PORTS];
+  logic        weight_write;
+  logic [3:0]  weight_written;
+
+  assign weight_write   = write_valid && write_addr[15:6] == REG_WORKER_CFG[15:6];
+  assign weight_written = (write_data[11:8] == '0) ? 4'd1 : write_data[11:8];
+
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
       threshold    <= THRESHOLD_DEFAULT[15:0];
@@ -57,7 +80,9 @@ module engine_regs
       for (int w = 0; w < WORKERS; w++) begin
         worker_enable[w] <= 1'b1;
         worker_port[w]   <= 3'(w / 8);
+        worker_weight[w] <= 4'd1;
       end
+      for (int p = 0; p < PORTS; p++) session_quota[p] <= SESSION_QUOTA_DEFAULT[14:0];
     end else if (write_valid) begin
       case (write_addr)
         REG_THRESHOLD:    threshold    <= write_data[15:0];
@@ -70,12 +95,21 @@ module engine_regs
         REG_DRAW_SEED:    draw_seed    <= write_data;
         default: ;
       endcase
-      if (write_addr[15:6] == REG_WORKER_CFG[15:6]) begin
+      if (weight_write) begin
         worker_enable[write_addr[5:0]] <= write_data[0];
         worker_port[write_addr[5:0]]   <= write_data[6:4];
+        worker_weight[write_addr[5:0]] <= weight_written;
+      end
+      if (write_addr[15:3] == REG_SESSION_QUOTA[15:3]) begin
+        session_quota[write_addr[2:0]] <= write_data[14:0];
       end
     end
   end
+
+  // One shared weight multiplexer serves both draw candidates and the host
+  // read, so the write of this cycle is passed through to it.
+  assign weight_read = (weight_write && write_addr[5:0] == weight_index) ? weight_written
+                                                                         : worker_weight[weight_index];
 
   // --------------------------------------------------------------------------
   // Counters and occupancy
@@ -107,6 +141,55 @@ module engine_regs
   end
 
   // --------------------------------------------------------------------------
+  // Session counts per client port
+  // --------------------------------------------------------------------------
+  logic [14:0] sessions_q    [PORTS];
+  logic [14:0] sessions_next [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic signed [2:0] change;
+      change = 3'(session_add && session_add_client == 3'(p));
+      for (int i = 0; i < 3; i++) begin
+        change = change - 3'(session_remove[i] && session_remove_client[i] == 3'(p));
+      end
+      sessions_next[p] = sessions_q[p] + {{12{change[2]}}, change};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) for (int p = 0; p < PORTS; p++) sessions_q[p] <= '0;
+    else        for (int p = 0; p < PORTS; p++) sessions_q[p] <= sessions_next[p];
+  end
+
+  // The test is formed from the counts as they stand after this cycle's
+  // change, so it holds for the next cycle. A quota write is decided only in
+  // slot 1 and the test is asked in slot 2, so the quota needs no such term.
+  logic       quota_ask_q;
+  logic [2:0] quota_port_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quota_ask_q   <= 1'b0;
+      quota_port_q  <= '0;
+      quota_reached <= 1'b0;
+    end else begin
+      quota_ask_q   <= quota_ask;
+      quota_port_q  <= quota_port;
+      quota_reached <= sessions_next[quota_port] >= session_quota[quota_port];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (quota_ask_q
+        && quota_reached != (sessions_q[quota_port_q] >= session_quota[quota_port_q]))
+      $error("engine_regs: quota test of port %0d formed early differs from the decision cycle",
+             quota_port_q);
+  end
+`endif
+
+  // --------------------------------------------------------------------------
   // Read
   // --------------------------------------------------------------------------
   always_comb begin
@@ -133,7 +216,14 @@ module engine_regs
       read_data = counter_q[5'(read_addr - REG_COUNTERS)];
     end
     if (read_addr[15:6] == REG_WORKER_CFG[15:6]) begin
-      read_data = {25'd0, worker_port[read_addr[5:0]], 3'd0, worker_enable[read_addr[5:0]]};
+      read_data = {20'd0, weight_read, 1'b0, worker_port[read_addr[5:0]], 3'd0,
+                   worker_enable[read_addr[5:0]]};
+    end
+    if (read_addr[15:3] == REG_SESSION_QUOTA[15:3]) begin
+      read_data = {17'd0, session_quota[read_addr[2:0]]};
+    end
+    if (read_addr[15:3] == REG_SESSIONS[15:3]) begin
+      read_data = {17'd0, sessions_q[read_addr[2:0]]};
     end
     if (read_addr[15:6] == REG_WORKER_GEN[15:6]) begin
       read_data = {29'd0, generation[read_addr[5:0]]};

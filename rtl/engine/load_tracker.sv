@@ -11,8 +11,10 @@ module load_tracker
 
   // Configuration
   input  logic [15:0]        threshold,
+  input  logic               threshold_write,
   input  logic [WORKERS-1:0] worker_enable,
   input  logic [2:0]         worker_port [WORKERS],
+  input  logic [3:0]         worker_weight [WORKERS],
 
   // Port levels, compared and applied at slot 1 issue
   input  logic               issue_slot1,
@@ -37,13 +39,18 @@ module load_tracker
   input  logic [2:0]         event_decide_port,
   output logic [2:0]         generation [WORKERS],
 
-  // Loads at or over the threshold
+  // Loads at or over their spill limit
   output logic [WORKERS-1:0] over,
 
-  // Candidate loads, read in the decision cycle of a packet operation
-  input  logic               draw_read,
+  // Candidates of a packet operation and their weights, taken two and one
+  // cycles before its decision, and their weighted comparison, formed in the
+  // decision cycle
+  input  logic               weight_take,
+  input  logic [3:0]         candidate_weight,
+  input  logic               draw_prepare,
   input  logic [5:0]         draw_first,
   input  logic [5:0]         draw_second,
+  input  logic               draw_read,
   output logic               second_lower,
 
   // Pinned worker load, read in the completion cycle
@@ -197,19 +204,20 @@ module load_tracker
   // ==========================================================================
   // Loads
   // ==========================================================================
-  logic [15:0] load_q [WORKERS];
+  logic [15:0] load_q  [WORKERS];
+  logic [15:0] limit_q [WORKERS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) over <= '0;
-    else for (int w = 0; w < WORKERS; w++) over[w] <= load_q[w] >= threshold;
+    else for (int w = 0; w < WORKERS; w++) over[w] <= load_q[w] >= limit_q[w];
   end
 
   // --------------------------------------------------------------------------
   // Read multiplexers
   // --------------------------------------------------------------------------
   // Two shared 64:1 multiplexers, each used once per slot. First: candidate
-  // one, response worker, host. Second: candidate two, pinned worker, retired
-  // worker.
+  // one (slot 2), response worker (slot 1), host (slot 0). Second: candidate
+  // two (slot 2), pinned worker (slot 0), retired worker (slot 1).
   logic [5:0]  first_index;
   logic [5:0]  second_index;
   logic [15:0] first_load;
@@ -219,11 +227,11 @@ module load_tracker
   logic [5:0]  retire_worker_q [3];
 
   always_comb begin
-    if (draw_read)               first_index = draw_first;
+    if (draw_prepare)            first_index = draw_first;
     else if (packet_update)      first_index = response_worker_q[2];
     else                         first_index = host_worker;
 
-    if (draw_read)               second_index = draw_second;
+    if (draw_prepare)            second_index = draw_second;
     else if (pinned_read)        second_index = pinned;
     else                         second_index = retire_worker_q[1];
   end
@@ -237,11 +245,6 @@ module load_tracker
   logic [15:0] load_retired_q;
 
   always_ff @(posedge clk) begin
-    if (draw_read) begin
-      load_first_q  <= first_load;
-      load_second_q <= second_load;
-      second_lower  <= second_load < first_load;
-    end
     if (pinned_read) load_pinned_q <= second_load;
     if (slot1_update) load_retired_q <= second_load;
     host_load <= first_load;
@@ -514,6 +517,119 @@ module load_tracker
         else if (retire_valid_q && retire_worker_q[2] == 6'(w))  load_q[w] <= retired_load;
         else if (update_apply && update_worker_q == 6'(w))       load_q[w] <= updated_load;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Weighted comparison of the candidates
+  // ==========================================================================
+  // The candidates' loads are taken one cycle before the decision as they
+  // will stand in it, with every update landing on that edge (port clear,
+  // retire, packet update) applied by the priority of load_q. The weights
+  // come through one shared multiplexer, the first candidate's a cycle
+  // earlier as it will stand in the next cycle. The products are then formed
+  // in the decision cycle from registers alone.
+  function automatic logic [19:0] scaled(input logic [15:0] value, input logic [3:0] weight);
+    logic [19:0] low;
+    logic [19:0] high;
+    low  = (weight[0] ? 20'(value) : 20'd0) + (weight[1] ? {3'd0, value, 1'b0} : 20'd0);
+    high = (weight[2] ? {2'd0, value, 2'b0} : 20'd0) + (weight[3] ? {1'd0, value, 3'b0} : 20'd0);
+    return low + high;
+  endfunction
+
+  function automatic logic [15:0] load_next(input logic [5:0] worker, input logic [15:0] load_now);
+    if (port_down_q[worker])                                   return 16'd0;
+    else if (retire_valid_q && retire_worker_q[2] == worker)   return retired_load;
+    else if (update_apply && update_worker_q == worker)        return updated_load;
+    else                                                       return load_now;
+  endfunction
+
+  logic [3:0] weight_first_q;
+  logic [3:0] weight_second_q;
+  logic [5:0] draw_first_q;
+  logic [5:0] draw_second_q;
+
+  always_ff @(posedge clk) begin
+    if (weight_take) weight_first_q <= candidate_weight;
+    if (draw_prepare) begin
+      load_first_q    <= load_next(draw_first, first_load);
+      load_second_q   <= load_next(draw_second, second_load);
+      weight_second_q <= candidate_weight;
+      draw_first_q    <= draw_first;
+      draw_second_q   <= draw_second;
+    end
+    if (draw_read) begin
+      second_lower <= scaled(load_second_q, weight_first_q) < scaled(load_first_q, weight_second_q);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (draw_read) begin
+      if (load_first_q != load_q[draw_first_q] || load_second_q != load_q[draw_second_q])
+        $error("load_tracker: candidate loads %0d %0d taken early, %0d %0d in the decision cycle",
+               load_first_q, load_second_q, load_q[draw_first_q], load_q[draw_second_q]);
+      if (weight_first_q != worker_weight[draw_first_q]
+          || weight_second_q != worker_weight[draw_second_q])
+        $error("load_tracker: candidate weight changed before the decision");
+    end
+    if (draw_prepare && (packet_update || pinned_read || slot1_update))
+      $error("load_tracker: candidate read meets another use of the load multiplexers");
+  end
+`endif
+
+  // ==========================================================================
+  // Spill limits
+  // ==========================================================================
+  // One shared product visits worker t mod 64 in cycle t: THRESHOLD and the
+  // weight are sampled in t and the limit is written at the end of t + 1.
+  // The cycle after a THRESHOLD write loads the new value into every worker
+  // of weight 1 in place of the walk write of that cycle.
+  logic        walk_valid_q;
+  logic [5:0]  walk_worker_q;
+  logic [5:0]  walk_target_q;
+  logic [15:0] walk_threshold_q;
+  logic [3:0]  walk_weight_q;
+  logic        threshold_load_q;
+  logic [19:0] walk_product;
+  logic [15:0] walk_limit;
+  logic [15:0] limit_bus;
+  logic [WORKERS-1:0] limit_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_valid_q     <= 1'b0;
+      walk_worker_q    <= '0;
+      threshold_load_q <= 1'b0;
+    end else begin
+      walk_valid_q     <= 1'b1;
+      walk_worker_q    <= walk_worker_q + 6'd1;
+      threshold_load_q <= threshold_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_target_q    <= walk_worker_q;
+    walk_threshold_q <= threshold;
+    walk_weight_q    <= worker_weight[walk_worker_q];
+  end
+
+  assign walk_product = scaled(walk_threshold_q, walk_weight_q);
+  assign walk_limit   = (walk_product[19:16] != '0) ? 16'hFFFF : walk_product[15:0];
+  assign limit_bus    = threshold_load_q ? threshold : walk_limit;
+
+  always_comb begin
+    for (int w = 0; w < WORKERS; w++) begin
+      limit_load[w] = threshold_load_q ? worker_weight[w] == 4'd1
+                                       : walk_valid_q && walk_target_q == 6'(w);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < WORKERS; w++) limit_q[w] <= 16'd64;
+    end else begin
+      for (int w = 0; w < WORKERS; w++) if (limit_load[w]) limit_q[w] <= limit_bus;
     end
   end
 

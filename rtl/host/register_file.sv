@@ -71,7 +71,7 @@ module register_file
   localparam logic [15:0] REG_HOST_TIMEOUTS = 16'h0009;
 
   localparam logic [31:0] ID_VALUE          = 32'h52505357;
-  localparam logic [31:0] VERSION_VALUE     = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE     = 32'h00020000;
   localparam logic [47:0] SWITCH_MAC_RESET  = 48'h0200_0000_0001;
 
   typedef enum logic [1:0] {

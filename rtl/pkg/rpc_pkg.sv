@@ -135,6 +135,7 @@ package rpc_pkg;
   localparam logic [3:0] RQ_REPIN      = 4'd6;
   localparam logic [3:0] RQ_NO_WORKER  = 4'd7;
   localparam logic [3:0] RQ_PINNED_FULL= 4'd8;
+  localparam logic [3:0] RQ_QUOTA      = 4'd9;
 
   // response outcomes
   localparam logic [3:0] RS_COUNTED    = 4'd0;
@@ -186,20 +187,23 @@ package rpc_pkg;
   localparam logic [15:0] REG_OCCUPANCY        = 16'h040C;
   localparam logic [15:0] REG_FIRST_FAIL_FILL  = 16'h040D;
   localparam logic [15:0] REG_FIRST_FAIL_FRAME = 16'h040E;
-  localparam logic [15:0] REG_COUNTERS         = 16'h0410;  // 20 counters
+  localparam logic [15:0] REG_COUNTERS         = 16'h0410;  // 28 counters
   localparam logic [15:0] REG_WORKER_CFG       = 16'h0500;
   localparam logic [15:0] REG_WORKER_LOAD      = 16'h0540;
   localparam logic [15:0] REG_WORKER_GEN       = 16'h0580;
+  localparam logic [15:0] REG_SESSION_QUOTA    = 16'h05C0;
+  localparam logic [15:0] REG_SESSIONS         = 16'h05C8;
 
-  localparam logic [31:0] ENGINE_ID_VALUE      = 32'h454E4731;
-  localparam logic [31:0] THRESHOLD_DEFAULT    = 32'd64;
-  localparam logic [31:0] IDLE_LIMIT_DEFAULT   = 32'd5;
-  localparam logic [31:0] RESP_TIMEOUT_DEFAULT = 32'd50;
-  localparam logic [31:0] EPOCH_FRAMES_DEFAULT = 32'd12500;
-  localparam logic [31:0] KICK_LIMIT_DEFAULT   = 32'd8;
-  localparam logic [31:0] HASH_SEED0_DEFAULT   = 32'h2545F491;
-  localparam logic [31:0] HASH_SEED1_DEFAULT   = 32'h9E3779B9;
-  localparam logic [31:0] DRAW_SEED_DEFAULT    = 32'h6C8E9CF5;
+  localparam logic [31:0] ENGINE_ID_VALUE       = 32'h454E4731;
+  localparam logic [31:0] THRESHOLD_DEFAULT     = 32'd64;
+  localparam logic [31:0] IDLE_LIMIT_DEFAULT    = 32'd5;
+  localparam logic [31:0] RESP_TIMEOUT_DEFAULT  = 32'd50;
+  localparam logic [31:0] EPOCH_FRAMES_DEFAULT  = 32'd12500;
+  localparam logic [31:0] KICK_LIMIT_DEFAULT    = 32'd8;
+  localparam logic [31:0] HASH_SEED0_DEFAULT    = 32'h2545F491;
+  localparam logic [31:0] HASH_SEED1_DEFAULT    = 32'h9E3779B9;
+  localparam logic [31:0] DRAW_SEED_DEFAULT     = 32'h6C8E9CF5;
+  localparam logic [31:0] SESSION_QUOTA_DEFAULT = 32'd32767;
 
   // counter indexes from REG_COUNTERS
   localparam int CNT_REQUESTS          = 0;
@@ -222,7 +226,8 @@ package rpc_pkg;
   localparam int CNT_MOVER_STEPS       = 17;
   localparam int CNT_PORT_EVENTS       = 18;
   localparam int CNT_SWEEP_PASSES      = 19;
-  localparam int COUNTERS              = 20;
+  localparam int CNT_QUOTA_REFUSED     = 20;  // one per ingress port
+  localparam int COUNTERS              = 28;
 
   // --------------------------------------------------------------------------
   // Per-port counters, clk_sys

@@ -642,7 +642,7 @@ module host_port_tb;
 
   task automatic test_global_registers();
     register_read(16'h0000, 32'h52505357, "ID");
-    register_read(16'h0001, 32'h00010000, "VERSION");
+    register_read(16'h0001, 32'h00020000, "VERSION");
     register_read(16'h0002, 32'h0, "SCRATCH after reset");
     register_write(16'h0002, 32'hCAFEF00D, "SCRATCH write");
     register_read(16'h0002, 32'hCAFEF00D, "SCRATCH read back");
@@ -1076,7 +1076,7 @@ module host_port_tb;
     reset_usb(1'b1);
     settle(200);
     to_host.delete();
-    register_read(16'h0001, 32'h00010000, "VERSION after a clock stop with reset");
+    register_read(16'h0001, 32'h00020000, "VERSION after a clock stop with reset");
   endtask
 
   // The bridge must stay free while the USB domain is held: the reply bytes
