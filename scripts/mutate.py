@@ -3,7 +3,8 @@
 # mutate.py : planted-fault draws and runs against the project's checks
 # ============================================================================
 """Usage:
-  mutate.py draw  --seed S --count N --check CMD FILE...   add rows to the table
+  mutate.py draw  --seed S --count N --check CMD [--since REV] FILE...
+                                                           add rows to the table
   mutate.py run   [ID...]                                  plant each fault, expect its check to fail
   mutate.py list                                           show the table
 
@@ -12,7 +13,8 @@ file, the text of the line it changes (its anchor, and which occurrence of
 that text), an operator from the fixed list below and the check that must
 catch it. The fault follows its line by text, so a line that moves keeps its
 fault. A row whose anchor is no longer found fails the run until the row is
-pointed at the rewritten line by hand.
+pointed at the rewritten line by hand. With --since, only lines added after
+that revision are drawn from, so a draw can be aimed at new RTL.
 """
 
 import csv
@@ -82,6 +84,20 @@ def draw(args):
     files = [a for a in args if os.path.isfile(a)]
     if not files:
         sys.exit("mutate: no files to draw from")
+    added_lines = None
+    if "--since" in args:
+        since = args[args.index("--since") + 1]
+        added_lines = {}
+        for path in files:
+            diff = subprocess.run(["git", "diff", "-U0", since, "--", path], capture_output=True,
+                                  text=True)
+            if diff.returncode != 0:
+                sys.exit(f"mutate: git diff {since} failed: {diff.stderr.strip()}")
+            numbers = set()
+            for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.M):
+                first, length = int(hunk.group(1)), int(hunk.group(2) or 1)
+                numbers.update(range(first, first + length))
+            added_lines[path] = numbers
     rng = random.Random(seed)
     rows = read_table()
     taken = {(r["file"], r["anchor"], r["occurrence"]) for r in rows}
@@ -91,10 +107,20 @@ def draw(args):
     for path in sorted(files):
         operators = CONSTRAINT_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
         seen = {}
-        for line in open(path):
+        simulation_only = False
+        for number, line in enumerate(open(path), start=1):
             text = line.strip()
             seen[text] = seen.get(text, 0) + 1
             usable = [op for op in operators if applies(op, line, path)]
+            # Assertions and other simulation-only code are not drawn from
+            if text.startswith("`ifndef SYNTHESIS"):
+                simulation_only = True
+            elif simulation_only and text.startswith("`endif"):
+                simulation_only = False
+            if simulation_only:
+                continue
+            if added_lines is not None and number not in added_lines[path]:
+                continue
             if text and usable:
                 candidates.append((path, text, seen[text], usable))
     rng.shuffle(candidates)
