@@ -1138,7 +1138,8 @@ registers and the readout from ``clk_sys``.
 Every record that the engine emits is written into the record FIFO, an
 asynchronous FIFO of 16 entries in LUT RAM from ``clk_engine`` to
 ``clk_sdram``. An entry holds the record and a 32-bit lost count. A record
-that arrives while the FIFO is full is lost. The write side counts the lost
+that arrives while the FIFO is full is lost, and so is every record after it
+until the write side sees the FIFO empty. The write side counts the lost
 records, and the next record written carries their number as its lost count,
 saturating at 2\ :sup:`32` − 1, after which the count starts again from 0.
 The write side runs on the pin reset of ``clk_engine``, so an engine soft
@@ -1179,8 +1180,19 @@ is a sweeper pass in which nearly every step reports a cleared count (8,192
 frames, 655 µs) at full line rate, which stays 0.34 % below the sustained
 write rate. Port records come on top only when port levels change, and trace
 capture does not bound their rate. With one port record every four frames
-during such a pass, 3.04 M/s exceed the writer for 655 µs, and about 1,460
-records are lost, counted in TRACE_LOST and marked by gap records.
+during such a pass, 3.04 M/s exceed the writer for 655 µs. Of the 1,992
+records in excess the ring buffer and the record FIFO absorb 528, so about
+1,460 records are lost, counted in TRACE_LOST and marked by gap records.
+
+Every gap record takes a ring slot that a record would otherwise have had, so
+each run of losses costs one record more. If each record were lost only while
+the FIFO is full, the runs would be one or two records long and nearly every
+loss would need a gap record of its own. A run therefore lasts until the write
+side sees the FIFO empty. The FIFO refills from empty in 16 / 3.04 M/s =
+5.3 µs, so the pass above has at most 124 runs and loses at most 124 records
+for their gap records. At the end of an overload a run can also lose records
+that the FIFO would have held, at most those that arrive while its 16 entries
+drain.
 
 18.2 Ring
 ---------
@@ -1290,8 +1302,9 @@ The records pass to ``clk_sys`` through the readout FIFO, an asynchronous FIFO
 of 512 records in two DP16KD. Each read burst takes, from the ring position of
 the next record, the records still to be read up to the end of the row, and
 no more than the free room of the readout FIFO less the records asked for and
-not yet returned, so the FIFO cannot overflow. The host port takes the
-records from the FIFO as it sends them. TRACE_STATUS bit 5 is set from the
+not yet returned, so the FIFO cannot overflow. A slice of two records in
+``clk_sys`` takes them from the FIFO, and the host port takes them from the
+slice as it sends them. TRACE_STATUS bit 5 is set from the
 acceptance of the command until its last record has been read from the SDRAM.
 
 When the host port loses the USB link during the reply, the readout still

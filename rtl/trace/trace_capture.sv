@@ -103,18 +103,35 @@ module trace_capture (
   // of the lost count for above 0 and above 65,535, and of the record for a
   // failed insert, are made here, where clk_engine has the time for them. The write side takes its reset from the FIFO's own
   // bridge, so a flush also clears a pending count.
+  //
+  // A gap record takes a ring slot of its own, so a record lost at a full
+  // FIFO starts a run of losses that lasts until the write side sees the
+  // FIFO empty. An overload then costs one gap record per run, not one for
+  // nearly every record lost.
   logic        record_wr_ready;
   logic        record_wr_active;
+  logic [4:0]  record_level;
+  logic        shedding_q;
+  logic        record_write;
   logic [31:0] lost_q;
   logic        entry_valid;
   logic [98:0] entry;
   logic        insert_fail;
   logic        entry_take;
 
+  assign record_write = trace_valid && !shedding_q;
+
   always_ff @(posedge engine_clk or negedge record_wr_active) begin
-    if (!record_wr_active)                      lost_q <= '0;
-    else if (trace_valid && record_wr_ready)    lost_q <= '0;
-    else if (trace_valid && lost_q != '1)       lost_q <= lost_q + 32'd1;
+    if (!record_wr_active) begin
+      lost_q     <= '0;
+      shedding_q <= 1'b0;
+    end else begin
+      if (record_write && record_wr_ready) lost_q <= '0;
+      else if (trace_valid && lost_q != '1) lost_q <= lost_q + 32'd1;
+
+      if (trace_valid && !record_wr_ready) shedding_q <= 1'b1;
+      else if (record_level == '0)         shedding_q <= 1'b0;
+    end
   end
 
   assign insert_fail = trace[39:36] == KIND_REQUEST && trace[35:32] == OUTCOME_INSERT_FAIL;
@@ -122,11 +139,11 @@ module trace_capture (
   cdc_async_fifo #(.WIDTH(99), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_record_fifo (
     .wr_clk    (engine_clk),
     .wr_rst_n  (engine_rst_n),
-    .wr_valid  (trace_valid),
+    .wr_valid  (record_write),
     .wr_data   ({insert_fail, lost_q != '0, lost_q[31:16] != '0, lost_q, trace}),
     .wr_ready  (record_wr_ready),
     .wr_active (record_wr_active),
-    .wr_level  (),
+    .wr_level  (record_level),
     .rd_clk    (sdram_clk),
     .rd_rst_n  (capture_rst_n),
     .rd_valid  (entry_valid),

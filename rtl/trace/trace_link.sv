@@ -165,13 +165,19 @@ module trace_link #(
   logic [31:0]  answer_q;
   logic [31:0]  owed_q;
   logic         owed_none_q;
+  logic         owed_one_q;
+  logic         read_zero_q;
+  logic         read_one_q;
   logic         fill_q;
   logic         drain_q;
   logic         readout_free;
   logic         take_register;
   logic         take_readout;
+  logic         head_valid_q;
+  logic         spare_valid_q;
+  logic         slice_empty;
 
-  assign readout_free  = owed_none_q;
+  assign readout_free  = owed_none_q && slice_empty;
   assign take_register = local_state_q == LOCAL_IDLE && reg_request;
   assign take_readout  = local_state_q == LOCAL_IDLE && !reg_request && read_request && readout_free;
 
@@ -185,11 +191,15 @@ module trace_link #(
       for_readout_q <= 1'b0;
       kind_q        <= CMD_READ;
       answer_q      <= '0;
+      read_zero_q   <= 1'b1;
+      read_one_q    <= 1'b0;
     end else begin
       case (local_state_q)
         LOCAL_IDLE: begin
           if (take_register || take_readout) begin
             for_readout_q <= take_readout;
+            read_zero_q   <= read_count == '0;
+            read_one_q    <= read_count == 32'd1;
             kind_q        <= reg_write ? CMD_WRITE : CMD_READ;
             if (sdram_running) begin
               local_state_q <= LOCAL_SEND;
@@ -260,41 +270,147 @@ module trace_link #(
   // --------------------------------------------------------------------------
   // A reply cut by a clk_sdram reset is completed with fill records. A reply
   // that the host port gave up is drained here, so its records never reach a
-  // later reply. The zero test of the 32-bit count is kept in its own
-  // register, because it gates every record handed to the host port.
-  logic accepted;
-  logic pop;
+  // later reply. The tests of the 32-bit count for 0 and 1 are kept in
+  // registers beside it, and those of the TRACE_READ count are made as the
+  // request is taken, because the flags gate every record taken.
+  logic        accepted;
+  logic        pop;
+  logic        load;
+  logic [31:0] owed_next;
+  logic        owed_none_next;
+  logic        owed_one_next;
+  logic        fill_next;
+  logic        drain_next;
+  logic        slice_room_q;
+  logic        slice_room_next;
+  logic [63:0] head_q;
+  logic [63:0] spare_q;
+  logic        head_free;
+  logic        fifo_take_q;
+  logic        take_next;
+  logic [63:0] source_record;
 
-  assign accepted     = read_done && answer_q[7:0] == 8'd0;
-  assign record_valid = !owed_none_q && !drain_q && (fill_q || fifo_valid);
-  assign record_data  = fill_q ? FILL_RECORD : fifo_data;
-  assign fifo_ready   = !owed_none_q && !fill_q && (drain_q || record_ready);
-  assign pop          = !owed_none_q && (fill_q || fifo_valid) && (drain_q || record_ready);
+  assign accepted = read_done && answer_q[7:0] == 8'd0;
+  assign pop      = fill_q ? !owed_none_q && (drain_q || slice_room_q) : fifo_take_q && fifo_valid;
+  assign load     = pop && !drain_q;
+
+  always_comb begin
+    owed_next      = owed_q;
+    owed_none_next = owed_none_q;
+    owed_one_next  = owed_one_q;
+    if (accepted) begin
+      owed_next      = read_count;
+      owed_none_next = read_zero_q;
+      owed_one_next  = read_one_q;
+    end else if (fill_q && drain_q) begin
+      owed_next      = '0;
+      owed_none_next = 1'b1;
+      owed_one_next  = 1'b0;
+    end else if (pop) begin
+      owed_next      = owed_q - 32'd1;
+      owed_none_next = owed_one_q;
+      owed_one_next  = owed_q == 32'd2;
+    end
+
+    fill_next  = fill_q;
+    drain_next = drain_q;
+    if (owed_none_q || accepted) begin
+      fill_next  = 1'b0;
+      drain_next = 1'b0;
+    end else begin
+      if (!sdram_running) fill_next  = 1'b1;
+      if (read_cancel)    drain_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       owed_q      <= '0;
       owed_none_q <= 1'b1;
+      owed_one_q  <= 1'b0;
       fill_q      <= 1'b0;
       drain_q     <= 1'b0;
     end else begin
-      if (accepted) begin
-        owed_q      <= read_count;
-        owed_none_q <= read_count == '0;
-      end else if (fill_q && drain_q) begin
-        owed_q      <= '0;
-        owed_none_q <= 1'b1;
-      end else if (pop) begin
-        owed_q      <= owed_q - 32'd1;
-        owed_none_q <= owed_q == 32'd1;
-      end
-
-      if (owed_none_q || accepted)  fill_q <= 1'b0;
-      else if (!sdram_running)      fill_q <= 1'b1;
-
-      if (owed_none_q || accepted)  drain_q <= 1'b0;
-      else if (read_cancel)         drain_q <= 1'b1;
+      owed_q      <= owed_next;
+      owed_none_q <= owed_none_next;
+      owed_one_q  <= owed_one_next;
+      fill_q      <= fill_next;
+      drain_q     <= drain_next;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Record slice to the host port
+  // --------------------------------------------------------------------------
+  // Two records are held here, so that the host port's ready reaches only
+  // these flops. The FIFO is read on fifo_take_q, so the advance and fetch
+  // that reach the block RAM start at local flops. The take is loaded a
+  // cycle ahead from flops only, and as though the present take will move
+  // a record, so it can miss a cycle in which the slice has room but never
+  // takes without room. Outside a drain it reads at most every other cycle,
+  // several times the host port's rate. A record counts as handed over when
+  // it enters the slice, and a reply ends only when the slice is empty too.
+  assign head_free     = !head_valid_q || record_ready;
+  assign source_record = fill_q ? FILL_RECORD : fifo_data;
+  assign slice_empty   = !head_valid_q && !spare_valid_q;
+
+  // The cut reply's records in the slice go with the host port's own
+  // register, in the cycle the drain is asked for.
+  always_comb begin
+    if (read_cancel || head_free) slice_room_next = 1'b1;
+    else if (load)                slice_room_next = 1'b0;
+    else                          slice_room_next = !spare_valid_q;
+  end
+
+  assign take_next = !owed_none_q && !(fifo_take_q && owed_one_q) && !fill_q && sdram_running &&
+                     (drain_q || read_cancel || (!spare_valid_q && !fifo_take_q));
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      slice_room_q  <= 1'b1;
+      head_valid_q  <= 1'b0;
+      spare_valid_q <= 1'b0;
+      fifo_take_q   <= 1'b0;
+    end else begin
+      slice_room_q <= slice_room_next;
+      fifo_take_q  <= take_next;
+      if (read_cancel) begin
+        head_valid_q  <= 1'b0;
+        spare_valid_q <= 1'b0;
+      end else if (head_free) begin
+        head_valid_q  <= spare_valid_q || load;
+        spare_valid_q <= 1'b0;
+      end else if (load) begin
+        spare_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (head_free) head_q <= spare_valid_q ? spare_q : source_record;
+    if (load)      spare_q <= source_record;
+  end
+
+  assign fifo_ready   = fifo_take_q;
+  assign record_valid = head_valid_q;
+  assign record_data  = head_q;
+
+`ifndef SYNTHESIS
+  // take against its condition, owed flags against their compares
+  logic checking_q;
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) checking_q <= 1'b0;
+    else            checking_q <= 1'b1;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    if (checking_q && fifo_take_q && !(!owed_none_q && !fill_q && (drain_q || slice_room_q)))
+      $error("trace_link: FIFO taken with %0d owed, fill %0b, drain %0b, slice room %0b",
+             owed_q, fill_q, drain_q, slice_room_q);
+    if (checking_q && (owed_none_q != (owed_q == '0) || owed_one_q != (owed_q == 32'd1)))
+      $error("trace_link: owed flags %0b %0b with %0d records owed", owed_none_q, owed_one_q, owed_q);
+  end
+`endif
 
 endmodule

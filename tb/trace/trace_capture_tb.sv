@@ -384,8 +384,11 @@ module trace_capture_tb
         records.push_back(record_data);
         readout_progress++;
       end
+      // The host stops taking records some cycles before it gives the
+      // reply up, so that records are held in the link when the drain starts.
       if (cancel_after >= 0 && records.size() == cancel_after) begin
         record_ready <= 1'b0;
+        repeat (40) @(posedge sys_clk);
         read_cancel  <= 1'b1;
         @(posedge sys_clk);
         read_cancel <= 1'b0;

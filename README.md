@@ -219,12 +219,16 @@ that made them.
    check can no longer change a result, because the 60-byte good-frame check
    covers it.
 16. A sweeper pass at full line rate with one port toggling its overload
-   level every four frames loses 6,374 to 6,791 trace records in 5,000 to
-   5,421 gaps in the trace capture testbench, against about 1,460 stated in
-   specification section 18.1. Every gap record takes a write slot of its own,
-   which the stated figure leaves out. The step `trace-tb-stated-loss` is a
-   known miss (commit a50bde6); with the trace command registers it loses
-   6,849 records in 5,476 gaps (commit fc2cf5a).
+   level every four frames lost 6,374 to 6,853 trace records in 5,000 to
+   5,482 gaps in the trace capture testbench up to release 1.0, against
+   about 1,460 stated in specification section 18.1. Every gap record takes
+   a ring slot of its own, and the losses came one or two at a time. A lost
+   record now starts a run of losses that lasts until the record FIFO is
+   seen empty (section 18.1), and the pass loses 1,478 records in 82 gaps
+   on seed 1, so `trace-tb-stated-loss` passes
+   (`runs/trace_link_register_1.md`). At the end of an overload a run can
+   lose records that the FIFO would have held, 8 more per hold in
+   `trace_overflow`.
 17. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
    lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
    read_slang passes the default of 0. The taps are now given as a value
@@ -316,7 +320,14 @@ that made them.
    decisions, and then 4.0 to 4.6 ns of route to a block RAM or output
    register placed 50 to 70 columns away (`runs/top_pnr_16.md`). A register
    for the record in `trace_link` was tried and not kept, because the trace
-   capture testbench then lost records and the cause was not found. In runs
+   capture testbench then lost records. A register built again that way
+   lost records alike, because it read the FIFO on the host port's ready of
+   the cycle before and so took that ready as a promise for the next cycle.
+   A two-record slice now hands the records to the host port, and the FIFO
+   is read on a flop loaded from local flops (`runs/trace_link_register_1.md`).
+   On seed 2 `clk_sys` then made 119.37 MHz, set by the host bridge's
+   engine answer into the reply slice's enable (8.38 ns, 2.56 ns of it
+   across 56 columns), and `rgmii_rxc[1]` missed at 121.85 MHz. In runs
    12 to 15 the slowest paths of other seeds were the egress queue's list
    flags (fixed in commit e4836d2), the counter bank's choice of a port's
    sample (8.42 ns) and, on `clk_sdram`, trace control's use of the SDRAM
