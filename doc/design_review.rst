@@ -14,7 +14,9 @@ work started, by working concrete cases through it and recomputing its
 budgets. A second reading of the plan added four cases (R2-1 to R2-4), a
 review of the shared packet buffer, the linked egress queues, trace capture
 and the SDRAM controller added R3-1 to R3-10, and a review of the SDRAM
-controller's returned-clock I/O as built added R4-1 to R4-4. Each finding is given in the following table with its severity, the
+controller's returned-clock I/O as built added R4-1 to R4-4. A review of the
+second release's plan (capacity weights and the per-port session quota)
+added DR-14 to DR-17. Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
@@ -144,9 +146,12 @@ yet written or not yet passing.
      - A weighted load kept as a sum of steps goes negative when a worker's
        step is rewritten with requests in flight.
      - moderate
-     - The count stays the state and the weighted load is recomputed when the
-       step is written.
-     - second release, not built
+     - No weighted load is stored. The load stays a count of requests, and
+       the weight enters only the two-choice comparison and the spill limit
+       (specification, sections 8.2 and 9.6), so a weight written with
+       requests in flight changes no load.
+     - Engine testbench: weight_write rewrites weights with requests in
+       flight, every load equal to the model.
    * - R2-1
      - A response lost on the way back (bad FCS) leaves its worker's load one
        high for good, so after 64 losses the worker is avoided with nothing
@@ -188,31 +193,38 @@ yet written or not yet passing.
        *T* then falls to 0 and every port is held off, including ports that
        hold no page, so all eight clients stop.
      - serious
-     - A port is also held off when the pages queued for it reach *T*, which
-       stops its client's requests at their source. A port that holds no
-       page is never sent XOFF. New requests are steered away from the held
-       port by its overload level (R3-2). The buffer grows to 1,024 pages,
-       so the pool stays below *S* while the held queue sits near *T*. A
-       transmitter held by PAUSE still sends PAUSE (specification, section
-       17.2).
-     - Packet path unit test pause: port 6 stalled with 36 frames of 1,514
-       bytes from ports 1 to 3 queued for it is held off once, and ports 1 to
-       3 never are (pass). A top-level run outside the suite with port 7 held
-       for 2 ms at 1,518 bytes lost no frame, but ports 0 to 6 offered 81 to
-       99 % of line rate, so the finding is not closed
-       (``runs/top_tb_full_3.md``, section 5). The top-level scenario is not
-       yet written.
+     - A port is also held off when the pages queued for it reach *T*, and
+       from the point at which it is both held (its reader quiet for 1,024
+       cycles with frames queued) and overloaded, which stops its client's
+       requests at their source. A port that holds no page is never sent
+       XOFF. New requests are steered away from the held port by its
+       overload level (R3-2). Pages taken under XOFF are counted in the
+       port's reserve and left out of *T*. The buffer grows to 1,024 pages. A
+       transmitter held by PAUSE still sends PAUSE (specification, sections
+       17.2 and 17.3).
+     - Top-level pause_holdoff, pause_holdoff_1518 and pause_holdoff_mixed at
+       full length, seeds 1 to 3: port 3 held for 2 ms, the other seven
+       offered 99.99 to 100.01 % of line rate and were never paused, no frame
+       lost (pass, ``runs/pause_isolation_1.md``). Buffer testbench
+       egress_isolation and egress_pause (pass). Packet path unit test pause:
+       port 6 stalled with 36 frames of 1,514 bytes from ports 1 to 3 queued
+       for it is held off once, and ports 1 to 3 never are (pass).
    * - R3-2
      - The overload limit of 64 frames is 780 pages at 1,518 bytes, more than
        the buffer, so a congested port is never reported overloaded and has
        no hysteresis.
      - moderate
-     - QUEUE_LIMIT counts pages (24 at reset, two 1,518-byte frames), and
-       the level is released at QUEUE_LIMIT − XON_GAP.
-     - Packet path unit test pause: overload raised above 24 queued pages and
-       released at 8 or fewer (pass). Top-level line_rate_1518 at full
-       length, seeds 1 to 3 (pass). The top-level scenario with one egress
-       at half rate is not yet written.
+     - QUEUE_LIMIT counts pages (24 at reset, two 1,518-byte frames). The
+       level is released at QUEUE_LIMIT − XON_GAP, or when no frame waits
+       behind those that the port's reader holds, since a busy port at 1,518
+       bytes always holds 12 pages for the frame it is sending.
+     - Top-level egress_half_rate at full length, seeds 1 to 3: port 5
+       drained at about half rate, overloaded and its client held off, the
+       other seven at line rate and never paused (pass,
+       ``runs/pause_isolation_1.md``). Packet path unit test pause: overload
+       raised above 24 queued pages and released with one or two frames
+       left (pass). Top-level line_rate_1518 at full length on seed 3:
+       0.650 of 0.650 Mpps with no PAUSE to a client (pass).
    * - R3-3
      - With 768 pages and eight ports equally loaded at 1,518 bytes, XOFF
        comes at 46 pages a port, about what the fixed XOFF of 48 gave, so
@@ -338,6 +350,58 @@ yet written or not yet passing.
      - The board requirement of 0 to 2.5 ns is stated in the I/O budget,
        section 4.
      - I/O budget arithmetic.
+   * - DR-14
+     - The spill rule needs THRESHOLD × *w*\ [*P*], but *P* is known only
+       from the hit entry late in the decision. Forming the product there
+       adds a 64:1 weight selection and two carry chains to a path of
+       14.09 ns against 14.93 ns at 67 MHz, and 64 products cost about
+       1,700 CCU2C.
+     - serious
+     - The tracker holds a spill limit per worker, refreshed by one shared
+       shift-and-add in a walk of one worker per cycle, with a THRESHOLD
+       write loaded at once into the workers of weight 1. The model copies
+       the walk cycle by cycle (specification, section 9.6). The 64 flags
+       and the 64:1 pick stay as in release 1.
+     - Engine testbench: weight_write (weights and THRESHOLD written in
+       mid-traffic, a spill at exactly THRESHOLD × *w*, the walk overlapping
+       packet decisions), RTL equal to the model. Engine out of context
+       with the weights (``runs/engine_ooc_9.md``).
+   * - DR-15
+     - Products formed a cycle early and corrected only by the previous
+       packet's ±*w* miss a period retire or port clear on the same edge. With
+       weights 1, load[5] = 40 before a retire of 30 and load[9] = 20, the
+       model takes worker 5 and the hardware worker 9.
+     - serious
+     - The tracker registers each candidate's next-state load, with the
+       packet update, the retire and the port clear of that edge applied,
+       and forms both products from those registers in the decision cycle.
+     - Engine testbench: retire_candidate (a candidate retired with a
+       non-zero period count on the edge before the decision), RTL equal to
+       the model. Model unit test of the same case.
+   * - DR-16
+     - A double-bit error evicts a session of port 3 while SESSIONS[3] stays
+       counted, because the client of the lost row cannot be read. At 999 of
+       a quota of 1,000 every later new session of port 3 is refused with
+       999 valid entries, and an invariant that the count equals the valid
+       entries of the client fails at once.
+     - moderate
+     - Residual limitation, stated in the specification (section 13.4) and
+       the known issues, with ECC_UNCORRECTABLE as the host's signal. The
+       Murphi message model's invariant counts the rows lost since the
+       initialization pass.
+     - Engine testbench: quota_double_error (the early refusal, and the
+       count restored by an engine reset). The ledger checks SESSIONS
+       against the valid entries of each client plus its lost rows after
+       every decision. Murphi message model (protocol models document).
+   * - DR-17
+     - A reset quota of 16,392 equals the table capacity, so a full table
+       gives QUOTA in place of INSERT_FAIL, and one lost row at full
+       occupancy turns a NEW into QUOTA, changing decisions at reset values.
+     - moderate
+     - SESSION_QUOTA resets to 32,767.
+     - The release 1 engine scenarios at reset values give the digests of
+       the release 1 model's decision and trace streams, seeds 1 to 3;
+       engine-tb-fill at reset values equals release 1.
 
 2. Residual Limitations
 =======================

@@ -1014,15 +1014,24 @@ egress port *p*, from their enqueue to their release, are *q*\ :sub:`p`.
 ---------------------
 
 The pages are divided into a reserve of *R* = 8 × (HEADROOM_PAGES + 2) pages
-and a shared pool of *S* = 1,024 − *R* pages, 624 at the reset values. The
-free shared pages are *F* = *S* − *U*, or 0 when *U* ≥ *S*, and the pause
-threshold is *T* = *F* × 2\ :sup:`BUFFER_SHIFT`. Port *p* is sent XOFF when
-*u*\ :sub:`p` > 0 and either *u*\ :sub:`p` ≥ *T* or *q*\ :sub:`p` ≥ *T*. It is
-released (XON) when both *u*\ :sub:`p` + XON_GAP ≤ *T* and *q*\ :sub:`p` +
-XON_GAP ≤ *T*. *T* is computed again for every page allocated or freed, so it
-falls for every port as the pool fills. From its XOFF on, a port may take
-HEADROOM_PAGES pages, and a frame that needs a page beyond them is dropped and
-counted in DROP_HEADROOM.
+and a shared pool of *S* = 1,024 − *R* pages, 624 at the reset values. A page
+that port *p* takes while it is held off (XOFF) is counted in its reserve
+pages *r*\ :sub:`p`, and a page that port *p* frees is taken off
+*r*\ :sub:`p` first while *r*\ :sub:`p` > 0. The other pages in use are
+shared, and there are *U*\ :sub:`s` = *U* − Σ *r*\ :sub:`p` of them. The
+free shared pages are *F* = *S* − *U*\ :sub:`s`, or 0 when *U*\ :sub:`s` ≥
+*S*, and the pause threshold is *T* = *F* × 2\ :sup:`BUFFER_SHIFT`.
+
+Port *p* is sent XOFF when *u*\ :sub:`p` > 0 and either *u*\ :sub:`p` ≥
+*T*, *q*\ :sub:`p` ≥ *T*, or port *p* is both held and overloaded (section
+17.3).
+It is released (XON) when *u*\ :sub:`p` + XON_GAP ≤ *T*, *q*\ :sub:`p` +
+XON_GAP ≤ *T*, *r*\ :sub:`p` = 0, and port *p* is not both held and
+overloaded. *T* is computed again for every page allocated or freed, so it
+falls for every port as the pool fills. From its XOFF on, a port may hold
+HEADROOM_PAGES pages in its reserve, and a frame that needs a page beyond
+them is dropped and counted in DROP_HEADROOM. Because a port is released only
+with an empty reserve, it has all HEADROOM_PAGES pages at every XOFF.
 
 The threshold levels at the reset values are given in the following table.
 
@@ -1034,23 +1043,32 @@ one port busy, XON               *u* + 16 ≤ 2 (624 − *u*)         410
 eight ports equally loaded, XOFF *u* = 2 (624 − 8\ *u*)           73
 ================================ ================================ ==========
 
-Because *T* is 0 once *U* reaches *S*, every port that holds a page is held
-off by then, and a port that holds none is held off at its first page. A port
-takes at most HEADROOM_PAGES pages after its XOFF, one page before it when it
-held none, and one page in the six cycles between a threshold crossing and
-its XOFF, because a port takes a page at most every 32 cycles. The buffer
-therefore never holds more than *S* + *R* = 1,024 pages, and a client that
-obeys PAUSE never loses a frame. A paused port's transmitter still sends
-PAUSE frames, as 802.3 Annex 31B allows, so a port held by its own partner
-can still hold its client off.
+Because *T* is 0 once *U*\ :sub:`s` reaches *S*, every port that holds a page
+is held off by then, and a port that holds none is held off at its first
+page. A port takes at most one shared page before its XOFF when it held none,
+and one in the seven cycles between a threshold crossing and its XOFF,
+because a port takes a page at most every 32 cycles, so *U*\ :sub:`s` never
+exceeds *S* + 16. Every later page is in the reserve, which holds at most
+HEADROOM_PAGES pages a port. The buffer therefore never holds more than *S* +
+*R* = 1,024 pages, and a client that obeys PAUSE never loses a frame. A paused
+port's transmitter still sends PAUSE frames, as 802.3 Annex 31B allows, so a
+port held by its own partner can still hold its client off.
 
-The egress condition is needed because a stalled egress port fills with the
-responses to its own client, which keeps sending requests. Holding that port
-off stops those requests at their source. The other ports' frames that wait
-in the stalled queue are not a reason to pause them, because new requests
-are steered away by the overload level (section 17.3). The stalled queue
-still grows past *T* by the responses to requests already sent, which lowers
-*T* for every port, so the other ports can be held off while it is large.
+The egress conditions are needed because a stalled egress port fills with
+the responses to its own client, which keeps sending requests. Holding that
+port off stops those requests at their source. The other ports' frames that
+wait in the stalled queue are not a reason to pause them, because new
+requests are steered away by the overload level (section 17.3). With the
+condition *q*\ :sub:`p` ≥ *T* alone, a port held by its partner for 2 ms at
+1,518 bytes let its queue grow to 360 pages, *U* reached 595 of 624, *T*
+fell to 58, and five of the other ports, whose own pages include the
+responses waiting in the held queue, were held off for 113 to 314 µs. A held
+port is therefore held off as soon as it is overloaded, and its queue then
+takes only the responses to the requests that its client had already sent
+(144 pages at 1,518 bytes). Counting the pages taken under XOFF in the
+reserve keeps the headroom of held-off ports out of *T*, so the ports that
+feed a stalled port can take their headroom without holding off the ports
+that have nothing for it.
 
 The buffer was doubled from the 48 KB estimate to 96 KB for the headroom of
 DR-1 and is now 128 KB. With 768 pages, eight equally loaded ports reach XOFF
@@ -1087,11 +1105,25 @@ Back-pressure from a slow or paused egress port reaches its own client
 
 A port whose queue holds more than QUEUE_LIMIT pages (24 at reset) is reported
 to the engine as overloaded (section 8.3), so new sessions and spills go to
-the workers of other ports, and the level is released when *q*\ :sub:`p` +
-XON_GAP ≤ QUEUE_LIMIT. At 1,518 bytes the limit is two frames. The earlier
-limit of 64 frames was 780 pages at 1,518 bytes, more than the buffer, so a
-congested port was never reported and the egress load was never balanced.
-QUEUE_DEPTH reads the frames in the queue and QUEUE_PAGES reads *q*\ :sub:`p`.
+the workers of other ports. The level is released when *q*\ :sub:`p` +
+XON_GAP ≤ QUEUE_LIMIT, or when no frame waits in the queue behind those that
+the port's reader holds. At 1,518 bytes the limit is two frames. The second
+release condition is needed at large frames, because the frame a busy port is
+sending holds 12 pages, more than the 8 of the first condition. Without it
+every busy port stayed overloaded at 1,518 bytes, *E* was empty for most
+decisions (563 of 1,009 requests decided PINNED_FULL in a line-rate run), and
+requests could not be steered away from a held port. The earlier limit of 64
+frames was 780 pages at 1,518 bytes, more than the buffer, so a congested
+port was never reported and the egress load was never balanced. QUEUE_DEPTH
+reads the frames in the queue and QUEUE_PAGES reads *q*\ :sub:`p`.
+
+A port is held once its queue holds pages and its reader has sent no byte
+for 1,024 cycles, and it stays held until its queue is empty. A busy reader
+waits at most for a release and a gap between frames, under 200 cycles, so
+in operation only a transmitter stopped by PAUSE from the link partner is
+quiet that long with frames waiting. A port slowed to half rate by its
+partner stays held for as long as its queue holds frames, so its client
+sends only what the port can take.
 
 17.4 Transmit Interface
 -----------------------

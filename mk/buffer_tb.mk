@@ -7,19 +7,19 @@ BUFFER_TB_RTL    ?= $(PP_RTL)
 BUFFER_TB_JOBS   ?= 3
 BUFFER_TB_SEED   ?= 1
 BUFFER_TB_TESTS  ?= registers register_limits threshold_one threshold_eight threshold_mixed \
-                    headroom_exact incast_headroom incast_overrun egress_pause egress_steering \
-                    overload_long transmit_rate order_mixed sys_reset
-
-# Scenarios that fail on the known issues, run as a listed miss
-BUFFER_TB_MISSES ?= egress_isolation
+                    headroom_exact incast_headroom incast_overrun egress_pause egress_isolation \
+                    egress_steering overload_long transmit_rate order_mixed sys_reset
 
 BUFFER_TB_SOURCES := tb/shell/buffer_tb.sv tb/shell/buffer_tb_cases.svh
 BUFFER_TB_VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -O2 \
                     --x-assign unique --x-initial unique -Itb/shell --top-module buffer_tb
 
-.PHONY: buffer-tb buffer-tb-misses buffer-tb-build buffer-tb-selfcheck
+.PHONY: buffer-tb buffer-tb-build buffer-tb-selfcheck
 
-$(BUFFER_TB_DIR)/obj/Vbuffer_tb: $(BUFFER_TB_SOURCES) $(BUFFER_TB_RTL)
+# The RTL list is set in packet_path.mk, which is read after this file, so
+# the prerequisites are expanded a second time.
+.SECONDEXPANSION:
+$(BUFFER_TB_DIR)/obj/Vbuffer_tb: $(BUFFER_TB_SOURCES) $$(BUFFER_TB_RTL)
 	mkdir -p $(@D)
 	verilator $(BUFFER_TB_VFLAGS) -j $(BUFFER_TB_JOBS) --Mdir $(@D) -o Vbuffer_tb \
 	  -I$(dir $(firstword $(BUFFER_TB_RTL))) $(BUFFER_TB_RTL) tb/shell/buffer_tb.sv \
@@ -43,9 +43,6 @@ buffer-tb: $(BUFFER_TB_DIR)/obj/Vbuffer_tb
 	    status=1; \
 	  fi; \
 	done; exit $$status
-
-buffer-tb-misses:
-	$(MAKE) --no-print-directory buffer-tb BUFFER_TB_TESTS="$(BUFFER_TB_MISSES)"
 
 # ----------------------------------------------------------------------------
 # Checks seen to fail, each scenario against a copy with one planted fault

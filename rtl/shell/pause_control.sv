@@ -27,6 +27,10 @@ module pause_control
   input  logic [2:0]              deq_port,
   input  logic [3:0]              deq_pages,
 
+  // a byte left a port's egress reader, and no frame waits in its queue
+  input  logic [PORTS-1:0]        egress_sent,
+  input  logic [PORTS-1:0]        egress_drained,
+
   output logic [PORTS-1:0]        allow,        // the port may take a page
   output logic [PORTS-1:0]        pause_xoff,
   output logic [PORTS-1:0]        overload,
@@ -231,21 +235,48 @@ module pause_control
     end
   end
 
+  // A page taken by a port under XOFF is held in its reserve, and a page
+  // freed by a port with reserve pages leaves the reserve first. Only the
+  // other pages, counted in shared_used, set the threshold, so the headroom
+  // that held-off ports take never holds off the others.
+  logic [PORTS-1:0][6:0]             reserve;
+  logic [PORTS-1:0]                  reserve_held;
+  logic                              to_shared;
+  logic                              from_shared;
+  logic [COUNT_BITS-1:0]             shared_used;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pages  <= '0;
-      queued <= '0;
-      total  <= '0;
+      pages        <= '0;
+      queued       <= '0;
+      total        <= '0;
+      reserve      <= '0;
+      reserve_held <= '0;
+      to_shared    <= 1'b0;
+      from_shared  <= 1'b0;
+      shared_used  <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
+        logic       taken_here;
+        logic       freed_here;
+        logic [6:0] reserve_next;
+        taken_here   = alloc_q && alloc_port_q == 3'(p) && pause_xoff[p];
+        freed_here   = freed_q && freed_port_q == 3'(p) && reserve_held[p];
+        reserve_next = reserve[p] + 7'(taken_here) - 7'(freed_here);
+
         pages[p]  <= pages[p]
                    + COUNT_BITS'(alloc_q && alloc_port_q == 3'(p))
                    - COUNT_BITS'(freed_q && freed_port_q == 3'(p));
         queued[p] <= queued[p]
                    + ((enq_q && enq_port_q == 3'(p)) ? COUNT_BITS'(enq_pages_q) : '0)
                    - ((deq_q && deq_port_q == 3'(p)) ? COUNT_BITS'(deq_pages_q) : '0);
+        reserve[p]      <= reserve_next;
+        reserve_held[p] <= reserve_next != '0;
       end
-      total <= total + COUNT_BITS'(alloc_q) - COUNT_BITS'(freed_q);
+      total       <= total + COUNT_BITS'(alloc_q) - COUNT_BITS'(freed_q);
+      to_shared   <= alloc_q && !pause_xoff[alloc_port_q];
+      from_shared <= freed_q && !reserve_held[freed_port_q];
+      shared_used <= shared_used + COUNT_BITS'(to_shared) - COUNT_BITS'(from_shared);
     end
   end
 
@@ -271,7 +302,7 @@ module pause_control
       limit_release <= '0;
       limit_none    <= '0;
     end else begin
-      free_shared   <= (total < shared) ? shared - total : '0;
+      free_shared   <= (shared_used < shared) ? shared - shared_used : '0;
       threshold     <= LEVEL_BITS'(free_shared) << shift;
       release_level <= threshold - LEVEL_BITS'(xon_gap);
       release_none  <= threshold < LEVEL_BITS'(xon_gap);
@@ -283,17 +314,56 @@ module pause_control
   end
 
   // --------------------------------------------------------------------------
+  // Held egress ports
+  // --------------------------------------------------------------------------
+  // A port whose queue holds pages while its reader sends nothing for 1,024
+  // cycles is held by its link partner, because a busy reader waits at most
+  // for a release and a gap between frames. It stays congested until its
+  // queue is empty.
+  logic [PORTS-1:0]      sent_q;
+  logic [PORTS-1:0]      drained_q;
+  logic [PORTS-1:0]      queue_empty;
+  logic [PORTS-1:0][9:0] quiet;
+  logic [PORTS-1:0]      congested;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_q      <= '0;
+      drained_q   <= '0;
+      queue_empty <= '1;
+      quiet       <= '0;
+      congested   <= '0;
+    end else begin
+      sent_q    <= egress_sent;
+      drained_q <= egress_drained;
+      for (int p = 0; p < PORTS; p++) begin
+        queue_empty[p] <= queued[p] == '0;
+        if (sent_q[p] || queue_empty[p])
+          quiet[p] <= '0;
+        else if (quiet[p] != '1)
+          quiet[p] <= quiet[p] + 10'd1;
+        if (queue_empty[p])
+          congested[p] <= 1'b0;
+        else if (quiet[p] == '1)
+          congested[p] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pause, headroom and overload levels
   // --------------------------------------------------------------------------
   // A port is held off when the pages it received, or the pages queued to
-  // leave through it, reach the threshold, and never while it holds none.
-  // Once held off it may take HEADROOM_PAGES more pages. The comparisons
-  // are registered before they set the levels.
+  // leave through it, reach the threshold, or while it is congested and
+  // overloaded, and never while it holds none. It is released only with an
+  // empty reserve, and while held off it may hold HEADROOM_PAGES pages
+  // there. The overload level is also released when no frame waits behind
+  // the ones the reader holds, because those cannot be steered away. The
+  // comparisons are registered before they set the levels.
   logic [PORTS-1:0]      xoff_set;
   logic [PORTS-1:0]      xon_ready;
   logic [PORTS-1:0]      over_limit;
   logic [PORTS-1:0]      under_limit;
-  logic [PORTS-1:0][6:0] taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,10 +378,12 @@ module pause_control
         received = LEVEL_BITS'(pages[p]);
         waiting  = LEVEL_BITS'(queued[p]);
 
-        xoff_set[p]    <= pages[p] != '0 && (received >= threshold || waiting >= threshold);
-        xon_ready[p]   <= !release_none && received <= release_level && waiting <= release_level;
+        xoff_set[p]    <= pages[p] != '0 && (received >= threshold || waiting >= threshold
+                                            || (congested[p] && overload[p]));
+        xon_ready[p]   <= !release_none && received <= release_level && waiting <= release_level
+                       && !(congested[p] && overload[p]);
         over_limit[p]  <= queued[p] > queue_limit[p];
-        under_limit[p] <= !limit_none[p] && queued[p] <= limit_release[p];
+        under_limit[p] <= (!limit_none[p] && queued[p] <= limit_release[p]) || drained_q[p];
       end
     end
   end
@@ -319,21 +391,16 @@ module pause_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pause_xoff <= '0;
-      taken      <= '0;
       allow      <= '1;
       overload   <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         if (xoff_set[p])
           pause_xoff[p] <= 1'b1;
-        else if (xon_ready[p])
+        else if (xon_ready[p] && !reserve_held[p])
           pause_xoff[p] <= 1'b0;
 
-        if (!pause_xoff[p])
-          taken[p] <= '0;
-        else if (alloc_q && alloc_port_q == 3'(p) && taken[p] != 7'h7F)
-          taken[p] <= taken[p] + 7'd1;
-        allow[p] <= !pause_xoff[p] || taken[p] < headroom;
+        allow[p] <= !pause_xoff[p] || reserve[p] < headroom;
 
         if (over_limit[p])
           overload[p] <= 1'b1;

@@ -119,6 +119,7 @@ module switch_core
   logic [PORTS-1:0][2:0]  default_port;
   logic [PORTS-1:0][9:0]  queue_depth;
   logic [PORTS-1:0][9:0]  depth_read;
+  logic [PORTS-1:0]       queue_drained;
 
   // The bus stage above is decoded into one strobe flop per port, because
   // the port registers lie by their port slices. A read still returns in the
@@ -177,6 +178,10 @@ module switch_core
 
   always_ff @(posedge clk)
     depth_read <= queue_depth;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      queue_drained[p] = queue_depth[p] == '0;
 
   always_comb begin
     core_read_data = '0;
@@ -299,6 +304,8 @@ module switch_core
     .enq_port,
     .enq_pages   (4'(enq_rows[6:3]) + 4'd1),
     .deq_valid, .deq_port, .deq_pages,
+    .egress_sent    (tx_valid),
+    .egress_drained (queue_drained),
     .allow, .pause_xoff,
     .overload    (port_overload),
     .cfg_addr, .cfg_wr, .cfg_wdata, .cfg_rd,

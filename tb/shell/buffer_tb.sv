@@ -622,8 +622,13 @@ module buffer_tb;
   // ==========================================================================
   // After every frame or release the page counts are read back and each
   // pause level is compared with the rule, applied with its hysteresis.
-  // Within a fill or a release the counts move one way only, so the settled
-  // state equals the one reached page by page.
+  // Between two readings the model steps the counts page by page, one port
+  // after another, which is the order in which the scenarios that check the
+  // levels send their frames. A page taken under XOFF goes into the port's
+  // reserve, and a page freed by a port with reserve pages leaves the
+  // reserve first. Only the other pages set the threshold. No egress port
+  // is held in the scenarios that check the levels, so the hold-off of a
+  // held port's client is checked by the egress scenarios alone.
   int cfg_shift    = 1;
   int cfg_gap      = 16;
   int cfg_headroom = 48;
@@ -633,6 +638,9 @@ module buffer_tb;
   bit model_xoff  [PORTS];
   int model_limit [PORTS];
   int model_rises [PORTS];
+  int model_used  [PORTS];
+  int model_reserve [PORTS];
+  int model_shared = 0;
   int xoff_rises  [PORTS];
   logic [PORTS-1:0] xoff_seen = '0;
 
@@ -680,36 +688,61 @@ module buffer_tb;
   endtask
 
   task automatic reset_model();
+    model_shared = 0;
     for (int p = 0; p < PORTS; p++) begin
-      model_xoff[p]  = 1'b0;
-      model_limit[p] = 0;
-      model_rises[p] = 0;
-      xoff_rises[p]  = 0;
+      model_xoff[p]    = 1'b0;
+      model_limit[p]   = 0;
+      model_rises[p]   = 0;
+      model_used[p]    = 0;
+      model_reserve[p] = 0;
+      xoff_rises[p]    = 0;
     end
   endtask
+
+  function automatic void model_level(int p);
+    int level;
+    level = threshold(model_shared);
+    if (model_used[p] > 0 && (model_used[p] >= level || queued[p] >= level)) begin
+      if (!model_xoff[p]) begin
+        model_limit[p] = model_used[p] + cfg_headroom;
+        model_rises[p]++;
+      end
+      model_xoff[p] = 1'b1;
+    end else if (model_used[p] + cfg_gap <= level && queued[p] + cfg_gap <= level
+                 && model_reserve[p] == 0) begin
+      model_xoff[p] = 1'b0;
+    end
+  endfunction
 
   task automatic check_levels(input string where);
     logic [31:0] value;
     int          level;
 
     read_pages();
-    level = threshold(used_total);
-    cfg_read(REG_THRESHOLD, value);
-    check(int'(value) == level, $sformatf("%s: PAUSE_THRESHOLD reads %0d at %0d pages, expected %0d", where,
-                                          value, used_total, level));
     for (int p = 0; p < PORTS; p++) begin
-      if (used[p] > 0 && (used[p] >= level || queued[p] >= level)) begin
-        if (!model_xoff[p]) begin
-          model_limit[p] = used[p] + cfg_headroom;
-          model_rises[p]++;
-        end
-        model_xoff[p] = 1'b1;
-      end else if (used[p] + cfg_gap <= level && queued[p] + cfg_gap <= level) begin
-        model_xoff[p] = 1'b0;
+      while (model_used[p] < used[p]) begin
+        if (model_xoff[p]) model_reserve[p]++;
+        else               model_shared++;
+        model_used[p]++;
+        for (int q = 0; q < PORTS; q++) model_level(q);
       end
+      while (model_used[p] > used[p]) begin
+        if (model_reserve[p] > 0) model_reserve[p]--;
+        else                      model_shared--;
+        model_used[p]--;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) model_level(p);
+
+    level = threshold(model_shared);
+    cfg_read(REG_THRESHOLD, value);
+    check(int'(value) == level, $sformatf("%s: PAUSE_THRESHOLD reads %0d at %0d pages, %0d shared, expected %0d",
+                                          where, value, used_total, model_shared, level));
+    for (int p = 0; p < PORTS; p++) begin
       check(pause_xoff[p] == model_xoff[p],
-            $sformatf("%s: port %0d pause %0d at %0d pages and %0d queued, total %0d, threshold %0d, expected %0d",
-                      where, p, pause_xoff[p], used[p], queued[p], used_total, level, model_xoff[p]));
+            $sformatf("%s: port %0d pause %0d at %0d pages, %0d in reserve and %0d queued, %0d shared, threshold %0d, expected %0d",
+                      where, p, pause_xoff[p], used[p], model_reserve[p], queued[p], model_shared, level,
+                      model_xoff[p]));
       check(xoff_rises[p] == model_rises[p],
             $sformatf("%s: port %0d XOFF asserted %0d times, expected %0d", where, p, xoff_rises[p],
                       model_rises[p]));
@@ -787,8 +820,11 @@ module buffer_tb;
     int total;
     while (poll_on) begin
       total = 0;
+      // A cycle between reads lets the other bus users in, since a
+      // semaphore taken again at once is never handed to a waiting process.
       for (int p = 0; p < PORTS; p++) begin
         cfg_read(port_register(p, PORT_PAGES), value);
+        @(posedge clk);
         total += int'(value);
         if (int'(value) > peak_port[p]) peak_port[p] = int'(value);
       end

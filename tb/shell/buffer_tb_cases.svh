@@ -144,10 +144,9 @@
 
     extra  = 0;
     rounds = 0;
+    // one port after another, the order in which the pool model steps
     while (rounds < PAGES / PORTS && extra < 3) begin
-      for (int p = 0; p < PORTS; p++) tx_plan[p].push_back(new_frame(p, 60, (p + rounds) % PORTS));
-      for (int p = 0; p < PORTS; p++) wait_partner(p, 20000);
-      repeat (SETTLE) @(posedge clk);
+      for (int p = 0; p < PORTS; p++) send_settled(p, 60, (p + rounds) % PORTS);
       rounds++;
       check_levels("eight fill");
       paused = 0;
@@ -402,6 +401,14 @@
         if (overload_errors <= 3)
           fail($sformatf("port %0d overload %0d with %0d pages queued, limit %0d", PAUSED_PORT,
                          port_overload[PAUSED_PORT], pages, limit));
+      end
+      // The port is found held 1,024 cycles after its first frame, by which
+      // time at most about 100 single-page frames are decided for it.
+      if (pages > limit + 100 && !pause_xoff[PAUSED_PORT]) begin
+        overload_errors++;
+        if (overload_errors <= 3)
+          fail($sformatf("held port %0d with %0d pages queued does not hold its client off", PAUSED_PORT,
+                         pages));
       end
     end
   endtask

@@ -811,9 +811,11 @@ module core_tb;
     check(pages == 12 * kept, $sformatf("%0d pages held by %0d frames", pages, kept));
     check(kept < 44, "no frame dropped past the headroom");
     check(pause_xoff == 8'h10, $sformatf("pause_xoff %02x", pause_xoff));
+    // every page after the XOFF is held in the port's reserve
     cfg_read(REG_PAUSE_THRESHOLD, value);
-    expected = pages < SHARED_DEFAULT ? 2 * (SHARED_DEFAULT - pages) : 0;
-    check(int'(value) == expected, $sformatf("PAUSE_THRESHOLD %0d at %0d pages, expected %0d", value, pages, expected));
+    expected = 2 * (SHARED_DEFAULT - xoff_rise_pages[4]);
+    check(int'(value) == expected, $sformatf("PAUSE_THRESHOLD %0d at %0d pages, %0d of them shared, expected %0d",
+                                             value, pages, xoff_rise_pages[4], expected));
 
     // XON once u + XON_GAP <= 2 (S - u), at 410 pages or fewer
     engine_hold = 1'b0;
@@ -866,7 +868,8 @@ module core_tb;
 
     // A stalled egress: its queue's pages hold off its own port, never the
     // ports whose frames wait in it, and it is reported overloaded above
-    // QUEUE_LIMIT pages until it falls to QUEUE_LIMIT - XON_GAP.
+    // QUEUE_LIMIT pages until no frame waits behind the one or two 1,514-byte
+    // frames its reader holds.
     for (int p = 0; p < PORTS; p++) xoff_rises[p] = 0;
     tx_stall[6] = 1'b1;
     for (int n = 0; n < 36; n++) begin
@@ -893,7 +896,7 @@ module core_tb;
     check(int'(value) >= 2 * SHARED_DEFAULT / 3 - 12, $sformatf("%0d pages queued for port 6", value));
     tx_stall[6] = 1'b0;
     wait_idle(1000000);
-    check(overload_fall_pages[6] <= QUEUE_LIMIT_RESET - 16 && overload_fall_pages[6] > QUEUE_LIMIT_RESET - 28,
+    check(overload_fall_pages[6] <= QUEUE_LIMIT_RESET && overload_fall_pages[6] >= 12,
           $sformatf("port 6 overload released at %0d queued pages", overload_fall_pages[6]));
     check(port_overload == '0 && pause_xoff == '0, "levels held after the drain");
     pages_in_use(pages);

@@ -247,6 +247,7 @@
     real     rate;
     real     line;
     real     on_wire;
+    real     sent;
     traffic(size, 100);
     churn_percent = 10;
     #(20 * US);
@@ -260,7 +261,10 @@
       on_wire = wire_bytes_since(start, started);
       line = started == 0 ? 1.0 : 8.0 * 1.0e3 / (on_wire / real'(started) * 8.0);
     end
-    $display("%t offered %0.3f Mpps on eight ports, line rate %0.3f Mpps", $time, rate, line);
+    sent = 0.0;
+    for (int p = 0; p < PORTS; p++) sent += port_delivered(p, start, $realtime) / real'(PORTS);
+    $display("%t offered %0.3f Mpps on eight ports, line rate %0.3f Mpps, %0.2f %% of line rate sent to the ports",
+             $time, rate, line, 100.0 * sent);
     if (rate < 0.995 * line)
       tb_error($sformatf("offered %0.3f Mpps, below line rate %0.3f Mpps: the switch held its clients back",
                          rate, line));
@@ -605,48 +609,109 @@
   endtask
 
   // ==========================================================================
+  // Rates of the ports that are not held
+  // ==========================================================================
+  // Rates are taken in wire bytes, with each frame counted for the part of
+  // its time on the wire that falls in the window, so that one check covers
+  // fixed and mixed sizes and a window of 160 large frames is not one frame
+  // short by its phase. A wire byte takes 8 ns.
+  realtime window_from;
+  longint  window_pauses [PORTS];
+  realtime window_paused [PORTS];
+
+  function automatic real overlap_bytes(input realtime first, input int length, input realtime from,
+                                        input realtime to);
+    realtime last;
+    last = first + real'(length) * 8000.0;
+    if (last <= from || first >= to) return 0.0;
+    return ((last < to ? last : to) - (first > from ? first : from)) / 8000.0;
+  endfunction
+
+  function automatic real port_offered(input int port, input realtime from, input realtime to);
+    real total = 0.0;
+    foreach (frames[id])
+      if (frames[id].port == port && g_phy_started(port, id))
+        total += overlap_bytes(g_phy_start_time(port, id), frame_data[id].size() + 4 + 20, from, to);
+    return total * 8.0 / ((to - from) / 1000.0);
+  endfunction
+
+  // A received frame's time is that of its last byte.
+  function automatic real port_delivered(input int port, input realtime from, input realtime to);
+    real total = 0.0;
+    foreach (received_end[port][i])
+      total += overlap_bytes(received_end[port][i] - real'(received_wire[port][i] - 12) * 8000.0,
+                             received_wire[port][i], from, to);
+    return total * 8.0 / ((to - from) / 1000.0);
+  endfunction
+
+  function automatic void window_start();
+    window_from = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      window_pauses[p] = g_phy_pause_received(p);
+      window_paused[p] = g_phy_paused_total(p);
+    end
+  endfunction
+
+  // Every port but one must offer 99.5 % of its line rate over the window
+  // and must never be paused. The rate sent to each port is printed, and
+  // checked at 99 % with 64-byte frames only. With large frames the work in
+  // flight between the clients and workers of the seven moves by a few
+  // frames over the window, about 1 % of it, and line_rate_1518 falls as
+  // short with no port held.
+  function automatic void window_check(input int except, input string what, input bit check_delivered);
+    real offered;
+    real delivered;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == except) continue;
+      offered = port_offered(p, window_from, $realtime);
+      delivered = port_delivered(p, window_from, $realtime);
+      $display("%t port %0d during %s: offered %0.2f %%, delivered %0.2f %% of line rate, paused %0d times for %0.1f us",
+               $time, p, what, 100.0 * offered, 100.0 * delivered, g_phy_pause_received(p) - window_pauses[p],
+               (g_phy_paused_total(p) - window_paused[p]) / 1.0e6);
+      if (offered < 0.995)
+        tb_error($sformatf("port %0d offered %0.2f %% of line rate during %s", p, 100.0 * offered, what));
+      if (check_delivered && delivered < 0.99)
+        tb_error($sformatf("port %0d delivered %0.2f %% of line rate during %s", p, 100.0 * delivered, what));
+      if (g_phy_pause_received(p) != window_pauses[p])
+        tb_error($sformatf("port %0d paused by the switch during %s", p, what));
+    end
+  endfunction
+
+  // ==========================================================================
   // PAUSE hold-off of one egress port
   // ==========================================================================
   // The partner of port 3 holds the switch's transmitter off for 2 ms while
-  // the other seven run 64-byte frames at line rate with churn. Frames for
-  // port 3 are the requests pinned to its workers that arrive before it is
-  // reported overloaded (QUEUE_LIMIT 64), and the responses to its own
-  // client, whose requests go to workers of the seven.
+  // all eight clients run at line rate with churn. Port 3 takes the requests
+  // decided for its workers, most of them before it is reported overloaded,
+  // and the responses to its own client, which the switch holds off once
+  // port 3 is found held and overloaded. The other seven must keep their
+  // line rate, unpaused. Rates are taken from 300 us into the hold-off, once
+  // the responses to the client's earlier requests are in.
   //
-  // Every waiting frame holds at least one page, counted against the port
-  // it came in on, and a port is paused once its pages reach
-  // T = 2 (384 - U). With W frames for port 3 spread over the seven, each
-  // holding about 4 pages in passage as well, the seven stay unpaused only
-  // while W / 7 + 4 < 2 (384 - W - 28), that is W < 330. The old egress
-  // queue depth of 508 cannot be reached without pausing them, so the
-  // client of port 3 drops to 5 % of line rate for the hold-off, which
-  // leaves about 150 responses and the pinned requests, under 200 frames,
-  // waiting for it.
-  localparam int      HOLD_PORT        = 3;
-  localparam realtime HOLD_TIME        = 2000 * US;
-  localparam realtime HOLD_REFRESH     = 200 * US;
-  localparam int      HOLD_CLIENT_RATE = 5;
+  // After the release the client of port 3 drops to 5 % until the backlog is
+  // out, because a port at line rate has no spare capacity to drain it.
+  localparam int      HOLD_PORT         = 3;
+  localparam realtime HOLD_TIME         = 2000 * US;
+  localparam realtime HOLD_REFRESH      = 200 * US;
+  localparam int      DRAIN_CLIENT_RATE = 5;
+  localparam realtime SETTLE_TIME       = 300 * US;
 
-  task automatic scenario_pause_holdoff();
-    longint      offered_from [PORTS];
-    longint      delivered_from [PORTS];
-    longint      paused_from [PORTS];
+  task automatic scenario_pause_holdoff(input int size);
     longint      decided_from;
+    longint      requests_from;
+    longint      delivered_from;
     realtime     start;
-    realtime     measure_from;
     realtime     released;
     realtime     next_refresh;
-    real         line;
-    real         offered;
-    real         delivered;
     logic [31:0] value;
     int          depth_max;
+    int          queued_max;
     int          pages_max;
     int          client_rate;
 
     expect_no_headroom_drop = 1'b1;
-    if (!$value$plusargs("hold_client_rate=%d", client_rate)) client_rate = HOLD_CLIENT_RATE;
-    traffic(64, 100);
+    if (!$value$plusargs("hold_client_rate=%d", client_rate)) client_rate = 100;
+    traffic(size, 100);
     churn_percent = 10;
     #(50 * US);
 
@@ -654,15 +719,13 @@
     rate_percent[HOLD_PORT] = client_rate;
     start = $realtime;
     decided_from = decided_to[HOLD_PORT];
+    requests_from = dispatched[HOLD_PORT];
     send_pause(HOLD_PORT, 16'hFFFF);
-    #(50 * US);
-    measure_from = $realtime;
-    for (int p = 0; p < PORTS; p++) begin
-      offered_from[p] = g_phy_frames_sent(p);
-      delivered_from[p] = received_count[p];
-      paused_from[p] = g_phy_pause_received(p);
-    end
+    #(SETTLE_TIME);
+    window_start();
+    delivered_from = received_count[HOLD_PORT];
     depth_max = 0;
+    queued_max = 0;
     pages_max = 0;
     next_refresh = start + HOLD_REFRESH;
     while ($realtime - start < HOLD_TIME) begin
@@ -672,6 +735,8 @@
       end
       reg_read(32'h0100 + 32'h20 * HOLD_PORT + 32'h06, value);
       if (int'(value) > depth_max) depth_max = value;
+      reg_read(32'h0100 + 32'h20 * HOLD_PORT + 32'h07, value);
+      if (int'(value) > queued_max) queued_max = value;
       for (int p = 0; p < PORTS; p++)
         if (p != HOLD_PORT) begin
           reg_read(32'h0100 + 32'h20 * p + 32'h05, value);
@@ -680,34 +745,20 @@
       #(40 * US);
     end
 
-    // rates of the seven over the hold-off
-    line = 1.0e3 / (84.0 * 8.0);
-    for (int p = 0; p < PORTS; p++) begin
-      if (p == HOLD_PORT) continue;
-      offered = real'(g_phy_frames_sent(p) - offered_from[p]) / (($realtime - measure_from) / 1.0e12) / 1.0e6;
-      delivered = real'(received_count[p] - delivered_from[p]) / (($realtime - measure_from) / 1.0e12) / 1.0e6;
-      $display("%t port %0d during the hold-off: offered %0.3f Mpps, delivered %0.3f Mpps, line rate %0.3f Mpps",
-               $time, p, offered, delivered, line);
-      if (offered < 0.995 * line)
-        tb_error($sformatf("port %0d offered %0.3f Mpps during the hold-off of port %0d, below line rate", p, offered,
-                           HOLD_PORT));
-      if (delivered < 0.99 * line)
-        tb_error($sformatf("port %0d delivered %0.3f Mpps during the hold-off of port %0d, below line rate", p,
-                           delivered, HOLD_PORT));
-      if (g_phy_pause_received(p) != paused_from[p])
-        tb_error($sformatf("port %0d paused by the switch during the hold-off of port %0d", p, HOLD_PORT));
-    end
-    $display("%t port %0d held off: %0d frames decided for it, queue depth up to %0d, pages of another port up to %0d",
-             $time, HOLD_PORT, decided_to[HOLD_PORT] - decided_from, depth_max, pages_max);
+    window_check(HOLD_PORT, "the hold-off", size == 64);
+    $display("%t port %0d held off: %0d requests and %0d responses decided for it, queue up to %0d frames and %0d pages, pages of another port up to %0d",
+             $time, HOLD_PORT, dispatched[HOLD_PORT] - requests_from,
+             decided_to[HOLD_PORT] - decided_from - (dispatched[HOLD_PORT] - requests_from), depth_max, queued_max,
+             pages_max);
     if (!port_overload_seen[HOLD_PORT])
       tb_error($sformatf("port %0d never reported overloaded to the engine during its hold-off", HOLD_PORT));
-    if (received_count[HOLD_PORT] != delivered_from[HOLD_PORT])
+    if (received_count[HOLD_PORT] != delivered_from)
       tb_error($sformatf("port %0d sent %0d frames while its partner held it off", HOLD_PORT,
-                         received_count[HOLD_PORT] - delivered_from[HOLD_PORT]));
+                         received_count[HOLD_PORT] - delivered_from));
 
-    // Release. The client stays at its low rate until the backlog is out,
-    // because a port at line rate has no spare capacity to drain it.
+    // release
     send_pause(HOLD_PORT, 16'h0000);
+    rate_percent[HOLD_PORT] = DRAIN_CLIENT_RATE;
     released = $realtime;
     do begin
       #(10 * US);
@@ -719,6 +770,85 @@
     rate_percent[HOLD_PORT] = 100;
     #(length_us(100, 300));
   endtask
+
+  // ==========================================================================
+  // Egress port at half rate
+  // ==========================================================================
+  // The partner of port 5 takes frames at about half rate, holding the
+  // switch's transmitter with PAUSE for half of every 49.152 us, while every
+  // client runs 1,518-byte frames at line rate. Port 5 must be reported
+  // overloaded, its client is held off while port 5 is found held and
+  // overloaded, and the other seven keep their line rate, unpaused.
+  localparam int      HALF_PORT   = 5;
+  localparam realtime HALF_PERIOD = 49.152 * US;
+
+  bit half_rate_on = 1'b0;
+
+  task automatic scenario_egress_half_rate();
+    realtime     start;
+    real         drained;
+    logic [31:0] value;
+    int          queued_max;
+
+    expect_no_headroom_drop = 1'b1;
+    traffic(1518, 100);
+    churn_percent = 10;
+    #(50 * US);
+
+    half_rate_on = 1'b1;
+    fork
+      while (half_rate_on) begin
+        send_pause(HALF_PORT, 16'hFFFF);
+        #(HALF_PERIOD / 2);
+        send_pause(HALF_PORT, 16'h0000);
+        #(HALF_PERIOD / 2);
+      end
+    join_none
+    #(SETTLE_TIME);
+    window_start();
+    start = $realtime;
+    queued_max = 0;
+    while ($realtime - start < length_us(500, 2000)) begin
+      reg_read(32'h0100 + 32'h20 * HALF_PORT + 32'h07, value);
+      if (int'(value) > queued_max) queued_max = value;
+      #(40 * US);
+    end
+
+    window_check(HALF_PORT, "the half-rate egress", 1'b0);
+    drained = port_delivered(HALF_PORT, window_from, $realtime);
+    $display("%t port %0d at half rate: sent %0.2f %% of line rate, up to %0d pages queued, client paused for %0.1f us",
+             $time, HALF_PORT, 100.0 * drained, queued_max, (g_phy_paused_total(HALF_PORT) - window_paused[HALF_PORT]) / 1.0e6);
+    if (drained < 0.35 || drained > 0.65)
+      tb_error($sformatf("port %0d sent %0.2f %% of line rate, not about half", HALF_PORT, 100.0 * drained));
+    if (!port_overload_seen[HALF_PORT])
+      tb_error($sformatf("port %0d never reported overloaded to the engine at half rate", HALF_PORT));
+
+    half_rate_on = 1'b0;
+    #(HALF_PERIOD);
+    send_pause(HALF_PORT, 16'h0000);
+    rate_percent[HALF_PORT] = DRAIN_CLIENT_RATE;
+    #(length_us(200, 300));
+  endtask
+
+  // ==========================================================================
+  // Pool probe, for diagnosis
+  // ==========================================================================
+  // With +pool_probe=N the pool counts and levels are printed every N us.
+  int pool_probe_us = 0;
+
+  initial
+    if ($value$plusargs("pool_probe=%d", pool_probe_us) && pool_probe_us > 0)
+      forever begin
+        string line;
+        #(pool_probe_us * US);
+        line = $sformatf("probe: T %0d U %0d xoff %b overload %b congested %b |",
+                         dut.u_switch_core.u_pause.threshold, dut.u_switch_core.u_pause.total,
+                         dut.u_switch_core.u_pause.pause_xoff, dut.u_switch_core.u_pause.overload,
+                         dut.u_switch_core.u_pause.congested);
+        for (int p = 0; p < PORTS; p++)
+          line = {line, $sformatf(" %0d/%0d", dut.u_switch_core.u_pause.pages[p], dut.u_switch_core.u_pause.queued[p])};
+        $display("%t %s", $time, line);
+      end
 
   // ==========================================================================
   // Run
@@ -742,7 +872,10 @@
       "worker_loss":       scenario_worker_loss();
       "rx_reset":          scenario_rx_reset();
       "cable_pull":        scenario_cable_pull();
-      "pause_holdoff":     scenario_pause_holdoff();
+      "pause_holdoff":     scenario_pause_holdoff(64);
+      "pause_holdoff_1518": scenario_pause_holdoff(1518);
+      "pause_holdoff_mixed": scenario_pause_holdoff(0);
+      "egress_half_rate":  scenario_egress_half_rate();
       "trace_readout":     scenario_trace_readout();
       "trace_readout_cut": scenario_trace_readout_cut();
       "trace_rate_64":     scenario_trace_rate();

@@ -151,8 +151,10 @@
   // ==========================================================================
   // Generators and receivers
   // ==========================================================================
-  longint sent_count [PORTS][6];
-  longint received_count [PORTS];
+  longint  sent_count [PORTS][6];
+  longint  received_count [PORTS];
+  realtime received_end [PORTS][$];
+  int      received_wire [PORTS][$];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_traffic
     initial begin
@@ -248,6 +250,8 @@
         f = g_phy[p].u_phy.received.pop_front();
         at = g_phy[p].u_phy.received_time.pop_front();
         received_count[p]++;
+        received_end[p].push_back(at);
+        received_wire[p].push_back(f.size() + 4 + 20);
         frame_arrived(p, f, at);
       end
     end

@@ -144,19 +144,19 @@ that made them.
    count above zero until the session is quiet for the response timeout.
 5. At line rate every egress port carries as much as its ingress, so its
    queue wanders and the clients are held off when the shared pool runs
-   short. `line_rate_1518` offered 0.648 of 0.650 Mpps (99.7 %) on seeds 1
-   to 3 of commit 8a0cbe0 (`runs/top_tb_full_4.md`) and 0.647, 0.646 and
-   0.646 Mpps in the release run, which fails the 99.5 % check on seeds 2
-   and 3 (Open). With QUEUE_LIMIT at 48 pages `line_rate_1518` offered its
-   full rate but `mixed_sizes` only 98.8 % on seed 2, and with 24 every port
-   is reported overloaded much of the time at 1,518 bytes, so the engine
-   can rarely steer. In the release run of commit 7bce7dd `mixed_sizes`
-   missed on seed 3 (2.393 of 2.416 Mpps); two saturated egress ports
-   filled the pool, the pause threshold fell to 98 pages and PAUSE held
-   five ports' clients off for 1.43 % of the port time
-   (`runs/release_run_3.md`, section 5). In release 1.0 (commit e4836d2)
-   `line_rate_1518` and `mixed_sizes` pass on seeds 1 to 3, but the margin
-   is small (2.349 of 2.351 Mpps on seed 3) and the cause is unchanged.
+   short. Up to release 1.0 a busy port at 1,518 bytes was never released
+   from overload, because the frame it is sending holds 12 pages, more than
+   the release level of 8, so every port was overloaded much of the time
+   and the engine could rarely steer: `line_rate_1518` decided 563 of 1,009
+   requests PINNED_FULL on seed 3 and offered 0.648 of 0.650 Mpps, with 5
+   to 15 PAUSE frames a port. The level is now also released when no frame
+   waits behind the ones the port's reader holds (specification, section
+   17.3). In this run on seed 3 `line_rate_1518` offered 0.650 of 0.650
+   Mpps with 109 of 1,007 requests PINNED_FULL and no PAUSE to a client
+   after the XON at reset, and `mixed_sizes` offered 2.399 of 2.401 Mpps
+   against 2.349 of 2.351 in release 1.0, so its margin is still about
+   0.1 % (`runs/pause_isolation_1.md`). Seeds 1 and 2 of the line-rate
+   scenarios were not run on this RTL.
 6. OCCUPANCY counts an entry lost to an uncorrectable error until the next
    initialization pass.
 7. The USB outputs (RD#, WR#, OE#, data) leave fabric flops, so their setup
@@ -168,15 +168,28 @@ that made them.
    DELAYG cells of 120 taps into I/O registers, whose hold margin of 0.25 ns
    rests on an assumed tap spread of 25 %. The host port writes one byte
    every two cycles.
-8. A port held by its partner's PAUSE (design review R3-1) holds its own
-   client off once its queue reaches the pause threshold, but its queue then
-   grows to about 324 pages at 1,518 bytes and the pool runs short for the
-   others. In a run outside the suite with port 7 held for 2 ms, no frame
-   was lost, but ports 0 to 6 offered 81 to 99 % of line rate
-   (`runs/top_tb_full_3.md`, section 5), against 99 % wanted. At 64 bytes
-   `pause_holdoff` passes (`runs/top_tb_full_4.md`), because the engine
-   steers new requests away from the held port. The scenario with an egress
-   at half rate (R3-2) is not in the testbench.
+8. A port held by its partner's PAUSE (design review R3-1) is found held
+   once its reader sends nothing for 1,024 cycles with frames queued, and
+   from then on it holds its own client off whenever it is overloaded. In
+   this run, with port 3 held for 2 ms at full length on seeds 1 to 3, the
+   other seven offered 99.99 to 100.01 % of line rate and were never paused
+   at 64 bytes, 1,518 bytes and mixed sizes (`pause_holdoff`,
+   `pause_holdoff_1518`, `pause_holdoff_mixed`), no frame was lost, and the
+   held queue peaked at 40 to 44, 144 to 156 and 118 to 175 pages. On the
+   RTL of release 1.0 the 1,518-byte scenario offered 81.8 to 100.0 % and
+   the mixed one 72.3 to 97.0 % on seed 1, with 280 and 520 PAUSE frames
+   to the seven.
+   The rate sent to the seven is checked at 64 bytes only.
+   At larger sizes it is 94.3 to 99.9 % over the window, because the work
+   in flight among their clients and workers moves by a few frames, and
+   `line_rate_1518` with no port held sends 98.87 % of line rate to the
+   ports. `egress_half_rate` (R3-2), with port 5 drained at about half rate
+   by its partner, passes on seeds 1 to 3 with the seven at line rate and
+   never paused (`runs/pause_isolation_1.md`). A held port stays marked
+   until its queue empties, so its client is held off whenever the port is
+   overloaded for that time, and a stall shorter than 1,024 cycles is not
+   seen. The hold-off scenarios send RPC frames only, so a held port fed
+   by forwarded frames, which cannot be steered, is not covered.
 9. The Murphi message model runs one group of operations at a time to stay
    under five minutes, so a fault that needs two groups is not covered.
 10. The pipeline Murphi model does not model the fallback of a plain draw
@@ -241,16 +254,18 @@ that made them.
    project's own models of the block RAMs, PLL, clock gate, DDR cells,
    delays and pads, without delays, and checks only that requests are
    forwarded.
-20. An egress port held by PAUSE whose queue keeps taking frames, because
-   the decisions do not steer away from its overload level, fills the
-   shared pool. Once *U* reaches *S* every port that holds a page is held
-   off, including ports with no frame for the held one. The buffer
-   testbench's `egress_isolation` fails on this and stays listed: the
-   streams between three other ports carry 189 of 416 64-byte frames, and
-   at 1,518 bytes they keep their rate but each gets XOFF 64 times
-   (`runs/buffer_tb_1.md`). The specification states this limit (sections
-   17.2 and 17.3). With requests steered away (`egress_steering`) they keep
-   their rate with no XOFF.
+20. The headroom that held-off ports take was counted in the shared pool,
+   so the ports feeding a stalled egress port brought *U* to *S* and held
+   off ports with no frame for it: in release 1.0 the buffer testbench's
+   `egress_isolation` carried 189 of 416 64-byte frames between three
+   other ports, and at 1,518 bytes each got XOFF 64 times
+   (`runs/buffer_tb_1.md`). Pages taken under XOFF are now counted in the
+   port's reserve and left out of *T* (specification, section 17.2), and a
+   port is released only once its reserve is empty. In this run
+   `egress_isolation` carries 417 of 416 and 74 of 74 frames with no XOFF
+   and is part of `buffer-tb`, so the known-miss step `buffer-tb-misses`
+   has no scenario left. The ports that feed a stalled port without
+   steering are still held off once their own pages reach *T*.
 21. Two receive clocks missed in run 10 and were met on every seed of run 9
    and of the release run, on the same receive logic: port 1's cut flag
    takes `rx_er` through four LUTs and 4.9 ns of routing (116.81 MHz), and
