@@ -561,14 +561,17 @@ figure                          derivation                                      
 workers and weights             8 of weight 1, 8 of 2, 16 of 4, 32 of 8         64
 sum of weights *W*              8 + 16 + 64 + 256                               344
 largest share against 2/*n*     8 / 344 against 2 / 64                          0.023 < 0.031
-level per unit of weight Λ      mean load in flight / *W*, at least             20
+level per unit of weight Λ      mean load in flight / *W*, at least             29
 band of a weight 1 worker       1/1 + 64 / 688                                  1.09
-tolerance                       band / Λ, rounded up                            ± 10 %
+tolerance                       band / Λ is 3.8 %, widened                      ± 10 %
 =============================== =============================================== ==============
 
 Each group's mean load per unit of weight must lie within the tolerance of
 Λ, and each group's share of the new sessions within the tolerance of its
-share of *W*.
+share of *W*. The band is an estimate that leaves out how long the lightest
+workers wait between draws. The engine testbench measured the weight 1 group
+5.3 % over its share at Λ = 29.07, above the band's 3.8 %, so the tolerance
+is held wider than the band, and the case is run at that level.
 
 The weights change no order in the engine. They change only which of two
 drawn candidates a plain draw takes and when a pinned worker is full. They

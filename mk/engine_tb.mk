@@ -5,6 +5,7 @@
 ENGINE_TB_DIR      := $(BUILD)/engine_tb
 ENGINE_TB_JOBS     ?= 12
 ENGINE_TB_SEED     ?= 1
+ENGINE_TB_BUILD_JOBS ?= 0
 
 ENGINE_TB_RTL       = rtl/pkg/rpc_pkg.sv \
                       $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
@@ -20,9 +21,10 @@ ENGINE_TB_INCLUDES  = $(wildcard tb/engine/*.svh)
 # its files directly, because model.mk is read after this fragment.
 ENGINE_TB_MODEL     = $(wildcard model/src/*.cpp model/src/*.h model/dpi/*.cpp model/dpi/*.h)
 
-ENGINE_TB_VFLAGS    = --binary --timing -j 0 --top-module engine_tb \
+ENGINE_TB_VBASE     = --binary --timing -j $(ENGINE_TB_BUILD_JOBS) --top-module engine_tb \
                       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-                      -Itb/engine \
+                      -Itb/engine
+ENGINE_TB_VFLAGS    = $(ENGINE_TB_VBASE) +define+ENGINE_TB_RTL_SESSIONS \
                       -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
 
 ENGINE_TB_BIN       = $(ENGINE_TB_DIR)/obj/Vengine_tb
@@ -83,14 +85,46 @@ engine-tb-coverage:
 	$(MAKE) --no-print-directory engine-tb-coverage-report && exit $$status
 
 # ----------------------------------------------------------------------------
-# First failed insert, seeds 1 to 3 at storm and trickle rates
+# First failed insert, seeds 1 to 3 at storm and trickle rates, at reset
+# values and with a session quota on ports 0 to 3
 # ----------------------------------------------------------------------------
+ENGINE_TB_FILL_QUOTA ?= 500
+
 engine-tb-fill: $(ENGINE_TB_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/fill \
-	  --jobs 6 --timeout 7200 --plusarg time_limit_ms=4000 --fill-seeds 1 2 3
+	  --jobs 6 --timeout 7200 --plusarg time_limit_ms=4000 --fill-seeds 1 2 3 --fill-quota $(ENGINE_TB_FILL_QUOTA)
 
 # ----------------------------------------------------------------------------
 # Planted faults that the testbench must catch
 # ----------------------------------------------------------------------------
 engine-tb-mutants:
 	ENGINE_TB_MUTANT_DIR=$(ENGINE_TB_DIR)/mutants bash tb/engine/mutant_check.sh
+
+# ----------------------------------------------------------------------------
+# Release 1 digests, from the model and RTL of the release 1.0 commit
+# ----------------------------------------------------------------------------
+# The testbench of this tree runs against the model and the RTL of release
+# 1.0, so the stimuli of every release 1 scenario are those of this tree.
+ENGINE_TB_R1_COMMIT ?= e4836d2
+ENGINE_TB_R1_DIR     = $(ENGINE_TB_DIR)/release1
+ENGINE_TB_R1_SRC     = $(CURDIR)/$(ENGINE_TB_R1_DIR)/src
+ENGINE_TB_R1_BIN     = $(ENGINE_TB_R1_DIR)/obj/Vengine_tb
+ENGINE_TB_R1_SEEDS  ?= 1 2 3
+ENGINE_TB_R1_LENGTHS ?= short full
+
+.PHONY: engine-tb-release1-build engine-tb-digests
+
+engine-tb-release1-build:
+	rm -rf $(ENGINE_TB_R1_DIR) && mkdir -p $(ENGINE_TB_R1_SRC)
+	git archive $(ENGINE_TB_R1_COMMIT) rtl model | tar -x -C $(ENGINE_TB_R1_SRC)
+	verilator $(ENGINE_TB_VBASE) +define+ENGINE_TB_RELEASE1 \
+	  -CFLAGS "-O2 -I$(ENGINE_TB_R1_SRC)/model/src -I$(ENGINE_TB_R1_SRC)/model/dpi" -Mdir $(ENGINE_TB_R1_DIR)/obj \
+	  $(ENGINE_TB_R1_SRC)/rtl/pkg/rpc_pkg.sv $$(ls $(ENGINE_TB_R1_SRC)/rtl/common/*.sv | grep -v _pkg.sv) \
+	  $(ENGINE_TB_R1_SRC)/rtl/wrappers/*.sv $(ENGINE_TB_R1_SRC)/rtl/engine/*.sv $(ENGINE_TB_R1_SRC)/rtl/host/*.sv \
+	  $(ENGINE_TB_SOURCES) $(ENGINE_TB_R1_SRC)/model/src/*.cpp $(ENGINE_TB_R1_SRC)/model/dpi/engine_model_dpi.cpp \
+	  > $(ENGINE_TB_R1_DIR)/build.log 2>&1 || (tail -40 $(ENGINE_TB_R1_DIR)/build.log; exit 1)
+
+engine-tb-digests: engine-tb-release1-build
+	python3 tb/engine/release1_digests.py --binary $(ENGINE_TB_R1_BIN) --commit $(ENGINE_TB_R1_COMMIT) \
+	  --log-dir $(ENGINE_TB_R1_DIR)/logs --jobs $(ENGINE_TB_JOBS) --seeds $(ENGINE_TB_R1_SEEDS) \
+	  --lengths $(ENGINE_TB_R1_LENGTHS) --output tests/cases/release1_digests.txt

@@ -370,13 +370,18 @@ module engine_tb;
   int       cfg_resp_timeout;
   int       cfg_epoch_frames;
   int       cfg_kick_limit;
+  int       worker_weight_field [WORKERS];
+  int       cfg_quota [PORTS];
 
+  // A weight field of 0 is stored as weight 1, the reset value.
   function automatic void config_defaults();
     for (int w = 0; w < WORKERS; w++) begin
       worker_enabled[w] = 1'b1;
       worker_port[w] = w / 8;
+      worker_weight_field[w] = 0;
       worker_changed[w] = abs_cycle;
     end
+    for (int p = 0; p < PORTS; p++) cfg_quota[p] = 32767;
     cfg_threshold    = THRESHOLD_DEFAULT;
     cfg_idle_limit   = IDLE_LIMIT_DEFAULT;
     cfg_resp_timeout = RESP_TIMEOUT_DEFAULT;
@@ -403,6 +408,10 @@ module engine_tb;
     bit         pre_found;
     entry_t     pre;
     int         pre_place;
+    logic [31:0] draw;
+    bit          settled;
+    logic [63:0] healthy;
+    logic [63:0] eligible;
   } accepted_op_t;
 
   typedef struct {
@@ -589,7 +598,7 @@ module engine_tb;
     in_hreq       = hreq;
     track_levels();
 
-    // entry before a packet decision
+    // entry and loads before a packet decision
     due = engine_rst_n && model_pending.size() != 0 &&
           model_pending[0].accept_cycle + DECIDE_STAGE == abs_cycle;
     if (due) begin
@@ -598,6 +607,13 @@ module engine_tb;
       model_pending[0].pre_found = model_lookup(model_pending[0].op.key, found, place);
       model_pending[0].pre = found;
       model_pending[0].pre_place = place;
+      for (int w = 0; w < WORKERS; w++) decision_load[w] = int'(em_reg(model, int'(REG_WORKER_LOAD) + w));
+    end
+
+    // loads before the period retire of a slot 0 cycle
+    if (engine_rst_n && last_engine_rst_n && engine_cycle > INIT_CYCLES && (engine_cycle - INIT_CYCLES) % 4 == 0) begin
+      for (int w = 0; w < WORKERS; w++) slot0_load[w] = int'(em_reg(model, int'(REG_WORKER_LOAD) + w));
+      slot0_cycle = abs_cycle;
     end
 
     em_cycle(model, rst_pin_n, engine_rst_n, in_op_valid, in_op, in_hreq_valid, in_hreq,
@@ -627,8 +643,13 @@ module engine_tb;
       frames_running = 0;
       host_accepted_running = 0;
       reconcile_after_reset();
+      draw_state = decided_draw_seed == 0 ? 32'd1 : decided_draw_seed;
     end
     last_engine_rst_n = engine_rst_n;
+
+    // draw value of the frame
+    if (engine_rst_n && engine_cycle > INIT_CYCLES && (engine_cycle - INIT_CYCLES) % 4 == 0)
+      draw_state = xorshift32(draw_state);
 
     // model decisions and their own checks
     if (due) begin
@@ -643,6 +664,8 @@ module engine_tb;
     end
     if (m_trace_valid) model_trace_seen(trace_record_t'(m_trace), due);
 
+    if (m_dec_valid)   digest_add(0, abs_cycle, 64'(m_dec));
+    if (m_trace_valid) digest_add(1, abs_cycle, m_trace);
     if (m_dec_valid)   begin item.cycle = abs_cycle; item.data = 108'(m_dec);   model_dec_q.push_back(item);   end
     if (m_hrsp_valid)  begin item.cycle = abs_cycle; item.data = m_hrsp;         model_hrsp_q.push_back(item);  end
     if (m_trace_valid) begin item.cycle = abs_cycle; item.data = 108'(m_trace); model_trace_q.push_back(item); end
@@ -662,6 +685,10 @@ module engine_tb;
       accepted.pre_found = 1'b0;
       accepted.pre = '0;
       accepted.pre_place = -1;
+      accepted.draw = '0;
+      accepted.settled = 1'b0;
+      accepted.healthy = '0;
+      accepted.eligible = '0;
       rtl_pending.push_back(accepted);
       op_taken = 1'b1;
       ops_accepted++;
@@ -675,6 +702,10 @@ module engine_tb;
       accepted.pre_found = 1'b0;
       accepted.pre = '0;
       accepted.pre_place = -1;
+      accepted.draw = draw_state;
+      accepted.settled = masks_settled(abs_cycle);
+      accepted.healthy = settled_mask(1'b0);
+      accepted.eligible = settled_mask(1'b1);
       model_pending.push_back(accepted);
     end
     if (running && engine_cycle % 4 == 2) begin
@@ -685,6 +716,8 @@ module engine_tb;
       engine_reset_hold = 4;
     end
     if (running && engine_cycle % 4 == 0) frames_running++;
+
+    ledger_cycle(in_hreq_valid && m_hreq_ready, host_req_t'(in_hreq), in_op_valid && m_op_ready, op_current.op.key);
 
     abs_cycle++;
     if (engine_rst_n) engine_cycle++;
@@ -856,7 +889,10 @@ module engine_tb;
   endfunction
 
   `include "engine_tb_checks.svh"
+  `include "engine_tb_ledger.svh"
+  `include "engine_tb_digest.svh"
   `include "engine_tb_scenarios.svh"
+  `include "engine_tb_weights.svh"
   `include "engine_tb_cases.svh"
 
   // ==========================================================================

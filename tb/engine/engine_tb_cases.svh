@@ -15,12 +15,17 @@
   // ports UP OVERLOAD
   // pin_port NAME up | down          port of the session's pinned worker
   // respond on | off                 automatic responses instead of held ones
+  // quota PORT | all VALUE           SESSION_QUOTA through the host port
+  // sessions NAME COUNT              SESSIONS of the session's ingress port
+  // double_error NAME                two bits of the session's row flipped,
+  //                                  its requests still held to the pin rules
+  // engine_reset                     engine domain reset alone
   // audit
   longint unsigned case_keys [string];
   int              case_null_next = 0;
 
   function automatic int outcome_code(input int kind, input string name);
-    for (int i = 0; i < 9; i++) if (outcome_name(kind, i) == name) return i;
+    for (int i = 0; i < 10; i++) if (outcome_name(kind, i) == name) return i;
     return -2;
   endfunction
 
@@ -171,6 +176,35 @@
             if (word[1] == "on") release_port(p, 16);
             else hold_port[p] = 1'b1;
         end
+
+        "quota": begin
+          void'($sscanf(word[2], "%d", number));
+          if (word[1] == "all") for (int p = 0; p < PORTS; p++) set_quota(p, number);
+          else begin
+            int port;
+            void'($sscanf(word[1], "%d", port));
+            set_quota(port, number);
+          end
+        end
+
+        "sessions": if (case_key(word[1], key, line)) begin
+          int sessions;
+          void'($sscanf(word[2], "%d", number));
+          read_sessions(key_port(key), sessions);
+          if (sessions != number)
+            tb_error($sformatf("case line %0d: SESSIONS[%0d] %0d, expected %0d", line, key_port(key), sessions,
+                               number));
+        end
+
+        "double_error": if (case_key(word[1], key, line)) begin
+          entry_t entry;
+          int     place;
+          if (!model_lookup(key, entry, place) || place > 1)
+            tb_error($sformatf("case line %0d: %s is not in a way", line, word[1]));
+          else inject(place, em_hash(model, place, key), 0, 1);
+        end
+
+        "engine_reset": engine_reset(4, 1'b0);
 
         "audit": audit_table($sformatf("%s line %0d", name, line));
 

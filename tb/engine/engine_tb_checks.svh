@@ -174,10 +174,10 @@
   endfunction
 
   function automatic string outcome_name(input int kind, input int outcome);
-    string request_names [9] = '{"HIT", "NEW", "NEW_STASH", "INSERT_FAIL", "SPILL", "MOVE", "REPIN",
-                                 "NO_WORKER", "PINNED_FULL"};
+    string request_names [10] = '{"HIT", "NEW", "NEW_STASH", "INSERT_FAIL", "SPILL", "MOVE", "REPIN",
+                                  "NO_WORKER", "PINNED_FULL", "QUOTA"};
     string response_names [4] = '{"COUNTED", "STALE_GEN", "NO_SESSION", "OLD_PIN"};
-    if (kind == 0 && outcome >= 0 && outcome < 9) return request_names[outcome];
+    if (kind == 0 && outcome >= 0 && outcome < 10) return request_names[outcome];
     if (kind == 1 && outcome >= 0 && outcome < 4) return response_names[outcome];
     return $sformatf("%0d", outcome);
   endfunction
@@ -293,6 +293,21 @@
           end
         end
 
+        // A new session of a port at its quota is dispatched as a failed
+        // insert is, never dropped.
+        TB_RQ_QUOTA: begin
+          if (decided.pre_found)
+            tb_error($sformatf("QUOTA while the model holds %s, %s", entry_text(pre), what));
+          if (live_count(key) != 0)
+            tb_error($sformatf("session lost with %0d requests in flight, %s", live_count(key), what));
+          if (post_found) tb_error($sformatf("entry written by a QUOTA request, %s", what));
+          if (d.tag.pin_epoch != 0 || t.pin_epoch != 0)
+            tb_error($sformatf("pin epoch %0d on a QUOTA request, %s", d.tag.pin_epoch, what));
+          quota_refusals++;
+          quota_refused[decided.op.port]++;
+          ledger_add(key, d, 1'b0);
+        end
+
         RQ_NO_WORKER: begin
           if (d.action != ACT_DROP || d.cause != DROP_NO_WORKER || d.egress != 0 || d.tag != 0)
             tb_error($sformatf("no-worker drop with action %0d cause %0d egress %0d tag %s, %s", d.action, d.cause,
@@ -317,6 +332,7 @@
           port_settled_overloaded(worker_port[worker], decided.accept_cycle))
         tb_error($sformatf("%s to worker %0d on overloaded port %0d, %s",
                            t.outcome == RQ_SPILL ? "spill" : "move", worker, worker_port[worker], what));
+      check_rules_of_request(decided, d, t, what);
     end else begin
       if (d.action != ACT_TO_CLIENT || d.egress != decided.op.tag.port || d.tag != decided.op.tag)
         tb_error($sformatf("response sent with action %0d egress %0d tag %s, %s", d.action, d.egress,
@@ -589,4 +605,9 @@
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3]);
     $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, audits %0d, cut off by reset %0d",
              port_records, lost_records, uncorrectable_records, restart_records, audits, notes_excused);
+    $display("draws checked %0d, spill tests %0d (%0d at the limit, %0d of them weighted), %0d on a limit still walking (%0d with another outcome), %0d retired candidates (%0d picks changed), %0d QUOTA (%0d below the quota in valid entries), %0d session count checks, %0d of the RTL's",
+             draws_checked, spill_tests, spills_at_limit, spills_at_weighted_limit, stale_limit_decisions,
+             stale_limit_flips, retired_candidates, retired_candidate_flips, quota_refusals, quota_early_refusals,
+             session_checks, rtl_session_checks);
+    digest_check();
   endfunction

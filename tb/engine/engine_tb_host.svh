@@ -400,12 +400,16 @@
       int'(REG_KICK_LIMIT):   cfg_kick_limit = data;
       int'(REG_HASH_SEED0):   shadow_seed[0] = data;
       int'(REG_HASH_SEED1):   shadow_seed[1] = data;
-      default:
+      default: begin
         if (addr >= int'(REG_WORKER_CFG) && addr < int'(REG_WORKER_CFG) + WORKERS) begin
           worker_enabled[addr - int'(REG_WORKER_CFG)] = data[0];
           worker_port[addr - int'(REG_WORKER_CFG)] = int'(data[6:4]);
+          worker_weight_field[addr - int'(REG_WORKER_CFG)] = int'(data[11:8]);
           worker_changed[addr - int'(REG_WORKER_CFG)] = abs_cycle;
         end
+        if (addr >= TB_REG_SESSION_QUOTA && addr < TB_REG_SESSION_QUOTA + PORTS)
+          cfg_quota[addr - TB_REG_SESSION_QUOTA] = int'(data[14:0]);
+      end
     endcase
   endtask
 
@@ -423,9 +427,21 @@
     if (enabled) worker_enabled[worker] = 1'b1;
     worker_changed[worker] = 64'h7FFF_FFFF_FFFF_FFFF;
     worker_port[worker] = port;
-    config_write(int'(REG_WORKER_CFG) + worker, {25'd0, 3'(port), 3'd0, enabled});
+    config_write(int'(REG_WORKER_CFG) + worker,
+                 {20'd0, 4'(worker_weight_field[worker]), 1'b0, 3'(port), 3'd0, enabled});
     if (!enabled) begin
       wait_frames(8);
       worker_enabled[worker] = 1'b0;
     end
+  endtask
+
+  // Capacity weight of a worker, keeping its enable and port
+  task automatic set_weight(input int worker, input int weight);
+    worker_weight_field[worker] = weight;
+    config_write(int'(REG_WORKER_CFG) + worker,
+                 {20'd0, 4'(weight), 1'b0, 3'(worker_port[worker]), 3'd0, worker_enabled[worker]});
+  endtask
+
+  task automatic set_quota(input int port, input int quota);
+    config_write(TB_REG_SESSION_QUOTA + port, 32'(quota));
   endtask

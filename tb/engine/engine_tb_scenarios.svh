@@ -171,9 +171,38 @@
     config_read(int'(REG_ENGINE_STATUS), value);
     if (value[0] != 1'b1) tb_error($sformatf("ENGINE_STATUS %h at the end", value));
     wait_frames(32);
+    digest_close();
+    check_session_registers(engine_resets == 0);
   endtask
 
-  string counter_names [COUNTERS] = '{"REQUESTS", "RESPONSES", "HITS", "INSERTS", "INSERTS_STASH",
+  // SESSIONS and QUOTA_REFUSED through the host port. The host response
+  // stream holds the RTL to the model, and the values are held to the
+  // testbench's own count here.
+  task automatic check_session_registers(input bit counters_kept);
+    logic [31:0] value;
+    string       text = "sessions:";
+    int          sessions;
+    for (int p = 0; p < PORTS; p++) begin
+      read_sessions(p, sessions);
+      text = {text, $sformatf(" %0d", sessions)};
+    end
+    text = {text, ", refused:"};
+    for (int p = 0; p < PORTS; p++) begin
+      config_read(TB_REG_QUOTA_REFUSED + p, value);
+      text = {text, $sformatf(" %0d", value)};
+`ifndef ENGINE_TB_RELEASE1
+      if (counters_kept && value != 32'(quota_refused[p]))
+        tb_error($sformatf("QUOTA_REFUSED[%0d] reads %0d, the decisions give %0d", p, value, quota_refused[p]));
+`endif
+    end
+    $display("%s", text);
+  endtask
+
+  // The counters of release 1, at 0x0410 to 0x0423. QUOTA_REFUSED is read
+  // apart, after the release 1 part of every run.
+  localparam int ENGINE_COUNTERS = 20;
+
+  string counter_names [ENGINE_COUNTERS] = '{"REQUESTS", "RESPONSES", "HITS", "INSERTS", "INSERTS_STASH",
       "INSERT_FAILS", "SPILLS", "MOVES", "REPINS", "NO_WORKER", "STALE_RESPONSES", "OLD_PIN_RESPONSES",
       "NO_SESSION_RESPONSES", "EVICTIONS", "LOST_COUNTS", "ECC_CORRECTED", "ECC_UNCORRECTABLE",
       "MOVER_STEPS", "PORT_EVENTS", "SWEEP_PASSES"};
@@ -181,7 +210,7 @@
   task automatic show_counters();
     logic [31:0] value;
     string       text = "counters:";
-    for (int i = 0; i < COUNTERS; i++) begin
+    for (int i = 0; i < ENGINE_COUNTERS; i++) begin
       config_read(int'(REG_COUNTERS) + i, value);
       text = {text, $sformatf(" %s %0d", counter_names[i], value)};
     end
@@ -652,6 +681,7 @@
       em_flip(model, way, row, second_bit);
       rtl_flip(way, row, second_bit);
     end
+    shadow_row(way, row);
     hold_ops = 1'b0;
   endtask
 
@@ -803,7 +833,7 @@
               end
             end
             default: begin
-              config_read(int'(REG_COUNTERS) + $urandom % COUNTERS, value);
+              config_read(int'(REG_COUNTERS) + $urandom % ENGINE_COUNTERS, value);
               config_read(int'(REG_WORKER_LOAD) + $urandom % WORKERS, value);
             end
           endcase
@@ -1021,8 +1051,13 @@
     longint      target;
     longint      frame;
     queued_op_t  next;
+    int          quota;
     if (!$value$plusargs("key_seed=%d", key_seed)) key_seed = 1;
     config_write(int'(REG_EPOCH_FRAMES), 24'hFFFFFF);
+    if ($value$plusargs("fill_quota=%d", quota)) begin
+      for (int p = 0; p < 4; p++) set_quota(p, quota);
+      $display("fill with a quota of %0d on ports 0 to 3", quota);
+    end
     respond_enable = 1'b0;
     engine_reset(4, 1'b0);
     wait_running(9000);
@@ -1090,6 +1125,13 @@
   `SCENARIO("engine_reset",    test_engine_reset())
   `SCENARIO("host_reset",      test_host_reset())
   `SCENARIO("stalls",          test_stalls())
+  `SCENARIO("weighted_share",     test_weighted_share())
+  `SCENARIO("weight_write",       test_weight_write())
+  `SCENARIO("retire_candidate",   test_retire_candidate())
+  `SCENARIO("quota_limit",        test_quota_limit())
+  `SCENARIO("quota_lowered",      test_quota_lowered())
+  `SCENARIO("quota_sweep",        test_quota_sweep())
+  `SCENARIO("quota_double_error", test_quota_double_error())
   `SCENARIO("fill_storm",      test_fill(1))
   `SCENARIO("fill_trickle",    test_fill(16))
   `SCENARIO("case",            run_case(case_name))
@@ -1100,7 +1142,9 @@
                                "responses_held", "link_flap_short", "link_flap_long", "one_worker",
                                "zero_workers", "hot_session", "seed_write", "slow_responses", "collide", "mixed",
                                "secded_single", "secded_double", "host_table", "engine_reset",
-                               "host_reset", "stalls", "fill_storm", "fill_trickle"};
+                               "host_reset", "stalls", "weighted_share", "weight_write", "retire_candidate",
+                               "quota_limit", "quota_lowered", "quota_sweep", "quota_double_error",
+                               "fill_storm", "fill_trickle"};
   string case_name = "";
 
   task automatic run_test(input string name);

@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-SCENARIOS = [
+RELEASE1_SCENARIOS = [
     "insert_storm",
     "trickle_inserts",
     "evict_race",
@@ -35,6 +35,33 @@ SCENARIOS = [
     "stalls",
 ]
 
+# Directed cases of the release 1.0 commit, whose model streams have digests
+RELEASE1_CASES = [
+    "case:engine_mover",
+    "case:engine_order",
+    "case:engine_outcomes",
+    "case:engine_overload_all",
+    "case:engine_stash_full",
+    "case:murphi_insert_fail_pin",
+    "case:murphi_late_response_reinsert",
+    "case:murphi_lost_clear_late",
+    "case:murphi_mask_after_port_down",
+    "case:murphi_pin_wrap_disable",
+    "case:murphi_pin_wrap_repin",
+]
+
+WEIGHT_QUOTA_SCENARIOS = [
+    "weighted_share",
+    "weight_write",
+    "retire_candidate",
+    "quota_limit",
+    "quota_lowered",
+    "quota_sweep",
+    "quota_double_error",
+]
+
+SCENARIOS = RELEASE1_SCENARIOS + WEIGHT_QUOTA_SCENARIOS
+
 RESULT = re.compile(r"^RESULT (\S+) (PASS|FAIL) errors=(\d+) cycles=(\d+)")
 
 
@@ -45,7 +72,7 @@ def case_tests(cases_dir):
     return names
 
 
-FILL = re.compile(r"^FILL (.*)")
+FILL = re.compile(r"^(FILL|SHARE) (.*)")
 
 
 def run_one(binary, label, name, plusargs, log_dir, timeout):
@@ -71,8 +98,8 @@ def run_one(binary, label, name, plusargs, log_dir, timeout):
                 verdict = match.group(2) == "PASS"
                 detail = "errors=%s cycles=%s" % (match.group(3), match.group(4))
             fill = FILL.match(line)
-            if fill:
-                figures += " " + fill.group(1)
+            if fill and fill.group(1) == "FILL":
+                figures += " " + fill.group(2)
     detail += figures
     if verdict is None:
         return label, False, "%s, exit %d" % (detail, status), log_path, time.time() - start
@@ -93,6 +120,7 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--coverage-dir")
     parser.add_argument("--fill-seeds", nargs="*")
+    parser.add_argument("--fill-quota", type=int, help="also measure with this quota on ports 0 to 3")
     args = parser.parse_args()
 
     plusargs = ["+cases=" + args.cases] + ["+" + p for p in args.plusarg]
@@ -103,6 +131,9 @@ def main():
         for seed in args.fill_seeds:
             for rate in ("fill_storm", "fill_trickle"):
                 jobs.append(("%s_seed%s" % (rate, seed), rate, ["+key_seed=" + seed]))
+                if args.fill_quota is not None:
+                    jobs.append(("%s_quota%d_seed%s" % (rate, args.fill_quota, seed), rate,
+                                 ["+key_seed=" + seed, "+fill_quota=%d" % args.fill_quota]))
     else:
         names = args.tests if args.tests else SCENARIOS + case_tests(args.cases)
         jobs = [(name, name, []) for name in names]

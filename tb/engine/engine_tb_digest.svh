@@ -1,0 +1,105 @@
+// ============================================================================
+// engine_tb_digest.svh : model stream digests against release 1
+// ============================================================================
+
+  // ==========================================================================
+  // Scenarios of release 1
+  // ==========================================================================
+  // Their stimuli must stay exactly as released: the digests below are only
+  // meaningful while the same offers reach the model in the same cycles.
+  string release1_scenarios [] = '{
+      "insert_storm", "trickle_inserts", "evict_race", "overload_spill", "overload_all", "responses_held",
+      "link_flap_short", "link_flap_long", "one_worker", "zero_workers", "hot_session", "seed_write",
+      "slow_responses", "collide", "mixed", "secded_single", "secded_double", "host_table", "engine_reset",
+      "host_reset", "stalls",
+      "case:engine_mover", "case:engine_order", "case:engine_outcomes", "case:engine_overload_all",
+      "case:engine_stash_full", "case:murphi_insert_fail_pin", "case:murphi_late_response_reinsert",
+      "case:murphi_lost_clear_late", "case:murphi_mask_after_port_down", "case:murphi_pin_wrap_disable",
+      "case:murphi_pin_wrap_repin"};
+
+  function automatic bit is_release1_scenario(input string name);
+    foreach (release1_scenarios[i]) if (release1_scenarios[i] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // FNV-1a over the model's decisions and trace records
+  // ==========================================================================
+  // Each item adds its bench cycle and its value, eight bytes each, low byte
+  // first, so a decision made in another cycle changes the digest too.
+  localparam longint unsigned FNV_OFFSET = 64'hCBF2_9CE4_8422_2325;
+  localparam longint unsigned FNV_PRIME  = 64'h0000_0100_0000_01B3;
+
+  longint unsigned stream_digest [2] = '{FNV_OFFSET, FNV_OFFSET};
+  longint          stream_items [2] = '{0, 0};
+  bit              digest_closed = 1'b0;
+
+  function automatic void digest_add(input int stream, input longint cycle, input logic [63:0] value);
+    logic [127:0] bytes;
+    if (digest_closed) return;
+    bytes = {64'(cycle), value};
+    for (int i = 0; i < 16; i++) begin
+      stream_digest[stream] = stream_digest[stream] ^ 64'(bytes[8 * i +: 8]);
+      stream_digest[stream] = stream_digest[stream] * FNV_PRIME;
+    end
+    stream_items[stream]++;
+  endfunction
+
+  function automatic void digest_close();
+    digest_closed = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Check against tests/cases/release1_digests.txt
+  // ==========================================================================
+  function automatic void digest_check();
+    string           directory;
+    string           path;
+    string           text;
+    string           name;
+    string           length;
+    string           verdict;
+    int              file;
+    int              seed;
+    longint          items [2];
+    longint unsigned value [2];
+    bit              found = 1'b0;
+
+    if (!is_release1_scenario(test_name)) return;
+    digest_close();
+    length = full_length ? "full" : "short";
+    $display("DIGEST %s %0d %s %0d %016h %0d %016h", test_name, run_seed, length, stream_items[0],
+             stream_digest[0], stream_items[1], stream_digest[1]);
+    if ($test$plusargs("digest_generate")) return;
+
+    if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+    path = {directory, "/release1_digests.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("release 1 digests file %s not found", path));
+      return;
+    end
+    while (!found && $fgets(text, file) != 0) begin
+      if (text.len() == 0 || text.substr(0, 0) == "#") continue;
+      if ($sscanf(text, "%s %d %s %d %h %d %h %s", name, seed, length, items[0], value[0], items[1], value[1],
+                  verdict) < 7)
+        continue;
+      if (name == test_name && seed == int'(run_seed) && length == (full_length ? "full" : "short"))
+        found = 1'b1;
+    end
+    $fclose(file);
+    if (!found) begin
+      tb_error($sformatf("no release 1 digest of %s seed %0d at %s length in %s", test_name, run_seed,
+                         full_length ? "full" : "short", path));
+      return;
+    end
+    if (items[0] != stream_items[0] || value[0] != stream_digest[0])
+      tb_error($sformatf("decision stream differs from release 1: %0d decisions digest %016h, release 1 %0d %016h",
+                         stream_items[0], stream_digest[0], items[0], value[0]));
+    if (items[1] != stream_items[1] || value[1] != stream_digest[1])
+      tb_error($sformatf("trace stream differs from release 1: %0d records digest %016h, release 1 %0d %016h",
+                         stream_items[1], stream_digest[1], items[1], value[1]));
+    if (items[0] == stream_items[0] && value[0] == stream_digest[0] && items[1] == stream_items[1] &&
+        value[1] == stream_digest[1])
+      $display("release 1 digests matched: %0d decisions, %0d trace records", items[0], items[1]);
+  endfunction
