@@ -41,6 +41,8 @@ module top_smoke_tb;
   wire  [15:0] sdram_dq;
   logic        usb_clkout = 1'b0;
   wire  [7:0]  usb_data;
+  logic        usb_rxf_n = 1'b1;
+  logic        usb_txe_n = 1'b1;
   logic        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
 
   rpc_switch_top dut (
@@ -49,7 +51,7 @@ module top_smoke_tb;
     .phy_mdc, .phy_mdio, .phy_reset_n,
     .sdram_clk, .sdram_clk_fb(sdram_clk), .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
     .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
-    .usb_clkout, .usb_data, .usb_rxf_n(1'b1), .usb_txe_n(1'b1),
+    .usb_clkout, .usb_data, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
   );
 
@@ -135,12 +137,33 @@ module top_smoke_tb;
       end
     endcase
   end
-  assign usb_data = 'z;
 
   always #20000 osc_25m = ~osc_25m;
   always #8333 usb_clkout = ~usb_clkout;
 
   typedef byte unsigned bytes_t[$];
+
+  // --------------------------------------------------------------------------
+  // USB FIFO bridge: commands to the device, replies to the host
+  // --------------------------------------------------------------------------
+  // The bridge outputs change 5 ns after the clock edge, so the device
+  // samples the previous value at the edge.
+  bytes_t     usb_to_device;
+  bytes_t     usb_to_host;
+  logic       usb_drive = 1'b0;
+  logic [7:0] usb_drive_data = 8'h00;
+
+  assign usb_data = usb_drive ? usb_drive_data : 8'hzz;
+
+  always @(posedge usb_clkout) begin
+    if (!usb_rxf_n && !usb_rd_n && !usb_oe_n && usb_to_device.size() != 0) void'(usb_to_device.pop_front());
+    if (!usb_wr_n && !usb_txe_n) usb_to_host.push_back(usb_data);
+    #5000;
+    usb_rxf_n      <= usb_to_device.size() == 0;
+    usb_txe_n      <= 1'b0;
+    usb_drive      <= !usb_oe_n;
+    usb_drive_data <= usb_to_device.size() != 0 ? usb_to_device[0] : 8'h00;
+  end
 
   int errors = 0;
 
@@ -271,6 +294,50 @@ module top_smoke_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Register access through the host port
+  // --------------------------------------------------------------------------
+  byte unsigned host_sequence = 8'd0;
+
+  // Returns the reply's status byte and its first four payload bytes, or
+  // status 255 when no well-formed reply arrives within 100 us.
+  task automatic host_command(input byte unsigned opcode, input bytes_t payload, output byte unsigned status,
+                              output logic [31:0] data);
+    int unsigned length;
+    int          waited;
+    host_sequence++;
+    status = 8'hFF;
+    data = '0;
+    usb_to_host.delete();
+    usb_to_device = {usb_to_device, 8'hA5, opcode, host_sequence, 8'(payload.size()), payload};
+    for (waited = 0; usb_to_host.size() < 8 && waited < 1000; waited++) #100_000;
+    if (usb_to_host.size() < 8) return;
+    length = {usb_to_host[7], usb_to_host[6], usb_to_host[5], usb_to_host[4]};
+    if (usb_to_host[0] != 8'h5A || usb_to_host[1] != opcode || usb_to_host[2] != host_sequence || length > 4)
+      return;
+    for (; usb_to_host.size() < 8 + length && waited < 1000; waited++) #100_000;
+    if (usb_to_host.size() != 8 + length) return;
+    status = usb_to_host[3];
+    for (int i = 0; i < int'(length); i++) data[8*i +: 8] = usb_to_host[8 + i];
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] value);
+    byte unsigned status;
+    logic [31:0]  ignored;
+    host_command(8'h02, '{address[7:0], address[15:8], value[7:0], value[15:8], value[23:16], value[31:24]},
+                 status, ignored);
+    check(status == 0, $sformatf("register write %h of %h: status %0d", address, value, status));
+  endtask
+
+  // The register must read as expected.
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string name);
+    byte unsigned status;
+    logic [31:0]  value;
+    host_command(8'h01, '{address[7:0], address[15:8]}, status, value);
+    check(status == 0 && value == expected, $sformatf("%s (%h) reads %h status %0d, expected %h", name, address,
+                                                      value, status, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   int sent_total;
@@ -316,6 +383,29 @@ module top_smoke_tb;
       check(mdio_setup[p] == 16'h0200, $sformatf("PHY %0d set-up register %h", p, mdio_setup[p]));
 
     send_requests(0, "after start");
+
+    // weight, quota and session counts: the four requests were new
+    // sessions, and a fifth from port 0 at its quota is still forwarded
+    reg_expect(16'h0001, 32'h0002_0000, "VERSION");
+    for (int p = 0; p < PORTS; p++) reg_expect(16'h05C8 + 16'(p), p % 2 == 0, $sformatf("SESSIONS[%0d]", p));
+    reg_write(16'h0505, 32'h0000_0401);
+    reg_write(16'h0506, 32'h0000_0001);
+    reg_write(16'h05C0, 32'd1);
+    reg_expect(16'h0505, 32'h0000_0401, "WORKER_CFG[5] with weight 4");
+    reg_expect(16'h0506, 32'h0000_0101, "WORKER_CFG[6] written with weight 0");
+    reg_expect(16'h05C0, 32'd1, "SESSION_QUOTA[0]");
+    begin
+      automatic int start_count = forwarded();
+      send_queue[0].push_back(request_frame(64'h0A0A_0000_0000_0000));
+      #30_000_000;
+      check(forwarded() - start_count == 1, $sformatf("%0d of 1 request over the quota forwarded",
+                                                      forwarded() - start_count));
+    end
+    reg_expect(16'h0424, 32'd1, "QUOTA_REFUSED[0]");
+    reg_expect(16'h0426, 32'd0, "QUOTA_REFUSED[2]");
+    reg_expect(16'h05C8, 32'd1, "SESSIONS[0] at its quota");
+    reg_write(16'h05C0, 32'd32767);
+    reg_write(16'h0505, 32'h0000_0001);
 
     // engine soft reset in mid-traffic
     for (int k = 0; k < 8; k++) send_queue[k].push_back(request_frame(64'hE000 + k));

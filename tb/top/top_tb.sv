@@ -188,6 +188,7 @@ module top_tb;
   `include "top_tb_checks.svh"
   `include "top_tb_trace.svh"
   `include "top_tb_scenarios.svh"
+  `include "top_tb_weights.svh"
 
   // ==========================================================================
   // Time limit

@@ -397,10 +397,10 @@
     $display("engine: %0d operations, %0d cut by resets, %0d decisions compared, %0d host responses, %0d trace records, %0d excused at resets",
              ops_accepted, ops_cut, stream_compared[0], stream_compared[1], stream_compared[2],
              stream_excused[0] + stream_excused[1] + stream_excused[2]);
-    $display("requests: hit %0d new %0d new_stash %0d insert_fail %0d spill %0d move %0d repin %0d no_worker %0d pinned_full %0d",
+    $display("requests: hit %0d new %0d new_stash %0d insert_fail %0d spill %0d move %0d repin %0d no_worker %0d pinned_full %0d quota %0d",
              outcome_count[0][0], outcome_count[0][1], outcome_count[0][2], outcome_count[0][3],
              outcome_count[0][4], outcome_count[0][5], outcome_count[0][6], outcome_count[0][7],
-             outcome_count[0][8]);
+             outcome_count[0][8], outcome_count[0][9]);
     $display("responses: counted %0d stale %0d no_session %0d old_pin %0d, port events %0d",
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3], port_events);
     if (stream_compared[0] == 0) tb_error("no decision was compared with the model");

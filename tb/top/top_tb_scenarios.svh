@@ -881,6 +881,7 @@
       "trace_rate_64":     scenario_trace_rate();
       "trace_overflow":    scenario_trace_overflow();
       "sdram_reset":       scenario_sdram_reset();
+      "weights_quota":     scenario_weights_quota();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();
