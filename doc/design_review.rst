@@ -151,7 +151,8 @@ yet written or not yet passing.
        (specification, sections 8.2 and 9.6), so a weight written with
        requests in flight changes no load.
      - Engine testbench: weight_write rewrites weights with requests in
-       flight, every load equal to the model.
+       flight, every load equal to the model (pass, seeds 1 to 3, CI and
+       full length).
    * - R2-1
      - A response lost on the way back (bad FCS) leaves its worker's load one
        high for good, so after 64 losses the worker is avoided with nothing
@@ -363,9 +364,11 @@ yet written or not yet passing.
        the walk cycle by cycle (specification, section 9.6). The 64 flags
        and the 64:1 pick stay as in release 1.
      - Engine testbench: weight_write (weights and THRESHOLD written in
-       mid-traffic, a spill at exactly THRESHOLD × *w*, the walk overlapping
-       packet decisions), RTL equal to the model. Engine out of context
-       with the weights (``runs/engine_ooc_9.md``).
+       mid-traffic, 27 to 139 spills at exactly THRESHOLD × *w* with *w* > 1,
+       5 to 15 decisions a run on a limit still being walked), RTL equal to
+       the model (pass, seeds 1 to 3). Engine out of context with the
+       weights 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67
+       (``runs/engine_ooc_9.md``).
    * - DR-15
      - Products formed a cycle early and corrected only by the previous
        packet's ±*w* miss a period retire or port clear on the same edge. With
@@ -376,8 +379,9 @@ yet written or not yet passing.
        packet update, the retire and the port clear of that edge applied,
        and forms both products from those registers in the decision cycle.
      - Engine testbench: retire_candidate (a candidate retired with a
-       non-zero period count on the edge before the decision), RTL equal to
-       the model. Model unit test of the same case.
+       non-zero period count on the edge before the decision, which changed
+       the pick once a run at CI length and twice at full length), RTL equal
+       to the model (pass, seeds 1 to 3). Model unit test of the same case.
    * - DR-16
      - A double-bit error evicts a session of port 3 while SESSIONS[3] stays
        counted, because the client of the lost row cannot be read. At 999 of
@@ -389,10 +393,12 @@ yet written or not yet passing.
        the known issues, with ECC_UNCORRECTABLE as the host's signal. The
        Murphi message model's invariant counts the rows lost since the
        initialization pass.
-     - Engine testbench: quota_double_error (the early refusal, and the
-       count restored by an engine reset). The ledger checks SESSIONS
-       against the valid entries of each client plus its lost rows after
-       every decision. Murphi message model (protocol models document).
+     - Engine testbench: quota_double_error (five refusals below the quota
+       a run, and the count restored by an engine reset, pass, seeds 1 to
+       3). The ledger checks SESSIONS against the valid entries of each
+       client plus its lost rows after every decision. Murphi runs
+       table_quota and table_clients pass, and table_quota_lost shows the
+       refusal (protocol models document, section 2.5).
    * - DR-17
      - A reset quota of 16,392 equals the table capacity, so a full table
        gives QUOTA in place of INSERT_FAIL, and one lost row at full
@@ -400,8 +406,10 @@ yet written or not yet passing.
      - moderate
      - SESSION_QUOTA resets to 32,767.
      - The release 1 engine scenarios at reset values give the digests of
-       the release 1 model's decision and trace streams, seeds 1 to 3;
-       engine-tb-fill at reset values equals release 1.
+       the release 1 model's decision and trace streams, 192 of 192 equal
+       (32 scenarios and cases, seeds 1 to 3, CI and full length);
+       engine-tb-fill at reset values equals release 1, and the model's
+       release 1 comparison passes 1,000,000 cycles on seeds 1 to 3.
 
 2. Residual Limitations
 =======================

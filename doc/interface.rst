@@ -81,6 +81,14 @@ a new session and an eviction of its port      a request decided after the evict
 a SESSIONS read and traffic                    the count after every decision before the read's decision cycle
 ============================================== =================================================================
 
+The second release adds registers in the engine's space, given with their
+reset values in specification section 15: the capacity weight in WORKER_CFG
+bits 11:8 (0x0500 + *w*), SESSION_QUOTA (0x05C0 + *p*), SESSIONS (0x05C8 +
+*p*, read only) and the counters QUOTA_REFUSED (0x0424 + *p*). A new session
+refused for its port's quota is dispatched with pin epoch 0 in its route tag
+and traced as a request with outcome 9 (QUOTA). At the reset values every
+decision is that of release 1.
+
 1.4 Reset
 ---------
 
@@ -263,7 +271,7 @@ at +3. The rewriter writes them into every request sent to the worker, and
 the parser recognizes a response by the UDP source port of the worker named
 in its route tag.
 
-3.3 PHY Management Registers
+3.4 PHY Management Registers
 ----------------------------
 
 The MDIO master keeps the registers at 0x0300 to 0x0305, given in the

@@ -933,7 +933,7 @@ check mask            0x0E00   bits of the read-back that must equal the value
 A PHY whose read-back differs under the mask is written again, at most
 three times in all, and then left on its own settings and reported as
 failed. The host can change the settings and start a new pass through the
-PHY management registers (interface specification, section 3.3).
+PHY management registers (interface specification, section 3.4).
 
 The whole 16-bit value is written, so every bit outside the mask is written
 as in the value. No other PHY register is written, so a part that needs a
