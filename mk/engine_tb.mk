@@ -69,11 +69,14 @@ engine-tb-full: $(ENGINE_TB_BIN)
 # The runs and the report are separate steps of the release, which judges
 # the runs against the listed misses. The folder is cleared before the build,
 # so a report never reads the counts of an earlier run.
+# The coverage build draws other clock phases from the same seed, so its
+# streams differ from release 1 and its digests are printed, not checked.
 engine-tb-coverage-runs:
 	rm -rf $(ENGINE_TB_DIR)/coverage && mkdir -p $(ENGINE_TB_DIR)/coverage
 	$(MAKE) --no-print-directory $(ENGINE_TB_COV_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_DIR)/coverage \
-	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --coverage-dir $(ENGINE_TB_DIR)/coverage
+	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --plusarg digest_generate \
+	  --coverage-dir $(ENGINE_TB_DIR)/coverage
 
 engine-tb-coverage-report:
 	verilator_coverage --write-info $(ENGINE_TB_DIR)/coverage/merged.info $(ENGINE_TB_DIR)/coverage/*.dat
