@@ -1715,3 +1715,571 @@ row of its port was lost
 request in flight when its row is lost, the  stated limit (8.4), residual
 session inserted again with pin epoch 1
 ============================================ =================================================
+
+21. Host Tool
+=============
+
+21.1 Layers
+-----------
+
+The host tool ``rpchost`` operates the switch from a lab PC over the host
+protocol of section 16. It is a Python 3.11 package in ``sw/rpchost`` that
+uses the standard library only, apart from pyftdi in the board transport, and
+it is started as ``python3 -m rpchost``
+with ``sw`` on ``PYTHONPATH``. Its layers are modules of their own, as given
+in the following table.
+
+================ ===================== ===============================================================
+layer            module                content
+================ ===================== ===============================================================
+transport        ``transport.py``      a byte stream to the switch: ``BoardTransport`` and ``SimTransport``
+protocol         ``protocol.py``       commands, replies, sequence numbers, status errors, resynchronization
+register map     ``registers.py``      every register with its address, mode, reset value and fields, generated
+commands         ``commands.py``       identify, registers, counters, workers, quotas, table, trace, bring-up
+trace decoder    ``trace_decode.py``   trace records to text lines
+command line     ``cli.py``            ``main(argv)``, the commands of section 21.7, exit codes of section 21.12
+================ ===================== ===============================================================
+
+A layer uses only the layers above it in the table. Every error that the tool
+raises is a subclass of ``HostError`` (section 21.12).
+
+21.2 Transports
+---------------
+
+A transport is a byte stream with the methods given in the following table.
+The protocol layer uses nothing else, so a scripted stream that has these
+methods can stand in for the switch.
+
+=============================== ==============================================================================
+method                          behaviour
+=============================== ==============================================================================
+``write(data)``                 sends the bytes in order
+``read(count, timeout)``        returns 1 to *count* bytes as soon as any are there, or ``b""`` when none came within *timeout* seconds
+``link_drop()``                 cuts the USB link and returns once it runs again
+``settle()``                    waits until the switch has taken and executed the bytes already written
+``discard_input()``             reads and discards whatever has arrived, and returns the number of bytes
+``close()``                     ends the connection
+``timeout``                     the reply time-out in seconds (section 21.3)
+``wait_limit``                  the longest wait for a state in seconds (sections 21.9 and 21.10)
+``poll_interval``               the pause between two polls of a register in seconds
+=============================== ==============================================================================
+
+A read or write on a stream that the other end has closed raises
+``TransportClosed``.
+
+``SimTransport(socket_path, control_path)`` connects to the two Unix-domain
+stream sockets that the top-level testbench serves when it is started with
+``+usb_socket=PATH`` and ``+usb_control=PATH``. Bytes written to the first go
+into the bridge model's FIFO towards the switch, and the bytes that the switch
+sends come back on it. The second is a text socket that takes one command per
+line and answers each with one line starting with ``ok`` or ``error``. The
+tool uses its ``link_drop`` command, which stops the USB clock until the
+switch has dropped the link (the bridge is reset and both its FIFOs are
+flushed) and answers once the clock runs again, after every reply byte
+emitted before the drop has been written to the socket. ``settle()`` reads
+the simulation time with the ``time`` command and returns when 50 µs of
+simulated time have passed. The other control commands (``sdram_reset``,
+``trace_model PATH``, ``counts``, ``time`` and ``quit``) are for tests and are
+reached through ``SimTransport.control(line)``, which returns the reply line
+and raises ``TransportError`` on an ``error`` reply or when no reply comes
+within ``timeout``. The tool holds its own connection to the control socket
+from open to close, so the testbench must serve it beside the connection of a
+test. The byte socket serves one client at a time and takes the next one when
+the last has closed.
+
+``BoardTransport(url)`` reaches the bridge in synchronous FIFO mode through
+pyftdi, at the URL ``ftdi://ftdi:232h/1`` by default. Only this class imports
+pyftdi, at its construction, and it raises ``TransportError`` naming the
+missing package when pyftdi is not installed. Its ``link_drop()`` puts the
+bridge in reset mode for 10 ms, which stops its 60 MHz clock long enough for
+the switch's clock monitor to reset the USB domain, purges both of its
+buffers and returns it to synchronous FIFO mode. ``settle()`` waits 10 ms.
+
+The simulated switch runs far slower than real time, so the time figures are
+set per transport, as given in the following table. The command line can
+override the time-out (``--timeout``).
+
+=================== ========== ========== =====================================================
+figure              board      simulation use
+=================== ========== ========== =====================================================
+``timeout``         1 s        120 s      reply header after the command, and every payload wait
+``wait_limit``      2 s        1,800 s    engine running, SDRAM ready, capture stopped
+``poll_interval``   1 ms       0          between register polls
+=================== ========== ========== =====================================================
+
+21.3 Protocol Layer
+-------------------
+
+``Protocol(transport, sequence=None, probe_values=None)`` runs one command at
+a time. Every command is sent with a sequence number, which then advances by
+one and wraps from 255 to 0. ``Protocol.sequence`` holds the number of the
+next command. Without a *sequence* the first number is drawn at random, so
+that a reply left over from an earlier run is unlikely to match.
+``open()`` resynchronizes (section 21.4) and must be called before the first
+command on a real link, and ``close()`` closes the transport. The methods and their reply payloads are given in
+the following table.
+
+======================================= ========= ======================================================
+method                                  opcode    returns, on status 0
+======================================= ========= ======================================================
+``reg_read(address)``                   0x01      the 32-bit value
+``reg_write(address, value)``           0x02      ``None``
+``table_read(location)``                0x03      the 16 reply bytes
+``table_write(location, entry, n)``     0x04      ``None``, *entry* the 13 bytes of section 16.2, *n* the next way
+``trace_read(first, count, sink=None)`` 0x05      the 8 × *count* payload bytes, each chunk also given to *sink* as it arrives
+``command(opcode, payload, length)``    any       the payload of a reply whose status 0 length must be *length*
+======================================= ========= ======================================================
+
+After writing a command, the tool reads the reply header. A header is
+accepted only when its first byte is 0x5A, its opcode and sequence are those
+of the command, its status is 0 to 5, and its length is that of the command
+for status 0 (4, 0, 16, 0 and 8 × count for opcodes 1 to 5) or 0 for any
+other status. The tool then reads exactly that many payload bytes and no
+more. A 0x5A with another opcode or sequence, and every byte before a 0x5A,
+is a stray byte. It is discarded and counted in ``Protocol.stray_bytes``, and
+the search for the header goes on at the next byte, so a stale reply is
+passed over byte by byte. A header with the command's opcode and sequence but
+a status above 5 or a length that does not fit is malformed. The tool
+resynchronizes at once and raises ``MalformedReply``, and it never reads the
+length of such a header.
+
+The header must be complete within ``timeout`` seconds of the command's last
+byte, and every wait for payload bytes is bounded by ``timeout`` again. The
+bytes of a header that was not complete count as stray. When either runs out, the tool resynchronizes and raises ``ReplyTimeout``, whose
+``cut`` attribute is true when the header had been accepted and its payload
+was not complete, and whose ``received`` attribute holds the payload bytes
+that did arrive. A status other than 0 raises the ``StatusError`` subclass of
+that status (section 21.12) with its name, after the whole reply has been
+read, so the link stays in step and no resynchronization follows.
+
+A REG_WRITE to SOFT_RESET (0x0003) with bit 2 set resets the USB port, which
+flushes the port's FIFOs before a reply could leave, so the switch sends
+none. ``reg_write`` sends such a write without awaiting a reply, calls
+``settle()`` so that the write is executed before the link drop, and then
+resynchronizes.
+
+21.4 Resynchronization
+----------------------
+
+The host port completes a reply under way before it takes the next command,
+and a reply is cut only by a reset of the USB domain. After a time-out the
+rest of the reply may therefore still arrive, and any of its bytes, a record
+digest for example, can look like a reply start. The tool does not hunt for
+the next 0x5A. It forces a link drop, which discards the reply in the switch,
+and proves the link with a fresh value. Resynchronization runs at
+``open()``, after a time-out, after a malformed reply and after the SOFT_RESET
+write of section 21.3, in the following steps.
+
+1. ``link_drop()`` and then ``discard_input()``.
+2. A REG_WRITE of a fresh value *V* to SCRATCH, with the next sequence number,
+   answered with status 0.
+3. A REG_READ of SCRATCH, with the next sequence number, answered with status 0
+   and the value *V*.
+
+Each probe reply is read as in section 21.3, so the reply of a register access
+that was under way at the drop, which the switch still sends once the link is
+back (interface specification, section 2.3), is passed over as stray bytes.
+*V* is taken from *probe_values* when it is given, and otherwise drawn at
+random and different from the previous probe value. A probe that times out,
+is malformed, is answered with a status other than 0 or reads another value
+starts the steps again from 1, and after three failed attempts the tool raises
+``LinkError``. ``Protocol.resyncs`` counts the resynchronizations and
+``Protocol.discarded_bytes`` the bytes of step 1. SCRATCH is left holding *V*.
+A closed transport ends the resynchronization with ``TransportClosed``.
+
+21.5 Behaviour by Case
+----------------------
+
+The tool's behaviour in each case that the protocol allows is given in the
+following table. The exit code is that of the command line (section 21.12).
+
+================================================ ==================================================================== ====================== ====
+case                                             behaviour                                                            exception              exit
+================================================ ==================================================================== ====================== ====
+status 0                                         payload returned                                                     none                   0
+status 1, 2 or 4                                 whole reply read, error raised with the status name                  ``StatusError``        1
+status 3 on an engine access                     whole reply read, error raised. The command line reads STATUS and    ``EngineNotRunning``   1
+                                                 says whether bit 9 is low (engine not running) or high (no answer
+                                                 within 100 µs). Bring-up and the engine reset wait instead
+status 5                                         whole reply read, error raised. The readout treats it as a lost      ``TraceBusy``          1
+                                                 capture in state 3 (section 21.10)
+no header within ``timeout``                     resynchronization, error raised                                      ``ReplyTimeout``       3
+reply cut in its payload                         resynchronization, error raised with ``cut`` true                    ``ReplyTimeout``       3
+malformed header                                 resynchronization at once, error raised                              ``MalformedReply``     3
+stray or lost bytes before a header              discarded and counted, the search goes on                            none                   0
+stale sequence (an earlier command's reply)      passed over as stray bytes                                           none                   0
+sequence wrap                                    255 is followed by 0, nothing else changes                           none                   0
+resynchronization fails three times              error raised                                                         ``LinkError``          4
+socket of the simulation closed                  error raised, no resynchronization is tried                          ``TransportClosed``    4
+pyftdi missing                                   error raised when the board transport is made                        ``TransportError``     4
+engine not running at bring-up                   wait for STATUS bit 9 up to ``wait_limit``                           ``WaitTimeout``        6
+TRACE_READ outside state 3                       the readout is not started, or with ``--wait`` it waits for state 3  ``CaptureNotEnded``    1
+fill record or status 5 or 2 during a readout    readout failed at once                                               ``CaptureLost``        5
+state, TRACE_KEPT or write count changed at the  readout failed                                                       ``CaptureLost``        5
+end of a readout
+================================================ ==================================================================== ====================== ====
+
+The protocol leaves the following cases to the user, because a reply that is
+lost does not say whether its command was executed. Commands carry no check
+code, and the link's own CRC is the only guard against a corrupted byte.
+
+* A REG_WRITE or TABLE_WRITE whose reply times out may or may not have taken
+  effect. The tool reports the time-out and does not repeat the write,
+  because a write to TRACE_CONTROL or SOFT_RESET is not idempotent. The user
+  reads the register back.
+* Status 3 does not tell a stopped engine from an access that was not
+  answered within 100 µs. The tool reads STATUS bit 9 to tell them apart, and
+  an engine reset between the two reads can still mislead it.
+* A byte lost on the way to the switch makes the switch take the next
+  command's bytes as the rest of the cut one, and the merged command is
+  executed. The tool sees a stray reply or a time-out and resynchronizes,
+  but it cannot undo such a command. On the board the USB link's CRC and
+  retries make the loss one of a link drop, at which the switch discards the
+  partly received command (interface specification, section 2.3).
+
+No case was found in which the switch answers against section 16, so the
+host protocol is unchanged.
+
+21.6 Register Map
+-----------------
+
+``sw/rpchost/registers.py`` is generated by ``sw/gen_registers.py`` and says so
+in its first lines. The generator takes the addresses and reset values from
+the constants of ``rtl/pkg/rpc_pkg.sv`` and of the register file, engine
+registers, trace control, MDIO master, counter bank, pause control and worker
+table, and the mode of each register from whether its read and write decodes
+exist. It stops with an error when a constant or decode that it expects is
+missing. It holds its own table only for what the RTL does not name: the
+fields of each register, the specification's names where the RTL's differ,
+the offsets of the buffer, port and worker address registers, which the RTL
+decodes by literal offset and which the generator checks against those
+decodes, and which registers hold a live value and have no reset value. The
+generated module
+holds ``REGISTERS``, a tuple of ``Register(name, address, mode, reset,
+fields)`` in address order, with ``Field(name, high, low)`` fields, and the
+lookups ``BY_NAME`` (upper case names) and ``BY_ADDRESS``. A reset value that
+is not fixed is ``None``.
+
+A register that repeats per port or worker has one entry per instance, named
+with the index in brackets: ``PORT_CONFIG[3]`` at 0x0160, ``RX_FRAMES[3]`` at
+0x0170, ``WORKER_CFG[12]`` at 0x050C, ``QUOTA_REFUSED[5]`` at 0x0429 and
+``SESSIONS[2]`` at 0x05CA. The worker addresses of interface specification
+section 3.3 are named ``WORKER_MAC_HI[w]``, ``WORKER_MAC_LO[w]``,
+``WORKER_IPV4[w]`` and ``WORKER_UDP_PORT[w]``. Names are matched without
+regard to case. Field names are lower case, for example ``engine_running``
+of STATUS (bit 9), ``port`` of WORKER_CFG (bits 6:4) and ``state`` of
+TRACE_STATUS (bits 1:0).
+
+``sw/check_register_tables.py`` compares the generated map with the register
+tables of this specification (sections 15.1, 15.2 and 18.7) and of the
+interface specification (sections 3.1 and 3.4). Every row of those tables
+must be in the map with the same address, name, mode and reset value, and
+every register in the map must be in a table, except the worker addresses,
+which are given in text. A field given in a table's meaning as "bit *n*" or
+"bits *h*:*l*" must be a field of the map. The check prints one line per
+difference and exits 1 when there is any, or when a table or section is not
+found or a row cannot be parsed. ``make host-tool-regmap-check`` regenerates
+the map into the build folder, fails when it differs from the committed file,
+runs the comparison, and runs it again on a copy of this specification with
+one reset value changed (``tests/cases/regmap_bad_table.sed``), where it must
+fail.
+
+21.7 Command Line
+-----------------
+
+The command line is ``python3 -m rpchost [options] COMMAND [arguments]``. The
+transport is chosen by the options given in the following table.
+
+====================== ======================================================================
+option                 meaning
+====================== ======================================================================
+``--sim SOCKET``       simulation transport on the byte socket
+``--control PATH``     control socket of the simulation, required with ``--sim``
+``--board [URL]``      board transport, URL ``ftdi://ftdi:232h/1`` by default
+``--timeout S``        reply time-out in seconds, overriding the transport's
+``--sequence N``       first sequence number, 0 to 255
+``--verbose``          stray bytes, resynchronizations and every command on standard error
+====================== ======================================================================
+
+Without ``--sim`` or ``--board`` the tool takes the simulation sockets from
+the environment variables ``RPCHOST_SOCKET`` and ``RPCHOST_CONTROL`` when
+both are set, and otherwise fails with exit code 2. Every command but
+``reg list`` and ``trace decode``, which need no switch, opens the transport,
+resynchronizes, runs and closes it. A register is named by its
+name or by its address (``0x0002`` or a decimal number). Numbers are decimal
+or hexadecimal with ``0x``. The commands are given in the following table.
+
+======================================================================================================= ======================================================================================================
+command                                                                                                 action
+======================================================================================================= ======================================================================================================
+``identify``                                                                                            reads ID, VERSION, STATUS, ENGINE_STATUS, ENGINE_ID, PHY_STATUS and TRACE_STATUS
+``reg read REG...``                                                                                     reads registers
+``reg write REG VALUE``                                                                                 writes a value
+``reg write REG FIELD=VALUE...``                                                                        reads a ``rw`` register, changes the fields and writes it back. A ``wo`` register starts from 0
+``reg list [PATTERN]``                                                                                  lists the map, or the names that contain PATTERN
+``counters [--port P]... [--engine] [--host] [--repeat N] [--interval S]``                              reads counters, all groups when none is named, N samples S seconds apart (default 1 and 1.0)
+``worker show [W...]``                                                                                  WORKER_CFG, WORKER_LOAD and WORKER_GEN of the workers, all 64 by default
+``worker set W [--enable|--disable] [--port P] [--weight N]``                                           changes WORKER_CFG of worker W (or a range ``A-B``) and reads it back
+``worker address W --mac M --ipv4 A --udp-port N``                                                      writes the worker's addresses and reads them back
+``quota show``                                                                                          SESSION_QUOTA and SESSIONS of every port
+``quota set P|all VALUE``                                                                               writes SESSION_QUOTA, 0 to 32,767, and reads it back
+``threshold show``, ``threshold set VALUE``                                                             THRESHOLD, 0 to 65,535, read back after a write
+``table read LOC...``                                                                                   reads table entries
+``table dump [--target T] [--first N] [--count N] [--valid]``                                           reads a range of one target (``way0``, ``way1`` or ``stash``), or every entry
+``table write LOC FIELD=VALUE... [--invalid] [--no-verify]``                                            writes an entry and reads it back
+``trace arm [--ring-log2 R] [--pre N] [--post N] [--trigger-enable E]``                                 writes the settings given, then arms. E is ``none`` or a list of ``insert-fail`` and ``uncorrectable``
+``trace trigger``, ``trace stop``                                                                       TRACE_CONTROL bit 1 or bit 2
+``trace status``                                                                                        the capture state and the trace registers
+``trace read RAW [--decoded TEXT] [--chunk N] [--wait]``                                                readout of section 21.10, TEXT is RAW with ``.txt`` appended by default
+``trace decode RAW [--output TEXT] [--hex]``                                                            decodes a raw file, or with ``--hex`` a file of one hexadecimal record per line
+``reset engine|trace|shell|usb|rx P [--no-wait]``                                                       SOFT_RESET bit 0, 1, 16, 2 or 8 + P, then waits as in section 21.9
+``bringup [--hash-seed0 V] [--hash-seed1 V] [--draw-seed V] [--engine-reset] [--udp-port N] [--mac M]`` section 21.9
+======================================================================================================= ======================================================================================================
+
+A write by name to an ``ro`` register is refused with exit code 2, and so is
+a field value that does not fit its field. A write by address is sent as
+given. A table location is ``way0:ROW``, ``way1:ROW`` or ``stash:SLOT``.
+
+21.8 Output Formats
+-------------------
+
+Every command prints plain text on standard output, one item a line, and
+errors on standard error as ``rpchost: NAME: text``, where NAME is the
+exception's class. Register addresses and values are written in upper-case
+hexadecimal, trace records in lower case, and counts in decimal. A register
+line of an address outside the map gives the address as its name. The line
+formats are given in the following table.
+
+=============== ==================================================================================================
+item            line
+=============== ==================================================================================================
+register        ``NAME 0xAAAA 0xVVVVVVVV`` followed by `` field=value`` for each field, in decimal
+engine register ``NAME 0xAAAA not-running`` in ``identify`` when it was answered with status 3
+counter         ``NAME VALUE``, or with ``--repeat`` above 1, ``NAME VALUE DELTA TOTAL``
+worker          ``worker W enabled=E port=P weight=N load=L generation=G``
+worker address  ``worker W mac=aa:bb:cc:dd:ee:ff ipv4=A.B.C.D udp_port=N``
+quota           ``port P quota=Q sessions=S``
+table entry     ``LOC check=C valid=V key=0xKKKKKKKKKKKKKKKK worker=W generation=G client=C pin_epoch=E count=N age=A``
+stash entry     a table entry line followed by `` busy=B next_way=W kick=K``
+dump summary    ``# entries N valid V corrected C uncorrectable U``, the last line of ``table dump``
+trace state     ``state=NAME`` and `` field=value`` for the other TRACE_STATUS fields, then one register line
+                for each of 0x0382 to 0x038D
+readout         ``capture kept K write count W trigger P lost L gaps G``, then
+                ``records N raw RAW decoded TEXT``
+reset           ``reset KIND done``, or ``reset rx P done``
+=============== ==================================================================================================
+
+The lines that each command prints are given in the following table.
+
+===================================== ============================================================================
+command                               output
+===================================== ============================================================================
+``identify``                          a register line for each register read
+``reg read``, ``reg write``           a register line for each register read, or of the value written
+``reg list``                          ``NAME 0xAAAA MODE RESET field[h:l]...``, RESET ``-`` when not fixed
+``counters``                          the counter lines
+``worker show``, ``worker set``       a worker line for each worker
+``worker address``                    a worker address line for each worker
+``quota show``, ``quota set``         a quota line for each port shown or written
+``threshold show``, ``threshold set`` the register line of THRESHOLD
+``table read``, ``table write``       an entry line, for a write the entry read back
+``table dump``                        the entry lines and the dump summary
+``trace arm``, ``trigger``, ``stop``  the trace state after the write
+``trace status``                      the trace state
+``trace read``                        the readout lines
+``trace decode``                      the decoded lines, or with ``--output`` the line ``records N decoded TEXT``
+``reset``                             the reset line
+``bringup``                           one line per step, the last ``bringup done, ports up 0xPP``
+===================================== ============================================================================
+
+In a table entry line LOC is written as ``way0:0x0123`` or ``stash:5``, and C
+is ``ok``, ``corrected`` or ``uncorrectable``. The fields of an uncorrectable
+entry are those of the raw data bits. ``table dump --valid`` leaves out the
+entries that are invalid with check ``ok``. With ``--repeat`` each sample
+starts with the line ``# sample K``. DELTA is the change since the previous
+sample modulo 2\ :sup:`32`, so a counter that wrapped between two reads still
+gives its true advance as long as it advanced by less than 2\ :sup:`32`, and
+TOTAL is the first value plus every DELTA since, without wrap. DELTA is 0 in
+the first sample. SESSIONS is a count, not an event counter, so its DELTA is
+the signed change and its TOTAL its value. In Python the same arithmetic is
+``commands.counter_delta(previous, value)`` and ``commands.CounterSampler``.
+
+The counter groups are given in the following table.
+
+========== ==========================================================================================
+group      counters
+========== ==========================================================================================
+port P     RX_FRAMES[P] to PAUSE_RECEIVED[P], the sixteen counters at 0x0110 + 0x20 P
+engine     REQUESTS to SWEEP_PASSES, QUOTA_REFUSED[0] to QUOTA_REFUSED[7], SESSIONS[0] to SESSIONS[7]
+host       TRACE_LOST, TRACE_GAPS, HOST_ERRORS, HOST_TIMEOUTS
+========== ==========================================================================================
+
+21.9 Bring-Up
+-------------
+
+``bringup`` follows the reset and initialization rules of section 14 in the
+following steps. A poll waits up to ``wait_limit`` seconds and then raises
+``WaitTimeout``. An engine access answered with status 3 during a wait counts
+as not yet running.
+
+1. Open and resynchronize (section 21.4).
+2. Read ID and VERSION. ID must be 0x52505357 and VERSION bits 31:16 must be 2,
+   or the tool raises ``CheckFailed``.
+3. Poll STATUS until bit 8 (PLL locked) is set.
+4. Write RPC_UDP_PORT and SWITCH_MAC_HI and _LO when they are given, and read
+   them back.
+5. Write HASH_SEED0, HASH_SEED1 and DRAW_SEED when they are given. A seed
+   takes effect only at the next initialization pass, so a seed written here
+   forces step 6.
+6. With ``--engine-reset`` or a seed written, read WORKER_GEN[0] as *G* if
+   the engine runs, write SOFT_RESET bit 0, and then wait for the engine
+   reset as given below.
+7. Poll STATUS until bit 9 (engine running) is set, then read ENGINE_ID
+   (0x454E4731) and ENGINE_STATUS (bit 0 set), and read the seeds back, which
+   must equal what was written.
+8. Poll PHY_STATUS until bit 24 (set-up pass under way) is clear, and report
+   the PHYs set up and failed and the port levels of STATUS bits 7:0.
+
+The wait for an engine reset polls STATUS until bit 9 is set and then reads
+WORKER_GEN[0], and repeats both until WORKER_GEN[0] reads *G* + 1 modulo 8.
+The reset advances every generation (section 14), so this tells the engine
+after its initialization pass from the engine before the reset took effect,
+which a poll of bit 9 alone cannot do when the pass ends between two polls.
+An engine register is answered with status 3 throughout the pass, so that
+status counts as not yet running. When the engine did not run before the
+reset, *G* is unknown, and the wait ends when bit 9 is set and ENGINE_STATUS
+reads bit 0 set.
+
+The other resets of ``reset`` wait as follows, unless ``--no-wait`` is
+given. An engine reset waits as step 6. A trace reset waits until
+TRACE_STATUS bit 6 (SDRAM ready) is set. A USB reset resynchronizes
+(section 21.3). A ``clk_sys`` reset and a receive port reset do not wait.
+
+21.10 Trace Capture and Readout
+-------------------------------
+
+``trace arm`` writes the settings that are given, then writes 1 to
+TRACE_CONTROL and prints the trace state. A readout reads the kept records
+after the capture has ended, in the following steps.
+
+1. Read TRACE_STATUS. In state 0 the tool raises ``CaptureNotEnded`` naming
+   the state. In state 1 or 2 it does the same, or with ``--wait`` it polls
+   until state 3, and raises ``CaptureLost`` if the state falls to 0 meanwhile.
+2. Read TRACE_KEPT (*K*), TRACE_WRITE_COUNT (*W*), TRACE_TRIGGER_POS,
+   TRACE_LOST and TRACE_GAPS.
+3. For *F* = 0, *C*, 2\ *C*, ... below *K*, with *C* the chunk size (256 by
+   default, 1 to 65,536), send TRACE_READ of first record *F* and count
+   min(*C*, *K* − *F*). Every byte of the reply payload is written to the
+   file ``RAW.partial`` as it arrives. A reply with status 5 or 2, or a chunk
+   that holds a record of kind 7 (fill), fails the readout at once with
+   ``CaptureLost``.
+4. After the last chunk, read TRACE_STATUS, TRACE_KEPT and TRACE_WRITE_COUNT
+   again. The state must be 3, TRACE_KEPT must equal *K* and the write count
+   *W*, or the readout fails with ``CaptureLost``.
+5. Rename ``RAW.partial`` to RAW, and write the decoded file.
+
+A ``clk_sdram`` reset, or a lost returned SDRAM clock, during a readout ends
+the capture, and the reply under way is completed with fill records (section
+18.6). A later chunk is then answered with status 5 until the SDRAM is
+ready and with status 2 after that, because TRACE_KEPT reads 0. A reset
+after the last record has left the SDRAM changes the state, so step 4 finds
+it. A failed readout leaves ``RAW.partial`` for inspection and writes no RAW
+and no decoded file. The records can be read again at any time until the
+next arming, so a readout that fails by a time-out can be repeated.
+
+Step 1 reads the state first, because a TRACE_READ in state 1 or 2 is
+answered with status 5 and the tool would otherwise take a running capture
+for a lost one. In Python the readout is
+``Switch.trace_readout(raw, decoded=None, chunk=256, wait=False)`` of
+``commands.py``, on a ``Switch(protocol)``.
+
+21.11 Trace File Formats
+------------------------
+
+A raw trace file is the concatenation of the TRACE_READ payloads in record
+order, eight bytes a record, least significant byte first, with no header.
+Record *i* of the file is kept record *i*, the oldest first.
+
+The decoded file is text. It starts with lines beginning with ``#`` (the
+source file and the record count), which a reader skips, and then holds one
+line per record with the fields given in the following table, in this order,
+separated by single spaces.
+
+===================== ======================= =====================================================
+field                 format                  source
+===================== ======================= =====================================================
+index                 decimal                 record number in the file, from 0
+``raw=``              16 hexadecimal digits   the whole record, lower case
+``timestamp=``        decimal                 bits 63:40
+``kind=``             name                    bits 39:36
+``outcome=``          name                    bits 35:32, by kind
+``port=``             decimal                 bits 31:29
+``worker=``           decimal                 bits 28:23
+``generation=``       decimal                 bits 22:20
+``pin_epoch=``        decimal                 bits 19:18
+``corrected=``        0 or 1                  bit 16
+``uncorrectable=``    0 or 1                  bit 17
+``digest=``           ``0x`` and 4 digits     bits 15:0, lower case
+===================== ======================= =====================================================
+
+For example, a NEW request of port 2 to worker 17 in frame 4,660 reads as
+follows.
+
+``12 raw=0012340148841000 timestamp=4660 kind=REQUEST outcome=NEW port=2 worker=17 generation=0 pin_epoch=1 corrected=0 uncorrectable=0 digest=0x1000``
+
+The names of the kinds and outcomes are given in the following table. An
+outcome code that the table does not name is written ``CODE_n`` with its
+decimal value, and a kind above 7 ``KIND_n``.
+
+========= =========== ==================================================================================
+kind code kind name   outcome names by code
+========= =========== ==================================================================================
+0         REQUEST     0 HIT, 1 NEW, 2 NEW_STASH, 3 INSERT_FAIL, 4 SPILL, 5 MOVE, 6 REPIN, 7 NO_WORKER,
+                      8 PINNED_FULL, 9 QUOTA
+1         RESPONSE    0 COUNTED, 1 STALE_GEN, 2 NO_SESSION, 3 OLD_PIN
+2         PORT        0 DOWN, 1 UP, 2 DOWN_OVERLOADED, 3 UP_OVERLOADED
+3         CONFIG      0 REGISTER_WRITE, 1 TABLE_WRITE
+4         SWEEP       1 LOST_COUNT, 2 UNCORRECTABLE, 3 LOST_COUNT_UNCORRECTABLE
+5         RESTART     0 RESTART
+6         GAP         0 GAP
+7         FILL        0 FILL
+========= =========== ==================================================================================
+
+The decoder ``trace_decode.py`` provides ``decode(value)``, which returns a
+``Record`` with the fields of the table above as integers and ``kind_name``
+and ``outcome_name``, ``format_line(index, value)``, which returns a line as
+above, ``read_raw(path)`` and ``read_hex(path)``, which return the records of
+a file as integers, and ``write_decoded(records, path, source)``. A raw file
+whose length is not a multiple of eight raises ``TraceFormatError``.
+
+21.12 Errors and Exit Codes
+---------------------------
+
+The exceptions of the tool are defined in ``rpchost.errors`` and exported by
+the package (``from rpchost import ReplyTimeout``). They and the exit codes of
+the command line are given in the following table. The status errors carry
+``status``, ``name`` and ``opcode``. An interrupt from the keyboard exits with
+code 130.
+
+======================== ======================== ==== =============================================================
+exception                base                     exit meaning
+======================== ======================== ==== =============================================================
+``HostError``            ``Exception``                 base of every error of the tool
+``StatusError``          ``HostError``            1    a reply with status 1 to 5
+``UnknownOpcode``        ``StatusError``          1    status 1, UNKNOWN_OPCODE
+``BadLength``            ``StatusError``          1    status 2, BAD_LENGTH: bad length or location, or a readout span past TRACE_KEPT
+``EngineNotRunning``     ``StatusError``          1    status 3, NO_ENGINE: engine not running or no answer within 100 µs
+``NotBuilt``             ``StatusError``          1    status 4, NOT_BUILT: no trace unit in this build
+``TraceBusy``            ``StatusError``          1    status 5, TRACE_BUSY: capture running or ending, arm waiting, or SDRAM not ready
+``CaptureNotEnded``      ``HostError``            1    a readout asked for outside state 3
+``ReplyTimeout``         ``HostError``            3    no reply, or a reply cut, within the time-out, link resynchronized
+``MalformedReply``       ``HostError``            3    a reply header that does not fit its command, link resynchronized
+``LinkError``            ``HostError``            4    resynchronization failed three times
+``TransportError``       ``HostError``            4    the transport cannot be opened, pyftdi missing, or an error reply on the control socket
+``TransportClosed``      ``TransportError``       4    the other end closed the stream
+``CaptureLost``          ``HostError``            5    a readout found a fill record, status 5 or 2, or a changed capture
+``WaitTimeout``          ``HostError``            6    a state did not come within ``wait_limit``
+``CheckFailed``          ``HostError``            6    an identity or read-back did not match
+``TraceFormatError``     ``HostError``            1    a raw or hexadecimal trace file that cannot be read
+``UsageError``           ``HostError``            2    a bad argument, an unknown register or field, or a write to an ``ro`` register
+======================== ======================== ==== =============================================================
