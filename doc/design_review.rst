@@ -16,7 +16,8 @@ review of the shared packet buffer, the linked egress queues, trace capture
 and the SDRAM controller added R3-1 to R3-10, and a review of the SDRAM
 controller's returned-clock I/O as built added R4-1 to R4-4. A review of the
 second release's plan (capacity weights and the per-port session quota)
-added DR-14 to DR-17. Each finding is given in the following table with its severity, the
+added DR-14 to DR-17. A review of the trace capture, SDRAM and I/O checks as
+built added R5-1 to R5-5. Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
@@ -326,10 +327,13 @@ yet written or not yet passing.
        fill records, and the SDRAM is initialized again when the clock
        returns (specification, section 19.6). A pause of a single returned
        cycle is not detected.
-     - Directed benches of the returned clock stopped in a read, a write,
-       idle and initialization, and paused for 2 to 12 cycles
-       (``runs/sdram_clock_loss_1.md``). These benches are not in the
-       repository, so the check cannot be rerun.
+     - ``make sdram-clock-loss``: the controller bench with the returned
+       clock stopped in a read, a write, idle and initialization, paused for
+       2 to 12 cycles and reset around, at both output delay corners, and
+       the trace capture scenarios clock_stop_in_readout and
+       clock_stop_in_capture (pass). ``make sdram-clock-loss-pause-one``
+       fails on the one-cycle pause (known issues). Four planted faults are
+       caught (``runs/sdram_clock_loss_2.md``).
    * - R4-2
      - nextpnr has no timing arc through LUT RAM, so the crossing check does
        not see the read paths of the LUT-RAM crossing FIFOs and passes
@@ -410,6 +414,67 @@ yet written or not yet passing.
        (32 scenarios and cases, seeds 1 to 3, CI and full length);
        engine-tb-fill at reset values equals release 1, and the model's
        release 1 comparison passes 1,000,000 cycles on seeds 1 to 3.
+   * - R5-1
+     - The loss check of a sweeper pass with port records accepted 1,095 to
+       1,825 records lost, a quarter either side of the 1,460 stated. A ring
+       writer that refreshes every 500 cycles in place of 780 loses 1,630
+       records in that pass, inside the band, where the derivation of
+       specification section 18.1 allows at most 1,574.
+     - moderate
+     - The trace capture testbench takes the records sent and the length of
+       its own pass and checks the three bounds that section 18.1 now
+       states: the runs of losses, the most and the least records lost.
+     - trace-tb and trace-tb-stated-loss, sweep_pass_toggling, seeds 1 to 3
+       (1,478 and 1,481 lost in 82 gaps against 1,128 to 1,563 and 124 runs,
+       pass). Planted refresh_often and shedding_off caught.
+   * - R5-2
+     - A TRACE_READ that arrives while the last records of the reply before
+       are still in the slice of ``trace_link`` must wait. No testbench sent
+       one then, and a link that takes it at once, with the records of two
+       replies in the slice, passes the trace capture testbench of commit
+       36ab2eb.
+     - moderate
+     - The trace capture testbench holds the last two records of a reply,
+       sends the next TRACE_READ and counts the cycles in which the link
+       waits with no record owed and the slice not empty.
+     - trace-tb, read_behind_slice (63 cycles waited, both replies whole,
+       pass, seeds 1 to 3). Planted read_ahead_of_slice caught.
+   * - R5-3
+     - The input delays of the RGMII inputs were read back from the routed
+       netlist by hand. A routed netlist whose taps differ from the 39 of
+       the plan, or that has none as every bitstream before run 5 had,
+       passes every release check.
+     - major
+     - ``make release-io`` reads DELAY.DEL_VALUE and the delayed input of
+       the I/O logic cell of every input pin of every routed seed and
+       compares them with the taps of the pin plan (39 RGMII, 59 DQ, 120
+       USB, none elsewhere).
+     - ``make release-io`` on the routed netlists of seeds 1 to 4: 66 delayed
+       and 14 plain inputs equal the plan. ``make io-check-selfcheck`` fails
+       on copies with one input at 38 taps and at none.
+   * - R5-4
+     - The four copies of the cfg bus stage are kept apart by a keep
+       attribute that no script checks, so a synthesis that merged them
+       passed the netlist checks.
+     - minor
+     - ``scripts/lane_check.py`` counts the flip-flops of each keep block of
+       the stage against the declared widths of the registers it assigns,
+       in the netlist of ``make pack-top``.
+     - 153 stage flip-flops in eight blocks equal their widths in the
+       synthesized device of this change. ``make lane-check-selfcheck``
+       fails on the netlist without the ``mdio_master`` copy.
+   * - R5-5
+     - Trace capture out of context misses the 166 MHz held on ``clk_sys``
+       by 0.03 ns on seed 3. The readout FIFO's block RAM, inferred without
+       its output register, takes 4.26 ns to its output, and the FIFO's
+       output register is pulled 19 rows away by the record slice.
+     - minor
+     - A register stage with its own valid flag sits between the block RAM
+       and the output register of the readout FIFO (parameter RAM_STAGE of
+       ``cdc_async_fifo``), one cycle more from a write to a record.
+     - ``make trace-capture-ooc``, seeds 1 to 3: 178.99, 169.29 and 168.35
+       MHz (pass), with 0.08 ns left on seed 3 on the block RAM output.
+       trace-tb and the top-level trace scenarios (``runs/trace_ooc_4.md``).
 
 2. Residual Limitations
 =======================

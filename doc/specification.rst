@@ -1229,6 +1229,15 @@ for their gap records. At the end of an overload a run can also lose records
 that the FIFO would have held, at most those that arrive while its 16 entries
 drain.
 
+A pass is checked against these figures as follows, with *S* the records
+sent during the pass, *T* its length, *E* = *S* − 24.49 M/s × *T* its excess
+and *G* the gap records of the capture.
+
+* *G* is at most *E* / 16, rounded down (the runs of losses).
+* TRACE_LOST is at most *E* − 528 + *G* + 16.
+* TRACE_LOST is at least *S* − 25 M/s × *T* − 528, because no more than the
+  row-open write rate can leave the ring buffer.
+
 18.2 Ring
 ---------
 
@@ -1339,8 +1348,10 @@ the next record, the records still to be read up to the end of the row, and
 no more than the free room of the readout FIFO less the records asked for and
 not yet returned, so the FIFO cannot overflow. A slice of two records in
 ``clk_sys`` takes them from the FIFO, and the host port takes them from the
-slice as it sends them. TRACE_STATUS bit 5 is set from the
-acceptance of the command until its last record has been read from the SDRAM.
+slice as it sends them. A TRACE_READ is taken only when the reply before
+has no record owed and none left in the slice. TRACE_STATUS bit 5 is set
+from the acceptance of the command until its last record has been read from
+the SDRAM.
 
 When the host port loses the USB link during the reply, the readout still
 runs to its end and the rest of its records are discarded in ``clk_sys``. A

@@ -34,12 +34,46 @@ pack-top: synth-top
 	    nextpnr-ecp5 $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
 	        --pack-only --log $(FLOW_DIR)/pack.log
 	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
-	python3 scripts/lane_check.py $(FLOW_DIR)/top.json rtl/shell/egress_reader.sv
+	python3 scripts/lane_check.py $(FLOW_DIR)/top.json $(LANE_CHECK_ARGS)
 	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
 	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
 	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
 	    --sole sys_branch_q --sole hard_local_q
+
+# ----------------------------------------------------------------------------
+# Lane check seen to fail on cfg bus stage copies merged or missing
+# ----------------------------------------------------------------------------
+# switch_core is synthesized with the keep attributes of the stage blanked,
+# so the lines stay where the check looks for them, and the whole-device
+# netlist is copied without the flops of the mdio_master stage.
+LANE_CHECK_ARGS = rtl/shell/egress_reader.sv --cfg-stage rtl/shell/switch_core.sv rtl/shell/pause_control.sv \
+                  rtl/shell/worker_table.sv rtl/shell/mdio_master.sv
+LANE_MISSING    = $(FLOW_DIR)/lane_missing
+LANE_STAGE_CORE = switch_core pause_control worker_table
+LANE_NOKEEP_RTL = $(foreach file,$(PP_RTL),$(if $(filter $(basename $(notdir $(file))),$(LANE_STAGE_CORE)),\
+                    $(LANE_MISSING)/$(notdir $(file)),$(file)))
+
+.PHONY: lane-check-selfcheck
+lane-check-selfcheck:
+	@mkdir -p $(LANE_MISSING)
+	for block in $(LANE_STAGE_CORE); do \
+	  sed 's/^  (\* keep \*)$$//' rtl/shell/$$block.sv > $(LANE_MISSING)/$$block.sv; \
+	  ! cmp -s rtl/shell/$$block.sv $(LANE_MISSING)/$$block.sv || exit 1; done
+	$(PP_YOSYS) -q -l $(LANE_MISSING)/nokeep.log -p "read_slang $(LANE_NOKEEP_RTL); \
+	  synth_ecp5 -nowidelut -top switch_core -json $(LANE_MISSING)/nokeep.json"
+	! python3 scripts/lane_check.py $(LANE_MISSING)/nokeep.json rtl/shell/egress_reader.sv \
+	    --cfg-stage $(addprefix rtl/shell/,$(addsuffix .sv,$(LANE_STAGE_CORE))) > $(LANE_MISSING)/nokeep.txt
+	grep 'stage copy merged or lost' $(LANE_MISSING)/nokeep.txt
+	line=$$(grep -n -A1 '^  (\* keep \*)$$' rtl/shell/mdio_master.sv | grep -m2 'always_ff' | tail -1 | cut -d- -f1); \
+	[ -n "$$line" ] || { echo "lane-check-selfcheck: no cfg bus stage block in mdio_master.sv"; exit 1; }; \
+	yosys -q -l $(LANE_MISSING)/yosys.log -p "read_json $(FLOW_DIR)/top.json; \
+	  delete t:TRELLIS_FF a:src=*mdio_master.sv:$$line.* %i; write_json $(LANE_MISSING)/top.json"
+	python3 scripts/lane_check.py $(FLOW_DIR)/top.json $(LANE_CHECK_ARGS) > $(LANE_MISSING)/whole.txt || \
+	  { cat $(LANE_MISSING)/whole.txt; echo "lane-check-selfcheck: the check fails on the netlist itself"; exit 1; }
+	! python3 scripts/lane_check.py $(LANE_MISSING)/top.json $(LANE_CHECK_ARGS) > $(LANE_MISSING)/missing.txt
+	grep 'mdio_master.sv.*stage copy merged or lost' $(LANE_MISSING)/missing.txt
+	@echo "lane-check-selfcheck: merged copies and the netlist without the mdio_master copy fail"
 
 # ----------------------------------------------------------------------------
 # Reset copy check seen to fail: the copies without their keep attribute

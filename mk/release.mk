@@ -168,17 +168,24 @@ release-sim:
 release-sim: RELEASE_STEPS = $(RELEASE_DIR)/sim_steps.txt
 
 # ----------------------------------------------------------------------------
-# Pad paths of every seed against the I/O budgets
+# Pad paths and input delay taps of every seed against the I/O budgets
 # ----------------------------------------------------------------------------
 release-io:
 	@mkdir -p $(RELEASE_DIR)
 	@status=0; for seed in $(RUN_SEEDS); do echo "== seed $$seed"; \
 	  python3 scripts/io_check.py $(FLOW_DIR)/seed$$seed flow/io_paths.txt \
 	    --markdown $(RELEASE_DIR)/io_seed$$seed.md > $(RELEASE_DIR)/io_seed$$seed.txt || status=1; \
-	  tail -1 $(RELEASE_DIR)/io_seed$$seed.txt; grep "^FAIL" $(RELEASE_DIR)/io_seed$$seed.txt; done; exit $$status
+	  tail -1 $(RELEASE_DIR)/io_seed$$seed.txt; grep "^FAIL" $(RELEASE_DIR)/io_seed$$seed.txt; \
+	  python3 scripts/tap_check.py $(FLOW_DIR)/seed$$seed/routed.json constraints/pin_plan.csv \
+	    --markdown $(RELEASE_DIR)/taps_seed$$seed.md > $(RELEASE_DIR)/taps_seed$$seed.txt 2>&1 || status=1; \
+	  tail -1 $(RELEASE_DIR)/taps_seed$$seed.txt; grep "^FAIL" $(RELEASE_DIR)/taps_seed$$seed.txt; done; exit $$status
 
 # The pad check seen to fail on the committed seed with a USB bound far too
-# small and with the trigger pin left out of the table
+# small and with the trigger pin left out of the table, and the tap check on
+# copies of its routed netlist with the first 39-tap input set to 38 taps
+# and to none
+TAP_CASES = wrong_tap:00000000000000000000000000100110 no_delay:0000000
+
 io-check-selfcheck:
 	@mkdir -p $(RELEASE_DIR)
 	@status=0; for case in bad_bound unlisted; do \
@@ -187,4 +194,15 @@ io-check-selfcheck:
 	    echo "io-check-selfcheck: $$case passed"; status=1; \
 	  elif grep -q '^FAIL: ' $(RELEASE_DIR)/io_$$case.txt; then \
 	    echo "io-check-selfcheck: $$case failed as it must: $$(grep -m1 '^FAIL: ' $(RELEASE_DIR)/io_$$case.txt)"; \
-	  else echo "io-check-selfcheck: $$case failed for another reason"; status=1; fi; done; exit $$status
+	  else echo "io-check-selfcheck: $$case failed for another reason"; status=1; fi; done; \
+	for entry in $(TAP_CASES); do case=$${entry%%:*}; value=$${entry#*:}; copy=$(RELEASE_DIR)/taps_$$case.json; \
+	  sed '0,/"DELAY.DEL_VALUE": "00000000000000000000000000100111"/s//"DELAY.DEL_VALUE": "'$$value'"/' \
+	    $(FLOW_DIR)/seed$(SEED)/routed.json > $$copy; \
+	  if cmp -s $$copy $(FLOW_DIR)/seed$(SEED)/routed.json; then \
+	    echo "io-check-selfcheck: $$case changed nothing"; status=1; \
+	  elif python3 scripts/tap_check.py $$copy constraints/pin_plan.csv > $(RELEASE_DIR)/taps_$$case.txt 2>&1; then \
+	    echo "io-check-selfcheck: $$case passed"; status=1; \
+	  elif grep -q '^FAIL: ' $(RELEASE_DIR)/taps_$$case.txt; then \
+	    echo "io-check-selfcheck: $$case failed as it must: $$(grep -m1 '^FAIL: ' $(RELEASE_DIR)/taps_$$case.txt)"; \
+	  else echo "io-check-selfcheck: $$case failed for another reason"; status=1; fi; \
+	  rm -f $$copy; done; exit $$status

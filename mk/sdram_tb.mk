@@ -25,7 +25,8 @@ SDRAM_TB_CTRL     = $(sort $(wildcard $(SDRAM_TB_TRACE)/sdram_*.sv))
 SDRAM_TB_CAPTURE  = $(filter-out $(SDRAM_TB_CTRL),$(sort $(wildcard $(SDRAM_TB_TRACE)/*.sv)))
 SDRAM_TB_CELLS    = $(sort $(wildcard $(SDRAM_TB_PRIMS)/*.sv))
 
-.PHONY: sdram-model-check sdram-tb trace-tb trace-tb-stated-loss sdram-tb-selfcheck sdram-tb-force
+.PHONY: sdram-model-check sdram-tb trace-tb trace-tb-stated-loss sdram-tb-selfcheck sdram-tb-force \
+        sdram-clock-loss sdram-clock-loss-pause-one
 
 # A bench is built again when its list of sources changes, as well as when
 # one of them does
@@ -72,6 +73,45 @@ sdram-tb: $(SDRAM_TB_DIR)/controller/sim
 	done
 
 # ----------------------------------------------------------------------------
+# Returned clock loss, outside CI
+# ----------------------------------------------------------------------------
+# The controller bench with a short initialization, its returned clock
+# stopped, paused and reset around. A pause of one returned cycle is not
+# detected (specification, section 19.6), so it runs on its own target and
+# fails there.
+SDRAM_LOSS_INIT := 300
+
+$(SDRAM_TB_DIR)/clock_loss/sim: tb/trace/sdram_controller_tb.sv $(SDRAM_TB_MODELS) $(SDRAM_TB_LIST_CTRL) \
+                                 $(SDRAM_TB_DIR)/controller/sources
+	@mkdir -p $(@D)
+	@rm -f $@
+	verilator $(SDRAM_TB_FLAGS) --top-module sdram_controller_tb -GINIT_CYCLES=$(SDRAM_LOSS_INIT) -Mdir $(@D) -o sim \
+	    $(SDRAM_TB_LIST_CTRL) $(SDRAM_TB_MODELS) $< \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+sdram-clock-loss: $(SDRAM_TB_DIR)/clock_loss/sim $(SDRAM_TB_DIR)/capture/sim
+	for corner in $(SDRAM_TB_CORNERS); do \
+	    log=$<.$$corner.log; \
+	    timeout 600 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +output_ps=$$corner +clock_loss > $$log 2>&1; code=$$?; \
+	    grep -E -v -e '^-' -e '^\[' -e ': ready [0-9]+ cycles after reset$$' -e 'records compared' $$log | tail -30; \
+	    grep -m5 '^\[' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log || grep -q '%Error' $$log; then \
+	        echo "FAIL: output delay $$corner ps"; exit 1; fi; \
+	done
+	for scenario in clock_stop_in_readout clock_stop_in_capture; do \
+	    log=$(SDRAM_TB_DIR)/capture/sim.$$scenario.log; \
+	    timeout 300 $(SDRAM_TB_DIR)/capture/sim $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +only=$$scenario > $$log 2>&1; \
+	    code=$$?; grep -E -v -e '^-' -e '^\[' $$log | tail -6; grep -m5 '^\[' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log || grep -q '%Error' $$log; then \
+	        echo "FAIL: $$scenario"; exit 1; fi; \
+	done
+
+sdram-clock-loss-pause-one: $(SDRAM_TB_DIR)/clock_loss/sim
+	timeout 300 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +pause_one > $<.pause_one.log 2>&1; code=$$?; \
+	    grep -E -v -e '^-' -e '^\[' $<.pause_one.log | tail -12; \
+	    [ $$code -eq 0 ] && grep -q '^PASS$$' $<.pause_one.log && ! grep -q '%Error' $<.pause_one.log
+
+# ----------------------------------------------------------------------------
 # Trace capture with the controller and the model
 # ----------------------------------------------------------------------------
 $(SDRAM_TB_DIR)/capture/sim: tb/trace/trace_capture_tb.sv $(SDRAM_TB_MODELS) $(SDRAM_TB_LIST_CAPTURE) \
@@ -93,9 +133,10 @@ trace-tb: $(SDRAM_TB_DIR)/capture/sim
 	done
 
 # The loss of a sweep pass with a port toggling its overload level, against
-# the 1,460 records that the specification states (section 18.1)
+# the bounds that the specification derives (section 18.1) from the records
+# of the pass
 trace-tb-stated-loss: $(SDRAM_TB_DIR)/capture/sim
-	timeout 300 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +only=sweep_pass_toggling +stated_loss=1460 \
+	timeout 300 $< $(SDRAM_TB_RUNARGS) +seed=$(SDRAM_TB_SEED) +only=sweep_pass_toggling \
 	    > $<.loss.log 2>&1; code=$$?; \
 	    grep -v -e '^-' -e '^\[' $<.loss.log | tail -8; \
 	    [ $$code -eq 0 ] && grep -q '^PASS$$' $<.loss.log

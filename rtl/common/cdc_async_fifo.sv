@@ -5,7 +5,8 @@
 module cdc_async_fifo #(
   parameter int WIDTH     = 9,
   parameter int ADDR_BITS = 11,
-  parameter bit BLOCK_RAM = 1'b1
+  parameter bit BLOCK_RAM = 1'b1,
+  parameter bit RAM_STAGE = 1'b0
 ) (
   // write side
   input  logic               wr_clk,
@@ -132,13 +133,44 @@ module cdc_async_fifo #(
   logic               fetched_q;
   logic               out_valid_q;
   logic [WIDTH-1:0]   out_data_q;
+  logic               word_valid;
+  logic [WIDTH-1:0]   word_data;
+  logic               word_moves;
   logic               advance;
 
   // A word fetched from the RAM moves to the output register when that is
   // free, because the block RAM output is too slow to feed logic directly.
-  assign advance     = fetched_q && (!out_valid_q || rd_ready);
-  assign fetch       = rd_side_rst_n && (rd_stored_q != '0) && (!fetched_q || advance);
+  assign advance     = word_valid && (!out_valid_q || rd_ready);
+  assign fetch       = rd_side_rst_n && (rd_stored_q != '0) && (!fetched_q || word_moves);
   assign rd_bin_plus = rd_bin_q + 1'b1;
+
+  // RAM_STAGE puts one more register between the RAM and the output
+  // register. Its only load is the output register, so the output register
+  // can sit by its own loads without pulling the RAM's route. It adds a
+  // cycle from a write to rd_valid, and none to a read while words wait.
+  generate
+    if (RAM_STAGE) begin : g_ram_stage
+      logic             staged_q;
+      logic [WIDTH-1:0] stage_data_q;
+
+      assign word_moves = fetched_q && (!staged_q || advance);
+      assign word_valid = staged_q;
+      assign word_data  = stage_data_q;
+
+      always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+        if (!rd_side_rst_n)  staged_q <= 1'b0;
+        else if (word_moves) staged_q <= 1'b1;
+        else if (advance)    staged_q <= 1'b0;
+      end
+
+      always_ff @(posedge rd_clk)
+        if (word_moves) stage_data_q <= fetch_data_q;
+    end else begin : g_no_stage
+      assign word_moves = advance;
+      assign word_valid = fetched_q;
+      assign word_data  = fetch_data_q;
+    end
+  endgenerate
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
@@ -155,15 +187,15 @@ module cdc_async_fifo #(
       end else begin
         rd_stored_q <= wr_bin_at_rd - rd_bin_q;
       end
-      if (fetch)        fetched_q <= 1'b1;
-      else if (advance) fetched_q <= 1'b0;
+      if (fetch)           fetched_q <= 1'b1;
+      else if (word_moves) fetched_q <= 1'b0;
       if (advance)       out_valid_q <= 1'b1;
       else if (rd_ready) out_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk)
-    if (advance) out_data_q <= fetch_data_q;
+    if (advance) out_data_q <= word_data;
 
   sync_level #(.WIDTH(ADDR_BITS+1)) u_wr_pointer_sync (
     .clk   (rd_clk),

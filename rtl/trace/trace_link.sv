@@ -249,7 +249,10 @@ module trace_link #(
   logic [63:0] fifo_data;
   logic        fifo_ready;
 
-  cdc_async_fifo #(.WIDTH(64), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1)) u_readout_fifo (
+  // The RAM stage keeps the output register, which feeds the slice, off
+  // the block RAM output, whose 4.3 ns clock to output leaves too little
+  // of the clk_sys period for a route across the slice.
+  cdc_async_fifo #(.WIDTH(64), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1), .RAM_STAGE(1'b1)) u_readout_fifo (
     .wr_clk    (sdram_clk),
     .wr_rst_n  (sdram_rst_n),
     .wr_valid  (readout_valid),

@@ -53,11 +53,19 @@ module sdram_controller_tb #(
   // ==========================================================================
   // Board and SDRAM
   // ==========================================================================
+  // The returned clock reaches the controller through a gate, so that a run
+  // can stop or pause it while the SDRAM clock keeps running. The gate is
+  // changed only while the returned clock is low.
+  logic board_clk_fb;
+  logic fb_enable = 1'b1;
+
+  assign sdram_clk_fb = board_clk_fb && fb_enable;
+
   sdram_board #(
     .INIT_NOP_CYCLES (INIT_CYCLES),
     .OUTPUT_PS       (OUTPUT_PS),
     .BOARD_PS        (BOARD_PS)
-  ) board (.*);
+  ) board (.sdram_clk_fb(board_clk_fb), .*);
 
   // ==========================================================================
   // Requester
@@ -394,6 +402,293 @@ module sdram_controller_tb #(
   endtask
 
   // ==========================================================================
+  // Returned clock loss
+  // ==========================================================================
+  // Bounds of specification section 19.6, in clk_sdram cycles
+  localparam int LOSS_BOUND    = 11;
+  localparam int RESTART_BOUND = 100;
+
+  realtime last_returned_edge = 0;
+  bit      watch_pins = 1'b0;
+  longint  pin_changes = 0;
+  int      off_edge_changes = 0;
+
+  always @(posedge sdram_clk_fb) last_returned_edge = $realtime;
+
+  // Every change of a registered command pin falls on a returned edge. CS#
+  // may also rise through the preset of a lost clock.
+  function automatic void pin_changed(string pins);
+    if (!watch_pins) return;
+    pin_changes++;
+    if ($realtime != last_returned_edge) begin
+      off_edge_changes++;
+      if (off_edge_changes <= 5)
+        $display("ERROR: %0t %s changed %0t after the last returned edge", $realtime, pins,
+                 $realtime - last_returned_edge);
+    end
+  endfunction
+
+  always @(sdram_cke or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_ba or sdram_a or sdram_dqm)
+    pin_changed("CKE, command, address or DQM");
+  always @(sdram_cs_n)
+    if (!(sdram_cs_n && dut.u_phy.deselect_pin_q)) pin_changed("CS#");
+
+  // A loss drops the requests and read words in flight and the contents,
+  // as a reset does
+  task automatic drop_all();
+    board.model.controller_reset();
+    flush = 1'b1;
+    reference.delete();
+    written_first.delete();
+    written_count.delete();
+    @(posedge clk);
+  endtask
+
+  task automatic gate_returned_clock(input bit enable);
+    @(negedge board_clk_fb);
+    fb_enable = enable;
+  endtask
+
+  // Cycles from a time to the fall of ready, or -1
+  task automatic wait_ready_low(input realtime since, input int limit, output int cycles);
+    int waited = 0;
+    while (ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles = ready ? -1 : int'($ceil(($realtime - since) / 10000.0));
+  endtask
+
+  // SDRAM edges that take a command with CS# low after a time
+  int frozen_edges;
+
+  task automatic count_frozen(input realtime since);
+    frozen_edges = 0;
+    repeat (40) begin
+      @(posedge board.board_clk);
+      if ($realtime > since + 10000.0 && board.board_cs_n === 1'b0) frozen_edges++;
+    end
+  endtask
+
+  task automatic set_up_burst(input int kind, input int base);
+    longint target;
+    int     waited = 0;
+    if (kind == 2) begin
+      write_and_note(base, ROW_RECORDS);
+      wait_quiet("loss set-up");
+      submit(1'b0, base, ROW_RECORDS);
+      target = records_read + 30;
+    end else if (kind == 1) begin
+      write_and_note(base, ROW_RECORDS);
+      target = records_taken + 30;
+    end else begin
+      wait_quiet("loss set-up");
+      repeat (50) @(posedge clk);
+      return;
+    end
+    while ((kind == 2 ? records_read : records_taken) < target && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) error("loss set-up: burst did not start");
+  endtask
+
+  // Data written and read back once ready again
+  task automatic check_after_restart(input string name, input realtime since);
+    int waited = 0;
+    int cycles;
+    while (!ready && waited < INIT_CYCLES + 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles = int'($ceil(($realtime - since) / 10000.0));
+    if (!ready) error($sformatf("%s: ready not back %0d cycles after the clock", name, waited));
+    else if (cycles > INIT_CYCLES + RESTART_BOUND)
+      error($sformatf("%s: ready INIT_CYCLES + %0d cycles after the clock, bound %0d", name, cycles - INIT_CYCLES,
+                      RESTART_BOUND));
+    waited = 0;
+    while (!board.model.init_done && waited < 16) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!board.model.init_done) error($sformatf("%s: no initialization seen after the restart", name));
+    write_and_note(ROW_RECORDS * 7300, 24);
+    write_and_note(ROW_RECORDS * 7301 + 100, 28);
+    submit(1'b0, ROW_RECORDS * 7300, 24);
+    submit(1'b0, ROW_RECORDS * 7301 + 100, 28);
+    wait_quiet({name, ": after the restart"});
+    compare_memory({name, ": after the restart"});
+    $display("%s: ready INIT_CYCLES + %0d cycles after the clock came back", name, cycles - INIT_CYCLES);
+  endtask
+
+  // Stop in idle (0), a write (1) or a read (2)
+  task automatic stop_case(input int kind);
+    string   name = kind == 0 ? "stop_idle" : kind == 1 ? "stop_in_write" : "stop_in_read";
+    realtime stopped_at;
+    realtime restart_at;
+    int      ready_cycles;
+    int      violations_before;
+    set_up_burst(kind, ROW_RECORDS * (7200 + kind));
+    violations_before = board.model.violations;
+    gate_returned_clock(1'b0);
+    stopped_at = last_returned_edge;
+    fork
+      count_frozen(stopped_at);
+      wait_ready_low(stopped_at, 100, ready_cycles);
+    join
+    drop_all();
+    if (ready_cycles < 0) error($sformatf("%s: ready still high", name));
+    else if (ready_cycles > LOSS_BOUND)
+      error($sformatf("%s: ready low %0d cycles after the last returned edge, bound %0d", name, ready_cycles,
+                      LOSS_BOUND));
+    if (frozen_edges > LOSS_BOUND)
+      error($sformatf("%s: %0d SDRAM edges took the frozen command, bound %0d", name, frozen_edges, LOSS_BOUND));
+    repeat (200) @(posedge clk);
+    if (ready) error($sformatf("%s: ready while the clock is stopped", name));
+    if (sdram_cs_n !== 1'b1) error($sformatf("%s: CS# %b while the clock is stopped", name, sdram_cs_n));
+    $display("%s: ready low %0d cycles after the last returned edge, %0d SDRAM edges with CS# low, %0d model reports at the stop",
+             name, ready_cycles, frozen_edges, board.model.violations - violations_before);
+    gate_returned_clock(1'b1);
+    restart_at = $realtime;
+    board.model.begin_init();
+    check_after_restart(name, restart_at);
+  endtask
+
+  // Stop while the SDRAM initializes after a reset
+  task automatic stop_in_init();
+    realtime restart_at;
+    #1000;
+    rst_n = 1'b0;
+    board.model.controller_reset();
+    flush = 1'b1;
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    board.model.begin_init();
+    repeat (INIT_CYCLES / 2) @(posedge clk);
+    gate_returned_clock(1'b0);
+    repeat (300) @(posedge clk);
+    if (ready) error("stop_in_init: ready while the clock is stopped");
+    gate_returned_clock(1'b1);
+    restart_at = $realtime;
+    board.model.begin_init();
+    check_after_restart("stop_in_init", restart_at);
+  endtask
+
+  // clk_sdram reset while the clock is stopped: ready stays low until the
+  // clock comes back
+  task automatic reset_while_stopped();
+    realtime restart_at;
+    int      ready_cycles;
+    set_up_burst(0, 0);
+    gate_returned_clock(1'b0);
+    wait_ready_low(last_returned_edge, 100, ready_cycles);
+    drop_all();
+    #3000;
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (500) @(posedge clk);
+    if (ready) error("reset_while_stopped: ready with the clock stopped");
+    gate_returned_clock(1'b1);
+    restart_at = $realtime;
+    board.model.begin_init();
+    check_after_restart("reset_while_stopped", restart_at);
+  endtask
+
+  // Pause of a number of returned cycles in a read burst
+  task automatic pause_case(input int cycles, input bit expect_detected);
+    string   name = $sformatf("pause_%0d", cycles);
+    realtime paused_at;
+    int      ready_cycles;
+    int      errors_before = errors;
+    set_up_burst(2, ROW_RECORDS * (7400 + cycles));
+    gate_returned_clock(1'b0);
+    paused_at = last_returned_edge;
+    repeat (cycles) @(negedge board_clk_fb);
+    fb_enable = 1'b1;
+    wait_ready_low(paused_at, 60, ready_cycles);
+    if (ready_cycles < 0) begin
+        wait_quiet({name, ": undetected"});
+      $display("%s: not detected, %0d errors in the read burst", name, errors - errors_before);
+      if (expect_detected) error($sformatf("%s: pause not detected", name));
+      return;
+    end
+    drop_all();
+    board.model.begin_init();
+    $display("%s: detected, ready low %0d cycles after the last returned edge before it", name, ready_cycles);
+    if (!expect_detected) error($sformatf("%s: detected", name));
+    check_after_restart(name, $realtime);
+  endtask
+
+  // Commands decided before a short reset still reach the SDRAM after it
+  // ends, so its initialization is taken to start when it sees CKE low
+  task automatic wait_pins_reset(input string what);
+    int waited = 0;
+    while (board.board_cke !== 1'b0 && waited < 50) begin
+      @(posedge board.board_clk);
+      waited++;
+    end
+    if (board.board_cke !== 1'b0) error($sformatf("%s: CKE still high at the SDRAM", what));
+  endtask
+
+  // Resets at random phases with requests in flight
+  task automatic random_resets(input int count);
+    for (int index = 0; index < count; index++) begin
+      for (int burst = 0; burst < 6; burst++) begin
+        int record = ROW_RECORDS * $urandom_range(8000, 8999) + $urandom_range(100);
+        write_and_note(record, 1 + $urandom_range(26));
+        if ($urandom_range(1)) submit(1'b0, record, 1);
+      end
+      repeat ($urandom_range(400)) @(posedge clk);
+      #($urandom_range(9999));
+      rst_n = 1'b0;
+      board.model.controller_reset();
+      flush = 1'b1;
+      reference.delete();
+      written_first.delete();
+      written_count.delete();
+      repeat (1 + $urandom_range(40)) @(posedge clk);
+      #($urandom_range(9999));
+      rst_n = 1'b1;
+      wait_pins_reset($sformatf("random reset %0d", index));
+      board.model.begin_init();
+      wait_ready($sformatf("random reset %0d", index));
+    end
+    wait_quiet("random resets");
+  endtask
+
+  task automatic clock_loss_sequence();
+    watch_pins = 1'b1;
+    write_and_note(0, 16);
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    board.model.begin_init();
+    wait_ready("initialization");
+    submit(1'b0, 0, 16);
+    wait_quiet("first request");
+
+    if ($test$plusargs("pause_one")) begin
+      pause_case(1, 1'b1);
+    end else begin
+      random_resets(40);
+      for (int kind = 0; kind < 3; kind++) stop_case(kind);
+      stop_in_init();
+      reset_while_stopped();
+      for (int cycles = 2; cycles <= 12; cycles++) pause_case(cycles, 1'b1);
+    end
+
+    board.model.report();
+    if (off_edge_changes != 0) error($sformatf("%0d pin changes off a returned edge", off_edge_changes));
+    $display("sdram_controller_tb: returned clock loss, %0d pin changes, %0d off a returned edge, %0d SDRAM reports, %0d errors",
+             pin_changes, off_edge_changes, board.model.violations, errors);
+    if (errors != 0) begin
+      $display("FAIL");
+      $fatal(1);
+    end
+    $display("PASS");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -404,6 +699,10 @@ module sdram_controller_tb #(
 
     if ($value$plusargs("seed=%d", seed)) ;
     void'($urandom(seed));
+    if ($test$plusargs("clock_loss") || $test$plusargs("pause_one")) begin
+      clock_loss_sequence();
+      $finish;
+    end
 
     // initialization, with a request offered from the start
     write_and_note(0, 16);

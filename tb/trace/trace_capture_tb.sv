@@ -46,6 +46,13 @@ module trace_capture_tb
   localparam int SLACK = 8;
   localparam real TARGET_EFFICIENCY = 70.0;
 
+  // Record path figures of specification section 18.1
+  localparam real FRAME_NS         = 80.0;
+  localparam real ROW_OPEN_PER_NS  = 0.025;
+  localparam real SUSTAINED_PER_NS = 0.025 * (780.0 - 16.0) / 780.0;
+  localparam int  RECORD_FIFO      = 16;
+  localparam int  ABSORBED         = 512 + RECORD_FIFO;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -178,10 +185,18 @@ module trace_capture_tb
     .sdram_dq
   );
 
+  // The returned clock reaches the controller through a gate, changed only
+  // while it is low, so that a scenario can stop it while the SDRAM clock
+  // keeps running
+  logic board_clk_fb;
+  logic fb_enable = 1'b1;
+
+  assign sdram_clk_fb = board_clk_fb && fb_enable;
+
   sdram_board #(
     .INIT_NOP_CYCLES (INIT_CYCLES),
     .BOARD_PS        (BOARD_PS)
-  ) board (.*);
+  ) board (.sdram_clk_fb(board_clk_fb), .*);
 
   int errors = 0;
 
@@ -639,7 +654,6 @@ module trace_capture_tb
   // Scenarios
   // ==========================================================================
   int    scenarios = 0;
-  int    stated_loss = 0;
   string only = "";
 
   function automatic bit selected(input string name);
@@ -855,25 +869,46 @@ module trace_capture_tb
     result_t       result;
     logic [63:0]   kept [$];
     int            start_frame;
+    int            start_emitted;
+    int            pass_records;
+    real           pass_ns;
+    real           excess;
+    int            runs_limit;
+    int            loss_limit;
+    int            loss_floor;
     begin_scenario(name);
     configure(15, 20000, 10, 0);
     source_mode = SOURCE_FULL;
     arm(plan, name);
     plan.losses = toggle;
     start_frame = int'(frame);
+    start_emitted = emitted;
     source_mode = toggle ? SOURCE_TOGGLE : SOURCE_SWEEP;
     while (int'(frame) - start_frame < 8192) @(posedge engine_clk);
     source_mode = SOURCE_FULL;
+    pass_records = emitted - start_emitted;
+    pass_ns = FRAME_NS * real'(int'(frame) - start_frame);
     send_records(20);
     stop(plan);
     finish_capture(name, plan, result, kept);
     $display("%s: %0d records lost in %0d gaps", name, result.lost, result.gaps);
     if (!toggle && result.lost != 0) error($sformatf("%s: %0d records lost", name, result.lost));
+    if (!toggle) return;
 
-    // +stated_loss= compares the loss with a stated figure, within a quarter
-    if (toggle && stated_loss > 0 &&
-        (result.lost < stated_loss * 3 / 4 || result.lost > stated_loss * 5 / 4))
-      error($sformatf("%s: %0d records lost, stated about %0d", name, result.lost, stated_loss));
+    // Bounds of specification section 18.1, from the records of this pass
+    excess     = real'(pass_records) - pass_ns * SUSTAINED_PER_NS;
+    runs_limit = int'($floor(excess / real'(RECORD_FIFO)));
+    loss_limit = int'($floor(excess)) - ABSORBED + result.gaps + RECORD_FIFO;
+    loss_floor = int'($ceil(real'(pass_records) - pass_ns * ROW_OPEN_PER_NS)) - ABSORBED;
+    $display("%s: %0d records in %.2f us, %.0f in excess of the sustained write rate, lost %0d in %0d gaps, bounds %0d to %0d lost and %0d gaps",
+             name, pass_records, pass_ns / 1000.0, excess, result.lost, result.gaps, loss_floor, loss_limit,
+             runs_limit);
+    if (result.gaps > runs_limit)
+      error($sformatf("%s: %0d gaps, at most %0d runs of losses", name, result.gaps, runs_limit));
+    if (result.lost > loss_limit)
+      error($sformatf("%s: %0d records lost, at most %0d", name, result.lost, loss_limit));
+    if (result.lost < loss_floor)
+      error($sformatf("%s: %0d records lost, at least %0d", name, result.lost, loss_floor));
   endtask
 
   // Bounds, partial reads, back-pressure and a cancelled reply
@@ -908,7 +943,110 @@ module trace_capture_tb
     trace_read(7, 40, 0, state, part);
     if (state != STATUS_DONE) error($sformatf("readout_rules: read after a cancelled reply, status %0d", state));
     check_window("readout_rules, after a cancelled reply", plan, result, part, 7);
+
+    read_behind_slice(plan, result, all);
     source_mode = SOURCE_OFF;
+  endtask
+
+  // Cycles in which a TRACE_READ waits with no record owed and the slice
+  // still holding records of the reply before
+  int slice_waits = 0;
+
+  always @(posedge sys_clk)
+    if (read_request && !reg_request && int'(dut.u_link.local_state_q) == 0 &&
+        dut.u_link.owed_none_q && !dut.u_link.slice_empty)
+      slice_waits++;
+
+  // A TRACE_READ sent while the host side still holds the last two records
+  // of the reply before is taken only once both have been taken, and the
+  // replies follow each other whole
+  task automatic read_behind_slice(input plan_t plan, input result_t result, input logic [63:0] all [$]);
+    localparam int FIRST_COUNT = 20;
+    localparam int NEXT_FIRST  = 100;
+    localparam int NEXT_COUNT  = 30;
+    logic [63:0] records [$];
+    logic [63:0] first_reply [$];
+    logic [63:0] next_reply [$];
+    int          waited = 0;
+    int          waits_before = slice_waits;
+    bit          answered = 1'b0;
+
+    // first reply, held back by the host with two records left
+    @(posedge sys_clk);
+    read_request <= 1'b1;
+    read_first   <= 0;
+    read_count   <= FIRST_COUNT;
+    do begin
+      @(posedge sys_clk);
+      waited++;
+    end while (!read_done && waited < 5000);
+    read_request <= 1'b0;
+    if (!read_done || read_status != STATUS_DONE) begin
+      error($sformatf("read_behind_slice: first TRACE_READ answered %0b with status %0d", read_done, read_status));
+      return;
+    end
+    record_ready <= 1'b1;
+    waited = 0;
+    while (records.size() < FIRST_COUNT - 2 && waited < 10000) begin
+      @(posedge sys_clk);
+      waited++;
+      if (record_valid && record_ready) records.push_back(record_data);
+      if (records.size() == FIRST_COUNT - 2) record_ready <= 1'b0;
+    end
+    waited = 0;
+    while (!(dut.u_link.owed_none_q && dut.u_link.head_valid_q && dut.u_link.spare_valid_q) && waited < 2000) begin
+      @(posedge sys_clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      error("read_behind_slice: the last two records never reached the slice");
+      return;
+    end
+
+    // second request while they wait
+    read_request <= 1'b1;
+    read_first   <= NEXT_FIRST;
+    read_count   <= NEXT_COUNT;
+    repeat (60) begin
+      @(posedge sys_clk);
+      if (read_done) answered = 1'b1;
+    end
+    if (answered) error("read_behind_slice: TRACE_READ answered while the reply before was still held");
+
+    // the host takes the two, then the second reply
+    record_ready <= 1'b1;
+    waited = 0;
+    while (records.size() < FIRST_COUNT + NEXT_COUNT && waited < 20000) begin
+      @(posedge sys_clk);
+      waited++;
+      if (read_done) begin
+        if (records.size() < FIRST_COUNT)
+          error($sformatf("read_behind_slice: TRACE_READ answered after %0d of %0d records", records.size(),
+                          FIRST_COUNT));
+        if (read_status != STATUS_DONE)
+          error($sformatf("read_behind_slice: second TRACE_READ answered with status %0d", read_status));
+        read_request <= 1'b0;
+      end
+      if (record_valid && record_ready) records.push_back(record_data);
+    end
+    record_ready <= 1'b0;
+    read_request <= 1'b0;
+    if (records.size() != FIRST_COUNT + NEXT_COUNT)
+      error($sformatf("read_behind_slice: %0d records of %0d", records.size(), FIRST_COUNT + NEXT_COUNT));
+
+    foreach (records[index]) begin
+      if (index < FIRST_COUNT) first_reply.push_back(records[index]);
+      else                     next_reply.push_back(records[index]);
+    end
+    foreach (first_reply[index])
+      if (first_reply[index] !== all[index])
+        error($sformatf("read_behind_slice: first reply record %0d is %h, kept %h", index, first_reply[index],
+                        all[index]));
+    check_window("read_behind_slice, second reply", plan, result, next_reply, NEXT_FIRST);
+    $display("read_behind_slice: TRACE_READ waited %0d cycles for the slice", slice_waits - waits_before);
+    if (slice_waits - waits_before < 60)
+      error($sformatf("read_behind_slice: TRACE_READ waited %0d cycles for the slice, 60 expected",
+                      slice_waits - waits_before));
   endtask
 
   // ==========================================================================
@@ -1018,6 +1156,116 @@ module trace_capture_tb
     wait_memory_ready("reset_in_readout");
   endtask
 
+  // ==========================================================================
+  // Returned SDRAM clock lost
+  // ==========================================================================
+  task automatic stop_returned_clock();
+    @(negedge board_clk_fb);
+    fb_enable = 1'b0;
+    wait (!memory_ready);
+    board.model.controller_reset();
+  endtask
+
+  task automatic start_returned_clock();
+    @(negedge board_clk_fb);
+    fb_enable = 1'b1;
+    board.model.begin_init();
+  endtask
+
+  // In mid-readout: the reply is completed with fill records, and the loss
+  // shows in TRACE_STATUS until the next arm completes
+  task automatic clock_stop_in_readout();
+    plan_t         plan = new_plan(10, 900, 100);
+    result_t       result;
+    logic [63:0]   kept [$];
+    logic [63:0]   records [$];
+    logic [31:0]   data;
+    int            state;
+    int            fills = 0;
+    begin_scenario("clock_stop_in_readout");
+    configure(10, 900, 100, 0);
+    source_mode = SOURCE_FULL;
+    arm(plan, "clock_stop_in_readout");
+    send_records(1000);
+    trigger_by_register(plan);
+    plan.post_end = 1'b1;
+    finish_capture("clock_stop_in_readout", plan, result, kept);
+    source_mode = SOURCE_OFF;
+
+    fork
+      trace_read(0, result.kept, 60, state, records);
+      begin
+        wait (readout_progress >= 200);
+        stop_returned_clock();
+      end
+    join
+    if (state != STATUS_DONE) error($sformatf("clock_stop_in_readout: status %0d", state));
+    if (records.size() != result.kept)
+      error($sformatf("clock_stop_in_readout: %0d records of %0d promised", records.size(), result.kept));
+    foreach (records[index]) begin
+      if (records[index] == 64'h0000_0070_0000_0000) begin
+        fills++;
+      end else begin
+        if (fills != 0) error($sformatf("clock_stop_in_readout: record %0d after a fill record", index));
+        if (records[index] !== kept[index])
+          error($sformatf("clock_stop_in_readout: record %0d is %h, kept %h", index, records[index], kept[index]));
+      end
+    end
+    if (fills == 0) error("clock_stop_in_readout: no fill record after the loss");
+
+    reg_read(REG_STATUS, data);
+    if (data != 32'h100) error($sformatf("clock_stop_in_readout: TRACE_STATUS %h while the clock is stopped", data));
+    expect_read_status("clock_stop_in_readout, clock stopped", 0, 1, STATUS_BUSY);
+    $display("clock_stop_in_readout: %0d kept records, then %0d fill records, TRACE_STATUS %h while stopped",
+             records.size() - fills, fills, data);
+    start_returned_clock();
+    wait_memory_ready("clock_stop_in_readout");
+    reg_read(REG_STATUS, data);
+    if (!data[8] || data[1:0] != STATE_IDLE)
+      error($sformatf("clock_stop_in_readout: TRACE_STATUS %h once ready again", data));
+    plan = new_plan(10, 300, 100);
+    source_mode = SOURCE_FULL;
+    arm(plan, "clock_stop_in_readout, after the loss");
+    reg_read(REG_STATUS, data);
+    if (data[8]) error($sformatf("clock_stop_in_readout: TRACE_STATUS %h after the arm", data));
+    send_records(200);
+    trigger_by_register(plan);
+    plan.post_end = 1'b1;
+    finish_capture("clock_stop_in_readout, after the loss", plan, result, kept);
+    source_mode = SOURCE_OFF;
+  endtask
+
+  // In mid-capture: capture returns to idle with nothing kept, and a capture
+  // after the clock comes back is whole
+  task automatic clock_stop_in_capture();
+    plan_t         plan = new_plan(10, 400, 100);
+    result_t       result;
+    logic [63:0]   kept [$];
+    begin_scenario("clock_stop_in_capture");
+    configure(10, 400, 100, 0);
+    source_mode = SOURCE_FULL;
+    arm(plan, "clock_stop_in_capture");
+    send_records(300);
+    stop_returned_clock();
+    repeat (100) @(posedge sdram_clk_in);
+    read_result(result);
+    if (result.state != STATE_IDLE || result.write_count != 0 || result.kept != 0)
+      error($sformatf("clock_stop_in_capture: state %0d, write count %0d, kept %0d while the clock is stopped",
+                      result.state, result.write_count, result.kept));
+    expect_read_status("clock_stop_in_capture, clock stopped", 0, 1, STATUS_BUSY);
+    start_returned_clock();
+    wait_memory_ready("clock_stop_in_capture");
+    $display("clock_stop_in_capture: state %0d and write count %0d while stopped", result.state,
+             result.write_count);
+    plan = new_plan(10, 400, 100);
+    arm(plan, "clock_stop_in_capture, after the loss");
+    send_records(300);
+    trigger_by_register(plan);
+    plan.post_end = 1'b1;
+    finish_capture("clock_stop_in_capture, after the loss", plan, result, kept);
+    source_mode = SOURCE_OFF;
+  endtask
+
   // An arm in the first cycle after the reset is answered as in reset and
   // dropped, or waits. An arm while the SDRAM initializes waits, and no
   // record is added before the SDRAM is ready.
@@ -1067,7 +1315,6 @@ module trace_capture_tb
     if ($value$plusargs("seed=%d", seed)) ;
     void'($urandom(seed));
     void'($value$plusargs("only=%s", only));
-    void'($value$plusargs("stated_loss=%d", stated_loss));
 
     repeat (3) @(posedge sys_clk);
     sys_rst_n <= 1'b1;
@@ -1115,6 +1362,8 @@ module trace_capture_tb
     if (selected("reset_in_capture"))      reset_in_capture();
     if (selected("reset_in_readout"))      reset_in_readout();
     if (selected("arm_after_reset"))       arm_after_reset();
+    if (selected("clock_stop_in_readout")) clock_stop_in_readout();
+    if (selected("clock_stop_in_capture")) clock_stop_in_capture();
     source_mode = SOURCE_OFF;
 
     board.model.report();

@@ -100,9 +100,13 @@ reset, since those pins move only there.
 
 ## 4. Not Run or Failing
 
-The one-cycle pause stays a known miss. The directed benches are not in the
-repository. The clock check of the pins run used a clock list written for
-it, because `flow/clocks.txt` has no SDRAM clock, and the run shows no
-`fifo_read` arc. `shell_io-top-smoke` fails on its check that CKE is low
-once the engine runs, which fails on commit 493e2d5 as well. The full-size
+The one-cycle pause stays a known miss. The directed benches were not in
+the repository. They were rebuilt later as `make sdram-clock-loss` and
+`make sdram-clock-loss-pause-one` (`runs/sdram_clock_loss_2.md`). They
+give the outcomes of section 2 again within one cycle or edge, with fewer
+pin changes in the random resets. The clock check of the pins run used a
+clock list written for it, because `flow/clocks.txt` has no SDRAM clock,
+and the run shows no `fifo_read` arc. `shell_io-top-smoke` fails on its
+check that CKE is low once the engine runs, which fails on commit 493e2d5
+as well. The full-size
 routed runs and the top-level testbench were not run.
