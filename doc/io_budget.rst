@@ -335,8 +335,8 @@ None of these budgets is checked by a tool. The assumed figures must be
 replaced by the data sheet values of the parts on the board, and the slack
 recomputed, before a board is built. ``make trace-sdram-pnr`` places the
 SDRAM controller on its pins and fails when a register of an SDRAM pin is
-left outside its I/O cell. It does not read back the delay setting of the DQ
-inputs. The tap values of the RGMII and USB inputs were read from the routed
-netlist of full-device run 5 by hand, and no script checks them. The width of the PHY reset pulse, which lasts while
+left outside its I/O cell. ``make release-io`` reads the delay taps of the
+RGMII, DQ and USB inputs from the routed netlist of every seed and compares
+them with the pin plan. The width of the PHY reset pulse, which lasts while
 the reset pin or PLL lock holds ``rst_sys_hard_n`` low, is not checked
 against the minimum of the PHY.

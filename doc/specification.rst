@@ -1627,6 +1627,7 @@ and one cycle each for the monitor and the CS# preset. The third allows the
 restart wait and the start of the returned clock side on top of the
 initialization. The measured figures are those of a directed run against
 the SDRAM model, with INIT_CYCLES at 300, on the RTL of commit b4c6986.
+``make sdram-clock-loss`` runs the same cases.
 
 ================================================ ========================= =========================
 event                                            bound                     measured

@@ -16,7 +16,9 @@ bad input. The following were run:
 * `make release-io` and `make io-check-selfcheck` with `FLOW_DIR` set to
   the routed netlists of seeds 1 to 4 of an earlier full-device run in
   another build folder, written on 22 December from 23:23 to 23:39, whose
-  commit is not recorded
+  commit is not recorded, and again on the routed netlists of seeds 1 to 4
+  of the release run of commit b6af813 (`runs/release_run_7.md`), with the
+  same result
 * `make synth-top` (45,204 LUT4, 42,136 flip-flops, 187 DP16KD), the lane
   check on its netlist and `make lane-check-selfcheck`
 * `make trace-lint`, `make shell_io-lint`, `make sdram-tb` and `make
@@ -125,8 +127,8 @@ The figures before and after are given in the following table.
 
 `make test` was not run as a whole, because its lanes start more parallel
 simulations than the machine had free. The steps that this change touches
-were run one by one as listed above. The routed netlists used for the tap check predate
-this change and their commit is not recorded. No place and route of the whole device was run.
+were run one by one as listed above. The tap check ran on routed netlists that predate
+this change (those of the release run of commit b6af813 among them). No place and route of the whole device was run.
 The tap check reads the setting that nextpnr writes for the bitstream; the
 bitstream itself was not read back. The slice wait is reached in the trace
 capture testbench only, because the host port of the top level never sends
