@@ -16,8 +16,10 @@ review of the shared packet buffer, the linked egress queues, trace capture
 and the SDRAM controller added R3-1 to R3-10, and a review of the SDRAM
 controller's returned-clock I/O as built added R4-1 to R4-4. A review of the
 second release's plan (capacity weights and the per-port session quota)
-added DR-14 to DR-17. A review of the trace capture, SDRAM and I/O checks as
-built added R5-1 to R5-5. Each finding is given in the following table with its severity, the
+added DR-14 to DR-17, and a review of the plan of the lab host tool added
+DR-18 to DR-22. Checks of the trace capture, SDRAM and I/O that did not
+reach what they cover were found in the second release and added R5-1 to
+R5-5. Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
@@ -475,6 +477,101 @@ yet written or not yet passing.
      - ``make trace-capture-ooc``, seeds 1 to 3: 178.99, 169.29 and 168.35
        MHz (pass), with 0.08 ns left on seed 3 on the block RAM output.
        trace-tb and the top-level trace scenarios (``runs/trace_ooc_4.md``).
+   * - DR-18
+     - After a time-out the rest of a TRACE_READ reply can still arrive,
+       because the host port finishes a reply under way before it takes the
+       next command and cuts one only at a reset of the USB domain. A tool
+       that hunts for the next 0x5A takes a record whose digest's low byte
+       is 0x5A for a reply header, and when its next bytes hold the opcode
+       and sequence of the same command it returns a reply that the switch
+       never sent.
+     - serious
+     - A reply header is accepted only with the command's opcode and
+       sequence, a status of 0 to 5 and a length that fits the command, and
+       exactly that length is read. After a time-out, after a malformed
+       header and at every open the tool drops the link (the bridge's reset
+       on the board, a stopped USB clock in the simulation), discards what
+       has arrived and probes SCRATCH with a fresh value (specification,
+       section 21.4).
+     - Host tool unit tests: the scripted stream ``cut_record_5a``, a
+       TRACE_READ reply cut by a time-out after 12 bytes, in whose unread
+       part a record with digest low byte 0x5A reads as a header of the same
+       command, and ``cut_payload``, ``lost_start``, ``lost_length_byte``,
+       ``large_length``, ``status_above_5``, ``stale_sequence`` and
+       ``open``. Host tool against the simulated switch: a TRACE_READ reply
+       held in the bridge after 29 of its 104 bytes, before a kept record
+       with digest low byte 0x5A, gives a cut time-out, the rest of the
+       reply reaches the host after the link drop and is discarded, and the
+       next command and the same readout again are answered
+       (``sim_tool.SimTrace``). With the resynchronization after a time-out
+       left out of the tool, this test fails.
+   * - DR-19
+     - A ``clk_sdram`` reset during a readout completes the reply under way
+       with fill records, and a later chunk is answered with status 5 until
+       the SDRAM is ready and with status 2 after, because TRACE_KEPT then
+       reads 0. A reset after the last record has left the SDRAM shows in
+       no reply at all. A readout that retries on status 5 or ends at
+       status 2 writes a file with fill records, or a short one, as a whole
+       capture.
+     - serious
+     - In state 3 a status 5 or 2 or any fill record fails the readout at
+       once, and after the last chunk the state must still be 3 with
+       TRACE_KEPT and the write count unchanged. A failed readout writes no
+       raw or decoded file (specification, section 21.10).
+     - Host tool unit tests against an emulated switch: a fill record in
+       an earlier and in the last chunk, status 5 and status 2 in state 3,
+       a reset and a new arming after the last record, each a lost capture.
+       Host tool against the simulated switch, 1,000 kept records read in
+       chunks of 256: a ``clk_sdram`` reset 48 bytes into the reply of the
+       second and of the last chunk, while trace capture still read that
+       chunk from the SDRAM (fill records), and one 1,200 bytes into the
+       last reply, after its last record had left the SDRAM (state found
+       changed), each reported as a lost capture with exit code 5 and no
+       file written (``sim_tool.SimTraceReset``).
+   * - DR-20
+     - After an engine reset the initialization pass answers every engine
+       register with status 3 for 8,192 cycles, and a bring-up that polls
+       STATUS bit 9 can see it set before the reset has taken effect or
+       after the pass has ended, so it cannot tell the engine before the
+       reset from the engine after it, and it takes status 3 for a fault.
+     - moderate
+     - Bring-up reads WORKER_GEN[0] before the reset and waits for STATUS
+       bit 9 and for WORKER_GEN[0] to read one more, taking status 3 during
+       the pass as a wait (specification, section 21.9).
+     - Host tool unit tests against an emulated switch: seeds written and
+       the engine reset, a pass that ends between two polls of STATUS, and
+       an engine that never runs. Host tool against the simulated switch:
+       ``bringup`` with the three seeds written and the engine reset, seeds
+       read back, every decision equal to the model (``sim_tool.SimSettings``).
+   * - DR-21
+     - A REG_WRITE to SOFT_RESET with the USB port's bit (bit 2) resets the
+       port, which flushes its FIFOs before a reply can leave, so the switch
+       sends none and a tool that awaits one times out on every such write.
+     - minor
+     - The write is sent without awaiting a reply, the tool waits until the
+       switch has taken it and then resynchronizes (specification, section
+       21.3).
+     - Host tool unit test: the scripted stream ``soft_reset_usb``. Host
+       tool against the simulated switch: ``reset usb`` and the same write
+       through the protocol layer, each followed by a register read that
+       succeeds (``sim_tool.SimSettings``).
+   * - DR-22
+     - A port counter read is answered by the counter bank's next visit of
+       that counter, 9 to 136 ``clk_sys`` cycles after ``reg_valid``, and
+       includes the events up to that visit. A testbench that compares the
+       value with its own count at the read's issue fails at line rate.
+     - moderate
+     - The top-level testbench counts the events at the counter bank's
+       event registers and accepts any value between its counts at the
+       read's issue and at its answer. Engine counters are compared with
+       the model in the host response stream, which holds the value of the
+       read's decision cycle.
+     - Host tool against the simulated switch: three samples of every
+       counter at 64-byte line rate, 384 port counter reads on each of
+       seeds 1 to 3, of which 30, 32 and 24 held events after their issue,
+       and none outside the bench's counts (``make
+       host-tool-sim-line-rate``, seed 1 in CI). With TX_FRAMES no longer
+       added in the counter bank, 24 reads fell outside and the run failed.
 
 2. Residual Limitations
 =======================

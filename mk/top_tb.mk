@@ -24,7 +24,7 @@ TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                   $(sort $(wildcard rtl/trace/*.sv))
 TOP_TB_MODELS   = $(TOP_ECP5_MODELS) \
                   tb/models/usb_bridge_model.sv tb/models/rgmii_phy_model.sv
-TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv
+TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv $(abspath tb/top/usb_socket.c)
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
 TOP_TB_MODELS  += tb/models/transport_delay.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 

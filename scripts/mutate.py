@@ -11,7 +11,7 @@
 The table (tests/mutations/table.csv) is only ever appended to. A row names a
 file, the text of the line it changes (its anchor, and which occurrence of
 that text), an operator from the fixed list below and the check that must
-catch it. The fault follows its line by text, so a line that moves keeps its
+catch it. RTL, constraint and Python files each have their own operators. The fault follows its line by text, so a line that moves keeps its
 fault. A row whose anchor is no longer found fails the run until the row is
 pointed at the rewritten line by hand. With --since, only lines added after
 that revision are drawn from, so a draw can be aimed at new RTL.
@@ -43,16 +43,33 @@ OPERATORS = {
     "lvcmos33_to_25": (r"LVCMOS33", "LVCMOS25"),
     "halve_frequency": (r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHZ",
                         lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHZ"),
+    "py_invert_if":  (r"\b(if|elif|while) (.+):$", r"\1 not (\2):"),
+    "py_and_to_or":  (r"\band\b", "or"),
+    "py_or_to_and":  (r"\bor\b", "and"),
+    "py_true_to_false": (r"\bTrue\b", "False"),
+    "py_false_to_true": (r"\bFalse\b", "True"),
 }
 RTL_OPERATORS = ["eq_to_ne", "ne_to_eq", "ge_to_gt", "and_to_or", "or_to_and",
                  "true_to_false", "false_to_true", "plus_to_minus", "invert_if"]
 CONSTRAINT_OPERATORS = ["lvcmos25_to_33", "lvcmos33_to_25", "halve_frequency"]
+PYTHON_OPERATORS = ["eq_to_ne", "ne_to_eq", "ge_to_gt", "plus_to_minus", "py_invert_if", "py_and_to_or",
+                    "py_or_to_and", "py_true_to_false", "py_false_to_true"]
 
 
 def code_part(line, path):
     if path.endswith(".lpf"):
         return "" if line.lstrip().startswith("#") else line
+    if path.endswith(".py"):
+        return line.split("#", 1)[0]
     return line.split("//", 1)[0]
+
+
+def operators_for(path):
+    if path.endswith(".lpf"):
+        return CONSTRAINT_OPERATORS
+    if path.endswith(".py"):
+        return PYTHON_OPERATORS
+    return RTL_OPERATORS
 
 
 def applies(operator, line, path):
@@ -105,9 +122,10 @@ def draw(args):
 
     candidates = []
     for path in sorted(files):
-        operators = CONSTRAINT_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        operators = operators_for(path)
         seen = {}
         simulation_only = False
+        docstring = False
         for number, line in enumerate(open(path), start=1):
             text = line.strip()
             seen[text] = seen.get(text, 0) + 1
@@ -118,6 +136,12 @@ def draw(args):
             elif simulation_only and text.startswith("`endif"):
                 simulation_only = False
             if simulation_only:
+                continue
+            # nor are Python docstrings
+            if path.endswith(".py") and text.count('"""') % 2 == 1:
+                docstring = not docstring
+                continue
+            if docstring or (path.endswith(".py") and text.startswith('"""')):
                 continue
             if added_lines is not None and number not in added_lines[path]:
                 continue

@@ -120,6 +120,82 @@ module usb_bridge_model #(
   end
 
   // --------------------------------------------------------------------------
+  // Socket mode
+  // --------------------------------------------------------------------------
+  // With +usb_socket=PATH the host is a client of a Unix-domain stream socket
+  // at PATH: its bytes enter to_device as room allows, and to_host leaves
+  // through the socket. The bench opens the socket once it has set up the
+  // switch, and closes it to take the port back.
+  import "DPI-C" function int  sim_socket_listen(input string path, input int client_limit);
+  import "DPI-C" function int  sim_socket_poll(input int handle);
+  import "DPI-C" function int  sim_socket_get(input int handle);
+  import "DPI-C" function void sim_socket_put(input int handle, input int value);
+  import "DPI-C" function void sim_socket_drop_input(input int handle);
+
+  localparam int SOCKET_POLL_PS = 100_000;
+
+  string  socket_path;
+  bit     socket_mode    = 1'b0;
+  bit     socket_serving = 1'b0;
+  int     socket_handle  = -1;
+  longint socket_bytes_in  = 0;
+  longint socket_bytes_out = 0;
+
+  // A positive hold_after lets that many more bytes out to the host and then
+  // keeps the rest in to_host, as a host that stops reading would.
+  longint hold_after = -1;
+
+  initial socket_mode = $value$plusargs("usb_socket=%s", socket_path);
+
+  task automatic socket_open(output bit ok);
+    ok = 1'b0;
+    if (!socket_mode || socket_serving) return;
+    socket_handle = sim_socket_listen(socket_path, 1);
+    if (socket_handle < 0) return;
+    socket_serving = 1'b1;
+    ok = 1'b1;
+    fork
+      while (socket_serving) begin
+        #(SOCKET_POLL_PS);
+        socket_exchange();
+      end
+    join_none
+  endtask
+
+  function automatic void socket_exchange();
+    int value;
+    while (to_host.size() != 0 && hold_after != 0) begin
+      sim_socket_put(socket_handle, int'(to_host.pop_front()));
+      socket_bytes_out++;
+      if (hold_after > 0) hold_after--;
+    end
+    void'(sim_socket_poll(socket_handle));
+    while (to_device.size() < RX_DEPTH) begin
+      value = sim_socket_get(socket_handle);
+      if (value < 0) break;
+      to_device.push_back(8'(value));
+      socket_bytes_in++;
+    end
+  endfunction
+
+  // At a link drop the bytes that the switch has already written still reach
+  // the host, held ones too, and those not yet taken by the switch are lost.
+  function automatic void socket_flush();
+    hold_after = -1;
+    if (!socket_serving) return;
+    while (to_host.size() != 0) begin
+      sim_socket_put(socket_handle, int'(to_host.pop_front()));
+      socket_bytes_out++;
+    end
+    void'(sim_socket_poll(socket_handle));
+    sim_socket_drop_input(socket_handle);
+  endfunction
+
+  function automatic void socket_close();
+    socket_serving = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Host tasks
   // --------------------------------------------------------------------------
   task automatic host_send(input byte unsigned value);

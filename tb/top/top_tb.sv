@@ -189,6 +189,7 @@ module top_tb;
   `include "top_tb_trace.svh"
   `include "top_tb_scenarios.svh"
   `include "top_tb_weights.svh"
+  `include "top_tb_socket.svh"
 
   // ==========================================================================
   // Time limit

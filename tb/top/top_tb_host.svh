@@ -96,6 +96,13 @@
     int unsigned  length;
     longint       waited;
 
+    // The tool owns the port while the bridge socket is served
+    if (u_bridge.socket_serving) begin
+      tb_error($sformatf("bench host command %0d while the USB socket is served", opcode));
+      status = 8'hFF;
+      return;
+    end
+
     host_sequence++;
     host_commands++;
     reply.delete();

@@ -855,7 +855,8 @@
   // ==========================================================================
   initial begin
     bring_up();
-    case (scenario)
+    if (socket_run) socket_session();
+    else case (scenario)
       "line_rate_64":      scenario_line_rate(64, 200, 2000);
       "line_rate_1518":    scenario_line_rate(1518, 300, 3000);
       "mixed_sizes":       begin other_percent = 5; scenario_line_rate(0, 300, 3000); end
