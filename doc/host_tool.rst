@@ -96,6 +96,22 @@ pointed at both sockets by options or by the environment:
    export RPCHOST_SOCKET=/tmp/rpc/usb.sock RPCHOST_CONTROL=/tmp/rpc/control.sock
    python3 -m rpchost counters --engine
 
+The testbench makes its socket files only after its own reset and
+initialization, about 50 s of wall time after it starts, so the tool must be
+started once both files exist. In socket mode the testbench takes the
+scenarios given in the following table, at ``+socket_rate=N`` percent of
+line rate (100 by default), and makes no host accesses of its own.
+
+========================================================= =========================================
+scenario                                                  traffic
+========================================================= =========================================
+``line_rate_64``, ``trace_rate_64``, ``trace_readout``    64-byte frames with session churn
+``line_rate_1518``                                        1,518-byte frames
+``mixed_sizes``                                           mixed sizes with other frames
+``errored``                                               mixed sizes with errored and other frames
+``idle``                                                  no traffic
+========================================================= =========================================
+
 The simulated switch runs far slower than real time, so the simulation
 transport allows 120 s for a reply and 1,800 s for a state, against 1 s and
 2 s on the board. ``--timeout`` overrides the reply time-out of either.
@@ -329,9 +345,9 @@ Every error is printed on standard error as ``rpchost: NAME: text``, and the
 exit code tells its class. The errors, their meaning and the usual action are
 given in the following table.
 
-=================== ==== ============================================================= =================================================
+=================== ==== =================================================================== =====================================================
 error               exit meaning                                                       action
-=================== ==== ============================================================= =================================================
+=================== ==== =================================================================== =====================================================
 UnknownOpcode       1    status 1, the switch does not know the command                 check that the switch runs release 2
 BadLength           1    status 2, bad length or location, or a readout past the kept   check the location or the readout span
                          records
@@ -352,7 +368,7 @@ CaptureLost         5    the capture was lost during its readout                
 WaitTimeout         6    a state did not come within the wait limit                     check the clocks, PLL lock and resets
 CheckFailed         6    an identity or a read-back did not match                       check the image and the register written
 UsageError          2    a bad argument, register, field or value                       see ``--help`` and ``reg list``
-=================== ==== ============================================================= =================================================
+=================== ==== =================================================================== =====================================================
 
 A time-out does not say whether a write was executed, because the reply is
 the only acknowledgement. The tool never repeats a write by itself, because
