@@ -19,7 +19,8 @@ second release's plan (capacity weights and the per-port session quota)
 added DR-14 to DR-17, and a review of the plan of the lab host tool added
 DR-18 to DR-22. Checks of the trace capture, SDRAM and I/O that did not
 reach what they cover were found in the second release and added R5-1 to
-R5-5. Each finding is given in the following table with its severity, the
+R5-5, and faults found later in the engine testbench are DR-23 to DR-25.
+Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
 yet written or not yet passing.
@@ -572,6 +573,54 @@ yet written or not yet passing.
        and none outside the bench's counts (``make
        host-tool-sim-line-rate``, seed 1 in CI). With TX_FRAMES no longer
        added in the counter bank, 24 reads fell outside and the run failed.
+   * - DR-23
+     - The engine testbench drew every random value from ``$urandom``, which
+       Verilator keeps as one generator for all processes. Processes that
+       draw in one time step (the two clock generators and the scenario at
+       the start, the traffic and the side process of a fork, the response
+       delays) took their values in the scheduler's order, which the coverage
+       build changes. With the same seed the coverage build ran other clock
+       phases and traffic (first host command done in cycle 8,317 against
+       8,331), so its release 1 digests could not be checked and
+       ``murphi_pin_wrap_disable`` failed on other outcomes.
+     - moderate
+     - Every process draws from a generator of its own, seeded from the run
+       seed and its stream number. The traffic generator wakes later in the
+       cycle than the other scenario processes, so requests queued in one
+       cycle keep their order, and no expression holds two draws. Each run
+       prints a digest of the engine's inputs in every cycle.
+     - ``make engine-tb-stimulus``: equal stimulus digests of the plain,
+       coverage and random-start builds for every CI scenario and case; CI
+       step engine-tb-xinit against engine-tb. The engine coverage runs check
+       the release 1 digests again.
+   * - DR-24
+     - ``murphi_pin_wrap_disable`` pinned its first request to worker 0 or 8
+       by the frame's draw value, and offered each step after a fixed number
+       of frames. At the clock phases that give worker 8 the first re-pin is
+       a HIT, and the case fails before its lost pin, so its known-miss
+       reason accepted any outcome mismatch.
+     - minor
+     - Worker 8 is disabled for the first request and each step waits for
+       its decision. The known-miss reasons no longer accept an outcome
+       mismatch.
+     - The case reaches its lost pin on seeds 1 to 3 at CI and full length
+       and in the coverage build. ``make engine-tb-judge-selfcheck`` (CI
+       step engine-judge-check) runs the four listed cases and then a copy
+       with one expected outcome changed, which must be judged FAIL.
+   * - DR-25
+     - With every flip-flop at a random start value the first
+       ``clk_engine`` edge, which applies the reset, evaluated the
+       simulation checks of ``load_tracker``, ``engine_regs`` and
+       ``dispatch_engine`` on pipeline flags that were not yet reset, and
+       the candidate load check stopped every run.
+     - minor
+     - The checks are evaluated only outside the engine domain reset (a lint
+       waiver covers the reset level read by the check of
+       ``dispatch_engine``). No engine flip-flop needed a reset. The state left without one is listed
+       with its reason in the specification (section 14).
+     - ``make engine-tb-xinit``: every CI scenario and case with random flop,
+       SRAM and testbench start values, equal to the model, seeds 1 to 3;
+       seed 1 in CI.
 
 2. Residual Limitations
 =======================

@@ -810,6 +810,36 @@ low in any cycle is a pin reset, and generations do not advance. The restart rec
 cycle 8,192. From frame 0 on, the port events bring the applied levels up to
 the inputs, one port per frame.
 
+The engine state without a reset is given in the following table with the
+reason why its start value never reaches an output or a decision. A chip has
+no power-up state, so every other flip-flop of the engine is reset by one of
+the two resets.
+
+=================== =================== =======================================================
+state               held in             why its start value is never used
+=================== =================== =======================================================
+table ways          two SRAMs of        the initialization pass writes every row invalid before
+                    8,192 × 108 bits    frame 0, and no operation or host access issues before
+                                        frame 0
+period counts       SRAM of 256 × 16    the reset marks every count zero, and a marked count
+                    bits                reads as 0 until it is written
+pipeline operands   flip-flops          rows, draw candidates and counts, table views and
+                                        forwarding matches, write rows, session clients,
+                                        candidate loads and weights, response worker and
+                                        period, count read addresses and the spill limit
+                                        walk's operands are each loaded in the stage before
+                                        and read only while the operation pipeline, which is
+                                        reset, holds an operation that uses them
+output data         flip-flops          ``dec``, ``trace`` and ``hrsp`` are qualified by
+                                        ``dec_valid``, ``trace_valid`` and ``hrsp_valid``,
+                                        which are reset
+=================== =================== =======================================================
+
+The engine testbench also runs every CI scenario and case with every
+flip-flop, SRAM and testbench variable at a random start value. Its stimulus
+must then equal that of the run without random start values, and every
+output must equal the model's.
+
 15. Registers
 =============
 

@@ -29,8 +29,22 @@ ENGINE_TB_VFLAGS    = $(ENGINE_TB_VBASE) +define+ENGINE_TB_RTL_SESSIONS \
 
 ENGINE_TB_BIN       = $(ENGINE_TB_DIR)/obj/Vengine_tb
 ENGINE_TB_COV_BIN   = $(ENGINE_TB_DIR)/cov/Vengine_tb
+ENGINE_TB_XINIT_BIN = $(ENGINE_TB_DIR)/xinit/Vengine_tb
 
-.PHONY: engine-tb-build engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
+# Scenarios and cases of the CI step engine-tb, and the protocol limits that
+# engine-tb-limits runs
+ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill responses_held link_flap_short \
+                      link_flap_long one_worker zero_workers hot_session seed_write slow_responses collide mixed \
+                      secded_single secded_double host_table engine_reset host_reset stalls case:engine_mover \
+                      case:engine_order case:engine_outcomes case:engine_stash_full case:murphi_insert_fail_pin \
+                      case:murphi_lost_clear_late case:murphi_mask_after_port_down overload_all \
+                      case:engine_overload_all weighted_share weight_write retire_candidate quota_limit \
+                      quota_lowered quota_sweep quota_double_error case:murphi_quota_lost_row \
+                      case:engine_port_clear_candidate
+ENGINE_TB_LIMIT_TESTS = case:murphi_late_response_reinsert case:murphi_pin_wrap_disable \
+                      case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
+
+.PHONY: engine-tb-build engine-tb-ci engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
         engine-tb-coverage-report engine-tb-fill engine-tb-mutants
 
 # ----------------------------------------------------------------------------
@@ -48,6 +62,14 @@ $(ENGINE_TB_COV_BIN): $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(ENGINE_TB_INCLUDES
 	  $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
 	  > $(ENGINE_TB_DIR)/build_cov.log 2>&1 || (tail -40 $(ENGINE_TB_DIR)/build_cov.log; exit 1)
 
+# Flops start from random values: --x-initial unique here, and
+# +verilator+rand+reset+2 on every run
+$(ENGINE_TB_XINIT_BIN): $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(ENGINE_TB_INCLUDES) $(ENGINE_TB_MODEL)
+	@mkdir -p $(ENGINE_TB_DIR)
+	verilator $(ENGINE_TB_VFLAGS) --x-initial unique -Mdir $(ENGINE_TB_DIR)/xinit \
+	  $(ENGINE_TB_RTL) $(ENGINE_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
+	  > $(ENGINE_TB_DIR)/build_xinit.log 2>&1 || (tail -40 $(ENGINE_TB_DIR)/build_xinit.log; exit 1)
+
 engine-tb-build: $(ENGINE_TB_BIN)
 
 # ----------------------------------------------------------------------------
@@ -56,6 +78,11 @@ engine-tb-build: $(ENGINE_TB_BIN)
 engine-tb-short: $(ENGINE_TB_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/short \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED)
+
+# CI step engine-tb
+engine-tb-ci: $(ENGINE_TB_BIN)
+	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_DIR)/ci \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=1 --tests $(ENGINE_TB_CI_TESTS)
 
 ENGINE_TB_FULL_DIR ?= $(ENGINE_TB_DIR)/full
 
@@ -69,13 +96,11 @@ engine-tb-full: $(ENGINE_TB_BIN)
 # The runs and the report are separate steps of the release, which judges
 # the runs against the listed misses. The folder is cleared before the build,
 # so a report never reads the counts of an earlier run.
-# The coverage build draws other clock phases from the same seed, so its
-# streams differ from release 1 and its digests are printed, not checked.
 engine-tb-coverage-runs:
 	rm -rf $(ENGINE_TB_DIR)/coverage && mkdir -p $(ENGINE_TB_DIR)/coverage
 	$(MAKE) --no-print-directory $(ENGINE_TB_COV_BIN)
 	python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_DIR)/coverage \
-	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) --plusarg digest_generate \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) \
 	  --coverage-dir $(ENGINE_TB_DIR)/coverage
 
 engine-tb-coverage-report:
@@ -86,6 +111,69 @@ engine-tb-coverage-report:
 engine-tb-coverage:
 	@status=0; $(MAKE) --no-print-directory engine-tb-coverage-runs || status=1; \
 	$(MAKE) --no-print-directory engine-tb-coverage-report && exit $$status
+
+# ----------------------------------------------------------------------------
+# Known-miss judge, seen to fail on a wrong outcome in a listed case
+# ----------------------------------------------------------------------------
+.PHONY: engine-tb-judge-selfcheck
+
+engine-tb-judge-selfcheck: $(ENGINE_TB_BIN)
+	bash tb/engine/judge_selfcheck.sh $(ENGINE_TB_BIN) $(ENGINE_TB_DIR)/judge_selfcheck
+
+# ----------------------------------------------------------------------------
+# Random start values
+# ----------------------------------------------------------------------------
+# Every CI scenario and case with flops, SRAMs and bench variables at random
+# start values, the run seed also seeding those values. The protocol limits
+# run as their own known miss.
+ENGINE_TB_XINIT_SEEDS ?= 1 2 3
+ENGINE_TB_XINIT_JOBS  ?= $(ENGINE_TB_JOBS)
+
+.PHONY: engine-tb-xinit engine-tb-xinit-limits
+
+engine-tb-xinit: $(ENGINE_TB_XINIT_BIN)
+	@status=0; for seed in $(ENGINE_TB_XINIT_SEEDS); do \
+	  python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) --log-dir $(ENGINE_TB_DIR)/xinit_seed$$seed \
+	    --jobs $(ENGINE_TB_XINIT_JOBS) --timeout 1200 --plusarg seed=$$seed --plusarg verilator+rand+reset+2 --plusarg sram_random \
+	    --plusarg verilator+seed+$$seed --tests $(ENGINE_TB_CI_TESTS) || status=1; \
+	done; exit $$status
+
+engine-tb-xinit-limits: $(ENGINE_TB_XINIT_BIN)
+	@status=0; for seed in $(ENGINE_TB_XINIT_SEEDS); do \
+	  python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) \
+	    --log-dir $(ENGINE_TB_DIR)/xinit_limits_seed$$seed --jobs $(ENGINE_TB_XINIT_JOBS) --timeout 600 \
+	    --plusarg seed=$$seed --plusarg verilator+rand+reset+2 --plusarg sram_random --plusarg verilator+seed+$$seed \
+	    --tests $(ENGINE_TB_LIMIT_TESTS) || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# One stimulus per seed
+# ----------------------------------------------------------------------------
+# The plain, coverage and random-start builds run the CI scenarios and cases
+# on one seed, and every STIMULUS line must be equal across the three.
+# engine-tb-stimulus-check compares folders of runs already made.
+ENGINE_TB_STIMULUS_DIR   = $(ENGINE_TB_DIR)/stimulus
+ENGINE_TB_STIMULUS_DIRS ?= $(ENGINE_TB_DIR)/ci $(ENGINE_TB_DIR)/xinit_seed1
+
+.PHONY: engine-tb-stimulus engine-tb-stimulus-check
+
+engine-tb-stimulus: $(ENGINE_TB_BIN) $(ENGINE_TB_XINIT_BIN)
+	$(MAKE) --no-print-directory $(ENGINE_TB_COV_BIN)
+	rm -rf $(ENGINE_TB_STIMULUS_DIR)
+	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/plain \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED) \
+	  --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/coverage \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) \
+	  --coverage-dir $(ENGINE_TB_STIMULUS_DIR)/coverage --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/xinit \
+	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED) --plusarg verilator+rand+reset+2 --plusarg sram_random \
+	  --plusarg verilator+seed+$(ENGINE_TB_SEED) --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	python3 tb/engine/stimulus_check.py $(ENGINE_TB_STIMULUS_DIR)/plain $(ENGINE_TB_STIMULUS_DIR)/coverage \
+	  $(ENGINE_TB_STIMULUS_DIR)/xinit
+
+engine-tb-stimulus-check:
+	python3 tb/engine/stimulus_check.py $(ENGINE_TB_STIMULUS_DIRS)
 
 # ----------------------------------------------------------------------------
 # First failed insert, seeds 1 to 3 at storm and trickle rates, at reset
@@ -127,7 +215,12 @@ engine-tb-release1-build:
 	  $(ENGINE_TB_SOURCES) $(ENGINE_TB_R1_SRC)/model/src/*.cpp $(ENGINE_TB_R1_SRC)/model/dpi/engine_model_dpi.cpp \
 	  > $(ENGINE_TB_R1_DIR)/build.log 2>&1 || (tail -40 $(ENGINE_TB_R1_DIR)/build.log; exit 1)
 
+# murphi_pin_wrap_disable waits for each decision since release 1, so that its
+# first pin no longer depends on the clock phase.
+ENGINE_TB_R1_CHANGED = case:murphi_pin_wrap_disable
+
 engine-tb-digests: engine-tb-release1-build
 	python3 tb/engine/release1_digests.py --binary $(ENGINE_TB_R1_BIN) --commit $(ENGINE_TB_R1_COMMIT) \
 	  --log-dir $(ENGINE_TB_R1_DIR)/logs --jobs $(ENGINE_TB_JOBS) --seeds $(ENGINE_TB_R1_SEEDS) \
-	  --lengths $(ENGINE_TB_R1_LENGTHS) --output tests/cases/release1_digests.txt
+	  --lengths $(ENGINE_TB_R1_LENGTHS) --changed-cases $(ENGINE_TB_R1_CHANGED) \
+	  --output tests/cases/release1_digests.txt

@@ -1967,7 +1967,7 @@ module dispatch_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (host_read_q[2] && reg_read_addr[15:6] == REG_WORKER_CFG[15:6]
+    if (rst_n && host_read_q[2] && reg_read_addr[15:6] == REG_WORKER_CFG[15:6]
         && weight_index != reg_read_addr[5:0])
       $error("dispatch_engine: WORKER_CFG read meets a candidate weight read");
   end

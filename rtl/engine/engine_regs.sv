@@ -182,7 +182,7 @@ module engine_regs
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (quota_ask_q
+    if (rst_n && quota_ask_q
         && quota_reached != (sessions_q[quota_port_q] >= session_quota[quota_port_q]))
       $error("engine_regs: quota test of port %0d formed early differs from the decision cycle",
              quota_port_q);

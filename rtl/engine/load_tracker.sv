@@ -564,8 +564,9 @@ module load_tracker
   end
 
 `ifndef SYNTHESIS
+  // The checks start at the reset, because the state before it is arbitrary.
   always @(posedge clk) begin
-    if (draw_read) begin
+    if (rst_n && draw_read) begin
       if (load_first_q != load_q[draw_first_q] || load_second_q != load_q[draw_second_q])
         $error("load_tracker: candidate loads %0d %0d taken early, %0d %0d in the decision cycle",
                load_first_q, load_second_q, load_q[draw_first_q], load_q[draw_second_q]);
@@ -573,7 +574,7 @@ module load_tracker
           || weight_second_q != worker_weight[draw_second_q])
         $error("load_tracker: candidate weight changed before the decision");
     end
-    if (draw_prepare && (packet_update || pinned_read || slot1_update))
+    if (rst_n && draw_prepare && (packet_update || pinned_read || slot1_update))
       $error("load_tracker: candidate read meets another use of the load multiplexers");
   end
 `endif

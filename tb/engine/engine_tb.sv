@@ -29,8 +29,49 @@ module engine_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("time_limit_ms=%d", time_limit_ps)) time_limit_ps = 400;
     time_limit_ps = time_limit_ps * 64'd1_000_000_000;
+    // $urandom is left to the USB bridge model, its only user
     void'($urandom(run_seed));
+    seed_random();
   end
+
+  // ==========================================================================
+  // Stimulus random numbers
+  // ==========================================================================
+  // Every process that draws has a generator of its own (splitmix64), seeded
+  // from the run seed and the stream number. $urandom is one generator for all
+  // processes in Verilator, so two processes drawing in one time step took
+  // their values in the scheduler's order, which differs between builds.
+  typedef enum int {
+    RANDOM_ENGINE_CLOCK,
+    RANDOM_SYS_CLOCK,
+    RANDOM_STALLS,
+    RANDOM_RESPONSES,
+    RANDOM_RELEASES,
+    RANDOM_TRAFFIC,
+    RANDOM_SCENARIO,
+    RANDOM_STREAMS
+  } random_stream_t;
+
+  longint unsigned random_state [RANDOM_STREAMS];
+  longint          random_count [RANDOM_STREAMS];
+
+  function automatic void seed_random();
+    for (int s = 0; s < RANDOM_STREAMS; s++) begin
+      random_state[s] = {32'(run_seed), 32'(s)} * 64'hD1B5_4A32_D192_ED03;
+      random_count[s] = 0;
+    end
+  endfunction
+
+  function automatic int unsigned tb_random(input random_stream_t stream);
+    longint unsigned z;
+    random_state[stream] += 64'h9E37_79B9_7F4A_7C15;
+    z = random_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    z = z ^ (z >> 31);
+    random_count[stream]++;
+    return z[63:32];
+  endfunction
 
   // ==========================================================================
   // Errors and result
@@ -83,9 +124,9 @@ module engine_tb;
   real sys_ppm    = 0.0;
   bit  clocks_run = 1'b0;
 
-  function automatic real walk_ppm(input real ppm);
+  function automatic real walk_ppm(input real ppm, input random_stream_t stream);
     real next;
-    next = ppm + (real'($urandom % 21) - 10.0) * 0.5;
+    next = ppm + (real'(tb_random(stream) % 21) - 10.0) * 0.5;
     if (next > 300.0)  next = 300.0;
     if (next < -300.0) next = -300.0;
     return next;
@@ -94,7 +135,7 @@ module engine_tb;
   initial begin
     real period;
     wait (clocks_run);
-    #(1000 + ($urandom % 20000));
+    #(1000 + (tb_random(RANDOM_ENGINE_CLOCK) % 20000));
     forever begin
       period = 20000.0 * (1.0 + engine_ppm * 1.0e-6);
       clk_engine = 1'b1;
@@ -105,21 +146,21 @@ module engine_tb;
       #(period / 2.0 - SAMPLE_LEAD_PS);
       engine_sample();
       #(SAMPLE_LEAD_PS);
-      engine_ppm = walk_ppm(engine_ppm);
+      engine_ppm = walk_ppm(engine_ppm, RANDOM_ENGINE_CLOCK);
     end
   end
 
   initial begin
     real period;
     wait (clocks_run);
-    #(1000 + ($urandom % 8000));
+    #(1000 + (tb_random(RANDOM_SYS_CLOCK) % 8000));
     forever begin
       period = 8000.0 * (1.0 + sys_ppm * 1.0e-6);
       clk_sys = 1'b1;
       #(period / 2.0);
       clk_sys = 1'b0;
       #(period / 2.0);
-      sys_ppm = walk_ppm(sys_ppm);
+      sys_ppm = walk_ppm(sys_ppm, RANDOM_SYS_CLOCK);
     end
   end
 
@@ -463,6 +504,8 @@ module engine_tb;
   longint decisions_cut = 0;
   longint ops_at_release = 0;
   bit     reset_on_host_access = 1'b0;
+  int     host_write_watch = -1;
+  longint host_write_seen = -1;
   bit     stall_random = 1'b0;
   int     stall_percent = 30;
 
@@ -570,7 +613,7 @@ module engine_tb;
     op_valid = op_presented;
     op = op_presented ? op_current.op : '0;
 
-    decision_space = stall_random ? (($urandom % 100) >= stall_percent) : 1'b1;
+    decision_space = stall_random ? ((tb_random(RANDOM_STALLS) % 100) >= stall_percent) : 1'b1;
   endtask
 
   // ==========================================================================
@@ -597,6 +640,9 @@ module engine_tb;
     in_hreq_valid = hreq_valid;
     in_hreq       = hreq;
     track_levels();
+    stimulus_add(abs_cycle, engine_rst_n ? {rst_pin_n, engine_rst_n, decision_space, port_up_eng, port_overload_eng,
+                                            in_op_valid, in_op, in_hreq_valid, in_hreq}
+                                         : {rst_pin_n, engine_rst_n, 232'd0});
 
     // entry and loads before a packet decision
     due = engine_rst_n && model_pending.size() != 0 &&
@@ -710,6 +756,11 @@ module engine_tb;
     end
     if (running && engine_cycle % 4 == 2) begin
       if (hreq_valid && hreq_ready) host_accepted_running++;
+    end
+    if (host_write_watch >= 0 && hreq_valid && hreq_ready && !hreq.table_access && hreq.write &&
+        int'(hreq.addr) == host_write_watch) begin
+      host_write_seen = abs_cycle;
+      host_write_watch = -1;
     end
     if (reset_on_host_access && hreq_valid && hreq_ready) begin
       reset_on_host_access = 1'b0;
@@ -907,6 +958,7 @@ module engine_tb;
     final_checks();
     result = errors == 0 ? "PASS" : "FAIL";
     foreach (error_kinds[kind]) $display("errors of kind \"%s\": %0d", kind, error_kinds[kind]);
+    stimulus_report();
     $display("engine_tb: %0d cycles, %0d operations, %0d decisions compared, %0d trace records, %0d host responses, %0d operations cut off by resets",
              abs_cycle, ops_accepted, stream_compared[0], stream_compared[2], stream_compared[1], ops_cut);
     $display("RESULT %s %s errors=%0d cycles=%0d", test_name, result, errors, abs_cycle);

@@ -11,7 +11,14 @@
   //                                  waiting for its request's decision
   // fake_response NAME WORKER PIN_EPOCH [OUTCOME]
   // frames N
-  // config ADDR VALUE
+  // decided                          every operation offered so far decided
+  // config ADDR VALUE                answered by the host port
+  // config_port_race ADDR VALUE UP NAME [OUTCOME]
+  //                                  a write, the port up levels UP from the
+  //                                  cycle after the engine takes it, and a
+  //                                  request offered in the first packet slot
+  //                                  after their port event's issue, whose
+  //                                  candidate must meet the port clear
   // ports UP OVERLOAD
   // pin_port NAME up | down          port of the session's pinned worker
   // respond on | off                 automatic responses instead of held ones
@@ -22,6 +29,18 @@
   // engine_reset                     engine domain reset alone
   // audit
   longint unsigned case_keys [string];
+
+  // Candidates whose port goes down on the edge before their decision
+  longint candidate_port_clears = 0;
+
+`ifndef ENGINE_TB_RELEASE1
+  always @(posedge clk_engine)
+    if (u_engine.u_tracker.draw_prepare &&
+        (u_engine.u_tracker.port_down_q[u_engine.u_tracker.draw_first] ||
+         u_engine.u_tracker.port_down_q[u_engine.u_tracker.draw_second]))
+      candidate_port_clears++;
+`endif
+
   int              case_null_next = 0;
 
   function automatic int outcome_code(input int kind, input string name);
@@ -147,10 +166,50 @@
           wait_frames(number);
         end
 
+        "decided": begin
+          for (int waited = 0; waited < 256 && (op_queue.size() != 0 || op_presented || model_pending.size() != 0);
+               waited++)
+            wait_frames(1);
+          if (op_queue.size() != 0 || op_presented || model_pending.size() != 0)
+            tb_error($sformatf("case line %0d: operations not decided after 256 frames", line));
+        end
+
         "config": begin
           void'($sscanf(word[1], "%h", address));
           void'($sscanf(word[2], "%h", value));
           config_write(address, value);
+        end
+
+        "config_port_race": if (case_key(word[4], key, line)) begin
+          logic [7:0] up;
+          longint     clears;
+          void'($sscanf(word[1], "%h", address));
+          void'($sscanf(word[2], "%h", value));
+          void'($sscanf(word[3], "%h", up));
+          code = word[5] == "" ? -1 : outcome_code(0, word[5]);
+          if (code == -2) tb_error($sformatf("case line %0d: outcome %s", line, word[5]));
+          clears = candidate_port_clears;
+          host_write_seen = -1;
+          host_write_watch = int'(address);
+          fork
+            config_write(address, value);
+            begin
+              // The levels are set in step with clk_engine, so the port event
+              // issues in the slot 1 cycle three cycles after the write's issue.
+              while (host_write_seen < 0) wait_cycles(1);
+              // the decisions after the write's own take the new port
+              if (address >= REG_WORKER_CFG && address < int'(REG_WORKER_CFG) + WORKERS)
+                worker_port[address - int'(REG_WORKER_CFG)] = int'(value[6:4]);
+              port_up_sys = up;
+              while (abs_cycle < host_write_seen + 5) wait_cycles(1);
+              push_request(key, code);
+            end
+          join
+          for (int waited = 0; waited < 64 && (op_queue.size() != 0 || op_presented || model_pending.size() != 0);
+               waited++)
+            wait_frames(1);
+          if (candidate_port_clears == clears)
+            tb_error($sformatf("case line %0d: no candidate met the port clear on the edge before its decision", line));
         end
 
         "ports": begin

@@ -108,11 +108,11 @@
     item.release_cycle = -1;
     id = ledger_next_id++;
     if (pinned) key_live[key] = live_count(key) + 1;
-    if (respond_enable && !(resp_never_percent != 0 && ($urandom % 100) < resp_never_percent)) begin
+    if (respond_enable && !(resp_never_percent != 0 && (tb_random(RANDOM_RESPONSES) % 100) < resp_never_percent)) begin
       if (hold_port[decision.egress]) begin
         item.held = 1'b1;
       end else begin
-        delay = resp_delay_min + ($urandom % (resp_delay_max - resp_delay_min + 1));
+        delay = resp_delay_min + (tb_random(RANDOM_RESPONSES) % (resp_delay_max - resp_delay_min + 1));
         item.release_cycle = abs_cycle + 4 * delay;
         release_bucket[item.release_cycle].push_back(id);
       end
@@ -141,7 +141,7 @@
     foreach (ledger[id])
       if (ledger[id].held && ledger[id].egress == port) begin
         ledger[id].held = 1'b0;
-        ledger[id].release_cycle = abs_cycle + 8 + 4 * ($urandom % (spread_frames + 1));
+        ledger[id].release_cycle = abs_cycle + 8 + 4 * (tb_random(RANDOM_RELEASES) % (spread_frames + 1));
         release_bucket[ledger[id].release_cycle].push_back(id);
       end
   endfunction
@@ -434,8 +434,11 @@
     else          u_engine.u_way1.mem[row][bit_index] = ~u_engine.u_way1.mem[row][bit_index];
   endfunction
 
+  // The table ways start cleared, or with +sram_random as they come up, which
+  // the initialization pass must clear by itself.
   task automatic init_sram();
     #1;
+    if ($test$plusargs("sram_random")) return;
     for (int row = 0; row < ROWS; row++) begin
       u_engine.u_way0.mem[row] = '0;
       u_engine.u_way1.mem[row] = '0;

@@ -1,5 +1,5 @@
 // ============================================================================
-// engine_tb_digest.svh : model stream digests against release 1
+// engine_tb_digest.svh : stimulus digest, model stream digests
 // ============================================================================
 
   // ==========================================================================
@@ -47,6 +47,43 @@
 
   function automatic void digest_close();
     digest_closed = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus digest
+  // ==========================================================================
+  // FNV-1a over the engine's inputs and the bench cycle, in every cycle in
+  // which the inputs change. While the engine is in reset only the two reset
+  // levels count, because the other inputs may come from flops that are not
+  // reset yet. Equal digests of two builds mean that the engine saw the same
+  // stimulus in the same cycles.
+  localparam int STIMULUS_BITS = 234;
+
+  longint unsigned          stimulus_digest = FNV_OFFSET;
+  longint                   stimulus_changes = 0;
+  logic [STIMULUS_BITS-1:0] stimulus_last = '0;
+  bit                       stimulus_trace = 1'b0;
+
+  initial stimulus_trace = $test$plusargs("stimulus_trace");
+
+  function automatic void stimulus_add(input longint cycle, input logic [STIMULUS_BITS-1:0] inputs);
+    logic [STIMULUS_BITS+63:0] bytes;
+    if (inputs === stimulus_last) return;
+    stimulus_last = inputs;
+    stimulus_changes++;
+    bytes = {inputs, 64'(cycle)};
+    for (int i = 0; i < (STIMULUS_BITS + 64 + 7) / 8; i++) begin
+      stimulus_digest = stimulus_digest ^ 64'(8'(bytes >> (8 * i)));
+      stimulus_digest = stimulus_digest * FNV_PRIME;
+    end
+    if (stimulus_trace) $display("STIMULUS_TRACE %0d %h", cycle, inputs);
+  endfunction
+
+  function automatic void stimulus_report();
+    string draws = "";
+    for (int s = 0; s < RANDOM_STREAMS; s++) draws = {draws, s == 0 ? "" : "/", $sformatf("%0d", random_count[s])};
+    $display("STIMULUS %s %0d %s %0d %016h %s", test_name, run_seed, full_length ? "full" : "short",
+             stimulus_changes, stimulus_digest, draws);
   endfunction
 
   // ==========================================================================

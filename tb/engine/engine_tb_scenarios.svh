@@ -35,7 +35,7 @@
   task automatic start_engine();
     logic [31:0] value;
     config_defaults();
-    u_bridge.drift_step_ppm = 0.01 * real'(1 + $urandom % 5);
+    u_bridge.drift_step_ppm = 0.01 * real'(1 + tb_random(RANDOM_SCENARIO) % 5);
     u_bridge.rxf_gap_percent = 10;
     u_bridge.txe_busy_percent = 20;
     shadow_seed[0] = HASH_SEED0_DEFAULT;
@@ -105,19 +105,22 @@
     op_queue.push_back(next);
   endfunction
 
+  // Traffic wakes later in the cycle than the other scenario processes, so
+  // its requests queue behind theirs whatever order the scheduler takes.
   task automatic traffic(input longint frames);
     longint unsigned key;
     for (longint f = 0; f < frames; f++) begin
       // The simulator leaves a timed loop at a continue, so none is used.
-      wait_frames(1);
+      repeat (4) @(posedge clk_engine);
+      #(200);
       if (op_queue.size() <= queue_limit) begin
         if (new_every != 0 && f % new_every == 0) begin
           key = next_key();
           push_request(key, -1);
           pool.push_back(key);
           if (pool.size() > pool_limit) void'(pool.pop_front());
-        end else if (pool.size() != 0 && ($urandom % 100) < hit_percent) begin
-          push_request(pool[$urandom % pool.size()], -1);
+        end else if (pool.size() != 0 && (tb_random(RANDOM_TRAFFIC) % 100) < hit_percent) begin
+          push_request(pool[tb_random(RANDOM_TRAFFIC) % pool.size()], -1);
         end
       end
     end
@@ -524,6 +527,8 @@
   // reads meet on the same rows at every pipeline distance.
   task automatic test_collide();
     longint unsigned base;
+    longint unsigned key;
+    int              way;
     logic [99:0]     entry;
     logic [7:0]      table_status;
     logic [7:0]      kick;
@@ -551,9 +556,10 @@
         traffic(4000);
         for (int i = 0; i < 40; i++) begin
           wait_frames(90);
-          host_table_read({2'($urandom % 2), 1'b0, 13'(tb_hash(0, pool[$urandom % pool.size()]))},
-                          entry, table_status, kick, status);
-          host_table_read({2'd2, 11'd0, 3'($urandom % 8)}, entry, table_status, kick, status);
+          way = tb_random(RANDOM_SCENARIO) % 2;
+          key = pool[tb_random(RANDOM_SCENARIO) % pool.size()];
+          host_table_read({2'(way), 1'b0, 13'(tb_hash(0, key))}, entry, table_status, kick, status);
+          host_table_read({2'd2, 11'd0, 3'(tb_random(RANDOM_SCENARIO) % 8)}, entry, table_status, kick, status);
         end
       join
       audit_table($sformatf("collide %0d", part));
@@ -566,6 +572,9 @@
   task automatic test_mixed();
     int          port;
     int          worker;
+    int          way;
+    int          row;
+    logic [7:0]  overload;
     logic [99:0] entry;
     logic [7:0]  table_status;
     logic [7:0]  kick;
@@ -584,44 +593,47 @@
       fork
         traffic(1500);
         begin
-          case ($urandom % 9)
+          case (tb_random(RANDOM_SCENARIO) % 9)
             0: begin
-              port = $urandom % PORTS;
+              port = tb_random(RANDOM_SCENARIO) % PORTS;
               hold_port[port] = 1'b1;
               set_ports(port_up_sys & ~(8'd1 << port), port_overload_sys);
-              wait_frames(500 + $urandom % 5000);
+              wait_frames(500 + tb_random(RANDOM_SCENARIO) % 5000);
               set_ports(port_up_sys | (8'd1 << port), port_overload_sys);
               wait_frames(50);
               release_port(port, 400);
             end
             1: begin
-              set_ports(port_up_sys, 8'($urandom) & 8'($urandom));
-              wait_frames(200 + $urandom % 1000);
+              overload = 8'(tb_random(RANDOM_SCENARIO));
+              overload &= 8'(tb_random(RANDOM_SCENARIO));
+              set_ports(port_up_sys, overload);
+              wait_frames(200 + tb_random(RANDOM_SCENARIO) % 1000);
               set_ports(port_up_sys, 8'h00);
             end
             2: begin
-              worker = $urandom % WORKERS;
+              worker = tb_random(RANDOM_SCENARIO) % WORKERS;
               set_worker(worker, 1'b0, worker / 8);
-              wait_frames(300 + $urandom % 1000);
+              wait_frames(300 + tb_random(RANDOM_SCENARIO) % 1000);
               set_worker(worker, 1'b1, worker / 8);
             end
-            3: config_write(int'(REG_THRESHOLD), 2 + $urandom % 40);
+            3: config_write(int'(REG_THRESHOLD), 2 + tb_random(RANDOM_SCENARIO) % 40);
             4: for (int i = 0; i < 10; i++) begin
-              host_table_read({2'($urandom % 3), 11'd0, 3'd0} | 16'($urandom % (i % 3 == 2 ? 8 : ROWS)), entry,
-                              table_status, kick, status);
+              way = tb_random(RANDOM_SCENARIO) % 3;
+              row = tb_random(RANDOM_SCENARIO) % (i % 3 == 2 ? 8 : ROWS);
+              host_table_read({2'(way), 11'd0, 3'd0} | 16'(row), entry, table_status, kick, status);
             end
             5: begin
               stall_random = 1'b1;
-              wait_frames(300 + $urandom % 800);
+              wait_frames(300 + tb_random(RANDOM_SCENARIO) % 800);
               stall_random = 1'b0;
             end
-            6: if ($urandom % 3 == 0) begin
-              engine_reset(3 + $urandom % 4);
+            6: if (tb_random(RANDOM_SCENARIO) % 3 == 0) begin
+              engine_reset(3 + tb_random(RANDOM_SCENARIO) % 4);
               wait_running(9000);
             end
-            7: if ($urandom % 3 == 0) begin
+            7: if (tb_random(RANDOM_SCENARIO) % 3 == 0) begin
               host_reset_request = 1'b1;
-              #(2_000_000 + $urandom % 3_000_000);
+              #(2_000_000 + tb_random(RANDOM_SCENARIO) % 3_000_000);
               host_reset_request = 1'b0;
             end
             default: wait_frames(100);
@@ -711,8 +723,8 @@
       if (model_lookup(key, entry, place) && place <= 1) begin
         row = em_hash(model, place, key);
         if (row_quiet(place, row)) begin
-          first_bit = $urandom % ENTRY_BITS;
-          second_bit = double_error ? (first_bit + 1 + $urandom % (ENTRY_BITS - 1)) % ENTRY_BITS : -1;
+          first_bit = tb_random(RANDOM_SCENARIO) % ENTRY_BITS;
+          second_bit = double_error ? (first_bit + 1 + tb_random(RANDOM_SCENARIO) % (ENTRY_BITS - 1)) % ENTRY_BITS : -1;
           inject(place, row, first_bit, second_bit);
           if (double_error) exempt_key(key);
           targets.push_back(key);
@@ -721,10 +733,10 @@
       end
     end
     for (int i = 0; i < pick(12, 60); i++) begin
-      row = $urandom % ROWS;
+      row = tb_random(RANDOM_SCENARIO) % ROWS;
       if (row_quiet(0, row) && !model_row(0, row).data[99]) begin
-        first_bit = $urandom % ENTRY_BITS;
-        second_bit = double_error ? (first_bit + 1 + $urandom % (ENTRY_BITS - 1)) % ENTRY_BITS : -1;
+        first_bit = tb_random(RANDOM_SCENARIO) % ENTRY_BITS;
+        second_bit = double_error ? (first_bit + 1 + tb_random(RANDOM_SCENARIO) % (ENTRY_BITS - 1)) % ENTRY_BITS : -1;
         inject(0, row, first_bit, second_bit);
       end
     end
@@ -785,13 +797,13 @@
       traffic(pick(4000, 100000));
       begin
         for (int i = 0; i < pick(40, 2000); i++) begin
-          case ($urandom % 7)
-            0: table_read_check({2'd0, 1'b0, 13'($urandom % ROWS)});
-            1: table_read_check({2'd1, 1'b0, 13'($urandom % ROWS)});
-            2: table_read_check({2'd2, 11'd0, 3'($urandom % 8)});
+          case (tb_random(RANDOM_SCENARIO) % 7)
+            0: table_read_check({2'd0, 1'b0, 13'(tb_random(RANDOM_SCENARIO) % ROWS)});
+            1: table_read_check({2'd1, 1'b0, 13'(tb_random(RANDOM_SCENARIO) % ROWS)});
+            2: table_read_check({2'd2, 11'd0, 3'(tb_random(RANDOM_SCENARIO) % 8)});
             3: begin
               // a live session's row read back
-              key = pool[$urandom % pool.size()];
+              key = pool[tb_random(RANDOM_SCENARIO) % pool.size()];
               if (model_lookup(key, entry, place) && place < 2)
                 table_read_check({2'(place), 1'b0, 13'(em_hash(model, place, key))});
             end
@@ -803,7 +815,7 @@
                 written = '0;
                 written.valid = 1'b1;
                 written.key = key;
-                written.worker = 6'(8 + $urandom % 48);
+                written.worker = 6'(8 + tb_random(RANDOM_SCENARIO) % 48);
                 written.generation = 3'(em_reg(model, int'(REG_WORKER_GEN) + written.worker));
                 written.client = 3'd1;
                 written.pin_epoch = 2'd1;
@@ -818,7 +830,7 @@
             5: begin
               // a live session deleted by writing its row invalid, once the
               // traffic has stopped using it
-              place = $urandom % pool.size();
+              place = tb_random(RANDOM_SCENARIO) % pool.size();
               key = pool[place];
               pool.delete(place);
               wait_frames(16);
@@ -833,8 +845,8 @@
               end
             end
             default: begin
-              config_read(int'(REG_COUNTERS) + $urandom % ENGINE_COUNTERS, value);
-              config_read(int'(REG_WORKER_LOAD) + $urandom % WORKERS, value);
+              config_read(int'(REG_COUNTERS) + tb_random(RANDOM_SCENARIO) % ENGINE_COUNTERS, value);
+              config_read(int'(REG_WORKER_LOAD) + tb_random(RANDOM_SCENARIO) % WORKERS, value);
             end
           endcase
         end

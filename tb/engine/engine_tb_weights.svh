@@ -35,12 +35,48 @@
   // The case derived in the specification: 8 workers of weight 1, 8 of 2, 16
   // of 4 and 32 of 8, every request a new session, every response after the
   // same delay. The request rate is about one per two frames, so a delay of
-  // 20,000 frames holds about 10,000 requests, 29 per unit of weight.
+  // 20,000 frames holds about 10,000 requests, 29 per unit of weight. A
+  // second level of about 22 follows with a delay of 15,000 frames. The keys
+  // and the draw seed come from the run seed, and the draw seed is applied by
+  // an engine reset before any traffic, after which the counters and the
+  // bench's tallies start again.
+  int share_group_weight [4] = '{1, 2, 4, 8};
+  int share_group_first [4] = '{0, 8, 16, 32};
+  int share_group_size [4] = '{8, 8, 16, 32};
+
   task automatic test_weighted_share();
-    int     group_weight [4] = '{1, 2, 4, 8};
-    int     group_first [4] = '{0, 8, 16, 32};
-    int     group_size [4] = '{8, 8, 16, 32};
-    int     total_weight = 0;
+    int          total_weight = 0;
+    logic [31:0] draw_seed;
+
+    key_seed = {32'(tb_random(RANDOM_SCENARIO)), 32'(tb_random(RANDOM_SCENARIO))};
+    draw_seed = 32'(tb_random(RANDOM_SCENARIO)) | 32'd1;
+    $display("SHARE key seed %h, draw seed %h", key_seed, draw_seed);
+    config_write(int'(REG_DRAW_SEED), draw_seed);
+    engine_reset(4, 1'b0);
+    wait_running(9000);
+    engine_resets = 0;
+    port_records = 0;
+
+    config_write(int'(REG_EPOCH_FRAMES), 1024);
+    config_write(int'(REG_IDLE_LIMIT), 2);
+    config_write(int'(REG_RESP_TIMEOUT), 60);
+    for (int g = 0; g < 4; g++)
+      for (int w = share_group_first[g]; w < share_group_first[g] + share_group_size[g]; w++) begin
+        set_weight(w, share_group_weight[g]);
+        total_weight += share_group_weight[g];
+      end
+    new_every = 1;
+    hit_percent = 0;
+    pool_limit = 16;
+    queue_limit = 2;
+    share_level(total_weight, 20000, 26.0);
+    share_level(total_weight, 15000, 20.0);
+    new_every = 0;
+  endtask
+
+  // Shares and loads per unit of weight of the four groups, measured over two
+  // or ten response delays once the load has settled at the delay
+  task automatic share_level(input int total_weight, input int delay, input real minimum_level);
     longint load_sum [4] = '{0, 0, 0, 0};
     longint dispatch_mark [WORKERS];
     longint dispatched [4] = '{0, 0, 0, 0};
@@ -52,57 +88,44 @@
     real    weight_share;
     real    tolerance = 0.10;
 
-    config_write(int'(REG_EPOCH_FRAMES), 1024);
-    config_write(int'(REG_IDLE_LIMIT), 2);
-    config_write(int'(REG_RESP_TIMEOUT), 60);
-    for (int g = 0; g < 4; g++)
-      for (int w = group_first[g]; w < group_first[g] + group_size[g]; w++) begin
-        set_weight(w, group_weight[g]);
-        total_weight += group_weight[g];
-      end
-    resp_delay_min = 20000;
-    resp_delay_max = 20000;
-    new_every = 1;
-    hit_percent = 0;
-    pool_limit = 16;
-    queue_limit = 2;
-    traffic(24000);
+    resp_delay_min = delay;
+    resp_delay_max = delay;
+    traffic(delay + 4000);
 
-    // measurement over two or ten response delays
     for (int w = 0; w < WORKERS; w++) dispatch_mark[w] = plain_draw_dispatches[w];
-    for (int block = 0; block < pick(2500, 12500); block++) begin
+    for (int block = 0; block < pick(delay / 8, 5 * delay / 8); block++) begin
       traffic(16);
       for (int g = 0; g < 4; g++)
-        for (int w = group_first[g]; w < group_first[g] + group_size[g]; w++)
+        for (int w = share_group_first[g]; w < share_group_first[g] + share_group_size[g]; w++)
           load_sum[g] += em_reg(model, int'(REG_WORKER_LOAD) + w);
       samples++;
-      if (block % 625 == 624) audit_table($sformatf("weighted share %0d", block));
+      if (block % 625 == 624) audit_table($sformatf("weighted share %0d %0d", delay, block));
     end
     for (int g = 0; g < 4; g++)
-      for (int w = group_first[g]; w < group_first[g] + group_size[g]; w++)
+      for (int w = share_group_first[g]; w < share_group_first[g] + share_group_size[g]; w++)
         dispatched[g] += plain_draw_dispatches[w] - dispatch_mark[w];
     foreach (dispatched[g]) total_dispatched += dispatched[g];
 
     level = real'(load_sum[0] + load_sum[1] + load_sum[2] + load_sum[3]) / (real'(samples) * total_weight);
-    $display("SHARE level per unit of weight %.2f over %0d samples, %0d new sessions drawn", level, samples,
-             total_dispatched);
-    if (level < 20.0) tb_error($sformatf("level per unit of weight %.2f, below the 20 of the derivation", level));
+    $display("SHARE delay %0d frames: level per unit of weight %.2f over %0d samples, %0d new sessions drawn",
+             delay, level, samples, total_dispatched);
+    if (level < minimum_level)
+      tb_error($sformatf("level per unit of weight %.2f at a delay of %0d, below %.1f", level, delay, minimum_level));
     if (total_dispatched == 0) tb_error("no plain draw was checked");
     for (int g = 0; g < 4; g++) begin
-      group_level = real'(load_sum[g]) / (real'(samples) * group_weight[g] * group_size[g]);
-      weight_share = real'(group_weight[g] * group_size[g]) / total_weight;
+      group_level = real'(load_sum[g]) / (real'(samples) * share_group_weight[g] * share_group_size[g]);
+      weight_share = real'(share_group_weight[g] * share_group_size[g]) / total_weight;
       share = total_dispatched == 0 ? 0.0 : real'(dispatched[g]) / total_dispatched;
       $display("SHARE weight %0d: new sessions %0d, share %.4f of %.4f (%.1f %%), load per unit of weight %.2f (%.1f %%)",
-               group_weight[g], dispatched[g], share, weight_share, 100.0 * (share / weight_share - 1.0), group_level,
-               100.0 * (group_level / level - 1.0));
+               share_group_weight[g], dispatched[g], share, weight_share, 100.0 * (share / weight_share - 1.0),
+               group_level, 100.0 * (group_level / level - 1.0));
       if (share < weight_share * (1.0 - tolerance) || share > weight_share * (1.0 + tolerance))
-        tb_error($sformatf("share of weight %0d workers %.4f, outside %.4f +/- 10 %%", group_weight[g], share,
-                           weight_share));
+        tb_error($sformatf("share of weight %0d workers %.4f, outside %.4f +/- 10 %% at a delay of %0d",
+                           share_group_weight[g], share, weight_share, delay));
       if (group_level < level * (1.0 - tolerance) || group_level > level * (1.0 + tolerance))
-        tb_error($sformatf("load per unit of weight of weight %0d workers %.2f, outside %.2f +/- 10 %%",
-                           group_weight[g], group_level, level));
+        tb_error($sformatf("load per unit of weight of weight %0d workers %.2f, outside %.2f +/- 10 %% at a delay of %0d",
+                           share_group_weight[g], group_level, level, delay));
     end
-    new_every = 0;
   endtask
 
   // ==========================================================================
@@ -133,6 +156,7 @@
   task automatic test_weight_write();
     longint unsigned key;
     int              pinned;
+    int              worker;
     config_write(int'(REG_EPOCH_FRAMES), 24'hFFFFFF);
     config_write(int'(REG_THRESHOLD), 4);
     resp_delay_min = 200;
@@ -146,19 +170,25 @@
       fork
         traffic(400);
         begin
-          wait_frames(20 + $urandom % 100);
-          case ($urandom % 5)
-            0: set_weight($urandom % WORKERS, $urandom % 16);
-            1: config_write(int'(REG_THRESHOLD), 2 + $urandom % 12);
-            2: for (int i = 0; i < 6; i++) set_weight($urandom % WORKERS, 1 + $urandom % 15);
+          wait_frames(20 + tb_random(RANDOM_SCENARIO) % 100);
+          case (tb_random(RANDOM_SCENARIO) % 5)
+            0: begin
+              worker = tb_random(RANDOM_SCENARIO) % WORKERS;
+              set_weight(worker, tb_random(RANDOM_SCENARIO) % 16);
+            end
+            1: config_write(int'(REG_THRESHOLD), 2 + tb_random(RANDOM_SCENARIO) % 12);
+            2: for (int i = 0; i < 6; i++) begin
+              worker = tb_random(RANDOM_SCENARIO) % WORKERS;
+              set_weight(worker, 1 + tb_random(RANDOM_SCENARIO) % 15);
+            end
             3: begin
-              key = pool[$urandom % pool.size()];
+              key = pool[tb_random(RANDOM_SCENARIO) % pool.size()];
               if (pin_of.exists(key)) begin
                 pinned = pin_of[key];
                 write_answered = 1'b0;
                 fork
                   begin
-                    set_weight(pinned, worker_weight_field[pinned] <= 1 ? 2 + $urandom % 6 : 1);
+                    set_weight(pinned, worker_weight_field[pinned] <= 1 ? 2 + tb_random(RANDOM_SCENARIO) % 6 : 1);
                     write_answered = 1'b1;
                   end
                   hammer_across_write(key);
@@ -166,11 +196,11 @@
               end
             end
             default: begin
-              key = pool[$urandom % pool.size()];
+              key = pool[tb_random(RANDOM_SCENARIO) % pool.size()];
               write_answered = 1'b0;
               fork
                 begin
-                  config_write(int'(REG_THRESHOLD), cfg_threshold > 6 ? 2 + $urandom % 4 : 8 + $urandom % 8);
+                  config_write(int'(REG_THRESHOLD), cfg_threshold > 6 ? 2 + tb_random(RANDOM_SCENARIO) % 4 : 8 + tb_random(RANDOM_SCENARIO) % 8);
                   write_answered = 1'b1;
                 end
                 hammer_across_write(key);
@@ -398,6 +428,7 @@
     int              place;
     int              row;
     int              first_bit;
+    int              second_bit;
     config_write(int'(REG_EPOCH_FRAMES), 24'hFFFFFF);
     set_quota(3, 20);
     resp_delay_min = 5;
@@ -415,8 +446,9 @@
       if (target == 0 && key_port(key) == 3 && model_lookup(key, entry, place) && place <= 1) begin
         row = em_hash(model, place, key);
         if (row_quiet(place, row)) begin
-          first_bit = $urandom % ENTRY_BITS;
-          inject(place, row, first_bit, (first_bit + 1 + $urandom % (ENTRY_BITS - 1)) % ENTRY_BITS);
+          first_bit = tb_random(RANDOM_SCENARIO) % ENTRY_BITS;
+          second_bit = (first_bit + 1 + tb_random(RANDOM_SCENARIO) % (ENTRY_BITS - 1)) % ENTRY_BITS;
+          inject(place, row, first_bit, second_bit);
           exempt_key(key);
           target = key;
         end
