@@ -308,6 +308,63 @@ copy of a clock monitor     none                          none                  
 copy of ``clock_reset``     none                          none                                      81
 =========================== ============================= ========================================= =====================
 
+3.6 State Without Reset
+-----------------------
+
+Every shell flop whose start value could reach a pin, a valid flag, a count
+or a decision has a reset. The state in the following table has none. Each
+item is either loaded on every edge from logic that its reset holds idle, or
+is data that is taken only under a valid flag, strobe, pointer or count that
+has a reset, so its start value is never used once the reset has acted.
+Configuration of the device loads every flop and memory with a known value,
+zero where the design gives none, so on the board the state starts known in
+any case.
+
+=============================================== ======================= =========================================================
+state                                           unit                    why its start value is not used
+=============================================== ======================= =========================================================
+transmit pad registers (``ODDRX1F``)            ``rgmii_io``            loaded on every ``clk_sys`` edge from ``mac_tx``, which
+                                                                        its reset holds idle; a PHY can see the start value for
+                                                                        the time before the first edge only
+receive pad and input registers (``IDDRX1F``,   ``rgmii_io``            loaded on every RXC edge from the pins; ``mac_rx`` stays
+``rx_data``, ``rx_dv``, ``rx_er``)                                      in reset until its clock monitor has seen the clock
+data and address stages of the packet path      ``header_parser``,      taken only with a valid flag that has a reset
+                                                ``header_rewriter``,
+                                                ``switch_core``,
+                                                ``egress_reader``,
+                                                ``port_tx_fifo``,
+                                                ``packet_buffer``
+address and data of the configuration bus stage ``switch_core``,        taken only with a read or write strobe that has a reset
+                                                ``pause_control``,
+                                                ``worker_table``,
+                                                ``mdio_master``
+FIFO, descriptor, link and counter memories     ``cdc_async_fifo``,     read only behind a write pointer, count or list that has
+                                                ``egress_queue``,       a reset; the free-page links are written by the
+                                                ``page_allocator``,     allocator's walk and the counter words by the counter
+                                                ``counter_bank``        bank's clear pass after every ``clk_sys`` reset
+reply, record and read data registers           ``host_bridge``,        taken only with a valid flag that has a reset
+                                                ``register_file``,
+                                                ``skid_buffer``
+worker address table                            ``worker_table``        has no reset value; see below
+=============================================== ======================= =========================================================
+
+The worker address table holds what the host writes at 0x0200 + 4\ *w*
+(interface specification, section 3.3). Until the host writes a worker's
+addresses, a request dispatched to that worker is rewritten with the
+table's contents, which are zero after configuration. The host must write
+the addresses of every enabled worker before clients send.
+
+A reset that is low from time zero gives a two-state simulator no falling
+edge. A flop on an asynchronous reset then keeps its start value until the
+first edge of its clock, and the chain from the pin through ``reset_sync``,
+the root flop and the copies clears stage by stage over up to four edges.
+The testbenches run with random start values as well as zero ones, so each
+watches an output only once the reset has acted: the top level compares the
+engine from the edge after one with both engine resets low, and takes the
+pins from the release of the reset pin, as ``mac_port_tb`` does. The
+crossing testbenches start at the second edge of each clock and
+``clock_reset_tb`` at the eighth ``clk_sys`` edge.
+
 4. Clock Loss and Port Up
 =========================
 

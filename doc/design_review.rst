@@ -19,7 +19,8 @@ second release's plan (capacity weights and the per-port session quota)
 added DR-14 to DR-17, and a review of the plan of the lab host tool added
 DR-18 to DR-22. Checks of the trace capture, SDRAM and I/O that did not
 reach what they cover were found in the second release and added R5-1 to
-R5-5, and faults found later in the engine testbench are DR-23 to DR-25.
+R5-5, and faults found later in the engine and top-level testbenches are
+DR-23 to DR-25 and DR-26 to DR-28.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -621,6 +622,66 @@ yet written or not yet passing.
      - ``make engine-tb-xinit``: every CI scenario and case with random flop,
        SRAM and testbench start values, equal to the model, seeds 1 to 3;
        seed 1 in CI.
+   * - DR-26
+     - The top-level testbench took every random value from the single
+       ``$urandom`` generator of the Verilator model, and frame identifiers
+       and session keys from counters shared by the eight ports. Processes
+       that wake in the same time step draw in scheduling order, which the
+       coverage build changes, so one seed gave two stimuli: on seed 1
+       ``pause_holdoff_mixed`` queued 5,086 frames and passed in the plain
+       build, and 4,848 frames and failed in the coverage build, and the
+       failing draw could not be rerun in the plain build.
+     - moderate
+     - Every source of stimulus draws from a generator of its own, seeded
+       from the run seed and its stream number (clock drift, each PHY's
+       offset and drift walk, each client, each worker port, the host
+       scenarios). Identifiers and keys are numbered per port. Every run
+       prints a digest of the draws and of the frames handed to each PHY.
+     - The commands of ``make top-tb-stimulus`` on seed 1: equal digests in
+       the plain, coverage and random-start builds for five scenarios, and
+       in the plain and random-start builds for the sixteen of the short
+       list (``runs/top_tb_random_start_1.md``). CI step top-tb-random
+       compares the random-start run with the plain run of the same seed.
+   * - DR-27
+     - With every flop at a random start value, the unit benches of
+       ``shell_io-tb`` failed in 10 of 21 runs on seeds 1 to 3
+       (``rd_valid`` or ``dst_valid`` high during reset, a level above the
+       depth, local reset copies unequal to their root, an extra engine
+       reset pulse), and on more seeds with an extra epoch or a word taken
+       before reset. Each bench sampled at the first clock edge, before a
+       reset that is low from time zero had acted, since a two-state
+       simulator sees no falling edge there. Every flop involved has a
+       reset.
+     - minor
+     - The benches watch each side from the second edge of its clock, and
+       ``clock_reset_tb`` from the eighth ``clk_sys`` edge, as the reset chain
+       clears stage by stage. No RTL change (clock and reset plan, section
+       3.6).
+     - CI step shell-unit: every unit bench of ``shell_io-tb`` also runs
+       with random start values on seeds 1 to 3; ten seeds each pass
+       outside CI.
+   * - DR-28
+     - With random start values every top-level run failed in its first
+       engine cycle (252 ns): the probe compared the engine's outputs while
+       its resets still read high from their start values, the transmit
+       underrun check and the PHYs took the pins before the reset had acted
+       (fragments of one or two bytes from the transmit pad registers, which
+       have no reset), and simulation checks of ``load_tracker``,
+       ``mac_counters`` and ``trace_link`` and the SDRAM model's
+       initialization check fired on start values not yet cleared.
+     - moderate
+     - The probe starts at the edge after one with both engine resets low,
+       the pin checks start at the release of the reset pin, and the check
+       of ``mac_counters`` waits for an edge in reset. The shell state left
+       without reset is listed in the clock and reset plan, section 3.6.
+       The checks of the engine and of ``trace_link`` and the SDRAM model's
+       view of the first ``clk_sdram`` cycles are not changed yet.
+     - CI step top-tb-random: the short list with random start values on
+       seed 1, its stimulus digests equal to those of CI step top-tb. It
+       fails on the engine's checks until they wait for the engine reset.
+       With them gated in a copy of the RTL, seeds 1 and 3 pass and seed 2
+       fails on the ``trace_link`` and SDRAM model checks at 252 and
+       277.6 ns only (``runs/top_tb_random_start_1.md``).
 
 2. Residual Limitations
 =======================

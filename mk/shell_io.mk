@@ -11,8 +11,8 @@ SHELL_IO_COMMON := rtl/common/ethernet_pkg.sv rtl/common/sync_level.sv rtl/commo
 SHELL_IO_MACS   := rtl/shell/clock_reset.sv rtl/shell/rgmii_io.sv rtl/shell/mac_rx.sv \
                    rtl/shell/mac_tx.sv rtl/shell/mac_counters.sv rtl/shell/link_monitor.sv \
                    rtl/shell/mdio_master.sv
-SHELL_IO_TBFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-REALCVT \
-                    -Wno-TIMESCALEMOD -Wno-IMPLICITSTATIC -Wno-INITIALDLY -Wno-MULTIDRIVEN -O2
+SHELL_IO_TBFLAGS := --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                    -Wno-REALCVT -Wno-TIMESCALEMOD -Wno-IMPLICITSTATIC -Wno-INITIALDLY -Wno-MULTIDRIVEN -O2
 
 # Whole-design sources. The primitive declarations of the flow are used in
 # place of the wrappers' own copy, which declares two of the same cells.
@@ -64,7 +64,7 @@ $(SHELL_IO_DIR)/tb/fifo_%/sim: tb/common/cdc_async_fifo_tb.sv $(SHELL_IO_COMMON)
 SHELL_IO_TB_BINS = $(addsuffix /sim,$(addprefix $(SHELL_IO_DIR)/tb/, \
                    fifo_4_0 fifo_5_1 fifo_11_1 cdc_handshake_tb sync_reset_tb clock_reset_tb mac_port_tb))
 
-# mac_port_tb also runs with every flop at a random start value, on three
+# Every bench also runs with every flop at a random start value, on three
 # seeds of that value
 SHELL_IO_RANDOM_SEEDS := 1 2 3
 
@@ -74,12 +74,12 @@ shell_io-tb: $(SHELL_IO_TB_BINS)
 	    grep -v '^-' $$bin.log | tail -2; \
 	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$bin.log; then echo "FAIL: $$bin"; exit 1; fi; \
 	done
-	for seed in $(SHELL_IO_RANDOM_SEEDS); do \
-	    bin=$(SHELL_IO_DIR)/tb/mac_port_tb/sim; log=$$bin.random_$$seed.log; \
+	for bin in $(SHELL_IO_TB_BINS); do for seed in $(SHELL_IO_RANDOM_SEEDS); do \
+	    log=$$bin.random_$$seed.log; \
 	    timeout 600 $$bin +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; code=$$?; \
-	    echo "random start values, seed $$seed: $$(grep -m1 '^mac_port_tb:' $$log)"; \
+	    echo "$$(basename $$(dirname $$bin)) random start values, seed $$seed: $$(grep -v '^-' $$log | tail -1)"; \
 	    if [ $$code -ne 0 ] || ! grep -q '^PASS$$' $$log; then grep -m5 ERROR $$log; echo "FAIL: $$log"; exit 1; fi; \
-	done
+	done; done
 
 # Whole device from its pins: links, engine start, requests forwarded, and
 # recovery from resets and a stopped receive clock

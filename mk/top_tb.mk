@@ -11,10 +11,6 @@ TOP_TB_BUILD_JOBS ?= 0
 # their behavioral views in these benches
 TOP_ECP5_MODELS = $(filter-out %/DP16KD.sv %/DCCA.sv,$(sort $(wildcard tb/models/ecp5_sim/*.sv)))
 
-# Every ECP5 cell model but the block RAM and clock gate, whose wrappers use
-# their behavioral views in these benches
-TOP_ECP5_MODELS = $(filter-out %/DP16KD.sv %/DCCA.sv,$(sort $(wildcard tb/models/ecp5_sim/*.sv)))
-
 TOP_TB_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/ethernet_pkg.sv \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   $(sort $(wildcard rtl/wrappers/*.sv)) \
@@ -28,7 +24,10 @@ TOP_TB_SOURCES  = tb/top/top_dpi_pkg.sv tb/top/top_tb.sv $(abspath tb/top/usb_so
 TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
 TOP_TB_MODELS  += tb/models/transport_delay.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 
+# Flops and memories start at zero, or at random values in a run given
+# +verilator+rand+reset+2, so one build serves both
 TOP_TB_VFLAGS   = --binary --timing -j $(TOP_TB_BUILD_JOBS) --top-module top_tb --timescale 1ps/1ps \
+                  --x-initial unique \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                   -Wno-INITIALDLY -Wno-ZERODLY -Itb/top \
                   -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
@@ -36,7 +35,8 @@ TOP_TB_VFLAGS   = --binary --timing -j $(TOP_TB_BUILD_JOBS) --top-module top_tb 
 TOP_TB_BIN      = $(TOP_TB_DIR)/obj/Vtop_tb
 TOP_TB_COV_BIN  = $(TOP_TB_DIR)/cov/Vtop_tb
 
-.PHONY: top-tb-build top-tb-short top-tb-full top-tb-coverage top-tb-selfcheck top-icarus
+.PHONY: top-tb-build top-tb-short top-tb-full top-tb-coverage top-tb-random-start top-tb-stimulus \
+        top-tb-selfcheck top-icarus
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -77,6 +77,42 @@ top-tb-full: $(TOP_TB_BIN)
 	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_FULL_DIR) \
 	  --jobs $(TOP_TB_JOBS) --timeout 14400 --full --plusarg seed=$(TOP_TB_SEED) \
 	  --plusarg time_limit_ms=200 $(TOP_TB_ALL)
+
+# ----------------------------------------------------------------------------
+# Random start values
+# ----------------------------------------------------------------------------
+# The short list with every flop and memory at a random start value, drawn
+# from the run seed. Its stimulus must equal that of the plain run of the
+# same seed in $(TOP_TB_DIR)/short.
+TOP_TB_RANDOM_DIR = $(TOP_TB_DIR)/random_$(TOP_TB_SEED)
+
+top-tb-random-start: $(TOP_TB_BIN)
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_RANDOM_DIR) \
+	  --jobs $(TOP_TB_JOBS) --timeout 1200 --plusarg seed=$(TOP_TB_SEED) \
+	  --plusarg verilator+rand+reset+2 --plusarg verilator+seed+$(TOP_TB_SEED) $(TOP_TB_SHORT); status=$$?; \
+	python3 tb/top/stimulus_check.py --scenarios $(TOP_TB_SHORT) -- $(TOP_TB_DIR)/short $(TOP_TB_RANDOM_DIR) \
+	  && exit $$status
+
+# ----------------------------------------------------------------------------
+# One stimulus per seed in the plain, coverage and random-start builds
+# ----------------------------------------------------------------------------
+# The runs print their verdicts, and the target's own verdict is the
+# comparison of their digests.
+TOP_TB_STIMULUS     = line_rate_64 errored trace_readout_cut weights_quota pause_holdoff_mixed
+TOP_TB_STIMULUS_DIR = $(TOP_TB_DIR)/stimulus_$(TOP_TB_SEED)
+
+top-tb-stimulus: $(TOP_TB_BIN) $(TOP_TB_COV_BIN)
+	rm -rf $(TOP_TB_STIMULUS_DIR)
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_STIMULUS_DIR)/plain \
+	  --jobs $(TOP_TB_JOBS) --timeout 2400 --plusarg seed=$(TOP_TB_SEED) $(TOP_TB_STIMULUS) || true
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_COV_BIN) --log-dir $(TOP_TB_STIMULUS_DIR)/coverage \
+	  --jobs $(TOP_TB_JOBS) --timeout 2400 --plusarg seed=$(TOP_TB_SEED) \
+	  --coverage-dir $(TOP_TB_STIMULUS_DIR)/coverage $(TOP_TB_STIMULUS) || true
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_STIMULUS_DIR)/random \
+	  --jobs $(TOP_TB_JOBS) --timeout 2400 --plusarg seed=$(TOP_TB_SEED) \
+	  --plusarg verilator+rand+reset+2 --plusarg verilator+seed+$(TOP_TB_SEED) $(TOP_TB_STIMULUS) || true
+	python3 tb/top/stimulus_check.py --scenarios $(TOP_TB_STIMULUS) -- $(TOP_TB_STIMULUS_DIR)/plain \
+	  $(TOP_TB_STIMULUS_DIR)/coverage $(TOP_TB_STIMULUS_DIR)/random
 
 # ----------------------------------------------------------------------------
 # Line coverage of rtl/ over every scenario at short length

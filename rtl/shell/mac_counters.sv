@@ -244,10 +244,16 @@ module mac_counters
   assign cut_events_wide = 3'(status_word && (status == STATUS_CUT || status == STATUS_LONG))
                          + 3'(cut_dropped) + 3'(lone_cut) + 3'(lost_cut);
 
+  // The checks start at the edge after one in reset, because flops at
+  // random start values keep them until such an edge.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && cut_events_wide > 3'd3)
+    if (reset_seen && rst_n && cut_events_wide > 3'd3)
       $error("mac_counters: %0d cut events in one cycle", cut_events_wide);
-    if (rst_n && lost_cut && (cut_dropped || lone_cut))
+    if (reset_seen && rst_n && lost_cut && (cut_dropped || lone_cut))
       $error("mac_counters: clock loss cut with a dropped frame %0b or a lone status word %0b",
              cut_dropped, lone_cut);
   end

@@ -44,6 +44,15 @@ module cdc_async_fifo_tb #(
     rd_half = 3800 + ($urandom % 1400);
   end
 
+  // The resets are low from time zero, which a two-state simulator does not
+  // see as a falling edge, so a flop at a random start value is cleared only
+  // at the first edge of its clock. Each side is watched from its second edge.
+  bit wr_clocked = 1'b0;
+  bit rd_clocked = 1'b0;
+
+  always @(posedge wr_clk) wr_clocked <= 1'b1;
+  always @(posedge rd_clk) rd_clocked <= 1'b1;
+
   // --------------------------------------------------------------------------
   // Writer: data is {epoch, sequence}
   // --------------------------------------------------------------------------
@@ -56,7 +65,7 @@ module cdc_async_fifo_tb #(
   assign wr_data = {wr_epoch, wr_sequence};
 
   always @(posedge wr_clk) begin
-    if (wr_valid && wr_ready) begin
+    if (wr_clocked && wr_valid && wr_ready) begin
       wr_sequence <= wr_sequence + 16'd1;
       written     <= written + 1;
     end
@@ -64,7 +73,7 @@ module cdc_async_fifo_tb #(
       wr_epoch    <= wr_epoch + 8'd1;
       wr_sequence <= 16'd0;
     end
-    wr_active_seen <= wr_active;
+    wr_active_seen <= wr_active && wr_clocked;
     wr_valid <= ($urandom % 100) >= wr_stall_percent;
   end
 
@@ -80,7 +89,7 @@ module cdc_async_fifo_tb #(
 
   always @(posedge rd_clk) begin
     if (!rd_active) reset_since_word <= 1'b1;
-    if (rd_valid && rd_ready) begin
+    if (rd_clocked && rd_valid && rd_ready) begin
       received <= received + 1;
       if (reset_since_word) begin
         if (rd_data[23:16] == expect_epoch || rd_data[15:0] != 16'd0) begin
@@ -104,17 +113,19 @@ module cdc_async_fifo_tb #(
   // --------------------------------------------------------------------------
   // Reset rule: nothing moves while either side is in reset
   // --------------------------------------------------------------------------
-  always @(posedge wr_clk)
-    if ((!wr_rst_n || !rd_rst_n) && wr_ready) begin
-      $display("ERROR: wr_ready high during reset");
+  always @(posedge wr_clk) begin
+    if (wr_clocked && (!wr_rst_n || !rd_rst_n) && wr_ready) begin
+      $display("ERROR at %0t: wr_ready high during reset", $time);
       errors++;
     end
+  end
 
-  always @(posedge rd_clk)
-    if ((!wr_rst_n || !rd_rst_n) && rd_valid) begin
-      $display("ERROR: rd_valid high during reset");
+  always @(posedge rd_clk) begin
+    if (rd_clocked && (!wr_rst_n || !rd_rst_n) && rd_valid) begin
+      $display("ERROR at %0t: rd_valid high during reset", $time);
       errors++;
     end
+  end
 
   // --------------------------------------------------------------------------
   // Level bounds and coverage of full
@@ -122,8 +133,8 @@ module cdc_async_fifo_tb #(
   int full_cycles = 0;
 
   always @(posedge wr_clk) begin
-    if (wr_level > (ADDR_BITS+1)'(1 << ADDR_BITS)) begin
-      $display("ERROR: wr_level %0d above depth", wr_level);
+    if (wr_clocked && wr_level > (ADDR_BITS+1)'(1 << ADDR_BITS)) begin
+      $display("ERROR at %0t: wr_level %0d above depth", $time, wr_level);
       errors++;
     end
     if (wr_active && !wr_ready) full_cycles++;

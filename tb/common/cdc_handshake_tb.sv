@@ -36,6 +36,15 @@ module cdc_handshake_tb;
     dst_half = 9000 + ($urandom % 2500);
   end
 
+  // The resets are low from time zero, which a two-state simulator does not
+  // see as a falling edge, so a flop at a random start value is cleared only
+  // at the first edge of its clock. Each side is watched from its second edge.
+  bit src_clocked = 1'b0;
+  bit dst_clocked = 1'b0;
+
+  always @(posedge src_clk) src_clocked <= 1'b1;
+  always @(posedge dst_clk) dst_clocked <= 1'b1;
+
   // --------------------------------------------------------------------------
   // Source: data is {epoch, sequence}
   // --------------------------------------------------------------------------
@@ -46,12 +55,12 @@ module cdc_handshake_tb;
   assign src_data = {src_epoch, src_sequence};
 
   always @(posedge src_clk) begin
-    if (src_valid && src_ready) src_sequence <= src_sequence + 16'd1;
+    if (src_clocked && src_valid && src_ready) src_sequence <= src_sequence + 16'd1;
     if (!src_ready && !dut.src_side_rst_n && !src_in_reset) begin
       src_epoch    <= src_epoch + 8'd1;
       src_sequence <= 16'd0;
     end
-    src_in_reset <= !dut.src_side_rst_n;
+    src_in_reset <= !dut.src_side_rst_n || !src_clocked;
     src_valid <= ($urandom % 100) >= 20;
   end
 
@@ -66,7 +75,7 @@ module cdc_handshake_tb;
 
   always @(posedge dst_clk) begin
     if (!dut.dst_side_rst_n) reset_since_word <= 1'b1;
-    if (dst_valid && dst_ready) begin
+    if (dst_clocked && dst_valid && dst_ready) begin
       received <= received + 1;
       if (reset_since_word) begin
         if (dst_data[23:16] == expect_epoch || dst_data[15:0] != 16'd0) begin
@@ -87,17 +96,19 @@ module cdc_handshake_tb;
     dst_ready <= ($urandom % 100) >= 40;
   end
 
-  always @(posedge src_clk)
-    if ((!src_rst_n || !dst_rst_n) && src_ready) begin
-      $display("ERROR: src_ready high during reset");
+  always @(posedge src_clk) begin
+    if (src_clocked && (!src_rst_n || !dst_rst_n) && src_ready) begin
+      $display("ERROR at %0t: src_ready high during reset", $time);
       errors++;
     end
+  end
 
-  always @(posedge dst_clk)
-    if ((!src_rst_n || !dst_rst_n) && dst_valid) begin
-      $display("ERROR: dst_valid high during reset");
+  always @(posedge dst_clk) begin
+    if (dst_clocked && (!src_rst_n || !dst_rst_n) && dst_valid) begin
+      $display("ERROR at %0t: dst_valid high during reset", $time);
       errors++;
     end
+  end
 
   // --------------------------------------------------------------------------
   // Sequence

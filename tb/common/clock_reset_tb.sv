@@ -80,7 +80,15 @@ module clock_reset_tb;
   int      seen_pulses = 0;
   int      engine_low_cycles;
 
-  always @(posedge clk_sys) if (engine_reset_seen) seen_pulses++;
+  // The reset pin is low from time zero, which a two-state simulator does not
+  // see as a falling edge, so flops at random start values are cleared stage
+  // by stage along the reset chain at clk_sys edges. The clk_sys checks begin
+  // at its eighth edge.
+  int sys_edges = 0;
+
+  always @(posedge clk_sys) if (sys_edges < 8) sys_edges <= sys_edges + 1;
+
+  always @(posedge clk_sys) if (sys_edges == 8 && engine_reset_seen) seen_pulses++;
 
   // Local copies
   // Sampled on the falling edge, a sys copy must equal its root of three
@@ -91,12 +99,12 @@ module clock_reset_tb;
   int         copy_releases  = 0;
 
   always @(negedge clk_sys) begin
-    if (rst_sys_local_n != {SYS_COPIES{&sys_root_last & rst_sys_n}})
+    if (sys_edges == 8 && rst_sys_local_n != {SYS_COPIES{&sys_root_last & rst_sys_n}})
       expect_true(1'b0, $sformatf("sys copies %b, root %b after %b", rst_sys_local_n, rst_sys_n, sys_root_last));
-    if (rst_sys_hard_local_n != {HARD_COPIES{&hard_root_last & rst_sys_hard_n}})
+    if (sys_edges == 8 && rst_sys_hard_local_n != {HARD_COPIES{&hard_root_last & rst_sys_hard_n}})
       expect_true(1'b0, $sformatf("hard copies %b, root %b after %b", rst_sys_hard_local_n, rst_sys_hard_n,
                                   hard_root_last));
-    if (sys_root_last == 3'b011 && rst_sys_n && rst_sys_local_n == '0) copy_releases++;
+    if (sys_edges == 8 && sys_root_last == 3'b011 && rst_sys_n && rst_sys_local_n == '0) copy_releases++;
     sys_root_last  <= {sys_root_last[1:0], rst_sys_n};
     hard_root_last <= {hard_root_last[0], rst_sys_hard_n};
   end

@@ -45,6 +45,10 @@ module rgmii_phy_model #(
   int  gap_bytes       = 12;
   int  restart_quiet   = 0;
 
+  // The drift walk has a generator of its own, seeded by the bench, because
+  // $urandom draws follow the order in which processes run.
+  longint unsigned drift_state = 64'(PORT);
+
   // ==========================================================================
   // Queues and results
   // ==========================================================================
@@ -183,7 +187,8 @@ module rgmii_phy_model #(
     real limit;
     real value;
     limit = 100.0 - (offset_ppm < 0 ? -offset_ppm : offset_ppm);
-    value = ppm + (real'($urandom % 201) - 100.0) * 0.01 * drift_step_ppm;
+    drift_state = drift_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    value = ppm + (real'(drift_state[63:32] % 201) - 100.0) * 0.01 * drift_step_ppm;
     if (value > limit)  value = limit;
     if (value < -limit) value = -limit;
     return value;

@@ -33,6 +33,100 @@ module top_tb;
   end
 
   // ==========================================================================
+  // Stimulus streams
+  // ==========================================================================
+  // Every source of stimulus draws from a generator of its own, seeded from
+  // the run seed and its stream number. Verilator keeps one $urandom
+  // generator for the whole model, and draws from it by processes that wake
+  // in the same time step follow the scheduling order, which differs between
+  // the plain and the coverage build.
+  localparam int STREAM_CLOCK  = 0;
+  localparam int STREAM_PHY    = 1;
+  localparam int STREAM_CLIENT = STREAM_PHY + PORTS;
+  localparam int STREAM_WORKER = STREAM_CLIENT + PORTS;
+  localparam int STREAM_HOST   = STREAM_WORKER + PORTS;
+  localparam int STREAMS       = STREAM_HOST + 1;
+
+  longint unsigned stream_state [STREAMS];
+  longint unsigned stream_digest [STREAMS];
+  longint          stream_draws [STREAMS];
+  bit              streams_seeded = 1'b0;
+
+  function automatic longint unsigned mix64(input longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  // Seeded on first use, because initial blocks that draw may run before
+  // the one that reads the plusargs.
+  function automatic void seed_streams();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_state[s]  = mix64(64'(seed) * 64'h1_0000 + 64'(s));
+      stream_digest[s] = 64'(s);
+      stream_draws[s]  = 0;
+    end
+    streams_seeded = 1'b1;
+  endfunction
+
+  function automatic int unsigned draw(input int stream);
+    longint unsigned value;
+    if (!streams_seeded) seed_streams();
+    stream_state[stream] += 64'h9E37_79B9_7F4A_7C15;
+    value = mix64(stream_state[stream]);
+    stream_digest[stream] = mix64(stream_digest[stream] ^ value);
+    stream_draws[stream]++;
+    return value[63:32];
+  endfunction
+
+  // Frames handed to each PHY, in their order
+  longint unsigned queued_digest [PORTS];
+  longint          queued_frames [PORTS];
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      queued_digest[p] = 64'(p);
+      queued_frames[p] = 0;
+    end
+
+  function automatic void digest_frame(input int port, input int id, input int kind, input bytes_t f);
+    longint unsigned value;
+    value = mix64(queued_digest[port] ^ (64'(id) << 8) ^ 64'(kind) ^ (64'(f.size()) << 40));
+    foreach (f[i]) value = mix64(value ^ 64'(f[i]) ^ (64'(i) << 16));
+    queued_digest[port] = value;
+    queued_frames[port]++;
+  endfunction
+
+  // One line for the cross-build check, one with the parts for diagnosis
+  function automatic void stimulus_report();
+    longint unsigned total;
+    longint unsigned group [4];
+    int              part;
+    longint          draws;
+    longint          framed;
+    if (!streams_seeded) seed_streams();
+    group = '{default: 64'd0};
+    draws = 0;
+    framed = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      part = s == STREAM_CLOCK ? 0 : s < STREAM_CLIENT ? 1 : s < STREAM_WORKER ? 2 : 3;
+      group[part] ^= mix64(stream_digest[s] + 64'(s));
+      draws += stream_draws[s];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      group[1] ^= mix64(64'(phy_drift_state(p)) + 64'(p));
+      group[2] ^= mix64(queued_digest[p] + 64'(p));
+      framed += queued_frames[p];
+    end
+    total = mix64(group[0] ^ mix64(group[1] ^ mix64(group[2] ^ mix64(group[3]))));
+    $display("top_tb: stimulus digest %016h, %0d draws, %0d frames queued", total, draws, framed);
+    $display("top_tb: stimulus parts clock %016h phys %016h clients %016h workers and host %016h", group[0],
+             group[1], group[2], group[3]);
+  endfunction
+
+  // ==========================================================================
   // Errors
   // ==========================================================================
   int errors = 0;
@@ -108,8 +202,8 @@ module top_tb;
       next_edge += 20000.0 / (1.0 + osc_ppm * 1.0e-6);
       #(next_edge - $realtime);
       osc_25m = ~osc_25m;
-      if (osc_25m && ($urandom % 64) == 0) begin
-        osc_ppm += (real'($urandom % 3) - 1.0) * 0.5;
+      if (osc_25m && (draw(STREAM_CLOCK) % 64) == 0) begin
+        osc_ppm += (real'(draw(STREAM_CLOCK) % 3) - 1.0) * 0.5;
         if (osc_ppm > 50.0)  osc_ppm = 50.0;
         if (osc_ppm < -50.0) osc_ppm = -50.0;
       end
@@ -162,7 +256,8 @@ module top_tb;
 
     initial begin
       int ignored_port;
-      u_phy.offset_ppm     = real'(int'($urandom % 161) - 80);
+      u_phy.offset_ppm     = real'(int'(draw(STREAM_PHY + p) % 161) - 80);
+      u_phy.drift_state    = {draw(STREAM_PHY + p), draw(STREAM_PHY + p)};
       u_phy.drift_step_ppm = 0.5;
       u_phy.log_pause      = $test$plusargs("pause_log");
       void'($value$plusargs("restart_quiet=%d", u_phy.restart_quiet));
@@ -171,6 +266,19 @@ module top_tb;
   end
 
   assign phy_mdio = |mdio_phy_drive ? &(mdio_phy_out | ~mdio_phy_drive) : 1'bz;
+
+  function automatic longint unsigned phy_drift_state(input int port);
+    case (port)
+      0: return g_phy[0].u_phy.drift_state;
+      1: return g_phy[1].u_phy.drift_state;
+      2: return g_phy[2].u_phy.drift_state;
+      3: return g_phy[3].u_phy.drift_state;
+      4: return g_phy[4].u_phy.drift_state;
+      5: return g_phy[5].u_phy.drift_state;
+      6: return g_phy[6].u_phy.drift_state;
+      default: return g_phy[7].u_phy.drift_state;
+    endcase
+  endfunction
 
   // Table SRAM contents start as zero codewords, as in the model.
   initial begin

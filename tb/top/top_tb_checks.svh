@@ -68,7 +68,7 @@
   // the identifier it corrupts.
   for (genvar p = 0; p < PORTS; p++) begin : g_underrun
     always @(posedge dut.g_port[p].u_mac_tx.clk)
-      if (dut.g_port[p].u_mac_tx.rst_n && dut.g_port[p].u_mac_tx.tx_ready
+      if (rst_button_n && dut.g_port[p].u_mac_tx.rst_n && dut.g_port[p].u_mac_tx.tx_ready
           && !dut.g_port[p].u_mac_tx.tx_valid)
         tb_error($sformatf("port %0d ran out of bytes inside a frame", p));
   end
@@ -405,6 +405,7 @@
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3], port_events);
     if (stream_compared[0] == 0) tb_error("no decision was compared with the model");
     sdram_summary();
+    stimulus_report();
     $display("top_tb: scenario %s seed %0d, %0d errors, simulated %0t", scenario, run_seed, errors, $time);
     if (errors == 0) $display("top_tb: PASS %s", scenario);
     else             $display("top_tb: FAIL %s", scenario);

@@ -36,6 +36,7 @@
   longint first_accept_cycle = -1;
   bit     last_rst_n        = 1'b0;
   bit     model_compare     = 1'b1;
+  bit     engine_reset_applied = 1'b0;
   longint restart_first_op  [$];
   longint dump_from_ps      = -1;
   longint dump_to_ps        = -1;
@@ -82,6 +83,13 @@
     in_port_overload = dut.u_engine.port_overload;
     in_space         = dut.u_engine.decision_space;
 
+    // With random start values the engine's flops keep them until an edge
+    // at which both of its resets are low, so the comparison starts at the
+    // edge after that one.
+    if (!engine_reset_applied) begin
+      engine_reset_applied = !in_rst_pin_n && !in_rst_n;
+      return;
+    end
     if (!model_compare) return;
 
     em_cycle(model, in_rst_pin_n, in_rst_n, in_op_valid, in_op, in_hreq_valid, in_hreq,

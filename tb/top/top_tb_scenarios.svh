@@ -168,6 +168,12 @@
     logic [31:0] value;
     #(2 * US);
     rst_button_n = 1'b1;
+
+    // The transmit pad registers have no reset, so with random start values
+    // the PHYs can see a fragment before the reset has reached them.
+    excuse_from.push_back(0);
+    excuse_to.push_back($realtime);
+
     while (led_link != 8'hFF && $realtime < 2000 * US) #(1 * US);
     if (led_link != 8'hFF) begin
       tb_error($sformatf("ports up %b within 2 ms of the reset", led_link));

@@ -886,7 +886,7 @@
 
     // link back
     if (method == CUT_BY_CLOCK_STOP) begin
-      #(($urandom % 3000) * 1000);
+      #((draw(STREAM_HOST) % 3000) * 1000);
       u_bridge.clock_enable = 1'b1;
     end
     from = $realtime;
@@ -995,18 +995,18 @@
 
       // cut reply
       point     = trial % 3;
-      method    = trial == 0 ? CUT_BY_PORT_RESET : $urandom % 2;
-      cut_count = 300 + $urandom % (kept * 3 / 4 - 299);
-      cut_first = $urandom % (kept - cut_count + 1);
+      method    = trial == 0 ? CUT_BY_PORT_RESET : draw(STREAM_HOST) % 2;
+      cut_count = 300 + draw(STREAM_HOST) % (kept * 3 / 4 - 299);
+      cut_first = draw(STREAM_HOST) % (kept - cut_count + 1);
       case (point)
-        CUT_EARLY:  cut_at = 2 + $urandom % 4;
-        CUT_MIDDLE: cut_at = 7 + $urandom % (cut_count / 2);
-        CUT_LATE:   cut_at = cut_count - $urandom % 9;
+        CUT_EARLY:  cut_at = 2 + draw(STREAM_HOST) % 4;
+        CUT_MIDDLE: cut_at = 7 + draw(STREAM_HOST) % (cut_count / 2);
+        CUT_LATE:   cut_at = cut_count - draw(STREAM_HOST) % 9;
       endcase
       what = $sformatf("cut %0d (%0d records from %0d, %s)", trial, cut_count, cut_first,
                        method == CUT_BY_CLOCK_STOP ? string'("USB clock stop") : string'("USB reset"));
       cancels_before = trace_cancels;
-      trace_read_cut(cut_first, cut_count, cut_at, $urandom % 16, method, received, taken_at_cut, taken_at_drop);
+      trace_read_cut(cut_first, cut_count, cut_at, draw(STREAM_HOST) % 16, method, received, taken_at_cut, taken_at_drop);
       check_cut_prefix(received, cut_first, cut_count, host_sequence, what);
       if (taken_at_drop < cut_count && trace_cancels == cancels_before)
         tb_error($sformatf("%s: link lost with %0d records taken, and the reply was not given up", what,
@@ -1019,12 +1019,12 @@
       // TRACE_READ at once, then later
       for (int again = 0; again < 2; again++) begin
         when = again == 0 ? string'("at once") : string'("later");
-        if (again == 1) #((2 + $urandom % 30) * US);
-        count = 1 + $urandom % 160;
-        first = $urandom % (kept - count + 1);
+        if (again == 1) #((2 + draw(STREAM_HOST) % 30) * US);
+        count = 1 + draw(STREAM_HOST) % 160;
+        first = draw(STREAM_HOST) % (kept - count + 1);
         want = TRACE_OK;
         if (again == 0 && trial % 4 == 3) begin
-          first = kept - count + 1 + $urandom % count;
+          first = kept - count + 1 + draw(STREAM_HOST) % count;
           want = TRACE_BAD_SPAN;
         end
         read_met_drain = 1'b0;
@@ -1047,7 +1047,7 @@
       end
 
       // ordinary commands
-      scratch = $urandom;
+      scratch = draw(STREAM_HOST);
       reg_write(REG_SCRATCH, scratch);
       reg_read(REG_SCRATCH, value);
       if (value != scratch) tb_error($sformatf("%s: SCRATCH reads %h after %h was written", what, value, scratch));

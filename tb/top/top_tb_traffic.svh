@@ -34,7 +34,7 @@
   frame_t frames [int];
   bytes_t frame_data [int];
   bytes_t expect_data [int];
-  int     next_id = 1;
+  int     port_sequence [PORTS];
 
   int     request_by_tag [int];
   int     response_credit [string];
@@ -69,7 +69,7 @@
   bit     forward_other [PORTS];
   int     default_port [PORTS];
   longint key_seed;
-  longint key_index = 0;
+  longint key_index [PORTS];
   logic [63:0] sessions [PORTS][$];
 
   // Excused frames: those queued inside a window around a domain reset, whose
@@ -78,8 +78,9 @@
   realtime excuse_to [$];
 
   initial begin
-    key_seed = 64'h5EED_0000_0000 + 64'(run_seed);
     for (int p = 0; p < PORTS; p++) begin
+      port_sequence[p] = 0;
+      key_index[p] = 0;
       generate_on[p] = 1'b0;
       rate_percent[p] = 100;
       frame_size[p] = 64;
@@ -88,32 +89,41 @@
     end
   end
 
-  function automatic logic [63:0] new_key();
-    return em_key(key_seed, key_index++);
+  // Keys and frame identifiers are numbered per port, so that a port's
+  // frames do not depend on the order in which the ports' processes run.
+  function automatic logic [63:0] new_key(input int port);
+    return em_key(key_seed, key_index[port]++ * PORTS + port);
   endfunction
 
+  function automatic int new_id(input int port);
+    return ++port_sequence[port] * PORTS + port;
+  endfunction
+
+  // The key seed is taken here rather than at time zero, where the run
+  // seed may not have been read yet.
   function automatic void fill_sessions();
+    key_seed = 64'h5EED_0000_0000 + 64'(run_seed);
     for (int p = 0; p < PORTS; p++) begin
       sessions[p].delete();
-      for (int s = 0; s < session_count; s++) sessions[p].push_back(new_key());
+      for (int s = 0; s < session_count; s++) sessions[p].push_back(new_key(p));
     end
   endfunction
 
   function automatic logic [63:0] pick_session(input int port);
     int slot;
-    slot = $urandom % sessions[port].size();
-    if (($urandom % 100) < churn_percent) sessions[port][slot] = new_key();
+    slot = draw(STREAM_CLIENT + port) % sessions[port].size();
+    if ((draw(STREAM_CLIENT + port) % 100) < churn_percent) sessions[port][slot] = new_key(port);
     return sessions[port][slot];
   endfunction
 
-  function automatic int pick_size(input int port);
+  function automatic int pick_size(input int port, input int stream);
     int roll;
     if (frame_size[port] != 0) return frame_size[port];
-    roll = $urandom % 100;
-    if (roll < 40) return 64 + $urandom % 4;
-    if (roll < 60) return 65 + $urandom % 128;
-    if (roll < 80) return 128 + $urandom % 400;
-    if (roll < 90) return 1000 + $urandom % 519;
+    roll = draw(stream) % 100;
+    if (roll < 40) return 64 + draw(stream) % 4;
+    if (roll < 60) return 65 + draw(stream) % 128;
+    if (roll < 80) return 128 + draw(stream) % 400;
+    if (roll < 90) return 1000 + draw(stream) % 519;
     return 1518;
   endfunction
 
@@ -133,6 +143,7 @@
     r.excused = 1'b0;
     frames[id] = r;
     frame_data[id] = f;
+    digest_frame(port, id, kind, f);
   endfunction
 
   // ==========================================================================
@@ -182,7 +193,7 @@
             a = answers[p][i];
             answers[p].delete(i);
             begin
-              id = next_id++;
+              id = new_id(p);
               f = response_frame(a.request, a.worker, id, a.size);
               record(id, p, K_RESPONSE, f);
               g_phy[p].u_phy.queue_frame(f, id);
@@ -197,16 +208,16 @@
           continue;
         end
 
-        id = next_id++;
-        size = pick_size(p);
-        roll = $urandom % 100;
+        id = new_id(p);
+        size = pick_size(p, STREAM_CLIENT + p);
+        roll = draw(STREAM_CLIENT + p) % 100;
         mode = 0;
         error_at = 0;
         if (roll < errored_percent) begin
-          case ($urandom % 3)
+          case (draw(STREAM_CLIENT + p) % 3)
             0: begin kind = K_BAD_FCS; mode = 1; end
-            1: begin kind = K_RUNT; size = 40 + $urandom % 20; end
-            default: begin kind = K_RX_ER; mode = 2; error_at = 20 + $urandom % 30; end
+            1: begin kind = K_RUNT; size = 40 + draw(STREAM_CLIENT + p) % 20; end
+            default: begin kind = K_RX_ER; mode = 2; error_at = 20 + draw(STREAM_CLIENT + p) % 30; end
           endcase
           f = request_frame(p, pick_session(p), id, size < 64 ? 64 : size);
           while (f.size() > size - 4) void'(f.pop_back());
@@ -214,7 +225,7 @@
           frames[id].state = ST_ERRORED;
         end else if (roll < errored_percent + other_percent) begin
           kind = K_OTHER;
-          f = other_frame(p, id, size, $urandom % 3);
+          f = other_frame(p, id, size, draw(STREAM_CLIENT + p) % 3);
           record(id, p, kind, f);
           if (forward_other[p]) begin
             frames[id].state = ST_FORWARD;
@@ -312,11 +323,12 @@
       if (worker / 8 != port)
         tb_error($sformatf("request %0d for worker %0d arrived on port %0d", id, worker, port));
       else if (workers_answer) begin
-        a.due = at + 1000.0 * real'(answer_delay_min_ns + $urandom % (answer_delay_max_ns - answer_delay_min_ns + 1));
+        a.due = at + 1000.0 * real'(answer_delay_min_ns
+                                    + draw(STREAM_WORKER + port) % (answer_delay_max_ns - answer_delay_min_ns + 1));
         a.request_id = id;
         a.worker = worker;
         a.request = f;
-        a.size = frame_size[port] != 0 ? frame_size[port] : pick_size(port);
+        a.size = frame_size[port] != 0 ? frame_size[port] : pick_size(port, STREAM_WORKER + port);
         answers[port].push_back(a);
       end
     end

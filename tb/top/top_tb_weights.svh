@@ -7,9 +7,12 @@
   // ==========================================================================
   localparam int ADDR_VERSION       = 32'h0001;
   localparam int ADDR_THRESHOLD     = 32'h0402;
+  localparam int ADDR_IDLE_LIMIT    = 32'h0403;
+  localparam int ADDR_EPOCH_FRAMES  = 32'h0405;
   localparam int ADDR_EVICTIONS     = 32'h041D;
   localparam int ADDR_QUOTA_REFUSED = 32'h0424;
   localparam int ADDR_WORKER_CFG    = 32'h0500;
+  localparam int ADDR_WORKER_LOAD   = 32'h0540;
   localparam int ADDR_SESSION_QUOTA = 32'h05C0;
   localparam int ADDR_SESSIONS      = 32'h05C8;
 
@@ -29,6 +32,13 @@
 
   localparam int LOWERED_PORT  = 6;
   localparam int RELEASED_PORT = 5;
+
+  // The shortest epoch (1,024 frames, 82 us) and an idle limit of one epoch,
+  // so that the sweeper evicts idle sessions within the run and frees quota.
+  // The sweeper visits a row once per 8,192 frames (655 us), so a short run
+  // sees about half of the rows once.
+  localparam int EPOCH_FRAMES_MIN = 1024;
+  localparam int IDLE_EPOCHS      = 1;
 
   // Weights 0 to 14 in steps of two within every port before traffic, the 0
   // stored as 1, and 15 down to 1 during traffic. The weight sums of the
@@ -51,6 +61,12 @@
   task automatic apply_plan(input int phase);
     int          address [$];
     logic [31:0] data [$];
+    if (phase == 0) begin
+      address.push_back(ADDR_EPOCH_FRAMES);
+      data.push_back(EPOCH_FRAMES_MIN);
+      address.push_back(ADDR_IDLE_LIMIT);
+      data.push_back(IDLE_EPOCHS);
+    end
     for (int p = 0; p < PORTS; p++)
       if (phase == 0 || quota_plan[1][p] != quota_plan[0][p]) begin
         address.push_back(ADDR_SESSION_QUOTA + p);
@@ -154,13 +170,131 @@
     return total;
   endfunction
 
+  // New sessions of a port after one of its requests was refused for its
+  // quota, for the ports whose quota is never raised. Their SESSIONS can
+  // only fall below the quota again by an eviction.
+  function automatic void count_freed_quota(input records_t records, output longint freed [PORTS]);
+    trace_record_t r;
+    bit            refused [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      freed[p] = 0;
+      refused[p] = 1'b0;
+    end
+    foreach (records[i]) begin
+      r = trace_record_t'(records[i]);
+      if (r.kind != TR_REQUEST || quota_plan[1][r.port] > quota_plan[0][r.port]) continue;
+      if (r.outcome == RQ_QUOTA) refused[r.port] = 1'b1;
+      if (refused[r.port] && (r.outcome == RQ_NEW || r.outcome == RQ_NEW_STASH)) freed[r.port]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Shares of new sessions by weight
+  // ==========================================================================
+  // The share rule of the specification holds where its derivation does: a
+  // largest share w / W below 2 / n, every request a new session, every
+  // answer after the same delay, and a level of at least 29 per unit of
+  // weight. Here two workers of each port are enabled, of weight 1 and 2
+  // (n = 16, W = 24, largest share 2/24 against 2/16). At 64-byte line rate
+  // about 5.9 M requests/s with answers after 150 us hold about 890 in
+  // flight, 37 per unit of weight, where the band of a weight 1 worker,
+  // 1 + 16/48, is 3.6 % of the level.
+  localparam realtime SHARE_DELAY     = 150 * US;
+  localparam realtime SHARE_SAMPLE    = 2 * US;
+  localparam real     SHARE_TOLERANCE = 0.10;
+  localparam real     SHARE_LEVEL_MIN = 29.0;
+
+  function automatic bit share_worker(input int worker);
+    return worker % 8 < 2;
+  endfunction
+
+  function automatic int share_weight(input int worker);
+    return 1 + worker % 8;
+  endfunction
+
+  task automatic weighted_shares();
+    longint load_sum [2] = '{0, 0};
+    longint drawn [2] = '{0, 0};
+    int     group_size [2] = '{0, 0};
+    int     total_weight = 0;
+    longint samples = 0;
+    longint total_drawn;
+    int     first_record;
+    real    level;
+    real    group_level;
+    real    share;
+    real    weight_share;
+    realtime start;
+    int unsigned load;
+    trace_record_t r;
+
+    for (int w = 0; w < WORKERS; w++) begin
+      if (share_worker(w)) begin
+        reg_write(ADDR_WORKER_CFG + w, worker_config(w, share_weight(w)));
+        group_size[share_weight(w) - 1]++;
+        total_weight += share_weight(w);
+      end else begin
+        reg_write(ADDR_WORKER_CFG + w, worker_config(w, 1) & ~32'd1);
+      end
+    end
+    answer_delay_min_ns = int'(SHARE_DELAY / 1000);
+    answer_delay_max_ns = answer_delay_min_ns;
+    churn_percent = 100;
+    traffic(64, 100);
+    #(SHARE_DELAY + 30 * US);
+
+    // loads from the model, new sessions from its trace stream
+    first_record = trace_log.size();
+    start = $realtime;
+    while ($realtime - start < length_us(300, 1500)) begin
+      #(SHARE_SAMPLE);
+      for (int w = 0; w < WORKERS; w++)
+        if (share_worker(w)) begin
+          load = em_reg(model, ADDR_WORKER_LOAD + w);
+          load_sum[share_weight(w) - 1] += load;
+        end
+      samples++;
+    end
+    for (int i = first_record; i < trace_log.size(); i++) begin
+      r = trace_record_t'(trace_log[i]);
+      if (r.kind == TR_REQUEST && (r.outcome == RQ_NEW || r.outcome == RQ_NEW_STASH
+                                   || r.outcome == RQ_INSERT_FAIL || r.outcome == RQ_QUOTA))
+        drawn[share_weight(r.worker) - 1]++;
+    end
+    for (int p = 0; p < PORTS; p++) generate_on[p] = 1'b0;
+
+    total_drawn = drawn[0] + drawn[1];
+    level = real'(load_sum[0] + load_sum[1]) / (real'(samples) * real'(total_weight));
+    $display("%t shares: level per unit of weight %0.2f over %0d samples, %0d new sessions drawn", $time, level,
+             samples, total_drawn);
+    if (level < SHARE_LEVEL_MIN)
+      tb_error($sformatf("level per unit of weight %0.2f, below the %0.0f of the share rule", level, SHARE_LEVEL_MIN));
+    if (total_drawn == 0) tb_error("no new session drawn in the share window");
+    for (int g = 0; g < 2; g++) begin
+      group_level = real'(load_sum[g]) / (real'(samples) * real'((g + 1) * group_size[g]));
+      weight_share = real'((g + 1) * group_size[g]) / real'(total_weight);
+      share = total_drawn == 0 ? 0.0 : real'(drawn[g]) / real'(total_drawn);
+      $display("%t shares: weight %0d, %0d new sessions, share %0.4f of %0.4f (%0.1f %%), load per unit of weight %0.2f (%0.1f %%)",
+               $time, g + 1, drawn[g], share, weight_share, 100.0 * (share / weight_share - 1.0), group_level,
+               100.0 * (group_level / level - 1.0));
+      if (share < weight_share * (1.0 - SHARE_TOLERANCE) || share > weight_share * (1.0 + SHARE_TOLERANCE))
+        tb_error($sformatf("share of the weight %0d workers %0.4f, outside %0.4f +/- 10 %%", g + 1, share,
+                           weight_share));
+      if (group_level < level * (1.0 - SHARE_TOLERANCE) || group_level > level * (1.0 + SHARE_TOLERANCE))
+        tb_error($sformatf("load per unit of weight of the weight %0d workers %0.2f, outside %0.2f +/- 10 %%", g + 1,
+                           group_level, level));
+    end
+  endtask
+
   // ==========================================================================
   // Scenario
   // ==========================================================================
   // Weights, quotas and THRESHOLD are set before traffic and rewritten during
   // it, with every port at 64-byte line rate and 10 % session churn, while
   // the trace ring is captured and read back. Every frame must be forwarded,
-  // because a refused new session is dispatched without an entry.
+  // because a refused new session is dispatched without an entry. The
+  // sweeper evicts idle sessions, which frees quota, and the run ends with
+  // the shares of new sessions by weight.
   task automatic scenario_weights_quota();
     realtime     ready_after;
     realtime     start;
@@ -183,6 +317,7 @@
     longint      sessions_before [PORTS];
     longint      refused_before [PORTS];
     longint      evictions_before;
+    longint      freed [PORTS];
     logic [31:0] value;
 
     expect_no_headroom_drop = 1'b1;
@@ -303,4 +438,14 @@
         && refused_seen[LOWERED_PORT] == refused_before[LOWERED_PORT])
       tb_error($sformatf("port %0d: no new session refused after its quota was lowered to %0d below %0d sessions",
                          LOWERED_PORT, quota_plan[1][LOWERED_PORT], sessions_before[LOWERED_PORT]));
+
+    // Evictions free quota.
+    count_freed_quota(trace_log, freed);
+    $display("%t new sessions after a refusal, by port%s, EVICTIONS %0d", $time, per_port_text(freed),
+             evictions_seen);
+    if (evictions_seen == 0) tb_error("no sweeper eviction in the run");
+    if (total_of(freed) == 0)
+      tb_error("no port whose quota was never raised took a new session after a refusal, so no eviction freed quota");
+
+    weighted_shares();
   endtask
