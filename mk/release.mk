@@ -44,14 +44,31 @@ RELEASE_SIMS = for seed in $(SIM_SEEDS); do \
   step top-coverage $(MAKE) top-tb-coverage; \
   step top-icarus $(MAKE) top-icarus
 
+# Stimulus, random start values, the host tool and the unit benches, one step
+# each, in a build folder of their own, so that no binary is built by both
+# chains at once
+RELEASE_SIDE_BUILD = $(BUILD)/release_side
+RELEASE_SIDE = $(MAKE) BUILD=$(RELEASE_SIDE_BUILD) TOP_TB_JOBS=6 ENGINE_TB_JOBS=6
+RELEASE_CHECKS = step shell-unit $(RELEASE_SIDE) shell_io-tb; \
+  step host-tool-sim $(RELEASE_SIDE) host-tool-sim; \
+  for seed in $(SIM_SEEDS); do \
+    step engine-stimulus-seed$$seed $(RELEASE_SIDE) engine-tb-stimulus ENGINE_TB_SEED=$$seed; \
+    step engine-xinit-seed$$seed $(RELEASE_SIDE) engine-tb-xinit ENGINE_TB_XINIT_SEEDS=$$seed; \
+    step engine-xinit-limits-seed$$seed $(RELEASE_SIDE) engine-tb-xinit-limits ENGINE_TB_XINIT_SEEDS=$$seed; \
+    step top-short-seed$$seed $(RELEASE_SIDE) top-tb-short TOP_TB_SEED=$$seed; \
+    step top-random-seed$$seed $(RELEASE_SIDE) top-tb-random-start TOP_TB_SEED=$$seed; \
+  done; \
+  step top-stimulus-seed1 $(RELEASE_SIDE) top-tb-stimulus TOP_TB_SEED=1
+
 release:
-	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@rm -rf $(RELEASE_DIR) $(RELEASE_SIDE_BUILD) && mkdir -p $(RELEASE_DIR)
 	@$(RELEASE_STEP); start=$$(date +%s); \
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt; \
 	git status --porcelain > $(RELEASE_DIR)/tree_status.txt; \
 	step pins-clocks $(MAKE) release-pins-clocks; \
 	step synth-pack $(MAKE) pack-top; \
 	{ step netlist-smoke $(MAKE) netlist-smoke; $(RELEASE_SIMS); } & background=$$!; \
+	{ $(RELEASE_CHECKS); } & side=$$!; \
 	step place-route $(MAKE) release-pnr; \
 	step release-check-selfcheck $(MAKE) release-check-selfcheck; \
 	step cdc-selfcheck $(MAKE) cdc-selfcheck; \
@@ -59,7 +76,8 @@ release:
 	step release-check $(MAKE) release-check; \
 	step io-check $(MAKE) release-io; \
 	step bitstream $(MAKE) release-bitstream; \
-	wait $$background; \
+	step lane-check-selfcheck $(MAKE) lane-check-selfcheck; \
+	wait $$background; wait $$side; \
 	printf '%-26s %-10s %6d s\n' wall-time - $$(( $$(date +%s) - start )) >> $(RELEASE_DIR)/steps.txt; \
 	echo "release of $$(cat $(RELEASE_DIR)/commit.txt)"; cat $(RELEASE_DIR)/steps.txt; \
 	test -s $(RELEASE_DIR)/tree_status.txt && echo "release: the work tree was not clean"; \

@@ -281,8 +281,9 @@
       data = way == 0 ? dut.u_engine.u_way0.mem[row][99:0] : dut.u_engine.u_way1.mem[row][99:0];
       if (!data[99]) continue;
       index = -1;
-      for (longint k = 0; k < key_index && index < 0; k++)
-        if (em_key(key_seed, k) == data[98:35]) index = int'(k);
+      for (int p = 0; p < PORTS && index < 0; p++)
+        for (longint k = 0; k < key_index[p] && index < 0; k++)
+          if (em_key(key_seed, k * PORTS + p) == data[98:35]) index = int'(k * PORTS + p);
       return $sformatf("ok %0d %025h %0d", row, data, index);
     end
     return "error no valid row";
