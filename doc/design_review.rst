@@ -20,7 +20,8 @@ added DR-14 to DR-17, and a review of the plan of the lab host tool added
 DR-18 to DR-22. Checks of the trace capture, SDRAM and I/O that did not
 reach what they cover were found in the second release and added R5-1 to
 R5-5, and faults found later in the engine and top-level testbenches are
-DR-23 to DR-25 and DR-26 to DR-28.
+DR-23 to DR-25 and DR-26 to DR-28. A failed hold-off run at mixed sizes added
+DR-29.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -682,6 +683,33 @@ yet written or not yet passing.
        With them gated in a copy of the RTL, seeds 1 and 3 pass and seed 2
        fails on the ``trace_link`` and SDRAM model checks at 252 and
        277.6 ns only (``runs/top_tb_random_start_1.md``).
+   * - DR-29
+     - Port 3 held by its partner for 2 ms, every client at line rate with
+       frames of mixed sizes. A response is sized apart from its request, so
+       the egress of port 6 is asked 109.4 % of its line rate over the
+       window, its queue reaches *T* at 170 to 204 pages with the held
+       queue's 148 pages in the pool, and its client is held off 14 times
+       (seed 10). On seed 8 port 7, with nothing queued for itself, is also
+       held off once through its received pages (140 at *T* = 140), which
+       wait in the queues of ports 2 and 6. 11 of seeds 1 to 40 fail.
+     - moderate
+     - No RTL change. An egress asked for more than its line rate can be
+       bounded only by holding off its own client, because steering its
+       workers' requests away frees its link for more requests from that
+       client, and the egress condition does so (specification, section
+       17.2). BUFFER_SHIFT 2 was tried and still held off ports on seeds 8
+       and 10. The hold-off check allows an XOFF by the port's own egress
+       queue only where its demand over the window is above its line rate.
+       A port held off through pages that wait in such a queue is left
+       open.
+     - Top-level testbench: pause_holdoff_mixed with the demand and XOFF
+       checks fails 5 of seeds 1 to 40 (three through the received pages,
+       one by its own queue at a window demand of 95.0 %, one sent 0.9882 of
+       its ideal rate); the cases pause_holdoff_mixed_seed10 (passes) and
+       pause_holdoff_mixed_seed8 (fails, known issue), both of which fail
+       on the testbench of release 2.0; pause_holdoff_forward for frames
+       that cannot be steered into a held port
+       (``runs/pause_isolation_2.md``).
 
 2. Residual Limitations
 =======================

@@ -1103,6 +1103,25 @@ reserve keeps the headroom of held-off ports out of *T*, so the ports that
 feed a stalled port can take their headroom without holding off the ports
 that have nothing for it.
 
+At line rate on every port, an egress port is asked on average exactly what
+its own ingress brings in, because every request is answered by one response
+and each port carries both a client and workers. With frames of mixed sizes a
+response is sized apart from its request, so the demand on an egress port
+runs above its line rate for long stretches, and nothing but the egress
+condition bounds its queue. The overload level cannot, because requests
+steered away from the port's workers leave its link free for more requests
+from its client, whose responses return to the port. A port whose egress is
+asked for more than its line rate is therefore held off by *q*\ :sub:`p` ≥
+*T*, which is the intended outcome. While another port is held by its
+partner, such an XOFF is not a failure of isolation if the demand on the
+port over the measured window is above its line rate. A held port lowers
+*T* by 2\ :sup:`BUFFER_SHIFT` times the pages in its queue, so the level is
+reached sooner during a hold-off. A port whose frames wait in the queue of
+such a port can also be held off by *u*\ :sub:`p` ≥ *T* with nothing queued
+for itself, which is a failure of isolation that is left open. The condition
+is kept, because it is what holds off a port that feeds a stalled port with
+frames that cannot be steered.
+
 The buffer was doubled from the 48 KB estimate to 96 KB for the headroom of
 DR-1 and is now 128 KB. With 768 pages, eight equally loaded ports reach XOFF
 at 46 pages each, under four 1,518-byte frames, and the 1,518-byte line-rate

@@ -3,11 +3,13 @@
 # run_top_tb.py : run top-level scenarios side by side and count them
 # ============================================================================
 """Usage: run_top_tb.py --binary BIN --log-dir DIR [--full] [--jobs N]
-                        [--timeout S] [--coverage-dir DIR] [--plusarg A=B ...]
-                        SCENARIO ...
+                        [--timeout S] [--coverage-dir DIR] [--cases DIR]
+                        [--plusarg A=B ...] SCENARIO|case:NAME ...
 
 A scenario passes only when its run exits normally and prints its PASS line.
 A crash, a time-out, a missing binary or a missing PASS line is a failure.
+A case names a file NAME.txt in the cases folder that gives a scenario and
+the plusargs of one draw, which replace those of the command line.
 """
 
 import argparse
@@ -18,14 +20,43 @@ import sys
 import time
 
 
-def run_one(args, scenario):
-    log = os.path.join(args.log_dir, f"{scenario}.log")
+def read_case(args, name):
+    """Scenario and plusargs of a case file: 'scenario NAME' and 'plusarg A=B' lines."""
+    scenario, plusargs = None, []
+    with open(os.path.join(args.cases, name + ".txt")) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "scenario" and len(words) == 2:
+                scenario = words[1]
+            elif words[0] == "plusarg" and len(words) == 2:
+                plusargs.append(words[1])
+            else:
+                raise ValueError(f"{name}.txt line {number}: cannot read '{line.strip()}'")
+    if scenario is None:
+        raise ValueError(f"{name}.txt names no scenario")
+    return scenario, plusargs
+
+
+def run_one(args, name):
+    log = os.path.join(args.log_dir, f"{name.replace(':', '_')}.log")
+    scenario, plusargs = name, list(args.plusarg)
+    if name.startswith("case:"):
+        try:
+            scenario, own = read_case(args, name[5:])
+        except (OSError, ValueError) as error:
+            with open(log, "w") as handle:
+                handle.write(f"run_top_tb: {error}\n")
+            return name, False, f"bad case: {error}", 0.0, [], [], log
+        keys = {p.split("=", 1)[0] for p in own}
+        plusargs = [p for p in plusargs if p.split("=", 1)[0] not in keys] + own
     command = [args.binary, f"+scenario={scenario}", "+verilator+error+limit+1000000"]
-    command += [f"+{p}" for p in args.plusarg]
+    command += [f"+{p}" for p in plusargs]
     if args.full:
         command.append("+full")
     if args.coverage_dir:
-        command.append(f"+verilator+coverage+file+{os.path.join(args.coverage_dir, scenario + '.dat')}")
+        command.append(f"+verilator+coverage+file+{os.path.join(args.coverage_dir, name.replace(':', '_') + '.dat')}")
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -42,7 +73,7 @@ def run_one(args, scenario):
     passed = code == 0 and f"top_tb: PASS {scenario}" in text and "%Error" not in text
     summary = [line for line in text.splitlines() if line.startswith("top_tb: scenario")]
     errors = [line.strip() for line in text.splitlines() if "ERROR" in line or "%Error" in line][:3]
-    return scenario, passed, note, seconds, summary, errors, log
+    return name, passed, note, seconds, summary, errors, log
 
 
 def main():
@@ -53,6 +84,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--coverage-dir")
+    parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("scenarios", nargs="+")
     args = parser.parse_args()

@@ -259,6 +259,7 @@
     #(20 * US);
     first = frames_on_wire();
     start = $realtime;
+    window_start();
     #(length_us(short_us, full_us) - 20 * US);
     rate = real'(frames_on_wire() - first) / (($realtime - start) / 1.0e12) / 1.0e6;
     if (size != 0) begin
@@ -271,6 +272,8 @@
     for (int p = 0; p < PORTS; p++) sent += port_delivered(p, start, $realtime) / real'(PORTS);
     $display("%t offered %0.3f Mpps on eight ports, line rate %0.3f Mpps, %0.2f %% of line rate sent to the ports",
              $time, rate, line, 100.0 * sent);
+    demand_check(-1, "the run", start, $realtime);
+    pool_watch = 1'b0;
     if (rate < 0.995 * line)
       tb_error($sformatf("offered %0.3f Mpps, below line rate %0.3f Mpps: the switch held its clients back",
                          rate, line));
@@ -650,8 +653,190 @@
     return total * 8.0 / ((to - from) / 1000.0);
   endfunction
 
+  // ==========================================================================
+  // Pool watch over a rate window
+  // ==========================================================================
+  // Every XOFF that rises in the window is printed with the levels that set
+  // it, and the peak of each egress queue is kept.
+  bit               pool_watch = 1'b0;
+  int               queue_peak [PORTS];
+  logic [PORTS-1:0] xoff_seen = '0;
+
+  // Both the comparison and the level are registered, so the levels behind
+  // an XOFF are looked for in the three samples up to the one in which it is
+  // seen, a held port first and the received pages next. An XOFF with no
+  // level seen is counted with the received pages, so that it fails.
+  int               xoff_by_pages [PORTS];
+  int               xoff_by_queue [PORTS];
+  int               xoff_by_held [PORTS];
+  int               seen_pages [3][PORTS];
+  int               seen_queued [3][PORTS];
+  int               seen_threshold [3];
+  logic [PORTS-1:0] seen_held [3];
+
+  always @(posedge dut.u_switch_core.u_pause.clk) begin
+    bit    by_held;
+    bit    by_pages;
+    bit    by_queue;
+    string cause;
+    for (int k = 2; k > 0; k--) begin
+      seen_pages[k] = seen_pages[k-1];
+      seen_queued[k] = seen_queued[k-1];
+      seen_threshold[k] = seen_threshold[k-1];
+      seen_held[k] = seen_held[k-1];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      seen_pages[0][p] = int'(dut.u_switch_core.u_pause.pages[p]);
+      seen_queued[0][p] = int'(dut.u_switch_core.u_pause.queued[p]);
+    end
+    seen_threshold[0] = int'(dut.u_switch_core.u_pause.threshold);
+    seen_held[0] = dut.u_switch_core.u_pause.congested & dut.u_switch_core.u_pause.overload;
+
+    if (pool_watch)
+      for (int p = 0; p < PORTS; p++) begin
+        if (seen_queued[0][p] > queue_peak[p]) queue_peak[p] = seen_queued[0][p];
+        if (dut.u_switch_core.u_pause.pause_xoff[p] && !xoff_seen[p]) begin
+          by_held = 1'b0;
+          by_pages = 1'b0;
+          by_queue = 1'b0;
+          for (int k = 0; k < 3; k++) begin
+            by_held |= seen_held[k][p];
+            by_pages |= seen_pages[k][p] >= seen_threshold[k];
+            by_queue |= seen_queued[k][p] >= seen_threshold[k];
+          end
+          cause = by_held ? "held and overloaded" : by_pages ? "received pages" : by_queue ? "egress queue" :
+                  "no level seen";
+          $display("%t port %0d held off: u %0d q %0d T %0d U %0d, by %0s", $time, p, seen_pages[2][p],
+                   seen_queued[2][p], seen_threshold[2], dut.u_switch_core.u_pause.total, cause);
+          if (by_held)       xoff_by_held[p]++;
+          else if (by_pages) xoff_by_pages[p]++;
+          else if (by_queue) xoff_by_queue[p]++;
+          else               xoff_by_pages[p]++;
+        end
+      end
+    xoff_seen = dut.u_switch_core.u_pause.pause_xoff;
+  end
+
+  // ==========================================================================
+  // Demand on an egress port
+  // ==========================================================================
+  // The demand on a port is the wire time of the frames bound for it (the
+  // requests decided for its workers, the responses to its client and the
+  // frames forwarded to it) that entered the switch in the window. The ideal
+  // rate is what a port would send in the window if it sent each of those
+  // frames at line rate, in arrival order, from the end of its arrival plus
+  // the switch's own least latency. It takes in a backlog from before the
+  // window and leaves one after it. A port sends its frames in the order in
+  // which they arrived, so the k-th frame out of the port is matched with the
+  // k-th to arrive for it, and the least latency is taken over the pairs of
+  // equal length.
+  typedef struct {
+    realtime arrival;
+    int      length;
+  } bound_frame_t;
+
+  function automatic int frame_egress(input int id);
+    if (frames[id].state == ST_FORWARD || frames[id].state == ST_DONE) begin
+      if (frames[id].kind == K_RESPONSE) return int'(frames[id].tag[2:0]);
+      return frames[id].expect_port;
+    end
+    if (frames[id].kind == K_RESPONSE && frames[id].state == ST_SENT) return int'(frames[id].tag[2:0]);
+    return -1;
+  endfunction
+
+  function automatic void port_demand(input int port, input realtime from, input realtime to, output real demand,
+                                      output real ideal, output realtime latency);
+    bound_frame_t bound [$];
+    bound_frame_t entry;
+    realtime      free_at;
+    realtime      first;
+    realtime      delay;
+    real          asked;
+    real          sent;
+    asked = 0.0;
+    foreach (frames[id])
+      if (frame_egress(id) == port && g_phy_started(frames[id].port, id)) begin
+        entry.length = frame_data[id].size() + 4 + 20;
+        entry.arrival = g_phy_start_time(frames[id].port, id) + real'(entry.length - 12) * 8000.0;
+        asked += overlap_bytes(g_phy_start_time(frames[id].port, id), entry.length, from, to);
+        bound.push_back(entry);
+      end
+    bound.sort() with (item.arrival);
+
+    // least latency
+    latency = -1;
+    foreach (received_end[port][k])
+      if (k < bound.size() && received_wire[port][k] == bound[k].length) begin
+        delay = received_end[port][k] - real'(received_wire[port][k] - 12) * 8000.0 - bound[k].arrival;
+        if (delay >= 0 && (latency < 0 || delay < latency)) latency = delay;
+      end
+    if (latency < 0) latency = 0;
+
+    // ideal port
+    free_at = 0;
+    sent = 0.0;
+    foreach (bound[i]) begin
+      first = bound[i].arrival + latency > free_at ? bound[i].arrival + latency : free_at;
+      free_at = first + real'(bound[i].length) * 8000.0;
+      sent += overlap_bytes(first, bound[i].length, from, to);
+    end
+    demand = asked * 8.0 / ((to - from) / 1000.0);
+    ideal = sent * 8.0 / ((to - from) / 1000.0);
+  endfunction
+
+  // Gaps between frames that a port sends within 100 byte times of each
+  // other in the window, as their count and their mean beyond the 12-byte
+  // interframe gap, in byte times.
+  function automatic void port_gaps(input int port, input realtime from, input realtime to, output int count,
+                                    output real extra);
+    realtime gap;
+    count = 0;
+    extra = 0.0;
+    for (int k = 1; k < received_end[port].size(); k++) begin
+      gap = received_end[port][k] - real'(received_wire[port][k] - 12) * 8000.0 - received_end[port][k-1];
+      if (received_end[port][k-1] >= from && received_end[port][k] <= to && gap < 100.0 * 8000.0) begin
+        count++;
+        extra += gap / 8000.0 - 12.0;
+      end
+    end
+    if (count != 0) extra = extra / real'(count);
+  endfunction
+
+  // Every port but the one excepted must send 99 % of its ideal rate over a
+  // window of 1 ms or more. Over shorter windows the rates are printed only,
+  // because a port's frames can leave a few microseconds later than the
+  // least latency, and at 1,518 bytes and mixed sizes that put the sent rate
+  // up to 3.8 % under the ideal over 280 us.
+  function automatic void demand_check(input int except, input string what, input realtime from,
+                                       input realtime to);
+    real     demand;
+    real     ideal;
+    real     delivered;
+    realtime latency;
+    int      gaps;
+    real     extra;
+    for (int p = 0; p < PORTS; p++) begin
+      port_demand(p, from, to, demand, ideal, latency);
+      port_gaps(p, from, to, gaps, extra);
+      delivered = port_delivered(p, from, to);
+      $display("%t port %0d during %s: demand %0.2f %%, ideal %0.2f %%, sent %0.2f %% of line rate, least latency %0.2f us, %0d close gaps %0.2f bytes over 12, queue up to %0d pages, XOFF by u %0d q %0d held %0d",
+               $time, p, what, 100.0 * demand, 100.0 * ideal, 100.0 * delivered, latency / US, gaps, extra,
+               queue_peak[p], xoff_by_pages[p], xoff_by_queue[p], xoff_by_held[p]);
+      if (p != except && to - from >= 1000.0 * US && delivered < 0.99 * ideal)
+        tb_error($sformatf("port %0d sent %0.2f %% of line rate during %s against an ideal %0.2f %%", p,
+                           100.0 * delivered, what, 100.0 * ideal));
+    end
+  endfunction
+
   function automatic void window_start();
     window_from = $realtime;
+    pool_watch = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      queue_peak[p] = 0;
+      xoff_by_pages[p] = 0;
+      xoff_by_queue[p] = 0;
+      xoff_by_held[p] = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       window_pauses[p] = g_phy_pause_received(p);
       window_paused[p] = g_phy_paused_total(p);
@@ -659,28 +844,61 @@
   endfunction
 
   // Every port but one must offer 99.5 % of its line rate over the window
-  // and must never be paused. The rate sent to each port is printed, and
-  // checked at 99 % with 64-byte frames only. With large frames the work in
-  // flight between the clients and workers of the seven moves by a few
-  // frames over the window, about 1 % of it, and line_rate_1518 falls as
-  // short with no port held.
-  function automatic void window_check(input int except, input string what, input bit check_delivered);
-    real offered;
-    real delivered;
+  // and must never be paused, with one exception. At line rate on every port
+  // an egress port is asked its own line rate on average, and with mixed
+  // sizes the responses, sized apart from their requests, let that demand
+  // run above the line rate for long stretches. A port whose egress queue
+  // then reaches T has its own client held off (specification, section
+  // 17.2), which is allowed only where its demand over the window was above
+  // its line rate. An XOFF through the port's received pages, or as a held
+  // port, fails the run. The sent rate is checked against the ideal rate of
+  // its demand, and against the line rate at 64 bytes. A feeder's rates and
+  // pauses are printed only.
+  function automatic void window_check(input int except, input string what, input bit check_delivered,
+                                       input int feeder = -1);
+    real     offered;
+    real     delivered;
+    real     demand;
+    real     ideal;
+    realtime latency;
+    bit      own_egress;
     for (int p = 0; p < PORTS; p++) begin
       if (p == except) continue;
+      port_demand(p, window_from, $realtime, demand, ideal, latency);
+      if (p == feeder) begin
+        $display("%t port %0d during %s: feeds port %0d, offered %0.2f %% of line rate, paused %0d times for %0.1f us",
+                 $time, p, what, except, 100.0 * port_offered(p, window_from, $realtime),
+                 g_phy_pause_received(p) - window_pauses[p], (g_phy_paused_total(p) - window_paused[p]) / 1.0e6);
+        continue;
+      end
       offered = port_offered(p, window_from, $realtime);
       delivered = port_delivered(p, window_from, $realtime);
       $display("%t port %0d during %s: offered %0.2f %%, delivered %0.2f %% of line rate, paused %0d times for %0.1f us",
                $time, p, what, 100.0 * offered, 100.0 * delivered, g_phy_pause_received(p) - window_pauses[p],
                (g_phy_paused_total(p) - window_paused[p]) / 1.0e6);
-      if (offered < 0.995)
-        tb_error($sformatf("port %0d offered %0.2f %% of line rate during %s", p, 100.0 * offered, what));
+      if (xoff_by_pages[p] != 0)
+        tb_error($sformatf("port %0d held off %0d times through its received pages during %s", p,
+                           xoff_by_pages[p], what));
+      if (xoff_by_held[p] != 0)
+        tb_error($sformatf("port %0d held off %0d times as a held port during %s", p, xoff_by_held[p], what));
+      own_egress = xoff_by_queue[p] != 0 && xoff_by_pages[p] == 0 && xoff_by_held[p] == 0;
+      if (own_egress && demand <= 1.0)
+        tb_error($sformatf("port %0d held off by its own egress queue during %s, with a demand of %0.2f %%", p,
+                           what, 100.0 * demand));
+      if (own_egress) begin
+        $display("%t port %0d during %s: held off %0d times by its own egress queue, demand %0.2f %% of line rate",
+                 $time, p, what, xoff_by_queue[p], 100.0 * demand);
+      end else begin
+        if (offered < 0.995)
+          tb_error($sformatf("port %0d offered %0.2f %% of line rate during %s", p, 100.0 * offered, what));
+        if (g_phy_pause_received(p) != window_pauses[p])
+          tb_error($sformatf("port %0d paused by the switch during %s", p, what));
+      end
       if (check_delivered && delivered < 0.99)
         tb_error($sformatf("port %0d delivered %0.2f %% of line rate during %s", p, 100.0 * delivered, what));
-      if (g_phy_pause_received(p) != window_pauses[p])
-        tb_error($sformatf("port %0d paused by the switch during %s", p, what));
     end
+    demand_check(except, what, window_from, $realtime);
+    pool_watch = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -696,13 +914,20 @@
   //
   // After the release the client of port 3 drops to 5 % until the backlog is
   // out, because a port at line rate has no spare capacity to drain it.
+  //
+  // With a feeder, every client sends 20 % of other frames, and those of the
+  // feeder (port 0) are forwarded to port 3, so they cannot be steered away
+  // and stay in its queue for the whole hold-off. The feeder is then held
+  // off through its received pages, and its rates are printed only. The
+  // other six must keep their line rate, unpaused.
   localparam int      HOLD_PORT         = 3;
+  localparam int      FEEDER_PORT       = 0;
   localparam realtime HOLD_TIME         = 2000 * US;
   localparam realtime HOLD_REFRESH      = 200 * US;
   localparam int      DRAIN_CLIENT_RATE = 5;
   localparam realtime SETTLE_TIME       = 300 * US;
 
-  task automatic scenario_pause_holdoff(input int size);
+  task automatic scenario_pause_holdoff(input int size, input bit feeder = 1'b0);
     longint      decided_from;
     longint      requests_from;
     longint      delivered_from;
@@ -717,6 +942,11 @@
 
     expect_no_headroom_drop = 1'b1;
     if (!$value$plusargs("hold_client_rate=%d", client_rate)) client_rate = 100;
+    if (feeder) begin
+      if (!forward_other[FEEDER_PORT] || default_port[FEEDER_PORT] != HOLD_PORT)
+        tb_error($sformatf("port %0d does not forward its other frames to port %0d", FEEDER_PORT, HOLD_PORT));
+      other_percent = 20;
+    end
     traffic(size, 100);
     churn_percent = 10;
     #(50 * US);
@@ -751,7 +981,7 @@
       #(40 * US);
     end
 
-    window_check(HOLD_PORT, "the hold-off", size == 64);
+    window_check(HOLD_PORT, "the hold-off", size == 64, feeder ? FEEDER_PORT : -1);
     $display("%t port %0d held off: %0d requests and %0d responses decided for it, queue up to %0d frames and %0d pages, pages of another port up to %0d",
              $time, HOLD_PORT, dispatched[HOLD_PORT] - requests_from,
              decided_to[HOLD_PORT] - decided_from - (dispatched[HOLD_PORT] - requests_from), depth_max, queued_max,
@@ -882,6 +1112,7 @@
       "pause_holdoff":     scenario_pause_holdoff(64);
       "pause_holdoff_1518": scenario_pause_holdoff(1518);
       "pause_holdoff_mixed": scenario_pause_holdoff(0);
+      "pause_holdoff_forward": scenario_pause_holdoff(1518, 1'b1);
       "egress_half_rate":  scenario_egress_half_rate();
       "trace_readout":     scenario_trace_readout();
       "trace_readout_cut": scenario_trace_readout_cut();
