@@ -178,8 +178,11 @@ the reset can be the rest of the frame that the reset cut. When switch_core
 had begun to read that frame, ``mac_counters`` has already ended it and
 counted it, and it does not count the status word again. A frame cut by clock
 loss cannot continue, so the status word is always counted after a reset in
-which ``rx_clock_alive`` of the port went low. The count for each case is
-given in the following table.
+which ``rx_clock_alive`` of the port went low. The words leave the port
+slice through a two-word register slice (``u_stream_slice``), and a frame
+counts as begun once its first word has entered that slice, which then
+passes it to switch_core. The count for each case is given in the following
+table.
 
 ================================================== ==================================================
 RX_DV in the first cycle after the reset           count in rx_cut
@@ -321,6 +324,7 @@ zero where the design gives none, so on the board the state starts known in
 any case.
 
 =============================================== ======================= =========================================================
+
 state                                           unit                    why its start value is not used
 =============================================== ======================= =========================================================
 transmit pad registers (``ODDRX1F``)            ``rgmii_io``            loaded on every ``clk_sys`` edge from ``mac_tx``, which
@@ -364,6 +368,31 @@ engine from the edge after one with both engine resets low, and takes the
 pins from the release of the reset pin, as ``mac_port_tb`` does. The
 crossing testbenches start at the second edge of each clock and
 ``clock_reset_tb`` at the eighth ``clk_sys`` edge.
+=======
+3.7 Reset Copies in ``clk_sdram``
+---------------------------------
+
+The SDRAM PHY lies by the SDRAM pins, apart from ``u_sdram_reset``, and its
+CS# flop (``deselect_pin_q``) is clocked on the falling edge, so the release
+of its clear has half a ``clk_sdram`` period. The synchronizer is therefore
+a root as in section 3.5. It sets an active-high flop (``sdram_root_q``),
+which clears two copies (``g_sdram_local[c]``), and both copies leave reset
+on the second ``clk_sdram`` edge after the synchronizer. The copies are given
+in the following table.
+
+==================== =================== =============================================================
+copy                 output              loads
+==================== =================== =============================================================
+``sdram_local_q[0]`` ``rst_sdram_n``     ``clk_sdram`` side of ``u_trace``
+``sdram_local_q[1]`` ``rst_sdram_phy_n`` ``u_sdram``: ``u_phy`` and, through its ``u_core_reset``, the
+                                         controller
+==================== =================== =============================================================
+
+The copies are marked keep. ``make pack-top`` requires two copies on nets of
+their own whose root drives nothing else, and ``make reset-copy-selfcheck``
+requires the check to fail on them without the attribute. Every time of
+this plan and of the specification that counts from the end of a
+``clk_sdram`` reset counts from the release of the copies.
 
 4. Clock Loss and Port Up
 =========================

@@ -345,9 +345,9 @@ Every error is printed on standard error as ``rpchost: NAME: text``, and the
 exit code tells its class. The errors, their meaning and the usual action are
 given in the following table.
 
-=================== ==== =================================================================== =====================================================
+=================== ==== ============================================================= =====================================================
 error               exit meaning                                                       action
-=================== ==== =================================================================== =====================================================
+=================== ==== ============================================================= =====================================================
 UnknownOpcode       1    status 1, the switch does not know the command                 check that the switch runs release 2
 BadLength           1    status 2, bad length or location, or a readout past the kept   check the location or the readout span
                          records
@@ -368,7 +368,7 @@ CaptureLost         5    the capture was lost during its readout                
 WaitTimeout         6    a state did not come within the wait limit                     check the clocks, PLL lock and resets
 CheckFailed         6    an identity or a read-back did not match                       check the image and the register written
 UsageError          2    a bad argument, register, field or value                       see ``--help`` and ``reg list``
-=================== ==== =================================================================== =====================================================
+=================== ==== ============================================================= =====================================================
 
 A time-out does not say whether a write was executed, because the reply is
 the only acknowledgement. The tool never repeats a write by itself, because

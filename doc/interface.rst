@@ -224,11 +224,13 @@ the register file, and it may include later events. ``reg_done`` follows
 ``reg_valid`` by 9 to 136 ``clk_sys`` cycles, where every other ``clk_sys``
 register answers after 6. The request takes four cycles to reach the bank's
 scanner, waits 0 to 127 cycles for the visit, and the visit and the answer
-take five more. Every event passes two registers in ``mac_counters`` and one
-at the bank before it is added, and the request passes three at the bank,
-so the answer still holds the events of the ``reg_valid`` cycle. The host
-bridge waits for ``reg_done``, so the reply to a REG_READ of a counter can
-leave up to 130 cycles (1.04 µs) later than one of another register.
+take five more. A MAC event passes two registers in ``mac_counters`` and one
+at the bank before it is added, and an event of ``switch_core`` one register
+there and two at the bank, so both kinds are added with the same delay. The
+request passes three registers at the bank, so the answer still holds the
+events of the ``reg_valid`` cycle. The host bridge waits for ``reg_done``,
+so the reply to a REG_READ of a counter can leave up to 130 cycles
+(1.04 µs) later than one of another register.
 
 A ``clk_sys`` reset clears the running counts but not the block RAM. The
 first pass of the scanner after the reset ends is a clear pass, in which

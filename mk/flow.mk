@@ -39,7 +39,8 @@ pack-top: synth-top
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
 	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
 	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
-	    --sole sys_branch_q --sole hard_local_q
+	    sdram_local_q=$(SDRAM_RESET_COPIES) \
+	    --sole sys_branch_q --sole hard_local_q --sole sdram_local_q
 
 # ----------------------------------------------------------------------------
 # Lane check seen to fail on cfg bus stage copies merged or missing
@@ -86,6 +87,7 @@ SYS_RESET_COPIES     := 31
 HARD_UNIT_COPIES     := 3
 HARD_RESET_COPIES    := 6
 MONITOR_RESET_COPIES := 9
+SDRAM_RESET_COPIES   := 2
 RESET_COPY_DIR       := $(FLOW_DIR)/reset_copy
 RESET_COPY_RTL        = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv
 RESET_COPY_SYNTH      = read_slang -D SYNTHESIS --top clock_reset -G SYS_COPIES=$(SYS_RESET_COPIES) \
@@ -100,12 +102,14 @@ reset-copy-selfcheck:
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/keep.json"
 	python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/keep.json rtl/shell/clock_reset.sv \
 	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
-	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2
+	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
+	    sdram_local_q=$(SDRAM_RESET_COPIES)
 	yosys -q -l $(RESET_COPY_DIR)/nokeep.log -p "$(RESET_COPY_SYNTH) $(RESET_COPY_DIR)/clock_reset.sv; \
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/nokeep.json"
 	! python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/nokeep.json $(RESET_COPY_DIR)/clock_reset.sv \
 	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
-	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2
+	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
+	    sdram_local_q=$(SDRAM_RESET_COPIES)
 	@echo "reset-copy-selfcheck: merged reset copies caught"
 
 # ----------------------------------------------------------------------------
@@ -141,6 +145,10 @@ pad-flop-selfcheck:
 # diverges with every congestion weighting tried, so router1 is the default.
 PNR_SEED  ?= $(SEED)
 ROUTER    ?= router1
+
+# A seed whose router stalls is stopped, so that the others are still judged;
+# release-check then fails it as not reported.
+PNR_TIMEOUT ?= 5400
 PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
              --placer static --seed $(PNR_SEED)
@@ -156,7 +164,7 @@ pnr-top: netlist-present
 	@mkdir -p $(PNR_DIR)
 	echo "nextpnr-ecp5 $(PNR_ARGS)" > $(PNR_DIR)/command.txt
 	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) -- \
-	    nextpnr-ecp5 $(PNR_ARGS) --log $(PNR_DIR)/pnr.log
+	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) --log $(PNR_DIR)/pnr.log
 
 # Every seed runs to its end even when another fails, so all are reported
 pnr-seeds: synth-top

@@ -35,6 +35,7 @@ module clock_reset #(
   output logic                   rst_engine_hard_n,
   output logic                   rst_engine_n,
   output logic                   rst_sdram_n,
+  output logic                   rst_sdram_phy_n,
   output logic                   rst_usb_n,
   output logic [PORTS-1:0]       rst_rx_n,
 
@@ -280,6 +281,7 @@ module clock_reset #(
   // The clk_sys sources of each domain are merged in one flop, so that the
   // asynchronous reset input sees no glitch from two sources changing at once.
   logic [2:0] hold_q;
+  logic       sdram_sync_n;
 
   always_ff @(posedge clk_sys or negedge rst_local_n) begin
     if (!rst_local_n) hold_q <= '1;
@@ -289,7 +291,7 @@ module clock_reset #(
   reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
   reset_sync u_engine_hard_reset (.clk(clk_engine), .arst_n(hard_n),              .rst_n(rst_engine_hard_n));
   reset_sync u_engine_reset      (.clk(clk_engine), .arst_n(hard_n & ~hold_q[1]), .rst_n(rst_engine_n));
-  reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(rst_sdram_n));
+  reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(sdram_sync_n));
 
   // Receive and USB domains
   // The pin and lock clear each run flop directly, and the flop alone drives
@@ -351,6 +353,36 @@ module clock_reset #(
 
     assign rst_sys_local_n[c] = sys_local_q;
   end
+
+  // --------------------------------------------------------------------------
+  // Local copies of the clk_sdram reset
+  // --------------------------------------------------------------------------
+  // The SDRAM PHY lies by the SDRAM pins, away from the synchronizer, and
+  // its CS# flop leaves reset on a falling edge, half a period after the
+  // release. The PHY and trace capture therefore each take a copy of their
+  // own, made as in clk_sys from an active-high root, and both leave reset on
+  // the second clk_sdram edge after the synchronizer. The copies are marked
+  // keep to stop synthesis merging them.
+  localparam int SDRAM_COPIES = 2;
+
+  logic                    sdram_root_q;
+  logic [SDRAM_COPIES-1:0] sdram_local_q;
+
+  always_ff @(posedge clk_sdram or negedge sdram_sync_n) begin
+    if (!sdram_sync_n) sdram_root_q <= 1'b1;
+    else               sdram_root_q <= 1'b0;
+  end
+
+  for (genvar c = 0; c < SDRAM_COPIES; c++) begin : g_sdram_local
+    (* keep *)
+    always_ff @(posedge clk_sdram or posedge sdram_root_q) begin
+      if (sdram_root_q) sdram_local_q[c] <= 1'b0;
+      else              sdram_local_q[c] <= 1'b1;
+    end
+  end
+
+  assign rst_sdram_n     = sdram_local_q[0];
+  assign rst_sdram_phy_n = sdram_local_q[1];
 
   // --------------------------------------------------------------------------
   // Engine reset report

@@ -74,19 +74,20 @@ module counter_bank
   // ==========================================================================
   // Scanner position
   // ==========================================================================
-  // The field is also kept one-hot, for the sampling multiplexers
-  logic [6:0]        scan_q;
-  logic [FIELDS-1:0] scan_field_q;
-  logic              clearing_q;
+  // The position is also kept one-hot over all words, so that each port
+  // selects its own sample from flops placed beside its counts.
+  logic [6:0]       scan_q;
+  logic [WORDS-1:0] scan_word_q;
+  logic             clearing_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_q       <= '0;
-      scan_field_q <= FIELDS'(1);
-      clearing_q   <= 1'b1;
+      scan_q      <= '0;
+      scan_word_q <= WORDS'(1);
+      clearing_q  <= 1'b1;
     end else begin
-      scan_q       <= scan_q + 7'd1;
-      scan_field_q <= {scan_field_q[FIELDS-2:0], scan_field_q[FIELDS-1]};
+      scan_q      <= scan_q + 7'd1;
+      scan_word_q <= {scan_word_q[WORDS-2:0], scan_word_q[WORDS-1]};
       if (scan_q == 7'(WORDS - 1)) clearing_q <= 1'b0;
     end
   end
@@ -95,8 +96,8 @@ module counter_bank
   // Event registers
   // ==========================================================================
   // The sources sit at the ports and in switch_core, so every event passes
-  // a register here before it reaches an adder. All are counted one cycle
-  // later.
+  // a register here before it reaches an adder. The MAC events arrive from
+  // a register at their port and are counted one cycle later.
   logic [PORTS-1:0]       rx_frames_q;
   logic [PORTS-1:0][10:0] rx_bytes_q;
   logic [PORTS-1:0]       rx_fcs_errors_q;
@@ -106,46 +107,65 @@ module counter_bank
   logic [PORTS-1:0][10:0] tx_bytes_q;
   logic [PORTS-1:0]       pause_sent_q;
   logic [PORTS-1:0]       pause_received_q;
-  logic                   rx_counted_q;
-  logic [2:0]             rx_counted_port_q;
-  logic                   rx_counted_rpc_q;
-  logic                   drop_counted_q;
-  logic [2:0]             drop_counted_port_q;
-  drop_cause_t            drop_counted_cause_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_frames_q          <= '0;
-      rx_bytes_q           <= '0;
-      rx_fcs_errors_q      <= '0;
-      rx_runts_q           <= '0;
-      rx_cut_q             <= '0;
-      tx_frames_q          <= '0;
-      tx_bytes_q           <= '0;
-      pause_sent_q         <= '0;
-      pause_received_q     <= '0;
-      rx_counted_q         <= 1'b0;
-      rx_counted_port_q    <= '0;
-      rx_counted_rpc_q     <= 1'b0;
-      drop_counted_q       <= 1'b0;
-      drop_counted_port_q  <= '0;
-      drop_counted_cause_q <= DROP_NONE;
+      rx_frames_q      <= '0;
+      rx_bytes_q       <= '0;
+      rx_fcs_errors_q  <= '0;
+      rx_runts_q       <= '0;
+      rx_cut_q         <= '0;
+      tx_frames_q      <= '0;
+      tx_bytes_q       <= '0;
+      pause_sent_q     <= '0;
+      pause_received_q <= '0;
     end else begin
-      rx_frames_q          <= rx_frames_add;
-      rx_bytes_q           <= rx_bytes_add;
-      rx_fcs_errors_q      <= rx_fcs_errors_add;
-      rx_runts_q           <= rx_runts_add;
-      rx_cut_q             <= rx_cut_add;
-      tx_frames_q          <= tx_frames_add;
-      tx_bytes_q           <= tx_bytes_add;
-      pause_sent_q         <= pause_sent_add;
-      pause_received_q     <= pause_received_add;
-      rx_counted_q         <= rx_counted;
-      rx_counted_port_q    <= rx_counted_port;
-      rx_counted_rpc_q     <= rx_counted_rpc;
-      drop_counted_q       <= drop_counted;
-      drop_counted_port_q  <= drop_counted_port;
-      drop_counted_cause_q <= drop_counted_cause;
+      rx_frames_q      <= rx_frames_add;
+      rx_bytes_q       <= rx_bytes_add;
+      rx_fcs_errors_q  <= rx_fcs_errors_add;
+      rx_runts_q       <= rx_runts_add;
+      rx_cut_q         <= rx_cut_add;
+      tx_frames_q      <= tx_frames_add;
+      tx_bytes_q       <= tx_bytes_add;
+      pause_sent_q     <= pause_sent_add;
+      pause_received_q <= pause_received_add;
+    end
+  end
+
+  // switch_core is placed apart from most ports. Its events are decoded by
+  // port and field into a register of each port, which the placer may put
+  // anywhere on the way, and pass a second one beside the port's adders. They
+  // are counted two cycles later, the same delay from the source as the MAC
+  // events.
+  localparam int SWITCH_FIELDS = FIELD_DROP_RESET - FIELD_RX_RPC + 1;
+
+  logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_events;
+  logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_arrived_q;
+  logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_events_q;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_switch_decode
+    logic rx_here;
+    logic drop_here;
+
+    assign rx_here   = rx_counted && rx_counted_port == 3'(p);
+    assign drop_here = drop_counted && drop_counted_port == 3'(p);
+
+    assign switch_events[p] = {drop_here && drop_counted_cause == DROP_RESET,
+                               drop_here && drop_counted_cause == DROP_HEADROOM,
+                               drop_here && drop_counted_cause == DROP_PORT_DOWN,
+                               drop_here && drop_counted_cause == DROP_NO_WORKER,
+                               drop_here && drop_counted_cause == DROP_NOT_RPC,
+                               rx_here && !rx_counted_rpc,
+                               rx_here && rx_counted_rpc};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_arrived_q <= '0;
+      switch_events_q  <= '0;
+    end else begin
+      switch_arrived_q <= switch_events;
+      switch_events_q  <= switch_arrived_q;
     end
   end
 
@@ -158,27 +178,24 @@ module counter_bank
   logic [PORTS-1:0][COUNT_BITS-1:0] sample_q;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic                              rx_here;
-    logic                              drop_here;
     logic [FIELDS-1:0][COUNT_BITS-1:0] increment;
     logic [FIELDS-1:0][COUNT_BITS-1:0] count;
     logic [COUNT_BITS-1:0]             sample;
 
-    assign rx_here   = rx_counted_q && rx_counted_port_q == 3'(p);
-    assign drop_here = drop_counted_q && drop_counted_port_q == 3'(p);
+    assign increment[FIELD_RX_FRAMES]     = COUNT_BITS'(rx_frames_q[p]);
+    assign increment[FIELD_RX_BYTES]      = COUNT_BITS'(rx_bytes_q[p]);
+    assign increment[FIELD_RX_FCS_ERRORS] = COUNT_BITS'(rx_fcs_errors_q[p]);
+    assign increment[FIELD_RX_RUNTS]      = COUNT_BITS'(rx_runts_q[p]);
+    assign increment[FIELD_RX_CUT]        = COUNT_BITS'(rx_cut_q[p]);
 
-    assign increment[FIELD_RX_FRAMES]      = COUNT_BITS'(rx_frames_q[p]);
-    assign increment[FIELD_RX_BYTES]       = COUNT_BITS'(rx_bytes_q[p]);
-    assign increment[FIELD_RX_FCS_ERRORS]  = COUNT_BITS'(rx_fcs_errors_q[p]);
-    assign increment[FIELD_RX_RUNTS]       = COUNT_BITS'(rx_runts_q[p]);
-    assign increment[FIELD_RX_CUT]         = COUNT_BITS'(rx_cut_q[p]);
-    assign increment[FIELD_RX_RPC]         = COUNT_BITS'(rx_here && rx_counted_rpc_q);
-    assign increment[FIELD_RX_OTHER]       = COUNT_BITS'(rx_here && !rx_counted_rpc_q);
-    assign increment[FIELD_DROP_NOT_RPC]   = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_NOT_RPC);
-    assign increment[FIELD_DROP_NO_WORKER] = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_NO_WORKER);
-    assign increment[FIELD_DROP_PORT_DOWN] = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_PORT_DOWN);
-    assign increment[FIELD_DROP_HEADROOM]  = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_HEADROOM);
-    assign increment[FIELD_DROP_RESET]     = COUNT_BITS'(drop_here && drop_counted_cause_q == DROP_RESET);
+    assign increment[FIELD_RX_RPC]         = COUNT_BITS'(switch_events_q[p][0]);
+    assign increment[FIELD_RX_OTHER]       = COUNT_BITS'(switch_events_q[p][1]);
+    assign increment[FIELD_DROP_NOT_RPC]   = COUNT_BITS'(switch_events_q[p][2]);
+    assign increment[FIELD_DROP_NO_WORKER] = COUNT_BITS'(switch_events_q[p][3]);
+    assign increment[FIELD_DROP_PORT_DOWN] = COUNT_BITS'(switch_events_q[p][4]);
+    assign increment[FIELD_DROP_HEADROOM]  = COUNT_BITS'(switch_events_q[p][5]);
+    assign increment[FIELD_DROP_RESET]     = COUNT_BITS'(switch_events_q[p][6]);
+
     assign increment[FIELD_TX_FRAMES]      = COUNT_BITS'(tx_frames_q[p]);
     assign increment[FIELD_TX_BYTES]       = COUNT_BITS'(tx_bytes_q[p]);
     assign increment[FIELD_PAUSE_SENT]     = COUNT_BITS'(pause_sent_q[p]);
@@ -197,9 +214,10 @@ module counter_bank
       assign count[f] = COUNT_BITS'(count_q);
     end
 
+    // The sample is zero unless the scanner is on this port
     always_comb begin
       sample = '0;
-      for (int f = 0; f < FIELDS; f++) sample |= {COUNT_BITS{scan_field_q[f]}} & count[f];
+      for (int f = 0; f < FIELDS; f++) sample |= {COUNT_BITS{scan_word_q[p * FIELDS + f]}} & count[f];
     end
 
     always_ff @(posedge clk) sample_q[p] <= sample;
@@ -213,7 +231,7 @@ module counter_bank
   // in the answer. A visit of the clear pass gives an exact answer too. The
   // requester drops the request after done, long before the next visit. The
   // request passes three registers here, to stay behind the event registers
-  // at the port and at the bank.
+  // at the port and at the bank, and behind the two of switch_core's events.
   logic       request_first_q;
   logic [6:0] request_first_index_q;
   logic       request_q;
@@ -246,7 +264,7 @@ module counter_bank
   // Visit
   // ==========================================================================
   // read: RAM address, running counts of every port sampled
-  // select: RAM data registered, count of the visited port selected
+  // select: RAM data registered, samples of the ports merged
   // advance: count less the stored low bits, at the field width
   // add: stored value plus advance, zero base in the clear pass
   // write: sum written back and offered as the read answer
@@ -256,6 +274,7 @@ module counter_bank
 
   logic [31:0]           stored_data;
   logic [31:0]           stored_q;
+  logic [COUNT_BITS-1:0] visit_count;
   logic [COUNT_BITS-1:0] visit_count_q;
   logic [31:0]           base;
   logic [31:0]           base_q;
@@ -276,11 +295,16 @@ module counter_bank
 
   assign base = zero_q[1] ? 32'd0 : stored_q;
 
+  always_comb begin
+    visit_count = '0;
+    for (int p = 0; p < PORTS; p++) visit_count |= sample_q[p];
+  end
+
   always_ff @(posedge clk) begin
     select_index_q <= scan_q;
 
     stored_q        <= stored_data;
-    visit_count_q   <= sample_q[select_index_q[6:4]];
+    visit_count_q   <= visit_count;
     advance_index_q <= select_index_q;
 
     base_q      <= base;
@@ -306,5 +330,23 @@ module counter_bank
   end
 
   assign read_data = sum_q;
+
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Scanner copies
+  // --------------------------------------------------------------------------
+  // Every sample but that of the scanned port is zero, so the merge above
+  // is a choice only while the one-hot position equals the scanner. The
+  // check is left out of line coverage, because its report never runs in a
+  // passing test.
+  /* verilator coverage_off */
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (rst_n && scan_word_q != WORDS'(1) << scan_q)
+      $error("counter_bank: one-hot position %h apart from scanner %0d", scan_word_q, scan_q);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator coverage_on */
+`endif
 
 endmodule

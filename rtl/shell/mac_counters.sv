@@ -50,10 +50,13 @@ module mac_counters
   // A reset of the receive domain flushes the FIFO, which may hold the start
   // of a frame that switch_core has begun to read. That frame is ended here
   // with a cut status, because the MAC can no longer do it.
-  logic frame_open_q;
-  logic closing_q;
-  logic lone_status;
-  logic active_at_sys;
+  logic       frame_open_q;
+  logic       closing_q;
+  logic       lone_status;
+  logic       active_at_sys;
+  logic       closed_valid;
+  logic [8:0] closed_word;
+  logic       closed_ready;
 
   // The active flag is the read side's reset, which falls without regard to
   // clk_sys, so it is synchronized before any flop takes it as data.
@@ -64,21 +67,36 @@ module mac_counters
     .q     (active_at_sys)
   );
 
-  assign lone_status = fifo_valid && fifo_word[8] && !frame_open_q;
-  assign rx_valid    = closing_q || (fifo_valid && !lone_status);
-  assign rx_word     = closing_q ? {1'b1, STATUS_CUT} : fifo_word;
-  assign fifo_ready  = lone_status || (rx_ready && !closing_q);
+  assign lone_status  = fifo_valid && fifo_word[8] && !frame_open_q;
+  assign closed_valid = closing_q || (fifo_valid && !lone_status);
+  assign closed_word  = closing_q ? {1'b1, STATUS_CUT} : fifo_word;
+  assign fifo_ready   = lone_status || (closed_ready && !closing_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open_q <= 1'b0;
       closing_q    <= 1'b0;
     end else begin
-      if (rx_valid && rx_ready) frame_open_q <= !rx_word[8];
-      if (closing_q && rx_ready)               closing_q <= 1'b0;
+      if (closed_valid && closed_ready) frame_open_q <= !closed_word[8];
+      if (closing_q && closed_ready)           closing_q <= 1'b0;
       else if (frame_open_q && !active_at_sys) closing_q <= 1'b1;
     end
   end
+
+  // switch_core's parser lies far from most port slices. The stream leaves
+  // the slice through a register slice, so that neither the parser's input
+  // buffer nor the FIFO read logic spans the distance.
+  skid_buffer #(.WIDTH(9)) u_stream_slice (
+    .clk,
+    .rst_n,
+    .clear     (1'b0),
+    .in_valid  (closed_valid),
+    .in_data   (closed_word),
+    .in_ready  (closed_ready),
+    .out_valid (rx_valid),
+    .out_data  (rx_word),
+    .out_ready (rx_ready)
+  );
 
   // --------------------------------------------------------------------------
   // Frames under way at the end of a receive reset
@@ -175,9 +193,9 @@ module mac_counters
   logic [7:0]  status;
   logic [10:0] frame_length_q;
 
-  assign word_taken  = rx_valid && rx_ready;
-  assign status_word = word_taken && rx_word[8];
-  assign status      = rx_word[7:0];
+  assign word_taken  = closed_valid && closed_ready;
+  assign status_word = word_taken && closed_word[8];
+  assign status      = closed_word[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)           frame_length_q <= '0;

@@ -61,6 +61,7 @@ module rpc_switch_top
   logic             rst_engine_hard_n;
   logic             rst_engine_n;
   logic             rst_sdram_n;
+  logic             rst_sdram_phy_n;
   logic             rst_usb_n;
   logic [PORTS-1:0] rst_rx_n;
   logic             pll_locked;
@@ -128,6 +129,7 @@ module rpc_switch_top
     .rst_engine_hard_n,
     .rst_engine_n,
     .rst_sdram_n,
+    .rst_sdram_phy_n,
     .rst_usb_n,
     .rst_rx_n,
     .pll_locked,
@@ -829,7 +831,7 @@ module rpc_switch_top
 
   sdram_controller u_sdram (
     .clk          (clk_sdram),
-    .rst_n        (rst_sdram_n),
+    .rst_n        (rst_sdram_phy_n),
     .ready        (memory_ready),
     .req_valid    (memory_req_valid),
     .req_ready    (memory_req_ready),

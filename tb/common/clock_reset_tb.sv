@@ -22,6 +22,7 @@ module clock_reset_tb;
 
   assign {soft_reset_rx, soft_reset_usb, soft_reset_sdram, soft_reset_engine, soft_reset_sys} = soft_requests;
   logic             rst_sys_hard_n, rst_sys_n, rst_engine_hard_n, rst_engine_n, rst_sdram_n, rst_usb_n;
+  logic             rst_sdram_phy_n;
   logic [PORTS-1:0] rst_rx_n;
   logic             pll_locked;
   logic [PORTS-1:0] rx_clock_alive;
@@ -107,6 +108,19 @@ module clock_reset_tb;
     if (sys_edges == 8 && sys_root_last == 3'b011 && rst_sys_n && rst_sys_local_n == '0) copy_releases++;
     sys_root_last  <= {sys_root_last[1:0], rst_sys_n};
     hard_root_last <= {hard_root_last[0], rst_sys_hard_n};
+  end
+
+  // The two clk_sdram copies must equal the synchronizer output of two
+  // clk_sdram edges before, and fall with it.
+  logic [1:0] sdram_root_last     = '0;
+  int         sdram_copy_releases = 0;
+
+  always @(negedge clk_sdram) begin
+    if ({rst_sdram_phy_n, rst_sdram_n} != {2{&sdram_root_last & dut.sdram_sync_n}})
+      expect_true(1'b0, $sformatf("sdram copies %b%b, root %b after %b", rst_sdram_phy_n, rst_sdram_n,
+                                  dut.sdram_sync_n, sdram_root_last));
+    if (sdram_root_last == 2'b01 && dut.sdram_sync_n && !rst_sdram_n) sdram_copy_releases++;
+    sdram_root_last <= {sdram_root_last[0], dut.sdram_sync_n};
   end
 
   // --------------------------------------------------------------------------
@@ -199,6 +213,8 @@ module clock_reset_tb;
     expect_true(&rst_sys_local_n && &rst_sys_hard_local_n, "local copies back after the pin");
     expect_true(copy_releases == 3, $sformatf("sys copies released three cycles after the root 3 times, not %0d",
                                               copy_releases));
+    expect_true(sdram_copy_releases >= 2, $sformatf("sdram copies released two cycles after the root %0d times",
+                                                   sdram_copy_releases));
 
     $display("clock_reset_tb: errors %0d", errors);
     if (errors != 0) begin
