@@ -58,18 +58,15 @@
         bank_count[p][C_PAUSE_SENT]     += longint'(dut.u_counter_bank.pause_sent_q[p]);
         bank_count[p][C_PAUSE_RECEIVED] += longint'(dut.u_counter_bank.pause_received_q[p]);
       end
-      if (dut.u_counter_bank.rx_counted_q)
-        bank_count[dut.u_counter_bank.rx_counted_port_q][dut.u_counter_bank.rx_counted_rpc_q ? C_RX_RPC
-                                                                                              : C_RX_OTHER]++;
-      if (dut.u_counter_bank.drop_counted_q)
-        case (dut.u_counter_bank.drop_counted_cause_q)
-          DROP_NOT_RPC:   bank_count[dut.u_counter_bank.drop_counted_port_q][C_DROP_NOT_RPC]++;
-          DROP_NO_WORKER: bank_count[dut.u_counter_bank.drop_counted_port_q][C_DROP_NO_WORKER]++;
-          DROP_PORT_DOWN: bank_count[dut.u_counter_bank.drop_counted_port_q][C_DROP_PORT_DOWN]++;
-          DROP_HEADROOM:  bank_count[dut.u_counter_bank.drop_counted_port_q][C_DROP_HEADROOM]++;
-          DROP_RESET:     bank_count[dut.u_counter_bank.drop_counted_port_q][C_DROP_RESET]++;
-          default: ;
-        endcase
+      for (int p = 0; p < PORTS; p++) begin
+        bank_count[p][C_RX_RPC]         += longint'(dut.u_counter_bank.switch_events_q[p][0]);
+        bank_count[p][C_RX_OTHER]       += longint'(dut.u_counter_bank.switch_events_q[p][1]);
+        bank_count[p][C_DROP_NOT_RPC]   += longint'(dut.u_counter_bank.switch_events_q[p][2]);
+        bank_count[p][C_DROP_NO_WORKER] += longint'(dut.u_counter_bank.switch_events_q[p][3]);
+        bank_count[p][C_DROP_PORT_DOWN] += longint'(dut.u_counter_bank.switch_events_q[p][4]);
+        bank_count[p][C_DROP_HEADROOM]  += longint'(dut.u_counter_bank.switch_events_q[p][5]);
+        bank_count[p][C_DROP_RESET]     += longint'(dut.u_counter_bank.switch_events_q[p][6]);
+      end
     end
   end
 
