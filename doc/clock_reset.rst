@@ -350,6 +350,9 @@ reply, record and read data registers           ``host_bridge``,        taken on
                                                 ``register_file``,
                                                 ``skid_buffer``
 worker address table                            ``worker_table``        has no reset value; see below
+SDRAM run synchronizer (``u_phy.u_run_sync``)   ``sdram_phy``           starts at zero from configuration and holds the SDRAM
+                                                                        pins in their reset state until ``core_rst_n`` has
+                                                                        crossed; see below
 =============================================== ======================= =========================================================
 
 The worker address table holds what the host writes at 0x0200 + 4\ *w*
@@ -393,6 +396,27 @@ their own whose root drives nothing else, and ``make reset-copy-selfcheck``
 requires the check to fail on them without the attribute. Every time of
 this plan and of the specification that counts from the end of a
 ``clk_sdram`` reset counts from the release of the copies.
+
+The simulation checks inside the RTL follow the same rule. Those of
+``load_tracker``, ``dispatch_engine``, ``engine_regs``, ``mac_counters``,
+``trace_link`` and ``sdram_controller`` start at the edge after one with
+their reset low, and the read-capture check of ``sdram_phy`` after a
+returned edge with ``run_fb`` low. A check gated by the reset input alone
+is not enough, because that input is itself a flop of the reset chain and
+can start high.
+
+The SDRAM sees nothing before the controller's reset acts only because of
+configuration values. Until configuration ends the device drives no SDRAM
+pin, ``sdram_clk`` included, so the SDRAM takes no command. Configuration
+then sets every SDRAM I/O register to the value of its own reset by GSR, and
+clears both flops of ``u_phy.u_run_sync``, which keeps ``run_fb`` low and
+the I/O registers in reset until ``core_rst_n`` has crossed to the returned
+clock. The pins thus start and stay at their reset state (specification,
+section 19.7), with CKE low and CS# high. A simulation with random start values is given
+the same start: the behavioral models of the ECP5 I/O registers start at
+their GSR value, and the run synchronizer starts at zero. Without the
+second, a command made of start values of the returned-clock side reached
+the pins on some seeds at the second or third returned edge.
 
 4. Clock Loss and Port Up
 =========================

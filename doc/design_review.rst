@@ -21,7 +21,7 @@ DR-18 to DR-22. Checks of the trace capture, SDRAM and I/O that did not
 reach what they cover were found in the second release and added R5-1 to
 R5-5, and faults found later in the engine and top-level testbenches are
 DR-23 to DR-25 and DR-26 to DR-28. A failed hold-off run at mixed sizes added
-DR-29.
+DR-29, and checks that fired before their reset had acted added DR-30.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -710,6 +710,28 @@ yet written or not yet passing.
        on the testbench of release 2.0; pause_holdoff_forward for frames
        that cannot be steered into a held port
        (``runs/pause_isolation_2.md``).
+   * - DR-30
+     - With random start values, seven of seeds 1 to 10 of the top level
+       failed in the first 300 ns. The simulation checks of
+       ``load_tracker``, ``engine_regs``, ``trace_link``,
+       ``sdram_controller`` and ``sdram_phy`` were gated by a reset input
+       that is itself a flop and can start high. The SDRAM model saw ACTIVE,
+       PRECHARGE or AUTO REFRESH with CKE high on the second to fourth
+       SDRAM edge, built from start values of the SDRAM I/O registers and
+       the returned-clock side before their synchronous resets acted. On
+       the device configuration rules this out, but nothing stated it.
+     - moderate
+     - The checks start at an edge with their reset low. The clock and reset
+       plan (section 3.6) states that the SDRAM pins rely on the GSR values
+       of their I/O registers and the configuration value of the run
+       synchronizer until the controller's reset reaches them. The I/O
+       register models start at their GSR value and the run synchronizer at
+       zero in simulation.
+     - CI step top-tb-random on seed 1. Seeds 1 to 3 of the short list and
+       the reset phase of ``line_rate_64`` on seeds 1 to 29
+       (Top-Level Testbench Run 2). The USB bridge model still reports WR#
+       and OE# low at its first edge on seeds 10, 28 and 29, which is not
+       fixed.
 
 2. Residual Limitations
 =======================

@@ -55,14 +55,16 @@ $(SHELL_IO_DIR)/tb/%/sim: tb/common/%.sv $(SHELL_IO_COMMON) $(SHELL_IO_MACS) $(S
 	    $(SHELL_IO_COMMON) $(SHELL_IO_MACS) $(SHELL_IO_MODELS) $< > $(dir $@)/build.log 2>&1 \
 	    || { tail -20 $(dir $@)/build.log; exit 1; }
 
+# fifo_A_B or fifo_A_B_S: address bits, block RAM and the optional RAM stage
 $(SHELL_IO_DIR)/tb/fifo_%/sim: tb/common/cdc_async_fifo_tb.sv $(SHELL_IO_COMMON)
 	@mkdir -p $(dir $@)
 	verilator $(SHELL_IO_TBFLAGS) --top-module cdc_async_fifo_tb -Mdir $(dir $@) -o sim \
 	    -GADDR_BITS=$(word 1,$(subst _, ,$*)) -GBLOCK_RAM=$(word 2,$(subst _, ,$*)) \
+	    -GRAM_STAGE=$(or $(word 3,$(subst _, ,$*)),0) \
 	    $(SHELL_IO_COMMON) $< > $(dir $@)/build.log 2>&1 || { tail -20 $(dir $@)/build.log; exit 1; }
 
 SHELL_IO_TB_BINS = $(addsuffix /sim,$(addprefix $(SHELL_IO_DIR)/tb/, \
-                   fifo_4_0 fifo_5_1 fifo_11_1 cdc_handshake_tb sync_reset_tb clock_reset_tb mac_port_tb))
+                   fifo_4_0 fifo_5_1 fifo_11_1 fifo_9_1_1 cdc_handshake_tb sync_reset_tb clock_reset_tb mac_port_tb))
 
 # Every bench also runs with every flop at a random start value, on three
 # seeds of that value

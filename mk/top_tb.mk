@@ -67,8 +67,12 @@ TOP_TB_ALL   = line_rate_64 line_rate_1518 mixed_sizes errored pause_stall \
                pause_holdoff_1518 pause_holdoff_mixed pause_holdoff_forward egress_half_rate \
                weights_quota
 
+# One log directory per seed, so that a random-start run is compared with the
+# plain run of its own seed
+TOP_TB_SHORT_DIR = $(TOP_TB_DIR)/short_$(TOP_TB_SEED)
+
 top-tb-short: $(TOP_TB_BIN)
-	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_DIR)/short \
+	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_SHORT_DIR) \
 	  --jobs $(TOP_TB_JOBS) --timeout 1200 --plusarg seed=$(TOP_TB_SEED) $(TOP_TB_SHORT)
 
 TOP_TB_FULL_DIR ?= $(TOP_TB_DIR)/full
@@ -83,14 +87,14 @@ top-tb-full: $(TOP_TB_BIN)
 # ----------------------------------------------------------------------------
 # The short list with every flop and memory at a random start value, drawn
 # from the run seed. Its stimulus must equal that of the plain run of the
-# same seed in $(TOP_TB_DIR)/short.
+# same seed in $(TOP_TB_SHORT_DIR).
 TOP_TB_RANDOM_DIR = $(TOP_TB_DIR)/random_$(TOP_TB_SEED)
 
 top-tb-random-start: $(TOP_TB_BIN)
 	python3 tb/top/run_top_tb.py --binary $(TOP_TB_BIN) --log-dir $(TOP_TB_RANDOM_DIR) \
 	  --jobs $(TOP_TB_JOBS) --timeout 1200 --plusarg seed=$(TOP_TB_SEED) \
 	  --plusarg verilator+rand+reset+2 --plusarg verilator+seed+$(TOP_TB_SEED) $(TOP_TB_SHORT); status=$$?; \
-	python3 tb/top/stimulus_check.py --scenarios $(TOP_TB_SHORT) -- $(TOP_TB_DIR)/short $(TOP_TB_RANDOM_DIR) \
+	python3 tb/top/stimulus_check.py --scenarios $(TOP_TB_SHORT) -- $(TOP_TB_SHORT_DIR) $(TOP_TB_RANDOM_DIR) \
 	  && exit $$status
 
 # ----------------------------------------------------------------------------

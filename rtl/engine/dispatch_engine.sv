@@ -1966,8 +1966,16 @@ module dispatch_engine
   assign host_worker   = host_addr_q[3][5:0];
 
 `ifndef SYNTHESIS
+  // The checks wait for an edge in reset, because a flop with a random start
+  // value keeps it until one, and rst_n itself may start high.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && host_read_q[2] && reg_read_addr[15:6] == REG_WORKER_CFG[15:6]
+    if (reset_seen && rst_n && host_read_q[2] && reg_read_addr[15:6] == REG_WORKER_CFG[15:6]
         && weight_index != reg_read_addr[5:0])
       $error("dispatch_engine: WORKER_CFG read meets a candidate weight read");
   end

@@ -181,8 +181,16 @@ module engine_regs
   end
 
 `ifndef SYNTHESIS
+  // The checks wait for an edge in reset, because a flop with a random start
+  // value keeps it until one, and rst_n itself may start high.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && quota_ask_q
+    if (reset_seen && rst_n && quota_ask_q
         && quota_reached != (sessions_q[quota_port_q] >= session_quota[quota_port_q]))
       $error("engine_regs: quota test of port %0d formed early differs from the decision cycle",
              quota_port_q);

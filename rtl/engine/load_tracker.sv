@@ -564,9 +564,16 @@ module load_tracker
   end
 
 `ifndef SYNTHESIS
-  // The checks start at the reset, because the state before it is arbitrary.
+  // The checks wait for an edge in reset, because a flop with a random start
+  // value keeps it until one, and rst_n itself may start high.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && draw_read) begin
+    if (reset_seen && rst_n && draw_read) begin
       if (load_first_q != load_q[draw_first_q] || load_second_q != load_q[draw_second_q])
         $error("load_tracker: candidate loads %0d %0d taken early, %0d %0d in the decision cycle",
                load_first_q, load_second_q, load_q[draw_first_q], load_q[draw_second_q]);
@@ -574,7 +581,7 @@ module load_tracker
           || weight_second_q != worker_weight[draw_second_q])
         $error("load_tracker: candidate weight changed before the decision");
     end
-    if (rst_n && draw_prepare && (packet_update || pinned_read || slot1_update))
+    if (reset_seen && rst_n && draw_prepare && (packet_update || pinned_read || slot1_update))
       $error("load_tracker: candidate read meets another use of the load multiplexers");
   end
 `endif

@@ -595,11 +595,19 @@ module sdram_controller #(
   end
 
 `ifndef SYNTHESIS
+  // The checks wait for an edge in reset, because a flop with a random start
+  // value keeps it until one, and core_rst_n itself may start high.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) if (!core_rst_n) reset_seen <= 1'b1;
+
   // --------------------------------------------------------------------------
   // Request rules
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (core_rst_n && req_valid && req_ready) begin
+    if (reset_seen && core_rst_n && req_valid && req_ready) begin
       if (req_count == '0 || req_count > 8'd128)
         $error("sdram_controller: request of %0d records", req_count);
       if ({1'b0, req_record[6:0]} + req_count > 9'd128)
@@ -623,7 +631,7 @@ module sdram_controller #(
                        (cur_write_q ? !wait_write_q[0] : !wait_read_q[0]);
 
   always @(posedge clk) begin
-    if (core_rst_n && (cas_go_q != cas_allowed || write_go_q != (cas_allowed && cur_write_q)))
+    if (reset_seen && core_rst_n && (cas_go_q != cas_allowed || write_go_q != (cas_allowed && cur_write_q)))
       $error("sdram_controller: early decision %0b, write %0b, against %0b from the waits",
              cas_go_q, write_go_q, cas_allowed);
   end
@@ -631,7 +639,7 @@ module sdram_controller #(
   // The write data registers load on write_issue, which must name exactly
   // the cycles in which the command decision chooses CMD_WRITE.
   always @(posedge clk) begin
-    if (core_rst_n && write_issue != (issue == CMD_WRITE))
+    if (reset_seen && core_rst_n && write_issue != (issue == CMD_WRITE))
       $error("sdram_controller: write_issue %0b with command %0d", write_issue, issue);
   end
 `endif

@@ -175,6 +175,16 @@ module sdram_phy #(
   // cycles after core_rst_n falls.
   sync_level u_run_sync (.clk(clk_fb), .rst_n(1'b1), .d(core_rst_n), .q(run_fb));
 
+`ifndef SYNTHESIS
+  // Configuration clears the run synchronizer, so the pins stay in reset
+  // until core_rst_n has crossed. A run from random start values gets the
+  // same start, as no reset can act before the first returned edge.
+  initial begin
+    u_run_sync.sync_meta_q = 1'b0;
+    u_run_sync.sync_hold_q = 1'b0;
+  end
+`endif
+
   logic [2:0] write_gray_at_fb;
   logic [2:0] write_index_at_fb;
 
@@ -311,8 +321,16 @@ module sdram_phy #(
   );
 
 `ifndef SYNTHESIS
+  // The check waits for a returned edge with run_fb low, because the flops
+  // of this side keep their random start values until one.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_fb) if (!run_fb) reset_seen <= 1'b1;
+
   always @(posedge clk_fb)
-    if (return_active && capture_valid && !return_ready)
+    if (reset_seen && return_active && capture_valid && !return_ready)
       $error("sdram_phy: read word lost at a full return FIFO");
 `endif
 

@@ -407,11 +407,19 @@ module trace_link #(
     else            checking_q <= 1'b1;
   end
 
+  // The checks also wait for an edge in reset, because a flop with a random
+  // start value, checking_q too, keeps it until one.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge sys_clk) if (!sys_rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge sys_clk) begin
-    if (checking_q && fifo_take_q && !(!owed_none_q && !fill_q && (drain_q || slice_room_q)))
+    if (reset_seen && checking_q && fifo_take_q && !(!owed_none_q && !fill_q && (drain_q || slice_room_q)))
       $error("trace_link: FIFO taken with %0d owed, fill %0b, drain %0b, slice room %0b",
              owed_q, fill_q, drain_q, slice_room_q);
-    if (checking_q && (owed_none_q != (owed_q == '0) || owed_one_q != (owed_q == 32'd1)))
+    if (reset_seen && checking_q && (owed_none_q != (owed_q == '0) || owed_one_q != (owed_q == 32'd1)))
       $error("trace_link: owed flags %0b %0b with %0d records owed", owed_none_q, owed_one_q, owed_q);
   end
 `endif

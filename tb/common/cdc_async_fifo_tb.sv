@@ -7,6 +7,7 @@
 module cdc_async_fifo_tb #(
   parameter int ADDR_BITS = 4,
   parameter bit BLOCK_RAM = 1'b0,
+  parameter bit RAM_STAGE = 1'b0,
   parameter int WORDS     = 20000
 );
 
@@ -27,7 +28,7 @@ module cdc_async_fifo_tb #(
   logic             rd_ready;
   logic             rd_active;
 
-  cdc_async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BLOCK_RAM(BLOCK_RAM)) dut (.*);
+  cdc_async_fifo #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS), .BLOCK_RAM(BLOCK_RAM), .RAM_STAGE(RAM_STAGE)) dut (.*);
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -200,8 +201,8 @@ module cdc_async_fifo_tb #(
     rd_stall_percent = 0;
     run_words(WORDS / 4);
 
-    $display("cdc_async_fifo_tb ADDR_BITS=%0d BLOCK_RAM=%0d: written %0d, read %0d, epochs %0d, full cycles %0d, errors %0d",
-             ADDR_BITS, BLOCK_RAM, written, received, wr_epoch, full_cycles, errors);
+    $display("cdc_async_fifo_tb ADDR_BITS=%0d BLOCK_RAM=%0d RAM_STAGE=%0d: written %0d, read %0d, epochs %0d, full cycles %0d, errors %0d",
+             ADDR_BITS, BLOCK_RAM, RAM_STAGE, written, received, wr_epoch, full_cycles, errors);
     if (errors != 0 || wr_epoch != 8'd3 || received < WORDS || full_cycles == 0) begin
       $display("FAIL");
       $fatal(1);

@@ -14,6 +14,10 @@ module IFS1P3DX #(
   output logic Q
 );
 
+  // Configuration sets the register to its reset value through GSR, so a
+  // run with random start values starts it there as well.
+  initial if (GSR == "ENABLED") Q = 1'b0;
+
   always @(posedge SCLK or posedge CD) begin
     if (CD)      Q <= 1'b0;
     else if (SP) Q <= D;

@@ -14,6 +14,10 @@ module OFS1P3BX #(
   output logic Q
 );
 
+  // Configuration sets the register to its reset value through GSR, so a
+  // run with random start values starts it there as well.
+  initial if (GSR == "ENABLED") Q = 1'b1;
+
   always @(posedge SCLK or posedge PD) begin
     if (PD)      Q <= 1'b1;
     else if (SP) Q <= D;

@@ -14,6 +14,10 @@ module OFS1P3IX #(
   output logic Q
 );
 
+  // Configuration sets the register to its reset value through GSR, so a
+  // run with random start values starts it there as well.
+  initial if (GSR == "ENABLED") Q = 1'b0;
+
   always @(posedge SCLK) begin
     if (CD)      Q <= 1'b0;
     else if (SP) Q <= D;
