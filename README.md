@@ -13,7 +13,7 @@ The engine (`rtl/engine`) is ASIC RTL that reaches its SRAMs, clock gate and
 clock divider only through the wrappers in `rtl/wrappers`, each with a
 behavioral view and an ECP5 view. The prototype shell is in `rtl/shell`,
 `rtl/host`, `rtl/trace` and `rtl/common`. The C++ reference model is in `model`, the
-Murphi protocol models in `formal`.
+Murphi protocol models in `formal`, and the lab host tool in `sw`.
 
 ## Documents
 
@@ -27,6 +27,7 @@ Murphi protocol models in `formal`.
 | `doc/io_budget.rst` | timing budgets of the external interfaces, assumed figures marked |
 | `doc/floorplan.rst` | placement of the units on the die and the port slice regions |
 | `doc/pin_plan.rst` | pin and bank plan: banks, balls, I/O standards and cells, pin budget, board rules |
+| `doc/host_tool.rst` | user guide of the lab host tool `rpchost` (specification, section 21) |
 | `model/README.rst` | the C++ reference model and the fill measurement |
 | `runs/` | records of the runs that decided something |
 
@@ -39,12 +40,20 @@ Murphi protocol models in `formal`.
 | `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI step buffer-tb) |
 | `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller, trace capture and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
 | `make sdram-model-check`, `make sdram-tb`, `make trace-tb` | the SDRAM model against good commands and one planted fault per checked figure, and the unit testbenches of the SDRAM controller and of trace capture with that model |
-| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side, the release rule (`make release-check`), the crossing and pad path checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, and beside place and route the netlist smoke test and the full-length simulations on seeds 1 to 3 with coverage and the Icarus run. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
+| `make sdram-clock-loss`, `make sdram-clock-loss-pause-one` | the directed benches of the returned SDRAM clock's loss (CI step sdram-clock-loss), and the one-cycle pause that is not detected (fails, known issue 22) |
+| `make engine-tb-stimulus`, `make top-tb-stimulus` | one seed (`ENGINE_TB_SEED`, `TOP_TB_SEED`) in the plain, coverage and random-start builds, every stimulus digest equal |
+| `make engine-tb-xinit`, `make top-tb-random-start` | the engine testbench's CI scenarios and cases, and the top-level short list, from random start values (`--x-initial unique`, `+verilator+rand+reset+2`) |
+| `make engine-tb-judge-selfcheck`, `make lane-check-selfcheck` | the known-miss judge failing a listed case on a wrong outcome, and the lane check failing on merged and missing cfg bus stage copies |
+| `python3 -m rpchost ...` (with `PYTHONPATH=sw`) | the lab host tool over the USB FIFO bridge or the top-level testbench's sockets (`doc/host_tool.rst`) |
+| `make host-tool-regmap-check`, `make host-tool-test`, `make host-tool-sim` | the host tool's register map regenerated from the RTL and compared with the register tables; its unit tests (scripted streams, an emulated switch, the decoder against the model's trace stream); the tool against the top-level testbench in socket mode (CI steps host-tool-regmap, host-tool-unit and host-tool-sim) |
+| `make host-tool-sim-line-rate`, `make host-tool-test-selfcheck` | counter reads at 64-byte line rate on seeds 1 to 3 (DR-22), and 21 planted faults in a copy of the tool, each caught, outside CI |
+| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side (a seed is stopped after 90 minutes), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
 expected on the path. `build/` holds every output and may be a link to a
 cache folder; flow stages are redone when their inputs' content changes.
+The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
@@ -142,7 +151,10 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
    host after 58 minutes, nor did the release 1 netlist on seed 3 after 86
-   minutes, so the rule of two seeds of three rests on seeds 1 and 2.
+   minutes, so the rule of two seeds of three rests on seeds 1 and 2. Run
+   alone on its own core beside other work, seed 3 reached the target's
+   two-hour time-out with 468 of 124,785 arcs unrouted, after about an hour
+   between 357 and 731 overused arcs (`runs/engine_ooc_10.md`).
 3. Residual protocol limits (specification section 8.4): a response later
    than the response timeout, after its session was cleared as lost, evicted
    and inserted again, or after three pin changes of its session, can lower a
@@ -193,17 +205,19 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    RTL of release 1.0 the 1,518-byte scenario offered 81.8 to 100.0 % and
    the mixed one 72.3 to 97.0 % on seed 1, with 280 and 520 PAUSE frames
    to the seven.
-   The rate sent to the seven is checked at 64 bytes only.
-   At larger sizes it is 94.3 to 99.9 % over the window, because the work
-   in flight among their clients and workers moves by a few frames, and
-   `line_rate_1518` with no port held sends 98.87 % of line rate to the
-   ports. `egress_half_rate` (R3-2), with port 5 drained at about half rate
+   The rate sent to each port is compared with its demand (the frames
+   bound for it that entered the switch in the window) and must be 99 % of
+   an ideal rate over windows of 1 ms or more (known issue 39). `egress_half_rate` (R3-2), with port 5 drained at about half rate
    by its partner, passes on seeds 1 to 3 with the seven at line rate and
    never paused (`runs/pause_isolation_1.md`). A held port stays marked
    until its queue empties, so its client is held off whenever the port is
    overloaded for that time, and a stall shorter than 1,024 cycles is not
-   seen. The hold-off scenarios send RPC frames only, so a held port fed
-   by forwarded frames, which cannot be steered, is not covered.
+   seen. `pause_holdoff_forward` holds port 3 at 1,518 bytes while port
+   0's other frames, which cannot be steered, are forwarded to it: port 0
+   is held off through its received pages and offers 82.2, 86.2 and 97.8
+   %, the held queue reaches 312, 276 and 252 pages, and the other six
+   offer 99.99 % or more and are never paused (seeds 1 to 3,
+   `runs/pause_isolation_2.md`).
 9. The Murphi message model runs one group of operations at a time to stay
    under five minutes, so a fault that needs two groups is not covered.
 10. The pipeline Murphi model does not model the fallback of a plain draw
@@ -259,8 +273,10 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 17. Every bitstream before run 5 had no delay on the RGMII inputs: nextpnr
    lets a DEL_VALUE from synthesis replace the DEL_MODE preset, and
    read_slang passes the default of 0. The taps are now given as a value
-   (39, the SCLK_CENTERED preset) and were read back from the routed netlist
-   by hand. No script checks them.
+   (39, the SCLK_CENTERED preset), and `make release-io` reads every input
+   delay tap (RGMII, DQ and USB) from the routed netlist of each seed and
+   compares it with the pin plan (`scripts/tap_check.py`), seen to fail on
+   one input at 38 taps and at none.
 18. The crossing check cannot see the write-to-read path of the two LUT RAM
    FIFOs, which nextpnr does not time, and where an asynchronous and a
    clocked arrival reach one input it credits both to the clock.
@@ -288,8 +304,10 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    receive clock of the release run is 127.31 MHz.
 22. A pause of a single cycle of the returned SDRAM clock is not detected:
    the SDRAM repeats one command and one read burst lands a word late
-   (specification, section 19.6). The directed benches of the returned
-   clock's loss (`runs/sdram_clock_loss_1.md`) are not in the repository.
+   (specification, section 19.6). `make sdram-clock-loss-pause-one` shows
+   it (one record read shifted) and fails; the other directed cases of the
+   returned clock's loss pass in `make sdram-clock-loss`, a CI step
+   (`runs/sdram_clock_loss_2.md`).
 23. The crossing check does not bound the LUT RAM read paths of the
    returned-clock command ring and return FIFO, the record FIFO and the
    engine FIFOs (design review R4-2), because nextpnr has no arc through
@@ -319,14 +337,11 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    planted `$error` printed 2,488 `%Error` lines in a passing run). It now
    fails any run whose log holds `%Error`, seen to fail on a stand-in
    binary that prints one before its PASS line. The reasons are patterns, so a listed case whose figures change
-   (records lost, frames carried) still counts as its known miss. In the
-   engine coverage runs `murphi_pin_wrap_disable` fails on three outcomes
-   that differ from its case file (HIT where REPIN is expected, then
-   OLD_PIN and SPILL) instead of the lost pin, so the release step
-   `engine-coverage-runs` fails. The coverage build draws other clock
-   phases from the same seed (the first host command ends in cycle 8317
-   against 8331), and the case's expected outcomes hold only at some
-   phases.
+   (records lost, frames carried) still counts as its known miss. No
+   reason accepts an outcome mismatch any longer: `murphi_pin_wrap_disable`
+   waits for each decision and reaches its lost pin on every seed, and
+   `make engine-tb-judge-selfcheck` (CI step engine-judge-check) shows the
+   judge failing a listed case whose first request expects HIT.
 26. The top-level bench allowed no SDRAM command at a clock edge inside a
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
@@ -376,7 +391,11 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 30. The cfg bus stage is written out in each of four blocks
    (`switch_core`, `pause_control`, `worker_table`, `mdio_master`) rather
    than kept in one module, and its copies are kept apart by a keep
-   attribute that no script checks.
+   attribute. `scripts/lane_check.py` counts each copy's flip-flops in the
+   netlist of `make pack-top` (153 in 8 blocks), and `make
+   lane-check-selfcheck` shows it failing on merged copies and on a netlist
+   without the `mdio_master` copy. It counts flip-flops per source line, so
+   two copies merged inside one block are not seen.
 31. In `mac_port_tb` the end-of-run RX_CUT check took its expected count
    from `mac_counters`' own event signals. It now counts from the frames
    driven: every frame that may be cut and does not arrive good owes one
@@ -394,9 +413,13 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    the transmit pins are now watched from the release of the reset pin,
    and `make shell_io-tb` also runs the bench with random start values on
    seeds 1 to 3 (30 seeds passed outside CI). The other unit benches of
-   `shell_io-tb` still fail with random start values (for example "rd_valid
-   high during reset" in `cdc_async_fifo_tb`) and run at zero start values
-   only. The bench's reader never stalls for the 16 µs detection time, so
+   `shell_io-tb` failed in 10 of 21 runs with random start values (for
+   example "rd_valid high during reset" in `cdc_async_fifo_tb`), each
+   because it checked at the first clock edge, before a reset low from time
+   zero had acted; every flop involved has a reset. They now check from the
+   edge after one in reset and run at random start values on seeds 1 to 3
+   in CI, `cdc_async_fifo_tb` also with the RAM stage of the trace readout
+   FIFO (`runs/top_tb_random_start_1.md`). The bench's reader never stalls for the 16 µs detection time, so
    the stated uncounted case of a frame with words in the FIFO that
    switch_core had not begun is never reached.
 32. A port's cut events are summed in two bits. A cut by clock loss before
@@ -437,32 +460,43 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    session below its quota (specification, section 13.4). `quota_double_error`
    shows five such refusals on every seed and the count restored by an
    engine reset.
-37. `weighted_share` takes its keys and draw seed from fixed values, so its
-   seeds differ only in clock drift and host flow control, and its shares
-   differ by at most 0.2 points between seeds. The ±10 % tolerance is shown
-   at a level of 29.07 per unit of weight only (specification, section 9.6).
-   The top-level scenario `weights_quota` checks no weighted share, and no
-   sweeper eviction happens in it, because the 5 ms idle limit is longer than
-   the run; evictions freeing quota are covered by the engine testbench's
-   `quota_sweep` alone. The port-clear term of the candidates' next-state
-   loads was reached in no run, because a candidate is drawn with masks that
-   already leave out a port going down unless its worker's port is rewritten
-   in the same frames.
-38. Trace capture alone, with the readout slice, made 167.98, 173.01 and
-   165.29 MHz on `clk_sys` against the 166 MHz held out of context, so
-   `make trace-capture-ooc` fails on seed 3 by 0.03 ns, on the read of the
-   record FIFO's block RAM into its output register
-   (`runs/trace_link_register_1.md`). The TRACE_READ wait for an empty
-   slice is reached by no testbench, because the host port cannot send a
-   command while a reply is under way.
+37. `weighted_share` draws its keys and draw seed from the run seed and
+   shows the ±10 % tolerance at two levels, Λ = 29.07 and 21.81 per unit of
+   weight (the weight-1 group +3.4 to +4.3 % and +1.8 to +5.8 % of share,
+   seeds 1 to 3, CI and full length); the level itself does not change with
+   the seed. `weights_quota` sets IDLE_LIMIT 1, so evictions free quota at
+   the top level (109 to 126 at short length, 1,143 to 1,159 at full
+   length), and checks the shares of new sessions of weights 1 and 2 within
+   +1.6 and −0.8 % at a level of 37.6, seeds 1 to 3; the eviction check at
+   short length rests on 1 to 10 new sessions a port. The port-clear term of
+   the candidates' next-state loads is reached by `engine_port_clear_candidate`
+   and, as a planted fault that removes it shows, by `zero_workers`, where
+   the release 2.0 record said no run reached it. Verilator 5.046 gives no
+   line count to an `if` or `else` branch whose body is a `return` in a
+   function, so those lines read as missed in the line coverage
+   (`load_tracker` 541 to 544, `two_choice` 46 to 49) (`runs/engine_tb_5.md`).
+38. Trace capture alone missed 166 MHz on `clk_sys` on seed 3 by 0.03 ns,
+   on the read of the readout FIFO's block RAM. A register stage now
+   follows the block RAM (168.35 to 178.99 MHz on seeds 1 to 3), but the
+   block RAM read without its output register (4.26 ns) still sets every
+   seed, with 0.07 to 0.08 ns to spare on seeds 3 and 4
+   (`runs/trace_ooc_4.md`). The TRACE_READ wait for an empty slice is
+   reached in the trace capture testbench (`read_behind_slice`, 63 cycles),
+   not at the top level, because the host port cannot send a command while
+   a reply is under way.
 39. A port stall shorter than 1,024 cycles is not marked held, and the mark
-   is cleared only when the port's queue empties. The hold-off scenarios send
-   RPC frames only, so other frames into a held port are not covered. The
-   rate sent to the seven other ports is checked at 99 % at 64 bytes only;
-   at 1,518 bytes and mixed sizes they are sent 94.3 to 99.9 % of line rate
-   while every one offers 100 % and none is paused, and `line_rate_1518` with
-   no port held is sent 98.87 %, which points at the testbench traffic
-   rather than the switch but was not shown (`runs/pause_isolation_1.md`).
+   is cleared only when the port's queue empties. The rate sent to a port
+   follows its demand: every rate window gives each port's demand, an ideal
+   rate (the demand sent in arrival order at line rate after the switch's
+   least latency) and the rate sent, and over windows of 1 ms or more a
+   port sent under 99 % of its ideal fails the run, at every size. At full
+   length `line_rate_1518` sends 98.87 % of line rate against an ideal of
+   98.35 to 100.00 %, every port 0.30 % under its ideal, so about 0.8 % of
+   the shortfall is the traffic and 0.3 % the switch. Over windows under 1
+   ms ports are sent up to 1.4 % (1,518 bytes) and 3.8 % (mixed sizes) under
+   the ideal, because some frames leave later than the least latency, and
+   the cause was not found, so those rates are printed only
+   (`runs/pause_isolation_2.md`).
 40. The release 1 comparison of the model (`make model-test`) and the digest
    generator (`make engine-tb-digests`) take commit e4836d2 from the
    repository history, so they fail plainly in a shallow clone. In
@@ -474,14 +508,25 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    operations, requests from a port other than their key's, INSERT_FAIL and
    separate idle and timeout ages, to stay under five minutes; two larger
    sizes were stopped undecided (protocol models document, section 2.5).
-42. `pause_holdoff_mixed` failed once: in the coverage build, whose traffic
-   differs from the plain build's for the same seed, a short run on seed 1
-   had port 0 offer 90.41 % of its line rate and receive 10 PAUSE frames
-   (165 µs) during the hold-off, although it had no frame for the held
-   port. The plain build passes the scenario at short length on seeds 1 and
-   4 to 7 and at full length on seeds 1 to 3, so the case comes from some
-   traffic draws. Its cause was not found (`runs/release_run_7.md`,
-   section 4). The scenario is not in the CI list.
+42. `pause_holdoff_mixed` failed once in the coverage build, with port 0
+   held off 10 times during the hold-off. With one stimulus per seed it was
+   reproduced in the plain build: 11 of seeds 1 to 40 failed at short
+   length. At mixed sizes a response is sized apart from its request, so
+   the demand on an egress port wanders about its line rate (99.9 to
+   110.2 % over the window), and a port asked for more than its line rate
+   is held off by its own egress queue, which the specification (section
+   17.2) now states as intended; the held port's pages lower *T* and bring
+   that level sooner. The hold-off check now allows an XOFF only from the
+   port's own egress queue at a window demand above its line rate, so under
+   the previous check the 11 seeds still fail. Under the present check 5 of
+   40 fail: seeds 8, 24 and 29 hold off a port through its received pages,
+   which wait in the queues of ports asked above line rate, with 0 to 18
+   pages queued for itself (an open failure of isolation); seed 28 is held
+   off by its own queue at a window demand of 95.0 %, its backlog built
+   before the window; seed 19 is sent 0.9882 of its ideal rate. No RTL was
+   changed. The draw of seed 10 passes as the CI case
+   `pause_holdoff_mixed_seed10` and the draw of seed 8 stays a failing case
+   (`pause_holdoff_mixed_seed8`) (`runs/pause_isolation_2.md`).
 43. In the release run, `engine-full-seed2` and `engine-coverage-runs` were
    judged FAIL and passed as their known misses only after two fixes to how
    they are judged (commits 2cbf3c9 and 1acda29): on seed 2 at full length
@@ -490,6 +535,47 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    at some clock phases, and the coverage build's streams differ from
    release 1, so its digests are printed and not checked. The release was
    not run again after the fixes.
+
+44. The host tool's board transport (pyftdi in synchronous FIFO mode, the
+   link drop through the bridge's reset mode) has never run, because the
+   machines that run the checks have no bridge, and pyftdi is not installed
+   there. Its 1 s reply time-out, its 2 s wait limit and the 10 ms reset
+   that must outlast the switch's USB clock monitor are not measured.
+45. The host protocol carries no check code on commands. A byte lost on the
+   way to the switch can merge two commands into one that is executed, a
+   write whose reply times out may or may not have taken effect, and status
+   3 does not tell a stopped engine from an engine access that timed out.
+   The tool resynchronizes with a link drop and a SCRATCH probe, never
+   repeats a write, and reads STATUS bit 9 to tell the two causes of status
+   3 apart (specification, section 21.5). Every command of the tool's
+   resynchronization overwrites SCRATCH.
+46. Runs of the top-level bench in socket mode are not reproducible cycle
+   for cycle, because the tool's bytes enter the bridge model at whichever
+   poll finds them. The bench's counter-read check (DR-22) counts the events
+   at the counter bank's own event registers, so the counting on the MAC
+   side is checked only by the end-of-run reconcile after each session.
+   Fill records are never decoded end to end, because a readout fails at the
+   first one, as it must, and the model's trace stream holds no gap or fill
+   records, so the decoder tests type those in from the trace record
+   format. The simulated switch runs at about 19 µs of simulated time a
+   second, so the tool's simulation time-outs are 120 s a reply.
+47. With random start values the USB bridge model reports WR# and OE# low at
+   its first `clk_usb` edge on seeds 10, 28 and 29 of `line_rate_64`: the
+   flops that drive them are preset by a reset that acts only at that edge,
+   and configuration sets them high on the device. No seed of the CI or
+   release lists meets it, and the model is not changed. Before the SDRAM
+   controller's reset acts, the SDRAM pins rely on configuration: the GSR
+   values of their I/O registers and a cleared run synchronizer (clock and
+   reset plan, section 3.6), which the simulation models with initial
+   values. That a flop with no reset powers up at its REGSET value was not
+   checked in a bitstream. Random start values depend on the seed alone, so
+   each seed tests one start state.
+48. The receive stream leaves each port slice through a register slice in
+   `mac_counters`, one cycle later than before, and a frame counts as begun
+   once its first word has entered that slice (clock and reset plan, section
+   3.4). No test targets the difference. A reset copy's inverter LUT is not
+   kept near its loads: in full-device run 17 one was placed 58 rows from
+   its copy (7.82 ns).
 
 ## Rule Changes
 

@@ -6,10 +6,10 @@ Seed 3 of the engine out of context had never finished routing (run 9,
 stopped after 58 minutes). It was run alone on a core of its own with
 `make engine-ooc-seed-3` (`flow/engine_ooc.tcl`, Yosys 0.69, nextpnr-ecp5
 0.11.1, static placer, 67 MHz), on the engine RTL of commit b6af813, which
-no later commit changes. The netlist equals that of run 9: 25,150 LUT4,
+later commits change only in simulation checks. The netlist equals that of run 9: 25,150 LUT4,
 1,645 CCU2C, 14,449 flip-flops and 97 DP16KD, placed as 29,410
-TRELLIS_COMB. The host ran four full-device place and route jobs and the
-work of other users beside it, at a load of 15 to 19 on 15 cores.
+TRELLIS_COMB. The host ran four full-device place and route jobs and other
+jobs beside it, at a load of 15 to 19 on 15 cores.
 
 ## 2. Result
 
