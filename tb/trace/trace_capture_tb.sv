@@ -1139,21 +1139,30 @@ module trace_capture_tb
         sdram_reset_release();
       end
     join
-    if (state != STATUS_DONE) error($sformatf("reset_in_readout: status %0d", state));
-    if (records.size() != result.kept)
-      error($sformatf("reset_in_readout: %0d records of %0d promised", records.size(), result.kept));
+    check_cut_readout("reset_in_readout", state, result.kept, records, kept, fills);
+    $display("reset_in_readout: %0d kept records, then %0d fill records", records.size() - fills, fills);
+    if (fills == 0) error("reset_in_readout: no fill record after the reset");
+    wait_memory_ready("reset_in_readout");
+  endtask
+
+  // A readout cut by a loss: every record before the first fill record
+  // equals the kept one, and only fill records follow it
+  task automatic check_cut_readout(input string name, input int state, input int promised,
+                                   input logic [63:0] records [$], input logic [63:0] kept [$],
+                                   output int fills);
+    fills = 0;
+    if (state != STATUS_DONE) error($sformatf("%s: status %0d", name, state));
+    if (records.size() != promised)
+      error($sformatf("%s: %0d records of %0d promised", name, records.size(), promised));
     foreach (records[index]) begin
       if (records[index] == 64'h0000_0070_0000_0000) begin
         fills++;
       end else begin
-        if (fills != 0) error($sformatf("reset_in_readout: record %0d after a fill record", index));
+        if (fills != 0) error($sformatf("%s: record %0d after a fill record", name, index));
         if (records[index] !== kept[index])
-          error($sformatf("reset_in_readout: record %0d is %h, kept %h", index, records[index], kept[index]));
+          error($sformatf("%s: record %0d is %h, kept %h", name, index, records[index], kept[index]));
       end
     end
-    $display("reset_in_readout: %0d kept records, then %0d fill records", records.size() - fills, fills);
-    if (fills == 0) error("reset_in_readout: no fill record after the reset");
-    wait_memory_ready("reset_in_readout");
   endtask
 
   // ==========================================================================
@@ -1199,18 +1208,7 @@ module trace_capture_tb
         stop_returned_clock();
       end
     join
-    if (state != STATUS_DONE) error($sformatf("clock_stop_in_readout: status %0d", state));
-    if (records.size() != result.kept)
-      error($sformatf("clock_stop_in_readout: %0d records of %0d promised", records.size(), result.kept));
-    foreach (records[index]) begin
-      if (records[index] == 64'h0000_0070_0000_0000) begin
-        fills++;
-      end else begin
-        if (fills != 0) error($sformatf("clock_stop_in_readout: record %0d after a fill record", index));
-        if (records[index] !== kept[index])
-          error($sformatf("clock_stop_in_readout: record %0d is %h, kept %h", index, records[index], kept[index]));
-      end
-    end
+    check_cut_readout("clock_stop_in_readout", state, result.kept, records, kept, fills);
     if (fills == 0) error("clock_stop_in_readout: no fill record after the loss");
 
     reg_read(REG_STATUS, data);
