@@ -112,11 +112,16 @@ module clock_reset_tb;
 
   // The two clk_sdram copies must equal the synchronizer output of two
   // clk_sdram edges before, and fall with it.
+  // As for clk_sys, the check starts after eight edges, because the flops
+  // keep their start values until the reset has acted on an edge.
   logic [1:0] sdram_root_last     = '0;
   int         sdram_copy_releases = 0;
+  int         sdram_edges         = 0;
+
+  always @(posedge clk_sdram) if (sdram_edges < 8) sdram_edges <= sdram_edges + 1;
 
   always @(negedge clk_sdram) begin
-    if ({rst_sdram_phy_n, rst_sdram_n} != {2{&sdram_root_last & dut.sdram_sync_n}})
+    if (sdram_edges == 8 && {rst_sdram_phy_n, rst_sdram_n} != {2{&sdram_root_last & dut.sdram_sync_n}})
       expect_true(1'b0, $sformatf("sdram copies %b%b, root %b after %b", rst_sdram_phy_n, rst_sdram_n,
                                   dut.sdram_sync_n, sdram_root_last));
     if (sdram_root_last == 2'b01 && dut.sdram_sync_n && !rst_sdram_n) sdram_copy_releases++;
