@@ -60,13 +60,15 @@ def listed_for(step, rows):
 ENGINE_CASE = re.compile(r"^(\S+)\s+(PASS|FAIL)\s+(.*?)\s+\d+\.\d s\s+(\S*)$")
 ENGINE_TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
 ENGINE_RAN = re.compile(r"^errors=\d+ cycles=\d+( [^,]*)?$")
+TOP_CASE = re.compile(r"^(PASS|FAIL) (\S+)\s+\d+\.\d s  (.*?)  (\S+)$")
 LOOP_CASE = re.compile(r"^(PASS|FAIL) (\S+?)(?:: (.*))?$")
 BENCH_TOTAL = re.compile(r"^(\w+): (\d+) scenarios, .*, (\d+) errors$")
 
 # The error count that a bench gives in its own log
 BENCH_ERRORS = (re.compile(r"^RESULT \S+ (?:PASS|FAIL) errors=(\d+)"),
                 re.compile(r"^buffer_tb: \S+ FAIL, (\d+) of \d+ checks failed"),
-                re.compile(r"^\w+: \d+ scenarios, .*, (\d+) errors$"))
+                re.compile(r"^\w+: \d+ scenarios, .*, (\d+) errors$"),
+                re.compile(r"^top_tb: scenario \S+ seed \d+, (\d+) errors, simulated \d+$"))
 ERROR_LINE = re.compile(r"\bERROR\b")
 # A simulator error is the bench's own end only when it names a bench file
 SIMULATOR_ERROR = re.compile(r"%(Error|Fatal)")
@@ -86,6 +88,12 @@ def case_verdicts(lines, listed):
             if match:
                 ran = bool(ENGINE_RAN.match(match.group(3)))
                 cases[match.group(1)] = (match.group(2) == "FAIL", match.group(3) if ran else None,
+                                         match.group(4) or None)
+                continue
+            match = TOP_CASE.match(line)
+            if match:
+                ran = match.group(3).startswith("exit ")
+                cases[match.group(2)] = (match.group(1) == "FAIL", match.group(3) if ran else None,
                                          match.group(4) or None)
         passed, failed = int(totals[-1].group(1)), int(totals[-1].group(2))
         if passed + failed != len(cases) or sum(f for f, _, _ in cases.values()) != failed:

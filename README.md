@@ -524,9 +524,13 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    pages queued for itself (an open failure of isolation); seed 28 is held
    off by its own queue at a window demand of 95.0 %, its backlog built
    before the window; seed 19 is sent 0.9882 of its ideal rate. No RTL was
-   changed. The draw of seed 10 passes as the CI case
-   `pause_holdoff_mixed_seed10` and the draw of seed 8 stays a failing case
-   (`pause_holdoff_mixed_seed8`) (`runs/pause_isolation_2.md`).
+   changed. That sweep ran on the stimulus before one stimulus per seed,
+   which draws other traffic for every seed, and the present stimulus was
+   not swept: seed 1 passes (CI step top-tb), seed 8 passes, and seed 10
+   holds off port 0 eight times through its received pages and ports 2 and
+   4 by their own queues at a window demand under line rate, so the case
+   `pause_holdoff_mixed_seed10` is the known miss of CI step
+   top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9).
 43. In the release run, `engine-full-seed2` and `engine-coverage-runs` were
    judged FAIL and passed as their known misses only after two fixes to how
    they are judged (commits 2cbf3c9 and 1acda29): on seed 2 at full length

@@ -188,3 +188,23 @@ this change touches. `mixed_sizes` at short length on seed 1 failed its own
 check on the RTL of the head (2.325 of 2.337 Mpps offered), and this was not
 followed up. The hold-off scenarios still send no frames through a port
 whose link partner stalls for under 1,024 cycles.
+
+## 9. After One Stimulus per Seed
+
+The sweeps above ran on the testbench of commit 36ab2eb with this change.
+The top-level bench now draws every source from its own generator seeded
+from the run seed, which gives other traffic for every seed, so the seeds
+above no longer name the same draws. On the merged tree of commit e8ae709
+with this bench, `pause_holdoff_mixed` passes on seed 1 (CI step top-tb)
+and on seed 8, and fails on seed 10:
+
+```
+2997190000 ERROR: port 0 held off 8 times through its received pages during the hold-off
+2997190000 ERROR: port 0 paused by the switch during the hold-off
+2997190000 ERROR: port 2 held off by its own egress queue during the hold-off, with a demand of 99.59 %
+2997190000 ERROR: port 4 held off by its own egress queue during the hold-off, with a demand of 96.65 %
+```
+
+The case `pause_holdoff_mixed_seed10` is therefore the known miss of CI
+step top-tb-holdoff-cases, beside `pause_holdoff_mixed_seed8`, which must
+pass. The sweep of seeds 1 to 40 was not repeated on the new stimulus.
