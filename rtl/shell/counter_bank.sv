@@ -341,8 +341,16 @@ module counter_bank
   // passing test.
   /* verilator coverage_off */
   /* verilator lint_off SYNCASYNCNET */
+  // The check starts at the edge after one in reset, because flops at
+  // random start values keep them until such an edge.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && scan_word_q != WORDS'(1) << scan_q)
+    if (reset_seen && rst_n && scan_word_q != WORDS'(1) << scan_q)
       $error("counter_bank: one-hot position %h apart from scanner %0d", scan_word_q, scan_q);
   end
   /* verilator lint_on SYNCASYNCNET */
