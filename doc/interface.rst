@@ -353,12 +353,16 @@ holds it until the answer comes back through the handshake crossing to
 ``clk_sdram``. A read is answered with the value of the register in the
 ``clk_sdram`` cycle that executes it, and a write takes effect in that cycle.
 Writes are acknowledged the same way, so a REG_WRITE reply to a trace
-register means that the write has taken effect. ``reg_done`` follows
-``reg_valid`` by 16 to 18 ``clk_sys`` cycles, where the other ``clk_sys``
-registers answer after 6.
+register means that the write has taken effect. Trace capture may lie
+across the die from the register file, so the request and its fields are
+registered where they reach trace capture and the answer where it reaches
+the register file, and trace capture takes no request in the two cycles
+after an answer, while the register file still holds the request it has
+answered. ``reg_done`` follows ``reg_valid`` by 17 or 18 ``clk_sys``
+cycles, where the other ``clk_sys`` registers answer after 6.
 
 While ``clk_sdram`` is in reset, an access is answered in ``clk_sys``, and
-``reg_done`` follows ``reg_valid`` by 4 cycles. TRACE_STATUS then reads 0x80, every other trace register reads 0,
+``reg_done`` follows ``reg_valid`` by 5 cycles. TRACE_STATUS then reads 0x80, every other trace register reads 0,
 and writes are dropped. The ``clk_sys`` side learns of the reset through a
 two-flop synchronizer, so an access issued up to 4 ``clk_sys`` cycles after
 ``rst_sdram_n`` is released is still answered as in reset. An access under way
@@ -369,9 +373,11 @@ when the reset starts is answered as in reset, and a write that reached
 -----------
 
 A TRACE_READ command is checked in ``clk_sdram`` (specification, section
-18.5). The answer returns 14 to 16 ``clk_sys`` cycles after the request
-reaches trace capture, so the reply header reaches the USB transmit FIFO
-about 20 cycles after the last command byte leaves the receive FIFO. It
+18.5). The request is registered where it reaches trace capture and the
+answer where it reaches the host port, as for a register access. The answer
+returns 15 to 17 ``clk_sys`` cycles after the request reaches trace
+capture, so the reply header reaches the USB transmit FIFO about 22 cycles
+after the last command byte leaves the receive FIFO. It
 gives a payload length of eight bytes per record, and the records follow as
 the readout FIFO and the USB bridge allow. The SDRAM reads
 a record every 40 ns, which is faster than the bridge sends its eight bytes,

@@ -234,19 +234,28 @@ module host_bridge
   host_rsp_t   eng_rsp_q;
   host_rsp_t   eng_rsp_late_q;
 
+  logic        trace_read_done_q;
+  logic [7:0]  trace_read_status_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_done_q        <= 1'b0;
       eng_rsp_valid_q   <= 1'b0;
       eng_rsp_refused_q <= 1'b0;
+      trace_read_done_q <= 1'b0;
     end else begin
       reg_done_q        <= reg_done;
       eng_rsp_valid_q   <= eng_rsp_valid && eng_accepted_q;
       eng_rsp_refused_q <= eng_rsp_refused;
+      trace_read_done_q <= trace_read_done;
     end
   end
 
+  // Trace capture's answer to a readout request is registered too, and
+  // trace capture takes no request in the two cycles after it answers,
+  // while the request is still seen high.
   always_ff @(posedge clk) begin
+    trace_read_status_q <= trace_read_status;
     reg_rdata_q      <= reg_rdata;
     eng_rsp_q        <= eng_rsp;
     reg_rdata_late_q <= reg_rdata_q;
@@ -605,13 +614,13 @@ module host_bridge
 
           // trace capture answer
           CMD_TRACE: begin
-            if (trace_read_done) begin
+            if (trace_read_done_q) begin
               trace_request_q <= 1'b0;
-              trace_reply_q   <= trace_read_status == ST_DONE && trace_read_count != '0;
+              trace_reply_q   <= trace_read_status_q == ST_DONE && trace_read_count != '0;
               records_left_q  <= trace_read_count;
               sent_byte_q     <= '0;
-              start_reply(trace_read_status, 5'd0);
-              if (trace_read_status == ST_DONE) reply_header_q[63:32] <= {trace_read_count[28:0], 3'b000};
+              start_reply(trace_read_status_q, 5'd0);
+              if (trace_read_status_q == ST_DONE) reply_header_q[63:32] <= {trace_read_count[28:0], 3'b000};
             end
           end
 

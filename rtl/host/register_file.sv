@@ -254,30 +254,39 @@ module register_file
   // Trace registers
   // --------------------------------------------------------------------------
   // A trace access, read or write, is held until trace capture answers it
-  // through its clk_sdram crossing.
-  logic trace_access;
-  logic trace_answer;
-  logic trace_done_q;
+  // through its clk_sdram crossing. Trace capture may be placed across the
+  // die, so its answer is registered here before it is used, and trace
+  // capture takes no request in the two cycles after it answers. The
+  // access's fields go to trace capture straight from the host port's
+  // registers, which hold them until the answer, and trace capture registers
+  // them where they arrive, so no enable from here has to cross the die.
+  logic        trace_access;
+  logic        trace_answer;
+  logic        trace_done_q;
+  logic        trace_arrived_q;
+  logic [31:0] trace_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) trace_arrived_q <= 1'b0;
+    else        trace_arrived_q <= trace_done;
+  end
+
+  always_ff @(posedge clk) trace_data_q <= trace_data;
 
   assign trace_access = reg_valid && in_trace;
-  assign trace_answer = trace_done && trace_request;
+  assign trace_answer = trace_arrived_q && trace_request;
+  assign trace_write  = reg_write;
+  assign trace_index  = reg_addr[3:0];
+  assign trace_wdata  = reg_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_request <= 1'b0;
-      trace_write   <= 1'b0;
-      trace_index   <= '0;
-      trace_wdata   <= '0;
       trace_done_q  <= 1'b0;
     end else begin
       trace_done_q <= trace_answer;
       if (trace_answer)      trace_request <= 1'b0;
       else if (trace_access) trace_request <= 1'b1;
-      if (trace_access) begin
-        trace_write <= reg_write;
-        trace_index <= reg_addr[3:0];
-        trace_wdata <= reg_wdata;
-      end
     end
   end
 
@@ -313,7 +322,7 @@ module register_file
         endcase
       end
       if (counter_answer) reg_rdata <= counter_data;
-      if (trace_answer)   reg_rdata <= trace_data;
+      if (trace_answer)   reg_rdata <= trace_data_q;
     end
   end
 

@@ -177,13 +177,51 @@ module trace_link #(
   logic         spare_valid_q;
   logic         slice_empty;
 
+  // The host port and the register file may be placed across the die, so
+  // their requests and fields are registered here before any logic, and
+  // their answers are registered at their own end. A request is therefore
+  // seen a cycle late, and its requester sees the answer a cycle late and
+  // drops the request a cycle after that, so the two cycles after an answer
+  // take no request.
+  logic        reg_request_q;
+  logic        reg_write_q;
+  logic [3:0]  reg_index_q;
+  logic [31:0] reg_wdata_q;
+  logic        read_request_q;
+  logic [31:0] read_first_q;
+  logic [31:0] read_count_q;
+  logic [1:0]  rest_q;
+  logic        resting;
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      reg_request_q  <= 1'b0;
+      read_request_q <= 1'b0;
+      rest_q         <= '0;
+    end else begin
+      reg_request_q  <= reg_request;
+      read_request_q <= read_request;
+      rest_q         <= {rest_q[0], local_state_q == LOCAL_ANSWER};
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    reg_write_q  <= reg_write;
+    reg_index_q  <= reg_index;
+    reg_wdata_q  <= reg_wdata;
+    read_first_q <= read_first;
+    read_count_q <= read_count;
+  end
+
+  assign resting       = rest_q != '0;
   assign readout_free  = owed_none_q && slice_empty;
-  assign take_register = local_state_q == LOCAL_IDLE && reg_request;
-  assign take_readout  = local_state_q == LOCAL_IDLE && !reg_request && read_request && readout_free;
+  assign take_register = local_state_q == LOCAL_IDLE && !resting && reg_request_q;
+  assign take_readout  = local_state_q == LOCAL_IDLE && !resting && !reg_request_q && read_request_q &&
+                         readout_free;
 
   assign request_valid = local_state_q == LOCAL_SEND && sdram_running;
-  assign request_data  = for_readout_q ? {CMD_READOUT, 4'h0, read_count, read_first}
-                                       : {kind_q, reg_index, 32'd0, reg_wdata};
+  assign request_data  = for_readout_q ? {CMD_READOUT, 4'h0, read_count_q, read_first_q}
+                                       : {kind_q, reg_index_q, 32'd0, reg_wdata_q};
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -198,14 +236,14 @@ module trace_link #(
         LOCAL_IDLE: begin
           if (take_register || take_readout) begin
             for_readout_q <= take_readout;
-            read_zero_q   <= read_count == '0;
-            read_one_q    <= read_count == 32'd1;
-            kind_q        <= reg_write ? CMD_WRITE : CMD_READ;
+            read_zero_q   <= read_count_q == '0;
+            read_one_q    <= read_count_q == 32'd1;
+            kind_q        <= reg_write_q ? CMD_WRITE : CMD_READ;
             if (sdram_running) begin
               local_state_q <= LOCAL_SEND;
             end else begin
               answer_q      <= take_readout ? {24'd0, STATUS_BUSY} :
-                               (!reg_write && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+                               (!reg_write_q && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
               local_state_q <= LOCAL_ANSWER;
             end
           end
@@ -214,7 +252,7 @@ module trace_link #(
         LOCAL_SEND: begin
           if (!sdram_running) begin
             answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
-                             (kind_q == CMD_READ && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+                             (kind_q == CMD_READ && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
             local_state_q <= LOCAL_ANSWER;
           end else if (request_ready) begin
             local_state_q <= LOCAL_WAIT;
@@ -227,7 +265,7 @@ module trace_link #(
             local_state_q <= LOCAL_ANSWER;
           end else if (!sdram_running) begin
             answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
-                             (kind_q == CMD_READ && reg_index == REG_STATUS) ? STATUS_IN_RESET : '0;
+                             (kind_q == CMD_READ && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
             local_state_q <= LOCAL_ANSWER;
           end
         end
@@ -293,8 +331,12 @@ module trace_link #(
   logic        take_next;
   logic [63:0] source_record;
 
+  // A fill record is taken by the same registered take as a FIFO word, so
+  // that no record taken depends on the slice's room flag in its own cycle:
+  // the room flag lies by the host port's ready, and the take by the FIFO's
+  // output, and a loop through both crossed the die twice.
   assign accepted = read_done && answer_q[7:0] == 8'd0;
-  assign pop      = fill_q ? !owed_none_q && (drain_q || slice_room_q) : fifo_take_q && fifo_valid;
+  assign pop      = fifo_take_q && (fill_q || fifo_valid);
   assign load     = pop && !drain_q;
 
   always_comb begin
@@ -302,7 +344,7 @@ module trace_link #(
     owed_none_next = owed_none_q;
     owed_one_next  = owed_one_q;
     if (accepted) begin
-      owed_next      = read_count;
+      owed_next      = read_count_q;
       owed_none_next = read_zero_q;
       owed_one_next  = read_one_q;
     end else if (fill_q && drain_q) begin
@@ -351,7 +393,8 @@ module trace_link #(
   // cycle ahead from flops only, and as though the present take will move
   // a record, so it can miss a cycle in which the slice has room but never
   // takes without room. Outside a drain it reads at most every other cycle,
-  // several times the host port's rate. A record counts as handed over when
+  // several times the host port's rate, and fill records are taken the same
+  // way, with the FIFO's read side flushed. A record counts as handed over when
   // it enters the slice, and a reply ends only when the slice is empty too.
   assign head_free     = !head_valid_q || record_ready;
   assign source_record = fill_q ? FILL_RECORD : fifo_data;
@@ -365,7 +408,8 @@ module trace_link #(
     else                          slice_room_next = !spare_valid_q;
   end
 
-  assign take_next = !owed_none_q && !(fifo_take_q && owed_one_q) && !fill_q && sdram_running &&
+  assign take_next = !owed_none_q && !(fifo_take_q && owed_one_q) && !(fill_q && drain_q) &&
+                     (fill_q || sdram_running) &&
                      (drain_q || read_cancel || (!spare_valid_q && !fifo_take_q));
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
@@ -416,7 +460,7 @@ module trace_link #(
   always @(posedge sys_clk) if (!sys_rst_n) reset_seen <= 1'b1;
 
   always_ff @(posedge sys_clk) begin
-    if (reset_seen && checking_q && fifo_take_q && !(!owed_none_q && !fill_q && (drain_q || slice_room_q)))
+    if (reset_seen && checking_q && fifo_take_q && !(!owed_none_q && (drain_q || slice_room_q)))
       $error("trace_link: FIFO taken with %0d owed, fill %0b, drain %0b, slice room %0b",
              owed_q, fill_q, drain_q, slice_room_q);
     if (reset_seen && checking_q && (owed_none_q != (owed_q == '0) || owed_one_q != (owed_q == 32'd1)))
