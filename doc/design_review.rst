@@ -22,6 +22,9 @@ reach what they cover were found in the second release and added R5-1 to
 R5-5, and faults found later in the engine and top-level testbenches are
 DR-23 to DR-25 and DR-26 to DR-28. A failed hold-off run at mixed sizes added
 DR-29, and checks that fired before their reset had acted added DR-30.
+A release run that missed ``clk_sys`` on every seed added DR-31, and the
+top-level checks that it and the work after it found weak added DR-32 and
+DR-33.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -726,12 +729,66 @@ yet written or not yet passing.
        of their I/O registers and the configuration value of the run
        synchronizer until the controller's reset reaches them. The I/O
        register models start at their GSR value and the run synchronizer at
-       zero in simulation.
+       zero in simulation. The counter bank's one-hot scan check had the
+       same fault and failed ``top-random-seed2`` of Release Run 8 at
+       252 ns; it waits for an edge in reset too.
      - CI step top-tb-random on seed 1. Seeds 1 to 3 of the short list and
        the reset phase of ``line_rate_64`` on seeds 1 to 29
        (Top-Level Testbench Run 2). The USB bridge model still reports WR#
        and OE# low at its first edge on seeds 10, 28 and 29, which is not
        fixed.
+
+   * - DR-31
+     - The release run of commit b620bd9 (Release Run 8) missed ``clk_sys``
+       on all four seeds (108.50 to 123.14 MHz). Its worst paths ran between
+       the host port by the USB pins and trace capture by the SDRAM pins:
+       the trace register request of ``register_file`` and the readout
+       request of ``host_bridge`` went straight into the request logic of
+       ``trace_link``, and its answers straight into the register file's
+       answer logic and the host port's sequencer, so each path had logic
+       at both ends of a route across the die.
+     - serious
+     - ``trace_link`` registers the requests and their fields where they
+       arrive, the register file and the host port register its answers
+       where they arrive, and ``trace_link`` takes no request in the two
+       cycles after an answer, while its requester still holds the request
+       it has answered. A trace register access now takes 17 or 18
+       ``clk_sys`` cycles, 5 in reset (interface, section 4.2).
+     - Trace capture unit bench (20 scenarios, ``read_behind_slice``
+       included) and ``trace-tb-stated-loss``; top-level ``trace_readout``,
+       ``trace_readout_cut`` and ``sdram_reset`` on seeds 1 to 3 and the CI
+       list on seed 1; ``host-tool-sim``. The top-level bench checks the
+       latency of every trace register access against the interface
+       (DR-33). The full-device figures are in the release run record.
+   * - DR-32
+     - The ``clk_sdram`` reset sweep of ``sdram_reset`` steps its reset 4 ns
+       per trial, but the request and the reset's end are quantized to
+       three clocks, so the measured offsets jump (from -2 to 12 ns on seed
+       1 with the registered trace requests), and the sweep could pass over
+       the first ``clk_sys`` cycle after the reset, which it must reach.
+     - minor
+     - When the fixed steps miss that cycle, up to 24 further register
+       accesses aim at it from the nearest access after the reset. The
+       sweep's first trials are unchanged.
+     - ``sdram_reset`` on seed 1: the fixed steps missed the cycle, the
+       third further access reached it (``swept accesses: 21 answered as in
+       reset, 18 executed, 1 requests in the first clk_sys cycle``); seeds 2
+       and 3.
+   * - DR-33
+     - No check held the latency of a trace register access that the
+       interface states, so the figure in the interface (16 to 18 cycles, 4
+       in reset) had drifted from the RTL.
+     - minor
+     - The top-level bench counts every trace register access from the
+       register file's ``reg_valid`` to its ``reg_done``: one issued at
+       least 8 cycles after a ``clk_sdram`` reset and answered before the
+       next must take 17 or 18 cycles, one issued at least 4 cycles into a
+       reset 5, and accesses at a reset's edge are counted only. The counts
+       are printed at the end of every run.
+     - Seen to fail with bounds of 18 to 20 and 6 (48 errors in
+       ``trace_readout``, ``trace_readout_cut`` and ``sdram_reset``, seed 1);
+       passes with 17 to 18 and 5 in every scenario of the CI list on seed
+       1 (135 running, 16 in reset and 12 at an edge in ``sdram_reset``).
 
 2. Residual Limitations
 =======================

@@ -405,6 +405,7 @@
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3], port_events);
     if (stream_compared[0] == 0) tb_error("no decision was compared with the model");
     sdram_summary();
+    trace_access_report();
     stimulus_report();
     $display("top_tb: scenario %s seed %0d, %0d errors, simulated %0t", scenario, run_seed, errors, $time);
     if (errors == 0) $display("top_tb: PASS %s", scenario);

@@ -590,6 +590,74 @@
   endtask
 
   // ==========================================================================
+  // Latency of trace register accesses (interface, section 4.2)
+  // ==========================================================================
+  // Counted in clk_sys cycles from the register file's reg_valid to its
+  // reg_done. An access issued at least 8 cycles after the end of a
+  // clk_sdram reset and answered before the next takes TRACE_ACCESS_MIN to
+  // TRACE_ACCESS_MAX cycles, and one issued at least 4 cycles into a reset
+  // is answered as in reset after TRACE_ACCESS_IN_RESET. Accesses that meet
+  // the edges of a reset are only counted.
+  localparam int TRACE_ACCESS_MIN      = 17;
+  localparam int TRACE_ACCESS_MAX      = 18;
+  localparam int TRACE_ACCESS_IN_RESET = 5;
+
+  longint trace_access_cycle   = 0;
+  longint trace_access_start   = 0;
+  longint sdram_level_cycles   = 0;
+  bit     sdram_level_q        = 1'b0;
+  bit     trace_access_open    = 1'b0;
+  bit     trace_access_running = 1'b0;
+  bit     trace_access_held    = 1'b0;
+  int     trace_access_counts [3] = '{0, 0, 0};
+  int     trace_access_lo     = 0;
+  int     trace_access_hi     = 0;
+
+  always @(posedge dut.clk_sys) begin
+    int latency;
+    trace_access_cycle++;
+    if ((dut.rst_sdram_n === 1'b1) != sdram_level_q) begin
+      sdram_level_q      = dut.rst_sdram_n === 1'b1;
+      sdram_level_cycles = 0;
+    end else begin
+      sdram_level_cycles++;
+    end
+    if (trace_access_open && !sdram_level_q) trace_access_running = 1'b0;
+    if (trace_access_open && dut.reg_done === 1'b1) begin
+      trace_access_open = 1'b0;
+      latency = int'(trace_access_cycle - trace_access_start);
+      if (trace_access_running) begin
+        if (trace_access_counts[0] == 0 || latency < trace_access_lo) trace_access_lo = latency;
+        if (trace_access_counts[0] == 0 || latency > trace_access_hi) trace_access_hi = latency;
+        trace_access_counts[0]++;
+        if (latency < TRACE_ACCESS_MIN || latency > TRACE_ACCESS_MAX)
+          tb_error($sformatf("trace register access answered after %0d cycles with clk_sdram running, not %0d to %0d",
+                             latency, TRACE_ACCESS_MIN, TRACE_ACCESS_MAX));
+      end else if (trace_access_held) begin
+        trace_access_counts[1]++;
+        if (latency != TRACE_ACCESS_IN_RESET)
+          tb_error($sformatf("trace register access answered after %0d cycles in a clk_sdram reset, not %0d",
+                             latency, TRACE_ACCESS_IN_RESET));
+      end else begin
+        trace_access_counts[2]++;
+      end
+    end
+    if (dut.u_register_file.trace_access === 1'b1) begin
+      trace_access_open    = 1'b1;
+      trace_access_start   = trace_access_cycle;
+      trace_access_running = sdram_level_q && sdram_level_cycles >= 8;
+      trace_access_held    = !sdram_level_q && sdram_level_cycles >= 4;
+    end
+  end
+
+  task automatic trace_access_report();
+    if (trace_access_counts[0] + trace_access_counts[1] + trace_access_counts[2] == 0) return;
+    $display("trace register accesses: %0d with clk_sdram running in %0d to %0d cycles, %0d in reset in %0d, %0d at a reset's edge",
+             trace_access_counts[0], trace_access_lo, trace_access_hi, trace_access_counts[1], TRACE_ACCESS_IN_RESET,
+             trace_access_counts[2]);
+  endtask
+
+  // ==========================================================================
   // Reset of clk_sdram alone
   // ==========================================================================
   longint  sdram_resets = 0;
@@ -660,53 +728,76 @@
   int reset_sweep_in_reset    = 0;
   int reset_sweep_executed    = 0;
 
-  task automatic reset_access_sweep(input int trials);
-    realtime     first_offset;
+  // One access with the reset pulsed delay after the command is queued,
+  // started on one of three USB edges, giving the request's distance from
+  // the end of the reset.
+  task automatic reset_sweep_trial(input int trial, input bit readout, input realtime delay, input int phase,
+                                   output realtime offset);
     realtime     access_at;
-    realtime     delay;
-    realtime     offset;
     logic [31:0] value;
-    bit          readout;
     int          queued;
+    // The request is quantized to the USB clock and the reset's end to
+    // clk_sdram. Starting on one of three USB edges shifts their offsets by
+    // thirds of a clk_sdram cycle.
+    repeat (phase) @(posedge usb_clkout);
+    access_at = -1;
+    queued = host_jobs_queued;
+    fork
+      begin
+        if (readout) begin
+          expect_trace_status(0, 1, TRACE_BUSY, "around the end of a clk_sdram reset");
+        end else begin
+          reg_read(REG_TRACE_STATUS, value);
+          if (value == 32'h80) reset_sweep_in_reset++;
+          else if (value == 32'h00) reset_sweep_executed++;
+          else tb_error($sformatf("TRACE_STATUS %h read around the end of a clk_sdram reset", value));
+        end
+      end
+      begin
+        wait (host_jobs_queued > queued);
+        #(delay);
+        pulse_sdram_reset();
+      end
+      begin
+        if (readout) @(posedge dut.trace_read_request);
+        else         @(posedge dut.trace_request);
+        access_at = $realtime;
+      end
+    join
+    wait (dut.rst_sdram_n === 1'b1);
+    offset = access_at - sdram_reset_end;
+    if (offset > 0 && offset <= 8_000) reset_sweep_first_cycle++;
+    tb_note($sformatf("reset sweep %0d: request %0.1f ns after the reset ended", trial, offset / 1000.0));
+    #(2 * US);
+  endtask
+
+  task automatic reset_access_sweep(input int trials);
+    realtime first_offset;
+    realtime delay;
+    realtime offset;
+    realtime aim_delay;
+    realtime aim_offset;
     first_offset = 0;
+    aim_delay    = 0;
+    aim_offset   = 0;
     for (int trial = 0; trial < trials; trial++) begin
-      readout = trial % 4 == 3;
       delay = trial == 0 ? 0 : first_offset + 60_000 - 4_000 * (trial - 1);
       if (delay < 0) delay = 0;
-      // The request is quantized to the USB clock and the reset's end to
-      // clk_sdram. Starting on one of three USB edges shifts their offsets by
-      // thirds of a clk_sdram cycle, so the sweep cannot step over a window.
-      repeat (trial % 3) @(posedge usb_clkout);
-      access_at = -1;
-      queued = host_jobs_queued;
-      fork
-        begin
-          if (readout) begin
-            expect_trace_status(0, 1, TRACE_BUSY, "around the end of a clk_sdram reset");
-          end else begin
-            reg_read(REG_TRACE_STATUS, value);
-            if (value == 32'h80) reset_sweep_in_reset++;
-            else if (value == 32'h00) reset_sweep_executed++;
-            else tb_error($sformatf("TRACE_STATUS %h read around the end of a clk_sdram reset", value));
-          end
-        end
-        begin
-          wait (host_jobs_queued > queued);
-          #(delay);
-          pulse_sdram_reset();
-        end
-        begin
-          if (readout) @(posedge dut.trace_read_request);
-          else         @(posedge dut.trace_request);
-          access_at = $realtime;
-        end
-      join
-      wait (dut.rst_sdram_n === 1'b1);
-      offset = access_at - sdram_reset_end;
+      reset_sweep_trial(trial, trial % 4 == 3, delay, trial % 3, offset);
       if (trial == 0) first_offset = offset;
-      if (offset > 0 && offset <= 8_000) reset_sweep_first_cycle++;
-      tb_note($sformatf("reset sweep %0d: request %0.1f ns after the reset ended", trial, offset / 1000.0));
-      #(2 * US);
+      // the register access that came nearest after the end of the reset
+      if (trial % 4 != 3 && offset > 0 && (aim_offset <= 0 || offset < aim_offset)) begin
+        aim_delay  = delay;
+        aim_offset = offset;
+      end
+    end
+    // The three clocks' phases move with each trial, so the fixed steps can
+    // pass over the first clk_sys cycle after the reset. Further register
+    // accesses then aim at its middle from the nearest one, at most 24.
+    for (int extra = 0; extra < 24 && reset_sweep_first_cycle == 0; extra++) begin
+      delay = aim_delay + aim_offset - 2_000 - 1_000 * (extra % 5);
+      if (delay < 0) delay = 0;
+      reset_sweep_trial(trials + extra, 1'b0, delay, extra % 3, offset);
     end
   endtask
 
