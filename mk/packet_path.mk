@@ -5,6 +5,7 @@
 BUILD      ?= build
 PP_BUILD   := $(BUILD)/packet_path
 PP_RTL     := rtl/pkg/rpc_pkg.sv \
+              rtl/common/skid_buffer.sv \
               rtl/shell/page_allocator.sv \
               rtl/shell/pause_control.sv \
               rtl/shell/packet_buffer.sv \

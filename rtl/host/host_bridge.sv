@@ -185,6 +185,9 @@ module host_bridge
   logic        record_byte_valid;
   logic [7:0]  record_byte;
   logic        record_byte_ready;
+  logic        far_byte_valid;
+  logic [7:0]  far_byte;
+  logic        far_byte_ready;
 
   assign trace_record_ready = !record_full_q;
 
@@ -215,6 +218,23 @@ module host_bridge
     .in_valid  (record_full_q),
     .in_data   (record_q[7:0]),
     .in_ready  (byte_ready),
+    .out_valid (far_byte_valid),
+    .out_data  (far_byte),
+    .out_ready (far_byte_ready)
+  );
+
+  // A second slice by the sequencer, so that the reply slice's input choice
+  // between header, payload and record bytes is made from flops on the
+  // sequencer's side: with the record byte taken from the slice by trace
+  // capture, the reply slice was placed there and the sequencer's decode
+  // crossed the die into it (full-device seed 1 of Release Run 9).
+  skid_buffer #(.WIDTH(8)) u_record_near (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (trace_cancel_q),
+    .in_valid  (far_byte_valid),
+    .in_data   (far_byte),
+    .in_ready  (far_byte_ready),
     .out_valid (record_byte_valid),
     .out_data  (record_byte),
     .out_ready (record_byte_ready)

@@ -50,15 +50,22 @@ module port_tx_fifo #(
   // Storage and output register
   // --------------------------------------------------------------------------
   // The sender holds one credit per entry of the storage, and a credit goes
-  // back when a byte moves on into the output register. The output is a
-  // register because mac_tx feeds it straight into its CRC.
+  // back when a byte moves on into the output register. The output register
+  // feeds a two-entry slice by mac_tx, because mac_tx feeds its bytes
+  // straight into its CRC and its ready decides the next read: the storage
+  // lies by the egress reader's registers, and a read decided across the
+  // die within one cycle set the clock (full-device seed 3 of Release Run 9).
   logic [8:0]          mem [DEPTH];
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] rd_ptr;
   logic [PTR_BITS:0]   stored;
   logic                move;
+  logic                out_valid_q;
+  logic [7:0]          out_data_q;
+  logic                out_last_q;
+  logic                out_ready;
 
-  assign move = stored != '0 && (!tx_valid || tx_ready);
+  assign move = stored != '0 && (!out_valid_q || out_ready);
 
   always_ff @(posedge clk) begin
     if (in_valid_q)
@@ -67,13 +74,13 @@ module port_tx_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_ptr   <= '0;
-      rd_ptr   <= '0;
-      stored   <= '0;
-      tx_valid <= 1'b0;
-      tx_data  <= '0;
-      tx_last  <= 1'b0;
-      credit   <= 1'b0;
+      wr_ptr      <= '0;
+      rd_ptr      <= '0;
+      stored      <= '0;
+      out_valid_q <= 1'b0;
+      out_data_q  <= '0;
+      out_last_q  <= 1'b0;
+      credit      <= 1'b0;
     end else begin
       if (in_valid_q)
         wr_ptr <= wr_ptr + 1'b1;
@@ -82,13 +89,25 @@ module port_tx_fifo #(
       stored <= stored + (PTR_BITS+1)'(in_valid_q) - (PTR_BITS+1)'(move);
 
       if (move) begin
-        tx_valid <= 1'b1;
-        {tx_last, tx_data} <= mem[rd_ptr];
-      end else if (tx_ready) begin
-        tx_valid <= 1'b0;
+        out_valid_q <= 1'b1;
+        {out_last_q, out_data_q} <= mem[rd_ptr];
+      end else if (out_ready) begin
+        out_valid_q <= 1'b0;
       end
       credit <= move;
     end
   end
+
+  skid_buffer #(.WIDTH(9)) u_mac_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .in_valid  (out_valid_q),
+    .in_data   ({out_last_q, out_data_q}),
+    .in_ready  (out_ready),
+    .out_valid (tx_valid),
+    .out_data  ({tx_last, tx_data}),
+    .out_ready (tx_ready)
+  );
 
 endmodule

@@ -346,9 +346,14 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
    With the host slices `sdram_reset` met that case, and the check now
-   allows those three edges. Its access sweep around the end of a reset also
-   starts on one of three USB edges, so it cannot step over the first
-   `clk_sys` cycle after the reset.
+   allows those three edges. Its access sweep around the end of a reset
+   starts on one of three USB edges, and yet its fixed 4 ns steps passed
+   over the first `clk_sys` cycle after the reset on seed 1 once the trace
+   requests were registered (offsets −2 then 12 ns), which failed the run.
+   When the steps miss that cycle, up to 24 further register accesses now
+   aim at it from the nearest access after the reset (design review
+   DR-32). The bench also checks the latency of every trace register
+   access against the interface (17 or 18 cycles, 5 in reset, DR-33).
 
 27. `cable_pull` failed on seed 2 of the release run of commit b55ab9d
    (`runs/release_run_2.md`): the egress reader held back a frame's last
@@ -477,10 +482,12 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    (`load_tracker` 541 to 544, `two_choice` 46 to 49) (`runs/engine_tb_5.md`).
 38. Trace capture alone missed 166 MHz on `clk_sys` on seed 3 by 0.03 ns,
    on the read of the readout FIFO's block RAM. A register stage now
-   follows the block RAM (168.35 to 178.99 MHz on seeds 1 to 3), but the
-   block RAM read without its output register (4.26 ns) still sets every
-   seed, with 0.07 to 0.08 ns to spare on seeds 3 and 4
-   (`runs/trace_ooc_4.md`). The TRACE_READ wait for an empty slice is
+   follows the block RAM, and with the registered host side of
+   `trace_link` (commit bec9f01) trace capture makes 180.60, 187.13 and
+   170.44 MHz on `clk_sys` and 144.53 MHz or more on `clk_sdram` on seeds 1
+   to 3 (`runs/trace_ooc_5.md`). The block RAM read without its output
+   register (4.26 ns) still sets every seed, with 0.16 ns to spare on seed
+   3. The TRACE_READ wait for an empty slice is
    reached in the trace capture testbench (`read_behind_slice`, 63 cycles),
    not at the top level, because the host port cannot send a command while
    a reply is under way.
