@@ -22,9 +22,9 @@ reach what they cover were found in the second release and added R5-1 to
 R5-5, and faults found later in the engine and top-level testbenches are
 DR-23 to DR-25 and DR-26 to DR-28. A failed hold-off run at mixed sizes added
 DR-29, and checks that fired before their reset had acted added DR-30.
-A release run that missed ``clk_sys`` on every seed added DR-31, and the
+A release run that missed ``clk_sys`` on every seed added DR-31, the
 top-level checks that it and the work after it found weak added DR-32 and
-DR-33.
+DR-33, and the next release run's misses added DR-34.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -789,6 +789,27 @@ yet written or not yet passing.
        ``trace_readout``, ``trace_readout_cut`` and ``sdram_reset``, seed 1);
        passes with 17 to 18 and 5 in every scenario of the CI list on seed
        1 (135 running, 16 in reset and 12 at an edge in ``sdram_reset``).
+
+   * - DR-34
+     - Release Run 9 (commit 7cbf53a) missed ``clk_sys`` on the committed
+       seed: the host port's reply slice chooses between header, payload
+       and record bytes, and with the record byte taken from the byte slice
+       by trace capture the reply slice was placed there, 39 columns from
+       the sequencer whose decode drives the choice. On seed 3 port 3's
+       transmit FIFO lay 41 rows from its ``mac_tx``, and the FIFO's next
+       read was decided in ``mac_tx`` from the FIFO's output in one cycle.
+     - serious
+     - The record bytes pass a second slice by the sequencer
+       (``u_record_near``, cleared with the first on a given-up reply), and
+       each transmit FIFO passes its output through a two-entry slice
+       (``u_mac_slice``), so both crossings run flop to flop. A record byte
+       reaches the reply a cycle later, and a transmitted byte two cycles
+       later; neither changes a rate.
+     - Top-level CI list on seed 1, ``host-test``, ``host-tool-sim``,
+       ``buffer-tb``, ``packet_path-test`` and ``shell_io-tb``; the
+       full-device figures are in the release run record that follows
+       Release Run 9. The ``switch_core`` decision match that set seed 4
+       of Release Run 9 is not changed (README known issue 1).
 
 2. Residual Limitations
 =======================

@@ -57,6 +57,25 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
+Release 2.1 is not made. Its three release runs, of commits b620bd9,
+7cbf53a and 6565c5f (`runs/release_run_8.md` to `runs/release_run_10.md`),
+each failed the release rule on the committed seed 1 (`clk_sys` 123.14,
+122.67 and 118.39 MHz against 125), while one other seed met every clock in
+the last two (seed 2 at 130.50 MHz in run 9, seed 3 at 127.80 MHz in run
+10). Each run's worst paths were found in its reports and changed before
+the next (design review DR-31 and DR-34), and each change moved the others:
+the last run is set by a reset branch copy into the counter bank, trace
+control's ring count on `clk_sdram` (seed 2, 98.47 MHz) and the readout
+FIFO's fetch into its block RAM (known issue 1). Its `top-coverage` step
+also failed on `mixed_sizes` in the coverage build (known issue 51). Every
+other step of the last run passed or was its listed known miss: crossings,
+pads and delay taps on all four seeds, full-length runs on seeds 1 to 3,
+random-start and stimulus runs, netlist smoke, Icarus, bitstream, and line
+coverage of 95.6 % (top level) and 95.9 % (engine). The pins and clocks are
+those of release 1.0. The CI suite of commit 6565c5f from a fresh clone
+with an empty HOME passed (28 passed, 0 failed, 1,923 s beside the release
+run). Release 2.0 below stays the last release that met the rule.
+
 Release 2.0 adds a capacity weight to every worker and a session quota to
 every ingress port (specification, sections 8.2, 8.4, 9.6 and 13.4), and
 keeps a port held by PAUSE from taking the shared pool at 1,518 bytes
@@ -110,7 +129,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_7.md`, commit b6af813; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
 | line coverage | top-level testbench 95.4 % of 4,592 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.7 % of 1,877 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too | `runs/release_run_7.md`, commit b6af813 (engine figure rerun on the same RTL at commit 1acda29) |
-| planted faults | the five drawn faults (LPF bank standard, draw remainder, host parser, and the SESSION_QUOTA write and read decode drawn in the new RTL) are each caught in CI; every row of the top-level (15), engine (12), buffer (9), SDRAM and trace (20), shell (13), host port (10) and counter bank (10) tables is caught on the RTL of commit b6af813 | CI step planted-faults; `runs/release_run_7.md`, section 5 |
+| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI (commit 6565c5f); on the RTL of commit 6565c5f the host port (10 of 10), SDRAM and trace (26 of 26, with `fill_not_taken` in the new fill take), buffer (9 of 9) and host tool (21 of 21) tables are caught, and the counter bank table (10 of 10) on the same counter bank RTL at commit 7cbf53a. The top-level, engine and shell tables were last run on the RTL of commit b6af813 (15, 12 and 13 of their rows) and not on this RTL | CI step planted-faults; `runs/release_run_10.md`; `runs/release_run_7.md`, section 5 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_7.md`, commit b6af813; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
@@ -118,17 +137,38 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_7.md`, commit b6af813; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
+| lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
+| one stimulus per seed | the engine and top-level benches give one stimulus digest per seed in the plain, coverage and random-start builds; the release 1 digests are checked again in the engine coverage runs | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI step engine-tb-xinit |
+| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
+| trace checks that reach what they cover | the TRACE_READ wait for an empty slice reached (63 cycles); the sweeper pass loss checked against the bounds of section 18.1; every input delay tap read from the routed netlist of each seed and compared with the pin plan; the 153 flip-flops of the cfg bus stage copies counted; each seen to fail on a bad input | `runs/trace_checks_1.md`; `make release-io` |
+| trace register latency | every trace register access is counted from `reg_valid` to `reg_done` in the top-level bench: 17 or 18 cycles with `clk_sdram` running, 5 in reset (interface, section 4.2), seen to fail on bounds of 18 to 20 and 6 (DR-33) | CI step top-tb, commit 7cbf53a |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` on seeds 3 and 4, `clk_sdram` on seed 3 | 114.85, 124.50 and 98.91 MHz in the release run of commit b6af813, where the committed seed 1 and seed 2 meet (`runs/release_run_7.md`) | long routes across the die on paths that differ by seed (known issue 1); the trace readout FIFO no longer sets any seed |
+| release 2.1: `clk_sys` on the committed seed | 118.39 MHz on seed 1 and 121.68 on seed 4, `clk_sdram` 98.47 on seed 2; seed 3 meets every clock (release run of commit 6565c5f, `runs/release_run_10.md`); three release runs failed the rule | long routes across the die on paths that change with every change (known issue 1) |
+| `mixed_sizes` in the coverage build | offered 2.336 of 2.356 Mpps at short length, seed 1, in the release run of commit 6565c5f | known issue 51, cause not looked into |
 | `pause_holdoff_mixed` in the coverage build | failed at short length on seed 1 with port 0 paused for 165 µs during the hold-off, where the plain build passes seeds 1 to 7 | known issue 42 |
 
 ### Known Issues
 
-1. `clk_sys` meets 125 MHz on the committed seed 1 and on seed 2 of
+1. Release 2.1 fails the release rule. In its three release runs the
+   committed seed 1 made 123.14, 122.67 and 118.39 MHz on `clk_sys`
+   (`runs/release_run_8.md` to `runs/release_run_10.md`). The first was set
+   on every seed by paths between the host port and trace capture with
+   logic at both ends of a route across the die; with those registered
+   (DR-31) the second was set by the host port's reply choice placed by the
+   trace record slice (seed 1), a transmit FIFO read decided across 41 rows
+   (seed 3) and `switch_core`'s LUT RAM of the operations in flight into
+   its decision match (seed 4); with the first two changed (DR-34) the
+   third is set by a reset branch copy into the counter bank's switch event
+   register (seed 1, 3.73 and 3.85 ns of route), the readout FIFO's fetch
+   into its block RAM (seed 4, 121.68 MHz) and, on `clk_sdram`, trace
+   control's ring count (seed 2, 98.47 MHz); seed 3 met every clock. The
+   `switch_core` decision match was not changed: a register for the head
+   entry, read one entry ahead, is the planned fix. Release 2.0 met the
+   rule: `clk_sys` meets 125 MHz on the committed seed 1 and on seed 2 of
    release 2.0 (126.77 and 127.47 MHz) and misses it on seeds 3 and 4
    (114.85 and 124.50 MHz), and seed 3 misses `clk_sdram` (98.91 MHz), so
    the release rule is met with one other seed and no margin to spare. The
@@ -545,7 +585,9 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    scripted outcomes before it reaches the lost pin, because they hold only
    at some clock phases, and the coverage build's streams differ from
    release 1, so its digests are printed and not checked. The release was
-   not run again after the fixes.
+   not run again after the fixes. In the release runs of release 2.1 every
+   known-miss step was judged by its cases at the time of the run, and no
+   step was judged again afterwards.
 
 44. The host tool's board transport (pyftdi in synchronous FIFO mode, the
    link drop through the bridge's reset mode) has never run, because the
@@ -587,6 +629,29 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    3.4). No test targets the difference. A reset copy's inverter LUT is not
    kept near its loads: in full-device run 17 one was placed 58 rows from
    its copy (7.82 ns).
+
+49. Since commit bec9f01 the room flag of `trace_link`'s record slice feeds
+   only the simulation check of every take, because fill records are taken
+   by the same registered take as FIFO words. The planted row
+   `slice_room_promised`, which kept that flag high after a load, then
+   passed the trace capture bench, as a fault in a check's own reference
+   must; it was taken out of `tb/trace/sdram_tb_bugs.txt` with the reason
+   written there. `take_ahead_of_room` still plants a take without room,
+   and the new rows `fill_not_taken` and `rest_skipped` (top-level table)
+   plant faults in the fill take and the two rest cycles after an answer.
+   `fill_not_taken` is caught; the top-level table with `rest_skipped` was
+   not run on the final RTL, so that row is unproven.
+50. In one full-device run of a work tree before commit 7cbf53a, seed 1
+   missed `clk_sys` at 85.84 MHz on port 0's receive FIFO: the Gray to
+   binary conversion of its write pointer, six LUTs in a chain, was placed
+   alternately at two sites 16 rows apart (11.65 ns, `runs/release_run_9.md`,
+   section 5). No other run showed it, and the conversion was not changed.
+51. `mixed_sizes` failed in the coverage build of the release run of
+   commit 6565c5f (`top-coverage`): at short length on seed 1 the clients
+   were held back to 2.336 of 2.356 Mpps. The plain build passed it at full
+   length on seeds 1 to 3 in the same run. The
+   margin of this scenario has been about 0.1 % (known issue 5); whether the
+   two cycles that the transmit slice adds take part was not looked into.
 
 ## Rule Changes
 
