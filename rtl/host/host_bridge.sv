@@ -175,9 +175,10 @@ module host_bridge
   // Trace capture may be placed across the die. Each record is taken into a
   // shift register whose enable hangs on its own flop and the slice's ready,
   // so that it is placed by trace capture, and only its bytes cross to the
-  // reply, through a slice. Both are emptied when a cut reply is given up, in
-  // the cycle the drain is asked for, and a record handed over in that cycle
-  // is dropped, as the drain would drop it.
+  // reply, through a slice by trace capture and a second by the sequencer.
+  // All three are emptied when a cut reply is given up, in the cycle the
+  // drain is asked for, and a record handed over in that cycle is dropped,
+  // as the drain would drop it.
   logic [63:0] record_q;
   logic [2:0]  record_byte_q;
   logic        record_full_q;
