@@ -1392,7 +1392,9 @@ eight bytes, least significant first. The kept records can be read any number
 of times until the next arming or ``clk_sdram`` reset.
 
 The records pass to ``clk_sys`` through the readout FIFO, an asynchronous FIFO
-of 512 records in two DP16KD. Each read burst takes, from the ring position of
+of 512 records in two DP16KD. Its block RAM is read at the read pointer on
+every ``clk_sys`` edge, with no read enable, and the FIFO gives one record
+every third cycle at most, faster than the SDRAM reads them. Each read burst takes, from the ring position of
 the next record, the records still to be read up to the end of the row, and
 no more than the free room of the readout FIFO less the records asked for and
 not yet returned, so the FIFO cannot overflow. A slice of two records in

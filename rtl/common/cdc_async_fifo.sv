@@ -64,7 +64,7 @@ module cdc_async_fifo #(
         if (push) memory[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
 
       always_ff @(posedge rd_clk)
-        if (fetch) fetch_data_q <= memory[rd_bin_q[ADDR_BITS-1:0]];
+        if (fetch || RAM_STAGE) fetch_data_q <= memory[rd_bin_q[ADDR_BITS-1:0]];
     end else begin : g_distributed
       (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
@@ -141,19 +141,24 @@ module cdc_async_fifo #(
   // A word fetched from the RAM moves to the output register when that is
   // free, because the block RAM output is too slow to feed logic directly.
   assign advance     = word_valid && (!out_valid_q || rd_ready);
-  assign fetch       = rd_side_rst_n && (rd_stored_q != '0) && (!fetched_q || word_moves);
   assign rd_bin_plus = rd_bin_q + 1'b1;
 
   // RAM_STAGE puts one more register between the RAM and the output
   // register. Its only load is the output register, so the output register
   // can sit by its own loads without pulling the RAM's route. It adds a
-  // cycle from a write to rd_valid, and none to a read while words wait.
+  // cycle from a write to rd_valid.
+  // With the stage, a block RAM is read at the read pointer on every edge and
+  // has no read enable, because the enable's route from the control logic to
+  // the RAM set the period. A fetched word is then in the RAM output for one
+  // cycle only, so a fetch waits until the stage is empty and the word always
+  // moves on. This allows one word every three cycles.
   generate
     if (RAM_STAGE) begin : g_ram_stage
       logic             staged_q;
       logic [WIDTH-1:0] stage_data_q;
 
-      assign word_moves = fetched_q && (!staged_q || advance);
+      assign fetch      = rd_side_rst_n && (rd_stored_q != '0) && !fetched_q && !staged_q;
+      assign word_moves = fetched_q;
       assign word_valid = staged_q;
       assign word_data  = stage_data_q;
 
@@ -166,6 +171,7 @@ module cdc_async_fifo #(
       always_ff @(posedge rd_clk)
         if (word_moves) stage_data_q <= fetch_data_q;
     end else begin : g_no_stage
+      assign fetch      = rd_side_rst_n && (rd_stored_q != '0) && (!fetched_q || word_moves);
       assign word_moves = advance;
       assign word_valid = fetched_q;
       assign word_data  = fetch_data_q;

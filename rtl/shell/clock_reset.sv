@@ -138,9 +138,10 @@ module clock_reset #(
   localparam int COPY_SIDE   = HARD_COPIES + 1;
   localparam int BASE_COPIES = HARD_COPIES + 3;
 
-  // The copies are cleared from an active-high root flop. Synthesis puts an
-  // inverter LUT on an active-low clear, and one inverter shared by copies
-  // across the die would lie between them and double the route.
+  // The root and the copies are active-high flops. Synthesis puts an
+  // inverter LUT on an active-low clear, and one inverter shared by the loads
+  // of a net would lie between its flop and the loads and double the route.
+  // The inverters written here merge with those of the loads.
   logic [BASE_COPIES-1:0] hard_local_q;
   logic                   rst_local_n;
   logic                   base_root_q;
@@ -153,13 +154,13 @@ module clock_reset #(
   for (genvar c = 0; c < BASE_COPIES; c++) begin : g_hard_local
     (* keep *)
     always_ff @(posedge clk_sys or posedge base_root_q) begin
-      if (base_root_q) hard_local_q[c] <= 1'b0;
-      else             hard_local_q[c] <= 1'b1;
+      if (base_root_q) hard_local_q[c] <= 1'b1;
+      else             hard_local_q[c] <= 1'b0;
     end
   end
 
-  assign rst_sys_hard_local_n = hard_local_q[HARD_COPIES-1:0];
-  assign rst_local_n          = hard_local_q[COPY_LOCAL];
+  assign rst_sys_hard_local_n = ~hard_local_q[HARD_COPIES-1:0];
+  assign rst_local_n          = ~hard_local_q[COPY_LOCAL];
 
   sync_level u_lock_sync (.clk(clk_sys), .rst_n(rst_local_n), .d(1'b1), .q(pll_locked));
 
@@ -220,8 +221,9 @@ module clock_reset #(
   for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
     logic                  pin_n;
     logic [3:0]            divider_q;
-    logic                  side_n;
+    logic                  side_q;
     logic                  copy_q;
+    logic                  copy_n;
     logic                  toggle_at_sys;
     logic                  toggle_last_q;
     logic                  alive_q;
@@ -234,25 +236,26 @@ module clock_reset #(
       else        divider_q <= divider_q + 4'd1;
     end
 
-    assign side_n = hard_local_q[COPY_SIDE + ((m < PORTS / 2) ? 0 : 1)];
+    assign side_q = hard_local_q[COPY_SIDE + ((m < PORTS / 2) ? 0 : 1)];
 
     (* keep *)
-    always_ff @(posedge clk_sys or negedge side_n) begin
-      if (!side_n) copy_q <= 1'b0;
-      else         copy_q <= 1'b1;
+    always_ff @(posedge clk_sys or posedge side_q) begin
+      if (side_q) copy_q <= 1'b1;
+      else        copy_q <= 1'b0;
     end
 
-    assign monitor_rst_n[m] = copy_q;
+    assign copy_n           = ~copy_q;
+    assign monitor_rst_n[m] = copy_n;
 
     sync_level u_toggle_sync (
       .clk   (clk_sys),
-      .rst_n (copy_q),
+      .rst_n (copy_n),
       .d     (divider_q[3]),
       .q     (toggle_at_sys)
     );
 
-    always_ff @(posedge clk_sys or negedge copy_q) begin
-      if (!copy_q) begin
+    always_ff @(posedge clk_sys or negedge copy_n) begin
+      if (!copy_n) begin
         toggle_last_q <= 1'b0;
         alive_q       <= 1'b0;
         silence_q     <= '0;
@@ -327,7 +330,7 @@ module clock_reset #(
   // one edge. The branches and the copies have identical inputs and are
   // marked keep to stop synthesis merging them. The copies of rst_sys_hard_n
   // are made with the base reset above.
-  // As for the base reset, the copies are cleared from active-high flops.
+  // As for the base reset, the root, branches and copies are active high.
   logic sys_root_q;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
@@ -347,11 +350,11 @@ module clock_reset #(
 
     (* keep *)
     always_ff @(posedge clk_sys or posedge sys_branch_q) begin
-      if (sys_branch_q) sys_local_q <= 1'b0;
-      else              sys_local_q <= 1'b1;
+      if (sys_branch_q) sys_local_q <= 1'b1;
+      else              sys_local_q <= 1'b0;
     end
 
-    assign rst_sys_local_n[c] = sys_local_q;
+    assign rst_sys_local_n[c] = ~sys_local_q;
   end
 
   // --------------------------------------------------------------------------
@@ -376,13 +379,13 @@ module clock_reset #(
   for (genvar c = 0; c < SDRAM_COPIES; c++) begin : g_sdram_local
     (* keep *)
     always_ff @(posedge clk_sdram or posedge sdram_root_q) begin
-      if (sdram_root_q) sdram_local_q[c] <= 1'b0;
-      else              sdram_local_q[c] <= 1'b1;
+      if (sdram_root_q) sdram_local_q[c] <= 1'b1;
+      else              sdram_local_q[c] <= 1'b0;
     end
   end
 
-  assign rst_sdram_n     = sdram_local_q[0];
-  assign rst_sdram_phy_n = sdram_local_q[1];
+  assign rst_sdram_n     = ~sdram_local_q[0];
+  assign rst_sdram_phy_n = ~sdram_local_q[1];
 
   // --------------------------------------------------------------------------
   // Engine reset report

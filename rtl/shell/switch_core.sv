@@ -403,11 +403,17 @@ module switch_core
   logic [6:0]                 op_rows_q;
 
   assign out_push = op_valid && op_ready;
-  assign {out_handle, out_port, out_rows} = out_mem[out_rd];
 
+  // The oldest entry is read into a register on every edge, because the LUT
+  // RAM read and the handle compare behind it missed the period. The
+  // register lags a pop or a write to an empty queue by one cycle. A
+  // decision is held at least two cycles after the pop of the one before,
+  // and a reset drain pops at most every second cycle, so neither sees the
+  // lag, which the check at the end of the module confirms.
   always_ff @(posedge clk) begin
     if (out_push)
       out_mem[out_wr] <= {op.handle, op_port_q, op_rows_q};
+    {out_handle, out_port, out_rows} <= out_mem[out_rd];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1025,5 +1031,29 @@ module switch_core
       drop_counted_cause <= drop_cause;
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Oldest entry register in step with the queue
+  // ==========================================================================
+  // The check is left out of line coverage, because its report never runs in
+  // a passing test.
+  /* verilator coverage_off */
+  /* verilator lint_off SYNCASYNCNET */
+  logic out_stale_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) out_stale_q <= 1'b1;
+    else        out_stale_q <= out_pop || (out_push && out_count == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && out_stale_q && (dec_held || drain_release))
+      $error("switch_core: oldest entry read with a lagging register, held %0b, drain %0b",
+             dec_held, drain_release);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator coverage_on */
+`endif
 
 endmodule

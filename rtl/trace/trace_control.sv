@@ -92,6 +92,14 @@ module trace_control (
   // control bits in the order stop, arm, trigger. An arm ends the running
   // capture at once, and a trigger written with it is kept until the arm
   // completes.
+  // The ring size is clamped as the command arrives, because 32-bit compares
+  // behind the command register missed the clk_sdram period.
+  function automatic logic [4:0] ring_clamp(input logic [31:0] value);
+    if (value[31:5] != '0 || value[4:0] > 5'd22) return 5'd22;
+    if (value[4:0] < 5'd10)                      return 5'd10;
+    return value[4:0];
+  endfunction
+
   logic        command_q;
   logic [1:0]  command_kind_q;
   logic [3:0]  command_index_q;
@@ -101,6 +109,7 @@ module trace_control (
   logic        arm_bit_q;
   logic        trigger_bit_q;
   logic        test_write_q;
+  logic [4:0]  ring_written_q;
   logic        control_write;
 
   assign control_write = cmd_valid && cmd_kind == CMD_WRITE && cmd_index == REG_CONTROL;
@@ -116,6 +125,7 @@ module trace_control (
       arm_bit_q        <= 1'b0;
       trigger_bit_q    <= 1'b0;
       test_write_q     <= 1'b0;
+      ring_written_q   <= 5'd10;
     end else begin
       command_q        <= cmd_valid;
       register_write_q <= cmd_valid && cmd_kind == CMD_WRITE;
@@ -127,6 +137,7 @@ module trace_control (
         command_kind_q  <= cmd_kind;
         command_index_q <= cmd_index;
         command_data_q  <= cmd_data;
+        ring_written_q  <= ring_clamp(cmd_data[31:0]);
       end
     end
   end
@@ -139,15 +150,8 @@ module trace_control (
   logic [4:0]  ring_setting_q;
   logic [1:0]  enable_setting_q;
   logic [31:0] write_data;
-  logic [4:0]  ring_written;
 
   assign write_data = command_data_q[31:0];
-
-  always_comb begin
-    if (write_data < 32'd10)      ring_written = 5'd10;
-    else if (write_data > 32'd22) ring_written = 5'd22;
-    else                          ring_written = write_data[4:0];
-  end
 
   always_ff @(posedge clk or negedge settings_rst_n) begin
     if (!settings_rst_n) begin
@@ -159,7 +163,7 @@ module trace_control (
       case (command_index_q)
         REG_PRE:            pre_setting_q    <= write_data[22:0];
         REG_POST:           post_setting_q   <= write_data[22:0];
-        REG_RING_LOG2:      ring_setting_q   <= ring_written;
+        REG_RING_LOG2:      ring_setting_q   <= ring_written_q;
         REG_TRIGGER_ENABLE: enable_setting_q <= write_data[1:0];
         default: ;
       endcase

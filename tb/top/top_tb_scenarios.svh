@@ -254,6 +254,7 @@
     real     line;
     real     on_wire;
     real     sent;
+    real     offered;
     traffic(size, 100);
     churn_percent = 10;
     #(20 * US);
@@ -274,9 +275,16 @@
              $time, rate, line, 100.0 * sent);
     demand_check(-1, "the run", start, $realtime);
     pool_watch = 1'b0;
-    if (rate < 0.995 * line)
-      tb_error($sformatf("offered %0.3f Mpps, below line rate %0.3f Mpps: the switch held its clients back",
-                         rate, line));
+
+    // The check takes the clients' wire time in the window, as the hold-off
+    // checks do, because a frame count over a short window of mixed sizes is
+    // off by up to a large frame per port at each end.
+    offered = 0.0;
+    for (int p = 0; p < PORTS; p++) offered += port_offered(p, start, $realtime) / real'(PORTS);
+    $display("%t clients on the wire for %0.2f %% of the window", $time, 100.0 * offered);
+    if (offered < 0.995)
+      tb_error($sformatf("clients on the wire for %0.2f %% of the window at %0.3f Mpps: the switch held its clients back",
+                         100.0 * offered, rate));
   endtask
 
   task automatic scenario_errored();
