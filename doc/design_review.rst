@@ -24,7 +24,9 @@ DR-23 to DR-25 and DR-26 to DR-28. A failed hold-off run at mixed sizes added
 DR-29, and checks that fired before their reset had acted added DR-30.
 A release run that missed ``clk_sys`` on every seed added DR-31, the
 top-level checks that it and the work after it found weak added DR-32 and
-DR-33, and the next release run's misses added DR-34.
+DR-33, and the next release run's misses added DR-34. The misses of the
+release run after that and a line-rate check that failed on its own window
+added DR-35 and DR-36.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -810,6 +812,44 @@ yet written or not yet passing.
        full-device figures are in the release run record that follows
        Release Run 9. The ``switch_core`` decision match that set seed 4
        of Release Run 9 is not changed (README known issue 1).
+   * - DR-35
+     - Release Run 10 (commit 6565c5f) missed ``clk_sys`` on seed 1 in a
+       reset net. Synthesis puts an inverter LUT before the LSR inputs of
+       every active-low clear, and the LUT of ``rst_sys_local_n[9]`` was
+       placed among its 1,634 loads in the counter bank, 3.73 ns of route
+       from the copy and 3.85 ns from the load (8.45 ns). Seed 4 missed on
+       the readout FIFO's fetch decision into its block RAM's read enable
+       (3.81 ns of route), and seed 2 missed ``clk_sdram`` on the 32-bit
+       compares of the ring size behind trace control's command register.
+     - serious
+     - Every reset copy and every ``reset_sync`` stage is an active-high
+       flop, and the inversion written in the RTL merges with the loads'
+       inverter, so each reset net is driven by its flop alone. The readout
+       FIFO's block RAM is read at the read pointer on every edge with no
+       enable, and a fetch waits for an empty stage (one record every third
+       cycle). The ring size is clamped as the command arrives. The oldest
+       outstanding entry of ``switch_core`` is read into a register, and a
+       simulation check fails any decision or drain that would see its lag.
+     - ``synth-pack`` (reset copy check, no reset net behind a LUT in the
+       netlist), ``shell_io-tb`` (``fifo_9_1_1``), ``trace-tb``,
+       ``sdram-tb``, the top-level CI list on seed 1; the full-device
+       figures are in the release run record that follows Release Run 10.
+   * - DR-36
+     - The line-rate scenarios judged the clients by frames counted over
+       the window. A count over a short window of mixed sizes is off by up
+       to a large frame per port at each end: ``mixed_sizes`` at short
+       length on seed 1 counted 2.336 Mpps against 2.356 and failed, while
+       its clients were on the wire for 100.00 % of the window and never
+       paused.
+     - minor
+     - The scenarios judge the clients' wire time in the window, at least
+       99.5 %, with each frame counted for the part of its time on the wire
+       inside the window, as the hold-off checks do. The frame rate is still
+       printed.
+     - ``mixed_sizes``, ``line_rate_64`` and ``line_rate_1518`` at short
+       length on seed 1 (100.00 % each); a copy whose clients pace their
+       frames at the 40 % rate setting fails ``mixed_sizes`` (88.61 % of the
+       window).
 
 2. Residual Limitations
 =======================

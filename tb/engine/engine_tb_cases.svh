@@ -30,15 +30,19 @@
   // audit
   longint unsigned case_keys [string];
 
-  // Candidates whose port goes down on the edge before their decision
+  // Candidates whose port goes down on the edge before their decision. The
+  // release 1 engine and the model stand-in of the planted model faults have
+  // no load tracker to watch.
   longint candidate_port_clears = 0;
 
 `ifndef ENGINE_TB_RELEASE1
+`ifndef ENGINE_TB_STAND_IN
   always @(posedge clk_engine)
     if (u_engine.u_tracker.draw_prepare &&
         (u_engine.u_tracker.port_down_q[u_engine.u_tracker.draw_first] ||
          u_engine.u_tracker.port_down_q[u_engine.u_tracker.draw_second]))
       candidate_port_clears++;
+`endif
 `endif
 
   int              case_null_next = 0;

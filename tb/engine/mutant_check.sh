@@ -45,8 +45,10 @@ while IFS='@' read -r name file expression scenarios; do
   fi
 
   engine_sources="$(ls "$dir"/rtl/engine/*.sv)"
+  defines=""
   if [[ "$name" == model_* ]]; then
     engine_sources="$ROOT/tb/engine/model_engine.sv"
+    defines="+define+ENGINE_TB_STAND_IN"
   fi
   sources="$dir/rtl/pkg/rpc_pkg.sv $(ls "$dir"/rtl/common/*.sv | grep -v _pkg.sv) $(ls "$dir"/rtl/wrappers/*.sv)"
   sources="$sources $dir/tb/engine/em_dpi_pkg.sv $engine_sources $(ls "$dir"/rtl/host/*.sv)"
@@ -54,7 +56,7 @@ while IFS='@' read -r name file expression scenarios; do
   models="$dir/model/src/secded.cpp $dir/model/src/hashing.cpp $dir/model/src/engine_model.cpp $dir/model/dpi/engine_model_dpi.cpp"
 
   if ! verilator --binary --timing -j 0 --top-module engine_tb -Wno-fatal -Wno-lint -Wno-style \
-       -Wno-TIMESCALEMOD -I"$dir/tb/engine" -CFLAGS "-O1 -I$ROOT/$dir/model/src -I$ROOT/$dir/model/dpi" \
+       -Wno-TIMESCALEMOD $defines -I"$dir/tb/engine" -CFLAGS "-O1 -I$ROOT/$dir/model/src -I$ROOT/$dir/model/dpi" \
        -Mdir "$dir/obj" $sources $(realpath $models) > "$dir/build.log" 2>&1; then
     echo "$name: MISS (build failed, see $dir/build.log)"
     misses=$((misses + 1))
