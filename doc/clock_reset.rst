@@ -220,25 +220,24 @@ The following cases remain uncounted. None of them is covered by a test.
 ``rst_sys_n`` and ``rst_sys_hard_n`` each reach every flop of their port
 slices and units, about 10,600 and 1,140 flops, which lie across the whole
 die. Their synchronizers (``u_sys_reset`` and ``u_base_reset``) are therefore
-roots that drive only local copies. Each root drives one active-high flop
-(``sys_root_q`` or ``base_root_q``), set asynchronously by the root and
-cleared on the next ``clk_sys`` edge. A copy of ``rst_sys_hard_n`` is one
-active-high flop in ``clock_reset`` (``hard_local_q[c]``), set
-asynchronously by that flop and cleared on the edge after it clears, so it
-leaves reset on the second ``clk_sys`` edge after its root. A copy of
-``rst_sys_n`` (``g_sys_local[c].sys_local_q``) is set in the same way by an
+roots that drive only local copies. ``u_base_reset`` drives one active-high
+flop (``base_root_q``) and ``u_sys_reset`` three (``g_sys_root[r]``,
+``sys_root_q[r]``), each set asynchronously by the root and cleared on the
+next ``clk_sys`` edge. A copy of ``rst_sys_hard_n`` is one
+flop in ``clock_reset`` (``hard_local_q[c]``), cleared asynchronously by
+that flop and set on the edge after it clears, so it leaves reset on the
+second ``clk_sys`` edge after its root. A copy of ``rst_sys_n``
+(``g_sys_local[c].sys_local_q``) is cleared in the same way by an
 active-high branch flop of its own (``g_sys_local[c].sys_branch_q``), which
-``sys_root_q`` sets. It leaves reset on the third edge after its root, and
+one of the three root flops sets: ``sys_root_q[0]`` for the copies of ports 0
+to 3 (port slices, egress readers and parser ports), ``sys_root_q[1]`` for
+those of ports 4 to 7, and ``sys_root_q[2]`` for the units between them. With
+a single root flop, its route to a branch on the far side crossed the die
+(7.33 ns on seed 1 of run 20). It leaves reset on the third edge after its root, and
 each release hop spans about half the die, because the branch is placed
 between the root and its copy. Every release is an ordinary ``clk_sys``
-path with no LUT. Synthesis puts an inverter LUT before the LSR inputs of an
-active-low clear, and a LUT shared by the loads of a net is placed among
-them and doubles the route (8.45 ns from ``rst_sys_local_n[9]`` on seed 1
-of the release run of commit 6565c5f). Every flop of the tree is therefore active high, and
-the inversion to ``rst_sys_local_n`` and ``rst_sys_hard_local_n`` written
-in the RTL merges with the loads' own, so that each copy drives the LSR
-inputs of its loads directly. The reset synchronizers (``reset_sync``) hold
-active-high stages for the same reason. No load is
+path with no LUT. An active-low clear would take the inverter LUT that
+synthesis adds, shared by copies across the die, and double the route. No load is
 connected to a root, so every load of one reset leaves it on the same
 ``clk_sys`` edge, including the small units that share a copy. Assertion
 stays asynchronous and reaches a load through its copy alone.
@@ -250,10 +249,12 @@ number with ``SYS_COPIES`` and ``HARD_COPIES``.
 copy                        root               loads
 =========================== ================== ======================================================================
 ``rst_sys_local_n[p]``, 0–7 ``rst_sys_n``      port slice *p*: read side of ``u_rx_fifo``, ``clk_sys`` side of
-                                               ``u_pause_crossing``, ``u_tx_fifo``, ``u_mac_tx``, ``u_mac_counters``
+                                               ``u_pause_crossing``, ``u_tx_fifo``, ``u_mac_tx``, ``u_mac_counters``,
+                                               the flops of ``u_counter_bank`` placed at port *p* (event
+                                               registers, running counts, scanner position)
 ``rst_sys_local_n[8]``      ``rst_sys_n``      ``u_switch_core``: ``u_workers``, ``u_rewriter`` and the core's own
                                                registers
-``rst_sys_local_n[9]``      ``rst_sys_n``      ``u_counter_bank``
+``rst_sys_local_n[9]``      ``rst_sys_n``      ``u_counter_bank``: scanner, visit and read claim
 ``rst_sys_local_n[10]``     ``rst_sys_n``      ``u_link_monitor``, ``u_op_slice``, ``clk_sys`` sides of ``u_op_fifo``
                                                and ``u_decision_fifo``, LED heartbeat
 ``rst_sys_local_n[11..14]`` ``rst_sys_n``      ``u_switch_core``: ``u_parser`` (slot counters and shared stages),
@@ -292,7 +293,7 @@ reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
 attribute and requires the check to fail on the merged copies. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following
 table. It is counted in cell inputs, through the inverter that synthesis
-placed before the LSR inputs until the copies were made active high, for commit 74fec5e (before the copies), for
+places before the LSR inputs, for commit 74fec5e (before the copies), for
 the release run of commit b86b264 and for commit e8bc0e9 (CI step synth-pack).
 
 =========================== ============================= ========================================= =====================
@@ -385,7 +386,7 @@ The SDRAM PHY lies by the SDRAM pins, apart from ``u_sdram_reset``, and its
 CS# flop (``deselect_pin_q``) is clocked on the falling edge, so the release
 of its clear has half a ``clk_sdram`` period. The synchronizer is therefore
 a root as in section 3.5. It sets an active-high flop (``sdram_root_q``),
-which sets two active-high copies (``g_sdram_local[c]``), and both copies leave reset
+which clears two copies (``g_sdram_local[c]``), and both copies leave reset
 on the second ``clk_sdram`` edge after the synchronizer. The copies are given
 in the following table.
 

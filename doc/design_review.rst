@@ -814,26 +814,33 @@ yet written or not yet passing.
        of Release Run 9 is not changed (README known issue 1).
    * - DR-35
      - Release Run 10 (commit 6565c5f) missed ``clk_sys`` on seed 1 in a
-       reset net. Synthesis puts an inverter LUT before the LSR inputs of
-       every active-low clear, and the LUT of ``rst_sys_local_n[9]`` was
-       placed among its 1,634 loads in the counter bank, 3.73 ns of route
-       from the copy and 3.85 ns from the load (8.45 ns). Seed 4 missed on
-       the readout FIFO's fetch decision into its block RAM's read enable
-       (3.81 ns of route), and seed 2 missed ``clk_sdram`` on the 32-bit
-       compares of the ring size behind trace control's command register.
+       reset net: the counter bank's copy ``rst_sys_local_n[9]`` reached its
+       1,634 loads through the inverter LUT that synthesis puts before an
+       active-low clear, 3.73 ns of route from the copy and 3.85 ns to the
+       load, because the counter bank keeps flops beside every port. Seed 4
+       missed on the readout FIFO's fetch decision into its block RAM's
+       read enable (3.81 ns of route), and seed 2 missed ``clk_sdram`` on
+       the 32-bit compares of the ring size behind trace control's command
+       register. With those changed, the single ``sys_root_q`` flop reached
+       a branch across the die in one hop (7.33 ns of route, run 20).
      - serious
-     - Every reset copy and every ``reset_sync`` stage is an active-high
-       flop, and the inversion written in the RTL merges with the loads'
-       inverter, so each reset net is driven by its flop alone. The readout
-       FIFO's block RAM is read at the read pointer on every edge with no
-       enable, and a fetch waits for an empty stage (one record every third
-       cycle). The ring size is clamped as the command arrives. The oldest
-       outstanding entry of ``switch_core`` is read into a register, and a
-       simulation check fails any decision or drain that would see its lag.
-     - ``synth-pack`` (reset copy check, no reset net behind a LUT in the
-       netlist), ``shell_io-tb`` (``fifo_9_1_1``), ``trace-tb``,
-       ``sdram-tb``, the top-level CI list on seed 1; the full-device
-       figures are in the release run record that follows Release Run 10.
+     - The counter bank's flops at a port take that port's reset copy,
+       released on the same edge. ``rst_sys_n`` drives three root flops, one
+       for the branches of each side and one for the units between them.
+       The readout FIFO's block RAM is read at the read pointer on every
+       edge with no enable, and a fetch waits for an empty stage (one record
+       every third cycle). The ring size is clamped as the command arrives.
+       The oldest outstanding entry of ``switch_core`` is read into a
+       register, and a simulation check fails any decision or drain that
+       would see its lag. Active-high reset copies, which remove the
+       inverter LUTs, were tried and withdrawn because router1 stalled on
+       three seeds of four (run 19).
+     - ``synth-pack`` (reset copy check with three roots, seen to fail on a
+       root with an extra load), ``host-bank-test``, ``shell_io-tb``
+       (``fifo_9_1_1``), ``trace-tb``, ``sdram-tb``, the top-level CI list
+       on seed 1; the ``switch_core`` check seen to fail on a drain that
+       pops every cycle; the full-device figures are in runs 19 and 20 and
+       the release run record that follows Release Run 10.
    * - DR-36
      - The line-rate scenarios judged the clients by frames counted over
        the window. A count over a short window of mixed sizes is off by up

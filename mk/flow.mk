@@ -37,7 +37,7 @@ pack-top: synth-top
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json $(LANE_CHECK_ARGS)
 	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
-	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
+	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
 	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
 	    sdram_local_q=$(SDRAM_RESET_COPIES) \
 	    --sole sys_branch_q --sole hard_local_q --sole sdram_local_q
@@ -101,13 +101,13 @@ reset-copy-selfcheck:
 	yosys -q -l $(RESET_COPY_DIR)/keep.log -p "$(RESET_COPY_SYNTH) rtl/shell/clock_reset.sv; \
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/keep.json"
 	python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/keep.json rtl/shell/clock_reset.sv \
-	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
+	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
 	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
 	    sdram_local_q=$(SDRAM_RESET_COPIES)
 	yosys -q -l $(RESET_COPY_DIR)/nokeep.log -p "$(RESET_COPY_SYNTH) $(RESET_COPY_DIR)/clock_reset.sv; \
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/nokeep.json"
 	! python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/nokeep.json $(RESET_COPY_DIR)/clock_reset.sv \
-	    sys_branch_q=$(SYS_RESET_COPIES) sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
+	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
 	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
 	    sdram_local_q=$(SDRAM_RESET_COPIES)
 	@echo "reset-copy-selfcheck: merged reset copies caught"

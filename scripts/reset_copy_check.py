@@ -11,7 +11,7 @@ from R root nets (one if R is left out). The root of a copy is the net on
 its data input, or for a copy set to a constant, the net that clears it. Synthesis renames these flops, so they are found
 by the source line that Yosys records on every cell. The fanout of every
 copy and of the root net that feeds the copies is printed, counted through
-the reset inverters that synthesis adds. With --sole, the
+the reset inverters that synthesis adds. With --sole, each
 root of REGISTER must drive nothing but its copies. The check fails when the
 netlist or the source cannot be read, a block is not found, a count differs
 (which is what merged copies give) or a sole root drives anything else.
@@ -134,10 +134,14 @@ def main():
             print(f"reset_copy_check: {register}: the copies are fed from {len(roots)} root nets, "
                   f"not {root_count}")
             failed = True
-        elif register in sole and root_loads[0] != count:
-            print(f"reset_copy_check: {register}: the root drives {root_loads[0]} inputs, "
-                  f"not only its {count} copies")
-            failed = True
+        elif register in sole:
+            for root in roots:
+                fed = sum(1 for _, d, _ in copies if d == root)
+                driven = copies[0][2].get(root, 0)
+                if driven != fed:
+                    print(f"reset_copy_check: {register}: a root drives {driven} inputs, "
+                          f"not only its {fed} copies")
+                    failed = True
 
     if failed:
         print(f"reset_copy_check: FAIL, {netlist_path}")

@@ -10,16 +10,13 @@ module reset_sync #(
   output logic rst_n
 );
 
-  // The stages are active high. Synthesis maps an active-low clear onto an
-  // inverter LUT ahead of the clear inputs, and the inverter of the output
-  // here merges with it, so the last stage drives its loads directly.
   (* async_reg = "true" *) logic [STAGES-1:0] sync_rst_q;
 
   always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) sync_rst_q <= '1;
-    else         sync_rst_q <= {sync_rst_q[STAGES-2:0], 1'b0};
+    if (!arst_n) sync_rst_q <= '0;
+    else         sync_rst_q <= {sync_rst_q[STAGES-2:0], 1'b1};
   end
 
-  assign rst_n = ~sync_rst_q[STAGES-1];
+  assign rst_n = sync_rst_q[STAGES-1];
 
 endmodule

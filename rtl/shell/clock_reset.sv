@@ -138,10 +138,9 @@ module clock_reset #(
   localparam int COPY_SIDE   = HARD_COPIES + 1;
   localparam int BASE_COPIES = HARD_COPIES + 3;
 
-  // The root and the copies are active-high flops. Synthesis puts an
-  // inverter LUT on an active-low clear, and one inverter shared by the loads
-  // of a net would lie between its flop and the loads and double the route.
-  // The inverters written here merge with those of the loads.
+  // The copies are cleared from an active-high root flop. Synthesis puts an
+  // inverter LUT on an active-low clear, and one inverter shared by copies
+  // across the die would lie between them and double the route.
   logic [BASE_COPIES-1:0] hard_local_q;
   logic                   rst_local_n;
   logic                   base_root_q;
@@ -154,13 +153,13 @@ module clock_reset #(
   for (genvar c = 0; c < BASE_COPIES; c++) begin : g_hard_local
     (* keep *)
     always_ff @(posedge clk_sys or posedge base_root_q) begin
-      if (base_root_q) hard_local_q[c] <= 1'b1;
-      else             hard_local_q[c] <= 1'b0;
+      if (base_root_q) hard_local_q[c] <= 1'b0;
+      else             hard_local_q[c] <= 1'b1;
     end
   end
 
-  assign rst_sys_hard_local_n = ~hard_local_q[HARD_COPIES-1:0];
-  assign rst_local_n          = ~hard_local_q[COPY_LOCAL];
+  assign rst_sys_hard_local_n = hard_local_q[HARD_COPIES-1:0];
+  assign rst_local_n          = hard_local_q[COPY_LOCAL];
 
   sync_level u_lock_sync (.clk(clk_sys), .rst_n(rst_local_n), .d(1'b1), .q(pll_locked));
 
@@ -221,9 +220,8 @@ module clock_reset #(
   for (genvar m = 0; m < MONITORS; m++) begin : g_monitor
     logic                  pin_n;
     logic [3:0]            divider_q;
-    logic                  side_q;
+    logic                  side_n;
     logic                  copy_q;
-    logic                  copy_n;
     logic                  toggle_at_sys;
     logic                  toggle_last_q;
     logic                  alive_q;
@@ -236,26 +234,25 @@ module clock_reset #(
       else        divider_q <= divider_q + 4'd1;
     end
 
-    assign side_q = hard_local_q[COPY_SIDE + ((m < PORTS / 2) ? 0 : 1)];
+    assign side_n = hard_local_q[COPY_SIDE + ((m < PORTS / 2) ? 0 : 1)];
 
     (* keep *)
-    always_ff @(posedge clk_sys or posedge side_q) begin
-      if (side_q) copy_q <= 1'b1;
-      else        copy_q <= 1'b0;
+    always_ff @(posedge clk_sys or negedge side_n) begin
+      if (!side_n) copy_q <= 1'b0;
+      else         copy_q <= 1'b1;
     end
 
-    assign copy_n           = ~copy_q;
-    assign monitor_rst_n[m] = copy_n;
+    assign monitor_rst_n[m] = copy_q;
 
     sync_level u_toggle_sync (
       .clk   (clk_sys),
-      .rst_n (copy_n),
+      .rst_n (copy_q),
       .d     (divider_q[3]),
       .q     (toggle_at_sys)
     );
 
-    always_ff @(posedge clk_sys or negedge copy_n) begin
-      if (!copy_n) begin
+    always_ff @(posedge clk_sys or negedge copy_q) begin
+      if (!copy_q) begin
         toggle_last_q <= 1'b0;
         alive_q       <= 1'b0;
         silence_q     <= '0;
@@ -322,6 +319,19 @@ module clock_reset #(
   // --------------------------------------------------------------------------
   // Local copies of the clk_sys resets
   // --------------------------------------------------------------------------
+  // Root of each copy, from the copy numbers of rpc_switch_top: port slices
+  // first, then the core, counter, shared and parser copies, the queue units,
+  // the egress readers and the parser ports
+  function automatic int sys_root_of(input int copy);
+    int port;
+    port = -1;
+    if (copy < PORTS)                                   port = copy;
+    else if (copy >= PORTS + 7 && copy < 2 * PORTS + 7) port = copy - PORTS - 7;
+    else if (copy >= 2 * PORTS + 7)                     port = copy - 2 * PORTS - 7;
+    if (port < 0) return 2;
+    return (port < PORTS / 2) ? 0 : 1;
+  endfunction
+
   // Each port slice and large unit takes its reset from a copy of its own, so
   // that no reset net spans the die. A copy is cleared through a branch flop
   // of its own, which the root clears, so that each hop of the release is a
@@ -330,31 +340,41 @@ module clock_reset #(
   // one edge. The branches and the copies have identical inputs and are
   // marked keep to stop synthesis merging them. The copies of rst_sys_hard_n
   // are made with the base reset above.
-  // As for the base reset, the root, branches and copies are active high.
-  logic sys_root_q;
+  // As for the base reset, the copies are cleared from active-high flops.
+  // One root spanned the die to the branches of the far side, so there are
+  // three roots, one for the branches of ports 0 to 3, one for those of
+  // ports 4 to 7 and one for the units between them.
+  localparam int SYS_ROOTS = 3;
 
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-    if (!rst_sys_n) sys_root_q <= 1'b1;
-    else            sys_root_q <= 1'b0;
+  logic [SYS_ROOTS-1:0] sys_root_q;
+
+  for (genvar r = 0; r < SYS_ROOTS; r++) begin : g_sys_root
+    (* keep *)
+    always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+      if (!rst_sys_n) sys_root_q[r] <= 1'b1;
+      else            sys_root_q[r] <= 1'b0;
+    end
   end
 
   for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
+    localparam int ROOT = sys_root_of(c);
+
     logic sys_branch_q;
     logic sys_local_q;
 
     (* keep *)
-    always_ff @(posedge clk_sys or posedge sys_root_q) begin
-      if (sys_root_q) sys_branch_q <= 1'b1;
-      else            sys_branch_q <= 1'b0;
+    always_ff @(posedge clk_sys or posedge sys_root_q[ROOT]) begin
+      if (sys_root_q[ROOT]) sys_branch_q <= 1'b1;
+      else                  sys_branch_q <= 1'b0;
     end
 
     (* keep *)
     always_ff @(posedge clk_sys or posedge sys_branch_q) begin
-      if (sys_branch_q) sys_local_q <= 1'b1;
-      else              sys_local_q <= 1'b0;
+      if (sys_branch_q) sys_local_q <= 1'b0;
+      else              sys_local_q <= 1'b1;
     end
 
-    assign rst_sys_local_n[c] = ~sys_local_q;
+    assign rst_sys_local_n[c] = sys_local_q;
   end
 
   // --------------------------------------------------------------------------
@@ -379,13 +399,13 @@ module clock_reset #(
   for (genvar c = 0; c < SDRAM_COPIES; c++) begin : g_sdram_local
     (* keep *)
     always_ff @(posedge clk_sdram or posedge sdram_root_q) begin
-      if (sdram_root_q) sdram_local_q[c] <= 1'b1;
-      else              sdram_local_q[c] <= 1'b0;
+      if (sdram_root_q) sdram_local_q[c] <= 1'b0;
+      else              sdram_local_q[c] <= 1'b1;
     end
   end
 
-  assign rst_sdram_n     = ~sdram_local_q[0];
-  assign rst_sdram_phy_n = ~sdram_local_q[1];
+  assign rst_sdram_n     = sdram_local_q[0];
+  assign rst_sdram_phy_n = sdram_local_q[1];
 
   // --------------------------------------------------------------------------
   // Engine reset report

@@ -7,6 +7,7 @@ module counter_bank
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [PORTS-1:0]       port_rst_n,
 
   // MAC events, each from a register at its source
   input  logic [PORTS-1:0]       rx_frames_add,
@@ -76,6 +77,9 @@ module counter_bank
   // ==========================================================================
   // The position is also kept one-hot over all words, so that each port
   // selects its own sample from flops placed beside its counts.
+  // Every flop placed at a port takes that port's reset copy, which is
+  // released on the same edge as rst_n, because a copy that reached every
+  // port spanned the die.
   logic [6:0]       scan_q;
   logic [WORDS-1:0] scan_word_q;
   logic             clearing_q;
@@ -83,13 +87,25 @@ module counter_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_q      <= '0;
-      scan_word_q <= WORDS'(1);
       clearing_q  <= 1'b1;
     end else begin
       scan_q      <= scan_q + 7'd1;
-      scan_word_q <= {scan_word_q[WORDS-2:0], scan_word_q[WORDS-1]};
       if (scan_q == 7'(WORDS - 1)) clearing_q <= 1'b0;
     end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_scan_word
+    logic [FIELDS-1:0] part_q;
+    logic              carry_in;
+
+    assign carry_in = scan_word_q[(p * FIELDS + WORDS - 1) % WORDS];
+
+    always_ff @(posedge clk or negedge port_rst_n[p]) begin
+      if (!port_rst_n[p]) part_q <= (p == 0) ? FIELDS'(1) : '0;
+      else                part_q <= {part_q[FIELDS-2:0], carry_in};
+    end
+
+    assign scan_word_q[p * FIELDS +: FIELDS] = part_q;
   end
 
   // ==========================================================================
@@ -108,28 +124,50 @@ module counter_bank
   logic [PORTS-1:0]       pause_sent_q;
   logic [PORTS-1:0]       pause_received_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_frames_q      <= '0;
-      rx_bytes_q       <= '0;
-      rx_fcs_errors_q  <= '0;
-      rx_runts_q       <= '0;
-      rx_cut_q         <= '0;
-      tx_frames_q      <= '0;
-      tx_bytes_q       <= '0;
-      pause_sent_q     <= '0;
-      pause_received_q <= '0;
-    end else begin
-      rx_frames_q      <= rx_frames_add;
-      rx_bytes_q       <= rx_bytes_add;
-      rx_fcs_errors_q  <= rx_fcs_errors_add;
-      rx_runts_q       <= rx_runts_add;
-      rx_cut_q         <= rx_cut_add;
-      tx_frames_q      <= tx_frames_add;
-      tx_bytes_q       <= tx_bytes_add;
-      pause_sent_q     <= pause_sent_add;
-      pause_received_q <= pause_received_add;
+  for (genvar p = 0; p < PORTS; p++) begin : g_mac_events
+    logic        rx_frames;
+    logic [10:0] rx_bytes;
+    logic        rx_fcs_errors;
+    logic [1:0]  rx_runts;
+    logic [1:0]  rx_cut;
+    logic        tx_frames;
+    logic [10:0] tx_bytes;
+    logic        pause_sent;
+    logic        pause_received;
+
+    always_ff @(posedge clk or negedge port_rst_n[p]) begin
+      if (!port_rst_n[p]) begin
+        rx_frames      <= '0;
+        rx_bytes       <= '0;
+        rx_fcs_errors  <= '0;
+        rx_runts       <= '0;
+        rx_cut         <= '0;
+        tx_frames      <= '0;
+        tx_bytes       <= '0;
+        pause_sent     <= '0;
+        pause_received <= '0;
+      end else begin
+        rx_frames      <= rx_frames_add[p];
+        rx_bytes       <= rx_bytes_add[p];
+        rx_fcs_errors  <= rx_fcs_errors_add[p];
+        rx_runts       <= rx_runts_add[p];
+        rx_cut         <= rx_cut_add[p];
+        tx_frames      <= tx_frames_add[p];
+        tx_bytes       <= tx_bytes_add[p];
+        pause_sent     <= pause_sent_add[p];
+        pause_received <= pause_received_add[p];
+      end
     end
+
+    assign rx_frames_q[p]      = rx_frames;
+    assign rx_bytes_q[p]       = rx_bytes;
+    assign rx_fcs_errors_q[p]  = rx_fcs_errors;
+    assign rx_runts_q[p]       = rx_runts;
+    assign rx_cut_q[p]         = rx_cut;
+    assign tx_frames_q[p]      = tx_frames;
+    assign tx_bytes_q[p]       = tx_bytes;
+    assign pause_sent_q[p]     = pause_sent;
+    assign pause_received_q[p] = pause_received;
   end
 
   // switch_core is placed apart from most ports. Its events are decoded by
@@ -140,7 +178,6 @@ module counter_bank
   localparam int SWITCH_FIELDS = FIELD_DROP_RESET - FIELD_RX_RPC + 1;
 
   logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_events;
-  logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_arrived_q;
   logic [PORTS-1:0][SWITCH_FIELDS-1:0] switch_events_q;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_switch_decode
@@ -157,16 +194,21 @@ module counter_bank
                                drop_here && drop_counted_cause == DROP_NOT_RPC,
                                rx_here && !rx_counted_rpc,
                                rx_here && rx_counted_rpc};
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      switch_arrived_q <= '0;
-      switch_events_q  <= '0;
-    end else begin
-      switch_arrived_q <= switch_events;
-      switch_events_q  <= switch_arrived_q;
+    logic [SWITCH_FIELDS-1:0] arrived_q;
+    logic [SWITCH_FIELDS-1:0] events_q;
+
+    always_ff @(posedge clk or negedge port_rst_n[p]) begin
+      if (!port_rst_n[p]) begin
+        arrived_q <= '0;
+        events_q  <= '0;
+      end else begin
+        arrived_q <= switch_events[p];
+        events_q  <= arrived_q;
+      end
     end
+
+    assign switch_events_q[p] = events_q;
   end
 
   // ==========================================================================
@@ -206,8 +248,8 @@ module counter_bank
 
       logic [WIDTH-1:0] count_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) count_q <= '0;
+      always_ff @(posedge clk or negedge port_rst_n[p]) begin
+        if (!port_rst_n[p]) count_q <= '0;
         else        count_q <= count_q + WIDTH'(increment[f]);
       end
 

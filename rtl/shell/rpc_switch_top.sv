@@ -752,6 +752,7 @@ module rpc_switch_top
   counter_bank u_counter_bank (
     .clk                (clk_sys),
     .rst_n              (rst_counters_n),
+    .port_rst_n         (rst_sys_local_n[PORTS-1:0]),
     .rx_frames_add,
     .rx_bytes_add,
     .rx_fcs_errors_add,

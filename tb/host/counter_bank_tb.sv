@@ -57,6 +57,10 @@ module counter_bank_tb;
   logic                   read_done;
   logic [31:0]            read_data;
 
+  logic [PORTS-1:0]       port_rst_n;
+
+  assign port_rst_n = {PORTS{rst_n}};
+
   counter_bank dut (.*);
 
   // --------------------------------------------------------------------------

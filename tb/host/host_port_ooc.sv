@@ -138,7 +138,7 @@ module host_port_ooc
   );
 
   counter_bank u_counters (
-    .clk (sys_clk), .rst_n (shell_rst_n),
+    .clk (sys_clk), .rst_n (shell_rst_n), .port_rst_n ({PORTS{shell_rst_n}}),
     .rx_frames_add, .rx_bytes_add, .rx_fcs_errors_add, .rx_runts_add, .rx_cut_add,
     .tx_frames_add, .tx_bytes_add, .pause_sent_add, .pause_received_add,
     .rx_counted, .rx_counted_port, .rx_counted_rpc,
