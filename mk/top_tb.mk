@@ -151,8 +151,11 @@ top-icarus:
 # ----------------------------------------------------------------------------
 # Checks seen to fail: each planted fault in a copy of one RTL file
 # ----------------------------------------------------------------------------
-# A run that times out, or ends with no error line, counts as a miss
+# A run that times out, or ends with no error line, counts as a miss. At
+# most TOP_TB_BUG_ROWS rows build and run at once, because each build takes
+# about 2 GB.
 TOP_TB_BUG_TIMEOUT ?= 1200
+TOP_TB_BUG_ROWS    ?= 8
 
 top-tb-selfcheck:
 	@rm -rf $(TOP_TB_DIR)/bugs && mkdir -p $(TOP_TB_DIR)/bugs
@@ -161,6 +164,7 @@ top-tb-selfcheck:
 	  edit=$$(echo "$$edit" | sed 's/^ *//; s/ *$$//'); dir=$(TOP_TB_DIR)/bugs/$$name; \
 	  mkdir -p $$dir; sed "$$edit" $$file > $$dir/$$(basename $$file); \
 	  if cmp -s $$file $$dir/$$(basename $$file); then echo "FAIL: $$name changed nothing" > $$dir/result; continue; fi; \
+	  while [ $$(jobs -p | wc -l) -ge $(TOP_TB_BUG_ROWS) ]; do sleep 5; jobs > /dev/null; done; \
 	  sources=$$(echo $(TOP_TB_RTL) | tr ' ' '\n' | sed "s|^$$file\$$|$$dir/$$(basename $$file)|"); \
 	  ( if ! verilator $(TOP_TB_VFLAGS) -Mdir $$dir/obj $$sources $(TOP_TB_MODELS) $(TOP_TB_SOURCES) \
 	        $(abspath $(MODEL_SOURCES)) > $$dir/build.log 2>&1; then \
