@@ -39,7 +39,9 @@ class SocketSwitch:
         usb = None
         controls = {}
         while self.running:
-            readable = [usb_listener, control_listener] + list(controls) + ([usb] if usb else [])
+            # The open USB connection comes first, so that its end is seen
+            # before a connection of the next run that the same wait found.
+            readable = ([usb] if usb else []) + [usb_listener, control_listener] + list(controls)
             ready, _, _ = select.select(readable, [], [], 0.01)
             for item in ready:
                 if item is usb_listener:
