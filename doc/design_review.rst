@@ -26,7 +26,8 @@ A release run that missed ``clk_sys`` on every seed added DR-31, the
 top-level checks that it and the work after it found weak added DR-32 and
 DR-33, and the next release run's misses added DR-34. The misses of the
 release run after that and a line-rate check that failed on its own window
-added DR-35 and DR-36.
+added DR-35 and DR-36, and the release run of commit aa820af and the checks
+run beside it added DR-37 and DR-38.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -857,6 +858,31 @@ yet written or not yet passing.
        length on seed 1 (100.00 % each); a copy whose clients pace their
        frames at the 40 % rate setting fails ``mixed_sizes`` (88.61 % of the
        window).
+   * - DR-37
+     - The release run of commit aa820af failed ``make release-io`` on seed
+       1: the USB data output of pad 5 reached its pad 4.23 ns after its
+       flop against the budget of 2.97 ns. nextpnr times the flop's inputs
+       and not its route to the pad, and placed the flop by the transmit
+       FIFO's output register, 42 columns from the pad.
+     - serious
+     - None yet. The eight data outputs are to leave the I/O registers of
+       their pads, as the SDRAM outputs do, so that no fabric route lies
+       between flop and pad.
+     - ``make release-io`` on every routed seed (fails seed 1 of the release
+       run of commit aa820af; README known issue 7).
+   * - DR-38
+     - Two checks did not run as written. The three model rows of the
+       engine's planted faults had not built since the bench watched the
+       load tracker, which the model stand-in lacks, and the host tool's
+       emulated switch closed a new connection as a second one when the end
+       of the previous run's connection came in the same wait (one CI
+       failure of ``host-tool-unit`` beside the release run).
+     - minor
+     - The watch is left out of the stand-in build (``ENGINE_TB_STAND_IN``),
+       and the emulated switch serves the open connection first.
+     - ``make engine-tb-mutants`` (12 of 12 caught); CI step
+       ``host-tool-unit``. The connection failure was not reproduced in 35
+       runs on a loaded core, so its fix rests on reading the code.
 
 2. Residual Limitations
 =======================

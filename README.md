@@ -57,24 +57,30 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-Release 2.1 is not made. Its three release runs, of commits b620bd9,
-7cbf53a and 6565c5f (`runs/release_run_8.md` to `runs/release_run_10.md`),
-each failed the release rule on the committed seed 1 (`clk_sys` 123.14,
-122.67 and 118.39 MHz against 125), while one other seed met every clock in
-the last two (seed 2 at 130.50 MHz in run 9, seed 3 at 127.80 MHz in run
-10). Each run's worst paths were found in its reports and changed before
-the next (design review DR-31 and DR-34), and each change moved the others:
-the last run is set by a reset branch copy into the counter bank, trace
-control's ring count on `clk_sdram` (seed 2, 98.47 MHz) and the readout
-FIFO's fetch into its block RAM (known issue 1). Its `top-coverage` step
-also failed on `mixed_sizes` in the coverage build (known issue 51). Every
-other step of the last run passed or was its listed known miss: crossings,
-pads and delay taps on all four seeds, full-length runs on seeds 1 to 3,
-random-start and stimulus runs, netlist smoke, Icarus, bitstream, and line
-coverage of 95.6 % (top level) and 95.9 % (engine). The pins and clocks are
-those of release 1.0. The CI suite of commit 6565c5f from a fresh clone
-with an empty HOME passed (28 passed, 0 failed, 1,923 s beside the release
-run). Release 2.0 below stays the last release that met the rule.
+Release 2.1 is not made. Its fourth release run, of commit aa820af
+(`runs/release_run_11.md`), meets the release rule for the first time since
+release 2.0: the committed seed 1 and seeds 2 and 3 meet every clock with
+hold (`clk_sys` 133.85, 130.23 and 135.46 MHz), and seed 4 misses `clk_sys`
+at 122.12 MHz (known issue 1). It fails `make release-io` on seed 1: the USB
+data output of pad 5 reaches its pad 4.23 ns after its flop against the
+budget of 2.97 ns, because nextpnr does not time that route and placed the
+flop by the transmit FIFO (known issue 7); `make release` exited non-zero.
+Every other step passed or was its listed known miss: crossings on all
+four seeds, pads on seeds 2 to 4 and delay taps on all four, full-length
+runs on seeds 1 to 3 with the clients on the wire for 100.00 % of every
+line-rate window, random-start and stimulus runs, netlist smoke, Icarus,
+bitstream, and line coverage of 95.6 % (top level) and 95.9 % (engine).
+Commit 362f5ae after it changes only the host tool's test harness (design
+review DR-38). The CI suite of commit 362f5ae from a fresh clone with an
+empty HOME passed (28 passed, 0 failed, known misses engine-tb-limits and
+top-tb-holdoff-cases, 1,316 s); the CI run of commit aa820af beside the
+release run failed `host-tool-unit` once on that harness (27 passed, 1
+failed).
+The pins and clocks are those of release 1.0. The three release runs
+before it (`runs/release_run_8.md` to `runs/release_run_10.md`) failed the
+rule on the committed seed; their worst paths were changed at their causes
+(design review DR-31, DR-34 and DR-35), and full-device runs 19 to 21 led
+to this one. Release 2.0 below stays the last release that met every step.
 
 Release 2.0 adds a capacity weight to every worker and a session quota to
 every ingress port (specification, sections 8.2, 8.4, 9.6 and 13.4), and
@@ -110,7 +116,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67 with the weights and quota (seed 3 did not finish routing, known issue 2); 25,150 LUT4, 14,449 FF, 96 + 1 DP16KD, no multiplier | `runs/engine_ooc_9.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps on every seed; `mixed_sizes` 2.386 of 2.387, 2.414 of 2.417 and 2.399 of 2.401 Mpps (margins 0.04 to 0.12 %) | `runs/release_run_7.md`, commit b6af813 |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered, the clients on the wire for 100.00 % of the window on every seed and size (at least 99.5 % required, design review DR-36): 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, `mixed_sizes` 2.456, 2.400 and 2.368 Mpps | `runs/release_run_11.md`, commit aa820af |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
@@ -121,20 +127,20 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | worker marked down within 1 ms | 1.8 to 7.9 µs after in-band link loss, 16.2 to 16.3 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_7.md`, commit b6af813; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 46,319 LUT4, 5,002 CCU2C, 354 LUT RAM cells, 42,071 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 61,847 of 83,640 logic cells placed (74 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies each checked in the netlist | `runs/release_run_7.md`, commit b6af813; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation; the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_7.md`, commit b6af813 |
-| `clk_sys` at 125 MHz and the release rule | the committed seed 1 and seed 2 meet every clock with hold (`clk_sys` 126.77 and 127.47 MHz); `make release-check`: committed seed met, crossings met, other seeds met 1 of 3, 4 of 4 reported. Seeds 3 and 4 miss `clk_sys` (114.85 and 124.50 MHz) and seed 3 `clk_sdram` (98.91 MHz), known issue 1 | `runs/release_run_7.md`, commit b6af813 |
-| `clk_engine` at 50 MHz in the full device | 60.28, 63.90, 66.19 and 64.32 MHz on seeds 1 to 4; the gated `matrix_clk` 207.94 MHz or more | `runs/release_run_7.md`, commit b6af813 |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 118.62, 117.80 and 110.12 MHz against 100 on seeds 1, 2 and 4 (seed 3 98.91, known issue 1); every `rgmii_rxc` 134.14 MHz or more against 125, `sdram_clk_fb` 242.31 MHz or more against 100, `usb_clkout` 138.31 MHz or more against 60, on every seed | `runs/release_run_7.md`, commit b6af813 |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_7.md`, commit b6af813; `make cdc-selfcheck` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed, and the USB outputs and enables arrive within 1.63 to 2.28 ns (latest per seed) against 2.97 on seeds 1 to 4, the check seen to fail on a bad bound and an unlisted pin | `doc/io_budget.rst`; `runs/release_1_0.md`, commit b86b264 (`make release-io`) |
-| line coverage | top-level testbench 95.4 % of 4,592 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.7 % of 1,877 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too | `runs/release_run_7.md`, commit b6af813 (engine figure rerun on the same RTL at commit 1acda29) |
-| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI (commit 6565c5f); on the RTL of commit 6565c5f the host port (10 of 10), SDRAM and trace (26 of 26, with `fill_not_taken` in the new fill take), buffer (9 of 9) and host tool (21 of 21) tables are caught, and the counter bank table (10 of 10) on the same counter bank RTL at commit 7cbf53a. The top-level, engine and shell tables were last run on the RTL of commit b6af813 (15, 12 and 13 of their rows) and not on this RTL | CI step planted-faults; `runs/release_run_10.md`; `runs/release_run_7.md`, section 5 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_7.md`, commit b6af813; CI step top-icarus |
+| synthesis and pack | whole device: 45,557 LUT4, 4,976 CCU2C, 354 LUT RAM cells, 42,798 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 61,033 of 83,640 logic cells placed (72 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) each checked in the netlist | `runs/release_run_11.md`, commit aa820af; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (4,922 s side by side); the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_11.md`, commit aa820af |
+| `clk_sys` at 125 MHz and the release rule | the committed seed 1 and seeds 2 and 3 meet every clock with hold (`clk_sys` 133.85, 130.23 and 135.46 MHz); `make release-check`: committed seed met, crossings met, other seeds met 2 of 3, 4 of 4 reported. Seed 4 misses `clk_sys` (122.12 MHz), known issue 1 | `runs/release_run_11.md`, commit aa820af |
+| `clk_engine` at 50 MHz in the full device | 66.96, 56.74, 66.67 and 65.16 MHz on seeds 1 to 4; the gated `matrix_clk` 200.12 MHz or more | `runs/release_run_11.md`, commit aa820af |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 120.38, 124.66, 111.82 and 121.88 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 142.92 MHz or more against 125, `sdram_clk_fb` 215.61 MHz or more against 100, `usb_clkout` 112.89 MHz or more against 60, on every seed | `runs/release_run_11.md`, commit aa820af |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_11.md`, commit aa820af; `make cdc-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; every pad pin that reaches fabric logic is listed; the USB outputs and enables arrive within 2.49, 2.45 and 2.20 ns (latest per seed) against 2.97 on seeds 2 to 4, and seed 1 misses on one data output (4.23 ns, known issue 7); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on a bad bound, an unlisted pin and a wrong tap | `doc/io_budget.rst`; `runs/release_run_11.md`, commit aa820af (`make release-io`) |
+| line coverage | top-level testbench 95.6 % of 4,640 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,883 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The function of `clock_reset` that chooses each reset copy's root is left out for the same reason, and the assertions of `mac_counters` too | `runs/release_run_11.md`, commit aa820af |
+| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI; on the RTL of commit aa820af the engine (12 of 12, its three model rows building again), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 18 of 19 (`rest_skipped` survives, known issue 49). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_11.md`, section 6 |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_11.md`, commit aa820af; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 21 passed, 0 failed, known miss engine-tb-limits (its four listed cases), in 843 s (14 min), whole device synthesized and packed, CI steps engine-tb and top-tb with the new scenarios, planted faults m001 to m005 caught | commit 1acda29 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_7.md`, commit b6af813; `make netlist-smoke` |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,316 s (22 min), whole device synthesized and packed, planted faults m001 to m007 caught | commit 362f5ae |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_11.md`, commit aa820af; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 | lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
@@ -147,46 +153,47 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 
 | item | state | cause and plan |
 |---|---|---|
-| release 2.1: `clk_sys` on the committed seed | 118.39 MHz on seed 1 and 121.68 on seed 4, `clk_sdram` 98.47 on seed 2; seed 3 meets every clock (release run of commit 6565c5f, `runs/release_run_10.md`); three release runs failed the rule | long routes across the die on paths that change with every change (known issue 1) |
-| `mixed_sizes` in the coverage build | offered 2.336 of 2.356 Mpps at short length, seed 1, in the release run of commit 6565c5f | known issue 51, cause not looked into |
+| release 2.1: USB data pad on the committed seed | `make release-io` fails seed 1: the data output of pad 5 arrives 4.23 ns after its flop against 2.97 (release run of commit aa820af, `runs/release_run_11.md`), so `make release` exits non-zero | the flop is placed by the transmit FIFO and nextpnr does not time its route to the pad; I/O registers for the data outputs are the planned fix (known issue 7) |
+| `clk_sys` on seed 4 | 122.12 MHz; seeds 1 to 3 meet every clock (`runs/release_run_11.md`) | the reset copy of egress reader 3 spans half the die through its inverter LUT (known issue 1) |
 | `pause_holdoff_mixed` in the coverage build | failed at short length on seed 1 with port 0 paused for 165 µs during the hold-off, where the plain build passes seeds 1 to 7 | known issue 42 |
 
 ### Known Issues
 
-1. Release 2.1 fails the release rule. In its three release runs the
-   committed seed 1 made 123.14, 122.67 and 118.39 MHz on `clk_sys`
-   (`runs/release_run_8.md` to `runs/release_run_10.md`). The first was set
-   on every seed by paths between the host port and trace capture with
-   logic at both ends of a route across the die; with those registered
-   (DR-31) the second was set by the host port's reply choice placed by the
-   trace record slice (seed 1), a transmit FIFO read decided across 41 rows
-   (seed 3) and `switch_core`'s LUT RAM of the operations in flight into
-   its decision match (seed 4); with the first two changed (DR-34) the
-   third is set by a reset branch copy into the counter bank's switch event
-   register (seed 1, 3.73 and 3.85 ns of route), the readout FIFO's fetch
-   into its block RAM (seed 4, 121.68 MHz) and, on `clk_sdram`, trace
-   control's ring count (seed 2, 98.47 MHz); seed 3 met every clock. The
-   `switch_core` decision match was not changed: a register for the head
-   entry, read one entry ahead, is the planned fix. Release 2.0 met the
-   rule: `clk_sys` meets 125 MHz on the committed seed 1 and on seed 2 of
-   release 2.0 (126.77 and 127.47 MHz) and misses it on seeds 3 and 4
-   (114.85 and 124.50 MHz), and seed 3 misses `clk_sdram` (98.91 MHz), so
-   the release rule is met with one other seed and no margin to spare. The
-   misses are long routes on paths that change with the seed: the drop
-   count of `switch_core` into port 2's counters (5.10 ns of route), the
-   `clk_sdram` reset copy into the SDRAM PHY's deselect flop (3.40 ns) and
-   the counter bank's choice of a port's sample (two routes of 3.3 and 3.2
-   ns, 0.03 ns short) (`runs/release_run_7.md`). The logic is at 74 % of
-   the device (61,847 of 83,640 logic cells, 70 % in release 1.0) against
-   the 56 % plan: the engine is 25,150 LUT4 against 11,500 estimated. In
-   release 1.0 seeds 2 and 4 missed on the trace readout FIFO after seven
-   attempts (known issue 28), which sets no seed now. The port counters are
-   held in one block RAM in place of flip-flops and a read multiplexer
-   (interface specification, section 3.2), which saved 4,407 logic cells.
-   The synthesized LUT4 count moves with the whole-device mapping rather
-   than with the RTL: a change that moved its own module by under 60 LUT4
-   moved the device by up to 1,225 (`runs/top_pnr_12.md`); its cause was
-   not found.
+1. `clk_sys` meets 125 MHz with little margin and the limiting paths move
+   with every change. The release runs of commits b620bd9, 7cbf53a and
+   6565c5f missed the release rule on the committed seed 1 (`clk_sys`
+   123.14, 122.67 and 118.39 MHz, `runs/release_run_8.md` to
+   `runs/release_run_10.md`); the cause of each run's worst paths was
+   changed before the next (design review DR-31, DR-34 and DR-35). The
+   first was set by paths between the host port and trace capture with
+   logic at both ends of a route across the die, the second by the host
+   port's reply choice, a transmit FIFO read decided across 41 rows and
+   `switch_core`'s LUT RAM of the operations in flight, and the third by
+   the counter bank's reset copy, which reached flops beside every port
+   through one inverter LUT, by the readout FIFO's fetch into its block RAM
+   and by trace control's ring count on `clk_sdram`. Active-high reset
+   copies, which would remove the inverter LUTs, stalled router1 on three
+   seeds of four and were withdrawn (`runs/top_pnr_19.md`); the cause of
+   the stall was not found. With the three reset roots and the per-port
+   counter bank resets (`runs/top_pnr_20.md`, `runs/top_pnr_21.md`) the
+   release run of commit aa820af meets every clock on seeds 1, 2 and 3
+   (`clk_sys` 133.85, 130.23 and 135.46 MHz), and seed 4 misses `clk_sys` at 122.12 MHz on
+   the reset copy of egress reader 3, whose inverter LUT was placed by the
+   buffer between the copy and a load beside port 3 (3.86 and 3.47 ns of
+   route). That copy was not changed. In run 20 seed 1 also missed
+   `rgmii_rxc[0]` (121.42 MHz) on port 0's input register into eight LUTs
+   of `mac_rx` with one route of 2.50 ns; a second input register was tried
+   and withdrawn, because a frame cut by a receive clock stop after four
+   bytes on the pins was then no longer counted in RX_CUT, and `mac_rx` was
+   not changed. The logic is at 72 % of the device (61,033 of 83,640 logic
+   cells, 70 % in release 1.0) against the 56 % plan: the engine is 25,150
+   LUT4 against 11,500 estimated. The port counters are held in one block
+   RAM in place of flip-flops and a read multiplexer (interface
+   specification, section 3.2), which saved 4,407 logic cells. The
+   synthesized LUT4 count moves with the whole-device mapping rather than
+   with the RTL: a change that moved its own module by under 60 LUT4 moved
+   the device by up to 1,225 (`runs/top_pnr_12.md`), and the per-port
+   counter bank resets moved it by 115; its cause was not found.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
@@ -233,7 +240,14 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    tristate inverter reached 3.20 ns on seed 2 of run 8. The inputs pass
    DELAYG cells of 120 taps into I/O registers, whose hold margin of 0.25 ns
    rests on an assumed tap spread of 25 %. The host port writes one byte
-   every two cycles.
+   every two cycles. In the release run of commit aa820af the data output of
+   pad 5 reached its pad 4.23 ns after its flop on seed 1: nextpnr times the
+   flop's inputs but not its route to the pad, and placed
+   `u_usb.data_out_q[5]` at (38,15), by the transmit FIFO's output register
+   that feeds it, 42 columns from its pad at (80,0). Seeds 2 to 4 kept every
+   USB output within 2.49 ns. Moving the eight data outputs into the I/O
+   registers of their pads, as the SDRAM pads are, would take the route out
+   of the placer's hands; it was not made.
 8. A port held by its partner's PAUSE (design review R3-1) is found held
    once its reader sends nothing for 1,024 cycles with frames queued, and
    from then on it holds its own client off whenever it is overloaded. In
@@ -639,8 +653,13 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    written there. `take_ahead_of_room` still plants a take without room,
    and the new rows `fill_not_taken` and `rest_skipped` (top-level table)
    plant faults in the fill take and the two rest cycles after an answer.
-   `fill_not_taken` is caught; the top-level table with `rest_skipped` was
-   not run on the final RTL, so that row is unproven.
+   `fill_not_taken` is caught. `rest_skipped` is not caught: on the RTL of
+   commit aa820af `trace_readout` passes with it, and so do
+   `trace_readout_cut`, `sdram_reset`, `trace_overflow` and `trace_rate_64`
+   run by hand on the same faulty build. Without the rest a request still
+   held by its requester can be taken a second time; whether that happens
+   and why no check sees it was not looked into, and the row stays in the
+   table as a miss.
 50. In one full-device run of a work tree before commit 7cbf53a, seed 1
    missed `clk_sys` at 85.84 MHz on port 0's receive FIFO: the Gray to
    binary conversion of its write pointer, six LUTs in a chain, was placed
@@ -648,10 +667,21 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    section 5). No other run showed it, and the conversion was not changed.
 51. `mixed_sizes` failed in the coverage build of the release run of
    commit 6565c5f (`top-coverage`): at short length on seed 1 the clients
-   were held back to 2.336 of 2.356 Mpps. The plain build passed it at full
-   length on seeds 1 to 3 in the same run. The
-   margin of this scenario has been about 0.1 % (known issue 5); whether the
-   two cycles that the transmit slice adds take part was not looked into.
+   were counted at 2.336 of 2.356 Mpps. The plain build fails the same draw,
+   and its clients were on the wire for 100.00 % of the window and never
+   paused: a frame count over a 280 µs window of mixed sizes is off by up
+   to a large frame per port at each end. The line-rate scenarios now judge
+   the clients' wire time in the window, as the hold-off checks do (design
+   review DR-36), and pass on this draw; a copy whose clients pace their
+   frames at the 40 % rate setting fails `mixed_sizes` at 88.61 %.
+52. The clients' rate setting of the top-level bench (`rate_percent`) adds
+   an idle time after each frame is queued, and the PHY model keeps up to
+   three frames queued, so a setting below 100 % lowers the wire rate only
+   where the idle time is long against a frame: at the 40 % setting
+   `line_rate_64` was still on the wire for 99.91 % of the window, and for
+   mixed sizes the idle time is reckoned from a size of zero. Every
+   scenario that holds a client below line rate was not checked against
+   this; the setting was not changed.
 
 ## Rule Changes
 
