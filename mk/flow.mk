@@ -37,9 +37,7 @@ pack-top: synth-top
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json $(LANE_CHECK_ARGS)
 	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
-	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
-	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
-	    sdram_local_q=$(SDRAM_RESET_COPIES) \
+	    $(RESET_COPY_COUNTS) \
 	    --sole sys_branch_q --sole hard_local_q --sole sdram_local_q
 
 # ----------------------------------------------------------------------------
@@ -83,11 +81,15 @@ lane-check-selfcheck:
 # here, where its root is also an output, so the sole-root rule is left out.
 # The copies of the base reset are the units' 3, one for clock_reset itself
 # and two side copies, each of which clears the copies of its clock monitors.
+SYS_RESET_ROOTS      := 3
 SYS_RESET_COPIES     := 31
 HARD_UNIT_COPIES     := 3
 HARD_RESET_COPIES    := 6
 MONITOR_RESET_COPIES := 9
 SDRAM_RESET_COPIES   := 2
+RESET_COPY_COUNTS     = sys_root_q=$(SYS_RESET_ROOTS) sys_branch_q=$(SYS_RESET_COPIES):$(SYS_RESET_ROOTS) \
+                        sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) hard_local_q=$(HARD_RESET_COPIES) \
+                        copy_q=$(MONITOR_RESET_COPIES):2 sdram_local_q=$(SDRAM_RESET_COPIES)
 RESET_COPY_DIR       := $(FLOW_DIR)/reset_copy
 RESET_COPY_RTL        = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv
 RESET_COPY_SYNTH      = read_slang -D SYNTHESIS --top clock_reset -G SYS_COPIES=$(SYS_RESET_COPIES) \
@@ -101,15 +103,11 @@ reset-copy-selfcheck:
 	yosys -q -l $(RESET_COPY_DIR)/keep.log -p "$(RESET_COPY_SYNTH) rtl/shell/clock_reset.sv; \
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/keep.json"
 	python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/keep.json rtl/shell/clock_reset.sv \
-	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
-	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
-	    sdram_local_q=$(SDRAM_RESET_COPIES)
+	    $(RESET_COPY_COUNTS)
 	yosys -q -l $(RESET_COPY_DIR)/nokeep.log -p "$(RESET_COPY_SYNTH) $(RESET_COPY_DIR)/clock_reset.sv; \
 	  synth_ecp5 -nowidelut -top clock_reset -json $(RESET_COPY_DIR)/nokeep.json"
 	! python3 scripts/reset_copy_check.py $(RESET_COPY_DIR)/nokeep.json $(RESET_COPY_DIR)/clock_reset.sv \
-	    sys_root_q=3 sys_branch_q=$(SYS_RESET_COPIES):3 sys_local_q=$(SYS_RESET_COPIES):$(SYS_RESET_COPIES) \
-	    hard_local_q=$(HARD_RESET_COPIES) copy_q=$(MONITOR_RESET_COPIES):2 \
-	    sdram_local_q=$(SDRAM_RESET_COPIES)
+	    $(RESET_COPY_COUNTS)
 	@echo "reset-copy-selfcheck: merged reset copies caught"
 
 # ----------------------------------------------------------------------------

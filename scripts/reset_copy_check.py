@@ -123,9 +123,9 @@ def main():
         outputs = {q for q, _, _ in copies}
         roots = {d for _, d, _ in copies}
         loads = sorted(fanout.get(q, 0) for q, _, fanout in copies)
-        root_loads = [copies[0][2].get(d, 0) for d in roots] if copies else []
+        root_loads = {d: copies[0][2].get(d, 0) for d in roots} if copies else {}
         print(f"reset_copy_check: {register}: {len(copies)} copies on {len(outputs)} nets "
-              f"(line {line}), fanout {loads}, root fanout {root_loads}")
+              f"(line {line}), fanout {loads}, root fanout {list(root_loads.values())}")
 
         if len(copies) != count or len(outputs) != count or None in outputs:
             print(f"reset_copy_check: {register}: expected {count} copies on {count} nets: copies merged or lost")
@@ -135,9 +135,8 @@ def main():
                   f"not {root_count}")
             failed = True
         elif register in sole:
-            for root in roots:
+            for root, driven in root_loads.items():
                 fed = sum(1 for _, d, _ in copies if d == root)
-                driven = copies[0][2].get(root, 0)
                 if driven != fed:
                     print(f"reset_copy_check: {register}: a root drives {driven} inputs, "
                           f"not only its {fed} copies")
