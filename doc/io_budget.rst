@@ -9,11 +9,12 @@ I/O Timing Budgets
 1. Design
 =========
 
-Every external interface is registered in the I/O cells of its bank, except
-the USB outputs (section 5), so the budgets below depend on the I/O cells,
-the board and the far device, and not on the placement of the fabric logic.
-nextpnr does not time the paths between pins and I/O registers, so each
-budget is arithmetic on the figures in its table, and no tool run checks it. Every figure that is not fixed by this
+Every fast external interface is registered in the I/O cells of its bank,
+so the budgets below depend on the I/O cells, the board and the far device,
+and not on the placement of the fabric logic. MDIO (section 6) and the slow
+control pins run from fabric flops. nextpnr does not time the paths between
+pins and I/O registers, so each budget is arithmetic on the figures in its
+table, and no tool run checks it. Every figure that is not fixed by this
 design is marked *assumed*, with the document it is taken from or must be
 checked against. A margin is the smallest slack over all the cases of an
 interface.
@@ -194,14 +195,15 @@ more gated clock is possible.
 The bridge runs in synchronous FIFO mode and drives CLKOUT, which enters on
 PCLKT1_0 as ``clk_usb``. Data, RXF# and TXE# pass a DELAYG of 120 taps and
 are registered in the I/O cells (``u_usb_io``, IFS1P3DX and IFS1P3BX). RD#,
-WR#, OE# and the output data leave flops in the fabric, because each of them
-also feeds the port's own logic, so the routed path from those flops to the
-pads adds to the clock-to-out of an I/O register. The data pads are BB cells
-placed in ``u_usb_io``. Each T input is driven directly by a tristate flop of
-its own (``data_off_q`` in ``usb_fifo_port``), and the eight flops are loaded
-together at every change of bus direction. The figures of the budget
-are given in the following table. The bridge figures are typical values that
-the data sheets of such USB FIFO bridges give for synchronous FIFO mode.
+WR#, OE#, the output data and the data enables leave output registers of the
+I/O cells (``u_usb_io``, OFS1P3DX for the data, OFS1P3BX for the others).
+Each register takes the next value of a flop of ``usb_fifo_port`` on the same
+edge and resets as that flop does, so the pad follows the flop with no routed
+path between them, and the flop stays in the fabric for the port's own logic.
+The data pads are BB cells placed in ``u_usb_io``, whose T inputs leave the
+enable registers. The figures of the budget are given in the following
+table. The bridge figures are typical values that the data sheets of such
+USB FIFO bridges give for synchronous FIFO mode.
 
 =========================================== ============ ===========================================================================
 figure                                      value        source
@@ -211,7 +213,6 @@ bridge output delay after CLKOUT            1.0–7.15 ns  assumed, bridge data 
 bridge input setup (data, RD#, WR#, OE#)    8.0 ns       assumed, same table
 bridge input hold                           0.0 ns       assumed, same table
 clock pin to output pad, I/O register       5.4 ns       assumed, ECP5 and ECP5-5G Family Data Sheet, external switching characteristics
-fabric flop to output pad, routed           ≤2.7 ns      routed maximum delay from ``clk_usb`` to the pads, runs 4 and 5
 input setup, I/O register, no delay         0.0 ns       assumed, same table
 input hold, I/O register, no delay          2.7 ns       assumed, same table
 DELAYG tap                                  25 ps ±25 %  assumed, Lattice DELAYG simulation library, spread not published
@@ -234,31 +235,24 @@ The slack of each check is given in the following table.
 =============================== ===================================== =========
 check                           arithmetic                            slack
 =============================== ===================================== =========
-FPGA outputs, setup at bridge   16.67 − (5.4 + 2.7) − 0.3 − 8.0        0.27 ns
+FPGA outputs, setup at bridge   16.67 − 5.4 − 0.3 − 8.0                2.97 ns
 FPGA outputs, hold at bridge    output delay ≥ 0                      met
 FPGA inputs, setup              16.67 − 7.15 − 0.3 − 3.75 − 0.0        5.47 ns
 FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 ns
 =============================== ===================================== =========
 
-The output setup margin depends on the routed delay from the fabric flops to
-the pads. A routed arrival over 2.97 ns at any USB output or enable pin
-leaves it short of setup at the bridge, and the pad path check of a release
-(``make release-io``) fails on it. In run 8 one enable flop drove all eight
-T inputs through the inverter LUT that nextpnr places in front of an
-inferred tristate, and the enables reached 3.20 ns on seed 2. Each data pad
-is now a BB cell whose T input leaves a flop of its own. The latest routed
-arrivals of run 8 and of the release run of commit b86b264 are given in
-the following table.
-
-=================== ============= ============= ============= =============
-latest arrival      seed 1        seed 2        seed 3        seed 4
-=================== ============= ============= ============= =============
-run 8, enable (T)   2.67 ns       3.20 ns       2.84 ns       2.80 ns
-b86b264, any        2.18 ns       2.28 ns       1.84 ns       1.63 ns
-=================== ============= ============= ============= =============
-
-Moving RD#, WR#, OE# and the data into output registers of the I/O cells
-would remove the dependence on routing.
+Up to the release run of commit aa820af the outputs left flops in the fabric,
+and the routed delay from those flops to the pads added to the clock-to-out
+of an I/O register, which left the setup at the bridge 0.27 ns with a routed
+delay of 2.7 ns and nothing at 2.97 ns. That release run missed it on seed
+1, where one data output arrived 4.23 ns after its flop, placed 42 columns
+from its pad. Two checks now hold the output registers in place: at
+``make pack-top`` every USB data output and enable, RD#, WR# and OE# must be
+driven by a flop that Yosys marks for the I/O cell, with no other load
+(``scripts/pad_flop_check.py``; ``make pad-flop-selfcheck`` sees it fail on
+copies of ``usb_io.sv`` whose outputs leave fabric flops or bypass the
+registers), and ``make release-io`` fails on any USB pad pin of a routed
+seed that reaches fabric logic, as no row of ``flow/io_paths.txt`` lists one.
 
 6. MDIO at 2.5 MHz
 ==================

@@ -240,6 +240,18 @@ module OFS1P3BX #(
 endmodule
 
 (* blackbox *)
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module OFS1P3IX #(
   parameter GSR = "ENABLED"
 ) (

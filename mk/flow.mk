@@ -35,7 +35,7 @@ pack-top: synth-top
 	        --pack-only --log $(FLOW_DIR)/pack.log
 	python3 scripts/pack_check.py $(FLOW_DIR)/pack.log
 	python3 scripts/lane_check.py $(FLOW_DIR)/top.json $(LANE_CHECK_ARGS)
-	python3 scripts/pad_flop_check.py $(FLOW_DIR)/top.json $(USB_PAD_REGEX) T 8
+	$(call usb_pad_checks,$(FLOW_DIR)/top.json)
 	python3 scripts/reset_copy_check.py $(FLOW_DIR)/top.json rtl/shell/clock_reset.sv \
 	    $(RESET_COPY_COUNTS) \
 	    --sole sys_branch_q --sole hard_local_q --sole sdram_local_q
@@ -111,30 +111,41 @@ reset-copy-selfcheck:
 	@echo "reset-copy-selfcheck: merged reset copies caught"
 
 # ----------------------------------------------------------------------------
-# Pad flop check seen to fail: the USB tristate flops without keep
+# USB output registers, and the check seen to fail on a pad that bypasses them
 # ----------------------------------------------------------------------------
-# The port and its pads are synthesized alone, once as written and once with
-# the keep attribute of the tristate flops removed, which lets them merge.
-USB_PAD_REGEX := 'u_usb_io\.g_pad\[\d\]\.u_pad'
-PAD_FLOP_DIR  := $(FLOW_DIR)/pad_flop
-PAD_FLOP_RTL   = rtl/pkg/rpc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
-                 rtl/common/cdc_async_fifo.sv rtl/common/skid_buffer.sv rtl/shell/usb_io.sv \
-                 tests/cases/usb_pads_top.sv flow/ecp5_cells.sv
+# Every USB data output and enable, RD#, WR# and OE# must leave an output
+# register of its I/O cell (I/O budget, section 5). The port and its pads are
+# synthesized alone, once as written and once from each bad copy of usb_io.sv:
+# the data outputs from flops in the fabric, the data pads' I inputs and then
+# their T inputs taken from the port's next values instead of the registers.
+USB_PAD_REGEX    := 'u_usb_io\.g_pad\[\d\]\.u_pad'
+USB_STROBE_REGEX := 'usb_(rd|wr|oe)_n'
+usb_pad_checks    = python3 scripts/pad_flop_check.py $(1) $(USB_PAD_REGEX) I 8 && \
+                    python3 scripts/pad_flop_check.py $(1) $(USB_PAD_REGEX) T 8 && \
+                    python3 scripts/pad_flop_check.py $(1) $(USB_STROBE_REGEX) port 3
+PAD_FLOP_DIR     := $(FLOW_DIR)/pad_flop
+PAD_FLOP_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+                    rtl/common/cdc_async_fifo.sv rtl/common/skid_buffer.sv rtl/host/usb_fifo_port.sv \
+                    tests/cases/usb_pads_top.sv tests/cases/fabric_register.sv flow/ecp5_cells.sv
+PAD_FLOP_CASES    = 'fabric:s/OFS1P3DX/fabric_register/' 'data:s/\.I(out_q\[i\])/.I(data_out[i])/' 'enable:s/\.T(off_q\[i\])/.T(data_off[i])/'
+pad_flop_synth    = yosys -q -l $(PAD_FLOP_DIR)/$(1).log -p "read_slang -D SYNTHESIS --top usb_pads_top \
+                      $(PAD_FLOP_RTL) $(2); synth_ecp5 -nowidelut -top usb_pads_top -json $(PAD_FLOP_DIR)/$(1).json"
 
 .PHONY: pad-flop-selfcheck
 pad-flop-selfcheck:
 	@mkdir -p $(PAD_FLOP_DIR)
-	sed '/^    (\* keep \*)$$/d' rtl/host/usb_fifo_port.sv > $(PAD_FLOP_DIR)/usb_fifo_port.sv
-	! cmp -s rtl/host/usb_fifo_port.sv $(PAD_FLOP_DIR)/usb_fifo_port.sv
-	yosys -q -l $(PAD_FLOP_DIR)/keep.log -p "read_slang -D SYNTHESIS --top usb_pads_top \
-	  $(PAD_FLOP_RTL) rtl/host/usb_fifo_port.sv; \
-	  synth_ecp5 -nowidelut -top usb_pads_top -json $(PAD_FLOP_DIR)/keep.json"
-	python3 scripts/pad_flop_check.py $(PAD_FLOP_DIR)/keep.json $(USB_PAD_REGEX) T 8
-	yosys -q -l $(PAD_FLOP_DIR)/nokeep.log -p "read_slang -D SYNTHESIS --top usb_pads_top \
-	  $(PAD_FLOP_RTL) $(PAD_FLOP_DIR)/usb_fifo_port.sv; \
-	  synth_ecp5 -nowidelut -top usb_pads_top -json $(PAD_FLOP_DIR)/nokeep.json"
-	! python3 scripts/pad_flop_check.py $(PAD_FLOP_DIR)/nokeep.json $(USB_PAD_REGEX) T 8
-	@echo "pad-flop-selfcheck: merged tristate flops caught"
+	$(call pad_flop_synth,as_written,rtl/shell/usb_io.sv)
+	$(call usb_pad_checks,$(PAD_FLOP_DIR)/as_written.json)
+	@status=0; for entry in $(PAD_FLOP_CASES); do case=$${entry%%:*}; edit=$${entry#*:}; \
+	  sed "$$edit" rtl/shell/usb_io.sv > $(PAD_FLOP_DIR)/usb_io_$$case.sv; \
+	  if cmp -s rtl/shell/usb_io.sv $(PAD_FLOP_DIR)/usb_io_$$case.sv; then \
+	    echo "pad-flop-selfcheck: $$case changed nothing"; status=1; continue; fi; \
+	  $(call pad_flop_synth,$$case,$(PAD_FLOP_DIR)/usb_io_$$case.sv) || { status=1; continue; }; \
+	  if ( $(call usb_pad_checks,$(PAD_FLOP_DIR)/$$case.json) ) > $(PAD_FLOP_DIR)/$$case.txt; then \
+	    echo "pad-flop-selfcheck: $$case passed"; status=1; \
+	  elif grep -q 'pad_flop_check: FAIL' $(PAD_FLOP_DIR)/$$case.txt; then \
+	    echo "pad-flop-selfcheck: $$case failed as it must: $$(grep -m1 'not an output register\|not by a flop' $(PAD_FLOP_DIR)/$$case.txt)"; \
+	  else echo "pad-flop-selfcheck: $$case failed for another reason"; status=1; fi; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder

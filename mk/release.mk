@@ -198,15 +198,15 @@ release-io:
 	    --markdown $(RELEASE_DIR)/taps_seed$$seed.md > $(RELEASE_DIR)/taps_seed$$seed.txt 2>&1 || status=1; \
 	  tail -1 $(RELEASE_DIR)/taps_seed$$seed.txt; grep "^FAIL" $(RELEASE_DIR)/taps_seed$$seed.txt; done; exit $$status
 
-# The pad check seen to fail on the committed seed with a USB bound far too
-# small and with the trigger pin left out of the table, and the tap check on
-# copies of its routed netlist with the first 39-tap input set to 38 taps
-# and to none
+# The pad check seen to fail on the committed seed with the USB outputs listed
+# as routed from fabric flops and with the trigger pin left out of the table,
+# and the tap check on copies of its routed netlist with the first 39-tap
+# input set to 38 taps and to none
 TAP_CASES = wrong_tap:00000000000000000000000000100110 no_delay:0000000
 
 io-check-selfcheck:
 	@mkdir -p $(RELEASE_DIR)
-	@status=0; for case in bad_bound unlisted; do \
+	@status=0; for case in stale_usb unlisted; do \
 	  if python3 scripts/io_check.py $(FLOW_DIR)/seed$(SEED) tests/cases/io_paths_$$case.txt \
 	       > $(RELEASE_DIR)/io_$$case.txt 2>&1; then \
 	    echo "io-check-selfcheck: $$case passed"; status=1; \

@@ -42,7 +42,7 @@ TOTAL_LIMIT = 180
 CLOCK_PIN = ("none, clock pin", "none", (), None)
 OUTPUT_REGISTER = ("output register", "``sdram_clk_fb``", ("OREG",), None)
 USB_INPUT = ("DELAYG 120 taps, input register", "``clk_usb``", ("DELAYG", "IREG"), 120)
-USB_OUTPUT = ("none, fabric flop", "``clk_usb``", (), None)
+USB_OUTPUT = ("output register", "``clk_usb``", ("OREG",), None)
 RGMII_INPUT = ("DELAYG 39 taps, IDDRX1F", "``rx_clk[i]``", ("DELAYG", "IDDRX1F"), 39)
 RGMII_OUTPUT = ("ODDRX1F", "``clk_sys``", ("ODDRX1F",), None)
 CELL_USE = {
@@ -67,7 +67,7 @@ CELL_USE = {
     "sdram_dqm":     OUTPUT_REGISTER,
     "sdram_dq":      ("BB, three registers, DELAYG (4.3)", "``sdram_clk_fb``", ("BB", "OREG", "IREG", "DELAYG"), 59),
     "usb_clkout":    CLOCK_PIN,
-    "usb_data":      ("BB, DELAYG 120 taps, input register", "``clk_usb``", ("BB", "DELAYG", "IREG"), 120),
+    "usb_data":      ("BB, three registers, DELAYG 120 taps", "``clk_usb``", ("BB", "OREG", "IREG", "DELAYG"), 120),
     "usb_rxf_n":     USB_INPUT,
     "usb_txe_n":     USB_INPUT,
     "usb_rd_n":      USB_OUTPUT,

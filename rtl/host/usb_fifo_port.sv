@@ -166,11 +166,6 @@ module usb_fifo_port #(
     end
   end
 
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) rd_n_seen_q <= 1'b1;
-    else            rd_n_seen_q <= usb_rd_n;
-  end
-
   // A byte was taken at the last edge when RD# and RXF# were both low there.
   assign rx_push      = usb_active && !rd_n_seen_q && !rxf_n_q;
   assign rx_push_data = data_in_q;
@@ -224,6 +219,110 @@ module usb_fifo_port #(
     end
   end
 
+  // Next state of the sequencer and of its bus flops. With IO_REGISTERS set,
+  // the pads take the next values of RD#, WR#, OE# and the data into I/O
+  // registers on the same edge as the flops here, so no route from a fabric
+  // flop to a pad adds to their clock-to-out (I/O budget, section 5).
+  bus_state_t            state_d;
+  logic                  oe_n_d;
+  logic                  rd_n_d;
+  logic                  wr_n_d;
+  logic [7:0]            data_out_d;
+  logic                  tx_pending_d;
+  logic                  last_was_write_d;
+  logic [BURST_BITS-1:0] burst_d;
+
+  always_comb begin
+    state_d          = state_q;
+    oe_n_d           = oe_n_q;
+    rd_n_d           = rd_n_q;
+    wr_n_d           = wr_n_q;
+    data_out_d       = data_out_q;
+    tx_pending_d     = tx_pending_q;
+    last_was_write_d = last_was_write_q;
+    burst_d          = burst_q;
+    if (!usb_active) begin
+      state_d      = BUS_IDLE;
+      oe_n_d       = 1'b1;
+      rd_n_d       = 1'b1;
+      wr_n_d       = 1'b1;
+      tx_pending_d = 1'b0;
+    end else begin
+      case (state_q)
+
+        // choose a direction, alternating when both are wanted
+        BUS_IDLE: begin
+          burst_d = '0;
+          if (write_start) begin
+            if (!tx_pending_q) data_out_d = tx_head;
+            tx_pending_d     = 1'b1;
+            wr_n_d           = 1'b0;
+            last_was_write_d = 1'b1;
+            state_d          = BUS_WRITE_STROBE;
+          end else if (read_wanted) begin
+            oe_n_d           = 1'b0;
+            last_was_write_d = 1'b0;
+            state_d          = BUS_READ_OE;
+          end
+        end
+
+        // read burst, OE# one cycle ahead of RD#
+        BUS_READ_OE: begin
+          if (read_wanted) begin
+            rd_n_d  = 1'b0;
+            state_d = BUS_READ;
+          end else begin
+            state_d = BUS_READ_CLOSE;
+          end
+        end
+
+        BUS_READ: begin
+          if (rx_push) burst_d = burst_q + 1'b1;
+          if (!read_wanted || (burst_done && write_wanted)) begin
+            rd_n_d  = 1'b1;
+            state_d = BUS_READ_CLOSE;
+          end
+        end
+
+        BUS_READ_CLOSE: begin
+          oe_n_d  = 1'b1;
+          state_d = BUS_TURN;
+        end
+
+        // write, one byte every two cycles
+        // TXE# is seen one edge late, so a byte is strobed only once its
+        // predecessor is known to be taken. Strobing back to back could let
+        // the bridge take a byte after rejecting the one before it.
+        BUS_WRITE_STROBE: begin
+          wr_n_d  = 1'b1;
+          state_d = BUS_WRITE_CHECK;
+        end
+
+        BUS_WRITE_CHECK: begin
+          if (write_accepted) begin
+            burst_d = burst_q + 1'b1;
+            if (tx_pop) begin
+              data_out_d = tx_head;
+              wr_n_d     = 1'b0;
+              state_d    = BUS_WRITE_STROBE;
+            end else begin
+              tx_pending_d = 1'b0;
+              state_d      = BUS_TURN;
+            end
+          end else begin
+            state_d = BUS_TURN;
+          end
+        end
+
+        // one idle cycle between drivers
+        default: begin
+          state_d = BUS_IDLE;
+        end
+
+      endcase
+    end
+  end
+
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       state_q          <= BUS_IDLE;
@@ -234,119 +333,63 @@ module usb_fifo_port #(
       tx_pending_q     <= 1'b0;
       last_was_write_q <= 1'b0;
       burst_q          <= '0;
-    end else if (!usb_active) begin
-      state_q      <= BUS_IDLE;
-      oe_n_q       <= 1'b1;
-      rd_n_q       <= 1'b1;
-      wr_n_q       <= 1'b1;
-      tx_pending_q <= 1'b0;
     end else begin
-      case (state_q)
-
-        // choose a direction, alternating when both are wanted
-        BUS_IDLE: begin
-          burst_q <= '0;
-          if (write_start) begin
-            if (!tx_pending_q) data_out_q <= tx_head;
-            tx_pending_q     <= 1'b1;
-            wr_n_q           <= 1'b0;
-            last_was_write_q <= 1'b1;
-            state_q          <= BUS_WRITE_STROBE;
-          end else if (read_wanted) begin
-            oe_n_q           <= 1'b0;
-            last_was_write_q <= 1'b0;
-            state_q          <= BUS_READ_OE;
-          end
-        end
-
-        // read burst, OE# one cycle ahead of RD#
-        BUS_READ_OE: begin
-          if (read_wanted) begin
-            rd_n_q  <= 1'b0;
-            state_q <= BUS_READ;
-          end else begin
-            state_q <= BUS_READ_CLOSE;
-          end
-        end
-
-        BUS_READ: begin
-          if (rx_push) burst_q <= burst_q + 1'b1;
-          if (!read_wanted || (burst_done && write_wanted)) begin
-            rd_n_q  <= 1'b1;
-            state_q <= BUS_READ_CLOSE;
-          end
-        end
-
-        BUS_READ_CLOSE: begin
-          oe_n_q  <= 1'b1;
-          state_q <= BUS_TURN;
-        end
-
-        // write, one byte every two cycles
-        // TXE# is seen one edge late, so a byte is strobed only once its
-        // predecessor is known to be taken. Strobing back to back could let
-        // the bridge take a byte after rejecting the one before it.
-        BUS_WRITE_STROBE: begin
-          wr_n_q  <= 1'b1;
-          state_q <= BUS_WRITE_CHECK;
-        end
-
-        BUS_WRITE_CHECK: begin
-          if (write_accepted) begin
-            burst_q <= burst_q + 1'b1;
-            if (tx_pop) begin
-              data_out_q <= tx_head;
-              wr_n_q     <= 1'b0;
-              state_q    <= BUS_WRITE_STROBE;
-            end else begin
-              tx_pending_q <= 1'b0;
-              state_q      <= BUS_TURN;
-            end
-          end else begin
-            state_q <= BUS_TURN;
-          end
-        end
-
-        // one idle cycle between drivers
-        default: begin
-          state_q <= BUS_IDLE;
-        end
-
-      endcase
+      state_q          <= state_d;
+      oe_n_q           <= oe_n_d;
+      rd_n_q           <= rd_n_d;
+      wr_n_q           <= wr_n_d;
+      data_out_q       <= data_out_d;
+      tx_pending_q     <= tx_pending_d;
+      last_was_write_q <= last_was_write_d;
+      burst_q          <= burst_d;
     end
+  end
+
+  // RD# as the bridge saw it at the last edge
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) rd_n_seen_q <= 1'b1;
+    else            rd_n_seen_q <= rd_n_q;
   end
 
   // --------------------------------------------------------------------------
   // Data bus tristate
   // --------------------------------------------------------------------------
-  // Each data pad has a tristate flop of its own, active high, so T is driven
-  // with no LUT between. The flops have identical inputs and are marked keep
-  // to stop synthesis merging them. They take the bus at the first strobe of
-  // a write and release it when the write ends.
-  logic       drive_start;
-  logic       drive_end;
-  logic [7:0] data_off_q;
+  // The port takes the bus at the first strobe of a write and releases it
+  // when the write ends. The enable is active high, so a pad's T input takes
+  // it with no LUT between.
+  logic drive_start;
+  logic drive_end;
+  logic data_off_d;
+  logic data_off_q;
 
   assign drive_start = usb_active && state_q == BUS_IDLE && write_start;
   assign drive_end   = !usb_active || (state_q == BUS_WRITE_CHECK && !tx_pop);
+  assign data_off_d  = drive_start ? 1'b0 : drive_end ? 1'b1 : data_off_q;
 
-  for (genvar i = 0; i < 8; i++) begin : g_data_off
-    (* keep *)
-    always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-      if (!usb_rst_n)       data_off_q[i] <= 1'b1;
-      else if (drive_start) data_off_q[i] <= 1'b0;
-      else if (drive_end)   data_off_q[i] <= 1'b1;
-    end
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) data_off_q <= 1'b1;
+    else            data_off_q <= data_off_d;
   end
 
   // --------------------------------------------------------------------------
   // Pad outputs
   // --------------------------------------------------------------------------
-  assign usb_rd_n     = rd_n_q;
-  assign usb_wr_n     = wr_n_q;
-  assign usb_oe_n     = oe_n_q;
-  assign usb_data_out = data_out_q;
-  assign usb_data_off = data_off_q;
-  assign usb_siwu_n   = 1'b1;
+  // With IO_REGISTERS set, the outputs are the next values, for I/O registers
+  // that reset as the flops here do: RD#, WR#, OE# and the enables to 1, the
+  // data to 0. Otherwise they are the flops themselves.
+  if (IO_REGISTERS) begin : g_pad_next
+    assign usb_rd_n     = rd_n_d;
+    assign usb_wr_n     = wr_n_d;
+    assign usb_oe_n     = oe_n_d;
+    assign usb_data_out = data_out_d;
+    assign usb_data_off = {8{data_off_d}};
+  end else begin : g_pad_flops
+    assign usb_rd_n     = rd_n_q;
+    assign usb_wr_n     = wr_n_q;
+    assign usb_oe_n     = oe_n_q;
+    assign usb_data_out = data_out_q;
+    assign usb_data_off = {8{data_off_q}};
+  end
+  assign usb_siwu_n = 1'b1;
 
 endmodule

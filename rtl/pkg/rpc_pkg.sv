@@ -23,6 +23,15 @@ package rpc_pkg;
   localparam int DECIDE_STAGE   = 7;       // issue-to-decide distance in cycles
   localparam int INIT_CYCLES    = 8192;
 
+  // Reset copies of switch_core (rst_unit_n): one for each of four units,
+  // then one per egress reader and one per parser port
+  localparam int RESET_PARSER      = 0;
+  localparam int RESET_PAGES       = 1;
+  localparam int RESET_PAUSE       = 2;
+  localparam int RESET_QUEUE       = 3;
+  localparam int RESET_EGRESS      = 4;
+  localparam int RESET_PARSER_PORT = RESET_EGRESS + PORTS;
+
   // --------------------------------------------------------------------------
   // RPC header, 16 bytes after the UDP header
   // --------------------------------------------------------------------------

@@ -7,6 +7,8 @@ module clock_reset #(
   parameter int ALIVE_TIMEOUT = 2000,
   parameter int SOFT_CYCLES   = 16,
   parameter int SYS_COPIES    = 1,
+  // root of each copy of rst_sys_n, two bits a copy (0 to 2)
+  parameter logic [2*SYS_COPIES-1:0] SYS_COPY_ROOTS = {SYS_COPIES{2'd2}},
   parameter int HARD_COPIES   = 1
 ) (
   input  logic                   osc_25m,
@@ -319,19 +321,6 @@ module clock_reset #(
   // --------------------------------------------------------------------------
   // Local copies of the clk_sys resets
   // --------------------------------------------------------------------------
-  // Root of each copy, from the copy numbers of rpc_switch_top: port slices
-  // first, then the core, counter, shared and parser copies, the queue units,
-  // the egress readers and the parser ports
-  function automatic int sys_root_of(input int copy);
-    int port;
-    port = -1;
-    if (copy < PORTS)                                   port = copy;
-    else if (copy >= PORTS + 7 && copy < 2 * PORTS + 7) port = copy - PORTS - 7;
-    else if (copy >= 2 * PORTS + 7)                     port = copy - 2 * PORTS - 7;
-    if (port < 0) return 2;
-    return (port < PORTS / 2) ? 0 : 1;
-  endfunction
-
   // Each port slice and large unit takes its reset from a copy of its own, so
   // that no reset net spans the die. A copy is cleared through a branch flop
   // of its own, which the root clears, so that each hop of the release is a
@@ -343,7 +332,8 @@ module clock_reset #(
   // As for the base reset, the copies are cleared from active-high flops.
   // One root spanned the die to the branches of the far side, so there are
   // three roots, one for the branches of ports 0 to 3, one for those of
-  // ports 4 to 7 and one for the units between them.
+  // ports 4 to 7 and one for the units between them. SYS_COPY_ROOTS gives
+  // the root of each copy.
   localparam int SYS_ROOTS = 3;
 
   logic [SYS_ROOTS-1:0] sys_root_q;
@@ -357,7 +347,7 @@ module clock_reset #(
   end
 
   for (genvar c = 0; c < SYS_COPIES; c++) begin : g_sys_local
-    localparam int ROOT = sys_root_of(c);
+    localparam int ROOT = int'(SYS_COPY_ROOTS[2*c +: 2]);
 
     logic sys_branch_q;
     logic sys_local_q;

@@ -124,50 +124,21 @@ module counter_bank
   logic [PORTS-1:0]       pause_sent_q;
   logic [PORTS-1:0]       pause_received_q;
 
+  // Each port's events pass one register of their own, on the port's reset.
+  localparam int MAC_EVENT_BITS = 1 + 11 + 1 + 2 + 2 + 1 + 11 + 1 + 1;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_mac_events
-    logic        rx_frames;
-    logic [10:0] rx_bytes;
-    logic        rx_fcs_errors;
-    logic [1:0]  rx_runts;
-    logic [1:0]  rx_cut;
-    logic        tx_frames;
-    logic [10:0] tx_bytes;
-    logic        pause_sent;
-    logic        pause_received;
+    logic [MAC_EVENT_BITS-1:0] events_q;
 
     always_ff @(posedge clk or negedge port_rst_n[p]) begin
-      if (!port_rst_n[p]) begin
-        rx_frames      <= '0;
-        rx_bytes       <= '0;
-        rx_fcs_errors  <= '0;
-        rx_runts       <= '0;
-        rx_cut         <= '0;
-        tx_frames      <= '0;
-        tx_bytes       <= '0;
-        pause_sent     <= '0;
-        pause_received <= '0;
-      end else begin
-        rx_frames      <= rx_frames_add[p];
-        rx_bytes       <= rx_bytes_add[p];
-        rx_fcs_errors  <= rx_fcs_errors_add[p];
-        rx_runts       <= rx_runts_add[p];
-        rx_cut         <= rx_cut_add[p];
-        tx_frames      <= tx_frames_add[p];
-        tx_bytes       <= tx_bytes_add[p];
-        pause_sent     <= pause_sent_add[p];
-        pause_received <= pause_received_add[p];
-      end
+      if (!port_rst_n[p]) events_q <= '0;
+      else                events_q <= {rx_frames_add[p], rx_bytes_add[p], rx_fcs_errors_add[p],
+                                       rx_runts_add[p], rx_cut_add[p], tx_frames_add[p],
+                                       tx_bytes_add[p], pause_sent_add[p], pause_received_add[p]};
     end
 
-    assign rx_frames_q[p]      = rx_frames;
-    assign rx_bytes_q[p]       = rx_bytes;
-    assign rx_fcs_errors_q[p]  = rx_fcs_errors;
-    assign rx_runts_q[p]       = rx_runts;
-    assign rx_cut_q[p]         = rx_cut;
-    assign tx_frames_q[p]      = tx_frames;
-    assign tx_bytes_q[p]       = tx_bytes;
-    assign pause_sent_q[p]     = pause_sent;
-    assign pause_received_q[p] = pause_received;
+    assign {rx_frames_q[p], rx_bytes_q[p], rx_fcs_errors_q[p], rx_runts_q[p], rx_cut_q[p],
+            tx_frames_q[p], tx_bytes_q[p], pause_sent_q[p], pause_received_q[p]} = events_q;
   end
 
   // switch_core is placed apart from most ports. Its events are decoded by
@@ -250,7 +221,7 @@ module counter_bank
 
       always_ff @(posedge clk or negedge port_rst_n[p]) begin
         if (!port_rst_n[p]) count_q <= '0;
-        else        count_q <= count_q + WIDTH'(increment[f]);
+        else                count_q <= count_q + WIDTH'(increment[f]);
       end
 
       assign count[f] = COUNT_BITS'(count_q);

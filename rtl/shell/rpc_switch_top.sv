@@ -77,6 +77,23 @@ module rpc_switch_top
   localparam int SYS_COPY_SHARED   = PORTS + 2;
   localparam int SYS_COPY_UNITS    = PORTS + 3;
   localparam int SYS_COPIES        = PORTS + 3 + CORE_RESETS;
+
+  // Root of each copy in clock_reset, two bits a copy: 0 for the copies of
+  // ports 0 to 3 (port slices, egress readers and parser ports), 1 for those
+  // of ports 4 to 7 and 2 for the units between them
+  function automatic logic [2*SYS_COPIES-1:0] sys_copy_roots();
+    logic [2*SYS_COPIES-1:0] roots;
+    logic [1:0]              root;
+    roots = {SYS_COPIES{2'd2}};
+    for (int p = 0; p < PORTS; p++) begin
+      root = (p < PORTS / 2) ? 2'd0 : 2'd1;
+      roots[2*p +: 2]                                        = root;
+      roots[2*(SYS_COPY_UNITS + RESET_EGRESS + p) +: 2]      = root;
+      roots[2*(SYS_COPY_UNITS + RESET_PARSER_PORT + p) +: 2] = root;
+    end
+    return roots;
+  endfunction
+
   localparam int HARD_COPY_HOST    = 0;
   localparam int HARD_COPY_TRACE   = 1;
   localparam int HARD_COPY_SHARED  = 2;
@@ -105,9 +122,10 @@ module rpc_switch_top
   logic [PORTS-1:0] soft_reset_rx;
 
   clock_reset #(
-    .PORTS       (PORTS),
-    .SYS_COPIES  (SYS_COPIES),
-    .HARD_COPIES (HARD_COPIES)
+    .PORTS          (PORTS),
+    .SYS_COPIES     (SYS_COPIES),
+    .SYS_COPY_ROOTS (sys_copy_roots()),
+    .HARD_COPIES    (HARD_COPIES)
   ) u_clock_reset (
     .osc_25m,
     .rst_button_n,
@@ -570,6 +588,9 @@ module rpc_switch_top
   // shell soft reset is answered and the host link survives it.
   logic [7:0] usb_data_out;
   logic [7:0] usb_data_off;
+  logic       usb_rd_n_d;
+  logic       usb_wr_n_d;
+  logic       usb_oe_n_d;
   logic       host_rx_valid;
   logic [7:0] host_rx_data;
   logic       host_rx_ready;
@@ -588,8 +609,14 @@ module rpc_switch_top
     .usb_data,
     .usb_rxf_n,
     .usb_txe_n,
+    .usb_rd_n,
+    .usb_wr_n,
+    .usb_oe_n,
     .data_out  (usb_data_out),
     .data_off  (usb_data_off),
+    .rd_n      (usb_rd_n_d),
+    .wr_n      (usb_wr_n_d),
+    .oe_n      (usb_oe_n_d),
     .data_q    (usb_data_q),
     .rxf_n_q   (usb_rxf_n_q),
     .txe_n_q   (usb_txe_n_q)
@@ -603,9 +630,9 @@ module rpc_switch_top
     .usb_data_off,
     .usb_rxf_n    (usb_rxf_n_q),
     .usb_txe_n    (usb_txe_n_q),
-    .usb_rd_n,
-    .usb_wr_n,
-    .usb_oe_n,
+    .usb_rd_n     (usb_rd_n_d),
+    .usb_wr_n     (usb_wr_n_d),
+    .usb_oe_n     (usb_oe_n_d),
     .usb_siwu_n,
     .sys_clk      (clk_sys),
     .sys_rst_n    (rst_host_n),

@@ -86,14 +86,8 @@ module switch_core
   // Unit resets
   // --------------------------------------------------------------------------
   // Each unit, egress reader and parser port has a copy of the core reset of
-  // its own, made beside the root in clock_reset and released on the same
-  // edge as rst_n.
-  localparam int RESET_PARSER      = 0;
-  localparam int RESET_PAGES       = 1;
-  localparam int RESET_PAUSE       = 2;
-  localparam int RESET_QUEUE       = 3;
-  localparam int RESET_EGRESS      = 4;
-  localparam int RESET_PARSER_PORT = RESET_EGRESS + PORTS;
+  // its own, made in clock_reset and released on the same edge as rst_n. The
+  // package numbers them.
 
   logic rst_parser_n;
   logic rst_pages_n;

@@ -1,5 +1,5 @@
 // ============================================================================
-// usb_io.sv : USB bridge data pads, input delays and registers
+// usb_io.sv : USB bridge pads, input delays and I/O registers
 // ============================================================================
 
 module usb_io #(
@@ -12,10 +12,16 @@ module usb_io #(
   inout  wire  [7:0] usb_data,
   input  logic       usb_rxf_n,
   input  logic       usb_txe_n,
+  output logic       usb_rd_n,
+  output logic       usb_wr_n,
+  output logic       usb_oe_n,
 
-  // data outputs, from fabric flops on clk
+  // next values of the port's bus flops, registered here on clk
   input  logic [7:0] data_out,
   input  logic [7:0] data_off,
+  input  logic       rd_n,
+  input  logic       wr_n,
+  input  logic       oe_n,
 
   // registered, clk
   output logic [7:0] data_q,
@@ -23,13 +29,31 @@ module usb_io #(
   output logic       txe_n_q
 );
 
+  // Output registers
+  // Every output leaves an I/O register, so its clock-to-out does not depend
+  // on the placement (I/O budget, section 5). Each register resets as the
+  // port's flop whose next value it takes: the data to 0, the enables, RD#,
+  // WR# and OE# to 1. Like those flops, they load on every edge, so their
+  // clock enables are tied high.
+  logic [7:0] out_q;
+  logic [7:0] off_q;
+
+  for (genvar i = 0; i < 8; i++) begin : g_out
+    OFS1P3DX #(.GSR("DISABLED")) u_out (.CD(~rst_n), .D(data_out[i]), .SP(1'b1), .SCLK(clk), .Q(out_q[i]));
+    OFS1P3BX #(.GSR("DISABLED")) u_off (.PD(~rst_n), .D(data_off[i]), .SP(1'b1), .SCLK(clk), .Q(off_q[i]));
+  end
+
+  OFS1P3BX #(.GSR("DISABLED")) u_rd_register (.PD(~rst_n), .D(rd_n), .SP(1'b1), .SCLK(clk), .Q(usb_rd_n));
+  OFS1P3BX #(.GSR("DISABLED")) u_wr_register (.PD(~rst_n), .D(wr_n), .SP(1'b1), .SCLK(clk), .Q(usb_wr_n));
+  OFS1P3BX #(.GSR("DISABLED")) u_oe_register (.PD(~rst_n), .D(oe_n), .SP(1'b1), .SCLK(clk), .Q(usb_oe_n));
+
   // Data pads
   // The pads are placed here rather than inferred from a tristate assign,
   // because the packer then puts an inverter LUT in front of every T input.
   logic [7:0] data_in;
 
   for (genvar i = 0; i < 8; i++) begin : g_pad
-    BB u_pad (.I(data_out[i]), .T(data_off[i]), .O(data_in[i]), .B(usb_data[i]));
+    BB u_pad (.I(out_q[i]), .T(off_q[i]), .O(data_in[i]), .B(usb_data[i]));
   end
 
   // The delay holds the data past the clock insertion of the I/O register,

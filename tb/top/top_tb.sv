@@ -221,7 +221,7 @@ module top_tb;
     .data_out      (bridge_data),
     .data_drive    (bridge_drive),
     .data_in       (usb_data),
-    .data_in_drive (!(&dut.usb_data_off)),
+    .data_in_drive (!(&dut.u_usb_io.off_q)),
     .rxf_n         (usb_rxf_n),
     .txe_n         (usb_txe_n),
     .rd_n          (usb_rd_n),
@@ -233,6 +233,23 @@ module top_tb;
   assign usb_data = bridge_drive ? bridge_data : 8'hzz;
 
   initial u_bridge.drift_step_ppm = 0.01;
+
+  // The pads' output registers take the next values of the USB port's bus
+  // flops on the same edge, so after the first reset they hold what those
+  // flops hold at every edge.
+  bit usb_reset_seen = 1'b0;
+
+  always @(negedge usb_clkout) begin
+    if (!dut.rst_usb_n) usb_reset_seen <= 1'b1;
+    else if (usb_reset_seen &&
+             {usb_rd_n, usb_wr_n, usb_oe_n, dut.u_usb_io.out_q, dut.u_usb_io.off_q} !==
+             {dut.u_usb.rd_n_q, dut.u_usb.wr_n_q, dut.u_usb.oe_n_q, dut.u_usb.data_out_q,
+              {8{dut.u_usb.data_off_q}}})
+      tb_error($sformatf("USB pad registers RD# %b WR# %b OE# %b data %h off %h, port flops %b %b %b %h %b",
+                         usb_rd_n, usb_wr_n, usb_oe_n, dut.u_usb_io.out_q, dut.u_usb_io.off_q,
+                         dut.u_usb.rd_n_q, dut.u_usb.wr_n_q, dut.u_usb.oe_n_q, dut.u_usb.data_out_q,
+                         dut.u_usb.data_off_q));
+  end
 
   // ==========================================================================
   // PHY models

@@ -1,5 +1,5 @@
 // ============================================================================
-// usb_pads_top.sv : USB port and its data pads for the pad flop check
+// usb_pads_top.sv : USB port and its pads for the pad flop check
 // ============================================================================
 
 module usb_pads_top (
@@ -25,6 +25,9 @@ module usb_pads_top (
 
   logic [7:0] data_out;
   logic [7:0] data_off;
+  logic       rd_n;
+  logic       wr_n;
+  logic       oe_n;
   logic [7:0] data_q;
   logic       rxf_n_q;
   logic       txe_n_q;
@@ -35,8 +38,14 @@ module usb_pads_top (
     .usb_data,
     .usb_rxf_n,
     .usb_txe_n,
+    .usb_rd_n,
+    .usb_wr_n,
+    .usb_oe_n,
     .data_out,
     .data_off,
+    .rd_n,
+    .wr_n,
+    .oe_n,
     .data_q,
     .rxf_n_q,
     .txe_n_q
@@ -50,9 +59,9 @@ module usb_pads_top (
     .usb_data_off (data_off),
     .usb_rxf_n    (rxf_n_q),
     .usb_txe_n    (txe_n_q),
-    .usb_rd_n,
-    .usb_wr_n,
-    .usb_oe_n,
+    .usb_rd_n     (rd_n),
+    .usb_wr_n     (wr_n),
+    .usb_oe_n     (oe_n),
     .usb_siwu_n,
     .sys_clk,
     .sys_rst_n,

@@ -84,7 +84,7 @@ module top_icarus_tb;
 
   for (p = 0; p < 8; p = p + 1) begin : g_counted
     assign txd_counted[4*p +: 4] = {4{rgmii_tx_ctl[p] !== 1'b0}};
-    assign usb_data_counted[p]   = dut.usb_data_off[p] !== 1'b1;
+    assign usb_data_counted[p]   = dut.u_usb_io.off_q[p] !== 1'b1;
   end
 
   for (p = 0; p < 16; p = p + 1) begin : g_dq_counted
@@ -96,7 +96,7 @@ module top_icarus_tb;
                     phy_mdc, phy_reset_n, dut.mdio_drive, phy_mdio,
                     sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
                     sdram_ba, sdram_a, sdram_dqm, sdram_dq_off, sdram_dq,
-                    usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.usb_data_off, usb_data};
+                    usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, dut.u_usb_io.off_q, usb_data};
 
   assign counted = {{26{1'b1}}, txd_counted,
                     3'b111, dut.mdio_drive !== 1'b0,
@@ -145,7 +145,7 @@ module top_icarus_tb;
     name_pins("usb_wr_n",        1);
     name_pins("usb_oe_n",        1);
     name_pins("usb_siwu_n",      1);
-    name_pins("dut.usb_data_off", 8);
+    name_pins("dut.u_usb_io.off_q", 8);
     name_pins("usb_data",        8);
     if (name_cursor != 0) begin
       $display("top_icarus_tb: FAIL, pin names cover %0d of %0d watched bits", WATCHED - name_cursor, WATCHED);
