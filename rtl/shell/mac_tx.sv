@@ -103,6 +103,17 @@ module mac_tx
   logic [7:0] frame_byte;
   logic       last_byte;
 
+  // The station address comes from one register for all ports, so it passes
+  // a register here before the byte choice: its route across the die is then
+  // a path of its own. A new address reaches the PAUSE frames one cycle
+  // after the register.
+  logic [47:0] station_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) station_q <= '0;
+    else        station_q <= station_address;
+  end
+
   function automatic logic [7:0] pause_byte_at(input logic [4:0] index);
     case (index)
       5'd0:    return PAUSE_ADDRESS[47:40];
@@ -111,12 +122,12 @@ module mac_tx
       5'd3:    return PAUSE_ADDRESS[23:16];
       5'd4:    return PAUSE_ADDRESS[15:8];
       5'd5:    return PAUSE_ADDRESS[7:0];
-      5'd6:    return station_address[47:40];
-      5'd7:    return station_address[39:32];
-      5'd8:    return station_address[31:24];
-      5'd9:    return station_address[23:16];
-      5'd10:   return station_address[15:8];
-      5'd11:   return station_address[7:0];
+      5'd6:    return station_q[47:40];
+      5'd7:    return station_q[39:32];
+      5'd8:    return station_q[31:24];
+      5'd9:    return station_q[23:16];
+      5'd10:   return station_q[15:8];
+      5'd11:   return station_q[7:0];
       5'd12:   return CONTROL_TYPE[15:8];
       5'd13:   return CONTROL_TYPE[7:0];
       5'd14:   return PAUSE_OPCODE[15:8];
