@@ -865,11 +865,16 @@ yet written or not yet passing.
        and not its route to the pad, and placed the flop by the transmit
        FIFO's output register, 42 columns from the pad.
      - serious
-     - None yet. The eight data outputs are to leave the I/O registers of
-       their pads, as the SDRAM outputs do, so that no fabric route lies
-       between flop and pad.
-     - ``make release-io`` on every routed seed (fails seed 1 of the release
-       run of commit aa820af; README known issue 7).
+     - RD#, WR#, OE#, the data outputs and their enables leave output
+       registers of their I/O cells, which take the next values of the
+       port's flops on the same edge, so no fabric route lies between flop
+       and pad (I/O budget, section 5).
+     - ``make pack-top`` (``scripts/pad_flop_check.py`` on the 8 data, 8
+       enable and 3 strobe outputs; ``make pad-flop-selfcheck`` sees it
+       fail on three bad copies of ``usb_io.sv``); ``make release-io``, in
+       which no USB pad pin reaches fabric logic on any seed of run 22; the
+       top-level check that the pad registers equal the port's flops at
+       every USB edge (planted row ``usb_data_pad_reset_high``).
    * - DR-38
      - Two checks did not run as written. The three model rows of the
        engine's planted faults had not built since the bench watched the
