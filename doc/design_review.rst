@@ -26,8 +26,9 @@ A release run that missed ``clk_sys`` on every seed added DR-31, the
 top-level checks that it and the work after it found weak added DR-32 and
 DR-33, and the next release run's misses added DR-34. The misses of the
 release run after that and a line-rate check that failed on its own window
-added DR-35 and DR-36, and the release run of commit aa820af and the checks
-run beside it added DR-37 and DR-38.
+added DR-35 and DR-36, the release run of commit aa820af and the checks
+run beside it added DR-37 and DR-38, and the full-device run after it
+added DR-39.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -888,6 +889,23 @@ yet written or not yet passing.
      - ``make engine-tb-mutants`` (12 of 12 caught); CI step
        ``host-tool-unit``. The connection failure was not reproduced in 35
        runs on a loaded core, so its fix rests on reading the code.
+   * - DR-39
+     - In full-device run 22 (commit 3b18ab2) two ``clk_sys`` paths crossed
+       the die from a source that one unit shares with another far away.
+       On seed 2 the switch MAC address register, which all eight ports
+       read for their PAUSE frames, reached port 1's byte choice over 4.67
+       ns of route across 68 columns ahead of four LUTs (126.84 MHz). On
+       seed 3 the read side of the USB receive FIFO, by the USB pads, drove
+       the clock enable of the FIFO's block RAM, placed at (55,70), over
+       4.86 ns of route after three LUTs (119.90 MHz, a miss).
+     - minor
+     - Each port takes the MAC address into a register on its own reset
+       (commit ed63c0d). The USB receive FIFO is not changed: its cause was
+       read after the release run of commit ed63c0d had started. The
+       FIFO's RAM_STAGE option, which reads the block RAM on every edge,
+       takes the clock enable out of the path.
+     - ``mac_port_tb`` and the packet path bench; the full-device seeds of
+       the release run of commit ed63c0d (``runs/release_run_12.md``).
 
 2. Residual Limitations
 =======================
