@@ -98,16 +98,25 @@ without the trigger pin, and the tap check on 38 taps and on none.
 ## 6. Planted Faults on This RTL
 
 The tables were run from a clone of commit ed63c0d, whose RTL is that of
-the final commit; the host port and top-level tables with the fixes of
-commit 8268965 to their rows.
+the final commit, with the row fixes of commits 8268965 and 2d3ed67.
 
 | table | caught |
 |---|---|
 | top level (`make top-tb-selfcheck`) | 19 of 20, `rest_skipped` survives (README known issue 49); the new row `usb_data_pad_reset_high` is caught by the pad register check |
-| host port (`make host-mutants`) | 10 of 10, after fault 3 was pointed at the rewritten sequencer (its old text no longer existed and the first run failed on it) |
+| engine (`make engine-tb-mutants`) | 12 of 12, after row `read_without_oe` was pointed at the rewritten sequencer (its old line no longer existed and the first run failed on it) |
+| host port (`make host-mutants`) | 10 of 10, after fault 3 was pointed at the rewritten sequencer in the same way |
 | counter bank (`make host-bank-mutants`) | 10 of 10 |
 | shell (`make shell_io-selfcheck`) | 15 of 15 |
+| SDRAM and trace (`make sdram-tb-selfcheck`) | 26 of 26 |
+| buffer (`make buffer-tb-selfcheck`) | 9 of 9 |
 | drawn row m008 (`usb_fifo_port.sv`, `scripts/mutate.py run m008`) | caught by host-test |
 
-The engine, SDRAM and trace, and buffer tables are given in the README as
-they were run after this record was written.
+The host tool table was not rerun (no change to `sw`).
+
+## 7. CI
+
+The CI suite of commit 8268965 from a fresh clone failed synth-pack: the
+reset copy self-check synthesizes `clock_reset` alone, where the roots that
+`rpc_switch_top` now passes took their default, so the as-written netlist
+had one root. Commit 2d3ed67 passes the map, and its CI run passed: 28
+passed, 0 failed, the two listed known misses, 1,315 s.
