@@ -92,19 +92,20 @@ RESET_COPY_COUNTS     = sys_root_q=$(SYS_RESET_ROOTS) sys_branch_q=$(SYS_RESET_C
                         copy_q=$(MONITOR_RESET_COPIES):2 sdram_local_q=$(SDRAM_RESET_COPIES)
 RESET_COPY_DIR       := $(FLOW_DIR)/reset_copy
 RESET_COPY_RTL        = rtl/common/reset_sync.sv rtl/common/sync_level.sv flow/ecp5_cells.sv
-# The root of each copy as rpc_switch_top gives it (sys_copy_roots): copies 0
-# to 7 are the port slices, 15 to 22 the egress readers and 23 to 30 the
-# parser ports, on root 0 for ports 0 to 3 and 1 for ports 4 to 7; the
-# units between them are on root 2.
-SYS_COPY_ROOTS        = $(shell python3 -c "print(\"62'd%d\" % sum((2 if p < 0 else int(p >= 4)) << 2 * c \
-                          for c, p in enumerate([c if c < 8 else c - 15 if 15 <= c < 23 else c - 23 if c >= 23 \
-                          else -1 for c in range(31)])))")
+# The root of each copy is the map of rpc_pkg (sys_copy_roots) that
+# rpc_switch_top passes to clock_reset, read off the netlist of a module that
+# only drives it on a port
+RESET_COPY_ROOTS      = $(RESET_COPY_DIR)/roots.txt
 RESET_COPY_SYNTH      = read_slang -D SYNTHESIS --top clock_reset -G SYS_COPIES=$(SYS_RESET_COPIES) \
-                        -G HARD_COPIES=$(HARD_UNIT_COPIES) -G SYS_COPY_ROOTS=$(SYS_COPY_ROOTS) $(RESET_COPY_RTL)
+                        -G HARD_COPIES=$(HARD_UNIT_COPIES) -G SYS_COPY_ROOTS=$$(cat $(RESET_COPY_ROOTS)) $(RESET_COPY_RTL)
 
 .PHONY: reset-copy-selfcheck
 reset-copy-selfcheck:
 	@mkdir -p $(RESET_COPY_DIR)
+	yosys -q -l $(RESET_COPY_DIR)/roots.log -p "read_slang --top reset_copy_roots rtl/pkg/rpc_pkg.sv \
+	  flow/reset_copy_roots.sv; proc; opt; write_json $(RESET_COPY_DIR)/roots.json"
+	python3 scripts/port_constant.py $(RESET_COPY_DIR)/roots.json reset_copy_roots roots \
+	  $$(( 2 * $(SYS_RESET_COPIES) )) > $(RESET_COPY_ROOTS)
 	sed '/^    (\* keep \*)$$/d' rtl/shell/clock_reset.sv > $(RESET_COPY_DIR)/clock_reset.sv
 	! cmp -s rtl/shell/clock_reset.sv $(RESET_COPY_DIR)/clock_reset.sv
 	yosys -q -l $(RESET_COPY_DIR)/keep.log -p "$(RESET_COPY_SYNTH) rtl/shell/clock_reset.sv; \

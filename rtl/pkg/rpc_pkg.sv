@@ -32,6 +32,32 @@ package rpc_pkg;
   localparam int RESET_EGRESS      = 4;
   localparam int RESET_PARSER_PORT = RESET_EGRESS + PORTS;
 
+  // Local copies of the clk_sys resets made by clock_reset, one per port
+  // slice and large unit; small consumers share the last copy of each. The
+  // copies of switch_core (rst_unit_n) start at SYS_COPY_UNITS.
+  localparam int SYS_COPY_CORE     = PORTS;
+  localparam int SYS_COPY_COUNTERS = PORTS + 1;
+  localparam int SYS_COPY_SHARED   = PORTS + 2;
+  localparam int SYS_COPY_UNITS    = PORTS + 3;
+  localparam int SYS_COPIES        = PORTS + 3 + CORE_RESETS;
+
+  // Root of each copy in clock_reset, two bits a copy: 0 for the copies of
+  // ports 0 to 3 (port slices, egress readers and parser ports), 1 for those
+  // of ports 4 to 7 and 2 for the units between them. The top and the reset
+  // copy self-check both take the map from here.
+  function automatic logic [2*SYS_COPIES-1:0] sys_copy_roots();
+    logic [2*SYS_COPIES-1:0] roots;
+    logic [1:0]              root;
+    roots = {SYS_COPIES{2'd2}};
+    for (int p = 0; p < PORTS; p++) begin
+      root = (p < PORTS / 2) ? 2'd0 : 2'd1;
+      roots[2*p +: 2]                                        = root;
+      roots[2*(SYS_COPY_UNITS + RESET_EGRESS + p) +: 2]      = root;
+      roots[2*(SYS_COPY_UNITS + RESET_PARSER_PORT + p) +: 2] = root;
+    end
+    return roots;
+  endfunction
+
   // --------------------------------------------------------------------------
   // RPC header, 16 bytes after the UDP header
   // --------------------------------------------------------------------------

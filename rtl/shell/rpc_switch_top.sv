@@ -70,29 +70,9 @@ module rpc_switch_top
   logic             engine_reset_seen;
   logic [PORTS-1:0] rx_clk;
 
-  // Local copies of the clk_sys resets, one per port slice and large unit.
-  // Small consumers share the last copy of each.
-  localparam int SYS_COPY_CORE     = PORTS;
-  localparam int SYS_COPY_COUNTERS = PORTS + 1;
-  localparam int SYS_COPY_SHARED   = PORTS + 2;
-  localparam int SYS_COPY_UNITS    = PORTS + 3;
-  localparam int SYS_COPIES        = PORTS + 3 + CORE_RESETS;
-
-  // Root of each copy in clock_reset, two bits a copy: 0 for the copies of
-  // ports 0 to 3 (port slices, egress readers and parser ports), 1 for those
-  // of ports 4 to 7 and 2 for the units between them
-  function automatic logic [2*SYS_COPIES-1:0] sys_copy_roots();
-    logic [2*SYS_COPIES-1:0] roots;
-    logic [1:0]              root;
-    roots = {SYS_COPIES{2'd2}};
-    for (int p = 0; p < PORTS; p++) begin
-      root = (p < PORTS / 2) ? 2'd0 : 2'd1;
-      roots[2*p +: 2]                                        = root;
-      roots[2*(SYS_COPY_UNITS + RESET_EGRESS + p) +: 2]      = root;
-      roots[2*(SYS_COPY_UNITS + RESET_PARSER_PORT + p) +: 2] = root;
-    end
-    return roots;
-  endfunction
+  // Local copies of the clk_sys resets and the root of each (SYS_COPY_* and
+  // sys_copy_roots in rpc_pkg)
+  localparam logic [2*SYS_COPIES-1:0] SYS_ROOTS = sys_copy_roots();
 
   localparam int HARD_COPY_HOST    = 0;
   localparam int HARD_COPY_TRACE   = 1;
@@ -124,7 +104,7 @@ module rpc_switch_top
   clock_reset #(
     .PORTS          (PORTS),
     .SYS_COPIES     (SYS_COPIES),
-    .SYS_COPY_ROOTS (sys_copy_roots()),
+    .SYS_COPY_ROOTS (SYS_ROOTS),
     .HARD_COPIES    (HARD_COPIES)
   ) u_clock_reset (
     .osc_25m,

@@ -228,7 +228,6 @@ module trace_link #(
       local_state_q <= LOCAL_IDLE;
       for_readout_q <= 1'b0;
       kind_q        <= CMD_READ;
-      answer_q      <= '0;
       read_zero_q   <= 1'b1;
       read_one_q    <= 1'b0;
     end else begin
@@ -239,20 +238,13 @@ module trace_link #(
             read_zero_q   <= read_count_q == '0;
             read_one_q    <= read_count_q == 32'd1;
             kind_q        <= reg_write_q ? CMD_WRITE : CMD_READ;
-            if (sdram_running) begin
-              local_state_q <= LOCAL_SEND;
-            end else begin
-              answer_q      <= take_readout ? {24'd0, STATUS_BUSY} :
-                               (!reg_write_q && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
-              local_state_q <= LOCAL_ANSWER;
-            end
+            if (sdram_running) local_state_q <= LOCAL_SEND;
+            else               local_state_q <= LOCAL_ANSWER;
           end
         end
 
         LOCAL_SEND: begin
           if (!sdram_running) begin
-            answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
-                             (kind_q == CMD_READ && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
             local_state_q <= LOCAL_ANSWER;
           end else if (request_ready) begin
             local_state_q <= LOCAL_WAIT;
@@ -260,19 +252,35 @@ module trace_link #(
         end
 
         LOCAL_WAIT: begin
-          if (returned_valid) begin
-            answer_q      <= returned_data;
-            local_state_q <= LOCAL_ANSWER;
-          end else if (!sdram_running) begin
-            answer_q      <= for_readout_q ? {24'd0, STATUS_BUSY} :
-                             (kind_q == CMD_READ && reg_index_q == REG_STATUS) ? STATUS_IN_RESET : '0;
-            local_state_q <= LOCAL_ANSWER;
-          end
+          if (returned_valid || !sdram_running) local_state_q <= LOCAL_ANSWER;
         end
 
         default: local_state_q <= LOCAL_IDLE;
       endcase
     end
+  end
+
+  // The answer is read only in LOCAL_ANSWER: the register file and the host
+  // bridge register it on every cycle and take it with the registered done.
+  // answer_q is therefore loaded on every cycle, without an enable, with the
+  // answer that a move to LOCAL_ANSWER on this edge would give: the returned
+  // word when one has come back, else the local answer of a clk_sdram reset,
+  // from the registered request in LOCAL_IDLE and from the taken one after.
+  // An enable made of the take and state terms was a cone of the request
+  // logic, and answer_q lies by the register file, across the die.
+  logic [31:0] answer_d;
+  logic        local_readout;
+  logic        local_status_read;
+
+  assign local_readout     = local_state_q == LOCAL_IDLE ? !reg_request_q : for_readout_q;
+  assign local_status_read = local_state_q == LOCAL_IDLE ? !reg_write_q : kind_q == CMD_READ;
+  assign answer_d = local_state_q == LOCAL_WAIT && returned_valid ? returned_data :
+                    local_readout ? {24'd0, STATUS_BUSY} :
+                    local_status_read && reg_index_q == REG_STATUS ? STATUS_IN_RESET : '0;
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) answer_q <= '0;
+    else            answer_q <= answer_d;
   end
 
   assign reg_done    = local_state_q == LOCAL_ANSWER && !for_readout_q;
