@@ -290,7 +290,12 @@ requires 31 and 6 copies of the two roots and 9 monitor copies fed from two
 side copies, each copy on a net of its own, and requires the roots of
 ``rst_sys_n`` and ``rst_sys_hard_n`` to drive their copies and nothing else. ``make
 reset-copy-selfcheck`` synthesizes ``clock_reset`` with and without the keep
-attribute and requires the check to fail on the merged copies. The fanout
+attribute and requires the check to fail on the merged copies. The root of
+each copy is given once, by ``sys_copy_roots`` in ``rpc_pkg`` with the
+copy numbers ``SYS_COPY_*``: ``rpc_switch_top`` passes it to
+``clock_reset``, and the self-check reads it off the netlist of
+``flow/reset_copy_roots.sv``, which drives it on a port, so that it
+synthesizes the map of the top. The fanout
 of each root and copy in the ``synth-top`` netlist is given in the following
 table. It is counted in cell inputs, through the inverter that synthesis
 places before the LSR inputs, for commit 74fec5e (before the copies), for

@@ -900,12 +900,50 @@ yet written or not yet passing.
        4.86 ns of route after three LUTs (119.90 MHz, a miss).
      - minor
      - Each port takes the MAC address into a register on its own reset
-       (commit ed63c0d). The USB receive FIFO is not changed: its cause was
-       read after the release run of commit ed63c0d had started. The
-       FIFO's RAM_STAGE option, which reads the block RAM on every edge,
-       takes the clock enable out of the path.
+       (commit ed63c0d). The USB receive FIFO is not changed. Its RAM stage
+       (commit 69dd474), which reads the block RAM on every edge with no
+       clock enable, adds a cycle from a write to ``rd_valid``, and the
+       engine bench's release 1 digests, exact to the cycle, then differed
+       in all 32 release 1 scenarios of ``engine-full-seed1`` in the
+       release run of commit 69dd474 (stopped), because the bench's
+       commands reach the engine through this FIFO. The stage was taken out
+       again.
      - ``mac_port_tb`` and the packet path bench; the full-device seeds of
-       the release run of commit ed63c0d (``runs/release_run_12.md``).
+       the release run of commit ed63c0d (``runs/release_run_12.md``). The
+       digest failure: ``case:engine_mover``, ``case:engine_order`` and
+       ``insert_storm`` at full length, seed 1, fail with the stage and pass
+       without it.
+   * - DR-40
+     - The release run of commit ed63c0d missed ``clk_sys`` on the committed
+       seed 1 at 120.39 MHz, inside ``trace_link``. Its answer register,
+       loaded by an enable made of the request, take and state terms, was
+       placed with 29 of its 32 flops by the register file that reads it,
+       so the enable's route crossed the die after the request logic
+       (2.08 and 2.13 ns).
+     - serious
+     - The answer is read only in ``LOCAL_ANSWER``, by registers of the
+       register file and the host bridge, so ``answer_q`` takes on every
+       cycle, with no enable, the answer that a move to ``LOCAL_ANSWER`` on
+       that edge would give (commit 69dd474). The latency of a trace
+       register access is unchanged.
+     - Trace capture unit bench (20 scenarios), ``trace-tb-stated-loss``
+       and ``sdram-clock-loss``; the top-level CI list on seed 1, with
+       ``trace_readout``, ``trace_readout_cut`` and ``sdram_reset``, whose
+       bench checks the latency of every trace register access; the
+       full-device seeds of the release run of commit 69dd474
+       (``runs/release_run_13.md``).
+   * - DR-41
+     - The reset copy self-check synthesized ``clock_reset`` with a root map
+       written out a second time in the makefile, so a change of the map
+       in ``rpc_switch_top`` would have left the check on the old one.
+     - minor
+     - The map and the copy numbers live once, in ``rpc_pkg``
+       (``sys_copy_roots``, ``SYS_COPY_*``); the self-check reads the map
+       off the netlist of ``flow/reset_copy_roots.sv`` with
+       ``scripts/port_constant.py``, which fails on a wrong width or a bit
+       that is not a constant (commit 69dd474).
+     - ``make reset-copy-selfcheck`` (the map read equals the earlier one,
+       62'd1531247238643864832); ``make pack-top``.
 
 2. Residual Limitations
 =======================

@@ -53,12 +53,10 @@ module usb_fifo_port #(
   logic [7:0]              rx_fifo_data;
   logic                    rx_fifo_ready;
 
-  // The RAM stage reads the block RAM on every edge, with no clock enable
-  // from the read-side control logic, whose route to the RAM set the
-  // clk_sys period on one full-device seed. It takes one byte every three
-  // clk_sys cycles (41.7 Mbyte/s), and the FIFO holds 2,048 bytes, while a
-  // command has at most 259 (specification, section 16.1).
-  cdc_async_fifo #(.WIDTH(8), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1), .RAM_STAGE(1'b1)) u_rx_fifo (
+  // No RAM stage: it would add a cycle from a write to rd_valid, and the
+  // engine bench's release 1 digests are exact to the cycle, with every
+  // command reaching the engine through this FIFO.
+  cdc_async_fifo #(.WIDTH(8), .ADDR_BITS(FIFO_ADDR_BITS), .BLOCK_RAM(1'b1)) u_rx_fifo (
     .wr_clk    (usb_clk),
     .wr_rst_n  (usb_rst_n),
     .wr_valid  (rx_push),
