@@ -164,8 +164,12 @@ PNR_SEED  ?= $(SEED)
 ROUTER    ?= router1
 
 # A seed whose router stalls is stopped, so that the others are still judged;
-# release-check then fails it as not reported.
-PNR_TIMEOUT ?= 5400
+# release-check then fails it as not reported. In a release run place and
+# route shares the host with the simulations: in the release run of commit
+# a9aa549 router1 took 3,555 to 4,191 s on the seeds that finished, and seed
+# 1 was stopped at 5,400 s with its unrouted arcs still falling (106,932 at
+# 3,461 s, 71,751 at 4,627 s), so the limit is two hours.
+PNR_TIMEOUT ?= 7200
 PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
              --placer static --seed $(PNR_SEED)

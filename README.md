@@ -47,7 +47,7 @@ Murphi protocol models in `formal`, and the lab host tool in `sw`.
 | `python3 -m rpchost ...` (with `PYTHONPATH=sw`) | the lab host tool over the USB FIFO bridge or the top-level testbench's sockets (`doc/host_tool.rst`) |
 | `make host-tool-regmap-check`, `make host-tool-test`, `make host-tool-sim` | the host tool's register map regenerated from the RTL and compared with the register tables; its unit tests (scripted streams, an emulated switch, the decoder against the model's trace stream); the tool against the top-level testbench in socket mode (CI steps host-tool-regmap, host-tool-unit and host-tool-sim) |
 | `make host-tool-sim-line-rate`, `make host-tool-test-selfcheck` | counter reads at 64-byte line rate on seeds 1 to 3 (DR-22), and 21 planted faults in a copy of the tool, each caught, outside CI |
-| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side (a seed is stopped after 90 minutes), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
+| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side (a seed is stopped after two hours), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
