@@ -57,32 +57,27 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-Release 2.1 is not made. Its fifth release run, of commit ed63c0d
-(`runs/release_run_12.md`), passes every step but the release rule: seeds
-2, 3 and 4 meet every clock with hold (`clk_sys` 133.51, 129.37 and 135.06
-MHz), and the committed seed 1 misses `clk_sys` at 120.39 MHz on trace
-link's answer register, whose load enable was placed between the request
-choice and the register file, across the die from both (known issue 1);
-`make release` exited non-zero. The USB outputs, which failed `make
-release-io` in the run before, now leave I/O registers (known issue 7,
-DR-37), and the pad and tap checks pass on all four seeds. Every other step
-passed or was its listed known miss: crossings on all four seeds,
-full-length runs on seeds 1 to 3 with the clients on the wire for 100.00 %
-of every line-rate window, random-start and stimulus runs, netlist smoke,
-Icarus, bitstream, and line coverage of 95.4 % (top level) and 95.9 %
-(engine). The commits after ed63c0d change no RTL: they fix two planted
-fault rows that named the USB port's rewritten lines, add the drawn row
-m008, fix the reset copy self-check, which no longer saw the roots that
-rpc_switch_top gives, and add the records. The CI suite of commit 2d3ed67
-passed (28 passed, 0 failed, 1,315 s).
-The release run before it, of commit aa820af (`runs/release_run_11.md`),
-met the release rule (seeds 1, 2 and 3) and failed `make release-io` on
-one USB data pad.
-The pins and clocks are those of release 1.0. The three release runs
-before those (`runs/release_run_8.md` to `runs/release_run_10.md`) failed the
-rule on the committed seed; their worst paths were changed at their causes
-(design review DR-31, DR-34 and DR-35), and full-device runs 19 to 22 led
-to the last two. Release 2.0 below stays the last release that met every step.
+Release 2.1 is the release run of commit 5b88ea1
+(`runs/release_run_15.md`): `make release` from a clean clone with an
+empty build folder exited 0 after 7,012 s, every step passed or was its
+listed known miss, on the pins and clocks of release 1.0 (empty diff of the
+LPF and `flow/clocks.txt` against commit e4836d2). All four seeds meet
+every clock with hold: `clk_sys` 126.18 MHz on the committed seed 1 and
+134.43, 130.94 and 132.21 MHz on seeds 2, 3 and 4. Against the release run
+of commit ed63c0d, whose seed 1 missed `clk_sys` at 120.39 MHz, trace
+link's answer register is loaded on every cycle with no enable (DR-40), the
+reset copy root map lives once in `rpc_pkg` (DR-41), and a seed's place
+and route limit is two hours: the same RTL's seed 1 was stopped by the old
+limit of 5,400 s while still routing (`runs/release_run_14.md`), and took
+5,843 s of router1 here. Crossings, pads and delay taps pass on all four
+seeds; full-length runs on seeds 1 to 3 keep the clients on the wire for
+100.00 % of every line-rate window; random-start and stimulus runs,
+netlist smoke, Icarus, bitstream and line coverage (95.7 % top level, 95.9
+% engine) pass. The planted-fault tables were run on this RTL (commit
+a9aa549). A try of the USB receive FIFO's RAM stage in commit 69dd474
+changed every release 1 digest of the engine bench and was taken out
+(`runs/release_run_13.md`, DR-39). The commits after 5b88ea1 change only
+the records and this file.
 
 Release 2.0 adds a capacity weight to every worker and a session quota to
 every ingress port (specification, sections 8.2, 8.4, 9.6 and 13.4), and
@@ -118,7 +113,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
 | engine alone, about a third over 50 MHz | 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67 with the weights and quota (seed 3 did not finish routing, known issue 2); 25,150 LUT4, 14,449 FF, 96 + 1 DP16KD, no multiplier | `runs/engine_ooc_9.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered, the clients on the wire for 100.00 % of the window on every seed and size (at least 99.5 % required, design review DR-36): 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, `mixed_sizes` 2.456, 2.400 and 2.368 Mpps | `runs/release_run_12.md`, commit ed63c0d |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered, the clients on the wire for 100.00 % of the window on every seed and size (at least 99.5 % required, design review DR-36): 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, `mixed_sizes` 2.456, 2.400 and 2.368 Mpps | `runs/release_run_15.md`, commit 5b88ea1 |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
@@ -129,20 +124,20 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | worker marked down within 1 ms | 1.8 to 7.9 µs after in-band link loss, 16.2 to 16.3 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_7.md`, commit b6af813; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 46,584 LUT4, 4,972 CCU2C, 354 LUT RAM cells, 43,194 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 62,044 of 83,640 logic cells placed (74 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist | `runs/release_run_12.md`, commit ed63c0d; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (3,545 s side by side); the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_12.md`, commit ed63c0d |
-| `clk_sys` at 125 MHz on three seeds of four | seeds 2, 3 and 4 meet every clock with hold (`clk_sys` 133.51, 129.37 and 135.06 MHz); the committed seed 1 misses `clk_sys` (120.39 MHz), so the release rule is open (below); `make release-check`: committed seed missed, crossings met, other seeds met 3 of 3, 4 of 4 reported. The release run of commit aa820af met the rule on seeds 1, 2 and 3 | `runs/release_run_12.md`, commit ed63c0d; `runs/release_run_11.md`, commit aa820af |
-| `clk_engine` at 50 MHz in the full device | 67.61, 69.96, 66.34 and 69.96 MHz on seeds 1 to 4; the gated `matrix_clk` 204.96 MHz or more | `runs/release_run_12.md`, commit ed63c0d |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 122.43, 115.00, 117.01 and 120.34 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 134.73 MHz or more against 125, `sdram_clk_fb` 236.91 MHz or more against 100, `usb_clkout` 94.05 MHz or more against 60, on every seed | `runs/release_run_12.md`, commit ed63c0d |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_12.md`, commit ed63c0d; `make cdc-selfcheck` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.97 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_12.md`, commit ed63c0d (`make release-io`); `make pad-flop-selfcheck` |
-| line coverage | top-level testbench 95.4 % of 4,654 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,900 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The function of `rpc_switch_top` that gives each reset copy's root (`sys_copy_roots`), which Verilator also evaluates only at elaboration, is counted, and its lines are never hit (`rpc_switch_top`: 9 of 19 lines hit), because the coverage script takes a function for one of that kind only when it is called in a parameter declaration, and this one is called in a parameter override | `runs/release_run_12.md`, commit ed63c0d |
-| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of commit ed63c0d the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its new row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_12.md`, section 6 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_12.md`, commit ed63c0d; CI step top-icarus |
+| synthesis and pack | whole device: 46,630 LUT4, 4,978 CCU2C, 354 LUT RAM cells, 43,194 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 62,114 of 83,640 logic cells placed (74 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_15.md`, commit 5b88ea1; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (6,523 s side by side; router1 5,843 s on seed 1, within the two-hour limit of a seed); the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_15.md`, commit 5b88ea1 |
+| `clk_sys` at 125 MHz, release rule | all four seeds meet every clock with hold: `clk_sys` 126.18 MHz on the committed seed 1 and 134.43, 130.94 and 132.21 MHz on seeds 2, 3 and 4; `make release-check`: committed seed met, crossings met, other seeds met 3 of 3, 4 of 4 reported. Seed 1 has 0.08 ns to spare (known issue 1) | `runs/release_run_15.md`, commit 5b88ea1 |
+| `clk_engine` at 50 MHz in the full device | 67.78, 68.06, 66.60 and 67.30 MHz on seeds 1 to 4; the gated `matrix_clk` 195.58 MHz or more | `runs/release_run_15.md`, commit 5b88ea1 |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 128.93, 118.72, 122.46 and 127.13 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 134.07 MHz or more against 125, `sdram_clk_fb` 244.68 MHz or more against 100, `usb_clkout` 105.80 MHz or more against 60, on every seed | `runs/release_run_15.md`, commit 5b88ea1 |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_15.md`, commit 5b88ea1; `make cdc-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.97 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_15.md`, commit 5b88ea1 (`make release-io`); `make pad-flop-selfcheck` |
+| line coverage | top-level testbench 95.7 % of 4,639 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,900 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), now in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and no longer counted as unhit (`rpc_switch_top`: 9 of 9 lines hit) | `runs/release_run_15.md`, commit 5b88ea1 |
+| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
 | CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,315 s (22 min), whole device synthesized and packed, planted faults m001 to m008 caught. The run of commit 8268965 before it failed synth-pack on the reset copy self-check, fixed in commit 2d3ed67 | commit 2d3ed67 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_12.md`, commit ed63c0d; `make netlist-smoke` |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 | lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
@@ -155,8 +150,8 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 
 | item | state | cause and plan |
 |---|---|---|
-| release 2.1: `clk_sys` on the committed seed | the committed seed 1 misses `clk_sys` at 120.39 MHz, so `make release-check` fails and `make release` exits non-zero (release run of commit ed63c0d, `runs/release_run_12.md`); seeds 2, 3 and 4 meet every clock | trace link's answer register was placed by the register file that reads it and its load enable between that and the request choice, across the die from both; not changed (known issue 1) |
-| USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`) | the FIFO's RAM_STAGE option removes the enable from the path; its one word every three cycles is to be checked against the host port's read rate first (known issue 1) |
+| `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
+| USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
 | `pause_holdoff_mixed` in the coverage build | failed at short length on seed 1 with port 0 paused for 165 µs during the hold-off, where the plain build passes seeds 1 to 7 | known issue 42 |
 
 ### Known Issues
@@ -198,13 +193,31 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    by the register file that reads it, while the request choice that loads
    it stayed at (27,12); its load enable LUT sat at (72,12) between them,
    and the path crossed the die there and back (2.08 and 2.13 ns of route
-   after four LUTs). It was not changed. In run 20 seed 1 also missed
+   after four LUTs). The register now takes on every cycle, with no
+   enable, the answer that a move to its answer state would give (commit
+   69dd474, DR-40), since it is read only in that state. The USB receive
+   FIFO's RAM stage was tried in the same commit and taken out again: its
+   extra cycle from a USB byte to the host bridge changed every release 1
+   digest of the engine bench, exact to the cycle (`runs/release_run_13.md`,
+   DR-39), so that FIFO path is not changed. On the RTL of commit a9aa549
+   seeds 2, 3 and 4 meet every clock (`clk_sys` 134.43, 130.94 and 132.21
+   MHz); its placement of seed 1 has the longest wire estimate of the four
+   (488,586 against 456,160 to 484,343) and needs far more router1
+   iterations than the others: it was stopped by the 5,400-s limit in
+   release run 14 with its unrouted arcs still falling
+   (`runs/release_run_14.md`), and the limit was raised to two hours. In
+   release run 15 (commit 5b88ea1, release 2.1) it routed in 5,843 s and
+   met `clk_sys` at 126.18 MHz with 0.08 ns to spare: its worst path runs
+   from the response request synchronizer of `engine_link` at (122,3)
+   through three LUTs, over 2.57 ns of route across 57 columns, into three
+   LUTs of the host bridge's reply choice, logic at both ends of a route
+   across the die, which was not changed. In run 20 seed 1 also missed
    `rgmii_rxc[0]` (121.42 MHz) on port 0's input register into eight LUTs
    of `mac_rx` with one route of 2.50 ns; a second input register was tried
    and withdrawn, because a frame cut by a receive clock stop after four
    bytes on the pins was then no longer counted in RX_CUT, and `mac_rx` was
-   not changed. The logic is at 74 % of the device (62,044 of 83,640 logic
-   cells in the release run of commit ed63c0d, 70 % in release 1.0)
+   not changed. The logic is at 74 % of the device (62,114 of 83,640 logic
+   cells in the release run of commit 5b88ea1, 70 % in release 1.0)
    against the 56 % plan: the engine is 25,150 LUT4 against 11,500
    estimated. The port counters are held in one block
    RAM in place of flip-flops and a read multiplexer (interface
@@ -217,7 +230,10 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    registers of ed63c0d): synthesized alone, `usb_fifo_port` went from 245
    to 238 LUT4 and `counter_bank` stayed at 889; the whole device with the
    counter bank change alone gave 45,496, and with the USB and reset root
-   changes alone 46,489. Those two were not taken further apart.
+   changes alone 46,489. Those two were not taken further apart. With
+   the USB receive FIFO read through its RAM stage (commit 69dd474) the
+   device synthesized to 45,565 LUT4, 1,065 fewer than without it; the
+   cause was not looked for, and the stage was taken out again.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
@@ -264,7 +280,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    they left fabric flops, and that run missed the 2.97 ns route budget on
    seed 1 (4.23 ns). `make pack-top` checks that each is driven by an output
    register, and `make release-io` that no USB pad pin reaches fabric logic;
-   in the release run of commit ed63c0d none did on any seed. The inputs
+   in the release runs of commits ed63c0d and 5b88ea1 none did on any seed. The inputs
    pass DELAYG cells of 120 taps into I/O registers, whose hold margin of
    0.25 ns rests on an assumed tap spread of 25 %. The host port writes one
    byte every two cycles.
