@@ -930,8 +930,9 @@ yet written or not yet passing.
        and ``sdram-clock-loss``; the top-level CI list on seed 1, with
        ``trace_readout``, ``trace_readout_cut`` and ``sdram_reset``, whose
        bench checks the latency of every trace register access; the
-       full-device seeds of the release run of commit 69dd474
-       (``runs/release_run_13.md``).
+       full-device seeds of the release run of commit 5b88ea1
+       (``runs/release_run_15.md``), where the committed seed 1 meets
+       ``clk_sys`` at 126.18 MHz.
    * - DR-41
      - The reset copy self-check synthesized ``clock_reset`` with a root map
        written out a second time in the makefile, so a change of the map
