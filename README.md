@@ -77,7 +77,7 @@ netlist smoke, Icarus, bitstream and line coverage (95.7 % top level, 95.9
 a9aa549). A try of the USB receive FIFO's RAM stage in commit 69dd474
 changed every release 1 digest of the engine bench and was taken out
 (`runs/release_run_13.md`, DR-39). The commits after 5b88ea1 change only
-the records and this file.
+the records, the design review and this file.
 
 Release 2.0 adds a capacity weight to every worker and a session quota to
 every ingress port (specification, sections 8.2, 8.4, 9.6 and 13.4), and
@@ -136,7 +136,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,315 s (22 min), whole device synthesized and packed, planted faults m001 to m008 caught. The run of commit 8268965 before it failed synth-pack on the reset copy self-check, fixed in commit 2d3ed67 | commit 2d3ed67 |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,399 s (23 min, beside no other run), whole device synthesized and packed, planted faults m001 to m008 caught. A run started beside the end of the release run stopped when the disk filled with this project's older build folders, which were then removed | commit 9b16398 (the RTL and tests of release 2.1) |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
