@@ -90,7 +90,7 @@ bits   field        meaning
 2:0    port         client ingress port of the request
 8:3    worker       worker that the request was sent to
 11:9   generation   that worker's generation when the request was decided
-13:12  pin epoch    the session entry's pin epoch when the request was decided
+13:12  pin epoch    label of the session count that the request raised, or 0 (section 8.4)
 15:14  period       load period of the decision (section 9.3)
 ====== ============ ===================================================================
 
@@ -167,18 +167,39 @@ bits   field        meaning
 34:29  worker       pinned worker
 28:26  generation   generation of the pinned worker when it was pinned
 25:23  client       ingress port of the session's first request
-22:21  pin epoch    1 to 3, advanced at every pin change and lost-count clear
-20:7   count        requests in flight, 14 bits, sticky at 16,383
-6:0    age          epoch of the last request or response, modulo 128
+22:21  pin epoch    label of the current count, 1 to 3, or 0 for a held entry
+20:14  current      requests in flight under the pin epoch, 0 to 126
+13:7   older        requests in flight under the previous label, 0 to 126, or 127 (unknown)
+6:0    age          epoch of the last rotation, hold or activity, modulo 128
 ====== ============ =========================================================
 
-The pin epoch takes two bits from the age, which the architecture gave as nine.
-Seven bits hold every age difference that the sweeper can see, as derived in
-section 10.3. An entry's pin epoch runs 1, 2, 3, 1, and "the next pin epoch"
-below means that step. The next pin epoch of an entry that the host wrote with
-pin epoch 0 is 1. Pin epoch 0 is kept for a request dispatched without an
-entry (INSERT_FAIL or QUOTA), so its response never matches a later entry
-of its session.
+The in-flight count of a session is the sum of two counts, each with a
+label. A request raises the current count, whose label is the entry's pin
+epoch *pe*, and carries *pe* in its route tag. The older count holds the
+requests raised under the previous label, which is 3 for *pe* = 1 and *pe* − 1
+otherwise. A response lowers the count whose label it carries. The sweeper
+rotates the counts of a busy entry once RESP_TIMEOUT epochs have passed since
+its age (section 10.2). The current count then becomes the older one and the
+pin epoch takes the next label (1, 2, 3, 1), unless the older count still
+holds requests, which are then lost. The pin epoch changes at nothing else,
+and a pin change keeps it.
+
+An entry is idle when its pin epoch is above 0 and both counts are 0, and busy
+otherwise. Only an idle entry is evicted or has its pin moved. The age of a
+busy entry is the epoch of its last rotation, or of the request that made it
+busy, and the age of an idle entry is the epoch of its last request or
+response.
+
+An entry with pin epoch 0 is held. Requests of its session may be in flight
+under labels that it no longer counts, so it counts nothing, its age holds the
+epoch at which the hold began, and both count fields are written 0 and
+ignored. A held entry is
+busy. Its requests are dispatched with pin epoch 0, and no response with pin
+epoch 0 lowers any count. The sweeper releases it 100 epochs after the hold
+began, with the older count 127, which stands for the requests dispatched
+during the hold. A count of 127 is never lowered and is cleared by the next
+rotation. Pin epoch 0 in a route tag also marks a request dispatched without
+an entry (INSERT_FAIL or QUOTA).
 
 5.2 Check Code
 --------------
@@ -208,7 +229,13 @@ following table.
 =========== ============ ===================================================
 
 An operation treats an uncorrectable row as empty, counts it, and writes the row
-back invalid unless the operation itself writes an entry there. An invalid row,
+back invalid unless the operation itself writes an entry there. The decision
+also sets the insert hold, a counter of epochs, to 100. The counter is lowered
+by one in every slot 0 cycle in which the epoch is incremented, and is cleared
+by the engine domain reset. A new entry is inserted held (section 8.4) when the
+insert hold is above 0 in its decision cycle or its own decision read an
+uncorrectable row, because requests of the lost entry may be in flight under
+any label. An invalid row,
 as written by the initialization pass, an eviction or an uncorrectable
 write-back, is the all-zero codeword, and an empty stash slot is all zero
 with next way 0 and kick count 0.
@@ -376,60 +403,60 @@ takes them in its issue cycle. The pinned worker *P* of a hit is down when
 -----------
 
 Let *ep* be the operation's epoch, *T* its period, and gen[*w*] and
-load[*w*] the tracker's values in the decision cycle. "Dispatch to *X*" means:
-action 0, egress the port of *X*, tag {*T*, pin epoch, gen[*X*], *X*, ingress
-port}, and the load update of section 9.2. A count increment leaves 16,383
-unchanged.
+load[*w*] the tracker's values in the decision cycle. "Dispatch to *X* with
+label *l*" means: action 0, egress the port of *X*, tag {*T*, *l*, gen[*X*],
+*X*, ingress port}, and the load update of section 9.2.
+
+"Counting" a request on entry *e* means the following. When *e* is held, *e*
+is unchanged and the label is 0. Otherwise, when *e* is idle its age is set to
+*ep*, the current count is incremented and the label is *e*.pin epoch, except
+that a current count of 126 puts *e* on hold instead (pin epoch 0, both counts
+0, age *ep*) with label 0.
 
 A request that hits entry *e* with pinned worker *P* = *e*.worker is decided in
 this order.
 
 1. *P* down, or *e*.generation ≠ gen[*P*]: a plain draw. With a
-   result *X*, the entry is re-pinned as though nothing were in flight
-   (worker *X*, generation gen[*X*], the next pin epoch, count 1, age *ep*) and the
-   request is dispatched to *X* (outcome REPIN). With none, no worker is
+   result *X*, the entry is re-pinned as though nothing were in flight (worker
+   *X*, generation gen[*X*]) and the request is dispatched to *X* (outcome
+   REPIN). An idle entry keeps its pin epoch and takes current count 1 and age
+   *ep*, and the label is its pin epoch. A busy entry is held, with age *ep*
+   unless it was held already, and the label is 0. With none, no worker is
    healthy, and the request is dropped with cause 1 and the entry is unchanged
    (outcome NO_WORKER).
 2. load[*P*] ≥ limit[*P*] (the spill limit of section 9.6), or *P*'s port
-   overloaded: a draw from *E* that excludes *P*. With a result *X* and count 0, the pin moves (worker *X*,
-   generation gen[*X*], the next pin epoch, count 1, age *ep*, outcome MOVE). With a
-   result *X* and a count above 0, the request spills to *X*, the pin stays, the
-   count is incremented and the age set to *ep* (outcome SPILL). With none, the
-   request is dispatched to *P*, the count incremented and the age set to *ep*
-   (outcome PINNED_FULL).
-3. Otherwise the request is dispatched to *P*, the count incremented and the age
-   set to *ep* (outcome HIT).
+   overloaded: a draw from *E* that excludes *P*. With a result *X* and *e*
+   idle, the pin moves (worker *X*, generation gen[*X*], current count 1, age
+   *ep*, pin epoch kept, outcome MOVE) and the request is dispatched to *X*
+   with the pin epoch. With a result *X* and *e* busy, the request spills to
+   *X*, the pin stays and the request is counted (outcome SPILL). With none,
+   the request is dispatched to *P* and counted (outcome PINNED_FULL).
+3. Otherwise the request is dispatched to *P* and counted (outcome HIT).
 
 A request that misses is a new session and takes a plain draw. With none, no
 worker is healthy, and it is dropped with cause 1 (outcome NO_WORKER). A
 dropped request's decision has egress 0 and tag 0. With a result *X* and
 SESSIONS[*c*] ≥ SESSION_QUOTA[*c*] for its ingress port *c* (section 13.4),
-no entry is written and the request is dispatched to *X* with pin epoch 0
+no entry is written and the request is dispatched to *X* with label 0
 (outcome QUOTA), as an insert failure is. A request is never dropped for its
 quota. Otherwise the new entry is {valid, *K*, *X*, gen[*X*], ingress port,
-pin epoch 1, count 1, age *ep*}, placed by the first rule that applies.
+pin epoch 1, current count 1, older count 0, age *ep*} with label 1, or,
+under the insert hold of section 5.2, the same entry held (pin epoch 0, both
+counts 0) with label 0. It is placed by the first rule that applies.
 
 1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
 2. Row h\ :sub:`1`\ (*K*) of way 1 empty: the entry goes there (outcome NEW).
 3. A stash slot is empty, busy or not: the entry goes into way 0, and the
    entry it displaces goes into the lowest empty stash slot with next way 1
    and kick count 0 (outcome NEW_STASH).
-4. Otherwise the insert fails. The request is dispatched to *X* with pin epoch
-   0 and no entry is written (outcome INSERT_FAIL). The first insert failure
+4. Otherwise the insert fails. The request is dispatched to *X* with label 0
+   and no entry is written (outcome INSERT_FAIL). The first insert failure
    after an initialization pass latches the occupancy (section 13.3).
 
-A pin never moves while its count is above zero, and a sticky count of 16,383
-is never zero.
-
-A worker is expected to answer within RESP_TIMEOUT epochs. A response that
-comes later than that, after its session's count was cleared as lost and the
-entry evicted and inserted again, or after three pin changes of its session,
-can carry the entry's pin epoch and lower a count that it did not raise. The
-two-bit pin epoch bounds this, and the design review lists it as a residual
-limitation. In the same way a request in flight when its session's row is
-lost to an uncorrectable error carries a pin epoch of 1 or more, and the
-session's next request inserts it again with pin epoch 1, so the old response
-can lower the new entry's count.
+A pin moves only while its entry is idle, so it never moves while a request
+counted by the entry is in flight, nor while the entry is held or its older
+count is unknown. The response times for which this holds are given in
+section 10.3.
 
 8.5 Response
 ------------
@@ -437,10 +464,12 @@ can lower the new entry's count.
 A response with tag {*q*, *pe*, *g*, *W*, *c*} is always sent to client port
 *c* (action 1, egress *c*, tag unchanged). When *g* ≠ gen[*W*] it changes no
 count (outcome STALE_GEN). Otherwise the load of *W* is lowered (section 9.2)
-and the session is looked up. A hit with pin epoch *pe* decrements the count
-unless it is 0 or sticky, sets the age to *ep* (outcome COUNTED). A hit with
-another pin epoch changes nothing in the entry (outcome OLD_PIN). A miss
-changes no entry (outcome NO_SESSION).
+and the session is looked up. A hit on an entry that is not held, with *pe*
+equal to the label of its current or older count, is counted (outcome
+COUNTED). That count is decremented unless it is 0 or 127, and when both
+counts are 0 afterwards the age is set to *ep*. Any other hit, which includes
+every hit on a held entry and every tag with pin epoch 0, changes nothing in
+the entry (outcome OLD_PIN). A miss changes no entry (outcome NO_SESSION).
 
 8.6 Order
 ---------
@@ -599,16 +628,24 @@ The frame counter and the epoch of a frame are fixed in its slot 0 cycle.
 A sweeper step at index *i* reads row *i* of both ways and stash slot *i* mod
 8, and in its decision treats each of the three entries alone. An
 uncorrectable row is written back invalid and counted. A valid entry with age
-difference *d* = (*ep* − age) mod 128 is evicted when its count is 0 and *d* ≥
-IDLE_LIMIT. When its count is above 0 (sticky included) and *d* ≥
-RESP_TIMEOUT, its count is cleared as lost, its age set to *ep*, its pin epoch
-advanced, and the event counted. The pin epoch moves so that a response to a
-request counted as lost no longer lowers the count of the requests after it. An entry with requests in flight is never evicted as idle. The index
-advances after every step. In the decision cycle of the step at index 8,191
-every stash kick count is cleared, SWEEP_PASSES is counted, and the index
-returns to 0.
+difference *d* = (*ep* − age) mod 128 is changed by the first rule of the
+following table that applies to it, or not at all.
 
-A step produces a trace record only when it clears a lost count or finds an
+==================================== ================== ===========================================================
+entry                                condition          change
+==================================== ================== ===========================================================
+held                                 *d* ≥ 100          released: pin epoch 1, current count 0, older count 127, age *ep*
+idle                                 *d* ≥ IDLE_LIMIT   evicted
+busy, older count 1 to 126           *d* ≥ RESP_TIMEOUT lost: held (pin epoch 0, both counts 0, age *ep*), LOST_COUNTS counted
+busy, older count 0 or 127           *d* ≥ RESP_TIMEOUT rotated: older count := current count, current count 0, next pin epoch, age *ep*
+==================================== ================== ===========================================================
+
+A busy entry is never evicted as idle. A rotation of an entry whose current
+count is 0 leaves it idle. The index advances after every step. In the
+decision cycle of the step at index 8,191 every stash kick count is cleared,
+SWEEP_PASSES is counted, and the index returns to 0.
+
+A step produces a trace record only when it finds a lost count or an
 uncorrectable row.
 
 10.3 Limits
@@ -618,8 +655,36 @@ An age difference is only seen correctly while it is below 128. A row is
 visited at least once per sweeper pass, which lasts 8,192 frames when no host
 access takes slot 2. EPOCH_FRAMES must be at least 1,024, so a pass lasts at
 most eight epochs, and IDLE_LIMIT and RESP_TIMEOUT must be at most 100, which
-leaves 20 epochs for host accesses. The defaults are an epoch of 12,500 frames
-(1 ms), an idle limit of 5 epochs and a response timeout of 50 epochs.
+leaves 20 epochs for host accesses. The hold of 100 epochs is bound in the
+same way, and a release that the sweeper misses only lengthens the hold by
+128 epochs. The defaults are an epoch of 12,500 frames (1 ms), an idle limit
+of 5 epochs and a response timeout of 50 epochs.
+
+The rules give the response times in the following table, where *e* is the
+epoch of a request, *R* is RESP_TIMEOUT and *P* is the longest time between
+two sweeper visits of a row, in epochs. A request is let go when its entry is
+put on hold, when its row is lost to an uncorrectable error, or when a host
+table write replaces or deletes its entry.
+
+=============================================== ======================================================================
+case                                            result
+=============================================== ======================================================================
+response decided before epoch *e* + *R*         counted, when the request carried a label above 0 and was not let go
+response never decided                          count found lost by epoch *e* + 2\ *R* + 2\ *P*, then held
+held entry                                      released 100 to 100 + *P* epochs after the hold began
+unknown older count after a release             cleared *R* to *R* + *P* epochs after the release
+count equal to the requests in flight again     by epoch *e* + 3\ *R* + 100 + 4\ *P* after a lost response
+response decided before epoch *e* + 100         never lowers a count that its request did not raise
+=============================================== ======================================================================
+
+A label is used again only after the count that holds it is rotated out at
+0, or after a hold of 100 epochs, and a new entry of a key whose row was lost
+is held for 100 epochs, so a response can lower a count that it did not raise
+only when it is decided 100 epochs or more after its request. This is the one
+residual limitation of the table protocol. A host table write lets the
+requests of the entries it replaces or deletes go without a hold, so the host
+writes an entry of a session with responses due only with pin epoch 0, and
+deletes one only when no response of its session is due within 100 epochs.
 
 11. Stash and Mover
 ===================
@@ -722,7 +787,7 @@ epoch 0 as an INSERT_FAIL record does. A response record's port is the
 tag's client port. For a request that is dropped the
 worker field is the pinned worker of a hit, or 0, and generation and pin epoch
 are 0. A sweep record has port 0, the worker of the first entry whose count it
-cleared (way 0, way 1, stash) or 0, the flags of its row reads, and the row
+found lost (way 0, way 1, stash) or 0, the flags of its row reads, and the row
 index as digest. For a config record the worker field holds bits 5:0 of the written data
 and the digest holds the register address or the location. A table write record
 carries the flags of its row reads, and a register write record flags 0.
@@ -766,7 +831,7 @@ INSERT_FAIL, QUOTA, NO_WORKER of a miss    none
 a hit, of any outcome, and a response      none, since a re-pin or move keeps the client
 mover step                                 none, the moved entries keep their clients
 sweeper eviction                           −1 for the client of each evicted entry
-lost-count clear                           none
+lost count, entry held                     none
 uncorrectable row written back invalid     none, the row counted as empty as read
 host table write                           −1 for the client of a valid entry replaced, +1 for the client of a valid entry written
 engine domain reset                        every count cleared with the table
@@ -930,7 +995,7 @@ address   name                   counts
 0x041B    OLD_PIN_RESPONSES      outcome OLD_PIN
 0x041C    NO_SESSION_RESPONSES   outcome NO_SESSION
 0x041D    EVICTIONS              idle evictions
-0x041E    LOST_COUNTS            counts cleared by the response timeout
+0x041E    LOST_COUNTS            lost counts, each putting its entry on hold
 0x041F    ECC_CORRECTED          corrected rows read
 0x0420    ECC_UNCORRECTABLE      uncorrectable rows read
 0x0421    MOVER_STEPS            mover steps that wrote a row
@@ -1767,16 +1832,20 @@ rule each one fixed are given in the following table.
 ============================================ =================================================
 finding                                      rule taken
 ============================================ =================================================
-a failed insert's response counted against   pin epoch 0 reserved for unpinned dispatches
-the session's later entry                    (sections 5.1, 8.4)
-a response racing a lost-count clear         the pin epoch advances at the clear (10.2)
+a failed insert's response counted against   pin epoch 0 reserved for dispatches that no
+the session's later entry                    count holds (sections 5.1, 8.4)
+a response racing a lost-count clear         a lost count puts the entry on hold (10.2)
 masks rebuilt before a same-cycle port event masks built from that event's levels (8.3)
-late response after eviction and re-insert   stated limit (8.4), residual
-pin epoch wrap after three pin changes       stated limit (8.4), residual
+late response after eviction and re-insert   labels used again only after a zero rotation or
+                                             a hold of 100 epochs (5.1, 10.2)
+pin epoch wrap after three pin changes       a pin change keeps the pin epoch, and a re-pin
+                                             of a busy entry holds it (8.4)
+a lost response of a busy session never      two labelled counts rotated by the sweeper (10.2)
+cleared
 new session refused below its quota after a  stated limit (13.4), residual
 row of its port was lost
-request in flight when its row is lost, the  stated limit (8.4), residual
-session inserted again with pin epoch 1
+request in flight when its row is lost, the  insert hold of 100 epochs after an uncorrectable
+session inserted again with pin epoch 1      row (5.2)
 ============================================ =================================================
 
 21. Host Tool
