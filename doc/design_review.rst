@@ -28,7 +28,8 @@ DR-33, and the next release run's misses added DR-34. The misses of the
 release run after that and a line-rate check that failed on its own window
 added DR-35 and DR-36, the release run of commit aa820af and the checks
 run beside it added DR-37 and DR-38, and the full-device run after it
-added DR-39.
+added DR-39. The pin epoch wrap and the lost response of a busy session,
+found in release 2.1, added DR-42 and DR-43.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -946,13 +947,50 @@ yet written or not yet passing.
      - ``make reset-copy-selfcheck`` (the map read equals the earlier one,
        62'd1531247238643864832); ``make pack-top``.
 
+   * - DR-42
+     - Three pin changes bring the two-bit pin epoch round: r1 NEW to worker
+       24, r2 SPILL to worker 56 held, r1 answered, port 3 down, r3 REPIN,
+       r4 MOVE, r5 MOVE held, r2's response lowers the count to 0 and r6
+       moves the pin with r5 in flight. The same wrap follows lost-count
+       clears, an eviction and re-insert, and a row lost with a request in
+       flight.
+     - serious
+     - Two 7-bit counts labelled with the pin epoch and the previous label.
+       A pin change keeps the pin epoch, which the sweeper advances only at
+       a rotation. A lost count, a re-pin of a busy entry and a count
+       overflow hold the entry (pin epoch 0, no counting, no move) for 100
+       epochs, and so does every insert within 100 epochs of an
+       uncorrectable row. Only a response decided 100 epochs or more after
+       its request can lower a count it did not raise (specification 10.3).
+     - Murphi runs table_links, table_config, table_ageing_late,
+       table_ageing_late_keys and table_lost_busy (pass), weak_repin_advance
+       and weak_lost_rotate (fail as expected). Engine testbench cases
+       murphi_pin_wrap_repin, murphi_pin_wrap_disable,
+       murphi_late_response_reinsert and murphi_lost_row_in_flight: the
+       engine RTL and reference model do not follow these rules yet, so the
+       cases still fail.
+   * - DR-43
+     - A lost response of a busy session keeps its count one high while
+       requests keep coming, because every request sets the age and the
+       response timeout is never reached, so the session spills for ever
+       instead of moving.
+     - serious
+     - The age of a busy entry is its last rotation, and the sweeper rotates
+       the counts every RESP_TIMEOUT epochs. A request not answered is found
+       lost at the second rotation, within 2 RESP_TIMEOUT plus two sweeper
+       passes, and the count equals the requests in flight again within
+       3 RESP_TIMEOUT + 100 epochs plus four passes (specification 10.3).
+     - Murphi runs table_ageing and table_ageing_busy (pass). No engine
+       testbench case yet, and the engine RTL does not follow the rule yet.
+
 2. Residual Limitations
 =======================
 
-A request spilled to a worker that then goes down keeps its session's count
-above zero while the session stays active, because only a response or the
-response timeout lowers it, and the pin cannot move until the session is quiet
-for the response timeout. A lost response of a busy session keeps that
-session's count one high in the same way. The two-bit pin epoch and the
-two-bit load period wrap, so a response delayed past four pin changes or past
-96 epochs can be taken for a current one.
+A re-pin of a busy session, a lost response and a row lost to an
+uncorrectable error hold the session's entry for 100 epochs, during which a
+request over its worker's threshold spills and the pin does not move. A
+response decided 100 epochs or more after its request can lower a session
+count that it did not raise, and the two-bit load period wraps, so a
+response delayed past 96 epochs can lower a current load. These rules are in
+the specification and the Murphi models, and the engine RTL and reference
+model still implement the rules of release 2.1.

@@ -50,11 +50,12 @@ key 3 rows      0 and 1 shares row 0 of way 0 and owns row 1 of way 1
 stash slots     1       three colliding keys fill both rows and the stash
 workers         2       one port each, so a port event concerns one worker
 generations     8       as specified
-pin epochs      4       as specified
-count           0 to 3  3 is the sticky value
+pin epochs      4       as specified, 0 for a held entry
+counts          0 to 3  current and older, 2 the largest, 3 unknown
 requests        2       in flight at the workers
 pipe depth      3       operations issued and not yet decided
-age             3 steps fresh, past IDLE_LIMIT, past RESP_TIMEOUT
+age             6 steps fresh, past IDLE_LIMIT, past RESP_TIMEOUT, two
+                        further timeouts, past the hold of 100 epochs
 kick limit      3       enough for key 3 to escape through row 1
 =============== ======= =====================================================
 
@@ -76,24 +77,29 @@ Each operation below is issued into the pipe and decided at its head.
 * response: tag with worker, generation and pin epoch.
 * mover step: lowest valid, non-busy slot below the kick limit at issue, key
   check at decision.
-* sweeper step: idle eviction, lost-count clear and, after the last row, kick
-  count clear.
+* sweeper step: release of a hold, idle eviction, rotation or lost count
+  and, after the last row, kick count clear.
 * port event: applied level taken at issue, generation advanced at decision.
 * worker enable and disable (configuration write).
 * host table write: delete of a row or slot, or write of a key that is not
   present into one of its own rows or a stash slot.
 
 Time advances only when the pipe is empty, since an epoch is at least 1,024
-frames. Two sweeper steps of one row are never in the pipe together, as in the
-engine.
+frames. One step of time moves every age by one level at once: the entries',
+the requests' and the insert hold's. A request whose age reaches the hold
+level expires without a response, because a response that late is outside
+the response contract of the specification (section 10.3). A request past
+the response timeout responds only in the runs with late responses. Two
+sweeper steps of one row are never in the pipe together, as in the engine.
 
 2.3 Checks
 ----------
 
-The model keeps a ghost ledger of every request in flight with its tag, and
-marks a request as let go when the specification allows its count to be
-dropped (re-pin, lost-count clear, host write). The checks are given in the
-following table.
+The model keeps a ghost ledger of every request in flight with its tag, its
+age and whether an entry dispatched it, and marks a request as let go when
+the specification allows its count to be dropped (a hold, a host write). The
+host lets go only requests whose responses are past due. The checks are
+given in the following table.
 
 =============================================== ===================================================
 check                                           failure
@@ -101,10 +107,17 @@ check                                           failure
 lookup misses a live entry                      a miss while the key is in the table or stash
 no duplicate key                                a key in two places
 every entry in one of its own rows              an entry outside its two hash rows
-count covers the requests it is owed            count below the requests whose responses it will
-                                                count (not sticky), so a later response takes it
-                                                below the true figure
-pin moved with a request in flight              MOVE with a counted request at the pinned worker
+count covers the requests it is owed            a count below the requests of its label whose
+                                                responses it will count (an unknown older count
+                                                excepted), so a later response takes it below the
+                                                true figure
+every labelled request in a count               a request not let go whose label is neither of its
+                                                entry's two labels
+held entry counts nothing                       a held entry with a count above 0
+pin moved with a request in flight              MOVE while a request that an entry dispatched is
+                                                in flight to a worker of the current generation,
+                                                not let go (an unlabelled one past the response
+                                                timeout excepted)
 count would go below zero                       counted response at count 0
 dispatch after a port-down event                a request decided to a worker after its port-down
                                                 event was decided
@@ -121,18 +134,28 @@ The whole model does not finish in five minutes, so every run enables one
 group of operations beside requests and responses. The runs are given in the
 following table.
 
-================== ==================================================== ===========================
-run                enabled                                              left out
-================== ==================================================== ===========================
-table_insert       inserts, mover, one worker                           sweeper, links, config, host
-table_ageing       two keys, sweeper and time                           links, config, host
-table_links        one key, link changes and port events                sweeper, config, host
-table_config       one key, worker enable and disable                   sweeper, links, host
-table_host         three keys, one worker, one request, host writes,    sweeper, links, config
-                   pipe depth 2
-================== ==================================================== ===========================
+====================== ================================================ ===========================
+run                    enabled                                          left out
+====================== ================================================ ===========================
+table_insert           inserts, mover, one worker                       sweeper, links, config, host
+table_ageing           two keys, one request, sweeper and time          links, config, host
+table_ageing_busy      one key, two requests, sweeper and time          links, config, host
+table_ageing_late      table_ageing_busy with late responses            as table_ageing_busy
+table_ageing_late_keys table_ageing with late responses                 as table_ageing
+table_links            one key, link changes and port events, two       sweeper, config, host
+                       generations
+table_config           one key, worker enable and disable               sweeper, links, host
+table_host             three keys, one worker, one request, host        sweeper, links, config
+                       writes, pipe depth 2
+====================== ================================================ ===========================
 
-A fault that needs two of these groups at once is not covered.
+A fault that needs two of these groups at once is not covered. Two keys with
+two requests and the sweeper did not finish in 300 s (more than 19 million
+states), so the ageing runs take either the second key or the second request.
+``table_links`` with eight generations did not finish in 300 s either (more
+than 15 million states). With two generations a generation comes round after
+two port-down events, which gives a stale response more chances to be taken
+as current than eight do.
 
 2.5 Session Counts
 ------------------
@@ -166,10 +189,12 @@ gives QUOTA, not INSERT_FAIL.
 
 A double error is modelled as the loss of a valid entry from a way row (the
 stash has no check code). Every operation reads such a row as empty and writes
-it back invalid, so the entry is removed at once and a ghost count of rows
-lost for its client is incremented. Requests in flight to the lost session
-are not let go, because the engine cannot tell them apart. The model has no
-initialization pass, so a lost row stays counted to the end of the run.
+it back invalid, so the entry is removed at once, a ghost count of rows lost
+for its client is incremented and the insert hold starts. Requests in flight
+to the lost session are not let go, because the engine cannot tell them
+apart, so a new entry of the key must not count their responses. The model
+has no initialization pass, so a lost row stays counted to the end of the
+run.
 
 The checks added to section 2.3 are given in the following table.
 
@@ -199,8 +224,9 @@ run               size and switches                                     left out
 ================= ===================================================== ==============================
 table_quota       3 keys, 1 row per way, 1 stash slot, 2 ports, 1       links, config, host, requests
                   worker, 1 request, pipe depth 2, sweeper with         from another port than their
-                  IDLE_LIMIT equal to RESP_TIMEOUT, quota writes, one   key's, INSERT_FAIL (no fourth
-                  double error on any way row                           key), the refusal check
+                  IDLE_LIMIT equal to RESP_TIMEOUT and the hold one     key's, INSERT_FAIL (no fourth
+                  level later, quota writes, one double error on any    key), the refusal check
+                  way row
 table_clients     table_host with 2 ports, host writes of either port   sweeper, links, config, quota
                   that may overwrite a valid entry                      writes, double errors
 table_quota_lost  table_quota with the refusal check                    as table_quota
@@ -306,48 +332,51 @@ with the reference model, while the key check alone keeps the table correct.
 4. Results
 ==========
 
-The runs of ``make model`` after the specification took the decisions of
-section 7 are given in the following table. The default switches of the
-message model are the specified rules: masks built from the event's own
-levels, pin epoch 0 reserved, the pin epoch advanced at a lost-count clear,
-and no response later than its request's lost-count clear.
+The runs of ``make model`` on the rules of the specification, with three
+verifier threads (``FORMAL_THREADS=3``) on a shared machine, are given in
+the following table. The default switches of the message model are the
+specified rules.
 
-===================== ============ ========== ======= ==================================
-run                   expected     states     time    result
-===================== ============ ========== ======= ==================================
-table_insert          pass         49,513     3 s     passes
-table_ageing          pass         1,351,802  114 s   passes
-table_links           pass         96,108     2 s     fails, section 5.5
-table_config          pass         73,039     1 s     fails, section 5.6
-table_host            pass         285,559    14 s    passes
-table_ageing_late     pass         45,076     1 s     fails, section 5.3
-table_quota           pass         3,669,252  97 s    passes
-table_clients         pass         3,452,662  117 s   passes
-table_quota_lost      refusal      1,225      0 s     fails as expected, section 5.8
-table_lost_busy       pass         16         0 s     fails, section 5.9
-pipeline_forward      pass         2,167,537  76 s    passes
-pipeline_mover        pass         80,160     2 s     passes
-weak_window_oldest    stale row    92,556     1 s     fails as expected
-weak_window_youngest  stale row    23,369     0 s     fails as expected
-weak_no_busy_no_key   own rows     25,305     0 s     fails as expected
-weak_count_stash      count        5,051      0 s     fails as expected
-weak_count_mover      count        11,138     0 s     fails as expected
-===================== ============ ========== ======= ==================================
+====================== ============ ========== ======= ==================================
+run                    expected     states     time    result
+====================== ============ ========== ======= ==================================
+table_insert           pass         49,513     2 s     passes
+table_ageing           pass         1,987,886  52 s    passes
+table_ageing_busy      pass         134,906    3 s     passes
+table_ageing_late      pass         230,690    7 s     passes
+table_ageing_late_keys pass         4,574,846  127 s   passes
+table_links            pass         784,576    34 s    passes
+table_config           pass         124,776    4 s     passes
+table_host             pass         285,559    8 s     passes
+table_quota            pass         > 23 M     300 s   undecided, stopped
+table_clients          pass         3,452,662  111 s   passes
+table_lost_busy        pass         69         0 s     passes
+table_quota_lost       refusal      499        0 s     fails as expected, section 5.8
+pipeline_forward       pass         2,167,537  43 s    passes
+pipeline_mover         pass         80,160     1 s     passes
+weak_count_stash       count        5,370      0 s     fails as expected
+weak_count_mover       count        59,047     0 s     fails as expected
+weak_repin_advance     count covers 3,661      1 s     fails as expected
+weak_lost_rotate       count covers 61,708     1 s     fails as expected
+weak_window_oldest     stale row    73,501     0 s     fails as expected
+weak_window_youngest   stale row    75,193     1 s     fails as expected
+weak_no_busy_no_key    own rows     30,590     1 s     fails as expected
+====================== ============ ========== ======= ==================================
 
-The session count runs (``table_quota`` to ``table_lost_busy``,
-``weak_count_stash`` and ``weak_count_mover``) were measured with two verifier
-threads (``FORMAL_THREADS=2``). ``weak_count_stash`` leaves the displaced
-entry out of the count of a NEW_STASH, and ``weak_count_mover`` takes the
-occupant that a mover step swaps into the stash off its count. Both fail the
-session count invariant within a few thousand states. A run of
-``table_quota`` with two keys, which never fill both rows, fails its stash
-cover (50,082 states), so the covers are seen to fail as well.
+``weak_count_stash`` leaves the displaced entry out of the count of a
+NEW_STASH, and ``weak_count_mover`` takes the occupant that a mover step
+swaps into the stash off its count. ``weak_repin_advance`` re-pins a busy
+entry with the next pin epoch and count 1, as release 2.1 did, and
+``weak_lost_rotate`` rotates a lost older count out instead of holding the
+entry. Each fails its check within a few thousand states.
 
-The target ends with an error, because the three runs of the stated limits
-and ``table_lost_busy`` fail. Without the session count runs it took about
-five minutes, and with them it took 7 min 20 s on two threads. The state
-counts of a failing run depend on the thread schedule, because the search
-stops at the first error found.
+The target ends with an error, because ``table_quota`` did not finish in 300
+s with the request ages, the holds and the insert hold, although its hold is
+one level past the response timeout (``AGE_HOLD=2``). It passed in 97 s on
+the rules of release 2.1, so the session counts under a double error and the
+sweeper are not checked on the present rules. The state counts of a failing
+run depend on the thread schedule, because the search stops at the first
+error found.
 
 5. Counterexamples
 ==================
@@ -380,10 +409,9 @@ first request, issued two frames after the sweeper step, is counted against
 it. The count reaches zero with the second request in flight. The same
 happens to any response that arrives after the clear.
 
-The specification must advance the pin epoch when a count is cleared as lost,
-so that earlier responses find OLD_PIN. With that change and no response later
-than the response timeout, ``table_ageing_advance`` passes. Case file
-``murphi_lost_clear_late.txt``.
+The specification now puts an entry on hold when its older count is found
+lost, so that the first response finds OLD_PIN, and the second request is
+dispatched with pin epoch 0. Case file ``murphi_lost_clear_late.txt``.
 
 5.3 Late Response After a Re-insert
 -----------------------------------
@@ -391,10 +419,10 @@ than the response timeout, ``table_ageing_advance`` passes. Case file
 Found by ``table_ageing_late``, which advances the pin epoch at the clear and
 allows responses after the response timeout. The entry is cleared as lost,
 evicted as idle and inserted again with pin epoch 0, and the first response
-matches the new entry. A response later than RESP_TIMEOUT plus IDLE_LIMIT can
-therefore always be counted against a later session of the same key, and the
-specification must state that bound on worker latency. Case file
-``murphi_late_response_reinsert.txt``.
+matches the new entry. The entry is now held for 100 epochs after the lost
+count and is not evicted while held, so only a response 100 epochs or more
+late can reach a later entry of the key (``table_ageing_late`` and
+``table_ageing_late_keys``). Case file ``murphi_late_response_reinsert.txt``.
 
 5.4 Masks Built Before the Port Event
 -------------------------------------
@@ -424,9 +452,9 @@ outstanding at a worker whose generation is still current. After four pin
 changes (re-pins or moves) the pin epoch is 0 again, the spill's response is
 counted, and the count reaches zero with a request in flight.
 
-The same wrap follows a lost-count clear and a host write. The 2-bit pin
-epoch distinguishes only four pin changes within one response time, and the
-specification must either widen it or state the limit. Case file
+The same wrap followed a lost-count clear and a host write. A pin change now
+keeps the pin epoch, and a re-pin of a busy entry holds it, so the spill's
+response finds OLD_PIN and the pin cannot move for 100 epochs. Case file
 ``murphi_pin_wrap_repin.txt``.
 
 5.6 Pin Epoch Wrap After Disables
@@ -440,8 +468,8 @@ Advancing the generation when a worker is disabled does not close it
 (``table_config_disable_gen``). A request issued before the masks are rebuilt
 is still dispatched to the disabled worker, which section 12 allows for three
 frames, and its tag carries the advanced generation. That request then
-outlives four re-pins in the same way. Case file
-``murphi_pin_wrap_disable.txt``.
+outlived four re-pins in the same way. The hold at a re-pin of a busy entry
+closes both. Case file ``murphi_pin_wrap_disable.txt``.
 
 5.7 Weakened Pipelines
 ----------------------
@@ -479,8 +507,9 @@ request carries a current generation and pin epoch 1, so its response is
 counted against the new entry, and the count reaches zero with the second
 request in flight. A request over threshold then moves the pin. The engine
 cannot tell such a response apart, because the lost entry's pin epoch cannot
-be read. The specification must state this as a limitation beside the lost
-count of a row, or give a re-insert another pin epoch. Case file
+be read. Every insert within 100 epochs of an uncorrectable row, and the
+insert of the decision that found it, is now held, so the response finds
+OLD_PIN and the third request spills. Case file
 ``murphi_lost_row_in_flight.txt``.
 
 6. Case File Use
@@ -508,8 +537,10 @@ murphi_quota_lost_row                not run needs the commands quota, double_er
 murphi_lost_row_in_flight            not run needs the command double_error
 ==================================== ======= ===============================================
 
-The failing cases follow the specification and are expected to fail until it
-is changed. The passing case does not show which frame carried the event, so
+The results were taken with the rules of release 2.1, which the engine RTL
+still implements. Under the rules of the specification now in force each
+failing case keeps its pin (its last request spills), and its expected
+outcomes change with the RTL. The passing case does not show which frame carried the event, so
 it only shows that the RTL dispatched nothing late in that run.
 
 The last two cases use commands that the case language does not have yet,
@@ -522,13 +553,14 @@ on a key whose row it damaged.
 ==================
 
 The specification took the following decisions from the counterexamples.
-Entries cycle their pin epoch through 1 to 3 and a failed insert is
-dispatched with pin epoch 0, which closes section 5.1. The sweeper advances
-the pin epoch when it clears a count as lost, which closes section 5.2 for
-responses that arrive before the entry is evicted. The masks of a slot 1
-cycle are built from the levels of that cycle's own port event, as section
-5.4 asked. The pin epoch stays two bits wide, and the specification states
-that a response later than the response timeout, or after three pin changes
-of its session, can be counted against a later request. Sections 5.3, 5.5 and
-5.6 are therefore residual limitations, and their runs and engine test cases
-stay failing and listed.
+Entries label their counts with pin epochs 1 to 3, and pin epoch 0 marks a
+dispatch that no count holds, which closes section 5.1. A pin change keeps
+the pin epoch, and the sweeper rotates the two labelled counts of a busy
+entry every response timeout, so a lost response of a busy session is found
+and a label is used again only after its count was rotated out at zero. A
+lost count, a re-pin of a busy entry and a count overflow put the entry on
+hold for 100 epochs, and so does every insert within 100 epochs of an
+uncorrectable row, which closes sections 5.2, 5.3, 5.5, 5.6 and 5.9 for
+every response decided less than 100 epochs after its request. The masks of
+a slot 1 cycle are built from the levels of that cycle's own port event, as
+section 5.4 asked. Section 5.8 stays a residual limitation.

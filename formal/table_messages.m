@@ -12,7 +12,8 @@ const
   WORKERS     : 2;
   GENS        : 8;
   PINS        : 4;
-  STICKY      : 3;
+  MAX_COUNT   : 2;
+  UNKNOWN     : MAX_COUNT+1;
   KICK_LIMIT  : 3;
   REQUESTS    : 2;
   DEPTH       : 3;
@@ -20,9 +21,12 @@ const
   ERRORS      : 0;
   QUOTA_RESET : 2*ROWS+SLOTS+ERRORS+1;
 
-  -- Ages are levels: 0 fresh, 1 past IDLE_LIMIT, 2 past RESP_TIMEOUT
+  -- Ages are levels: 0 fresh, 1 past IDLE_LIMIT, 2 past RESP_TIMEOUT, then
+  -- one level per further response timeout up to AGE_HOLD, past the hold of
+  -- 100 epochs
   AGE_IDLE    : 1;
   AGE_TIMEOUT : 2;
+  AGE_HOLD    : AGE_TIMEOUT+3;
 
   -- Operations taking part
   SWEEP_OPS          : true;
@@ -38,12 +42,12 @@ const
   MASK_BYPASS        : true;
   LATE_RESPONSES     : false;
   CHECK_COVER        : true;
-  FIX_PIN_RESERVED   : true;
-  FIX_PIN_ON_LOST    : true;
   FIX_GEN_ON_DISABLE : false;
   CHECK_REFUSAL      : true;
 
-  -- Planted count faults: 1 stash insert, 2 mover step
+  -- Planted faults: 1 stash insert count, 2 mover step count, 3 re-pin of a
+  -- busy entry advances the pin epoch instead of holding, 4 lost count
+  -- rotated out instead of holding
   FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
@@ -58,8 +62,8 @@ type
   Choice   : 0..WORKERS;
   Gen      : 0..GENS-1;
   Pin      : 0..PINS-1;
-  Count    : 0..STICKY;
-  Age      : 0..AGE_TIMEOUT;
+  Count    : 0..UNKNOWN;
+  Age      : 0..AGE_HOLD;
   Kick     : 0..KICK_LIMIT;
   Depth    : 0..DEPTH;
   Place    : 0..2*ROWS+SLOTS-1;
@@ -77,7 +81,8 @@ type
     gen    : Gen;
     pin    : Pin;
     client : Client;
-    count  : Count;
+    cur    : Count;
+    old    : Count;
     age    : Age;
   end;
 
@@ -101,12 +106,17 @@ type
     gen     : Gen;
     pin     : Pin;
     lost    : boolean;
+    pinned  : boolean;
+    late    : boolean;
     level   : boolean;
     place   : Place;
     client  : Client;
     quota   : Quota;
   end;
 
+  -- A request is lost when the engine let its count go, and pinned when an
+  -- entry dispatched it. Its age follows the entries' ages, and at AGE_HOLD
+  -- it expires, since a later response is outside the response contract.
   Flight : record
     used   : boolean;
     key    : Key;
@@ -114,6 +124,8 @@ type
     gen    : Gen;
     pin    : Pin;
     lost   : boolean;
+    pinned : boolean;
+    age    : Age;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -135,6 +147,7 @@ var
   sessions    : array [Client] of Sessions;
   quota       : array [Client] of Quota;
   lost_rows   : array [Client] of Lost;
+  insert_hold : Age;
 
 -- ----------------------------------------------------------------------------
 -- Hashes
@@ -205,16 +218,23 @@ begin
   return true;
 end;
 
+-- Labels run 1 to PINS-1, and 0 marks a held entry or a dispatch that no
+-- count holds
 function next_pin(p : Pin) : Pin;
 begin
-  if FIX_PIN_RESERVED & p = PINS-1 then return 1; end;
-  return (p + 1) % PINS;
+  if p = PINS-1 then return 1; end;
+  return p + 1;
 end;
 
-function first_pin() : Pin;
+function prev_pin(p : Pin) : Pin;
 begin
-  if FIX_PIN_RESERVED then return 1; end;
-  return 0;
+  if p = 1 then return PINS-1; end;
+  return p - 1;
+end;
+
+function idle(e : Entry) : boolean;
+begin
+  return e.pin != 0 & e.cur = 0 & e.old = 0;
 end;
 
 function flights_in_use() : 0..REQUESTS;
@@ -239,14 +259,14 @@ begin
   return n;
 end;
 
--- Requests whose response will decrement entry e when it arrives
-function owed(e : Entry) : 0..REQUESTS+DEPTH;
+-- Requests of key k with label l whose responses will be counted
+function owed(k : Key; l : Pin) : 0..REQUESTS+DEPTH;
 var n : 0..REQUESTS+DEPTH;
 begin
   n := 0;
   for f : FlightId do
     if flights[f].used then
-      if flights[f].key = e.key & flights[f].pin = e.pin & !flights[f].lost
+      if flights[f].key = k & flights[f].pin = l & !flights[f].lost
          & flights[f].gen = generation[flights[f].worker] then
         n := n + 1;
       end;
@@ -255,7 +275,7 @@ begin
   for i : 0..DEPTH-1 do
     if i < pipe_length then
       if pipe[i].kind = RESPONSE then
-        if pipe[i].key = e.key & pipe[i].pin = e.pin & !pipe[i].lost
+        if pipe[i].key = k & pipe[i].pin = l & !pipe[i].lost
            & pipe[i].gen = generation[pipe[i].worker] then
           n := n + 1;
         end;
@@ -265,20 +285,26 @@ begin
   return n;
 end;
 
-procedure mark_lost(k : Key);
+-- Let go every request of key k, or only those of label l when only is set
+procedure let_go(k : Key; only : boolean; l : Pin);
 begin
   for f : FlightId do
     if flights[f].used then
-      if flights[f].key = k then flights[f].lost := true; end;
+      if flights[f].key = k & (!only | flights[f].pin = l) then flights[f].lost := true; end;
     end;
   end;
   for i : 0..DEPTH-1 do
     if i < pipe_length then
       if pipe[i].kind = RESPONSE then
-        if pipe[i].key = k then pipe[i].lost := true; end;
+        if pipe[i].key = k & (!only | pipe[i].pin = l) then pipe[i].lost := true; end;
       end;
     end;
   end;
+end;
+
+procedure mark_lost(k : Key);
+begin
+  let_go(k, false, 0);
 end;
 
 procedure push(o : Op);
@@ -343,7 +369,7 @@ begin
 end;
 
 -- Outcome of a dispatch: the request is sent to worker x with its tag
-procedure dispatch(k : Key; x : Worker; pin : Pin);
+procedure dispatch(k : Key; x : Worker; pin : Pin; pinned : boolean);
 var placed : boolean;
 begin
   if down_seen[port_of(x)] then
@@ -358,25 +384,45 @@ begin
       flights[f].gen := generation[x];
       flights[f].pin := pin;
       flights[f].lost := false;
+      flights[f].pinned := pinned;
+      flights[f].age := 0;
       placed := true;
     end;
   end;
   assert placed "flight table overflow";
 end;
 
-procedure bump(var e : Entry);
+-- A hold lets every request of the session go
+procedure hold(var e : Entry);
 begin
-  if e.count < STICKY then e.count := e.count + 1; end;
+  mark_lost(e.key);
+  e.pin := 0;
+  e.cur := 0;
+  e.old := 0;
   e.age := 0;
 end;
 
-procedure repin(var e : Entry; x : Worker);
+procedure count_request(var e : Entry; x : Worker);
+begin
+  if e.pin = 0 then
+    dispatch(e.key, x, 0, true);
+  elsif e.cur = MAX_COUNT then
+    hold(e);
+    dispatch(e.key, x, 0, true);
+  else
+    if idle(e) then e.age := 0; end;
+    e.cur := e.cur + 1;
+    dispatch(e.key, x, e.pin, true);
+  end;
+end;
+
+procedure pin_to(var e : Entry; x : Worker);
 begin
   e.worker := x;
   e.gen := generation[x];
-  e.pin := next_pin(e.pin);
-  e.count := 1;
+  e.cur := 1;
   e.age := 0;
+  dispatch(e.key, x, e.pin, true);
 end;
 
 procedure new_entry(var e : Entry; k : Key; x : Worker; c : Client);
@@ -385,10 +431,16 @@ begin
   e.key := k;
   e.worker := x;
   e.gen := generation[x];
-  e.pin := first_pin();
   e.client := c;
-  e.count := 1;
+  e.old := 0;
   e.age := 0;
+  if insert_hold < AGE_HOLD then
+    e.pin := 0;
+    e.cur := 0;
+  else
+    e.pin := 1;
+    e.cur := 1;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -448,13 +500,27 @@ begin
   return o.healthy[x] & x != p;
 end;
 
+-- A pin moves only when no request that an entry dispatched is in flight,
+-- except requests let go, requests to a worker of an older generation, and
+-- unlabelled requests past the response timeout
 procedure pin_check(e : Entry);
 begin
   for f : FlightId do
     if flights[f].used then
-      if flights[f].key = e.key & flights[f].worker = e.worker & !flights[f].lost
-         & flights[f].pin = e.pin & flights[f].gen = generation[e.worker] then
-        error "pin moved while a request was in flight at the pinned worker";
+      if flights[f].key = e.key & flights[f].pinned & !flights[f].lost
+         & flights[f].gen = generation[flights[f].worker]
+         & (flights[f].pin != 0 | flights[f].age < AGE_TIMEOUT) then
+        error "pin moved while a request was in flight";
+      end;
+    end;
+  end;
+  for i : 0..DEPTH-1 do
+    if i < pipe_length then
+      if pipe[i].kind = RESPONSE then
+        if pipe[i].key = e.key & pipe[i].pinned & !pipe[i].lost
+           & pipe[i].gen = generation[pipe[i].worker] & (pipe[i].pin != 0 | !pipe[i].late) then
+          error "pin moved while a request was in flight";
+        end;
       end;
     end;
   end;
@@ -466,21 +532,28 @@ begin
   p := e.worker;
   if !o.healthy[p] | e.gen != generation[p] then
     if x != WORKERS then
-      repin(e, x);
-      dispatch(o.key, x, e.pin);
+      if idle(e) then
+        pin_to(e, x);
+      elsif FAULT = 3 & e.pin != 0 then
+        e.pin := next_pin(e.pin);
+        e.old := 0;
+        pin_to(e, x);
+      else
+        if e.pin != 0 then hold(e); end;
+        e.worker := x;
+        e.gen := generation[x];
+        dispatch(o.key, x, 0, true);
+      end;
     end;
   elsif full & x != WORKERS then
-    if e.count = 0 then
+    if idle(e) then
       pin_check(e);
-      repin(e, x);
-      dispatch(o.key, x, e.pin);
+      pin_to(e, x);
     else
-      bump(e);
-      dispatch(o.key, x, e.pin);
+      count_request(e, x);
     end;
   else
-    bump(e);
-    dispatch(o.key, p, e.pin);
+    count_request(e, p);
   end;
 end;
 
@@ -499,7 +572,7 @@ begin
       if CHECK_REFUSAL & entries_of(o.client) < quota[o.client] then
         error "new session refused below its quota";
       end;
-      dispatch(o.key, x, 0);
+      dispatch(o.key, x, 0, false);
       return;
     end;
 
@@ -529,11 +602,11 @@ begin
         stash[s].kick := 0;
         if FAULT != 1 then count_add(displaced.client); end;
       else
-        dispatch(o.key, x, 0);
+        dispatch(o.key, x, 0, false);
         return;
       end;
     end;
-    dispatch(o.key, x, fresh.pin);
+    dispatch(o.key, x, fresh.pin, true);
   elsif where = 0 then
     hit_update(table[0][hash(0, o.key)], o, x, full);
   elsif where = 1 then
@@ -548,13 +621,17 @@ end;
 -- ----------------------------------------------------------------------------
 procedure respond(var e : Entry; o : Op);
 begin
-  if e.pin = o.pin then
-    if e.count = 0 & !o.lost then
-      error "count would go below zero";
-    end;
-    if e.count > 0 & e.count < STICKY then e.count := e.count - 1; end;
-    e.age := 0;
+  if e.pin = 0 | o.pin = 0 then return; end;
+  if o.pin = e.pin then
+    if e.cur = 0 & !o.lost then error "count would go below zero"; end;
+    if e.cur > 0 then e.cur := e.cur - 1; end;
+  elsif o.pin = prev_pin(e.pin) then
+    if e.old = 0 & !o.lost then error "count would go below zero"; end;
+    if e.old > 0 & e.old < UNKNOWN then e.old := e.old - 1; end;
+  else
+    return;
   end;
+  if e.cur = 0 & e.old = 0 then e.age := 0; end;
 end;
 
 procedure decide_response(o : Op);
@@ -601,14 +678,28 @@ end;
 procedure sweep_entry(var e : Entry);
 begin
   if !e.valid then return; end;
-  if e.count = 0 & e.age >= AGE_IDLE then
-    count_sub(e.client);
-    clear_entry(e);
-  elsif e.count > 0 & e.age >= AGE_TIMEOUT then
-    mark_lost(e.key);
-    e.count := 0;
-    e.age := 0;
-    if FIX_PIN_ON_LOST then e.pin := next_pin(e.pin); end;
+  if e.pin = 0 then
+    if e.age >= AGE_HOLD then
+      e.pin := 1;
+      e.cur := 0;
+      e.old := UNKNOWN;
+      e.age := 0;
+    end;
+  elsif idle(e) then
+    if e.age >= AGE_IDLE then
+      count_sub(e.client);
+      clear_entry(e);
+    end;
+  elsif e.age >= AGE_TIMEOUT then
+    if e.old != 0 & e.old != UNKNOWN & FAULT != 4 then
+      hold(e);
+    else
+      if e.old != 0 & e.old != UNKNOWN then let_go(e.key, true, prev_pin(e.pin)); end;
+      e.old := e.cur;
+      e.cur := 0;
+      e.pin := next_pin(e.pin);
+      e.age := 0;
+    end;
   end;
 end;
 
@@ -651,12 +742,24 @@ begin
   enabled[o.worker] := o.level;
 end;
 
+-- The host writes or deletes a session only when none of its responses is
+-- due, so the requests it lets go never answer in time
+procedure host_let_go(k : Key);
+begin
+  mark_lost(k);
+  for f : FlightId do
+    if flights[f].used then
+      if flights[f].key = k then flights[f].age := AGE_TIMEOUT; end;
+    end;
+  end;
+end;
+
 procedure host_delete(o : Op);
 var e : Entry;
 begin
   e := place_entry(o.place);
   if !e.valid then return; end;
-  mark_lost(e.key);
+  host_let_go(e.key);
   count_sub(e.client);
   if o.place < ROWS then
     clear_entry(table[0][o.place]);
@@ -678,20 +781,21 @@ begin
   if e.valid then
     if !HOST_REPLACE then return; end;
     if e.key != o.key & present(o.key) then return; end;
-    mark_lost(e.key);
+    host_let_go(e.key);
     count_sub(e.client);
   else
     if present(o.key) then return; end;
   end;
-  mark_lost(o.key);
+  host_let_go(o.key);
   undefine e;
   e.valid := true;
   e.key := o.key;
   e.worker := o.worker;
   e.gen := generation[o.worker];
-  e.pin := first_pin();
+  e.pin := 1;
   e.client := o.client;
-  e.count := 0;
+  e.cur := 0;
+  e.old := 0;
   e.age := 0;
   count_add(o.client);
   if o.place < ROWS then
@@ -746,8 +850,43 @@ var e : Entry;
 begin
   for p : Place do
     e := place_entry(p);
-    if e.valid then
-      if e.count < STICKY & e.count < owed(e) then return false; end;
+    if e.valid & e.pin != 0 then
+      if e.cur < owed(e.key, e.pin) then return false; end;
+      if e.old != UNKNOWN & e.old < owed(e.key, prev_pin(e.pin)) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function held_clear() : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid & e.pin = 0 then
+      if e.cur != 0 | e.old != 0 then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- Every labelled request of a counting entry, not let go, is in one of its
+-- two counts
+function all_labelled() : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid & e.pin != 0 then
+      for f : FlightId do
+        if flights[f].used then
+          if flights[f].key = e.key & flights[f].pin != 0 & !flights[f].lost
+             & flights[f].gen = generation[flights[f].worker]
+             & flights[f].pin != e.pin & flights[f].pin != prev_pin(e.pin) then
+            return false;
+          end;
+        end;
+      end;
     end;
   end;
   return true;
@@ -781,6 +920,7 @@ begin
     quota[c] := QUOTA_RESET;
     lost_rows[c] := 0;
   end;
+  insert_hold := AGE_HOLD;
   sweep_index := 0;
   undefine pipe;
   pipe_length := 0;
@@ -811,7 +951,7 @@ end;
 
 ruleset f : FlightId do
   rule "worker responds"
-    pipe_length < DEPTH & flights[f].used & (LATE_RESPONSES | !flights[f].lost)
+    pipe_length < DEPTH & flights[f].used & (LATE_RESPONSES | flights[f].age < AGE_TIMEOUT)
   ==>
   var o : Op;
   begin
@@ -822,6 +962,8 @@ ruleset f : FlightId do
     o.gen := flights[f].gen;
     o.pin := flights[f].pin;
     o.lost := flights[f].lost;
+    o.pinned := flights[f].pinned;
+    o.late := flights[f].age >= AGE_TIMEOUT;
     push(o);
     undefine flights[f];
     flights[f].used := false;
@@ -966,33 +1108,64 @@ end;
 -- client stays counted. The stash has no check code.
 ruleset w : Way; r : Row do
   rule "double error in a row"
-    lost_total() < ERRORS & table[w][r].valid & (ERROR_BUSY | table[w][r].count = 0)
+    lost_total() < ERRORS & table[w][r].valid & (ERROR_BUSY | idle(table[w][r]))
   ==>
   begin
     lost_rows[table[w][r].client] := lost_rows[table[w][r].client] + 1;
     clear_entry(table[w][r]);
+    insert_hold := 0;
   end;
 end;
 
 -- Ages move by whole epochs, far longer than the pipe, so time passes only
--- while it is empty
+-- while it is empty. Every age moves one level at once, so an entry, a
+-- request and the insert hold keep their order in time.
+function age_limit(e : Entry) : Age;
+begin
+  if e.pin = 0 then return AGE_HOLD; end;
+  return AGE_TIMEOUT;
+end;
+
+function time_moves() : boolean;
+var e : Entry;
+begin
+  for p : Place do
+    e := place_entry(p);
+    if e.valid & e.age < age_limit(e) then return true; end;
+  end;
+  for f : FlightId do
+    if flights[f].used then return true; end;
+  end;
+  return insert_hold < AGE_HOLD;
+end;
+
 rule "time passes"
-  SWEEP_OPS & pipe_length = 0 & (exists w : Way do exists r : Row do table[w][r].valid & table[w][r].age < AGE_TIMEOUT end end |
-  exists s : Slot do stash[s].entry.valid & stash[s].entry.age < AGE_TIMEOUT end)
+  SWEEP_OPS & pipe_length = 0 & time_moves()
 ==>
 begin
   for w : Way do
     for r : Row do
-      if table[w][r].valid & table[w][r].age < AGE_TIMEOUT then
+      if table[w][r].valid & table[w][r].age < age_limit(table[w][r]) then
         table[w][r].age := table[w][r].age + 1;
       end;
     end;
   end;
   for s : Slot do
-    if stash[s].entry.valid & stash[s].entry.age < AGE_TIMEOUT then
+    if stash[s].entry.valid & stash[s].entry.age < age_limit(stash[s].entry) then
       stash[s].entry.age := stash[s].entry.age + 1;
     end;
   end;
+  for f : FlightId do
+    if flights[f].used then
+      if flights[f].age + 1 >= AGE_HOLD then
+        undefine flights[f];
+        flights[f].used := false;
+      else
+        flights[f].age := flights[f].age + 1;
+      end;
+    end;
+  end;
+  if insert_hold < AGE_HOLD then insert_hold := insert_hold + 1; end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1041,6 +1214,12 @@ invariant "every entry in one of its own rows"
 
 invariant "count covers the requests it is owed"
   !CHECK_COVER | all_covered();
+
+invariant "every labelled request in a count"
+  !CHECK_COVER | all_labelled();
+
+invariant "held entry counts nothing"
+  held_clear();
 
 invariant "session count equals entries and lost rows of its client"
   forall c : Client do sessions[c] = entries_of(c) + lost_rows[c] end;
