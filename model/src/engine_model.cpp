@@ -6,8 +6,17 @@
 
 namespace engine {
 
-// Pin epoch 0 marks an unpinned dispatch, so entries cycle through 1 to 3
+// Labels run 1 to 3, and pin epoch 0 marks a held entry or a dispatch that
+// no count holds. Neither step is taken from 0.
 static int next_pin_epoch(int epoch) { return epoch == 3 ? 1 : epoch + 1; }
+static int previous_pin_epoch(int epoch) { return epoch == 1 ? 3 : epoch - 1; }
+
+static void hold(Entry& entry, int epoch) {
+  entry.pin_epoch = 0;
+  entry.current = 0;
+  entry.older = 0;
+  entry.age = epoch;
+}
 
 // ============================================================================
 // Formats
@@ -21,7 +30,8 @@ Word128 pack_entry(const Entry& entry) {
   data |= Word128(entry.generation & 0x7) << 26;
   data |= Word128(entry.client & 0x7) << 23;
   data |= Word128(entry.pin_epoch & 0x3) << 21;
-  data |= Word128(entry.count & 0x3FFF) << 7;
+  data |= Word128(entry.current & 0x7F) << 14;
+  data |= Word128(entry.older & 0x7F) << 7;
   data |= Word128(entry.age & 0x7F);
   return data;
 }
@@ -34,7 +44,8 @@ Entry unpack_entry(Word128 data) {
   entry.generation = int(data >> 26) & 0x7;
   entry.client     = int(data >> 23) & 0x7;
   entry.pin_epoch  = int(data >> 21) & 0x3;
-  entry.count      = uint32_t(data >> 7) & 0x3FFF;
+  entry.current    = uint32_t(data >> 14) & 0x7F;
+  entry.older      = uint32_t(data >> 7) & 0x7F;
   entry.age        = int(data) & 0x7F;
   return entry;
 }
@@ -153,6 +164,12 @@ void EngineModel::reset(bool pin) {
   sessions_.fill(0);
 
   occupancy_ = 0;
+
+  // Responses to requests from before the reset can still match a new
+  // entry's generation and label, so every insert is held for a while
+  insert_hold_ = kHoldEpochs;
+  insert_hold_set_ = false;
+  epoch_advanced_ = false;
   first_fail_latched_ = false;
   first_fail_fill_ = 0;
   first_fail_frame_ = 0;
@@ -213,6 +230,10 @@ void EngineModel::cycle(const CycleInputs& inputs, CycleOutputs& outputs) {
   }
 
   write_limits();
+  if (insert_hold_set_) insert_hold_ = kHoldEpochs;
+  else if (epoch_advanced_ && insert_hold_ > 0) --insert_hold_;
+  insert_hold_set_ = false;
+  epoch_advanced_ = false;
   previous_decision_space_ = inputs.decision_space;
   ++cycle_;
 }
@@ -253,6 +274,7 @@ void EngineModel::start_frame(uint32_t frame) {
     if (frame_counter_ >= epoch_frames_) {
       frame_counter_ = 0;
       epoch_ = (epoch_ + 1) & 0x7F;
+      epoch_advanced_ = true;
       period_start = (epoch_ & 0x1F) == 0;
     }
     draw_ = xorshift32(draw_);
@@ -442,6 +464,7 @@ void EngineModel::read_rows(const Operation& op, RowAccess& access) {
     } else if (decoded.status == CheckStatus::kUncorrectable) {
       count(kCntEccUncorrect);
       access.flags |= 2;
+      insert_hold_set_ = true;
       access.entry[w].valid = false;
     }
     access.valid_as_read[w] = access.entry[w].valid;
@@ -512,6 +535,18 @@ void EngineModel::dispatch(const Operation& op, int worker, int pin_epoch,
   if (period_count_[worker][op.period] < kLoadMax) ++period_count_[worker][op.period];
 }
 
+// Count a request on a hit entry and return its label
+int EngineModel::count_request(Entry& entry, bool idle, int epoch) {
+  if (entry.pin_epoch == 0) return 0;
+  if (entry.current >= kCountLimit) {
+    hold(entry, epoch);
+    return 0;
+  }
+  if (idle) entry.age = epoch;
+  ++entry.current;
+  return entry.pin_epoch;
+}
+
 // ----------------------------------------------------------------------------
 // Request
 // ----------------------------------------------------------------------------
@@ -559,17 +594,23 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
     const int pinned = entry.worker;
     const bool pinned_healthy = (op.healthy >> pinned) & 1;
     const bool pinned_eligible = (op.eligible >> pinned) & 1;
+    const bool idle = entry.pin_epoch != 0 && entry.current == 0 && entry.older == 0;
 
     if (!pinned_healthy || entry.generation != generation_[pinned]) {
-      // Re-pin as though nothing were in flight
+      // Re-pin as though nothing were in flight, holding a busy entry
       target = choose(candidates);
       if (target >= 0) {
         outcome = kRepin;
         entry.worker = target;
         entry.generation = generation_[target];
-        entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
-        entry.count = 1;
-        entry.age = op.epoch;
+        if (idle) {
+          entry.current = 1;
+          entry.age = op.epoch;
+          pin_epoch = entry.pin_epoch;
+        } else {
+          if (entry.pin_epoch != 0) hold(entry, op.epoch);
+          pin_epoch = 0;
+        }
         entry_changed = true;
       } else {
         outcome = kNoWorker;
@@ -577,35 +618,34 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
     } else if (load_[pinned] >= limit_[pinned] || !pinned_eligible) {
       // Spill or move, never back to the pinned worker
       target = choose(exclude_candidate(eligible_candidates, pinned));
-      if (target >= 0 && entry.count == 0) {
+      if (target >= 0 && idle) {
         outcome = kMove;
         entry.worker = target;
         entry.generation = generation_[target];
-        entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
-        entry.count = 1;
+        entry.current = 1;
+        entry.age = op.epoch;
+        pin_epoch = entry.pin_epoch;
       } else if (target >= 0) {
         outcome = kSpill;
-        entry.count = increment_count(entry.count);
+        pin_epoch = count_request(entry, idle, op.epoch);
       } else {
         outcome = kPinnedFull;
         target = pinned;
-        entry.count = increment_count(entry.count);
+        pin_epoch = count_request(entry, idle, op.epoch);
       }
-      entry.age = op.epoch;
       entry_changed = true;
     } else {
       outcome = kHit;
       target = pinned;
-      entry.count = increment_count(entry.count);
-      entry.age = op.epoch;
+      pin_epoch = count_request(entry, idle, op.epoch);
       entry_changed = true;
     }
-    pin_epoch = entry.pin_epoch;
 
     if (entry_changed && hit_way >= 0) write_row(access, hit_way, entry);
     if (entry_changed && hit_slot >= 0)
       set_stash(hit_slot, pack_entry(entry), stash_[hit_slot].next_way, stash_[hit_slot].kick);
   } else {
+    int fresh_pin_epoch = 0;
     target = choose(candidates);
     if (target < 0) {
       outcome = kNoWorker;
@@ -619,8 +659,11 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       fresh.generation = generation_[target];
       fresh.client = packet.port;
       fresh.pin_epoch = 1;
-      fresh.count = 1;
+      fresh.current = 1;
+      fresh.older = 0;
       fresh.age = op.epoch;
+      if (insert_hold_ > 0 || (access.flags & 2)) hold(fresh, op.epoch);
+      fresh_pin_epoch = fresh.pin_epoch;
 
       int free_slot = -1;
       for (int s = kStashSlots - 1; s >= 0; --s)
@@ -645,7 +688,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
         }
       }
     }
-    pin_epoch = (outcome == kNew || outcome == kNewStash) ? 1 : 0;
+    if (outcome == kNew || outcome == kNewStash) pin_epoch = fresh_pin_epoch;
   }
 
   // Decision and load
@@ -743,13 +786,15 @@ void EngineModel::decide_response(const Operation& op, CycleOutputs& outputs) {
     if (hit_way < 0 && hit_slot < 0) {
       outcome = kNoSession;
       count(kCntNoSession);
-    } else if (entry.pin_epoch != tag.pin_epoch) {
+    } else if (entry.pin_epoch == 0 || (tag.pin_epoch != entry.pin_epoch &&
+                                        tag.pin_epoch != previous_pin_epoch(entry.pin_epoch))) {
       outcome = kOldPin;
       count(kCntOldPin);
     } else {
       outcome = kCounted;
-      if (entry.count != 0 && entry.count != kCountMax) --entry.count;
-      entry.age = op.epoch;
+      uint32_t& counted = tag.pin_epoch == entry.pin_epoch ? entry.current : entry.older;
+      if (counted != 0 && counted != kCountUnknown) --counted;
+      if (entry.current == 0 && entry.older == 0) entry.age = op.epoch;
       if (hit_way >= 0) write_row(access, hit_way, entry);
       else set_stash(hit_slot, pack_entry(entry), stash_[hit_slot].next_way, stash_[hit_slot].kick);
     }
@@ -829,6 +874,33 @@ void EngineModel::decide_mover(const Operation& op) {
 // ----------------------------------------------------------------------------
 // Sweeper
 // ----------------------------------------------------------------------------
+enum { kSweepNone, kSweepEvict, kSweepChanged, kSweepLost };
+
+// Release a hold, evict an idle entry, or rotate the counts of a busy one
+int EngineModel::sweep_entry(Entry& entry, int epoch) {
+  const int difference = (epoch - entry.age) & 0x7F;
+  if (entry.pin_epoch == 0) {
+    if (difference < kHoldEpochs) return kSweepNone;
+    entry.pin_epoch = 1;
+    entry.current = 0;
+    entry.older = kCountUnknown;
+    entry.age = epoch;
+    return kSweepChanged;
+  }
+  if (entry.current == 0 && entry.older == 0)
+    return uint32_t(difference) >= idle_limit_ ? kSweepEvict : kSweepNone;
+  if (uint32_t(difference) < resp_timeout_) return kSweepNone;
+  if (entry.older != 0 && entry.older != kCountUnknown) {
+    hold(entry, epoch);
+    return kSweepLost;
+  }
+  entry.older = entry.current;
+  entry.current = 0;
+  entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
+  entry.age = epoch;
+  return kSweepChanged;
+}
+
 void EngineModel::decide_sweep(const Operation& op, CycleOutputs& outputs) {
   RowAccess access;
   read_rows(op, access);
@@ -839,16 +911,15 @@ void EngineModel::decide_sweep(const Operation& op, CycleOutputs& outputs) {
   for (int w = 0; w < kWays; ++w) {
     if (!access.valid_as_read[w]) continue;
     Entry entry = access.entry[w];
-    const uint32_t age_difference = uint32_t(op.epoch - entry.age) & 0x7F;
-    if (entry.count == 0 && age_difference >= idle_limit_) {
+    const int action = sweep_entry(entry, op.epoch);
+    if (action == kSweepEvict) {
       write_row_data(access, w, 0);
       count(kCntEvictions);
-    } else if (entry.count > 0 && age_difference >= resp_timeout_) {
-      if (lost_worker < 0) lost_worker = entry.worker;
-      entry.count = 0;
-      entry.age = op.epoch;
-      entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
+    } else if (action != kSweepNone) {
       write_row(access, w, entry);
+    }
+    if (action == kSweepLost) {
+      if (lost_worker < 0) lost_worker = entry.worker;
       count(kCntLostCounts);
       lost = true;
     }
@@ -857,17 +928,16 @@ void EngineModel::decide_sweep(const Operation& op, CycleOutputs& outputs) {
   const int stash_slot = op.sweep_index % kStashSlots;
   Entry entry = unpack_entry(stash_[stash_slot].data);
   if (entry.valid) {
-    const uint32_t age_difference = uint32_t(op.epoch - entry.age) & 0x7F;
-    if (entry.count == 0 && age_difference >= idle_limit_) {
+    const int action = sweep_entry(entry, op.epoch);
+    if (action == kSweepEvict) {
       set_stash(stash_slot, 0, 0, 0);
       count(kCntEvictions);
-    } else if (entry.count > 0 && age_difference >= resp_timeout_) {
-      if (lost_worker < 0) lost_worker = entry.worker;
-      entry.count = 0;
-      entry.age = op.epoch;
-      entry.pin_epoch = next_pin_epoch(entry.pin_epoch);
+    } else if (action != kSweepNone) {
       set_stash(stash_slot, pack_entry(entry), stash_[stash_slot].next_way,
                 stash_[stash_slot].kick);
+    }
+    if (action == kSweepLost) {
+      if (lost_worker < 0) lost_worker = entry.worker;
       count(kCntLostCounts);
       lost = true;
     }

@@ -25,7 +25,9 @@ constexpr int      kFrameSlots     = 4;
 constexpr int      kPeriods        = 4;
 constexpr int      kInitCycles     = 8192;
 constexpr int      kDecideDistance = 7;
-constexpr uint32_t kCountMax       = 16383;
+constexpr uint32_t kCountLimit     = 126;
+constexpr uint32_t kCountUnknown   = 127;
+constexpr int      kHoldEpochs     = 100;
 constexpr uint32_t kLoadMax        = 65535;
 constexpr uint32_t kLimitMax       = 65535;
 constexpr int      kCounters       = 28;
@@ -134,7 +136,8 @@ struct Entry {
   int      generation;
   int      client;
   int      pin_epoch;
-  uint32_t count;
+  uint32_t current;
+  uint32_t older;
   int      age;
 };
 
@@ -248,6 +251,7 @@ class EngineModel {
   Word128          row_word(int way, int row) const { return ways_[way][row]; }
   void             set_row_word(int way, int row, Word128 word);
   void             flip(int way, int row, int bit_index);
+  void             clear_insert_hold() { insert_hold_ = 0; }
   const StashSlot& stash(int slot) const { return stash_[slot]; }
   bool             stash_busy(int slot) const;
 
@@ -265,6 +269,7 @@ class EngineModel {
   uint64_t healthy_mask() const { return healthy_; }
   uint64_t eligible_mask() const { return eligible_; }
   uint32_t occupancy() const { return occupancy_; }
+  uint32_t insert_hold() const { return insert_hold_; }
   uint32_t counter(int index) const { return counters_[index]; }
   int      weight(int worker) const { return worker_weight(worker); }
   uint32_t spill_limit(int worker) const { return limit_[worker]; }
@@ -355,7 +360,8 @@ class EngineModel {
   void     add_sessions(bool before, int before_client, bool after, int after_client);
   void     walk_limits();
   void     write_limits();
-  static uint32_t increment_count(uint32_t count) { return count >= kCountMax ? kCountMax : count + 1; }
+  int      count_request(Entry& entry, bool idle, int epoch);
+  int      sweep_entry(Entry& entry, int epoch);
 
   // Table and stash
   std::array<std::array<Word128, kRows>, kWays> ways_;
@@ -418,6 +424,9 @@ class EngineModel {
 
   // Status and counters
   uint32_t occupancy_;
+  uint32_t insert_hold_;
+  bool     insert_hold_set_;
+  bool     epoch_advanced_;
   bool     first_fail_latched_;
   uint32_t first_fail_fill_;
   uint32_t first_fail_frame_;

@@ -105,10 +105,13 @@ class Bench {
     hosts.clear();
   }
 
-  // Pin reset, initialization pass, and the port events of eight frames
-  void start(bool pin = true) {
+  // Pin reset, initialization pass, and the port events of eight frames.
+  // The insert hold that a reset loads is cleared, so that new entries count
+  // their requests, unless the case is about the hold.
+  void start(bool pin = true, bool keep_hold = false) {
     reset(pin);
     run_to_frame(12);
+    if (!keep_hold) model->clear_insert_hold();
   }
 
   void step() {
@@ -264,8 +267,8 @@ class Bench {
 // ----------------------------------------------------------------------------
 // Entries and keys for directed cases
 // ----------------------------------------------------------------------------
-inline Entry make_entry(uint64_t key, int worker, uint32_t count, int age, int pin_epoch = 0,
-                        int generation = 0, int client = 0) {
+inline Entry make_entry(uint64_t key, int worker, uint32_t current, int age, int pin_epoch = 1,
+                        int generation = 0, int client = 0, uint32_t older = 0) {
   Entry entry;
   entry.valid = true;
   entry.key = key;
@@ -273,10 +276,13 @@ inline Entry make_entry(uint64_t key, int worker, uint32_t count, int age, int p
   entry.generation = generation;
   entry.client = client;
   entry.pin_epoch = pin_epoch;
-  entry.count = count;
+  entry.current = current;
+  entry.older = older;
   entry.age = age;
   return entry;
 }
+
+inline bool same_entry(const Entry& a, const Entry& b) { return pack_entry(a) == pack_entry(b); }
 
 inline uint64_t test_key(uint64_t index) { return session_key(0x5EED, index); }
 

@@ -295,7 +295,7 @@ void test_request_new_and_hit(Check& check) {
   EXPECT_EQ(stored.key, key);
   EXPECT_EQ(stored.worker, worker);
   EXPECT_EQ(stored.client, 5);
-  EXPECT_EQ(stored.count, 1u);
+  EXPECT_EQ(stored.current, 1u);
   EXPECT_EQ(stored.pin_epoch, 1);
   EXPECT_EQ(b.model->load(worker), 1u);
   EXPECT_EQ(b.model->period_count(worker, 0), 1u);
@@ -305,7 +305,7 @@ void test_request_new_and_hit(Check& check) {
   EXPECT_EQ(second.trace.outcome, int(kHit));
   EXPECT_EQ(unpack_tag(second.decision.tag).worker, worker);
   EXPECT_EQ(unpack_tag(second.decision.tag).port, 6);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 2u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 2u);
   EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).client, 5);
   EXPECT_EQ(b.model->load(worker), 2u);
 
@@ -359,7 +359,7 @@ void test_request_way1_and_stash(Check& check) {
   const Result stashed = b.request(first.key);
   EXPECT_EQ(stashed.trace.outcome, int(kHit));
   EXPECT_EQ(stashed.trace.worker, 3);
-  EXPECT_EQ(b.stash_entry(0).count, 1u);
+  EXPECT_EQ(b.stash_entry(0).current, 1u);
 }
 
 void test_insert_fail(Check& check) {
@@ -401,7 +401,7 @@ void test_insert_fail(Check& check) {
   EXPECT_EQ(unpack_tag(inserted.decision.tag).pin_epoch, 1);
   const Result late = b.respond(key, r.decision.tag);
   EXPECT_EQ(late.trace.outcome, int(kOldPin));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 1u);
 
   // The latch is cleared by the next initialization pass
   b.start(false);
@@ -432,7 +432,7 @@ void test_request_spill(Check& check) {
   EXPECT(targets.size() > 5);
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, pinned);
-  EXPECT_EQ(entry.count, 41u);
+  EXPECT_EQ(entry.current, 41u);
   EXPECT_EQ(entry.pin_epoch, 1);
   EXPECT_EQ(b.model->counter(kCntSpills), 40u);
   EXPECT_EQ(b.model->load(pinned), 1u);
@@ -448,7 +448,7 @@ void test_request_move(Check& check) {
   const int port = pinned / 8;
   const Result answered = b.respond(key, first.decision.tag);
   EXPECT_EQ(answered.trace.outcome, int(kCounted));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
 
   // Overloaded port with nothing in flight: the pin moves
   b.inputs.port_overload = uint8_t(1u << port);
@@ -458,11 +458,12 @@ void test_request_move(Check& check) {
   EXPECT(moved.trace.worker / 8 != port);
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, moved.trace.worker);
-  EXPECT_EQ(entry.pin_epoch, 2);
-  EXPECT_EQ(entry.count, 1u);
+  EXPECT_EQ(entry.pin_epoch, 1);
+  EXPECT_EQ(entry.current, 1u);
+  EXPECT_EQ(entry.older, 0u);
   EXPECT_EQ(entry.generation, b.model->generation(moved.trace.worker));
-  EXPECT_EQ(unpack_tag(moved.decision.tag).pin_epoch, 2);
-  EXPECT_EQ(moved.trace.pin_epoch, 2);
+  EXPECT_EQ(unpack_tag(moved.decision.tag).pin_epoch, 1);
+  EXPECT_EQ(moved.trace.pin_epoch, 1);
   EXPECT_EQ(b.model->counter(kCntMoves), 1u);
 
   // No new session lands on the overloaded port
@@ -486,7 +487,7 @@ void test_request_repin(Check& check) {
   const int port = pinned / 8;
   EXPECT_EQ(b.request(key).trace.outcome, int(kHit));
 
-  // Pinned worker down: re-pinned as though nothing were in flight
+  // Pinned worker down with two in flight: re-pinned and held
   b.inputs.port_up = uint8_t(0xFF & ~(1u << port));
   b.run_frames(4);
   EXPECT_EQ(b.model->generation(pinned), 1);
@@ -495,15 +496,26 @@ void test_request_repin(Check& check) {
   EXPECT(repinned.trace.worker / 8 != port);
   Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, repinned.trace.worker);
-  EXPECT_EQ(entry.count, 1u);
-  EXPECT_EQ(entry.pin_epoch, 2);
-  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 2);
+  EXPECT_EQ(entry.current, 0u);
+  EXPECT_EQ(entry.older, 0u);
+  EXPECT_EQ(entry.pin_epoch, 0);
+  EXPECT_EQ(entry.age, b.model->epoch());
+  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 0);
   EXPECT_EQ(b.model->counter(kCntRepins), 1u);
 
-  // Stale generation with the worker healthy again
+  // A held entry counts nothing
+  const Result held = b.request(key);
+  EXPECT_EQ(held.trace.outcome, int(kHit));
+  EXPECT_EQ(unpack_tag(held.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.respond(key, held.decision.tag).trace.outcome, int(kOldPin));
+  EXPECT_EQ(b.respond(key, first.decision.tag).trace.outcome, int(kStaleGen));
+  EXPECT(same_entry(b.row_entry(0, b.model->hash(0, key)), entry));
+
+  // Stale generation of an idle entry with the worker healthy again
   b.inputs.port_up = 0xFF;
   const uint64_t other = test_key(10);
   const Result placed = b.request(other);
+  EXPECT_EQ(b.respond(other, placed.decision.tag).trace.outcome, int(kCounted));
   const int other_port = placed.trace.worker / 8;
   b.inputs.port_up = uint8_t(0xFF & ~(1u << other_port));
   b.run_frames(3);
@@ -512,10 +524,13 @@ void test_request_repin(Check& check) {
   EXPECT(((b.model->healthy_mask() >> placed.trace.worker) & 1) != 0);
   const Result stale = b.request(other);
   EXPECT_EQ(stale.trace.outcome, int(kRepin));
+  EXPECT_EQ(unpack_tag(stale.decision.tag).pin_epoch, 1);
   entry = b.row_entry(0, b.model->hash(0, other));
   EXPECT_EQ(entry.generation, b.model->generation(stale.trace.worker));
-  EXPECT_EQ(entry.pin_epoch, 2);
+  EXPECT_EQ(entry.pin_epoch, 1);
+  EXPECT_EQ(entry.current, 1u);
   EXPECT_EQ(b.request(other).trace.outcome, int(kHit));
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, other)).current, 2u);
 }
 
 void test_request_no_worker(Check& check) {
@@ -548,7 +563,7 @@ void test_request_no_worker(Check& check) {
   EXPECT_EQ(hit.trace.worker, placed.trace.worker);
   const Entry entry = b.row_entry(0, b.model->hash(0, key));
   EXPECT_EQ(entry.worker, placed.trace.worker);
-  EXPECT_EQ(entry.count, 1u);
+  EXPECT_EQ(entry.current, 1u);
   EXPECT_EQ(entry.pin_epoch, 1);
 
   // Exactly one healthy worker takes every new session
@@ -579,7 +594,7 @@ void test_request_pinned_full(Check& check) {
   EXPECT_EQ(full.trace.outcome, int(kPinnedFull));
   EXPECT_EQ(full.trace.worker, 20);
   EXPECT_EQ(full.decision.egress, 2);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 2u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 2u);
   EXPECT_EQ(b.model->load(20), 2u);
 
   // Overloaded port and nowhere else to go
@@ -588,7 +603,7 @@ void test_request_pinned_full(Check& check) {
   b.run_frames(4);
   const Result overloaded = b.request(key);
   EXPECT_EQ(overloaded.trace.outcome, int(kPinnedFull));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 3u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 3u);
 
   // A new session falls back to the one healthy worker
   const Result fresh = b.request(test_key(14));
@@ -704,16 +719,16 @@ void test_response_outcomes(Check& check) {
   EXPECT_EQ(counted.trace.kind, int(kTraceResponse));
   EXPECT_EQ(counted.trace.port, 6);
   EXPECT_EQ(counted.trace.worker, worker);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 1u);
   EXPECT_EQ(b.model->load(worker), 1u);
   b.respond(key, request.decision.tag);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
   EXPECT_EQ(b.model->load(worker), 0u);
 
   // A count of zero and a load of zero stay at zero
   const Result extra = b.respond(key, request.decision.tag);
   EXPECT_EQ(extra.trace.outcome, int(kCounted));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
   EXPECT_EQ(b.model->load(worker), 0u);
 
   // No session: the load still comes down
@@ -735,7 +750,7 @@ void test_response_outcomes(Check& check) {
   const Result stale = b.respond(stale_key, stale_request.decision.tag);
   EXPECT_EQ(stale.trace.outcome, int(kStaleGen));
   EXPECT_EQ(stale.decision.egress, 0);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, stale_key)).count, 1u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, stale_key)).current, 1u);
 
   EXPECT_EQ(b.model->counter(kCntResponses), 5u);
   EXPECT_EQ(b.model->counter(kCntStale), 1u);
@@ -759,56 +774,169 @@ void test_pin_epoch_on_repin(Check& check) {
   }
   EXPECT_EQ(spilled.trace.outcome, int(kSpill));
   EXPECT(spilled.trace.worker / 8 != pinned_port);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, count);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, count);
 
-  // Pinned port down: forced re-pin with count one and a new pin epoch
+  // Pinned port down with the spill in flight: the re-pin holds the entry
   b.write_reg(kRegThreshold, 64);
   b.inputs.port_up = uint8_t(0xFF & ~(1u << pinned_port));
   b.run_frames(4);
   const Result repinned = b.request(key);
   EXPECT_EQ(repinned.trace.outcome, int(kRepin));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 2);
+  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 0);
 
-  // The spilled response carries the old pin epoch and must not lower the new count
+  // The spilled response lowers the load of its worker and no count
   const uint32_t spill_load = b.model->load(spilled.trace.worker);
   const Result late = b.respond(key, spilled.decision.tag);
   EXPECT_EQ(late.trace.outcome, int(kOldPin));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 0);
   EXPECT_EQ(b.model->counter(kCntOldPin), 1u);
   EXPECT_EQ(b.model->load(spilled.trace.worker), spill_load - 1);
 
-  // The response for the new pin is counted
+  // So does the response to the re-pinned request, and the pin stays
   const Result current = b.respond(key, repinned.decision.tag);
-  EXPECT_EQ(current.trace.outcome, int(kCounted));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(current.trace.outcome, int(kOldPin));
+  b.inputs.port_overload = uint8_t(1u << (repinned.trace.worker / 8));
+  b.run_frames(4);
+  const Result spilled_again = b.request(key);
+  EXPECT_EQ(spilled_again.trace.outcome, int(kSpill));
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).worker, repinned.trace.worker);
 }
 
-void test_sticky_count(Check& check) {
+void test_count_overflow(Check& check) {
   Bench b;
   b.start();
   const uint64_t key = test_key(40);
   const int row = b.model->hash(0, key);
-  b.write_row(0, row, make_entry(key, 5, kCountMax - 1, 0));
+  b.write_row(0, row, make_entry(key, 5, kCountLimit - 1, 0, 2, 0, 0, 3));
 
   const Result first = b.request(key);
   EXPECT_EQ(first.trace.outcome, int(kHit));
-  EXPECT_EQ(b.row_entry(0, row).count, kCountMax);
-  EXPECT_EQ(b.request(key).trace.outcome, int(kHit));
-  EXPECT_EQ(b.row_entry(0, row).count, kCountMax);
+  EXPECT_EQ(unpack_tag(first.decision.tag).pin_epoch, 2);
+  EXPECT_EQ(b.row_entry(0, row).current, kCountLimit);
+  EXPECT_EQ(b.row_entry(0, row).older, 3u);
 
-  // Responses leave a sticky count alone
-  const Result answered = b.respond(key, first.decision.tag);
-  EXPECT_EQ(answered.trace.outcome, int(kCounted));
-  EXPECT_EQ(b.row_entry(0, row).count, kCountMax);
+  // A request at 126 puts the entry on hold
+  b.run_frames(8);
+  const Result overflow = b.request(key);
+  EXPECT_EQ(overflow.trace.outcome, int(kHit));
+  EXPECT_EQ(unpack_tag(overflow.decision.tag).pin_epoch, 0);
+  Entry entry = b.row_entry(0, row);
+  EXPECT_EQ(entry.pin_epoch, 0);
+  EXPECT_EQ(entry.current, 0u);
+  EXPECT_EQ(entry.older, 0u);
+  EXPECT_EQ(entry.age, b.model->epoch());
+  EXPECT_EQ(entry.worker, 5);
 
-  // A sticky count is never zero, so the pin never moves
+  // Responses of either label change nothing in a held entry
+  EXPECT_EQ(b.respond(key, first.decision.tag).trace.outcome, int(kOldPin));
+  EXPECT_EQ(b.respond(key, overflow.decision.tag).trace.outcome, int(kOldPin));
+  EXPECT(same_entry(b.row_entry(0, row), entry));
+
+  // A held entry is busy, so the pin never moves
   b.inputs.port_overload = 1u << 0;
   b.run_frames(4);
   const Result spilled = b.request(key);
   EXPECT_EQ(spilled.trace.outcome, int(kSpill));
-  EXPECT_EQ(b.row_entry(0, row).worker, 5);
-  EXPECT_EQ(b.row_entry(0, row).count, kCountMax);
+  EXPECT_EQ(unpack_tag(spilled.decision.tag).pin_epoch, 0);
+  EXPECT(same_entry(b.row_entry(0, row), entry));
+}
+
+// Two labelled counts: responses of the previous label lower the older count,
+// a count of 127 is never lowered, and any other label is an old pin
+void test_labelled_counts(Check& check) {
+  Bench b;
+  b.start();
+  const uint64_t key = test_key(41);
+  const int row = b.model->hash(0, key);
+  b.write_row(0, row, make_entry(key, 6, 2, 0, 1, 0, 0, 2));
+
+  RouteTag tag = RouteTag();
+  tag.worker = 6;
+  tag.pin_epoch = 3;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.row_entry(0, row).older, 1u);
+  EXPECT_EQ(b.row_entry(0, row).current, 2u);
+  tag.pin_epoch = 2;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kOldPin));
+  tag.pin_epoch = 0;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kOldPin));
+  tag.pin_epoch = 1;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.row_entry(0, row).current, 0u);
+  EXPECT_EQ(b.row_entry(0, row).age, 0);
+
+  // The last response that makes the entry idle sets its age
+  b.write_reg(kRegEpochFrames, 1);
+  b.run_frames(20);
+  b.write_reg(kRegEpochFrames, kEpochFramesDefault);
+  b.run_frames(4);
+  tag.pin_epoch = 3;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.row_entry(0, row).older, 0u);
+  EXPECT_EQ(b.row_entry(0, row).age, b.model->epoch());
+
+  // Unknown older count
+  b.write_row(0, row, make_entry(key, 6, 1, 0, 3, 0, 0, kCountUnknown));
+  tag.pin_epoch = 2;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kCounted));
+  EXPECT_EQ(b.row_entry(0, row).older, kCountUnknown);
+  tag.pin_epoch = 1;
+  EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kOldPin));
+}
+
+// The reset loads the insert hold, each epoch lowers it, and an
+// uncorrectable row read loads it again
+void test_insert_hold(Check& check) {
+  Bench b;
+  b.start(true, true);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
+
+  const uint64_t key = test_key(42);
+  const Result held = b.request(key);
+  EXPECT_EQ(held.trace.outcome, int(kNew));
+  EXPECT_EQ(unpack_tag(held.decision.tag).pin_epoch, 0);
+  Entry entry = b.row_entry(0, b.model->hash(0, key));
+  EXPECT_EQ(entry.pin_epoch, 0);
+  EXPECT_EQ(entry.current, 0u);
+  EXPECT_EQ(entry.age, b.model->epoch());
+
+  b.write_reg(kRegEpochFrames, 1);
+  const int epoch = b.model->epoch();
+  const uint32_t hold = b.model->insert_hold();
+  b.run_frames(30);
+  EXPECT_EQ(hold - b.model->insert_hold(), uint32_t((b.model->epoch() - epoch) & 0x7F));
+  while (b.model->insert_hold() > 0) b.run_frames(1);
+  b.write_reg(kRegEpochFrames, kEpochFramesDefault);
+  EXPECT_EQ(b.model->insert_hold(), 0u);
+
+  const uint64_t free_key = test_key(43);
+  const Result counted = b.request(free_key);
+  EXPECT_EQ(counted.trace.outcome, int(kNew));
+  EXPECT_EQ(unpack_tag(counted.decision.tag).pin_epoch, 1);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, free_key)).current, 1u);
+
+  // An insert whose own lookup reads an uncorrectable row is held, and so is
+  // the next one
+  const uint64_t lost_key = test_key(44);
+  const int lost_row = b.model->hash(0, lost_key);
+  b.write_row(0, lost_row, make_entry(test_key(45), 3, 0, b.model->epoch()));
+  b.model->flip(0, lost_row, 3);
+  b.model->flip(0, lost_row, 40);
+  const Result after_error = b.request(lost_key);
+  EXPECT_EQ(after_error.trace.outcome, int(kNew));
+  EXPECT_EQ(after_error.trace.flags, 2);
+  EXPECT_EQ(unpack_tag(after_error.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
+  EXPECT_EQ(unpack_tag(b.request(test_key(46)).decision.tag).pin_epoch, 0);
+
+  // The engine domain reset loads it again
+  b.model->clear_insert_hold();
+  b.start(false, true);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
+  EXPECT_EQ(unpack_tag(b.request(test_key(47)).decision.tag).pin_epoch, 0);
 }
 
 // ============================================================================
@@ -1079,7 +1207,7 @@ void test_lookup_during_move(Check& check) {
   EXPECT(seen_in_stash);
   EXPECT(seen_in_row);
   EXPECT(moved_cycle != 0);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 6u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 6u);
   EXPECT_EQ(b.model->occupancy(), 1u);
 }
 
@@ -1091,7 +1219,7 @@ void test_link_flap_held_responses(Check& check) {
   for (int i = 0; i < 3; ++i) held.push_back(b.request(key));
   const int worker = held[0].trace.worker;
   const int port = worker / 8;
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 3u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 3u);
 
   // Short flap: the port goes down and returns
   b.inputs.port_up = uint8_t(0xFF & ~(1u << port));
@@ -1103,18 +1231,19 @@ void test_link_flap_held_responses(Check& check) {
 
   // Held responses are stale and change no count
   for (const Result& r : held) EXPECT_EQ(b.respond(key, r.decision.tag).trace.outcome, int(kStaleGen));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 3u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 3u);
   EXPECT_EQ(b.model->load(worker), 0u);
 
-  // The next request re-pins with one in flight, and its response brings it to zero
+  // The next request re-pins a busy entry, which is held
   const Result repinned = b.request(key);
   EXPECT_EQ(repinned.trace.outcome, int(kRepin));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 1u);
-  EXPECT_EQ(b.respond(key, repinned.decision.tag).trace.outcome, int(kCounted));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(unpack_tag(repinned.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
+  EXPECT_EQ(b.respond(key, repinned.decision.tag).trace.outcome, int(kOldPin));
   EXPECT_EQ(b.model->load(repinned.trace.worker), 0u);
   for (const Result& r : held) EXPECT_EQ(b.respond(key, r.decision.tag).trace.outcome, int(kStaleGen));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 0u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 0);
 }
 
 // ============================================================================
@@ -1130,41 +1259,61 @@ void test_sweeper(Check& check) {
   const int row = 300;
 
   b.write_row(0, row, make_entry(test_key(90), 7, 0, 122));
-  b.write_row(1, row, make_entry(test_key(91), 9, 3, 120));
+  b.write_row(1, row, make_entry(test_key(91), 9, 3, 120, 2, 0, 0, 2));
   b.write_row(0, row + 1, make_entry(test_key(92), 10, 0, 124));
   b.write_row(1, row + 1, make_entry(test_key(93), 11, 5, 121));
+  b.write_row(0, row + 2, make_entry(test_key(97), 15, 4, 119, 3, 0, 0, kCountUnknown));
+  b.write_row(1, row + 2, make_entry(test_key(98), 16, 0, 28, 0));
   const size_t traces = b.traces.size();
-  b.write_stash(3, make_entry(test_key(94), 12, kCountMax, 100), 0);
+  b.write_stash(3, make_entry(test_key(94), 12, kCountLimit, 100, 1, 0, 0, 0), 0);
   b.write_stash(4, make_entry(test_key(95), 13, 0, 127), 0);
   b.write_stash(5, make_entry(test_key(96), 14, 0, 123), 0);
-  EXPECT(b.model->occupancy() <= 7u);
+  b.write_stash(6, make_entry(test_key(99), 17, 0, 29, 0), 0);
+  b.write_stash(7, make_entry(test_key(89), 18, 0, 120, 1, 0, 0, 1), 0);
 
   b.run_to_frame(row + 40);
 
   // Idle eviction and lost count in one row
   EXPECT(b.model->row_word(0, row) == 0);
-  const Entry cleared = b.row_entry(1, row);
-  EXPECT(cleared.valid);
-  EXPECT_EQ(cleared.count, 0u);
-  EXPECT_EQ(cleared.age, 0);
-  EXPECT_EQ(cleared.worker, 9);
-  EXPECT_EQ(cleared.pin_epoch, 1);
+  const Entry lost = b.row_entry(1, row);
+  EXPECT(lost.valid);
+  EXPECT_EQ(lost.pin_epoch, 0);
+  EXPECT_EQ(lost.current, 0u);
+  EXPECT_EQ(lost.older, 0u);
+  EXPECT_EQ(lost.age, 0);
+  EXPECT_EQ(lost.worker, 9);
 
   // Limits not reached
   EXPECT_EQ(b.row_entry(0, row + 1).key, test_key(92));
-  EXPECT_EQ(b.row_entry(1, row + 1).count, 5u);
+  EXPECT_EQ(b.row_entry(1, row + 1).current, 5u);
   EXPECT_EQ(b.row_entry(1, row + 1).age, 121);
 
-  // Stash: sticky count cleared as lost, idle evicted, young kept
-  EXPECT_EQ(b.stash_entry(3).count, 0u);
+  // Rotation past an unknown older count, and a hold released at 100 epochs
+  const Entry rotated = b.row_entry(0, row + 2);
+  EXPECT_EQ(rotated.pin_epoch, 1);
+  EXPECT_EQ(rotated.current, 0u);
+  EXPECT_EQ(rotated.older, 4u);
+  EXPECT_EQ(rotated.age, 0);
+  const Entry released = b.row_entry(1, row + 2);
+  EXPECT_EQ(released.pin_epoch, 1);
+  EXPECT_EQ(released.current, 0u);
+  EXPECT_EQ(released.older, kCountUnknown);
+  EXPECT_EQ(released.age, 0);
+
+  // Stash: rotated, young kept, idle evicted, a hold of 99 epochs kept
+  // whatever the limits, and a lost count with nothing counted since
+  EXPECT_EQ(b.stash_entry(3).current, 0u);
+  EXPECT_EQ(b.stash_entry(3).older, kCountLimit);
+  EXPECT_EQ(b.stash_entry(3).pin_epoch, 2);
   EXPECT_EQ(b.stash_entry(3).age, 0);
-  EXPECT_EQ(b.stash_entry(3).pin_epoch, 1);
   EXPECT(b.stash_entry(4).valid);
   EXPECT(!b.stash_entry(5).valid);
+  EXPECT(same_entry(b.stash_entry(6), make_entry(test_key(99), 17, 0, 29, 0)));
+  EXPECT_EQ(b.stash_entry(7).pin_epoch, 0);
+  EXPECT_EQ(b.stash_entry(7).age, 0);
 
   EXPECT_EQ(b.model->counter(kCntEvictions), 2u);
   EXPECT_EQ(b.model->counter(kCntLostCounts), 2u);
-  EXPECT_EQ(b.model->occupancy(), 5u);
 
   int records = 0;
   for (size_t i = traces; i < b.traces.size(); ++i) {
@@ -1174,7 +1323,7 @@ void test_sweeper(Check& check) {
     EXPECT_EQ(record.outcome, 1);
     EXPECT_EQ(record.port, 0);
     if (record.digest == row) EXPECT_EQ(record.worker, 9);
-    else EXPECT_EQ(record.worker, 12);
+    else EXPECT_EQ(record.worker, 18);
   }
   EXPECT_EQ(records, 2);
 
@@ -1430,15 +1579,17 @@ void test_ecc_on_lookup(Check& check) {
     EXPECT_EQ(secded_decode(b.model->row_word(0, row)).status == CheckStatus::kClean, true);
   }
 
-  // Double error: the row reads as empty and takes the new entry
+  // Double error: the row reads as empty and takes the new entry, held
   b.model->flip(0, row, 3);
   b.model->flip(0, row, 50);
   const Result lost = b.request(key);
   EXPECT_EQ(lost.trace.outcome, int(kNew));
   EXPECT_EQ(lost.trace.flags, 2);
+  EXPECT_EQ(lost.trace.pin_epoch, 0);
   EXPECT_EQ(b.model->counter(kCntEccUncorrect), 1u);
   EXPECT_EQ(b.row_entry(0, row).key, key);
-  EXPECT_EQ(b.row_entry(0, row).count, 1u);
+  EXPECT_EQ(b.row_entry(0, row).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, row).current, 0u);
 
   // Uncorrectable row not replaced is written back invalid
   const uint64_t other = test_key(151);
@@ -1562,12 +1713,13 @@ void test_random_traffic(Check& check) {
 
   struct Shadow {
     bool     present;
-    uint32_t count;
+    uint32_t current;
+    uint32_t older;
     int      pin_epoch;
     int      worker;
   };
   const int sessions = 300;
-  std::vector<Shadow> shadow(sessions, Shadow{false, 0, 0, 0});
+  std::vector<Shadow> shadow(sessions, Shadow{false, 0, 0, 0, 0});
   std::vector<std::pair<int, uint16_t>> outstanding;
   uint64_t random = 0x1234;
   const auto next = [&random]() {
@@ -1575,10 +1727,28 @@ void test_random_traffic(Check& check) {
     return random;
   };
 
+  // Counting rules restated: a held entry counts nothing, and a count at
+  // the limit holds the entry
+  const auto idle = [](const Shadow& state) {
+    return state.pin_epoch != 0 && state.current == 0 && state.older == 0;
+  };
+  const auto counted_label = [](Shadow& state) {
+    if (state.pin_epoch == 0) return 0;
+    if (state.current == kCountLimit) {
+      state.pin_epoch = 0;
+      state.current = 0;
+      state.older = 0;
+      return 0;
+    }
+    ++state.current;
+    return state.pin_epoch;
+  };
+
   int decided = 0;
   int moves = 0;
   int repins = 0;
   int spills = 0;
+  int holds = 0;
   std::deque<int> pending;
   const int frames = 30000;
   for (int frame = 0; frame < frames + 4; ++frame) {
@@ -1613,29 +1783,43 @@ void test_random_traffic(Check& check) {
       ++decided;
 
       if (!r.decision.response) {
+        int label = -1;
         switch (r.trace.outcome) {
           case kNew:
           case kNewStash:
             EXPECT(!state.present);
-            state = Shadow{true, 1, 1, r.trace.worker};
+            state = Shadow{true, 1, 0, 1, r.trace.worker};
+            label = 1;
             break;
           case kHit:
           case kPinnedFull:
             EXPECT_EQ(r.trace.worker, state.worker);
-            state.count = state.count >= kCountMax ? kCountMax : state.count + 1;
+            label = counted_label(state);
             break;
           case kSpill:
             EXPECT(r.trace.worker != state.worker);
-            state.count = state.count >= kCountMax ? kCountMax : state.count + 1;
+            EXPECT(!idle(state));
+            label = counted_label(state);
             ++spills;
             break;
           case kMove:
-            EXPECT_EQ(state.count, 0u);
-            state = Shadow{true, 1, state.pin_epoch == 3 ? 1 : state.pin_epoch + 1, r.trace.worker};
+            EXPECT(idle(state));
+            state.current = 1;
+            state.worker = r.trace.worker;
+            label = state.pin_epoch;
             ++moves;
             break;
           case kRepin:
-            state = Shadow{true, 1, state.pin_epoch == 3 ? 1 : state.pin_epoch + 1, r.trace.worker};
+            if (idle(state)) {
+              state.current = 1;
+            } else {
+              state.pin_epoch = 0;
+              state.current = 0;
+              state.older = 0;
+              ++holds;
+            }
+            state.worker = r.trace.worker;
+            label = state.pin_epoch;
             ++repins;
             break;
           case kNoWorker:
@@ -1644,15 +1828,19 @@ void test_random_traffic(Check& check) {
             EXPECT(r.trace.outcome != kInsertFail);
             break;
         }
+        if (label >= 0) EXPECT_EQ(unpack_tag(r.decision.tag).pin_epoch, label);
         if (r.decision.action == kActionToWorker) outstanding.push_back({session, r.decision.tag});
       } else {
         const RouteTag tag = unpack_tag(r.decision.tag);
+        const int previous = state.pin_epoch == 1 ? 3 : state.pin_epoch - 1;
         if (r.trace.outcome == kCounted) {
           EXPECT(state.present);
-          EXPECT_EQ(tag.pin_epoch, state.pin_epoch);
-          if (state.count != 0 && state.count != kCountMax) --state.count;
+          EXPECT(state.pin_epoch != 0);
+          EXPECT(tag.pin_epoch == state.pin_epoch || tag.pin_epoch == previous);
+          uint32_t& count = tag.pin_epoch == state.pin_epoch ? state.current : state.older;
+          if (count != 0 && count != kCountUnknown) --count;
         } else if (r.trace.outcome == kOldPin) {
-          EXPECT(tag.pin_epoch != state.pin_epoch);
+          EXPECT(state.pin_epoch == 0 || (tag.pin_epoch != state.pin_epoch && tag.pin_epoch != previous));
         } else if (r.trace.outcome == kNoSession) {
           EXPECT(!state.present);
         }
@@ -1663,7 +1851,8 @@ void test_random_traffic(Check& check) {
       const bool found = locate(b, test_key(50000 + session), entry);
       EXPECT_EQ(found, state.present);
       if (found) {
-        EXPECT_EQ(entry.count, state.count);
+        EXPECT_EQ(entry.current, state.current);
+        EXPECT_EQ(entry.older, state.older);
         EXPECT_EQ(entry.pin_epoch, state.pin_epoch);
         EXPECT_EQ(entry.worker, state.worker);
       }
@@ -1691,6 +1880,7 @@ void test_random_traffic(Check& check) {
   EXPECT(moves > 0);
   EXPECT(repins > 0);
   EXPECT(spills > 0);
+  EXPECT(holds > 0);
   EXPECT_EQ(decided, frames);
   EXPECT(pending.empty());
 }
@@ -1708,7 +1898,7 @@ void test_operation_order(Check& check) {
   EXPECT_EQ(b.decisions[first].trace.outcome, int(kNew));
   EXPECT_EQ(b.decisions[first + 1].trace.outcome, int(kHit));
   EXPECT_EQ(b.decisions[first + 1].issue_cycle - b.decisions[first].issue_cycle, 4u);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).count, 2u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 2u);
 
   // A response decided before its request's insert finds no session
   const uint64_t other = test_key(161);
@@ -2233,7 +2423,9 @@ const TestCase kTests[] = {
     {"request_healthy_fallback", test_request_healthy_fallback},
     {"response_outcomes", test_response_outcomes},
     {"pin_epoch_on_repin", test_pin_epoch_on_repin},
-    {"sticky_count", test_sticky_count},
+    {"count_overflow", test_count_overflow},
+    {"labelled_counts", test_labelled_counts},
+    {"insert_hold", test_insert_hold},
     {"period_retire", test_period_retire},
     {"port_down", test_port_down},
     {"port_event_masks", test_port_event_masks},

@@ -25,6 +25,7 @@ struct Options {
   uint64_t cycles       = 1000000;
   int      plant_worker = -1;
   uint32_t plant_weight = 1;
+  bool     protocol_changed = false;
 };
 
 class Random {
@@ -220,7 +221,8 @@ class Stimulus {
       entry.worker = int(random_.below(kWorkers));
       entry.client = int(random_.below(kPorts));
       entry.pin_epoch = 1;
-      entry.count = kCountMax;
+      entry.current = kCountLimit;
+      entry.older = kCountUnknown;
       request.wdata = pack_entry(entry);
       script_.push_back(request);
     }
@@ -263,7 +265,8 @@ class Stimulus {
         entry.key = random_.next();
         entry.worker = int(random_.below(kWorkers));
         entry.pin_epoch = 1;
-        entry.count = kCountMax;
+        entry.current = kCountLimit;
+        entry.older = kCountUnknown;
         entry.age = model_.epoch();
         request.wdata = pack_entry(entry);
         script_.push_back(request);
@@ -319,8 +322,9 @@ class Stimulus {
     entry.generation = random_.one_in(3) ? int(random_.below(8)) : model_.generation(entry.worker);
     entry.client = int(random_.below(kPorts));
     entry.pin_epoch = int(random_.below(4));
-    const uint32_t counts[] = {0, 0, 1, 2, 5, 16382, kCountMax};
-    entry.count = counts[random_.below(7)];
+    const uint32_t counts[] = {0, 0, 1, 2, 5, kCountLimit, kCountUnknown};
+    entry.current = counts[random_.below(7)];
+    entry.older = counts[random_.below(7)];
     entry.age = int(random_.below(128));
     return pack_entry(entry);
   }
@@ -431,6 +435,15 @@ class Comparison {
   bool failed() const { return !first_.empty(); }
   const std::string& first() const { return first_; }
 
+  // Whether the first difference is one that the labelled counts and holds
+  // of the table protocol make: the pin epoch of a route tag, the pin epoch
+  // or outcome of a trace record, or the words of table entries
+  bool protocol_difference() const {
+    if (first_name_ == "dec") return (first_xor_ & ~(Word128(3) << 12)) == 0;
+    if (first_name_ == "trace") return (first_xor_ & ~((Word128(3) << 18) | (Word128(0xF) << 32))) == 0;
+    return first_name_ == "row" || first_name_ == "stash data" || first_name_ == "hrsp";
+  }
+
   void outputs(uint64_t cycle, const CycleOutputs& a, const release1::Outputs& b,
                const HostRequest* decided_host) {
     field(cycle, "op_ready", a.op_ready, b.op_ready);
@@ -514,6 +527,8 @@ class Comparison {
   template <typename A, typename B>
   void field(uint64_t cycle, const char* name, const A& newer, const B& older, uint32_t index = 0) {
     if (Word128(newer) == Word128(older) || failed()) return;
+    first_name_ = name;
+    first_xor_ = Word128(newer) ^ Word128(older);
     char text[256];
     std::snprintf(text, sizeof text, "cycle %llu: %s [0x%X]: release 2 0x%llx%016llx, release 1 0x%llx%016llx",
                   (unsigned long long)cycle, name, index, (unsigned long long)(Word128(newer) >> 64),
@@ -525,6 +540,8 @@ class Comparison {
   const EngineModel&     newer_;
   const release1::Model& older_;
   std::string            first_;
+  std::string            first_name_;
+  Word128                first_xor_ = 0;
 };
 
 // ----------------------------------------------------------------------------
@@ -636,6 +653,20 @@ int run(const Options& options) {
               (unsigned long long)coverage.single_flips, (unsigned long long)coverage.double_flips,
               (unsigned long long)coverage.soft_resets, (unsigned long long)coverage.pin_resets);
 
+  if (options.protocol_changed) {
+    if (!compare.failed()) {
+      std::printf("EQUAL seed %llu, listed as changed by the table protocol\n", (unsigned long long)options.seed);
+      return 1;
+    }
+    std::printf("DIFFERS %s\n", compare.first().c_str());
+    if (!compare.protocol_difference()) {
+      std::printf("MISMATCH not made by the table protocol, seed %llu\n", (unsigned long long)options.seed);
+      return 1;
+    }
+    std::printf("CHANGED seed %llu, first difference made by the table protocol\n",
+                (unsigned long long)options.seed);
+    return 0;
+  }
   if (compare.failed()) {
     std::printf("MISMATCH %s\n", compare.first().c_str());
     return 1;
@@ -680,15 +711,17 @@ int main(int argc, char** argv) {
       }
       options.plant_worker = int(worker);
       options.plant_weight = weight;
+    } else if (!std::strcmp(argv[a], "--protocol-changed")) {
+      options.protocol_changed = true;
     } else if (parse_number(argv[a], value)) {
       seeds.push_back(value);
     } else {
-      std::fprintf(stderr, "usage: %s [--cycles N] [--plant-weight WORKER:WEIGHT] SEED...\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--cycles N] [--plant-weight WORKER:WEIGHT] [--protocol-changed] SEED...\n", argv[0]);
       return 2;
     }
   }
   if (seeds.empty()) {
-    std::fprintf(stderr, "usage: %s [--cycles N] [--plant-weight WORKER:WEIGHT] SEED...\n", argv[0]);
+    std::fprintf(stderr, "usage: %s [--cycles N] [--plant-weight WORKER:WEIGHT] [--protocol-changed] SEED...\n", argv[0]);
     return 2;
   }
 
