@@ -433,8 +433,12 @@ module dispatch_engine
   entry_t [13:0]       sweep_entry;
   logic [13:0]         sweep_evict_each;
   logic [13:0]         sweep_lost_each;
+  logic [13:0]         sweep_rotate_each;
+  logic [13:0]         sweep_release_each;
   logic [2:0]          sweep_evict;
   logic [2:0]          sweep_lost;
+  logic [2:0]          sweep_rotate;
+  logic [2:0]          sweep_release;
   entry_t [2:0]        sweep_updated;
 
   // The rules are applied to every source a row can come from and to every
@@ -454,7 +458,9 @@ module dispatch_engine
     .present      (sweep_present),
     .entry        (sweep_entry),
     .evict        (sweep_evict_each),
-    .lost         (sweep_lost_each)
+    .lost         (sweep_lost_each),
+    .rotate       (sweep_rotate_each),
+    .release_hold (sweep_release_each)
   );
 
   // ==========================================================================
@@ -1073,29 +1079,41 @@ module dispatch_engine
     sweep_present[5] = record_q[0].entry1.valid;
 
     for (int w = 0; w < 2; w++) begin
-      if (bypass_last_q[w]) begin
-        sweep_evict[w] = sweep_evict_each[3*w + 2];
-        sweep_lost[w]  = sweep_lost_each[3*w + 2];
-      end else if (bypass_older_q[w]) begin
-        sweep_evict[w] = sweep_evict_each[3*w + 1];
-        sweep_lost[w]  = sweep_lost_each[3*w + 1];
-      end else begin
-        sweep_evict[w] = sweep_evict_each[3*w];
-        sweep_lost[w]  = sweep_lost_each[3*w];
-      end
+      logic [3:0] source;
+      if (bypass_last_q[w])       source = 4'(3*w + 2);
+      else if (bypass_older_q[w]) source = 4'(3*w + 1);
+      else                        source = 4'(3*w);
+      sweep_evict[w]   = sweep_evict_each[source];
+      sweep_lost[w]    = sweep_lost_each[source];
+      sweep_rotate[w]  = sweep_rotate_each[source];
+      sweep_release[w] = sweep_release_each[source];
     end
-    sweep_evict[2] = sweep_evict_each[6 + 32'(decide_op.index[2:0])];
-    sweep_lost[2]  = sweep_lost_each[6 + 32'(decide_op.index[2:0])];
+    sweep_evict[2]   = sweep_evict_each[6 + 32'(decide_op.index[2:0])];
+    sweep_lost[2]    = sweep_lost_each[6 + 32'(decide_op.index[2:0])];
+    sweep_rotate[2]  = sweep_rotate_each[6 + 32'(decide_op.index[2:0])];
+    sweep_release[2] = sweep_release_each[6 + 32'(decide_op.index[2:0])];
 
+    // evict, hold, rotate or release
     for (int i = 0; i < 3; i++) begin
       entry_t updated;
       updated = (i == 2) ? early_slot_entry : view_entry[i];
       if (sweep_evict[i]) begin
         updated = '0;
       end else if (sweep_lost[i]) begin
-        updated.count     = '0;
+        updated.pin_epoch = 2'd0;
+        updated.current   = '0;
+        updated.older     = '0;
         updated.age       = decide_op.epoch;
+      end else if (sweep_rotate[i]) begin
         updated.pin_epoch = next_pin_epoch(updated.pin_epoch);
+        updated.older     = updated.current;
+        updated.current   = '0;
+        updated.age       = decide_op.epoch;
+      end else if (sweep_release[i]) begin
+        updated.pin_epoch = 2'd1;
+        updated.current   = '0;
+        updated.older     = 7'(COUNT_UNKNOWN);
+        updated.age       = decide_op.epoch;
       end
       sweep_updated[i] = updated;
     end
@@ -1177,7 +1195,7 @@ module dispatch_engine
     // sweeper
     if (decide_op.sweep) begin
       record_patch = 2'b00;
-      if (sweep_evict[2] || sweep_lost[2]) begin
+      if (sweep_evict[2] || sweep_lost[2] || sweep_rotate[2] || sweep_release[2]) begin
         stash_write          = 1'b1;
         stash_write_next_way = sweep_evict[2] ? 1'b0 : slot_next_way[early_slot];
         stash_write_kick     = sweep_evict[2] ? 4'd0 : slot_kick[early_slot];
@@ -1494,6 +1512,9 @@ module dispatch_engine
   logic       late_refused_q;
   entry_t     late_hit_entry_q;
   logic [1:0] late_flags_q;
+  logic       late_insert_held_q;
+  logic [6:0] insert_hold_q;
+  logic       epoch_step_q;
 
   // The entry displaced by an insert into the stash is written together
   // with the late content, to keep the lookup out of the stash enables.
@@ -1518,6 +1539,24 @@ module dispatch_engine
     late_refused_q      <= insert_refused;
     late_hit_entry_q    <= hit_entry;
     late_flags_q        <= {|uncorrectable_reads, |corrected_reads};
+    late_insert_held_q  <= insert_hold_q != '0 || (|uncorrectable_reads);
+  end
+
+  // --------------------------------------------------------------------------
+  // Insert hold
+  // --------------------------------------------------------------------------
+  // Loaded by the reset as well, because responses to requests from before
+  // the reset can carry a new entry's generation and label. It is lowered in
+  // the slot 0 cycle after the epoch step, as the epoch is seen at issue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_hold_q <= 7'(HOLD_EPOCHS);
+      epoch_step_q  <= 1'b0;
+    end else begin
+      epoch_step_q <= slot3 && epoch_count_next >= {1'b0, epoch_frames};
+      if (|uncorrectable_reads)                    insert_hold_q <= 7'(HOLD_EPOCHS);
+      else if (epoch_step_q && insert_hold_q != '0) insert_hold_q <= insert_hold_q - 7'd1;
+    end
   end
 
   assign late_op     = op_q[8];
@@ -1599,6 +1638,10 @@ module dispatch_engine
   // --------------------------------------------------------------------------
   // Outcome
   // --------------------------------------------------------------------------
+  logic        late_held;
+  logic        late_idle;
+  logic        late_at_limit;
+  logic        answer_labelled;
   logic [3:0]  late_outcome;
   logic        late_dispatch;
   logic [1:0]  late_source;
@@ -1622,7 +1665,7 @@ module dispatch_engine
           late_source   = plain_source;
         end else if (pinned_busy) begin
           if (!other_valid)                       late_outcome = RQ_PINNED_FULL;
-          else if (late_hit_entry_q.count == '0)  late_outcome = RQ_MOVE;
+          else if (late_idle)                     late_outcome = RQ_MOVE;
           else                                    late_outcome = RQ_SPILL;
           late_dispatch = 1'b1;
           late_source   = other_valid ? other_source : SOURCE_PINNED;
@@ -1643,7 +1686,7 @@ module dispatch_engine
     end else begin
       if (late_stale)                                               late_outcome = RS_STALE_GEN;
       else if (!late_hit_q)                                         late_outcome = RS_NO_SESSION;
-      else if (late_hit_entry_q.pin_epoch != late_op.tag.pin_epoch) late_outcome = RS_OLD_PIN;
+      else if (!answer_labelled)                                     late_outcome = RS_OLD_PIN;
       else                                                          late_outcome = RS_COUNTED;
     end
 
@@ -1680,9 +1723,22 @@ module dispatch_engine
   logic [2:0]  plain_generation;
   logic [5:0]  other_worker;
   logic [2:0]  other_generation;
-  logic [13:0] count_up;
-  logic [13:0] count_down;
-  logic        answer_counted;
+  logic        answer_current;
+  logic        answer_older;
+  logic [6:0]  current_down;
+  logic [6:0]  older_down;
+  logic        answer_idle;
+
+  // Entry state, from the registered hit entry alone
+  always_comb begin
+    late_held     = late_hit_entry_q.pin_epoch == 2'd0;
+    late_idle     = !late_held && late_hit_entry_q.current == '0 && late_hit_entry_q.older == '0;
+    late_at_limit = late_hit_entry_q.current == 7'(COUNT_LIMIT);
+
+    answer_current  = !late_held && late_op.tag.pin_epoch == late_hit_entry_q.pin_epoch;
+    answer_older    = !late_held && late_op.tag.pin_epoch == previous_pin_epoch(late_hit_entry_q.pin_epoch);
+    answer_labelled = answer_current || answer_older;
+  end
 
   always_comb begin
     plain_worker     = (plain_source == SOURCE_SECOND) ? second : first;
@@ -1690,29 +1746,49 @@ module dispatch_engine
     other_worker     = (other_source == SOURCE_SECOND) ? second : first;
     other_generation = (other_source == SOURCE_SECOND) ? second_generation : first_generation;
 
-    count_up   = (late_hit_entry_q.count == 14'(COUNT_MAX)) ? late_hit_entry_q.count
-                                                            : late_hit_entry_q.count + 14'd1;
-    count_down = (late_hit_entry_q.count == '0 || late_hit_entry_q.count == 14'(COUNT_MAX))
-                 ? late_hit_entry_q.count : late_hit_entry_q.count - 14'd1;
-
+    // re-pin: an idle entry counts the request, a busy one is held
     repin_entry            = late_hit_entry_q;
     repin_entry.worker     = plain_worker;
     repin_entry.generation = plain_generation;
-    repin_entry.pin_epoch  = next_pin_epoch(late_hit_entry_q.pin_epoch);
-    repin_entry.count      = 14'd1;
-    repin_entry.age        = late_op.epoch;
+    if (late_idle) begin
+      repin_entry.current = 7'd1;
+      repin_entry.age     = late_op.epoch;
+    end else if (!late_held) begin
+      repin_entry.pin_epoch = 2'd0;
+      repin_entry.current   = '0;
+      repin_entry.older     = '0;
+      repin_entry.age       = late_op.epoch;
+    end
 
-    move_entry            = repin_entry;
+    move_entry            = late_hit_entry_q;
     move_entry.worker     = other_worker;
     move_entry.generation = other_generation;
+    move_entry.current    = 7'd1;
+    move_entry.age        = late_op.epoch;
 
-    count_entry       = late_hit_entry_q;
-    count_entry.count = count_up;
-    count_entry.age   = late_op.epoch;
+    // hit, spill or pinned full: a count at the limit holds the entry
+    count_entry = late_hit_entry_q;
+    if (!late_held && late_at_limit) begin
+      count_entry.pin_epoch = 2'd0;
+      count_entry.current   = '0;
+      count_entry.older     = '0;
+      count_entry.age       = late_op.epoch;
+    end else if (!late_held) begin
+      count_entry.current = late_hit_entry_q.current + 7'd1;
+      if (late_idle) count_entry.age = late_op.epoch;
+    end
 
-    answer_entry       = late_hit_entry_q;
-    answer_entry.count = count_down;
-    answer_entry.age   = late_op.epoch;
+    // response: the count of its label, never below 0 or from 127
+    current_down = late_hit_entry_q.current == '0 ? '0 : late_hit_entry_q.current - 7'd1;
+    older_down   = (late_hit_entry_q.older == '0 || late_hit_entry_q.older == 7'(COUNT_UNKNOWN))
+                   ? late_hit_entry_q.older : late_hit_entry_q.older - 7'd1;
+    answer_idle  = answer_current ? late_hit_entry_q.current <= 7'd1 && late_hit_entry_q.older == '0
+                                  : late_hit_entry_q.current == '0 && late_hit_entry_q.older <= 7'd1;
+
+    answer_entry = late_hit_entry_q;
+    if (answer_current) answer_entry.current = current_down;
+    else                answer_entry.older   = older_down;
+    if (answer_idle) answer_entry.age = late_op.epoch;
 
     fresh_entry            = '0;
     fresh_entry.valid      = 1'b1;
@@ -1720,19 +1796,17 @@ module dispatch_engine
     fresh_entry.worker     = plain_worker;
     fresh_entry.generation = plain_generation;
     fresh_entry.client     = late_op.port;
-    fresh_entry.pin_epoch  = 2'd1;
-    fresh_entry.count      = 14'd1;
+    fresh_entry.pin_epoch  = late_insert_held_q ? 2'd0 : 2'd1;
+    fresh_entry.current    = late_insert_held_q ? 7'd0 : 7'd1;
     fresh_entry.age        = late_op.epoch;
-
-    answer_counted = !late_stale && late_hit_entry_q.pin_epoch == late_op.tag.pin_epoch;
 
     if (!late_hit_q) begin
       late_entry = fresh_entry;
     end else if (late_op.response) begin
-      late_entry = answer_counted ? answer_entry : late_hit_entry_q;
+      late_entry = (!late_stale && answer_labelled) ? answer_entry : late_hit_entry_q;
     end else if (pinned_down) begin
       late_entry = plain_valid ? repin_entry : late_hit_entry_q;
-    end else if (pinned_busy && other_valid && late_hit_entry_q.count == '0) begin
+    end else if (pinned_busy && other_valid && late_idle) begin
       late_entry = move_entry;
     end else begin
       late_entry = count_entry;
@@ -1757,7 +1831,7 @@ module dispatch_engine
     if (late_hit_q && !late_op.response)
       tag_pin_epoch = late_entry.pin_epoch;
     else if (!late_hit_q && (late_outcome == RQ_NEW || late_outcome == RQ_NEW_STASH))
-      tag_pin_epoch = 2'd1;
+      tag_pin_epoch = fresh_entry.pin_epoch;
     else
       tag_pin_epoch = 2'd0;
 

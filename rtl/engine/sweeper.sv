@@ -1,5 +1,5 @@
 // ============================================================================
-// sweeper.sv : sweep index and idle or lost entry rules
+// sweeper.sv : sweep index and entry ageing rules
 // ============================================================================
 
 module sweeper
@@ -22,7 +22,9 @@ module sweeper
   input  logic [ENTRIES-1:0]  present,
   input  entry_t [ENTRIES-1:0] entry,
   output logic [ENTRIES-1:0]  evict,
-  output logic [ENTRIES-1:0]  lost
+  output logic [ENTRIES-1:0]  lost,
+  output logic [ENTRIES-1:0]  rotate,
+  output logic [ENTRIES-1:0]  release_hold
 );
 
   // --------------------------------------------------------------------------
@@ -38,15 +40,25 @@ module sweeper
   // --------------------------------------------------------------------------
   // Rules
   // --------------------------------------------------------------------------
+  // A held entry is left alone until its release, whatever the limits
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic [6:0] difference;
+      logic       held;
       logic       idle;
+      logic       older_settled;
+      logic       timed_out;
 
-      difference = epoch - entry[i].age;
-      idle       = entry[i].count == '0;
-      evict[i]   = present[i] && idle && difference >= idle_limit;
-      lost[i]    = present[i] && !idle && difference >= resp_timeout;
+      difference    = epoch - entry[i].age;
+      held          = entry[i].pin_epoch == 2'd0;
+      idle          = !held && entry[i].current == '0 && entry[i].older == '0;
+      older_settled = entry[i].older == '0 || entry[i].older == 7'(COUNT_UNKNOWN);
+      timed_out     = present[i] && !held && !idle && difference >= resp_timeout;
+
+      release_hold[i] = present[i] && held && difference >= 7'(HOLD_EPOCHS);
+      evict[i]        = present[i] && idle && difference >= idle_limit;
+      lost[i]         = timed_out && !older_settled;
+      rotate[i]       = timed_out && older_settled;
     end
   end
 

@@ -18,7 +18,9 @@ package rpc_pkg;
   localparam int ENTRY_BITS     = ENTRY_DATA + ENTRY_CHECK;
   localparam int PAGES          = 1024;
   localparam int HANDLE_BITS    = 10;
-  localparam int COUNT_MAX      = 16383;
+  localparam int COUNT_LIMIT    = 126;
+  localparam int COUNT_UNKNOWN  = 127;
+  localparam int HOLD_EPOCHS    = 100;
   localparam int LOAD_MAX       = 65535;
   localparam int DECIDE_STAGE   = 7;       // issue-to-decide distance in cycles
   localparam int INIT_CYCLES    = 8192;
@@ -87,8 +89,9 @@ package rpc_pkg;
     logic [5:0]  worker;     // 34:29
     logic [2:0]  generation; // 28:26
     logic [2:0]  client;     // 25:23
-    logic [1:0]  pin_epoch;  // 22:21
-    logic [13:0] count;      // 20:7
+    logic [1:0]  pin_epoch;  // 22:21, 0 held
+    logic [6:0]  current;    // 20:14
+    logic [6:0]  older;      // 13:7, 127 unknown
     logic [6:0]  age;        // 6:0
   } entry_t;
 
@@ -297,9 +300,14 @@ package rpc_pkg;
     return y;
   endfunction
 
-  // Pin epoch 0 marks an unpinned dispatch, so entries cycle through 1 to 3
+  // Labels run 1 to 3, and pin epoch 0 marks a held entry or a dispatch
+  // that no count holds. Neither step is taken from 0.
   function automatic logic [1:0] next_pin_epoch(input logic [1:0] epoch);
     return (epoch == 2'd3) ? 2'd1 : epoch + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] previous_pin_epoch(input logic [1:0] epoch);
+    return (epoch == 2'd1) ? 2'd3 : epoch - 2'd1;
   endfunction
 
   function automatic logic [15:0] key_digest(input logic [63:0] key);
