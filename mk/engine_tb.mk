@@ -31,8 +31,7 @@ ENGINE_TB_BIN       = $(ENGINE_TB_DIR)/obj/Vengine_tb
 ENGINE_TB_COV_BIN   = $(ENGINE_TB_DIR)/cov/Vengine_tb
 ENGINE_TB_XINIT_BIN = $(ENGINE_TB_DIR)/xinit/Vengine_tb
 
-# Scenarios and cases of the CI step engine-tb, and the protocol limits that
-# engine-tb-limits runs
+# Scenarios and cases of the CI step engine-tb
 ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill responses_held link_flap_short \
                       link_flap_long one_worker zero_workers hot_session seed_write slow_responses collide mixed \
                       secded_single secded_double host_table engine_reset host_reset stalls case:engine_mover \
@@ -40,9 +39,8 @@ ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill res
                       case:murphi_lost_clear_late case:murphi_mask_after_port_down overload_all \
                       case:engine_overload_all weighted_share weight_write retire_candidate quota_limit \
                       quota_lowered quota_sweep quota_double_error case:murphi_quota_lost_row \
-                      case:engine_port_clear_candidate
-ENGINE_TB_LIMIT_TESTS = case:murphi_late_response_reinsert case:murphi_pin_wrap_disable \
-                      case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
+                      case:engine_port_clear_candidate case:murphi_late_response_reinsert \
+                      case:murphi_pin_wrap_disable case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
 
 .PHONY: engine-tb-build engine-tb-ci engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
         engine-tb-coverage-report engine-tb-fill engine-tb-mutants
@@ -124,26 +122,17 @@ engine-tb-judge-selfcheck: $(ENGINE_TB_BIN)
 # Random start values
 # ----------------------------------------------------------------------------
 # Every CI scenario and case with flops, SRAMs and bench variables at random
-# start values, the run seed also seeding those values. The protocol limits
-# run as their own known miss.
+# start values, the run seed also seeding those values
 ENGINE_TB_XINIT_SEEDS ?= 1 2 3
 ENGINE_TB_XINIT_JOBS  ?= $(ENGINE_TB_JOBS)
 
-.PHONY: engine-tb-xinit engine-tb-xinit-limits
+.PHONY: engine-tb-xinit
 
 engine-tb-xinit: $(ENGINE_TB_XINIT_BIN)
 	@status=0; for seed in $(ENGINE_TB_XINIT_SEEDS); do \
 	  python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) --log-dir $(ENGINE_TB_DIR)/xinit_seed$$seed \
 	    --jobs $(ENGINE_TB_XINIT_JOBS) --timeout 1200 --plusarg seed=$$seed --plusarg verilator+rand+reset+2 --plusarg sram_random \
 	    --plusarg verilator+seed+$$seed --tests $(ENGINE_TB_CI_TESTS) || status=1; \
-	done; exit $$status
-
-engine-tb-xinit-limits: $(ENGINE_TB_XINIT_BIN)
-	@status=0; for seed in $(ENGINE_TB_XINIT_SEEDS); do \
-	  python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) \
-	    --log-dir $(ENGINE_TB_DIR)/xinit_limits_seed$$seed --jobs $(ENGINE_TB_XINIT_JOBS) --timeout 600 \
-	    --plusarg seed=$$seed --plusarg verilator+rand+reset+2 --plusarg sram_random --plusarg verilator+seed+$$seed \
-	    --tests $(ENGINE_TB_LIMIT_TESTS) || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -162,13 +151,13 @@ engine-tb-stimulus: $(ENGINE_TB_BIN) $(ENGINE_TB_XINIT_BIN)
 	rm -rf $(ENGINE_TB_STIMULUS_DIR)
 	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/plain \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED) \
-	  --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	  --tests $(ENGINE_TB_CI_TESTS)
 	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_COV_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/coverage \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 2400 --plusarg seed=$(ENGINE_TB_SEED) \
-	  --coverage-dir $(ENGINE_TB_STIMULUS_DIR)/coverage --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	  --coverage-dir $(ENGINE_TB_STIMULUS_DIR)/coverage --tests $(ENGINE_TB_CI_TESTS)
 	-python3 tb/engine/run_engine_tb.py --binary $(ENGINE_TB_XINIT_BIN) --log-dir $(ENGINE_TB_STIMULUS_DIR)/xinit \
 	  --jobs $(ENGINE_TB_JOBS) --timeout 1200 --plusarg seed=$(ENGINE_TB_SEED) --plusarg verilator+rand+reset+2 --plusarg sram_random \
-	  --plusarg verilator+seed+$(ENGINE_TB_SEED) --tests $(ENGINE_TB_CI_TESTS) $(ENGINE_TB_LIMIT_TESTS)
+	  --plusarg verilator+seed+$(ENGINE_TB_SEED) --tests $(ENGINE_TB_CI_TESTS)
 	python3 tb/engine/stimulus_check.py $(ENGINE_TB_STIMULUS_DIR)/plain $(ENGINE_TB_STIMULUS_DIR)/coverage \
 	  $(ENGINE_TB_STIMULUS_DIR)/xinit
 
@@ -216,8 +205,12 @@ engine-tb-release1-build:
 	  > $(ENGINE_TB_R1_DIR)/build.log 2>&1 || (tail -40 $(ENGINE_TB_R1_DIR)/build.log; exit 1)
 
 # murphi_pin_wrap_disable waits for each decision since release 1, so that its
-# first pin no longer depends on the clock phase.
-ENGINE_TB_R1_CHANGED = case:murphi_pin_wrap_disable
+# first pin no longer depends on the clock phase. murphi_late_response_reinsert
+# and murphi_pin_wrap_repin changed only their expected outcomes, to the
+# labelled counts and holds of the table protocol, so their stimuli are those
+# of release 1. Runs whose model streams differ from release 1 are listed in
+# tests/cases/release1_changed.txt with their reasons.
+ENGINE_TB_R1_CHANGED = case:murphi_pin_wrap_disable case:murphi_late_response_reinsert case:murphi_pin_wrap_repin
 
 engine-tb-digests: engine-tb-release1-build
 	python3 tb/engine/release1_digests.py --binary $(ENGINE_TB_R1_BIN) --commit $(ENGINE_TB_R1_COMMIT) \

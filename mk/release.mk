@@ -54,7 +54,6 @@ RELEASE_CHECKS = step shell-unit $(RELEASE_SIDE) shell_io-tb; \
   for seed in $(SIM_SEEDS); do \
     step engine-stimulus-seed$$seed $(RELEASE_SIDE) engine-tb-stimulus ENGINE_TB_SEED=$$seed; \
     step engine-xinit-seed$$seed $(RELEASE_SIDE) engine-tb-xinit ENGINE_TB_XINIT_SEEDS=$$seed; \
-    step engine-xinit-limits-seed$$seed $(RELEASE_SIDE) engine-tb-xinit-limits ENGINE_TB_XINIT_SEEDS=$$seed; \
     step top-short-seed$$seed $(RELEASE_SIDE) top-tb-short TOP_TB_SEED=$$seed; \
     step top-random-seed$$seed $(RELEASE_SIDE) top-tb-random-start TOP_TB_SEED=$$seed; \
   done; \

@@ -3,7 +3,7 @@
 # run_tests.py : run the CI test suite and summarize it
 # ============================================================================
 """Usage: run_tests.py SUITE [--jobs N] [--only NAME...]
-       run_tests.py --judge STEP EXIT LOG
+       run_tests.py --judge STEP EXIT LOG [MISSES]
 
 SUITE lists one step a line: name, time limit in seconds, kind, lane and
 command, separated by '|'. Kind 'test' must pass. Kind 'known-miss' is a
@@ -17,7 +17,8 @@ of one lane run in their order, because a later one can use what an
 earlier one built, and up to N lanes run at once (default 3).
 
 --judge prints the verdict of one step from its exit status and log (pass,
-known-miss with its cases, or FAIL with the reason) for the release run.
+known-miss with its cases, or FAIL with the reason) for the release run,
+against tests/cases/known_misses.txt or the table MISSES.
 """
 
 import fnmatch
@@ -200,9 +201,10 @@ def main():
     if len(sys.argv) < 2:
         sys.exit(__doc__)
     if sys.argv[1] == "--judge":
-        if len(sys.argv) != 5 or not re.fullmatch(r"-?\d+", sys.argv[3]):
+        if len(sys.argv) not in (5, 6) or not re.fullmatch(r"-?\d+", sys.argv[3]):
             sys.exit(__doc__)
-        verdict, note = judge(sys.argv[2], int(sys.argv[3]), sys.argv[4], load_misses())
+        misses = load_misses(sys.argv[5]) if len(sys.argv) == 6 else load_misses()
+        verdict, note = judge(sys.argv[2], int(sys.argv[3]), sys.argv[4], misses)
         if verdict == "UNEXPECTED PASS":
             verdict = "FAIL"
         print(f"{verdict} {note}".strip())

@@ -163,14 +163,39 @@
   // ==========================================================================
   // Rules of one decision, checked on the model's outputs and entries
   // ==========================================================================
-  // An entry's pin epoch runs 1, 2, 3, 1. Epoch 0 marks a dispatch without
-  // an entry, and an entry written by the host with epoch 0 steps to 1.
-  function automatic logic [1:0] next_pin_epoch(input logic [1:0] pin_epoch);
-    return (pin_epoch == 2'd3 || pin_epoch == 2'd0) ? 2'd1 : pin_epoch + 2'd1;
+  // Labels run 1, 2, 3, 1, and pin epoch 0 marks a held entry or a
+  // dispatch that no count holds
+  function automatic logic [1:0] previous_label(input logic [1:0] pin_epoch);
+    return pin_epoch == 2'd1 ? 2'd3 : pin_epoch - 2'd1;
   endfunction
 
-  function automatic logic [13:0] count_up(input logic [13:0] count);
-    return count == 14'(COUNT_MAX) ? count : count + 14'd1;
+  function automatic bit entry_held(input entry_t e);
+    return e.pin_epoch == 2'd0;
+  endfunction
+
+  function automatic bit entry_idle(input entry_t e);
+    return e.pin_epoch != 2'd0 && e.current == '0 && e.older == '0;
+  endfunction
+
+  // Entry after a counted request, with the label its request carries
+  function automatic entry_t counted_entry(input entry_t pre, output logic [1:0] label);
+    entry_t post;
+    post = pre;
+    label = 2'd0;
+    if (entry_held(pre)) return post;
+    if (pre.current == 7'(COUNT_LIMIT)) begin
+      post.pin_epoch = 2'd0;
+      post.current   = '0;
+      post.older     = '0;
+      return post;
+    end
+    post.current = pre.current + 7'd1;
+    label = pre.pin_epoch;
+    return post;
+  endfunction
+
+  function automatic logic [6:0] count_down(input logic [6:0] count);
+    return (count == '0 || count == 7'(COUNT_UNKNOWN)) ? count : count - 7'd1;
   endfunction
 
   function automatic string outcome_name(input int kind, input int outcome);
@@ -183,8 +208,8 @@
   endfunction
 
   function automatic string entry_text(input entry_t e);
-    return $sformatf("{v%0d key %h w%0d g%0d c%0d pe%0d n%0d age %0d}", e.valid, e.key, e.worker,
-                     e.generation, e.client, e.pin_epoch, e.count, e.age);
+    return $sformatf("{v%0d key %h w%0d g%0d c%0d pe%0d n%0d/%0d age %0d}", e.valid, e.key, e.worker,
+                     e.generation, e.client, e.pin_epoch, e.current, e.older, e.age);
   endfunction
 
   function automatic void check_decision(input accepted_op_t decided, input decision_t d,
@@ -196,6 +221,8 @@
     bit              post_found;
     string           what;
     int              worker;
+    entry_t          expected;
+    logic [1:0]      label;
 
     key = decided.op.key;
     pre = decided.pre;
@@ -238,39 +265,57 @@
           else begin
             if (t.outcome == RQ_SPILL) begin
               if (worker == pre.worker) tb_error($sformatf("spill to the pinned worker %0d, %s", worker, what));
-              if (pre.count == 0) tb_error($sformatf("spill at count 0 should move the pin, %s", what));
+              if (entry_idle(pre)) tb_error($sformatf("spill of an idle entry should move the pin, %s", what));
             end else if (worker != pre.worker) begin
               tb_error($sformatf("dispatched to %0d, pinned %0d, %s", worker, pre.worker, what));
             end
-            if (!post_found || post.worker != pre.worker || post.pin_epoch != pre.pin_epoch ||
-                post.generation != pre.generation || post.count != count_up(pre.count))
+            expected = counted_entry(pre, label);
+            if (!post_found || post.worker != expected.worker || post.pin_epoch != expected.pin_epoch ||
+                post.generation != expected.generation || post.current != expected.current ||
+                post.older != expected.older)
               tb_error($sformatf("entry %s after %s, before %s", entry_text(post), what, entry_text(pre)));
-            if (d.tag.pin_epoch != pre.pin_epoch)
-              tb_error($sformatf("tag pin epoch %0d, entry %0d, %s", d.tag.pin_epoch, pre.pin_epoch, what));
+            if (d.tag.pin_epoch != label)
+              tb_error($sformatf("tag pin epoch %0d, entry %s, %s", d.tag.pin_epoch, entry_text(pre), what));
             if (pin_of.exists(key) && pin_of[key] != pre.worker)
               tb_error($sformatf("pinned worker %0d, last pinned %0d (lost pin), %s", pre.worker, pin_of[key], what));
+            // a hold lets every request of the session go
+            if (!entry_held(pre) && entry_held(expected)) exempt_key(key);
           end
-          ledger_add(key, d, 1'b1);
+          ledger_add(key, d, d.tag.pin_epoch != 2'd0);
         end
 
         RQ_MOVE, RQ_REPIN: begin
           if (!decided.pre_found)
             tb_error($sformatf("re-pin outcome without an entry, %s", what));
           else begin
-            if (t.outcome == RQ_MOVE && pre.count != 0)
-              tb_error($sformatf("pin moved with count %0d, %s", pre.count, what));
+            if (t.outcome == RQ_MOVE && !entry_idle(pre))
+              tb_error($sformatf("pin moved from entry %s, not idle, %s", entry_text(pre), what));
             if (t.outcome == RQ_MOVE && live_count(key) != 0)
               tb_error($sformatf("pin moved with %0d requests in flight (lost pin), %s", live_count(key), what));
             if (t.outcome == RQ_MOVE && worker == pre.worker)
               tb_error($sformatf("pin moved to the pinned worker %0d, %s", worker, what));
-            if (!post_found || post.worker != worker || post.count != 1 ||
-                post.pin_epoch != next_pin_epoch(pre.pin_epoch) || post.generation != d.tag.generation)
+            // an idle entry counts the request, a busy one is held
+            expected = pre;
+            expected.worker = 6'(worker);
+            expected.generation = d.tag.generation;
+            if (entry_idle(pre)) begin
+              expected.current = 7'd1;
+            end else begin
+              expected.pin_epoch = 2'd0;
+              expected.current   = '0;
+              expected.older     = '0;
+            end
+            if (!post_found || post.worker != expected.worker || post.current != expected.current ||
+                post.older != expected.older || post.pin_epoch != expected.pin_epoch ||
+                post.generation != expected.generation)
               tb_error($sformatf("entry %s after %s, before %s", entry_text(post), what, entry_text(pre)));
+            if (d.tag.pin_epoch != expected.pin_epoch)
+              tb_error($sformatf("tag pin epoch %0d, entry %s, %s", d.tag.pin_epoch, entry_text(pre), what));
           end
           exempt_key(key);
           key_lost.delete(key);
           pin_of[key] = worker;
-          ledger_add(key, d, 1'b1);
+          ledger_add(key, d, d.tag.pin_epoch != 2'd0);
         end
 
         RQ_NEW, RQ_NEW_STASH, RQ_INSERT_FAIL: begin
@@ -283,13 +328,16 @@
             if (d.tag.pin_epoch != 0) tb_error($sformatf("pin epoch %0d on a failed insert, %s", d.tag.pin_epoch, what));
             ledger_add(key, d, 1'b0);
           end else begin
-            if (!post_found || post.worker != worker || post.count != 1 || post.pin_epoch != 2'd1 ||
-                post.client != decided.op.port || (t.outcome == RQ_NEW_STASH && post_place != 0))
+            // counted with label 1, or held under the insert hold
+            if (!post_found || post.worker != worker || post.older != '0 ||
+                post.current != 7'(d.tag.pin_epoch) || post.pin_epoch != d.tag.pin_epoch ||
+                d.tag.pin_epoch > 2'd1 || post.client != decided.op.port ||
+                (t.outcome == RQ_NEW_STASH && post_place != 0))
               tb_error($sformatf("entry %s at %0d after %s", entry_text(post), post_place, what));
             exempt_key(key);
             key_lost.delete(key);
             pin_of[key] = worker;
-            ledger_add(key, d, 1'b1);
+            ledger_add(key, d, d.tag.pin_epoch != 2'd0);
           end
         end
 
@@ -344,10 +392,12 @@
           if (!decided.pre_found)
             tb_error($sformatf("counted response without an entry, %s", what));
           else begin
-            if (pre.pin_epoch != decided.op.tag.pin_epoch)
-              tb_error($sformatf("counted response of pin epoch %0d, entry %0d, %s", decided.op.tag.pin_epoch,
-                                 pre.pin_epoch, what));
-            if (pre.count == 0 && !key_lost.exists(key) && decided.ledger_id >= 0)
+            logic current_label;
+            current_label = decided.op.tag.pin_epoch == pre.pin_epoch;
+            if (entry_held(pre) || (!current_label && decided.op.tag.pin_epoch != previous_label(pre.pin_epoch)))
+              tb_error($sformatf("counted response of pin epoch %0d, entry %s, %s", decided.op.tag.pin_epoch,
+                                 entry_text(pre), what));
+            if ((current_label ? pre.current : pre.older) == '0 && !key_lost.exists(key) && decided.ledger_id >= 0)
               tb_error($sformatf("decrement at count zero, %s", what));
             // The tag of a request whose insert failed carries pin epoch 0,
             // as does a later insert of the same session, so its response
@@ -355,13 +405,17 @@
             if (ledger.exists(decided.ledger_id) && !ledger[decided.ledger_id].pinned)
               tb_error($sformatf("response of a failed insert counted against the session's later entry %s, %s",
                                  entry_text(pre), what));
+            expected = pre;
+            if (current_label) expected.current = count_down(pre.current);
+            else               expected.older   = count_down(pre.older);
             if (!post_found || post.worker != pre.worker || post.pin_epoch != pre.pin_epoch ||
-                post.count != ((pre.count == 0 || pre.count == 14'(COUNT_MAX)) ? pre.count : pre.count - 14'd1))
+                post.current != expected.current || post.older != expected.older)
               tb_error($sformatf("entry %s after %s, before %s", entry_text(post), what, entry_text(pre)));
           end
         end
         RS_OLD_PIN: begin
-          if (!decided.pre_found || pre.pin_epoch == decided.op.tag.pin_epoch)
+          if (!decided.pre_found || (!entry_held(pre) && (pre.pin_epoch == decided.op.tag.pin_epoch ||
+                                                          previous_label(pre.pin_epoch) == decided.op.tag.pin_epoch)))
             tb_error($sformatf("old-pin response against %s, %s", entry_text(pre), what));
           if (!post_found || post != pre)
             tb_error($sformatf("entry changed by an old-pin response: %s, %s", entry_text(post), what));
@@ -582,7 +636,7 @@
   endfunction
 
   function automatic void check_pin(input string label, input entry_t entry);
-    if (entry.count != 0 && pin_of.exists(entry.key) && pin_of[entry.key] != entry.worker)
+    if (!entry_idle(entry) && pin_of.exists(entry.key) && pin_of[entry.key] != entry.worker)
       tb_error($sformatf("%s audit: %s pinned to %0d, last pin %0d (lost pin)", label, entry_text(entry),
                          entry.worker, pin_of[entry.key]));
   endfunction

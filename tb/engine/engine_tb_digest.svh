@@ -101,6 +101,7 @@
     longint          items [2];
     longint unsigned value [2];
     bit              found = 1'b0;
+    string           reason;
 
     if (!is_release1_scenario(test_name)) return;
     digest_close();
@@ -130,6 +131,16 @@
                          full_length ? "full" : "short", path));
       return;
     end
+    // A run listed as changed must differ, so that the list stays exact
+    if (changed_from_release1(directory, reason)) begin
+      if (items[0] == stream_items[0] && value[0] == stream_digest[0] && items[1] == stream_items[1] &&
+          value[1] == stream_digest[1])
+        tb_error($sformatf("%s seed %0d listed as changed from release 1 (%s), but both streams match",
+                           test_name, run_seed, reason));
+      else
+        $display("release 1 digests differ as listed: %s", reason);
+      return;
+    end
     if (items[0] != stream_items[0] || value[0] != stream_digest[0])
       tb_error($sformatf("decision stream differs from release 1: %0d decisions digest %016h, release 1 %0d %016h",
                          stream_items[0], stream_digest[0], items[0], value[0]));
@@ -139,4 +150,49 @@
     if (items[0] == stream_items[0] && value[0] == stream_digest[0] && items[1] == stream_items[1] &&
         value[1] == stream_digest[1])
       $display("release 1 digests matched: %0d decisions, %0d trace records", items[0], items[1]);
+  endfunction
+
+  // ==========================================================================
+  // Runs whose streams differ from release 1 by a stated change
+  // ==========================================================================
+  // tests/cases/release1_changed.txt: scenario, seed or *, length or *, and
+  // the reason. A line that cannot be read fails the run.
+  function automatic bit changed_from_release1(input string directory, output string reason);
+    string path;
+    string text;
+    string name;
+    string seed;
+    string length;
+    int    file;
+    int    offset;
+    bit    found = 1'b0;
+
+    reason = "";
+    path = {directory, "/release1_changed.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_error($sformatf("release 1 change list %s not found", path));
+      return 1'b0;
+    end
+    while (!found && $fgets(text, file) != 0) begin
+      if (text.len() <= 1 || text.substr(0, 0) == "#") continue;
+      if ($sscanf(text, "%s %s %s", name, seed, length) != 3) begin
+        tb_error($sformatf("unreadable line in %s: %s", path, text));
+        continue;
+      end
+      if (name != test_name) continue;
+      if (seed != "*" && seed != $sformatf("%0d", run_seed)) continue;
+      if (length != "*" && length != (full_length ? "full" : "short")) continue;
+      found = 1'b1;
+      offset = 0;
+      for (int field = 0; field < 3; field++) begin
+        while (offset < text.len() && (text[offset] == " " || text[offset] == "\t")) offset++;
+        while (offset < text.len() && text[offset] != " " && text[offset] != "\t") offset++;
+      end
+      while (offset < text.len() && (text[offset] == " " || text[offset] == "\t")) offset++;
+      reason = text.substr(offset, text.len() - 2);
+      if (reason.len() == 0) tb_error($sformatf("no reason for %s in %s", test_name, path));
+    end
+    $fclose(file);
+    return found;
   endfunction

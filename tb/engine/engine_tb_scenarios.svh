@@ -461,15 +461,16 @@
     key = next_key();
     for (int p = 0; p < PORTS; p++) hold_port[p] = 1'b1;
     queue_limit = 1;
-    for (longint i = 0; i < COUNT_MAX + pick(300, 3000); i++) begin
+    for (longint i = 0; i < 16383 + pick(300, 3000); i++) begin
       while (op_queue.size() > 1) wait_frames(1);
       push_request(key, i == 0 ? RQ_NEW : -1);
       if (i % 4096 == 4095) audit_table($sformatf("hot %0d", i));
     end
     wait_frames(64);
-    if (!model_lookup(key, entry, place) || entry.count != 14'(COUNT_MAX))
+    // held, by the insert hold or at the count limit
+    if (!model_lookup(key, entry, place) || entry.pin_epoch != 2'd0 || entry.current != '0 || entry.older != '0)
       tb_error($sformatf("hot session %s after saturation", entry_text(entry)));
-    // every response back, with the count sticky and the pin fixed
+    // every response back, with the entry held and the pin fixed
     for (int p = 0; p < PORTS; p++) release_port(p, 20000);
     config_write(int'(REG_THRESHOLD), 64);
     for (int i = 0; i < pick(2000, 20000); i++) begin
@@ -478,7 +479,7 @@
       wait_frames(8);
     end
     drain(100000);
-    if (!model_lookup(key, entry, place) || entry.count != 14'(COUNT_MAX) || entry.pin_epoch != 2'd1)
+    if (!model_lookup(key, entry, place) || entry.pin_epoch != 2'd0 || entry.current != '0 || entry.older != '0)
       tb_error($sformatf("hot session %s after its responses", entry_text(entry)));
     if (outcome_count[0][RQ_MOVE] != 0) tb_error("the pin of the saturated session moved");
   endtask
