@@ -211,10 +211,26 @@ its busy mark, next way and kick count:
 .. code-block:: text
 
    $ rpchost table read stash:2
-   stash:2 check=ok valid=0 key=0x0000000000000000 worker=0 generation=0 client=0 pin_epoch=0 count=0 age=0 busy=0 next_way=0 kick=0
+   stash:2 check=ok valid=0 key=0x0000000000000000 worker=0 generation=0 client=0 pin_epoch=0 current=0 older=0 age=0 state=empty busy=0 next_way=0 kick=0
+
+The session's in-flight count is shown as its two labelled counts. The
+fields and the derived state are given in the following table.
+
+============ ========= ====================================================================
+field        bits      shown
+============ ========= ====================================================================
+pin_epoch    22:21     label of the current count, 1 to 3, or 0 for a held entry
+current      20:14     requests counted under the pin epoch, 0 to 126
+older        13:7      requests counted under the previous label, 0 to 126, or ``unknown`` (127)
+state        derived   ``empty`` (not valid), ``held`` (pin epoch 0), ``idle`` (both counts 0)
+                       or ``busy``
+============ ========= ====================================================================
 
 A table write stores the fields given, with ``valid=1`` unless given
-otherwise, and every other field 0, and reads the entry back. Note that a
+otherwise, and every other field 0, and reads the entry back. The older
+count is written as a number or as ``older=unknown``. A current count of 127
+is refused, because the next request of the session would take it to 0
+(specification, section 12). Note that a
 table write changes SESSIONS and the occupancy as a decision does, and
 produces a trace record. A dump of the whole table takes 16,392 reads, which
 is minutes on the board and impractical in simulation, so a range is given

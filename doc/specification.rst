@@ -2191,7 +2191,7 @@ counter         ``NAME VALUE``, or with ``--repeat`` above 1, ``NAME VALUE DELTA
 worker          ``worker W enabled=E port=P weight=N load=L generation=G``
 worker address  ``worker W mac=aa:bb:cc:dd:ee:ff ipv4=A.B.C.D udp_port=N``
 quota           ``port P quota=Q sessions=S``
-table entry     ``LOC check=C valid=V key=0xKKKKKKKKKKKKKKKK worker=W generation=G client=C pin_epoch=E count=N age=A``
+table entry     ``LOC check=C valid=V key=0xKKKKKKKKKKKKKKKK worker=W generation=G client=C pin_epoch=E current=N older=O age=A state=S``
 stash entry     a table entry line followed by `` busy=B next_way=W kick=K``
 dump summary    ``# entries N valid V corrected C uncorrectable U``, the last line of ``table dump``
 trace state     ``state=NAME`` and `` field=value`` for the other TRACE_STATUS fields, then one register line

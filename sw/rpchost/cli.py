@@ -152,7 +152,11 @@ def field_assignments(items):
         match = re.fullmatch(r"(\w+)=(\S+)", item)
         if match is None:
             raise UsageError("%r is not FIELD=VALUE" % item)
-        changes[match.group(1).lower()] = parse_number(match.group(2))
+        name = match.group(1).lower()
+        if name == "older" and match.group(2).lower() == "unknown":
+            changes[name] = commands.OLDER_UNKNOWN
+        else:
+            changes[name] = parse_number(match.group(2))
     return changes
 
 

@@ -96,7 +96,9 @@ def is_engine(address):
 # Table entries
 # ============================================================================
 ENTRY_FIELDS = (("valid", 99, 99), ("key", 98, 35), ("worker", 34, 29), ("generation", 28, 26),
-                ("client", 25, 23), ("pin_epoch", 22, 21), ("count", 20, 7), ("age", 6, 0))
+                ("client", 25, 23), ("pin_epoch", 22, 21), ("current", 20, 14), ("older", 13, 7),
+                ("age", 6, 0))
+OLDER_UNKNOWN = 127
 
 TableEntry = namedtuple("TableEntry", "location fields check busy next_way kick data")
 
@@ -129,6 +131,8 @@ def entry_pack(fields):
         if not 0 <= value < (1 << width):
             raise UsageError("entry field %s=%d does not fit %d bits" % (name, value, width))
         data |= value << low
+    if fields.get("current", 0) == OLDER_UNKNOWN:
+        raise UsageError("current count 127 is not written, a request would take it to 0")
     return data
 
 
@@ -588,11 +592,24 @@ def register_text(register, address, value):
     return line
 
 
+def entry_state(fields):
+    if not fields["valid"]:
+        return "empty"
+    if fields["pin_epoch"] == 0:
+        return "held"
+    if fields["current"] == 0 and fields["older"] == 0:
+        return "idle"
+    return "busy"
+
+
 def entry_text(entry):
     fields = entry.fields
-    line = ("%s check=%s valid=%d key=0x%016X worker=%d generation=%d client=%d pin_epoch=%d count=%d age=%d"
+    older = "unknown" if fields["older"] == OLDER_UNKNOWN else "%d" % fields["older"]
+    line = ("%s check=%s valid=%d key=0x%016X worker=%d generation=%d client=%d pin_epoch=%d current=%d "
+            "older=%s age=%d state=%s"
             % (location_text(entry.location), entry.check, fields["valid"], fields["key"], fields["worker"],
-               fields["generation"], fields["client"], fields["pin_epoch"], fields["count"], fields["age"]))
+               fields["generation"], fields["client"], fields["pin_epoch"], fields["current"], older,
+               fields["age"], entry_state(fields)))
     if entry.location >> 14 == 2:
         line += " busy=%d next_way=%d kick=%d" % (entry.busy, entry.next_way, entry.kick)
     return line

@@ -177,7 +177,7 @@ class SimSettings(BenchCase):
                 break
         self.assertIsNotNone(free)
         fields = {"valid": 1, "key": 0x0123456789ABCDEF, "worker": 17, "generation": 0, "client": 2,
-                  "pin_epoch": 1, "count": 0, "age": 3}
+                  "pin_epoch": 1, "current": 0, "older": 0, "age": 3}
         result = self.tool("table", "write", f"way1:{free}", *[f"{k}={v}" for k, v in fields.items()])
         shown = key_values(result.lines[-1])
         for name, value in fields.items():

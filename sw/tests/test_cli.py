@@ -12,12 +12,13 @@ EXIT_STATUS = 1
 EXIT_USAGE = 2
 
 FIELDS = {"valid": 1, "key": 0x0123456789ABCDEF, "worker": 45, "generation": 5, "client": 6, "pin_epoch": 2,
-          "count": 16383, "age": 127}
+          "current": 126, "older": 5, "age": 127}
 
 
 def entry_data(fields):
     return (fields["valid"] << 99 | fields["key"] << 35 | fields["worker"] << 29 | fields["generation"] << 26
-            | fields["client"] << 23 | fields["pin_epoch"] << 21 | fields["count"] << 7 | fields["age"])
+            | fields["client"] << 23 | fields["pin_epoch"] << 21 | fields["current"] << 14 | fields["older"] << 7
+            | fields["age"])
 
 
 def line_values(line):
@@ -77,6 +78,26 @@ class CommandLine(unittest.TestCase):
         self.assertEqual(line_values(lines[-1])["key"], FIELDS["key"])
         self.run_tool("table", "write", "way0:4660", "--invalid")
         self.assertEqual(entry_fields(self.far_end.table[4660][0])["valid"], 0)
+
+    def test_held_entry_and_unknown_older_count(self):
+        held = dict(FIELDS, pin_epoch=0, current=0, older=0)
+        released = dict(FIELDS, pin_epoch=1, current=0, older=127)
+        idle = dict(FIELDS, pin_epoch=3, current=0, older=0)
+        self.far_end.table[10] = (entry_data(held), 0)
+        self.far_end.table[11] = (entry_data(released), 0)
+        self.far_end.table[12] = (entry_data(idle), 0)
+        shown = [line_values(line) for line in self.run_tool("table", "read", "way0:10", "way0:11", "way0:12")]
+        self.assertEqual((shown[0]["pin_epoch"], shown[0]["state"]), (0, "held"))
+        self.assertEqual((shown[1]["current"], shown[1]["older"], shown[1]["state"]), (0, "unknown", "busy"))
+        self.assertEqual(shown[2]["state"], "idle")
+        self.assertEqual(line_values(self.run_tool("table", "read", "way0:13")[0])["state"], "empty")
+
+    def test_table_write_of_counts(self):
+        self.run_tool("table", "write", "way0:20", "key=7", "pin_epoch=1", "current=3", "older=unknown")
+        self.assertEqual(self.far_end.table[20][0] >> 7 & 0x3FFF, 3 << 7 | 127)
+        for refused in ("current=127", "current=128", "older=128", "count=5"):
+            self.run_tool("table", "write", "way0:21", "key=7", refused, code=EXIT_USAGE)
+        self.assertNotIn(21, self.far_end.table)
 
     def test_table_dump_of_the_stash(self):
         self.far_end.table[2 << 14 | 3] = (entry_data(FIELDS), 0)

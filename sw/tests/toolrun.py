@@ -54,7 +54,8 @@ def entry_fields(data):
         "generation": data >> 26 & 0x7,
         "client":     data >> 23 & 0x7,
         "pin_epoch":  data >> 21 & 0x3,
-        "count":      data >> 7 & 0x3FFF,
+        "current":    data >> 14 & 0x7F,
+        "older":      data >> 7 & 0x7F,
         "age":        data & 0x7F,
     }
 
