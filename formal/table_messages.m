@@ -37,6 +37,7 @@ const
   ANY_CLIENT         : false;
   HOST_REPLACE       : false;
   ERROR_BUSY         : false;
+  RESET_OPS          : false;
 
   -- Specification choices under test
   MASK_BYPASS        : true;
@@ -47,7 +48,7 @@ const
 
   -- Planted faults: 1 stash insert count, 2 mover step count, 3 re-pin of a
   -- busy entry advances the pin epoch instead of holding, 4 lost count
-  -- rotated out instead of holding
+  -- rotated out instead of holding, 5 engine reset clears the insert hold
   FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
@@ -1114,6 +1115,49 @@ ruleset w : Way; r : Row do
     lost_rows[table[w][r].client] := lost_rows[table[w][r].client] + 1;
     clear_entry(table[w][r]);
     insert_hold := 0;
+  end;
+end;
+
+-- An engine domain reset loses every entry and operation in the pipe, while
+-- the requests at the workers stay in flight and are not let go. A pin reset
+-- clears the generations, and a soft reset advances them, so after eight soft
+-- resets they are equal again. The model either clears them or keeps them.
+-- Every applied port level goes down, and port events bring them up again.
+ruleset clear_gens : boolean do
+  rule "engine domain reset"
+    RESET_OPS
+  ==>
+  begin
+    for w : Way do
+      for r : Row do
+        clear_entry(table[w][r]);
+      end;
+    end;
+    for s : Slot do
+      undefine stash[s];
+      stash[s].entry.valid := false;
+      stash[s].busy := false;
+    end;
+    if clear_gens then
+      for w : Worker do generation[w] := 0; end;
+    end;
+    for w : Worker do
+      applied[w] := false;
+      down_seen[w] := true;
+    end;
+    rebuild_masks();
+    for c : Client do
+      sessions[c] := 0;
+      lost_rows[c] := 0;
+    end;
+    if FAULT = 5 then
+      insert_hold := AGE_HOLD;
+    else
+      insert_hold := 0;
+    end;
+    sweep_index := 0;
+    undefine pipe;
+    pipe_length := 0;
   end;
 end;
 

@@ -18,6 +18,7 @@ FORMAL_MOVER    := SWEEP_OPS=false
 FORMAL_QUOTA    := KEYS=3 ROWS=1 CLIENTS=2 WORKERS=1 REQUESTS=1 DEPTH=2 AGE_TIMEOUT=1 QUOTA_RESET=2 \
                    LINK_OPS=false CONFIG_OPS=false HOST_OPS=false QUOTA_OPS=true ERRORS=1 ERROR_BUSY=true AGE_HOLD=2
 FORMAL_CLIENTS  := $(FORMAL_HOST) CLIENTS=2 HOST_REPLACE=true
+FORMAL_RESET    := $(FORMAL_BUSY) RESET_OPS=true
 FORMAL_LOST     := KEYS=1 ROWS=1 WORKERS=1 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false \
                    ERRORS=1 ERROR_BUSY=true
 
@@ -47,6 +48,10 @@ model-table:
 	$(FORMAL_RUN) table_quota   $(FORMAL_TABLE) pass $(FORMAL_QUOTA) CHECK_REFUSAL=false || status=1; \
 	$(FORMAL_RUN) table_clients $(FORMAL_TABLE) pass $(FORMAL_CLIENTS) || status=1; \
 	$(FORMAL_RUN) table_lost_busy $(FORMAL_TABLE) pass $(FORMAL_LOST) || status=1; \
+	$(FORMAL_RUN) table_reset   $(FORMAL_TABLE) pass $(FORMAL_RESET) || status=1; \
+	$(FORMAL_RUN) table_reset_late $(FORMAL_TABLE) pass $(FORMAL_RESET) LATE_RESPONSES=true || status=1; \
+	$(FORMAL_RUN) table_reset_keys $(FORMAL_TABLE) pass $(FORMAL_AGEING) RESET_OPS=true LATE_RESPONSES=true || status=1; \
+	$(FORMAL_RUN) table_reset_links $(FORMAL_TABLE) pass $(FORMAL_LINKS) RESET_OPS=true || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -73,6 +78,7 @@ model-weakened:
 	$(FORMAL_RUN) weak_count_mover     $(FORMAL_TABLE) "session count equals" $(FORMAL_QUOTA) CHECK_REFUSAL=false FAULT=2 || status=1; \
 	$(FORMAL_RUN) weak_repin_advance   $(FORMAL_TABLE) "count covers" $(FORMAL_LINKS) FAULT=3 || status=1; \
 	$(FORMAL_RUN) weak_lost_rotate     $(FORMAL_TABLE) "count covers" $(FORMAL_BUSY) LATE_RESPONSES=true FAULT=4 || status=1; \
+	$(FORMAL_RUN) weak_reset_clear     $(FORMAL_TABLE) "count covers" $(FORMAL_RESET) FAULT=5 || status=1; \
 	$(FORMAL_RUN) weak_window_oldest   $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_OLDEST=true   || status=1; \
 	$(FORMAL_RUN) weak_window_youngest $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_YOUNGEST=true || status=1; \
 	$(FORMAL_RUN) weak_no_busy_no_key  $(FORMAL_PIPE) "every entry in one of its own rows" $(FORMAL_MOVER) NO_BUSY=true NO_KEY_CHECK=true || status=1; \
