@@ -178,14 +178,15 @@ label. A request raises the current count, whose label is the entry's pin
 epoch *pe*, and carries *pe* in its route tag. The older count holds the
 requests raised under the previous label, which is 3 for *pe* = 1 and *pe* − 1
 otherwise. A response lowers the count whose label it carries. The sweeper
-rotates the counts of a busy entry once RESP_TIMEOUT epochs have passed since
-its age (section 10.2). The current count then becomes the older one and the
+rotates the counts of a busy entry that is not held once RESP_TIMEOUT epochs
+have passed since its age (section 10.2). The current count then becomes the
+older one and the
 pin epoch takes the next label (1, 2, 3, 1), unless the older count still
 holds requests, which are then lost. The pin epoch changes at nothing else,
 and a pin change keeps it.
 
 An entry is idle when its pin epoch is above 0 and both counts are 0, and busy
-otherwise. Only an idle entry is evicted or has its pin moved. The age of a
+otherwise. Only an idle entry is evicted or has its pin moved by MOVE. The age of a
 busy entry is the epoch of its last rotation, or of the request that made it
 busy, and the age of an idle entry is the epoch of its last request or
 response.
@@ -198,7 +199,12 @@ busy. Its requests are dispatched with pin epoch 0, and no response with pin
 epoch 0 lowers any count. The sweeper releases it 100 epochs after the hold
 began, with the older count 127, which stands for the requests dispatched
 during the hold. A count of 127 is never lowered and is cleared by the next
-rotation. Pin epoch 0 in a route tag also marks a request dispatched without
+rotation. The hold lasts 100 epochs whatever RESP_TIMEOUT is (100 ms at the
+default epoch, 134 s at the largest EPOCH_FRAMES), and the pin of a held
+session does not move. A session that is re-pinned while busy or loses a
+response about once every 100 epochs, or keeps more than 126 requests in
+flight, is therefore held most of the time. Pin epoch 0 in a route tag also
+marks a request dispatched without
 an entry (INSERT_FAIL or QUOTA).
 
 5.2 Check Code
@@ -230,12 +236,20 @@ following table.
 
 An operation treats an uncorrectable row as empty, counts it, and writes the row
 back invalid unless the operation itself writes an entry there. The decision
-also sets the insert hold, a counter of epochs, to 100. The counter is lowered
-by one in every slot 0 cycle in which the epoch is incremented, and is cleared
-by the engine domain reset. A new entry is inserted held (section 8.4) when the
-insert hold is above 0 in its decision cycle or its own decision read an
-uncorrectable row, because requests of the lost entry may be in flight under
-any label. An invalid row,
+also sets the insert hold, a counter of epochs, to 100. Every decision that
+reads an uncorrectable row sets it: packet operations, mover and sweeper
+steps, and host table reads and writes, which read both rows of their index
+(section 12). The counter is lowered by one in every slot 0 cycle in which
+the epoch is incremented, and a set in the same cycle wins, leaving 100. The
+engine domain reset loads it with 100, because the reset empties the table
+while requests of its entries may still be in flight, with generations equal
+to those in their tags after a pin reset or after eight soft resets. A new
+entry is inserted held (section 8.4) when the insert hold is above 0 in its
+decision cycle or its own decision read an uncorrectable row, because
+requests of the lost entry may be in flight under any label. The insert hold
+is one counter for the whole table, so one uncorrectable row holds every new
+session for 100 epochs, and a row with a hard fault, read uncorrectable on
+every sweeper pass, keeps every new session held. An invalid row,
 as written by the initialization pass, an eviction or an uncorrectable
 write-back, is the all-zero codeword, and an empty stash slot is all zero
 with next way 0 and kick count 0.
@@ -408,10 +422,11 @@ label *l*" means: action 0, egress the port of *X*, tag {*T*, *l*, gen[*X*],
 *X*, ingress port}, and the load update of section 9.2.
 
 "Counting" a request on entry *e* means the following. When *e* is held, *e*
-is unchanged and the label is 0. Otherwise, when *e* is idle its age is set to
-*ep*, the current count is incremented and the label is *e*.pin epoch, except
-that a current count of 126 puts *e* on hold instead (pin epoch 0, both counts
-0, age *ep*) with label 0.
+is unchanged and the label is 0. When its current count is 126, *e* is put on
+hold (pin epoch 0, both counts 0, age *ep*) and the label is 0. Otherwise the
+current count is incremented and the label is *e*.pin epoch, whether *e* is
+idle or busy, and the age is set to *ep* only when *e* was idle. A hold at a
+count overflow is counted in no counter and has no trace record of its own.
 
 A request that hits entry *e* with pinned worker *P* = *e*.worker is decided in
 this order.
@@ -453,10 +468,14 @@ counts 0) with label 0. It is placed by the first rule that applies.
    and no entry is written (outcome INSERT_FAIL). The first insert failure
    after an initialization pass latches the occupancy (section 13.3).
 
-A pin moves only while its entry is idle, so it never moves while a request
+MOVE requires an idle entry, so a pin never moves by MOVE while a request
 counted by the entry is in flight, nor while the entry is held or its older
-count is unknown. The response times for which this holds are given in
-section 10.3.
+count is unknown. REPIN also moves the pin of a busy or held entry, because
+its worker is down or of an older generation, and then holds the entry. A
+request dispatched with label 0 by INSERT_FAIL or QUOTA is counted by no
+entry, so a later entry of its key can be idle, and its pin can move by MOVE,
+while that request is in flight. The response times for which this holds are
+given in section 10.3.
 
 8.5 Response
 ------------
@@ -467,7 +486,9 @@ count (outcome STALE_GEN). Otherwise the load of *W* is lowered (section 9.2)
 and the session is looked up. A hit on an entry that is not held, with *pe*
 equal to the label of its current or older count, is counted (outcome
 COUNTED). That count is decremented unless it is 0 or 127, and when both
-counts are 0 afterwards the age is set to *ep*. Any other hit, which includes
+counts are 0 afterwards the age is set to *ep*. The age is set also when the
+response lowered nothing because its count was 0 already, so a stray response
+of an idle session delays its eviction. Any other hit, which includes
 every hit on a held entry and every tag with pin epoch 0, changes nothing in
 the entry (outcome OLD_PIN). A miss changes no entry (outcome NO_SESSION).
 
@@ -635,18 +656,21 @@ following table that applies to it, or not at all.
 entry                                condition          change
 ==================================== ================== ===========================================================
 held                                 *d* ≥ 100          released: pin epoch 1, current count 0, older count 127, age *ep*
+held                                 *d* < 100          unchanged
 idle                                 *d* ≥ IDLE_LIMIT   evicted
-busy, older count 1 to 126           *d* ≥ RESP_TIMEOUT lost: held (pin epoch 0, both counts 0, age *ep*), LOST_COUNTS counted
-busy, older count 0 or 127           *d* ≥ RESP_TIMEOUT rotated: older count := current count, current count 0, next pin epoch, age *ep*
+busy, not held, older count 1 to 126 *d* ≥ RESP_TIMEOUT lost: held (pin epoch 0, both counts 0, age *ep*), LOST_COUNTS counted
+busy, not held, older count 0 or 127 *d* ≥ RESP_TIMEOUT rotated: older count := current count, current count 0, next pin epoch, age *ep*
 ==================================== ================== ===========================================================
 
-A busy entry is never evicted as idle. A rotation of an entry whose current
+The next pin epoch after 1, 2 and 3 is 2, 3 and 1. A held entry has none, and
+the sweeper changes it only by its release. A busy entry is never evicted as
+idle. A rotation of an entry whose current
 count is 0 leaves it idle. The index advances after every step. In the
 decision cycle of the step at index 8,191 every stash kick count is cleared,
 SWEEP_PASSES is counted, and the index returns to 0.
 
 A step produces a trace record only when it finds a lost count or an
-uncorrectable row.
+uncorrectable row, so a rotation or a release produces none.
 
 10.3 Limits
 -----------
@@ -663,8 +687,9 @@ of 5 epochs and a response timeout of 50 epochs.
 The rules give the response times in the following table, where *e* is the
 epoch of a request, *R* is RESP_TIMEOUT and *P* is the longest time between
 two sweeper visits of a row, in epochs. A request is let go when its entry is
-put on hold, when its row is lost to an uncorrectable error, or when a host
-table write replaces or deletes its entry.
+put on hold, when its row is lost to an uncorrectable error or to an engine
+domain reset, when a host table write replaces or deletes its entry, or when
+its worker's generation changes, after which its response is STALE_GEN.
 
 =============================================== ======================================================================
 case                                            result
@@ -678,8 +703,9 @@ response decided before epoch *e* + 100         never lowers a count that its re
 =============================================== ======================================================================
 
 A label is used again only after the count that holds it is rotated out at
-0, or after a hold of 100 epochs, and a new entry of a key whose row was lost
-is held for 100 epochs, so a response can lower a count that it did not raise
+0, or after a hold of 100 epochs, and every entry inserted within 100 epochs
+of an uncorrectable row or an engine domain reset is held for 100 epochs, so
+a response can lower a count that it did not raise
 only when it is decided 100 epochs or more after its request. This is the one
 residual limitation of the table protocol. A host table write lets the
 requests of the entries it replaces or deletes go without a hold, so the host
@@ -730,6 +756,14 @@ bits 12:0) of both ways, also for a stash target, and writes both back,
 corrected. Every engine register write, to any address, and every table write
 produces a trace record. FRAME reads the frame of the decision cycle, which
 is the access's issue frame plus 2.
+
+The engine applies its rules to a written entry as it finds it. A pin epoch
+of 0 makes a held entry whose hold began at the written age, and its count
+fields are ignored until its release writes them. The age is taken as the
+epoch of the last rotation, hold or activity, so an age of *ep* − *d* (modulo
+128) makes the entry *d* epochs old. The older count may be written 127
+(unknown). The current count must be 0 to 126, because a request increments a
+current count of 127 to 0.
 
 A configuration write takes effect in its decision cycle, which is the slot 1
 cycle two frames after its issue. That slot 1 cycle still rebuilds *H* and *E*
@@ -791,7 +825,10 @@ found lost (way 0, way 1, stash) or 0, the flags of its row reads, and the row
 index as digest. For a config record the worker field holds bits 5:0 of the written data
 and the digest holds the register address or the location. A table write record
 carries the flags of its row reads, and a register write record flags 0.
-Config and sweep records have generation and pin epoch 0. A port record has
+Config and sweep records have generation and pin epoch 0. A rotation, a
+release, and a hold at a REPIN or a count overflow produce no record of their
+own. The request record of a REPIN or overflow hold carries pin epoch 0, as
+that of a request to a held entry does. A port record has
 worker, generation, pin epoch and digest 0. A restart record is all zero
 except kind and timestamp.
 
@@ -832,6 +869,8 @@ a hit, of any outcome, and a response      none, since a re-pin or move keeps th
 mover step                                 none, the moved entries keep their clients
 sweeper eviction                           −1 for the client of each evicted entry
 lost count, entry held                     none
+rotation, release of a hold                none
+hold at a REPIN or a count overflow        none, the entry keeps its client
 uncorrectable row written back invalid     none, the row counted as empty as read
 host table write                           −1 for the client of a valid entry replaced, +1 for the client of a valid entry written
 engine domain reset                        every count cleared with the table
@@ -862,7 +901,9 @@ including the configuration registers, the shadow seeds and the generations.
 The engine domain reset (the pin or the engine soft reset) clears everything
 else: the pipeline, the stash, the loads and period counts, the spill limits
 (to 64), the session counts, the applied port levels (all ports down), the
-frame number and the epoch. Operations in the
+frame number and the epoch. It loads the insert hold with 100 (section 5.2),
+so every entry inserted in the first 100 epochs after the reset is held.
+Operations in the
 pipeline are lost without a decision, and the shell drops the frames it had
 sent with cause "engine reset", counted per port. The table SRAMs keep their
 contents through a reset.
@@ -1846,6 +1887,8 @@ new session refused below its quota after a  stated limit (13.4), residual
 row of its port was lost
 request in flight when its row is lost, the  insert hold of 100 epochs after an uncorrectable
 session inserted again with pin epoch 1      row (5.2)
+request from before an engine reset counted  insert hold loaded with 100 by the engine domain
+against an entry inserted after it           reset (5.2, 14)
 ============================================ =================================================
 
 21. Host Tool
