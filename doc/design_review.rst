@@ -29,7 +29,8 @@ release run after that and a line-rate check that failed on its own window
 added DR-35 and DR-36, the release run of commit aa820af and the checks
 run beside it added DR-37 and DR-38, and the full-device run after it
 added DR-39. The pin epoch wrap and the lost response of a busy session,
-found in release 2.1, added DR-42 and DR-43.
+found in release 2.1, added DR-42 and DR-43, and a review of the labelled
+counts and holds that replaced them added DR-44 to DR-52.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -982,13 +983,123 @@ yet written or not yet passing.
        3 RESP_TIMEOUT + 100 epochs plus four passes (specification 10.3).
      - Murphi runs table_ageing and table_ageing_busy (pass). No engine
        testbench case yet, and the engine RTL does not follow the rule yet.
+   * - DR-44
+     - A held entry (pin epoch 0, busy) reaches *d* ≥ RESP_TIMEOUT before
+       *d* ≥ 100 and falls through to the rotation row of the sweeper table,
+       whose next label of 0 is not defined. Taken as 1, the hold ends after
+       RESP_TIMEOUT with an older count of 0 instead of 127, and a MOVE
+       follows with a request of the hold in flight. Taken as 0, every
+       rotation renews the age and the entry stays held for ever.
+     - serious
+     - A held entry is changed by the sweeper only by its release at
+       *d* ≥ 100. The lost and rotated rows apply to busy entries that are
+       not held, and the next label is defined for 1 to 3 only
+       (specification 10.2).
+     - The message model's sweeper follows this rule: Murphi runs
+       table_ageing_busy, table_ageing_late and table_reset (pass). No
+       planted variant and no engine testbench case yet, and the engine RTL
+       does not follow the rule yet.
+   * - DR-45
+     - The reset pin (or a loss of PLL lock) in mid-traffic clears the
+       generations and the insert hold and empties the table. r1 NEW with
+       pin epoch 1 is held at its worker, the engine is reset, r2 inserts the
+       key again with pin epoch 1 and count 1, r1's response (generation 0,
+       label 1) is counted, and with the entry idle and r2 in flight r3 moves
+       the pin. Eight soft resets, or one soft reset and seven port-down
+       events, bring a generation round in the same way.
+     - serious
+     - The engine domain reset loads the insert hold with 100, so every
+       entry inserted within 100 epochs of a reset is held (specification
+       5.2 and 14).
+     - Murphi runs table_reset, table_reset_late, table_reset_keys and
+       table_reset_links (pass), and weak_reset_clear, which clears the hold
+       at the reset and fails the count check as expected. Engine testbench
+       case murphi_reset_in_flight is written but not yet listed or run, and
+       the engine RTL does not follow the rule yet.
+   * - DR-46
+     - The hold lasts 100 epochs whatever RESP_TIMEOUT is (134 s at the
+       largest EPOCH_FRAMES), and common events start it: a port flap holds
+       every busy session re-pinned off its workers, and every lost response
+       holds its session. A session that loses a response about once every
+       100 epochs, or keeps more than 126 requests in flight, is held most
+       of the time, so its requests spill and its pin does not move.
+     - moderate
+     - Accepted: a held session is still dispatched and keeps its pin, so no
+       request is lost or dropped, and a shorter hold (RESP_TIMEOUT plus a
+       sweeper pass, or a release into the next label at once) needs its
+       own model runs before the RTL takes it. The cost is stated in
+       specification 5.1.
+     - table_links, table_config and table_ageing_busy reach the hold and
+       its release (pass). No test measures the time a session is held.
+   * - DR-47
+     - The insert hold is one counter for the whole table. A row with a
+       hard fault, read uncorrectable by the sweeper at least once every
+       eight epochs, sets it again before it runs out, so every new session
+       is inserted held for as long as the fault lasts. Held entries are
+       not evicted for 100 epochs and more, so under churn the table fills
+       and inserts fail sooner.
+     - moderate
+     - Accepted: double errors are rare and are reported by
+       ECC_UNCORRECTABLE and the sweep record, and a hold confined to the
+       rows of the lost entry needs a list of lost rows compared in the
+       decision cycle. The cost is stated in specification 5.2.
+     - table_lost_busy and table_quota, with one double error (pass). No run
+       or test repeats an uncorrectable row.
+   * - DR-48
+     - The labelled counts, holds and insert hold were specified before any
+       model checked them, and the message model still had one count and
+       advancing pin epochs.
+     - moderate
+     - The message model has two labelled counts, holds, the insert hold,
+       a request ledger with ages and, since DR-45, the engine domain reset.
+       Planted faults 3 to 5 show that its count check fails.
+     - ``make model``, every run of the table and pipeline models
+       (protocol models document, section 2.4), with weak_repin_advance,
+       weak_lost_rotate and weak_reset_clear failing as expected.
+   * - DR-49
+     - Specification 8.4 said that a pin never moves while its entry is
+       held or busy, while REPIN moves the pin of a busy or held entry.
+     - minor
+     - Reworded: MOVE requires an idle entry, and REPIN moves the pin of a
+       busy or held entry and holds it (specification 8.4).
+     - table_links and table_config, which re-pin busy entries (pass).
+   * - DR-50
+     - Specification 10.3 listed the ways a request is let go without a
+       change of its worker's generation, after which its response is
+       STALE_GEN and is not counted.
+     - minor
+     - A generation change and an engine domain reset are listed
+       (specification 10.3).
+     - table_links with two generations (pass).
+   * - DR-51
+     - The claim was wider than the rules: r0 of a new session is refused by
+       QUOTA (or fails its insert) and is dispatched with label 0, r1 inserts
+       the session and is answered, and r2 over the threshold moves the pin
+       while r0 is in flight. The same held in release 2.1.
+     - minor
+     - Stated in specification 8.4: requests of INSERT_FAIL and QUOTA are
+       counted by no entry, and the pin can move by MOVE while they are in
+       flight.
+     - The model's pin check exempts requests that no entry dispatched
+       (table_quota, table_insert). No test.
+   * - DR-52
+     - A hold at a count overflow (current count 126) is counted in no
+       counter and has no trace record or field of its own, so a capture
+       cannot tell it from a request to an entry held for another reason.
+     - minor
+     - Accepted: no counter or trace field is added. Specification 8.4 and
+       13.2 state that it is seen only as pin epoch 0 in the request's
+       record.
+     - None. No run or test is known to reach a count overflow.
 
 2. Residual Limitations
 =======================
 
-A re-pin of a busy session, a lost response and a row lost to an
-uncorrectable error hold the session's entry for 100 epochs, during which a
-request over its worker's threshold spills and the pin does not move. A
+A re-pin of a busy session, a lost response and a count overflow hold the
+session's entry for 100 epochs, and an uncorrectable row or an engine domain
+reset holds every entry inserted in the next 100 epochs. While held, a
+request over its worker's threshold spills and the pin does not move
+(DR-46, DR-47). A
 response decided 100 epochs or more after its request can lower a session
 count that it did not raise, and the two-bit load period wraps, so a
 response delayed past 96 epochs can lower a current load. These rules are in
