@@ -862,7 +862,7 @@ yet written or not yet passing.
    * - DR-37
      - The release run of commit aa820af failed ``make release-io`` on seed
        1: the USB data output of pad 5 reached its pad 4.23 ns after its
-       flop against the budget of 2.97 ns. nextpnr times the flop's inputs
+       flop against the budget of 2.67 ns. nextpnr times the flop's inputs
        and not its route to the pad, and placed the flop by the transmit
        FIFO's output register, 42 columns from the pad.
      - serious

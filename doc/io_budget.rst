@@ -235,7 +235,7 @@ The slack of each check is given in the following table.
 =============================== ===================================== =========
 check                           arithmetic                            slack
 =============================== ===================================== =========
-FPGA outputs, setup at bridge   16.67 − 5.4 − 0.3 − 8.0                2.97 ns
+FPGA outputs, setup at bridge   16.67 − 0.3 − 5.4 − 0.3 − 8.0          2.67 ns
 FPGA outputs, hold at bridge    output delay ≥ 0                      met
 FPGA inputs, setup              16.67 − 7.15 − 0.3 − 3.75 − 0.0        5.47 ns
 FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 ns
@@ -243,8 +243,8 @@ FPGA inputs, hold               1.0 + 0.0 + 2.25 − 0.3 − 2.7           0.25 
 
 Up to the release run of commit aa820af the outputs left flops in the fabric,
 and the routed delay from those flops to the pads added to the clock-to-out
-of an I/O register, which left the setup at the bridge 0.27 ns with a routed
-delay of 2.7 ns and nothing at 2.97 ns. That release run missed it on seed
+of an I/O register, so the setup at the bridge held only while that delay
+stayed within 2.67 ns. That release run missed it on seed
 1, where one data output arrived 4.23 ns after its flop, placed 42 columns
 from its pad. Two checks now hold the output registers in place: at
 ``make pack-top`` every USB data output and enable, RD#, WR# and OE# must be

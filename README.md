@@ -130,7 +130,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | `clk_engine` at 50 MHz in the full device | 67.78, 68.06, 66.60 and 67.30 MHz on seeds 1 to 4; the gated `matrix_clk` 195.58 MHz or more | `runs/release_run_15.md`, commit 5b88ea1 |
 | `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 128.93, 118.72, 122.46 and 127.13 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 134.07 MHz or more against 125, `sdram_clk_fb` 244.68 MHz or more against 100, `usb_clkout` 105.80 MHz or more against 60, on every seed | `runs/release_run_15.md`, commit 5b88ea1 |
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_15.md`, commit 5b88ea1; `make cdc-selfcheck` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.97 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_15.md`, commit 5b88ea1 (`make release-io`); `make pad-flop-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_15.md`, commit 5b88ea1 (`make release-io`); `make pad-flop-selfcheck` |
 | line coverage | top-level testbench 95.7 % of 4,639 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,900 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), now in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and no longer counted as unhit (`rpc_switch_top`: 9 of 9 lines hit) | `runs/release_run_15.md`, commit 5b88ea1 |
 | planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
@@ -275,9 +275,9 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 7. The USB outputs (RD#, WR#, OE#, the data and their enables) leave output
    registers of their I/O cells, which take the next values of the port's
    flops on the same edge (I/O budget, section 5; design review DR-37), so
-   their setup at the bridge no longer depends on the placement: 2.97 ns of
+   their setup at the bridge no longer depends on the placement: 2.67 ns of
    margin on the assumed figures. Up to the release run of commit aa820af
-   they left fabric flops, and that run missed the 2.97 ns route budget on
+   they left fabric flops, and that run missed the 2.67 ns route budget on
    seed 1 (4.23 ns). `make pack-top` checks that each is driven by an output
    register, and `make release-io` that no USB pad pin reaches fabric logic;
    in the release runs of commits ed63c0d and 5b88ea1 none did on any seed. The inputs
