@@ -199,7 +199,7 @@ have the outcomes given in the following table.
 ============================================== =================================================================
 meeting                                        outcome
 ============================================== =================================================================
-a HEADROOM_PAGES write with pages in use       held, and applied in the first cycle with no page in use; reads return the value written
+a HEADROOM_PAGES write with pages in use       held, and applied in the first cycle with no page in use; reads return the value as taken, clamped to 48 to 96, also before it applies
 a BUFFER_SHIFT or XON_GAP write and traffic    used for every pause and overload level decided from the sixth cycle after the bus write
 a QUEUE_LIMIT write and traffic                used for the overload level decided from the fourth cycle after the bus write
 a PAGES_IN_USE or QUEUE_PAGES read and traffic the count as it stood one cycle after the bus read

@@ -850,7 +850,10 @@ Registers are 32 bits wide at word addresses. The host reaches them through the
 USB FIFO port. Addresses 0x0000 to 0x03FF are in ``clk_sys`` and 0x0400 to
 0x0FFF are in the engine, reached through a handshake crossing and decided in
 slot 2. The global and engine registers are given in the following table.
-Reads of unmapped addresses return 0.
+Reads of unmapped addresses return 0, and writes to them are ignored. Both are
+answered with status 0, except that an unmapped engine address gets status 3
+while the engine is not running, as every engine access does. Addresses
+0x1000 and up are unmapped.
 
 =========== ================== ==== ============ ================================================
 address     name               mode reset        meaning
@@ -877,8 +880,8 @@ address     name               mode reset        meaning
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
 0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
-0x0403      IDLE_LIMIT         rw   5            epochs, at most 100
-0x0404      RESP_TIMEOUT       rw   50           epochs, at most 100
+0x0403      IDLE_LIMIT         rw   5            epochs, 7 bits, at most 100
+0x0404      RESP_TIMEOUT       rw   50           epochs, 7 bits, at most 100
 0x0405      EPOCH_FRAMES       rw   12500        frames per epoch, 24 bits, at least 1,024
 0x0406      KICK_LIMIT         rw   8            4 bits
 0x0407      HASH_SEED0         rw   0x2545F491   shadow
@@ -896,6 +899,12 @@ address     name               mode reset        meaning
 0x05C0+\ p  SESSION_QUOTA      rw   32767        session quota of port *p*, 15 bits (section 13.4)
 0x05C8+\ p  SESSIONS           ro   0            valid entries whose client is port *p*, 15 bits
 =========== ================== ==== ============ ================================================
+
+A write keeps only the bits of the register's field. XON_GAP and QUEUE_LIMIT
+take a larger value as their largest (255 and 2,047), and BUFFER_SHIFT,
+HEADROOM_PAGES and TRACE_RING_LOG2 are clamped as sections 17.2 and 18.7
+state. The limits of IDLE_LIMIT, RESP_TIMEOUT and EPOCH_FRAMES (section 10.3)
+are not enforced.
 
 WORKER_CFG resets to enabled with port *w* / 8 and weight 1, so each port
 serves eight workers of equal capacity. The buffer registers at 0x0010 to 0x0014 are kept in the packet
@@ -1134,7 +1143,8 @@ to 255 pages. HEADROOM_PAGES takes 48 to 96, and a value outside is taken as
 the nearer limit, since below 48 a client that obeys PAUSE can lose frames at
 129 bytes (DR-1). A new HEADROOM_PAGES takes effect in the first cycle in
 which no page is in use, because the reserve can move only while the buffer
-is empty, and reads return the value written.
+is empty, and reads return the value as taken, clamped to 48 to 96, also
+before it applies.
 
 17.3 Egress Queues
 ------------------
