@@ -113,7 +113,8 @@ A forwarded request gets the worker's MAC address, IPv4 address and UDP port as
 its destination, the switch MAC address as its source, and the decision's route
 tag. The IPv4 header checksum is updated incrementally (RFC 1624, section 3)
 and the UDP checksum is set to zero. A response is forwarded with the switch
-MAC address as its source and is otherwise unchanged.
+MAC address as its source and is otherwise unchanged. An other frame is
+forwarded unchanged.
 
 4. Engine Operations and Decisions
 ==================================
@@ -1039,6 +1040,10 @@ code  meaning
 5     trace busy: a capture running or ending, an arm waiting, ``clk_sdram`` in reset or the SDRAM initializing
 ===== ===============================================================
 
+The reply to a command with an unknown opcode or a bad length follows the
+command's payload, of the length its header gives, so the next command stays
+framed.
+
 17. Packet Buffer
 =================
 
@@ -1073,7 +1078,9 @@ overloaded. *T* is computed again for every page allocated or freed, so it
 falls for every port as the pool fills. From its XOFF on, a port may hold
 HEADROOM_PAGES pages in its reserve, and a frame that needs a page beyond
 them is dropped and counted in DROP_HEADROOM. Because a port is released only
-with an empty reserve, it has all HEADROOM_PAGES pages at every XOFF.
+with an empty reserve, it has all HEADROOM_PAGES pages at every XOFF. An XOFF
+carries 0xFFFF quanta and is sent again every 0x8000 quanta (16.8 ms) while
+the port stays held off, and an XON carries 0.
 
 The threshold levels at the reset values are given in the following table.
 
