@@ -617,7 +617,6 @@ module host_bridge
 
             if (eng_accepted_q && eng_rsp_valid_q) begin
               if (eng_rsp_refused_q) begin
-                host_timeout_q <= 1'b1;
                 start_reply(ST_NO_ENGINE, 5'd0);
               end else if (table_q) begin
                 payload_table_q <= 1'b1;

@@ -972,8 +972,7 @@ module host_port_tb;
     register_read(16'h0007, {22'd0, 1'b0, 1'b1, port_up}, "STATUS with the engine stopped");
     send_command(8'h01, le16(16'h0400));
     expect_reply(8'h01, 8'd3, none, "engine access while not running", 5);
-    host_timeouts_expected++;
-    register_read(16'h0009, host_timeouts_expected, "HOST_TIMEOUTS after a refusal");
+    register_read(16'h0009, host_timeouts_expected, "HOST_TIMEOUTS unchanged by a refusal");
   endtask
 
   task automatic test_engine_timeout();
