@@ -711,7 +711,7 @@ module engine_tb;
     if (m_trace_valid) model_trace_seen(trace_record_t'(m_trace), due);
 
     if (m_dec_valid)   digest_add(0, abs_cycle, 64'(m_dec));
-    if (m_trace_valid) digest_add(1, abs_cycle, m_trace);
+    if (m_trace_valid) digest_add(1, abs_cycle, release1_record(m_trace));
     if (m_dec_valid)   begin item.cycle = abs_cycle; item.data = 108'(m_dec);   model_dec_q.push_back(item);   end
     if (m_hrsp_valid)  begin item.cycle = abs_cycle; item.data = m_hrsp;         model_hrsp_q.push_back(item);  end
     if (m_trace_valid) begin item.cycle = abs_cycle; item.data = 108'(m_trace); model_trace_q.push_back(item); end

@@ -49,6 +49,17 @@
     digest_closed = 1'b1;
   endfunction
 
+  // A table write record holds its location as digest, where release 1 held
+  // the row or slot alone (location bits 12:0). The trace stream takes such a
+  // record in its release 1 form. The full record is still compared with the
+  // RTL's, and release 1 records pass unchanged.
+  function automatic logic [63:0] release1_record(input logic [63:0] value);
+    trace_record_t record;
+    record = trace_record_t'(value);
+    if (record.kind == TR_CONFIG && record.outcome == 4'd1) record.digest[15:13] = 3'd0;
+    return 64'(record);
+  endfunction
+
   // ==========================================================================
   // Stimulus digest
   // ==========================================================================
