@@ -948,7 +948,7 @@ void EngineModel::decide_host(const Operation& op, CycleOutputs& outputs) {
       outputs.trace_valid = true;
       outputs.trace.outcome = 1;
       outputs.trace.flags = access.flags;
-      outputs.trace.digest = uint16_t(index);
+      outputs.trace.digest = request.addr;
     }
   }
 

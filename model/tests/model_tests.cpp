@@ -1224,7 +1224,7 @@ void test_host_timing(Check& check) {
   EXPECT_EQ(table.decide_cycle - table.issue_cycle, uint64_t(kDecideDistance));
   EXPECT(b.model->row_word(1, 77) == secded_encode(pack_entry(entry)));
   EXPECT_EQ(b.traces.back().record.outcome, 1);
-  EXPECT_EQ(b.traces.back().record.digest, 77);
+  EXPECT_EQ(b.traces.back().record.digest, 0x4000 | 77);
   EXPECT_EQ(b.traces.back().record.worker, int(pack_entry(entry) & 0x3F));
   const HostResult read = b.host(Bench::table_access(false, 1, 77, 0, false));
   EXPECT(read.response.rdata == pack_entry(entry));

@@ -439,7 +439,17 @@ class Comparison {
     field(cycle, "dec_valid", a.dec_valid, b.dec_valid);
     field(cycle, "dec", pack_decision(a.dec), b.dec);
     field(cycle, "trace_valid", a.trace_valid, b.trace_valid);
-    field(cycle, "trace", pack_trace(a.trace), b.trace);
+
+    // A table write record gives the written location as its digest, where
+    // release 1 gave the row or slot alone. The location is checked in full,
+    // and the record is then compared in its release 1 form.
+    uint64_t newer_trace = pack_trace(a.trace);
+    if (a.trace_valid && a.trace.kind == kTraceConfig && a.trace.outcome == 1 && decided_host != nullptr &&
+        decided_host->table_access && decided_host->write) {
+      field(cycle, "table write digest", a.trace.digest, decided_host->addr);
+      newer_trace = (newer_trace & ~uint64_t(0xFFFF)) | (decided_host->addr & (kRows - 1));
+    }
+    field(cycle, "trace", newer_trace, b.trace);
     field(cycle, "hrsp_valid", a.hrsp_valid, b.hrsp_valid);
 
     Word128 newer_response = pack_host_response(a.hrsp);

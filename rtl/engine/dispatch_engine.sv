@@ -1460,7 +1460,7 @@ module dispatch_engine
       decide_trace.outcome = {3'b000, decide_op.table_access};
       decide_trace.worker  = decide_op.wdata[5:0];
       decide_trace.flags   = {|uncorrectable_reads, |corrected_reads};
-      decide_trace.digest  = decide_op.table_access ? 16'(decide_op.addr[ROW_BITS-1:0]) : decide_op.addr;
+      decide_trace.digest  = decide_op.addr;
     end
   end
 
