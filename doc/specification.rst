@@ -693,7 +693,7 @@ bits   field        meaning
 22:20  generation   tag generation
 19:18  pin epoch    tag pin epoch
 17:16  flags        bit 16 corrected error seen, bit 17 uncorrectable error seen
-15:0   digest       key bits 63:48 ^ 47:32 ^ 31:16 ^ 15:0, or the row index
+15:0   digest       key bits 63:48 ^ 47:32 ^ 31:16 ^ 15:0, other kinds 13.2
 ====== ============ =====================================================
 
 13.2 Outcomes
@@ -724,8 +724,9 @@ worker field is the pinned worker of a hit, or 0, and generation and pin epoch
 are 0. A sweep record has port 0, the worker of the first entry whose count it
 cleared (way 0, way 1, stash) or 0, the flags of its row reads, and the row
 index as digest. For a config record the worker field holds bits 5:0 of the written data
-and the digest holds the register address or the location. A table write record
-carries the flags of its row reads, and a register write record flags 0.
+and the digest holds the register address or the whole 16-bit location of the
+command (section 16.2). A table write record carries the flags of its row
+reads, and a register write record flags 0.
 Config and sweep records have generation and pin epoch 0. A port record has
 worker, generation, pin epoch and digest 0. A restart record is all zero
 except kind and timestamp.
