@@ -498,6 +498,7 @@ from                to                data                             instance 
 ``rx_clk[i]``       ``clk_sys``       dropped-frame toggles            ``g_port[i].u_mac_counters.u_toggle_sync``           sync_first
 ``rx_clk[i]``       ``clk_sys``       frame with no word written       ``g_port[i].u_mac_counters.u_unwritten_sync``        sync_first
 ``rx_clk[i]``       ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[i].u_toggle_sync``         sync_first
+``clk_sys``         ``rx_clk[i]``     switch MAC address               ``g_port[i].u_station_crossing``, handshake 48 bit   held_bus
 ``clk_usb``         ``clk_sys``       clock-alive toggles              ``u_clock_reset.g_monitor[8].u_toggle_sync``         sync_first
 MDIO pin            ``clk_sys``       MDIO read data                   ``u_mdio.u_mdio_sync``, two flops                    pad, none
 ``clk_sys``         ``clk_engine``    packet operations                ``u_op_fifo``, async FIFO 16 × 94, LUT RAM           sync_first, fifo_read
@@ -707,8 +708,9 @@ testbench                checks                                                 
                          copies one cycle behind their root on every edge
 ``mac_port_tb``          one port from pins to stream and back: in-band status and its filter,    FCS residue, no stream
                          good, FCS, runt, long and errored frames, pause honouring,               closing, short padding,
-                         back-pressure cut, RXC stopped in mid-frame, padding, FCS, pause         long gap, unfiltered
-                         sending, inter-frame gap, counters                                       in-band status
+                         PAUSE to the switch MAC address, other MAC control frames passed on,     long gap, unfiltered
+                         back-pressure cut, RXC stopped in mid-frame, padding, FCS, pause         in-band status, own
+                         sending, inter-frame gap, counters                                       address ignored
 ``top_smoke_tb``         whole device from its pins: one set-up write to each PHY before the      port levels swapped,
                          links come up over in-band status and MDIO,                              wrong MDIO status bit
                          engine start, requests forwarded with a good FCS after start, after an

@@ -30,6 +30,10 @@ module mac_rx
   output logic                    cut_toggle,
   output logic                    frame_unwritten,
 
+  // switch MAC address, from its crossing
+  input  logic                    station_valid,
+  input  logic [47:0]             station_address,
+
   // received pause quanta, to the transmit side
   output logic                    pause_valid,
   output logic [15:0]             pause_quanta,
@@ -55,6 +59,9 @@ module mac_rx
   logic        cut_pending_q;
   logic        pause_match_q;
   logic        pause_miss_q;
+  logic        own_match_q;
+  logic        own_miss_q;
+  logic        station_known_q;
   logic [15:0] quanta_q;
   logic        room_q;
   logic        delay_full_q;
@@ -66,6 +73,7 @@ module mac_rx
   // --------------------------------------------------------------------------
   logic [31:0] crc_next;
   logic        pause_byte_ok;
+  logic        own_byte_ok;
 
   assign crc_next = crc32_byte(crc_q, rx_data);
 
@@ -80,10 +88,14 @@ module mac_rx
   end
 
   // The PAUSE byte is looked up a byte ahead, for the byte after count_q, so
-  // that each received byte is compared against a flop.
+  // that each received byte is compared against a flop. A PAUSE is checked
+  // twice over, once for the reserved address and once for the switch's own.
   logic [7:0] pause_expect_q;
   logic       pause_check_q;
   logic [8:0] pause_next;
+  logic [7:0] own_expect_q;
+  logic       own_check_q;
+  logic [8:0] own_next;
 
   always_comb begin
     case (count_q)
@@ -100,7 +112,28 @@ module mac_rx
     endcase
   end
 
+  always_comb begin
+    case (count_q)
+      11'd0:   own_next = {1'b1, station_address[39:32]};
+      11'd1:   own_next = {1'b1, station_address[31:24]};
+      11'd2:   own_next = {1'b1, station_address[23:16]};
+      11'd3:   own_next = {1'b1, station_address[15:8]};
+      11'd4:   own_next = {1'b1, station_address[7:0]};
+      default: own_next = pause_next;
+    endcase
+  end
+
   assign pause_byte_ok = !pause_check_q || rx_data == pause_expect_q;
+  assign own_byte_ok   = !own_check_q || rx_data == own_expect_q;
+
+  // The address is known once the crossing has delivered it since the FIFO
+  // write side last left reset. The crossing shares that reset, so before
+  // then its capture register may hold zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)             station_known_q <= 1'b0;
+    else if (!fifo_active)  station_known_q <= 1'b0;
+    else if (station_valid) station_known_q <= 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Byte path
@@ -120,6 +153,8 @@ module mac_rx
       quanta_q      <= '0;
       pause_check_q <= 1'b0;
       pause_expect_q <= '0;
+      own_check_q   <= 1'b0;
+      own_expect_q  <= '0;
       for (int i = 0; i < 4; i++) delay_q[i] <= '0;
     end else if (state_q == S_PREAMBLE) begin
       count_q       <= '0;
@@ -128,9 +163,11 @@ module mac_rx
       long_q        <= 1'b0;
       crc_q         <= '1;
       {pause_check_q, pause_expect_q} <= {1'b1, PAUSE_ADDRESS[47:40]};
+      {own_check_q, own_expect_q}     <= {1'b1, station_address[47:40]};
     end else if (state_q == S_DATA && rx_dv) begin
       count_q    <= count_q + 11'd1;
       {pause_check_q, pause_expect_q} <= pause_next;
+      {own_check_q, own_expect_q}     <= own_next;
       if (count_q == 11'd3) delay_full_q <= 1'b1;
       at_max_q   <= count_q == 11'(MAX_FRAME - 1);
       long_q     <= count_q >= 11'(MIN_FRAME - 1);
@@ -149,12 +186,20 @@ module mac_rx
     if (!rst_n) begin
       pause_match_q <= 1'b0;
       pause_miss_q  <= 1'b0;
+      own_match_q   <= 1'b0;
+      own_miss_q    <= 1'b0;
     end else if (state_q == S_PREAMBLE) begin
       pause_match_q <= 1'b1;
       pause_miss_q  <= 1'b0;
+      own_match_q   <= station_known_q;
+      own_miss_q    <= 1'b0;
     end else begin
-      if (pause_miss_q)               pause_match_q <= 1'b0;
-      if (state_q == S_DATA && rx_dv) pause_miss_q <= !pause_byte_ok;
+      if (pause_miss_q) pause_match_q <= 1'b0;
+      if (own_miss_q)   own_match_q <= 1'b0;
+      if (state_q == S_DATA && rx_dv) begin
+        pause_miss_q <= !pause_byte_ok;
+        own_miss_q   <= !own_byte_ok;
+      end
     end
   end
 
@@ -227,10 +272,10 @@ module mac_rx
               runt_toggle <= ~runt_toggle;
             end else begin
               fifo_valid <= 1'b1;
-              if (!long_q)                   fifo_word <= {1'b1, STATUS_RUNT};
-              else if (!crc_ok_q)            fifo_word <= {1'b1, STATUS_FCS};
-              else if (pause_match_q)        fifo_word <= {1'b1, STATUS_PAUSE};
-              else                           fifo_word <= {1'b1, STATUS_GOOD};
+              if (!long_q)                           fifo_word <= {1'b1, STATUS_RUNT};
+              else if (!crc_ok_q)                    fifo_word <= {1'b1, STATUS_FCS};
+              else if (pause_match_q || own_match_q) fifo_word <= {1'b1, STATUS_PAUSE};
+              else                                   fifo_word <= {1'b1, STATUS_GOOD};
             end
 
           end else if (rx_er || (delay_full_q && !room_q)) begin
@@ -288,7 +333,7 @@ module mac_rx
     end else begin
       if (pause_valid && pause_ready) pause_valid <= 1'b0;
       if (state_q == S_DATA && fifo_active && !rx_dv && written_q &&
-          long_q && crc_ok_q && pause_match_q) begin
+          long_q && crc_ok_q && (pause_match_q || own_match_q)) begin
         pause_valid  <= 1'b1;
         pause_quanta <= quanta_q;
       end

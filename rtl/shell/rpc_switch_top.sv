@@ -220,6 +220,25 @@ module rpc_switch_top
     logic        pause_valid;
     logic [15:0] pause_quanta;
     logic        pause_ready;
+    logic        station_valid;
+    logic [47:0] station_address;
+
+    // switch MAC address to the receive domain
+    // The address is sent again as soon as each transfer ends, so a write
+    // reaches the port within a few transfers and a reset of either side
+    // needs no request of its own.
+    cdc_handshake #(.WIDTH(48)) u_station_crossing (
+      .src_clk   (clk_sys),
+      .src_rst_n (port_rst_n),
+      .src_valid (1'b1),
+      .src_data  (switch_mac),
+      .src_ready (),
+      .dst_clk   (rx_clk[p]),
+      .dst_rst_n (rst_rx_n[p]),
+      .dst_valid (station_valid),
+      .dst_data  (station_address),
+      .dst_ready (1'b1)
+    );
 
     mac_rx #(.FIFO_ADDR_BITS(11)) u_mac_rx (
       .clk          (rx_clk[p]),
@@ -238,6 +257,8 @@ module rpc_switch_top
       .runt_toggle,
       .cut_toggle,
       .frame_unwritten,
+      .station_valid,
+      .station_address,
       .pause_valid,
       .pause_quanta,
       .pause_ready

@@ -62,13 +62,22 @@ module mac_port_tb;
   logic                 runt_toggle, cut_toggle, frame_unwritten;
   logic                 pause_valid, pause_ready;
   logic [15:0]          pause_quanta;
+  logic                 station_valid;
+  logic [47:0]          station_address;
+  localparam logic [47:0] STATION = 48'h0200_0000_0001;
+
+  cdc_handshake #(.WIDTH(48)) u_station_crossing (
+    .src_clk(clk_sys), .src_rst_n(rst_sys_n), .src_valid(1'b1), .src_data(STATION), .src_ready(),
+    .dst_clk(rx_clk), .dst_rst_n(rst_rx_n[0]), .dst_valid(station_valid), .dst_data(station_address),
+    .dst_ready(1'b1)
+  );
 
   mac_rx u_mac_rx (
     .clk(rx_clk), .rst_n(rst_rx_n[0]), .rx_data, .rx_dv, .rx_er,
     .fifo_valid(mac_fifo_valid), .fifo_word(mac_fifo_word),
     .fifo_active(fifo_wr_active), .fifo_level,
     .link_up, .link_speed, .link_full_duplex, .link_ready, .runt_toggle, .cut_toggle, .frame_unwritten,
-    .pause_valid, .pause_quanta, .pause_ready
+    .station_valid, .station_address, .pause_valid, .pause_quanta, .pause_ready
   );
 
   logic       fifo_rd_valid, fifo_rd_ready, fifo_rd_active;
@@ -96,7 +105,6 @@ module mac_port_tb;
   logic        pause_xoff = 1'b0;
   logic        frame_sent, pause_sent;
   logic [10:0] frame_bytes;
-  localparam logic [47:0] STATION = 48'h0200_0000_0001;
 
   mac_tx u_mac_tx (
     .clk(clk_sys), .rst_n(rst_sys_n), .tx_data, .tx_valid, .tx_last, .tx_ready,
@@ -415,6 +423,8 @@ module mac_port_tb;
   bit     fcs_ok;
   int     good_frames = 0, good_bytes = 0;
   realtime pause_end;
+  int     quanta_seen = 0;
+  logic [15:0] quanta_last;
   logic [8*18-1:0] header;
   bytes_t corrupted;
   int     rx_lengths[] = '{64, 65, 127, 512, 1518, 64};
@@ -426,6 +436,12 @@ module mac_port_tb;
   localparam int LOSS_WAIT_CYCLES     = 2500;
 
   int     stop_bytes[$];
+
+  always @(posedge clk_sys)
+    if (quanta_valid && quanta_ready) begin
+      quanta_seen++;
+      quanta_last = quanta;
+    end
 
   initial begin
     #500_000;
@@ -517,6 +533,30 @@ module mac_port_tb;
     wait (tx_start_time.size() == 1);
     check(tx_start_time[0] - pause_end > 16 * 64 * 8000 - 20000,
           $sformatf("transmit held by 16 quanta (waited %0t)", tx_start_time[0] - pause_end));
+
+    // pause to the station address, then control frames the MAC passes on
+    quanta_seen = 0;
+    frame = {STATION[47:40], STATION[39:32], STATION[31:24], STATION[23:16], STATION[15:8], STATION[7:0],
+             8'h02, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h88, 8'h08, 8'h00, 8'h01, 8'h00, 8'h03};
+    while (frame.size() < 60) frame.push_back(8'h00);
+    expect_frame(frame, 5);
+    phy_send(with_fcs(frame));
+    phy_idle(100);
+    check(quanta_seen == 1 && quanta_last == 16'h0003,
+          $sformatf("pause to the station address: %0d quanta transfers, last %h", quanta_seen, quanta_last));
+    frame[5] = 8'h02;
+    expect_frame(frame, 0);
+    phy_send(with_fcs(frame));
+    good_frames++;
+    good_bytes += frame.size();
+    frame[0:5] = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01};
+    frame[14] = 8'h01;
+    expect_frame(frame, 0);
+    phy_send(with_fcs(frame));
+    good_frames++;
+    good_bytes += frame.size();
+    phy_idle(100);
+    check(quanta_seen == 1, $sformatf("%0d quanta transfers, expected 1", quanta_seen));
 
     // back-pressure: the reader stops while three long frames arrive
     stall_percent = 100;
@@ -663,7 +703,7 @@ module mac_port_tb;
           $sformatf("rx_cut %0d, expected %0d to %0d from the frames driven", count_cut, cuts_owed,
                     cuts_owed + cuts_optional));
     check(count_cut >= 4, "at least four cut or long frames");
-    check(count_pause_received == 1, $sformatf("pause_received %0d", count_pause_received));
+    check(count_pause_received == 2, $sformatf("pause_received %0d", count_pause_received));
     check(count_pause_sent == 3, $sformatf("pause_sent %0d", count_pause_sent));
     check(count_tx_frames == 32'(sent.size()), $sformatf("tx_frames %0d", count_tx_frames));
 
