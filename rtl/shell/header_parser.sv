@@ -36,7 +36,7 @@ module header_parser
 
   // completed good frame
   output logic                         done_valid,
-  output logic [1:0]                   done_kind,     // 0 other, 1 request, 2 response
+  output logic [1:0]                   done_kind,     // 0 other, 1 request, 2 response, 3 MAC control
   output logic [63:0]                  done_key,
   output route_tag_t                   done_tag,
   output logic [2:0]                   done_port,
@@ -59,6 +59,7 @@ module header_parser
   localparam logic [1:0] KIND_OTHER    = 2'd0;
   localparam logic [1:0] KIND_REQUEST  = 2'd1;
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_CONTROL  = 2'd3;
   localparam int         MAX_PAGES     = 12;
 
   // The slot counter is kept in separate copies for the chunk, key, other
@@ -110,6 +111,7 @@ module header_parser
   logic [PORTS-1:0]              length_rpc;
   logic [PORTS-1:0]              length_good;
   logic [PORTS-1:0][2:0]         shape;
+  logic [PORTS-1:0]              control;
   logic [PORTS-1:0][3:0]         rpc_type;
   logic [PORTS-1:0][15:0]        udp_source;
   logic [PORTS-1:0]              destination_match;
@@ -140,6 +142,7 @@ module header_parser
     logic         port_length_rpc;
     logic         port_length_good;
     logic [2:0]   port_shape;
+    logic         port_control;
     logic [3:0]   port_rpc_type;
     logic [15:0]  port_udp_source;
     logic [15:0]  port_udp_destination;
@@ -389,15 +392,18 @@ module header_parser
     always_ff @(posedge clk or negedge port_rst_n) begin
       if (!port_rst_n) begin
         port_shape           <= '0;
+        port_control         <= 1'b0;
         port_rpc_type        <= '0;
         port_udp_source      <= '0;
         port_udp_destination <= '0;
         port_tag             <= '0;
         port_key             <= '0;
       end else begin
-        if (row_read && port_pend_field[0])
+        if (row_read && port_pend_field[0]) begin
           port_shape[0] <= row_data[8*12 +: 8] == 8'h08 && row_data[8*13 +: 8] == 8'h00
                         && row_data[8*14 +: 8] == 8'h45;
+          port_control  <= row_data[8*12 +: 8] == 8'h88 && row_data[8*13 +: 8] == 8'h08;
+        end
         if (row_read && port_pend_field[1])
           port_shape[1] <= row_data[8*4 +: 6] == 6'd0 && row_data[8*5 +: 8] == 8'h00
                         && row_data[8*7 +: 8] == 8'd17;
@@ -471,6 +477,7 @@ module header_parser
     assign length_rpc[p]        = port_length_rpc;
     assign length_good[p]       = port_length_good;
     assign shape[p]             = port_shape;
+    assign control[p]           = port_control;
     assign rpc_type[p]          = port_rpc_type;
     assign udp_source[p]        = port_udp_source;
     assign destination_match[p] = port_destination_match;
@@ -523,6 +530,7 @@ module header_parser
   logic                   s1_long_rpc;
   logic                   s1_long_good;
   logic                   s1_shape;
+  logic                   s1_control;
   logic [3:0]             s1_type;
   logic                   s1_source_match;
   logic                   s1_destination_match;
@@ -583,6 +591,7 @@ module header_parser
     s1_long_rpc    <= length_rpc[slot_field];
     s1_long_good   <= length_good[slot_field];
     s1_shape       <= &shape[slot_field];
+    s1_control     <= control[slot_field];
     s1_type        <= rpc_type[slot_field];
     s1_source_match      <= source_match_next;
     s1_destination_match <= destination_match[slot_field];
@@ -634,7 +643,7 @@ module header_parser
   assign rpc  = s1_shape && s1_long_rpc;
 
   always_comb begin
-    kind = KIND_OTHER;
+    kind = s1_control ? KIND_CONTROL : KIND_OTHER;
     if (rpc && s1_type == RPC_TYPE_REQUEST && s1_destination_match)
       kind = KIND_REQUEST;
     else if (rpc && s1_type == RPC_TYPE_RESPONSE && s1_source_match)
@@ -717,7 +726,7 @@ module header_parser
     release_port  <= s1_port;
     release_cause <= drop_cause_t'((new_headroom && s1_status_ok) ? DROP_HEADROOM : DROP_NONE);
     count_port    <= s1_port;
-    count_rpc     <= kind != KIND_OTHER;
+    count_rpc     <= kind == KIND_REQUEST || kind == KIND_RESPONSE;
   end
 
 endmodule

@@ -99,7 +99,9 @@ module switch_core
   assign rst_pause_n  = rst_unit_n[RESET_PAUSE];
   assign rst_queue_n  = rst_unit_n[RESET_QUEUE];
 
-  localparam logic [1:0] KIND_OTHER     = 2'd0;
+  localparam logic [1:0] KIND_REQUEST   = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE  = 2'd2;
+  localparam logic [1:0] KIND_CONTROL   = 2'd3;
   localparam logic [1:0] REWRITE_SOURCE = 2'b01;
   localparam logic [1:0] REWRITE_WORKER = 2'b11;
   localparam int         OP_DEPTH       = 1024;
@@ -462,10 +464,11 @@ module switch_core
   // The release register is refilled only once it is empty, so that the
   // refill does not wait on the arbiter in the same cycle.
   assign release_free = !dispatch_release_valid;
-  assign head_rpc     = head_kind != KIND_OTHER;
+  assign head_rpc     = head_kind == KIND_REQUEST || head_kind == KIND_RESPONSE;
 
   // Default port of a non-RPC head, looked up a cycle after the head is
-  // loaded. Such a head waits for the lookup.
+  // loaded. Such a head waits for the lookup. A MAC control frame is never
+  // forwarded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_settled <= 1'b0;
@@ -474,7 +477,8 @@ module switch_core
     end else begin
       head_settled <= head_valid && !head_take;
       other_port_q <= default_port[head_port];
-      other_up_q   <= forward_other[head_port] && port_up[default_port[head_port]];
+      other_up_q   <= forward_other[head_port] && port_up[default_port[head_port]]
+                   && head_kind != KIND_CONTROL;
     end
   end
 
@@ -530,7 +534,7 @@ module switch_core
         op_valid <= 1'b0;
       if (send_op) begin
         op_valid    <= 1'b1;
-        op.kind     <= op_kind_t'((head_kind == 2'd1) ? OP_REQUEST : OP_RESPONSE);
+        op.kind     <= op_kind_t'((head_kind == KIND_REQUEST) ? OP_REQUEST : OP_RESPONSE);
         op.key      <= head_key;
         op.tag      <= head_tag;
         op.port     <= head_port;
@@ -626,7 +630,8 @@ module switch_core
         dispatch_release_head  <= head_handle;
         dispatch_release_pages <= 4'(head_rows[6:3]) + 4'd1;
         dispatch_release_port  <= head_port;
-        dispatch_release_cause <= drop_cause_t'(forward_other[head_port] ? DROP_PORT_DOWN : DROP_NOT_RPC);
+        dispatch_release_cause <= drop_cause_t'((forward_other[head_port] && head_kind != KIND_CONTROL)
+                                                ? DROP_PORT_DOWN : DROP_NOT_RPC);
       end
     end
   end

@@ -109,7 +109,7 @@ module core_tb;
   // ==========================================================================
   typedef enum int {
     V_REQUEST, V_RESPONSE, V_RESPONSE_WRONG_PORT, V_VERSION, V_FRAGMENT,
-    V_OTHER_PORT, V_ETHERTYPE, V_OPTIONS, V_ERRORED
+    V_OTHER_PORT, V_ETHERTYPE, V_OPTIONS, V_CONTROL, V_ERRORED
   } variant_t;
 
   localparam int MAX_FRAMES = 1 << 18;
@@ -204,6 +204,7 @@ module core_tb;
       V_OTHER_PORT: bytes[37] = 8'(16'd7001);
       V_ETHERTYPE:  begin bytes[12] = 8'h86; bytes[13] = 8'hdd; end
       V_OPTIONS:    bytes[14] = 8'h46;
+      V_CONTROL:    begin bytes[12] = 8'h88; bytes[13] = 8'h08; bytes[14] = 8'h01; bytes[15] = 8'h01; end
       default: ;
     endcase
 
@@ -363,6 +364,8 @@ module core_tb;
     end
     if (frame_seen[id]) fail($sformatf("frame %0d sent twice", id));
     frame_seen[id] = 1'b1;
+
+    if (frame_variant[id] == V_CONTROL) fail($sformatf("MAC control frame %0d forwarded", id));
 
     build_frame(id, expected);
     case (frame_variant[id])
@@ -667,6 +670,7 @@ module core_tb;
     int pages;
     int expected_ops;
     int sent_other;
+    int sent_control;
     int unseen;
     int dropped_requests;
     logic [31:0] value;
@@ -680,6 +684,7 @@ module core_tb;
 
     expected_ops = 0;
     sent_other   = 0;
+    sent_control = 0;
     drop_worker  = int'(key_of(frame_count)[5:0]);
     dropped_requests = 0;
     for (int round = 0; round < 4; round++) begin
@@ -695,6 +700,7 @@ module core_tb;
           tx_plan[p].push_back(id);
           if (v == int'(V_REQUEST) || v == int'(V_RESPONSE)) expected_ops++;
           else if (v != int'(V_ERRORED)) sent_other++;
+          if (v == int'(V_CONTROL)) sent_control++;
           if (v == int'(V_REQUEST) && int'(key_of(id)[5:0]) == drop_worker) dropped_requests++;
         end
       end
@@ -709,7 +715,9 @@ module core_tb;
     check(counter_sum(1) == sent_other, $sformatf("rx_other %0d, expected %0d", counter_sum(1), sent_other));
     check(int'(counters[2].drop_not_rpc) == sent_other / 2,
           $sformatf("port 2 drop_not_rpc %0d, expected %0d", counters[2].drop_not_rpc, sent_other / 2));
-    check(int'(counters[1].drop_not_rpc) == 0, "port 1 dropped other frames");
+    check(int'(counters[1].drop_not_rpc) == sent_control / 2,
+          $sformatf("port 1 drop_not_rpc %0d, expected %0d MAC control frames", counters[1].drop_not_rpc,
+                    sent_control / 2));
     check(dropped_requests > 0, "no request was decided ACT_DROP");
     check(counter_sum(3) == dropped_requests,
           $sformatf("drop_no_worker %0d, expected %0d", counter_sum(3), dropped_requests));
@@ -718,7 +726,7 @@ module core_tb;
     for (int n = 0; n < frame_count; n++)
       if (!frame_seen[n]) begin
         bit dropped;
-        dropped = frame_variant[n] == V_ERRORED || (frame_port[n] == 2 && !(is_request(n)
+        dropped = frame_variant[n] == V_ERRORED || frame_variant[n] == V_CONTROL || (frame_port[n] == 2 && !(is_request(n)
                   || frame_variant[n] == V_RESPONSE))
                   || (is_request(n) && int'(key_of(n)[5:0]) == drop_worker);
         if (!dropped) unseen++;
