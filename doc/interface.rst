@@ -175,14 +175,14 @@ offset    name             mode reset   meaning
 +0x05     PAGES_IN_USE     ro           pages held by frames received on the port (*u*\ :sub:`p`)
 +0x06     QUEUE_DEPTH      ro           frames in the port's egress queue, the frame being sent excluded
 +0x07     QUEUE_PAGES      ro           pages of the frames queued for the port, the frame being sent included (*q*\ :sub:`p`)
-+0x10     RX_FRAMES        ro   0       good frames received
-+0x11     RX_BYTES         ro   0       bytes of good frames received
++0x10     RX_FRAMES        ro   0       good frames received, PAUSE frames obeyed excluded
++0x11     RX_BYTES         ro   0       bytes of the frames in RX_FRAMES
 +0x12     RX_FCS_ERRORS    ro   0       frames with a bad FCS
 +0x13     RX_RUNTS         ro   0       frames shorter than 64 bytes
 +0x14     RX_CUT           ro   0       frames cut by clock loss, a receive reset, RX_ER or a full FIFO, frames without a preamble, and frames under way as a receive reset ends
 +0x15     RX_RPC           ro   0       RPC requests and responses
 +0x16     RX_OTHER         ro   0       other frames
-+0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting
++0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting, and MAC control frames other than PAUSE frames obeyed
 +0x18     DROP_NO_WORKER   ro   0       requests dropped for lack of a worker
 +0x19     DROP_PORT_DOWN   ro   0       frames dropped because their egress port was down
 +0x1A     DROP_HEADROOM    ro   0       frames dropped past the pause headroom
@@ -190,7 +190,7 @@ offset    name             mode reset   meaning
 +0x1C     TX_FRAMES        ro   0       frames sent
 +0x1D     TX_BYTES         ro   0       bytes sent
 +0x1E     PAUSE_SENT       ro   0       PAUSE frames sent, the XON after a reset included
-+0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames received
++0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames obeyed (specification, section 17.2)
 ========= ================ ==== ======= ====================================================
 
 Requests that meet on the buffer registers and the port registers above

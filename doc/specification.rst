@@ -106,6 +106,14 @@ including one with version not equal to 1 or too short to hold the RPC header,
 is an other frame. It is sent to the ingress port's default port or dropped, by
 a per-port register, and is counted either way.
 
+A frame of type 0x8808 is a MAC control frame (IEEE 802.3, clause 31) and is
+never forwarded. A PAUSE frame that the port obeys (section 17.2) is taken by
+the MAC and counted in PAUSE_RECEIVED alone. Every other MAC control frame,
+whatever its destination and opcode, is an other frame that is dropped
+regardless of the per-port register and counted in RX_OTHER and
+DROP_NOT_RPC. IEEE 802.3 counts an unknown opcode as unsupported, and the
+switch has no counter of its own for it.
+
 3.4 Rewrite
 -----------
 
@@ -1086,6 +1094,15 @@ HEADROOM_PAGES pages a port. The buffer therefore never holds more than *S* +
 *R* = 1,024 pages, and a client that obeys PAUSE never loses a frame. A paused
 port's transmitter still sends PAUSE frames, as 802.3 Annex 31B allows, so a
 port held by its own partner can still hold its client off.
+
+A port obeys a received PAUSE frame (type 0x8808, opcode 0x0001) that is
+addressed to the reserved address 01-80-C2-00-00-01 or to the switch MAC
+address (SWITCH_MAC_HI and _LO), as IEEE 802.3 Annex 31B requires. A PAUSE
+frame to any other address is not obeyed (section 3.3). The switch MAC
+address reaches each receive MAC through a handshake from ``clk_sys``, so a
+new address is used for every frame that starts 1 µs or more after its
+write. A PAUSE frame to the switch MAC address that starts within 0.2 µs of
+the end of a reset of its receive domain or of ``clk_sys`` may go unobeyed.
 
 The egress conditions are needed because a stalled egress port fills with
 the responses to its own client, which keeps sending requests. Holding that
