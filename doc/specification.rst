@@ -109,10 +109,10 @@ a per-port register, and is counted either way.
 A frame of type 0x8808 is a MAC control frame (IEEE 802.3, clause 31) and is
 never forwarded. A PAUSE frame that the port obeys (section 17.2) is taken by
 the MAC and counted in PAUSE_RECEIVED alone. Every other MAC control frame,
-whatever its destination and opcode, is an other frame that is dropped
-regardless of the per-port register and counted in RX_OTHER and
-DROP_NOT_RPC. IEEE 802.3 counts an unknown opcode as unsupported, and the
-switch has no counter of its own for it.
+of any destination and opcode, is handled as an other frame of a port set to
+drop them, so it counts in RX_FRAMES, RX_OTHER and DROP_NOT_RPC. IEEE 802.3
+counts an unknown opcode as unsupported, and the switch has no counter of its
+own for it.
 
 3.4 Rewrite
 -----------
