@@ -61,6 +61,7 @@ module mac_rx
   logic        pause_miss_q;
   logic        own_match_q;
   logic        own_miss_q;
+  logic        pause_frame_q;
   logic        station_known_q;
   logic [15:0] quanta_q;
   logic        room_q;
@@ -180,25 +181,32 @@ module mac_rx
     end
   end
 
-  // A PAUSE byte that does not match clears the match a cycle later, which
-  // is early enough because a PAUSE frame must be long.
+  // A PAUSE byte that does not match clears the match a cycle later, and
+  // the two matches are merged a cycle after that. Both are early enough
+  // because a PAUSE frame must be long, and the merged flop keeps the
+  // frame-end enables as shallow as with one match.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pause_match_q <= 1'b0;
       pause_miss_q  <= 1'b0;
       own_match_q   <= 1'b0;
       own_miss_q    <= 1'b0;
-    end else if (state_q == S_PREAMBLE) begin
-      pause_match_q <= 1'b1;
-      pause_miss_q  <= 1'b0;
-      own_match_q   <= station_known_q;
-      own_miss_q    <= 1'b0;
+      pause_frame_q <= 1'b0;
     end else begin
-      if (pause_miss_q) pause_match_q <= 1'b0;
-      if (own_miss_q)   own_match_q <= 1'b0;
-      if (state_q == S_DATA && rx_dv) begin
-        pause_miss_q <= !pause_byte_ok;
-        own_miss_q   <= !own_byte_ok;
+      pause_frame_q <= pause_match_q || own_match_q;
+
+      if (state_q == S_PREAMBLE) begin
+        pause_match_q <= 1'b1;
+        pause_miss_q  <= 1'b0;
+        own_match_q   <= station_known_q;
+        own_miss_q    <= 1'b0;
+      end else begin
+        if (pause_miss_q) pause_match_q <= 1'b0;
+        if (own_miss_q)   own_match_q <= 1'b0;
+        if (state_q == S_DATA && rx_dv) begin
+          pause_miss_q <= !pause_byte_ok;
+          own_miss_q   <= !own_byte_ok;
+        end
       end
     end
   end
@@ -272,10 +280,10 @@ module mac_rx
               runt_toggle <= ~runt_toggle;
             end else begin
               fifo_valid <= 1'b1;
-              if (!long_q)                           fifo_word <= {1'b1, STATUS_RUNT};
-              else if (!crc_ok_q)                    fifo_word <= {1'b1, STATUS_FCS};
-              else if (pause_match_q || own_match_q) fifo_word <= {1'b1, STATUS_PAUSE};
-              else                                   fifo_word <= {1'b1, STATUS_GOOD};
+              if (!long_q)                   fifo_word <= {1'b1, STATUS_RUNT};
+              else if (!crc_ok_q)            fifo_word <= {1'b1, STATUS_FCS};
+              else if (pause_frame_q)        fifo_word <= {1'b1, STATUS_PAUSE};
+              else                           fifo_word <= {1'b1, STATUS_GOOD};
             end
 
           end else if (rx_er || (delay_full_q && !room_q)) begin
@@ -333,7 +341,7 @@ module mac_rx
     end else begin
       if (pause_valid && pause_ready) pause_valid <= 1'b0;
       if (state_q == S_DATA && fifo_active && !rx_dv && written_q &&
-          long_q && crc_ok_q && (pause_match_q || own_match_q)) begin
+          long_q && crc_ok_q && pause_frame_q) begin
         pause_valid  <= 1'b1;
         pause_quanta <= quanta_q;
       end
