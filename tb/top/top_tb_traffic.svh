@@ -227,7 +227,8 @@
           kind = K_OTHER;
           f = other_frame(p, id, size, draw(STREAM_CLIENT + p) % 3);
           record(id, p, kind, f);
-          if (forward_other[p]) begin
+          // a MAC control frame is never forwarded
+          if (forward_other[p] && get16(f, 12) != 16'h8808) begin
             frames[id].state = ST_FORWARD;
             frames[id].expect_port = default_port[p];
             expect_data[id] = f;
