@@ -148,6 +148,7 @@
     end
     if (dut.u_engine.trace_valid) begin
       rtl_trace_q.push_back({64'(engine_cycles), 108'(dut.u_engine.trace)});
+      if (trace_frames_on) trace_frame_seen(dut.u_engine.trace, dut.u_engine.dec_valid);
     end
     compare_all();
 

@@ -1128,6 +1128,7 @@
       "trace_overflow":    scenario_trace_overflow();
       "sdram_reset":       scenario_sdram_reset();
       "weights_quota":     scenario_weights_quota();
+      "engine_reset_trace": scenario_engine_reset_trace();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();

@@ -1160,3 +1160,149 @@
     if (u_bridge.protocol_errors != 0)
       tb_error($sformatf("%0d bus protocol errors at the USB bridge", u_bridge.protocol_errors));
   endtask
+
+  // ==========================================================================
+  // Engine reset with a capture armed
+  // ==========================================================================
+  // Every request or response record leaves the engine with its decision,
+  // and both name one frame. The frame is kept per record value, or -1 for a
+  // value seen twice.
+  int          traced_frame [logic [63:0]];
+  logic [63:0] last_packet_record = '0;
+  realtime     last_packet_time   = -1;
+  bit          packet_record_seen = 1'b0;
+
+  function automatic void trace_frame_seen(input logic [63:0] record, input bit with_decision);
+    trace_record_t r;
+    r = trace_record_t'(record);
+    if (r.kind != TR_REQUEST && r.kind != TR_RESPONSE) return;
+    if (!with_decision) tb_error($sformatf("trace record without its decision: %s", trace_text(r)));
+    if (with_decision && decided_frame > 0) frames[decided_frame].decided_at = $realtime;
+    last_packet_record = record;
+    last_packet_time = $realtime;
+    packet_record_seen = 1'b1;
+    traced_frame[record] = traced_frame.exists(record) ? -1 : (with_decision ? decided_frame : 0);
+  endfunction
+
+  // A decided frame must leave the switch, unless its request was dropped
+  // for want of a worker.
+  function automatic int check_traced_frame(input logic [63:0] record, input int index, input realtime reset_at);
+    trace_record_t r;
+    int            id;
+    r = trace_record_t'(record);
+    id = traced_frame.exists(record) ? traced_frame[record] : 0;
+    if (id <= 0) begin
+      tb_error($sformatf("capture record %0d matches %s at the engine boundary: %s", index,
+                         id < 0 ? string'("two decisions") : string'("no decided frame"), trace_text(r)));
+      return 1;
+    end
+    if (frames[id].state == ST_DONE || (r.kind == TR_REQUEST && frames[id].state == ST_DROP_WORKER)) return 0;
+    tb_error($sformatf("frame %0d (%s from port %0d, decided at %0.3f us, %0.0f ns before the engine reset) never left the switch, but capture record %0d holds its decision: %s",
+                       id, r.kind == TR_REQUEST ? string'("request") : string'("response"), frames[id].port,
+                       frames[id].decided_at / US, (reset_at - frames[id].decided_at) / 1000.0, index,
+                       trace_text(r)));
+    return 1;
+  endfunction
+
+  // Every request opens a new session, responses follow 1 to 4 us later,
+  // and the engine soft reset falls 30 us into line-rate traffic, with a
+  // capture armed. The reset must fall in the engine cycle right after a
+  // decision has left the engine, and the bench cannot place the write that
+  // finely, so the capture and reset are repeated, each write a drawn 0 to
+  // 79 ns later, until one does. That capture is stopped and read back, and
+  // the frame of every request and response record in it must be forwarded.
+  localparam int      RESET_TRIES   = 12;
+  localparam realtime ENGINE_PERIOD = 20_000;
+
+  bit reset_written;
+
+  task automatic scenario_engine_reset_trace();
+    trace_state_t s;
+    realtime      ready_after;
+    realtime      arm_from;
+    realtime      arm_to;
+    realtime      reset_at;
+    realtime      reset_seen;
+    realtime      decision_gap;
+    records_t     records;
+    logic [63:0]  last_before_reset;
+    longint       resets_before;
+    int           tries;
+    int           packet_records;
+    int           last_index;
+    int           faults;
+
+    expect_no_reset_drop = 1'b0;
+    answer_delay_min_ns = 1000;
+    answer_delay_max_ns = 4000;
+    trace_frames_on = 1'b1;
+    trace_wait_ready(200 * US, ready_after);
+    trace_settings(14, 8192, 8192);
+    traffic(64, 100);
+    churn_percent = 100;
+
+    // captures and resets until one falls right after a decision
+    tries = 0;
+    decision_gap = -1;
+    while (tries < RESET_TRIES && !(decision_gap > 0 && decision_gap <= ENGINE_PERIOD)) begin
+      if (tries != 0) begin
+        while (dut.u_engine.running !== 1'b1 && $realtime - reset_at < 400 * US) #(1 * US);
+        #(5 * US);
+      end
+      traced_frame.delete();
+      trace_arm(arm_from, arm_to);
+      #(30 * US + real'(draw(STREAM_HOST) % 80) * 1000.0);
+      resets_before = engine_resets;
+      packet_record_seen = 1'b0;
+      reset_at = $realtime;
+      reset_written = 1'b0;
+      fork
+        begin
+          soft_reset(RESET_ENGINE);
+          reset_written = 1'b1;
+        end
+      join_none
+      wait (engine_resets != resets_before);
+      reset_seen = $realtime;
+      decision_gap = packet_record_seen ? reset_seen - last_packet_time : -1;
+      last_before_reset = last_packet_record;
+      wait (reset_written);
+      tries++;
+      $display("%t engine reset %0d, write issued at %0.3f us, seen %0.0f ns after the last decision out of the engine: %s",
+               $time, tries, reset_at / US, decision_gap / 1000.0, trace_text(trace_record_t'(last_before_reset)));
+    end
+    if (!(decision_gap > 0 && decision_gap <= ENGINE_PERIOD))
+      tb_error($sformatf("none of %0d engine resets fell in the cycle after a decision left the engine", tries));
+    #(10 * US);
+
+    // capture read back
+    reg_write(REG_TRACE_CONTROL, CONTROL_STOP);
+    trace_wait_state(TS_STOPPED, 200 * US, s);
+    $display("%t capture stopped: %s", $time, state_text(s));
+    if (s.lost != 0 || s.gaps != 0) tb_error($sformatf("records lost around the engine reset: %s", state_text(s)));
+    trace_read_all(s.kept, records);
+    if (records.size() != s.kept) return;
+
+    drain(300 * US);
+
+    // capture against the frames forwarded
+    packet_records = 0;
+    last_index = -1;
+    faults = 0;
+    foreach (records[i]) begin
+      trace_record_t r;
+      r = trace_record_t'(records[i]);
+      if (r.kind != TR_REQUEST && r.kind != TR_RESPONSE) continue;
+      packet_records++;
+      if (records[i] == last_before_reset) last_index = i;
+      faults += check_traced_frame(records[i], i, reset_seen);
+    end
+    $display("%t %0d request and response records of %0d read back, %0d whose frames were not forwarded", $time,
+             packet_records, records.size(), faults);
+    if (packet_records < 100)
+      tb_error($sformatf("%0d request and response records in the capture, too few for 30 us of line rate",
+                         packet_records));
+    if (last_index < 0)
+      tb_error($sformatf("the last decision before the engine reset is not in the capture: %s",
+                         trace_text(trace_record_t'(last_before_reset))));
+  endtask

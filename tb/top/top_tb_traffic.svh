@@ -39,6 +39,12 @@
   int     request_by_tag [int];
   int     response_credit [string];
 
+  // Frames of the responses of each class in the order queued, kept only
+  // while decisions are matched with their trace records
+  bit     trace_frames_on = 1'b0;
+  int     response_ids [string][$];
+  int     decided_frame = 0;
+
   // Responses of one session from one port with one tag cannot be told apart
   // at the engine, so a decision gives its class a credit and the first
   // such frame out of the switch takes it.
@@ -144,6 +150,7 @@
     frames[id] = r;
     frame_data[id] = f;
     digest_frame(port, id, kind, f);
+    if (trace_frames_on && kind == K_RESPONSE) response_ids[response_class(port, r.key, r.tag)].push_back(id);
   endfunction
 
   // ==========================================================================
@@ -366,17 +373,23 @@
   function automatic void rtl_decision(input decision_t d);
     rtl_op_t item;
     int      id;
+    decided_frame = 0;
     if (rtl_ops.size() == 0) begin
       tb_error($sformatf("decision without an operation: %s", decision_text(d)));
       return;
     end
     item = rtl_ops.pop_front();
     id = item.id;
+    decided_frame = id;
     if (d.handle != item.op.handle || d.kind != item.op.kind)
       tb_error($sformatf("decision %s for operation handle %0d kind %0d", decision_text(d), item.op.handle,
                          item.op.kind));
     decision_checks(item.op, d);
     if (item.op.kind == OP_RESPONSE) begin
+      string name;
+      name = response_class(item.op.port, item.op.key, item.op.tag);
+      if (trace_frames_on && response_ids.exists(name) && response_ids[name].size() != 0)
+        decided_frame = response_ids[name].pop_front();
       if (d.action != ACT_TO_CLIENT || d.egress != item.op.tag.port)
         tb_error($sformatf("response decided %s, expected to client port %0d", decision_text(d), item.op.tag.port));
       else
