@@ -79,7 +79,7 @@
   function automatic int outstanding();
     int count = 0;
     foreach (frames[id])
-      if ((frames[id].state == ST_SENT || frames[id].state == ST_FORWARD)
+      if ((frames[id].state == ST_SENT || frames[id].state == ST_FORWARD) && frames[id].kind != K_CONTROL
           && g_phy_started(frames[id].port, id))
         count++;
     for (int p = 0; p < PORTS; p++) count += answers[p].size();
@@ -170,6 +170,7 @@
   longint no_worker [PORTS];
   longint not_rpc [PORTS];
   longint uncertain [PORTS];
+  longint control_pauses [PORTS];
   longint tail_cut [PORTS];
   longint started [PORTS];
   longint unsent = 0;
@@ -219,6 +220,7 @@
       no_worker[p] = 0;
       not_rpc[p] = 0;
       uncertain[p] = 0;
+      control_pauses[p] = 0;
       tail_cut[p] = 0;
       started[p] = 0;
       unsent_port[p] = 0;
@@ -237,6 +239,11 @@
       if (started_at < counter_from) continue;
       if (excused_time(started_at)) begin
         uncertain[p]++;
+        continue;
+      end
+      // a PAUSE that the port obeys is counted as PAUSE alone
+      if (frames[id].kind == K_CONTROL && pause_obeyed(frame_data[id])) begin
+        control_pauses[p]++;
         continue;
       end
       started[p]++;
@@ -338,7 +345,8 @@
 
       check_count(p, C_TX_FRAMES, received_count[p] - tx_before_reset[p], slack);
       check_count(p, C_PAUSE_SENT, g_phy_pause_received(p) - pause_before_reset[p], slack != 0 ? 2 : 0);
-      check_count(p, C_PAUSE_RECEIVED, g_phy_pause_sent(p) - pause_sent_before_reset[p], slack != 0 ? 2 : 0);
+      check_count(p, C_PAUSE_RECEIVED, g_phy_pause_sent(p) + control_pauses[p] - pause_sent_before_reset[p],
+                  slack != 0 ? 2 : 0);
       // a frame cut on the wire by a clk_sys reset is expected inside its window
       begin
         longint bad = 0;

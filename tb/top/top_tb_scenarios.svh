@@ -157,6 +157,19 @@
     endcase
   endtask
 
+  task automatic send_frame(input int port, input bytes_t frame, input int id);
+    case (port)
+      0: g_phy[0].u_phy.queue_frame(frame, id);
+      1: g_phy[1].u_phy.queue_frame(frame, id);
+      2: g_phy[2].u_phy.queue_frame(frame, id);
+      3: g_phy[3].u_phy.queue_frame(frame, id);
+      4: g_phy[4].u_phy.queue_frame(frame, id);
+      5: g_phy[5].u_phy.queue_frame(frame, id);
+      6: g_phy[6].u_phy.queue_frame(frame, id);
+      default: g_phy[7].u_phy.queue_frame(frame, id);
+    endcase
+  endtask
+
   // ==========================================================================
   // Bring-up
   // ==========================================================================
@@ -1075,6 +1088,167 @@
   endtask
 
   // ==========================================================================
+  // MAC control frames
+  // ==========================================================================
+  // The partner of port 3 sends PAUSE to the switch MAC address, and port 0
+  // forwards its other frames to port 3. Port 3 is set to forward its own
+  // other frames to port 6, and port 4 forwards its own to port 7.
+  localparam int      PAUSED_PORT  = 3;
+  localparam int      FEEDER       = 0;
+  localparam int      CONTROL_PORT = 4;
+  localparam realtime PAUSE_WATCH  = 100 * US;
+
+  // 64 bytes with FCS, the identifier in the reserved bytes
+  function automatic bytes_t control_frame(input logic [47:0] destination, input int port,
+                                           input logic [15:0] opcode, input logic [15:0] parameter_word,
+                                           input int id);
+    bytes_t f;
+    for (int i = 0; i < 60; i++) f.push_back(8'h00);
+    put48(f, 0, destination);
+    put48(f, 6, client_mac(port));
+    put16(f, 12, 16'h8808);
+    put16(f, 14, opcode);
+    put16(f, 16, parameter_word);
+    put32(f, OFFSET_ID, 32'(id));
+    return f;
+  endfunction
+
+  task automatic send_control(input int port, input logic [47:0] destination, input logic [15:0] opcode,
+                              input logic [15:0] parameter_word, output int id);
+    bytes_t f;
+    id = new_id(port);
+    f = control_frame(destination, port, opcode, parameter_word, id);
+    if (opcode == 16'h0101)
+      for (int i = 18; i < 34; i++) f[i] = 8'hFF;
+    record(id, port, K_CONTROL, f);
+    if (!pause_obeyed(f)) frames[id].state = ST_DROP_OTHER;
+    send_frame(port, f, id);
+  endtask
+
+  task automatic read_port_counter(input int port, input int counter, output logic [31:0] value);
+    reg_read(32'h0100 + 32'h20 * port + 32'h10 + counter, value);
+  endtask
+
+  task automatic scenario_mac_control();
+    logic [31:0] pause_before;
+    logic [31:0] other_before;
+    logic [31:0] not_rpc_before;
+    logic [31:0] value;
+    int          pause_id;
+    int          release_id;
+    int          id;
+    int          held [$];
+    int          control_ids [3];
+    logic [15:0] opcodes [3] = '{16'h0101, 16'h0002, 16'h00FF};
+    longint      out_before;
+    longint      default_before;
+    realtime     paused_at;
+    int          early;
+
+    // port 3 forwards other frames too
+    forward_other[PAUSED_PORT] = 1'b1;
+    reg_write(32'h0100 + 32'h20 * PAUSED_PORT, {23'd0, 1'b1, 4'd0, 3'(default_port[PAUSED_PORT]), 1'b1});
+    if (!forward_other[FEEDER] || default_port[FEEDER] != PAUSED_PORT)
+      tb_error($sformatf("port %0d does not forward its other frames to port %0d", FEEDER, PAUSED_PORT));
+    read_port_counter(PAUSED_PORT, C_PAUSE_RECEIVED, pause_before);
+    read_port_counter(PAUSED_PORT, C_RX_OTHER, other_before);
+    read_port_counter(PAUSED_PORT, C_DROP_NOT_RPC, not_rpc_before);
+    out_before = received_count[PAUSED_PORT];
+    default_before = received_count[default_port[PAUSED_PORT]];
+
+    // PAUSE of the whole quanta range to the switch MAC address
+    send_control(PAUSED_PORT, SWITCH_MAC, 16'h0001, 16'hFFFF, pause_id);
+    while (!g_phy_started(PAUSED_PORT, pause_id)) #(100_000);
+    paused_at = g_phy_start_time(PAUSED_PORT, pause_id) + 72.0 * 8000.0;
+    #(paused_at + 2 * US - $realtime);
+    for (int k = 0; k < 6; k++) begin
+      bytes_t f;
+      id = new_id(FEEDER);
+      f = other_frame(FEEDER, id, 64, 0);
+      record(id, FEEDER, K_OTHER, f);
+      frames[id].state = ST_FORWARD;
+      frames[id].expect_port = PAUSED_PORT;
+      expect_data[id] = f;
+      send_frame(FEEDER, f, id);
+      held.push_back(id);
+    end
+
+    // nothing out of port 3 within the pause
+    #(PAUSE_WATCH);
+    early = 0;
+    foreach (received_end[PAUSED_PORT][i])
+      if (i >= out_before) begin
+        if (early == 0)
+          $display("%t port %0d sent a frame %0.3f us after the PAUSE to the switch MAC address ended", $time,
+                   PAUSED_PORT, (received_end[PAUSED_PORT][i] - paused_at) / US);
+        early++;
+      end
+    $display("%t %0d of the six frames for port %0d sent within %0.0f us of a PAUSE of 65,535 quanta", $time, early,
+             PAUSED_PORT, PAUSE_WATCH / US);
+    if (early != 0)
+      tb_error($sformatf("port %0d sent %0d frames within the 33.5 ms PAUSE that its partner sent to the switch MAC address",
+                         PAUSED_PORT, early));
+
+    // release by a PAUSE of zero quanta, also to the switch MAC address
+    send_control(PAUSED_PORT, SWITCH_MAC, 16'h0001, 16'h0000, release_id);
+    #(20 * US);
+    foreach (held[k])
+      if (frames[held[k]].state != ST_DONE)
+        tb_error($sformatf("frame %0d from port %0d not sent by port %0d within 20 us of the zero-quanta PAUSE",
+                           held[k], FEEDER, PAUSED_PORT));
+
+    // counted as PAUSE, never as another frame, never forwarded
+    read_port_counter(PAUSED_PORT, C_PAUSE_RECEIVED, value);
+    if (value - pause_before != 2)
+      tb_error($sformatf("port %0d PAUSE_RECEIVED rose by %0d for two PAUSE frames to the switch MAC address",
+                         PAUSED_PORT, value - pause_before));
+    read_port_counter(PAUSED_PORT, C_RX_OTHER, value);
+    if (value != other_before)
+      tb_error($sformatf("port %0d RX_OTHER rose by %0d for two PAUSE frames to the switch MAC address", PAUSED_PORT,
+                         value - other_before));
+    read_port_counter(PAUSED_PORT, C_DROP_NOT_RPC, value);
+    if (value != not_rpc_before)
+      tb_error($sformatf("port %0d DROP_NOT_RPC rose by %0d for two PAUSE frames to the switch MAC address",
+                         PAUSED_PORT, value - not_rpc_before));
+    if (received_count[default_port[PAUSED_PORT]] != default_before)
+      tb_error($sformatf("default port %0d of port %0d sent %0d frames during the PAUSE", default_port[PAUSED_PORT],
+                         PAUSED_PORT, received_count[default_port[PAUSED_PORT]] - default_before));
+
+    // other opcodes to the reserved address, PFC first
+    default_before = received_count[default_port[CONTROL_PORT]];
+    read_port_counter(CONTROL_PORT, C_PAUSE_RECEIVED, pause_before);
+    read_port_counter(CONTROL_PORT, C_RX_OTHER, other_before);
+    read_port_counter(CONTROL_PORT, C_DROP_NOT_RPC, not_rpc_before);
+    foreach (opcodes[k]) send_control(CONTROL_PORT, 48'h0180_C200_0001, opcodes[k], 16'h00FF, control_ids[k]);
+    #(20 * US);
+    read_port_counter(CONTROL_PORT, C_PAUSE_RECEIVED, value);
+    if (value != pause_before)
+      tb_error($sformatf("port %0d PAUSE_RECEIVED rose by %0d for three MAC control frames that are not PAUSE",
+                         CONTROL_PORT, value - pause_before));
+    read_port_counter(CONTROL_PORT, C_RX_OTHER, value);
+    if (value - other_before != 3)
+      tb_error($sformatf("port %0d RX_OTHER rose by %0d for three MAC control frames that are not PAUSE",
+                         CONTROL_PORT, value - other_before));
+    read_port_counter(CONTROL_PORT, C_DROP_NOT_RPC, value);
+    if (value - not_rpc_before != 3)
+      tb_error($sformatf("port %0d DROP_NOT_RPC rose by %0d for three MAC control frames that are not PAUSE",
+                         CONTROL_PORT, value - not_rpc_before));
+    foreach (control_ids[k])
+      if (!g_phy_started(CONTROL_PORT, control_ids[k]))
+        tb_error($sformatf("MAC control frame %0d of port %0d never went onto the wire", control_ids[k],
+                           CONTROL_PORT));
+    if (received_count[default_port[CONTROL_PORT]] != default_before)
+      tb_error($sformatf("default port %0d of port %0d sent %0d frames after three MAC control frames of opcodes %h, %h and %h",
+                         default_port[CONTROL_PORT], CONTROL_PORT,
+                         received_count[default_port[CONTROL_PORT]] - default_before, opcodes[0], opcodes[1],
+                         opcodes[2]));
+
+    // RPC traffic afterwards
+    traffic(64, 50);
+    #(20 * US);
+  endtask
+
+  // ==========================================================================
   // Pool probe, for diagnosis
   // ==========================================================================
   // With +pool_probe=N the pool counts and levels are printed every N us.
@@ -1129,6 +1303,7 @@
       "sdram_reset":       scenario_sdram_reset();
       "weights_quota":     scenario_weights_quota();
       "engine_reset_trace": scenario_engine_reset_trace();
+      "mac_control":       scenario_mac_control();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();

@@ -11,6 +11,7 @@
   localparam int K_BAD_FCS  = 3;
   localparam int K_RUNT     = 4;
   localparam int K_RX_ER    = 5;
+  localparam int K_CONTROL  = 6;
 
   localparam int ST_SENT        = 0;
   localparam int ST_FORWARD     = 1;
@@ -153,6 +154,12 @@
     if (trace_frames_on && kind == K_RESPONSE) response_ids[response_class(port, r.key, r.tag)].push_back(id);
   endfunction
 
+  // A PAUSE to the reserved address or to the switch MAC address is obeyed.
+  // Every other MAC control frame is dropped as an other frame.
+  function automatic bit pause_obeyed(input bytes_t f);
+    return get16(f, 14) == 16'h0001 && (get48(f, 0) == 48'h0180_C200_0001 || get48(f, 0) == SWITCH_MAC);
+  endfunction
+
   // ==========================================================================
   // Worker answers
   // ==========================================================================
@@ -293,6 +300,12 @@
     end
     if (frames[id].state == ST_DONE) begin
       tb_error($sformatf("frame %0d from port %0d sent twice, now on port %0d", id, frames[id].port, port));
+      return;
+    end
+    if (frames[id].kind == K_CONTROL) begin
+      tb_error($sformatf("MAC control frame %0d (opcode %h) from port %0d forwarded on port %0d", id,
+                         get16(frame_data[id], 14), frames[id].port, port));
+      frames[id].state = ST_DONE;
       return;
     end
     if (frames[id].kind == K_RESPONSE && frames[id].state == ST_SENT) begin
