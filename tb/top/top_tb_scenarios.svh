@@ -1249,6 +1249,57 @@
   endtask
 
   // ==========================================================================
+  // Engine access refused during the initialization pass
+  // ==========================================================================
+  // The access is made from its own process, because the scenario body runs
+  // only after bring-up, which waits for the links long after the pass.
+  localparam int REG_THRESHOLD     = 32'h0402;
+  localparam int REG_HOST_TIMEOUTS = 32'h0009;
+
+  byte unsigned init_access_status  = 8'hFF;
+  realtime      init_access_took    = -1;
+  bit           init_access_in_pass = 1'b0;
+
+  initial begin
+    string name;
+    if ($value$plusargs("scenario=%s", name) && name == "host_init_refused") init_pass_access();
+  end
+
+  task automatic init_pass_access();
+    byte unsigned status;
+    bytes_t       reply;
+    realtime      start;
+    wait (rst_button_n === 1'b1 && dut.rst_usb_n === 1'b1 && dut.u_engine.rst_n === 1'b1);
+    #(5 * US);
+    if (dut.u_engine.running !== 1'b0 || host_jobs_queued != host_jobs_done) return;
+    start = $realtime;
+    host_execute(OPC_REG_READ, '{8'(REG_THRESHOLD), 8'(REG_THRESHOLD >> 8)}, 64, status, reply);
+    init_access_status = status;
+    init_access_took = $realtime - start;
+    init_access_in_pass = dut.u_engine.running === 1'b0;
+    $display("%t REG_READ of THRESHOLD during the initialization pass: status %0d after %0.2f us", $time, status,
+             init_access_took / US);
+  endtask
+
+  task automatic scenario_host_init_refused();
+    logic [31:0] value;
+    if (init_access_took < 0)
+      tb_error("no engine access was made during the initialization pass");
+    else if (!init_access_in_pass)
+      tb_error("the initialization pass ended before the access was answered");
+    else if (init_access_status != 3 || init_access_took > 5 * US)
+      tb_error($sformatf("REG_READ of THRESHOLD during the initialization pass answered status %0d after %0.2f us, expected status 3 at once",
+                         init_access_status, init_access_took / US));
+    reg_read(REG_HOST_TIMEOUTS, value);
+    $display("%t HOST_TIMEOUTS %0d after one access refused at once", $time, value);
+    if (value != 0) tb_error($sformatf("HOST_TIMEOUTS %0d after one access refused at once, none timed out", value));
+    reg_read(REG_THRESHOLD, value);
+    if (value != 64) tb_error($sformatf("THRESHOLD %0d after the initialization pass, reset value 64", value));
+    traffic(64, 50);
+    #(20 * US);
+  endtask
+
+  // ==========================================================================
   // Pool probe, for diagnosis
   // ==========================================================================
   // With +pool_probe=N the pool counts and levels are printed every N us.
@@ -1304,6 +1355,7 @@
       "weights_quota":     scenario_weights_quota();
       "engine_reset_trace": scenario_engine_reset_trace();
       "mac_control":       scenario_mac_control();
+      "host_init_refused": scenario_host_init_refused();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();
