@@ -132,7 +132,7 @@ usb_pad_checks    = python3 scripts/pad_flop_check.py $(1) $(USB_PAD_REGEX) I 8 
                     python3 scripts/pad_flop_check.py $(1) $(USB_PAD_REGEX) T 8 && \
                     python3 scripts/pad_flop_check.py $(1) $(USB_STROBE_REGEX) port 3
 PAD_FLOP_DIR     := $(FLOW_DIR)/pad_flop
-PAD_FLOP_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv \
+PAD_FLOP_RTL      = rtl/pkg/rpc_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/reset_bridge.sv \
                     rtl/common/cdc_async_fifo.sv rtl/common/skid_buffer.sv rtl/host/usb_fifo_port.sv \
                     tests/cases/usb_pads_top.sv tests/cases/fabric_register.sv flow/ecp5_cells.sv
 PAD_FLOP_CASES    = 'fabric:s/OFS1P3DX/fabric_register/' 'data:s/\.I(out_q\[i\])/.I(data_out[i])/' 'enable:s/\.T(off_q\[i\])/.T(data_off[i])/'

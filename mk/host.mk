@@ -8,6 +8,7 @@ HOST_SEEDS     ?= 1 2 3 4
 HOST_RTL        = rtl/pkg/rpc_pkg.sv \
                   rtl/common/reset_sync.sv \
                   rtl/common/sync_level.sv \
+                  rtl/common/reset_bridge.sv \
                   rtl/common/cdc_async_fifo.sv \
                   rtl/common/cdc_handshake.sv \
                   rtl/common/skid_buffer.sv \

@@ -19,7 +19,8 @@ SDRAM_TB_CORNERS := 5400 1500
 SDRAM_TB_TRACE   := rtl/trace
 SDRAM_TB_PRIMS   := tb/models/ecp5_sim
 SDRAM_TB_MODELS   = tb/models/transport_delay.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
-SDRAM_TB_COMMON   = rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_async_fifo.sv \
+SDRAM_TB_COMMON   = rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/reset_bridge.sv \
+                    rtl/common/cdc_async_fifo.sv \
                     rtl/common/cdc_handshake.sv
 SDRAM_TB_CTRL     = $(sort $(wildcard $(SDRAM_TB_TRACE)/sdram_*.sv))
 SDRAM_TB_CAPTURE  = $(filter-out $(SDRAM_TB_CTRL),$(sort $(wildcard $(SDRAM_TB_TRACE)/*.sv)))

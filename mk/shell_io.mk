@@ -6,7 +6,7 @@ SHELL_IO_DIR    := $(BUILD)/shell_io
 SHELL_IO_MODELS := tb/models/ecp5_sim/EHXPLLL.sv tb/models/ecp5_sim/IDDRX1F.sv \
                    tb/models/ecp5_sim/ODDRX1F.sv tb/models/ecp5_sim/DELAYG.sv \
                    tb/models/ecp5_sim/BB.sv
-SHELL_IO_COMMON := rtl/common/ethernet_pkg.sv rtl/common/sync_level.sv rtl/common/reset_sync.sv \
+SHELL_IO_COMMON := rtl/common/ethernet_pkg.sv rtl/common/sync_level.sv rtl/common/reset_sync.sv rtl/common/reset_bridge.sv \
                    rtl/common/cdc_async_fifo.sv rtl/common/cdc_handshake.sv rtl/common/skid_buffer.sv
 SHELL_IO_MACS   := rtl/shell/clock_reset.sv rtl/shell/rgmii_io.sv rtl/shell/mac_rx.sv \
                    rtl/shell/mac_tx.sv rtl/shell/mac_counters.sv rtl/shell/link_monitor.sv \

@@ -3,7 +3,8 @@
 # ============================================================================
 
 TRACE_DIR      := $(BUILD)/trace
-TRACE_COMMON   := rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/cdc_async_fifo.sv
+TRACE_COMMON   := rtl/common/reset_sync.sv rtl/common/sync_level.sv rtl/common/reset_bridge.sv \
+                  rtl/common/cdc_async_fifo.sv
 SDRAM_RTL      := rtl/trace/sdram_controller.sv rtl/trace/sdram_phy.sv rtl/trace/sdram_pads.sv
 TRACE_WAIVERS  := tb/common/shell_io_lint.vlt
 TRACE_DEVICE   := --85k --package CABGA756 --speed 8

@@ -31,16 +31,35 @@ module cdc_async_fifo #(
   // --------------------------------------------------------------------------
   // Reset bridge
   // --------------------------------------------------------------------------
-  // Either reset clears both sides at once. Each side leaves reset on its own
-  // clock only when both resets are released, so pointers restart from zero.
-  logic both_rst_n;
+  // Either reset clears both sides. Each side enters a reset of the other on
+  // an edge of its own clock and leaves it only when both sides have been
+  // in reset, so pointers restart from zero.
+  logic wr_waiting;
+  logic rd_waiting;
+  // A side reset is also taken as data by the other side's synchronizer
+  // and by the ready and valid gating of its own side.
+  /* verilator lint_off SYNCASYNCNET */
   logic wr_side_rst_n;
   logic rd_side_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
+  reset_bridge u_wr_reset (
+    .clk              (wr_clk),
+    .rst_n            (wr_rst_n),
+    .other_waiting    (rd_waiting),
+    .other_side_rst_n (rd_side_rst_n),
+    .waiting          (wr_waiting),
+    .side_rst_n       (wr_side_rst_n)
+  );
 
-  reset_sync u_wr_reset (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_side_rst_n));
-  reset_sync u_rd_reset (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_side_rst_n));
+  reset_bridge u_rd_reset (
+    .clk              (rd_clk),
+    .rst_n            (rd_rst_n),
+    .other_waiting    (wr_waiting),
+    .other_side_rst_n (wr_side_rst_n),
+    .waiting          (rd_waiting),
+    .side_rst_n       (rd_side_rst_n)
+  );
 
   assign wr_active = wr_side_rst_n;
   assign rd_active = rd_side_rst_n;

@@ -23,14 +23,32 @@ module cdc_handshake #(
   // --------------------------------------------------------------------------
   // Reset bridge
   // --------------------------------------------------------------------------
-  logic both_rst_n;
+  logic src_waiting;
+  logic dst_waiting;
+  // A side reset is also taken as data by the other side's synchronizer
+  // and by the ready and valid gating of its own side.
+  /* verilator lint_off SYNCASYNCNET */
   logic src_side_rst_n;
   logic dst_side_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
-  assign both_rst_n = src_rst_n & dst_rst_n;
+  reset_bridge u_src_reset (
+    .clk              (src_clk),
+    .rst_n            (src_rst_n),
+    .other_waiting    (dst_waiting),
+    .other_side_rst_n (dst_side_rst_n),
+    .waiting          (src_waiting),
+    .side_rst_n       (src_side_rst_n)
+  );
 
-  reset_sync u_src_reset (.clk(src_clk), .arst_n(both_rst_n), .rst_n(src_side_rst_n));
-  reset_sync u_dst_reset (.clk(dst_clk), .arst_n(both_rst_n), .rst_n(dst_side_rst_n));
+  reset_bridge u_dst_reset (
+    .clk              (dst_clk),
+    .rst_n            (dst_rst_n),
+    .other_waiting    (src_waiting),
+    .other_side_rst_n (src_side_rst_n),
+    .waiting          (dst_waiting),
+    .side_rst_n       (dst_side_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Source: hold the bus, raise request, drop it on acknowledge

@@ -35,16 +35,34 @@ module engine_link
   // --------------------------------------------------------------------------
   // Reset bridge
   // --------------------------------------------------------------------------
-  // Same bridge as inside cdc_handshake, so the state here leaves reset on
-  // the same edges as the crossings.
-  logic both_rst_n;
+  // Same bridge as inside cdc_handshake, so the state here is reset with
+  // the crossings.
+  logic sys_waiting;
+  logic engine_waiting;
+  // A side reset is also taken as data by the other side's synchronizer
+  // and by the ready and valid gating of its own side.
+  /* verilator lint_off SYNCASYNCNET */
   logic sys_side_rst_n;
   logic engine_side_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
-  assign both_rst_n = sys_rst_n & engine_rst_n;
+  reset_bridge u_sys_reset (
+    .clk              (sys_clk),
+    .rst_n            (sys_rst_n),
+    .other_waiting    (engine_waiting),
+    .other_side_rst_n (engine_side_rst_n),
+    .waiting          (sys_waiting),
+    .side_rst_n       (sys_side_rst_n)
+  );
 
-  reset_sync u_sys_reset    (.clk(sys_clk),    .arst_n(both_rst_n), .rst_n(sys_side_rst_n));
-  reset_sync u_engine_reset (.clk(engine_clk), .arst_n(both_rst_n), .rst_n(engine_side_rst_n));
+  reset_bridge u_engine_reset (
+    .clk              (engine_clk),
+    .rst_n            (engine_rst_n),
+    .other_waiting    (sys_waiting),
+    .other_side_rst_n (sys_side_rst_n),
+    .waiting          (engine_waiting),
+    .side_rst_n       (engine_side_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Request crossing

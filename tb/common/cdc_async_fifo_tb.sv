@@ -114,15 +114,25 @@ module cdc_async_fifo_tb #(
   // --------------------------------------------------------------------------
   // Reset rule: nothing moves while either side is in reset
   // --------------------------------------------------------------------------
+  // A side closes at once on its own reset, and by its fourth edge after the
+  // other side's reset asserts (two synchronizer stages, the release stage
+  // and one edge for a metastable first stage).
+  localparam int OTHER_EDGES = 4;
+
+  int wr_other_edges = 0;
+  int rd_other_edges = 0;
+
   always @(posedge wr_clk) begin
-    if (wr_clocked && (!wr_rst_n || !rd_rst_n) && wr_ready) begin
+    wr_other_edges <= rd_rst_n ? 0 : wr_other_edges + 1;
+    if (wr_clocked && (!wr_rst_n || (!rd_rst_n && wr_other_edges >= OTHER_EDGES)) && wr_ready) begin
       $display("ERROR at %0t: wr_ready high during reset", $time);
       errors++;
     end
   end
 
   always @(posedge rd_clk) begin
-    if (rd_clocked && (!wr_rst_n || !rd_rst_n) && rd_valid) begin
+    rd_other_edges <= wr_rst_n ? 0 : rd_other_edges + 1;
+    if (rd_clocked && (!rd_rst_n || (!wr_rst_n && rd_other_edges >= OTHER_EDGES)) && rd_valid) begin
       $display("ERROR at %0t: rd_valid high during reset", $time);
       errors++;
     end

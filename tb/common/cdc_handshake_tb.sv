@@ -96,15 +96,24 @@ module cdc_handshake_tb;
     dst_ready <= ($urandom % 100) >= 40;
   end
 
+  // A side closes at once on its own reset, and by its fourth edge after the
+  // other side's reset asserts.
+  localparam int OTHER_EDGES = 4;
+
+  int src_other_edges = 0;
+  int dst_other_edges = 0;
+
   always @(posedge src_clk) begin
-    if (src_clocked && (!src_rst_n || !dst_rst_n) && src_ready) begin
+    src_other_edges <= dst_rst_n ? 0 : src_other_edges + 1;
+    if (src_clocked && (!src_rst_n || (!dst_rst_n && src_other_edges >= OTHER_EDGES)) && src_ready) begin
       $display("ERROR at %0t: src_ready high during reset", $time);
       errors++;
     end
   end
 
   always @(posedge dst_clk) begin
-    if (dst_clocked && (!src_rst_n || !dst_rst_n) && dst_valid) begin
+    dst_other_edges <= src_rst_n ? 0 : dst_other_edges + 1;
+    if (dst_clocked && (!dst_rst_n || (!src_rst_n && dst_other_edges >= OTHER_EDGES)) && dst_valid) begin
       $display("ERROR at %0t: dst_valid high during reset", $time);
       errors++;
     end
