@@ -36,10 +36,12 @@ module clock_reset #(
   output logic [HARD_COPIES-1:0] rst_sys_hard_local_n,
   output logic                   rst_engine_hard_n,
   output logic                   rst_engine_n,
+  output logic                   rst_engine_sys_n,
   output logic                   rst_sdram_n,
   output logic                   rst_sdram_phy_n,
   output logic                   rst_usb_n,
   output logic [PORTS-1:0]       rst_rx_n,
+  output logic [PORTS-1:0]       rx_open,
 
   // status, clk_sys
   output logic                   pll_locked,
@@ -292,8 +294,39 @@ module clock_reset #(
 
   reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
   reset_sync u_engine_hard_reset (.clk(clk_engine), .arst_n(hard_n),              .rst_n(rst_engine_hard_n));
-  reset_sync u_engine_reset      (.clk(clk_engine), .arst_n(hard_n & ~hold_q[1]), .rst_n(rst_engine_n));
   reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(sdram_sync_n));
+
+  // Engine soft reset
+  // Logic on rst_engine_hard_n takes engine outputs as data, so the soft
+  // reset is asserted on a clk_engine edge, two or three cycles after the
+  // hold flop. The clk_sys sides of the engine crossings close on the hold
+  // flop itself (rst_engine_sys_n), before the engine reset reaches them.
+  logic                                  engine_hold_at_engine;
+  (* async_reg = "true" *) logic [1:0]   engine_sync_rst_q;
+
+  sync_level #(.RESET_VALUE(1'b1)) u_engine_hold_sync (
+    .clk   (clk_engine),
+    .rst_n (rst_engine_hard_n),
+    .d     (hold_q[1]),
+    .q     (engine_hold_at_engine)
+  );
+
+  always_ff @(posedge clk_engine or negedge hard_n) begin
+    if (!hard_n)                    engine_sync_rst_q <= '0;
+    else if (engine_hold_at_engine) engine_sync_rst_q <= '0;
+    else                            engine_sync_rst_q <= {engine_sync_rst_q[0], 1'b1};
+  end
+
+  assign rst_engine_n = engine_sync_rst_q[1];
+
+  logic engine_open_q;
+
+  always_ff @(posedge clk_sys or negedge rst_local_n) begin
+    if (!rst_local_n) engine_open_q <= 1'b0;
+    else              engine_open_q <= ~soft_hold[1];
+  end
+
+  assign rst_engine_sys_n = engine_open_q;
 
   // Receive and USB domains
   // The pin and lock clear each run flop directly, and the flop alone drives
@@ -301,7 +334,8 @@ module clock_reset #(
   // reset reach the asynchronous input from clk_sys. The clear is released
   // without regard to clk_sys, which is safe because the clock monitors hold
   // the flop's input low for two more edges.
-  logic [PORTS:0] run_q;
+  logic [PORTS:0]   run_q;
+  logic [PORTS-1:0] rx_run_q;
 
   always_ff @(posedge clk_sys or negedge hard_n) begin
     if (!hard_n) begin
@@ -314,8 +348,19 @@ module clock_reset #(
 
   reset_sync u_usb_reset (.clk(clk_usb), .arst_n(run_q[PORTS]), .rst_n(rst_usb_n));
 
+  // The clk_sys side of each receive crossing closes on run_q, and the
+  // receive reset follows from rx_run_q one cycle later. The port's clk_sys
+  // logic takes the crossing outputs as data, so they must fall on a clk_sys
+  // edge and not with the receive reset.
+  always_ff @(posedge clk_sys or negedge hard_n) begin
+    if (!hard_n) rx_run_q <= '0;
+    else         rx_run_q <= run_q[PORTS-1:0];
+  end
+
+  assign rx_open = run_q[PORTS-1:0];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_rx_reset
-    reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(run_q[p]), .rst_n(rst_rx_n[p]));
+    reset_sync u_rx_reset (.clk(rx_clk[p]), .arst_n(rx_run_q[p]), .rst_n(rst_rx_n[p]));
   end
 
   // --------------------------------------------------------------------------

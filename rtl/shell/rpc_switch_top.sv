@@ -60,10 +60,12 @@ module rpc_switch_top
   logic             rst_sys_n;
   logic             rst_engine_hard_n;
   logic             rst_engine_n;
+  logic             rst_engine_sys_n;
   logic             rst_sdram_n;
   logic             rst_sdram_phy_n;
   logic             rst_usb_n;
   logic [PORTS-1:0] rst_rx_n;
+  logic [PORTS-1:0] rx_open;
   logic             pll_locked;
   logic [PORTS-1:0] rx_clock_alive;
   logic             usb_clock_alive;
@@ -126,10 +128,12 @@ module rpc_switch_top
     .rst_sys_hard_local_n,
     .rst_engine_hard_n,
     .rst_engine_n,
+    .rst_engine_sys_n,
     .rst_sdram_n,
     .rst_sdram_phy_n,
     .rst_usb_n,
     .rst_rx_n,
+    .rx_open,
     .pll_locked,
     .rx_clock_alive,
     .usb_clock_alive,
@@ -180,6 +184,7 @@ module rpc_switch_top
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic        port_rst_n;
+    logic        crossing_rst_n;
     logic [7:0]  rx_data;
     logic        rx_dv;
     logic        rx_er;
@@ -204,6 +209,11 @@ module rpc_switch_top
     );
 
     assign port_rst_n = rst_sys_local_n[p];
+
+    // The clk_sys sides of the receive crossings close on rx_open, a cycle
+    // before the receive reset, because the port slice takes their outputs
+    // as data.
+    assign crossing_rst_n = port_rst_n & rx_open[p];
 
     // receive, rx_clk[p]
     logic        mac_valid;
@@ -258,7 +268,7 @@ module rpc_switch_top
       .wr_active (fifo_wr_active),
       .wr_level  (fifo_level),
       .rd_clk    (clk_sys),
-      .rd_rst_n  (port_rst_n),
+      .rd_rst_n  (crossing_rst_n),
       .rd_valid  (fifo_rd_valid),
       .rd_data   (fifo_rd_word),
       .rd_ready  (fifo_rd_ready),
@@ -277,7 +287,7 @@ module rpc_switch_top
       .src_data  (pause_quanta),
       .src_ready (pause_ready),
       .dst_clk   (clk_sys),
-      .dst_rst_n (port_rst_n),
+      .dst_rst_n (crossing_rst_n),
       .dst_valid (quanta_valid),
       .dst_data  (quanta),
       .dst_ready (quanta_ready)
@@ -447,8 +457,10 @@ module rpc_switch_top
   // switch_core and the FIFO's write side lie far apart, so a slice between
   // them leaves only flop-to-flop routing on either side. The slice is held
   // empty while the FIFO's write side is in reset, so that the operations in
-  // it are flushed with the FIFO and the one in switch_core waits, as
-  // without the slice.
+  // it are flushed with the FIFO. The write side closes on rst_engine_sys_n,
+  // a clk_sys flop, before the engine reset reaches the bridge, so the slice
+  // takes its active flag on a clk_sys edge.
+  logic       op_fifo_rst_n;
   logic       op_fifo_active;
   logic       slice_op_valid;
   packet_op_t slice_op;
@@ -456,6 +468,8 @@ module rpc_switch_top
   logic       engine_op_valid;
   packet_op_t engine_op;
   logic       engine_op_ready;
+
+  assign op_fifo_rst_n = rst_shared_n & rst_engine_sys_n;
 
   skid_buffer #(.WIDTH($bits(packet_op_t))) u_op_slice (
     .clk       (clk_sys),
@@ -471,7 +485,7 @@ module rpc_switch_top
 
   cdc_async_fifo #(.WIDTH($bits(packet_op_t)), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_op_fifo (
     .wr_clk    (clk_sys),
-    .wr_rst_n  (rst_shared_n),
+    .wr_rst_n  (op_fifo_rst_n),
     .wr_valid  (slice_op_valid),
     .wr_data   (slice_op),
     .wr_ready  (slice_op_ready),
@@ -698,7 +712,7 @@ module rpc_switch_top
 
   engine_link u_engine_link (
     .sys_clk            (clk_sys),
-    .sys_rst_n          (rst_host_n),
+    .sys_rst_n          (rst_host_n & rst_engine_sys_n),
     .sys_req_valid      (eng_req_valid),
     .sys_req            (eng_req),
     .sys_req_ready      (eng_req_ready),

@@ -24,6 +24,8 @@ module clock_reset_tb;
   logic             rst_sys_hard_n, rst_sys_n, rst_engine_hard_n, rst_engine_n, rst_sdram_n, rst_usb_n;
   logic             rst_sdram_phy_n;
   logic [PORTS-1:0] rst_rx_n;
+  logic             rst_engine_sys_n;
+  logic [PORTS-1:0] rx_open;
   logic             pll_locked;
   logic [PORTS-1:0] rx_clock_alive;
   logic             usb_clock_alive;

@@ -19,6 +19,7 @@ module mac_port_tb;
   logic clk_sys, clk_tx90, clk_engine, clk_sdram;
   logic rst_sys_hard_n, rst_sys_n, rst_engine_hard_n, rst_engine_n, rst_sdram_n, rst_usb_n;
   logic [0:0] rst_rx_n;
+  logic [0:0] rx_open;
   logic pll_locked;
   logic [0:0] rx_clock_alive;
   logic usb_clock_alive, engine_reset_seen;
@@ -31,7 +32,7 @@ module mac_port_tb;
     .soft_reset_sys(1'b0), .soft_reset_engine(1'b0), .soft_reset_sdram(1'b0),
     .soft_reset_usb(1'b0), .soft_reset_rx(1'b0),
     .rst_sys_hard_n, .rst_sys_n, .rst_engine_hard_n, .rst_engine_n, .rst_sdram_n, .rst_usb_n,
-    .rst_rx_n, .pll_locked, .rx_clock_alive, .usb_clock_alive, .engine_reset_seen
+    .rst_rx_n, .rx_open, .rst_engine_sys_n(), .pll_locked, .rx_clock_alive, .usb_clock_alive, .engine_reset_seen
   );
 
   // --------------------------------------------------------------------------
@@ -77,7 +78,7 @@ module mac_port_tb;
   cdc_async_fifo #(.WIDTH(9), .ADDR_BITS(FIFO_BITS), .BLOCK_RAM(1'b1)) u_fifo (
     .wr_clk(rx_clk), .wr_rst_n(rst_rx_n[0]), .wr_valid(mac_fifo_valid), .wr_data(mac_fifo_word),
     .wr_ready(fifo_wr_ready), .wr_active(fifo_wr_active), .wr_level(fifo_level),
-    .rd_clk(clk_sys), .rd_rst_n(rst_sys_n), .rd_valid(fifo_rd_valid), .rd_data(fifo_rd_word),
+    .rd_clk(clk_sys), .rd_rst_n(rst_sys_n & rx_open[0]), .rd_valid(fifo_rd_valid), .rd_data(fifo_rd_word),
     .rd_ready(fifo_rd_ready), .rd_active(fifo_rd_active)
   );
 
@@ -87,7 +88,7 @@ module mac_port_tb;
   cdc_handshake #(.WIDTH(16)) u_pause_crossing (
     .src_clk(rx_clk), .src_rst_n(rst_rx_n[0]), .src_valid(pause_valid), .src_data(pause_quanta),
     .src_ready(pause_ready),
-    .dst_clk(clk_sys), .dst_rst_n(rst_sys_n), .dst_valid(quanta_valid), .dst_data(quanta),
+    .dst_clk(clk_sys), .dst_rst_n(rst_sys_n & rx_open[0]), .dst_valid(quanta_valid), .dst_data(quanta),
     .dst_ready(quanta_ready)
   );
 
