@@ -114,7 +114,8 @@ package rpc_pkg;
   typedef enum logic [1:0] {
     ACT_TO_WORKER = 2'd0,   // request: rewrite for worker and send to its port
     ACT_TO_CLIENT = 2'd1,   // response: send to the port named in the tag
-    ACT_DROP      = 2'd2
+    ACT_DROP      = 2'd2,
+    ACT_RESET     = 2'd3    // engine reset mark, written by the shell
   } action_t;
 
   typedef enum logic [2:0] {

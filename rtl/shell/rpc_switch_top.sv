@@ -501,19 +501,38 @@ module rpc_switch_top
 
   // Decisions, clk_engine to clk_sys. The engine never waits, so it is told
   // to stop taking operations while fewer than 8 decisions would fit. Two more
-  // slots cover the level and flag registers.
+  // slots cover the level and flag registers, and one the reset mark.
+  // The write side is on the pin and lock reset, so the decisions written
+  // before an engine soft reset are delivered. The mark follows them, in the
+  // first cycle of the reset, and tells switch_core that the operations
+  // still without a decision will never have one.
   localparam int DECISION_BITS = 5;
 
   logic                   engine_dec_valid;
   decision_t              engine_dec;
   logic [DECISION_BITS:0] decision_level;
   logic                   decision_space_q;
+  logic                   engine_ran_q;
+  logic                   reset_mark;
+  decision_t              mark_dec;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_hard_n) begin
+    if (!rst_engine_hard_n) engine_ran_q <= 1'b0;
+    else                    engine_ran_q <= rst_engine_n;
+  end
+
+  assign reset_mark = engine_ran_q && !rst_engine_n;
+
+  always_comb begin
+    mark_dec        = '0;
+    mark_dec.action = ACT_RESET;
+  end
 
   cdc_async_fifo #(.WIDTH($bits(decision_t)), .ADDR_BITS(DECISION_BITS), .BLOCK_RAM(1'b0)) u_decision_fifo (
     .wr_clk    (clk_engine),
-    .wr_rst_n  (rst_engine_n),
-    .wr_valid  (engine_dec_valid),
-    .wr_data   (engine_dec),
+    .wr_rst_n  (rst_engine_hard_n),
+    .wr_valid  (engine_dec_valid || reset_mark),
+    .wr_data   (reset_mark ? mark_dec : engine_dec),
     .wr_ready  (),
     .wr_active (),
     .wr_level  (decision_level),
@@ -527,7 +546,7 @@ module rpc_switch_top
 
   always_ff @(posedge clk_engine or negedge rst_engine_n) begin
     if (!rst_engine_n) decision_space_q <= 1'b0;
-    else               decision_space_q <= decision_level <= (DECISION_BITS+1)'((1 << DECISION_BITS) - 8 - 2);
+    else               decision_space_q <= decision_level <= (DECISION_BITS+1)'((1 << DECISION_BITS) - 8 - 3);
   end
 
   // Port levels, clk_sys to clk_engine

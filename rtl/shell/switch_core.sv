@@ -443,6 +443,8 @@ module switch_core
   logic                   drain_load;
   logic                   drain_pending;
   logic [6:0]             drain_left;
+  logic                   mark_wait;
+  logic                   mark_taken;
 
   logic                   send_op;
   logic                   other_enqueue;
@@ -505,8 +507,9 @@ module switch_core
                       && !drain_release && !dec_release;
   assign head_take     = send_op || other_enqueue || other_release;
 
-  assign out_pop   = drain_release || dec_enqueue || dec_release;
-  assign dec_ready = !dec_held && !draining;
+  assign out_pop    = drain_release || dec_enqueue || dec_release;
+  assign dec_ready  = !dec_held && !draining;
+  assign mark_taken = dec_valid && dec_ready && dec.action == ACT_RESET;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -524,6 +527,7 @@ module switch_core
       drain_load      <= 1'b0;
       drain_pending   <= 1'b0;
       drain_left      <= '0;
+      mark_wait       <= 1'b0;
     end else begin
       // operation register
       if (op_valid && op_ready)
@@ -540,7 +544,7 @@ module switch_core
       end
 
       // decision register
-      if (dec_valid && dec_ready) begin
+      if (dec_valid && dec_ready && !mark_taken) begin
         dec_held <= 1'b1;
         dec_q    <= dec;
       end
@@ -551,21 +555,22 @@ module switch_core
       dec_up_q    <= port_up[dec_q.egress];
       out_room    <= (out_count + 7'(op_valid)) < 7'(OUT_DEPTH - 3);
 
-      // Operations accepted before the engine reset will never be decided.
-      // The decision held here belongs to one of them and goes too. The
-      // count to drain is loaded from out_count a cycle after the reset is
-      // seen, when that cycle's push and pop are in it, and drain_pending
-      // stands for a count above zero. Both keep out_pop off an adder and a
-      // count compare. drain_left never exceeds out_count from then on.
+      // Operations handed to the engine before its reset and not decided by
+      // then will never be decided. Their number is loaded from out_count a
+      // cycle after the reset is seen, when that cycle's pop is in it and
+      // the operation slice has long been closed, and it falls with each
+      // decision that still comes. The reset mark follows the last of those
+      // decisions, and the rest are then drained. drain_pending stands for
+      // a count above zero, which keeps out_pop off an adder and a count
+      // compare.
       drain_load <= engine_reset_seen;
-      if (engine_reset_seen) begin
+      if (engine_reset_seen)
+        mark_wait <= 1'b1;
+
+      if (mark_taken) begin
+        mark_wait     <= 1'b0;
         draining      <= 1'b1;
-        drain_pending <= 1'b0;
-        drain_left    <= '0;
-        dec_held      <= 1'b0;
-      end else if (drain_load) begin
-        drain_pending <= out_count != '0;
-        drain_left    <= out_count;
+        drain_pending <= drain_left != '0;
       end else if (draining) begin
         if (drain_release) begin
           drain_pending <= drain_left != 7'd1;
@@ -574,6 +579,11 @@ module switch_core
         if (drain_left == '0 || (drain_left == 7'd1 && drain_release))
           draining <= 1'b0;
       end
+
+      if (drain_load)
+        drain_left <= out_count;
+      else if (mark_wait && (dec_enqueue || dec_release) && drain_left != '0)
+        drain_left <= drain_left - 1'b1;
     end
   end
 
@@ -1042,6 +1052,8 @@ module switch_core
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n && mark_taken && (!mark_wait || drain_load))
+      $error("switch_core: engine reset mark taken before the reset was seen");
     if (rst_n && out_stale_q && (dec_held || drain_release))
       $error("switch_core: oldest entry read with a lagging register, held %0b, drain %0b",
              dec_held, drain_release);
