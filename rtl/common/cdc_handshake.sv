@@ -59,16 +59,15 @@ module cdc_handshake #(
   logic [WIDTH-1:0] held_data_q;
 
   always_ff @(posedge src_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) begin
-      request_q   <= 1'b0;
-      held_data_q <= '0;
-    end else if (src_valid && src_ready) begin
-      request_q   <= 1'b1;
-      held_data_q <= src_data;
-    end else if (request_q && acknowledge_at_src) begin
-      request_q   <= 1'b0;
-    end
+    if (!src_side_rst_n)                        request_q <= 1'b0;
+    else if (src_valid && src_ready)            request_q <= 1'b1;
+    else if (request_q && acknowledge_at_src)   request_q <= 1'b0;
   end
+
+  // The held bus has no reset, because the destination may capture it in
+  // the cycles before it sees a source reset.
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) held_data_q <= src_data;
 
   sync_level u_acknowledge_sync (
     .clk   (src_clk),

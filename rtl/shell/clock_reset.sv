@@ -294,7 +294,6 @@ module clock_reset #(
 
   reset_sync u_sys_reset         (.clk(clk_sys),    .arst_n(hard_n & ~hold_q[0]), .rst_n(rst_sys_n));
   reset_sync u_engine_hard_reset (.clk(clk_engine), .arst_n(hard_n),              .rst_n(rst_engine_hard_n));
-  reset_sync u_sdram_reset       (.clk(clk_sdram),  .arst_n(hard_n & ~hold_q[2]), .rst_n(sdram_sync_n));
 
   // Engine soft reset
   // Logic on rst_engine_hard_n takes engine outputs as data, so the soft
@@ -327,6 +326,28 @@ module clock_reset #(
   end
 
   assign rst_engine_sys_n = engine_open_q;
+
+  // SDRAM soft reset
+  // The trace settings survive a clk_sdram reset and take the command
+  // registers as data, so this soft reset is also asserted on an edge of
+  // its own clock.
+  logic                                  sdram_hold_at_sdram;
+  (* async_reg = "true" *) logic [1:0]   sdram_sync_rst_q;
+
+  sync_level #(.RESET_VALUE(1'b1)) u_sdram_hold_sync (
+    .clk   (clk_sdram),
+    .rst_n (hard_n),
+    .d     (hold_q[2]),
+    .q     (sdram_hold_at_sdram)
+  );
+
+  always_ff @(posedge clk_sdram or negedge hard_n) begin
+    if (!hard_n)                  sdram_sync_rst_q <= '0;
+    else if (sdram_hold_at_sdram) sdram_sync_rst_q <= '0;
+    else                          sdram_sync_rst_q <= {sdram_sync_rst_q[0], 1'b1};
+  end
+
+  assign sdram_sync_n = sdram_sync_rst_q[1];
 
   // Receive and USB domains
   // The pin and lock clear each run flop directly, and the flop alone drives
