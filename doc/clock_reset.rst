@@ -16,8 +16,10 @@ USB clock from the bridge. Every pair of clock domains is treated as
 asynchronous, including two PLL outputs, and every signal that passes between
 two domains goes through one of the crossings of section 5.
 
-Each domain has its own reset, asserted asynchronously and released on two
-edges of its own clock by a ``reset_sync``. The reset of a domain is the
+Each domain has its own reset, released on two edges of its own clock. The
+pin and lock assert every reset asynchronously. The engine and SDRAM soft
+resets are asserted on an edge of their own clock, because logic on the hard
+reset of the same clock takes their flops as data. The reset of a domain is the
 combination of the reset pin, PLL lock, a soft reset from the register file
 and, for the receive and USB domains, loss of the domain clock. The sources
 that are held in ``clk_sys`` are merged in one flop per domain before they
@@ -109,11 +111,12 @@ controller watches it with its own 60 ns timeout and slip check, and holds
 itself and the ``clk_sdram`` part of trace capture in reset while the clock
 is lost (specification, sections 18.6 and 19.6).
 
-A receive domain leaves reset 4 to 14 RXC cycles (32 to 112 ns) after the
+A receive domain leaves reset 5 to 15 RXC cycles (40 to 120 ns) after the
 first edge of its returning clock. The delay is made up of up to 8 cycles
 until the divider toggles, two ``clk_sys`` cycles in the synchronizer, one
-each for the monitor and the run flop, and two receive edges in
-``reset_sync``, with one more cycle allowed for a metastable first stage. A
+each for the monitor, the run flop and the receive run flop (section 3.3),
+and two receive edges in ``reset_sync``, with one more cycle allowed for a
+metastable first stage. A
 frame that the PHY starts with the returning clock is therefore not
 received, and it is counted in rx_cut (section 3.4).
 
@@ -122,8 +125,21 @@ received, and it is counted in rx_cut (section 3.4).
 
 What a reset of each domain alone does is given in the following table.
 Every crossing has a reset bridge (section 5.2), so the other side of each
-crossing that touches the domain is flushed and holds its ready and valid
-outputs low for the same time.
+crossing that touches the domain is flushed as well. It enters its reset on
+the third or fourth edge of its own clock after the domain, and holds
+its ready and valid outputs low until both sides have been in reset.
+
+The engine and receive resets start from flops in ``clk_sys``, and the
+``clk_sys`` sides of their crossings close on those flops, before the
+domain reset itself. An engine soft reset closes the operation FIFO and the
+host access crossing on ``rst_engine_sys_n``, and the engine reset follows
+on the third or fourth ``clk_engine`` edge after it. A receive reset closes
+the ``clk_sys`` side of the RX FIFO and the pause crossing on ``rx_open[i]``
+(the run flop), and the receive reset follows from a second run flop one
+cycle later. No ``clk_sys`` port of these crossings therefore accepts a
+transfer once the reset has begun. The SDRAM soft reset is likewise taken
+into ``clk_sdram`` through a synchronizer and asserted on a ``clk_sdram``
+edge, because the trace settings take the command registers as data.
 
 ============== ==========================================================================================
 domain         effect of its reset alone
@@ -133,12 +149,16 @@ domain         effect of its reset alone
                for 256 cycles after the reset, so the engine sees every port go down. The host port,
                the register file, the MDIO master and the PHY reset pin are on ``rst_sys_hard_n`` and
                are not touched, so the host gets the reply to its SOFT_RESET write.
-``clk_engine`` The engine pipeline is cut off. The operation and decision FIFOs and the host access
-               crossing are flushed, the port-level synchronizers of the engine read all ports down,
-               and ``engine_reset_seen`` pulses in ``clk_sys`` two to three cycles after the reset is
-               asserted, so that switch_core drops every frame whose operation had no decision. The
-               write side of the trace record FIFO is on ``rst_engine_hard_n``, so the records already
-               in it are kept.
+``clk_engine`` The engine pipeline is cut off, so an output due after the reset edge is never emitted.
+               The operation FIFO and the host access crossing are flushed, and the port-level
+               synchronizers of the engine read all ports down. The write sides of the decision FIFO
+               and of the trace record FIFO are on ``rst_engine_hard_n``, so every decision and record
+               written before the reset is delivered. In the first cycle of the reset the shell writes a
+               reset mark into the decision FIFO behind the last decision. ``engine_reset_seen`` pulses
+               in ``clk_sys`` two to three cycles after the reset is asserted, and switch_core counts
+               the frames whose operation it had handed to the engine crossing. It pairs the decisions that
+               still arrive with the oldest of them, and when it takes the mark it drops the rest,
+               whose operation had no decision, with DROP_RESET.
 ``clk_sdram``  The SDRAM controller drops a held request and its read words in flight. The returned
                clock side takes the SDRAM pins to their reset state two or three of its cycles later,
                and the SDRAM is initialized again after the reset (specification, section 19.7). The
@@ -361,6 +381,9 @@ FIFO, descriptor, link and counter memories     ``cdc_async_fifo``,     read onl
 reply, record and read data registers           ``host_bridge``,        taken only with a valid flag that has a reset
                                                 ``register_file``,
                                                 ``skid_buffer``
+held bus of a handshake (``held_data_q``)       ``cdc_handshake``       captured only under a request that has a reset; the
+                                                                        destination can capture it in the cycles before it
+                                                                        sees a source reset, so a reset must not change it
 worker address table                            ``worker_table``        has no reset value; see below
 SDRAM run synchronizer (``u_phy.u_run_sync``)   ``sdram_phy``           starts at zero from configuration and holds the SDRAM
                                                                         pins in their reset state until ``core_rst_n`` has
@@ -387,7 +410,8 @@ crossing testbenches start at the second edge of each clock and
 3.7 Reset Copies in ``clk_sdram``
 ---------------------------------
 
-The SDRAM PHY lies by the SDRAM pins, apart from ``u_sdram_reset``, and its
+The SDRAM PHY lies by the SDRAM pins, apart from the reset stages
+(``sdram_sync_rst_q``), and its
 CS# flop (``deselect_pin_q``) is clocked on the falling edge, so the release
 of its clear has half a ``clk_sdram`` period. The synchronizer is therefore
 a root as in section 3.5. It sets an active-high flop (``sdram_root_q``),
@@ -515,13 +539,14 @@ MDIO pin            ``clk_sys``       MDIO read data                   ``u_mdio.
 ``clk_sdram``       ``sdram_clk_fb``  commands and read requests       ``u_sdram.u_phy``, command ring (spec. 19.6)        sync_first, fifo_read
 ``sdram_clk_fb``    ``clk_sdram``     read records, alive toggle       ``u_sdram.u_phy``, return FIFO (spec. 19.6)         sync_first, fifo_read
 ``clk_sys``         every domain      reset requests                   ``u_clock_reset`` run and hold flops                 reset_sync
-either side         both sides        reset of a FIFO or handshake     ``reset_sync`` of each side, on the AND of both      reset_sync
+``clk_sys``         ``clk_engine``    engine soft reset request        ``u_clock_reset.u_engine_hold_sync``, two flops      sync_first
+``clk_sys``         ``clk_sdram``     SDRAM soft reset request         ``u_clock_reset.u_sdram_hold_sync``, two flops       sync_first
+either side         other side        bridge waiting flag, side reset  ``u_waiting_sync``, ``u_side_sync`` of each side     sync_first
 RX FIFO read reset  ``clk_sys``       FIFO active flag                 ``g_port[i].u_mac_counters.u_active_sync``           same clock
 =================== ================= ================================ =================================================== ============
 
-The read side of each RX FIFO leaves reset on a ``clk_sys`` edge but enters
-it without regard to ``clk_sys``, so its active flag is a ``clk_sys`` level
-whose falling edge is asynchronous. ``mac_counters`` takes it through a
+The read side of each RX FIFO enters and leaves reset on ``clk_sys`` edges
+(section 5.2). ``mac_counters`` still takes its active flag through a
 two-flop synchronizer before any flop samples it, and its drop-event arming
 is cleared by the flag itself as a reset. The synchronized flag lags by two
 cycles. This is safe because the first word after a read-side reset leaves
@@ -550,13 +575,30 @@ existing rules to them.
 5.2 Reset Bridge
 ----------------
 
-``cdc_async_fifo`` and ``cdc_handshake`` take one reset from each side. The
-AND of the two resets clears both sides at once, and each side leaves reset
-through its own ``reset_sync``, so both pointer sets restart from zero.
-While either side is in reset, ``wr_ready``, ``rd_valid``, ``src_ready`` and
-``dst_valid`` are low. The write side also reports ``wr_active``, which
-``mac_rx`` uses to drop a frame whose read side was flushed, and
-``wr_level``, from which it keeps one FIFO word free for the status word.
+``cdc_async_fifo``, ``cdc_handshake`` and ``engine_link`` take one reset
+from each side, and each side has a ``reset_bridge``. Its own reset clears
+the side asynchronously and sets its waiting flag, which stays set until the
+other side's reset output has been seen low. The other side takes the
+waiting flag through a two-flop synchronizer and enters reset on an edge of
+its own clock. A side leaves reset on two edges of its own clock once its
+own reset is released, the other side is not waiting and its own waiting
+flag is clear. A reset of any width therefore reaches both sides, and both
+pointer sets restart from zero.
+
+Each side's outputs change only on an edge of its own clock or with the
+reset of its own domain, so the logic around a side takes them as data
+without a synchronizer. The other side enters reset on the third or fourth
+edge of its clock after the request, and until then its ready and valid
+outputs keep working. A word written there in that time is flushed. While a side is in
+reset, ``wr_ready``, ``rd_valid``, ``src_ready`` and ``dst_valid`` are low.
+The write side also reports ``wr_active``, which ``mac_rx`` uses to drop a
+frame whose read side was flushed, and ``wr_level``, from which it keeps one
+FIFO word free for the status word.
+
+A side whose clock has stopped cannot see the other side's request. The
+other side then stays in reset until the stopped side is reset by its own
+domain, which clock loss does for the receive and USB domains and
+``core_rst_n`` for the returned SDRAM clock, and until that reset ends.
 
 5.3 Routed Bounds
 -----------------
@@ -594,22 +636,25 @@ write is timed in the source domain and the read from the address in the
 destination domain, and together they stay within this bound while both
 clocks meet their targets.
 
-**Reset bridge** (reset_sync). Assertion is asynchronous. The destination
-flops are cleared whenever the request arrives, with or without a clock, and
-nothing in the destination samples the request as data, so the assertion
+**Reset request** (reset_sync). Assertion is asynchronous. The flops of a
+domain are cleared whenever its reset arrives, with or without a clock.
+Every flop outside the domain that takes one of them as data is either
+cleared by the same reset, takes it through a synchronizer, or sees the
+reset asserted on an edge of its own clock (the engine and SDRAM soft
+resets, the ``clk_sys`` sides of the engine and receive crossings and every
+side of a reset bridge that the other side resets), so the assertion
 needs no bound. The request lasts at least 16 ``clk_sys`` cycles (a soft
 reset) or the whole clock loss, and both of its edges take the same path, so
 it arrives with its width intact. The other side of each crossing learns of
-the reset only through its own reset bridge, which takes the destination's
-reset after the synchronizer, so no ordering depends on the delay. The
-release has two conditions.
+the reset only through its reset bridge (section 5.2), whose synchronizers
+are bounded as sync_first. The release has two conditions.
 
 * The last stage of the synchronizer must leave reset before the first stage
   can hand it a one, or it could go metastable with its input high. The
   first stage hands on a one no sooner than one destination period after its
   own release, so the release must reach all stages within
   *T*\ :sub:`d` − *t*\ :sub:`rec` of each other.
-* The release latency of section 3.2 (4 to 14 receive cycles after a
+* The release latency of section 3.2 (5 to 15 receive cycles after a
   returning clock) counts one destination period from the run flop's edge to
   the first stage. The arrival must therefore stay within
   *T*\ :sub:`d` − *t*\ :sub:`rec`.
@@ -617,20 +662,19 @@ release has two conditions.
 *t*\ :sub:`rec` is the recovery time of a slice flop's LSR input, 0.29 ns
 in the nextpnr timing model. A path from the reset pin or PLL lock is an
 asynchronous input and is not bounded. The latency condition is needed only
-by the domain resets. The reset bridges inside a FIFO or handshake need only
-the first condition, because each side restarts from zero whenever it
-leaves reset, but the check applies both to every reset synchronizer.
+by the domain resets. The release stages of a reset bridge take only the
+reset of their own side asynchronously and need only the first condition,
+because each side restarts from zero whenever it leaves reset, but the check
+applies both to every reset synchronizer.
 
-The ``clk_sys`` request of the reset bridges of ``g_port[i].u_rx_fifo`` and
-``g_port[i].u_pause_crossing`` comes from ``rst_sys_local_n[i]``, the copy
-of their own port slice (section 3.5). Its net and the AND gate of the
-bridge therefore lie within the slice, and the arrival at the
-``rx_clk[i]`` synchronizer is a short local path. When these bridges took
-``rst_sys_n`` itself, the request crossed the die on a net with more than
-10,000 loads, and the pause crossings missed the bound on some seeds (up to
-8.57 ns against 7.71 ns in runs 6 to 8). The bound is unchanged. With the
-copies the worst arrival of these bridges per seed is 2.08 to 3.62 ns in
-runs 9 and 10.
+The ``clk_sys`` reset of the bridges of ``g_port[i].u_rx_fifo`` and
+``g_port[i].u_pause_crossing`` is the AND of ``rst_sys_local_n[i]``, the
+copy of their own port slice (section 3.5), and ``rx_open[i]``. The gate
+and the bridge's waiting flag lie within the slice, so the arrival at the
+``rx_clk[i]`` synchronizer of the bridge is a short local path. A request
+from ``rst_sys_n`` itself crossed the die on a net with more than 10,000
+loads and missed the bound on some seeds (up to 8.57 ns against 7.71 ns in
+runs 6 to 8).
 
 The bounds that the routed check applies are given in the following table,
 for the destination clocks of this plan. *T*\ :sub:`s` is 8 ns for every
@@ -698,8 +742,9 @@ fail.
 testbench                checks                                                                  planted bug caught
 ======================== ======================================================================= ==========================
 ``cdc_async_fifo_tb``    order under stalls, full and empty, reset of each side alone and         ready high in reset,
-                         overlapping, nothing transferred during reset, first access after        binary pointer
-                         reset (depth 16 and 32 in LUT RAM and block RAM, 2,048 in block RAM)
+                         overlapping, each side closed at once on its own reset and by its        binary pointer
+                         fourth edge on the other's, first access after reset (depth 16 and
+                         32 in LUT RAM and block RAM, 2,048 in block RAM)
 ``cdc_handshake_tb``     order, reset of each side alone                                          early acknowledge release
 ``sync_reset_tb``        latency of release and level, assertion without a clock                   none
 ``clock_reset_tb``       PLL outputs and phase, each soft reset alone, RXC stopped for 100 µs,    divider in domain reset,

@@ -93,8 +93,9 @@ decision is that of release 1.
 ---------
 
 A reset of the engine domain alone cuts off every operation in the pipeline
-without a decision. The shell sees ``engine_reset_seen`` and drops every frame
-whose operation had no decision, with cause "engine reset", counted per
+without a decision. Every decision that left the engine before the reset
+reaches the shell, and its frame is forwarded. The shell then drops every
+frame whose operation had no decision, with cause "engine reset", counted per
 ingress port, and frees its pages. The host port answers an engine access in
 flight with status 3. The first operation after the reset is accepted in
 frame 0, and a host access offered in the first cycle of frame 0 is accepted

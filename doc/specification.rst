@@ -798,8 +798,9 @@ The engine domain reset (the pin or the engine soft reset) clears everything
 else: the pipeline, the stash, the loads and period counts, the spill limits
 (to 64), the session counts, the applied port levels (all ports down), the
 frame number and the epoch. Operations in the
-pipeline are lost without a decision, and the shell drops the frames it had
-sent with cause "engine reset", counted per port. The table SRAMs keep their
+pipeline are lost without a decision, and the shell drops their frames with
+cause "engine reset", counted per port. A decision that left the engine
+before the reset reaches the shell, and its frame is forwarded. The table SRAMs keep their
 contents through a reset.
 
 After the reset is released the initialization pass writes row *i* of both

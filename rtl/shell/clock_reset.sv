@@ -297,8 +297,8 @@ module clock_reset #(
 
   // Engine soft reset
   // Logic on rst_engine_hard_n takes engine outputs as data, so the soft
-  // reset is asserted on a clk_engine edge, two or three cycles after the
-  // hold flop. The clk_sys sides of the engine crossings close on the hold
+  // reset is asserted on the third or fourth clk_engine edge after the hold
+  // flop. The clk_sys sides of the engine crossings close on the hold
   // flop itself (rst_engine_sys_n), before the engine reset reaches them.
   logic                                  engine_hold_at_engine;
   (* async_reg = "true" *) logic [1:0]   engine_sync_rst_q;
