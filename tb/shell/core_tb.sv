@@ -484,6 +484,8 @@ module core_tb;
   int         ops_wrong_kind = 0;
   int         drop_worker = -1;         // decide ACT_DROP for this worker
   logic       reset_pulse = 1'b0;
+  bit         mark_pending = 1'b0;
+  longint     mark_at = 0;
 
   function automatic decision_t decide(packet_op_t operation);
     decision_t d;
@@ -523,6 +525,12 @@ module core_tb;
     end
     if (decision_out && dec_ready)
       decision_out = 1'b0;
+    if (!decision_out && mark_pending && now >= mark_at) begin
+      decision_q        = '0;
+      decision_q.action = ACT_RESET;
+      decision_out      = 1'b1;
+      mark_pending      = 1'b0;
+    end
     if (!decision_out && !engine_hold && engine_queue.size() != 0
         && engine_queue[0].time_in + 40 <= now && now >= next_decision) begin
       decision_q    = decide(engine_queue[0].operation);
@@ -539,10 +547,14 @@ module core_tb;
     engine_reset_seen <= reset_pulse;
   end
 
+  // A decision already offered has left the engine and stays. The reset
+  // mark follows it, as the shell writes it behind the last decision, and
+  // reaches switch_core some cycles after engine_reset_seen.
   task automatic engine_reset();
     @(negedge clk);
     engine_queue.delete();
-    decision_out    = 1'b0;
+    mark_pending    = 1'b1;
+    mark_at         = now + 8;
     engine_ready_at = now + INIT_SYS;
     reset_pulse     = 1'b1;
     @(negedge clk);
