@@ -381,6 +381,9 @@ FIFO, descriptor, link and counter memories     ``cdc_async_fifo``,     read onl
 reply, record and read data registers           ``host_bridge``,        taken only with a valid flag that has a reset
                                                 ``register_file``,
                                                 ``skid_buffer``
+reset bridge synchronizers (``u_waiting_sync``, ``reset_bridge``          follow the other side on every edge; every reset of a
+``u_side_sync``)                                                        side lasts at least two edges of its clock, so the level
+                                                                        seen at the release was sampled after the reset began
 held bus of a handshake (``held_data_q``)       ``cdc_handshake``       captured only under a request that has a reset; the
                                                                         destination can capture it in the cycles before it
                                                                         sees a source reset, so a reset must not change it

@@ -12,19 +12,23 @@ module reset_bridge (
 );
 
   // Other side, through synchronizers
+  // They have no reset, so that they follow the other side through a reset
+  // of this side and the release takes two edges as without the bridge.
+  // Every reset here lasts at least two edges of its clock, so the level
+  // seen at the release was sampled after the reset began.
   logic other_waiting_seen;
   logic other_side_running;
 
-  sync_level #(.RESET_VALUE(1'b1)) u_waiting_sync (
+  sync_level u_waiting_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (other_waiting),
     .q     (other_waiting_seen)
   );
 
-  sync_level #(.RESET_VALUE(1'b1)) u_side_sync (
+  sync_level u_side_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (other_side_rst_n),
     .q     (other_side_running)
   );
