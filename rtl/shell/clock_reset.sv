@@ -298,8 +298,8 @@ module clock_reset #(
   // Engine soft reset
   // Logic on rst_engine_hard_n takes engine outputs as data, so the soft
   // reset is asserted on the third or fourth clk_engine edge after the hold
-  // flop. The clk_sys sides of the engine crossings close on the hold
-  // flop itself (rst_engine_sys_n), before the engine reset reaches them.
+  // flop. The clk_sys sides of the engine crossings close on a copy of the
+  // hold flop (rst_engine_sys_n), before the engine reset reaches them.
   logic                                  engine_hold_at_engine;
   (* async_reg = "true" *) logic [1:0]   engine_sync_rst_q;
 
@@ -350,8 +350,8 @@ module clock_reset #(
   assign sdram_sync_n = sdram_sync_rst_q[1];
 
   // Receive and USB domains
-  // The pin and lock clear each run flop directly, and the flop alone drives
-  // its domain's reset synchronizer, so no logic and no path of the base
+  // The pin and lock clear each run flop directly, and a run flop alone
+  // drives its domain's reset synchronizer, so no logic and no path of the base
   // reset reach the asynchronous input from clk_sys. The clear is released
   // without regard to clk_sys, which is safe because the clock monitors hold
   // the flop's input low for two more edges.
