@@ -23,14 +23,32 @@ module cdc_handshake #(
   // --------------------------------------------------------------------------
   // Reset bridge
   // --------------------------------------------------------------------------
-  logic both_rst_n;
+  logic src_waiting;
+  logic dst_waiting;
+  // A side reset is also taken as data by the other side's synchronizer
+  // and by the ready and valid gating of its own side.
+  /* verilator lint_off SYNCASYNCNET */
   logic src_side_rst_n;
   logic dst_side_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
-  assign both_rst_n = src_rst_n & dst_rst_n;
+  reset_bridge u_src_reset (
+    .clk              (src_clk),
+    .rst_n            (src_rst_n),
+    .other_waiting    (dst_waiting),
+    .other_side_rst_n (dst_side_rst_n),
+    .waiting          (src_waiting),
+    .side_rst_n       (src_side_rst_n)
+  );
 
-  reset_sync u_src_reset (.clk(src_clk), .arst_n(both_rst_n), .rst_n(src_side_rst_n));
-  reset_sync u_dst_reset (.clk(dst_clk), .arst_n(both_rst_n), .rst_n(dst_side_rst_n));
+  reset_bridge u_dst_reset (
+    .clk              (dst_clk),
+    .rst_n            (dst_rst_n),
+    .other_waiting    (src_waiting),
+    .other_side_rst_n (src_side_rst_n),
+    .waiting          (dst_waiting),
+    .side_rst_n       (dst_side_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Source: hold the bus, raise request, drop it on acknowledge
@@ -41,16 +59,15 @@ module cdc_handshake #(
   logic [WIDTH-1:0] held_data_q;
 
   always_ff @(posedge src_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) begin
-      request_q   <= 1'b0;
-      held_data_q <= '0;
-    end else if (src_valid && src_ready) begin
-      request_q   <= 1'b1;
-      held_data_q <= src_data;
-    end else if (request_q && acknowledge_at_src) begin
-      request_q   <= 1'b0;
-    end
+    if (!src_side_rst_n)                        request_q <= 1'b0;
+    else if (src_valid && src_ready)            request_q <= 1'b1;
+    else if (request_q && acknowledge_at_src)   request_q <= 1'b0;
   end
+
+  // The held bus has no reset, because the destination may capture it in
+  // the cycles before it sees a source reset.
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) held_data_q <= src_data;
 
   sync_level u_acknowledge_sync (
     .clk   (src_clk),
