@@ -156,6 +156,57 @@ pad-flop-selfcheck:
 	  else echo "pad-flop-selfcheck: $$case failed for another reason"; status=1; fi; done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Foreign asynchronous resets taken as data
+# ----------------------------------------------------------------------------
+# The check reads a gate netlist of its own, because synth-top keeps the
+# names of only half its flops and few of the control flops it reports.
+RESET_USE_DIR        := $(BUILD)/reset_use
+RESET_USE_EXEMPTIONS := scripts/reset_use_exemptions.txt
+RESET_USE_CHECK       = python3 scripts/reset_use_check.py
+reset_use_netlist     = yosys -q -l $(RESET_USE_DIR)/$(3).log -p "read_slang -D SYNTHESIS --top $(1) $(2); \
+                          hierarchy -check -top $(1); proc; flatten; opt_clean; memory -nomap; opt_clean; \
+                          $(if $(4),,techmap; opt_clean;) write_json $(RESET_USE_DIR)/$(3).json"
+
+.PHONY: reset-use-check reset-use-selfcheck
+reset-use-check:
+	@mkdir -p $(RESET_USE_DIR)
+	python3 scripts/stage.py $(RESET_USE_DIR)/top.json.stamp $(RTL_SYNTH) -- \
+	    $(call reset_use_netlist,rpc_switch_top,$(RTL_SYNTH),top)
+	$(RESET_USE_CHECK) $(RESET_USE_DIR)/top.json $(RESET_USE_EXEMPTIONS) > $(RESET_USE_DIR)/top.txt; \
+	  status=$$?; cat $(RESET_USE_DIR)/top.txt; exit $$status
+
+# A flag on a soft reset counted on the hard reset of the same clock. The
+# planted copies take the flag without the synchronizer, and then hold the
+# request in the counter's own clock, which the clock rule accepts.
+RESET_USE_SELF = $(RESET_USE_DIR)/self
+RESET_USE_LIBS = rtl/common/reset_sync.sv rtl/common/sync_level.sv
+RESET_USE_CASE = tests/cases/reset_use_top.sv
+reset_use_fails = { ! $(RESET_USE_CHECK) $(1) > $(RESET_USE_SELF)/$(3).out 2>&1; } && \
+                  grep -q '$(2)' $(RESET_USE_SELF)/$(3).out && echo "reset-use-selfcheck: $(3) fails: $(2)" || \
+                  { cat $(RESET_USE_SELF)/$(3).out; echo "reset-use-selfcheck: $(3) did not fail with $(2)"; exit 1; }
+
+reset-use-selfcheck:
+	@mkdir -p $(RESET_USE_SELF)
+	sed 's/else if (valid_at_hard)/else if (valid_q)      /' $(RESET_USE_CASE) > $(RESET_USE_SELF)/direct.sv
+	sed 's/posedge clk_request/posedge clk_sink/' $(RESET_USE_SELF)/direct.sv > $(RESET_USE_SELF)/own_clock.sv
+	! cmp -s $(RESET_USE_CASE) $(RESET_USE_SELF)/direct.sv
+	! cmp -s $(RESET_USE_SELF)/direct.sv $(RESET_USE_SELF)/own_clock.sv
+	$(call reset_use_netlist,reset_use_top,$(RESET_USE_LIBS) $(RESET_USE_CASE),self/good)
+	$(call reset_use_netlist,reset_use_top,$(RESET_USE_LIBS) $(RESET_USE_SELF)/direct.sv,self/direct)
+	$(call reset_use_netlist,reset_use_top,$(RESET_USE_LIBS) $(RESET_USE_SELF)/own_clock.sv,self/own_clock)
+	$(call reset_use_netlist,reset_use_top,$(RESET_USE_LIBS) $(RESET_USE_CASE),self/words,words)
+	printf 'count_q | valid_q | hold_q\n' > $(RESET_USE_SELF)/bad_row.txt
+	$(RESET_USE_CHECK) $(RESET_USE_SELF)/good.json $(RESET_USE_EXEMPTIONS)
+	$(RESET_USE_CHECK) $(RESET_USE_SELF)/own_clock.json $(RESET_USE_EXEMPTIONS) --accepted | tee $(RESET_USE_SELF)/own_clock.txt
+	grep -q 'ACCEPTED (own clock) count_q takes valid_q, root hold_q' $(RESET_USE_SELF)/own_clock.txt
+	$(RESET_USE_CHECK) $(RESET_USE_SELF)/direct.json tests/cases/reset_use_exemption.txt
+	@$(call reset_use_fails,$(RESET_USE_SELF)/direct.json $(RESET_USE_EXEMPTIONS),USE count_q .* takes valid_q.* root hold_q,direct)
+	@$(call reset_use_fails,$(RESET_USE_SELF)/good.json tests/cases/reset_use_exemption.txt,exemption matches no use,stale)
+	@$(call reset_use_fails,$(RESET_USE_SELF)/good.json $(RESET_USE_SELF)/bad_row.txt,unparsed line,unparsed)
+	@$(call reset_use_fails,$(RESET_USE_SELF)/words.json $(RESET_USE_EXEMPTIONS),unknown cell types,words)
+	@$(call reset_use_fails,$(RESET_USE_SELF)/missing.json $(RESET_USE_EXEMPTIONS),cannot read,missing)
+
+# ----------------------------------------------------------------------------
 # Place and route, one seed (PNR_SEED) into its own folder
 # ----------------------------------------------------------------------------
 # Router2 brings this design down to a few hundred overused wires and then
