@@ -686,6 +686,88 @@ name            flop
 ``sync_rst_q``  stages of a reset synchronizer
 =============== ======================================================================
 
+5.6 Reset Use Check
+-------------------
+
+The domain resets of section 3.1 are asserted without regard to the clocks
+of other domains, and the reset bridge of section 5.2 flushes both sides of
+a crossing whenever either reset is asserted. A flop cleared in this way
+changes at an untimed moment, because no tool times a path through an
+asynchronous clear. A flop that the same reset does not clear must
+therefore not take it as data, in its data, enable or synchronous reset
+cone, unless it passes a synchronizer first or that reset is asserted on
+the consumer's own clock. ``scripts/reset_use_check.py`` finds every such
+use in the device, and ``make reset-use-check`` runs it.
+
+The check reads a gate netlist of ``rpc_switch_top`` that Yosys makes for it
+alone (``read_slang``, ``proc``, ``flatten``, ``memory -nomap``,
+``techmap``), which takes about 35 s. The ``synth-top`` netlist is not used,
+because synthesis names only about half of its flops after their registers,
+and few of the control flops that the check reports. The gate netlist keeps
+every register, reset net and memory port of the RTL under its own name.
+
+The asynchronous clear or preset of each flop is traced back through logic
+to its roots. A flop fed only by constants and by other such flops is passed
+through, and its clock is noted. These are the stages of each
+``reset_sync`` and the reset copies of sections 3.5 and 3.7. Any other flop
+on the way is a root, as are the reset pin and the PLL lock. The roots of
+the device are given in the following table.
+
+================================= ================================================ ===========================
+root                              asserts                                          clock
+================================= ================================================ ===========================
+``rst_button_n``, PLL lock        every reset                                      none
+``u_clock_reset.hold_q[0]``       ``rst_sys_n`` and, through the bridges, the      ``clk_sys``
+                                  far side of every crossing on it
+``u_clock_reset.hold_q[1]``       ``rst_engine_n`` and its crossings               ``clk_sys``
+``u_clock_reset.hold_q[2]``       ``rst_sdram_n`` and its crossings                ``clk_sys``
+``u_clock_reset.run_q[p]``        ``rst_rx_n[p]`` (soft reset or RXC loss) and     ``clk_sys``
+                                  both sides of the RX FIFO and pause crossing
+``u_clock_reset.run_q[8]``        ``rst_usb_n`` and both host FIFOs                ``clk_sys``
+``u_trace.loss_hold_q``           ``clk_sdram`` part of trace capture while the    ``clk_sdram``
+                                  returned clock is lost, and its crossings
+``u_sdram.u_phy.lost_q``          SDRAM controller while the returned clock is     ``clk_sdram``
+                                  lost
+``u_sdram.u_phy.deselect_pin_q``  CS# preset                                       ``clk_sdram``, falling edge
+================================= ================================================ ===========================
+
+A consumer is every flop with an asynchronous reset and every memory port.
+A memory port has no reset of its own, so it is judged against the roots
+that clear every source of its address, because the pointer that addresses
+it is what decides whether its contents are used. A register without a reset
+is not judged, because it holds data that a valid flag qualifies, and the
+flag is judged. For each consumer, every root of every source in its cone is
+taken in turn, and the use is accepted in the cases given in the following
+table. Any other use fails the check.
+
+========================================================= =================================================
+case                                                      accepted because
+========================================================= =================================================
+the root also clears the consumer                         both are cleared, and both restart together
+the root and every flop passed through run on the         the reset is asserted on the consumer's clock
+consumer's clock
+the consumer is the first stage of a synchronizer         the crossing is listed in section 5.1
+(``sync_meta_q``)
+a row of ``scripts/reset_use_exemptions.txt`` names the   the reason written in that row, which must match
+consumer, source and root                                 a use or the check fails
+========================================================= =================================================
+
+The second case follows this plan, in which a reset is asserted by a flop
+of its own domain. The delay from that flop through the clears is not
+bounded by this check or by the routed check of section 5.4. ``--accepted``
+lists the uses of the second and third cases.
+
+The check also fails on a cell type that it does not model, an undriven net
+in a traced cone, an unparsed exemption row and a netlist that cannot be
+read. ``make reset-use-selfcheck`` synthesizes ``tests/cases/reset_use_top.sv``,
+a flag on a soft reset counted on the hard reset of the same clock, and
+requires the check to pass on it as written, where the flag passes a
+``sync_level``, and to fail on a copy that takes the flag directly. A
+second copy, whose soft reset request is held in the counter's own clock,
+must pass by the second case. The self-check also requires the check to
+fail on a stale and an unparsed exemption row, on a netlist without
+``techmap`` and on a missing netlist.
+
 6. Verification
 ===============
 

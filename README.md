@@ -44,6 +44,7 @@ Murphi protocol models in `formal`, and the lab host tool in `sw`.
 | `make engine-tb-stimulus`, `make top-tb-stimulus` | one seed (`ENGINE_TB_SEED`, `TOP_TB_SEED`) in the plain, coverage and random-start builds, every stimulus digest equal |
 | `make engine-tb-xinit`, `make top-tb-random-start` | the engine testbench's CI scenarios and cases, and the top-level short list, from random start values (`--x-initial unique`, `+verilator+rand+reset+2`) |
 | `make engine-tb-judge-selfcheck`, `make lane-check-selfcheck` | the known-miss judge failing a listed case on a wrong outcome, and the lane check failing on merged and missing cfg bus stage copies |
+| `make reset-use-check`, `make reset-use-selfcheck` | flops that take a source cleared by another domain's asynchronous reset without a synchronizer (clock and reset plan, section 5.6), on a gate netlist of the whole device, and the check seen to pass on a synchronized flag and fail on the flag taken directly (CI step reset-use) |
 | `python3 -m rpchost ...` (with `PYTHONPATH=sw`) | the lab host tool over the USB FIFO bridge or the top-level testbench's sockets (`doc/host_tool.rst`) |
 | `make host-tool-regmap-check`, `make host-tool-test`, `make host-tool-sim` | the host tool's register map regenerated from the RTL and compared with the register tables; its unit tests (scripted streams, an emulated switch, the decoder against the model's trace stream); the tool against the top-level testbench in socket mode (CI steps host-tool-regmap, host-tool-unit and host-tool-sim) |
 | `make host-tool-sim-line-rate`, `make host-tool-test-selfcheck` | counter reads at 64-byte line rate on seeds 1 to 3 (DR-22), and 21 planted faults in a copy of the tool, each caught, outside CI |
