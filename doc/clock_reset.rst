@@ -703,8 +703,8 @@ The check reads a gate netlist of ``rpc_switch_top`` that Yosys makes for it
 alone (``read_slang``, ``proc``, ``flatten``, ``memory -nomap``,
 ``techmap``), which takes about 35 s. The ``synth-top`` netlist is not used,
 because synthesis names only about half of its flops after their registers,
-and few of the control flops that the check reports. The gate netlist keeps
-every register, reset net and memory port of the RTL under its own name.
+and few of the control flops that the check reports. The gate netlist names
+its flops and memories after the registers and arrays of the RTL.
 
 The asynchronous clear or preset of each flop is traced back through logic
 to its roots. A flop fed only by constants and by other such flops is passed
