@@ -93,8 +93,9 @@ decision is that of release 1.
 ---------
 
 A reset of the engine domain alone cuts off every operation in the pipeline
-without a decision. The shell sees ``engine_reset_seen`` and drops every frame
-whose operation had no decision, with cause "engine reset", counted per
+without a decision. Every decision that left the engine before the reset
+reaches the shell, and its frame is forwarded. The shell then drops every
+frame whose operation had no decision, with cause "engine reset", counted per
 ingress port, and frees its pages. The host port answers an engine access in
 flight with status 3. The first operation after the reset is accepted in
 frame 0, and a host access offered in the first cycle of frame 0 is accepted
@@ -175,22 +176,22 @@ offset    name             mode reset   meaning
 +0x05     PAGES_IN_USE     ro           pages held by frames received on the port (*u*\ :sub:`p`)
 +0x06     QUEUE_DEPTH      ro           frames in the port's egress queue, the frame being sent excluded
 +0x07     QUEUE_PAGES      ro           pages of the frames queued for the port, the frame being sent included (*q*\ :sub:`p`)
-+0x10     RX_FRAMES        ro   0       good frames received
-+0x11     RX_BYTES         ro   0       bytes of good frames received
++0x10     RX_FRAMES        ro   0       good frames received, PAUSE frames obeyed excluded
++0x11     RX_BYTES         ro   0       bytes of the frames in RX_FRAMES, FCS excluded
 +0x12     RX_FCS_ERRORS    ro   0       frames with a bad FCS
-+0x13     RX_RUNTS         ro   0       frames shorter than 64 bytes
++0x13     RX_RUNTS         ro   0       frames shorter than 64 bytes, whatever their FCS
 +0x14     RX_CUT           ro   0       frames cut by clock loss, a receive reset, RX_ER or a full FIFO, frames without a preamble, and frames under way as a receive reset ends
 +0x15     RX_RPC           ro   0       RPC requests and responses
 +0x16     RX_OTHER         ro   0       other frames
-+0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting
++0x17     DROP_NOT_RPC     ro   0       other frames dropped by the port's setting, and MAC control frames other than PAUSE frames obeyed
 +0x18     DROP_NO_WORKER   ro   0       requests dropped for lack of a worker
-+0x19     DROP_PORT_DOWN   ro   0       frames dropped because their egress port was down
-+0x1A     DROP_HEADROOM    ro   0       frames dropped past the pause headroom
++0x19     DROP_PORT_DOWN   ro   0       frames dropped because their egress port was down, counted at the frame's ingress port
++0x1A     DROP_HEADROOM    ro   0       frames dropped past the pause headroom, which are not classified, so they count in RX_FRAMES but not in RX_RPC or RX_OTHER
 +0x1B     DROP_RESET       ro   0       frames dropped undecided at an engine reset
-+0x1C     TX_FRAMES        ro   0       frames sent
-+0x1D     TX_BYTES         ro   0       bytes sent
++0x1C     TX_FRAMES        ro   0       frames sent, PAUSE frames excluded
++0x1D     TX_BYTES         ro   0       bytes of the frames in TX_FRAMES, FCS excluded
 +0x1E     PAUSE_SENT       ro   0       PAUSE frames sent, the XON after a reset included
-+0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames received
++0x1F     PAUSE_RECEIVED   ro   0       PAUSE frames obeyed (specification, section 17.2)
 ========= ================ ==== ======= ====================================================
 
 Requests that meet on the buffer registers and the port registers above
@@ -199,7 +200,7 @@ have the outcomes given in the following table.
 ============================================== =================================================================
 meeting                                        outcome
 ============================================== =================================================================
-a HEADROOM_PAGES write with pages in use       held, and applied in the first cycle with no page in use; reads return the value written
+a HEADROOM_PAGES write with pages in use       held, and applied in the first cycle with no page in use; reads return the value as taken, clamped to 48 to 96, also before it applies
 a BUFFER_SHIFT or XON_GAP write and traffic    used for every pause and overload level decided from the sixth cycle after the bus write
 a QUEUE_LIMIT write and traffic                used for the overload level decided from the fourth cycle after the bus write
 a PAGES_IN_USE or QUEUE_PAGES read and traffic the count as it stood one cycle after the bus read

@@ -106,6 +106,14 @@ including one with version not equal to 1 or too short to hold the RPC header,
 is an other frame. It is sent to the ingress port's default port or dropped, by
 a per-port register, and is counted either way.
 
+A frame of type 0x8808 is a MAC control frame (IEEE 802.3, clause 31) and is
+never forwarded. A PAUSE frame that the port obeys (section 17.2) is taken by
+the MAC and counted in PAUSE_RECEIVED alone. Every other MAC control frame,
+of any destination and opcode, is handled as an other frame of a port set to
+drop them, so it counts in RX_FRAMES, RX_OTHER and DROP_NOT_RPC. IEEE 802.3
+counts an unknown opcode as unsupported, and the switch has no counter of its
+own for it.
+
 3.4 Rewrite
 -----------
 
@@ -113,7 +121,8 @@ A forwarded request gets the worker's MAC address, IPv4 address and UDP port as
 its destination, the switch MAC address as its source, and the decision's route
 tag. The IPv4 header checksum is updated incrementally (RFC 1624, section 3)
 and the UDP checksum is set to zero. A response is forwarded with the switch
-MAC address as its source and is otherwise unchanged.
+MAC address as its source and is otherwise unchanged. An other frame is
+forwarded unchanged.
 
 4. Engine Operations and Decisions
 ==================================
@@ -792,7 +801,7 @@ bits   field        meaning
 22:20  generation   tag generation
 19:18  pin epoch    tag pin epoch
 17:16  flags        bit 16 corrected error seen, bit 17 uncorrectable error seen
-15:0   digest       key bits 63:48 ^ 47:32 ^ 31:16 ^ 15:0, or the row index
+15:0   digest       key bits 63:48 ^ 47:32 ^ 31:16 ^ 15:0, other kinds 13.2
 ====== ============ =====================================================
 
 13.2 Outcomes
@@ -823,8 +832,9 @@ worker field is the pinned worker of a hit, or 0, and generation and pin epoch
 are 0. A sweep record has port 0, the worker of the first entry whose count it
 found lost (way 0, way 1, stash) or 0, the flags of its row reads, and the row
 index as digest. For a config record the worker field holds bits 5:0 of the written data
-and the digest holds the register address or the location. A table write record
-carries the flags of its row reads, and a register write record flags 0.
+and the digest holds the register address or the whole 16-bit location of the
+command (section 16.2). A table write record carries the flags of its row
+reads, and a register write record flags 0.
 Config and sweep records have generation and pin epoch 0. A rotation, a
 release, and a hold at a REPIN or a count overflow produce no record of their
 own. The request record of a REPIN or overflow hold carries pin epoch 0, as
@@ -903,9 +913,9 @@ else: the pipeline, the stash, the loads and period counts, the spill limits
 (to 64), the session counts, the applied port levels (all ports down), the
 frame number and the epoch. It loads the insert hold with 100 (section 5.2),
 so every entry inserted in the first 100 epochs after the reset is held.
-Operations in the
-pipeline are lost without a decision, and the shell drops the frames it had
-sent with cause "engine reset", counted per port. The table SRAMs keep their
+Operations in the pipeline are lost without a decision, and the shell drops
+their frames with cause "engine reset", counted per port. A decision that left
+the engine before the reset reaches the shell, and its frame is forwarded. The table SRAMs keep their
 contents through a reset.
 
 After the reset is released the initialization pass writes row *i* of both
@@ -956,7 +966,10 @@ Registers are 32 bits wide at word addresses. The host reaches them through the
 USB FIFO port. Addresses 0x0000 to 0x03FF are in ``clk_sys`` and 0x0400 to
 0x0FFF are in the engine, reached through a handshake crossing and decided in
 slot 2. The global and engine registers are given in the following table.
-Reads of unmapped addresses return 0.
+Reads of unmapped addresses return 0, and writes to them are ignored. Both are
+answered with status 0, except that an unmapped engine address gets status 3
+while the engine is not running, as every engine access does. Addresses
+0x1000 and up are unmapped.
 
 =========== ================== ==== ============ ================================================
 address     name               mode reset        meaning
@@ -983,8 +996,8 @@ address     name               mode reset        meaning
 0x0400      ENGINE_ID          ro   0x454E4731   "ENG1"
 0x0401      ENGINE_STATUS      ro                bit 0 running, bit 1 initializing
 0x0402      THRESHOLD          rw   64           in-flight threshold of a worker, 16 bits
-0x0403      IDLE_LIMIT         rw   5            epochs, at most 100
-0x0404      RESP_TIMEOUT       rw   50           epochs, at most 100
+0x0403      IDLE_LIMIT         rw   5            epochs, 7 bits, at most 100
+0x0404      RESP_TIMEOUT       rw   50           epochs, 7 bits, at most 100
 0x0405      EPOCH_FRAMES       rw   12500        frames per epoch, 24 bits, at least 1,024
 0x0406      KICK_LIMIT         rw   8            4 bits
 0x0407      HASH_SEED0         rw   0x2545F491   shadow
@@ -1002,6 +1015,12 @@ address     name               mode reset        meaning
 0x05C0+\ p  SESSION_QUOTA      rw   32767        session quota of port *p*, 15 bits (section 13.4)
 0x05C8+\ p  SESSIONS           ro   0            valid entries whose client is port *p*, 15 bits
 =========== ================== ==== ============ ================================================
+
+A write keeps only the bits of the register's field. XON_GAP and QUEUE_LIMIT
+take a larger value as their largest (255 and 2,047), and BUFFER_SHIFT,
+HEADROOM_PAGES and TRACE_RING_LOG2 are clamped as sections 17.2 and 18.7
+state. The limits of IDLE_LIMIT, RESP_TIMEOUT and EPOCH_FRAMES (section 10.3)
+are not enforced.
 
 WORKER_CFG resets to enabled with port *w* / 8 and weight 1, so each port
 serves eight workers of equal capacity. The buffer registers at 0x0010 to 0x0014 are kept in the packet
@@ -1136,6 +1155,10 @@ code  meaning
 5     trace busy: a capture running or ending, an arm waiting, ``clk_sdram`` in reset or the SDRAM initializing
 ===== ===============================================================
 
+The reply to a command with an unknown opcode or a bad length follows the
+command's payload, of the length its header gives, so the next command stays
+framed.
+
 17. Packet Buffer
 =================
 
@@ -1170,7 +1193,9 @@ overloaded. *T* is computed again for every page allocated or freed, so it
 falls for every port as the pool fills. From its XOFF on, a port may hold
 HEADROOM_PAGES pages in its reserve, and a frame that needs a page beyond
 them is dropped and counted in DROP_HEADROOM. Because a port is released only
-with an empty reserve, it has all HEADROOM_PAGES pages at every XOFF.
+with an empty reserve, it has all HEADROOM_PAGES pages at every XOFF. An XOFF
+carries 0xFFFF quanta and is sent again every 0x8000 quanta (16.8 ms) while
+the port stays held off, and an XON carries 0.
 
 The threshold levels at the reset values are given in the following table.
 
@@ -1192,6 +1217,15 @@ HEADROOM_PAGES pages a port. The buffer therefore never holds more than *S* +
 *R* = 1,024 pages, and a client that obeys PAUSE never loses a frame. A paused
 port's transmitter still sends PAUSE frames, as 802.3 Annex 31B allows, so a
 port held by its own partner can still hold its client off.
+
+A port obeys a received PAUSE frame (type 0x8808, opcode 0x0001) that is
+addressed to the reserved address 01-80-C2-00-00-01 or to the switch MAC
+address (SWITCH_MAC_HI and _LO), as IEEE 802.3 Annex 31B requires. A PAUSE
+frame to any other address is not obeyed (section 3.3). The switch MAC
+address reaches each receive MAC through a handshake from ``clk_sys``, so a
+new address is used for every frame that starts 1 µs or more after its
+write. A PAUSE frame to the switch MAC address that starts within 0.2 µs of
+the end of a reset of its receive domain or of ``clk_sys`` may go unobeyed.
 
 The egress conditions are needed because a stalled egress port fills with
 the responses to its own client, which keeps sending requests. Holding that
@@ -1240,7 +1274,8 @@ to 255 pages. HEADROOM_PAGES takes 48 to 96, and a value outside is taken as
 the nearer limit, since below 48 a client that obeys PAUSE can lose frames at
 129 bytes (DR-1). A new HEADROOM_PAGES takes effect in the first cycle in
 which no page is in use, because the reserve can move only while the buffer
-is empty, and reads return the value written.
+is empty, and reads return the value as taken, clamped to 48 to 96, also
+before it applies.
 
 17.3 Egress Queues
 ------------------

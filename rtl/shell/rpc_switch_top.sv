@@ -60,10 +60,12 @@ module rpc_switch_top
   logic             rst_sys_n;
   logic             rst_engine_hard_n;
   logic             rst_engine_n;
+  logic             rst_engine_sys_n;
   logic             rst_sdram_n;
   logic             rst_sdram_phy_n;
   logic             rst_usb_n;
   logic [PORTS-1:0] rst_rx_n;
+  logic [PORTS-1:0] rx_open;
   logic             pll_locked;
   logic [PORTS-1:0] rx_clock_alive;
   logic             usb_clock_alive;
@@ -126,10 +128,12 @@ module rpc_switch_top
     .rst_sys_hard_local_n,
     .rst_engine_hard_n,
     .rst_engine_n,
+    .rst_engine_sys_n,
     .rst_sdram_n,
     .rst_sdram_phy_n,
     .rst_usb_n,
     .rst_rx_n,
+    .rx_open,
     .pll_locked,
     .rx_clock_alive,
     .usb_clock_alive,
@@ -180,6 +184,7 @@ module rpc_switch_top
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic        port_rst_n;
+    logic        crossing_rst_n;
     logic [7:0]  rx_data;
     logic        rx_dv;
     logic        rx_er;
@@ -205,6 +210,11 @@ module rpc_switch_top
 
     assign port_rst_n = rst_sys_local_n[p];
 
+    // The clk_sys sides of the receive crossings close on rx_open, a cycle
+    // before the receive reset, because the port slice takes their outputs
+    // as data.
+    assign crossing_rst_n = port_rst_n & rx_open[p];
+
     // receive, rx_clk[p]
     logic        mac_valid;
     logic [8:0]  mac_word;
@@ -220,6 +230,25 @@ module rpc_switch_top
     logic        pause_valid;
     logic [15:0] pause_quanta;
     logic        pause_ready;
+    logic        station_valid;
+    logic [47:0] station_address;
+
+    // switch MAC address to the receive domain
+    // The address is sent again as soon as each transfer ends, so a write
+    // reaches the port within a few transfers and a reset of either side
+    // needs no request of its own.
+    cdc_handshake #(.WIDTH(48)) u_station_crossing (
+      .src_clk   (clk_sys),
+      .src_rst_n (port_rst_n),
+      .src_valid (1'b1),
+      .src_data  (switch_mac),
+      .src_ready (),
+      .dst_clk   (rx_clk[p]),
+      .dst_rst_n (rst_rx_n[p]),
+      .dst_valid (station_valid),
+      .dst_data  (station_address),
+      .dst_ready (1'b1)
+    );
 
     mac_rx #(.FIFO_ADDR_BITS(11)) u_mac_rx (
       .clk          (rx_clk[p]),
@@ -238,6 +267,8 @@ module rpc_switch_top
       .runt_toggle,
       .cut_toggle,
       .frame_unwritten,
+      .station_valid,
+      .station_address,
       .pause_valid,
       .pause_quanta,
       .pause_ready
@@ -258,7 +289,7 @@ module rpc_switch_top
       .wr_active (fifo_wr_active),
       .wr_level  (fifo_level),
       .rd_clk    (clk_sys),
-      .rd_rst_n  (port_rst_n),
+      .rd_rst_n  (crossing_rst_n),
       .rd_valid  (fifo_rd_valid),
       .rd_data   (fifo_rd_word),
       .rd_ready  (fifo_rd_ready),
@@ -277,7 +308,7 @@ module rpc_switch_top
       .src_data  (pause_quanta),
       .src_ready (pause_ready),
       .dst_clk   (clk_sys),
-      .dst_rst_n (port_rst_n),
+      .dst_rst_n (crossing_rst_n),
       .dst_valid (quanta_valid),
       .dst_data  (quanta),
       .dst_ready (quanta_ready)
@@ -447,8 +478,10 @@ module rpc_switch_top
   // switch_core and the FIFO's write side lie far apart, so a slice between
   // them leaves only flop-to-flop routing on either side. The slice is held
   // empty while the FIFO's write side is in reset, so that the operations in
-  // it are flushed with the FIFO and the one in switch_core waits, as
-  // without the slice.
+  // it are flushed with the FIFO. The write side closes on rst_engine_sys_n,
+  // a clk_sys flop, before the engine reset reaches the bridge, so the slice
+  // takes its active flag on a clk_sys edge.
+  logic       op_fifo_rst_n;
   logic       op_fifo_active;
   logic       slice_op_valid;
   packet_op_t slice_op;
@@ -456,6 +489,8 @@ module rpc_switch_top
   logic       engine_op_valid;
   packet_op_t engine_op;
   logic       engine_op_ready;
+
+  assign op_fifo_rst_n = rst_shared_n & rst_engine_sys_n;
 
   skid_buffer #(.WIDTH($bits(packet_op_t))) u_op_slice (
     .clk       (clk_sys),
@@ -471,7 +506,7 @@ module rpc_switch_top
 
   cdc_async_fifo #(.WIDTH($bits(packet_op_t)), .ADDR_BITS(4), .BLOCK_RAM(1'b0)) u_op_fifo (
     .wr_clk    (clk_sys),
-    .wr_rst_n  (rst_shared_n),
+    .wr_rst_n  (op_fifo_rst_n),
     .wr_valid  (slice_op_valid),
     .wr_data   (slice_op),
     .wr_ready  (slice_op_ready),
@@ -487,19 +522,38 @@ module rpc_switch_top
 
   // Decisions, clk_engine to clk_sys. The engine never waits, so it is told
   // to stop taking operations while fewer than 8 decisions would fit. Two more
-  // slots cover the level and flag registers.
+  // slots cover the level and flag registers, and one the reset mark.
+  // The write side is on the pin and lock reset, so the decisions written
+  // before an engine soft reset are delivered. The mark follows them, in the
+  // first cycle of the reset, and tells switch_core that the operations
+  // still without a decision will never have one.
   localparam int DECISION_BITS = 5;
 
   logic                   engine_dec_valid;
   decision_t              engine_dec;
   logic [DECISION_BITS:0] decision_level;
   logic                   decision_space_q;
+  logic                   engine_ran_q;
+  logic                   reset_mark;
+  decision_t              mark_dec;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_hard_n) begin
+    if (!rst_engine_hard_n) engine_ran_q <= 1'b0;
+    else                    engine_ran_q <= rst_engine_n;
+  end
+
+  assign reset_mark = engine_ran_q && !rst_engine_n;
+
+  always_comb begin
+    mark_dec        = '0;
+    mark_dec.action = ACT_RESET;
+  end
 
   cdc_async_fifo #(.WIDTH($bits(decision_t)), .ADDR_BITS(DECISION_BITS), .BLOCK_RAM(1'b0)) u_decision_fifo (
     .wr_clk    (clk_engine),
-    .wr_rst_n  (rst_engine_n),
-    .wr_valid  (engine_dec_valid),
-    .wr_data   (engine_dec),
+    .wr_rst_n  (rst_engine_hard_n),
+    .wr_valid  (engine_dec_valid || reset_mark),
+    .wr_data   (reset_mark ? mark_dec : engine_dec),
     .wr_ready  (),
     .wr_active (),
     .wr_level  (decision_level),
@@ -513,7 +567,7 @@ module rpc_switch_top
 
   always_ff @(posedge clk_engine or negedge rst_engine_n) begin
     if (!rst_engine_n) decision_space_q <= 1'b0;
-    else               decision_space_q <= decision_level <= (DECISION_BITS+1)'((1 << DECISION_BITS) - 8 - 2);
+    else               decision_space_q <= decision_level <= (DECISION_BITS+1)'((1 << DECISION_BITS) - 8 - 3);
   end
 
   // Port levels, clk_sys to clk_engine
@@ -698,7 +752,7 @@ module rpc_switch_top
 
   engine_link u_engine_link (
     .sys_clk            (clk_sys),
-    .sys_rst_n          (rst_host_n),
+    .sys_rst_n          (rst_host_n & rst_engine_sys_n),
     .sys_req_valid      (eng_req_valid),
     .sys_req            (eng_req),
     .sys_req_ready      (eng_req_ready),

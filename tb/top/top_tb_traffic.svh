@@ -11,6 +11,7 @@
   localparam int K_BAD_FCS  = 3;
   localparam int K_RUNT     = 4;
   localparam int K_RX_ER    = 5;
+  localparam int K_CONTROL  = 6;
 
   localparam int ST_SENT        = 0;
   localparam int ST_FORWARD     = 1;
@@ -38,6 +39,12 @@
 
   int     request_by_tag [int];
   int     response_credit [string];
+
+  // Frames of the responses of each class in the order queued, kept only
+  // while decisions are matched with their trace records
+  bit     trace_frames_on = 1'b0;
+  int     response_ids [string][$];
+  int     decided_frame = 0;
 
   // Responses of one session from one port with one tag cannot be told apart
   // at the engine, so a decision gives its class a credit and the first
@@ -144,6 +151,13 @@
     frames[id] = r;
     frame_data[id] = f;
     digest_frame(port, id, kind, f);
+    if (trace_frames_on && kind == K_RESPONSE) response_ids[response_class(port, r.key, r.tag)].push_back(id);
+  endfunction
+
+  // A PAUSE to the reserved address or to the switch MAC address is obeyed.
+  // Every other MAC control frame is dropped as an other frame.
+  function automatic bit pause_obeyed(input bytes_t f);
+    return get16(f, 14) == 16'h0001 && (get48(f, 0) == 48'h0180_C200_0001 || get48(f, 0) == SWITCH_MAC);
   endfunction
 
   // ==========================================================================
@@ -227,7 +241,8 @@
           kind = K_OTHER;
           f = other_frame(p, id, size, draw(STREAM_CLIENT + p) % 3);
           record(id, p, kind, f);
-          if (forward_other[p]) begin
+          // a MAC control frame is never forwarded
+          if (forward_other[p] && get16(f, 12) != 16'h8808) begin
             frames[id].state = ST_FORWARD;
             frames[id].expect_port = default_port[p];
             expect_data[id] = f;
@@ -286,6 +301,12 @@
     end
     if (frames[id].state == ST_DONE) begin
       tb_error($sformatf("frame %0d from port %0d sent twice, now on port %0d", id, frames[id].port, port));
+      return;
+    end
+    if (frames[id].kind == K_CONTROL) begin
+      tb_error($sformatf("MAC control frame %0d (opcode %h) from port %0d forwarded on port %0d", id,
+                         get16(frame_data[id], 14), frames[id].port, port));
+      frames[id].state = ST_DONE;
       return;
     end
     if (frames[id].kind == K_RESPONSE && frames[id].state == ST_SENT) begin
@@ -366,17 +387,23 @@
   function automatic void rtl_decision(input decision_t d);
     rtl_op_t item;
     int      id;
+    decided_frame = 0;
     if (rtl_ops.size() == 0) begin
       tb_error($sformatf("decision without an operation: %s", decision_text(d)));
       return;
     end
     item = rtl_ops.pop_front();
     id = item.id;
+    decided_frame = id;
     if (d.handle != item.op.handle || d.kind != item.op.kind)
       tb_error($sformatf("decision %s for operation handle %0d kind %0d", decision_text(d), item.op.handle,
                          item.op.kind));
     decision_checks(item.op, d);
     if (item.op.kind == OP_RESPONSE) begin
+      string name;
+      name = response_class(item.op.port, item.op.key, item.op.tag);
+      if (trace_frames_on && response_ids.exists(name) && response_ids[name].size() != 0)
+        decided_frame = response_ids[name].pop_front();
       if (d.action != ACT_TO_CLIENT || d.egress != item.op.tag.port)
         tb_error($sformatf("response decided %s, expected to client port %0d", decision_text(d), item.op.tag.port));
       else
