@@ -107,10 +107,10 @@ $(MODEL_DIR)/release1_equal: model/tests/release1_equal.cpp model/tests/release1
                              $(RELEASE1_OBJECTS) $(MODEL_LIB) $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $(MODEL_INCLUDES) -Imodel/tests $< $(RELEASE1_OBJECTS) $(MODEL_LIB) -o $@
 
-# The labelled counts, holds and insert hold of the table protocol change
-# the entry word, and the hold after a reset changes the route tag of the
-# first insert, so every seed differs from release 1. A seed listed here
-# passes only when its first difference is one that the table protocol makes.
+# The labelled counts and holds of the table protocol change the entry word
+# and move or remove the sweep records of lost counts, so every seed differs
+# from release 1. A seed listed here passes only when its first difference
+# is one that the table protocol makes.
 RELEASE1_CHANGED_SEEDS ?= 1 2 3
 RELEASE1_EQUAL_SEEDS    = $(filter-out $(RELEASE1_CHANGED_SEEDS),$(RELEASE1_SEEDS))
 

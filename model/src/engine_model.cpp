@@ -165,9 +165,7 @@ void EngineModel::reset(bool pin) {
 
   occupancy_ = 0;
 
-  // Responses to requests from before the reset can still match a new
-  // entry's generation and label, so every insert is held for a while
-  insert_hold_ = kHoldEpochs;
+  if (pin) insert_hold_ = 0;
   insert_hold_set_ = false;
   epoch_advanced_ = false;
   first_fail_latched_ = false;
@@ -180,8 +178,12 @@ void EngineModel::start_initialization() {
   for (int w = 0; w < kWays; ++w) matrix_[w] = expand_matrix(hash_seed_shadow_[w]);
   draw_ = nonzero_seed(draw_seed_shadow_);
 
-  if (!pin_reset_pending_)
+  // Responses to requests from before a soft reset can still match a new
+  // entry's generation and label, so its inserts are held for a while
+  if (!pin_reset_pending_) {
     for (int& generation : generation_) generation = (generation + 1) & 7;
+    insert_hold_ = kHoldEpochs;
+  }
   pin_reset_pending_ = false;
 }
 

@@ -106,8 +106,8 @@ class Bench {
   }
 
   // Pin reset, initialization pass, and the port events of eight frames.
-  // The insert hold that a reset loads is cleared, so that new entries count
-  // their requests, unless the case is about the hold.
+  // The insert hold that a soft reset loads is cleared, so that new entries
+  // count their requests, unless the case is about the hold.
   void start(bool pin = true, bool keep_hold = false) {
     reset(pin);
     run_to_frame(12);

@@ -887,11 +887,19 @@ void test_labelled_counts(Check& check) {
   EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kOldPin));
 }
 
-// The reset loads the insert hold, each epoch lowers it, and an
-// uncorrectable row read loads it again
+// The pin clears the insert hold, a soft reset loads it, each epoch lowers
+// it, and an uncorrectable row read loads it again
 void test_insert_hold(Check& check) {
   Bench b;
   b.start(true, true);
+  EXPECT_EQ(b.model->insert_hold(), 0u);
+  const uint64_t first_key = test_key(41);
+  const Result first = b.request(first_key);
+  EXPECT_EQ(first.trace.outcome, int(kNew));
+  EXPECT_EQ(unpack_tag(first.decision.tag).pin_epoch, 1);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, first_key)).current, 1u);
+
+  b.start(false, true);
   EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
 
   const uint64_t key = test_key(42);
@@ -908,6 +916,12 @@ void test_insert_hold(Check& check) {
   const uint32_t hold = b.model->insert_hold();
   b.run_frames(30);
   EXPECT_EQ(hold - b.model->insert_hold(), uint32_t((b.model->epoch() - epoch) & 0x7F));
+
+  // A soft reset within the hold loads it again
+  b.write_reg(kRegEpochFrames, kEpochFramesDefault);
+  b.start(false, true);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
+  b.write_reg(kRegEpochFrames, 1);
   while (b.model->insert_hold() > 0) b.run_frames(1);
   b.write_reg(kRegEpochFrames, kEpochFramesDefault);
   EXPECT_EQ(b.model->insert_hold(), 0u);
@@ -932,11 +946,10 @@ void test_insert_hold(Check& check) {
   EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
   EXPECT_EQ(unpack_tag(b.request(test_key(46)).decision.tag).pin_epoch, 0);
 
-  // The engine domain reset loads it again
-  b.model->clear_insert_hold();
-  b.start(false, true);
-  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
-  EXPECT_EQ(unpack_tag(b.request(test_key(47)).decision.tag).pin_epoch, 0);
+  // The pin clears it, so the first insert after it counts
+  b.start(true, true);
+  EXPECT_EQ(b.model->insert_hold(), 0u);
+  EXPECT_EQ(unpack_tag(b.request(test_key(47)).decision.tag).pin_epoch, 1);
 }
 
 // ============================================================================

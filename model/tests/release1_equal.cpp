@@ -437,9 +437,13 @@ class Comparison {
 
   // Whether the first difference is one that the labelled counts and holds
   // of the table protocol make: the pin epoch of a route tag, the pin epoch
-  // or outcome of a trace record, or the words of table entries
+  // or outcome of a trace record, a lost-count sweep record of one release
+  // alone (a busy entry is rotated before its count is found lost), or the
+  // words of table entries
   bool protocol_difference() const {
     if (first_name_ == "dec") return (first_xor_ & ~(Word128(3) << 12)) == 0;
+    if (first_name_ == "trace_valid")
+      return unpack_trace(lone_trace_).kind == kTraceSweep && (unpack_trace(lone_trace_).outcome & 1);
     if (first_name_ == "trace") return (first_xor_ & ~((Word128(3) << 18) | (Word128(0xF) << 32))) == 0;
     return first_name_ == "row" || first_name_ == "stash data" || first_name_ == "hrsp";
   }
@@ -451,6 +455,7 @@ class Comparison {
     field(cycle, "running", a.running, b.running);
     field(cycle, "dec_valid", a.dec_valid, b.dec_valid);
     field(cycle, "dec", pack_decision(a.dec), b.dec);
+    if (a.trace_valid != b.trace_valid && !failed()) lone_trace_ = a.trace_valid ? pack_trace(a.trace) : b.trace;
     field(cycle, "trace_valid", a.trace_valid, b.trace_valid);
 
     // A table write record gives the written location as its digest, where
@@ -552,6 +557,7 @@ class Comparison {
   std::string            first_;
   std::string            first_name_;
   Word128                first_xor_ = 0;
+  uint64_t               lone_trace_ = 0;
 };
 
 // ----------------------------------------------------------------------------
