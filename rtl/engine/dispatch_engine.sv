@@ -158,6 +158,8 @@ module dispatch_engine
 
   assign generation_start = !running_q && init_row_q == ROW_BITS'(1);
 
+  logic generation_advance;
+
   logic slot0;
   logic slot1;
   logic slot2;
@@ -324,6 +326,7 @@ module dispatch_engine
     .healthy_issued        (healthy_issued),
     .eligible_issued       (eligible_issued),
     .generation_start      (generation_start),
+    .generation_advance    (generation_advance),
     .event_decide          (event_decide),
     .event_decide_port     (event_decide_port),
     .generation            (generation),
@@ -1545,17 +1548,21 @@ module dispatch_engine
   // --------------------------------------------------------------------------
   // Insert hold
   // --------------------------------------------------------------------------
-  // Loaded by the reset as well, because responses to requests from before
-  // the reset can carry a new entry's generation and label. It is lowered in
-  // the slot 0 cycle after the epoch step, as the epoch is seen at issue.
+  // Kept through the soft reset and loaded when its pass advances the
+  // generations, because responses to requests from before it can still
+  // match a new entry. The pin clears it. It is lowered in the slot 0 cycle
+  // after the epoch step, as the epoch is seen at issue.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      insert_hold_q <= 7'(HOLD_EPOCHS);
-      epoch_step_q  <= 1'b0;
+    if (!rst_n) epoch_step_q <= 1'b0;
+    else        epoch_step_q <= slot3 && epoch_count_next >= {1'b0, epoch_frames};
+  end
+
+  always_ff @(posedge clk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      insert_hold_q <= '0;
     end else begin
-      epoch_step_q <= slot3 && epoch_count_next >= {1'b0, epoch_frames};
-      if (|uncorrectable_reads)                    insert_hold_q <= 7'(HOLD_EPOCHS);
-      else if (epoch_step_q && insert_hold_q != '0) insert_hold_q <= insert_hold_q - 7'd1;
+      if (generation_advance || (|uncorrectable_reads)) insert_hold_q <= 7'(HOLD_EPOCHS);
+      else if (epoch_step_q && insert_hold_q != '0)      insert_hold_q <= insert_hold_q - 7'd1;
     end
   end
 

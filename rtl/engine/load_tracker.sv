@@ -35,6 +35,7 @@ module load_tracker
 
   // Generations
   input  logic               generation_start,
+  output logic               generation_advance,
   input  logic               event_decide,
   input  logic [2:0]         event_decide_port,
   output logic [2:0]         generation [WORKERS],
@@ -185,6 +186,8 @@ module load_tracker
   // it keeps the cleared generations instead of advancing them.
   logic fresh_q;
 
+  assign generation_advance = generation_start && !fresh_q;
+
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
       fresh_q <= 1'b1;
@@ -192,7 +195,7 @@ module load_tracker
     end else begin
       if (generation_start) fresh_q <= 1'b0;
       for (int w = 0; w < WORKERS; w++) begin
-        if (generation_start && !fresh_q) begin
+        if (generation_advance) begin
           generation[w] <= generation[w] + 3'd1;
         end else if (event_decide && worker_port[w] == event_decide_port) begin
           generation[w] <= generation[w] + 3'd1;
