@@ -25,7 +25,8 @@
   // quota PORT | all VALUE           SESSION_QUOTA through the host port
   // sessions NAME COUNT              SESSIONS of the session's ingress port
   // double_error NAME                two bits of the session's row flipped,
-  //                                  its requests still held to the pin rules
+  //                                  its requests held to the pin rules
+  //                                  until a miss of it reads the row
   // engine_reset                     engine domain reset alone
   // audit
   longint unsigned case_keys [string];

@@ -321,6 +321,7 @@
         RQ_NEW, RQ_NEW_STASH, RQ_INSERT_FAIL: begin
           if (decided.pre_found)
             tb_error($sformatf("new session while the model holds %s, %s", entry_text(pre), what));
+          if (t.flags[1]) exempt_key(key);
           if (live_count(key) != 0)
             tb_error($sformatf("session lost with %0d requests in flight, %s", live_count(key), what));
           if (t.outcome == RQ_INSERT_FAIL) begin
@@ -346,6 +347,7 @@
         TB_RQ_QUOTA: begin
           if (decided.pre_found)
             tb_error($sformatf("QUOTA while the model holds %s, %s", entry_text(pre), what));
+          if (t.flags[1]) exempt_key(key);
           if (live_count(key) != 0)
             tb_error($sformatf("session lost with %0d requests in flight, %s", live_count(key), what));
           if (post_found) tb_error($sformatf("entry written by a QUOTA request, %s", what));
