@@ -718,6 +718,8 @@ module engine_tb;
     if (dec_valid)     begin item.cycle = abs_cycle; item.data = 108'(dec);     rtl_dec_q.push_back(item);     rtl_decision_seen(dec); end
     if (hrsp_valid)    begin item.cycle = abs_cycle; item.data = 108'(hrsp);    rtl_hrsp_q.push_back(item);    end
     if (trace_valid)   begin item.cycle = abs_cycle; item.data = 108'(trace);   rtl_trace_q.push_back(item);   end
+    if (trace_valid && trace.kind == TR_CONFIG) config_record_seen(trace);
+    if (hreq_valid && hreq_ready) host_access_taken(hreq);
     compare_streams();
     if (watch_key != 0) watch_step();
 

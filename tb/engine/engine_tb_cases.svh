@@ -26,6 +26,7 @@
   // sessions NAME COUNT              SESSIONS of the session's ingress port
   // double_error NAME                two bits of the session's row flipped,
   //                                  its requests still held to the pin rules
+  // table_write LOCATION [ENTRY]     TABLE_WRITE of the entry's data bits
   // engine_reset                     engine domain reset alone
   // audit
   longint unsigned case_keys [string];
@@ -265,6 +266,15 @@
           if (!model_lookup(key, entry, place) || place > 1)
             tb_error($sformatf("case line %0d: %s is not in a way", line, word[1]));
           else inject(place, em_hash(model, place, key), 0, 1);
+        end
+
+        "table_write": begin
+          logic [99:0]  entry = '0;
+          byte unsigned status;
+          void'($sscanf(word[1], "%h", address));
+          if (word[2] != "") void'($sscanf(word[2], "%h", entry));
+          host_table_write(int'(address), entry, 1'b0, status);
+          if (status != 0) tb_error($sformatf("case line %0d: table write of %h: status %0d", line, address, status));
         end
 
         "engine_reset": engine_reset(4, 1'b0);

@@ -85,6 +85,7 @@
     expand_matrix(0, shadow_seed[0]);
     expand_matrix(1, shadow_seed[1]);
     foreach (ledger[id]) ledger[id].exempt = 1'b1;
+    config_writes.delete();
     key_live.delete();
     pin_of.delete();
     key_lost.delete();
@@ -423,6 +424,35 @@
   endfunction
 
   // ==========================================================================
+  // Config records of the RTL against the host writes
+  // ==========================================================================
+  // The model builds its config records the same way as the RTL, so their
+  // fields are held to the rules of the trace record here.
+  host_req_t config_writes [$];
+  longint    config_records = 0;
+
+  function automatic void host_access_taken(input host_req_t request);
+    if (request.write) config_writes.push_back(request);
+  endfunction
+
+  function automatic void config_record_seen(input trace_record_t t);
+    host_req_t request;
+    string     target;
+    config_records++;
+    if (config_writes.size() == 0) begin
+      tb_error($sformatf("RTL config record without a host write: %s", trace_text(t)));
+      return;
+    end
+    request = config_writes.pop_front();
+    target = request.table_access ? "table" : "register";
+    if (t.outcome != 4'(request.table_access) || t.digest != request.addr || t.worker != request.wdata[5:0] ||
+        t.generation != 0 || t.pin_epoch != 0 || (!request.table_access && t.flags != 0))
+      tb_error($sformatf("RTL config record %s for the %s write to %h, expected outcome %0d worker %0d digest %h",
+                         trace_text(t), target, request.addr,
+                         request.table_access, request.wdata[5:0], request.addr));
+  endfunction
+
+  // ==========================================================================
   // SRAM contents
   // ==========================================================================
   function automatic logic [107:0] rtl_row(input int way, input int row);
@@ -596,6 +626,9 @@
       tb_error($sformatf("unmatched at the end: decisions %0d/%0d, trace %0d/%0d, host responses %0d/%0d (model/RTL)",
                          model_dec_q.size(), rtl_dec_q.size(), model_trace_q.size(), rtl_trace_q.size(),
                          model_hrsp_q.size(), rtl_hrsp_q.size()));
+    if (config_writes.size() != 0)
+      tb_error($sformatf("%0d host writes without a config record from the RTL, the first to %h",
+                         config_writes.size(), config_writes[0].addr));
     if (u_bridge.protocol_errors != 0)
       tb_error($sformatf("%0d USB bridge protocol errors", u_bridge.protocol_errors));
     if (decisions_model - decisions_cut != decisions_rtl)
@@ -606,8 +639,8 @@
              outcome_count[0][5], outcome_count[0][6], outcome_count[0][7], outcome_count[0][8]);
     $display("outcomes, response: COUNTED %0d STALE_GEN %0d NO_SESSION %0d OLD_PIN %0d",
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3]);
-    $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, audits %0d, cut off by reset %0d",
-             port_records, lost_records, uncorrectable_records, restart_records, audits, notes_excused);
+    $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, config %0d, audits %0d, cut off by reset %0d",
+             port_records, lost_records, uncorrectable_records, restart_records, config_records, audits, notes_excused);
     $display("draws checked %0d, spill tests %0d (%0d at the limit, %0d of them weighted), %0d on a limit still walking (%0d with another outcome), %0d retired candidates (%0d picks changed), %0d QUOTA (%0d below the quota in valid entries), %0d session count checks, %0d of the RTL's",
              draws_checked, spill_tests, spills_at_limit, spills_at_weighted_limit, stale_limit_decisions,
              stale_limit_flips, retired_candidates, retired_candidate_flips, quota_refusals, quota_early_refusals,
