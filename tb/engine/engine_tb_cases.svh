@@ -9,6 +9,7 @@
   // request NAME [OUTCOME]
   // response NAME [OUTCOME]          oldest held response of the session,
   //                                  waiting for its request's decision
+  // response_newest NAME [OUTCOME]   newest held response of the session
   // fake_response NAME WORKER PIN_EPOCH [OUTCOME]
   // frames N
   // decided                          every operation offered so far decided
@@ -27,6 +28,8 @@
   // double_error NAME                two bits of the session's row flipped,
   //                                  its requests still held to the pin rules
   // table_write LOCATION [ENTRY]     TABLE_WRITE of the entry's data bits
+  // count NAME N [PIN_EPOCH]         sum of the session's current and older
+  //                                  counts, read through the host port
   // engine_reset                     engine domain reset alone
   // audit
   longint unsigned case_keys [string];
@@ -62,6 +65,22 @@
     key = case_keys[name];
     return 1'b1;
   endfunction
+
+  // Ledger item of a held response of the session, waiting for its
+  // request's decision. The newest is taken once every operation offered
+  // so far is decided.
+  task automatic held_response(input longint unsigned key, input bit newest, output int found);
+    found = -1;
+    for (int waited = 0; newest && waited < 256 && (op_queue.size() != 0 || op_presented || model_pending.size() != 0);
+         waited++)
+      wait_frames(1);
+    // the request may still be queued or in the pipeline
+    for (int waited = 0; found < 0 && waited < 256; waited++) begin
+      foreach (ledger[id])
+        if ((found < 0 || newest) && ledger[id].key == key && ledger[id].held && !ledger[id].queued) found = id;
+      if (found < 0) wait_frames(1);
+    end
+  endtask
 
   task automatic run_case(input string name);
     string           directory;
@@ -132,16 +151,11 @@
           push_request(key, code);
         end
 
-        "response": if (case_key(word[1], key, line)) begin
-          int found = -1;
+        "response", "response_newest": if (case_key(word[1], key, line)) begin
+          int found;
           code = word[2] == "" ? -1 : outcome_code(1, word[2]);
           if (code == -2) tb_error($sformatf("case line %0d: outcome %s", line, word[2]));
-          // the request may still be queued or in the pipeline
-          for (int waited = 0; found < 0 && waited < 256; waited++) begin
-            foreach (ledger[id])
-              if (found < 0 && ledger[id].key == key && ledger[id].held && !ledger[id].queued) found = id;
-            if (found < 0) wait_frames(1);
-          end
+          held_response(key, command == "response_newest", found);
           if (found < 0) tb_error($sformatf("case line %0d: no held request of %s", line, word[1]));
           else queue_response(found, code);
         end
@@ -275,6 +289,22 @@
           if (word[2] != "") void'($sscanf(word[2], "%h", entry));
           host_table_write(int'(address), entry, 1'b0, status);
           if (status != 0) tb_error($sformatf("case line %0d: table write of %h: status %0d", line, address, status));
+        end
+
+        "count": if (case_key(word[1], key, line)) begin
+          session_entry_t entry;
+          int             pin_epoch;
+          string          expected;
+          void'($sscanf(word[2], "%d", number));
+          if (word[3] == "" || $sscanf(word[3], "%d", pin_epoch) != 1) pin_epoch = -1;
+          expected = $sformatf("count %0d", number);
+          if (pin_epoch >= 0) expected = {expected, $sformatf(" pin epoch %0d", pin_epoch)};
+          read_session_entry(key, entry);
+          if (!entry.found)
+            tb_error($sformatf("case line %0d: %s not in the table", line, word[1]));
+          else if (entry.current + entry.older != number || (pin_epoch >= 0 && entry.pin_epoch != pin_epoch))
+            tb_error($sformatf("case line %0d: %s reads pin epoch %0d counts %0d/%0d, expected %s", line, word[1],
+                               entry.pin_epoch, entry.current, entry.older, expected));
         end
 
         "engine_reset": engine_reset(4, 1'b0);

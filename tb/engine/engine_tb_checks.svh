@@ -356,6 +356,13 @@
             if (ledger.exists(decided.ledger_id) && !ledger[decided.ledger_id].pinned)
               tb_error($sformatf("response of a failed insert counted against the session's later entry %s, %s",
                                  entry_text(pre), what));
+            // Its request was counted before the session's last re-pin, move,
+            // insert or lost count.
+            if (ledger.exists(decided.ledger_id) && ledger[decided.ledger_id].pinned &&
+                !ledger[decided.ledger_id].exempt &&
+                ledger[decided.ledger_id].key_epoch != current_key_epoch(key))
+              tb_error($sformatf("response of an earlier pin counted against %s (count it did not raise), %s",
+                                 entry_text(pre), what));
             if (!post_found || post.worker != pre.worker || post.pin_epoch != pre.pin_epoch ||
                 post.count != ((pre.count == 0 || pre.count == 14'(COUNT_MAX)) ? pre.count : pre.count - 14'd1))
               tb_error($sformatf("entry %s after %s, before %s", entry_text(post), what, entry_text(pre)));

@@ -662,6 +662,33 @@
     if (lost_records == 0) tb_error("no count was cleared as lost");
   endtask
 
+  // Entry of a session read through the host port, from the way row or
+  // stash slot that holds its key. The fields are taken from the data bits
+  // as the entry format places them: pin epoch 22:21, current count 20:14,
+  // older count 13:7.
+  typedef struct {
+    bit found;
+    int pin_epoch;
+    int current;
+    int older;
+  } session_entry_t;
+
+  task automatic read_session_entry(input longint unsigned key, output session_entry_t entry);
+    logic [99:0]  data;
+    logic [7:0]   table_status;
+    logic [7:0]   kick;
+    byte unsigned status;
+    int           location;
+    entry = '{1'b0, 0, 0, 0};
+    for (int place = 0; place < 2 + STASH_SLOTS && !entry.found; place++) begin
+      location = place < 2 ? {place[1:0], 1'b0, 13'(tb_hash(place, key))} : 'h8000 + place - 2;
+      host_table_read(location, data, table_status, kick, status);
+      if (status != 0) tb_error($sformatf("table read of %h: status %0d", location, status));
+      else if (!table_status[1] && data[99] && data[98:35] == key)
+        entry = '{1'b1, int'(data[22:21]), int'(data[20:14]), int'(data[13:7])};
+    end
+  endtask
+
   // ==========================================================================
   // Error injection
   // ==========================================================================
