@@ -72,6 +72,13 @@
     key_live[key] = 0;
   endfunction
 
+  // A host table write that deletes an entry lets its requests go, and the
+  // specification leaves their responses to the host.
+  function automatic void let_go_key(input longint unsigned key);
+    foreach (ledger[id]) if (ledger[id].key == key) ledger[id].exempt = 1'b1;
+    exempt_key(key);
+  endfunction
+
   function automatic void exempt_port(input int port);
     foreach (ledger[id])
       if (!ledger[id].exempt && worker_port[ledger[id].tag.worker] == port) begin

@@ -864,7 +864,7 @@
               if (model_lookup(key, entry, place) && place < 2) begin
                 row = em_hash(model, place, key);
                 if (row_quiet(place, row)) begin
-                  exempt_key(key);
+                  let_go_key(key);
                   host_table_write({2'(place), 1'b0, 13'(row)}, '0, 1'b0, status);
                   if (status != 0) tb_error($sformatf("table write of way %0d row %0d: status %0d", place, row, status));
                   deleted++;
