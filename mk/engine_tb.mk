@@ -40,7 +40,8 @@ ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill res
                       case:murphi_lost_clear_late case:murphi_mask_after_port_down overload_all \
                       case:engine_overload_all weighted_share weight_write retire_candidate quota_limit \
                       quota_lowered quota_sweep quota_double_error case:murphi_quota_lost_row \
-                      case:engine_port_clear_candidate case:engine_table_write_digest case:engine_pin_wrap_spill
+                      case:engine_port_clear_candidate case:engine_table_write_digest case:engine_pin_wrap_spill \
+                      busy_lost_response
 ENGINE_TB_LIMIT_TESTS = case:murphi_late_response_reinsert case:murphi_pin_wrap_disable \
                       case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
 

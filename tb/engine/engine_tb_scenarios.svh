@@ -689,6 +689,98 @@
     end
   endtask
 
+  // A busy session whose first response was lost. Its requests come every
+  // 250 to 500 frames and are answered 12 to 50 frames later, so it is never
+  // idle. The count is read whenever nothing is in flight. With R the
+  // response timeout and P the longest time between two sweeper visits of a
+  // row, in epochs, the lost count must be found and the entry held from
+  // 2R + 2P epochs after the loss until the hold of 100 epochs can end, and
+  // the counts must be 0 from 3R + 100 + 4P epochs on. In between, a count
+  // read may only be 0 or, after the release, the older count 127.
+  task automatic test_busy_lost_response();
+    longint unsigned key;
+    session_entry_t  entry;
+    longint          lost_cycle;
+    longint          next_cycle;
+    longint          frames;
+    longint          held_from;
+    longint          held_until;
+    longint          counted_from;
+    int              sweep_epochs;
+    int              requests = 0;
+    int              reads = 0;
+    int              held_reads = 0;
+    int              counted_reads = 0;
+    logic [31:0]     value;
+    config_write(int'(REG_EPOCH_FRAMES), 1024);
+    config_write(int'(REG_RESP_TIMEOUT), 2);
+    config_write(int'(REG_IDLE_LIMIT), 100);
+    wait_frames(16);
+
+    // The count reads take slot 2 from the sweeper, so a pass is given one
+    // epoch more than its 8,192 frames.
+    sweep_epochs = (ROWS + cfg_epoch_frames - 1) / cfg_epoch_frames + 1;
+    held_from = longint'(2 * cfg_resp_timeout + 2 * sweep_epochs) * cfg_epoch_frames;
+    held_until = longint'(2 * cfg_resp_timeout + 98) * cfg_epoch_frames;
+    counted_from = longint'(3 * cfg_resp_timeout + 100 + 4 * sweep_epochs) * cfg_epoch_frames;
+    resp_delay_min = 12;
+    resp_delay_max = 50;
+
+    // first request, its response never sent
+    key = next_key();
+    resp_never_percent = 100;
+    push_request(key, RQ_NEW);
+    wait_idle();
+    resp_never_percent = 0;
+    lost_cycle = abs_cycle;
+    next_cycle = abs_cycle;
+    requests++;
+
+    do begin
+      next_cycle += 4 * (250 + tb_random(RANDOM_SCENARIO) % 251);
+      if (next_cycle > abs_cycle) wait_cycles(next_cycle - abs_cycle);
+      push_request(key, RQ_HIT);
+      requests++;
+      wait_idle();
+      frames = (abs_cycle - lost_cycle) / 4;
+      if (frames >= held_from) begin
+        read_session_entry(key, entry);
+        frames = (abs_cycle - lost_cycle) / 4;
+        reads++;
+        if (!entry.found)
+          tb_error($sformatf("session %h not in the table %0d frames after its lost response", key, frames));
+        else if (frames >= counted_from) begin
+          counted_reads++;
+          if (entry.pin_epoch == 0 || entry.current != 0 || entry.older != 0)
+            tb_error($sformatf("session %h reads pin epoch %0d counts %0d/%0d with nothing in flight, %0d frames after its lost response",
+                               key, entry.pin_epoch, entry.current, entry.older, frames));
+        end else if (frames < held_until) begin
+          held_reads++;
+          if (entry.pin_epoch != 0 || entry.current != 0 || entry.older != 0)
+            tb_error($sformatf("session %h reads pin epoch %0d counts %0d/%0d, not held, %0d frames after its lost response",
+                               key, entry.pin_epoch, entry.current, entry.older, frames));
+        end else if (entry.current != 0 || !(entry.older == 0 || (entry.older == 127 && entry.pin_epoch != 0)))
+          tb_error($sformatf("session %h reads pin epoch %0d counts %0d/%0d with nothing in flight, %0d frames after its lost response",
+                             key, entry.pin_epoch, entry.current, entry.older, frames));
+      end
+    end while (frames < counted_from + 4 * cfg_epoch_frames);
+
+    $display("busy session: %0d requests, %0d count reads, %0d of them held, %0d counted, from frames %0d, %0d and %0d",
+             requests, reads, held_reads, counted_reads, held_from, held_until, counted_from);
+    if (held_reads == 0 || counted_reads == 0) tb_error("no count read in the held or the counted span");
+    config_read(int'(REG_COUNTERS) + CNT_LOST_COUNTS, value);
+    if (value != 1) tb_error($sformatf("LOST_COUNTS reads %0d after one lost response", value));
+  endtask
+
+  // Every operation offered so far decided, with its scheduled response
+  task automatic wait_idle();
+    for (int waited = 0; waited < 1024 && (op_queue.size() != 0 || op_presented || model_pending.size() != 0 ||
+                                           release_bucket.num() != 0); waited++)
+      wait_frames(1);
+    if (op_queue.size() != 0 || op_presented || model_pending.size() != 0 || release_bucket.num() != 0)
+      tb_error("operations or responses still pending after 1,024 frames");
+  endtask
+
   // ==========================================================================
   // Error injection
   // ==========================================================================
@@ -1156,6 +1248,7 @@
   `SCENARIO("hot_session",     test_hot_session())
   `SCENARIO("seed_write",      test_seed_write())
   `SCENARIO("slow_responses",  test_slow_responses())
+  `SCENARIO("busy_lost_response", test_busy_lost_response())
   `SCENARIO("collide",         test_collide())
   `SCENARIO("mixed",           test_mixed())
   `SCENARIO("secded_single",   test_secded(1'b0))
@@ -1183,7 +1276,7 @@
                                "secded_single", "secded_double", "host_table", "engine_reset",
                                "host_reset", "stalls", "weighted_share", "weight_write", "retire_candidate",
                                "quota_limit", "quota_lowered", "quota_sweep", "quota_double_error",
-                               "fill_storm", "fill_trickle"};
+                               "busy_lost_response", "fill_storm", "fill_trickle"};
   string case_name = "";
 
   task automatic run_test(input string name);

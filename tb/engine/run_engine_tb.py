@@ -60,7 +60,12 @@ WEIGHT_QUOTA_SCENARIOS = [
     "quota_double_error",
 ]
 
-SCENARIOS = RELEASE1_SCENARIOS + WEIGHT_QUOTA_SCENARIOS
+# Counts of a busy session after a lost response
+COUNT_SCENARIOS = [
+    "busy_lost_response",
+]
+
+SCENARIOS = RELEASE1_SCENARIOS + WEIGHT_QUOTA_SCENARIOS + COUNT_SCENARIOS
 
 RESULT = re.compile(r"^RESULT (\S+) (PASS|FAIL) errors=(\d+) cycles=(\d+)")
 
