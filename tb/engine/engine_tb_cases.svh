@@ -287,6 +287,7 @@
           byte unsigned status;
           void'($sscanf(word[1], "%h", address));
           if (word[2] != "") void'($sscanf(word[2], "%h", entry));
+          table_write_locations.push_back(address[15:0]);
           host_table_write(int'(address), entry, 1'b0, status);
           if (status != 0) tb_error($sformatf("case line %0d: table write of %h: status %0d", line, address, status));
         end

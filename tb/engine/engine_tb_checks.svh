@@ -93,6 +93,7 @@
     expand_matrix(1, shadow_seed[1]);
     foreach (ledger[id]) ledger[id].exempt = 1'b1;
     config_writes.delete();
+    table_write_locations.delete();
     key_live.delete();
     pin_of.delete();
     key_lost.delete();
@@ -445,13 +446,17 @@
   host_req_t config_writes [$];
   longint    config_records = 0;
 
+  // Locations given by a case script's table writes, in their order
+  logic [15:0] table_write_locations [$];
+
   function automatic void host_access_taken(input host_req_t request);
     if (request.write) config_writes.push_back(request);
   endfunction
 
   function automatic void config_record_seen(input trace_record_t t);
-    host_req_t request;
-    string     target;
+    host_req_t   request;
+    string       target;
+    logic [15:0] location;
     config_records++;
     if (config_writes.size() == 0) begin
       tb_error($sformatf("RTL config record without a host write: %s", trace_text(t)));
@@ -464,6 +469,12 @@
       tb_error($sformatf("RTL config record %s for the %s write to %h, expected outcome %0d worker %0d digest %h",
                          trace_text(t), target, request.addr,
                          request.table_access, request.wdata[5:0], request.addr));
+    if (request.table_access && table_write_locations.size() != 0) begin
+      location = table_write_locations.pop_front();
+      if (t.digest != location)
+        tb_error($sformatf("RTL config record %s of a table write, the script wrote location %h", trace_text(t),
+                           location));
+    end
   endfunction
 
   // ==========================================================================
@@ -643,6 +654,9 @@
     if (config_writes.size() != 0)
       tb_error($sformatf("%0d host writes without a config record from the RTL, the first to %h",
                          config_writes.size(), config_writes[0].addr));
+    if (table_write_locations.size() != 0)
+      tb_error($sformatf("%0d table writes of the script without a config record, the first to %h",
+                         table_write_locations.size(), table_write_locations[0]));
     if (u_bridge.protocol_errors != 0)
       tb_error($sformatf("%0d USB bridge protocol errors", u_bridge.protocol_errors));
     if (decisions_model - decisions_cut != decisions_rtl)
