@@ -41,7 +41,7 @@ ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill res
                       case:engine_overload_all weighted_share weight_write retire_candidate quota_limit \
                       quota_lowered quota_sweep quota_double_error case:murphi_quota_lost_row \
                       case:engine_port_clear_candidate case:engine_table_write_digest case:engine_pin_wrap_spill \
-                      busy_lost_response
+                      case:engine_pin_epoch_kept busy_lost_response
 ENGINE_TB_LIMIT_TESTS = case:murphi_late_response_reinsert case:murphi_pin_wrap_disable \
                       case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
 
