@@ -40,7 +40,9 @@ ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill res
                       case:engine_overload_all weighted_share weight_write retire_candidate quota_limit \
                       quota_lowered quota_sweep quota_double_error case:murphi_quota_lost_row \
                       case:engine_port_clear_candidate case:murphi_late_response_reinsert \
-                      case:murphi_pin_wrap_disable case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight
+                      case:murphi_pin_wrap_disable case:murphi_pin_wrap_repin case:murphi_lost_row_in_flight \
+                      case:engine_table_write_digest case:engine_pin_wrap_spill case:engine_pin_epoch_kept \
+                      busy_lost_response
 
 .PHONY: engine-tb-build engine-tb-ci engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
         engine-tb-coverage-report engine-tb-fill engine-tb-mutants

@@ -72,6 +72,13 @@
     key_live[key] = 0;
   endfunction
 
+  // A host table write that deletes an entry lets its requests go, and the
+  // specification leaves their responses to the host.
+  function automatic void let_go_key(input longint unsigned key);
+    foreach (ledger[id]) if (ledger[id].key == key) ledger[id].exempt = 1'b1;
+    exempt_key(key);
+  endfunction
+
   function automatic void exempt_port(input int port);
     foreach (ledger[id])
       if (!ledger[id].exempt && worker_port[ledger[id].tag.worker] == port) begin
@@ -85,6 +92,8 @@
     expand_matrix(0, shadow_seed[0]);
     expand_matrix(1, shadow_seed[1]);
     foreach (ledger[id]) ledger[id].exempt = 1'b1;
+    config_writes.delete();
+    table_write_locations.delete();
     key_live.delete();
     pin_of.delete();
     key_lost.delete();
@@ -407,6 +416,13 @@
             if (ledger.exists(decided.ledger_id) && !ledger[decided.ledger_id].pinned)
               tb_error($sformatf("response of a failed insert counted against the session's later entry %s, %s",
                                  entry_text(pre), what));
+            // Its request was counted before the session's last re-pin, move,
+            // insert or lost count.
+            if (ledger.exists(decided.ledger_id) && ledger[decided.ledger_id].pinned &&
+                !ledger[decided.ledger_id].exempt &&
+                ledger[decided.ledger_id].key_epoch != current_key_epoch(key))
+              tb_error($sformatf("response of an earlier pin counted against %s (count it did not raise), %s",
+                                 entry_text(pre), what));
             expected = pre;
             if (current_label) expected.current = count_down(pre.current);
             else               expected.older   = count_down(pre.older);
@@ -476,6 +492,45 @@
       TR_CONFIG: ;
       default: tb_error($sformatf("model trace record of kind %0d outside a packet decision: %s", t.kind, trace_text(t)));
     endcase
+  endfunction
+
+  // ==========================================================================
+  // Config records of the RTL against the host writes
+  // ==========================================================================
+  // The model builds its config records the same way as the RTL, so their
+  // fields are held to the rules of the trace record here.
+  host_req_t config_writes [$];
+  longint    config_records = 0;
+
+  // Locations given by a case script's table writes, in their order
+  logic [15:0] table_write_locations [$];
+
+  function automatic void host_access_taken(input host_req_t request);
+    if (request.write) config_writes.push_back(request);
+  endfunction
+
+  function automatic void config_record_seen(input trace_record_t t);
+    host_req_t   request;
+    string       target;
+    logic [15:0] location;
+    config_records++;
+    if (config_writes.size() == 0) begin
+      tb_error($sformatf("RTL config record without a host write: %s", trace_text(t)));
+      return;
+    end
+    request = config_writes.pop_front();
+    target = request.table_access ? "table" : "register";
+    if (t.outcome != 4'(request.table_access) || t.digest != request.addr || t.worker != request.wdata[5:0] ||
+        t.generation != 0 || t.pin_epoch != 0 || (!request.table_access && t.flags != 0))
+      tb_error($sformatf("RTL config record %s for the %s write to %h, expected outcome %0d worker %0d digest %h",
+                         trace_text(t), target, request.addr,
+                         request.table_access, request.wdata[5:0], request.addr));
+    if (request.table_access && table_write_locations.size() != 0) begin
+      location = table_write_locations.pop_front();
+      if (t.digest != location)
+        tb_error($sformatf("RTL config record %s of a table write, the script wrote location %h", trace_text(t),
+                           location));
+    end
   endfunction
 
   // ==========================================================================
@@ -652,6 +707,12 @@
       tb_error($sformatf("unmatched at the end: decisions %0d/%0d, trace %0d/%0d, host responses %0d/%0d (model/RTL)",
                          model_dec_q.size(), rtl_dec_q.size(), model_trace_q.size(), rtl_trace_q.size(),
                          model_hrsp_q.size(), rtl_hrsp_q.size()));
+    if (config_writes.size() != 0)
+      tb_error($sformatf("%0d host writes without a config record from the RTL, the first to %h",
+                         config_writes.size(), config_writes[0].addr));
+    if (table_write_locations.size() != 0)
+      tb_error($sformatf("%0d table writes of the script without a config record, the first to %h",
+                         table_write_locations.size(), table_write_locations[0]));
     if (u_bridge.protocol_errors != 0)
       tb_error($sformatf("%0d USB bridge protocol errors", u_bridge.protocol_errors));
     if (decisions_model - decisions_cut != decisions_rtl)
@@ -662,8 +723,8 @@
              outcome_count[0][5], outcome_count[0][6], outcome_count[0][7], outcome_count[0][8]);
     $display("outcomes, response: COUNTED %0d STALE_GEN %0d NO_SESSION %0d OLD_PIN %0d",
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3]);
-    $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, audits %0d, cut off by reset %0d",
-             port_records, lost_records, uncorrectable_records, restart_records, audits, notes_excused);
+    $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, config %0d, audits %0d, cut off by reset %0d",
+             port_records, lost_records, uncorrectable_records, restart_records, config_records, audits, notes_excused);
     $display("draws checked %0d, spill tests %0d (%0d at the limit, %0d of them weighted), %0d on a limit still walking (%0d with another outcome), %0d retired candidates (%0d picks changed), %0d QUOTA (%0d below the quota in valid entries), %0d session count checks, %0d of the RTL's",
              draws_checked, spill_tests, spills_at_limit, spills_at_weighted_limit, stale_limit_decisions,
              stale_limit_flips, retired_candidates, retired_candidate_flips, quota_refusals, quota_early_refusals,
