@@ -100,6 +100,8 @@
     foreach (key_epoch_of[key]) key_epoch_of[key]++;
   endfunction
 
+  longint older_label_counts = 0;
+
   function automatic void ledger_add(input longint unsigned key, input decision_t decision,
                                      input bit pinned);
     ledger_item_t item;
@@ -421,8 +423,10 @@
             if (ledger.exists(decided.ledger_id) && ledger[decided.ledger_id].pinned &&
                 !ledger[decided.ledger_id].exempt &&
                 ledger[decided.ledger_id].key_epoch != current_key_epoch(key))
-              tb_error($sformatf("response of an earlier pin counted against %s (count it did not raise), %s",
-                                 entry_text(pre), what));
+              tb_error($sformatf("response of an earlier pin counted against %s (count it did not raise), request dispatched in cycle %0d with %s, %s",
+                                 entry_text(pre), ledger[decided.ledger_id].dispatch_cycle,
+                                 tag_text(ledger[decided.ledger_id].tag), what));
+            if (!current_label) older_label_counts++;
             expected = pre;
             if (current_label) expected.current = count_down(pre.current);
             else               expected.older   = count_down(pre.older);
@@ -472,17 +476,19 @@
       TR_SWEEP: begin
         if (t.outcome[0]) lost_records++;
         if (t.outcome[1]) uncorrectable_records++;
+        // Only the entries that the step put on hold lost their counts. The
+        // others of the row keep their requests under the pin rules.
         if (t.outcome[0]) begin
           for (int way = 0; way < 2; way++) begin
             row = model_row(way, int'(t.digest[12:0]));
             entry = entry_t'(row.data);
-            if (entry.valid && !row.uncorrectable) begin
+            if (entry.valid && !row.uncorrectable && entry.pin_epoch == 2'd0) begin
               key_lost[entry.key] = 1'b1;
               exempt_key(entry.key);
             end
           end
           entry = model_stash_entry(int'(t.digest[2:0]));
-          if (entry.valid) begin
+          if (entry.valid && entry.pin_epoch == 2'd0) begin
             key_lost[entry.key] = 1'b1;
             exempt_key(entry.key);
           end
@@ -723,8 +729,8 @@
              outcome_count[0][5], outcome_count[0][6], outcome_count[0][7], outcome_count[0][8]);
     $display("outcomes, response: COUNTED %0d STALE_GEN %0d NO_SESSION %0d OLD_PIN %0d",
              outcome_count[1][0], outcome_count[1][1], outcome_count[1][2], outcome_count[1][3]);
-    $display("records: port %0d, lost-count sweeps %0d, uncorrectable sweeps %0d, restarts %0d, config %0d, audits %0d, cut off by reset %0d",
-             port_records, lost_records, uncorrectable_records, restart_records, config_records, audits, notes_excused);
+    $display("records: port %0d, lost-count sweeps %0d, responses counted by the older label %0d, uncorrectable sweeps %0d, restarts %0d, config %0d, audits %0d, cut off by reset %0d",
+             port_records, lost_records, older_label_counts, uncorrectable_records, restart_records, config_records, audits, notes_excused);
     $display("draws checked %0d, spill tests %0d (%0d at the limit, %0d of them weighted), %0d on a limit still walking (%0d with another outcome), %0d retired candidates (%0d picks changed), %0d QUOTA (%0d below the quota in valid entries), %0d session count checks, %0d of the RTL's",
              draws_checked, spill_tests, spills_at_limit, spills_at_weighted_limit, stale_limit_decisions,
              stale_limit_flips, retired_candidates, retired_candidate_flips, quota_refusals, quota_early_refusals,

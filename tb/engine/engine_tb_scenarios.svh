@@ -660,7 +660,7 @@
       traffic(4000);
       audit_table($sformatf("slow %0d", part));
     end
-    if (lost_records == 0) tb_error("no count was cleared as lost");
+    if (older_label_counts == 0) tb_error("no response was counted by its older label");
   endtask
 
   // Entry of a session read through the host port, from the way row or
