@@ -967,9 +967,8 @@ yet written or not yet passing.
        table_ageing_late_keys and table_lost_busy (pass), weak_repin_advance
        and weak_lost_rotate (fail as expected). Engine testbench cases
        murphi_pin_wrap_repin, murphi_pin_wrap_disable,
-       murphi_late_response_reinsert and murphi_lost_row_in_flight: the
-       engine RTL and reference model do not follow these rules yet, so the
-       cases still fail.
+       murphi_late_response_reinsert, murphi_lost_row_in_flight,
+       engine_pin_wrap_spill and engine_pin_epoch_kept (pass, CI).
    * - DR-43
      - A lost response of a busy session keeps its count one high while
        requests keep coming, because every request sets the age and the
@@ -981,8 +980,9 @@ yet written or not yet passing.
        lost at the second rotation, within 2 RESP_TIMEOUT plus two sweeper
        passes, and the count equals the requests in flight again within
        3 RESP_TIMEOUT + 100 epochs plus four passes (specification 10.3).
-     - Murphi runs table_ageing and table_ageing_busy (pass). No engine
-       testbench case yet, and the engine RTL does not follow the rule yet.
+     - Murphi runs table_ageing and table_ageing_busy (pass). Engine
+       testbench scenario busy_lost_response and case
+       murphi_lost_clear_late (pass, CI).
    * - DR-44
      - A held entry (pin epoch 0, busy) reaches *d* ≥ RESP_TIMEOUT before
        *d* ≥ 100 and falls through to the rotation row of the sweeper table,
@@ -997,8 +997,7 @@ yet written or not yet passing.
        (specification 10.2).
      - The message model's sweeper follows this rule: Murphi runs
        table_ageing_busy, table_ageing_late and table_reset (pass). No
-       planted variant and no engine testbench case yet, and the engine RTL
-       does not follow the rule yet.
+       planted variant and no engine testbench case yet.
    * - DR-45
      - The reset pin (or a loss of PLL lock) in mid-traffic clears the
        generations and the insert hold and empties the table. r1 NEW with
@@ -1008,14 +1007,20 @@ yet written or not yet passing.
        the pin. Eight soft resets, or one soft reset and seven port-down
        events, bring a generation round in the same way.
      - serious
-     - The engine domain reset loads the insert hold with 100, so every
-       entry inserted within 100 epochs of a reset is held (specification
-       5.2 and 14).
+     - The engine soft reset keeps the insert hold and its initialization
+       pass loads it with 100, so every entry inserted within 100 epochs of
+       a soft reset is held (specification 5.2 and 14). The reset pin and a
+       loss of PLL lock clear the hold, and the case after them is accepted
+       as a residual limitation (specification 10.3). The pin and the lock
+       restart the whole switch, and a hold after every power-up would stop
+       all moves and evictions for 100 epochs.
      - Murphi runs table_reset, table_reset_late, table_reset_keys and
-       table_reset_links (pass), and weak_reset_clear, which clears the hold
-       at the reset and fails the count check as expected. Engine testbench
-       case murphi_reset_in_flight is written but not yet listed or run, and
-       the engine RTL does not follow the rule yet.
+       table_reset_links with soft resets (pass), weak_reset_clear, which
+       clears the hold at the soft reset (fails the count check as
+       expected), and table_reset_pin, which fails the count check as the
+       stated limit. Engine testbench case murphi_reset_in_flight (pass,
+       CI), which fails with the soft-reset load taken out of the RTL and
+       the reference model. Reference model unit test insert_hold.
    * - DR-46
      - The hold lasts 100 epochs whatever RESP_TIMEOUT is (134 s at the
        largest EPOCH_FRAMES), and common events start it: a port flap holds
@@ -1096,12 +1101,14 @@ yet written or not yet passing.
 =======================
 
 A re-pin of a busy session, a lost response and a count overflow hold the
-session's entry for 100 epochs, and an uncorrectable row or an engine domain
+session's entry for 100 epochs, and an uncorrectable row or an engine soft
 reset holds every entry inserted in the next 100 epochs. While held, a
 request over its worker's threshold spills and the pin does not move
 (DR-46, DR-47). A
 response decided 100 epochs or more after its request can lower a session
 count that it did not raise, and the two-bit load period wraps, so a
-response delayed past 96 epochs can lower a current load. These rules are in
-the specification and the Murphi models, and the engine RTL and reference
-model still implement the rules of release 2.1.
+response delayed past 96 epochs can lower a current load. After the reset
+pin or a loss of PLL lock in mid-traffic the generations restart at 0 and no
+entry is held, so a response to a request from before it can match a new
+entry (pin epoch 1, generation 0) and lower its count, after which the pin
+can move with a request in flight (DR-45).

@@ -250,9 +250,12 @@ reads an uncorrectable row sets it: packet operations, mover and sweeper
 steps, and host table reads and writes, which read both rows of their index
 (section 12). The counter is lowered by one in every slot 0 cycle in which
 the epoch is incremented, and a set in the same cycle wins, leaving 100. The
-engine domain reset loads it with 100, because the reset empties the table
-while requests of its entries may still be in flight, with generations equal
-to those in their tags after a pin reset or after eight soft resets. A new
+insert hold is kept through an engine soft reset and loaded with 100 by the
+initialization pass that follows it, in the cycle that advances the
+generations (section 14), because the reset empties the table while
+requests of its entries may still be in flight, and eight soft resets bring
+a generation back to the value in their tags. The reset pin (and PLL lock)
+clears the insert hold, so no entry is held after power-up. A new
 entry is inserted held (section 8.4) when the insert hold is above 0 in its
 decision cycle or its own decision read an uncorrectable row, because
 requests of the lost entry may be in flight under any label. The insert hold
@@ -713,10 +716,21 @@ response decided before epoch *e* + 100         never lowers a count that its re
 
 A label is used again only after the count that holds it is rotated out at
 0, or after a hold of 100 epochs, and every entry inserted within 100 epochs
-of an uncorrectable row or an engine domain reset is held for 100 epochs, so
-a response can lower a count that it did not raise
-only when it is decided 100 epochs or more after its request. This is the one
-residual limitation of the table protocol. A host table write lets the
+of an uncorrectable row or an engine soft reset is held for 100 epochs, so
+a response can lower a count that it did not raise only when it is decided
+100 epochs or more after its request. This is the first residual limitation
+of the table protocol.
+
+The second follows a reset pin or a loss of PLL lock during traffic. The
+generations restart at 0 and no entry is held, so a response to a request
+from before the reset, with generation 0 and label 1, matches a new entry
+of its session (pin epoch 1, generation 0) and lowers its count. The entry
+can then read idle with a request in flight, and its pin can move. This is
+accepted because the pin and the lock restart the whole switch, and because
+holding every session for 100 epochs after each power-up would stop all
+moves and evictions for that time (100 ms at the default epoch).
+
+A host table write lets the
 requests of the entries it replaces or deletes go without a hold, so the host
 writes an entry of a session with responses due only with pin epoch 0, and
 deletes one only when no response of its session is due within 100 epochs.
@@ -911,8 +925,11 @@ including the configuration registers, the shadow seeds and the generations.
 The engine domain reset (the pin or the engine soft reset) clears everything
 else: the pipeline, the stash, the loads and period counts, the spill limits
 (to 64), the session counts, the applied port levels (all ports down), the
-frame number and the epoch. It loads the insert hold with 100 (section 5.2),
-so every entry inserted in the first 100 epochs after the reset is held.
+frame number and the epoch. The insert hold (section 5.2) is cleared by the
+pin and kept by the soft reset, whose initialization pass loads it with 100,
+so every entry inserted in the first 100 epochs after a soft reset is held.
+After the pin, responses to requests from before it can be counted against
+new entries (section 10.3).
 Operations in the pipeline are lost without a decision, and the shell drops
 their frames with cause "engine reset", counted per port. A decision that left
 the engine before the reset reaches the shell, and its frame is forwarded. The table SRAMs keep their
@@ -920,8 +937,8 @@ contents through a reset.
 
 After the reset is released the initialization pass writes row *i* of both
 ways invalid in cycle *i*, expands the hash matrices from the shadow seeds,
-loads the draw generator and, after a soft reset, advances every generation.
-No operation is accepted before frame 0. A reset in which the pin reset was
+loads the draw generator and, after a soft reset, advances every generation
+and loads the insert hold with 100. No operation is accepted before frame 0. A reset in which the pin reset was
 low in any cycle is a pin reset, and generations do not advance. The restart record is produced in
 cycle 8,192. From frame 0 on, the port events bring the applied levels up to
 the inputs, one port per frame.
@@ -1922,8 +1939,9 @@ new session refused below its quota after a  stated limit (13.4), residual
 row of its port was lost
 request in flight when its row is lost, the  insert hold of 100 epochs after an uncorrectable
 session inserted again with pin epoch 1      row (5.2)
-request from before an engine reset counted  insert hold loaded with 100 by the engine domain
-against an entry inserted after it           reset (5.2, 14)
+request from before an engine reset counted  insert hold loaded with 100 by the engine soft
+against an entry inserted after it           reset (5.2, 14); after the reset pin or a loss of
+                                             PLL lock, stated limit (10.3), residual
 ============================================ =================================================
 
 21. Host Tool
