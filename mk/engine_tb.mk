@@ -207,12 +207,14 @@ engine-tb-release1-build:
 	  > $(ENGINE_TB_R1_DIR)/build.log 2>&1 || (tail -40 $(ENGINE_TB_R1_DIR)/build.log; exit 1)
 
 # murphi_pin_wrap_disable waits for each decision since release 1, so that its
-# first pin no longer depends on the clock phase. murphi_late_response_reinsert
-# and murphi_pin_wrap_repin changed only their expected outcomes, to the
-# labelled counts and holds of the table protocol, so their stimuli are those
-# of release 1. Runs whose model streams differ from release 1 are listed in
-# tests/cases/release1_changed.txt with their reasons.
-ENGINE_TB_R1_CHANGED = case:murphi_pin_wrap_disable case:murphi_late_response_reinsert case:murphi_pin_wrap_repin
+# first pin no longer depends on the clock phase. engine_outcomes,
+# murphi_late_response_reinsert and murphi_pin_wrap_repin changed only their
+# expected outcomes, to the labelled counts and holds of the table protocol,
+# so their stimuli are those of release 1. Runs whose model streams differ
+# from release 1 are listed in tests/cases/release1_changed.txt with their
+# reasons.
+ENGINE_TB_R1_CHANGED = case:murphi_pin_wrap_disable case:murphi_late_response_reinsert case:murphi_pin_wrap_repin \
+                       case:engine_outcomes
 
 engine-tb-digests: engine-tb-release1-build
 	python3 tb/engine/release1_digests.py --binary $(ENGINE_TB_R1_BIN) --commit $(ENGINE_TB_R1_COMMIT) \

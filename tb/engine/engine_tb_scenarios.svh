@@ -467,7 +467,7 @@
       if (i % 4096 == 4095) audit_table($sformatf("hot %0d", i));
     end
     wait_frames(64);
-    // held, by the insert hold or at the count limit
+    // held at the count limit
     if (!model_lookup(key, entry, place) || entry.pin_epoch != 2'd0 || entry.current != '0 || entry.older != '0)
       tb_error($sformatf("hot session %s after saturation", entry_text(entry)));
     // every response back, with the entry held and the pin fixed
