@@ -84,12 +84,13 @@ Each operation below is issued into the pipe and decided at its head.
 * host table write: delete of a row or slot, or write of a key that is not
   present into one of its own rows or a stash slot.
 * engine domain reset: the table, stash, pipe and session counts are
-  emptied, every applied port level goes down, and the insert hold is
-  loaded. The requests at the workers stay in flight and are not let go.
-  The generations are either cleared, as by the reset pin, or kept, as after
-  eight soft resets, so a response from before the reset can carry a current
-  generation. The advance of a single soft reset is left out, because it only
-  makes those responses stale.
+  emptied and every applied port level goes down. The requests at the
+  workers stay in flight and are not let go. A soft reset keeps the
+  generations, as after eight soft resets, so a response from before the
+  reset can carry a current generation, and loads the insert hold. The
+  advance of a single soft reset is left out, because it only makes those
+  responses stale. With PIN_RESET the reset pin is taken as well, which
+  clears the generations and the insert hold.
 
 Time advances only when the pipe is empty, since an epoch is at least 1,024
 frames. One step of time moves every age by one level at once: the entries',
@@ -159,6 +160,7 @@ table_reset_late       table_reset with late responses                  as table
 table_reset_keys       table_ageing_late_keys with engine domain resets as table_ageing
 table_reset_links      table_links with engine domain resets            sweeper, so no hold is
                                                                         released, config, host
+table_reset_pin        table_reset with pin resets as well              as table_reset
 ====================== ================================================ ===========================
 
 A fault that needs two of these groups at once is not covered. Two keys with
@@ -363,31 +365,32 @@ the specified rules.
 run                    expected     states     time    result
 ====================== ============ ========== ======= ==================================
 table_insert           pass         49,513     1 s     passes
-table_ageing           pass         1,987,886  43 s    passes
-table_ageing_busy      pass         134,906    2 s     passes
-table_ageing_late      pass         230,690    4 s     passes
-table_ageing_late_keys pass         4,574,846  68 s    passes
-table_links            pass         784,576    18 s    passes
-table_config           pass         124,776    2 s     passes
-table_host             pass         285,559    5 s     passes
+table_ageing           pass         1,987,886  40 s    passes
+table_ageing_busy      pass         134,906    3 s     passes
+table_ageing_late      pass         230,690    6 s     passes
+table_ageing_late_keys pass         4,574,846  110 s   passes
+table_links            pass         784,576    27 s    passes
+table_config           pass         124,776    3 s     passes
+table_host             pass         285,559    7 s     passes
 table_quota            pass         67,704     1 s     passes, without the sweeper
-table_clients          pass         3,452,662  63 s    passes
+table_clients          pass         3,452,662  92 s    passes
 table_lost_busy        pass         69         0 s     passes
-table_reset            pass         617,316    10 s    passes
-table_reset_late       pass         1,120,140  22 s    passes
-table_reset_keys       pass         6,338,604  107 s   passes
-table_reset_links      pass         1,958,272  65 s    passes
-table_quota_lost       refusal      476        0 s     fails as expected, section 5.8
-pipeline_forward       pass         2,167,537  28 s    passes
+table_reset            pass         617,316    16 s    passes
+table_reset_late       pass         1,120,140  31 s    passes
+table_reset_keys       pass         6,338,604  173 s   passes
+table_reset_links      pass         1,958,272  72 s    passes
+table_quota_lost       refusal      1,800      0 s     fails as expected, section 5.8
+table_reset_pin        count covers 1,830      0 s     fails as expected, section 5.10
+pipeline_forward       pass         2,167,537  38 s    passes
 pipeline_mover         pass         80,160     1 s     passes
-weak_count_stash       count        1,308      0 s     fails as expected
-weak_count_mover       count        3,359      0 s     fails as expected
-weak_repin_advance     count covers 4,698      0 s     fails as expected
-weak_lost_rotate       count covers 55,254     0 s     fails as expected
-weak_reset_clear       count covers 1,615      0 s     fails as expected
-weak_window_oldest     stale row    60,402     0 s     fails as expected
-weak_window_youngest   stale row    17,588     1 s     fails as expected
-weak_no_busy_no_key    own rows     45,280     0 s     fails as expected
+weak_count_stash       count        747        0 s     fails as expected
+weak_count_mover       count        2,991      0 s     fails as expected
+weak_repin_advance     count covers 4,831      0 s     fails as expected
+weak_lost_rotate       count covers 64,195     1 s     fails as expected
+weak_reset_clear       count covers 2,551      0 s     fails as expected
+weak_window_oldest     stale row    105,179    1 s     fails as expected
+weak_window_youngest   stale row    66,738     0 s     fails as expected
+weak_no_busy_no_key    own rows     59,958     1 s     fails as expected
 ====================== ============ ========== ======= ==================================
 
 ``weak_count_stash`` leaves the displaced entry out of the count of a
@@ -395,12 +398,12 @@ NEW_STASH, and ``weak_count_mover`` takes the occupant that a mover step
 swaps into the stash off its count. ``weak_repin_advance`` re-pins a busy
 entry with the next pin epoch and count 1, as release 2.1 did,
 ``weak_lost_rotate`` rotates a lost older count out instead of holding the
-entry, and ``weak_reset_clear`` clears the insert hold at the engine domain
+entry, and ``weak_reset_clear`` clears the insert hold at the engine soft
 reset. Each fails its check within a few thousand states.
 
 Every run is decided and the target exits 0. The session counts under a
 double error are checked without the sweeper (section 2.5). The longest
-run, ``table_reset_keys``, took 107 s here and 134 s on five threads. The
+run, ``table_reset_keys``, took 173 s on four threads. The
 state counts of a failing
 run depend on the thread schedule, because the search stops at the first
 error found.
@@ -543,14 +546,19 @@ OLD_PIN and the third request spills. Case file
 -----------------------------------------
 
 Shown by ``weak_reset_clear``, which clears the insert hold at the engine
-domain reset. A session is inserted with pin epoch 1 and its request is held
+soft reset. A session is inserted with pin epoch 1 and its request is held
 at the worker. The engine is reset with the generations kept, and the next
 request inserts the session again with pin epoch 1 and count 1 while the
 first request is still owed, so its response would take the count to zero
-with the second request in flight. The reset now loads the insert hold, so
-the new entry is held and the response finds OLD_PIN (``table_reset``,
-``table_reset_late``, ``table_reset_keys`` and ``table_reset_links``). Case
-file ``murphi_reset_in_flight.txt``.
+with the second request in flight. The soft reset now loads the insert
+hold, so the new entry is held and the response finds OLD_PIN
+(``table_reset``, ``table_reset_late``, ``table_reset_keys`` and
+``table_reset_links``). Case file ``murphi_reset_in_flight.txt``.
+
+The reset pin clears the insert hold, and ``table_reset_pin`` fails the
+count check in the same way, with the generations cleared instead of kept.
+The specification states this case as a residual limitation (Table
+Protocol, section 10.3).
 
 6. Case File Use
 ================
@@ -558,38 +566,34 @@ file ``murphi_reset_in_flight.txt``.
 The ``murphi_*.txt`` case files use the command set of the engine testbench.
 Each reproduces its counterexample at the engine's own sizes (eight stash
 slots, 64 workers) with registers set for short ages and forced draws, and
-ends in the step at which the checks of the testbench report the fault. The
+ends in the step at which the checks of the testbench would report the fault. The
 results on the engine RTL and reference model, built by Verilator from the
 current sources, are given in the following table.
 
 ==================================== ======= ===============================================
 case                                 result  report
 ==================================== ======= ===============================================
-murphi_insert_fail_pin               FAIL    failed-insert response counted, then lost pin
-murphi_lost_clear_late               FAIL    pin moved with 1 request in flight
-murphi_late_response_reinsert        FAIL    pin moved with 1 request in flight
+murphi_insert_fail_pin               pass    failed-insert response OLD_PIN, last request
+                                             spills
+murphi_lost_clear_late               pass    late response OLD_PIN, last request spills
+murphi_late_response_reinsert        pass    late response OLD_PIN, last request spills
 murphi_mask_after_port_down          pass    no dispatch to port 0 after the event
-murphi_pin_wrap_repin                FAIL    pin moved with 1 request in flight
-murphi_pin_wrap_disable              FAIL    pin moved with 1 request in flight, then
-                                             decrement at count zero
-murphi_quota_lost_row                not run needs the commands quota, double_error,
-                                             sessions and engine_reset and outcome QUOTA
-murphi_lost_row_in_flight            not run needs the command double_error
-murphi_reset_in_flight               not run written with the rules now in force, not
-                                             yet in a testbench list
+murphi_pin_wrap_repin                pass    last request spills
+murphi_pin_wrap_disable              pass    late response OLD_PIN, last request spills
+murphi_quota_lost_row                pass    QUOTA below the quota, count restored by the
+                                             engine reset
+murphi_lost_row_in_flight            pass    late response OLD_PIN, last request spills
+murphi_reset_in_flight               pass    late response OLD_PIN after the soft reset,
+                                             last request spills
 ==================================== ======= ===============================================
 
-The results were taken with the rules of release 2.1, which the engine RTL
-still implements. Under the rules of the specification now in force each
-failing case keeps its pin (its last request spills), and its expected
-outcomes change with the RTL. The passing case does not show which frame carried the event, so
-it only shows that the RTL dispatched nothing late in that run.
-
-The last two cases use commands that the case language does not have yet,
-so they were not run. In ``murphi_quota_lost_row`` the quota of every port is
-set to 1, because the testbench derives the ingress port from the key.
-``murphi_lost_row_in_flight`` fails only if the testbench keeps its pin checks
-on a key whose row it damaged.
+Every case is in the CI list of the engine testbench. The passing
+``murphi_mask_after_port_down`` does not show which frame carried the event,
+so it only shows that the RTL dispatched nothing late in that run. In
+``murphi_quota_lost_row`` the quota of every port is set to 1, because the
+testbench derives the ingress port from the key. ``murphi_lost_row_in_flight``
+keeps its pin checks on the key whose row it damaged until a decision reads
+that row, which lets the key's requests go.
 
 7. Decisions Taken
 ==================
@@ -604,6 +608,7 @@ lost count, a re-pin of a busy entry and a count overflow put the entry on
 hold for 100 epochs, and so does every insert within 100 epochs of an
 uncorrectable row, which closes sections 5.2, 5.3, 5.5, 5.6 and 5.9 for
 every response decided less than 100 epochs after its request. The engine
-domain reset loads the insert hold, which closes section 5.10. The masks of
-a slot 1 cycle are built from the levels of that cycle's own port event, as
-section 5.4 asked. Section 5.8 stays a residual limitation.
+soft reset loads the insert hold, which closes section 5.10 for soft
+resets. The masks of a slot 1 cycle are built from the levels of that
+cycle's own port event, as section 5.4 asked. Section 5.8 and section 5.10
+after the reset pin stay residual limitations.

@@ -38,6 +38,7 @@ const
   HOST_REPLACE       : false;
   ERROR_BUSY         : false;
   RESET_OPS          : false;
+  PIN_RESET          : false;
 
   -- Specification choices under test
   MASK_BYPASS        : true;
@@ -48,7 +49,7 @@ const
 
   -- Planted faults: 1 stash insert count, 2 mover step count, 3 re-pin of a
   -- busy entry advances the pin epoch instead of holding, 4 lost count
-  -- rotated out instead of holding, 5 engine reset clears the insert hold
+  -- rotated out instead of holding, 5 soft reset clears the insert hold
   FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
@@ -1119,13 +1120,15 @@ ruleset w : Way; r : Row do
 end;
 
 -- An engine domain reset loses every entry and operation in the pipe, while
--- the requests at the workers stay in flight and are not let go. A pin reset
--- clears the generations, and a soft reset advances them, so after eight soft
--- resets they are equal again. The model either clears them or keeps them.
+-- the requests at the workers stay in flight and are not let go. A soft
+-- reset advances the generations, so after eight of them they are equal
+-- again, and the model keeps them. It loads the insert hold. A pin reset
+-- (PIN_RESET) clears the generations and the insert hold, which is the
+-- stated limit of the specification and must fail the count check.
 -- Every applied port level goes down, and port events bring them up again.
 ruleset clear_gens : boolean do
   rule "engine domain reset"
-    RESET_OPS
+    RESET_OPS & (PIN_RESET | !clear_gens)
   ==>
   begin
     for w : Way do
@@ -1150,7 +1153,7 @@ ruleset clear_gens : boolean do
       sessions[c] := 0;
       lost_rows[c] := 0;
     end;
-    if FAULT = 5 then
+    if clear_gens | FAULT = 5 then
       insert_hold := AGE_HOLD;
     else
       insert_hold := 0;

@@ -56,10 +56,14 @@ model-table:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Stated limit: a new session refused below its quota after a lost row
+# Stated limits: a new session refused below its quota after a lost row, and
+# a response from before a pin reset counted against a new entry
 # ----------------------------------------------------------------------------
 model-table-limits:
-	@$(FORMAL_RUN) table_quota_lost $(FORMAL_TABLE) "refused below its quota" $(FORMAL_QUOTA)
+	@status=0; \
+	$(FORMAL_RUN) table_quota_lost $(FORMAL_TABLE) "refused below its quota" $(FORMAL_QUOTA) || status=1; \
+	$(FORMAL_RUN) table_reset_pin  $(FORMAL_TABLE) "count covers" $(FORMAL_RESET) PIN_RESET=true || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pipeline as specified
