@@ -20,12 +20,12 @@ stash_busy@rtl/engine/stash.sv@s/kick_q\[s\] < kick_limit \&\& !busy_q\[s\]/kick
 spill_to_pinned@rtl/engine/dispatch_engine.sv@s/other_first  = eligible_count >= 7'd1 \&\& first != pinned;/other_first  = eligible_count >= 7'd1;/@overload_spill
 no_fallback@rtl/engine/load_tracker.sv@s/draw_mask     <= eligible_empty ? healthy : eligible;/draw_mask     <= eligible;/@overload_all case:engine_overload_all case:engine_outcomes
 spill_on_fallback@rtl/engine/dispatch_engine.sv@s/eligible_count_q\[5\] <= fallback_q\[4\] ? '0 : draw_count;/eligible_count_q[5] <= draw_count;/@overload_all case:engine_overload_all
-decrement_at_zero@rtl/engine/dispatch_engine.sv@s/current_down = late_hit_entry_q.current == '0 ? '0 : late_hit_entry_q.current - 7'd1;/current_down = late_hit_entry_q.current - 7'd1;/@case:engine_outcomes slow_responses
+decrement_at_zero@rtl/engine/dispatch_engine.sv@s/current_down = late_hit_entry_q.current == '0 ? '0 : late_hit_entry_q.current - 7'd1;/current_down = late_hit_entry_q.current - 7'd1;/@case:engine_outcomes slow_responses case:engine_count_zero_response
 move_in_flight@rtl/engine/dispatch_engine.sv@s/else if (late_idle)                     late_outcome = RQ_MOVE;/else if (1'b1)                     late_outcome = RQ_MOVE;/@overload_spill
 read_without_oe@rtl/host/usb_fifo_port.sv@0,/oe_n_d           = 1'b0;/s//oe_n_d           = 1'b1;/@host_table
 model_move_in_flight@model/src/engine_model.cpp@s/if (target >= 0 \&\& idle) {/if (target >= 0) {/@overload_spill
 model_no_fallback@model/src/engine_model.cpp@s/op.eligible != 0 ? op.eligible : op.healthy/op.eligible/@overload_all case:engine_overload_all
-model_decrement_at_zero@model/src/engine_model.cpp@s/if (counted != 0 \&\& counted != kCountUnknown) --counted;/if (counted != kCountUnknown) --counted;/@slow_responses case:engine_outcomes
+model_decrement_at_zero@model/src/engine_model.cpp@s/if (counted != 0 \&\& counted != kCountUnknown) --counted;/if (counted != kCountUnknown) --counted;/@slow_responses case:engine_outcomes case:engine_count_zero_response
 EOF
 )
 
