@@ -1095,7 +1095,9 @@ yet written or not yet passing.
      - Accepted: no counter or trace field is added. Specification 8.4 and
        13.2 state that it is seen only as pin epoch 0 in the request's
        record.
-     - None. No run or test is known to reach a count overflow.
+     - Engine testbench scenario hot_session, which drives one session to
+       the count limit and checks that its entry is held and its pin does
+       not move (pass, CI). No counter or trace field shows the hold.
 
 2. Residual Limitations
 =======================

@@ -35,7 +35,7 @@ Murphi protocol models in `formal`, and the lab host tool in `sw`.
 
 | command | what it runs |
 |---|---|
-| `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, planted faults. Steps run in lanes, three at once (`tests/suite.txt`); ends with `N passed, N failed` |
+| `make test` | the CI suite: pin check, lint, unit tests, model tests, engine and top-level testbenches with short traffic, synthesis and pack of the whole device, the reset use check, planted faults. Steps run in lanes, three at once (`tests/suite.txt`); ends with `N passed, N failed` |
 | `make model` | the Murphi protocol models (Debian package `rumur`), outside CI |
 | `make buffer-tb` | the shared page pool and egress queue testbench, one run per scenario with a PASS or FAIL line each (CI step buffer-tb) |
 | `make top-tb-selfcheck`, `make host-mutants`, `make host-bank-mutants`, `make shell_io-selfcheck`, `make sdram-tb-selfcheck`, `make buffer-tb-selfcheck` | hand-written planted faults of the top-level, host port, counter bank, shell, SDRAM controller, trace capture and buffer benches, each of which must be caught, outside CI (the CI step planted-faults runs the drawn faults of `tests/mutations/table.csv`) |
@@ -58,27 +58,55 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
+Release 2.2 is commit 4c032aa, on the pins and clocks of release 1.0 (empty
+diff of the LPF and `flow/clocks.txt` against commit e4836d2). It changes
+the following against release 2.1 (commit 5cdfa73):
+
+- Every decision written into the decision FIFO before an engine soft reset
+  is delivered and its frame forwarded. The FIFO's write side is on the
+  engine's hard reset, the shell writes a reset mark behind the last
+  decision, and `switch_core` drops with DROP_RESET only the frames still
+  undecided when it takes the mark (clock and reset plan, section 3.3).
+- A PAUSE to the switch MAC address (SWITCH_MAC_HI and _LO) is obeyed and
+  counted in PAUSE_RECEIVED. Every other MAC control frame is dropped and
+  never forwarded (specification, sections 3.3 and 17.2).
+- No flop takes an asynchronously asserted reset of another domain as data.
+  Each reset bridge enters a reset of the other side on its own clock
+  through a synchronizer, the engine and SDRAM soft resets are asserted on
+  an edge of their own clock, and the `clk_sys` sides of the engine and
+  receive crossings close on `clk_sys` flops. The reset use check finds any
+  such use (clock and reset plan, sections 3.3, 5.2 and 5.6).
+- A session's in-flight count is two 7-bit counts labelled with pin epochs,
+  which the sweeper rotates, and a pin change keeps the pin epoch. A lost
+  count, a re-pin of a busy entry and a count overflow hold the entry for
+  100 epochs, and so does every insert within 100 epochs of an
+  uncorrectable row or an engine soft reset (specification, sections 5.1,
+  5.2, 8.4, 10.2 and 10.3, design review DR-42 to DR-52). The former
+  protocol limits are closed, and their cases pass in CI.
+- HOST_TIMEOUTS counts only engine accesses that timed out, not those
+  refused at once.
+- The digest of a table write's trace record is the whole 16-bit location.
+
+The documents give the USB output setup margin at the bridge as 2.67 ns
+(I/O budget, section 5) and state the counting of the FCS and of PAUSE
+frames, writes beyond a field or to unmapped addresses, and other rules of
+the register map and port counters.
+
+RELEASE-RUN-16-FIGURES (the figures of release run 16, commit 4c032aa, go
+here, and until then the Met rows that come from a release run give release
+run 15, commit 5b88ea1, whose RTL is that of release 2.1 and has none of the
+changes above.) The tests of the changes were run on the commits that their
+Met rows name.
+
 Release 2.1 is the release run of commit 5b88ea1
 (`runs/release_run_15.md`): `make release` from a clean clone with an
-empty build folder exited 0 after 7,012 s, every step passed or was its
-listed known miss, on the pins and clocks of release 1.0 (empty diff of the
-LPF and `flow/clocks.txt` against commit e4836d2). All four seeds meet
-every clock with hold: `clk_sys` 126.18 MHz on the committed seed 1 and
-134.43, 130.94 and 132.21 MHz on seeds 2, 3 and 4. Against the release run
-of commit ed63c0d, whose seed 1 missed `clk_sys` at 120.39 MHz, trace
-link's answer register is loaded on every cycle with no enable (DR-40), the
-reset copy root map lives once in `rpc_pkg` (DR-41), and a seed's place
-and route limit is two hours: the same RTL's seed 1 was stopped by the old
-limit of 5,400 s while still routing (`runs/release_run_14.md`), and took
-5,843 s of router1 here. Crossings, pads and delay taps pass on all four
-seeds; full-length runs on seeds 1 to 3 keep the clients on the wire for
-100.00 % of every line-rate window; random-start and stimulus runs,
-netlist smoke, Icarus, bitstream and line coverage (95.7 % top level, 95.9
-% engine) pass. The planted-fault tables were run on this RTL (commit
-a9aa549). A try of the USB receive FIFO's RAM stage in commit 69dd474
-changed every release 1 digest of the engine bench and was taken out
-(`runs/release_run_13.md`, DR-39). The commits after 5b88ea1 change only
-the records, the design review and this file.
+empty build folder exited 0 after 7,012 s, and every step passed or was its
+listed known miss, on the pins and clocks of release 1.0. All four seeds
+meet every clock with hold (`clk_sys` 126.18 MHz on the committed seed 1,
+130.94 to 134.43 MHz on seeds 2 to 4). Against release 2.0 it loads trace
+link's answer register on every cycle (DR-40), keeps the reset copy root map
+once in `rpc_pkg` (DR-41) and gives each seed's place and route two hours.
+The planted-fault tables were run on its RTL (commit a9aa549).
 
 Release 2.0 adds a capacity weight to every worker and a session quota to
 every ingress port (specification, sections 8.2, 8.4, 9.6 and 13.4), and
@@ -91,27 +119,29 @@ commit e4836d2 is empty). The committed seed 1 and seed 2 meet every clock
 with hold (`clk_sys` 126.77 and 127.47 MHz), so the release rule is met;
 seeds 3 and 4 miss `clk_sys` (114.85 and 124.50 MHz) and seed 3 also
 `clk_sdram` (98.91 MHz), known issue 1. At the reset values of the new
-registers the engine decides exactly as release 1: the model equals the
-model of commit e4836d2 on every output of every cycle, and the 192 digests
-of the release 1 model's streams match. The engine and tracker grew by
-8.0 % in LUT4 out of context (known issue 34 gives the flip-flops and carry
-cells, which grew by more). The figures below name the run and commit that
-made them. The commits after b6af813 change no RTL: they fix how three release
-steps are judged (section 4 of the run record) and the documents. Release 1.0 is the release run of commit e4836d2
-(`runs/release_run_6.md`), and the earlier release runs are in `runs/`.
+registers the engine of release 2.0 decided exactly as release 1: its model
+equalled the model of commit e4836d2 on every output of every cycle, and
+the 192 digests of the release 1 model's streams matched. The engine and
+tracker grew by 8.0 % in LUT4 out of context (known issue 34 gives the
+flip-flops and carry cells, which grew by more). Release 1.0 is the release
+run of commit e4836d2 (`runs/release_run_6.md`), and the earlier release
+runs are in `runs/`.
+
+The results are given in the following tables, and each names the run and
+commit that made it.
 
 ### Met
 
 | item | result | run |
 |---|---|---|
-| release 2 at reset values equals release 1 | the model equals the model of commit e4836d2 on every output of every cycle for 1,000,000 cycles of random traffic, seeds 1 to 3; the 192 digests of the release 1 model's decision and trace streams (32 scenarios and cases, seeds 1 to 3, CI and full length) match the RTL and model of this release; the fill at the first failed insert is unchanged | `make model-test`; `runs/engine_tb_4.md`; `runs/release_run_7.md` |
+| release 2 at reset values against release 1 | the table protocol of release 2.2 changes the entry word, and the route tags and trace records wherever a pin changes, a count is rotated, lost or at its limit, or an insert falls under the insert hold. Over 1,000,000 cycles of random traffic on seeds 1 to 3 the model equals the model of commit e4836d2 on every output of every cycle up to its first difference, which must be one that the table protocol makes (a pin epoch or outcome, a lost-count sweep record of one release alone, or a table word), and a planted weight fails the comparison. Of the 192 release 1 runs (32 scenarios and cases, seeds 1 to 3, short and full length) the runs listed with their reasons in `tests/cases/release1_changed.txt` differ from their release 1 digests, and every other run matches both digests, 13 scenarios and cases on every seed and length among them; a listed run whose streams still match fails | `make model-test` (CI step model-unit); the 192 runs on commit 068b975, whose RTL and model are those of 4c032aa |
 | capacity weights | shares of new sessions and mean loads per unit of weight within ±10 % for weights 1, 2, 4 and 8 (+5.3, +3.8, +1.2 and −0.7 % of share at Λ = 29.07, seed 1); spills at exactly THRESHOLD × *w* and decisions during the walk equal to the model; a retire on the edge before the decision changes the pick as in the model (DR-15) | `runs/engine_tb_4.md` |
 | session quota | every QUOTA request dispatched with pin epoch 0 and counted per port; quotas lowered in mid-traffic, evictions freeing quota, a double error at the quota (DR-16) and the count restored by an engine reset; `weights_quota` at 64-byte line rate on all ports with 7,727 to 7,989 QUOTA decisions a run, every frame forwarded and every readout equal to the model, seeds 1 to 3 | `runs/engine_tb_4.md`; `runs/release_run_7.md`, commit b6af813 |
-| engine and tracker growth under a tenth | 8.0 % in LUT4 (25,150 against 23,285), no block RAM, DSP, pin or clock added; flip-flops and CCU2C grew by more (known issue 34) | `runs/engine_ooc_9.md` |
-| session count in the protocol model | Murphi `table_quota` and `table_clients` pass with the invariant that SESSIONS equals the valid entries of a client plus its lost rows; the invariant fails on a miscounted stash insert and mover step | protocol models document, section 2.5 |
-| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, 32 release 1 scenarios and cases and 8 new (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`) at CI and full length, seeds 1 to 3; the session ledger checks SESSIONS after every decision | `runs/engine_tb_4.md`; `runs/release_run_7.md`, commit b6af813 |
+| engine and tracker growth under a tenth | 8.0 % in LUT4 (25,150 against 23,285), no block RAM, DSP, pin or clock added; flip-flops and CCU2C grew by more (known issue 34). With the labelled counts the engine synthesizes to 25,297 LUT4 out of context (8.6 %), synthesis only | `runs/engine_ooc_9.md`; `make engine-synth` on commit 04a8d6d |
+| session count in the protocol model | Murphi `table_quota` (without the sweeper and time) and `table_clients` pass with the invariant that SESSIONS equals the valid entries of a client plus its lost rows; `weak_count_stash` and `weak_count_mover`, which miscount a stash insert and a mover step, fail it | protocol models document, sections 2.5 and 4; `make model` on commit 06bdeb1 |
+| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, and the session ledger checking SESSIONS after every decision, in the 48 scenarios and cases of the CI list (`ENGINE_TB_CI_TESTS` in `mk/engine_tb.mk`): the 32 of release 1, the 8 of release 2.0 (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`), `engine_port_clear_candidate`, `murphi_lost_row_in_flight`, and `engine_table_write_digest`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response`; the 32 release 1 scenarios and cases also on seeds 1 to 3 at short and full length | CI step engine-tb on commit 4c032aa (48 passed, 0 failed); the 192 release 1 runs on commit 068b975 |
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3, unchanged at the reset values of release 2; with a quota of 500 on ports 0 to 3, storm 7,423 / 7,578 / 7,321 and trickle 8,223 / 7,842 / 7,629 | `runs/engine_tb_fill.md`, commit c208520; `runs/engine_tb_4.md` |
-| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario, except the stated limits below | `runs/engine_tb_3.md` |
+| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitations of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin` and `murphi_lost_row_in_flight` pass, and so do the new cases `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response`; the last catches the planted faults `decrement_at_zero` and `model_decrement_at_zero` | CI step engine-tb on commit 4c032aa; the 192 release 1 runs on commit 068b975 |
 | engine alone, about a third over 50 MHz | 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67 with the weights and quota (seed 3 did not finish routing, known issue 2); 25,150 LUT4, 14,449 FF, 96 + 1 DP16KD, no multiplier | `runs/engine_ooc_9.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
 | top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered, the clients on the wire for 100.00 % of the window on every seed and size (at least 99.5 % required, design review DR-36): 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, `mixed_sizes` 2.456, 2.400 and 2.368 Mpps | `runs/release_run_15.md`, commit 5b88ea1 |
@@ -137,7 +167,7 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,399 s (23 min, beside no other run), whole device synthesized and packed, planted faults m001 to m008 caught. A run started beside the end of the release run stopped when the disk filled with this project's older build folders, which were then removed | commit 9b16398 (the RTL and tests of release 2.1) |
+| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,399 s (23 min, beside no other run), whole device synthesized and packed, planted faults m001 to m008 caught. A run started beside the end of the release run stopped when the disk filled with this project's older build folders, which were then removed. Since that run the step engine-tb-limits has been removed, because its cases pass in engine-tb, and the step reset-use added, so the suite of 4c032aa has 30 steps and one known-miss step (top-tb-holdoff-cases); it has not been run whole on 4c032aa | commit 9b16398 (the RTL and tests of release 2.1) |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
@@ -146,6 +176,12 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
 | random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
 | trace checks that reach what they cover | the TRACE_READ wait for an empty slice reached (63 cycles); the sweeper pass loss checked against the bounds of section 18.1; every input delay tap read from the routed netlist of each seed and compared with the pin plan; the 153 flip-flops of the cfg bus stage copies counted; each seen to fail on a bad input | `runs/trace_checks_1.md`; `make release-io` |
 | trace register latency | every trace register access is counted from `reg_valid` to `reg_done` in the top-level bench: 17 or 18 cycles with `clk_sdram` running, 5 in reset (interface, section 4.2), seen to fail on bounds of 18 to 20 and 6 (DR-33) | CI step top-tb, commit 7cbf53a |
+| no reset of another domain taken as data | `make reset-use-check` finds 200 uses on the RTL of release 2.1 and none on the mended design; its self-check passes on a synchronized flag and on a request held in the counter's own clock, and fails on the flag taken directly, on a stale and an unparsed exemption row, on a netlist without `techmap` and on a missing netlist | `runs/reset_use_1.md`, commit ffa9b7f; CI step reset-use, commit 624994d |
+| decisions before an engine reset delivered | `engine_reset_trace`: with a trace capture armed at 64-byte line rate, an engine soft reset lands in the engine cycle after a decision left the engine, and the frame of every request and response record in the capture leaves the switch; the scenario fails on the RTL of release 2.1 and passes on seeds 1 to 3 | top-level short runs on commit 624994d; CI step top-tb |
+| MAC control frames | `mac_control`: a PAUSE of 0xFFFF quanta to the switch MAC address holds port 3, a PAUSE of zero quanta releases it, both count in PAUSE_RECEIVED alone, and a PFC frame and two other MAC control frames are never forwarded; it fails on the RTL of release 2.1 and passes on seeds 1 to 3. `mac_port_tb` catches the planted `own_address_ignored`, and `core_tb` checks that no MAC control frame is forwarded | top-level short runs on commit 624994d; CI steps top-tb and shell-unit; `make shell_io-selfcheck` |
+| HOST_TIMEOUTS | `host_init_refused`: a REG_READ during the initialization pass after the reset pin is answered with status 3 at once, and HOST_TIMEOUTS then reads 0; it fails on the RTL of release 2.1 and passes on seeds 1 to 3. `host_port_tb` counts an access that timed out | top-level short runs on commit 624994d; CI steps top-tb and host-unit |
+| table write digests | `engine_table_write_digest`: the config record of every TABLE_WRITE carries the whole 16-bit location as its digest, and the bench checks every config record against the written location | CI step engine-tb, commit 4c032aa |
+| protocol models | `make model` decides all 27 runs: 15 table runs and 2 pipeline runs pass, the stated limits `table_quota_lost` and `table_reset_pin` fail as they must, and 8 planted faults fail their checks | protocol models document, section 4; commit 06bdeb1 |
 
 ### Open
 
@@ -243,19 +279,31 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    alone on its own core beside other work, seed 3 reached the target's
    two-hour time-out with 468 of 124,785 arcs unrouted, after about an hour
    between 357 and 731 overused arcs (`runs/engine_ooc_10.md`).
-3. Residual protocol limits (specification section 8.4): a response later
-   than the response timeout, after its session was cleared as lost, evicted
-   and inserted again, or after three pin changes of its session, can lower a
-   count that it did not raise. The Murphi runs `table_links`,
-   `table_config` and `table_ageing_late` and the engine cases
-   `murphi_late_response_reinsert`, `murphi_pin_wrap_repin` and
-   `murphi_pin_wrap_disable` fail on this and stay listed. The two pin-wrap
-   cases wrap after three re-pins (pin epochs 1, 2, 3, 1), every decision
-   has the expected outcome and equals the model, and the engine
-   testbench's ledger reports the lost pin.
-4. A lost response of a busy session keeps that session's count one high,
-   and a request spilled to a worker that then goes down keeps its session's
-   count above zero until the session is quiet for the response timeout.
+3. Two residual limitations of the table protocol remain (specification,
+   section 10.3). A response decided 100 epochs or more after its request
+   can lower a session count that it did not raise (DR-42), and the
+   two-bit load period wraps, so a response delayed past 96 epochs can
+   lower a current load (design review, section 2). After the reset
+   pin or a loss of PLL lock during traffic the generations restart at 0
+   and no entry is held, so a response to a request from before it can
+   match a new entry of its session (pin epoch 1, generation 0) and lower
+   its count, after which the pin can move with a request in flight
+   (DR-45). The second is accepted because the pin and the lock restart the
+   whole switch, and a hold after every power-up would stop all moves and
+   evictions for 100 epochs. The Murphi run `table_reset_pin` fails on it as
+   a stated limit, and no engine testbench case reaches it.
+4. A re-pin of a busy session (after a port flap, for example), a lost
+   response and a count overflow hold the session's entry for 100 epochs
+   whatever RESP_TIMEOUT is: 100 ms at the default epoch and up to 134 s at
+   the largest EPOCH_FRAMES (specification, section 5.1). While it is held,
+   a request over the threshold spills and the pin does not move, so a
+   session that loses a response about once every 100 epochs, or keeps more
+   than 126 requests in flight, is held most of the time. This cost is
+   accepted (DR-46), because a held session is still dispatched and no
+   request is lost. A lost response is found and the count equals the
+   requests in flight again within 3 RESP_TIMEOUT + 100 epochs and four
+   sweeper passes (DR-43, `busy_lost_response`). No test measures the time
+   a session is held.
 5. At line rate every egress port carries as much as its ingress, so its
    queue wanders and the clients are held off when the shared pool runs
    short. Up to release 1.0 a busy port at 1,518 bytes was never released
@@ -407,32 +455,26 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    stalls with the regions of `flow/floorplan.py`, and the static placer
    ignores them (`runs/floorplan_1.md`). The floorplan document gives the
    placer's own arrangement.
-25. A step that `tests/suite.txt` lists as a known miss counted as the
-   known miss whenever it failed, whatever the reason: in one CI run the
-   engine testbench did not build, and `engine-tb-limits` was reported as
-   its known miss. Each such step now names its failing cases and their
-   reasons in `tests/cases/known_misses.txt`, and `scripts/run_tests.py`
-   reads the step's output and the cases' logs. The step is a known miss
-   only when every case left its verdict, exactly the listed cases failed,
-   and every error of each matches its reason, with no simulator error.
-   Any other failure, and a listed case that passes, fails the suite. With
-   a source that does not compile added to each build, the engine, trace
-   capture and buffer steps each fail with "no complete list of case
-   verdicts", where the earlier runner reported all three as known misses.
-   The release run judges each of its simulations the same way, one step per
-   full-length run, and `build/release/steps.txt` gives such a step the
-   verdict `known-miss` with its cases, so the exit status of `make release`
-   no longer fails on the three stated protocol limits alone. This was
-   tried on stand-in make targets, not on a release run. The top-level
-   runner passed a scenario whose log held an RTL assertion message (a
-   planted `$error` printed 2,488 `%Error` lines in a passing run). It now
-   fails any run whose log holds `%Error`, seen to fail on a stand-in
-   binary that prints one before its PASS line. The reasons are patterns, so a listed case whose figures change
-   (records lost, frames carried) still counts as its known miss. No
-   reason accepts an outcome mismatch any longer: `murphi_pin_wrap_disable`
-   waits for each decision and reaches its lost pin on every seed, and
-   `make engine-tb-judge-selfcheck` (CI step engine-judge-check) shows the
-   judge failing a listed case whose first request expects HIT.
+25. A step that `tests/suite.txt` lists as a known miss names its failing
+   cases and their reasons in `tests/cases/known_misses.txt`, and
+   `scripts/run_tests.py` reads the step's output and the cases' logs. The
+   step is a known miss only when every case left its verdict, exactly the
+   listed cases failed, and every error of each matches its reason, with no
+   simulator error. Any other failure fails the suite, and so does a listed
+   case that passes. With a source that does not compile added to each build, the
+   engine, trace capture and buffer steps each fail with "no complete list
+   of case verdicts". The release run judges each of its simulations the
+   same way, one step per full-length run, and `build/release/steps.txt`
+   gives such a step the verdict `known-miss` with its cases. The top-level
+   runner fails any run whose log holds `%Error`, seen to fail on a
+   stand-in binary that prints one before its PASS line. The reasons are
+   patterns, so a listed case whose figures change (records lost, frames
+   carried) still counts as its known miss. No reason accepts an outcome
+   mismatch, and `make engine-tb-judge-selfcheck` (CI step
+   engine-judge-check) runs the four table protocol cases against a miss
+   table of its own: a planted MOVE expectation that the table lists is
+   judged the known miss, and a further planted HIT expectation fails. The
+   one known-miss step of the suite is `top-tb-holdoff-cases`.
 26. The top-level bench allowed no SDRAM command at a clock edge inside a
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
@@ -541,16 +583,21 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    (14,449 against 12,605) and in CCU2C by 16.5 % (1,645 against 1,412),
    over a tenth. The flip-flops are state that the specification requires:
    1,024 for the spill limits, 256 for the weights, 256 for the eight 32-bit
-   QUOTA_REFUSED counters and 120 for the session counts. The LUT4 figure
+   QUOTA_REFUSED counters and 120 for the session counts. With the
+   labelled counts of release 2.2 out-of-context synthesis gives 25,297
+   LUT4 (8.6 %), 14,458 flip-flops (14.7 %) and 1,675 CCU2C (18.6 %) on
+   commit 04a8d6d, not placed or routed. The LUT4 figure
    moves with the mapping: two functionally equal versions of the RTL gave
    23,964 and 25,150 LUT4 (`runs/engine_ooc_9.md`).
-35. A request in flight when its session's row is lost to an uncorrectable
-   error carries a pin epoch of 1 or more, and the session's next request
-   inserts it again with pin epoch 1, so the old response can lower the new
-   entry's count to zero with a request in flight (specification, section
-   8.4). The Murphi run `table_lost_busy` and the engine case
-   `murphi_lost_row_in_flight` fail on this and are listed with the other
-   protocol limits (engine-tb-limits).
+35. The insert hold is one counter for the whole table (specification,
+   section 5.2). Every uncorrectable row read and every engine soft reset
+   holds each new session inserted in the next 100 epochs, so that a
+   request still in flight to a lost entry is never counted by a new one
+   (`murphi_lost_row_in_flight`, `murphi_reset_in_flight`). A row with a
+   hard fault, read uncorrectable on every sweeper pass, keeps every new
+   session held, and held entries are not evicted for 100 epochs, so under
+   churn the table fills and inserts fail sooner. This cost is accepted
+   (DR-47), and no run or test repeats an uncorrectable row.
 36. A row lost to an uncorrectable error stays counted in SESSIONS of its
    port until the next initialization pass, so the port can be refused a new
    session below its quota (specification, section 13.4). `quota_double_error`
@@ -602,10 +649,25 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    whose timing changes every release 1 stream, so those runs only print
    their digests, and `weighted_share`, `collide` and
    `case:murphi_insert_fail_pin` reached the 1,200 s time-out there.
-41. The message model's quota runs leave out links, configuration and host
-   operations, requests from a port other than their key's, INSERT_FAIL and
-   separate idle and timeout ages, to stay under five minutes; two larger
-   sizes were stopped undecided (protocol models document, section 2.5).
+   The table protocol of release 2.2 changes the streams of the runs listed
+   in `tests/cases/release1_changed.txt`, so for those runs the comparison
+   checks only that they differ, each for its stated reason, and the
+   random-traffic comparison of the model checks only that the first
+   difference is one that the protocol makes. A fault that changes such a
+   run further is caught only by the agreement of the engine with the model
+   of this release.
+41. The Murphi message model is cut down to stay under five minutes a run
+   (protocol models document, sections 2.2, 2.4 and 2.5). `table_quota`
+   runs without the sweeper and time, so it leaves out evictions,
+   rotations, releases and the end of the insert hold, and it also leaves
+   out links, configuration and host operations, requests from a port
+   other than their key's and INSERT_FAIL. `table_links` runs with two
+   generations. The ageing runs take either a second key or a second
+   request. Every age moves one level at once, and the hold of 100 epochs is
+   the level three response timeouts past the response timeout. The reset runs leave out
+   the generation advance of a single soft reset. A held entry reaching the
+   rotation row (DR-44) has no planted variant. Two larger quota sizes were
+   stopped undecided.
 42. `pause_holdoff_mixed` failed once in the coverage build, with port 0
    held off 10 times during the hold-off. With one stimulus per seed it was
    reproduced in the plain build: 11 of seeds 1 to 40 failed at short
@@ -629,17 +691,11 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    4 by their own queues at a window demand under line rate, so the case
    `pause_holdoff_mixed_seed10` is the known miss of CI step
    top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9).
-43. In the release run, `engine-full-seed2` and `engine-coverage-runs` were
-   judged FAIL and passed as their known misses only after two fixes to how
-   they are judged (commits 2cbf3c9 and 1acda29): on seed 2 at full length
-   and in the coverage build `murphi_pin_wrap_disable` fails on its
-   scripted outcomes before it reaches the lost pin, because they hold only
-   at some clock phases, and the coverage build's streams differ from
-   release 1, so its digests are printed and not checked. The release was
-   not run again after the fixes. In the release runs of release 2.1 every
-   known-miss step was judged by its cases at the time of the run, and no
-   step was judged again afterwards.
-
+43. In the release run of release 2.1 (run 15), `engine-full-seed2` and
+   `engine-coverage-runs` were judged as known misses only after two fixes
+   to how they are judged (commits 2cbf3c9 and 1acda29), and that release
+   was not run again after the fixes. `tests/cases/known_misses.txt` lists
+   no engine case now, so every engine step of a release run must pass.
 44. The host tool's board transport (pyftdi in synchronous FIFO mode, the
    link drop through the bridge's reset mode) has never run, because the
    machines that run the checks have no bridge, and pyftdi is not installed
@@ -720,10 +776,82 @@ steps are judged (section 4 of the run record) and the documents. Release 1.0 is
    scenario that holds a client below line rate was not checked against
    this; the setting was not changed.
 
+53. The engine and receive resets are asserted on an edge of the clock of
+   their consumers, but nextpnr does not time the step from an asynchronous
+   clear to a flop's output, and the `clk_sys` sides of the RX and
+   operation FIFOs take two such steps after a `clk_sys` edge. `rx_open`
+   and `rst_engine_sys_n` clear the port slices and the engine crossing
+   asynchronously, so their release depends on the placement and is bounded
+   only where the crossing check bounds the arrival at a reset
+   synchronizer. The reset use check accepts every use of a reset asserted
+   on the consumer's own clock (1,395 on release 2.1, `runs/reset_use_1.md`),
+   and no check bounds their delay through the clears.
+54. Apart from the engine and receive crossings, whose `clk_sys` sides close
+   first, the far side of a reset bridge keeps accepting for up to three or
+   four of its own edges after the other side's reset, and the words taken
+   then are flushed. This applies to the USB FIFOs, the trace link and a
+   `clk_sys` reset seen at the engine side, and the FIFO and handshake unit
+   benches allow the far side four edges to close. The bridge relies on
+   every reset of a side lasting at least two edges of its own clock, which
+   every reset of the design does and nothing enforces (clock and reset
+   plan, section 5.2).
+55. The engine's reset mark must reach `switch_core` after
+   `engine_reset_seen`, at which `switch_core` counts the frames that it had
+   handed to the engine crossing. Only a simulation check in `switch_core`
+   asserts that order.
+   Two engine resets before the first mark arrives can drain too many
+   frames and drop frames whose decisions still come, which no test tries.
+   The drain counter depends on the decision pops, which adds logic to that
+   path. `engine_reset_trace` cannot place the reset from the host port, so
+   it repeats the arm and the reset until a reset lands in the engine cycle
+   after a decision (at most 12 tries, 1 to 4 on seeds 1 to 4) and fails if
+   none does.
+56. The reset use check (clock and reset plan, section 5.6) recognizes the
+   first stage of a synchronizer by the name `sync_meta_q` alone. It judges
+   registers without a reset (12,808 on release 2.1) only through the flags
+   that qualify them. It reads a gate netlist of its own and not the mapped
+   `synth-top` netlist, whose cell types it does not model. It takes the
+   RST input of IDDRX1F and ODDRX1F as asynchronous, and it counts every
+   gate input as a dependency, so a masked path can be reported.
+57. SWITCH_MAC_HI and _LO are written one at a time, so between the two
+   writes a port compares received PAUSE frames against a mix of the old
+   and new address, as the transmit source address already does. A MAC
+   control frame with an unsupported opcode counts in RX_FRAMES, RX_BYTES,
+   RX_OTHER and DROP_NOT_RPC, because the switch has no counter of
+   unsupported opcodes, so a host cannot tell a PFC frame from an other
+   frame that the port's setting dropped. The figures of specification
+   section 17.2 (a new address applies 1 µs after its write, and a PAUSE to
+   it may be missed within 0.2 µs of a reset) are not checked by a test,
+   and `mac_control` watches the hold for its first 100 µs of 33.5 ms. Each
+   port adds about 67 LUT4 in `mac_rx` and about 100 flip-flops in its
+   SWITCH_MAC handshake for the own-address match.
+58. The top-level bench cannot provoke an engine access that times out, so
+   the count of a real time-out in HOST_TIMEOUTS is checked in
+   `host_port_tb` alone. A table location with bit 13 set (0x23BB, for
+   example) is accepted by the host port and traced with bit 13 kept, as
+   the specification states, and no test covers it. The engine bench's
+   release 1 trace digest clears bits 15:13 of table write records before
+   hashing, and those bits are checked against the model and, by the
+   config-record check, against the written location.
+59. A host table write or delete lets the requests of the entries it
+   replaces or deletes go without a hold, so the host must write an entry
+   of a session with responses due as held (pin epoch 0), and must not
+   delete one while its responses are due (specification, section 10.3).
+   The host tool refuses a table write with a current count of 127. A
+   request dispatched with label 0 by QUOTA or INSERT_FAIL is counted by no
+   entry, so a later entry of its key can move its pin while that request
+   is in flight (specification, section 8.4, DR-51), and no test covers
+   it. A hold at a count overflow is counted in no counter and is seen only
+   as pin epoch 0 in the request's trace record (DR-52).
+
 ## Rule Changes
 
 The protocol models found that the first rules let a failed insert's
 response, or a response racing a lost-count clear, take a session count to
 zero with a request in flight. The pin epoch rules of the specification
 (sections 5.1, 8.4, 10.2) close both, and the model, the RTL and the
-testbench were changed together.
+testbench were changed together. In release 2.2 two labelled counts, which
+the sweeper rotates, and holds of 100 epochs replace the single count with
+an advancing pin epoch, which came round after three pin changes and kept a
+lost response of a busy session counted. The message model checks the new
+rules, and the rules it took are given in section 20 of the specification.
