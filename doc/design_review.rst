@@ -30,7 +30,8 @@ added DR-35 and DR-36, the release run of commit aa820af and the checks
 run beside it added DR-37 and DR-38, and the full-device run after it
 added DR-39. The pin epoch wrap and the lost response of a busy session,
 found in release 2.1, added DR-42 and DR-43, and a review of the labelled
-counts and holds that replaced them added DR-44 to DR-52.
+counts and holds that replaced them added DR-44 to DR-52. The other faults
+found in release 2.1 added DR-53 to DR-57.
 Each finding is given in the following table with its severity, the
 fix or the reason for none, and the test or run that covers it. The coverage column
 names tests that exist in the repository, and says so where a test is not
@@ -1098,6 +1099,61 @@ yet written or not yet passing.
      - Engine testbench scenario hot_session, which drives one session to
        the count limit and checks that its entry is held and its pin does
        not move (pass, CI). No counter or trace field shows the hold.
+   * - DR-53
+     - A decision written into the decision FIFO in the last ``clk_sys``
+       cycles before an engine soft reset was flushed with the FIFO, although
+       the engine had traced and counted it, and its frame was dropped with
+       DROP_RESET.
+     - serious
+     - The FIFO's write side is on the hard engine reset, and the shell
+       writes a reset mark behind the last decision. ``switch_core`` pairs
+       the decisions that still arrive with the oldest outstanding
+       operations and drops only the rest when it takes the mark (clock and
+       reset plan, section 3.3).
+     - Top-level scenario engine_reset_trace, which fails on release 2.1 on
+       seeds 1 to 3 (pass, CI). ``core_tb`` reset case.
+   * - DR-54
+     - A PAUSE frame addressed to the switch MAC address was forwarded as an
+       other frame and not obeyed, and MAC control frames of other opcodes
+       were forwarded (IEEE 802.3, clause 31 and Annex 31B).
+     - serious
+     - ``mac_rx`` also obeys a PAUSE to SWITCH_MAC_HI and _LO, which a
+       handshake brings into every receive clock. Every other frame of type
+       0x8808 is dropped (specification, sections 3.3 and 17.2).
+     - Top-level scenario mac_control, which fails on release 2.1 on seeds
+       1 to 3 (pass, CI). ``mac_port_tb`` planted fault own_address_ignored,
+       ``core_tb`` PFC case.
+   * - DR-55
+     - The asynchronous assertion of a soft or receive reset was taken as
+       data by flip-flops on another reset with no synchronizer and no
+       bound: trace capture sampling ``trace_valid`` at an engine reset,
+       ``u_op_slice`` clearing on the op FIFO's active flag, the port
+       counters sampling the RX FIFO's ``rd_valid``, and 200 uses in all.
+     - serious
+     - Every reset bridge enters a reset of the other side on its own clock
+       through a synchronizer. The engine and SDRAM soft resets are
+       asserted on an edge of their own clock, and the ``clk_sys`` sides of
+       the engine and receive crossings close on ``clk_sys`` flip-flops
+       (clock and reset plan, sections 5.3 and 5.6).
+     - ``make reset-use-check`` (200 uses on release 2.1, none now; CI step
+       reset-use) and ``make reset-use-selfcheck``. The delay of an
+       asynchronous clear to a flip-flop's output is not timed.
+   * - DR-56
+     - An engine access refused at once while the engine was not running
+       counted in HOST_TIMEOUTS.
+     - minor
+     - Only an access that times out counts.
+     - Top-level scenario host_init_refused, which fails on release 2.1
+       (pass, CI). ``host_port_tb``.
+   * - DR-57
+     - A table write's trace record gave the row or slot as its digest, not
+       the location with its target bits.
+     - minor
+     - The digest is the whole 16-bit location (specification, section
+       13.2).
+     - Engine testbench case engine_table_write_digest and the config
+       record check of every table write, which fail on release 2.1 (pass,
+       CI).
 
 2. Residual Limitations
 =======================
