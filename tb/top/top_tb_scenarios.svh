@@ -373,7 +373,8 @@
   endtask
 
   // RXC of port 2 stops for 100 us in the middle of a frame, and the PHY
-  // starts its next frame as the clock returns
+  // starts its next frame as the clock returns. The frame chosen has at
+  // least 40 bytes left on the wire, so it is still under way 100 ns later.
   task automatic scenario_rxc_stop();
     realtime restart;
     realtime released_at;
@@ -381,7 +382,7 @@
     expect_no_port_down = 1'b0;
     traffic(0, 80);
     #(60 * US);
-    while (!g_phy_sending(2)) #(10_000);
+    while (!(g_phy_sending(2) && g_phy_wire_size(2) - g_phy_wire_index(2) > 40) && $realtime < 3000 * US) #(10_000);
     #(100_000);
     set_clock_run(2, 1'b0);
     #(100 * US);
