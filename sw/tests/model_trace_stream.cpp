@@ -143,12 +143,17 @@ void sweeps() {
   b.request(lost);
   b.request(both);
   b.settle();
-  b.model->flip(1, b.model->hash(0, both), 12);
-  b.model->flip(1, b.model->hash(0, both), 13);
   const int alone = (b.model->hash(0, lost) + 4000) % kRows;
   b.model->flip(1, alone, 20);
   b.model->flip(1, alone, 21);
-  b.run_frames(3 * kRows);
+
+  // A count is found lost at the second sweeper visit after the request, so
+  // the row beside it is made uncorrectable again before every pass.
+  for (int pass = 0; pass < 3; pass++) {
+    b.model->flip(1, b.model->hash(0, both), 12);
+    b.model->flip(1, b.model->hash(0, both), 13);
+    b.run_frames(kRows);
+  }
   b.settle();
   keep(b);
 }
