@@ -92,11 +92,25 @@ The documents give the USB output setup margin at the bridge as 2.67 ns
 frames, writes beyond a field or to unmapped addresses, and other rules of
 the register map and port counters.
 
-RELEASE-RUN-16-FIGURES (the figures of release run 16, commit 4c032aa, go
-here, and until then the Met rows that come from a release run give release
-run 15, commit 5b88ea1, whose RTL is that of release 2.1 and has none of the
-changes above.) The tests of the changes were run on the commits that their
-Met rows name.
+Release run 16 of commit 4c032aa (`runs/release_run_16.md`) does not meet
+the release rule, so these changes have no signed-off layout yet and release
+2.1 remains the last release closed on every clock. The committed seed 1 was
+stopped at the two-hour limit of a seed with about 55,000 arcs unrouted.
+Seed 3 meets every clock with hold (`clk_sys` 128.85 MHz, `clk_engine`
+67.37 MHz), and seeds 2 and 4 miss `clk_sys` (118.16 and 97.64 MHz) on local
+reset copies whose LUT4 is placed far from both its flip-flop and its sinks,
+as on seeds 2 and 4 of full-device run 23 of commit 624994d
+(`runs/top_pnr_23.md`), where the release rule was met with the engine of
+release 2.1 (`clk_sys` 136.04 MHz on seed 1). Crossings, pads and delay taps
+pass on seeds 2 to 4. The full-length, short and random-start top-level runs
+of seeds 1 and 2, the engine runs of seeds 1 to 3, netlist smoke and engine
+coverage (96.6 % of 1,954 lines) pass. `rxc_stop` failed on seed 3 because
+its stimulus could stop the clock after a frame had ended (the bench is
+mended in commit 67ac4cf), and every random-start scenario of seed 3 fails
+at its first host access with five stray bytes ahead of the reply (known
+issue 60). The Met rows below that come from a release run still give
+release run 15 of commit 5b88ea1, whose RTL is that of release 2.1 and has
+none of the changes above.
 
 Release 2.1 is the release run of commit 5b88ea1
 (`runs/release_run_15.md`): `make release` from a clean clone with an
@@ -189,6 +203,8 @@ commit that made it.
 |---|---|---|
 | `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
+| layout of commit 4c032aa | release run 16: seed 1 not routed in two hours (about 55,000 arcs left), seed 3 met every clock with hold, seeds 2 and 4 missed `clk_sys` at 118.16 and 97.64 MHz (`runs/release_run_16.md`) | the `clk_sys` misses of seeds 2 and 4 here and in run 23 pass through the LUT4 of a local reset copy placed mid-die; a copy that drives the LSR pins with no LUT, or more copies for far sinks, is the next step, and seed 1's congestion is not yet understood (known issue 1) |
+| random start values, seed 3 | every top-level scenario of `top-tb-random-start` on seed 3 fails at its first host access on commit 4c032aa; seeds 1 and 2 pass (`runs/release_run_16.md`) | cause not found (known issue 60) |
 | `pause_holdoff_mixed` in the coverage build | failed at short length on seed 1 with port 0 paused for 165 µs during the hold-off, where the plain build passes seeds 1 to 7 | known issue 42 |
 
 ### Known Issues
@@ -271,6 +287,13 @@ commit that made it.
    the USB receive FIFO read through its RAM stage (commit 69dd474) the
    device synthesized to 45,565 LUT4, 1,065 fewer than without it; the
    cause was not looked for, and the stage was taken out again.
+   In full-device run 23 (commit 624994d) and release run 16 (commit
+   4c032aa) the worst `clk_sys` paths of seeds 2 and 4 (run 23: 125.58 MHz,
+   met, and 106.10 MHz; run 16: 118.16 and 97.64 MHz) pass through the LUT4
+   of local reset copy 10, 15 or 18, placed near the middle of the die
+   between the copy's flip-flop and sinks by the ports. Release run 16's
+   seed 1 did not finish routing in two hours (`runs/top_pnr_23.md`,
+   `runs/release_run_16.md`).
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
@@ -843,6 +866,15 @@ commit that made it.
    is in flight (specification, section 8.4, DR-51), and no test covers
    it. A hold at a count overflow is counted in no counter and is seen only
    as pin epoch 0 in the request's trace record (DR-52).
+60. On commit 4c032aa the top-level bench with random start values fails
+   every scenario on seed 3: the first host reply is led by five bytes that
+   the host bridge never sent (`5d a3 a3 a3 a3`), seen 7.8 µs after the
+   start of `host_init_refused`, and every later reply is shifted by them.
+   Seeds 1 and 2 pass, and release run 15 passed seed 3 on the RTL of release
+   2.1. Whether a change of this release brings the fault in, or only moves
+   the start values that the seed gives, is not known. Giving the reset
+   bridge's synchronizers a reset does not remove it. CI runs seed 1 only,
+   so CI does not see it (`runs/release_run_16.md`).
 
 ## Rule Changes
 
