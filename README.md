@@ -870,11 +870,12 @@ commit that made it.
    every scenario on seed 3: the first host reply is led by five bytes that
    the host bridge never sent (`5d a3 a3 a3 a3`), seen 7.8 µs after the
    start of `host_init_refused`, and every later reply is shifted by them.
-   Seeds 1 and 2 pass, and release run 15 passed seed 3 on the RTL of release
-   2.1. Whether a change of this release brings the fault in, or only moves
-   the start values that the seed gives, is not known. Giving the reset
-   bridge's synchronizers a reset does not remove it. CI runs seed 1 only,
-   so CI does not see it (`runs/release_run_16.md`).
+   Seeds 1 and 2 pass. `line_rate_64` on seed 3 fails in the same way at
+   commit 0c5da8a, the first commit with the reset bridge, and passes at
+   commit 15fea2d, which has the MAC control mend and no bridge, so the
+   bridge brings the fault in. Giving the bridge's synchronizers a reset
+   does not remove it, and its cause is not found. CI runs seed 1 only, so
+   CI does not see it (`runs/release_run_16.md`).
 
 ## Rule Changes
 

@@ -70,7 +70,10 @@ access: the reply is led by five bytes that the host bridge never sent
 binary passes seeds 1 and 2, and release run 15 passed seed 3 on the RTL of
 release 2.1. Giving the reset bridge's synchronizers a reset does not remove
 it (`host_init_refused`, seed 3, the same five bytes 7.8 µs after the start).
-The cause is not found (known issue 60).
+`line_rate_64` with random start values on seed 3 fails in the same way at
+commit 0c5da8a, the first commit with the reset bridge, and passes at commit
+15fea2d, which has the MAC control mend and no bridge. The cause within the
+bridge is not found (known issue 60).
 
 ## Not run or not finished
 
