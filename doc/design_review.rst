@@ -1137,7 +1137,10 @@ yet written or not yet passing.
        (clock and reset plan, sections 5.3 and 5.6).
      - ``make reset-use-check`` (200 uses on release 2.1, none now; CI step
        reset-use) and ``make reset-use-selfcheck``. The delay of an
-       asynchronous clear to a flip-flop's output is not timed.
+       asynchronous clear to a flip-flop's output is not timed. Since the
+       bridge, the top-level bench with random start values fails every
+       scenario on seed 3 with five stray bytes ahead of the first host
+       reply, and the cause is not found (release run 16).
    * - DR-56
      - An engine access refused at once while the engine was not running
        counted in HOST_TIMEOUTS.
