@@ -103,8 +103,9 @@ as on seeds 2 and 4 of full-device run 23 of commit 624994d
 (`runs/top_pnr_23.md`), where the release rule was met with the engine of
 release 2.1 (`clk_sys` 136.04 MHz on seed 1). Crossings, pads and delay taps
 pass on seeds 2 to 4. The full-length, short and random-start top-level runs
-of seeds 1 and 2, the engine runs of seeds 1 to 3, netlist smoke and engine
-coverage (96.6 % of 1,954 lines) pass. `rxc_stop` failed on seed 3 because
+of seeds 1 and 2, the engine runs of seeds 1 to 3, netlist smoke, the
+Icarus four-state run and line coverage (95.8 % of 4,747 lines top level,
+96.6 % of 1,954 engine) pass. `rxc_stop` failed on seed 3 because
 its stimulus could stop the clock after a frame had ended (the bench is
 mended in commit 67ac4cf), and every random-start scenario of seed 3 fails
 at its first host access with five stray bytes ahead of the reply (known

@@ -55,6 +55,8 @@ reader of port 3) on seed 4, 5.07 ns from (10,16) to (74,67).
 | top-level random start, seed 3    | 0 of 19, every scenario failed |
 | engine full length, stimulus, random start, seeds 1 to 3 | pass |
 | engine coverage                   | 96.6 % of 1,954 lines |
+| top-level coverage                | 95.8 % of 4,747 lines |
+| top-level stimulus, seed 1; Icarus four-state run | pass |
 | netlist smoke, shell units, host tool in simulation | pass |
 
 `rxc_stop` on seed 3 stopped RXC of port 2 two byte times after the end of
@@ -75,10 +77,11 @@ commit 0c5da8a, the first commit with the reset bridge, and passes at commit
 15fea2d, which has the MAC control mend and no bridge. The cause within the
 bridge is not found (known issue 60).
 
-## Not run or not finished
+The run took 8,613 s of wall time and `make release` exited 2.
 
-The top-level coverage and Icarus steps were still running when this record
-was written. The planted-fault tables of the host port, counter bank,
+## Not run
+
+The planted-fault tables of the host port, counter bank,
 shell, SDRAM and trace, and buffer were run on commit 624994d, whose RTL
 differs from this commit's only in the engine; the engine table was run on
 this RTL; the top-level table was not run.
