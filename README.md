@@ -182,7 +182,7 @@ commit that made it.
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone with an empty HOME and a bare environment: 28 passed, 0 failed, known misses engine-tb-limits and top-tb-holdoff-cases (their listed cases), in 1,399 s (23 min, beside no other run), whole device synthesized and packed, planted faults m001 to m008 caught. A run started beside the end of the release run stopped when the disk filled with this project's older build folders, which were then removed. Since that run the step engine-tb-limits has been removed, because its cases pass in engine-tb, and the step reset-use added, so the suite of 4c032aa has 30 steps and one known-miss step (top-tb-holdoff-cases); it has not been run whole on 4c032aa | commit 9b16398 (the RTL and tests of release 2.1) |
+| CI suite | `bash .ci/run` from a fresh clone of commit 6548b7b with an empty HOME and a bare environment: 29 of 30 steps passed and none failed, and the known-miss step top-tb-holdoff-cases passed both its cases, which the judge reports as a miss to take off the list, so the run exited 2 after 2,040 s (34 min, beside the end of release run 16 and three testbench builds); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The step is a plain test since. Before that, commit 9b16398 (the RTL and tests of release 2.1) passed 28 steps in 1,399 s | commit 6548b7b; commit 9b16398 |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
@@ -497,8 +497,9 @@ commit that made it.
    mismatch, and `make engine-tb-judge-selfcheck` (CI step
    engine-judge-check) runs the four table protocol cases against a miss
    table of its own: a planted MOVE expectation that the table lists is
-   judged the known miss, and a further planted HIT expectation fails. The
-   one known-miss step of the suite is `top-tb-holdoff-cases`.
+   judged the known miss, and a further planted HIT expectation fails. On
+   commit 6548b7b no step of the suite is a known miss: both cases of
+   `top-tb-holdoff-cases` passed, and the step became a test.
 26. The top-level bench allowed no SDRAM command at a clock edge inside a
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
@@ -713,8 +714,11 @@ commit that made it.
    not swept: seed 1 passes (CI step top-tb), seed 8 passes, and seed 10
    holds off port 0 eight times through its received pages and ports 2 and
    4 by their own queues at a window demand under line rate, so the case
-   `pause_holdoff_mixed_seed10` is the known miss of CI step
-   top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9).
+   `pause_holdoff_mixed_seed10` was the known miss of CI step
+   top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9). In the CI
+   run of commit 6548b7b, whose reset, MAC control and engine changes move
+   the traffic's timing, seeds 8 and 10 both pass, so the step is a plain
+   test again. The sweep of 40 seeds was not repeated.
 43. In the release run of release 2.1 (run 15), `engine-full-seed2` and
    `engine-coverage-runs` were judged as known misses only after two fixes
    to how they are judged (commits 2cbf3c9 and 1acda29), and that release
