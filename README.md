@@ -58,9 +58,10 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-Release 2.2 is commit 4c032aa, on the pins and clocks of release 1.0 (empty
-diff of the LPF and `flow/clocks.txt` against commit e4836d2). It changes
-the following against release 2.1 (commit 5cdfa73):
+The candidate for release 2.2 is commit 4c032aa, on the pins and clocks of
+release 1.0 (empty diff of the LPF and `flow/clocks.txt` against commit
+e4836d2). Its layout is not yet signed off (see below). It changes the
+following against release 2.1 (commit 5cdfa73):
 
 - Every decision written into the decision FIFO before an engine soft reset
   is delivered and its frame forwarded. The FIFO's write side is on the
