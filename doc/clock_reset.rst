@@ -409,7 +409,16 @@ engine from the edge after one with both engine resets low, and takes the
 pins from the release of the reset pin, as ``mac_port_tb`` does. The
 crossing testbenches start at the second edge of each clock and
 ``clock_reset_tb`` at the eighth ``clk_sys`` edge.
-=======
+
+The top-level testbench is built with Verilator's ``--x-initial-edge``, so
+that the start value of every signal is an edge at time zero and a reset
+low from time zero acts then, by level, as it does in the device. Without
+it, with random start values on seed 3, ``rst_usb_n`` started released and
+stayed so until the first ``clk_sys`` edge, 252 ns after the start, while
+the bridge's clock ran from 17 ns: the read side of the USB transmit FIFO
+ran from its start values, and five bytes reached the bridge ahead of the
+first host reply.
+
 3.7 Reset Copies in ``clk_sdram``
 ---------------------------------
 

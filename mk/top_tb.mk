@@ -25,9 +25,14 @@ TOP_TB_INCLUDES = $(wildcard tb/top/*.svh)
 TOP_TB_MODELS  += tb/models/transport_delay.sv tb/models/sdram_model.sv tb/models/sdram_board.sv
 
 # Flops and memories start at zero, or at random values in a run given
-# +verilator+rand+reset+2, so one build serves both
+# +verilator+rand+reset+2, so one build serves both.
+# Verilator runs an always_ff block only on an edge of its list, so a flop
+# whose asynchronous reset is already low at time zero would keep its start
+# value until its first clock edge, where the device holds it in reset by
+# level. With --x-initial-edge the start value of every signal is an edge at
+# time zero, so each such reset takes effect then, as it does in the device.
 TOP_TB_VFLAGS   = --binary --timing -j $(TOP_TB_BUILD_JOBS) --top-module top_tb --timescale 1ps/1ps \
-                  --x-initial unique \
+                  --x-initial unique --x-initial-edge \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                   -Wno-INITIALDLY -Wno-ZERODLY -Itb/top \
                   -CFLAGS "-O2 -I$(CURDIR)/model/src -I$(CURDIR)/model/dpi"
@@ -41,13 +46,13 @@ TOP_TB_COV_BIN  = $(TOP_TB_DIR)/cov/Vtop_tb
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
-$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS)
+$(TOP_TB_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS) mk/top_tb.mk
 	@mkdir -p $(TOP_TB_DIR)
 	verilator $(TOP_TB_VFLAGS) -Mdir $(TOP_TB_DIR)/obj \
 	  $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
 	  > $(TOP_TB_DIR)/build.log 2>&1 || (tail -40 $(TOP_TB_DIR)/build.log; exit 1)
 
-$(TOP_TB_COV_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS)
+$(TOP_TB_COV_BIN): $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(MODEL_SOURCES) $(MODEL_HEADERS) mk/top_tb.mk
 	@mkdir -p $(TOP_TB_DIR)
 	verilator $(TOP_TB_VFLAGS) --coverage-line -Mdir $(TOP_TB_DIR)/cov \
 	  $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_SOURCES) $(abspath $(MODEL_SOURCES)) \
