@@ -262,6 +262,21 @@ connected to a root, so every load of one reset leaves it on the same
 ``clk_sys`` edge, including the small units that share a copy. Assertion
 stays asynchronous and reaches a load through its copy alone.
 
+Each copy is active low, so synthesis puts an inverter LUT between the
+copy and the LSR inputs of its loads, and the placer puts that LUT among
+the loads. Nothing draws the copy flop to its LUT: on seed 4 of release run
+16 the copy of egress reader 3 sat at (10,16) and its LUT at (74,67), 5.07
+ns of route before the LUT's own 4.31 ns to a load. After placement,
+``flow/reset_copy_place.py``, a nextpnr pre-route script, moves every flop
+whose output feeds nothing but one LUT that drives eight or more LSR
+inputs to the nearest free flip-flop site beside that LUT, or to the
+nearest one that is closer than the flop was where the area around the LUT
+is full. A flop whose data comes from another flop (a ``reset_sync``
+stage) stays by that flop. The long route is then the branch's route to
+the copy, a release hop of its own, and the copy reaches its loads through
+one short route and the LUT's. Each run lists what was moved in
+``reset_copy_place.txt`` beside its log.
+
 The copies are given in the following table. ``rpc_switch_top`` sets their
 number with ``SYS_COPIES`` and ``HARD_COPIES``.
 

@@ -224,7 +224,10 @@ PNR_TIMEOUT ?= 7200
 PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
              --placer static --seed $(PNR_SEED)
-PNR_ARGS   = $(PNR_INPUT) --router $(ROUTER) \
+# flow/reset_copy_place.py moves each reset copy flop beside the inverter LUT
+# that synthesis puts between it and the LSR inputs it clears
+PNR_PRE_ROUTE = flow/reset_copy_place.py
+PNR_ARGS   = $(PNR_INPUT) --router $(ROUTER) --pre-route $(PNR_PRE_ROUTE) \
              --report $(PNR_DIR)/report.json --detailed-timing-report \
              --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/top.config
 
@@ -235,7 +238,8 @@ netlist-present:
 pnr-top: netlist-present
 	@mkdir -p $(PNR_DIR)
 	echo "nextpnr-ecp5 $(PNR_ARGS)" > $(PNR_DIR)/command.txt
-	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) -- \
+	python3 scripts/stage.py $(PNR_DIR)/pnr.stamp $(FLOW_DIR)/top.json $(LPF) $(PNR_PRE_ROUTE) -- \
+	    env RESET_COPY_PLACE_LOG=$(PNR_DIR)/reset_copy_place.txt \
 	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_ARGS) --log $(PNR_DIR)/pnr.log
 
 # Every seed runs to its end even when another fails, so all are reported
