@@ -268,8 +268,9 @@ the loads. Nothing draws the copy flop to its LUT: on seed 4 of release run
 16 the copy of egress reader 3 sat at (10,16) and its LUT at (74,67), 5.07
 ns of route before the LUT's own 4.31 ns to a load. After placement,
 ``flow/reset_copy_place.py``, a nextpnr pre-route script, moves every flop
-whose output feeds nothing but one LUT that drives eight or more LSR
-inputs to the nearest free flip-flop site beside that LUT, or to the
+whose output feeds LUT inputs alone, at most four of them, to the nearest
+free flip-flop site beside the one of those LUTs that drives the most LSR
+inputs, when that is eight or more, or to the
 nearest one that is closer than the flop was where the area around the LUT
 is full. A flop whose data comes from another flop (a ``reset_sync``
 stage) stays by that flop. The long route is then the branch's route to

@@ -6,11 +6,12 @@
 # LSR inputs it clears. The placer puts that LUT among the loads and leaves
 # the copy flop anywhere on the line between its own clear and the LUT, so
 # one clock period can hold two routes across half the die. This script
-# runs after placement: every flop whose output feeds nothing but one LUT
-# that drives LSR inputs is moved to the nearest free flip-flop site beside
-# that LUT. The release then takes one short route and the LUT's route to
-# the loads, and the flop's own clear takes the long route alone, which is a
-# path of its own. A flop whose data comes from another flop (a synchronizer
+# runs after placement: every flop whose output feeds LUT inputs alone, at
+# most MAX_USERS of them, is moved to the nearest free flip-flop site beside
+# the one of those LUTs that drives the most LSR inputs, when it drives
+# LSR_LOADS or more. The release then takes one short route and the LUT's
+# route to the loads, and the flop's own clear takes the long route alone,
+# which is a path of its own. A flop whose data comes from another flop (a synchronizer
 # stage) stays by that flop. Every flop found is printed with what was done,
 # and one left in place is counted in the last line.
 
@@ -65,8 +66,13 @@ def data_from_flop(flop):
     return False
 
 
-def single_flop_inputs(cell):
-    """Flops whose output net has this LUT as its only user."""
+# A flop with more users than this is logic, not a reset copy
+MAX_USERS = 4
+
+
+def reset_flop_inputs(cell):
+    """Flops whose output feeds LUT inputs alone, at most MAX_USERS of them,
+    of which this LUT drives the most LSR inputs."""
     flops = []
     for port, info in list(cell.ports):
         if port not in ("A", "B", "C", "D") or info.net is None:
@@ -75,7 +81,10 @@ def single_flop_inputs(cell):
         if driver is None or driver.type != "TRELLIS_FF" or info.net.driver.port != "Q":
             continue
         users = list(info.net.users)
-        if len(users) == 1:
+        if len(users) > MAX_USERS or any(user.cell.type != "TRELLIS_COMB" for user in users):
+            continue
+        own = lsr_loads(cell)
+        if all(user.cell.name == cell.name or lsr_loads(user.cell) < own for user in users):
             flops.append(driver)
     return flops
 
@@ -136,7 +145,7 @@ for name, cell in list(ctx.cells):
     if loads < LSR_LOADS:
         continue
     x0, y0 = location(cell)
-    for flop in single_flop_inputs(cell):
+    for flop in reset_flop_inputs(cell):
         fx, fy = location(flop)
         if abs(fx - x0) + abs(fy - y0) <= 2:
             report(f"reset_copy_place: {flop.name} at ({fx},{fy}) already beside {name} at ({x0},{y0})")
