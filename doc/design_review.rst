@@ -1137,10 +1137,12 @@ yet written or not yet passing.
        (clock and reset plan, sections 5.3 and 5.6).
      - ``make reset-use-check`` (200 uses on release 2.1, none now; CI step
        reset-use) and ``make reset-use-selfcheck``. The delay of an
-       asynchronous clear to a flip-flop's output is not timed. Since the
-       bridge, the top-level bench with random start values fails every
-       scenario on seed 3 with five stray bytes ahead of the first host
-       reply, and the cause is not found (release run 16).
+       asynchronous clear to a flip-flop's output is not timed. The
+       top-level bench is built with ``--x-initial-edge``, so that a reset
+       low from time zero acts at time zero as in the device; without it,
+       random start values on seed 3 left the USB domain running before its
+       reset arrived, and every scenario failed on five stray bytes ahead
+       of the first host reply (clock and reset plan, section 3.6).
    * - DR-56
      - An engine access refused at once while the engine was not running
        counted in HOST_TIMEOUTS.

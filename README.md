@@ -42,13 +42,13 @@ Murphi protocol models in `formal`, and the lab host tool in `sw`.
 | `make sdram-model-check`, `make sdram-tb`, `make trace-tb` | the SDRAM model against good commands and one planted fault per checked figure, and the unit testbenches of the SDRAM controller and of trace capture with that model |
 | `make sdram-clock-loss`, `make sdram-clock-loss-pause-one` | the directed benches of the returned SDRAM clock's loss (CI step sdram-clock-loss), and the one-cycle pause that is not detected (fails, known issue 22) |
 | `make engine-tb-stimulus`, `make top-tb-stimulus` | one seed (`ENGINE_TB_SEED`, `TOP_TB_SEED`) in the plain, coverage and random-start builds, every stimulus digest equal |
-| `make engine-tb-xinit`, `make top-tb-random-start` | the engine testbench's CI scenarios and cases, and the top-level short list, from random start values (`--x-initial unique`, `+verilator+rand+reset+2`) |
+| `make engine-tb-xinit`, `make top-tb-random-start` | the engine testbench's CI scenarios and cases, and the top-level short list, from random start values (`--x-initial unique`, `+verilator+rand+reset+2`; the top level also `--x-initial-edge`, so that a reset low from time zero acts then, clock and reset plan, section 3.6) |
 | `make engine-tb-judge-selfcheck`, `make lane-check-selfcheck` | the known-miss judge failing a listed case on a wrong outcome, and the lane check failing on merged and missing cfg bus stage copies |
 | `make reset-use-check`, `make reset-use-selfcheck` | flops that take a source cleared by another domain's asynchronous reset without a synchronizer (clock and reset plan, section 5.6), on a gate netlist of the whole device, and the check seen to pass on a synchronized flag and fail on the flag taken directly (CI step reset-use) |
 | `python3 -m rpchost ...` (with `PYTHONPATH=sw`) | the lab host tool over the USB FIFO bridge or the top-level testbench's sockets (`doc/host_tool.rst`) |
 | `make host-tool-regmap-check`, `make host-tool-test`, `make host-tool-sim` | the host tool's register map regenerated from the RTL and compared with the register tables; its unit tests (scripted streams, an emulated switch, the decoder against the model's trace stream); the tool against the top-level testbench in socket mode (CI steps host-tool-regmap, host-tool-unit and host-tool-sim) |
 | `make host-tool-sim-line-rate`, `make host-tool-test-selfcheck` | counter reads at 64-byte line rate on seeds 1 to 3 (DR-22), and 21 planted faults in a copy of the tool, each caught, outside CI |
-| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side (a seed is stopped after two hours), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
+| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side, each reset copy flop moved beside its inverter LUT before routing (`flow/reset_copy_place.py`, clock and reset plan, section 3.5; a seed is stopped after two hours), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
@@ -58,10 +58,10 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-The candidate for release 2.2 is commit 4c032aa, on the pins and clocks of
-release 1.0 (empty diff of the LPF and `flow/clocks.txt` against commit
-e4836d2). Its layout is not yet signed off (see below). It changes the
-following against release 2.1 (commit 5cdfa73):
+The candidate for release 2.2 is the RTL of commit 4c032aa, unchanged
+since, on the pins and clocks of release 1.0 (empty diff of the LPF and
+`flow/clocks.txt` against commit e4836d2). Its layout is not yet signed off
+(see below). It changes the following against release 2.1 (commit 5cdfa73):
 
 - Every decision written into the decision FIFO before an engine soft reset
   is delivered and its frame forwarded. The FIFO's write side is on the
@@ -93,26 +93,32 @@ The documents give the USB output setup margin at the bridge as 2.67 ns
 frames, writes beyond a field or to unmapped addresses, and other rules of
 the register map and port counters.
 
-Release run 16 of commit 4c032aa (`runs/release_run_16.md`) does not meet
+Release run 17 of commit 6714077 (`runs/release_run_17.md`) does not meet
 the release rule, so these changes have no signed-off layout yet and release
-2.1 remains the last release closed on every clock. The committed seed 1 was
-stopped at the two-hour limit of a seed with about 55,000 arcs unrouted.
-Seed 3 meets every clock with hold (`clk_sys` 128.85 MHz, `clk_engine`
-67.37 MHz), and seeds 2 and 4 miss `clk_sys` (118.16 and 97.64 MHz) on local
-reset copies whose LUT4 is placed far from both its flip-flop and its sinks,
-as on seeds 2 and 4 of full-device run 23 of commit 624994d
-(`runs/top_pnr_23.md`), where the release rule was met with the engine of
-release 2.1 (`clk_sys` 136.04 MHz on seed 1). Crossings, pads and delay taps
-pass on seeds 2 to 4. The full-length, short and random-start top-level runs
-of seeds 1 and 2, the engine runs of seeds 1 to 3, netlist smoke, the
-Icarus four-state run and line coverage (95.8 % of 4,747 lines top level,
-96.6 % of 1,954 engine) pass. `rxc_stop` failed on seed 3 because
-its stimulus could stop the clock after a frame had ended (the bench is
-mended in commit 67ac4cf), and every random-start scenario of seed 3 fails
-at its first host access with five stray bytes ahead of the reply (known
-issue 60). The Met rows below that come from a release run still give
-release run 15 of commit 5b88ea1, whose RTL is that of release 2.1 and has
-none of the changes above.
+2.1 remains the last release closed on every clock. Against release run 16
+(commit 4c032aa, `runs/release_run_16.md`) its flow moves each reset copy
+flop beside the inverter LUT that synthesis puts before its LSR loads
+(`flow/reset_copy_place.py`, clock and reset plan, section 3.5), and the
+top-level bench is built with `--x-initial-edge`. The committed seed 1 and
+seed 2 were stopped at the two-hour limit of a seed with about 10,300 arcs
+unrouted each, still falling, beside the simulations, the CI suite and four
+other place and route runs. Seed 3 meets every clock with hold (`clk_sys`
+128.24 MHz, `clk_engine` 66.56 MHz), and seed 4 misses `clk_sys` at 120.12
+MHz (97.64 in run 16) on an egress reader path through `switch_core`, no
+longer on a reset copy. Crossings, pads and delay taps pass on seeds 3 and
+4. With the placement fix-up extended to reset flops with a few LUT users
+(commit 31eac20), seed 2 of the same netlist meets every clock with hold and
+every crossing (`clk_sys` 126.31 MHz, `runs/top_pnr_24.md`); seed 1 was not
+routed with it. The short and random-start top-level runs of seeds 1 to 3
+(random start on seed 3 failed every scenario in run 16), the full-length
+runs of seed 3, the engine runs, netlist smoke, the Icarus four-state run
+and line coverage (95.8 % of 4,747 lines top level, 96.6 % of 1,954 engine)
+pass. `pause_holdoff_mixed` fails at full length on seeds 1 and 2, at short
+length on seed 1 and in the coverage build, with the open isolation failure
+of known issue 42, which the bench's new reset timing reaches on these
+seeds. The Met rows below that come from a release run still give release
+run 15 of commit 5b88ea1, whose RTL is that of release 2.1 and has none of
+the changes above.
 
 Release 2.1 is the release run of commit 5b88ea1
 (`runs/release_run_15.md`): `make release` from a clean clone with an
@@ -179,7 +185,7 @@ commit that made it.
 | crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_15.md`, commit 5b88ea1; `make cdc-selfcheck` |
 | I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_15.md`, commit 5b88ea1 (`make release-io`); `make pad-flop-selfcheck` |
 | line coverage | top-level testbench 95.7 % of 4,639 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,900 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), now in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and no longer counted as unhit (`rpc_switch_top`: 9 of 9 lines hit) | `runs/release_run_15.md`, commit 5b88ea1 |
-| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
+| planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). On commit 873f59f (the RTL of 4c032aa, the bench built with `--x-initial-edge`) the top-level table again catches 19 of 20, and `rest_skipped` survives (`runs/release_run_17.md`). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
@@ -189,7 +195,7 @@ commit that made it.
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 | lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
 | one stimulus per seed | the engine and top-level benches give one stimulus digest per seed in the plain, coverage and random-start builds; the release 1 digests are checked again in the engine coverage runs | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI step engine-tb-xinit |
-| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; on commit 4c032aa the top-level short list passes seeds 1 and 2 and fails every scenario on seed 3 (release run 16, known issue 60); the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
+| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; the top level is built with `--x-initial-edge`, so that a reset low from time zero acts then, as in the device; without it every scenario of seed 3 failed on commit 4c032aa (release run 16) with the USB domain run from start values before its reset; with it the short list passes seed 3 (commit 873f59f) and seeds 1 to 3 in release run 17; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
 | trace checks that reach what they cover | the TRACE_READ wait for an empty slice reached (63 cycles); the sweeper pass loss checked against the bounds of section 18.1; every input delay tap read from the routed netlist of each seed and compared with the pin plan; the 153 flip-flops of the cfg bus stage copies counted; each seen to fail on a bad input | `runs/trace_checks_1.md`; `make release-io` |
 | trace register latency | every trace register access is counted from `reg_valid` to `reg_done` in the top-level bench: 17 or 18 cycles with `clk_sdram` running, 5 in reset (interface, section 4.2), seen to fail on bounds of 18 to 20 and 6 (DR-33) | CI step top-tb, commit 7cbf53a |
 | no reset of another domain taken as data | `make reset-use-check` finds 200 uses on the RTL of release 2.1 and none on the mended design; its self-check passes on a synchronized flag and on a request held in the counter's own clock, and fails on the flag taken directly, on a stale and an unparsed exemption row, on a netlist without `techmap` and on a missing netlist | `runs/reset_use_1.md`, commit ffa9b7f; CI step reset-use, commit 624994d |
@@ -205,9 +211,8 @@ commit that made it.
 |---|---|---|
 | `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
-| layout of commit 4c032aa | release run 16: seed 1 not routed in two hours (about 55,000 arcs left), seed 3 met every clock with hold, seeds 2 and 4 missed `clk_sys` at 118.16 and 97.64 MHz (`runs/release_run_16.md`) | the `clk_sys` misses of seeds 2 and 4 here and in run 23 pass through the LUT4 of a local reset copy placed mid-die; a copy that drives the LSR pins with no LUT, or more copies for far sinks, is the next step, and seed 1's congestion is not yet understood (known issue 1) |
-| random start values, seed 3 | every top-level scenario of `top-tb-random-start` on seed 3 fails at its first host access on commit 4c032aa; seeds 1 and 2 pass (`runs/release_run_16.md`) | cause not found (known issue 60) |
-| `pause_holdoff_mixed` in the coverage build | failed at short length on seed 1 with port 0 paused for 165 µs during the hold-off, where the plain build passes seeds 1 to 7 | known issue 42 |
+| layout of the RTL of commit 4c032aa | release run 17 (commit 6714077): seeds 1 and 2 stopped at the two-hour limit with about 10,300 arcs left, seed 3 met every clock with hold, seed 4 missed `clk_sys` at 120.12 MHz (`runs/release_run_17.md`); with the rule of commit 31eac20 seed 2 meets every clock (126.31 MHz) and seed 4 misses at 121.01 MHz (`runs/top_pnr_24.md`) | the reset copy paths are gone from the worst paths. Seed 1's router1 converges slowly in a congested block of the engine's tracker and table pipeline around (44,60) (159 to 250 arcs left at 6,550 s when it ran with less beside it); seed 4 is limited by an egress reader decision that passes a `switch_core` LUT across the die and back, which a register at the reader would remove. Next: that register, and a release run of seeds 1 to 4 with the rule of commit 31eac20 and nothing else on the host (known issue 1) |
+| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release run 17); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases |
 
 ### Known Issues
 
@@ -295,7 +300,17 @@ commit that made it.
    of local reset copy 10, 15 or 18, placed near the middle of the die
    between the copy's flip-flop and sinks by the ports. Release run 16's
    seed 1 did not finish routing in two hours (`runs/top_pnr_23.md`,
-   `runs/release_run_16.md`).
+   `runs/release_run_16.md`). A pre-route script now moves each such copy
+   flop beside its LUT (clock and reset plan, section 3.5). On the same
+   netlist and placements seed 3 still meets every clock (128.24 MHz), seed
+   2 meets every clock with the rule of commit 31eac20 (126.31 MHz), and
+   seed 4 misses at 120.12 and 121.01 MHz on an egress reader decision that
+   passes a `switch_core` LUT at (81,86) or (86,86) and comes back across
+   the die (`runs/top_pnr_24.md`). Seed 1's router1 no longer stalls but
+   converges slowly: 159 to 250 arcs were left at 6,550 s when the limit
+   stopped it, and in release run 17, with more beside it, about 10,300;
+   a router2 run put its congestion in a block of the engine's tracker and
+   table pipeline around (44,60) (`runs/release_run_17.md`).
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
@@ -499,8 +514,10 @@ commit that made it.
    engine-judge-check) runs the four table protocol cases against a miss
    table of its own: a planted MOVE expectation that the table lists is
    judged the known miss, and a further planted HIT expectation fails. On
-   commit 6548b7b no step of the suite is a known miss: both cases of
-   `top-tb-holdoff-cases` passed, and the step became a test.
+   commit 6548b7b no step of the suite was a known miss: both cases of
+   `top-tb-holdoff-cases` passed, and the step became a test. Since commit
+   873f59f that step is a known miss again, with the short run of
+   `pause_holdoff_mixed` on seed 1 as its listed case (known issue 42).
 26. The top-level bench allowed no SDRAM command at a clock edge inside a
    `clk_sdram` reset, while the specification (section 19.7) lets the
    SDRAM receive up to three cycles of commands decided before the reset.
@@ -718,8 +735,14 @@ commit that made it.
    `pause_holdoff_mixed_seed10` was the known miss of CI step
    top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9). In the CI
    run of commit 6548b7b, whose reset, MAC control and engine changes move
-   the traffic's timing, seeds 8 and 10 both pass, so the step is a plain
-   test again. The sweep of 40 seeds was not repeated.
+   the traffic's timing, seeds 8 and 10 both pass. The top-level bench
+   built with `--x-initial-edge` (commit 873f59f) moves the timing again:
+   on seed 1 ports 4 and 5 are each held off once through their received
+   pages, at short and at full length, and on seed 2 at full length port 2
+   is held off by its own egress queue at a window demand of 98.79 %
+   (release run 17). The short run of seed 1 moved from CI step top-tb to
+   the known-miss step top-tb-holdoff-cases, beside the cases of seeds 8
+   and 10, which pass. The sweep of 40 seeds was not repeated.
 43. In the release run of release 2.1 (run 15), `engine-full-seed2` and
    `engine-coverage-runs` were judged as known misses only after two fixes
    to how they are judged (commits 2cbf3c9 and 1acda29), and that release
@@ -872,16 +895,6 @@ commit that made it.
    is in flight (specification, section 8.4, DR-51), and no test covers
    it. A hold at a count overflow is counted in no counter and is seen only
    as pin epoch 0 in the request's trace record (DR-52).
-60. On commit 4c032aa the top-level bench with random start values fails
-   every scenario on seed 3: the first host reply is led by five bytes that
-   the host bridge never sent (`5d a3 a3 a3 a3`), seen 7.8 µs after the
-   start of `host_init_refused`, and every later reply is shifted by them.
-   Seeds 1 and 2 pass. `line_rate_64` on seed 3 fails in the same way at
-   commit 0c5da8a, the first commit with the reset bridge, and passes at
-   commit 15fea2d, which has the MAC control mend and no bridge, so the
-   bridge brings the fault in. Giving the bridge's synchronizers a reset
-   does not remove it, and its cause is not found. CI runs seed 1 only, so
-   CI does not see it (`runs/release_run_16.md`).
 
 ## Rule Changes
 
