@@ -219,8 +219,12 @@ ROUTER    ?= router1
 # route shares the host with the simulations: in the release run of commit
 # a9aa549 router1 took 3,555 to 4,191 s on the seeds that finished, and seed
 # 1 was stopped at 5,400 s with its unrouted arcs still falling (106,932 at
-# 3,461 s, 71,751 at 4,627 s), so the limit is two hours.
-PNR_TIMEOUT ?= 7200
+# 3,461 s, 71,751 at 4,627 s), so the limit was two hours. On the netlist of
+# commit 4c032aa seed 1 routed in 6,540 s of wall time with little beside
+# it (router1 6,038 s), and in release run 17, beside the simulations and
+# other runs, it was stopped at two hours with 10,274 arcs left, so the
+# limit is three hours.
+PNR_TIMEOUT ?= 10800
 PNR_DIR    = $(FLOW_DIR)/seed$(PNR_SEED)$(PNR_TAG)
 PNR_INPUT  = $(DEVICE_ARGS) --json $(FLOW_DIR)/top.json --lpf $(LPF) \
              --placer static --seed $(PNR_SEED)

@@ -48,7 +48,7 @@ Murphi protocol models in `formal`, and the lab host tool in `sw`.
 | `python3 -m rpchost ...` (with `PYTHONPATH=sw`) | the lab host tool over the USB FIFO bridge or the top-level testbench's sockets (`doc/host_tool.rst`) |
 | `make host-tool-regmap-check`, `make host-tool-test`, `make host-tool-sim` | the host tool's register map regenerated from the RTL and compared with the register tables; its unit tests (scripted streams, an emulated switch, the decoder against the model's trace stream); the tool against the top-level testbench in socket mode (CI steps host-tool-regmap, host-tool-unit and host-tool-sim) |
 | `make host-tool-sim-line-rate`, `make host-tool-test-selfcheck` | counter reads at 64-byte line rate on seeds 1 to 3 (DR-22), and 21 planted faults in a copy of the tool, each caught, outside CI |
-| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side, each reset copy flop moved beside its inverter LUT before routing (`flow/reset_copy_place.py`, clock and reset plan, section 3.5; a seed is stopped after two hours), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
+| `make release` | the release run outside CI: synthesis and pack with their netlist checks, place and route on seeds 1 to 4 side by side, each reset copy flop moved beside its inverter LUT before routing (`flow/reset_copy_place.py`, clock and reset plan, section 3.5; a seed is stopped after three hours), the release rule (`make release-check`), the crossing, pad path and delay tap checks (`make release-io`) with their own checks seen to fail, bitstream and placement picture, the lane check's self-check, and beside place and route two chains: the netlist smoke test, the full-length simulations on seeds 1 to 3 with coverage and the Icarus run; and in a build folder of their own the shell unit benches, the host tool against the simulated switch, the engine stimulus comparison and random-start runs and the top-level short list and random-start runs on seeds 1 to 3, and the top-level stimulus comparison on seed 1. Every step runs to its end; `build/release/steps.txt` gives each verdict, its time and the wall time |
 
 `.ci/run` installs the Debian packages it uses and calls `make test`. Yosys
 (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus 13 are
@@ -108,8 +108,12 @@ MHz (97.64 in run 16) on an egress reader path through `switch_core`, no
 longer on a reset copy. Crossings, pads and delay taps pass on seeds 3 and
 4. With the placement fix-up extended to reset flops with a few LUT users
 (commit 31eac20), seed 2 of the same netlist meets every clock with hold and
-every crossing (`clk_sys` 126.31 MHz, `runs/top_pnr_24.md`); seed 1 was not
-routed with it. The short and random-start top-level runs of seeds 1 to 3
+every crossing (`clk_sys` 126.31 MHz, `runs/top_pnr_24.md`). Seed 1, routed
+again with the flow of commit 6714077 and a longer limit, finished in 6,540 s
+and meets every clock with hold and every crossing (`clk_sys` 131.39 MHz),
+so with seed 3 the two seeds that the release rule asks for meet on this
+netlist, but not in one release run, and no bitstream of seed 1 was made.
+The limit of a seed is now three hours. The short and random-start top-level runs of seeds 1 to 3
 (random start on seed 3 failed every scenario in run 16), the full-length
 runs of seed 3, the engine runs, netlist smoke, the Icarus four-state run
 and line coverage (95.8 % of 4,747 lines top level, 96.6 % of 1,954 engine)
@@ -189,7 +193,7 @@ commit that made it.
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone of commit 6548b7b with an empty HOME and a bare environment: 29 of 30 steps passed and none failed, and the known-miss step top-tb-holdoff-cases passed both its cases, which the judge reports as a miss to take off the list, so the run exited 2 after 2,040 s (34 min, beside the end of release run 16 and three testbench builds); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The step is a plain test since. Before that, commit 9b16398 (the RTL and tests of release 2.1) passed 28 steps in 1,399 s | commit 6548b7b; commit 9b16398 |
+| CI suite | `bash .ci/run` from a fresh clone of commit dc1b428 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 1,322 s (22 min, beside two place and route runs); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. Commit 6548b7b passed 29 steps in 2,040 s, and commit 9b16398 (the RTL and tests of release 2.1) 28 steps in 1,399 s | commit dc1b428; commit 6548b7b; commit 9b16398 |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
@@ -211,7 +215,7 @@ commit that made it.
 |---|---|---|
 | `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
-| layout of the RTL of commit 4c032aa | release run 17 (commit 6714077): seeds 1 and 2 stopped at the two-hour limit with about 10,300 arcs left, seed 3 met every clock with hold, seed 4 missed `clk_sys` at 120.12 MHz (`runs/release_run_17.md`); with the rule of commit 31eac20 seed 2 meets every clock (126.31 MHz) and seed 4 misses at 121.01 MHz (`runs/top_pnr_24.md`) | the reset copy paths are gone from the worst paths. Seed 1's router1 converges slowly in a congested block of the engine's tracker and table pipeline around (44,60) (159 to 250 arcs left at 6,550 s when it ran with less beside it); seed 4 is limited by an egress reader decision that passes a `switch_core` LUT across the die and back, which a register at the reader would remove. Next: that register, and a release run of seeds 1 to 4 with the rule of commit 31eac20 and nothing else on the host (known issue 1) |
+| layout of the RTL of commit 4c032aa | release run 17 (commit 6714077): seeds 1 and 2 stopped at the two-hour limit with about 10,300 arcs left, seed 3 met every clock with hold, seed 4 missed `clk_sys` at 120.12 MHz (`runs/release_run_17.md`); with the rule of commit 31eac20 seed 2 meets every clock (126.31 MHz) and seed 4 misses at 121.01 MHz (`runs/top_pnr_24.md`) | the reset copy paths are gone from the worst paths. Seed 1's router1 converges slowly in a congested block of the engine's tracker and table pipeline around (44,60): with less beside it, it routed in 6,540 s and met every clock (131.39 MHz, `runs/top_pnr_24.md`); seed 4 is limited by an egress reader decision that passes a `switch_core` LUT across the die and back, which a register at the reader would remove. Next: that register, and a release run with the rule of commit 31eac20, the three-hour limit of a seed and nothing else on the host (known issue 1) |
 | `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release run 17); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases |
 
 ### Known Issues
@@ -310,7 +314,9 @@ commit that made it.
    converges slowly: 159 to 250 arcs were left at 6,550 s when the limit
    stopped it, and in release run 17, with more beside it, about 10,300;
    a router2 run put its congestion in a block of the engine's tracker and
-   table pipeline around (44,60) (`runs/release_run_17.md`).
+   table pipeline around (44,60) (`runs/release_run_17.md`). Run once more
+   with a longer limit it routed in 6,540 s and met every clock (`clk_sys`
+   131.39 MHz), so the limit of a seed is now three hours.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy

@@ -63,8 +63,24 @@ On seed 2 copy 10 moved from (102,32) to (101,81), the nearest free site to
 its LUT at (89,69). Seed 4 is limited by the egress reader path of the
 first rule's run: a flop of egress reader 2 at (14,63), a LUT at (14,86), a
 `switch_core` LUT at (81,86) and back to (18,86) (8.26 ns, 7.33 ns of it
-route). Seeds 1 and 3 were not routed with the second rule; a run of seed 1
-with the first rule and a limit of 12,600 s is recorded in the README.
+route). Seeds 1 and 3 were not routed with the second rule.
+
+## Seed 1 with a longer limit
+
+Seed 1 was placed and routed once more with the first rule (the flow of
+commit 6714077) and a limit of 12,600 s, beside the end of release run 17
+and the CI suite. It routed in 6,540 s of wall time (router1 6,038 s; its
+unrouted arcs went through the same counts as in the first run, which was
+slower and was stopped at 6,567 s of router1), and `scripts/timing_check.py`
+and `scripts/cdc_check.py` pass on it: every clock met with no hold
+violation, every crossing within its bound.
+
+| seed | `clk_sys` MHz | `clk_engine` MHz | `clk_sdram` MHz | `usb_clkout` MHz | least `rgmii_rxc` MHz |
+|------|---------------|------------------|-----------------|------------------|-----------------------|
+| 1    | 131.39        | 60.74            | 113.15          | 121.71           | 147.30                |
+
+No bitstream was written for it (the run had no `--textcfg`). The limit of
+a seed is now three hours (`PNR_TIMEOUT` in `mk/flow.mk`).
 
 ## Not run
 
