@@ -11,9 +11,9 @@
 # the one of those LUTs that drives the most LSR inputs, when it drives
 # LSR_LOADS or more. The release then takes one short route and the LUT's
 # route to the loads, and the flop's own clear takes the long route alone,
-# which is a path of its own. A flop whose data comes from another flop (a synchronizer
-# stage) stays by that flop. Every flop found is printed with what was done,
-# and one left in place is counted in the last line.
+# which is a path of its own. A flop whose data comes from another flop (a
+# synchronizer stage) stays by that flop. Every flop found is printed with
+# what was done, and one left in place is counted in the last line.
 
 import os
 
@@ -70,9 +70,9 @@ def data_from_flop(flop):
 MAX_USERS = 4
 
 
-def reset_flop_inputs(cell):
+def reset_flop_inputs(cell, loads):
     """Flops whose output feeds LUT inputs alone, at most MAX_USERS of them,
-    of which this LUT drives the most LSR inputs."""
+    of which this LUT, with its loads LSR inputs, drives the most."""
     flops = []
     for port, info in list(cell.ports):
         if port not in ("A", "B", "C", "D") or info.net is None:
@@ -83,8 +83,7 @@ def reset_flop_inputs(cell):
         users = list(info.net.users)
         if len(users) > MAX_USERS or any(user.cell.type != "TRELLIS_COMB" for user in users):
             continue
-        own = lsr_loads(cell)
-        if all(user.cell.name == cell.name or lsr_loads(user.cell) < own for user in users):
+        if all(user.cell.name == cell.name or lsr_loads(user.cell) < loads for user in users):
             flops.append(driver)
     return flops
 
@@ -145,7 +144,7 @@ for name, cell in list(ctx.cells):
     if loads < LSR_LOADS:
         continue
     x0, y0 = location(cell)
-    for flop in reset_flop_inputs(cell):
+    for flop in reset_flop_inputs(cell, loads):
         fx, fy = location(flop)
         if abs(fx - x0) + abs(fy - y0) <= 2:
             report(f"reset_copy_place: {flop.name} at ({fx},{fy}) already beside {name} at ({x0},{y0})")
