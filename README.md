@@ -216,7 +216,7 @@ commit that made it.
 | `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
 | layout of the RTL of commit 4c032aa | release run 17 (commit 6714077): seeds 1 and 2 stopped at the two-hour limit with about 10,300 arcs left, seed 3 met every clock with hold, seed 4 missed `clk_sys` at 120.12 MHz (`runs/release_run_17.md`); with the rule of commit 31eac20 seed 2 meets every clock (126.31 MHz) and seed 4 misses at 121.01 MHz (`runs/top_pnr_24.md`) | the reset copy paths are gone from the worst paths. Seed 1's router1 converges slowly in a congested block of the engine's tracker and table pipeline around (44,60): with less beside it, it routed in 6,540 s and met every clock (131.39 MHz, `runs/top_pnr_24.md`); seed 4 is limited by an egress reader decision that passes a `switch_core` LUT across the die and back, which a register at the reader would remove. Next: that register, and a release run with the rule of commit 31eac20, the three-hour limit of a seed and nothing else on the host (known issue 1) |
-| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release run 17); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases |
+| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release run 17); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases, and the full-length runs of seeds 1 and 2 and the coverage run are the listed misses of the release run's steps top-full-seed1, top-full-seed2 and top-coverage |
 
 ### Known Issues
 
@@ -748,7 +748,10 @@ commit that made it.
    is held off by its own egress queue at a window demand of 98.79 %
    (release run 17). The short run of seed 1 moved from CI step top-tb to
    the known-miss step top-tb-holdoff-cases, beside the cases of seeds 8
-   and 10, which pass. The sweep of 40 seeds was not repeated.
+   and 10, which pass. The release run judges its steps top-full-seed1,
+   top-full-seed2 and top-coverage as known misses only when
+   `pause_holdoff_mixed` alone fails in them, for these reasons
+   (`tests/cases/known_misses.txt`). The sweep of 40 seeds was not repeated.
 43. In the release run of release 2.1 (run 15), `engine-full-seed2` and
    `engine-coverage-runs` were judged as known misses only after two fixes
    to how they are judged (commits 2cbf3c9 and 1acda29), and that release
