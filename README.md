@@ -58,10 +58,10 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-The candidate for release 2.2 is the RTL of commit 4c032aa, unchanged
-since, on the pins and clocks of release 1.0 (empty diff of the LPF and
-`flow/clocks.txt` against commit e4836d2). Its layout is not yet signed off
-(see below). It changes the following against release 2.1 (commit 5cdfa73):
+Release 2.2 is the release run of commit 7b90673 (`runs/release_run_18.md`),
+whose RTL is that of commit 4c032aa, on the pins and clocks of release 1.0
+(empty diff of the LPF and `flow/clocks.txt` against commit e4836d2). It
+changes the following against release 2.1 (commit 5cdfa73):
 
 - Every decision written into the decision FIFO before an engine soft reset
   is delivered and its frame forwarded. The FIFO's write side is on the
@@ -93,38 +93,27 @@ The documents give the USB output setup margin at the bridge as 2.67 ns
 frames, writes beyond a field or to unmapped addresses, and other rules of
 the register map and port counters.
 
-Release run 17 of commit 6714077 (`runs/release_run_17.md`) does not meet
-the release rule, so these changes have no signed-off layout yet and release
-2.1 remains the last release closed on every clock. Against release run 16
-(commit 4c032aa, `runs/release_run_16.md`) its flow moves each reset copy
-flop beside the inverter LUT that synthesis puts before its LSR loads
-(`flow/reset_copy_place.py`, clock and reset plan, section 3.5), and the
-top-level bench is built with `--x-initial-edge`. The committed seed 1 and
-seed 2 were stopped at the two-hour limit of a seed with about 10,300 arcs
-unrouted each, still falling, beside the simulations, the CI suite and four
-other place and route runs. Seed 3 meets every clock with hold (`clk_sys`
-128.24 MHz, `clk_engine` 66.56 MHz), and seed 4 misses `clk_sys` at 120.12
-MHz (97.64 in run 16) on an egress reader path through `switch_core`, no
-longer on a reset copy. Crossings, pads and delay taps pass on seeds 3 and
-4. With the placement fix-up extended to reset flops with a few LUT users
-(commit 31eac20), seed 2 of the same netlist meets every clock with hold and
-every crossing (`clk_sys` 126.31 MHz, `runs/top_pnr_24.md`). Seed 1, routed
-again with the flow of commit 6714077 and a longer limit, finished in 6,540 s
-and meets every clock with hold and every crossing (`clk_sys` 131.39 MHz),
-so with seed 3 the two seeds that the release rule asks for meet on this
-netlist, but not in one release run, and no bitstream of seed 1 was made.
-The limit of a seed is now three hours. The short and random-start top-level runs of seeds 1 to 3
-(random start on seed 3 failed every scenario in run 16), the full-length
-runs of seed 3, the engine runs, netlist smoke, the Icarus four-state run
+Release run 18 (`runs/release_run_18.md`): `make release` from a clean
+clone of commit 7b90673 with an empty build folder and nothing else on the
+host exited 0 after 6,463 s, and every step passed or was its listed known
+miss. The committed seed 1 and seeds 2 and 3 meet every clock with hold
+(`clk_sys` 129.00, 126.31 and 131.82 MHz); seed 4 misses `clk_sys` at
+121.01 MHz and port 2's receive clock at 123.29 MHz (known issue 1). Every
+crossing is within its bound, and the pad pins and delay taps pass, on all
+four seeds; the bitstream of seed 1 packs. Before routing, the flow moves
+each reset copy flop beside the inverter LUT that synthesis puts before its
+LSR loads (`flow/reset_copy_place.py`, clock and reset plan, section 3.5).
+The short and random-start top-level runs of seeds 1 to 3, the full-length
+runs of seed 3, every engine run, netlist smoke, the Icarus four-state run
 and line coverage (95.8 % of 4,747 lines top level, 96.6 % of 1,954 engine)
-pass. `pause_holdoff_mixed` fails at full length on seeds 1 and 2, at short
-length on seed 1 and in the coverage build, with the open isolation failure
-of known issue 42, which the bench's new reset timing reaches on these
-seeds. The Met rows below that come from a release run still give release
-run 15 of commit 5b88ea1, whose RTL is that of release 2.1 and has none of
-the changes above.
+pass. `pause_holdoff_mixed` fails at full length on seeds 1 and 2 and in the
+coverage build with the open isolation failure of known issue 42, and the
+release run judges these three as that listed miss. Release runs 16 and 17
+of the same RTL did not meet the release rule (`runs/release_run_16.md`,
+`runs/release_run_17.md`): seeds stopped at the two-hour limit, and reset
+copy and egress reader paths on seeds 2 and 4.
 
-Release 2.1 is the release run of commit 5b88ea1
+Release 2.1 was the release run of commit 5b88ea1
 (`runs/release_run_15.md`): `make release` from a clean clone with an
 empty build folder exited 0 after 7,012 s, and every step passed or was its
 listed known miss, on the pins and clocks of release 1.0. All four seeds
@@ -170,36 +159,36 @@ commit that made it.
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitations of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin` and `murphi_lost_row_in_flight` pass, and so do the new cases `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response`; the last catches the planted faults `decrement_at_zero` and `model_decrement_at_zero` | CI step engine-tb on commit 4c032aa; the 192 release 1 runs on commit 068b975 |
 | engine alone, about a third over 50 MHz | 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67 with the weights and quota (seed 3 did not finish routing, known issue 2); 25,150 LUT4, 14,449 FF, 96 + 1 DP16KD, no multiplier | `runs/engine_ooc_9.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered, the clients on the wire for 100.00 % of the window on every seed and size (at least 99.5 % required, design review DR-36): 64 bytes 11.906 to 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, `mixed_sizes` 2.456, 2.400 and 2.368 Mpps | `runs/release_run_15.md`, commit 5b88ea1 |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, the clients on the wire for 100.00 % of the window at both sizes on every seed (at least 99.5 % required, design review DR-36); `mixed_sizes` 2.449, 2.398 and 2.354 Mpps, on the wire for 100.00, 100.00 and 99.61 % of the window | `runs/release_run_18.md`, commit 7b90673 |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
-| sustained trace rate | 11.92 to 11.95 M records/s at 64-byte line rate with refresh running, 0 lost, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 (`trace_rate_64`) |
-| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,180, 6,182 and 6,173 on seeds 1 to 3) and marked by gap records; a sweeper pass with port records loses 1,478 records in 82 gaps against about 1,460 stated (`trace-tb-stated-loss`, now a test) | `runs/release_run_7.md`, commit b6af813; `runs/trace_link_register_1.md` |
+| sustained trace rate | 11.92 to 11.96 M records/s at 64-byte line rate with refresh running, 0 lost, seeds 1 to 3 | `runs/release_run_18.md`, commit 7b90673 (`trace_rate_64`); `runs/release_1_0.md`, commit b86b264 |
+| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,196, 6,178 and 6,179 on seeds 1 to 3) and marked by gap records; a sweeper pass with port records loses 1,478 records in 82 gaps against about 1,460 stated (`trace-tb-stated-loss`, now a test) | `runs/release_run_18.md`, commit 7b90673 (`trace_overflow`); `runs/trace_link_register_1.md` |
 | `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |
 | SDRAM model | checks every command against the assumed figures and reports each of 26 planted violations | CI step sdram-model |
-| worker marked down within 1 ms | 1.8 to 7.9 µs after in-band link loss, 16.2 to 16.3 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_7.md`, commit b6af813; `runs/top_tb_cable_pull.md` |
+| worker marked down within 1 ms | 0.9 to 9.0 µs after in-band link loss, 16.2 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_18.md`, commit 7b90673; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 46,630 LUT4, 4,978 CCU2C, 354 LUT RAM cells, 43,194 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 62,114 of 83,640 logic cells placed (74 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_15.md`, commit 5b88ea1; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (6,523 s side by side; router1 5,843 s on seed 1, within the two-hour limit of a seed); the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_15.md`, commit 5b88ea1 |
-| `clk_sys` at 125 MHz, release rule | all four seeds meet every clock with hold: `clk_sys` 126.18 MHz on the committed seed 1 and 134.43, 130.94 and 132.21 MHz on seeds 2, 3 and 4; `make release-check`: committed seed met, crossings met, other seeds met 3 of 3, 4 of 4 reported. Seed 1 has 0.08 ns to spare (known issue 1) | `runs/release_run_15.md`, commit 5b88ea1 |
-| `clk_engine` at 50 MHz in the full device | 67.78, 68.06, 66.60 and 67.30 MHz on seeds 1 to 4; the gated `matrix_clk` 195.58 MHz or more | `runs/release_run_15.md`, commit 5b88ea1 |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 128.93, 118.72, 122.46 and 127.13 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 134.07 MHz or more against 125, `sdram_clk_fb` 244.68 MHz or more against 100, `usb_clkout` 105.80 MHz or more against 60, on every seed | `runs/release_run_15.md`, commit 5b88ea1 |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_15.md`, commit 5b88ea1; `make cdc-selfcheck` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_15.md`, commit 5b88ea1 (`make release-io`); `make pad-flop-selfcheck` |
-| line coverage | top-level testbench 95.7 % of 4,639 lines of `rtl/` (every scenario at short length, seed 1), engine testbench 95.9 % of 1,900 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), now in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and no longer counted as unhit (`rpc_switch_top`: 9 of 9 lines hit) | `runs/release_run_15.md`, commit 5b88ea1 |
+| synthesis and pack | whole device: 47,598 LUT4, 5,003 CCU2C, 354 LUT RAM cells, 44,607 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 63,192 of 83,640 logic cells placed (75 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_18.md`, commit 7b90673; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (5,929 s side by side; router1 5,438 s on seed 1, within the three-hour limit of a seed), each reset copy flop moved beside its inverter LUT before routing; the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_18.md`, commit 7b90673 |
+| `clk_sys` at 125 MHz, release rule | the committed seed 1 and seeds 2 and 3 meet every clock with hold: `clk_sys` 129.00, 126.31 and 131.82 MHz; seed 4 misses `clk_sys` at 121.01 MHz and `rgmii_rxc[2]` at 123.29 MHz (known issue 1); `make release-check`: committed seed met, crossings met, other seeds met 2 of 3, 4 of 4 reported. Seed 2 has 0.08 ns to spare | `runs/release_run_18.md`, commit 7b90673 |
+| `clk_engine` at 50 MHz in the full device | 60.13, 59.82, 69.89 and 63.61 MHz on seeds 1 to 4; the gated `matrix_clk` 197.16 MHz or more | `runs/release_run_18.md`, commit 7b90673 |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 117.34, 111.59, 120.79 and 113.92 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 137.46 MHz or more against 125 on seeds 1 to 3 (seed 4: 123.29 MHz on port 2, known issue 1, 130.23 MHz or more on the others), `sdram_clk_fb` 213.63 MHz or more against 100, `usb_clkout` 108.78 MHz or more against 60, on every seed | `runs/release_run_18.md`, commit 7b90673 |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_18.md`, commit 7b90673; `make cdc-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_18.md`, commit 7b90673 (`make release-io`); `make pad-flop-selfcheck` |
+| line coverage | top-level testbench 95.8 % of 4,747 lines of `rtl/` (every scenario at short length, seed 1; `pause_holdoff_mixed` fails in it, known issue 42), engine testbench 96.6 % of 1,954 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and not counted as unhit (`rpc_switch_top`: 15 of 15 lines hit) | `runs/release_run_18.md`, commit 7b90673 |
 | planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). On commit 873f59f (the RTL of 4c032aa, the bench built with `--x-initial-edge`) the top-level table again catches 19 of 20, and `rest_skipped` survives (`runs/release_run_17.md`). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_15.md`, commit 5b88ea1; CI step top-icarus |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_18.md`, commit 7b90673; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
 | CI suite | `bash .ci/run` from a fresh clone of commit dc1b428 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 1,322 s (22 min, beside two place and route runs); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. Commit 6548b7b passed 29 steps in 2,040 s, and commit 9b16398 (the RTL and tests of release 2.1) 28 steps in 1,399 s | commit dc1b428; commit 6548b7b; commit 9b16398 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_15.md`, commit 5b88ea1; `make netlist-smoke` |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_18.md`, commit 7b90673; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 | lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
 | one stimulus per seed | the engine and top-level benches give one stimulus digest per seed in the plain, coverage and random-start builds; the release 1 digests are checked again in the engine coverage runs | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI step engine-tb-xinit |
-| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; the top level is built with `--x-initial-edge`, so that a reset low from time zero acts then, as in the device; without it every scenario of seed 3 failed on commit 4c032aa (release run 16) with the USB domain run from start values before its reset; with it the short list passes seed 3 (commit 873f59f) and seeds 1 to 3 in release run 17; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
+| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; the top level is built with `--x-initial-edge`, so that a reset low from time zero acts then, as in the device; without it every scenario of seed 3 failed on commit 4c032aa (release run 16) with the USB domain run from start values before its reset; with it the short list passes seed 3 (commit 873f59f) and seeds 1 to 3 in release runs 17 and 18; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
 | trace checks that reach what they cover | the TRACE_READ wait for an empty slice reached (63 cycles); the sweeper pass loss checked against the bounds of section 18.1; every input delay tap read from the routed netlist of each seed and compared with the pin plan; the 153 flip-flops of the cfg bus stage copies counted; each seen to fail on a bad input | `runs/trace_checks_1.md`; `make release-io` |
 | trace register latency | every trace register access is counted from `reg_valid` to `reg_done` in the top-level bench: 17 or 18 cycles with `clk_sdram` running, 5 in reset (interface, section 4.2), seen to fail on bounds of 18 to 20 and 6 (DR-33) | CI step top-tb, commit 7cbf53a |
 | no reset of another domain taken as data | `make reset-use-check` finds 200 uses on the RTL of release 2.1 and none on the mended design; its self-check passes on a synchronized flag and on a request held in the counter's own clock, and fails on the flag taken directly, on a stale and an unparsed exemption row, on a netlist without `techmap` and on a missing netlist | `runs/reset_use_1.md`, commit ffa9b7f; CI step reset-use, commit 624994d |
@@ -213,10 +202,10 @@ commit that made it.
 
 | item | state | cause and plan |
 |---|---|---|
-| `clk_sys` margin on the committed seed | 126.18 MHz on seed 1 of release 2.1, 0.08 ns to spare, on a path from `engine_link`'s response synchronizer to `host_bridge`'s reply choice with logic at both ends of 2.57 ns of route (`runs/release_run_15.md`) | not changed; a register at the host bridge's end, as for the trace requests (DR-31), is the next step (known issue 1) |
+| `clk_sys` margin | 129.00 MHz on the committed seed 1 of release 2.2 (0.25 ns to spare), on port 1's receive FIFO write pointer from its synchronizer to the read side's fill compare across 28 columns; seed 2 at 126.31 MHz (0.08 ns), on trace link's readout flag through the host bridge and back (`runs/release_run_18.md`) | not changed (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
-| layout of the RTL of commit 4c032aa | release run 17 (commit 6714077): seeds 1 and 2 stopped at the two-hour limit with about 10,300 arcs left, seed 3 met every clock with hold, seed 4 missed `clk_sys` at 120.12 MHz (`runs/release_run_17.md`); with the rule of commit 31eac20 seed 2 meets every clock (126.31 MHz) and seed 4 misses at 121.01 MHz (`runs/top_pnr_24.md`) | the reset copy paths are gone from the worst paths. Seed 1's router1 converges slowly in a congested block of the engine's tracker and table pipeline around (44,60): with less beside it, it routed in 6,540 s and met every clock (131.39 MHz, `runs/top_pnr_24.md`); seed 4 is limited by an egress reader decision that passes a `switch_core` LUT across the die and back, which a register at the reader would remove. Next: that register, and a release run with the rule of commit 31eac20, the three-hour limit of a seed and nothing else on the host (known issue 1) |
-| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release run 17); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases, and the full-length runs of seeds 1 and 2 and the coverage run are the listed misses of the release run's steps top-full-seed1, top-full-seed2 and top-coverage |
+| seed 4 of release 2.2 | misses `clk_sys` at 121.01 MHz on an egress reader decision that passes a `switch_core` LUT at (81,86) and comes back across the die, and `rgmii_rxc[2]` at 123.29 MHz on an input flop of port 2 at (32,78) whose logic was placed at (5,32) (`runs/release_run_18.md`) | the release rule asks for one of three other seeds and is met; a register at each egress reader for the `switch_core` signal would remove the first path. Not changed (known issue 1) |
+| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release runs 17 and 18); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases, and the full-length runs of seeds 1 and 2 and the coverage run are the listed misses of the release run's steps top-full-seed1, top-full-seed2 and top-coverage |
 
 ### Known Issues
 
@@ -316,7 +305,16 @@ commit that made it.
    a router2 run put its congestion in a block of the engine's tracker and
    table pipeline around (44,60) (`runs/release_run_17.md`). Run once more
    with a longer limit it routed in 6,540 s and met every clock (`clk_sys`
-   131.39 MHz), so the limit of a seed is now three hours.
+   131.39 MHz), so the limit of a seed is now three hours. In release run
+   18 (commit 7b90673, release 2.2), with the rule of commit 31eac20 and
+   nothing else on the host, seed 1 routed in 5,438 s of router1 and met
+   every clock (`clk_sys` 129.00 MHz, limited by port 1's receive FIFO
+   write pointer from its synchronizer at (33,85) to the fill compare at
+   (5,86)), and so did seeds 2 and 3 (126.31 and 131.82 MHz); seed 4 missed
+   `clk_sys` at 121.01 MHz on the egress reader path above and port 2's
+   receive clock at 123.29 MHz, on an `rgmii_io` input flop at (32,78) whose
+   station crossing logic was placed at (5,32) (3.55 ns in one route). None
+   of these paths was changed (`runs/release_run_18.md`).
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
