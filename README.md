@@ -170,7 +170,7 @@ commit that made it.
 | worker marked down within 1 ms | 0.9 to 9.0 µs after in-band link loss, 16.2 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_18.md`, commit 7b90673; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 47,598 LUT4, 5,003 CCU2C, 354 LUT RAM cells, 44,607 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 63,192 of 83,640 logic cells placed (75 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_18.md`, commit 7b90673; CI step synth-pack |
+| synthesis and pack | whole device: 47,598 LUT4, 5,003 CCU2C, 354 LUT RAM cells, 44,607 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 63,192 of 83,640 logic cells placed (76 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_18.md`, commit 7b90673; CI step synth-pack |
 | full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (5,929 s side by side; router1 5,438 s on seed 1, within the three-hour limit of a seed), each reset copy flop moved beside its inverter LUT before routing; the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_18.md`, commit 7b90673 |
 | `clk_sys` at 125 MHz, release rule | the committed seed 1 and seeds 2 and 3 meet every clock with hold: `clk_sys` 129.00, 126.31 and 131.82 MHz; seed 4 misses `clk_sys` at 121.01 MHz and `rgmii_rxc[2]` at 123.29 MHz (known issue 1); `make release-check`: committed seed met, crossings met, other seeds met 2 of 3, 4 of 4 reported. Seed 2 has 0.08 ns to spare | `runs/release_run_18.md`, commit 7b90673 |
 | `clk_engine` at 50 MHz in the full device | 60.13, 59.82, 69.89 and 63.61 MHz on seeds 1 to 4; the gated `matrix_clk` 197.16 MHz or more | `runs/release_run_18.md`, commit 7b90673 |
@@ -209,112 +209,39 @@ commit that made it.
 
 ### Known Issues
 
-1. `clk_sys` meets 125 MHz with little margin and the limiting paths move
-   with every change. The release runs of commits b620bd9, 7cbf53a and
-   6565c5f missed the release rule on the committed seed 1 (`clk_sys`
-   123.14, 122.67 and 118.39 MHz, `runs/release_run_8.md` to
-   `runs/release_run_10.md`); the cause of each run's worst paths was
-   changed before the next (design review DR-31, DR-34 and DR-35). The
-   first was set by paths between the host port and trace capture with
-   logic at both ends of a route across the die, the second by the host
-   port's reply choice, a transmit FIFO read decided across 41 rows and
-   `switch_core`'s LUT RAM of the operations in flight, and the third by
-   the counter bank's reset copy, which reached flops beside every port
-   through one inverter LUT, by the readout FIFO's fetch into its block RAM
-   and by trace control's ring count on `clk_sdram`. Active-high reset
-   copies, which would remove the inverter LUTs, stalled router1 on three
-   seeds of four and were withdrawn (`runs/top_pnr_19.md`); the cause of
-   the stall was not found. With the three reset roots and the per-port
-   counter bank resets (`runs/top_pnr_20.md`, `runs/top_pnr_21.md`) the
-   release run of commit aa820af meets every clock on seeds 1, 2 and 3
-   (`clk_sys` 133.85, 130.23 and 135.46 MHz), and seed 4 misses `clk_sys` at 122.12 MHz on
-   the reset copy of egress reader 3, whose inverter LUT was placed by the
-   buffer between the copy and a load beside port 3 (3.86 and 3.47 ns of
-   route). That copy was not changed. With the USB outputs in I/O
-   registers (full-device run 22, commit 3b18ab2) seeds 1, 2 and 4 met
-   every clock, and seed 3 missed `clk_sys` at 119.90 MHz on the USB
-   receive FIFO's read logic, by the USB pads, driving the clock enable of
-   its block RAM placed at (55,70) (4.86 ns of route; the FIFO's RAM_STAGE
-   option, which reads the RAM on every edge, is the planned fix; it allows
-   one word every three cycles, which was not checked against the host
-   port's read rate). Seed 2's worst path, from the switch MAC address
-   register to a port's PAUSE byte choice across 68 columns, was given a
-   register at each port (commit ed63c0d, DR-39). In the release run of
-   commit ed63c0d seeds 2, 3 and 4 meet every clock (`clk_sys` 133.51,
-   129.37 and 135.06 MHz) and the committed seed 1 misses `clk_sys` at
-   120.39 MHz: trace link's answer register was placed mostly at (80,12),
-   by the register file that reads it, while the request choice that loads
-   it stayed at (27,12); its load enable LUT sat at (72,12) between them,
-   and the path crossed the die there and back (2.08 and 2.13 ns of route
-   after four LUTs). The register now takes on every cycle, with no
-   enable, the answer that a move to its answer state would give (commit
-   69dd474, DR-40), since it is read only in that state. The USB receive
-   FIFO's RAM stage was tried in the same commit and taken out again: its
-   extra cycle from a USB byte to the host bridge changed every release 1
-   digest of the engine bench, exact to the cycle (`runs/release_run_13.md`,
-   DR-39), so that FIFO path is not changed. On the RTL of commit a9aa549
-   seeds 2, 3 and 4 meet every clock (`clk_sys` 134.43, 130.94 and 132.21
-   MHz); its placement of seed 1 has the longest wire estimate of the four
-   (488,586 against 456,160 to 484,343) and needs far more router1
-   iterations than the others: it was stopped by the 5,400-s limit in
-   release run 14 with its unrouted arcs still falling
-   (`runs/release_run_14.md`), and the limit was raised to two hours. In
-   release run 15 (commit 5b88ea1, release 2.1) it routed in 5,843 s and
-   met `clk_sys` at 126.18 MHz with 0.08 ns to spare: its worst path runs
-   from the response request synchronizer of `engine_link` at (122,3)
-   through three LUTs, over 2.57 ns of route across 57 columns, into three
-   LUTs of the host bridge's reply choice, logic at both ends of a route
-   across the die, which was not changed. In run 20 seed 1 also missed
-   `rgmii_rxc[0]` (121.42 MHz) on port 0's input register into eight LUTs
-   of `mac_rx` with one route of 2.50 ns; a second input register was tried
-   and withdrawn, because a frame cut by a receive clock stop after four
-   bytes on the pins was then no longer counted in RX_CUT, and `mac_rx` was
-   not changed. The logic is at 74 % of the device (62,114 of 83,640 logic
-   cells in the release run of commit 5b88ea1, 70 % in release 1.0)
-   against the 56 % plan: the engine is 25,150 LUT4 against 11,500
-   estimated. The port counters are held in one block
-   RAM in place of flip-flops and a read multiplexer (interface
-   specification, section 3.2), which saved 4,407 logic cells. The
-   synthesized LUT4 count moves with the whole-device mapping rather than
-   with the RTL: a change that moved its own module by under 60 LUT4 moved
-   the device by up to 1,225 (`runs/top_pnr_12.md`), and the per-port
-   counter bank resets moved it by 115; its cause was not found. Commit
-   3b18ab2 moved it by 1,027 (45,557 to 46,584 LUT4 with the station address
-   registers of ed63c0d): synthesized alone, `usb_fifo_port` went from 245
-   to 238 LUT4 and `counter_bank` stayed at 889; the whole device with the
-   counter bank change alone gave 45,496, and with the USB and reset root
-   changes alone 46,489. Those two were not taken further apart. With
-   the USB receive FIFO read through its RAM stage (commit 69dd474) the
-   device synthesized to 45,565 LUT4, 1,065 fewer than without it; the
-   cause was not looked for, and the stage was taken out again.
-   In full-device run 23 (commit 624994d) and release run 16 (commit
-   4c032aa) the worst `clk_sys` paths of seeds 2 and 4 (run 23: 125.58 MHz,
-   met, and 106.10 MHz; run 16: 118.16 and 97.64 MHz) pass through the LUT4
-   of local reset copy 10, 15 or 18, placed near the middle of the die
-   between the copy's flip-flop and sinks by the ports. Release run 16's
-   seed 1 did not finish routing in two hours (`runs/top_pnr_23.md`,
-   `runs/release_run_16.md`). A pre-route script now moves each such copy
-   flop beside its LUT (clock and reset plan, section 3.5). On the same
-   netlist and placements seed 3 still meets every clock (128.24 MHz), seed
-   2 meets every clock with the rule of commit 31eac20 (126.31 MHz), and
-   seed 4 misses at 120.12 and 121.01 MHz on an egress reader decision that
-   passes a `switch_core` LUT at (81,86) or (86,86) and comes back across
-   the die (`runs/top_pnr_24.md`). Seed 1's router1 no longer stalls but
-   converges slowly: 159 to 250 arcs were left at 6,550 s when the limit
-   stopped it, and in release run 17, with more beside it, about 10,300;
-   a router2 run put its congestion in a block of the engine's tracker and
-   table pipeline around (44,60) (`runs/release_run_17.md`). Run once more
-   with a longer limit it routed in 6,540 s and met every clock (`clk_sys`
-   131.39 MHz), so the limit of a seed is now three hours. In release run
-   18 (commit 7b90673, release 2.2), with the rule of commit 31eac20 and
-   nothing else on the host, seed 1 routed in 5,438 s of router1 and met
-   every clock (`clk_sys` 129.00 MHz, limited by port 1's receive FIFO
-   write pointer from its synchronizer at (33,85) to the fill compare at
-   (5,86)), and so did seeds 2 and 3 (126.31 and 131.82 MHz); seed 4 missed
-   `clk_sys` at 121.01 MHz on the egress reader path above and port 2's
-   receive clock at 123.29 MHz, on an `rgmii_io` input flop at (32,78) whose
-   station crossing logic was placed at (5,32) (3.55 ns in one route). None
-   of these paths was changed (`runs/release_run_18.md`).
+1. `clk_sys` meets 125 MHz with little margin, and the limiting paths
+   move with every change of the netlist or the placement. In release 2.2
+   (release run 18, commit 7b90673) the committed seed 1 has 0.25 ns to
+   spare (129.00 MHz) on port 1's receive FIFO write pointer, from its
+   synchronizer at (33,85) to the read side's fill compare at (5,86), and
+   seed 2 0.08 ns (126.31 MHz) on trace link's readout flag, which passes
+   the host bridge across the die and comes back. Seed 4 misses `clk_sys`
+   at 121.01 MHz on an egress reader decision that passes a `switch_core`
+   LUT at (81,86) and comes back across the die (a register at each egress
+   reader would remove it), and `rgmii_rxc[2]` at 123.29 MHz on an
+   `rgmii_io` input flop at (32,78) whose station crossing logic was placed
+   at (5,32). None of these paths is changed. Other known paths of the
+   same kind, not changed: the host bridge's reply choice from
+   `engine_link`'s response synchronizer (0.08 ns to spare on seed 1 of
+   release 2.1); the USB receive FIFO's read logic driving the clock enable
+   of its block RAM (119.90 MHz on seed 3 of `runs/top_pnr_22.md`), whose
+   RAM stage adds a cycle that changes the engine bench's release 1 digests
+   (DR-39); port 0's input register into `mac_rx` (121.42 MHz on seed 1 of
+   `runs/top_pnr_20.md`), whose second input register loses the RX_CUT count of a frame
+   cut after four bytes. Active-high reset copies, which would remove the
+   inverter LUTs that `flow/reset_copy_place.py` places beside their copy
+   flops, stalled router1 on three seeds of four (`runs/top_pnr_19.md`), a
+   cause not found. Seed 1's router1 converges slowly in a congested block
+   of the engine's tracker and table pipeline around (44,60): 5,438 s alone
+   on the host, and not within two hours beside other runs, so the limit of
+   a seed is three hours. The logic fills 76 % of the device (63,192 of
+   83,640 logic cells) against the 56 % plan; the engine synthesizes to
+   25,297 LUT4 out of context (commit 04a8d6d) against 11,500 estimated. The synthesized LUT4 count moves with the
+   whole-device mapping rather than with the RTL, by up to 1,225 for a
+   change of under 60 LUT4 in its own module (`runs/top_pnr_12.md`), a
+   cause not found. The earlier release runs and the changes that
+   followed each are in `runs/release_run_8.md` to
+   `runs/release_run_17.md` and design review DR-31 to DR-41.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
@@ -715,41 +642,26 @@ commit that made it.
    the generation advance of a single soft reset. A held entry reaching the
    rotation row (DR-44) has no planted variant. Two larger quota sizes were
    stopped undecided.
-42. `pause_holdoff_mixed` failed once in the coverage build, with port 0
-   held off 10 times during the hold-off. With one stimulus per seed it was
-   reproduced in the plain build: 11 of seeds 1 to 40 failed at short
-   length. At mixed sizes a response is sized apart from its request, so
-   the demand on an egress port wanders about its line rate (99.9 to
-   110.2 % over the window), and a port asked for more than its line rate
-   is held off by its own egress queue, which the specification (section
-   17.2) now states as intended; the held port's pages lower *T* and bring
-   that level sooner. The hold-off check now allows an XOFF only from the
-   port's own egress queue at a window demand above its line rate, so under
-   the previous check the 11 seeds still fail. Under the present check 5 of
-   40 fail: seeds 8, 24 and 29 hold off a port through its received pages,
-   which wait in the queues of ports asked above line rate, with 0 to 18
-   pages queued for itself (an open failure of isolation); seed 28 is held
-   off by its own queue at a window demand of 95.0 %, its backlog built
-   before the window; seed 19 is sent 0.9882 of its ideal rate. No RTL was
-   changed. That sweep ran on the stimulus before one stimulus per seed,
-   which draws other traffic for every seed, and the present stimulus was
-   not swept: seed 1 passes (CI step top-tb), seed 8 passes, and seed 10
-   holds off port 0 eight times through its received pages and ports 2 and
-   4 by their own queues at a window demand under line rate, so the case
-   `pause_holdoff_mixed_seed10` was the known miss of CI step
-   top-tb-holdoff-cases (`runs/pause_isolation_2.md`, section 9). In the CI
-   run of commit 6548b7b, whose reset, MAC control and engine changes move
-   the traffic's timing, seeds 8 and 10 both pass. The top-level bench
-   built with `--x-initial-edge` (commit 873f59f) moves the timing again:
-   on seed 1 ports 4 and 5 are each held off once through their received
-   pages, at short and at full length, and on seed 2 at full length port 2
-   is held off by its own egress queue at a window demand of 98.79 %
-   (release run 17). The short run of seed 1 moved from CI step top-tb to
-   the known-miss step top-tb-holdoff-cases, beside the cases of seeds 8
-   and 10, which pass. The release run judges its steps top-full-seed1,
-   top-full-seed2 and top-coverage as known misses only when
-   `pause_holdoff_mixed` alone fails in them, for these reasons
-   (`tests/cases/known_misses.txt`). The sweep of 40 seeds was not repeated.
+42. `pause_holdoff_mixed` fails on some seeds with an open failure of
+   isolation: a port is held off through its received pages, which wait in
+   the queues of ports asked above their line rate. At mixed sizes a
+   response is sized apart from its request, so the demand on an egress
+   port wanders about its line rate (99.9 to 110.2 % over the window); a
+   port asked for more than its line rate is held off by its own egress
+   queue, which the specification (section 17.2) states as intended, and
+   the check allows an XOFF only from the port's own egress queue at a
+   window demand above its line rate. With the present bench, seed 1 holds
+   off ports 4 and 5 once each through their received pages, at short and
+   full length and in the coverage build, and seed 2 at full length holds
+   off port 2 by its own egress queue at a window demand of 98.79 %
+   (release runs 17 and 18); seed 3 and seeds 8 and 10 pass. A sweep of 40
+   seeds on an earlier stimulus failed on 5 of them
+   (`runs/pause_isolation_2.md`); it was not repeated on the present
+   stimulus. CI step top-tb-holdoff-cases lists the short run of seed 1 as
+   its known miss, and the release run lists its steps top-full-seed1,
+   top-full-seed2 and top-coverage, each a known miss only when
+   `pause_holdoff_mixed` alone fails in it for the reason given in
+   `tests/cases/known_misses.txt`. No RTL was changed for it.
 43. In the release run of release 2.1 (run 15), `engine-full-seed2` and
    `engine-coverage-runs` were judged as known misses only after two fixes
    to how they are judged (commits 2cbf3c9 and 1acda29), and that release

@@ -55,7 +55,7 @@ self-checks failed on their bad inputs as they must. The bitstream of seed
 
 Synthesis and pack: 47,598 LUT4, 5,003 CCU2C, 354 LUT RAM cells, 44,607
 flip-flops, 187 of 208 DP16KD, 167 of 365 I/O, no multiplier; 63,192 of
-83,640 logic cells placed (75 %).
+83,640 logic cells placed (76 %).
 
 ## Simulations
 
