@@ -209,8 +209,8 @@ commit that made it.
 
 ### Known Issues
 
-1. `clk_sys` meets 125 MHz with little margin, and the limiting paths
-   move with every change of the netlist or the placement. In release 2.2
+1. `clk_sys` meets 125 MHz with little margin, and the limiting paths move
+   with every change of the netlist or the placement. In release 2.2
    (release run 18, commit 7b90673) the committed seed 1 has 0.25 ns to
    spare (129.00 MHz) on port 1's receive FIFO write pointer, from its
    synchronizer at (33,85) to the read side's fill compare at (5,86), and
@@ -220,28 +220,29 @@ commit that made it.
    LUT at (81,86) and comes back across the die (a register at each egress
    reader would remove it), and `rgmii_rxc[2]` at 123.29 MHz on an
    `rgmii_io` input flop at (32,78) whose station crossing logic was placed
-   at (5,32). None of these paths is changed. Other known paths of the
-   same kind, not changed: the host bridge's reply choice from
-   `engine_link`'s response synchronizer (0.08 ns to spare on seed 1 of
-   release 2.1); the USB receive FIFO's read logic driving the clock enable
-   of its block RAM (119.90 MHz on seed 3 of `runs/top_pnr_22.md`), whose
-   RAM stage adds a cycle that changes the engine bench's release 1 digests
-   (DR-39); port 0's input register into `mac_rx` (121.42 MHz on seed 1 of
-   `runs/top_pnr_20.md`), whose second input register loses the RX_CUT count of a frame
-   cut after four bytes. Active-high reset copies, which would remove the
-   inverter LUTs that `flow/reset_copy_place.py` places beside their copy
-   flops, stalled router1 on three seeds of four (`runs/top_pnr_19.md`), a
-   cause not found. Seed 1's router1 converges slowly in a congested block
-   of the engine's tracker and table pipeline around (44,60): 5,438 s alone
-   on the host, and not within two hours beside other runs, so the limit of
-   a seed is three hours. The logic fills 76 % of the device (63,192 of
-   83,640 logic cells) against the 56 % plan; the engine synthesizes to
-   25,297 LUT4 out of context (commit 04a8d6d) against 11,500 estimated. The synthesized LUT4 count moves with the
-   whole-device mapping rather than with the RTL, by up to 1,225 for a
+   at (5,32). None of these paths is changed. Other known paths of the same
+   kind, not changed: the host bridge's reply choice from `engine_link`'s
+   response synchronizer (0.08 ns to spare on seed 1 of release 2.1); the
+   USB receive FIFO's read logic driving the clock enable of its block RAM
+   (119.90 MHz on seed 3 of `runs/top_pnr_22.md`), whose RAM stage adds a
+   cycle that changes the engine bench's release 1 digests (DR-39); port
+   0's input register into `mac_rx` (121.42 MHz on seed 1 of
+   `runs/top_pnr_20.md`), whose second input register loses the RX_CUT
+   count of a frame cut after four bytes. Active-high reset copies, which
+   would remove the inverter LUTs that `flow/reset_copy_place.py` places
+   beside their copy flops, stalled router1 on three seeds of four
+   (`runs/top_pnr_19.md`), a cause not found. Seed 1's router1 converges
+   slowly in a congested block of the engine's tracker and table pipeline
+   around (44,60): 5,438 s alone on the host, and not within two hours
+   beside other runs, so the limit of a seed is three hours. The logic
+   fills 76 % of the device (63,192 of 83,640 logic cells) against the 56 %
+   plan; the engine synthesizes to 25,297 LUT4 out of context (commit
+   04a8d6d) against 11,500 estimated. The synthesized LUT4 count moves with
+   the whole-device mapping rather than with the RTL, by up to 1,225 for a
    change of under 60 LUT4 in its own module (`runs/top_pnr_12.md`), a
-   cause not found. The earlier release runs and the changes that
-   followed each are in `runs/release_run_8.md` to
-   `runs/release_run_17.md` and design review DR-31 to DR-41.
+   cause not found. The earlier release runs and the changes that followed
+   each are in `runs/release_run_8.md` to `runs/release_run_17.md` and
+   design review DR-31 to DR-41.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
    67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
