@@ -205,7 +205,7 @@ commit that made it.
 | `clk_sys` margin | 129.00 MHz on the committed seed 1 of release 2.2 (0.25 ns to spare), on port 1's receive FIFO write pointer from its synchronizer to the read side's fill compare across 28 columns; seed 2 at 126.31 MHz (0.08 ns), on trace link's readout flag through the host bridge and back (`runs/release_run_18.md`) | not changed (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
 | seed 4 of release 2.2 | misses `clk_sys` at 121.01 MHz on an egress reader decision that passes a `switch_core` LUT at (81,86) and comes back across the die, and `rgmii_rxc[2]` at 123.29 MHz on an input flop of port 2 at (32,78) whose logic was placed at (5,32) (`runs/release_run_18.md`) | the release rule asks for one of three other seeds and is met; a register at each egress reader for the `switch_core` signal would remove the first path. Not changed (known issue 1) |
-| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release runs 17 and 18); seeds 8 and 10 pass | the open isolation failure of known issue 42; the short run of seed 1 is the known miss of CI step top-tb-holdoff-cases, and the full-length runs of seeds 1 and 2 and the coverage run are the listed misses of the release run's steps top-full-seed1, top-full-seed2 and top-coverage |
+| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release runs 17 and 18); seeds 8 and 10 pass | the open isolation failure of known issue 42, which gives the steps of CI and of the release run that list it |
 
 ### Known Issues
 
@@ -237,7 +237,9 @@ commit that made it.
    beside other runs, so the limit of a seed is three hours. The logic
    fills 76 % of the device (63,192 of 83,640 logic cells) against the 56 %
    plan; the engine synthesizes to 25,297 LUT4 out of context (commit
-   04a8d6d) against 11,500 estimated. The synthesized LUT4 count moves with
+   04a8d6d) against 11,500 estimated. The port counters are held in one
+   block RAM in place of flip-flops and a read multiplexer (interface
+   specification, section 3.2), which saved 4,407 logic cells. The synthesized LUT4 count moves with
    the whole-device mapping rather than with the RTL, by up to 1,225 for a
    change of under 60 LUT4 in its own module (`runs/top_pnr_12.md`), a
    cause not found. The earlier release runs and the changes that followed
