@@ -102,6 +102,8 @@ void em_flip(void* h, int way, int row, int bit_index) {
 
 unsigned int em_reg(void* h, int addr) { return model(h)->read_register(uint32_t(addr)); }
 
+void em_clear_insert_hold(void* h) { model(h)->clear_insert_hold(); }
+
 unsigned long long em_key(unsigned long long seed, unsigned long long index) {
   return engine::session_key(seed, index);
 }

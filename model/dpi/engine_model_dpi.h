@@ -25,6 +25,7 @@ void               em_stash(void* h, int slot, svBitVecVal* entry, svBit* next_w
                             svBitVecVal* kick, svBit* busy);
 void               em_flip(void* h, int way, int row, int bit_index);
 unsigned int       em_reg(void* h, int addr);
+void               em_clear_insert_hold(void* h);
 unsigned long long em_key(unsigned long long seed, unsigned long long index);
 void               em_encode(const svBitVecVal* data, svBitVecVal* word);
 int                em_hash(void* h, int way, unsigned long long key);
