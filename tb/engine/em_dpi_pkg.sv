@@ -26,6 +26,9 @@ package em_dpi_pkg;
       input int bit_index);
 
   import "DPI-C" function int unsigned em_reg(input chandle h, input int addr);
+`ifndef ENGINE_TB_RELEASE1
+  import "DPI-C" function void em_clear_insert_hold(input chandle h);
+`endif
   import "DPI-C" function longint unsigned em_key(input longint unsigned seed,
       input longint unsigned index);
   import "DPI-C" function void em_encode(input bit [99:0] data, output bit [107:0] word);

@@ -182,6 +182,25 @@ module engine_tb;
   reset_sync u_sys_reset (.clk(clk_sys), .arst_n(rst_pin_n && !host_reset_request), .rst_n(sys_rst_n));
   reset_sync u_sys_pin_reset (.clk(clk_sys), .arst_n(rst_pin_n), .rst_n(sys_pin_rst_n));
 
+  // --------------------------------------------------------------------------
+  // Insert hold after power-up
+  // --------------------------------------------------------------------------
+  // Every reset loads the insert hold with 100, so after the power-up reset
+  // every new entry would be held for 100 epochs. The bench clears it once,
+  // after the initialization pass of start_engine, between the cycles of
+  // frames 11 and 12: in the model after its cycle, and in the RTL by forcing
+  // insert_hold_q to 0 over the next edge. The force is released after that
+  // edge, where the released flop reads what the edge computed from the
+  // forced 0, as it does in Verilator. A test named held:NAME, or
+  // +keep_insert_hold, keeps the hold.
+  localparam int HOLD_CLEAR_FRAME = 12;
+
+  bit keep_insert_hold = 1'b0;
+  bit hold_clear_due   = 1'b0;
+  int hold_force_step  = 0;
+
+  initial keep_insert_hold = $test$plusargs("keep_insert_hold");
+
   // ==========================================================================
   // Engine and its inputs
   // ==========================================================================
@@ -582,6 +601,25 @@ module engine_tb;
   // Drive, once per clk_engine cycle just after the rising edge
   // ==========================================================================
   task automatic engine_drive();
+    // insert hold of the RTL, held at 0 over one edge
+    if (hold_force_step == 1) begin
+`ifndef ENGINE_TB_RELEASE1
+`ifdef ENGINE_TB_STAND_IN
+      em_clear_insert_hold(u_engine.model);
+`else
+      force u_engine.insert_hold_q = '0;
+`endif
+`endif
+      hold_force_step = 2;
+    end else if (hold_force_step == 2) begin
+`ifndef ENGINE_TB_RELEASE1
+`ifndef ENGINE_TB_STAND_IN
+      release u_engine.insert_hold_q;
+`endif
+`endif
+      hold_force_step = 0;
+    end
+
     // resets
     if (pin_reset_pending) begin
       rst_pin_n = 1'b0;
@@ -666,6 +704,16 @@ module engine_tb;
              port_up_eng, port_overload_eng, decision_space,
              m_op_ready, m_hreq_ready, m_running,
              m_dec_valid, m_dec, m_hrsp_valid, m_hrsp, m_trace_valid, m_trace);
+
+    // insert hold of the model, cleared after this cycle
+    if (hold_clear_due && engine_rst_n && engine_cycle == INIT_CYCLES + 4 * HOLD_CLEAR_FRAME - 1) begin
+`ifndef ENGINE_TB_RELEASE1
+      em_clear_insert_hold(model);
+`endif
+      hold_clear_due = 1'b0;
+      hold_force_step = 1;
+      tb_note("insert hold cleared after the power-up initialization pass");
+    end
 
     // cycle-exact outputs
     if (m_op_ready != op_ready)

@@ -40,6 +40,7 @@
     u_bridge.txe_busy_percent = 20;
     shadow_seed[0] = HASH_SEED0_DEFAULT;
     shadow_seed[1] = HASH_SEED1_DEFAULT;
+    hold_clear_due = !keep_insert_hold;
     pin_reset_pending = 1'b1;
     engine_reset_hold = 8;
     wait_cycles(12);
@@ -1282,6 +1283,10 @@
 
   task automatic run_test(input string name);
     bit known = 1'b0;
+    if (name.len() > 5 && name.substr(0, 4) == "held:") begin
+      keep_insert_hold = 1'b1;
+      name = name.substr(5, name.len() - 1);
+    end
     foreach (scenario_names[i]) if (scenario_names[i] == name) known = 1'b1;
     if (name.len() > 5 && name.substr(0, 4) == "case:") begin
       case_name = name.substr(5, name.len() - 1);

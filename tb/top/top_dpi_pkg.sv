@@ -19,6 +19,7 @@ package top_dpi_pkg;
       output bit trace_valid, output bit [63:0] trace);
 
   import "DPI-C" function int unsigned     em_reg(input chandle h, input int addr);
+  import "DPI-C" function void             em_clear_insert_hold(input chandle h);
   import "DPI-C" function longint unsigned em_key(input longint unsigned seed,
                                                   input longint unsigned index);
 

@@ -47,6 +47,31 @@
   end
 
   // ==========================================================================
+  // Insert hold after power-up
+  // ==========================================================================
+  // Every reset loads the insert hold with 100, so after power-up every new
+  // entry would be held for 100 epochs. The bench clears it once, after the
+  // first initialization pass, between the cycles of frames 11 and 12: in
+  // the model after its cycle, and in the RTL by forcing insert_hold_q to 0
+  // over the next edge. The force is released after that edge, where the
+  // released flop reads what the edge computed from the forced 0, as it
+  // does in Verilator. +keep_insert_hold keeps the hold.
+  localparam int HOLD_CLEAR_FRAME = 12;
+
+  bit hold_clear_due = 1'b1;
+  bit hold_force_now = 1'b0;
+
+  initial if ($test$plusargs("keep_insert_hold")) hold_clear_due = 1'b0;
+
+  initial begin
+    wait (hold_force_now);
+    force dut.u_engine.insert_hold_q = '0;
+    @(posedge dut.clk_engine);
+    #1;
+    release dut.u_engine.insert_hold_q;
+  end
+
+  // ==========================================================================
   // Probe, one sample per clk_engine edge
   // ==========================================================================
   // The engine ports are read at the edge that takes them, which is what the
@@ -96,6 +121,15 @@
              in_port_up, in_port_overload, in_space,
              m_op_ready, m_hreq_ready, m_running,
              m_dec_valid, m_dec, m_hrsp_valid, m_hrsp, m_trace_valid, m_trace);
+
+    // insert hold of the model, cleared after this cycle
+    if (hold_clear_due && in_rst_n && in_rst_pin_n && engine_run_cycle == INIT_CYCLES + 4 * HOLD_CLEAR_FRAME - 1)
+    begin
+      em_clear_insert_hold(model);
+      hold_clear_due = 1'b0;
+      hold_force_now = 1'b1;
+      tb_note("insert hold cleared after the power-up initialization pass");
+    end
 
     model_outputs(m_dec_valid, decision_t'(m_dec), m_trace_valid, trace_record_t'(m_trace));
     if (m_trace_valid) trace_logged(m_trace);
