@@ -483,6 +483,8 @@ module engine_tb;
     bit              exempt;
     bit              queued;
     bit              held;
+    bit              entryless;
+    longint          dispatch_epoch;
     longint          release_cycle;
     longint          dispatch_cycle;
   } ledger_item_t;
@@ -704,6 +706,8 @@ module engine_tb;
              port_up_eng, port_overload_eng, decision_space,
              m_op_ready, m_hreq_ready, m_running,
              m_dec_valid, m_dec, m_hrsp_valid, m_hrsp, m_trace_valid, m_trace);
+
+    epoch_track();
 
     // insert hold of the model, cleared after this cycle
     if (hold_clear_due && engine_rst_n && engine_cycle == INIT_CYCLES + 4 * HOLD_CLEAR_FRAME - 1) begin

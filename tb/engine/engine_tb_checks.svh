@@ -64,6 +64,38 @@
     return key_live.exists(key) ? key_live[key] : 0;
   endfunction
 
+  // Epoch steps of the model, counted from its 7-bit epoch after every cycle,
+  // so that spans of more than 128 epochs are seen
+  longint     epoch_steps = 0;
+  logic [6:0] epoch_last  = '0;
+
+  function automatic void epoch_track();
+    logic [6:0] epoch;
+    if (!engine_rst_n) begin
+      epoch_last = '0;
+      return;
+    end
+    epoch = 7'(em_reg(model, int'(REG_EPOCH)));
+    epoch_steps += longint'(7'(epoch - epoch_last));
+    epoch_last = epoch;
+  endfunction
+
+  // Requests dispatched without an entry (QUOTA, INSERT_FAIL) in flight. An
+  // entry of their key inserted within 100 epochs of the dispatch is held,
+  // so no pin of the key moves by MOVE within that span. The span is taken
+  // one epoch short, because the bench reads the epoch after a decision's
+  // cycle, which can be the cycle that advanced it.
+  localparam int TB_HOLD_EPOCHS = 100;
+
+  function automatic int entryless_in_flight(input longint unsigned key);
+    int count = 0;
+    foreach (ledger[id])
+      if (ledger[id].key == key && ledger[id].entryless && !ledger[id].exempt &&
+          epoch_steps - ledger[id].dispatch_epoch < TB_HOLD_EPOCHS - 1)
+        count++;
+    return count;
+  endfunction
+
   // Requests that the specification lets go: re-pinned, cleared as lost,
   // hit by an uncorrectable row, overwritten by the host, or at a worker
   // whose generation advanced.
@@ -103,7 +135,7 @@
   longint older_label_counts = 0;
 
   function automatic void ledger_add(input longint unsigned key, input decision_t decision,
-                                     input bit pinned);
+                                     input bit pinned, input bit entryless = 1'b0);
     ledger_item_t item;
     int           id;
     int           delay;
@@ -115,6 +147,8 @@
     item.exempt = 1'b0;
     item.queued = 1'b0;
     item.held = 1'b0;
+    item.entryless = entryless;
+    item.dispatch_epoch = epoch_steps;
     item.dispatch_cycle = abs_cycle;
     item.release_cycle = -1;
     id = ledger_next_id++;
@@ -303,6 +337,9 @@
               tb_error($sformatf("pin moved from entry %s, not idle, %s", entry_text(pre), what));
             if (t.outcome == RQ_MOVE && live_count(key) != 0)
               tb_error($sformatf("pin moved with %0d requests in flight (lost pin), %s", live_count(key), what));
+            if (t.outcome == RQ_MOVE && entryless_in_flight(key) != 0)
+              tb_error($sformatf("pin moved with %0d requests dispatched without an entry in flight (lost pin), %s",
+                                 entryless_in_flight(key), what));
             if (t.outcome == RQ_MOVE && worker == pre.worker)
               tb_error($sformatf("pin moved to the pinned worker %0d, %s", worker, what));
             // an idle entry counts the request, a busy one is held
@@ -338,7 +375,7 @@
           if (t.outcome == RQ_INSERT_FAIL) begin
             if (post_found) tb_error($sformatf("entry written by a failed insert, %s", what));
             if (d.tag.pin_epoch != 0) tb_error($sformatf("pin epoch %0d on a failed insert, %s", d.tag.pin_epoch, what));
-            ledger_add(key, d, 1'b0);
+            ledger_add(key, d, 1'b0, 1'b1);
           end else begin
             // counted with label 1, or held under the insert hold
             if (!post_found || post.worker != worker || post.older != '0 ||
@@ -366,7 +403,7 @@
             tb_error($sformatf("pin epoch %0d on a QUOTA request, %s", d.tag.pin_epoch, what));
           quota_refusals++;
           quota_refused[decided.op.port]++;
-          ledger_add(key, d, 1'b0);
+          ledger_add(key, d, 1'b0, 1'b1);
         end
 
         RQ_NO_WORKER: begin
