@@ -32,6 +32,9 @@
   // count NAME N [PIN_EPOCH]         sum of the session's current and older
   //                                  counts, read through the host port
   // engine_reset                     engine domain reset alone
+  // pin_reset                        reset pin alone for four cycles, once
+  //                                  the operation offered last is taken,
+  //                                  and the insert hold it loads kept
   // audit
   longint unsigned case_keys [string];
 
@@ -310,6 +313,11 @@
         end
 
         "engine_reset": engine_reset(4, 1'b0);
+
+        "pin_reset": begin
+          for (int waited = 0; waited < 64 && (op_queue.size() != 0 || op_presented); waited++) wait_cycles(1);
+          pin_reset(4);
+        end
 
         "audit": audit_table($sformatf("%s line %0d", name, line));
 

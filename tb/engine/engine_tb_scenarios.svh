@@ -79,6 +79,19 @@
       tb_error("no packet operation offered in the first cycle after the engine reset");
   endtask
 
+  // Reset pin alone, held low for the given cycles. The pin clears the
+  // registers, so the bench's copies go back to their reset values. The
+  // insert hold that it loads is kept.
+  task automatic pin_reset(input int cycles);
+    config_defaults();
+    shadow_seed[0] = HASH_SEED0_DEFAULT;
+    shadow_seed[1] = HASH_SEED1_DEFAULT;
+    engine_resets++;
+    pin_reset_pending = 1'b1;
+    engine_reset_hold = cycles - 1;
+    wait_cycles(cycles + 1);
+  endtask
+
   // ==========================================================================
   // Traffic
   // ==========================================================================
