@@ -109,6 +109,7 @@ TraceRecord unpack_trace(uint64_t bits) {
 
 EngineModel::EngineModel() {
   for (auto& way : ways_) way.fill(0);
+  marks_.fill(0);
   matrix_[0] = expand_matrix(kHashSeed0Default);
   matrix_[1] = expand_matrix(kHashSeed1Default);
   reset(true);
@@ -165,9 +166,10 @@ void EngineModel::reset(bool pin) {
 
   occupancy_ = 0;
 
-  if (pin) insert_hold_ = 0;
+  if (pin) insert_hold_ = kHoldEpochs;
   insert_hold_set_ = false;
   epoch_advanced_ = false;
+  epoch_serial_ = 0;
   first_fail_latched_ = false;
   first_fail_fill_ = 0;
   first_fail_frame_ = 0;
@@ -204,6 +206,7 @@ void EngineModel::cycle(const CycleInputs& inputs, CycleOutputs& outputs) {
   if (cycle_ < uint64_t(kInitCycles)) {
     ways_[0][cycle_] = 0;
     ways_[1][cycle_] = 0;
+    marks_[cycle_ % kMarks] = 0;
   }
   walk_limits();
 
@@ -234,6 +237,7 @@ void EngineModel::cycle(const CycleInputs& inputs, CycleOutputs& outputs) {
   write_limits();
   if (insert_hold_set_) insert_hold_ = kHoldEpochs;
   else if (epoch_advanced_ && insert_hold_ > 0) --insert_hold_;
+  if (epoch_advanced_) epoch_serial_ = (epoch_serial_ + 1) & 0xFFFF;
   insert_hold_set_ = false;
   epoch_advanced_ = false;
   previous_decision_space_ = inputs.decision_space;
@@ -664,7 +668,9 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       fresh.current = 1;
       fresh.older = 0;
       fresh.age = op.epoch;
-      if (insert_hold_ > 0 || (access.flags & 2)) hold(fresh, op.epoch);
+      const uint32_t mark = marks_[op.rows[0] % kMarks];
+      const bool marked = ((mark >> 16) & 1) != 0 && ((epoch_serial_ - mark) & 0xFFFF) < uint32_t(kHoldEpochs);
+      if (insert_hold_ > 0 || (access.flags & 2) || marked) hold(fresh, op.epoch);
       fresh_pin_epoch = fresh.pin_epoch;
 
       int free_slot = -1;
@@ -691,6 +697,7 @@ void EngineModel::decide_request(const Operation& op, CycleOutputs& outputs) {
       }
     }
     if (outcome == kNew || outcome == kNewStash) pin_epoch = fresh_pin_epoch;
+    if (outcome == kQuota || outcome == kInsertFail) marks_[op.rows[0] % kMarks] = (1u << 16) | epoch_serial_;
   }
 
   // Decision and load

@@ -28,6 +28,7 @@ constexpr int      kDecideDistance = 7;
 constexpr uint32_t kCountLimit     = 126;
 constexpr uint32_t kCountUnknown   = 127;
 constexpr int      kHoldEpochs     = 100;
+constexpr int      kMarks          = 1024;
 constexpr uint32_t kLoadMax        = 65535;
 constexpr uint32_t kLimitMax       = 65535;
 constexpr int      kCounters       = 28;
@@ -427,6 +428,11 @@ class EngineModel {
   uint32_t insert_hold_;
   bool     insert_hold_set_;
   bool     epoch_advanced_;
+
+  // Dispatch marks: bit 16 valid, bits 15:0 the epoch serial of the last
+  // request of a key that went out without an entry
+  std::array<uint32_t, kMarks> marks_;
+  uint32_t                     epoch_serial_;
   bool     first_fail_latched_;
   uint32_t first_fail_fill_;
   uint32_t first_fail_frame_;

@@ -394,14 +394,30 @@ void test_insert_fail(Check& check) {
   EXPECT_EQ(b.read_reg(kRegFirstFailFill), 0x80000000u | 10u);
   EXPECT_EQ(b.read_reg(kRegFirstFailFrame), r.trace.timestamp);
 
-  // The failed request's response never counts against a later entry
+  // The failed request marks its key, so a later entry of the key is held
+  // and the failed request's response finds OLD_PIN
   b.write_row(0, b.model->hash(0, key), Entry());
   const Result inserted = b.request(key, 3);
   EXPECT_EQ(inserted.trace.outcome, int(kNew));
-  EXPECT_EQ(unpack_tag(inserted.decision.tag).pin_epoch, 1);
+  EXPECT_EQ(unpack_tag(inserted.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).pin_epoch, 0);
   const Result late = b.respond(key, r.decision.tag);
   EXPECT_EQ(late.trace.outcome, int(kOldPin));
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 1u);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, key)).current, 0u);
+
+  // The mark lasts 100 epochs
+  const int marked_epoch = b.model->epoch();
+  b.write_row(0, b.model->hash(0, key), Entry());
+  b.write_reg(kRegEpochFrames, 1);
+  while (((b.model->epoch() - marked_epoch) & 0x7F) < 97) b.run_frames(1);
+  b.write_reg(kRegEpochFrames, kEpochFramesDefault);
+  EXPECT_EQ(((b.model->epoch() - marked_epoch) & 0x7F) < 100, true);
+  EXPECT_EQ(unpack_tag(b.request(key, 3).decision.tag).pin_epoch, 0);
+  b.write_row(0, b.model->hash(0, key), Entry());
+  b.write_reg(kRegEpochFrames, 1);
+  while (((b.model->epoch() - marked_epoch) & 0x7F) < 100) b.run_frames(1);
+  b.write_reg(kRegEpochFrames, kEpochFramesDefault);
+  EXPECT_EQ(unpack_tag(b.request(key, 3).decision.tag).pin_epoch, 1);
 
   // The latch is cleared by the next initialization pass
   b.start(false);
@@ -887,17 +903,17 @@ void test_labelled_counts(Check& check) {
   EXPECT_EQ(b.respond(key, pack_tag(tag)).trace.outcome, int(kOldPin));
 }
 
-// The pin clears the insert hold, a soft reset loads it, each epoch lowers
-// it, and an uncorrectable row read loads it again
+// The pin and a soft reset load the insert hold, each epoch lowers it, and
+// an uncorrectable row read loads it again
 void test_insert_hold(Check& check) {
   Bench b;
   b.start(true, true);
-  EXPECT_EQ(b.model->insert_hold(), 0u);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
   const uint64_t first_key = test_key(41);
   const Result first = b.request(first_key);
   EXPECT_EQ(first.trace.outcome, int(kNew));
-  EXPECT_EQ(unpack_tag(first.decision.tag).pin_epoch, 1);
-  EXPECT_EQ(b.row_entry(0, b.model->hash(0, first_key)).current, 1u);
+  EXPECT_EQ(unpack_tag(first.decision.tag).pin_epoch, 0);
+  EXPECT_EQ(b.row_entry(0, b.model->hash(0, first_key)).current, 0u);
 
   b.start(false, true);
   EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
@@ -946,10 +962,10 @@ void test_insert_hold(Check& check) {
   EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
   EXPECT_EQ(unpack_tag(b.request(test_key(46)).decision.tag).pin_epoch, 0);
 
-  // The pin clears it, so the first insert after it counts
+  // The pin loads it too, so the first insert after it is held
   b.start(true, true);
-  EXPECT_EQ(b.model->insert_hold(), 0u);
-  EXPECT_EQ(unpack_tag(b.request(test_key(47)).decision.tag).pin_epoch, 1);
+  EXPECT_EQ(b.model->insert_hold(), uint32_t(kHoldEpochs));
+  EXPECT_EQ(unpack_tag(b.request(test_key(47)).decision.tag).pin_epoch, 0);
 }
 
 // ============================================================================

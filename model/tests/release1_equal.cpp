@@ -586,6 +586,7 @@ int run(const Options& options) {
   std::deque<HostRequest> host_issued;
   bool rows_lost = false;
   bool was_reset = false;
+  bool power_up = true;
 
   uint64_t cycle = 0;
   for (; cycle < options.cycles && !compare.failed(); ++cycle) {
@@ -598,6 +599,13 @@ int run(const Options& options) {
     release1::Outputs older_outputs;
     newer->cycle(inputs, newer_outputs);
     older->cycle(flatten(inputs), older_outputs);
+
+    // Release 1 has no insert hold, so the one that the power-up reset loads
+    // is cleared in the first cycle of its initialization pass
+    if (power_up && !reset) {
+      newer->clear_insert_hold();
+      power_up = false;
+    }
 
     if (reset) {
       host_issued.clear();

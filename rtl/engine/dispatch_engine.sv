@@ -1518,6 +1518,7 @@ module dispatch_engine
   logic       late_insert_held_q;
   logic [6:0] insert_hold_q;
   logic       epoch_step_q;
+  logic       mark_held;
 
   // The entry displaced by an insert into the stash is written together
   // with the late content, to keep the lookup out of the stash enables.
@@ -1542,7 +1543,7 @@ module dispatch_engine
     late_refused_q      <= insert_refused;
     late_hit_entry_q    <= hit_entry;
     late_flags_q        <= {|uncorrectable_reads, |corrected_reads};
-    late_insert_held_q  <= insert_hold_q != '0 || (|uncorrectable_reads);
+    late_insert_held_q  <= insert_hold_q != '0 || (|uncorrectable_reads) || mark_held;
   end
 
   // --------------------------------------------------------------------------
@@ -1559,7 +1560,7 @@ module dispatch_engine
 
   always_ff @(posedge clk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
-      insert_hold_q <= '0;
+      insert_hold_q <= 7'(HOLD_EPOCHS);
     end else begin
       if (generation_advance || (|uncorrectable_reads)) insert_hold_q <= 7'(HOLD_EPOCHS);
       else if (epoch_step_q && insert_hold_q != '0)      insert_hold_q <= insert_hold_q - 7'd1;
@@ -1568,6 +1569,79 @@ module dispatch_engine
 
   assign late_op     = op_q[8];
   assign late_active = late_op.packet;
+
+  // --------------------------------------------------------------------------
+  // Dispatch marks
+  // --------------------------------------------------------------------------
+  // A request sent out by QUOTA or INSERT_FAIL is counted by no entry, so it
+  // stamps its key's mark with the epoch serial, and an entry of that key
+  // inserted within HOLD_EPOCHS epochs is held.
+  logic [15:0]          epoch_serial_q;
+  logic                 mark_we;
+  logic [MARK_BITS-1:0] mark_waddr;
+  logic [16:0]          mark_wdata;
+  logic [16:0]          mark_rdata;
+  logic                 mark_write;
+  logic                 last_mark_q;
+  logic [MARK_BITS-1:0] last_mark_row_q;
+  logic [15:0]          last_mark_serial_q;
+  logic [16:0]          mark_word;
+  logic [15:0]          mark_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)            epoch_serial_q <= '0;
+    else if (epoch_step_q) epoch_serial_q <= epoch_serial_q + 16'd1;
+  end
+
+  assign mark_write = late_active && !late_op.response && !late_hit_q && count_q[8] != '0 &&
+                      (late_refused_q || late_fail_q);
+
+  // The initialization pass writes mark i invalid in cycle i
+  always_comb begin
+    if (!running_q) begin
+      mark_we    = 1'b1;
+      mark_waddr = init_row_q[MARK_BITS-1:0];
+      mark_wdata = '0;
+    end else begin
+      mark_we    = mark_write;
+      mark_waddr = row_q[8][0][MARK_BITS-1:0];
+      mark_wdata = {1'b1, epoch_serial_q};
+    end
+  end
+
+  sram_1r1w #(
+    .WIDTH (17),
+    .DEPTH (MARKS)
+  ) u_marks (
+    .clk   (clk),
+    .we    (mark_we),
+    .waddr (mark_waddr),
+    .wdata (mark_wdata),
+    .re    (op_q[4].packet),
+    .raddr (row_q[4][0][MARK_BITS-1:0]),
+    .rdata (mark_rdata)
+  );
+
+  // The read is taken on the edge that lands the previous packet decision's
+  // write, so that write is forwarded from a copy of the last mark.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)          last_mark_q <= 1'b0;
+    else if (mark_write) last_mark_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_write) begin
+      last_mark_row_q    <= row_q[8][0][MARK_BITS-1:0];
+      last_mark_serial_q <= epoch_serial_q;
+    end
+  end
+
+  always_comb begin
+    mark_word = mark_rdata;
+    if (last_mark_q && last_mark_row_q == row_q[7][0][MARK_BITS-1:0]) mark_word = {1'b1, last_mark_serial_q};
+    mark_age  = epoch_serial_q - mark_word[15:0];
+    mark_held = mark_word[16] && mark_age < 16'(HOLD_EPOCHS);
+  end
 
   // --------------------------------------------------------------------------
   // Worker state of the pinned worker and the candidates

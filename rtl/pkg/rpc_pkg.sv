@@ -21,6 +21,8 @@ package rpc_pkg;
   localparam int COUNT_LIMIT    = 126;
   localparam int COUNT_UNKNOWN  = 127;
   localparam int HOLD_EPOCHS    = 100;
+  localparam int MARKS          = 1024;
+  localparam int MARK_BITS      = 10;
   localparam int LOAD_MAX       = 65535;
   localparam int DECIDE_STAGE   = 7;       // issue-to-decide distance in cycles
   localparam int INIT_CYCLES    = 8192;
