@@ -78,6 +78,7 @@ a THRESHOLD write and a spill test             packet operations issued from the
 a SESSION_QUOTA write and a new session        packet operations issued from the frame after the write's frame are tested against the new quota, and a lowered quota evicts nothing
 two new sessions of a port one below its quota the first is inserted and brings SESSIONS to the quota, the second is refused (QUOTA)
 a new session and an eviction of its port      a request decided after the eviction sees the count lowered by it
+a QUOTA or INSERT_FAIL request and a new entry the entry is inserted held (pin epoch 0 in its tag) when it is decided after the request and within 100 epochs of it, and its key shares the request's dispatch mark (specification section 8.7)
 a SESSIONS read and traffic                    the count after every decision before the read's decision cycle
 ============================================== =================================================================
 
@@ -99,7 +100,9 @@ frame whose operation had no decision, with cause "engine reset", counted per
 ingress port, and frees its pages. The host port answers an engine access in
 flight with status 3. The first operation after the reset is accepted in
 frame 0, and a host access offered in the first cycle of frame 0 is accepted
-in its slot 2.
+in its slot 2. Every new session inserted in the first 100 epochs after any
+reset, the reset pin included, is inserted held, and its requests carry pin
+epoch 0 (specification sections 5.2 and 14).
 
 2. Host Port
 ============

@@ -213,8 +213,8 @@ default epoch, 134 s at the largest EPOCH_FRAMES), and the pin of a held
 session does not move. A session that is re-pinned while busy or loses a
 response about once every 100 epochs, or keeps more than 126 requests in
 flight, is therefore held most of the time. Pin epoch 0 in a route tag also
-marks a request dispatched without
-an entry (INSERT_FAIL or QUOTA).
+marks a request dispatched without an entry (INSERT_FAIL or QUOTA), whose key
+is then marked (section 8.7).
 
 5.2 Check Code
 --------------
@@ -255,10 +255,12 @@ initialization pass that follows it, in the cycle that advances the
 generations (section 14), because the reset empties the table while
 requests of its entries may still be in flight, and eight soft resets bring
 a generation back to the value in their tags. The reset pin (and PLL lock)
-clears the insert hold, so no entry is held after power-up. A new
+loads the insert hold with 100 as well, because it restarts the generations
+at 0 while requests from before it may still be in flight. A new
 entry is inserted held (section 8.4) when the insert hold is above 0 in its
-decision cycle or its own decision read an uncorrectable row, because
-requests of the lost entry may be in flight under any label. The insert hold
+decision cycle, when its own decision read an uncorrectable row, because
+requests of the lost entry may be in flight under any label, or when its
+key's dispatch mark is set (section 8.7). The insert hold
 is one counter for the whole table, so one uncorrectable row holds every new
 session for 100 epochs, and a row with a hard fault, read uncorrectable on
 every sweeper pass, keeps every new session held. An invalid row,
@@ -468,8 +470,9 @@ no entry is written and the request is dispatched to *X* with label 0
 (outcome QUOTA), as an insert failure is. A request is never dropped for its
 quota. Otherwise the new entry is {valid, *K*, *X*, gen[*X*], ingress port,
 pin epoch 1, current count 1, older count 0, age *ep*} with label 1, or,
-under the insert hold of section 5.2, the same entry held (pin epoch 0, both
-counts 0) with label 0. It is placed by the first rule that applies.
+under the insert hold of section 5.2 or a dispatch mark of section 8.7, the
+same entry held (pin epoch 0, both counts 0) with label 0. It is placed by
+the first rule that applies.
 
 1. Row h\ :sub:`0`\ (*K*) of way 0 empty: the entry goes there (outcome NEW).
 2. Row h\ :sub:`1`\ (*K*) of way 1 empty: the entry goes there (outcome NEW).
@@ -485,9 +488,10 @@ counted by the entry is in flight, nor while the entry is held or its older
 count is unknown. REPIN also moves the pin of a busy or held entry, because
 its worker is down or of an older generation, and then holds the entry. A
 request dispatched with label 0 by INSERT_FAIL or QUOTA is counted by no
-entry, so a later entry of its key can be idle, and its pin can move by MOVE,
-while that request is in flight. The response times for which this holds are
-given in section 10.3.
+entry. It marks its key, and an entry of the key inserted within 100 epochs
+is held (section 8.7), so its pin does not move by MOVE while that request
+is in flight. The response times for which these rules hold are given in
+section 10.3.
 
 8.5 Response
 ------------
@@ -515,6 +519,31 @@ finds it in the stash before the step's decision and in its new row after it.
 A host write is decided in slot 2 between the packet operations of its frame
 and the next frame. A request decided after a sweeper eviction of its entry is
 a new session.
+
+8.7 Dispatch Marks
+------------------
+
+The engine keeps 1,024 dispatch marks, each a valid bit and a 16-bit epoch
+serial, in an SRAM of 1,024 × 17 bits. The epoch serial is a 16-bit count of
+epochs. It is cleared by the engine domain reset and incremented, modulo
+65,536, in every slot 0 cycle in which the epoch is incremented, the cycle
+that lowers the insert hold (section 5.2). The mark of key *K* is word
+h\ :sub:`0`\ (*K*) mod 1,024.
+
+A request that is dispatched with label 0 by QUOTA or INSERT_FAIL writes its
+key's mark valid with the epoch serial of its decision cycle. A NEW or
+NEW_STASH decision finds the mark set when it is valid and the epoch serial
+of the decision cycle, less the mark's serial modulo 65,536, is below 100.
+The entry is then inserted held (section 8.4). Every later decision sees the
+mark of an earlier one. The initialization pass writes every mark invalid
+(section 14), and nothing else clears a mark.
+
+Keys whose way 0 rows agree in bits 9:0 share a mark, so a mark can hold the
+entry of another key. An entry held at its insert has counted no request, so
+such a hold only delays its moves and its eviction. A mark that is not
+written again reads as set once more for 100 of every 65,536 epochs, so an
+entry can also be held in 0.15 % of the epochs after a mark that no longer
+concerns it.
 
 9. Load Tracker
 ===============
@@ -715,20 +744,17 @@ response decided before epoch *e* + 100         never lowers a count that its re
 =============================================== ======================================================================
 
 A label is used again only after the count that holds it is rotated out at
-0, or after a hold of 100 epochs, and every entry inserted within 100 epochs
-of an uncorrectable row or an engine soft reset is held for 100 epochs, so
-a response can lower a count that it did not raise only when it is decided
-100 epochs or more after its request. This is the first residual limitation
-of the table protocol.
-
-The second follows a reset pin or a loss of PLL lock during traffic. The
-generations restart at 0 and no entry is held, so a response to a request
-from before the reset, with generation 0 and label 1, matches a new entry
-of its session (pin epoch 1, generation 0) and lowers its count. The entry
-can then read idle with a request in flight, and its pin can move. This is
-accepted because the pin and the lock restart the whole switch, and because
-holding every session for 100 epochs after each power-up would stop all
-moves and evictions for that time (100 ms at the default epoch).
+0, or after a hold of 100 epochs. Every entry inserted within 100 epochs of
+an uncorrectable row or of any reset, or of a request of its key dispatched
+without an entry, is held for 100 epochs. A response can therefore lower a
+count that it did not raise only when it is decided 100 epochs or more after
+its request. This is the residual limitation of the table protocol. Apart
+from it, a pin moves by MOVE while a request of its session is in flight
+only when that request was dispatched more than *R* epochs earlier, past its
+response timeout. The cost is that every session that is new in the first
+100 epochs after a reset, power-up included, is held, so no such pin moves
+by MOVE and no such entry is evicted in that time (100 ms at the default
+epoch).
 
 A host table write lets the
 requests of the entries it replaces or deletes go without a hold, so the host
@@ -925,18 +951,18 @@ including the configuration registers, the shadow seeds and the generations.
 The engine domain reset (the pin or the engine soft reset) clears everything
 else: the pipeline, the stash, the loads and period counts, the spill limits
 (to 64), the session counts, the applied port levels (all ports down), the
-frame number and the epoch. The insert hold (section 5.2) is cleared by the
-pin and kept by the soft reset, whose initialization pass loads it with 100,
-so every entry inserted in the first 100 epochs after a soft reset is held.
-After the pin, responses to requests from before it can be counted against
-new entries (section 10.3).
+frame number, the epoch and the epoch serial. The pin loads the insert hold
+(section 5.2) with 100, and the soft reset keeps it and its initialization
+pass loads it with 100, so every entry inserted in the first 100 epochs after
+a reset is held.
 Operations in the pipeline are lost without a decision, and the shell drops
 their frames with cause "engine reset", counted per port. A decision that left
 the engine before the reset reaches the shell, and its frame is forwarded. The table SRAMs keep their
 contents through a reset.
 
 After the reset is released the initialization pass writes row *i* of both
-ways invalid in cycle *i*, expands the hash matrices from the shadow seeds,
+ways invalid in cycle *i*, and dispatch mark *i* mod 1,024 invalid, expands
+the hash matrices from the shadow seeds,
 loads the draw generator and, after a soft reset, advances every generation
 and loads the insert hold with 100. No operation is accepted before frame 0. A reset in which the pin reset was
 low in any cycle is a pin reset, and generations do not advance. The restart record is produced in
@@ -954,10 +980,14 @@ state               held in             why its start value is never used
 table ways          two SRAMs of        the initialization pass writes every row invalid before
                     8,192 × 108 bits    frame 0, and no operation or host access issues before
                                         frame 0
+dispatch marks      SRAM of 1,024 × 17  the initialization pass writes every mark invalid
+                    bits                before frame 0
 period counts       SRAM of 256 × 16    the reset marks every count zero, and a marked count
                     bits                reads as 0 until it is written
 pipeline operands   flip-flops          rows, draw candidates and counts, table views and
                                         forwarding matches, write rows, session clients,
+                                        the copy of the last dispatch mark (read only while
+                                        a reset flag marks it written),
                                         candidate loads and weights, response worker and
                                         period, count read addresses and the spill limit
                                         walk's operands are each loaded in the stage before
@@ -1927,6 +1957,8 @@ finding                                      rule taken
 ============================================ =================================================
 a failed insert's response counted against   pin epoch 0 reserved for dispatches that no
 the session's later entry                    count holds (sections 5.1, 8.4)
+pin moved while a request dispatched without dispatch marks hold an entry inserted within
+an entry (QUOTA, INSERT_FAIL) is in flight   100 epochs of such a request (8.7)
 a response racing a lost-count clear         a lost count puts the entry on hold (10.2)
 masks rebuilt before a same-cycle port event masks built from that event's levels (8.3)
 late response after eviction and re-insert   labels used again only after a zero rotation or
@@ -1939,9 +1971,8 @@ new session refused below its quota after a  stated limit (13.4), residual
 row of its port was lost
 request in flight when its row is lost, the  insert hold of 100 epochs after an uncorrectable
 session inserted again with pin epoch 1      row (5.2)
-request from before an engine reset counted  insert hold loaded with 100 by the engine soft
-against an entry inserted after it           reset (5.2, 14); after the reset pin or a loss of
-                                             PLL lock, stated limit (10.3), residual
+request from before a reset counted against insert hold loaded with 100 by the engine soft
+an entry inserted after it                   reset and by the reset pin or PLL lock (5.2, 14)
 ============================================ =================================================
 
 21. Host Tool
