@@ -108,7 +108,6 @@ type
     gen     : Gen;
     pin     : Pin;
     lost    : boolean;
-    pinned  : boolean;
     late    : boolean;
     level   : boolean;
     place   : Place;
@@ -116,9 +115,9 @@ type
     quota   : Quota;
   end;
 
-  -- A request is lost when the engine let its count go, and pinned when an
-  -- entry dispatched it. Its age follows the entries' ages, and at AGE_HOLD
-  -- it expires, since a later response is outside the response contract.
+  -- A request is lost when the engine let its count go. Its age follows the
+  -- entries' ages, and at AGE_HOLD it expires, since a later response is
+  -- outside the response contract.
   Flight : record
     used   : boolean;
     key    : Key;
@@ -126,7 +125,6 @@ type
     gen    : Gen;
     pin    : Pin;
     lost   : boolean;
-    pinned : boolean;
     age    : Age;
   end;
 
@@ -371,7 +369,7 @@ begin
 end;
 
 -- Outcome of a dispatch: the request is sent to worker x with its tag
-procedure dispatch(k : Key; x : Worker; pin : Pin; pinned : boolean);
+procedure dispatch(k : Key; x : Worker; pin : Pin);
 var placed : boolean;
 begin
   if down_seen[port_of(x)] then
@@ -386,7 +384,6 @@ begin
       flights[f].gen := generation[x];
       flights[f].pin := pin;
       flights[f].lost := false;
-      flights[f].pinned := pinned;
       flights[f].age := 0;
       placed := true;
     end;
@@ -407,14 +404,14 @@ end;
 procedure count_request(var e : Entry; x : Worker);
 begin
   if e.pin = 0 then
-    dispatch(e.key, x, 0, true);
+    dispatch(e.key, x, 0);
   elsif e.cur = MAX_COUNT then
     hold(e);
-    dispatch(e.key, x, 0, true);
+    dispatch(e.key, x, 0);
   else
     if idle(e) then e.age := 0; end;
     e.cur := e.cur + 1;
-    dispatch(e.key, x, e.pin, true);
+    dispatch(e.key, x, e.pin);
   end;
 end;
 
@@ -424,7 +421,7 @@ begin
   e.gen := generation[x];
   e.cur := 1;
   e.age := 0;
-  dispatch(e.key, x, e.pin, true);
+  dispatch(e.key, x, e.pin);
 end;
 
 procedure new_entry(var e : Entry; k : Key; x : Worker; c : Client);
@@ -502,14 +499,14 @@ begin
   return o.healthy[x] & x != p;
 end;
 
--- A pin moves only when no request that an entry dispatched is in flight,
--- except requests let go, requests to a worker of an older generation, and
--- unlabelled requests past the response timeout
+-- A pin moves only when no request of the session is in flight, whether an
+-- entry dispatched it or not, except requests let go, requests to a worker
+-- of an older generation, and unlabelled requests past the response timeout
 procedure pin_check(e : Entry);
 begin
   for f : FlightId do
     if flights[f].used then
-      if flights[f].key = e.key & flights[f].pinned & !flights[f].lost
+      if flights[f].key = e.key & !flights[f].lost
          & flights[f].gen = generation[flights[f].worker]
          & (flights[f].pin != 0 | flights[f].age < AGE_TIMEOUT) then
         error "pin moved while a request was in flight";
@@ -519,7 +516,7 @@ begin
   for i : 0..DEPTH-1 do
     if i < pipe_length then
       if pipe[i].kind = RESPONSE then
-        if pipe[i].key = e.key & pipe[i].pinned & !pipe[i].lost
+        if pipe[i].key = e.key & !pipe[i].lost
            & pipe[i].gen = generation[pipe[i].worker] & (pipe[i].pin != 0 | !pipe[i].late) then
           error "pin moved while a request was in flight";
         end;
@@ -544,7 +541,7 @@ begin
         if e.pin != 0 then hold(e); end;
         e.worker := x;
         e.gen := generation[x];
-        dispatch(o.key, x, 0, true);
+        dispatch(o.key, x, 0);
       end;
     end;
   elsif full & x != WORKERS then
@@ -574,7 +571,7 @@ begin
       if CHECK_REFUSAL & entries_of(o.client) < quota[o.client] then
         error "new session refused below its quota";
       end;
-      dispatch(o.key, x, 0, false);
+      dispatch(o.key, x, 0);
       return;
     end;
 
@@ -604,11 +601,11 @@ begin
         stash[s].kick := 0;
         if FAULT != 1 then count_add(displaced.client); end;
       else
-        dispatch(o.key, x, 0, false);
+        dispatch(o.key, x, 0);
         return;
       end;
     end;
-    dispatch(o.key, x, fresh.pin, true);
+    dispatch(o.key, x, fresh.pin);
   elsif where = 0 then
     hit_update(table[0][hash(0, o.key)], o, x, full);
   elsif where = 1 then
@@ -964,7 +961,6 @@ ruleset f : FlightId do
     o.gen := flights[f].gen;
     o.pin := flights[f].pin;
     o.lost := flights[f].lost;
-    o.pinned := flights[f].pinned;
     o.late := flights[f].age >= AGE_TIMEOUT;
     push(o);
     undefine flights[f];
@@ -1274,9 +1270,10 @@ invariant "session count equals entries and lost rows of its client"
 invariant "kick count within the limit"
   forall s : Slot do stash[s].entry.valid -> stash[s].kick <= KICK_LIMIT end;
 
--- Quota runs must reach each of these
+-- Quota runs must reach each of these. Fewer than three keys never fill
+-- both rows of a key, so they never reach the stash.
 cover "port 0 session in the stash"
-  !QUOTA_OPS | (stash[0].entry.valid & stash[0].entry.client = 0);
+  !QUOTA_OPS | KEYS < 3 | (stash[0].entry.valid & stash[0].entry.client = 0);
 
 cover "port 0 above a lowered quota"
   !QUOTA_OPS | sessions[0] > quota[0];

@@ -22,6 +22,9 @@ FORMAL_CLIENTS  := $(FORMAL_HOST) CLIENTS=2 HOST_REPLACE=true
 FORMAL_RESET    := $(FORMAL_BUSY) RESET_OPS=true
 FORMAL_LOST     := KEYS=1 ROWS=1 WORKERS=1 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false \
                    ERRORS=1 ERROR_BUSY=true
+FORMAL_QUOTA_PIN  := KEYS=2 ROWS=1 WORKERS=2 REQUESTS=2 QUOTA_RESET=2 QUOTA_OPS=true \
+                     SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
+FORMAL_INSERT_PIN := WORKERS=2 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
 
 .PHONY: model model-table model-table-limits model-pipeline model-weakened
 
@@ -53,6 +56,8 @@ model-table:
 	$(FORMAL_RUN) table_reset_late $(FORMAL_TABLE) pass $(FORMAL_RESET) LATE_RESPONSES=true || status=1; \
 	$(FORMAL_RUN) table_reset_keys $(FORMAL_TABLE) pass $(FORMAL_AGEING) RESET_OPS=true LATE_RESPONSES=true || status=1; \
 	$(FORMAL_RUN) table_reset_links $(FORMAL_TABLE) pass $(FORMAL_LINKS) RESET_OPS=true || status=1; \
+	$(FORMAL_RUN) table_quota_pin  $(FORMAL_TABLE) pass $(FORMAL_QUOTA_PIN)  || status=1; \
+	$(FORMAL_RUN) table_insert_pin $(FORMAL_TABLE) pass $(FORMAL_INSERT_PIN) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
