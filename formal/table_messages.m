@@ -49,7 +49,8 @@ const
 
   -- Planted faults: 1 stash insert count, 2 mover step count, 3 re-pin of a
   -- busy entry advances the pin epoch instead of holding, 4 lost count
-  -- rotated out instead of holding, 5 soft reset clears the insert hold
+  -- rotated out instead of holding, 5 soft reset clears the insert hold,
+  -- 6 dispatch marks ignored, 7 pin reset clears the insert hold
   FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
@@ -148,6 +149,11 @@ var
   quota       : array [Client] of Quota;
   lost_rows   : array [Client] of Lost;
   insert_hold : Age;
+
+  -- Dispatch mark of each key, AGE_HOLD when none is in force. The engine
+  -- shares a mark among keys with equal bits 9:0 of h0, which only holds
+  -- more entries, so the model keeps the fewest holds.
+  mark        : array [Key] of Age;
 
 -- ----------------------------------------------------------------------------
 -- Hashes
@@ -433,7 +439,7 @@ begin
   e.client := c;
   e.old := 0;
   e.age := 0;
-  if insert_hold < AGE_HOLD then
+  if insert_hold < AGE_HOLD | (mark[k] < AGE_HOLD & FAULT != 6) then
     e.pin := 0;
     e.cur := 0;
   else
@@ -572,6 +578,7 @@ begin
         error "new session refused below its quota";
       end;
       dispatch(o.key, x, 0);
+      mark[o.key] := 0;
       return;
     end;
 
@@ -602,6 +609,7 @@ begin
         if FAULT != 1 then count_add(displaced.client); end;
       else
         dispatch(o.key, x, 0);
+        mark[o.key] := 0;
         return;
       end;
     end;
@@ -920,6 +928,7 @@ begin
     lost_rows[c] := 0;
   end;
   insert_hold := AGE_HOLD;
+  for k : Key do mark[k] := AGE_HOLD; end;
   sweep_index := 0;
   undefine pipe;
   pipe_length := 0;
@@ -1118,10 +1127,10 @@ end;
 -- An engine domain reset loses every entry and operation in the pipe, while
 -- the requests at the workers stay in flight and are not let go. A soft
 -- reset advances the generations, so after eight of them they are equal
--- again, and the model keeps them. It loads the insert hold. A pin reset
--- (PIN_RESET) clears the generations and the insert hold, which is the
--- stated limit of the specification and must fail the count check.
--- Every applied port level goes down, and port events bring them up again.
+-- again, and the model keeps them. A pin reset (PIN_RESET) clears the
+-- generations. Both load the insert hold, and the initialization pass
+-- clears every dispatch mark. Every applied port level goes down, and port
+-- events bring them up again.
 ruleset clear_gens : boolean do
   rule "engine domain reset"
     RESET_OPS & (PIN_RESET | !clear_gens)
@@ -1149,11 +1158,12 @@ ruleset clear_gens : boolean do
       sessions[c] := 0;
       lost_rows[c] := 0;
     end;
-    if clear_gens | FAULT = 5 then
+    if FAULT = 5 | (FAULT = 7 & clear_gens) then
       insert_hold := AGE_HOLD;
     else
       insert_hold := 0;
     end;
+    for k : Key do mark[k] := AGE_HOLD; end;
     sweep_index := 0;
     undefine pipe;
     pipe_length := 0;
@@ -1162,7 +1172,7 @@ end;
 
 -- Ages move by whole epochs, far longer than the pipe, so time passes only
 -- while it is empty. Every age moves one level at once, so an entry, a
--- request and the insert hold keep their order in time.
+-- request, a dispatch mark and the insert hold keep their order in time.
 function age_limit(e : Entry) : Age;
 begin
   if e.pin = 0 then return AGE_HOLD; end;
@@ -1178,6 +1188,9 @@ begin
   end;
   for f : FlightId do
     if flights[f].used then return true; end;
+  end;
+  for k : Key do
+    if mark[k] < AGE_HOLD then return true; end;
   end;
   return insert_hold < AGE_HOLD;
 end;
@@ -1207,6 +1220,9 @@ begin
         flights[f].age := flights[f].age + 1;
       end;
     end;
+  end;
+  for k : Key do
+    if mark[k] < AGE_HOLD then mark[k] := mark[k] + 1; end;
   end;
   if insert_hold < AGE_HOLD then insert_hold := insert_hold + 1; end;
 end;

@@ -25,6 +25,8 @@ FORMAL_LOST     := KEYS=1 ROWS=1 WORKERS=1 SWEEP_OPS=false LINK_OPS=false CONFIG
 FORMAL_QUOTA_PIN  := KEYS=2 ROWS=1 WORKERS=2 REQUESTS=2 QUOTA_RESET=2 QUOTA_OPS=true \
                      SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
 FORMAL_INSERT_PIN := WORKERS=2 SWEEP_OPS=false LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
+FORMAL_QUOTA_AGE  := KEYS=1 ROWS=1 WORKERS=2 REQUESTS=2 QUOTA_RESET=1 QUOTA_OPS=true \
+                     LINK_OPS=false CONFIG_OPS=false HOST_OPS=false
 
 .PHONY: model model-table model-table-limits model-pipeline model-weakened
 
@@ -58,16 +60,16 @@ model-table:
 	$(FORMAL_RUN) table_reset_links $(FORMAL_TABLE) pass $(FORMAL_LINKS) RESET_OPS=true || status=1; \
 	$(FORMAL_RUN) table_quota_pin  $(FORMAL_TABLE) pass $(FORMAL_QUOTA_PIN)  || status=1; \
 	$(FORMAL_RUN) table_insert_pin $(FORMAL_TABLE) pass $(FORMAL_INSERT_PIN) || status=1; \
+	$(FORMAL_RUN) table_quota_pin_ageing $(FORMAL_TABLE) pass $(FORMAL_QUOTA_AGE) || status=1; \
+	$(FORMAL_RUN) table_reset_pin  $(FORMAL_TABLE) pass $(FORMAL_RESET) PIN_RESET=true || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Stated limits: a new session refused below its quota after a lost row, and
-# a response from before a pin reset counted against a new entry
+# Stated limit: a new session refused below its quota after a lost row
 # ----------------------------------------------------------------------------
 model-table-limits:
 	@status=0; \
 	$(FORMAL_RUN) table_quota_lost $(FORMAL_TABLE) "refused below its quota" $(FORMAL_QUOTA) || status=1; \
-	$(FORMAL_RUN) table_reset_pin  $(FORMAL_TABLE) "count covers" $(FORMAL_RESET) PIN_RESET=true || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -80,7 +82,7 @@ model-pipeline:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Weakened pipelines, session counts and count rules, each of which must fail
+# Weakened pipelines and table rules, each of which must fail
 # ----------------------------------------------------------------------------
 model-weakened:
 	@status=0; \
@@ -89,6 +91,10 @@ model-weakened:
 	$(FORMAL_RUN) weak_repin_advance   $(FORMAL_TABLE) "count covers" $(FORMAL_LINKS) FAULT=3 || status=1; \
 	$(FORMAL_RUN) weak_lost_rotate     $(FORMAL_TABLE) "count covers" $(FORMAL_BUSY) LATE_RESPONSES=true FAULT=4 || status=1; \
 	$(FORMAL_RUN) weak_reset_clear     $(FORMAL_TABLE) "count covers" $(FORMAL_RESET) FAULT=5 || status=1; \
+	$(FORMAL_RUN) weak_quota_no_mark   $(FORMAL_TABLE) "pin moved while a request" $(FORMAL_QUOTA_PIN) FAULT=6 || status=1; \
+	$(FORMAL_RUN) weak_insert_no_mark  $(FORMAL_TABLE) "pin moved while a request" $(FORMAL_INSERT_PIN) FAULT=6 || status=1; \
+	$(FORMAL_RUN) weak_ageing_no_mark  $(FORMAL_TABLE) "pin moved while a request" $(FORMAL_QUOTA_AGE) FAULT=6 || status=1; \
+	$(FORMAL_RUN) weak_pin_reset_clear $(FORMAL_TABLE) "count covers" $(FORMAL_RESET) PIN_RESET=true FAULT=7 || status=1; \
 	$(FORMAL_RUN) weak_window_oldest   $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_OLDEST=true   || status=1; \
 	$(FORMAL_RUN) weak_window_youngest $(FORMAL_PIPE) "decision used a stale row" $(FORMAL_FORWARD) DROP_YOUNGEST=true || status=1; \
 	$(FORMAL_RUN) weak_no_busy_no_key  $(FORMAL_PIPE) "every entry in one of its own rows" $(FORMAL_MOVER) NO_BUSY=true NO_KEY_CHECK=true || status=1; \
