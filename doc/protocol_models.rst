@@ -84,30 +84,46 @@ Each operation below is issued into the pipe and decided at its head.
 * host table write: delete of a row or slot, or write of a key that is not
   present into one of its own rows or a stash slot.
 * engine domain reset: the table, stash, pipe and session counts are
-  emptied and every applied port level goes down. The requests at the
-  workers stay in flight and are not let go. A soft reset keeps the
-  generations, as after eight soft resets, so a response from before the
-  reset can carry a current generation, and loads the insert hold. The
-  advance of a single soft reset is left out, because it only makes those
-  responses stale. With PIN_RESET the reset pin is taken as well, which
-  clears the generations and the insert hold.
+  emptied, every dispatch mark is cleared, the insert hold is loaded and
+  every applied port level goes down. The requests at the workers stay in
+  flight and are not let go. A soft reset keeps the generations, as after
+  eight soft resets, so a response from before the reset can carry a
+  current generation. The advance of a single soft reset is left out,
+  because it only makes those responses stale. With PIN_RESET the reset pin
+  is taken as well, which clears the generations.
+
+A request dispatched with label 0 by QUOTA or INSERT_FAIL sets the dispatch
+mark of its key. A new entry (NEW or NEW_STASH) is inserted held while the
+insert hold or the mark of its key is in force. A mark is an age that starts
+at 0 and ends at the hold level, as the insert hold does.
+
+The engine keeps one mark word for each value of bits 9:0 of h\ :sub:`0`,
+shared by the keys that have it, and every mark written there carries a
+later epoch count than the one it overwrites. The model keeps one mark for
+each key, which gives the fewest holds that the shared words can give. A
+shared word can only hold an insert that an exact mark would not, and a held
+entry counts nothing and is released with an unknown older count, so passing
+with exact marks covers the shared ones. Every key of this table has row 0 of way 0, so the engine
+would give all four keys one mark. With that single mark, run by hand,
+``table_quota_pin`` passes with 205,320 states and ``table_insert_pin`` with
+2,234,069. The 16-bit epoch count and its comparison modulo 65,536 are not
+modelled, because a count that wraps round only holds more entries.
 
 Time advances only when the pipe is empty, since an epoch is at least 1,024
 frames. One step of time moves every age by one level at once: the entries',
-the requests' and the insert hold's. A request whose age reaches the hold
-level expires without a response, because a response that late is outside
-the response contract of the specification (section 10.3). A request past
-the response timeout responds only in the runs with late responses. Two
+the requests', the marks' and the insert hold's. A request whose age reaches
+the hold level expires without a response, because a response that late is
+outside the response contract of the specification (section 10.3). A request
+past the response timeout responds only in the runs with late responses. Two
 sweeper steps of one row are never in the pipe together, as in the engine.
 
 2.3 Checks
 ----------
 
-The model keeps a ghost ledger of every request in flight with its tag, its
-age and whether an entry dispatched it, and marks a request as let go when
-the specification allows its count to be dropped (a hold, a host write). The
-host lets go only requests whose responses are past due. The checks are
-given in the following table.
+The model keeps a ghost ledger of every request in flight with its tag and its
+age, and marks a request as let go when the specification allows its count to
+be dropped (a hold, a host write). The host lets go only requests whose
+responses are past due. The checks are given in the following table.
 
 =============================================== ===================================================
 check                                           failure
@@ -122,10 +138,11 @@ count covers the requests it is owed            a count below the requests of it
 every labelled request in a count               a request not let go whose label is neither of its
                                                 entry's two labels
 held entry counts nothing                       a held entry with a count above 0
-pin moved with a request in flight              MOVE while a request that an entry dispatched is
-                                                in flight to a worker of the current generation,
-                                                not let go (an unlabelled one past the response
-                                                timeout excepted)
+pin moved with a request in flight              MOVE while a request of the session is in flight
+                                                to a worker of the current generation, not let
+                                                go, whether an entry dispatched it or QUOTA or
+                                                INSERT_FAIL did (an unlabelled one past the
+                                                response timeout excepted)
 count would go below zero                       counted response at count 0
 dispatch after a port-down event                a request decided to a worker after its port-down
                                                 event was decided
@@ -161,6 +178,7 @@ table_reset_keys       table_ageing_late_keys with engine domain resets as table
 table_reset_links      table_links with engine domain resets            sweeper, so no hold is
                                                                         released, config, host
 table_reset_pin        table_reset with pin resets as well              as table_reset
+table_insert_pin       table_insert with two workers                    as table_insert
 ====================== ================================================ ===========================
 
 A fault that needs two of these groups at once is not covered. Two keys with
@@ -170,6 +188,15 @@ states), so the ageing runs take either the second key or the second request.
 than 15 million states). With two generations a generation comes round after
 two port-down events, which gives a stale response more chances to be taken
 as current than eight do.
+
+No port goes down in ``table_reset_pin``, so its generations stay 0 and its
+pin reset differs from the soft reset only in the insert hold that it loads.
+``table_reset_links`` with pin resets as well, run by hand, passes with the
+same 1,958,272 states as ``table_reset_links``. A soft reset that keeps the
+generations therefore already reaches every state that a pin reset gives.
+``table_insert_pin`` with the sweeper did not finish in 300 s (more than 30
+million states), so INSERT_FAIL is checked without the end of a mark or a
+hold.
 
 2.5 Session Counts
 ------------------
@@ -234,22 +261,27 @@ Keys 0 and 1 come from port 0 and key 2 from port 1, and all three share row
 wrong port is seen. Port 0 alone has a writable quota (0 to 2, reset 2), and
 the quota of port 1 stays at 2. The runs are given in the following table.
 
-================= ===================================================== ==============================
-run               size and switches                                     left out
-================= ===================================================== ==============================
-table_quota       3 keys, 1 row per way, 1 stash slot, 2 ports, 1       sweeper and time, so no
-                  worker, 1 request, pipe depth 2, quota writes, one    eviction, rotation, release or
-                  double error on any way row                           end of the insert hold, links,
+====================== ================================================ ==============================
+run                    size and switches                                left out
+====================== ================================================ ==============================
+table_quota            3 keys, 1 row per way, 1 stash slot, 2 ports, 1  sweeper and time, so no
+                       worker, 1 request, pipe depth 2, quota writes,   eviction, rotation, release or
+                       one double error on any way row                  end of the insert hold, links,
                                                                         config, host, requests from
                                                                         another port than their key's,
                                                                         INSERT_FAIL (no fourth key),
                                                                         the refusal check
-table_clients     table_host with 2 ports, host writes of either port   sweeper, links, config, quota
-                  that may overwrite a valid entry                      writes, double errors
-table_quota_lost  table_quota with the refusal check                    as table_quota
-table_lost_busy   1 key, 1 worker, 2 requests, one double error on a    sweeper, links, config, host,
-                  row with requests in flight                           quota writes
-================= ===================================================== ==============================
+table_clients          table_host with 2 ports, host writes of either   sweeper, links, config, quota
+                       port that may overwrite a valid entry            writes, double errors
+table_quota_lost       table_quota with the refusal check               as table_quota
+table_lost_busy        1 key, 1 worker, 2 requests, one double error on sweeper, links, config, host,
+                       a row with requests in flight                    quota writes
+table_quota_pin        2 keys of port 0, 1 row per way, 2 workers, 2    sweeper and time, so no mark
+                       requests, quota writes (0 to 2, reset 2)         or hold ends, links, config,
+                                                                        host, the stash, double errors
+table_quota_pin_ageing 1 key, 1 row per way, 2 workers, 2 requests,     links, config, host, double
+                       quota writes (0 or 1, reset 1), sweeper and time errors, a second key
+====================== ================================================ ==============================
 
 This is the smallest table in which the third insert of one row displaces an
 entry of port 0 into the stash, the mover kicks it between the ways, and the
@@ -270,11 +302,20 @@ million states after 200 s, and two rows per way with the idle limit and the
 response timeout apart, without quota writes, at more than 2.7 million states
 after 150 s.
 
+``table_quota_pin`` and ``table_quota_pin_ageing`` have one port, and two
+workers so that a pin can move. The stash cover is not required of them,
+because fewer than three keys never reach the stash. With two keys
+``table_quota_pin_ageing`` did not finish in 300 s (more than 110 million
+states), so the end of a mark and of the hold it causes is checked with one
+key.
+
 The capacity weights need no change to the model. The draw result and the
 threshold test are already free choices within the masks, so a weighted
 comparison or a scaled threshold only selects one of the outcomes that the
 model explores. The counts are read and written in the decision cycle and
-need no forwarding, so the pipeline model is unchanged.
+need no forwarding, so the pipeline model is unchanged. The pipeline model
+has no dispatch marks, so the rule that a decision sees the mark of every
+earlier decision is checked by neither model.
 
 3. Pipeline Model
 =================
@@ -357,40 +398,48 @@ with the reference model, while the key check alone keeps the table correct.
 ==========
 
 The runs of ``make model`` on the rules of the specification, with the
-verifier's default of one thread per core (15 cores) on a shared machine, are
-given in the following table. The default switches of the message model are
-the specified rules.
+verifier's default of one thread per core (15 cores) on a shared machine on
+which place and route and testbench runs of other work kept about seven cores
+busy, are given in the following table. The default switches of the message
+model are the specified rules.
 
 ====================== ============ ========== ======= ==================================
 run                    expected     states     time    result
 ====================== ============ ========== ======= ==================================
-table_insert           pass         49,513     1 s     passes
-table_ageing           pass         1,987,886  40 s    passes
+table_insert           pass         67,051     2 s     passes
+table_ageing           pass         1,987,886  32 s    passes
 table_ageing_busy      pass         134,906    3 s     passes
-table_ageing_late      pass         230,690    6 s     passes
-table_ageing_late_keys pass         4,574,846  110 s   passes
-table_links            pass         784,576    27 s    passes
-table_config           pass         124,776    3 s     passes
-table_host             pass         285,559    7 s     passes
-table_quota            pass         67,704     1 s     passes, without the sweeper
-table_clients          pass         3,452,662  92 s    passes
+table_ageing_late      pass         230,690    4 s     passes
+table_ageing_late_keys pass         4,574,846  69 s    passes
+table_links            pass         784,576    14 s    passes
+table_config           pass         124,776    2 s     passes
+table_host             pass         285,559    4 s     passes
+table_quota            pass         204,576    2 s     passes, without the sweeper
+table_clients          pass         3,452,662  51 s    passes
 table_lost_busy        pass         69         0 s     passes
-table_reset            pass         617,316    16 s    passes
-table_reset_late       pass         1,120,140  31 s    passes
-table_reset_keys       pass         6,338,604  173 s   passes
-table_reset_links      pass         1,958,272  72 s    passes
-table_quota_lost       refusal      1,800      0 s     fails as expected, section 5.8
-table_reset_pin        count covers 1,830      0 s     fails as expected, section 5.10
-pipeline_forward       pass         2,167,537  38 s    passes
-pipeline_mover         pass         80,160     1 s     passes
-weak_count_stash       count        747        0 s     fails as expected
-weak_count_mover       count        2,991      0 s     fails as expected
-weak_repin_advance     count covers 4,831      0 s     fails as expected
-weak_lost_rotate       count covers 64,195     1 s     fails as expected
-weak_reset_clear       count covers 2,551      0 s     fails as expected
-weak_window_oldest     stale row    105,179    1 s     fails as expected
-weak_window_youngest   stale row    66,738     0 s     fails as expected
-weak_no_busy_no_key    own rows     59,958     1 s     fails as expected
+table_reset            pass         617,316    9 s     passes
+table_reset_late       pass         1,120,140  19 s    passes
+table_reset_keys       pass         6,338,604  106 s   passes
+table_reset_links      pass         1,958,272  34 s    passes
+table_quota_pin        pass         267,492    2 s     passes, without the sweeper
+table_insert_pin       pass         2,234,069  55 s    passes, without the sweeper
+table_quota_pin_ageing pass         725,382    6 s     passes
+table_reset_pin        pass         617,316    9 s     passes
+table_quota_lost       refusal      1,712      0 s     fails as expected, section 5.8
+pipeline_forward       pass         2,167,537  22 s    passes
+pipeline_mover         pass         80,160     0 s     passes
+weak_count_stash       count        2,244      0 s     fails as expected
+weak_count_mover       count        7,675      0 s     fails as expected
+weak_repin_advance     count covers 8,252      0 s     fails as expected
+weak_lost_rotate       count covers 70,583     1 s     fails as expected
+weak_reset_clear       count covers 1,602      0 s     fails as expected
+weak_quota_no_mark     pin moved    56,485     0 s     fails as expected
+weak_insert_no_mark    pin moved    648,812    4 s     fails as expected
+weak_ageing_no_mark    pin moved    99,845     0 s     fails as expected
+weak_pin_reset_clear   count covers 4,434      0 s     fails as expected
+weak_window_oldest     stale row    96,753     1 s     fails as expected
+weak_window_youngest   stale row    7,820      0 s     fails as expected
+weak_no_busy_no_key    own rows     47,263     0 s     fails as expected
 ====================== ============ ========== ======= ==================================
 
 ``weak_count_stash`` leaves the displaced entry out of the count of a
@@ -399,12 +448,34 @@ swaps into the stash off its count. ``weak_repin_advance`` re-pins a busy
 entry with the next pin epoch and count 1, as release 2.1 did,
 ``weak_lost_rotate`` rotates a lost older count out instead of holding the
 entry, and ``weak_reset_clear`` clears the insert hold at the engine soft
-reset. Each fails its check within a few thousand states.
+reset. ``weak_quota_no_mark``, ``weak_insert_no_mark`` and
+``weak_ageing_no_mark`` ignore the dispatch marks in ``table_quota_pin``,
+``table_insert_pin`` and ``table_quota_pin_ageing``, and
+``weak_pin_reset_clear`` clears the insert hold at the pin reset in
+``table_reset_pin``. Each fails its check within a million states.
 
-Every run is decided and the target exits 0. The session counts under a
-double error are checked without the sweeper (section 2.5). The longest
-run, ``table_reset_keys``, took 173 s on four threads. The
-state counts of a failing
+The runs that the dispatch marks and the insert hold at the pin reset change
+are given in the following table, on the rules without them and with them.
+Both columns use the pin check of section 2.3 and the same machine.
+
+====================== ======================================= ==========================
+run                    without                                 with
+====================== ======================================= ==========================
+table_insert           passes, 49,513 states, 1 s              passes, 67,051 states, 2 s
+table_quota            passes, 67,704 states, 0 s              passes, 204,576 states, 2 s
+table_quota_pin        pin moved, 32,119 states, 0 s           passes, 267,492 states, 2 s
+table_insert_pin       pin moved, 490,322 states, 3 s          passes, 2,234,069 states,
+                                                               55 s
+table_reset_pin        count covers, 2,242 states, 0 s         passes, 617,316 states, 9 s
+====================== ======================================= ==========================
+
+The failed inserts of ``table_insert`` and the refusals of ``table_quota``
+now hold later entries of their keys, which adds states. Every other run
+keeps its state count.
+
+Every run is decided and the target exits 0, after 671 s. The session counts
+under a double error are checked without the sweeper (section 2.5). The
+longest run, ``table_reset_keys``, took 106 s. The state counts of a failing
 run depend on the thread schedule, because the search stops at the first
 error found.
 
@@ -555,10 +626,40 @@ hold, so the new entry is held and the response finds OLD_PIN
 (``table_reset``, ``table_reset_late``, ``table_reset_keys`` and
 ``table_reset_links``). Case file ``murphi_reset_in_flight.txt``.
 
-The reset pin clears the insert hold, and ``table_reset_pin`` fails the
-count check in the same way, with the generations cleared instead of kept.
-The specification states this case as a residual limitation (Table
-Protocol, section 10.3).
+5.11 Unpinned Request in Flight at a Move
+-----------------------------------------
+
+Found by ``table_quota_pin`` and ``table_insert_pin``. In
+``table_quota_pin`` a quota write of 0 refuses the first request of key 0,
+which is dispatched to worker 0 with label 0 and no entry (QUOTA), and the
+worker holds it. After a quota write of 2 the next request inserts key 0 on
+worker 0 with pin epoch 1 and count 1, and its response leaves the entry
+idle. A request over threshold then moves the pin to worker 1 while the
+refused request is still in flight. In ``table_insert_pin`` key 1 misses
+while both rows and the stash are full and is dispatched to worker 1 with
+label 0 (INSERT_FAIL). The mover moves key 3 out of the stash into its own
+row, the next request of key 1 is inserted into way 0 (NEW_STASH) on worker
+1 and answered, and a request over threshold moves the pin to worker 0.
+
+An entry counts nothing for a request that no entry dispatched, so the
+entry reads idle. Every QUOTA and INSERT_FAIL dispatch now sets the
+dispatch mark of its key, and a new entry is inserted held while the mark
+is in force. The new entry's own response and that of the first request
+find OLD_PIN, and the request over threshold spills (``table_quota_pin``,
+``table_insert_pin`` and ``table_quota_pin_ageing``). Case files
+``engine_quota_pin_hold.txt`` and ``engine_insert_fail_pin_hold.txt``.
+
+5.12 Response From Before a Pin Reset
+-------------------------------------
+
+Found by ``table_reset_pin``. A session is inserted with pin epoch 1 and
+its request is held at the worker. The reset pin clears the table and the
+generations, and the next request inserts the session again with pin epoch
+1, generation 0 and count 1. The tag of the first request also carries
+generation 0 and label 1, so its response would take the count to zero with
+the second request in flight. The reset pin now loads the insert hold as
+the soft reset does, so the new entry is held and the response finds
+OLD_PIN. Case file ``engine_pin_reset_in_flight.txt``.
 
 6. Case File Use
 ================
@@ -587,7 +688,8 @@ murphi_reset_in_flight               pass    late response OLD_PIN after the sof
                                              last request spills
 ==================================== ======= ===============================================
 
-Every case is in the CI list of the engine testbench. The passing
+The case files of sections 5.11 and 5.12 were not run for this document. Every
+case in the table is in the CI list of the engine testbench. The passing
 ``murphi_mask_after_port_down`` does not show which frame carried the event,
 so it only shows that the RTL dispatched nothing late in that run. In
 ``murphi_quota_lost_row`` the quota of every port is set to 1, because the
@@ -600,15 +702,18 @@ that row, which lets the key's requests go.
 
 The specification took the following decisions from the counterexamples.
 Entries label their counts with pin epochs 1 to 3, and pin epoch 0 marks a
-dispatch that no count holds, which closes section 5.1. A pin change keeps
-the pin epoch, and the sweeper rotates the two labelled counts of a busy
-entry every response timeout, so a lost response of a busy session is found
-and a label is used again only after its count was rotated out at zero. A
-lost count, a re-pin of a busy entry and a count overflow put the entry on
-hold for 100 epochs, and so does every insert within 100 epochs of an
-uncorrectable row, which closes sections 5.2, 5.3, 5.5, 5.6 and 5.9 for
-every response decided less than 100 epochs after its request. The engine
-soft reset loads the insert hold, which closes section 5.10 for soft
-resets. The masks of a slot 1 cycle are built from the levels of that
-cycle's own port event, as section 5.4 asked. Section 5.8 and section 5.10
-after the reset pin stay residual limitations.
+dispatch that no count holds, which closes section 5.1. A pin change keeps the
+pin epoch, and the sweeper rotates the two labelled counts of a busy entry
+every response timeout, so a lost response of a busy session is found and a
+label is used again only after its count was rotated out at zero. A lost
+count, a re-pin of a busy entry and a count overflow put the entry on hold for
+100 epochs, and so does every insert within 100 epochs of an uncorrectable
+row, which closes sections 5.2, 5.3, 5.5, 5.6 and 5.9 for every response
+decided less than 100 epochs after its request. Every engine domain reset, by
+the soft reset or by the reset pin, loads the insert hold, which closes
+sections 5.10 and 5.12. A QUOTA or INSERT_FAIL dispatch marks its key, and
+every new entry of the key inserted within 100 epochs is held, which closes
+section 5.11. With these rules every run keeps the pin check of section 2.3,
+which takes every request in flight, whether an entry dispatched it or not.
+The masks of a slot 1 cycle are built from the levels of that cycle's own port
+event, as section 5.4 asked. Section 5.8 stays a residual limitation.
