@@ -307,7 +307,8 @@ workers so that a pin can move. The stash cover is not required of them,
 because fewer than three keys never reach the stash. With two keys
 ``table_quota_pin_ageing`` did not finish in 300 s (more than 110 million
 states), so the end of a mark and of the hold it causes is checked with one
-key.
+key. With soft and pin resets as well, run by hand, it passes with 4,399,172
+states in 46 s.
 
 The capacity weights need no change to the model. The draw result and the
 threshold test are already free choices within the masks, so a weighted
