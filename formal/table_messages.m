@@ -49,7 +49,8 @@ const
 
   -- Planted faults: 1 stash insert count, 2 mover step count, 3 re-pin of a
   -- busy entry advances the pin epoch instead of holding, 4 lost count
-  -- rotated out instead of holding, 5 soft reset clears the insert hold
+  -- rotated out instead of holding, 5 soft reset clears the insert hold,
+  -- 6 dispatch marks ignored, 7 pin reset clears the insert hold
   FAULT              : 0;
 
 -- ----------------------------------------------------------------------------
@@ -108,7 +109,6 @@ type
     gen     : Gen;
     pin     : Pin;
     lost    : boolean;
-    pinned  : boolean;
     late    : boolean;
     level   : boolean;
     place   : Place;
@@ -116,9 +116,9 @@ type
     quota   : Quota;
   end;
 
-  -- A request is lost when the engine let its count go, and pinned when an
-  -- entry dispatched it. Its age follows the entries' ages, and at AGE_HOLD
-  -- it expires, since a later response is outside the response contract.
+  -- A request is lost when the engine let its count go. Its age follows the
+  -- entries' ages, and at AGE_HOLD it expires, since a later response is
+  -- outside the response contract.
   Flight : record
     used   : boolean;
     key    : Key;
@@ -126,7 +126,6 @@ type
     gen    : Gen;
     pin    : Pin;
     lost   : boolean;
-    pinned : boolean;
     age    : Age;
   end;
 
@@ -150,6 +149,11 @@ var
   quota       : array [Client] of Quota;
   lost_rows   : array [Client] of Lost;
   insert_hold : Age;
+
+  -- Dispatch mark of each key, AGE_HOLD when none is in force. The engine
+  -- shares a mark among keys with equal bits 9:0 of h0, which only holds
+  -- more entries, so the model keeps the fewest holds.
+  mark        : array [Key] of Age;
 
 -- ----------------------------------------------------------------------------
 -- Hashes
@@ -371,7 +375,7 @@ begin
 end;
 
 -- Outcome of a dispatch: the request is sent to worker x with its tag
-procedure dispatch(k : Key; x : Worker; pin : Pin; pinned : boolean);
+procedure dispatch(k : Key; x : Worker; pin : Pin);
 var placed : boolean;
 begin
   if down_seen[port_of(x)] then
@@ -386,7 +390,6 @@ begin
       flights[f].gen := generation[x];
       flights[f].pin := pin;
       flights[f].lost := false;
-      flights[f].pinned := pinned;
       flights[f].age := 0;
       placed := true;
     end;
@@ -407,14 +410,14 @@ end;
 procedure count_request(var e : Entry; x : Worker);
 begin
   if e.pin = 0 then
-    dispatch(e.key, x, 0, true);
+    dispatch(e.key, x, 0);
   elsif e.cur = MAX_COUNT then
     hold(e);
-    dispatch(e.key, x, 0, true);
+    dispatch(e.key, x, 0);
   else
     if idle(e) then e.age := 0; end;
     e.cur := e.cur + 1;
-    dispatch(e.key, x, e.pin, true);
+    dispatch(e.key, x, e.pin);
   end;
 end;
 
@@ -424,7 +427,7 @@ begin
   e.gen := generation[x];
   e.cur := 1;
   e.age := 0;
-  dispatch(e.key, x, e.pin, true);
+  dispatch(e.key, x, e.pin);
 end;
 
 procedure new_entry(var e : Entry; k : Key; x : Worker; c : Client);
@@ -436,7 +439,7 @@ begin
   e.client := c;
   e.old := 0;
   e.age := 0;
-  if insert_hold < AGE_HOLD then
+  if insert_hold < AGE_HOLD | (mark[k] < AGE_HOLD & FAULT != 6) then
     e.pin := 0;
     e.cur := 0;
   else
@@ -502,14 +505,14 @@ begin
   return o.healthy[x] & x != p;
 end;
 
--- A pin moves only when no request that an entry dispatched is in flight,
--- except requests let go, requests to a worker of an older generation, and
--- unlabelled requests past the response timeout
+-- A pin moves only when no request of the session is in flight, whether an
+-- entry dispatched it or not, except requests let go, requests to a worker
+-- of an older generation, and unlabelled requests past the response timeout
 procedure pin_check(e : Entry);
 begin
   for f : FlightId do
     if flights[f].used then
-      if flights[f].key = e.key & flights[f].pinned & !flights[f].lost
+      if flights[f].key = e.key & !flights[f].lost
          & flights[f].gen = generation[flights[f].worker]
          & (flights[f].pin != 0 | flights[f].age < AGE_TIMEOUT) then
         error "pin moved while a request was in flight";
@@ -519,7 +522,7 @@ begin
   for i : 0..DEPTH-1 do
     if i < pipe_length then
       if pipe[i].kind = RESPONSE then
-        if pipe[i].key = e.key & pipe[i].pinned & !pipe[i].lost
+        if pipe[i].key = e.key & !pipe[i].lost
            & pipe[i].gen = generation[pipe[i].worker] & (pipe[i].pin != 0 | !pipe[i].late) then
           error "pin moved while a request was in flight";
         end;
@@ -544,7 +547,7 @@ begin
         if e.pin != 0 then hold(e); end;
         e.worker := x;
         e.gen := generation[x];
-        dispatch(o.key, x, 0, true);
+        dispatch(o.key, x, 0);
       end;
     end;
   elsif full & x != WORKERS then
@@ -574,7 +577,8 @@ begin
       if CHECK_REFUSAL & entries_of(o.client) < quota[o.client] then
         error "new session refused below its quota";
       end;
-      dispatch(o.key, x, 0, false);
+      dispatch(o.key, x, 0);
+      mark[o.key] := 0;
       return;
     end;
 
@@ -604,11 +608,12 @@ begin
         stash[s].kick := 0;
         if FAULT != 1 then count_add(displaced.client); end;
       else
-        dispatch(o.key, x, 0, false);
+        dispatch(o.key, x, 0);
+        mark[o.key] := 0;
         return;
       end;
     end;
-    dispatch(o.key, x, fresh.pin, true);
+    dispatch(o.key, x, fresh.pin);
   elsif where = 0 then
     hit_update(table[0][hash(0, o.key)], o, x, full);
   elsif where = 1 then
@@ -923,6 +928,7 @@ begin
     lost_rows[c] := 0;
   end;
   insert_hold := AGE_HOLD;
+  for k : Key do mark[k] := AGE_HOLD; end;
   sweep_index := 0;
   undefine pipe;
   pipe_length := 0;
@@ -964,7 +970,6 @@ ruleset f : FlightId do
     o.gen := flights[f].gen;
     o.pin := flights[f].pin;
     o.lost := flights[f].lost;
-    o.pinned := flights[f].pinned;
     o.late := flights[f].age >= AGE_TIMEOUT;
     push(o);
     undefine flights[f];
@@ -1122,10 +1127,10 @@ end;
 -- An engine domain reset loses every entry and operation in the pipe, while
 -- the requests at the workers stay in flight and are not let go. A soft
 -- reset advances the generations, so after eight of them they are equal
--- again, and the model keeps them. It loads the insert hold. A pin reset
--- (PIN_RESET) clears the generations and the insert hold, which is the
--- stated limit of the specification and must fail the count check.
--- Every applied port level goes down, and port events bring them up again.
+-- again, and the model keeps them. A pin reset (PIN_RESET) clears the
+-- generations. Both load the insert hold, and the initialization pass
+-- clears every dispatch mark. Every applied port level goes down, and port
+-- events bring them up again.
 ruleset clear_gens : boolean do
   rule "engine domain reset"
     RESET_OPS & (PIN_RESET | !clear_gens)
@@ -1153,11 +1158,12 @@ ruleset clear_gens : boolean do
       sessions[c] := 0;
       lost_rows[c] := 0;
     end;
-    if clear_gens | FAULT = 5 then
+    if FAULT = 5 | (FAULT = 7 & clear_gens) then
       insert_hold := AGE_HOLD;
     else
       insert_hold := 0;
     end;
+    for k : Key do mark[k] := AGE_HOLD; end;
     sweep_index := 0;
     undefine pipe;
     pipe_length := 0;
@@ -1166,7 +1172,7 @@ end;
 
 -- Ages move by whole epochs, far longer than the pipe, so time passes only
 -- while it is empty. Every age moves one level at once, so an entry, a
--- request and the insert hold keep their order in time.
+-- request, a dispatch mark and the insert hold keep their order in time.
 function age_limit(e : Entry) : Age;
 begin
   if e.pin = 0 then return AGE_HOLD; end;
@@ -1182,6 +1188,9 @@ begin
   end;
   for f : FlightId do
     if flights[f].used then return true; end;
+  end;
+  for k : Key do
+    if mark[k] < AGE_HOLD then return true; end;
   end;
   return insert_hold < AGE_HOLD;
 end;
@@ -1211,6 +1220,9 @@ begin
         flights[f].age := flights[f].age + 1;
       end;
     end;
+  end;
+  for k : Key do
+    if mark[k] < AGE_HOLD then mark[k] := mark[k] + 1; end;
   end;
   if insert_hold < AGE_HOLD then insert_hold := insert_hold + 1; end;
 end;
@@ -1274,9 +1286,10 @@ invariant "session count equals entries and lost rows of its client"
 invariant "kick count within the limit"
   forall s : Slot do stash[s].entry.valid -> stash[s].kick <= KICK_LIMIT end;
 
--- Quota runs must reach each of these
+-- Quota runs must reach each of these. Fewer than three keys never fill
+-- both rows of a key, so they never reach the stash.
 cover "port 0 session in the stash"
-  !QUOTA_OPS | (stash[0].entry.valid & stash[0].entry.client = 0);
+  !QUOTA_OPS | KEYS < 3 | (stash[0].entry.valid & stash[0].entry.client = 0);
 
 cover "port 0 above a lowered quota"
   !QUOTA_OPS | sessions[0] > quota[0];
