@@ -1009,19 +1009,19 @@ yet written or not yet passing.
        events, bring a generation round in the same way.
      - serious
      - The engine soft reset keeps the insert hold and its initialization
-       pass loads it with 100, so every entry inserted within 100 epochs of
-       a soft reset is held (specification 5.2 and 14). The reset pin and a
-       loss of PLL lock clear the hold, and the case after them is accepted
-       as a residual limitation (specification 10.3). The pin and the lock
-       restart the whole switch, and a hold after every power-up would stop
-       all moves and evictions for 100 epochs.
-     - Murphi runs table_reset, table_reset_late, table_reset_keys and
-       table_reset_links with soft resets (pass), weak_reset_clear, which
-       clears the hold at the soft reset (fails the count check as
-       expected), and table_reset_pin, which fails the count check as the
-       stated limit. Engine testbench case murphi_reset_in_flight (pass,
-       CI), which fails with the soft-reset load taken out of the RTL and
-       the reference model. Reference model unit test insert_hold.
+       pass loads it with 100, and the reset pin and a loss of PLL lock load
+       it with 100 as well, so every entry inserted within 100 epochs of any
+       reset is held (specification 5.2 and 14). Every session that is new
+       in the first 100 epochs after power-up is therefore held, a cost
+       stated in specification 10.3.
+     - Murphi runs table_reset, table_reset_late, table_reset_keys,
+       table_reset_links and table_reset_pin (pass), weak_reset_clear and
+       weak_pin_reset_clear, which clear the hold at the soft reset and at
+       the pin (fail the count check as expected). Engine testbench cases
+       murphi_reset_in_flight and engine_pin_reset_in_flight and top-level
+       scenario pin_reset_in_flight (CI); the last two fail on the RTL
+       that cleared the hold at the pin. Reference model unit test
+       insert_hold.
    * - DR-46
      - The hold lasts 100 epochs whatever RESP_TIMEOUT is (134 s at the
        largest EPOCH_FRAMES), and common events start it: a port flap holds
@@ -1083,11 +1083,18 @@ yet written or not yet passing.
        the session and is answered, and r2 over the threshold moves the pin
        while r0 is in flight. The same held in release 2.1.
      - minor
-     - Stated in specification 8.4: requests of INSERT_FAIL and QUOTA are
-       counted by no entry, and the pin can move by MOVE while they are in
-       flight.
-     - The model's pin check exempts requests that no entry dispatched
-       (table_quota, table_insert). No test.
+     - A request dispatched with label 0 by QUOTA or INSERT_FAIL marks its
+       key, and an entry of the key inserted within 100 epochs is held
+       (specification 8.4 and 8.7), so its pin does not move by MOVE while
+       that request is in flight.
+     - The model's pin check takes every request in flight: Murphi runs
+       table_quota_pin, table_insert_pin and table_quota_pin_ageing (pass),
+       and weak_quota_no_mark, weak_insert_no_mark and weak_ageing_no_mark,
+       which ignore the marks (fail as expected). Engine testbench cases
+       engine_quota_pin_hold and engine_insert_fail_pin_hold, top-level
+       scenario quota_pin_hold and the engine bench ledger's pin check,
+       which now counts these requests (CI); the cases fail on the RTL
+       without the marks. Reference model unit test insert_fail.
    * - DR-52
      - A hold at a count overflow (current count 126) is counted in no
        counter and has no trace record or field of its own, so a capture
@@ -1164,14 +1171,13 @@ yet written or not yet passing.
 =======================
 
 A re-pin of a busy session, a lost response and a count overflow hold the
-session's entry for 100 epochs, and an uncorrectable row or an engine soft
-reset holds every entry inserted in the next 100 epochs. While held, a
+session's entry for 100 epochs, and an uncorrectable row or a reset holds
+every entry inserted in the next 100 epochs. While held, a
 request over its worker's threshold spills and the pin does not move
 (DR-46, DR-47). A
 response decided 100 epochs or more after its request can lower a session
 count that it did not raise, and the two-bit load period wraps, so a
-response delayed past 96 epochs can lower a current load. After the reset
-pin or a loss of PLL lock in mid-traffic the generations restart at 0 and no
-entry is held, so a response to a request from before it can match a new
-entry (pin epoch 1, generation 0) and lower its count, after which the pin
-can move with a request in flight (DR-45).
+response delayed past 96 epochs can lower a current load. Every reset, the
+reset pin and power-up included, holds each session that is new in the next
+100 epochs (DR-45), and a request dispatched without an entry holds the next
+entry of every key that shares its dispatch mark (DR-51).

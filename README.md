@@ -253,19 +253,18 @@ commit that made it.
    alone on its own core beside other work, seed 3 reached the target's
    two-hour time-out with 468 of 124,785 arcs unrouted, after about an hour
    between 357 and 731 overused arcs (`runs/engine_ooc_10.md`).
-3. Two residual limitations of the table protocol remain (specification,
-   section 10.3). A response decided 100 epochs or more after its request
-   can lower a session count that it did not raise (DR-42), and the
-   two-bit load period wraps, so a response delayed past 96 epochs can
-   lower a current load (design review, section 2). After the reset
-   pin or a loss of PLL lock during traffic the generations restart at 0
-   and no entry is held, so a response to a request from before it can
-   match a new entry of its session (pin epoch 1, generation 0) and lower
-   its count, after which the pin can move with a request in flight
-   (DR-45). The second is accepted because the pin and the lock restart the
-   whole switch, and a hold after every power-up would stop all moves and
-   evictions for 100 epochs. The Murphi run `table_reset_pin` fails on it as
-   a stated limit, and no engine testbench case reaches it.
+3. One residual limitation of the table protocol remains (specification,
+   section 10.3): a response decided 100 epochs or more after its request
+   can lower a session count that it did not raise (DR-42). The two-bit
+   load period wraps as well, so a response delayed past 96 epochs can
+   lower a current load (design review, section 2). Every reset, the reset
+   pin and power-up included, loads the insert hold, so every session that
+   is new in the first 100 epochs after it is held: no such pin moves by
+   MOVE and no such entry is evicted in that time, 100 ms at the default
+   epoch (DR-45). The engine and top-level benches clear that hold after
+   the power-up initialization pass, in the RTL and the model in the same
+   cycle, so that their other runs see counting entries from frame 0 as
+   before. Only the runs about the hold keep it (known issue 60).
 4. A re-pin of a busy session (after a port flap, for example), a lost
    response and a count overflow hold the session's entry for 100 epochs
    whatever RESP_TIMEOUT is: 100 ms at the default epoch and up to 134 s at
@@ -567,14 +566,21 @@ commit that made it.
    moves with the mapping: two functionally equal versions of the RTL gave
    23,964 and 25,150 LUT4 (`runs/engine_ooc_9.md`).
 35. The insert hold is one counter for the whole table (specification,
-   section 5.2). Every uncorrectable row read and every engine soft reset
-   holds each new session inserted in the next 100 epochs, so that a
-   request still in flight to a lost entry is never counted by a new one
-   (`murphi_lost_row_in_flight`, `murphi_reset_in_flight`). A row with a
-   hard fault, read uncorrectable on every sweeper pass, keeps every new
-   session held, and held entries are not evicted for 100 epochs, so under
-   churn the table fills and inserts fail sooner. This cost is accepted
-   (DR-47), and no run or test repeats an uncorrectable row.
+   section 5.2). Every uncorrectable row read and every reset holds each
+   new session inserted in the next 100 epochs, so that a request still in
+   flight to a lost entry is never counted by a new one
+   (`murphi_lost_row_in_flight`, `murphi_reset_in_flight`,
+   `engine_pin_reset_in_flight`). A row with a hard fault, read
+   uncorrectable on every sweeper pass, keeps every new session held, and
+   held entries are not evicted for 100 epochs, so under churn the table
+   fills and inserts fail sooner. This cost is accepted (DR-47), and no run
+   or test repeats an uncorrectable row. The dispatch marks (specification,
+   section 8.7) are 1,024 words shared by the keys whose way 0 rows agree in
+   bits 9:0. A port refused by its quota at a high rate of new sessions, or
+   a full table failing inserts, can mark most words, and then most new
+   sessions of every port are held for 100 epochs and not evicted, which
+   fills the table further. No run measures this, and the marks of the
+   quota and fill scenarios are not counted (DR-51).
 36. A row lost to an uncorrectable error stays counted in SESSIONS of its
    port until the next initialization pass, so the port can be refused a new
    session below its quota (specification, section 13.4). `quota_double_error`
@@ -811,12 +817,12 @@ commit that made it.
    replaces or deletes go without a hold, so the host must write an entry
    of a session with responses due as held (pin epoch 0), and must not
    delete one while its responses are due (specification, section 10.3).
-   The host tool refuses a table write with a current count of 127. A
-   request dispatched with label 0 by QUOTA or INSERT_FAIL is counted by no
-   entry, so a later entry of its key can move its pin while that request
-   is in flight (specification, section 8.4, DR-51), and no test covers
-   it. A hold at a count overflow is counted in no counter and is seen only
-   as pin epoch 0 in the request's trace record (DR-52).
+   The host tool refuses a table write with a current count of 127. The
+   host cannot see the dispatch marks, so a host write of a counting entry
+   (pin epoch above 0) for a session with a QUOTA or INSERT_FAIL request in
+   flight lets that request's pin move, as the rule above states for every
+   request due. A hold at a count overflow is counted in no counter and is
+   seen only as pin epoch 0 in the request's trace record (DR-52).
 
 ## Rule Changes
 
