@@ -65,7 +65,13 @@ COUNT_SCENARIOS = [
     "busy_lost_response",
 ]
 
-SCENARIOS = RELEASE1_SCENARIOS + WEIGHT_QUOTA_SCENARIOS + COUNT_SCENARIOS
+# Random traffic with the insert hold that the power-up reset loads kept
+HOLD_SCENARIOS = [
+    "held:mixed",
+    "held:collide",
+]
+
+SCENARIOS = RELEASE1_SCENARIOS + WEIGHT_QUOTA_SCENARIOS + COUNT_SCENARIOS + HOLD_SCENARIOS
 
 RESULT = re.compile(r"^RESULT (\S+) (PASS|FAIL) errors=(\d+) cycles=(\d+)")
 
