@@ -823,6 +823,29 @@ commit that made it.
    flight lets that request's pin move, as the rule above states for every
    request due. A hold at a count overflow is counted in no counter and is
    seen only as pin epoch 0 in the request's trace record (DR-52).
+60. The engine and top-level benches clear the insert hold that the
+   power-up reset loads, once, after the initialization pass: in the model
+   through `em_clear_insert_hold` and in the RTL by forcing `insert_hold_q`
+   of `dispatch_engine` to 0 over one edge. Every other run therefore
+   starts with counting entries, as before the reset pin loaded the hold,
+   and the power-up hold itself is run only by `held:mixed` and
+   `held:collide` (the engine scenarios with the hold kept), by the reset
+   pin cases `engine_pin_reset_in_flight` and `pin_reset_in_flight`, by
+   the netlist smoke test and by the Icarus run, which force nothing.
+61. Neither Murphi model checks the forwarding of a dispatch mark: the
+   message model decides atomically, and the pipeline model has no marks.
+   The mark of the packet decision before is forwarded in the RTL from a
+   copy of the last mark, and only the engine bench's agreement with the
+   reference model checks it.
+62. The message model checks INSERT_FAIL only without the sweeper and
+   time, so never with a mark or hold that runs out (`table_insert_pin`
+   with the sweeper did not finish in 300 s, more than 30 million states),
+   and QUOTA with the sweeper only for one key (two keys, more than 110
+   million states).
+63. `make engine-smoke` (`tb/engine_smoke/engine_smoke_tb.sv`) no longer
+   builds: it writes an entry field `count` that the labelled counts
+   replaced. The target is in neither CI nor the release run, and the
+   engine bench runs the engine against the model in its place.
 
 ## Rule Changes
 
