@@ -65,13 +65,13 @@ top-tb-build: $(TOP_TB_BIN)
 # ----------------------------------------------------------------------------
 TOP_TB_SHORT = line_rate_64 errored pause_stall engine_hold_129 rxc_stop sys_reset engine_reset worker_loss rx_reset \
                cable_pull trace_readout trace_readout_cut trace_rate_64 trace_overflow sdram_reset weights_quota \
-               engine_reset_trace mac_control host_init_refused
+               engine_reset_trace mac_control host_init_refused pin_reset_in_flight quota_pin_hold
 TOP_TB_ALL   = line_rate_64 line_rate_1518 mixed_sizes errored pause_stall \
                engine_hold_64 engine_hold_65 engine_hold_129 engine_hold_1518 incast \
                rxc_stop sys_reset engine_reset worker_loss rx_reset cable_pull \
                trace_readout trace_readout_cut trace_rate_64 trace_overflow sdram_reset pause_holdoff \
                pause_holdoff_1518 pause_holdoff_mixed pause_holdoff_forward egress_half_rate \
-               weights_quota engine_reset_trace mac_control host_init_refused
+               weights_quota engine_reset_trace mac_control host_init_refused pin_reset_in_flight quota_pin_hold
 
 # One log directory per seed, so that a random-start run is compared with the
 # plain run of its own seed

@@ -314,6 +314,7 @@ module top_tb;
   `include "top_tb_trace.svh"
   `include "top_tb_scenarios.svh"
   `include "top_tb_weights.svh"
+  `include "top_tb_holds.svh"
   `include "top_tb_socket.svh"
 
   // ==========================================================================

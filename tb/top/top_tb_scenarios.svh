@@ -196,16 +196,7 @@
 
     reg_read(32'h0000, value);
     if (value != 32'h5250_5357) tb_error($sformatf("ID register %h", value));
-
-    // worker addresses and port settings
-    for (int w = 0; w < WORKERS; w++) begin
-      reg_write(32'h0200 + 4 * w + 0, 32'(worker_mac(w) >> 32));
-      reg_write(32'h0200 + 4 * w + 1, worker_mac(w)[31:0]);
-      reg_write(32'h0200 + 4 * w + 2, worker_ip(w));
-      reg_write(32'h0200 + 4 * w + 3, 32'(worker_udp(w)));
-    end
-    for (int p = 0; p < PORTS; p++)
-      reg_write(32'h0100 + 32'h20 * p, {23'd0, 1'b1, 4'd0, 3'(default_port[p]), forward_other[p]});
+    configure_ports();
 
     // buffer settings other than the reset values, for diagnosis only
     if ($value$plusargs("buffer_shift=%d", value)) reg_write(32'h0010, value);
@@ -222,6 +213,18 @@
     if (value[0] != 1'b1) tb_error($sformatf("ENGINE_STATUS %h after start", value));
     fill_sessions();
     $display("%t bring-up done, %0d host commands", $time, host_commands);
+  endtask
+
+  // Worker addresses and port settings, which every reset pin clears
+  task automatic configure_ports();
+    for (int w = 0; w < WORKERS; w++) begin
+      reg_write(32'h0200 + 4 * w + 0, 32'(worker_mac(w) >> 32));
+      reg_write(32'h0200 + 4 * w + 1, worker_mac(w)[31:0]);
+      reg_write(32'h0200 + 4 * w + 2, worker_ip(w));
+      reg_write(32'h0200 + 4 * w + 3, 32'(worker_udp(w)));
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write(32'h0100 + 32'h20 * p, {23'd0, 1'b1, 4'd0, 3'(default_port[p]), forward_other[p]});
   endtask
 
   task automatic traffic(input int size, input int rate);
@@ -1357,6 +1360,8 @@
       "engine_reset_trace": scenario_engine_reset_trace();
       "mac_control":       scenario_mac_control();
       "host_init_refused": scenario_host_init_refused();
+      "pin_reset_in_flight": scenario_pin_reset_in_flight();
+      "quota_pin_hold":    scenario_quota_pin_hold();
       default: begin
         tb_error($sformatf("unknown scenario %s", scenario));
         finish_run();

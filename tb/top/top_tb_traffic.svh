@@ -173,6 +173,57 @@
 
   answer_t answers [PORTS][$];
 
+  // Answers of the sessions listed here are kept at their worker until a
+  // scenario releases them.
+  bit      answer_kept [logic [63:0]];
+  answer_t kept_answers [logic [63:0]][$];
+
+  function automatic void release_answer(input logic [63:0] key, input bit newest);
+    answer_t a;
+    if (!kept_answers.exists(key) || kept_answers[key].size() == 0) begin
+      tb_error($sformatf("no answer of session %h kept at a worker", key));
+      return;
+    end
+    a = newest ? kept_answers[key].pop_back() : kept_answers[key].pop_front();
+    a.due = $realtime;
+    answers[a.worker / 8].push_back(a);
+  endfunction
+
+  // One request of a chosen session, queued at its client's PHY
+  task automatic send_request(input int port, input logic [63:0] key);
+    bytes_t f;
+    int     id;
+    id = new_id(port);
+    f = request_frame(port, key, id, 64);
+    record(id, port, K_REQUEST, f);
+    request_by_tag[(port << 16) | (id & 16'hFFFF)] = id;
+    send_frame(port, f, id);
+    sent_count[port][K_REQUEST]++;
+  endtask
+
+  // Decisions of one chosen session at the engine boundary, with the RTL's
+  // trace record of each
+  typedef struct {
+    int            kind;
+    decision_t     decision;
+    trace_record_t record;
+    bit            traced;
+  } watched_t;
+
+  bit          watch_on = 1'b0;
+  logic [63:0] watched_key = '0;
+  watched_t    watched [$];
+
+  function automatic void watch_decision(input packet_op_t op, input decision_t d);
+    watched_t w;
+    w.kind = int'(op.kind);
+    w.decision = d;
+    w.traced = dut.u_engine.trace_valid && (dut.u_engine.trace.kind == TR_REQUEST ||
+                                            dut.u_engine.trace.kind == TR_RESPONSE);
+    w.record = dut.u_engine.trace;
+    watched.push_back(w);
+  endfunction
+
   // ==========================================================================
   // Generators and receivers
   // ==========================================================================
@@ -350,7 +401,8 @@
         a.worker = worker;
         a.request = f;
         a.size = frame_size[port] != 0 ? frame_size[port] : pick_size(port, STREAM_WORKER + port);
-        answers[port].push_back(a);
+        if (answer_kept.exists(frames[id].key)) kept_answers[frames[id].key].push_back(a);
+        else                                    answers[port].push_back(a);
       end
     end
     expect_data.delete(id);
@@ -395,6 +447,7 @@
     item = rtl_ops.pop_front();
     id = item.id;
     decided_frame = id;
+    if (watch_on && item.op.key == watched_key) watch_decision(item.op, d);
     if (d.handle != item.op.handle || d.kind != item.op.kind)
       tb_error($sformatf("decision %s for operation handle %0d kind %0d", decision_text(d), item.op.handle,
                          item.op.kind));
