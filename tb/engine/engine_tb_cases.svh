@@ -5,7 +5,10 @@
   // ==========================================================================
   // Script language
   // ==========================================================================
-  // key NAME random | value HEX | row0 ROW | same0 OTHER | same OTHER
+  // key NAME random | value HEX | row0 ROW | same0 OTHER | same OTHER | mark OTHER
+  //                                  mark: way 0 row that differs from the
+  //                                  other key's in bit 10 alone, so the two
+  //                                  share a dispatch mark
   // request NAME [OUTCOME]
   // response NAME [OUTCOME]          oldest held response of the session,
   //                                  waiting for its request's decision
@@ -134,6 +137,8 @@
             end
             "same0": if (case_key(word[3], other, line))
               case_keys[word[1]] = key_for_row0(next_key(), tb_hash(0, other));
+            "mark": if (case_key(word[3], other, line))
+              case_keys[word[1]] = key_for_row0(next_key(), tb_hash(0, other) ^ 1024);
             "same": if (case_key(word[3], other, line)) begin
               if (case_null_next >= null_keys.size()) tb_error("case: no null keys left");
               else case_keys[word[1]] = other ^ null_keys[case_null_next++];
