@@ -1549,10 +1549,10 @@ module dispatch_engine
   // --------------------------------------------------------------------------
   // Insert hold
   // --------------------------------------------------------------------------
-  // Kept through the soft reset and loaded when its pass advances the
-  // generations, because responses to requests from before it can still
-  // match a new entry. The pin clears it. It is lowered in the slot 0 cycle
-  // after the epoch step, as the epoch is seen at issue.
+  // Loaded by the pin, and kept through the soft reset and loaded again when
+  // its pass advances the generations, because responses to requests from
+  // before a reset can still match a new entry. It is lowered in the slot 0
+  // cycle after the epoch step, as the epoch is seen at issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) epoch_step_q <= 1'b0;
     else        epoch_step_q <= slot3 && epoch_count_next >= {1'b0, epoch_frames};
