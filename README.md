@@ -831,12 +831,19 @@ commit that made it.
    and the power-up hold itself is run only by `held:mixed` and
    `held:collide` (the engine scenarios with the hold kept), by the reset
    pin cases `engine_pin_reset_in_flight` and `pin_reset_in_flight`, by
-   the netlist smoke test and by the Icarus run, which force nothing.
+   the netlist smoke test and by the Icarus run, which force nothing. The
+   short `held:` runs of CI end before the hold's 100 epochs, so only their
+   full-length runs reach its release, and `held:collide` has no failed
+   insert on seed 1. The RTL clear relies on Verilator's `release` of a
+   flop, which keeps what the edge computed from the forced 0, where the
+   standard keeps the forced value until the next assignment.
 61. Neither Murphi model checks the forwarding of a dispatch mark: the
    message model decides atomically, and the pipeline model has no marks.
    The mark of the packet decision before is forwarded in the RTL from a
-   copy of the last mark, and only the engine bench's agreement with the
-   reference model checks it.
+   copy of the last mark. The engine case `engine_mark_forward` issues a
+   failed insert and a new session of the same mark in consecutive frames,
+   and the planted fault `mark_forward` of the engine table (forwarding
+   off) fails it and no other case of the CI list.
 62. The message model checks INSERT_FAIL only without the sweeper and
    time, so never with a mark or hold that runs out (`table_insert_pin`
    with the sweeper did not finish in 300 s, more than 30 million states),
@@ -846,6 +853,14 @@ commit that made it.
    builds: it writes an entry field `count` that the labelled counts
    replaced. The target is in neither CI nor the release run, and the
    engine bench runs the engine against the model in its place.
+64. `make engine-tb-release1-build`, and with it `engine-tb-digests`, does
+   not build: the bench names `COUNT_LIMIT`, which the package of release
+   1.0 lacks. The release 1 digests in `tests/cases/release1_digests.txt`
+   can therefore not be made again, and the bench's guards for the release
+   1 engine are not compiled.
+65. The top-level scenarios `pin_reset_in_flight` and `quota_pin_hold` are
+   not in the random-start list of CI (top-tb-random) or in the stimulus
+   digest check.
 
 ## Rule Changes
 
