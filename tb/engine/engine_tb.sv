@@ -489,6 +489,11 @@ module engine_tb;
     longint          dispatch_cycle;
   } ledger_item_t;
 
+  typedef struct {
+    longint unsigned key;
+    longint          engine_cycle;
+  } taken_op_t;
+
   queued_op_t    op_queue [$];
   accepted_op_t  model_pending [$];
   accepted_op_t  rtl_pending [$];
@@ -509,6 +514,7 @@ module engine_tb;
   bit            op_presented = 1'b0;
   queued_op_t    op_current;
   bit            op_taken = 1'b0;
+  taken_op_t     recent_taken [$];
 
   // ==========================================================================
   // Cycle counts
@@ -791,6 +797,8 @@ module engine_tb;
       accepted.eligible = '0;
       rtl_pending.push_back(accepted);
       op_taken = 1'b1;
+      recent_taken.push_back('{op_current.op.key, engine_cycle});
+      if (recent_taken.size() > 16) void'(recent_taken.pop_front());
       ops_accepted++;
     end
     if (op_valid && m_op_ready) begin

@@ -9,7 +9,12 @@
   //                                  mark: way 0 row that differs from the
   //                                  other key's in bit 10 alone, so the two
   //                                  share a dispatch mark
+  //                                  random, row0, same0 and mark take a
+  //                                  trailing port PORT, the session's
+  //                                  ingress port
   // request NAME [OUTCOME]
+  // consecutive NAME OTHER           the latest operations of the two taken
+  //                                  in the packet slots of consecutive frames
   // response NAME [OUTCOME]          oldest held response of the session,
   //                                  waiting for its request's decision
   // response_newest NAME [OUTCOME]   newest held response of the session
@@ -61,6 +66,18 @@
   function automatic int outcome_code(input int kind, input string name);
     for (int i = 0; i < 10; i++) if (outcome_name(kind, i) == name) return i;
     return -2;
+  endfunction
+
+  // A new key on the given way 0 row, entering on the given port unless it
+  // is negative
+  function automatic longint unsigned key_on_row0(input int row, input int port, input int line);
+    longint unsigned key;
+    for (int tries = 0; tries < 256; tries++) begin
+      key = key_for_row0(next_key(), row);
+      if (port < 0 || key_port(key) == port) return key;
+    end
+    tb_error($sformatf("case line %0d: no key of port %0d found on row %0d", line, port, row));
+    return key;
   endfunction
 
   function automatic bit case_key(input string name, output longint unsigned key, input int line);
@@ -125,20 +142,27 @@
       command = word[0].len() == 0 || word[0].substr(0, 0) == "#" ? "" : word[0];
       case (command)
         "key": begin
+          int port = -1;
+          int option = word[2] == "random" ? 3 : 4;
+          if (word[option] == "port" && word[2] inside {"random", "row0", "same0", "mark"} &&
+              word[option + 1].len() == 1 && word[option + 1][0] inside {["0":"7"]})
+            port = word[option + 1].atoi();
+          if (word[option] != "" && port < 0)
+            tb_error($sformatf("case line %0d: key option %s %s", line, word[option], word[option + 1]));
           case (word[2])
-            "random": case_keys[word[1]] = next_key();
+            "random": case_keys[word[1]] = port < 0 ? next_key() : key_of_port(port);
             "value": begin
               void'($sscanf(word[3], "%h", key));
               case_keys[word[1]] = key;
             end
             "row0": begin
               void'($sscanf(word[3], "%d", number));
-              case_keys[word[1]] = key_for_row0(next_key(), number);
+              case_keys[word[1]] = key_on_row0(number, port, line);
             end
             "same0": if (case_key(word[3], other, line))
-              case_keys[word[1]] = key_for_row0(next_key(), tb_hash(0, other));
+              case_keys[word[1]] = key_on_row0(tb_hash(0, other), port, line);
             "mark": if (case_key(word[3], other, line))
-              case_keys[word[1]] = key_for_row0(next_key(), tb_hash(0, other) ^ 1024);
+              case_keys[word[1]] = key_on_row0(tb_hash(0, other) ^ 1024, port, line);
             "same": if (case_key(word[3], other, line)) begin
               if (case_null_next >= null_keys.size()) tb_error("case: no null keys left");
               else case_keys[word[1]] = other ^ null_keys[case_null_next++];
@@ -187,6 +211,24 @@
           next.ledger_id = -1;
           next.expect_outcome = code;
           op_queue.push_back(next);
+        end
+
+        "consecutive": if (case_key(word[1], key, line) && case_key(word[2], other, line)) begin
+          longint first = -1;
+          longint second = -1;
+          foreach (recent_taken[i]) begin
+            if (recent_taken[i].key == key) first = recent_taken[i].engine_cycle - INIT_CYCLES;
+            if (recent_taken[i].key == other) second = recent_taken[i].engine_cycle - INIT_CYCLES;
+          end
+          if (first < 0 || second < 0)
+            tb_error($sformatf("case line %0d: %s or %s not among the last operations taken", line, word[1], word[2]));
+          else begin
+            $display("%t case line %0d: %s taken in frame %0d slot %0d, %s in frame %0d slot %0d", $time, line,
+                     word[1], first / 4, first % 4, word[2], second / 4, second % 4);
+            if (first % 4 != 0 || second != first + 4)
+              tb_error($sformatf("case line %0d: %s and %s not taken in the packet slots of consecutive frames", line,
+                                 word[1], word[2]));
+          end
         end
 
         "frames": begin
