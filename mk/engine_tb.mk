@@ -44,7 +44,8 @@ ENGINE_TB_CI_TESTS  = insert_storm trickle_inserts evict_race overload_spill res
                       case:engine_table_write_digest case:engine_pin_wrap_spill case:engine_pin_epoch_kept \
                       busy_lost_response case:murphi_reset_in_flight \
                       case:engine_count_zero_response case:engine_quota_pin_hold case:engine_insert_fail_pin_hold \
-                      case:engine_pin_reset_in_flight held:mixed held:collide case:engine_mark_forward
+                      case:engine_pin_reset_in_flight held:mixed held:collide case:engine_mark_forward \
+                      case:engine_mark_forward_quota
 
 .PHONY: engine-tb-build engine-tb-ci engine-tb-short engine-tb-full engine-tb-coverage engine-tb-coverage-runs \
         engine-tb-coverage-report engine-tb-fill engine-tb-mutants
