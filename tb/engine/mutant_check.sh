@@ -23,7 +23,8 @@ spill_on_fallback@rtl/engine/dispatch_engine.sv@s/eligible_count_q\[5\] <= fallb
 decrement_at_zero@rtl/engine/dispatch_engine.sv@s/current_down = late_hit_entry_q.current == '0 ? '0 : late_hit_entry_q.current - 7'd1;/current_down = late_hit_entry_q.current - 7'd1;/@case:engine_outcomes slow_responses case:engine_count_zero_response
 move_in_flight@rtl/engine/dispatch_engine.sv@s/else if (late_idle)                     late_outcome = RQ_MOVE;/else if (1'b1)                     late_outcome = RQ_MOVE;/@overload_spill
 read_without_oe@rtl/host/usb_fifo_port.sv@0,/oe_n_d           = 1'b0;/s//oe_n_d           = 1'b1;/@host_table
-mark_forward@rtl/engine/dispatch_engine.sv@s/if (last_mark_q \&\& last_mark_row_q/if (1'b0 \&\& last_mark_q \&\& last_mark_row_q/@case:engine_mark_forward
+mark_forward@rtl/engine/dispatch_engine.sv@s/if (last_mark_q \&\& last_mark_row_q/if (1'b0 \&\& last_mark_q \&\& last_mark_row_q/@case:engine_mark_forward case:engine_mark_forward_quota
+mark_forward_serial@rtl/engine/dispatch_engine.sv@s/mark_word = {1'b1, last_mark_serial_q};/mark_word = {1'b1, 16'd0};/@case:engine_mark_forward_quota
 model_move_in_flight@model/src/engine_model.cpp@s/if (target >= 0 \&\& idle) {/if (target >= 0) {/@overload_spill
 model_no_fallback@model/src/engine_model.cpp@s/op.eligible != 0 ? op.eligible : op.healthy/op.eligible/@overload_all case:engine_overload_all
 model_decrement_at_zero@model/src/engine_model.cpp@s/if (counted != 0 \&\& counted != kCountUnknown) --counted;/if (counted != kCountUnknown) --counted;/@slow_responses case:engine_outcomes case:engine_count_zero_response
