@@ -840,10 +840,13 @@ commit that made it.
 61. Neither Murphi model checks the forwarding of a dispatch mark: the
    message model decides atomically, and the pipeline model has no marks.
    The mark of the packet decision before is forwarded in the RTL from a
-   copy of the last mark. The engine case `engine_mark_forward` issues a
-   failed insert and a new session of the same mark in consecutive frames,
-   and the planted fault `mark_forward` of the engine table (forwarding
-   off) fails it and no other case of the CI list.
+   copy of the last mark. The engine cases `engine_mark_forward` and
+   `engine_mark_forward_quota` issue a failed insert or a QUOTA dispatch and
+   a new session of the same mark in consecutive frames, and check that
+   timing. The planted fault `mark_forward` of the engine table (forwarding
+   off) fails both and no other run of the CI list. Only
+   `engine_mark_forward_quota` runs the epoch serial past 100 first, so only
+   it catches `mark_forward_serial` (the forwarded serial replaced by 0).
 62. The message model checks INSERT_FAIL only without the sweeper and
    time, so never with a mark or hold that runs out (`table_insert_pin`
    with the sweeper did not finish in 300 s, more than 30 million states),
