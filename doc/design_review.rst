@@ -1094,7 +1094,11 @@ yet written or not yet passing.
        engine_quota_pin_hold and engine_insert_fail_pin_hold, top-level
        scenario quota_pin_hold and the engine bench ledger's pin check,
        which now counts these requests (CI); the cases fail on the RTL
-       without the marks. Reference model unit test insert_fail.
+       without the marks. Engine testbench cases engine_mark_forward and
+       engine_mark_forward_quota reach the forwarding of a mark to the next
+       packet decision, and the planted faults mark_forward and
+       mark_forward_serial fail them. Reference model unit test
+       insert_fail.
    * - DR-52
      - A hold at a count overflow (current count 126) is counted in no
        counter and has no trace record or field of its own, so a capture
