@@ -297,10 +297,12 @@ module dispatch_engine
   operation_t         read_op;
   operation_t         weight_op;
   operation_t         match_op;
+  operation_t         mark_op;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign hash_op   = op_q[1];
   assign read_op   = op_q[2];
+  assign mark_op   = op_q[4];
   assign weight_op = op_q[5];
   assign match_op  = op_q[6];
 
@@ -1579,6 +1581,9 @@ module dispatch_engine
   logic [15:0]          epoch_serial_q;
   logic                 mark_we;
   logic [MARK_BITS-1:0] mark_waddr;
+  logic [MARK_BITS-1:0] mark_read_row;
+  logic [MARK_BITS-1:0] mark_decide_row;
+  logic [MARK_BITS-1:0] mark_late_row;
   logic [16:0]          mark_wdata;
   logic [16:0]          mark_rdata;
   logic                 mark_write;
@@ -1593,6 +1598,11 @@ module dispatch_engine
     else if (epoch_step_q) epoch_serial_q <= epoch_serial_q + 16'd1;
   end
 
+  // Icarus cannot take a part select of an unpacked element's packed row
+  assign mark_read_row   = MARK_BITS'(row_q[4][0]);
+  assign mark_decide_row = MARK_BITS'(row_q[7][0]);
+  assign mark_late_row   = MARK_BITS'(row_q[8][0]);
+
   assign mark_write = late_active && !late_op.response && !late_hit_q && count_q[8] != '0 &&
                       (late_refused_q || late_fail_q);
 
@@ -1604,7 +1614,7 @@ module dispatch_engine
       mark_wdata = '0;
     end else begin
       mark_we    = mark_write;
-      mark_waddr = row_q[8][0][MARK_BITS-1:0];
+      mark_waddr = mark_late_row;
       mark_wdata = {1'b1, epoch_serial_q};
     end
   end
@@ -1617,8 +1627,8 @@ module dispatch_engine
     .we    (mark_we),
     .waddr (mark_waddr),
     .wdata (mark_wdata),
-    .re    (op_q[4].packet),
-    .raddr (row_q[4][0][MARK_BITS-1:0]),
+    .re    (mark_op.packet),
+    .raddr (mark_read_row),
     .rdata (mark_rdata)
   );
 
@@ -1631,14 +1641,14 @@ module dispatch_engine
 
   always_ff @(posedge clk) begin
     if (mark_write) begin
-      last_mark_row_q    <= row_q[8][0][MARK_BITS-1:0];
+      last_mark_row_q    <= mark_late_row;
       last_mark_serial_q <= epoch_serial_q;
     end
   end
 
   always_comb begin
     mark_word = mark_rdata;
-    if (last_mark_q && last_mark_row_q == row_q[7][0][MARK_BITS-1:0]) mark_word = {1'b1, last_mark_serial_q};
+    if (last_mark_q && last_mark_row_q == mark_decide_row) mark_word = {1'b1, last_mark_serial_q};
     mark_age  = epoch_serial_q - mark_word[15:0];
     mark_held = mark_word[16] && mark_age < 16'(HOLD_EPOCHS);
   end
