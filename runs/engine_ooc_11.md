@@ -11,8 +11,10 @@ static placer, 67 MHz, two-hour time-out) on two netlists:
   context but never routed;
 - after: commit af9372a, the same RTL with the dispatch marks (a 1,024 × 17
   SRAM, its forwarding copy and the 16-bit epoch serial) and the insert hold
-  loaded by the reset pin. Later commits change the engine RTL only in a
-  comment.
+  loaded by the reset pin. Commit 4513397 takes the mark SRAM's rows and
+  read enable through aliases for Icarus, the same logic, which synthesizes
+  to 25,439 LUT4 and otherwise the figures below; it was not placed out of
+  context.
 
 Seeds 1, 2 and 4 of each ran side by side, six jobs at once, beside Murphi
 runs and Verilator builds at a load of 6 to 25 on 15 cores. Seed 3 was not
