@@ -81,9 +81,19 @@ changes the following against release 2.1 (commit 5cdfa73):
   which the sweeper rotates, and a pin change keeps the pin epoch. A lost
   count, a re-pin of a busy entry and a count overflow hold the entry for
   100 epochs, and so does every insert within 100 epochs of an
-  uncorrectable row or an engine soft reset (specification, sections 5.1,
-  5.2, 8.4, 10.2 and 10.3, design review DR-42 to DR-52). The former
-  protocol limits are closed, and their cases pass in CI.
+  uncorrectable row or any reset (specification, sections 5.1, 5.2, 8.4,
+  10.2 and 10.3, design review DR-42 to DR-52). The former protocol limits
+  are closed, and their cases pass in CI.
+- A request dispatched with label 0 by QUOTA or INSERT_FAIL writes its
+  key's dispatch mark, and a new entry whose mark is under 100 epochs old
+  is inserted held, so its pin does not move by MOVE while that request is
+  in flight (specification, sections 8.4 and 8.7, DR-51). The 1,024 marks
+  take one block RAM.
+- The reset pin and a loss of PLL lock load the insert hold with 100, as
+  the engine soft reset does, so a response from before the reset finds
+  OLD_PIN against an entry inserted after it (sections 5.2, 10.3 and 14,
+  DR-45). Every session that is new in the first 100 epochs after a reset,
+  power-up included, is held.
 - HOST_TIMEOUTS counts only engine accesses that timed out, not those
   refused at once.
 - The digest of a table write's trace record is the whole 16-bit location.
@@ -152,12 +162,11 @@ commit that made it.
 | release 2 at reset values against release 1 | the table protocol of release 2.2 changes the entry word, and the route tags and trace records wherever a pin changes, a count is rotated, lost or at its limit, or an insert falls under the insert hold. Over 1,000,000 cycles of random traffic on seeds 1 to 3 the model equals the model of commit e4836d2 on every output of every cycle up to its first difference, which must be one that the table protocol makes (a pin epoch or outcome, a lost-count sweep record of one release alone, or a table word), and a planted weight fails the comparison. Of the 192 release 1 runs (32 scenarios and cases, seeds 1 to 3, short and full length) the runs listed with their reasons in `tests/cases/release1_changed.txt` differ from their release 1 digests, and every other run matches both digests, 13 scenarios and cases on every seed and length among them; a listed run whose streams still match fails | `make model-test` (CI step model-unit); the 192 runs on commit 068b975, whose RTL and model are those of 4c032aa |
 | capacity weights | shares of new sessions and mean loads per unit of weight within ±10 % for weights 1, 2, 4 and 8 (+5.3, +3.8, +1.2 and −0.7 % of share at Λ = 29.07, seed 1); spills at exactly THRESHOLD × *w* and decisions during the walk equal to the model; a retire on the edge before the decision changes the pick as in the model (DR-15) | `runs/engine_tb_4.md` |
 | session quota | every QUOTA request dispatched with pin epoch 0 and counted per port; quotas lowered in mid-traffic, evictions freeing quota, a double error at the quota (DR-16) and the count restored by an engine reset; `weights_quota` at 64-byte line rate on all ports with 7,727 to 7,989 QUOTA decisions a run, every frame forwarded and every readout equal to the model, seeds 1 to 3 | `runs/engine_tb_4.md`; `runs/release_run_7.md`, commit b6af813 |
-| engine and tracker growth under a tenth | 8.0 % in LUT4 (25,150 against 23,285), no block RAM, DSP, pin or clock added; flip-flops and CCU2C grew by more (known issue 34). With the labelled counts the engine synthesizes to 25,297 LUT4 out of context (8.6 %), synthesis only | `runs/engine_ooc_9.md`; `make engine-synth` on commit 04a8d6d |
+| engine and tracker growth under a tenth | 9.3 % in LUT4 (25,439 against 23,285) with the labelled counts and the dispatch marks, 8.8 % before the marks (25,338); the marks add one block RAM (98 DP16KD with the table's 96 and the period counts'), no DSP, pin or clock; flip-flops and CCU2C grew by more (known issue 34). The weights and quota alone gave 8.0 % (25,150) | `runs/engine_ooc_11.md`, `make engine-synth` on commits c5281c8, af9372a and 4513397; `runs/engine_ooc_9.md` |
 | session count in the protocol model | Murphi `table_quota` (without the sweeper and time) and `table_clients` pass with the invariant that SESSIONS equals the valid entries of a client plus its lost rows; `weak_count_stash` and `weak_count_mover`, which miscount a stash insert and a mover step, fail it | protocol models document, sections 2.5 and 4; `make model` on commit 06bdeb1 |
-| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, and the session ledger checking SESSIONS after every decision, in the 48 scenarios and cases of the CI list (`ENGINE_TB_CI_TESTS` in `mk/engine_tb.mk`): the 32 of release 1, the 8 of release 2.0 (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`), `engine_port_clear_candidate`, `murphi_lost_row_in_flight`, and `engine_table_write_digest`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response`; the 32 release 1 scenarios and cases also on seeds 1 to 3 at short and full length | CI step engine-tb on commit 4c032aa (48 passed, 0 failed); the 192 release 1 runs on commit 068b975 |
+| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, and the session ledger checking SESSIONS after every decision, in the 55 scenarios and cases of the CI list (`ENGINE_TB_CI_TESTS` in `mk/engine_tb.mk`): the 32 of release 1, the 8 of release 2.0 (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`), `engine_port_clear_candidate`, `murphi_lost_row_in_flight`, `engine_table_write_digest`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight`, `engine_count_zero_response`, the cases of the pin move mend (`engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight`, `engine_mark_forward`, `engine_mark_forward_quota`) and `held:mixed` and `held:collide`, which keep the power-up insert hold; the 32 release 1 scenarios and cases also on seeds 1 to 3 at short and full length | CI step engine-tb on commit 4513397 (55 passed) |
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3, unchanged at the reset values of release 2; with a quota of 500 on ports 0 to 3, storm 7,423 / 7,578 / 7,321 and trickle 8,223 / 7,842 / 7,629 | `runs/engine_tb_fill.md`, commit c208520; `runs/engine_tb_4.md` |
-| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitations of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin` and `murphi_lost_row_in_flight` pass, and so do the new cases `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response`; the last catches the planted faults `decrement_at_zero` and `model_decrement_at_zero` | CI step engine-tb on commit 4c032aa; the 192 release 1 runs on commit 068b975 |
-| engine alone, about a third over 50 MHz | 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against 67 with the weights and quota (seed 3 did not finish routing, known issue 2); 25,150 LUT4, 14,449 FF, 96 + 1 DP16KD, no multiplier | `runs/engine_ooc_9.md` |
+| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, a request dispatched without an entry (QUOTA, INSERT_FAIL) under 99 epochs old among them, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitation of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin`, `murphi_lost_row_in_flight`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response` pass, the last catching the planted faults `decrement_at_zero` and `model_decrement_at_zero`. The cases `engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight` and `engine_mark_forward` and the top-level scenarios `pin_reset_in_flight` and `quota_pin_hold` fail on commit 2cde56e and pass (`runs/pin_move_mend_1.md`) | CI steps engine-tb and top-tb on commit 4513397 |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
 | top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, the clients on the wire for 100.00 % of the window at both sizes on every seed (at least 99.5 % required, design review DR-36); `mixed_sizes` 2.449, 2.398 and 2.354 Mpps, on the wire for 100.00, 100.00 and 99.61 % of the window | `runs/release_run_18.md`, commit 7b90673 |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
@@ -196,12 +205,13 @@ commit that made it.
 | MAC control frames | `mac_control`: a PAUSE of 0xFFFF quanta to the switch MAC address holds port 3, a PAUSE of zero quanta releases it, both count in PAUSE_RECEIVED alone, and a PFC frame and two other MAC control frames are never forwarded; it fails on the RTL of release 2.1 and passes on seeds 1 to 3. `mac_port_tb` catches the planted `own_address_ignored`, and `core_tb` checks that no MAC control frame is forwarded | top-level short runs on commit 624994d; CI steps top-tb and shell-unit; `make shell_io-selfcheck` |
 | HOST_TIMEOUTS | `host_init_refused`: a REG_READ during the initialization pass after the reset pin is answered with status 3 at once, and HOST_TIMEOUTS then reads 0; it fails on the RTL of release 2.1 and passes on seeds 1 to 3. `host_port_tb` counts an access that timed out | top-level short runs on commit 624994d; CI steps top-tb and host-unit |
 | table write digests | `engine_table_write_digest`: the config record of every TABLE_WRITE carries the whole 16-bit location as its digest, and the bench checks every config record against the written location | CI step engine-tb, commit 4c032aa |
-| protocol models | `make model` decides all 27 runs: 15 table runs and 2 pipeline runs pass, the stated limits `table_quota_lost` and `table_reset_pin` fail as they must, and 8 planted faults fail their checks | protocol models document, section 4; commit 06bdeb1 |
+| protocol models | `make model` decides all 34 runs: 19 table runs and 2 pipeline runs pass, `table_reset_pin`, `table_quota_pin`, `table_insert_pin` and `table_quota_pin_ageing` among them, the stated limit `table_quota_lost` fails as it must, and 12 planted faults fail their checks, four of them dropping the dispatch marks or the insert hold at the pin; the pin-moved check takes every request in flight | protocol models document, section 4; `make model` on commit aa86a89 (`formal/` unchanged since); `runs/pin_move_mend_1.md` |
 
 ### Open
 
 | item | state | cause and plan |
 |---|---|---|
+| engine alone, about a third over 50 MHz | with the dispatch marks 60.94 MHz on seed 1 and 72.07 MHz on seed 4 against 67, seed 2 not routed after 100 minutes; on the RTL before the marks (release run 18) 68.26 and 71.18 MHz on seeds 2 and 4, seed 1 not routed (`runs/engine_ooc_11.md`). The weights and quota alone gave 72.88, 74.82 and 71.39 MHz (`runs/engine_ooc_9.md`) | seed 1's worst path is the decision cycle's lookup, stash insert and write record into the forwarded view, 84 % route, which the marks do not touch; `clk_engine` in the full device is the closing figure. Not changed (known issue 2) |
 | `clk_sys` margin | 129.00 MHz on the committed seed 1 of release 2.2 (0.25 ns to spare), on port 1's receive FIFO write pointer from its synchronizer to the read side's fill compare across 28 columns; seed 2 at 126.31 MHz (0.08 ns), on trace link's readout flag through the host bridge and back (`runs/release_run_18.md`) | not changed (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
 | seed 4 of release 2.2 | misses `clk_sys` at 121.01 MHz on an egress reader decision that passes a `switch_core` LUT at (81,86) and comes back across the die, and `rgmii_rxc[2]` at 123.29 MHz on an input flop of port 2 at (32,78) whose logic was placed at (5,32) (`runs/release_run_18.md`) | the release rule asks for one of three other seeds and is met; a register at each egress reader for the `switch_core` signal would remove the first path. Not changed (known issue 1) |
@@ -247,7 +257,11 @@ commit that made it.
    design review DR-31 to DR-41.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
-   67 MHz (`runs/engine_ooc_9.md`). Seed 3 did not finish routing on a busy
+   67 MHz (`runs/engine_ooc_9.md`). With the labelled counts it routed at
+   68.26 and 71.18 MHz on seeds 2 and 4, and with the dispatch marks as well
+   at 60.94 and 72.07 MHz on seeds 1 and 4, one seed of each not routing in
+   100 minutes (`runs/engine_ooc_11.md`), so the engine alone now meets the
+   third over its clock on one seed of two that routed. Seed 3 did not finish routing on a busy
    host after 58 minutes, nor did the release 1 netlist on seed 3 after 86
    minutes, so the rule of two seeds of three rests on seeds 1 and 2. Run
    alone on its own core beside other work, seed 3 reached the target's
