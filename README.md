@@ -58,10 +58,12 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-Release 2.2 is the release run of commit 7b90673 (`runs/release_run_18.md`),
-whose RTL is that of commit 4c032aa, on the pins and clocks of release 1.0
-(empty diff of the LPF and `flow/clocks.txt` against commit e4836d2). It
-changes the following against release 2.1 (commit 5cdfa73):
+Release 2.2 changes the following against release 2.1 (commit 5cdfa73).
+The last two items, the dispatch marks and the insert hold at the reset
+pin, came after release run 18 of commit 7b90673 (`runs/release_run_18.md`),
+which laid out the others. The release run of commit 4513397, which has
+them all, is under way, and the figures below from release run 18 are of the
+RTL before them.
 
 - Every decision written into the decision FIFO before an engine soft reset
   is delivered and its frame forwarded. The FIFO's write side is on the
