@@ -85,7 +85,20 @@ both lengths, and at full length `trickle_inserts`, `host_table` and
 `trickle_inserts` at full length on seed 1 OLD_PIN_RESPONSES rose from 9 to
 6,011.
 
-## 4. Not Checked
+## 4. CI
+
+CI of a fresh clone of commit e3e423f failed two steps. host-tool-unit
+compares the committed model trace stream with a fresh one, and the insert
+after a failed insert of its key is now held (record 39, pin epoch 0); the
+stream was made again by its generator (commit 9c3f211). top-icarus could
+not compile the top level, because Icarus 13 aborts on a part select or
+member of an unpacked pipeline element in a port connection
+(`elab_expr.cc:2677`), which the mark SRAM's read address and enable were;
+they are taken through aliases in commit 4513397, the same logic. CI of a
+fresh clone of commit 4513397 passed 29 steps with the listed known miss in
+2,015 s, beside the release run of the same commit.
+
+## 5. Not Checked
 
 The mark forwarding is in neither Murphi model. INSERT_FAIL is model-checked
 only without the sweeper (`table_insert_pin` with it did not finish in
