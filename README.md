@@ -58,12 +58,10 @@ The host tool needs Python 3.11 and, for the board transport only, pyftdi.
 
 ## Status
 
-Release 2.2 changes the following against release 2.1 (commit 5cdfa73).
-The last two items, the dispatch marks and the insert hold at the reset
-pin, came after release run 18 of commit 7b90673 (`runs/release_run_18.md`),
-which laid out the others. The release run of commit 4513397, which has
-them all, is under way, and the figures below from release run 18 are of the
-RTL before them.
+Release 2.2 is the release run of commit 4513397 (`runs/release_run_19.md`),
+on the pins and clocks of release 1.0 (empty diff of the LPF and
+`flow/clocks.txt` against commit e4836d2). It changes the following against
+release 2.1 (commit 5cdfa73):
 
 - Every decision written into the decision FIFO before an engine soft reset
   is delivered and its frame forwarded. The FIFO's write side is on the
@@ -105,25 +103,26 @@ The documents give the USB output setup margin at the bridge as 2.67 ns
 frames, writes beyond a field or to unmapped addresses, and other rules of
 the register map and port counters.
 
-Release run 18 (`runs/release_run_18.md`): `make release` from a clean
-clone of commit 7b90673 with an empty build folder and nothing else on the
-host exited 0 after 6,463 s, and every step passed or was its listed known
-miss. The committed seed 1 and seeds 2 and 3 meet every clock with hold
-(`clk_sys` 129.00, 126.31 and 131.82 MHz); seed 4 misses `clk_sys` at
-121.01 MHz and port 2's receive clock at 123.29 MHz (known issue 1). Every
-crossing is within its bound, and the pad pins and delay taps pass, on all
-four seeds; the bitstream of seed 1 packs. Before routing, the flow moves
-each reset copy flop beside the inverter LUT that synthesis puts before its
-LSR loads (`flow/reset_copy_place.py`, clock and reset plan, section 3.5).
-The short and random-start top-level runs of seeds 1 to 3, the full-length
-runs of seed 3, every engine run, netlist smoke, the Icarus four-state run
-and line coverage (95.8 % of 4,747 lines top level, 96.6 % of 1,954 engine)
-pass. `pause_holdoff_mixed` fails at full length on seeds 1 and 2 and in the
-coverage build with the open isolation failure of known issue 42, and the
-release run judges these three as that listed miss. Release runs 16 and 17
-of the same RTL did not meet the release rule (`runs/release_run_16.md`,
-`runs/release_run_17.md`): seeds stopped at the two-hour limit, and reset
-copy and egress reader paths on seeds 2 and 4.
+Release run 19 (`runs/release_run_19.md`): `make release` from a clean
+clone of commit 4513397 with an empty build folder exited 0 after 7,419 s,
+with CI of the same commit beside it for 34 minutes, and every step passed
+or was its listed known miss. All four seeds meet every clock with hold
+(`clk_sys` 128.37, 132.15, 135.67 and 137.29 MHz, `clk_engine` 61.02 MHz or
+more). Every crossing is within its bound, and the pad pins and delay taps
+pass, on all four seeds; the bitstream of seed 1 packs. Before routing, the
+flow moves each reset copy flop beside the inverter LUT that synthesis puts
+before its LSR loads (`flow/reset_copy_place.py`, clock and reset plan,
+section 3.5). The short and random-start top-level runs of seeds 1 to 3,
+the full-length runs of seed 3, the new scenarios `pin_reset_in_flight` and
+`quota_pin_hold` on every seed, every engine run, netlist smoke, the Icarus
+four-state run and line coverage (95.7 % of 4,771 lines top level, 96.7 %
+of 1,978 engine) pass. `pause_holdoff_mixed` fails at full length on seeds
+1 and 2 and in the coverage build with the open isolation failure of known
+issue 42, and the release run judges these three as that listed miss.
+Release run 18 (`runs/release_run_18.md`) laid out the RTL before the
+dispatch marks and the reset pin hold from commit 7b90673 and met the
+release rule with seeds 1 to 3; release runs 16 and 17 of that RTL did not
+(`runs/release_run_16.md`, `runs/release_run_17.md`).
 
 Release 2.1 was the release run of commit 5b88ea1
 (`runs/release_run_15.md`): `make release` from a clean clone with an
@@ -161,7 +160,7 @@ commit that made it.
 
 | item | result | run |
 |---|---|---|
-| release 2 at reset values against release 1 | the table protocol of release 2.2 changes the entry word, and the route tags and trace records wherever a pin changes, a count is rotated, lost or at its limit, or an insert falls under the insert hold. Over 1,000,000 cycles of random traffic on seeds 1 to 3 the model equals the model of commit e4836d2 on every output of every cycle up to its first difference, which must be one that the table protocol makes (a pin epoch or outcome, a lost-count sweep record of one release alone, or a table word), and a planted weight fails the comparison. Of the 192 release 1 runs (32 scenarios and cases, seeds 1 to 3, short and full length) the runs listed with their reasons in `tests/cases/release1_changed.txt` differ from their release 1 digests, and every other run matches both digests, 13 scenarios and cases on every seed and length among them; a listed run whose streams still match fails | `make model-test` (CI step model-unit); the 192 runs on commit 068b975, whose RTL and model are those of 4c032aa |
+| release 2 at reset values against release 1 | the table protocol of release 2.2 changes the entry word, and the route tags and trace records wherever a pin changes, a count is rotated, lost or at its limit, or an insert falls under the insert hold or a dispatch mark. Over 1,000,000 cycles of random traffic on seeds 1 to 3 the model equals the model of commit e4836d2 on every output of every cycle up to its first difference, which must be one that the table protocol makes (a pin epoch or outcome, a lost-count sweep record of one release alone, or a table word), and a planted weight fails the comparison. Of the 192 release 1 runs (32 scenarios and cases, seeds 1 to 3, short and full length) the runs listed with their reasons in `tests/cases/release1_changed.txt` differ from their release 1 digests, and every other run matches both digests, among them the 7 scenarios and cases that no row of the list names, on every seed and length; a listed run whose streams still match fails. The dispatch marks hold inserts after a failed insert of the same mark, which added `insert_storm` and `murphi_insert_fail_pin` at both lengths and `trickle_inserts`, `host_table`, `stalls` and `secded_single` at full length to that list | `make model-test` (CI step model-unit); the engine runs of release run 19 (seeds 1 to 3, short and full length), commit 4513397; `runs/pin_move_mend_1.md` |
 | capacity weights | shares of new sessions and mean loads per unit of weight within ±10 % for weights 1, 2, 4 and 8 (+5.3, +3.8, +1.2 and −0.7 % of share at Λ = 29.07, seed 1); spills at exactly THRESHOLD × *w* and decisions during the walk equal to the model; a retire on the edge before the decision changes the pick as in the model (DR-15) | `runs/engine_tb_4.md` |
 | session quota | every QUOTA request dispatched with pin epoch 0 and counted per port; quotas lowered in mid-traffic, evictions freeing quota, a double error at the quota (DR-16) and the count restored by an engine reset; `weights_quota` at 64-byte line rate on all ports with 7,727 to 7,989 QUOTA decisions a run, every frame forwarded and every readout equal to the model, seeds 1 to 3 | `runs/engine_tb_4.md`; `runs/release_run_7.md`, commit b6af813 |
 | engine and tracker growth under a tenth | 9.3 % in LUT4 (25,439 against 23,285) with the labelled counts and the dispatch marks, 8.8 % before the marks (25,338); the marks add one block RAM (98 DP16KD with the table's 96 and the period counts'), no DSP, pin or clock; flip-flops and CCU2C grew by more (known issue 34). The weights and quota alone gave 8.0 % (25,150) | `runs/engine_ooc_11.md`, `make engine-synth` on commits c5281c8, af9372a and 4513397; `runs/engine_ooc_9.md` |
@@ -170,36 +169,36 @@ commit that made it.
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3, unchanged at the reset values of release 2; with a quota of 500 on ports 0 to 3, storm 7,423 / 7,578 / 7,321 and trickle 8,223 / 7,842 / 7,629 | `runs/engine_tb_fill.md`, commit c208520; `runs/engine_tb_4.md` |
 | no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, a request dispatched without an entry (QUOTA, INSERT_FAIL) under 99 epochs old among them, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitation of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin`, `murphi_lost_row_in_flight`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response` pass, the last catching the planted faults `decrement_at_zero` and `model_decrement_at_zero`. The cases `engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight` and `engine_mark_forward` and the top-level scenarios `pin_reset_in_flight` and `quota_pin_hold` fail on commit 2cde56e and pass (`runs/pin_move_mend_1.md`) | CI steps engine-tb and top-tb on commit 4513397 |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
-| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, the clients on the wire for 100.00 % of the window at both sizes on every seed (at least 99.5 % required, design review DR-36); `mixed_sizes` 2.449, 2.398 and 2.354 Mpps, on the wire for 100.00, 100.00 and 99.61 % of the window | `runs/release_run_18.md`, commit 7b90673 |
+| top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, the clients on the wire for 100.00 % of the window at both sizes on every seed (at least 99.5 % required, design review DR-36); `mixed_sizes` 2.449, 2.398 and 2.354 Mpps, on the wire for 100.00, 100.00 and 99.61 % of the window | `runs/release_run_19.md`, commit 4513397 |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
 | pause headroom (DR-1) | no headroom drop with the engine held in reset at 64, 65, 129 and 1,518 bytes, nor under incast (7,608 frames, seeds 1 and 2); headroom exact in the buffer unit testbench | `runs/top_tb_full.md`, `runs/top_tb_full_3.md`, `runs/top_tb_full_4.md`, `runs/buffer_tb_1.md` |
 | trace readouts match the model | wrapped rings of 1,024 and 4,096 records after register and pin triggers, every record read over the USB port equal to the model's trace stream, pre- and post-trigger split checked, seeds 1 to 3 | `runs/release_1_0.md`, commit b86b264 |
-| sustained trace rate | 11.92 to 11.96 M records/s at 64-byte line rate with refresh running, 0 lost, seeds 1 to 3 | `runs/release_run_18.md`, commit 7b90673 (`trace_rate_64`); `runs/release_1_0.md`, commit b86b264 |
-| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,196, 6,178 and 6,179 on seeds 1 to 3) and marked by gap records; a sweeper pass with port records loses 1,478 records in 82 gaps against about 1,460 stated (`trace-tb-stated-loss`, now a test) | `runs/release_run_18.md`, commit 7b90673 (`trace_overflow`); `runs/trace_link_register_1.md` |
+| sustained trace rate | 11.92 to 11.96 M records/s at 64-byte line rate with refresh running, 0 lost, seeds 1 to 3 | `runs/release_run_19.md`, commit 4513397 (`trace_rate_64`); `runs/release_1_0.md`, commit b86b264 |
+| records lost at a full FIFO | counted exactly (TRACE_LOST equals the records missing: 6,196, 6,178 and 6,179 on seeds 1 to 3) and marked by gap records; a sweeper pass with port records loses 1,478 records in 82 gaps against about 1,460 stated (`trace-tb-stated-loss`, now a test) | `runs/release_run_19.md`, commit 4513397 (`trace_overflow`); `runs/trace_link_register_1.md` |
 | `clk_sdram` reset alone | capture disarmed, settings kept, status 5 until the SDRAM is ready (about 110 µs), a readout cut by the reset completed with fill records, accesses up to the first cycle after the reset | `runs/top_tb_trace_1.md`, `runs/top_tb_full_4.md` (`sdram_reset`) |
 | SDRAM model | checks every command against the assumed figures and reports each of 26 planted violations | CI step sdram-model |
-| worker marked down within 1 ms | 0.9 to 9.0 µs after in-band link loss, 16.2 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_18.md`, commit 7b90673; `runs/top_tb_cable_pull.md` |
+| worker marked down within 1 ms | 0.9 to 9.0 µs after in-band link loss, 16.2 µs after RXC stops (`worker_loss`, seeds 1 to 3), 128.1 µs after a cable pull seen over MDIO only | `runs/release_run_19.md`, commit 4513397; `runs/top_tb_cable_pull.md` |
 | PHY set-up for fast link-down (DR-11) | every PHY written and read back before the poll; a PHY left in its standard mode takes 1,400 µs and fails the run | `runs/top_tb_cable_pull.md` |
 | pins | 167 of 365, every port with a site, an I/O standard and its bank; the pin and bank plan's tables equal their generator's output, and the netlist's I/O cells and delay taps equal the plan | CI steps pins and pins-netlist |
-| synthesis and pack | whole device: 47,598 LUT4, 5,003 CCU2C, 354 LUT RAM cells, 44,607 flip-flops, 187 of 208 DP16KD, 167 I/O, no multiplier; 63,192 of 83,640 logic cells placed (76 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_18.md`, commit 7b90673; CI step synth-pack |
-| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (5,929 s side by side; router1 5,438 s on seed 1, within the three-hour limit of a seed), each reset copy flop moved beside its inverter LUT before routing; the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_18.md`, commit 7b90673 |
-| `clk_sys` at 125 MHz, release rule | the committed seed 1 and seeds 2 and 3 meet every clock with hold: `clk_sys` 129.00, 126.31 and 131.82 MHz; seed 4 misses `clk_sys` at 121.01 MHz and `rgmii_rxc[2]` at 123.29 MHz (known issue 1); `make release-check`: committed seed met, crossings met, other seeds met 2 of 3, 4 of 4 reported. Seed 2 has 0.08 ns to spare | `runs/release_run_18.md`, commit 7b90673 |
-| `clk_engine` at 50 MHz in the full device | 60.13, 59.82, 69.89 and 63.61 MHz on seeds 1 to 4; the gated `matrix_clk` 197.16 MHz or more | `runs/release_run_18.md`, commit 7b90673 |
-| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 117.34, 111.59, 120.79 and 113.92 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 137.46 MHz or more against 125 on seeds 1 to 3 (seed 4: 123.29 MHz on port 2, known issue 1, 130.23 MHz or more on the others), `sdram_clk_fb` 213.63 MHz or more against 100, `usb_clkout` 108.78 MHz or more against 60, on every seed | `runs/release_run_18.md`, commit 7b90673 |
-| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_18.md`, commit 7b90673; `make cdc-selfcheck` |
-| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_18.md`, commit 7b90673 (`make release-io`); `make pad-flop-selfcheck` |
-| line coverage | top-level testbench 95.8 % of 4,747 lines of `rtl/` (every scenario at short length, seed 1; `pause_holdoff_mixed` fails in it, known issue 42), engine testbench 96.6 % of 1,954 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and not counted as unhit (`rpc_switch_top`: 15 of 15 lines hit) | `runs/release_run_18.md`, commit 7b90673 |
+| synthesis and pack | whole device: 47,628 LUT4, 5,024 CCU2C, 354 LUT RAM cells, 44,677 flip-flops, 188 of 208 DP16KD (one for the dispatch marks), 167 I/O, no multiplier; 63,272 of 83,640 logic cells placed (76 %), against 44,090 LUT4, 4,729 CCU2C, 39,954 flip-flops and 70 % in release 1.0; the lane, pad and reset copies (three roots) and the USB output registers each checked in the netlist, the reset copy roots read from `rpc_pkg` | `runs/release_run_19.md`, commit 4513397; CI step synth-pack |
+| full-device place and route | every one of seeds 1 to 4 routes with router1 with no hold violation (4,020 s side by side; router1 2,135 to 3,204 s a seed, within the three-hour limit of a seed), each reset copy flop moved beside its inverter LUT before routing; the bitstream of seed 1 packs; the pins and clocks are those of release 1.0 (empty diff of the LPF and `flow/clocks.txt` against e4836d2) | `runs/release_run_19.md`, commit 4513397 |
+| `clk_sys` at 125 MHz, release rule | all four seeds meet every clock with hold: `clk_sys` 128.37, 132.15, 135.67 and 137.29 MHz on seeds 1 to 4; `make release-check`: committed seed met, crossings met, other seeds met 3 of 3, 4 of 4 reported. Seed 1 has 0.21 ns to spare, and seed 3's `rgmii_rxc[1]` 0.10 ns (known issue 1) | `runs/release_run_19.md`, commit 4513397 |
+| `clk_engine` at 50 MHz in the full device | 67.01, 67.60, 61.02 and 65.39 MHz on seeds 1 to 4, with the dispatch marks; the gated `matrix_clk` 203.33 MHz or more | `runs/release_run_19.md`, commit 4513397 |
+| `clk_sdram`, receive, returned SDRAM and USB clocks | `clk_sdram` 123.58, 119.42, 125.42 and 119.90 MHz against 100 on seeds 1 to 4; every `rgmii_rxc` 134.84 MHz or more against 125 on seeds 1, 2 and 4 and 126.60 MHz or more on seed 3 (port 1, known issue 1), `sdram_clk_fb` 236.07 MHz or more against 100, `usb_clkout` 95.99 MHz or more against 60, on every seed | `runs/release_run_19.md`, commit 4513397 |
+| crossings | every crossing listed, synchronized and within its bound on seeds 1 to 4; the check seen to fail on a bound of 0.1 period | `runs/release_run_19.md`, commit 4513397; `make cdc-selfcheck` |
+| I/O budgets | positive setup and hold margins on RGMII receive and transmit, MDIO, SDRAM (returned-clock trace 0 to 2.5 ns) and USB, assumed figures marked; the USB outputs leave I/O registers (2.67 ns of setup margin at the bridge on the assumed figures); every pad pin that reaches fabric logic is listed (18 per seed, no USB output among them); the 66 delayed and 14 undelayed inputs match the pin plan on every seed; the checks seen to fail on stale USB rows, an unlisted pin and a wrong tap, and the output register check on three bad copies of `usb_io.sv` | `doc/io_budget.rst`; `runs/release_run_19.md`, commit 4513397 (`make release-io`); `make pad-flop-selfcheck` |
+| line coverage | top-level testbench 95.7 % of 4,771 lines of `rtl/` (every scenario at short length, seed 1; `pause_holdoff_mixed` fails in it, known issue 42), engine testbench 96.7 % of 1,978 lines. The 26 lines of `secded_encode.sv` and `secded_decode.sv` are left out: they lie in functions that Verilator evaluates only at elaboration, and the continuous assignments that hold the two modules' logic carry no line point, so the two modules are checked by the SECDED scenarios alone. The assertions of `mac_counters` are left out too. The reset copy root function (`sys_copy_roots`), in `rpc_pkg` and called in a localparam declaration, is taken as elaboration-only and not counted as unhit (`rpc_switch_top`: 15 of 15 lines hit) | `runs/release_run_19.md`, commit 4513397 |
 | planted faults | the drawn faults of `tests/mutations/table.csv` are caught in CI, m008 drawn in the rewritten USB sequencer among them; on the RTL of release 2.1 (commit a9aa549, the RTL of 5b88ea1) the engine (12 of 12), host port (10 of 10), counter bank (10 of 10), shell (15 of 15), SDRAM and trace (26 of 26) and buffer (9 of 9) tables are caught, and the top-level table catches 19 of 20, its row `usb_data_pad_reset_high` among them (`rest_skipped` survives, known issue 49). On commit 873f59f (the RTL of 4c032aa, the bench built with `--x-initial-edge`) the top-level table again catches 19 of 20, and `rest_skipped` survives (`runs/release_run_17.md`). Two rows that named lines of the USB port rewritten in commit 3b18ab2 were pointed at the new lines after they failed (host port fault 3, engine row `read_without_oe`). The host tool table (21 of 21) was last run on commit 6565c5f, with the same `sw/rpchost` | CI step planted-faults; `runs/release_run_15.md`, section 6 |
-| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors; planted X sources are caught | `runs/release_run_18.md`, commit 7b90673; CI step top-icarus |
+| four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors, with the insert hold that the power-up reset loads; planted X sources are caught | `runs/release_run_19.md`, commit 4513397; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
 | CI suite | `bash .ci/run` from a fresh clone of commit 4513397 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 2,015 s (34 min, beside the release run of the same commit); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The clone of commit e3e423f failed host-tool-unit, whose committed model trace stream the dispatch marks changed (made again by its generator in commit 9c3f211), and top-icarus, which could not compile the mark SRAM's port connections (commit 4513397). Commit 7b90673 passed 29 steps in 1,304 s with nothing else on the host | commit 4513397; commit e3e423f; commit 7b90673 |
-| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_18.md`, commit 7b90673; `make netlist-smoke` |
+| smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models, without the bench's clear of the power-up insert hold: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_19.md`, commit 4513397; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
 | lab host tool over the USB FIFO bridge | `rpchost` (specification, section 21; `doc/host_tool.rst`) drives the simulated switch through its socket mode in CI: bring-up, workers, weights and quotas read back, counters against the bench's counts, a known table entry, a wrapped trace capture decoded equal to the model's stream, status 5 during a capture, a `clk_sdram` reset during a readout reported as a lost capture (DR-18 to DR-22); the register map generated from the RTL package equals the specification's tables; 21 of 21 planted faults in a copy of the tool caught (`make host-tool-test-selfcheck`, run on commit 6565c5f). The board transport has never run (known issue 44) | CI steps host-tool-regmap, host-tool-unit and host-tool-sim, commit 6565c5f |
 | one stimulus per seed | the engine and top-level benches give one stimulus digest per seed in the plain, coverage and random-start builds; the release 1 digests are checked again in the engine coverage runs | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI step engine-tb-xinit |
-| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; the top level is built with `--x-initial-edge`, so that a reset low from time zero acts then, as in the device; without it every scenario of seed 3 failed on commit 4c032aa (release run 16) with the USB domain run from start values before its reset; with it the short list passes seed 3 (commit 873f59f) and seeds 1 to 3 in release runs 17 and 18; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
+| random start values | the engine testbench (every CI scenario and case), the top-level short list and every unit bench of `shell_io-tb` pass with `--x-initial unique` and `+verilator+rand+reset+2`, seeds 1 to 3, the engine equal to the model, in the runs named here; the top level is built with `--x-initial-edge`, so that a reset low from time zero acts then, as in the device; without it every scenario of seed 3 failed on commit 4c032aa (release run 16) with the USB domain run from start values before its reset; with it the short list passes seed 3 (commit 873f59f) and seeds 1 to 3 in release runs 17 to 19; the engine and top-level runs of seed 1 in CI | `runs/engine_tb_5.md`; `runs/top_tb_random_start_2.md`; CI steps engine-tb-xinit, top-tb-random and shell-unit |
 | trace checks that reach what they cover | the TRACE_READ wait for an empty slice reached (63 cycles); the sweeper pass loss checked against the bounds of section 18.1; every input delay tap read from the routed netlist of each seed and compared with the pin plan; the 153 flip-flops of the cfg bus stage copies counted; each seen to fail on a bad input | `runs/trace_checks_1.md`; `make release-io` |
 | trace register latency | every trace register access is counted from `reg_valid` to `reg_done` in the top-level bench: 17 or 18 cycles with `clk_sdram` running, 5 in reset (interface, section 4.2), seen to fail on bounds of 18 to 20 and 6 (DR-33) | CI step top-tb, commit 7cbf53a |
 | no reset of another domain taken as data | `make reset-use-check` finds 200 uses on the RTL of release 2.1 and none on the mended design; its self-check passes on a synchronized flag and on a request held in the counter's own clock, and fails on the flag taken directly, on a stale and an unparsed exemption row, on a netlist without `techmap` and on a missing netlist | `runs/reset_use_1.md`, commit ffa9b7f; CI step reset-use, commit 624994d |
@@ -214,25 +213,27 @@ commit that made it.
 | item | state | cause and plan |
 |---|---|---|
 | engine alone, about a third over 50 MHz | with the dispatch marks 60.94 MHz on seed 1 and 72.07 MHz on seed 4 against 67, seed 2 not routed after 100 minutes; on the RTL before the marks (release run 18) 68.26 and 71.18 MHz on seeds 2 and 4, seed 1 not routed (`runs/engine_ooc_11.md`). The weights and quota alone gave 72.88, 74.82 and 71.39 MHz (`runs/engine_ooc_9.md`) | seed 1's worst path is the decision cycle's lookup, stash insert and write record into the forwarded view, 84 % route, which the marks do not touch; `clk_engine` in the full device is the closing figure. Not changed (known issue 2) |
-| `clk_sys` margin | 129.00 MHz on the committed seed 1 of release 2.2 (0.25 ns to spare), on port 1's receive FIFO write pointer from its synchronizer to the read side's fill compare across 28 columns; seed 2 at 126.31 MHz (0.08 ns), on trace link's readout flag through the host bridge and back (`runs/release_run_18.md`) | not changed (known issue 1) |
+| `clk_sys` margin | 128.37 MHz on the committed seed 1 of release 2.2 (0.21 ns to spare), on the engine operation slice's accept path with a 2.90 ns hop across 48 rows; seed 3's `rgmii_rxc[1]` at 126.60 MHz (0.10 ns), on an `rgmii_io` receive flop to port 1's station crossing 34 rows away (`runs/release_run_19.md`) | not changed (known issue 1) |
 | USB receive FIFO read on `clk_sys` | on seed 3 of full-device run 22 (commit 3b18ab2) the FIFO's read logic by the USB pads drove the clock enable of its block RAM placed at (55,70): `clk_sys` 119.90 MHz (`runs/top_pnr_22.md`); met on every seed of release 2.1 | the RAM stage that removes the enable adds a cycle that changes the engine bench's release 1 digests (`runs/release_run_13.md`, DR-39); not changed (known issue 1) |
-| seed 4 of release 2.2 | misses `clk_sys` at 121.01 MHz on an egress reader decision that passes a `switch_core` LUT at (81,86) and comes back across the die, and `rgmii_rxc[2]` at 123.29 MHz on an input flop of port 2 at (32,78) whose logic was placed at (5,32) (`runs/release_run_18.md`) | the release rule asks for one of three other seeds and is met; a register at each egress reader for the `switch_core` signal would remove the first path. Not changed (known issue 1) |
-| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release runs 17 and 18); seeds 8 and 10 pass | the open isolation failure of known issue 42, which gives the steps of CI and of the release run that list it |
+| paths missed by seed 4 of release run 18 | `clk_sys` at 121.01 MHz on an egress reader decision that passes a `switch_core` LUT at (81,86) and comes back across the die, and `rgmii_rxc[2]` at 123.29 MHz on an input flop of port 2 at (32,78) whose logic was placed at (5,32) (`runs/release_run_18.md`); met on every seed of release run 19 | a register at each egress reader for the `switch_core` signal would remove the first path. Not changed (known issue 1) |
+| `pause_holdoff_mixed` | with the top-level bench built with `--x-initial-edge`, seed 1 holds off ports 4 and 5 once each through their received pages (short and full length, plain and coverage builds), and seed 2 at full length holds off port 2 by its own egress queue at a window demand of 98.79 % (release runs 17 to 19); seeds 8 and 10 pass | the open isolation failure of known issue 42, which gives the steps of CI and of the release run that list it |
 
 ### Known Issues
 
 1. `clk_sys` meets 125 MHz with little margin, and the limiting paths move
    with every change of the netlist or the placement. In release 2.2
-   (release run 18, commit 7b90673) the committed seed 1 has 0.25 ns to
-   spare (129.00 MHz) on port 1's receive FIFO write pointer, from its
-   synchronizer at (33,85) to the read side's fill compare at (5,86), and
-   seed 2 0.08 ns (126.31 MHz) on trace link's readout flag, which passes
-   the host bridge across the die and comes back. Seed 4 misses `clk_sys`
+   (release run 19, commit 4513397) every seed meets every clock, but the
+   committed seed 1 has 0.21 ns to spare (128.37 MHz) on the engine
+   operation slice's accept flop at (82,78), whose LUT at (75,40) feeds a
+   flop at (73,88) in a hop of 2.90 ns, and seed 3's `rgmii_rxc[1]` has
+   0.10 ns (126.60 MHz) on an `rgmii_io` receive flop at (13,52) whose
+   station crossing logic was placed at (5,86). On the RTL before the
+   dispatch marks (release run 18, commit 7b90673) seed 4 missed `clk_sys`
    at 121.01 MHz on an egress reader decision that passes a `switch_core`
    LUT at (81,86) and comes back across the die (a register at each egress
-   reader would remove it), and `rgmii_rxc[2]` at 123.29 MHz on an
-   `rgmii_io` input flop at (32,78) whose station crossing logic was placed
-   at (5,32). None of these paths is changed. Other known paths of the same
+   reader would remove it), and `rgmii_rxc[2]` at 123.29 MHz on a path of
+   the same kind as seed 3's here, and seed 2 had 0.08 ns on trace link's
+   readout flag. None of these paths is changed. Other known paths of the same
    kind, not changed: the host bridge's reply choice from `engine_link`'s
    response synchronizer (0.08 ns to spare on seed 1 of release 2.1); the
    USB receive FIFO's read logic driving the clock enable of its block RAM
@@ -243,19 +244,19 @@ commit that made it.
    count of a frame cut after four bytes. Active-high reset copies, which
    would remove the inverter LUTs that `flow/reset_copy_place.py` places
    beside their copy flops, stalled router1 on three seeds of four
-   (`runs/top_pnr_19.md`), a cause not found. Seed 1's router1 converges
-   slowly in a congested block of the engine's tracker and table pipeline
-   around (44,60): 5,438 s alone on the host, and not within two hours
-   beside other runs, so the limit of a seed is three hours. The logic
-   fills 76 % of the device (63,192 of 83,640 logic cells) against the 56 %
-   plan; the engine synthesizes to 25,297 LUT4 out of context (commit
-   04a8d6d) against 11,500 estimated. The port counters are held in one
+   (`runs/top_pnr_19.md`), a cause not found. Seed 1's router1 converged
+   slowly in run 18 in a congested block of the engine's tracker and table
+   pipeline around (44,60), 5,438 s alone on the host, and took 2,450 s in
+   run 19; the limit of a seed is three hours. The logic fills 76 % of the
+   device (63,272 of 83,640 logic cells) against the 56 % plan; the engine
+   synthesizes to 25,439 LUT4 out of context (commit 4513397) against
+   11,500 estimated. The port counters are held in one
    block RAM in place of flip-flops and a read multiplexer (interface
    specification, section 3.2), which saved 4,407 logic cells. The synthesized LUT4 count moves with
    the whole-device mapping rather than with the RTL, by up to 1,225 for a
    change of under 60 LUT4 in its own module (`runs/top_pnr_12.md`), a
    cause not found. The earlier release runs and the changes that followed
-   each are in `runs/release_run_8.md` to `runs/release_run_17.md` and
+   each are in `runs/release_run_8.md` to `runs/release_run_18.md` and
    design review DR-31 to DR-41.
 2. The engine out of context, with the capacity weights and the session
    quota, routed at 72.88, 74.82 and 71.39 MHz on seeds 1, 2 and 4 against
@@ -679,7 +680,7 @@ commit that made it.
    off ports 4 and 5 once each through their received pages, at short and
    full length and in the coverage build, and seed 2 at full length holds
    off port 2 by its own egress queue at a window demand of 98.79 %
-   (release runs 17 and 18); seed 3 and seeds 8 and 10 pass. A sweep of 40
+   (release runs 17 to 19); seed 3 and seeds 8 and 10 pass. A sweep of 40
    seeds on an earlier stimulus failed on 5 of them
    (`runs/pause_isolation_2.md`); it was not repeated on the present
    stimulus. CI step top-tb-holdoff-cases lists the short run of seed 1 as
