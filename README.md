@@ -165,9 +165,9 @@ commit that made it.
 | session quota | every QUOTA request dispatched with pin epoch 0 and counted per port; quotas lowered in mid-traffic, evictions freeing quota, a double error at the quota (DR-16) and the count restored by an engine reset; `weights_quota` at 64-byte line rate on all ports with 7,727 to 7,989 QUOTA decisions a run, every frame forwarded and every readout equal to the model, seeds 1 to 3 | `runs/engine_tb_4.md`; `runs/release_run_7.md`, commit b6af813 |
 | engine and tracker growth under a tenth | 9.3 % in LUT4 (25,439 against 23,285) with the labelled counts and the dispatch marks, 8.8 % before the marks (25,338); the marks add one block RAM (98 DP16KD with the table's 96 and the period counts'), no DSP, pin or clock; flip-flops and CCU2C grew by more (known issue 34). The weights and quota alone gave 8.0 % (25,150) | `runs/engine_ooc_11.md`, `make engine-synth` on commits c5281c8, af9372a and 4513397; `runs/engine_ooc_9.md` |
 | session count in the protocol model | Murphi `table_quota` (without the sweeper and time) and `table_clients` pass with the invariant that SESSIONS equals the valid entries of a client plus its lost rows; `weak_count_stash` and `weak_count_mover`, which miscount a stash insert and a mover step, fail it | protocol models document, sections 2.5 and 4; `make model` on commit 06bdeb1 |
-| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, and the session ledger checking SESSIONS after every decision, in the 55 scenarios and cases of the CI list (`ENGINE_TB_CI_TESTS` in `mk/engine_tb.mk`): the 32 of release 1, the 8 of release 2.0 (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`), `engine_port_clear_candidate`, `murphi_lost_row_in_flight`, `engine_table_write_digest`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight`, `engine_count_zero_response`, the cases of the pin move mend (`engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight`, `engine_mark_forward`, `engine_mark_forward_quota`) and `held:mixed` and `held:collide`, which keep the power-up insert hold; the 32 release 1 scenarios and cases also on seeds 1 to 3 at short and full length | CI step engine-tb on commit 4513397 (55 passed) |
+| engine, model agreement | every decision, trace record, host response and ready signal equal, table audits equal, and the session ledger checking SESSIONS after every decision, in the 55 scenarios and cases of the CI list (`ENGINE_TB_CI_TESTS` in `mk/engine_tb.mk`): the 32 of release 1, the 8 of release 2.0 (`weighted_share`, `weight_write`, `retire_candidate`, `quota_limit`, `quota_lowered`, `quota_sweep`, `quota_double_error`, `murphi_quota_lost_row`), `engine_port_clear_candidate`, `murphi_lost_row_in_flight`, `engine_table_write_digest`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight`, `engine_count_zero_response`, the cases of the pin move mend (`engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight`, `engine_mark_forward`, `engine_mark_forward_quota`) and `held:mixed` and `held:collide`, which keep the power-up insert hold; the 32 release 1 scenarios and cases also on seeds 1 to 3 at short and full length | CI step engine-tb on commit 4513397 (55 passed); `runs/release_run_19.md` |
 | first failed insert | RTL equals model: storm 6,565 / 6,885 / 7,338 entries, trickle (one new session every 16 frames) 7,629 / 7,120 / 7,431 entries, for key seeds 1 / 2 / 3, unchanged at the reset values of release 2; with a quota of 500 on ports 0 to 3, storm 7,423 / 7,578 / 7,321 and trickle 8,223 / 7,842 / 7,629 | `runs/engine_tb_fill.md`, commit c208520; `runs/engine_tb_4.md` |
-| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, a request dispatched without an entry (QUOTA, INSERT_FAIL) under 99 epochs old among them, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitation of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin`, `murphi_lost_row_in_flight`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response` pass, the last catching the planted faults `decrement_at_zero` and `model_decrement_at_zero`. The cases `engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight` and `engine_mark_forward` and the top-level scenarios `pin_reset_in_flight` and `quota_pin_hold` fail on commit 2cde56e and pass (`runs/pin_move_mend_1.md`) | CI steps engine-tb and top-tb on commit 4513397 |
+| no lost pin, no negative count | held by the engine testbench's own ledger in every scenario and case of the CI list, none of them a known miss: no pin moved with a request in flight, a request dispatched without an entry (QUOTA, INSERT_FAIL) under 99 epochs old among them, no count decremented at zero, no response counted against a count that it did not raise and no session lost with requests in flight. No scenario reaches the residual limitation of known issue 3. The former limit cases `murphi_late_response_reinsert`, `murphi_pin_wrap_disable`, `murphi_pin_wrap_repin`, `murphi_lost_row_in_flight`, `engine_pin_wrap_spill`, `engine_pin_epoch_kept`, `busy_lost_response`, `murphi_reset_in_flight` and `engine_count_zero_response` pass, the last catching the planted faults `decrement_at_zero` and `model_decrement_at_zero`. The cases `engine_quota_pin_hold`, `engine_insert_fail_pin_hold`, `engine_pin_reset_in_flight` and `engine_mark_forward` and the top-level scenarios `pin_reset_in_flight` and `quota_pin_hold` fail on commit 2cde56e and pass (`runs/pin_move_mend_1.md`) | CI steps engine-tb and top-tb on commit 4513397; `runs/release_run_19.md` |
 | trace capture and SDRAM controller alone, a third over 100 MHz | trace capture 140.27 to 147.65 MHz on `clk_sdram` against 133 out of context, seeds 1 to 3; the SDRAM controller 158.38 and 167.95 MHz | `runs/trace_ooc_3.md`, commit fc2cf5a; `runs/trace_ooc_2.md`, commit d011844 |
 | top level, line rate at 64 and 1,518 bytes | all eight ports with session churn, registers at their reset values, seeds 1 to 3 at full length, every frame delivered: 64 bytes 11.907 Mpps offered against 11.905, 1,518 bytes 0.650 of 0.650 Mpps, the clients on the wire for 100.00 % of the window at both sizes on every seed (at least 99.5 % required, design review DR-36); `mixed_sizes` 2.449, 2.398 and 2.354 Mpps, on the wire for 100.00, 100.00 and 99.61 % of the window | `runs/release_run_19.md`, commit 4513397 |
 | one port held off by PAUSE for 2 ms | `pause_holdoff` at 64 bytes, `pause_holdoff_1518`, `pause_holdoff_mixed` and `egress_half_rate` at full length: every other port offered 99.99 % or more of its line rate during the hold and none was paused, nothing dropped, seeds 1 to 3; `egress_isolation` passes in the buffer testbench. A short run of `pause_holdoff_mixed` in the coverage build failed (known issue 42) | `runs/release_run_7.md`, commit b6af813; `runs/pause_isolation_1.md` |
@@ -192,7 +192,7 @@ commit that made it.
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors, with the insert hold that the power-up reset loads; planted X sources are caught | `runs/release_run_19.md`, commit 4513397; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone of commit 4513397 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 2,015 s (34 min, beside the release run of the same commit); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The clone of commit e3e423f failed host-tool-unit, whose committed model trace stream the dispatch marks changed (made again by its generator in commit 9c3f211), and top-icarus, which could not compile the mark SRAM's port connections (commit 4513397). Commit 7b90673 passed 29 steps in 1,304 s with nothing else on the host | commit 4513397; commit e3e423f; commit 7b90673 |
+| CI suite | `bash .ci/run` from a fresh clone of commit 4513397 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 2,015 s (34 min, beside the release run of the same commit; the commits after it change only documents, run records and a comment line of `tests/cases/release1_changed.txt`); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The clone of commit e3e423f failed host-tool-unit, whose committed model trace stream the dispatch marks changed (made again by its generator in commit 9c3f211), and top-icarus, which could not compile the mark SRAM's port connections (commit 4513397). Commit 7b90673 passed 29 steps in 1,304 s with nothing else on the host | commit 4513397; commit e3e423f; commit 7b90673 |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models, without the bench's clear of the power-up insert hold: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_19.md`, commit 4513397; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
