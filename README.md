@@ -893,3 +893,9 @@ the sweeper rotates, and holds of 100 epochs replace the single count with
 an advancing pin epoch, which came round after three pin changes and kept a
 lost response of a busy session counted. The message model checks the new
 rules, and the rules it took are given in section 20 of the specification.
+Its pin check then took every request in flight, and with two workers it
+found that a request dispatched without an entry (QUOTA, INSERT_FAIL) let a
+later entry of its key move its pin, and that the reset pin let a response
+from before it be counted. The dispatch marks and the insert hold loaded by
+the pin (specification, sections 5.2 and 8.7) close both, and the model
+passes with them (`runs/pin_move_mend_1.md`).
