@@ -687,10 +687,18 @@ murphi_quota_lost_row                pass    QUOTA below the quota, count restor
 murphi_lost_row_in_flight            pass    late response OLD_PIN, last request spills
 murphi_reset_in_flight               pass    late response OLD_PIN after the soft reset,
                                              last request spills
+engine_quota_pin_hold                pass    insert after QUOTA held, both responses
+                                             OLD_PIN, last request spills
+engine_insert_fail_pin_hold          pass    insert after INSERT_FAIL held, both responses
+                                             OLD_PIN, last request spills
+engine_pin_reset_in_flight           pass    insert after the reset pin held, response from
+                                             before it OLD_PIN, last request spills
 ==================================== ======= ===============================================
 
-The case files of sections 5.11 and 5.12 were not run for this document. Every
-case in the table is in the CI list of the engine testbench. The passing
+The cases of sections 5.11 and 5.12 ran on commit 4513397 (CI step
+engine-tb and release run 19), and each fails on the RTL without the dispatch
+marks and the pin's hold (commit 2cde56e). Every case in the table is in
+the CI list of the engine testbench. The passing
 ``murphi_mask_after_port_down`` does not show which frame carried the event,
 so it only shows that the RTL dispatched nothing late in that run. In
 ``murphi_quota_lost_row`` the quota of every port is set to 1, because the
