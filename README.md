@@ -192,7 +192,7 @@ commit that made it.
 | four-state run after reset | Icarus runs the top level 200 µs past reset and finds every watched control output bit known, 0 errors, with the insert hold that the power-up reset loads; planted X sources are caught | `runs/release_run_19.md`, commit 4513397; CI step top-icarus |
 | no NO_WORKER drop while a worker is healthy | incast at full length: 0 NO_WORKER decisions | `runs/top_tb_full_2.md`, commit 093f9fd |
 | frame under way as a receive reset ends | dropped and counted in RX_CUT; `rxc_stop` passes at short and full length | `runs/top_tb_full_2.md`, commit 093f9fd; CI step top-tb |
-| CI suite | `bash .ci/run` from a fresh clone of commit 4513397 with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 2,015 s (34 min, beside the release run of the same commit; the commits after it change only documents, run records and a comment line of `tests/cases/release1_changed.txt`); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. The clone of commit e3e423f failed host-tool-unit, whose committed model trace stream the dispatch marks changed (made again by its generator in commit 9c3f211), and top-icarus, which could not compile the mark SRAM's port connections (commit 4513397). Commit 7b90673 passed 29 steps in 1,304 s with nothing else on the host | commit 4513397; commit e3e423f; commit 7b90673 |
+| CI suite | `bash .ci/run` from a fresh clone of commit 389f02d with an empty HOME and a bare environment: 29 steps passed, none failed, and top-tb-holdoff-cases was its known miss (the short `pause_holdoff_mixed` run of seed 1, known issue 42), exit 0 after 1,376 s (23 min, nothing else on the host; the later commits change only documents); whole device synthesized and packed, planted faults m001 to m008 caught, reset-use passed. Commit 4513397, the commit of release run 19, passed the same 29 steps in 2,015 s beside that run. The clone of commit e3e423f failed host-tool-unit, whose committed model trace stream the dispatch marks changed (made again by its generator in commit 9c3f211), and top-icarus, which could not compile the mark SRAM's port connections (commit 4513397) | commit 389f02d; commit 4513397; commit e3e423f |
 | smoke test on the synthesized netlist | `top_smoke_tb` passes on the `synth-top` netlist with the Yosys cell models, without the bench's clear of the power-up insert hold: 44 requests forwarded, a weight and a quota written and read back, SESSIONS and QUOTA_REFUSED read, no error | `runs/release_run_19.md`, commit 4513397; `make netlist-smoke` |
 | frame cut by an RXC stop before its first word | counted in RX_CUT for every stop after 4 to 32, 40, 64, 100 and 600 bytes on the pins (`mac_port_tb`); `worker_loss` on seed 3 passes | `runs/release_run_6.md`, commit e4836d2; CI step shell-unit |
 | readout reply cut by a lost USB link | six cuts by USB clock stop and USB reset per run, each later TRACE_READ equal to the capture, drains met and awaited, seeds 1 to 3 (`trace_readout_cut`) | `runs/release_run_6.md`, commit e4836d2; CI step top-tb |
